@@ -1,0 +1,124 @@
+=====================================
+Nitratine-FCD Chip Integration Notes
+=====================================
+
+1 Block
+=======
+
+Nitratine-FCD is the fountain codec of the terminal. It is delivered as one
+hard block, ``nitratine_fcd``, with 14 SRAM macros inside. Its core is a 3:2
+rectangle of about 2,603 by 1,736 um, an estimate that the first synthesis
+replaces. The repository's Makefile builds the hand-off views: GDS, LEF,
+Liberty, netlist, SPEF and SDC, one SDC for each mode (``func`` and
+``shift``). The ports, registers and stream formats are specified in the
+interface chapter, and the derivations of the figures below in the
+specification.
+
+2 Ports and edges
+=================
+
+Each interface sits on its own edge, so the block is placed with its west edge
+toward the block-buffer DMA and its north edge toward the fabric. The edges
+and budgets are given in the next table.
+
+==================================  ==========================  ==========  ==================
+Interface                           Edge                        Clock       External delay
+==================================  ==========================  ==========  ==================
+Ingress AXI4-Stream                 west, middle third          clk_core    3.4 ns
+Egress AXI4-Stream                  east, lower half            clk_core    4.2 ns
+AHB-Lite, ``irq``, ``rst_fab_n``    north, middle half          clk_fab     6.0 ns
+``clk_fab``                         north, middle half
+``clk_core``, ``rst_core_n``        south, at the west corner
+Scan                                south, west part            both        25% of the period
+==================================  ==========================  ==========  ==================
+
+The budgets are counted from the mean clock arrival at the block's port
+registers. The chip must deliver its stream and AHB signals within them,
+driven by cells no weaker than ``sg13g2_buf_4`` and loading the outputs with
+no more than 10 fF, or 20 fF on the egress stream. The egress stream runs
+across the die to its DMA, so it is allowed the larger external delay and
+load.
+
+3 Clocks
+========
+
+``clk_core`` runs at 118 MHz and must come from the chip's clock pad into the
+pin at the block's southwest corner, beside the pad. The block's own tree is
+built for at most 3.0 ns of insertion delay and 0.7 ns of skew at every
+corner. ``clk_fab`` is the 75 MHz fabric clock,
+asynchronous to ``clk_core``, and enters on the north edge beside the AHB
+pins. All crossings between the two are inside the block. In shift mode both
+clocks run at 25 MHz from the tester.
+
+4 Resets
+========
+
+``rst_core_n`` is asynchronous and passes its own synchronizer.
+``rst_fab_n`` is the AHB bus reset, asserted asynchronously and released
+synchronously to ``clk_fab``. Each must be held low for at least 55 ns, with
+both clocks running, because each domain must see the other's reset through
+its synchronizers before the reset ends. If ``clk_fab`` is stopped during a
+core reset, the reset must be held until four ``clk_fab`` edges have passed,
+and likewise for the fabric reset and ``clk_core``. With ``scan_mode`` at 1 the
+core reset synchronizer is bypassed and the tester drives both resets.
+
+Either reset can be applied alone. A fabric reset leaves a running block
+alone, and a core reset ends it without an interrupt and leaves the core
+flushing.
+
+5 Power
+=======
+
+The supply pins VDD and VSS are on TopMetal1, where the block's straps and
+ring end. The block draws nothing on TopMetal2, which is left to the chip.
+The chip's TopMetal2 supply straps are expected to cross the block east to
+west every 100 um and to connect to every block TopMetal1 strap that they
+cross. The block's static IR drop limit of 3% on each rail is judged with the
+supply fed at those crossings, so the chip's own drop down to the crossings
+comes on top and must be kept within the chip's share of its budget. Because
+the block has no TopMetal2, the kit's spacing rule for wide TopMetal2 lines
+(TM2.bR) over the block is the chip's to keep. Power and IR figures are
+planned, and none has been measured yet.
+
+6 Test
+======
+
+The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
+``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
+on and bypasses the core reset synchronizer. Memory BIST is outside the scope
+of this block. The BIST ports of all 14 macros are tied inactive inside the
+block, so the memories have no test access at the block's ports.
+
+7 DMA requirements
+==================
+
+The block relies on its two DMAs for the rules below:
+
+* The ingress DMA sends every pass with the same symbol IDs in the same
+  order, each symbol as consecutive beats with one ID in ``s_axis_tuser``.
+* ``s_axis_tlast`` is set on the last beat of each pass and on no other beat.
+* The ingress DMA holds a beat while ``s_axis_tready`` is low, as AXI4-Stream
+  requires. Between passes the block holds it off for the whole solve.
+* After a block that ends with an error, and after a core reset, the block
+  discards ingress beats until firmware writes FLUSH_DONE. The DMA must be
+  stopped before that write, so that no beat of the failed block is left.
+* The egress DMA can hold off the stream at any time. It receives the output
+  pass by pass and reassembles each symbol from its passes. After a core reset
+  it discards a partial pass.
+
+8 Firmware sequence
+===================
+
+Firmware runs a block in the steps below:
+
+1. After power-up, wait until STATUS shows CORE_IN_RESET at 0 and FLUSHING at
+   1, make sure the ingress DMA is stopped, and write FLUSH_DONE.
+2. Write CTRL (mode and interrupt enables), K, SYM_BEATS, and NUM_RX for
+   decode or REPAIR_FIRST and REPAIR_COUNT for encode.
+3. Write START. An ERROR response means that the block was busy or flushing,
+   or that the configuration was refused, and nothing has started.
+4. Start the ingress DMA for every pass and the egress DMA for the output.
+5. Wait for ``irq`` and read IRQ_STATUS. Clear the flag by writing 1 to it.
+6. On DONE, read INACT_COUNT, SCHED_WORDS, OP_TRACE and BLOCK_CYCLES if
+   needed. On ERROR, read STATUS.ERROR_CODE, stop the ingress DMA and write
+   FLUSH_DONE before the next START.

@@ -1,0 +1,342 @@
+=======================
+Nitratine-FCD Interface
+=======================
+
+1 Overview
+==========
+
+Nitratine-FCD receives symbols on a 64-bit AXI4-Stream port on the west edge
+and sends decoded source symbols or repair symbols on a second one on the east
+edge, both on ``clk_core``. Firmware controls it through an AHB-Lite slave and
+a level interrupt on the north edge, both on ``clk_fab``. A block is
+configured in registers, started with a command, carried through the streams
+in passes, and reported by the interrupt and the status and result registers.
+The code, the schedule and the reset lengths are defined in the specification
+and in the chapter "Code and schedule". This chapter gives what is seen at the
+ports and registers, including every case in which requests meet.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed in the next table. No other port exists. The budget is
+the largest external delay on the port, counted from the mean clock arrival
+at the block's registers. Scan budgets are a share of the clock period, which
+is 10 ns in shift mode.
+
+=================  ===  =====  ========  ==========  =======  ==============================================
+Port               Dir  Width  Clock     Edge        Budget   Function
+=================  ===  =====  ========  ==========  =======  ==============================================
+``clk_core``       in   1                southwest            Core clock, 118 MHz
+``rst_core_n``     in   1      async     southwest            Core reset, active low
+``clk_fab``        in   1                north                Fabric clock, 75 MHz, asynchronous to ``clk_core``
+``rst_fab_n``      in   1      clk_fab   north       6.0 ns   AHB bus reset, active low, released synchronously
+``s_axis_tdata``   in   64     clk_core  west        3.4 ns   Ingress data
+``s_axis_tkeep``   in   8      clk_core  west        3.4 ns   Ingress byte enables
+``s_axis_tuser``   in   16     clk_core  west        3.4 ns   Ingress symbol ID
+``s_axis_tlast``   in   1      clk_core  west        3.4 ns   Last beat of a pass
+``s_axis_tvalid``  in   1      clk_core  west        3.4 ns   Ingress beat valid
+``s_axis_tready``  out  1      clk_core  west        3.4 ns   Ingress beat accepted
+``m_axis_tdata``   out  64     clk_core  east        4.2 ns   Egress data
+``m_axis_tkeep``   out  8      clk_core  east        4.2 ns   Egress byte enables, all ones
+``m_axis_tuser``   out  16     clk_core  east        4.2 ns   Egress symbol ID
+``m_axis_tlast``   out  1      clk_core  east        4.2 ns   Last beat of a pass
+``m_axis_tvalid``  out  1      clk_core  east        4.2 ns   Egress beat valid
+``m_axis_tready``  in   1      clk_core  east        4.2 ns   Egress beat accepted
+``ahb_hsel``       in   1      clk_fab   north       6.0 ns   Slave select
+``ahb_haddr``      in   8      clk_fab   north       6.0 ns   Byte address
+``ahb_htrans``     in   2      clk_fab   north       6.0 ns   Transfer type
+``ahb_hwrite``     in   1      clk_fab   north       6.0 ns   Write
+``ahb_hsize``      in   3      clk_fab   north       6.0 ns   Transfer size, only 3'b010 is supported
+``ahb_hwdata``     in   32     clk_fab   north       6.0 ns   Write data
+``ahb_hready``     in   1      clk_fab   north       6.0 ns   Previous transfer complete
+``ahb_hrdata``     out  32     clk_fab   north       6.0 ns   Read data
+``ahb_hreadyout``  out  1      clk_fab   north       6.0 ns   Transfer complete
+``ahb_hresp``      out  1      clk_fab   north       6.0 ns   0 OKAY, 1 ERROR
+``irq``            out  1      clk_fab   north       6.0 ns   Interrupt, level, active high
+``scan_mode``      in   1                south       25%      Test mode
+``scan_en``        in   1                south       25%      Scan shift enable
+``scan_in``        in   9                south       25%      Chains 0 to 7 on ``clk_core``, chain 8 on ``clk_fab``
+``scan_out``       out  9                south       25%      Chain outputs
+=================  ===  =====  ========  ==========  =======  ==============================================
+
+Every input is driven by ``sg13g2_buf_4`` and each clock by ``sg13g2_buf_8``.
+Every output drives 10 fF, and the egress stream outputs drive 20 fF. In
+functional mode ``scan_mode`` and ``scan_en`` must be 0.
+
+3 Streams
+=========
+
+3.1 Ingress
+-----------
+
+A block's symbols arrive in P passes, where P and the beats per symbol of each
+pass (nb_p) are derived in the specification. In every pass the DMA sends the N
+symbols in one fixed order, and each symbol as nb_p consecutive beats. Beat j
+of a symbol in pass p carries bytes 8(p x NUM_SLICES + j) to
+8(p x NUM_SLICES + j) + 7 of the symbol, with byte i in ``s_axis_tdata`` bits
+8i+7 to 8i. The rules below apply to every ingress beat:
+
+* ``s_axis_tuser`` carries the symbol ID. It is taken from the first beat of
+  each symbol and must be the same on every beat of that symbol. In encode
+  mode it is not used, and the n-th symbol of each pass is source symbol n.
+* ``s_axis_tlast`` is set on the last beat of symbol N-1 of each pass and on no
+  other beat. An early tlast, or none on that beat, ends the block with
+  FRAMING.
+* Bytes whose ``s_axis_tkeep`` bit is 0 are stored as zero.
+* Every pass carries the same IDs in the same order. An ID may take any 16-bit
+  value. A different sequence in a later pass is found at the end of that
+  pass's ingress and ends the block with ID_MISMATCH. The egress of the
+  earlier passes is then complete, and nothing of the failing pass is sent.
+
+``s_axis_tready`` is high only while the core receives a pass or is
+FLUSHING. Between passes, and while the block is scheduled, replayed or
+regenerated, the DMA must hold its next beat until it is accepted.
+
+3.2 Egress
+----------
+
+In each pass the block sends every output symbol as nb_p beats, in the byte
+order of the ingress. Decode sends source symbols 0 to K-1 in that order.
+Encode sends REPAIR_FIRST to REPAIR_FIRST+REPAIR_COUNT-1, with the ID counter
+wrapping from 65,535 to 0, and an ID below K gives back that source symbol.
+``m_axis_tuser`` carries the ID on every beat of a symbol, ``m_axis_tkeep`` is
+all ones, and ``m_axis_tlast`` marks the last beat of the pass. The receiver
+reassembles each symbol from its P passes.
+
+``m_axis_tready`` can be held low at any time. The block then holds the beat
+and stalls regeneration, and no beat is lost or repeated. Holding it low
+lengthens the block but changes no output.
+
+3.3 Flushing
+------------
+
+After a core reset, and after any block that ends with an error, the core is
+FLUSHING. ``s_axis_tready`` is then high and every ingress beat is accepted and
+discarded, whatever its tlast, until firmware writes FLUSH_DONE. Firmware must
+stop the DMA first. START is refused while the core is FLUSHING, so beats
+left over from a failed block can never enter the next one. After power-up
+the core is FLUSHING, and firmware writes FLUSH_DONE once before the first
+START.
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+The registers are 32-bit words on the AHB-Lite slave. The map is given in the
+next table. Offsets not listed read 0 and ignore writes with OKAY, and so do
+writes to read-only registers. Fields not listed read 0.
+
+======  ============  ======  ============  ===========================================
+Offset  Name          Access  Reset         Function
+======  ============  ======  ============  ===========================================
+0x00    ID            RO      0x4E46_0100   Block identification
+0x04    CTRL          RW      0             Mode, interrupt enables, spare limit field
+0x08    CMD           WO      0             START and FLUSH_DONE commands, reads 0
+0x0C    STATUS        RO      see 4.4       Core state as synchronized levels
+0x10    IRQ_STATUS    RW1C    0             Interrupt flags
+0x14    K             RW      0             Source symbols
+0x18    NUM_RX        RW      0             Received symbols (decode)
+0x1C    SYM_BEATS     RW      0             Symbol size in beats
+0x20    REPAIR_FIRST  RW      0             First repair ID (encode)
+0x24    REPAIR_COUNT  RW      0             Repair symbols to send (encode)
+0x28    INACT_COUNT   RO      0             Inactivated columns of the last block
+0x2C    SCHED_WORDS   RO      0             Schedule words of the last block
+0x30    OP_TRACE      RO      0             Trace CRC of the last replayed pass
+0x34    BLOCK_CYCLES  RO      0             Cycles of the last block
+======  ============  ======  ============  ===========================================
+
+4.2 AHB transfers
+-----------------
+
+A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are high and
+``ahb_htrans`` is NONSEQ or SEQ. Every transfer must be word-sized and
+word-aligned, and one of another size gets ERROR. ERROR uses the two-cycle
+response of AHB-Lite. A CMD write that issues a command has wait states until
+the core answers, as section 5 gives. Every other transfer completes without
+wait states. IDLE and BUSY transfers get a zero-wait OKAY.
+
+4.3 Control and commands
+------------------------
+
+The fields of CTRL and CMD are given in the next table.
+
+========  =====  ============  ======  =============================================================
+Register  Bits   Field         Access  Function
+========  =====  ============  ======  =============================================================
+CTRL      0      MODE          RW      0 decode, 1 encode
+CTRL      1      DONE_IE       RW      Enables IRQ_STATUS.DONE onto ``irq``
+CTRL      2      ERROR_IE      RW      Enables IRQ_STATUS.ERROR onto ``irq``
+CTRL      14:8   LIMIT         RW      Spare storage, no effect in the base revision
+CTRL      16     CONTINUE      RAZ     Reserved for the ECO revision
+CTRL      17     LIMIT_FLAG    RAZ     Reserved for the ECO revision
+CTRL      18     LIMIT_IE      RAZ     Reserved for the ECO revision
+CMD       0      START         WO      Write 1 to start a block
+CMD       1      FLUSH_DONE    WO      Write 1 to end flushing
+========  =====  ============  ======  =============================================================
+
+RAZ fields read as zero and ignore writes. In the ECO revision, writing 1 to
+CONTINUE resumes a paused selection and the bit reads 0. LIMIT_FLAG is sticky
+and is cleared by writing 1 to it, and LIMIT_IE enables it onto ``irq``.
+Firmware that rewrites CTRL must then write 0 to bits 16 and 17, to avoid
+clearing the flag or resuming by accident.
+
+4.4 Status and interrupt flags
+------------------------------
+
+The fields of STATUS and IRQ_STATUS are given in the next table. STATUS shows
+the core's state through synchronizers, a few ``clk_fab`` cycles late.
+
+==========  =====  =============  =============================================================
+Register    Bits   Field          Function
+==========  =====  =============  =============================================================
+STATUS      0      BUSY           A block is in progress, from the START acknowledge to its end
+STATUS      1      ERROR          The last block ended with an error, until FLUSH_DONE or a core reset
+STATUS      2      PAUSED         Selection stopped at the limit (ECO revision), 0 in the base revision
+STATUS      3      FLUSHING       Ingress beats are accepted and discarded
+STATUS      4      CORE_IN_RESET  The core logic is in reset
+STATUS      11:8   ERROR_CODE     Code of the last block that ended with an error, 0 for none
+IRQ_STATUS  0      DONE           Set when a block ends without an error, cleared by writing 1
+IRQ_STATUS  1      ERROR          Set when a block ends with an error, cleared by writing 1
+==========  =====  =============  =============================================================
+
+After both resets STATUS reads CORE_IN_RESET until the core has left reset,
+and then FLUSHING. The error codes are defined in the specification.
+``irq`` is high while a flag is set whose enable is set, that is while
+IRQ_STATUS & {ERROR_IE, DONE_IE} is not zero. It follows a change of a flag or
+an enable within one ``clk_fab`` cycle.
+
+4.5 Configuration
+-----------------
+
+The configuration fields are given in the next table. They are captured by
+the core when it acknowledges START. Writing them while a block is in
+progress is allowed and affects only the next block.
+
+============  =====  ==============  ==============================================
+Register      Bits   Field           Range accepted at START
+============  =====  ==============  ==============================================
+K             8:0    K               1 to 320
+NUM_RX        9:0    NUM_RX          decode: at least 1, with S + H + NUM_RX <= 511
+SYM_BEATS     7:0    SYM_BEATS       1 to 128
+REPAIR_FIRST  15:0   REPAIR_FIRST    any (encode)
+REPAIR_COUNT  9:0    REPAIR_COUNT    encode: at least 1
+============  =====  ==============  ==============================================
+
+S and H are those of K, given in the specification's code section. NUM_RX is
+not used in encode mode, and REPAIR_FIRST and REPAIR_COUNT are not used in
+decode mode.
+
+4.6 Results
+-----------
+
+The result registers are given in the next table. They are valid whenever
+STATUS.BUSY reads 0. A read while BUSY is 1 returns an unspecified value.
+After a block that ended with an error their values are not defined, except
+that INACT_COUNT reads 64 after INACT_LIMIT. After a core reset they read 0.
+
+============  =====  =============================================================
+Register      Bits   Content
+============  =====  =============================================================
+INACT_COUNT   6:0    Inactivated columns of the last block
+SCHED_WORDS   10:0   Schedule words written for the last block
+OP_TRACE      31:0   CRC-32 of the operation trace of the last replayed pass
+BLOCK_CYCLES  31:0   ``clk_core`` cycles from the START acknowledge to the block's end, saturating
+============  =====  =============================================================
+
+5 Commands
+==========
+
+A command is a write of 1 to CMD.START or CMD.FLUSH_DONE. It passes to the
+core through a handshake, and the write completes when the core answers, with
+wait states meanwhile. A write of 0 completes at once with OKAY and has no
+effect. The outcome depends on the core's state when the command arrives, as
+the next table shows.
+
+=======================  ==============================  ========  ===================================================
+Command                  Core state                      Response  Effect
+=======================  ==============================  ========  ===================================================
+START                    idle, configuration accepted    OKAY      Configuration captured, BUSY set before the write completes
+START                    idle, configuration refused     ERROR     None
+START                    busy or paused                  ERROR     None
+START                    flushing                        ERROR     None
+FLUSH_DONE               flushing                        OKAY      Completes after the core has left FLUSHING
+FLUSH_DONE               idle, not flushing              OKAY      None
+FLUSH_DONE               busy or paused                  ERROR     None
+START and FLUSH_DONE     any                             ERROR     None
+START or FLUSH_DONE      in reset                        ERROR     None
+=======================  ==============================  ========  ===================================================
+
+A configuration is refused when a field is outside the range of section 4.5
+for the mode in CTRL.MODE. Every accepted START is seen as BUSY in STATUS,
+however short the block, and ends with exactly one of the flags DONE and
+ERROR, unless a core reset ends it first.
+
+6 Resets
+========
+
+A port never accepts a transfer while the logic behind it is in reset. The
+minimum length of each reset, 55 ns for both, is derived in the
+specification. While ``rst_core_n`` is low or the core is leaving reset,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. While ``rst_fab_n`` is low,
+``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``irq`` is low.
+
+A core reset alone ends a block in progress without setting an interrupt
+flag. A beat that the egress had presented is withdrawn, so the receiver
+must discard a partial pass after a core reset. The registers in the fabric
+domain keep their values, the result registers read 0, and the core is
+FLUSHING once it has left reset.
+
+A fabric reset alone returns every register to its reset value, clears the
+interrupt flags and drops ``irq``. A block in progress goes on with the
+configuration it captured, and STATUS still shows it as BUSY. The flag of its
+end is set as usual, and a STATUS level that is still high after the reset
+(ERROR, or PAUSED in the ECO revision) sets its flag again. The first AHB
+transfer after the release of ``rst_fab_n`` is taken.
+
+Both resets together reset the whole block, in either order of release, and
+the core is FLUSHING afterwards.
+
+7 Requests that meet
+====================
+
+The next table gives the outcome wherever two requests can meet on one
+address or resource. Where the order is free, every allowed outcome is
+listed.
+
+=========================================  ============================================================================
+Case                                       Outcome
+=========================================  ============================================================================
+START while busy                           ERROR, the running block is not affected
+START while flushing                       ERROR, flushing goes on
+FLUSH_DONE while flushing                  OKAY once the core has left FLUSHING, a beat accepted in the same cycle is discarded
+FLUSH_DONE while idle or busy              OKAY with no effect when idle, ERROR when busy
+Command write during a core reset          ERROR, nothing reaches the core
+Command write during a fabric reset        Not possible, the bus is in reset and no transfer is taken
+Core reset during a command write          ERROR if the reset is seen before the core's answer, otherwise the
+                                           command's own response. The order is free, and in both cases the core
+                                           is FLUSHING after the reset and runs no block
+Fabric reset during a command write        The write gets no response. The command is taken whole or not at all,
+                                           never twice, and STATUS.BUSY after the reset shows which. The order
+                                           is free
+Both resets during a command write         Nothing is taken, and the core is FLUSHING afterwards
+Configuration write while busy             Taken, and used only by the next START
+Configuration write meeting START          The START captures the values written before it. A write after the
+                                           START's write has completed affects only the next block
+Ingress beats while idle                   Held off, ``s_axis_tready`` low
+Ingress beats during a solve or replay     Held off, ``s_axis_tready`` low, until the next pass's ingress
+Ingress beats while flushing               Accepted and discarded
+Ingress beats during a core reset          Held off, ``s_axis_tready`` low
+Egress backpressure                        The beat is held and regeneration stalls, nothing is lost or repeated
+Fabric reset during a block                The block goes on and its end flag is set, section 6
+Core reset during a block                  The block ends without a flag, the core is FLUSHING afterwards
+Both resets                                Whole block reset, FLUSHING afterwards
+DONE and ERROR events together             Not possible, a block sets exactly one of them
+Events on different IRQ_STATUS bits        Each bit is set independently, in the same cycle if needed
+W1C write meeting a new event on its bit   The new event wins and the flag stays set
+W1C write meeting an event on another bit  The written bit is cleared and the other is set
+=========================================  ============================================================================

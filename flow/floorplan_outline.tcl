@@ -1,0 +1,78 @@
+# =============================================================================
+# floorplan_outline.tcl    Core and die outline from the synthesized area
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Synthesized area
+# -----------------------------------------------------------------------------
+
+# Flops are counted at the area of their scan twins, which replace them right
+# after the floorplan. ABC's buffers are counted out, as the floorplan step
+# removes them.
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+set db [ord::get_db]
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+set flop_count 0
+set buffer_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[string match sg13g2_buf_* $name]} {
+        incr buffer_count
+        continue
+    }
+    if {[dict exists $scan_twins $name]} {
+        set master [$db findMaster [dict get $scan_twins $name]]
+        incr flop_count
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Core at 53% utilization, 3:2
+# -----------------------------------------------------------------------------
+
+set utilization 0.53
+set aspect      1.5
+set site_width  0.48
+set row_height  3.78
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+
+# Margins hold the TopMetal1 ring and stay on the track grid.
+set margin_x [expr {37 * $site_width}]
+set margin_y [expr {5 * $row_height}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+puts "Outline: $cell_count cells ($flop_count flops at scan area, $buffer_count ABC buffers left out)"
+puts [format "Outline: cells %.0f um2, macros %.0f um2, target utilization %.0f%%" \
+    $cell_area $macro_area [expr {100 * $utilization}]]
+puts [format "Outline: core %.2f x %.2f um (%.4f mm2, aspect %.4f), utilization %.2f%%" \
+    $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
+    [expr {$core_width / $core_height}] \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"

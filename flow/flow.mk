@@ -1,0 +1,54 @@
+# =============================================================================
+# flow.mk    Synthesis to global placement through ORFS
+# =============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_THREADS ?= 4
+FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/nitratine_fcd/base
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=base \
+       NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-early flow-image flow-times flow-clean
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+flow-synth:
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-place: flow-floorplan
+	$(ORFS) 3_4_place_resized
+
+# Any single ORFS target, such as do-2_4_floorplan_pdn or gui_3_3_place_gp
+flow-step-%:
+	$(ORFS) $*
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+flow-check: flow-place
+	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_4_place_resized.odb --config flow/config.mk
+
+flow-early: flow-place
+	signoff run signoff/nitratine_fcd.toml --early $(FLOW_RESULTS)/3_4_place_resized.odb --out $(FLOW_WORK)/early
+
+flow-image: flow-place
+	IMAGE_PNG=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
+	    -db $(FLOW_RESULTS)/3_4_place_resized.odb -exit flow/layout_image.tcl
+
+flow-times:
+	python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_WORK)/logs/ihp-sg13g2/nitratine_fcd/base
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

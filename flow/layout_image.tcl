@@ -1,0 +1,20 @@
+# =============================================================================
+# layout_image.tcl    Picture of a placed database
+# =============================================================================
+
+# Run as: openroad -gui -db DATABASE -exit layout_image.tcl, with IMAGE_PNG set
+set die [[ord::get_db_block] getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+               [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::fit
+
+save_image -area $area -width 1800 $::env(IMAGE_PNG)

@@ -1,0 +1,56 @@
+# =============================================================================
+# pdn.tcl    Power grid with SRAM macro grids
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+# TopMetal2 belongs to the chip, so the ring and the block pins are on
+# TopMetal1 alone.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
+
+# Metal1 rails rise straight to the TopMetal1 straps. Metal5 straps over the
+# rows block those stacks wherever they run (PDN-0179), so Metal5 carries
+# supply only over the SRAMs.
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# -----------------------------------------------------------------------------
+# SRAM grids
+# -----------------------------------------------------------------------------
+
+# The SRAMs' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5
+# stripes cross them and rise to the TopMetal1 straps. A 25 um pitch puts a
+# supply pair over the 47 um VDD! section at either orientation.
+set sram_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_cells [[$inst getMaster] getName]
+    }
+}
+
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_cells] -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 25.0 -offset 5.0
+
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,934 @@
+// =============================================================================
+// fcd_peel_front.sv    Pivot row forward substitution and status update
+// =============================================================================
+
+module fcd_peel_front (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+
+    input  logic        clear,
+    input  logic        dense_phase,
+    input  logic [8:0]  k,
+    input  logic        wide,
+    input  logic [5:0]  s_rows,
+    input  logic [5:0]  h_rows,
+    input  logic [8:0]  l_cols,
+
+    input  logic        pick_valid,
+    input  logic [8:0]  pick_row,
+    output logic        pick_ready,
+
+    output logic        list_req,
+    output logic        list_write,
+    output logic [8:0]  list_addr,
+    output logic [63:0] list_wdata,
+    input  logic [63:0] list_rdata,
+
+    output logic        status_req,
+    output logic        status_write,
+    output logic [5:0]  status_addr,
+    output logic [63:0] status_wdata,
+    output logic [63:0] status_wmask,
+    input  logic [63:0] status_rdata,
+
+    output logic        tg_req_valid,
+    input  logic        tg_req_ready,
+    output logic [15:0] tg_req_index,
+    input  logic        tg_col_valid,
+    output logic        tg_col_ready,
+    input  logic [8:0]  tg_col,
+    input  logic        tg_col_last,
+
+    output logic        walk_push,
+    output logic [8:0]  walk_column,
+    output logic [8:0]  walk_row,
+    output logic        walk_listed,
+    input  logic [3:0]  walk_space,
+
+    output logic        op_valid,
+    output logic [9:0]  op_data,
+    input  logic        op_ready,
+
+    output logic        done_valid,
+    output logic [8:0]  done_row,
+    output logic        done_pivot,
+    output logic        done_masked,
+
+    output logic        link_valid,
+    output logic [8:0]  link_row,
+    output logic [8:0]  link_next,
+
+    output logic        reduce_start,
+    output logic [63:0] reduce_mask,
+    input  logic        reduce_done,
+    input  logic        reduce_independent,
+    input  logic        reduce_any,
+    output logic        dense_decided,
+    output logic        dense_emit,
+
+    input  logic        sweep_start,
+    output logic        sweep_done,
+
+    output logic        busy,
+    output logic        columns_left,
+    output logic [6:0]  inact_count,
+    output logic        limit_error
+);
+
+    localparam logic [8:0] NONE = 9'd511;
+
+    // -------------------------------------------------------------------------
+    // Status encoding, six 10-bit lanes per store word
+    // -------------------------------------------------------------------------
+
+    // {1, q} is PIVOT(q), {0, 1, 2'b00, u} is INACTIVE(u), {2'b00, x} is
+    // ACTIVE with bit 7 set once the build has listed a received row.
+    function automatic logic [9:0] pivot_status(input logic [8:0] row);
+        return {1'b1, row};
+    endfunction
+
+    function automatic logic [9:0] inactive_status(input logic [5:0] index);
+        return {2'b01, 2'b00, index};
+    endfunction
+
+    function automatic logic [63:0] lane_mask(input logic [2:0] lane);
+        return 64'h3FF << (10 * lane);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Clock gate for the wide datapath registers
+    // -------------------------------------------------------------------------
+
+    logic gated_clk;
+    logic active;
+
+    fcd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+    );
+
+    // -------------------------------------------------------------------------
+    // Contexts
+    // -------------------------------------------------------------------------
+
+    // Two picks can be in flight: the older one collects its last mask reads
+    // while the younger one looks up its statuses. Contexts retire in order.
+    logic        ctx_busy     [2];
+    logic [8:0]  ctx_row      [2];
+    logic        ctx_started  [2];
+    logic        ctx_tokens   [2];
+    logic        ctx_found    [2];
+    logic        ctx_deferred [2];
+    logic [3:0]  ctx_reads    [2];
+    logic        ctx_decided  [2];
+    logic [63:0] ctx_mask     [2];
+    logic        older;
+    logic        younger;
+    logic        alloc;
+
+    assign younger = ~older;
+    assign alloc   = ctx_busy[older] ? younger : older;
+
+    // -------------------------------------------------------------------------
+    // Tokenizer
+    // -------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        SOURCE_LIST,
+        SOURCE_LDPC,
+        SOURCE_GEN
+    } source_t;
+
+    logic        tokenizing;
+    logic        token_ctx;
+    logic [8:0]  token_row;
+    source_t     token_source;
+    logic        row_read_pending;
+    logic        word_wait;
+    logic        word_loaded;
+    logic [8:0]  word_slot [7];
+    logic [2:0]  word_index;
+    logic        gen_request;
+    logic        accept_pick;
+
+    logic        ldpc_start;
+    logic        ldpc_valid;
+    logic        ldpc_ready;
+    logic [8:0]  ldpc_col;
+    logic        ldpc_last;
+    logic        ldpc_busy;
+
+    fcd_peel_ldpc u_ldpc (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .k         (k),
+        .wide      (wide),
+        .start     (ldpc_start),
+        .row       (token_row[4:0]),
+        .col_valid (ldpc_valid),
+        .col_ready (ldpc_ready),
+        .col       (ldpc_col),
+        .col_last  (ldpc_last),
+        .busy      (ldpc_busy)
+    );
+
+    logic        token_valid;
+    logic [8:0]  token_column;
+    logic        token_last;
+    logic        token_take;
+    logic [8:0]  slot_after;
+
+    assign slot_after = (word_index == 3'd6) ? NONE : word_slot[3'(word_index + 3'd1)];
+
+    always_comb begin
+        unique case (token_source)
+            SOURCE_LIST: begin
+                token_valid  = tokenizing & word_loaded;
+                token_column = word_slot[word_index];
+                token_last   = slot_after == NONE;
+            end
+            SOURCE_LDPC: begin
+                token_valid  = tokenizing & ldpc_valid;
+                token_column = ldpc_col;
+                token_last   = ldpc_last;
+            end
+            default: begin
+                token_valid  = tokenizing & tg_col_valid & ~gen_request;
+                token_column = tg_col;
+                token_last   = tg_col_last;
+            end
+        endcase
+    end
+
+    assign ldpc_ready   = (token_source == SOURCE_LDPC) & token_take;
+    assign tg_col_ready = (token_source == SOURCE_GEN) & token_take;
+    assign tg_req_valid = gen_request;
+    assign tg_req_index = {7'd0, token_row - 9'(s_rows)};
+
+    // -------------------------------------------------------------------------
+    // Stage 1: status read, gated by credits for what stage 4 can push
+    // -------------------------------------------------------------------------
+
+    logic        update_pending;
+    logic [5:0]  update_addr;
+    logic [2:0]  update_lane;
+    logic [9:0]  update_value;
+    logic [5:0]  fifo_free;
+    logic [3:0]  queue_count;
+    logic        credit_ok;
+    logic        sweep_active;
+    logic        sweep_issue;
+
+    assign credit_ok  = (fifo_free >= 6'd6) & (queue_count <= 4'd3) & (walk_space >= 4'd5);
+    assign token_take = token_valid & ~update_pending & ~sweep_active & credit_ok;
+
+    // -------------------------------------------------------------------------
+    // Stages 2 to 4 (no stall between stage 1 and stage 4)
+    // -------------------------------------------------------------------------
+
+    logic        stage_valid  [2:4];
+    logic [8:0]  stage_column [2:4];
+    logic        stage_last   [2:4];
+    logic        stage_ctx    [2:4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 2; i <= 4; i++) begin
+                stage_valid[i] <= 1'b0;
+            end
+        end else if (clear) begin
+            for (int i = 2; i <= 4; i++) begin
+                stage_valid[i] <= 1'b0;
+            end
+        end else begin
+            stage_valid[2] <= token_take;
+            stage_valid[3] <= stage_valid[2];
+            stage_valid[4] <= stage_valid[3];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_column[2] <= token_column;
+        stage_last[2]   <= token_last;
+        stage_ctx[2]    <= token_ctx;
+        for (int i = 3; i <= 4; i++) begin
+            stage_column[i] <= stage_column[i-1];
+            stage_last[i]   <= stage_last[i-1];
+            stage_ctx[i]    <= stage_ctx[i-1];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Stage 4: classification
+    // -------------------------------------------------------------------------
+
+    // A status written in the last four cycles can be newer than the word the
+    // token read, so the token matches it here.
+    logic        log_valid  [4];
+    logic [8:0]  log_column [4];
+    logic [9:0]  log_value  [4];
+
+    logic        v4;
+    logic [8:0]  c4;
+    logic        x4;
+    logic [8:0]  row4;
+    logic [9:0]  status;
+    logic        is_pivot;
+    logic        is_inactive;
+    logic        is_active;
+    logic [8:0]  pivot_row;
+    logic [5:0]  inactive_index;
+    logic        new_xor;
+    logic        new_update;
+    logic        new_inactivation;
+    logic [9:0]  new_value;
+    logic        refers_older;
+    logic        deferred_now;
+    logic        read_push;
+    logic        push_start;
+
+    assign v4   = stage_valid[4];
+    assign c4   = stage_column[4];
+    assign x4   = stage_ctx[4];
+    assign row4 = ctx_row[x4];
+
+    always_comb begin
+        status = status_rdata[10 * c4[8:6] +: 10];
+        for (int i = 3; i >= 0; i--) begin
+            if (log_valid[i] & (log_column[i] == c4)) begin
+                status = log_value[i];
+            end
+        end
+    end
+
+    assign is_pivot       = status[9];
+    assign is_inactive    = status[9:8] == 2'b01;
+    assign is_active      = (status[9:8] == 2'b00) & ~dense_phase;
+    assign pivot_row      = status[8:0];
+    assign inactive_index = status[5:0];
+
+    assign push_start       = v4 & ~ctx_started[x4];
+    assign new_xor          = v4 & is_pivot & (pivot_row != row4);
+    assign new_update       = v4 & is_active;
+    assign new_inactivation = new_update & ctx_found[x4];
+    assign new_value        = ctx_found[x4] ? inactive_status(inact_count[5:0]) : pivot_status(row4);
+    assign refers_older     = (x4 == younger) & ctx_busy[older] & (pivot_row == ctx_row[older]);
+    assign deferred_now     = new_xor & refers_older;
+    assign read_push        = new_xor & ~refers_older;
+
+    // -------------------------------------------------------------------------
+    // Mask read queue and row list port
+    // -------------------------------------------------------------------------
+
+    logic [8:0]  queue_row [8];
+    logic        queue_ctx [8];
+    logic [2:0]  queue_head;
+    logic [2:0]  queue_tail;
+    logic        queue_pop;
+    logic        retire;
+    logic        retire_ready;
+    logic        retire_write;
+    logic        row_read_grant;
+    logic        return_valid [3];
+    logic        return_word  [3];
+    logic        return_ctx   [3];
+    logic        mask_return;
+    logic        word_return;
+
+    always_ff @(posedge gated_clk) begin
+        if (read_push) begin
+            queue_row[queue_tail] <= pivot_row;
+            queue_ctx[queue_tail] <= x4;
+        end
+    end
+
+    assign row_read_grant = row_read_pending & ~retire_write;
+    assign queue_pop      = (queue_count != 4'd0) & ~retire_write & ~row_read_pending;
+
+    always_comb begin
+        list_req   = retire_write | row_read_pending | queue_pop;
+        list_write = retire_write;
+        list_wdata = ctx_mask[older];
+        if (retire_write) begin
+            list_addr = ctx_row[older];
+        end else if (row_read_pending) begin
+            list_addr = token_row;
+        end else begin
+            list_addr = queue_row[queue_head];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 3; i++) begin
+                return_valid[i] <= 1'b0;
+            end
+        end else begin
+            return_valid[0] <= row_read_grant | queue_pop;
+            return_valid[1] <= return_valid[0];
+            return_valid[2] <= return_valid[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        return_word[0] <= row_read_grant;
+        return_ctx[0]  <= queue_ctx[queue_head];
+        for (int i = 1; i < 3; i++) begin
+            return_word[i] <= return_word[i-1];
+            return_ctx[i]  <= return_ctx[i-1];
+        end
+    end
+
+    assign mask_return = return_valid[2] & ~return_word[2];
+    assign word_return = return_valid[2] & return_word[2];
+
+    // -------------------------------------------------------------------------
+    // Operation buffer
+    // -------------------------------------------------------------------------
+
+    // A run stays uncommitted until its row is known to be a pivot (peel) or
+    // independent (dense solve) with at least one XOR, so the ops of a row that
+    // turns out empty or dependent never reach the schedule.
+    localparam int DEPTH = 40;
+
+    logic [9:0]  fifo_op [DEPTH];
+    logic [5:0]  fifo_write;
+    logic [5:0]  fifo_read;
+    logic [5:0]  fifo_count;
+    logic [5:0]  fifo_pending;
+    logic [5:0]  run_start;
+    logic [5:0]  run_xors;
+    logic [5:0]  run_xors_now;
+    logic [1:0]  push_number;
+    logic [5:0]  write_next;
+    logic        commit;
+    logic        discard;
+    logic        pop_op;
+
+    function automatic logic [5:0] wrap(input logic [5:0] value);
+        return (value >= 6'(DEPTH)) ? value - 6'(DEPTH) : value;
+    endfunction
+
+    assign push_number  = 2'(push_start) + 2'(new_xor);
+    assign write_next   = wrap(fifo_write + 6'(push_number));
+    assign run_xors_now = (push_start ? 6'd0 : run_xors) + 6'(new_xor);
+    assign fifo_free    = 6'(DEPTH) - fifo_count - fifo_pending;
+    assign op_valid     = fifo_count != 6'd0;
+    assign op_data      = fifo_op[fifo_read];
+    assign pop_op       = op_valid & op_ready;
+
+    always_ff @(posedge gated_clk) begin
+        if (push_start) begin
+            fifo_op[fifo_write] <= {1'b1, row4};
+            if (new_xor) begin
+                fifo_op[wrap(fifo_write + 6'd1)] <= {1'b0, pivot_row};
+            end
+        end else if (new_xor) begin
+            fifo_op[fifo_write] <= {1'b0, pivot_row};
+        end
+    end
+
+    // Peel: decided at the last token, a pivot with one XOR or more commits.
+    // Dense solve: decided by the reduction of the retiring row.
+    logic dense_wait;
+
+    always_comb begin
+        commit  = 1'b0;
+        discard = 1'b0;
+        if (~dense_phase & v4 & stage_last[4]) begin
+            if ((ctx_found[x4] | new_update) & (run_xors_now != 6'd0)) begin
+                commit = 1'b1;
+            end else begin
+                discard = 1'b1;
+            end
+        end else if (dense_phase & dense_wait & reduce_done) begin
+            if (reduce_independent & ((run_xors != 6'd0) | reduce_any)) begin
+                commit = 1'b1;
+            end else begin
+                discard = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_write   <= 6'd0;
+            fifo_read    <= 6'd0;
+            fifo_count   <= 6'd0;
+            fifo_pending <= 6'd0;
+            run_start    <= 6'd0;
+            run_xors     <= 6'd0;
+        end else if (clear) begin
+            fifo_write   <= 6'd0;
+            fifo_read    <= 6'd0;
+            fifo_count   <= 6'd0;
+            fifo_pending <= 6'd0;
+            run_start    <= 6'd0;
+            run_xors     <= 6'd0;
+        end else begin
+            if (push_start) begin
+                run_start <= fifo_write;
+            end
+            if (v4) begin
+                run_xors <= run_xors_now;
+            end
+            if (commit) begin
+                fifo_write   <= write_next;
+                fifo_pending <= 6'd0;
+                fifo_count   <= fifo_count + fifo_pending + 6'(push_number) - 6'(pop_op);
+            end else if (discard) begin
+                fifo_write   <= push_start ? fifo_write : run_start;
+                fifo_pending <= 6'd0;
+                fifo_count   <= fifo_count - 6'(pop_op);
+            end else begin
+                fifo_write   <= write_next;
+                fifo_pending <= fifo_pending + 6'(push_number);
+                fifo_count   <= fifo_count - 6'(pop_op);
+            end
+            if (pop_op) begin
+                fifo_read <= wrap(fifo_read + 6'd1);
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Retirement of the older context
+    // -------------------------------------------------------------------------
+
+    assign retire_ready = ctx_busy[older] & ctx_tokens[older] & (ctx_reads[older] == 4'd0)
+                        & ~ctx_deferred[older] & ~(mask_return & (return_ctx[2] == older));
+    assign retire_write = retire_ready & ~dense_phase & ctx_found[older];
+    assign retire       = retire_ready & (~dense_phase | ctx_decided[older]);
+
+    // -------------------------------------------------------------------------
+    // Context and tokenizer control
+    // -------------------------------------------------------------------------
+
+    assign accept_pick = pick_valid & pick_ready;
+
+    logic ctx_here [2];
+    logic ctx_back [2];
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            ctx_here[i] = v4 & (x4 == 1'(i));
+            ctx_back[i] = mask_return & (return_ctx[2] == 1'(i));
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older            <= 1'b0;
+            tokenizing       <= 1'b0;
+            token_ctx        <= 1'b0;
+            token_row        <= 9'd0;
+            token_source     <= SOURCE_LIST;
+            row_read_pending <= 1'b0;
+            word_wait        <= 1'b0;
+            word_loaded      <= 1'b0;
+            word_index       <= 3'd0;
+            gen_request      <= 1'b0;
+            ldpc_start       <= 1'b0;
+            link_valid       <= 1'b0;
+            link_row         <= 9'd0;
+            link_next        <= 9'd0;
+            for (int i = 0; i < 2; i++) begin
+                ctx_busy[i]     <= 1'b0;
+                ctx_row[i]      <= 9'd0;
+                ctx_started[i]  <= 1'b0;
+                ctx_tokens[i]   <= 1'b0;
+                ctx_found[i]    <= 1'b0;
+                ctx_deferred[i] <= 1'b0;
+                ctx_reads[i]    <= 4'd0;
+                ctx_decided[i]  <= 1'b0;
+            end
+        end else if (clear) begin
+            older            <= 1'b0;
+            tokenizing       <= 1'b0;
+            row_read_pending <= 1'b0;
+            word_wait        <= 1'b0;
+            word_loaded      <= 1'b0;
+            gen_request      <= 1'b0;
+            ldpc_start       <= 1'b0;
+            link_valid       <= 1'b0;
+            for (int i = 0; i < 2; i++) begin
+                ctx_busy[i] <= 1'b0;
+            end
+        end else begin
+            ldpc_start <= 1'b0;
+            link_valid <= 1'b0;
+
+            // Pick acceptance
+            if (accept_pick) begin
+                tokenizing  <= 1'b1;
+                token_ctx   <= alloc;
+                token_row   <= pick_row;
+                word_index  <= 3'd0;
+                word_loaded <= 1'b0;
+                if (pick_row < 9'(s_rows)) begin
+                    token_source <= SOURCE_LDPC;
+                    ldpc_start   <= 1'b1;
+                end else if (pick_row < 9'(s_rows) + 9'(h_rows)) begin
+                    token_source <= SOURCE_GEN;
+                    gen_request  <= 1'b1;
+                end else begin
+                    token_source     <= SOURCE_LIST;
+                    row_read_pending <= 1'b1;
+                end
+            end
+
+            // Row word and generator request
+            if (row_read_grant) begin
+                row_read_pending <= 1'b0;
+                word_wait        <= 1'b1;
+            end
+            if (gen_request & tg_req_ready) begin
+                gen_request <= 1'b0;
+            end
+            if (word_return & word_wait) begin
+                word_wait   <= 1'b0;
+                word_loaded <= 1'b1;
+                link_valid  <= 1'b1;
+                link_row    <= token_row;
+                link_next   <= list_rdata[62:54];
+            end
+
+            // Token issue
+            if (token_take) begin
+                word_index <= word_index + 3'd1;
+                if (token_last) begin
+                    tokenizing  <= 1'b0;
+                    word_loaded <= 1'b0;
+                end
+            end
+
+            // Per-context state
+            for (int i = 0; i < 2; i++) begin
+                if (accept_pick & (alloc == 1'(i))) begin
+                    ctx_busy[i]     <= 1'b1;
+                    ctx_row[i]      <= pick_row;
+                    ctx_started[i]  <= 1'b0;
+                    ctx_tokens[i]   <= 1'b0;
+                    ctx_found[i]    <= 1'b0;
+                    ctx_deferred[i] <= 1'b0;
+                    ctx_reads[i]    <= 4'd0;
+                    ctx_decided[i]  <= 1'b0;
+                end else begin
+                    ctx_reads[i] <= ctx_reads[i] + 4'(ctx_here[i] & read_push) - 4'(ctx_back[i]);
+                    if (ctx_here[i]) begin
+                        ctx_started[i] <= 1'b1;
+                        if (stage_last[4]) begin
+                            ctx_tokens[i] <= 1'b1;
+                        end
+                        if (new_update) begin
+                            ctx_found[i] <= 1'b1;
+                        end
+                    end
+                    if (retire & (older == 1'(i))) begin
+                        ctx_busy[i] <= 1'b0;
+                    end
+                    if (retire & (older != 1'(i))) begin
+                        ctx_deferred[i] <= 1'b0;
+                    end else if (ctx_here[i] & deferred_now) begin
+                        ctx_deferred[i] <= 1'b1;
+                    end
+                    if (dense_wait & reduce_done & (older == 1'(i))) begin
+                        ctx_decided[i] <= 1'b1;
+                    end
+                end
+            end
+            if (retire) begin
+                older <= younger;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Mask accumulation
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge gated_clk) begin
+        for (int i = 0; i < 2; i++) begin
+            logic [63:0] value;
+            value = ctx_mask[i];
+            if (accept_pick & (alloc == 1'(i))) begin
+                value = 64'd0;
+            end
+            if (v4 & (x4 == 1'(i)) & is_inactive) begin
+                value[inactive_index] = ~value[inactive_index];
+            end
+            if (new_inactivation & (x4 == 1'(i))) begin
+                value[inact_count[5:0]] = ~value[inact_count[5:0]];
+            end
+            if (mask_return & (return_ctx[2] == 1'(i))) begin
+                value = value ^ list_rdata;
+            end
+            if (retire & (older != 1'(i)) & (ctx_deferred[i] | (deferred_now & (x4 == 1'(i))))) begin
+                value = value ^ ctx_mask[older];
+            end
+            ctx_mask[i] <= value;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (word_return & word_wait) begin
+            for (int i = 0; i < 7; i++) begin
+                word_slot[i] <= list_rdata[9*i +: 9];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Final inactivation sweep
+    // -------------------------------------------------------------------------
+
+    // Every column still active is inactivated in ascending order. A lane
+    // holds 64 consecutive columns, so the sweep reads one lane's words in
+    // order and skips lanes whose active count is zero.
+    logic [2:0]  sweep_lane;
+    logic [5:0]  sweep_word;
+    logic        sweep_words_done;
+    logic        sweep_back [3];
+    logic [5:0]  sweep_addr [3];
+    logic [9:0]  sweep_status;
+    logic        sweep_hit;
+    logic [6:0]  lane_count [6];
+    logic        lane_empty;
+
+    assign sweep_status = status_rdata[10 * sweep_lane +: 10];
+    assign sweep_hit    = sweep_back[2] & (sweep_status[9:8] == 2'b00) & ~lane_empty;
+    assign lane_empty   = lane_count[sweep_lane] == 7'd0;
+    assign sweep_issue  = sweep_active & ~update_pending & ~lane_empty & ~sweep_words_done;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_active     <= 1'b0;
+            sweep_lane       <= 3'd0;
+            sweep_word       <= 6'd0;
+            sweep_words_done <= 1'b0;
+            sweep_done       <= 1'b0;
+            for (int i = 0; i < 3; i++) begin
+                sweep_back[i] <= 1'b0;
+                sweep_addr[i] <= 6'd0;
+            end
+        end else if (clear) begin
+            sweep_active <= 1'b0;
+            sweep_done   <= 1'b0;
+            for (int i = 0; i < 3; i++) begin
+                sweep_back[i] <= 1'b0;
+            end
+        end else begin
+            sweep_done    <= 1'b0;
+            sweep_back[0] <= sweep_issue;
+            sweep_back[1] <= sweep_back[0];
+            sweep_back[2] <= sweep_back[1];
+            sweep_addr[0] <= sweep_word;
+            sweep_addr[1] <= sweep_addr[0];
+            sweep_addr[2] <= sweep_addr[1];
+            if (sweep_start) begin
+                sweep_active     <= 1'b1;
+                sweep_lane       <= 3'd0;
+                sweep_word       <= 6'd0;
+                sweep_words_done <= 1'b0;
+            end else if (sweep_active) begin
+                if (sweep_issue) begin
+                    sweep_word <= sweep_word + 6'd1;
+                    if (sweep_word == 6'd63) begin
+                        sweep_words_done <= 1'b1;
+                    end
+                end else if (~sweep_back[0] & ~sweep_back[1] & ~sweep_back[2] & ~update_pending) begin
+                    sweep_word       <= 6'd0;
+                    sweep_words_done <= 1'b0;
+                    if (sweep_lane == 3'd5) begin
+                        sweep_active <= 1'b0;
+                        sweep_done   <= 1'b1;
+                    end else begin
+                        sweep_lane <= sweep_lane + 3'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Status updates, inactivation count, lane counts
+    // -------------------------------------------------------------------------
+
+    logic       any_update;
+    logic       any_inactivation;
+    logic [8:0] update_column;
+    logic [9:0] any_value;
+
+    assign any_update       = new_update | sweep_hit;
+    assign any_inactivation = new_inactivation | sweep_hit;
+    assign update_column    = sweep_hit ? {sweep_lane, sweep_addr[2]} : c4;
+    assign any_value        = sweep_hit ? inactive_status(inact_count[5:0]) : new_value;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_pending <= 1'b0;
+            update_addr    <= 6'd0;
+            update_lane    <= 3'd0;
+            update_value   <= 10'd0;
+            inact_count    <= 7'd0;
+            limit_error    <= 1'b0;
+            for (int i = 0; i < 4; i++) begin
+                log_valid[i]  <= 1'b0;
+                log_column[i] <= 9'd0;
+                log_value[i]  <= 10'd0;
+            end
+            for (int i = 0; i < 6; i++) begin
+                lane_count[i] <= 7'd0;
+            end
+        end else if (clear) begin
+            update_pending <= 1'b0;
+            inact_count    <= 7'd0;
+            limit_error    <= 1'b0;
+            for (int i = 0; i < 4; i++) begin
+                log_valid[i] <= 1'b0;
+            end
+            for (int i = 0; i < 6; i++) begin
+                lane_count[i] <= (l_cols >= 9'(64 * (i + 1))) ? 7'd64
+                               : (l_cols > 9'(64 * i)) ? 7'(l_cols - 9'(64 * i)) : 7'd0;
+            end
+        end else begin
+            limit_error    <= 1'b0;
+            update_pending <= any_update;
+            if (any_update) begin
+                update_addr  <= update_column[5:0];
+                update_lane  <= update_column[8:6];
+                update_value <= any_value;
+                lane_count[update_column[8:6]] <= lane_count[update_column[8:6]] - 7'd1;
+            end
+            if (any_inactivation) begin
+                if (inact_count == 7'd64) begin
+                    limit_error <= 1'b1;
+                end else begin
+                    inact_count <= inact_count + 7'd1;
+                end
+            end
+            log_valid[0]  <= new_update;
+            log_column[0] <= c4;
+            log_value[0]  <= new_value;
+            for (int i = 1; i < 4; i++) begin
+                log_valid[i]  <= log_valid[i-1];
+                log_column[i] <= log_column[i-1];
+                log_value[i]  <= log_value[i-1];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Mask read queue pointers
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head  <= 3'd0;
+            queue_tail  <= 3'd0;
+            queue_count <= 4'd0;
+        end else if (clear) begin
+            queue_head  <= 3'd0;
+            queue_tail  <= 3'd0;
+            queue_count <= 4'd0;
+        end else begin
+            if (read_push) begin
+                queue_tail <= queue_tail + 3'd1;
+            end
+            if (queue_pop) begin
+                queue_head <= queue_head + 3'd1;
+            end
+            queue_count <= queue_count + 4'(read_push) - 4'(queue_pop);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Retirement report and dense solve hand-off
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_valid    <= 1'b0;
+            done_row      <= 9'd0;
+            done_pivot    <= 1'b0;
+            done_masked   <= 1'b0;
+            reduce_start  <= 1'b0;
+            dense_wait    <= 1'b0;
+            dense_decided <= 1'b0;
+            dense_emit    <= 1'b0;
+        end else if (clear) begin
+            done_valid    <= 1'b0;
+            reduce_start  <= 1'b0;
+            dense_wait    <= 1'b0;
+            dense_decided <= 1'b0;
+            dense_emit    <= 1'b0;
+        end else begin
+            done_valid    <= retire & ~dense_phase;
+            reduce_start  <= 1'b0;
+            dense_decided <= 1'b0;
+            dense_emit    <= 1'b0;
+            if (retire) begin
+                done_row    <= ctx_row[older];
+                done_pivot  <= ctx_found[older];
+                done_masked <= ctx_mask[older] != 64'd0;
+            end
+            if (dense_phase & retire_ready & ~ctx_decided[older] & ~dense_wait & ~reduce_start) begin
+                reduce_start <= 1'b1;
+                dense_wait   <= 1'b1;
+            end
+            if (dense_wait & reduce_done) begin
+                dense_wait    <= 1'b0;
+                dense_decided <= 1'b1;
+                dense_emit    <= reduce_independent & reduce_any;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Status port
+    // -------------------------------------------------------------------------
+
+    always_comb begin
+        status_req   = update_pending | sweep_issue | token_take;
+        status_write = update_pending;
+        status_wdata = {4'd0, {6{update_value}}};
+        status_wmask = lane_mask(update_lane);
+        if (update_pending) begin
+            status_addr = update_addr;
+        end else if (sweep_issue) begin
+            status_addr = sweep_word;
+        end else begin
+            status_addr = token_column[5:0];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Outputs
+    // -------------------------------------------------------------------------
+
+    assign walk_push   = new_update;
+    assign walk_column = c4;
+    assign walk_row    = row4;
+    assign walk_listed = status[7];
+    assign reduce_mask = ctx_mask[older];
+
+    assign pick_ready = ~ctx_busy[alloc] & ~tokenizing & ~sweep_active
+                      & ~(dense_phase & (ctx_busy[0] | ctx_busy[1]));
+
+    always_comb begin
+        columns_left = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+            if (lane_count[i] != 7'd0) begin
+                columns_left = 1'b1;
+            end
+        end
+    end
+
+    assign busy   = ctx_busy[0] | ctx_busy[1] | tokenizing | update_pending | (fifo_count != 6'd0)
+                  | (fifo_pending != 6'd0) | sweep_active | dense_wait | sweep_start;
+    assign active = clear | busy | pick_valid | dense_phase;
+
+endmodule

@@ -1,0 +1,1998 @@
+// =============================================================================
+// fcd_peel_sched.sv    Peeling scheduler, schedule writer and address service
+// =============================================================================
+
+module fcd_peel_sched (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+
+    input  logic        cfg_mode,
+    input  logic [8:0]  cfg_k,
+    input  logic [9:0]  cfg_num_rx,
+    input  logic [5:0]  s_rows,
+    input  logic [5:0]  h_rows,
+    input  logic [8:0]  l_cols,
+
+    input  logic        sched_start,
+    output logic        sched_done,
+    output logic        sched_error,
+    output logic [3:0]  sched_error_code,
+    output logic [6:0]  inact_count,
+    output logic [10:0] sched_words,
+
+    input  logic        id_valid,
+    output logic        id_ready,
+    input  logic [15:0] id_value,
+
+    output logic        tg_req_valid,
+    input  logic        tg_req_ready,
+    output logic [1:0]  tg_req_kind,
+    output logic [15:0] tg_req_index,
+    input  logic        tg_col_valid,
+    output logic        tg_col_ready,
+    input  logic [8:0]  tg_col,
+    input  logic        tg_col_last,
+
+    input  logic        ax_req_valid,
+    output logic        ax_req_ready,
+    input  logic        ax_req_kind,
+    input  logic [8:0]  ax_req_row,
+    input  logic [15:0] ax_req_id,
+    output logic        ax_addr_valid,
+    input  logic        ax_addr_ready,
+    output logic [8:0]  ax_addr,
+    output logic        ax_addr_last,
+
+    output logic        sw_valid,
+    output logic [9:0]  sw_addr,
+    output logic [63:0] sw_data
+);
+
+    localparam logic [8:0] NONE          = 9'd511;
+    localparam logic [8:0] ORDER_BASE    = 9'd460;
+    localparam logic [8:0] ENTRY_BASE    = 9'd448;
+    localparam logic [9:0] OP_MASK       = 10'h1FF;
+    localparam logic [9:0] OP_END        = 10'h3FF;
+
+    localparam logic [3:0] CODE_INACT    = 4'd4;
+    localparam logic [3:0] CODE_RANK     = 4'd5;
+    localparam logic [3:0] CODE_OVERFLOW = 4'd6;
+    localparam logic [3:0] CODE_ADJ      = 4'd7;
+
+    // Row-degree store word: [15:7] build tail, ripple link, column map or
+    // dense pivot entry by phase, [6:4] build fill, [3] pivot, [2:0] degree.
+    localparam logic [15:0] FIELD_LINK   = 16'hFF80;
+    localparam logic [15:0] FIELD_FILL   = 16'h0070;
+    localparam logic [15:0] FIELD_BUILD  = 16'hFFF0;
+    localparam logic [15:0] FIELD_ROW    = 16'h000F;
+    localparam logic [15:0] FIELD_PIVOT  = 16'h0008;
+    localparam logic [15:0] FIELD_DEGREE = 16'h0007;
+
+    // -------------------------------------------------------------------------
+    // Block configuration
+    // -------------------------------------------------------------------------
+
+    logic [8:0] k;
+    logic [9:0] n;
+    logic [5:0] s;
+    logic [5:0] h;
+    logic [8:0] l;
+    logic       wide;
+    logic [8:0] first_received;
+    logic [8:0] last_received;
+
+    always_ff @(posedge clk) begin
+        if (sched_start) begin
+            k <= cfg_k;
+            n <= cfg_num_rx;
+            s <= s_rows;
+            h <= h_rows;
+            l <= l_cols;
+        end
+    end
+
+    assign wide           = s[5];
+    assign first_received = 9'(s) + 9'(h);
+    assign last_received  = first_received + 9'(n) - 9'd1;
+
+    // -------------------------------------------------------------------------
+    // Phases
+    // -------------------------------------------------------------------------
+
+    typedef enum logic [3:0] {
+        IDLE,
+        INIT,
+        BUILD,
+        PEEL,
+        SWEEP,
+        COPY,
+        DENSE,
+        BACK,
+        SUBST,
+        FINISH,
+        MAP,
+        SERVICE
+    } phase_t;
+
+    phase_t phase;
+    logic   clear;
+    logic   fail;
+    logic   [3:0] fail_code;
+
+    assign clear = sched_start;
+
+    // Signals used ahead of their sections
+    logic        op_path_busy;
+    logic        op_path_busy_front;
+    logic        writer_flushed_seen;
+    logic        solver_emit_done;
+    logic        subst_read;
+    logic        subst_arrive;
+    logic        subst_emit;
+    logic        map_word_request;
+    logic [8:0]  front_pick_row_latched;
+
+    // -------------------------------------------------------------------------
+    // Adjacency and row-degree stores
+    // -------------------------------------------------------------------------
+
+    logic        list_en,   list_en_next;
+    logic        list_we,   list_we_next;
+    logic [8:0]  list_addr, list_addr_next;
+    logic [63:0] list_data, list_data_next;
+    logic [63:0] list_mask, list_mask_next;
+    logic [63:0] list_rdata;
+
+    logic        cols_en,   cols_en_next;
+    logic        cols_we,   cols_we_next;
+    logic [8:0]  cols_addr, cols_addr_next;
+    logic [63:0] cols_data, cols_data_next;
+    logic [63:0] cols_mask, cols_mask_next;
+    logic [63:0] cols_rdata;
+
+    logic        a_en,   a_en_next;
+    logic        a_we,   a_we_next;
+    logic [8:0]  a_addr, a_addr_next;
+    logic [15:0] a_data, a_data_next;
+    logic [15:0] a_mask, a_mask_next;
+    logic [15:0] a_rdata;
+
+    logic        b_en,   b_en_next;
+    logic        b_we,   b_we_next;
+    logic [8:0]  b_addr, b_addr_next;
+    logic [15:0] b_data, b_data_next;
+    logic [15:0] b_mask, b_mask_next;
+    logic [15:0] b_rdata;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            list_en <= 1'b0;
+            cols_en <= 1'b0;
+            a_en    <= 1'b0;
+            b_en    <= 1'b0;
+        end else begin
+            list_en <= list_en_next;
+            cols_en <= cols_en_next;
+            a_en    <= a_en_next;
+            b_en    <= b_en_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        list_we   <= list_we_next;
+        list_addr <= list_addr_next;
+        list_data <= list_data_next;
+        list_mask <= list_mask_next;
+        cols_we   <= cols_we_next;
+        cols_addr <= cols_addr_next;
+        cols_data <= cols_data_next;
+        cols_mask <= cols_mask_next;
+        a_we      <= a_we_next;
+        a_addr    <= a_addr_next;
+        a_data    <= a_data_next;
+        a_mask    <= a_mask_next;
+        b_we      <= b_we_next;
+        b_addr    <= b_addr_next;
+        b_data    <= b_data_next;
+        b_mask    <= b_mask_next;
+    end
+
+    fcd_sram_1p512x64 u_row_list (
+        .clk   (clk),
+        .en    (list_en),
+        .write (list_we),
+        .addr  (list_addr),
+        .wdata (list_data),
+        .wmask (list_mask),
+        .rdata (list_rdata)
+    );
+
+    fcd_sram_1p512x64 u_column_list (
+        .clk   (clk),
+        .en    (cols_en),
+        .write (cols_we),
+        .addr  (cols_addr),
+        .wdata (cols_data),
+        .wmask (cols_mask),
+        .rdata (cols_rdata)
+    );
+
+    fcd_sram_2p512x16 u_row_degree (
+        .clk     (clk),
+        .a_en    (a_en),
+        .a_write (a_we),
+        .a_addr  (a_addr),
+        .a_wdata (a_data),
+        .a_wmask (a_mask),
+        .a_rdata (a_rdata),
+        .b_en    (b_en),
+        .b_write (b_we),
+        .b_addr  (b_addr),
+        .b_wdata (b_data),
+        .b_wmask (b_mask),
+        .b_rdata (b_rdata)
+    );
+
+    // -------------------------------------------------------------------------
+    // Dense solver (owns the dense store)
+    // -------------------------------------------------------------------------
+
+    logic        raw_select;
+    logic        raw_en;
+    logic        raw_write;
+    logic [5:0]  raw_addr;
+    logic [63:0] raw_wdata;
+    logic [63:0] raw_wmask;
+    logic [63:0] raw_rdata;
+    logic        reduce_start;
+    logic [63:0] reduce_mask;
+    logic        reduce_done;
+    logic        reduce_independent;
+    logic        reduce_any;
+    logic [5:0]  reduce_pivot;
+    logic        emit_start;
+    logic        back_start;
+    logic        solver_op_valid;
+    logic        solver_op_ready;
+    logic        solver_op_first;
+    logic [5:0]  solver_op_index;
+    logic        solver_op_end;
+    logic [6:0]  pivot_count;
+
+    assign raw_select = (phase == INIT) | (phase == BUILD) | (phase == PEEL) | (phase == SWEEP) | (phase == COPY);
+
+    fcd_dense_solver u_dense_solver (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_mode          (scan_mode),
+        .clear              (clear),
+        .raw_select         (raw_select),
+        .raw_en             (raw_en),
+        .raw_write          (raw_write),
+        .raw_addr           (raw_addr),
+        .raw_wdata          (raw_wdata),
+        .raw_wmask          (raw_wmask),
+        .raw_rdata          (raw_rdata),
+        .reduce_start       (reduce_start),
+        .reduce_mask        (reduce_mask),
+        .reduce_done        (reduce_done),
+        .reduce_independent (reduce_independent),
+        .reduce_any         (reduce_any),
+        .reduce_pivot       (reduce_pivot),
+        .emit_start         (emit_start),
+        .back_start         (back_start),
+        .op_valid           (solver_op_valid),
+        .op_ready           (solver_op_ready),
+        .op_first           (solver_op_first),
+        .op_index           (solver_op_index),
+        .op_end             (solver_op_end),
+        .pivot_count        (pivot_count)
+    );
+
+    // -------------------------------------------------------------------------
+    // Initialisation
+    // -------------------------------------------------------------------------
+
+    // Column fill counts of the build are cleared on both row-degree ports;
+    // the dense store is cleared to all-active statuses.
+    logic [8:0] init_column;
+    logic [6:0] init_word;
+    logic       init_columns_done;
+    logic       init_words_done;
+    logic       walk_ldpc_ready;
+
+    assign init_columns_done = init_column >= l;
+    assign init_words_done   = init_word[6];
+
+    // -------------------------------------------------------------------------
+    // Build: ID buffer and tuple generator requests
+    // -------------------------------------------------------------------------
+
+    logic [15:0] id_buffer [2];
+    logic [1:0]  id_count;
+    logic        id_head;
+    logic [9:0]  ids_taken;
+    logic        id_take;
+    logic        build_request;
+    logic        requesting;
+
+    assign requesting    = (phase == INIT) | (phase == BUILD);
+    assign id_ready      = requesting & (id_count != 2'd2) & (ids_taken < n);
+    assign id_take       = id_valid & id_ready;
+    assign build_request = requesting & (id_count != 2'd0);
+
+    always_ff @(posedge clk) begin
+        if (id_take) begin
+            id_buffer[id_head ^ id_count[0]] <= id_value;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Build: list appends
+    // -------------------------------------------------------------------------
+
+    // Column c's received rows start in word c (six slots and a link); more
+    // words are taken from a free pointer above the columns and below the
+    // pivot order area.
+    logic        append;
+    logic        append_stage [1:3];
+    logic [8:0]  append_column [1:3];
+    logic [8:0]  append_row    [1:3];
+    logic [2:0]  append_flight;
+    logic [8:0]  build_row;
+    logic [2:0]  build_slot;
+    logic [8:0]  row_slot [7];
+    logic [9:0]  rows_done;
+    logic [8:0]  free_word;
+    logic        recent_valid  [3];
+    logic [8:0]  recent_column [3];
+    logic [11:0] recent_info   [3];
+    logic [11:0] info;
+    logic [11:0] info_next;
+    logic        adj_overflow;
+
+    // Column list write queue: a new word holding one row, one more row in
+    // a word, or the link to a new word
+    typedef struct packed {
+        logic [8:0] addr;
+        logic       full;
+        logic       link;
+        logic [2:0] slot;
+        logic [8:0] value;
+    } list_write_t;
+
+    list_write_t cols_queue [8];
+    logic [2:0]  cols_queue_head;
+    logic [2:0]  cols_queue_tail;
+    logic [3:0]  cols_queue_count;
+    logic        cols_queue_push;
+    logic        cols_queue_pop;
+    list_write_t cols_queue_entry;
+    list_write_t cols_queue_extra;
+    logic        cols_queue_two;
+    list_write_t cols_queue_out;
+
+    // Row word and degree-one chain writes
+    logic [63:0] list_queue_data [4];
+    logic [63:0] list_queue_mask [4];
+    logic [8:0]  list_queue_addr [4];
+    logic [1:0]  list_queue_head;
+    logic [1:0]  list_queue_tail;
+    logic [2:0]  list_queue_count;
+    logic        list_queue_pop;
+
+    // Received row state writes
+    logic [8:0]  state_queue_row    [4];
+    logic [2:0]  state_queue_degree [4];
+    logic [1:0]  state_queue_head;
+    logic [1:0]  state_queue_tail;
+    logic [2:0]  state_queue_count;
+    logic        state_queue_push;
+    logic        state_queue_pop_a;
+    logic        state_queue_pop_b;
+
+    logic [8:0]  chain_head;
+    logic [8:0]  chain_tail;
+    logic [9:0]  chain_count;
+
+    logic        select_init_valid;
+    logic [8:0]  select_init_row;
+    logic [2:0]  select_init_degree;
+
+    logic        append_ready;
+    logic        row_last;
+    logic        build_done;
+
+    assign append_flight = 3'(append_stage[1]) + 3'(append_stage[2]) + 3'(append_stage[3]);
+    assign append_ready  = (phase == BUILD)
+                         & (4'(cols_queue_count) + 4'(2 * append_flight) <= 4'd6)
+                         & (list_queue_count <= 3'd2)
+                         & (state_queue_count <= 3'd2);
+    assign append        = append_ready & tg_col_valid;
+    assign row_last      = append & tg_col_last;
+
+    always_comb begin
+        info = a_rdata[15:4];
+        for (int i = 2; i >= 0; i--) begin
+            if (recent_valid[i] & (recent_column[i] == append_column[3])) begin
+                info = recent_info[i];
+            end
+        end
+    end
+
+    // info = {tail[8:0], fill[2:0]}; fill 0 is an empty column
+    always_comb begin
+        cols_queue_entry.addr  = info[11:3];
+        cols_queue_entry.full  = 1'b0;
+        cols_queue_entry.link  = 1'b0;
+        cols_queue_entry.slot  = info[2:0];
+        cols_queue_entry.value = append_row[3];
+        cols_queue_extra.addr  = free_word;
+        cols_queue_extra.full  = 1'b1;
+        cols_queue_extra.link  = 1'b0;
+        cols_queue_extra.slot  = 3'd0;
+        cols_queue_extra.value = append_row[3];
+        cols_queue_two         = 1'b0;
+        info_next              = {info[11:3], info[2:0] + 3'd1};
+        adj_overflow           = 1'b0;
+        if (info[2:0] == 3'd0) begin
+            cols_queue_entry.addr = append_column[3];
+            cols_queue_entry.full = 1'b1;
+            cols_queue_entry.slot = 3'd0;
+            info_next             = {append_column[3], 3'd1};
+        end else if (info[2:0] == 3'd6) begin
+            cols_queue_entry.link  = 1'b1;
+            cols_queue_entry.value = free_word;
+            cols_queue_two         = 1'b1;
+            info_next              = {free_word, 3'd1};
+            adj_overflow           = append_stage[3] & (free_word >= ORDER_BASE);
+        end
+    end
+
+    assign cols_queue_push = append_stage[3] & ~adj_overflow;
+
+    always_ff @(posedge clk) begin
+        append_column[1] <= tg_col;
+        append_row[1]    <= build_row;
+        for (int i = 2; i <= 3; i++) begin
+            append_column[i] <= append_column[i-1];
+            append_row[i]    <= append_row[i-1];
+        end
+        if (cols_queue_push) begin
+            cols_queue[cols_queue_tail] <= cols_queue_entry;
+            if (cols_queue_two) begin
+                cols_queue[cols_queue_tail + 3'd1] <= cols_queue_extra;
+            end
+        end
+        if (append) begin
+            row_slot[build_slot] <= tg_col;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Build control
+    // -------------------------------------------------------------------------
+
+    logic [63:0] row_word;
+
+    always_comb begin
+        row_word = {1'b0, {7{NONE}}};
+        for (int i = 0; i < 7; i++) begin
+            if (3'(i) < build_slot) begin
+                row_word[9*i +: 9] = row_slot[i];
+            end
+        end
+        row_word[9*build_slot +: 9] = tg_col;
+    end
+
+    assign state_queue_push = row_last;
+
+    logic       chain_link;
+    logic [2:0] list_pushes;
+
+    assign chain_link  = row_last & (build_slot == 3'd0) & (chain_count != 10'd0);
+    assign list_pushes = 3'(row_last) + 3'(chain_link);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            id_count          <= 2'd0;
+            id_head           <= 1'b0;
+            ids_taken         <= 10'd0;
+            for (int i = 1; i <= 3; i++) begin
+                append_stage[i] <= 1'b0;
+            end
+            build_row         <= 9'd0;
+            build_slot        <= 3'd0;
+            rows_done         <= 10'd0;
+            free_word         <= 9'd0;
+            for (int i = 0; i < 3; i++) begin
+                recent_valid[i]  <= 1'b0;
+                recent_column[i] <= 9'd0;
+                recent_info[i]   <= 12'd0;
+            end
+            cols_queue_head   <= 3'd0;
+            cols_queue_tail   <= 3'd0;
+            cols_queue_count  <= 4'd0;
+            list_queue_head   <= 2'd0;
+            list_queue_tail   <= 2'd0;
+            list_queue_count  <= 3'd0;
+            state_queue_head  <= 2'd0;
+            state_queue_tail  <= 2'd0;
+            state_queue_count <= 3'd0;
+            chain_head        <= 9'd0;
+            chain_tail        <= 9'd0;
+            chain_count       <= 10'd0;
+            select_init_valid <= 1'b0;
+            select_init_row   <= 9'd0;
+            select_init_degree <= 3'd0;
+        end else if (clear) begin
+            id_count          <= 2'd0;
+            id_head           <= 1'b0;
+            ids_taken         <= 10'd0;
+            for (int i = 1; i <= 3; i++) begin
+                append_stage[i] <= 1'b0;
+            end
+            build_row         <= 9'(s_rows) + 9'(h_rows);
+            build_slot        <= 3'd0;
+            rows_done         <= 10'd0;
+            free_word         <= l_cols;
+            for (int i = 0; i < 3; i++) begin
+                recent_valid[i] <= 1'b0;
+            end
+            cols_queue_head   <= 3'd0;
+            cols_queue_tail   <= 3'd0;
+            cols_queue_count  <= 4'd0;
+            list_queue_head   <= 2'd0;
+            list_queue_tail   <= 2'd0;
+            list_queue_count  <= 3'd0;
+            state_queue_head  <= 2'd0;
+            state_queue_tail  <= 2'd0;
+            state_queue_count <= 3'd0;
+            chain_count       <= 10'd0;
+            select_init_valid <= 1'b0;
+        end else begin
+            // IDs
+            id_count <= id_count + 2'(id_take) - 2'(build_request & tg_req_ready);
+            if (build_request & tg_req_ready) begin
+                id_head <= ~id_head;
+            end
+            if (id_take) begin
+                ids_taken <= ids_taken + 10'd1;
+            end
+
+            // Append pipeline
+            append_stage[1] <= append;
+            append_stage[2] <= append_stage[1];
+            append_stage[3] <= append_stage[2];
+            recent_valid[0]  <= append_stage[3];
+            recent_column[0] <= append_column[3];
+            recent_info[0]   <= info_next;
+            for (int i = 1; i < 3; i++) begin
+                recent_valid[i]  <= recent_valid[i-1];
+                recent_column[i] <= recent_column[i-1];
+                recent_info[i]   <= recent_info[i-1];
+            end
+            if (append_stage[3] & cols_queue_two) begin
+                free_word <= free_word + 9'd1;
+            end
+
+            // Row completion
+            select_init_valid <= 1'b0;
+            if (append) begin
+                build_slot <= build_slot + 3'd1;
+            end
+            if (row_last) begin
+                build_slot <= 3'd0;
+                build_row  <= build_row + 9'd1;
+                rows_done  <= rows_done + 10'd1;
+                if (build_slot != 3'd0) begin
+                    select_init_valid  <= 1'b1;
+                    select_init_row    <= build_row;
+                    select_init_degree <= build_slot + 3'd1;
+                end else begin
+                    chain_count <= chain_count + 10'd1;
+                    chain_tail  <= build_row;
+                    if (chain_count == 10'd0) begin
+                        chain_head <= build_row;
+                    end
+                end
+            end
+
+            // Queues
+            cols_queue_count <= cols_queue_count + 4'(cols_queue_push) + 4'(cols_queue_push & cols_queue_two)
+                              - 4'(cols_queue_pop);
+            if (cols_queue_push) begin
+                cols_queue_tail <= cols_queue_tail + 3'd1 + 3'(cols_queue_two);
+            end
+            if (cols_queue_pop) begin
+                cols_queue_head <= cols_queue_head + 3'd1;
+            end
+            list_queue_count <= list_queue_count + list_pushes - 3'(list_queue_pop);
+            list_queue_tail  <= list_queue_tail + 2'(list_pushes);
+            if (list_queue_pop) begin
+                list_queue_head <= list_queue_head + 2'd1;
+            end
+            state_queue_count <= state_queue_count + 3'(state_queue_push)
+                               - 3'(state_queue_pop_a) - 3'(state_queue_pop_b);
+            if (state_queue_push) begin
+                state_queue_tail <= state_queue_tail + 2'd1;
+            end
+            state_queue_head <= state_queue_head + 2'(state_queue_pop_a) + 2'(state_queue_pop_b);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (row_last) begin
+            list_queue_addr[list_queue_tail] <= build_row;
+            list_queue_data[list_queue_tail] <= row_word;
+            list_queue_mask[list_queue_tail] <= {64{1'b1}};
+            if ((build_slot == 3'd0) & (chain_count != 10'd0)) begin
+                list_queue_addr[list_queue_tail + 2'd1] <= chain_tail;
+                list_queue_data[list_queue_tail + 2'd1] <= {1'b0, build_row, 54'd0};
+                list_queue_mask[list_queue_tail + 2'd1] <= {1'b0, {9{1'b1}}, 54'd0};
+            end
+            state_queue_row[state_queue_tail]    <= build_row;
+            state_queue_degree[state_queue_tail] <= build_slot + 3'd1;
+        end
+    end
+
+    assign build_done = (rows_done == n) & (append_flight == 3'd0) & (cols_queue_count == 4'd0)
+                      & (list_queue_count == 3'd0) & (state_queue_count == 3'd0);
+
+    // -------------------------------------------------------------------------
+    // Peeling
+    // -------------------------------------------------------------------------
+
+    logic        select_enable;
+    logic        select_scan_read;
+    logic [8:0]  select_scan_addr;
+    logic        issue_valid;
+    logic [8:0]  issue_row;
+    logic        issue_bucket;
+    logic [4:0]  issue_degree;
+    logic        exhausted;
+    logic        drained;
+
+    logic        ripple_pop;
+    logic        ripple_valid;
+    logic [8:0]  ripple_row;
+    logic        ripple_empty;
+    logic        ripple_space;
+    logic        ripple_load;
+    logic        ripple_read_req;
+    logic [8:0]  ripple_read_addr;
+    logic        ripple_read_grant;
+    logic        ripple_write_req;
+    logic [8:0]  ripple_write_addr;
+    logic [8:0]  ripple_write_data;
+    logic        ripple_write_grant;
+
+    logic        walk_push;
+    logic [8:0]  walk_column;
+    logic [8:0]  walk_row;
+    logic        walk_listed;
+    logic [3:0]  walk_space;
+    logic        walk_list_req;
+    logic [8:0]  walk_list_addr;
+    logic        walk_read;
+    logic [8:0]  walk_read_addr;
+    logic        walk_write;
+    logic [8:0]  walk_write_addr;
+    logic [2:0]  walk_wdata;
+    logic        walk_ripple_push;
+    logic [8:0]  walk_ripple_row;
+    logic        step_valid;
+    logic [8:0]  step_row;
+    logic [2:0]  step_degree;
+    logic [4:0]  ldpc_degree [32];
+    logic        walk_idle;
+
+    logic [31:0] ldpc_pivot;
+    logic [31:0] ldpc_active;
+    logic [31:0] ldpc_single;
+
+    logic        front_pick_valid;
+    logic [8:0]  front_pick_row;
+    logic        front_pick_ready;
+    logic        front_list_req;
+    logic        front_list_write;
+    logic [8:0]  front_list_addr;
+    logic [63:0] front_list_wdata;
+    logic        front_status_req;
+    logic        front_status_write;
+    logic [5:0]  front_status_addr;
+    logic [63:0] front_status_wdata;
+    logic [63:0] front_status_wmask;
+    logic [63:0] front_status_rdata;
+    logic        front_tg_req_valid;
+    logic [15:0] front_tg_req_index;
+    logic        front_tg_col_ready;
+    logic        front_op_valid;
+    logic [9:0]  front_op_data;
+    logic        front_op_ready;
+    logic        done_valid;
+    logic [8:0]  done_row;
+    logic        done_pivot;
+    logic        done_masked;
+    logic        link_valid;
+    logic [8:0]  link_row;
+    logic [8:0]  link_next;
+    logic        dense_decided;
+    logic        dense_emit;
+    logic        sweep_start;
+    logic        sweep_done;
+    logic        front_busy;
+    logic        columns_left;
+    logic        limit_error;
+    logic        dense_phase;
+
+    assign dense_phase = phase == DENSE;
+
+    always_comb begin
+        for (int i = 0; i < 32; i++) begin
+            ldpc_active[i] = (6'(i) < s) & ~ldpc_pivot[i];
+            ldpc_single[i] = (6'(i) < s) & (ldpc_degree[i] == 5'd1);
+        end
+    end
+
+    // Pivot flags of received rows wait here for a free row-degree port.
+    logic [8:0]  flag_queue [4];
+    logic [1:0]  flag_head;
+    logic [1:0]  flag_tail;
+    logic [2:0]  flag_count;
+    logic        flag_push;
+    logic        flag_pop_a;
+    logic        flag_pop_b;
+
+    assign flag_push = done_valid & done_pivot & (done_row >= first_received);
+
+    assign drained = ~front_busy & walk_idle & ripple_empty & (flag_count == 3'd0) & ~front_pick_valid;
+
+    fcd_peel_select u_select (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .clear        (clear),
+        .enable       (select_enable),
+        .hold         (1'b0),
+        .init_valid   (select_init_valid),
+        .init_row     (select_init_row),
+        .init_degree  (select_init_degree),
+        .step_valid   (step_valid),
+        .step_row     (step_row),
+        .step_degree  (step_degree),
+        .ldpc_active  (ldpc_active),
+        .ldpc_degree  (ldpc_degree),
+        .ripple_valid (ripple_valid),
+        .ripple_row   (ripple_row),
+        .ripple_pop   (ripple_pop),
+        .drained      (drained),
+        .accept       (front_pick_ready),
+        .columns_left (columns_left),
+        .scan_read    (select_scan_read),
+        .scan_addr    (select_scan_addr),
+        .scan_state   (a_rdata[3:0]),
+        .issue_valid  (issue_valid),
+        .issue_row    (issue_row),
+        .issue_bucket (issue_bucket),
+        .issue_degree (issue_degree),
+        .exhausted    (exhausted)
+    );
+
+    fcd_peel_ripple u_ripple (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .clear       (clear),
+        .load        (ripple_load),
+        .ldpc_rows   (ldpc_single),
+        .chain_head  (chain_head),
+        .chain_count (chain_count),
+        .push        (walk_ripple_push),
+        .push_row    (walk_ripple_row),
+        .space       (ripple_space),
+        .pop         (ripple_pop),
+        .head_valid  (ripple_valid),
+        .head_row    (ripple_row),
+        .empty       (ripple_empty),
+        .link_valid  (link_valid),
+        .link_row    (link_row),
+        .link_next   (link_next),
+        .read_req    (ripple_read_req),
+        .read_addr   (ripple_read_addr),
+        .read_grant  (ripple_read_grant),
+        .read_data   (a_rdata[15:7]),
+        .write_req   (ripple_write_req),
+        .write_addr  (ripple_write_addr),
+        .write_data  (ripple_write_data),
+        .write_grant (ripple_write_grant)
+    );
+
+    fcd_peel_walk u_walk (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .clear            (clear),
+        .k                (k),
+        .wide             (wide),
+        .s_rows           (s),
+        .push             (walk_push),
+        .push_column      (walk_column),
+        .push_row         (walk_row),
+        .push_listed      (walk_listed),
+        .space            (walk_space),
+        .list_req         (walk_list_req),
+        .list_addr        (walk_list_addr),
+        .list_rdata       (cols_rdata),
+        .degree_read      (walk_read),
+        .degree_read_addr (walk_read_addr),
+        .degree_rdata     (a_rdata[2:0]),
+        .degree_write     (walk_write),
+        .degree_write_addr(walk_write_addr),
+        .degree_wdata     (walk_wdata),
+        .ripple_space     (ripple_space),
+        .ripple_push      (walk_ripple_push),
+        .ripple_row       (walk_ripple_row),
+        .step_valid       (step_valid),
+        .step_row         (step_row),
+        .step_degree      (step_degree),
+        .ldpc_degree      (ldpc_degree),
+        .ldpc_ready       (walk_ldpc_ready),
+        .idle             (walk_idle)
+    );
+
+    fcd_peel_front u_front (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_mode          (scan_mode),
+        .clear              (clear),
+        .dense_phase        (dense_phase),
+        .k                  (k),
+        .wide               (wide),
+        .s_rows             (s),
+        .h_rows             (h),
+        .l_cols             (l_cols),
+        .pick_valid         (front_pick_valid),
+        .pick_row           (front_pick_row),
+        .pick_ready         (front_pick_ready),
+        .list_req           (front_list_req),
+        .list_write         (front_list_write),
+        .list_addr          (front_list_addr),
+        .list_wdata         (front_list_wdata),
+        .list_rdata         (list_rdata),
+        .status_req         (front_status_req),
+        .status_write       (front_status_write),
+        .status_addr        (front_status_addr),
+        .status_wdata       (front_status_wdata),
+        .status_wmask       (front_status_wmask),
+        .status_rdata       (front_status_rdata),
+        .tg_req_valid       (front_tg_req_valid),
+        .tg_req_ready       (tg_req_ready),
+        .tg_req_index       (front_tg_req_index),
+        .tg_col_valid       (tg_col_valid),
+        .tg_col_ready       (front_tg_col_ready),
+        .tg_col             (tg_col),
+        .tg_col_last        (tg_col_last),
+        .walk_push          (walk_push),
+        .walk_column        (walk_column),
+        .walk_row           (walk_row),
+        .walk_listed        (walk_listed),
+        .walk_space         (walk_space),
+        .op_valid           (front_op_valid),
+        .op_data            (front_op_data),
+        .op_ready           (front_op_ready),
+        .done_valid         (done_valid),
+        .done_row           (done_row),
+        .done_pivot         (done_pivot),
+        .done_masked        (done_masked),
+        .link_valid         (link_valid),
+        .link_row           (link_row),
+        .link_next          (link_next),
+        .reduce_start       (reduce_start),
+        .reduce_mask        (reduce_mask),
+        .reduce_done        (reduce_done),
+        .reduce_independent (reduce_independent),
+        .reduce_any         (reduce_any),
+        .dense_decided      (dense_decided),
+        .dense_emit         (dense_emit),
+        .sweep_start        (sweep_start),
+        .sweep_done         (sweep_done),
+        .busy               (front_busy),
+        .columns_left       (columns_left),
+        .inact_count        (inact_count),
+        .limit_error        (limit_error)
+    );
+
+    assign front_status_rdata = dense_phase ? cols_rdata : raw_rdata;
+
+    // -------------------------------------------------------------------------
+    // Pivot order of the masked pivot rows (back substitution)
+    // -------------------------------------------------------------------------
+
+    logic [8:0]  order_slot [7];
+    logic [2:0]  order_fill;
+    logic [8:0]  order_count;
+    logic [5:0]  order_word;
+    logic        order_pending;
+    logic [63:0] order_data;
+    logic [5:0]  order_pending_word;
+    logic        order_grant;
+    logic        order_flush;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order_fill         <= 3'd0;
+            order_count        <= 9'd0;
+            order_word         <= 6'd0;
+            order_pending      <= 1'b0;
+            order_pending_word <= 6'd0;
+            ldpc_pivot         <= 32'd0;
+            flag_head          <= 2'd0;
+            flag_tail          <= 2'd0;
+            flag_count         <= 3'd0;
+        end else if (clear) begin
+            order_fill    <= 3'd0;
+            order_count   <= 9'd0;
+            order_word    <= 6'd0;
+            order_pending <= 1'b0;
+            ldpc_pivot    <= 32'd0;
+            flag_head     <= 2'd0;
+            flag_tail     <= 2'd0;
+            flag_count    <= 3'd0;
+        end else begin
+            if (order_grant) begin
+                order_pending <= 1'b0;
+            end
+            if (done_valid & done_pivot & done_masked) begin
+                order_count <= order_count + 9'd1;
+                if (order_fill == 3'd6) begin
+                    order_fill         <= 3'd0;
+                    order_word         <= order_word + 6'd1;
+                    order_pending      <= 1'b1;
+                    order_pending_word <= order_word;
+                end else begin
+                    order_fill <= order_fill + 3'd1;
+                end
+            end else if (order_flush & (order_fill != 3'd0) & ~order_pending) begin
+                order_fill         <= 3'd0;
+                order_word         <= order_word + 6'd1;
+                order_pending      <= 1'b1;
+                order_pending_word <= order_word;
+            end
+            if (done_valid & done_pivot & (done_row < 9'(s))) begin
+                ldpc_pivot[done_row[4:0]] <= 1'b1;
+            end
+            flag_count <= flag_count + 3'(flag_push) - 3'(flag_pop_a) - 3'(flag_pop_b);
+            if (flag_push) begin
+                flag_tail <= flag_tail + 2'd1;
+            end
+            flag_head <= flag_head + 2'(flag_pop_a) + 2'(flag_pop_b);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (done_valid & done_pivot & done_masked) begin
+            order_slot[order_fill] <= done_row;
+            if (order_fill == 3'd6) begin
+                order_data <= {1'b0, done_row, order_slot[5], order_slot[4], order_slot[3],
+                               order_slot[2], order_slot[1], order_slot[0]};
+            end
+        end else if (order_flush & (order_fill != 3'd0) & ~order_pending) begin
+            order_data <= {1'b0, order_slot[6], order_slot[5], order_slot[4], order_slot[3],
+                           order_slot[2], order_slot[1], order_slot[0]};
+        end
+        if (flag_push) begin
+            flag_queue[flag_tail] <= done_row;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Phase sequencing
+    // -------------------------------------------------------------------------
+
+    logic [6:0]  copy_word;
+    logic        copy_back [3];
+    logic [5:0]  copy_addr [3];
+    logic        peel_end;
+    logic        rank_fail;
+    logic        dense_rows_done;
+    logic        row_busy;
+    logic        row_decided;
+    logic        emit_wait;
+    logic        solver_busy;
+    logic        back_running;
+    logic [8:0]  subst_index;
+    logic [2:0]  subst_lane;
+    logic        subst_word_valid;
+    logic        subst_wait;
+    logic [8:0]  subst_slot [7];
+    logic        finish_sent;
+    logic        writer_flush;
+    logic        writer_flushed;
+    logic        writer_overflow;
+    logic        map_done;
+    logic        sweep_running;
+
+    // Remaining rows of the dense solve
+    logic [8:0]  remain_row [4];
+    logic [1:0]  remain_head;
+    logic [1:0]  remain_tail;
+    logic [2:0]  remain_count;
+    logic [8:0]  scan_row;
+    logic        scan_done;
+    logic        scan_probe;
+    logic        scan_back [3];
+    logic [8:0]  scan_probe_row [3];
+    logic [2:0]  scan_flight;
+    logic        scan_push;
+    logic [8:0]  scan_push_row;
+    logic        remain_pop;
+
+    assign scan_flight = 3'(scan_back[0]) + 3'(scan_back[1]) + 3'(scan_back[2]);
+    assign peel_end    = (phase == PEEL) & ~columns_left & ~front_busy & walk_idle & ~front_pick_valid
+                       & (flag_count == 3'd0);
+    assign solver_busy = solver_op_valid | emit_wait;
+
+    always_comb begin
+        scan_probe    = 1'b0;
+        scan_push     = 1'b0;
+        scan_push_row = scan_row;
+        if (dense_phase & ~scan_done & (4'(remain_count) + 4'(scan_flight) < 4'd4)) begin
+            if (scan_row < first_received) begin
+                scan_push = (scan_row >= 9'(s)) | ~ldpc_pivot[scan_row[4:0]];
+            end else begin
+                scan_probe = 1'b1;
+            end
+        end
+        if (scan_back[2] & ~a_rdata[3]) begin
+            scan_push     = 1'b1;
+            scan_push_row = scan_probe_row[2];
+        end
+    end
+
+    assign dense_rows_done = scan_done & (scan_flight == 3'd0) & (remain_count == 3'd0);
+    assign rank_fail       = dense_phase & ~row_busy & (pivot_count != inact_count) & dense_rows_done;
+    assign remain_pop      = dense_phase & ~row_busy & (pivot_count != inact_count) & (remain_count != 3'd0)
+                           & front_pick_ready & ~front_op_valid;
+
+    assign front_pick_valid = (phase == PEEL) ? issue_valid : remain_pop;
+    assign front_pick_row   = (phase == PEEL) ? issue_row : remain_row[remain_head];
+
+    always_ff @(posedge clk) begin
+        if (scan_push) begin
+            remain_row[remain_tail] <= scan_push_row;
+        end
+        scan_probe_row[0] <= scan_row;
+        scan_probe_row[1] <= scan_probe_row[0];
+        scan_probe_row[2] <= scan_probe_row[1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase            <= IDLE;
+            init_column      <= 9'd0;
+            init_word        <= 7'd0;
+            ripple_load      <= 1'b0;
+            select_enable    <= 1'b0;
+            sweep_start      <= 1'b0;
+            sweep_running    <= 1'b0;
+            order_flush      <= 1'b0;
+            copy_word        <= 7'd0;
+            for (int i = 0; i < 3; i++) begin
+                copy_back[i]   <= 1'b0;
+                copy_addr[i]   <= 6'd0;
+                scan_back[i]   <= 1'b0;
+            end
+            remain_head      <= 2'd0;
+            remain_tail      <= 2'd0;
+            remain_count     <= 3'd0;
+            scan_row         <= 9'd0;
+            scan_done        <= 1'b0;
+            row_busy         <= 1'b0;
+            row_decided      <= 1'b0;
+            emit_wait        <= 1'b0;
+            emit_start       <= 1'b0;
+            back_start       <= 1'b0;
+            back_running     <= 1'b0;
+            subst_index      <= 9'd0;
+            subst_lane       <= 3'd0;
+            subst_word_valid <= 1'b0;
+            subst_wait       <= 1'b0;
+            finish_sent      <= 1'b0;
+            writer_flush     <= 1'b0;
+            sched_done       <= 1'b0;
+            sched_error      <= 1'b0;
+            sched_error_code <= 4'd0;
+        end else if (clear) begin
+            phase            <= INIT;
+            init_column      <= 9'd0;
+            init_word        <= 7'd0;
+            ripple_load      <= 1'b0;
+            select_enable    <= 1'b0;
+            sweep_start      <= 1'b0;
+            sweep_running    <= 1'b0;
+            order_flush      <= 1'b0;
+            copy_word        <= 7'd0;
+            for (int i = 0; i < 3; i++) begin
+                copy_back[i] <= 1'b0;
+                scan_back[i] <= 1'b0;
+            end
+            remain_head      <= 2'd0;
+            remain_tail      <= 2'd0;
+            remain_count     <= 3'd0;
+            scan_row         <= 9'd0;
+            scan_done        <= 1'b0;
+            row_busy         <= 1'b0;
+            row_decided      <= 1'b0;
+            emit_wait        <= 1'b0;
+            emit_start       <= 1'b0;
+            back_start       <= 1'b0;
+            back_running     <= 1'b0;
+            finish_sent      <= 1'b0;
+            writer_flush     <= 1'b0;
+            sched_done       <= 1'b0;
+            sched_error      <= 1'b0;
+            sched_error_code <= 4'd0;
+        end else begin
+            ripple_load  <= 1'b0;
+            sweep_start  <= 1'b0;
+            emit_start   <= 1'b0;
+            back_start   <= 1'b0;
+            writer_flush <= 1'b0;
+            sched_done   <= 1'b0;
+            sched_error  <= 1'b0;
+            copy_back[0] <= 1'b0;
+            copy_back[1] <= copy_back[0];
+            copy_back[2] <= copy_back[1];
+            copy_addr[1] <= copy_addr[0];
+            copy_addr[2] <= copy_addr[1];
+            scan_back[0] <= scan_probe;
+            scan_back[1] <= scan_back[0];
+            scan_back[2] <= scan_back[1];
+
+            if (fail & (phase != IDLE) & (phase != SERVICE)) begin
+                phase            <= IDLE;
+                select_enable    <= 1'b0;
+                sched_error      <= 1'b1;
+                sched_error_code <= fail_code;
+            end else begin
+                unique case (phase)
+                    INIT: begin
+                        if (~init_columns_done) begin
+                            init_column <= init_column + 9'd2;
+                        end
+                        if (~init_words_done) begin
+                            init_word <= init_word + 7'd1;
+                        end
+                        if (init_columns_done & init_words_done & walk_ldpc_ready) begin
+                            phase <= BUILD;
+                        end
+                    end
+                    BUILD: begin
+                        if (build_done) begin
+                            phase         <= PEEL;
+                            ripple_load   <= 1'b1;
+                            select_enable <= 1'b1;
+                        end
+                    end
+                    PEEL: begin
+                        if (exhausted) begin
+                            select_enable <= 1'b0;
+                            sweep_start   <= 1'b1;
+                            sweep_running <= 1'b1;
+                            phase         <= SWEEP;
+                        end else if (peel_end) begin
+                            select_enable <= 1'b0;
+                            order_flush   <= 1'b1;
+                            phase         <= COPY;
+                            copy_word     <= 7'd0;
+                        end
+                    end
+                    SWEEP: begin
+                        if (sweep_done) begin
+                            sweep_running <= 1'b0;
+                        end
+                        if (~sweep_running & ~front_busy) begin
+                            order_flush <= 1'b1;
+                            phase       <= COPY;
+                            copy_word   <= 7'd0;
+                        end
+                    end
+                    COPY: begin
+                        if (~copy_word[6]) begin
+                            copy_word    <= copy_word + 7'd1;
+                            copy_back[0] <= 1'b1;
+                            copy_addr[0] <= copy_word[5:0];
+                        end
+                        if (copy_word[6] & ~copy_back[0] & ~copy_back[1] & ~copy_back[2]
+                            & ~order_pending & (order_fill == 3'd0)) begin
+                            order_flush <= 1'b0;
+                            phase       <= DENSE;
+                            scan_row    <= 9'd0;
+                            scan_done   <= 1'b0;
+                        end
+                    end
+                    DENSE: begin
+                        // Remaining row scan
+                        if (scan_probe | (dense_phase & ~scan_done & (scan_row < first_received)
+                                          & (4'(remain_count) + 4'(scan_flight) < 4'd4))) begin
+                            scan_row <= scan_row + 9'd1;
+                            if (scan_row == last_received) begin
+                                scan_done <= 1'b1;
+                            end
+                        end
+                        remain_count <= remain_count + 3'(scan_push) - 3'(remain_pop);
+                        if (scan_push) begin
+                            remain_tail <= remain_tail + 2'd1;
+                        end
+                        if (remain_pop) begin
+                            remain_head <= remain_head + 2'd1;
+                            row_busy    <= 1'b1;
+                        end
+
+                        // One row at a time: forward part, reduction, then
+                        // its reduction ops after the forward ops have left.
+                        if (dense_decided) begin
+                            row_decided <= 1'b1;
+                            emit_wait   <= dense_emit;
+                        end
+                        if (emit_wait & ~front_op_valid & ~op_path_busy_front) begin
+                            emit_wait  <= 1'b0;
+                            emit_start <= 1'b1;
+                        end
+                        if (row_busy & row_decided & ~emit_wait & ~emit_start & solver_emit_done) begin
+                            row_busy    <= 1'b0;
+                            row_decided <= 1'b0;
+                        end
+
+                        if (~row_busy & (pivot_count == inact_count) & ~front_busy & ~op_path_busy) begin
+                            phase        <= BACK;
+                            back_start   <= 1'b1;
+                            back_running <= 1'b1;
+                        end
+                    end
+                    BACK: begin
+                        if (solver_op_valid & solver_op_end & solver_op_ready) begin
+                            back_running     <= 1'b0;
+                            phase            <= SUBST;
+                            subst_index      <= 9'd0;
+                            subst_lane       <= 3'd0;
+                            subst_word_valid <= 1'b0;
+                            subst_wait       <= 1'b0;
+                        end
+                    end
+                    SUBST: begin
+                        if (subst_index == order_count) begin
+                            phase       <= FINISH;
+                            finish_sent <= 1'b0;
+                        end else begin
+                            if (subst_read) begin
+                                subst_wait <= 1'b1;
+                            end
+                            if (subst_arrive) begin
+                                subst_wait       <= 1'b0;
+                                subst_word_valid <= 1'b1;
+                            end
+                            if (subst_emit) begin
+                                subst_index <= subst_index + 9'd1;
+                                if (subst_lane == 3'd6) begin
+                                    subst_lane       <= 3'd0;
+                                    subst_word_valid <= 1'b0;
+                                end else begin
+                                    subst_lane <= subst_lane + 3'd1;
+                                end
+                            end
+                        end
+                    end
+                    FINISH: begin
+                        if (~finish_sent) begin
+                            finish_sent <= 1'b1;
+                        end else if (~op_path_busy) begin
+                            if (~writer_flush & ~writer_flushed_seen) begin
+                                writer_flush <= 1'b1;
+                            end
+                            if (writer_flushed) begin
+                                phase <= MAP;
+                            end
+                        end
+                    end
+                    MAP: begin
+                        if (map_done) begin
+                            phase      <= SERVICE;
+                            sched_done <= 1'b1;
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Errors
+    // -------------------------------------------------------------------------
+
+    always_comb begin
+        fail      = 1'b0;
+        fail_code = CODE_ADJ;
+        if (adj_overflow) begin
+            fail      = 1'b1;
+            fail_code = CODE_ADJ;
+        end else if (limit_error) begin
+            fail      = 1'b1;
+            fail_code = CODE_INACT;
+        end else if (writer_overflow) begin
+            fail      = 1'b1;
+            fail_code = CODE_OVERFLOW;
+        end else if (rank_fail) begin
+            fail      = 1'b1;
+            fail_code = CODE_RANK;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Back substitution list reads
+    // -------------------------------------------------------------------------
+
+    logic subst_back [3];
+
+    assign subst_read   = (phase == SUBST) & (subst_index != order_count) & ~subst_word_valid & ~subst_wait;
+    assign subst_arrive = subst_back[2];
+    assign subst_emit   = (phase == SUBST) & (subst_index != order_count) & subst_word_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 3; i++) begin
+                subst_back[i] <= 1'b0;
+            end
+        end else begin
+            subst_back[0] <= subst_read;
+            subst_back[1] <= subst_back[0];
+            subst_back[2] <= subst_back[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (subst_arrive) begin
+            for (int i = 0; i < 7; i++) begin
+                subst_slot[i] <= cols_rdata[9*i +: 9];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Operation path: sources, dense pivot entry lookup, writer
+    // -------------------------------------------------------------------------
+
+    // Every op passes the same three stages so that order is kept; ops that
+    // name a dense pivot by index read its entry from the row-degree store.
+    logic        op_in_valid;
+    logic        op_in_pair;
+    logic [9:0]  op_in_first;
+    logic [9:0]  op_in_second;
+    logic        op_in_lookup;
+    logic [5:0]  op_in_index;
+    logic        path_valid  [1:3];
+    logic        path_pair   [1:3];
+    logic [9:0]  path_first  [1:3];
+    logic [9:0]  path_second [1:3];
+    logic        path_lookup [1:3];
+    logic        emit_seen;
+
+    assign front_op_ready  = (phase == PEEL) | (phase == SWEEP) | (phase == DENSE);
+    assign solver_op_ready = (phase == BACK) | (dense_phase & ~front_op_valid);
+
+    always_comb begin
+        op_in_valid  = 1'b0;
+        op_in_pair   = 1'b0;
+        op_in_first  = front_op_data;
+        op_in_second = OP_MASK;
+        op_in_lookup = 1'b0;
+        op_in_index  = solver_op_index;
+        if (front_op_valid & front_op_ready) begin
+            op_in_valid = 1'b1;
+        end else if (solver_op_valid & solver_op_ready & ~solver_op_end) begin
+            op_in_valid  = 1'b1;
+            op_in_lookup = 1'b1;
+            op_in_first  = {solver_op_first, 9'd0};
+        end else if (subst_emit) begin
+            op_in_valid  = 1'b1;
+            op_in_pair   = 1'b1;
+            op_in_first  = {1'b1, subst_slot[subst_lane]};
+            op_in_second = OP_MASK;
+        end else if ((phase == FINISH) & ~finish_sent) begin
+            op_in_valid = 1'b1;
+            op_in_first = OP_END;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 1; i <= 3; i++) begin
+                path_valid[i] <= 1'b0;
+            end
+            writer_flushed_seen <= 1'b0;
+            emit_seen           <= 1'b0;
+        end else if (clear) begin
+            for (int i = 1; i <= 3; i++) begin
+                path_valid[i] <= 1'b0;
+            end
+            writer_flushed_seen <= 1'b0;
+            emit_seen           <= 1'b0;
+        end else begin
+            path_valid[1] <= op_in_valid & (phase != IDLE);
+            path_valid[2] <= path_valid[1];
+            path_valid[3] <= path_valid[2];
+            if (writer_flush) begin
+                writer_flushed_seen <= 1'b1;
+            end
+            if (emit_start) begin
+                emit_seen <= 1'b1;
+            end else if (emit_seen & ~solver_op_valid & ~path_valid[1] & ~path_valid[2] & ~path_valid[3]) begin
+                emit_seen <= 1'b0;
+            end
+        end
+    end
+
+    assign solver_emit_done = ~emit_seen & ~emit_start & ~solver_op_valid;
+
+    always_ff @(posedge clk) begin
+        path_pair[1]   <= op_in_pair;
+        path_first[1]  <= op_in_first;
+        path_second[1] <= op_in_second;
+        path_lookup[1] <= op_in_lookup;
+        for (int i = 2; i <= 3; i++) begin
+            path_pair[i]   <= path_pair[i-1];
+            path_first[i]  <= path_first[i-1];
+            path_second[i] <= path_second[i-1];
+            path_lookup[i] <= path_lookup[i-1];
+        end
+    end
+
+    assign op_path_busy       = op_in_valid | path_valid[1] | path_valid[2] | path_valid[3];
+    assign op_path_busy_front = path_valid[1] | path_valid[2] | path_valid[3];
+
+    logic [9:0] writer_first;
+
+    assign writer_first = path_lookup[3] ? {path_first[3][9], b_rdata[15:7]} : path_first[3];
+
+    fcd_peel_writer u_writer (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .clear     (clear),
+        .op_valid  (path_valid[3]),
+        .op_pair   (path_pair[3]),
+        .op_first  (writer_first),
+        .op_second (path_second[3]),
+        .flush     (writer_flush),
+        .overflow  (writer_overflow),
+        .flushed   (writer_flushed),
+        .words     (sched_words),
+        .sw_valid  (sw_valid),
+        .sw_addr   (sw_addr),
+        .sw_data   (sw_data)
+    );
+
+    // -------------------------------------------------------------------------
+    // Column map
+    // -------------------------------------------------------------------------
+
+    // Word w of the status copy holds columns w, w+64, ... w+320. A pivot
+    // column maps to its row directly; an inactive one reads its dense
+    // pivot's entry first, so every column passes a three-stage pipe.
+    logic [6:0]  map_word;
+    logic        map_word_pending;
+    logic        map_word_valid;
+    logic [59:0] map_statuses;
+    logic [2:0]  map_lane;
+    logic        map_issue;
+    logic [8:0]  map_column;
+    logic [9:0]  map_status;
+    logic        map_back      [3];
+    logic [8:0]  map_back_column [3];
+    logic [9:0]  map_back_status [3];
+    logic        map_read_back [3];
+    logic        map_start;
+
+    assign map_start  = (phase == MAP);
+    assign map_column = {map_lane, map_word[5:0]};
+    assign map_status = map_statuses[10 * map_lane +: 10];
+    assign map_issue  = map_start & map_word_valid & (map_lane != 3'd6) & (map_column < l);
+    assign map_done   = map_start & (map_word[6] | (9'(map_word[5:0]) >= l)) & ~map_word_pending
+                      & ~map_word_valid & ~map_back[0] & ~map_back[1] & ~map_back[2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_word         <= 7'd0;
+            map_word_pending <= 1'b0;
+            map_word_valid   <= 1'b0;
+            map_lane         <= 3'd0;
+            for (int i = 0; i < 3; i++) begin
+                map_back[i]      <= 1'b0;
+                map_read_back[i] <= 1'b0;
+            end
+        end else if (clear) begin
+            map_word         <= 7'd0;
+            map_word_pending <= 1'b0;
+            map_word_valid   <= 1'b0;
+            map_lane         <= 3'd0;
+            for (int i = 0; i < 3; i++) begin
+                map_back[i]      <= 1'b0;
+                map_read_back[i] <= 1'b0;
+            end
+        end else begin
+            map_back[0] <= map_issue;
+            map_back[1] <= map_back[0];
+            map_back[2] <= map_back[1];
+            map_read_back[0] <= map_word_request;
+            map_read_back[1] <= map_read_back[0];
+            map_read_back[2] <= map_read_back[1];
+            if (map_word_request) begin
+                map_word_pending <= 1'b1;
+            end
+            if (map_read_back[2]) begin
+                map_word_pending <= 1'b0;
+                map_word_valid   <= 1'b1;
+                map_lane         <= 3'd0;
+            end
+            if (map_word_valid & ~map_read_back[2]) begin
+                if ((map_lane == 3'd5) | ~((map_column + 9'd64) < l) | (map_lane == 3'd6)) begin
+                    map_word_valid <= 1'b0;
+                    map_word       <= map_word + 7'd1;
+                end else begin
+                    map_lane <= map_lane + 3'd1;
+                end
+            end
+        end
+    end
+
+
+    assign map_word_request = map_start & ~map_word[6] & ~map_word_pending & ~map_word_valid
+                            & (9'(map_word[5:0]) < l);
+
+    always_ff @(posedge clk) begin
+        if (map_read_back[2]) begin
+            map_statuses <= cols_rdata[59:0];
+        end
+        map_back_column[0] <= map_column;
+        map_back_status[0] <= map_status;
+        for (int i = 1; i < 3; i++) begin
+            map_back_column[i] <= map_back_column[i-1];
+            map_back_status[i] <= map_back_status[i-1];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Address service
+    // -------------------------------------------------------------------------
+
+    logic        service;
+    logic        ax_mask_wait;
+    logic        ax_mask_busy;
+    logic [63:0] ax_mask;
+    logic        ax_gen_busy;
+    logic        ax_gen_request;
+    logic [15:0] ax_gen_id;
+    logic        ax_mask_read;
+    logic        ax_mask_back [3];
+    logic        ax_issue_mask;
+    logic        ax_issue_gen;
+    logic        ax_back       [3];
+    logic        ax_back_last  [3];
+    logic        ax_back_port  [3];
+    logic [8:0]  ax_fifo_addr  [4];
+    logic        ax_fifo_last  [4];
+    logic [1:0]  ax_fifo_head;
+    logic [1:0]  ax_fifo_tail;
+    logic [2:0]  ax_fifo_count;
+    logic [2:0]  ax_flight;
+    logic        ax_room;
+    logic        ax_accept;
+    logic [5:0]  ax_bit;
+    logic [63:0] ax_mask_rest;
+
+    assign service       = phase == SERVICE;
+    assign ax_flight     = 3'(ax_back[0]) + 3'(ax_back[1]) + 3'(ax_back[2]);
+    assign ax_room       = (ax_fifo_count + ax_flight) < 3'd4;
+    assign ax_req_ready  = service & ~ax_mask_busy & ~ax_mask_wait & ~ax_gen_busy & ~ax_gen_request;
+    assign ax_accept     = ax_req_valid & ax_req_ready;
+    assign ax_mask_read  = ax_accept & ~ax_req_kind;
+
+    always_comb begin
+        ax_bit = 6'd0;
+        for (int i = 63; i >= 0; i--) begin
+            if (ax_mask[i]) begin
+                ax_bit = 6'(i);
+            end
+        end
+        ax_mask_rest = ax_mask & (ax_mask - 64'd1);
+    end
+
+    assign ax_issue_mask = service & ax_mask_busy & (ax_mask != 64'd0) & ax_room;
+    assign ax_issue_gen  = service & ax_gen_busy & ~ax_gen_request & tg_col_valid & ax_room;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ax_mask_wait   <= 1'b0;
+            ax_mask_busy   <= 1'b0;
+            ax_gen_busy    <= 1'b0;
+            ax_gen_request <= 1'b0;
+            ax_fifo_head   <= 2'd0;
+            ax_fifo_tail   <= 2'd0;
+            ax_fifo_count  <= 3'd0;
+            for (int i = 0; i < 3; i++) begin
+                ax_back[i]      <= 1'b0;
+                ax_mask_back[i] <= 1'b0;
+            end
+        end else if (clear) begin
+            ax_mask_wait   <= 1'b0;
+            ax_mask_busy   <= 1'b0;
+            ax_gen_busy    <= 1'b0;
+            ax_gen_request <= 1'b0;
+            ax_fifo_head   <= 2'd0;
+            ax_fifo_tail   <= 2'd0;
+            ax_fifo_count  <= 3'd0;
+            for (int i = 0; i < 3; i++) begin
+                ax_back[i]      <= 1'b0;
+                ax_mask_back[i] <= 1'b0;
+            end
+        end else begin
+            ax_mask_back[0] <= ax_mask_read;
+            ax_mask_back[1] <= ax_mask_back[0];
+            ax_mask_back[2] <= ax_mask_back[1];
+            ax_back[0]      <= ax_issue_mask | ax_issue_gen;
+            ax_back[1]      <= ax_back[0];
+            ax_back[2]      <= ax_back[1];
+            if (ax_mask_read) begin
+                ax_mask_wait <= 1'b1;
+            end
+            if (ax_mask_back[2]) begin
+                ax_mask_wait <= 1'b0;
+                ax_mask_busy <= 1'b1;
+            end
+            if (ax_issue_mask & (ax_mask_rest == 64'd0)) begin
+                ax_mask_busy <= 1'b0;
+            end
+            if (ax_accept & ax_req_kind) begin
+                ax_gen_request <= 1'b1;
+                ax_gen_busy    <= 1'b1;
+            end
+            if (ax_gen_request & tg_req_ready) begin
+                ax_gen_request <= 1'b0;
+            end
+            if (ax_issue_gen & tg_col_last) begin
+                ax_gen_busy <= 1'b0;
+            end
+            if (ax_back[2]) begin
+                ax_fifo_tail <= ax_fifo_tail + 2'd1;
+            end
+            if (ax_addr_valid & ax_addr_ready) begin
+                ax_fifo_head <= ax_fifo_head + 2'd1;
+            end
+            ax_fifo_count <= ax_fifo_count + 3'(ax_back[2]) - 3'(ax_addr_valid & ax_addr_ready);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ax_accept & ax_req_kind) begin
+            ax_gen_id <= ax_req_id;
+        end
+        if (ax_mask_back[2]) begin
+            ax_mask <= list_rdata;
+        end else if (ax_issue_mask) begin
+            ax_mask <= ax_mask_rest;
+        end
+        ax_back_last[0] <= ax_issue_mask ? (ax_mask_rest == 64'd0) : tg_col_last;
+        ax_back_port[0] <= ax_issue_mask;
+        for (int i = 1; i < 3; i++) begin
+            ax_back_last[i] <= ax_back_last[i-1];
+            ax_back_port[i] <= ax_back_port[i-1];
+        end
+        if (ax_back[2]) begin
+            ax_fifo_addr[ax_fifo_tail] <= ax_back_port[2] ? b_rdata[15:7] : a_rdata[15:7];
+            ax_fifo_last[ax_fifo_tail] <= ax_back_last[2];
+        end
+    end
+
+    assign ax_addr_valid = ax_fifo_count != 3'd0;
+    assign ax_addr       = ax_fifo_addr[ax_fifo_head];
+    assign ax_addr_last  = ax_fifo_last[ax_fifo_head];
+
+    // -------------------------------------------------------------------------
+    // Tuple generator port
+    // -------------------------------------------------------------------------
+
+    always_comb begin
+        tg_req_valid = 1'b0;
+        tg_req_kind  = 2'd0;
+        tg_req_index = id_buffer[id_head];
+        tg_col_ready = 1'b0;
+        if (requesting) begin
+            tg_req_valid = build_request;
+            tg_col_ready = append;
+        end else if (dense_phase) begin
+            tg_req_valid = front_tg_req_valid;
+            tg_req_kind  = 2'd2;
+            tg_req_index = front_tg_req_index;
+            tg_col_ready = front_tg_col_ready;
+        end else if (service) begin
+            tg_req_valid = ax_gen_request;
+            tg_req_index = ax_gen_id;
+            tg_col_ready = ax_issue_gen;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Row list port
+    // -------------------------------------------------------------------------
+
+    assign list_queue_pop = (phase == BUILD) & (list_queue_count != 3'd0);
+
+    always_comb begin
+        list_en_next   = 1'b0;
+        list_we_next   = 1'b0;
+        list_addr_next = front_list_addr;
+        list_data_next = front_list_wdata;
+        list_mask_next = {64{1'b1}};
+        if (phase == BUILD) begin
+            list_en_next   = list_queue_pop;
+            list_we_next   = 1'b1;
+            list_addr_next = list_queue_addr[list_queue_head];
+            list_data_next = list_queue_data[list_queue_head];
+            list_mask_next = list_queue_mask[list_queue_head];
+        end else if ((phase == PEEL) | (phase == SWEEP) | dense_phase) begin
+            list_en_next   = front_list_req;
+            list_we_next   = front_list_write;
+        end else if (service) begin
+            list_en_next   = ax_mask_read;
+            list_addr_next = ax_req_row;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Column list port
+    // -------------------------------------------------------------------------
+
+    assign cols_queue_out = cols_queue[cols_queue_head];
+    assign cols_queue_pop = (phase == BUILD) & (cols_queue_count != 4'd0);
+    assign order_grant    = order_pending & ~((phase == PEEL) & walk_list_req) & ~(phase == BUILD);
+
+    always_comb begin
+        cols_en_next   = 1'b0;
+        cols_we_next   = 1'b0;
+        cols_addr_next = walk_list_addr;
+        cols_data_next = raw_rdata;
+        cols_mask_next = {64{1'b1}};
+        if (phase == BUILD) begin
+            cols_en_next   = cols_queue_pop;
+            cols_we_next   = 1'b1;
+            cols_addr_next = cols_queue_out.addr;
+            if (cols_queue_out.full) begin
+                cols_data_next = {1'b0, NONE, {5{NONE}}, cols_queue_out.value};
+            end else if (cols_queue_out.link) begin
+                cols_data_next = {1'b0, cols_queue_out.value, 54'd0};
+                cols_mask_next = {1'b0, {9{1'b1}}, 54'd0};
+            end else begin
+                cols_data_next = {1'b0, NONE, 54'd0};
+                cols_data_next[9*cols_queue_out.slot +: 9] = cols_queue_out.value;
+                cols_mask_next = 64'h1FF << (9 * cols_queue_out.slot);
+            end
+        end else if ((phase == PEEL) & walk_list_req) begin
+            cols_en_next = 1'b1;
+        end else if (order_grant) begin
+            cols_en_next   = 1'b1;
+            cols_we_next   = 1'b1;
+            cols_addr_next = ORDER_BASE + 9'(order_pending_word);
+            cols_data_next = order_data;
+        end else if ((phase == COPY) & copy_back[2]) begin
+            cols_en_next   = 1'b1;
+            cols_we_next   = 1'b1;
+            cols_addr_next = {3'd0, copy_addr[2]};
+            cols_data_next = raw_rdata;
+        end else if (dense_phase) begin
+            cols_en_next   = front_status_req;
+            cols_addr_next = {3'd0, front_status_addr};
+        end else if (phase == SUBST) begin
+            cols_en_next   = subst_read;
+            cols_addr_next = ORDER_BASE + 9'(subst_index[8:0] / 9'd7);
+        end else if (phase == MAP) begin
+            cols_en_next   = map_word_request;
+            cols_addr_next = {3'd0, map_word[5:0]};
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Dense store port while the scheduler owns it
+    // -------------------------------------------------------------------------
+
+    always_comb begin
+        raw_en    = 1'b0;
+        raw_write = 1'b0;
+        raw_addr  = front_status_addr;
+        raw_wdata = front_status_wdata;
+        raw_wmask = front_status_wmask;
+        if (phase == BUILD) begin
+            raw_en    = append_stage[3] & (info[2:0] == 3'd0);
+            raw_write = 1'b1;
+            raw_addr  = append_column[3][5:0];
+            raw_wdata = {4'd0, {6{10'h080}}};
+            raw_wmask = 64'h3FF << (10 * append_column[3][8:6]);
+        end else if (phase == INIT) begin
+            raw_en    = ~init_words_done;
+            raw_write = 1'b1;
+            raw_addr  = init_word[5:0];
+            raw_wdata = 64'd0;
+            raw_wmask = {64{1'b1}};
+        end else if ((phase == PEEL) | (phase == SWEEP)) begin
+            raw_en    = front_status_req;
+            raw_write = front_status_write;
+        end else if (phase == COPY) begin
+            raw_en    = ~copy_word[6];
+            raw_addr  = copy_word[5:0];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Row-degree ports
+    // -------------------------------------------------------------------------
+
+    logic        ripple_read_a;
+    logic        flag_write_a;
+    logic        map_write;
+    logic [8:0]  map_value;
+
+    assign map_write = map_back[2];
+    assign map_value = map_back_status[2][9] ? map_back_status[2][8:0] : a_rdata[15:7];
+
+    always_comb begin
+        a_en_next   = 1'b0;
+        a_we_next   = 1'b0;
+        a_addr_next = 9'd0;
+        a_data_next = 16'd0;
+        a_mask_next = 16'hFFFF;
+        b_en_next   = 1'b0;
+        b_we_next   = 1'b0;
+        b_addr_next = 9'd0;
+        b_data_next = 16'd0;
+        b_mask_next = 16'hFFFF;
+        ripple_read_grant  = 1'b0;
+        ripple_write_grant = 1'b0;
+        state_queue_pop_a  = 1'b0;
+        state_queue_pop_b  = 1'b0;
+        flag_pop_a         = 1'b0;
+        flag_pop_b         = 1'b0;
+        unique case (phase)
+            INIT: begin
+                a_en_next   = ~init_columns_done;
+                a_we_next   = 1'b1;
+                a_addr_next = init_column;
+                a_mask_next = FIELD_FILL;
+                b_en_next   = ~init_columns_done & ((init_column + 9'd1) < l);
+                b_we_next   = 1'b1;
+                b_addr_next = init_column + 9'd1;
+                b_mask_next = FIELD_FILL;
+            end
+            BUILD: begin
+                if (append_stage[3] & ~adj_overflow) begin
+                    b_en_next   = 1'b1;
+                    b_we_next   = 1'b1;
+                    b_addr_next = append_column[3];
+                    b_data_next = {info_next, 4'd0};
+                    b_mask_next = FIELD_BUILD;
+                end else if (state_queue_count != 3'd0) begin
+                    b_en_next         = 1'b1;
+                    b_we_next         = 1'b1;
+                    b_addr_next       = state_queue_row[state_queue_head];
+                    b_data_next       = {12'd0, 1'b0, state_queue_degree[state_queue_head]};
+                    b_mask_next       = FIELD_ROW;
+                    state_queue_pop_b = 1'b1;
+                end
+                // Both ports never write one word in the same cycle.
+                if (append) begin
+                    a_en_next   = 1'b1;
+                    a_addr_next = tg_col;
+                end else if ((state_queue_count > 3'(state_queue_pop_b))
+                             & ~(b_we_next & (b_addr_next == state_queue_row[state_queue_head + 2'(state_queue_pop_b)]))) begin
+                    a_en_next         = 1'b1;
+                    a_we_next         = 1'b1;
+                    a_addr_next       = state_queue_row[state_queue_head + 2'(state_queue_pop_b)];
+                    a_data_next       = {12'd0, 1'b0, state_queue_degree[state_queue_head + 2'(state_queue_pop_b)]};
+                    a_mask_next       = FIELD_ROW;
+                    state_queue_pop_a = 1'b1;
+                end
+            end
+            PEEL, SWEEP: begin
+                if (walk_write) begin
+                    b_en_next   = 1'b1;
+                    b_we_next   = 1'b1;
+                    b_addr_next = walk_write_addr;
+                    b_data_next = {13'd0, walk_wdata};
+                    b_mask_next = FIELD_DEGREE;
+                end else if (ripple_write_req) begin
+                    b_en_next          = 1'b1;
+                    b_we_next          = 1'b1;
+                    b_addr_next        = ripple_write_addr;
+                    b_data_next        = {ripple_write_data, 7'd0};
+                    b_mask_next        = FIELD_LINK;
+                    ripple_write_grant = 1'b1;
+                end else if (flag_count != 3'd0) begin
+                    b_en_next   = 1'b1;
+                    b_we_next   = 1'b1;
+                    b_addr_next = flag_queue[flag_head];
+                    b_data_next = FIELD_PIVOT;
+                    b_mask_next = FIELD_PIVOT;
+                    flag_pop_b  = 1'b1;
+                end
+                // Both ports never write one word in the same cycle.
+                if (walk_read) begin
+                    a_en_next   = 1'b1;
+                    a_addr_next = walk_read_addr;
+                end else if (select_scan_read) begin
+                    a_en_next   = 1'b1;
+                    a_addr_next = select_scan_addr;
+                end else if (ripple_read_req) begin
+                    a_en_next         = 1'b1;
+                    a_addr_next       = ripple_read_addr;
+                    ripple_read_grant = 1'b1;
+                end else if ((flag_count > 3'(flag_pop_b))
+                             & ~(b_we_next & (b_addr_next == flag_queue[flag_head + 2'(flag_pop_b)]))) begin
+                    a_en_next   = 1'b1;
+                    a_we_next   = 1'b1;
+                    a_addr_next = flag_queue[flag_head + 2'(flag_pop_b)];
+                    a_data_next = FIELD_PIVOT;
+                    a_mask_next = FIELD_PIVOT;
+                    flag_pop_a  = 1'b1;
+                end
+            end
+            DENSE, BACK: begin
+                if (dense_decided & reduce_independent) begin
+                    a_en_next   = 1'b1;
+                    a_we_next   = 1'b1;
+                    a_addr_next = ENTRY_BASE + 9'(reduce_pivot);
+                    a_data_next = {front_pick_row_latched, 7'd0};
+                    a_mask_next = FIELD_LINK;
+                end else if (scan_probe) begin
+                    a_en_next   = 1'b1;
+                    a_addr_next = scan_row;
+                end
+                if (op_in_valid & op_in_lookup) begin
+                    b_en_next   = 1'b1;
+                    b_addr_next = ENTRY_BASE + 9'(op_in_index);
+                end
+            end
+            MAP: begin
+                if (map_issue & ~map_status[9]) begin
+                    a_en_next   = 1'b1;
+                    a_addr_next = ENTRY_BASE + 9'(map_status[5:0]);
+                end
+                if (map_write) begin
+                    b_en_next   = 1'b1;
+                    b_we_next   = 1'b1;
+                    b_addr_next = map_back_column[2];
+                    b_data_next = {map_value, 7'd0};
+                    b_mask_next = FIELD_LINK;
+                end
+            end
+            SERVICE: begin
+                if (ax_issue_gen) begin
+                    a_en_next   = 1'b1;
+                    a_addr_next = tg_col;
+                end
+                if (ax_issue_mask) begin
+                    b_en_next   = 1'b1;
+                    b_addr_next = ENTRY_BASE + 9'(ax_bit);
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // The dense pivot's entry is the row that was picked for the reduction.
+
+    always_ff @(posedge clk) begin
+        if (remain_pop) begin
+            front_pick_row_latched <= remain_row[remain_head];
+        end
+    end
+
+endmodule

@@ -1,0 +1,534 @@
+// =============================================================================
+// fcd_peel_walk.sv    Column walk and row degree update
+// =============================================================================
+
+module fcd_peel_walk (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        clear,
+    input  logic [8:0]  k,
+    input  logic        wide,
+    input  logic [5:0]  s_rows,
+
+    input  logic        push,
+    input  logic [8:0]  push_column,
+    input  logic [8:0]  push_row,
+    input  logic        push_listed,
+    output logic [3:0]  space,
+
+    output logic        list_req,
+    output logic [8:0]  list_addr,
+    input  logic [63:0] list_rdata,
+
+    output logic        degree_read,
+    output logic [8:0]  degree_read_addr,
+    input  logic [2:0]  degree_rdata,
+    output logic        degree_write,
+    output logic [8:0]  degree_write_addr,
+    output logic [2:0]  degree_wdata,
+
+    input  logic        ripple_space,
+    output logic        ripple_push,
+    output logic [8:0]  ripple_row,
+
+    output logic        step_valid,
+    output logic [8:0]  step_row,
+    output logic [2:0]  step_degree,
+
+    output logic [4:0]  ldpc_degree [32],
+    output logic        ldpc_ready,
+    output logic        idle
+);
+
+    localparam logic [8:0] NONE = 9'd511;
+
+    logic [4:0] mask;
+
+    assign mask = wide ? 5'h1F : 5'h0F;
+
+    // -------------------------------------------------------------------------
+    // LDPC row degrees
+    // -------------------------------------------------------------------------
+
+    // Row s holds three columns of every full block, those of its bases in
+    // the last partial block that fall below K, and its identity column.
+    logic [5:0] init_row;
+    logic       init_busy;
+    logic [3:0] full_blocks;
+    logic [4:0] remainder;
+    logic [4:0] last_step;
+    logic [4:0] init_degree;
+
+    assign full_blocks = wide ? 4'(k >> 5) : 4'(k >> 4);
+    assign remainder   = 5'(k) & mask;
+    assign last_step   = {full_blocks, 1'b1} & mask;
+
+    always_comb begin
+        logic [4:0] base_one;
+        logic [4:0] base_three;
+        logic [1:0] partial;
+        base_one   = (init_row[4:0] - last_step) & mask;
+        base_three = (init_row[4:0] - 5'(3 * last_step)) & mask;
+        partial    = 2'd0;
+        if (remainder != 5'd0) begin
+            partial = 2'(init_row[4:0] < remainder) + 2'(base_one < remainder) + 2'(base_three < remainder);
+        end
+        init_degree = 5'(3 * full_blocks) + 5'(partial) + 5'd1;
+    end
+
+    // -------------------------------------------------------------------------
+    // Column queue
+    // -------------------------------------------------------------------------
+
+    logic [8:0] queue_column [8];
+    logic [8:0] queue_row    [8];
+    logic       queue_listed [8];
+    logic [2:0] queue_head;
+    logic [2:0] queue_tail;
+    logic [3:0] queue_count;
+    logic       queue_pop;
+
+    assign space = 4'd8 - queue_count;
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            queue_column[queue_tail] <= push_column;
+            queue_row[queue_tail]    <= push_row;
+            queue_listed[queue_tail] <= push_listed;
+        end
+    end
+
+    // LDPC rows of the queue head, registered one cycle before the column
+    // starts to keep the sort out of the visit stage.
+    logic [8:0] head_column;
+    logic [4:0] head_rows [3];
+    logic [1:0] head_count;
+    logic [4:0] next_rows [3];
+    logic [1:0] next_count;
+    logic       next_ready;
+
+    assign head_column = queue_column[queue_head];
+
+    always_comb begin
+        logic [3:0] block;
+        logic [4:0] base;
+        logic [4:0] step;
+        logic [4:0] a;
+        logic [4:0] b;
+        logic [4:0] c;
+        logic [4:0] t;
+        t = 5'd0;
+        block = wide ? head_column[8:5] : head_column[7:4];
+        base  = 5'(head_column) & mask;
+        step  = {block, 1'b1} & mask;
+        a = base;
+        b = (base + step) & mask;
+        c = (base + 5'(3 * step)) & mask;
+        if (a > b) begin
+            t = a;
+            a = b;
+            b = t;
+        end
+        if (b > c) begin
+            t = b;
+            b = c;
+            c = t;
+        end
+        if (a > b) begin
+            t = a;
+            a = b;
+            b = t;
+        end
+        if (head_column < k) begin
+            head_rows[0] = a;
+            head_rows[1] = b;
+            head_rows[2] = c;
+            head_count   = 2'd3;
+        end else if (head_column < k + 9'(s_rows)) begin
+            head_rows[0] = 5'(head_column - k);
+            head_rows[1] = 5'd0;
+            head_rows[2] = 5'd0;
+            head_count   = 2'd1;
+        end else begin
+            head_rows[0] = 5'd0;
+            head_rows[1] = 5'd0;
+            head_rows[2] = 5'd0;
+            head_count   = 2'd0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Column in progress
+    // -------------------------------------------------------------------------
+
+    logic       column_busy;
+    logic       column_listed;
+    logic [8:0] picker;
+    logic [4:0] ldpc_rows [3];
+    logic [1:0] ldpc_left;
+    logic [1:0] ldpc_index;
+    logic [8:0] slot      [6];
+    logic [2:0] slot_index;
+    logic       word_ready;
+    logic       word_pending;
+    logic [8:0] link;
+    logic       link_pending;
+    logic       link_ready;
+    logic [8:0] link_slot [6];
+    logic [8:0] link_next;
+    logic       start_column;
+    logic       head_fetch;
+    logic       head_pending;
+    logic       head_ready;
+    logic [8:0] head_slot [6];
+    logic [8:0] head_link;
+    logic       tag_link  [3];
+    logic       tag_valid [3];
+
+    // Visit generation: LDPC rows first, then the received rows in the order
+    // of the list words.
+    logic       visit;
+    logic       visit_ldpc;
+    logic [8:0] visit_row;
+    logic       visit_skip;
+    logic       slot_end;
+    logic       word_end;
+    logic       column_end;
+    logic       issue_ok;
+
+    assign issue_ok = ripple_space;
+
+    always_comb begin
+        visit      = 1'b0;
+        visit_ldpc = 1'b0;
+        visit_row  = slot[slot_index];
+        slot_end   = 1'b0;
+        word_end   = 1'b0;
+        column_end = 1'b0;
+        if (column_busy & issue_ok) begin
+            if (ldpc_left != 2'd0) begin
+                visit      = 1'b1;
+                visit_ldpc = 1'b1;
+                visit_row  = {4'd0, ldpc_rows[ldpc_index]};
+                column_end = 1'b0;
+            end else if (~column_listed) begin
+                column_end = 1'b1;
+            end else if (word_ready) begin
+                if (slot[slot_index] == NONE) begin
+                    column_end = 1'b1;
+                end else begin
+                    visit    = 1'b1;
+                    slot_end = (slot_index == 3'd5);
+                    word_end = slot_end;
+                    if (slot_end & (link == NONE)) begin
+                        column_end = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    assign visit_skip = visit & (visit_row == picker);
+
+    // -------------------------------------------------------------------------
+    // List reads: head word of the next column, then link words
+    // -------------------------------------------------------------------------
+
+    logic list_link;
+
+    assign list_link  = column_busy & word_ready & (link != NONE) & ~link_pending & ~link_ready;
+    assign head_fetch = (queue_count != 4'd0) & queue_listed[queue_head] & ~head_pending & ~head_ready & ~list_link;
+    assign list_req   = list_link | head_fetch;
+    assign list_addr  = list_link ? link : head_column;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 3; i++) begin
+                tag_valid[i] <= 1'b0;
+                tag_link[i]  <= 1'b0;
+            end
+        end else if (clear) begin
+            for (int i = 0; i < 3; i++) begin
+                tag_valid[i] <= 1'b0;
+            end
+        end else begin
+            tag_valid[0] <= list_req;
+            tag_link[0]  <= list_link;
+            for (int i = 1; i < 3; i++) begin
+                tag_valid[i] <= tag_valid[i-1];
+                tag_link[i]  <= tag_link[i-1];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Visit pipeline: stage 1 read, stage 4 decrement
+    // -------------------------------------------------------------------------
+
+    logic       stage_valid [2:4];
+    logic       stage_ldpc  [2:4];
+    logic [8:0] stage_row   [2:4];
+    logic       recent_valid [3];
+    logic [8:0] recent_row   [3];
+    logic [2:0] recent_degree [3];
+    logic       issue_visit;
+
+    assign issue_visit = visit & ~visit_skip;
+
+    assign degree_read      = issue_visit & ~visit_ldpc;
+    assign degree_read_addr = visit_row;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 2; i <= 4; i++) begin
+                stage_valid[i] <= 1'b0;
+            end
+        end else if (clear) begin
+            for (int i = 2; i <= 4; i++) begin
+                stage_valid[i] <= 1'b0;
+            end
+        end else begin
+            stage_valid[2] <= issue_visit;
+            stage_valid[3] <= stage_valid[2];
+            stage_valid[4] <= stage_valid[3];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_ldpc[2] <= visit_ldpc;
+        stage_row[2]  <= visit_row;
+        for (int i = 3; i <= 4; i++) begin
+            stage_ldpc[i] <= stage_ldpc[i-1];
+            stage_row[i]  <= stage_row[i-1];
+        end
+    end
+
+    // Received rows read three cycles before the decrement; the three newer
+    // results are forwarded.
+    logic [2:0] old_degree;
+    logic [2:0] new_degree;
+    logic [4:0] ldpc_old;
+    logic       v4;
+    logic       l4;
+    logic [8:0] r4;
+
+    assign v4 = stage_valid[4];
+    assign l4 = stage_ldpc[4];
+    assign r4 = stage_row[4];
+
+    always_comb begin
+        old_degree = degree_rdata;
+        for (int i = 2; i >= 0; i--) begin
+            if (recent_valid[i] & (recent_row[i] == r4)) begin
+                old_degree = recent_degree[i];
+            end
+        end
+        new_degree = old_degree - 3'd1;
+    end
+
+    assign ldpc_old = ldpc_degree[r4[4:0]];
+
+    assign degree_write      = v4 & ~l4;
+    assign degree_write_addr = r4;
+    assign degree_wdata      = new_degree;
+
+    assign ripple_push = v4 & (l4 ? (ldpc_old == 5'd2) : (old_degree == 3'd2));
+    assign ripple_row  = r4;
+    assign step_valid  = v4 & ~l4;
+    assign step_row    = r4;
+    assign step_degree = old_degree;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 3; i++) begin
+                recent_valid[i]  <= 1'b0;
+                recent_row[i]    <= 9'd0;
+                recent_degree[i] <= 3'd0;
+            end
+        end else begin
+            recent_valid[0]  <= v4 & ~l4;
+            recent_row[0]    <= r4;
+            recent_degree[0] <= new_degree;
+            for (int i = 1; i < 3; i++) begin
+                recent_valid[i]  <= recent_valid[i-1];
+                recent_row[i]    <= recent_row[i-1];
+                recent_degree[i] <= recent_degree[i-1];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Control
+    // -------------------------------------------------------------------------
+
+    assign start_column = ~column_busy & (queue_count != 4'd0) & next_ready
+                        & (head_ready | ~queue_listed[queue_head]);
+    assign queue_pop    = start_column;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head   <= 3'd0;
+            queue_tail   <= 3'd0;
+            queue_count  <= 4'd0;
+            column_busy  <= 1'b0;
+            column_listed <= 1'b0;
+            picker       <= 9'd0;
+            ldpc_left    <= 2'd0;
+            ldpc_index   <= 2'd0;
+            slot_index   <= 3'd0;
+            word_ready   <= 1'b0;
+            link         <= NONE;
+            link_pending <= 1'b0;
+            link_ready   <= 1'b0;
+            head_pending <= 1'b0;
+            head_ready   <= 1'b0;
+            next_ready   <= 1'b0;
+            init_row     <= 6'd0;
+            init_busy    <= 1'b0;
+            ldpc_ready   <= 1'b0;
+            for (int i = 0; i < 32; i++) begin
+                ldpc_degree[i] <= 5'd0;
+            end
+        end else if (clear) begin
+            queue_head   <= 3'd0;
+            queue_tail   <= 3'd0;
+            queue_count  <= 4'd0;
+            column_busy  <= 1'b0;
+            word_ready   <= 1'b0;
+            link_pending <= 1'b0;
+            link_ready   <= 1'b0;
+            head_pending <= 1'b0;
+            head_ready   <= 1'b0;
+            next_ready   <= 1'b0;
+            init_row     <= 6'd0;
+            init_busy    <= 1'b1;
+            ldpc_ready   <= 1'b0;
+            for (int i = 0; i < 32; i++) begin
+                ldpc_degree[i] <= 5'd0;
+            end
+        end else begin
+            // LDPC degree initialisation, one row per cycle
+            if (init_busy) begin
+                if (init_row < 6'(s_rows)) begin
+                    ldpc_degree[init_row[4:0]] <= init_degree;
+                end
+                init_row <= init_row + 6'd1;
+                if (init_row == 6'd31) begin
+                    init_busy  <= 1'b0;
+                    ldpc_ready <= 1'b1;
+                end
+            end
+
+            // Queue
+            if (push) begin
+                queue_tail <= queue_tail + 3'd1;
+            end
+            if (queue_pop) begin
+                queue_head <= queue_head + 3'd1;
+            end
+            queue_count <= queue_count + 4'(push) - 4'(queue_pop);
+            next_ready  <= (queue_count != 4'd0) & ~queue_pop;
+
+            // Head word prefetch of the queue head
+            if (head_fetch) begin
+                head_pending <= 1'b1;
+            end
+            if (tag_valid[2] & ~tag_link[2] & head_pending) begin
+                head_pending <= 1'b0;
+                head_ready   <= 1'b1;
+            end
+            if (start_column) begin
+                head_ready <= 1'b0;
+            end
+
+            // Link word fetch
+            if (list_link) begin
+                link_pending <= 1'b1;
+            end
+            if (tag_valid[2] & tag_link[2]) begin
+                link_pending <= 1'b0;
+                link_ready   <= 1'b1;
+            end
+
+            // Column sequencing
+            if (start_column) begin
+                column_busy <= 1'b1;
+                picker      <= queue_row[queue_head];
+                column_listed <= queue_listed[queue_head];
+                for (int i = 0; i < 3; i++) begin
+                    ldpc_rows[i] <= next_rows[i];
+                end
+                ldpc_left  <= next_count;
+                ldpc_index <= 2'd0;
+                slot_index <= 3'd0;
+                word_ready <= 1'b1;
+                for (int i = 0; i < 6; i++) begin
+                    slot[i] <= head_slot[i];
+                end
+                link <= head_link;
+            end else if (column_busy & issue_ok) begin
+                if (ldpc_left != 2'd0) begin
+                    ldpc_left  <= ldpc_left - 2'd1;
+                    ldpc_index <= ldpc_index + 2'd1;
+                end else if (column_end) begin
+                    column_busy <= 1'b0;
+                    word_ready  <= 1'b0;
+                    link_ready  <= 1'b0;
+                end else if (word_end) begin
+                    if (link_ready) begin
+                        for (int i = 0; i < 6; i++) begin
+                            slot[i] <= link_slot[i];
+                        end
+                        link       <= link_next;
+                        link_ready <= 1'b0;
+                        slot_index <= 3'd0;
+                    end else begin
+                        word_ready <= 1'b0;
+                    end
+                end else if (visit) begin
+                    slot_index <= slot_index + 3'd1;
+                end
+            end else if (column_busy & ~word_ready & link_ready) begin
+                for (int i = 0; i < 6; i++) begin
+                    slot[i] <= link_slot[i];
+                end
+                link       <= link_next;
+                link_ready <= 1'b0;
+                slot_index <= 3'd0;
+                word_ready <= 1'b1;
+            end
+
+            // LDPC decrement
+            if (v4 & l4) begin
+                ldpc_degree[r4[4:0]] <= ldpc_old - 5'd1;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Word buffers
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 3; i++) begin
+            next_rows[i] <= head_rows[i];
+        end
+        next_count <= head_count;
+        if (tag_valid[2] & ~tag_link[2]) begin
+            for (int i = 0; i < 6; i++) begin
+                head_slot[i] <= list_rdata[9*i +: 9];
+            end
+            head_link <= list_rdata[62:54];
+        end
+        if (tag_valid[2] & tag_link[2]) begin
+            for (int i = 0; i < 6; i++) begin
+                link_slot[i] <= list_rdata[9*i +: 9];
+            end
+            link_next <= list_rdata[62:54];
+        end
+    end
+
+    assign idle = (queue_count == 4'd0) & ~column_busy & ~stage_valid[2] & ~stage_valid[3] & ~stage_valid[4];
+
+endmodule

@@ -1,0 +1,777 @@
+// =============================================================================
+// fcd_sym_engine.sv    Schedule replay and symbol regeneration
+// =============================================================================
+
+module fcd_sym_engine #(
+    parameter int NUM_BANKS = 8
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+
+    input  logic        sw_valid,
+    input  logic [9:0]  sw_addr,
+    input  logic [63:0] sw_data,
+
+    input  logic        in_wr_valid,
+    input  logic [3:0]  in_wr_slice,
+    input  logic [8:0]  in_wr_row,
+    input  logic [63:0] in_wr_data,
+
+    input  logic        zero_start,
+    input  logic [8:0]  zero_rows,
+    output logic        zero_done,
+
+    input  logic        replay_start,
+    output logic        replay_done,
+    output logic [31:0] op_trace,
+
+    input  logic        regen_start,
+    input  logic [15:0] regen_first_id,
+    input  logic [9:0]  regen_count,
+    input  logic [3:0]  regen_beats,
+    output logic        regen_done,
+
+    output logic        ax_req_valid,
+    input  logic        ax_req_ready,
+    output logic        ax_req_kind,
+    output logic [8:0]  ax_req_row,
+    output logic [15:0] ax_req_id,
+    input  logic        ax_addr_valid,
+    output logic        ax_addr_ready,
+    input  logic [8:0]  ax_addr,
+    input  logic        ax_addr_last,
+
+    output logic        eg_valid,
+    input  logic        eg_ready,
+    output logic [63:0] eg_data,
+    output logic [15:0] eg_id,
+    output logic        eg_last
+);
+
+    localparam int NUM_SLICES = NUM_BANKS / 2;
+    localparam int SLICE_BITS = $clog2(NUM_SLICES);
+
+    // -------------------------------------------------------------------------
+    // Encodings
+    // -------------------------------------------------------------------------
+
+    localparam logic [8:0] ESCAPE         = 9'd511;
+    localparam logic [1:0] FORWARD_BANK   = 2'd0;
+    localparam logic [1:0] FORWARD_ACC    = 2'd1;
+    localparam logic [1:0] FORWARD_STORED = 2'd2;
+    localparam logic       KIND_MASK      = 1'b0;
+    localparam logic       KIND_COLUMNS   = 1'b1;
+
+    function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [15:0] data);
+        logic [31:0] value;
+        value = crc ^ {16'd0, data};
+        for (int i = 0; i < 16; i++) begin
+            value = value[0] ? ((value >> 1) ^ 32'hEDB8_8320) : (value >> 1);
+        end
+        return value;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Modes
+    // -------------------------------------------------------------------------
+
+    logic replay_on;
+    logic regen_on;
+    logic extract_on;
+    logic end_issue;
+    logic regen_end_issue;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_on <= 1'b0;
+            regen_on  <= 1'b0;
+        end else begin
+            if (replay_start) begin
+                replay_on <= 1'b1;
+            end else if (end_issue) begin
+                replay_on <= 1'b0;
+            end
+
+            if (regen_start) begin
+                regen_on <= 1'b1;
+            end else if (regen_end_issue) begin
+                regen_on <= 1'b0;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Schedule stores
+    // -------------------------------------------------------------------------
+
+    logic [1:0]  store_enable;
+    logic        store_write;
+    logic [8:0]  store_addr;
+    logic [63:0] store_wdata;
+    logic [63:0] store_rdata_low;
+    logic [63:0] store_rdata_high;
+
+    logic        fetch_on;
+    logic [9:0]  fetch_addr;
+    logic        fetch_go;
+    logic        read_request;
+    logic        read_stage1;
+    logic        read_stage2;
+    logic        read_high1;
+    logic        read_high2;
+    logic [1:0]  word_count;
+    logic [2:0]  words_owed;
+
+    assign read_request = (|store_enable) & ~store_write;
+    assign words_owed   = 3'(word_count) + 3'(read_request) + 3'(read_stage1) + 3'(read_stage2);
+    assign fetch_go     = fetch_on & ~sw_valid & (words_owed < 3'd2);
+
+    // Scheduler writes win, because the engine is idle while they arrive
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_enable <= '0;
+            store_write  <= 1'b0;
+        end else begin
+            store_enable <= '0;
+            if (sw_valid) begin
+                store_enable[sw_addr[9]] <= 1'b1;
+                store_write              <= 1'b1;
+            end else if (fetch_go) begin
+                store_enable[fetch_addr[9]] <= 1'b1;
+                store_write                 <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (sw_valid) begin
+            store_addr  <= sw_addr[8:0];
+            store_wdata <= sw_data;
+        end else if (fetch_go) begin
+            store_addr <= fetch_addr[8:0];
+        end
+    end
+
+    fcd_sram_1p512x64 u_store_low (
+        .clk   (clk),
+        .en    (store_enable[0]),
+        .write (store_write),
+        .addr  (store_addr),
+        .wdata (store_wdata),
+        .wmask ({64{1'b1}}),
+        .rdata (store_rdata_low)
+    );
+
+    fcd_sram_1p512x64 u_store_high (
+        .clk   (clk),
+        .en    (store_enable[1]),
+        .write (store_write),
+        .addr  (store_addr),
+        .wdata (store_wdata),
+        .wmask ({64{1'b1}}),
+        .rdata (store_rdata_high)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            read_high1  <= 1'b0;
+            read_high2  <= 1'b0;
+            fetch_addr  <= '0;
+        end else begin
+            read_stage1 <= read_request;
+            read_stage2 <= read_stage1;
+            read_high1  <= store_enable[1];
+            read_high2  <= read_high1;
+            if (replay_start) begin
+                fetch_addr <= '0;
+            end else if (fetch_go) begin
+                fetch_addr <= fetch_addr + 10'd1;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Word buffer
+    // -------------------------------------------------------------------------
+
+    logic [63:0] word_buffer [2];
+    logic        word_read;
+    logic        word_write;
+    logic        word_push;
+    logic        word_pop;
+    logic [63:0] head_word;
+
+    assign word_push = read_stage2 & fetch_on;
+    assign head_word = word_buffer[word_read];
+
+    always_ff @(posedge clk) begin
+        if (word_push) begin
+            word_buffer[word_write] <= read_high2 ? store_rdata_high : store_rdata_low;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_count <= '0;
+            word_read  <= 1'b0;
+            word_write <= 1'b0;
+        end else if (replay_start) begin
+            word_count <= '0;
+            word_read  <= 1'b0;
+            word_write <= 1'b0;
+        end else begin
+            word_count <= word_count + 2'(word_push) - 2'(word_pop);
+            if (word_push) begin
+                word_write <= ~word_write;
+            end
+            if (word_pop) begin
+                word_read <= ~word_read;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Operation extraction
+    // -------------------------------------------------------------------------
+
+    logic [2:0] op_index;
+    logic [9:0] op_code;
+    logic       op_start;
+    logic       op_mask;
+    logic       op_end;
+    logic       extract;
+    logic [8:0] last_start_row;
+    logic       ax_req_free;
+    logic [2:0] queue_count;
+
+    assign op_code     = head_word[10 * op_index +: 10];
+    assign op_start    = op_code[9] & (op_code[8:0] != ESCAPE);
+    assign op_end      = op_code[9] & (op_code[8:0] == ESCAPE);
+    assign op_mask     = ~op_code[9] & (op_code[8:0] == ESCAPE);
+    assign ax_req_free = ~ax_req_valid | ax_req_ready;
+
+    // A MASK leaves for the queue only with its expansion request, so the
+    // scheduler can look the mask up while the ops ahead of it issue.
+    assign extract  = extract_on & (word_count != 2'd0) & (queue_count != 3'd4) & (~op_mask | ax_req_free);
+    assign word_pop = extract & (op_end | (op_index == 3'd5));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_on   <= 1'b0;
+            extract_on <= 1'b0;
+            op_index   <= '0;
+        end else if (replay_start) begin
+            fetch_on   <= 1'b1;
+            extract_on <= 1'b1;
+            op_index   <= '0;
+        end else if (extract) begin
+            if (op_end) begin
+                fetch_on   <= 1'b0;
+                extract_on <= 1'b0;
+            end
+            if (word_pop) begin
+                op_index <= '0;
+            end else begin
+                op_index <= op_index + 3'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (extract & op_start) begin
+            last_start_row <= op_code[8:0];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Operation queue
+    // -------------------------------------------------------------------------
+
+    logic [8:0] queue_addr  [4];
+    logic [3:0] queue_start;
+    logic [3:0] queue_mask;
+    logic [3:0] queue_end;
+    logic [1:0] queue_read;
+    logic [1:0] queue_write;
+    logic       queue_pop;
+    logic       head_valid;
+    logic [8:0] head_addr;
+    logic       head_start;
+    logic       head_mask;
+    logic       head_end;
+
+    assign head_valid = (queue_count != 3'd0);
+    assign head_addr  = queue_addr[queue_read];
+    assign head_start = queue_start[queue_read];
+    assign head_mask  = queue_mask[queue_read];
+    assign head_end   = queue_end[queue_read];
+
+    always_ff @(posedge clk) begin
+        if (extract) begin
+            queue_addr[queue_write] <= op_code[8:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_start <= '0;
+            queue_mask  <= '0;
+            queue_end   <= '0;
+            queue_count <= '0;
+            queue_read  <= '0;
+            queue_write <= '0;
+        end else if (replay_start) begin
+            queue_count <= '0;
+            queue_read  <= '0;
+            queue_write <= '0;
+        end else begin
+            if (extract) begin
+                queue_start[queue_write] <= op_start;
+                queue_mask[queue_write]  <= op_mask;
+                queue_end[queue_write]   <= op_end;
+                queue_write              <= queue_write + 2'd1;
+            end
+            if (queue_pop) begin
+                queue_read <= queue_read + 2'd1;
+            end
+            queue_count <= queue_count + 3'(extract) - 3'(queue_pop);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Address stream
+    // -------------------------------------------------------------------------
+
+    logic [8:0] stream_addr [2];
+    logic [1:0] stream_last;
+    logic [1:0] stream_count;
+    logic       stream_read;
+    logic       stream_write;
+    logic       stream_push;
+    logic       stream_pop;
+    logic       stream_valid;
+    logic [8:0] stream_head;
+    logic       stream_head_last;
+
+    assign ax_addr_ready    = (stream_count != 2'd2);
+    assign stream_push      = ax_addr_valid & ax_addr_ready;
+    assign stream_valid     = (stream_count != 2'd0);
+    assign stream_head      = stream_addr[stream_read];
+    assign stream_head_last = stream_last[stream_read];
+
+    always_ff @(posedge clk) begin
+        if (stream_push) begin
+            stream_addr[stream_write] <= ax_addr;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_last  <= '0;
+            stream_count <= '0;
+            stream_read  <= 1'b0;
+            stream_write <= 1'b0;
+        end else begin
+            if (stream_push) begin
+                stream_last[stream_write] <= ax_addr_last;
+                stream_write              <= ~stream_write;
+            end
+            if (stream_pop) begin
+                stream_read <= ~stream_read;
+            end
+            stream_count <= stream_count + 2'(stream_push) - 2'(stream_pop);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Address requests
+    // -------------------------------------------------------------------------
+
+    logic [15:0] request_id;
+    logic [9:0]  request_left;
+    logic        mask_request;
+    logic        regen_request;
+
+    assign mask_request  = extract & op_mask;
+    assign regen_request = regen_on & (request_left != 10'd0) & ax_req_free;
+
+    // Replay and regeneration never overlap, so each field has its own load
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ax_req_valid <= 1'b0;
+            ax_req_kind  <= KIND_MASK;
+            ax_req_row   <= '0;
+            ax_req_id    <= '0;
+            request_id   <= '0;
+            request_left <= '0;
+        end else begin
+            if (mask_request | regen_request) begin
+                ax_req_valid <= 1'b1;
+            end else if (ax_req_ready) begin
+                ax_req_valid <= 1'b0;
+            end
+
+            if (mask_request) begin
+                ax_req_kind <= KIND_MASK;
+                ax_req_row  <= last_start_row;
+            end
+
+            if (regen_request) begin
+                ax_req_kind <= KIND_COLUMNS;
+                ax_req_id   <= request_id;
+            end
+
+            if (regen_start) begin
+                request_id   <= regen_first_id;
+                request_left <= regen_count;
+            end else if (regen_request) begin
+                request_id   <= request_id + 16'd1;
+                request_left <= request_left - 10'd1;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Issue
+    // -------------------------------------------------------------------------
+
+    logic            open_valid;
+    logic [8:0]      open_target;
+    logic [1:0]      recent_store;
+    logic [1:0][8:0] recent_row;
+    logic            symbol_first;
+    logic [9:0]      issue_left;
+    logic [1:0]      credits;
+    logic            credit_full;
+    logic            credit_return;
+
+    logic            issue_read;
+    logic            issue_load;
+    logic            issue_close;
+    logic            issue_store;
+    logic [8:0]      issue_addr;
+    logic [1:0]      issue_forward;
+
+    logic            regen_go;
+    logic            close_blocked;
+
+    assign credit_full = (credits == 2'd2);
+
+    // Two stores never issue in adjacent cycles. A run always holds an XOR,
+    // so this only stalls a malformed schedule, and it lets one stored copy
+    // per slice cover every store that is still in flight.
+    assign close_blocked = open_valid & recent_store[0];
+
+    always_comb begin
+        issue_read      = 1'b0;
+        issue_load      = 1'b0;
+        issue_close     = 1'b0;
+        issue_store     = 1'b0;
+        issue_addr      = head_addr;
+        queue_pop       = 1'b0;
+        stream_pop      = 1'b0;
+        end_issue       = 1'b0;
+        regen_end_issue = 1'b0;
+
+        // Replay from the operation queue
+        if (replay_on & head_valid) begin
+            if (head_start) begin
+                issue_read  = ~close_blocked;
+                issue_load  = 1'b1;
+                issue_close = open_valid & ~close_blocked;
+                issue_store = 1'b1;
+                queue_pop   = ~close_blocked;
+            end else if (head_end) begin
+                issue_close = open_valid & ~close_blocked;
+                issue_store = 1'b1;
+                queue_pop   = ~close_blocked;
+                end_issue   = ~close_blocked;
+            end else if (head_mask) begin
+                issue_read = stream_valid;
+                issue_addr = stream_head;
+                stream_pop = stream_valid;
+                queue_pop  = stream_valid & stream_head_last;
+            end else begin
+                issue_read = 1'b1;
+                queue_pop  = 1'b1;
+            end
+        end
+
+        // Regeneration from the address stream
+        if (regen_on) begin
+            issue_addr = stream_head;
+            if (stream_valid) begin
+                if (symbol_first & open_valid) begin
+                    issue_read  = ~credit_full;
+                    issue_load  = 1'b1;
+                    issue_close = ~credit_full;
+                    stream_pop  = ~credit_full;
+                end else begin
+                    issue_read = 1'b1;
+                    issue_load = symbol_first;
+                    stream_pop = 1'b1;
+                end
+            end else if ((issue_left == 10'd0) & open_valid) begin
+                issue_close     = ~credit_full;
+                regen_end_issue = ~credit_full;
+            end
+        end
+    end
+
+    assign regen_go = regen_on & stream_pop;
+
+    // Forward selects
+    logic own_match;
+    logic recent_match [2];
+
+    // A START that reopens the run it closes takes the accumulator itself
+    assign own_match = replay_on & issue_load & open_valid & (issue_addr == open_target);
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            recent_match[i] = recent_store[i] & (issue_addr == recent_row[i]);
+        end
+    end
+
+    always_comb begin
+        if (own_match) begin
+            issue_forward = FORWARD_ACC;
+        end else if (recent_match[0] | recent_match[1]) begin
+            issue_forward = FORWARD_STORED;
+        end else begin
+            issue_forward = FORWARD_BANK;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_valid   <= 1'b0;
+            open_target  <= '0;
+            recent_store <= '0;
+            recent_row   <= '0;
+            symbol_first <= 1'b1;
+            issue_left   <= '0;
+        end else begin
+            recent_store <= {recent_store[0], issue_close & issue_store};
+            recent_row   <= {recent_row[0], open_target};
+
+            if (replay_start | regen_start) begin
+                open_valid <= 1'b0;
+            end else if (issue_load & issue_read) begin
+                open_valid  <= 1'b1;
+                open_target <= issue_addr;
+            end else if (end_issue | regen_end_issue) begin
+                open_valid <= 1'b0;
+            end
+
+            if (regen_start) begin
+                symbol_first <= 1'b1;
+                issue_left   <= regen_count;
+            end else if (regen_go) begin
+                symbol_first <= stream_head_last;
+                if (stream_head_last) begin
+                    issue_left <= issue_left - 10'd1;
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Operation trace
+    // -------------------------------------------------------------------------
+
+    logic        trace_valid;
+    logic [9:0]  trace_element;
+    logic [31:0] trace_crc;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trace_valid   <= 1'b0;
+            trace_element <= '0;
+            trace_crc     <= '1;
+        end else begin
+            trace_valid   <= replay_on & issue_read;
+            trace_element <= {issue_load, issue_addr};
+            if (replay_start) begin
+                trace_crc <= '1;
+            end else if (trace_valid) begin
+                trace_crc <= crc_step(trace_crc, {6'd0, trace_element});
+            end
+        end
+    end
+
+    assign op_trace = ~trace_crc;
+
+    // -------------------------------------------------------------------------
+    // Replay end
+    // -------------------------------------------------------------------------
+
+    // The pulse comes with the last store's port B write, so any access
+    // that follows it sees the stored row.
+    logic [2:0] end_stage;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_stage <= '0;
+        end else begin
+            end_stage <= {end_stage[1:0], end_issue};
+        end
+    end
+
+    assign replay_done = end_stage[2];
+
+    // -------------------------------------------------------------------------
+    // Zeroing
+    // -------------------------------------------------------------------------
+
+    logic [8:0]            zero_last;
+    logic                  zero_slice_start;
+    logic                  zero_pending;
+    logic [NUM_SLICES-1:0] zero_busy;
+
+    assign zero_slice_start = zero_start & (zero_rows != 9'd0);
+
+    always_ff @(posedge clk) begin
+        if (zero_start) begin
+            zero_last <= zero_rows - 9'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            zero_pending <= 1'b0;
+            zero_done    <= 1'b0;
+        end else begin
+            zero_done <= 1'b0;
+            if (zero_start) begin
+                zero_pending <= 1'b1;
+            end else if (zero_pending & ~(|zero_busy)) begin
+                zero_pending <= 1'b0;
+                zero_done    <= 1'b1;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Bank slices
+    // -------------------------------------------------------------------------
+
+    logic [NUM_SLICES-1:0] select;
+    logic [NUM_SLICES-1:0] hold_full;
+    logic [63:0]           hold_data [NUM_SLICES];
+
+    for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+        fcd_bank_slice #(
+            .SLICE (s)
+        ) u_slice (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .scan_mode     (scan_mode),
+            .issue_read    (issue_read),
+            .issue_load    (issue_load),
+            .issue_close   (issue_close),
+            .issue_store   (issue_store),
+            .issue_clear   (regen_start),
+            .issue_addr    (issue_addr),
+            .issue_target  (open_target),
+            .issue_forward (issue_forward),
+            .in_wr_valid   (in_wr_valid),
+            .in_wr_slice   (in_wr_slice),
+            .in_wr_row     (in_wr_row),
+            .in_wr_data    (in_wr_data),
+            .zero_start    (zero_slice_start),
+            .zero_last     (zero_last),
+            .zero_busy     (zero_busy[s]),
+            .select        (select[s]),
+            .hold_full     (hold_full[s]),
+            .hold_data     (hold_data[s])
+        );
+    end
+
+    // -------------------------------------------------------------------------
+    // Hand-off to the egress
+    // -------------------------------------------------------------------------
+
+    logic                  send_active;
+    logic [3:0]            send_beat;
+    logic [3:0]            send_beat_last;
+    logic [9:0]            send_left;
+    logic [15:0]           send_id;
+    logic                  send_free;
+    logic                  send_take;
+    logic                  send_symbol_end;
+    logic [SLICE_BITS-1:0] send_slice;
+
+    assign send_free       = ~eg_valid | eg_ready;
+    assign send_slice      = send_beat[SLICE_BITS-1:0];
+    assign send_take       = send_active & hold_full[send_slice] & send_free;
+    assign send_symbol_end = send_take & (send_beat == send_beat_last);
+    assign credit_return   = send_symbol_end;
+
+    // Each slice takes its beat from its own hold_full, so no path runs from
+    // one slice through the engine and back to a slice.
+    always_comb begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+            select[s] = send_active & send_free & (send_beat == 4'(s));
+        end
+    end
+
+    // The data register loads whenever it is free during regeneration,
+    // because its contents do not matter while eg_valid is low.
+    always_ff @(posedge clk) begin
+        if (send_active & send_free) begin
+            eg_data <= hold_data[send_slice];
+            eg_id   <= send_id;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eg_valid       <= 1'b0;
+            eg_last        <= 1'b0;
+            send_active    <= 1'b0;
+            send_beat      <= '0;
+            send_beat_last <= '0;
+            send_left      <= '0;
+            send_id        <= '0;
+            credits        <= '0;
+            regen_done     <= 1'b0;
+        end else begin
+            if (send_take) begin
+                eg_valid <= 1'b1;
+                eg_last  <= send_symbol_end & (send_left == 10'd1);
+            end else if (eg_ready) begin
+                eg_valid <= 1'b0;
+            end
+
+            if (regen_start) begin
+                send_active    <= 1'b1;
+                send_beat      <= '0;
+                send_beat_last <= regen_beats - 4'd1;
+                send_left      <= regen_count;
+                send_id        <= regen_first_id;
+            end else if (send_symbol_end) begin
+                send_beat <= '0;
+                send_left <= send_left - 10'd1;
+                send_id   <= send_id + 16'd1;
+                if (send_left == 10'd1) begin
+                    send_active <= 1'b0;
+                end
+            end else if (send_take) begin
+                send_beat <= send_beat + 4'd1;
+            end
+
+            if (regen_start) begin
+                credits <= '0;
+            end else begin
+                credits <= credits + 2'(regen_on & issue_close) - 2'(credit_return);
+            end
+
+            regen_done <= eg_valid & eg_ready & eg_last;
+        end
+    end
+
+endmodule

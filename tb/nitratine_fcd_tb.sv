@@ -1,0 +1,1793 @@
+// =============================================================================
+// nitratine_fcd_tb.sv    Self-checking top-level testbench
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module nitratine_fcd_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int NUM_SLICES = 4;
+  localparam int MAX_BEATS  = 16384;
+  localparam int MAX_PASSES = 32;
+
+  localparam logic [7:0] REG_ID           = 8'h00;
+  localparam logic [7:0] REG_CTRL         = 8'h04;
+  localparam logic [7:0] REG_CMD          = 8'h08;
+  localparam logic [7:0] REG_STATUS       = 8'h0C;
+  localparam logic [7:0] REG_IRQ_STATUS   = 8'h10;
+  localparam logic [7:0] REG_K            = 8'h14;
+  localparam logic [7:0] REG_NUM_RX       = 8'h18;
+  localparam logic [7:0] REG_SYM_BEATS    = 8'h1C;
+  localparam logic [7:0] REG_REPAIR_FIRST = 8'h20;
+  localparam logic [7:0] REG_REPAIR_COUNT = 8'h24;
+  localparam logic [7:0] REG_INACT_COUNT  = 8'h28;
+  localparam logic [7:0] REG_SCHED_WORDS  = 8'h2C;
+  localparam logic [7:0] REG_OP_TRACE     = 8'h30;
+  localparam logic [7:0] REG_BLOCK_CYCLES = 8'h34;
+  localparam logic [7:0] REG_LAST         = 8'h34;
+
+  localparam logic [31:0] ID_VALUE       = 32'h4E46_0100;
+  localparam logic [31:0] CTRL_WRITABLE  = 32'h0000_7F07;
+  localparam logic [31:0] CMD_START      = 32'h1;
+  localparam logic [31:0] CMD_FLUSH_DONE = 32'h2;
+
+  localparam int ST_BUSY          = 0;
+  localparam int ST_ERROR         = 1;
+  localparam int ST_PAUSED        = 2;
+  localparam int ST_FLUSHING      = 3;
+  localparam int ST_CORE_IN_RESET = 4;
+
+  localparam int ERR_FRAMING     = 2;
+  localparam int ERR_ID_MISMATCH = 3;
+
+  localparam int RESP_OKAY  = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_RESET = 2;
+  localparam int RESP_NONE  = 3;
+
+  localparam int AHB_WAIT_LIMIT = 2000;
+  localparam int MAX_XFERS      = 16;
+
+  // ===========================================================================
+  // Run options
+  // ===========================================================================
+
+  string  test_name      = "workload";
+  int     seed           = 1;
+  real    core_period    = 8.474;
+  real    fab_period     = 13.333;
+  real    core_phase     = 0.0;
+  real    fab_phase      = 0.0;
+  real    reset_min_ns   = 55.0;
+  real    watchdog_ns    = 20_000_000.0;
+  bit     checks_on      = 1'b0;
+
+  // ===========================================================================
+  // Clocks, resets and DUT
+  // ===========================================================================
+
+  logic        clk_core   = 1'b0;
+  logic        clk_fab    = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_fab_n  = 1'b1;
+
+  logic [63:0] s_axis_tdata  = '0;
+  logic [7:0]  s_axis_tkeep  = 8'hFF;
+  logic [15:0] s_axis_tuser  = '0;
+  logic        s_axis_tlast  = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic [15:0] m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+
+  logic        ahb_hsel   = 1'b0;
+  logic [7:0]  ahb_haddr  = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize  = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        irq;
+
+  logic        scan_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [8:0]  scan_in   = '0;
+  logic [8:0]  scan_out;
+
+  wire         ahb_hready = ahb_hreadyout;
+
+  nitratine_fcd dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  task automatic run_core_clock();
+    #(core_phase);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  endtask
+
+  task automatic run_fab_clock();
+    #(fab_phase);
+    forever begin
+      #(fab_period / 2.0);
+      clk_fab = ~clk_fab;
+    end
+  endtask
+
+  longint core_cycle = 0;
+  longint fab_cycle  = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_fab)  fab_cycle  <= fab_cycle + 1;
+
+  // ===========================================================================
+  // Random numbers
+  // ===========================================================================
+
+  // Each driver draws from its own state, so that a change in one test's
+  // sequence leaves the stream timing of the others as it was.
+  logic [63:0] test_random    = 64'h0123_4567_89AB_CDEF;
+  logic [63:0] ingress_random = 64'h2545_F491_4F6C_DD1D;
+  logic [63:0] egress_random  = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] next_random(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[63:32];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    logic [31:0] draw;
+    draw = next_random(test_random);
+    return low + int'(draw % (high - low + 1));
+  endfunction
+
+  function automatic real random_fraction();
+    logic [31:0] draw;
+    draw = next_random(test_random);
+    return real'(draw % 1000) / 1000.0;
+  endfunction
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+
+  int blocks_passed = 0;
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s at %s", test_name, message, now_text());
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("%s  %s", now_text(), message);
+  endtask
+
+  // ===========================================================================
+  // Test vectors
+  // ===========================================================================
+
+  string       case_name = "";
+  logic [31:0] case_cfg [0:15];
+  logic [83:0] case_in  [0:MAX_BEATS-1];
+  logic [83:0] case_out [0:MAX_BEATS-1];
+
+  int          cfg_mode;
+  int          cfg_k;
+  int          cfg_num_rx;
+  int          cfg_sym_beats;
+  int          cfg_repair_first;
+  int          cfg_repair_count;
+  int          exp_error;
+  int          exp_inact;
+  int          exp_sched_words;
+  logic [31:0] exp_op_trace;
+  int          in_beats;
+  int          out_beats;
+  int          s_rows;
+  int          h_rows;
+  int          estimate;
+  int          passes;
+  int          rx_symbols;
+  int          tx_symbols;
+  int          pass_in_end   [0:MAX_PASSES-1];
+  int          pass_out_start[0:MAX_PASSES-1];
+
+  // Data shaping (same IDs, other data): every bit position of a symbol is
+  // its own GF(2) system with the same matrix, so rotating or masking all
+  // ingress beats alike rotates or masks the expected egress beats alike.
+  int          data_rotate = 0;
+  bit          data_zero   = 1'b0;
+  logic [7:0]  data_keep   = 8'hFF;
+
+  initial begin
+    for (int i = 0; i < 16; i++) case_cfg[i] = '0;
+    for (int p = 0; p < MAX_PASSES; p++) begin
+      pass_in_end[p]    = 0;
+      pass_out_start[p] = 0;
+    end
+  end
+
+  function automatic logic [63:0] rotate_left(input logic [63:0] value, input int amount);
+    if (amount == 0) return value;
+    return (value << amount) | (value >> (64 - amount));
+  endfunction
+
+  function automatic logic [63:0] keep_mask(input logic [7:0] keep);
+    logic [63:0] mask;
+    for (int i = 0; i < 8; i++) mask[i*8 +: 8] = {8{keep[i]}};
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] shaped(input logic [63:0] value);
+    if (data_zero) return 64'd0;
+    return rotate_left(value, data_rotate);
+  endfunction
+
+  task automatic load_case(input string name);
+    int nb;
+    for (int i = 0; i < 16; i++) case_cfg[i] = '0;
+    $readmemh({"tests/cases/", name, ".cfg.hex"}, case_cfg);
+    case_name        = name;
+    cfg_mode         = int'(case_cfg[0]);
+    cfg_k            = int'(case_cfg[1]);
+    cfg_num_rx       = int'(case_cfg[2]);
+    cfg_sym_beats    = int'(case_cfg[3]);
+    cfg_repair_first = int'(case_cfg[4]);
+    cfg_repair_count = int'(case_cfg[5]);
+    exp_error        = int'(case_cfg[6]);
+    exp_inact        = int'(case_cfg[7]);
+    exp_sched_words  = int'(case_cfg[8]);
+    exp_op_trace     = case_cfg[9];
+    in_beats         = int'(case_cfg[10]);
+    out_beats        = int'(case_cfg[11]);
+    s_rows           = int'(case_cfg[12]);
+    h_rows           = int'(case_cfg[13]);
+    estimate         = int'(case_cfg[14]);
+    passes           = int'(case_cfg[15]);
+    if (cfg_k == 0 || cfg_sym_beats == 0)
+      fail($sformatf("case %s: configuration file missing or empty", name));
+    if (in_beats > MAX_BEATS || out_beats > MAX_BEATS || passes > MAX_PASSES)
+      fail($sformatf("case %s: %0d ingress or %0d egress beats exceed the bench arrays", name, in_beats, out_beats));
+    $readmemh({"tests/cases/", name, ".in.hex"}, case_in, 0, in_beats - 1);
+    if (out_beats > 0)
+      $readmemh({"tests/cases/", name, ".out.hex"}, case_out, 0, out_beats - 1);
+
+    rx_symbols = (cfg_mode == 1) ? cfg_k : cfg_num_rx;
+    tx_symbols = (cfg_mode == 1) ? cfg_repair_count : cfg_k;
+    if (passes != (cfg_sym_beats + NUM_SLICES - 1) / NUM_SLICES)
+      fail($sformatf("case %s: pass count %0d does not match SYM_BEATS %0d", name, passes, cfg_sym_beats));
+    for (int p = 0; p < passes; p++) begin
+      nb = cfg_sym_beats - p * NUM_SLICES;
+      if (nb > NUM_SLICES) nb = NUM_SLICES;
+      pass_in_end[p]    = (p == 0) ? rx_symbols * nb : pass_in_end[p-1] + rx_symbols * nb;
+      pass_out_start[p] = (p == 0) ? 0 : pass_out_start[p-1] + tx_symbols * NUM_SLICES;
+    end
+    if (exp_error == 0 && (in_beats != rx_symbols * cfg_sym_beats || out_beats != tx_symbols * cfg_sym_beats))
+      fail($sformatf("case %s: beat counts %0d/%0d do not match the configuration", name, in_beats, out_beats));
+  endtask
+
+  // ===========================================================================
+  // Reset monitors
+  // ===========================================================================
+
+  // The core logic stays in reset for two clk_core edges after rst_core_n
+  // rises, so neither stream may hand over a beat at those edges.
+  int  core_release_edges = 0;
+  bit  core_reset_event   = 1'b0;
+  bit  fab_reset_event    = 1'b0;
+
+  always @(negedge rst_core_n) core_reset_event = 1'b1;
+  always @(negedge rst_fab_n)  fab_reset_event  = 1'b1;
+
+  always @(posedge clk_core) begin
+    if (checks_on && (!rst_core_n || core_release_edges < 2)) begin
+      if (s_axis_tready)
+        fail("s_axis_tready high while the core logic is in reset");
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid high while the core logic is in reset");
+    end
+    if (!rst_core_n)
+      core_release_edges = 0;
+    else if (core_release_edges < 1000)
+      core_release_edges = core_release_edges + 1;
+  end
+
+  // ===========================================================================
+  // Ingress driver
+  // ===========================================================================
+
+  bit      ingress_run       = 1'b0;
+  bit      ingress_allowed   = 1'b0;
+  bit      holdoff_check     = 1'b0;
+  int      ingress_next      = 0;
+  int      ingress_end       = 0;
+  int      ingress_gap_pct   = 0;
+  int      ingress_count     = 0;
+  longint  ingress_first_cycle = 0;
+  longint  pass_in_done_cycle [0:MAX_PASSES-1];
+
+  initial for (int p = 0; p < MAX_PASSES; p++) pass_in_done_cycle[p] = 0;
+
+  bit      egress_run       = 1'b0;
+  int      egress_next      = 0;
+  int      egress_end       = 0;
+  int      egress_bp_pct    = 0;
+  int      egress_hold      = -1;
+  bit      egress_freeze    = 1'b0;
+  int      egress_started   = 0;
+  longint  egress_last_cycle = 0;
+  longint  pass_out_valid_cycle [0:MAX_PASSES-1];
+
+  function automatic int passes_received(input int beats);
+    int count = 0;
+    for (int p = 0; p < passes; p++)
+      if (pass_in_end[p] <= beats) count++;
+    return count;
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [83:0] beat;
+    logic [31:0] draw;
+    int          done;
+
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (!ingress_allowed)
+        fail($sformatf("ingress beat %0d accepted while the core is idle and not flushing", ingress_next));
+      if (holdoff_check) begin
+        done = passes_received(ingress_count);
+        if (done > 0 && done < passes && egress_started < done &&
+            !(m_axis_tvalid && egress_next == pass_out_start[done-1]))
+          fail($sformatf("ingress beat %0d accepted during the solve of pass %0d, before its egress began", ingress_count, done - 1));
+      end
+      if (ingress_count == 0) ingress_first_cycle = core_cycle;
+      ingress_count = ingress_count + 1;
+      ingress_next  = ingress_next + 1;
+      for (int p = 0; p < passes; p++)
+        if (pass_in_end[p] == ingress_count) pass_in_done_cycle[p] = core_cycle;
+    end
+
+    draw = next_random(ingress_random);
+    if (!s_axis_tvalid || s_axis_tready) begin
+      if (ingress_run && ingress_next < ingress_end && int'(draw % 100) >= ingress_gap_pct) begin
+        beat = case_in[ingress_next];
+        s_axis_tdata  <= (shaped(beat[63:0]) & keep_mask(data_keep)) | ({draw, draw} & ~keep_mask(data_keep));
+        s_axis_tkeep  <= data_keep;
+        s_axis_tuser  <= beat[79:64];
+        s_axis_tlast  <= beat[80];
+        s_axis_tvalid <= 1'b1;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata  <= {draw, draw};
+        s_axis_tuser  <= draw[15:0];
+        s_axis_tlast  <= draw[16];
+      end
+    end
+  end
+
+  task automatic start_ingress(input int first, input int last);
+    ingress_next  = first;
+    ingress_end   = last;
+    ingress_count = first;
+    ingress_run   = 1'b1;
+  endtask
+
+  // The DMA is stopped: a beat already offered stays until it is taken.
+  task automatic stop_ingress();
+    ingress_end = ingress_next + (s_axis_tvalid ? 1 : 0);
+    ingress_run = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Egress monitor
+  // ===========================================================================
+
+
+  bit          egress_stalled = 1'b0;
+  logic [80:0] egress_held    = '0;
+
+  initial for (int p = 0; p < MAX_PASSES; p++) pass_out_valid_cycle[p] = 0;
+
+  always @(posedge clk_core) begin
+    logic [83:0] expected;
+    logic [63:0] expected_data;
+    logic [31:0] draw;
+    int          pass;
+
+    if (egress_stalled && !core_reset_event && rst_core_n) begin
+      if (!m_axis_tvalid)
+        fail($sformatf("egress beat %0d withdrawn before it was accepted", egress_next));
+      else if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} != egress_held)
+        fail($sformatf("egress beat %0d changed while held off", egress_next));
+    end
+    core_reset_event = 1'b0;
+    egress_stalled   = m_axis_tvalid && !m_axis_tready;
+    egress_held      = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+
+    if (m_axis_tvalid && egress_run) begin
+      for (int p = 0; p < passes; p++)
+        if (egress_next == pass_out_start[p] && egress_started == p) begin
+          egress_started          = p + 1;
+          pass_out_valid_cycle[p] = core_cycle;
+        end
+    end
+
+    if (m_axis_tvalid && m_axis_tkeep != 8'hFF)
+      fail($sformatf("egress beat %0d has tkeep %02h", egress_next, m_axis_tkeep));
+
+    if (m_axis_tvalid && m_axis_tready) begin
+      if (!egress_run || egress_next >= egress_end)
+        fail($sformatf("unexpected egress beat (id %0d, data %016h) after %0d expected beats of case %s", m_axis_tuser, m_axis_tdata, egress_next, case_name));
+      expected      = case_out[egress_next];
+      expected_data = shaped(expected[63:0]) & keep_mask(data_keep);
+      pass = 0;
+      for (int p = 0; p < passes; p++)
+        if (egress_next >= pass_out_start[p]) pass = p;
+      if (m_axis_tuser != expected[79:64])
+        fail($sformatf("case %s egress beat %0d (pass %0d): tuser expected %0d got %0d", case_name, egress_next, pass, expected[79:64], m_axis_tuser));
+      if (m_axis_tlast != expected[80])
+        fail($sformatf("case %s egress beat %0d (pass %0d, id %0d): tlast expected %0d got %0d", case_name, egress_next, pass, expected[79:64], expected[80], m_axis_tlast));
+      if (m_axis_tdata != expected_data)
+        fail($sformatf("case %s egress beat %0d (pass %0d, id %0d): tdata expected %016h got %016h", case_name, egress_next, pass, expected[79:64], expected_data, m_axis_tdata));
+      egress_next       = egress_next + 1;
+      egress_last_cycle = core_cycle;
+    end
+
+    draw = next_random(egress_random);
+    if (egress_freeze || (egress_hold >= 0 && egress_next == egress_hold))
+      m_axis_tready <= 1'b0;
+    else
+      m_axis_tready <= int'(draw % 100) >= egress_bp_pct;
+  end
+
+  task automatic start_egress(input int last);
+    egress_next    = 0;
+    egress_end     = last;
+    egress_started = 0;
+    egress_run     = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Interrupt monitor
+  // ===========================================================================
+
+  int   irq_rises = 0;
+  logic irq_seen  = 1'b0;
+
+  always @(posedge clk_fab) begin
+    if (checks_on && !rst_fab_n && irq)
+      fail("irq high while the fabric reset is asserted");
+    if (irq === 1'b1 && irq_seen !== 1'b1 && rst_fab_n)
+      irq_rises = irq_rises + 1;
+    irq_seen = irq;
+  end
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  logic [7:0]  xfer_addr  [0:MAX_XFERS-1];
+  logic        xfer_write [0:MAX_XFERS-1];
+  logic [2:0]  xfer_size  [0:MAX_XFERS-1];
+  logic [31:0] xfer_wdata [0:MAX_XFERS-1];
+  int          xfer_resp  [0:MAX_XFERS-1];
+  logic [31:0] xfer_rdata [0:MAX_XFERS-1];
+  int          xfer_waits [0:MAX_XFERS-1];
+  logic [63:0] ahb_random = 64'h5851_F42D_4C95_7F2D;
+
+  initial begin
+    for (int i = 0; i < MAX_XFERS; i++) begin
+      xfer_addr[i]  = '0;
+      xfer_write[i] = 1'b0;
+      xfer_size[i]  = 3'b010;
+      xfer_wdata[i] = '0;
+      xfer_resp[i]  = RESP_NONE;
+      xfer_rdata[i] = '0;
+      xfer_waits[i] = 0;
+    end
+  end
+
+  task automatic ahb_drive_address(input int index);
+    ahb_hsel   <= 1'b1;
+    ahb_haddr  <= xfer_addr[index];
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= xfer_write[index];
+    ahb_hsize  <= xfer_size[index];
+  endtask
+
+  task automatic ahb_drive_idle();
+    logic [31:0] draw;
+    draw = next_random(ahb_random);
+    ahb_hsel   <= draw[0];
+    ahb_haddr  <= draw[15:8];
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= draw[1];
+    ahb_hsize  <= 3'b010;
+  endtask
+
+  // Issues xfer 0..count-1 back to back, address phase of one over the data
+  // phase of the one before. A fabric reset abandons the rest as RESP_RESET.
+  task automatic ahb_transfers(input int count);
+    int issued    = 0;
+    int completed = 0;
+    int active    = -1;
+    int waits     = 0;
+    bit error_one = 1'b0;
+
+    for (int i = 0; i < count; i++) xfer_resp[i] = RESP_NONE;
+    fab_reset_event = 1'b0;
+    ahb_drive_address(0);
+
+    while (completed < count) begin
+      @(posedge clk_fab);
+      if (!rst_fab_n || fab_reset_event) begin
+        for (int i = completed; i < count; i++) xfer_resp[i] = RESP_RESET;
+        ahb_drive_idle();
+        return;
+      end
+
+      if (active >= 0) begin
+        if (!ahb_hreadyout) begin
+          if (ahb_hresp) begin
+            if (error_one)
+              fail($sformatf("ERROR response to 0x%02h longer than two cycles", xfer_addr[active]));
+            error_one = 1'b1;
+          end else begin
+            if (error_one)
+              fail($sformatf("ERROR response to 0x%02h dropped after its first cycle", xfer_addr[active]));
+            waits++;
+            if (waits > AHB_WAIT_LIMIT)
+              fail($sformatf("AHB transfer to 0x%02h held in wait states for %0d cycles", xfer_addr[active], waits));
+          end
+        end else begin
+          if (ahb_hresp && !error_one)
+            fail($sformatf("one-cycle ERROR response to 0x%02h", xfer_addr[active]));
+          if (!ahb_hresp && error_one)
+            fail($sformatf("ERROR response to 0x%02h ended with OKAY", xfer_addr[active]));
+          xfer_resp[active]  = ahb_hresp ? RESP_ERROR : RESP_OKAY;
+          xfer_rdata[active] = ahb_hrdata;
+          xfer_waits[active] = waits;
+          completed++;
+          active    = -1;
+          waits     = 0;
+          error_one = 1'b0;
+        end
+      end else if (!ahb_hreadyout) begin
+        waits++;
+        if (waits > AHB_WAIT_LIMIT)
+          fail("AHB hreadyout held low with no transfer in flight");
+      end
+
+      if (ahb_hreadyout && issued < count) begin
+        active = issued;
+        issued++;
+        ahb_hwdata <= xfer_write[active] ? xfer_wdata[active] : next_random(ahb_random);
+        if (issued < count)
+          ahb_drive_address(issued);
+        else
+          ahb_drive_idle();
+      end
+    end
+  endtask
+
+  task automatic ahb_write_resp(input logic [7:0] addr, input logic [31:0] data, output int resp);
+    xfer_addr[0]  = addr;
+    xfer_write[0] = 1'b1;
+    xfer_size[0]  = 3'b010;
+    xfer_wdata[0] = data;
+    ahb_transfers(1);
+    resp = xfer_resp[0];
+  endtask
+
+  task automatic ahb_read_resp(input logic [7:0] addr, output logic [31:0] data, output int resp);
+    xfer_addr[0]  = addr;
+    xfer_write[0] = 1'b0;
+    xfer_size[0]  = 3'b010;
+    ahb_transfers(1);
+    data = xfer_rdata[0];
+    resp = xfer_resp[0];
+  endtask
+
+  function automatic string resp_text(input int resp);
+    case (resp)
+      RESP_OKAY:  return "OKAY";
+      RESP_ERROR: return "ERROR";
+      RESP_RESET: return "RESET";
+      default:    return "NONE";
+    endcase
+  endfunction
+
+  task automatic write_expect(input logic [7:0] addr, input logic [31:0] data, input int expected, input string what);
+    int resp;
+    ahb_write_resp(addr, data, resp);
+    if (resp != expected)
+      fail($sformatf("%s: write 0x%08h to 0x%02h got %s, expected %s", what, data, addr, resp_text(resp), resp_text(expected)));
+  endtask
+
+  task automatic write_ok(input logic [7:0] addr, input logic [31:0] data);
+    write_expect(addr, data, RESP_OKAY, "register write");
+  endtask
+
+  task automatic read_ok(input logic [7:0] addr, output logic [31:0] data);
+    int resp;
+    ahb_read_resp(addr, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of 0x%02h got %s", addr, resp_text(resp)));
+  endtask
+
+  task automatic read_expect(input logic [7:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_ok(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data, expected, mask));
+  endtask
+
+  task automatic wait_fab(input int cycles);
+    repeat (cycles) @(posedge clk_fab);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  function automatic int core_to_fab(input longint cycles);
+    return int'(real'(cycles) * core_period / fab_period) + 1;
+  endfunction
+
+  // ===========================================================================
+  // Status helpers
+  // ===========================================================================
+
+  logic [31:0] ctrl_shadow = '0;
+
+  task automatic read_status(output logic [31:0] status);
+    read_ok(REG_STATUS, status);
+    if (status[ST_PAUSED])
+      fail($sformatf("STATUS 0x%08h shows PAUSED in the base revision", status));
+  endtask
+
+  task automatic expect_status(input bit busy, input bit flushing, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[ST_BUSY] != busy || status[ST_FLUSHING] != flushing || status[ST_CORE_IN_RESET])
+      fail($sformatf("%s: STATUS 0x%08h, expected BUSY %0d FLUSHING %0d CORE_IN_RESET 0", what, status, busy, flushing));
+  endtask
+
+  task automatic wait_irq(input int limit, input string what);
+    int cycles = 0;
+    while (irq !== 1'b1) begin
+      @(posedge clk_fab);
+      cycles++;
+      if (cycles > limit)
+        fail($sformatf("%s: no interrupt after %0d clk_fab cycles (%0d of %0d ingress, %0d of %0d egress beats)", what, limit, ingress_count, in_beats, egress_next, egress_end));
+    end
+  endtask
+
+  task automatic wait_not_busy(input int limit, input string what);
+    logic [31:0] status;
+    int          cycles = 0;
+    read_status(status);
+    while (status[ST_BUSY]) begin
+      wait_fab(8);
+      cycles += 10;
+      if (cycles > limit)
+        fail($sformatf("%s: still BUSY after %0d clk_fab cycles (%0d of %0d ingress, %0d of %0d egress beats)", what, limit, ingress_count, in_beats, egress_next, egress_end));
+      read_status(status);
+    end
+  endtask
+
+  task automatic wait_ingress_done(input int limit, input string what);
+    int cycles = 0;
+    while (ingress_next < ingress_end || s_axis_tvalid) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit)
+        fail($sformatf("%s: %0d of %0d ingress beats accepted after %0d clk_core cycles", what, ingress_next, ingress_end, limit));
+    end
+  endtask
+
+  task automatic check_results(input string what);
+    read_expect(REG_INACT_COUNT, exp_inact,       32'hFFFF_FFFF, {what, " INACT_COUNT"});
+    read_expect(REG_SCHED_WORDS, exp_sched_words, 32'hFFFF_FFFF, {what, " SCHED_WORDS"});
+    read_expect(REG_OP_TRACE,    exp_op_trace,    32'hFFFF_FFFF, {what, " OP_TRACE"});
+  endtask
+
+  function automatic int block_limit();
+    return core_to_fab(longint'(estimate) * 4 + longint'(in_beats + out_beats) * 8 + 40000);
+  endfunction
+
+  // ===========================================================================
+  // Block sequence
+  // ===========================================================================
+
+  int     block_gap_pct = 0;
+  int     block_bp_pct  = 0;
+  longint start_cycle   = 0;
+  longint end_cycle     = 0;
+
+  task automatic configure_block();
+    logic [31:0] ctrl;
+    logic [31:0] draw;
+    draw = next_random(test_random);
+    ctrl = {13'd0, draw[18:16], 1'b0, draw[14:8], 5'd0, 1'b1, 1'b1, cfg_mode[0]};
+    ctrl_shadow = ctrl & CTRL_WRITABLE;
+    write_ok(REG_CTRL, ctrl);
+    write_ok(REG_K, cfg_k);
+    write_ok(REG_NUM_RX, cfg_mode == 1 ? {22'd0, draw[9:0]} : cfg_num_rx);
+    write_ok(REG_SYM_BEATS, cfg_sym_beats);
+    write_ok(REG_REPAIR_FIRST, cfg_mode == 1 ? cfg_repair_first : {16'd0, draw[31:16]});
+    write_ok(REG_REPAIR_COUNT, cfg_mode == 1 ? cfg_repair_count : {22'd0, draw[25:16]});
+    read_expect(REG_CTRL, ctrl_shadow, 32'hFFFF_FFFF, "CTRL read back");
+    read_expect(REG_K, cfg_k, 32'hFFFF_FFFF, "K read back");
+  endtask
+
+  // Arms both streams, offers the first beat to the idle core for a while,
+  // then issues START and checks that BUSY is already visible.
+  task automatic start_block();
+    data_keep       = (data_keep == 8'h00) ? 8'hFF : data_keep;
+    ingress_gap_pct = block_gap_pct;
+    egress_bp_pct   = block_bp_pct;
+    holdoff_check   = (exp_error == 0);
+    ingress_allowed = 1'b0;
+    egress_hold     = -1;
+    start_egress(out_beats);
+    start_ingress(0, in_beats);
+    wait_fab(random_range(2, 6));
+    if (ingress_count != 0)
+      fail("ingress beat accepted before START");
+    ingress_allowed = 1'b1;
+    start_cycle = core_cycle;
+    write_expect(REG_CMD, CMD_START, RESP_OKAY, $sformatf("START of case %s", case_name));
+    expect_status(1'b1, 1'b0, $sformatf("after START of case %s", case_name));
+  endtask
+
+  // Waits for the block's interrupt and checks every observable result.
+  task automatic finish_block();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    longint      span;
+    string       what;
+
+    what = $sformatf("case %s", case_name);
+    wait_irq(block_limit(), what);
+    end_cycle = core_cycle;
+    if (exp_error != 0) wait_ingress_done(block_limit() * 2, what);
+    if (egress_next != out_beats)
+      fail($sformatf("%s: %0d egress beats, expected %0d", what, egress_next, out_beats));
+    if (exp_error == 0 && ingress_count != in_beats)
+      fail($sformatf("%s: %0d ingress beats accepted, expected %0d", what, ingress_count, in_beats));
+
+    read_expect(REG_IRQ_STATUS, exp_error == 0 ? 32'h1 : 32'h2, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+    write_ok(REG_IRQ_STATUS, 32'h3);
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS after clear"});
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq still high with IRQ_STATUS clear", what));
+
+    read_status(status);
+    if (status[ST_BUSY] || status[ST_CORE_IN_RESET])
+      fail($sformatf("%s: STATUS 0x%08h after the block", what, status));
+    if (exp_error == 0 && (status[ST_ERROR] || status[ST_FLUSHING]))
+      fail($sformatf("%s: STATUS 0x%08h shows ERROR or FLUSHING after a good block", what, status));
+    if (exp_error != 0 && (!status[ST_ERROR] || !status[ST_FLUSHING] || int'(status[11:8]) != exp_error))
+      fail($sformatf("%s: STATUS 0x%08h, expected ERROR, FLUSHING and ERROR_CODE %0d", what, status, exp_error));
+
+    if (exp_error == 0 || exp_error == ERR_ID_MISMATCH) check_results(what);
+    if (exp_error == 0) begin
+      read_ok(REG_BLOCK_CYCLES, cycles);
+      span = egress_last_cycle - ingress_first_cycle;
+      if (longint'(cycles) < span - 8 || longint'(cycles) > end_cycle - start_cycle + 8)
+        fail($sformatf("%s: BLOCK_CYCLES %0d outside %0d..%0d", what, cycles, span - 8, end_cycle - start_cycle + 8));
+    end
+
+    if (exp_error != 0) begin
+      write_expect(REG_CMD, CMD_START, RESP_ERROR, {what, " START while flushing"});
+      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, {what, " FLUSH_DONE"});
+      expect_status(1'b0, 1'b0, {what, " after FLUSH_DONE"});
+    end
+    ingress_allowed = 1'b0;
+    ingress_run     = 1'b0;
+    egress_run      = 1'b0;
+    blocks_passed++;
+    note($sformatf("%-22s mode %0d K %3d N %3d beats %3d  in %5d out %5d  cycles %6d (model %6d)  inact %2d  error %0d",
+                   case_name, cfg_mode, cfg_k, rx_symbols, cfg_sym_beats, in_beats, out_beats,
+                   egress_last_cycle - ingress_first_cycle, estimate, exp_inact, exp_error));
+  endtask
+
+  task automatic run_block(input string name);
+    load_case(name);
+    configure_block();
+    start_block();
+    finish_block();
+  endtask
+
+  task automatic run_shaped(input string name, input int rotate, input bit zero, input logic [7:0] keep);
+    data_rotate = rotate;
+    data_zero   = zero;
+    data_keep   = keep;
+    run_block(name);
+    data_rotate = 0;
+    data_zero   = 1'b0;
+    data_keep   = 8'hFF;
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // A core reset ends the block: no egress beat may follow it, and the
+  // core flushes whatever the DMA still offers.
+  task automatic core_reset(input real length);
+    egress_end      = egress_next;
+    ingress_allowed = 1'b1;
+    holdoff_check   = 1'b0;
+    rst_core_n      = 1'b0;
+    #(length);
+    rst_core_n      = 1'b1;
+  endtask
+
+  // Asserted at once, released on a clk_fab edge no earlier than length.
+  task automatic fab_reset(input real length);
+    real asserted;
+    asserted  = $realtime;
+    rst_fab_n = 1'b0;
+    #(length);
+    while ($realtime - asserted < length) #0.1;
+    @(posedge clk_fab);
+    rst_fab_n <= 1'b1;
+  endtask
+
+  // Exactly the minimum: asserted this far ahead of a clk_fab edge.
+  task automatic fab_reset_min();
+    int  edges;
+    real lead;
+    edges = int'(reset_min_ns / fab_period) + 1;
+    lead  = real'(edges) * fab_period - reset_min_ns;
+    @(posedge clk_fab);
+    #(lead);
+    rst_fab_n = 1'b0;
+    repeat (edges) @(posedge clk_fab);
+    rst_fab_n <= 1'b1;
+  endtask
+
+  task automatic settle();
+    wait_fab(12);
+    wait_core(8);
+  endtask
+
+  // After a core reset the core flushes until FLUSH_DONE.
+  task automatic end_flush(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (!status[ST_FLUSHING] || status[ST_BUSY] || status[ST_CORE_IN_RESET])
+      fail($sformatf("%s: STATUS 0x%08h, expected FLUSHING only", what, status));
+    stop_ingress();
+    wait_ingress_done(20000, what);
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, {what, " FLUSH_DONE"});
+    expect_status(1'b0, 1'b0, {what, " after FLUSH_DONE"});
+    ingress_allowed = 1'b0;
+  endtask
+
+  task automatic check_reset_values(input bit core_too, input string what);
+    read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, what);
+    read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, what);
+    read_expect(REG_CMD, 32'h0, 32'hFFFF_FFFF, what);
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    read_expect(REG_K, 32'h0, 32'hFFFF_FFFF, what);
+    read_expect(REG_NUM_RX, 32'h0, 32'hFFFF_FFFF, what);
+    read_expect(REG_SYM_BEATS, 32'h0, 32'hFFFF_FFFF, what);
+    read_expect(REG_REPAIR_FIRST, 32'h0, 32'hFFFF_FFFF, what);
+    read_expect(REG_REPAIR_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+    if (core_too) begin
+      read_expect(REG_INACT_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+      read_expect(REG_SCHED_WORDS, 32'h0, 32'hFFFF_FFFF, what);
+      read_expect(REG_OP_TRACE, 32'h0, 32'hFFFF_FFFF, what);
+      read_expect(REG_BLOCK_CYCLES, 32'h0, 32'hFFFF_FFFF, what);
+    end
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high after reset", what));
+    ctrl_shadow = '0;
+  endtask
+
+  task automatic power_up();
+    #(0.5);
+    rst_core_n = 1'b0;
+    rst_fab_n  = 1'b0;
+    wait_fab(3);
+    wait_core(3);
+    checks_on = 1'b1;
+    wait_fab(4);
+    @(posedge clk_fab);
+    rst_fab_n <= 1'b1;
+    #(random_fraction() * core_period * 3.0);
+    rst_core_n = 1'b1;
+    ingress_allowed = 1'b1;
+    settle();
+    check_reset_values(1'b1, "after power-up");
+    end_flush("after power-up");
+  endtask
+
+  // ===========================================================================
+  // Case lists
+  // ===========================================================================
+
+  string small_case    = "small";
+  string two_pass_case = "two_pass";
+  string encode_case   = "encode_small";
+
+  // ===========================================================================
+  // Shared test steps
+  // ===========================================================================
+
+  // Waits for a point in the block: 0 pass-0 ingress, 1 early solve,
+  // 2 late solve, 3 pass-0 egress, 4 pass-1 ingress, 5 late solve of the
+  // last pass, 6 egress of the last pass.
+  longint solve_first = 0;
+  longint solve_last  = 0;
+
+  task automatic wait_phase(input int phase);
+    case (phase)
+      0: wait (ingress_count >= pass_in_end[0] / 2);
+      1: begin
+        wait (ingress_count >= pass_in_end[0]);
+        wait_core(int'(solve_first / 10));
+      end
+      2: begin
+        wait (ingress_count >= pass_in_end[0]);
+        wait_core(int'(solve_first * 85 / 100));
+      end
+      3: wait (egress_next >= tx_symbols * NUM_SLICES / 2);
+      4: wait (ingress_count >= pass_in_end[0] + (pass_in_end[1] - pass_in_end[0]) / 2);
+      5: begin
+        wait (ingress_count >= pass_in_end[passes-1]);
+        wait_core(int'(solve_last * 85 / 100));
+      end
+      default: wait (egress_next >= pass_out_start[passes-1] + tx_symbols / 2);
+    endcase
+  endtask
+
+  function automatic string phase_text(input int phase);
+    case (phase)
+      0:       return "pass-0 ingress";
+      1:       return "early solve";
+      2:       return "late solve";
+      3:       return "pass-0 egress";
+      4:       return "pass-1 ingress";
+      5:       return "late solve of the last pass";
+      default: return "egress of the last pass";
+    endcase
+  endfunction
+
+  // Runs the two-pass block once to learn how long each solve takes.
+  task automatic measure_solve();
+    block_gap_pct = 0;
+    block_bp_pct  = 0;
+    run_block(two_pass_case);
+    solve_first = pass_out_valid_cycle[0] - pass_in_done_cycle[0];
+    solve_last  = pass_out_valid_cycle[passes-1] - pass_in_done_cycle[passes-1];
+    note($sformatf("solve of pass 0 %0d cycles, of pass %0d %0d cycles", solve_first, passes - 1, solve_last));
+  endtask
+
+  task automatic random_traffic_settings();
+    block_gap_pct = random_range(0, 3) * 10;
+    block_bp_pct  = random_range(0, 3) * 10;
+  endtask
+
+  task automatic clear_irq_status();
+    write_ok(REG_IRQ_STATUS, 32'h3);
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clear");
+  endtask
+
+  task automatic expect_results_zero(input string what);
+    read_expect(REG_INACT_COUNT, 32'h0, 32'hFFFF_FFFF, {what, " INACT_COUNT"});
+    read_expect(REG_SCHED_WORDS, 32'h0, 32'hFFFF_FFFF, {what, " SCHED_WORDS"});
+    read_expect(REG_OP_TRACE, 32'h0, 32'hFFFF_FFFF, {what, " OP_TRACE"});
+    read_expect(REG_BLOCK_CYCLES, 32'h0, 32'hFFFF_FFFF, {what, " BLOCK_CYCLES"});
+  endtask
+
+  // ===========================================================================
+  // Decode and encode
+  // ===========================================================================
+
+  string decode_cases[$];
+  string encode_cases[$];
+  string error_cases[$];
+
+  task automatic test_decode();
+    foreach (decode_cases[i]) begin
+      random_traffic_settings();
+      run_block(decode_cases[i]);
+    end
+
+    // R3 stale bank data: the same IDs again, with rotated, zero and
+    // byte-masked data, after blocks that left other data in the banks
+    random_traffic_settings();
+    run_shaped(two_pass_case, random_range(1, 63), 1'b0, 8'hFF);
+    run_shaped(two_pass_case, 0, 1'b1, 8'hFF);
+    run_shaped(two_pass_case, random_range(1, 63), 1'b0, 8'hA5);
+    run_shaped(two_pass_case, 0, 1'b0, 8'h3C);
+  endtask
+
+  task automatic test_encode();
+    foreach (encode_cases[i]) begin
+      random_traffic_settings();
+      run_block(encode_cases[i]);
+    end
+
+    // R3 in encode: same source positions, other data
+    run_shaped(encode_case, random_range(1, 63), 1'b0, 8'hFF);
+    run_shaped(encode_case, 0, 1'b1, 8'hFF);
+  endtask
+
+  // ===========================================================================
+  // Error blocks and the flush rule
+  // ===========================================================================
+
+  task automatic test_errors();
+    foreach (error_cases[i]) begin
+      random_traffic_settings();
+      run_block(error_cases[i]);
+      run_block(small_case);
+    end
+
+    // Flushing with the DMA still running, then FLUSH_DONE
+    if (error_cases.size() > 0) begin
+      load_case(error_cases[0]);
+      configure_block();
+      start_block();
+      wait_irq(block_limit(), "error block");
+      read_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after an error");
+      clear_irq_status();
+      write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while flushing");
+      expect_status(1'b0, 1'b1, "flushing after an error");
+      wait_ingress_done(block_limit() * 2, "flushing after an error");
+      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while flushing");
+      expect_status(1'b0, 1'b0, "after FLUSH_DONE");
+      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while idle");
+      expect_status(1'b0, 1'b0, "after FLUSH_DONE while idle");
+      ingress_allowed = 1'b0;
+      egress_run      = 1'b0;
+      run_block(small_case);
+    end
+  endtask
+
+  // ===========================================================================
+  // Registers and commands that meet
+  // ===========================================================================
+
+  task automatic check_register_field(input logic [7:0] addr, input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    write_ok(addr, 32'hFFFF_FFFF);
+    read_expect(addr, mask, 32'hFFFF_FFFF, {name, " all ones"});
+    value = next_random(test_random);
+    write_ok(addr, value);
+    read_expect(addr, value & mask, 32'hFFFF_FFFF, {name, " random"});
+    write_ok(addr, 32'h0);
+    read_expect(addr, 32'h0, 32'hFFFF_FFFF, {name, " zero"});
+  endtask
+
+  task automatic check_registers();
+    int resp;
+
+    read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    write_ok(REG_ID, 32'hFFFF_FFFF);
+    read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    check_register_field(REG_CTRL, CTRL_WRITABLE, "CTRL");
+    check_register_field(REG_K, 32'h1FF, "K");
+    check_register_field(REG_NUM_RX, 32'h3FF, "NUM_RX");
+    check_register_field(REG_SYM_BEATS, 32'hFF, "SYM_BEATS");
+    check_register_field(REG_REPAIR_FIRST, 32'hFFFF, "REPAIR_FIRST");
+    check_register_field(REG_REPAIR_COUNT, 32'h3FF, "REPAIR_COUNT");
+    read_expect(REG_CMD, 32'h0, 32'hFFFF_FFFF, "CMD reads zero");
+
+    for (int addr = int'(REG_INACT_COUNT); addr <= int'(REG_BLOCK_CYCLES); addr += 4) begin
+      logic [31:0] previous;
+      read_ok(addr[7:0], previous);
+      write_ok(addr[7:0], 32'hFFFF_FFFF);
+      read_expect(addr[7:0], previous, 32'hFFFF_FFFF, "read-only register after a write");
+    end
+    write_ok(REG_STATUS, 32'hFFFF_FFFF);
+    expect_status(1'b0, 1'b0, "STATUS after a write");
+    write_ok(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after writing ones");
+
+    for (int addr = int'(REG_LAST) + 4; addr < 256; addr += 4) begin
+      write_ok(addr[7:0], 32'hFFFF_FFFF);
+      read_expect(addr[7:0], 32'h0, 32'hFFFF_FFFF, "unmapped offset");
+    end
+
+    // Sizes other than a word get ERROR and change nothing
+    write_ok(REG_CTRL, 32'h0000_0102);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      xfer_addr[0]  = REG_CTRL;
+      xfer_write[0] = 1'b1;
+      xfer_size[0]  = size[2:0];
+      xfer_wdata[0] = 32'hFFFF_FFFF;
+      xfer_addr[1]  = REG_CTRL;
+      xfer_write[1] = 1'b0;
+      xfer_size[1]  = size[2:0];
+      xfer_addr[2]  = REG_CTRL;
+      xfer_write[2] = 1'b0;
+      xfer_size[2]  = 3'b010;
+      ahb_transfers(3);
+      if (xfer_resp[0] != RESP_ERROR || xfer_resp[1] != RESP_ERROR || xfer_resp[2] != RESP_OKAY)
+        fail($sformatf("HSIZE %0d: responses %s %s %s, expected ERROR ERROR OKAY", size,
+                       resp_text(xfer_resp[0]), resp_text(xfer_resp[1]), resp_text(xfer_resp[2])));
+      if (xfer_rdata[2] != 32'h0000_0102)
+        fail($sformatf("HSIZE %0d write changed CTRL to 0x%08h", size, xfer_rdata[2]));
+    end
+    xfer_size[0] = 3'b010;
+    xfer_size[1] = 3'b010;
+
+    // Back-to-back writes and reads
+    for (int i = 0; i < 8; i++) begin
+      xfer_addr[i]  = (i % 2 == 0) ? REG_REPAIR_FIRST : REG_REPAIR_FIRST;
+      xfer_write[i] = (i % 2 == 0);
+      xfer_size[i]  = 3'b010;
+      xfer_wdata[i] = next_random(test_random);
+    end
+    ahb_transfers(8);
+    for (int i = 0; i < 8; i++) begin
+      if (xfer_resp[i] != RESP_OKAY)
+        fail($sformatf("back-to-back transfer %0d got %s", i, resp_text(xfer_resp[i])));
+      if (i % 2 == 1 && xfer_rdata[i] != (xfer_wdata[i-1] & 32'hFFFF))
+        fail($sformatf("back-to-back read %0d returned 0x%08h, expected 0x%08h", i, xfer_rdata[i], xfer_wdata[i-1] & 32'hFFFF));
+    end
+
+    write_ok(REG_CTRL, 32'h0);
+    write_expect(REG_CMD, 32'h0, RESP_OKAY, "CMD zero");
+    write_expect(REG_CMD, 32'h3, RESP_ERROR, "CMD with START and FLUSH_DONE");
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while idle");
+    expect_status(1'b0, 1'b0, "after commands at an idle core");
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after commands at an idle core");
+    ahb_read_resp(REG_CMD, xfer_rdata[0], resp);
+  endtask
+
+  task automatic refuse_start(input logic [7:0] addr, input logic [31:0] value, input string what);
+    write_ok(addr, value);
+    write_expect(REG_CMD, CMD_START, RESP_ERROR, what);
+    expect_status(1'b0, 1'b0, {what, " STATUS"});
+  endtask
+
+  task automatic check_bad_configurations();
+    string decode_name;
+
+    decode_name = two_pass_case;
+    load_case(decode_name);
+    configure_block();
+    refuse_start(REG_K, 0, "START with K = 0");
+    refuse_start(REG_K, 321, "START with K = 321");
+    refuse_start(REG_K, 511, "START with K = 511");
+    write_ok(REG_K, cfg_k);
+    refuse_start(REG_SYM_BEATS, 0, "START with SYM_BEATS = 0");
+    refuse_start(REG_SYM_BEATS, 129, "START with SYM_BEATS = 129");
+    refuse_start(REG_SYM_BEATS, 255, "START with SYM_BEATS = 255");
+    write_ok(REG_SYM_BEATS, cfg_sym_beats);
+    refuse_start(REG_NUM_RX, 0, "decode START with NUM_RX = 0");
+    refuse_start(REG_NUM_RX, 512 - s_rows - h_rows, "decode START with S+H+NUM_RX = 512");
+    refuse_start(REG_NUM_RX, 1023, "decode START with NUM_RX = 1023");
+    write_ok(REG_NUM_RX, cfg_num_rx);
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after refused STARTs");
+
+    // The largest decode block is accepted and then ended by a core reset
+    write_ok(REG_NUM_RX, 511 - s_rows - h_rows);
+    ingress_allowed = 1'b1;
+    write_expect(REG_CMD, CMD_START, RESP_OKAY, "decode START with S+H+NUM_RX = 511");
+    expect_status(1'b1, 1'b0, "decode block with S+H+NUM_RX = 511");
+    core_reset(reset_min_ns);
+    settle();
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a core reset");
+    end_flush("after a core reset of a started block");
+
+    load_case(encode_case);
+    configure_block();
+    refuse_start(REG_REPAIR_COUNT, 0, "encode START with REPAIR_COUNT = 0");
+    write_ok(REG_REPAIR_COUNT, cfg_repair_count);
+    refuse_start(REG_K, 0, "encode START with K = 0");
+    write_ok(REG_K, cfg_k);
+
+    // Encode ignores NUM_RX, so zero is accepted
+    write_ok(REG_NUM_RX, 0);
+    start_block();
+    finish_block();
+  endtask
+
+  // START and FLUSH_DONE while busy, and new configuration values, leave
+  // the running block as it was started.
+  task automatic check_commands_while_busy(input string name);
+    logic [31:0] junk;
+
+    load_case(name);
+    configure_block();
+    start_block();
+    write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while busy");
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_ERROR, "FLUSH_DONE while busy");
+    write_expect(REG_CMD, 32'h3, RESP_ERROR, "CMD 3 while busy");
+    write_expect(REG_CMD, 32'h0, RESP_OKAY, "CMD 0 while busy");
+    junk = next_random(test_random);
+    write_ok(REG_CTRL, (ctrl_shadow & ~32'h0000_7F01) | {17'd0, junk[14:8], 7'd0, ~cfg_mode[0]});
+    write_ok(REG_K, {23'd0, junk[8:0]});
+    write_ok(REG_NUM_RX, {22'd0, junk[25:16]});
+    write_ok(REG_SYM_BEATS, {24'd0, junk[31:24]});
+    write_ok(REG_REPAIR_FIRST, junk);
+    write_ok(REG_REPAIR_COUNT, {22'd0, junk[9:0]});
+    read_expect(REG_K, {23'd0, junk[8:0]}, 32'hFFFF_FFFF, "K written while busy");
+    read_expect(REG_SYM_BEATS, {24'd0, junk[31:24]}, 32'hFFFF_FFFF, "SYM_BEATS written while busy");
+    expect_status(1'b1, 1'b0, "after commands while busy");
+    finish_block();
+    write_expect(REG_CMD, CMD_START, RESP_ERROR, "START with the junk configuration");
+  endtask
+
+  task automatic test_commands();
+    check_registers();
+    check_bad_configurations();
+    random_traffic_settings();
+    check_commands_while_busy(two_pass_case);
+    check_commands_while_busy(encode_case);
+    run_block(small_case);
+  endtask
+
+  // ===========================================================================
+  // Fabric reset
+  // ===========================================================================
+
+  // R6 AHB access in the first clk_fab edges after the fabric reset: write
+  // and read back CTRL from edge first_edge on, with the core reset off (0),
+  // asserted and released with it (1), or held past the accesses (2).
+  task automatic check_first_access(input int first_edge, input int core_mode);
+    logic [31:0] value1;
+    logic [31:0] value2;
+    string       what;
+
+    what   = $sformatf("R6 access from clk_fab edge %0d after the fabric reset (core reset mode %0d)", first_edge, core_mode);
+    value1 = next_random(test_random);
+    value2 = next_random(test_random);
+    @(posedge clk_fab);
+    #(random_fraction() * fab_period);
+    if (core_mode != 0) begin
+      egress_end      = egress_next;
+      ingress_allowed = 1'b1;
+      rst_core_n      = 1'b0;
+    end
+    rst_fab_n = 1'b0;
+    #(reset_min_ns);
+    @(posedge clk_fab);
+    if (core_mode == 1) rst_core_n = 1'b1;
+    rst_fab_n <= 1'b1;
+    repeat (first_edge - 1) @(posedge clk_fab);
+
+    xfer_addr[0] = REG_CTRL;       xfer_write[0] = 1'b1; xfer_wdata[0] = value1;
+    xfer_addr[1] = REG_CTRL;       xfer_write[1] = 1'b0;
+    xfer_addr[2] = REG_CTRL;       xfer_write[2] = 1'b1; xfer_wdata[2] = value2;
+    xfer_addr[3] = REG_CTRL;       xfer_write[3] = 1'b0;
+    xfer_addr[4] = REG_ID;         xfer_write[4] = 1'b0;
+    xfer_addr[5] = REG_IRQ_STATUS; xfer_write[5] = 1'b0;
+    for (int i = 0; i < 6; i++) xfer_size[i] = 3'b010;
+    ahb_transfers(6);
+    for (int i = 0; i < 6; i++)
+      if (xfer_resp[i] != RESP_OKAY)
+        fail($sformatf("%s: transfer %0d got %s", what, i, resp_text(xfer_resp[i])));
+    if (xfer_rdata[1] != (value1 & CTRL_WRITABLE) || xfer_rdata[3] != (value2 & CTRL_WRITABLE))
+      fail($sformatf("%s: CTRL read 0x%08h and 0x%08h, expected 0x%08h and 0x%08h", what,
+                     xfer_rdata[1], xfer_rdata[3], value1 & CTRL_WRITABLE, value2 & CTRL_WRITABLE));
+    if (xfer_rdata[4] != ID_VALUE || xfer_rdata[5] != 32'h0)
+      fail($sformatf("%s: ID 0x%08h IRQ_STATUS 0x%08h", what, xfer_rdata[4], xfer_rdata[5]));
+
+    if (core_mode == 2) begin
+      #(random_fraction() * core_period);
+      rst_core_n = 1'b1;
+    end
+    write_ok(REG_CTRL, 32'h0);
+    settle();
+    if (core_mode != 0) end_flush(what);
+    else expect_status(1'b0, 1'b0, what);
+  endtask
+
+  // R7 fabric reset during a block phase: BUSY still shows, START gets
+  // ERROR, and the block completes with its egress and results intact.
+  task automatic fab_reset_in_phase(input int phase);
+    string what;
+
+    what = $sformatf("R7 fabric reset in %s", phase_text(phase));
+    random_traffic_settings();
+    load_case(two_pass_case);
+    configure_block();
+    start_block();
+    wait_phase(phase);
+    egress_freeze = 1'b1;
+    fab_reset(reset_min_ns + random_fraction() * 4.0 * fab_period);
+    wait_fab(6);
+    expect_status(1'b1, 1'b0, what);
+    read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {what, " CTRL"});
+    read_expect(REG_K, 32'h0, 32'hFFFF_FFFF, {what, " K"});
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+    configure_block();
+    write_expect(REG_CMD, CMD_START, RESP_ERROR, {what, " START"});
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_ERROR, {what, " FLUSH_DONE"});
+    expect_status(1'b1, 1'b0, what);
+    egress_freeze = 1'b0;
+    finish_block();
+  endtask
+
+  task automatic test_fab_reset();
+    for (int mode = 0; mode < 3; mode++)
+      for (int edge_index = 1; edge_index <= 3; edge_index++)
+        check_first_access(edge_index, mode);
+    run_block(small_case);
+
+    measure_solve();
+    for (int phase = 0; phase < 7; phase++)
+      fab_reset_in_phase(phase);
+    run_block(small_case);
+  endtask
+
+  // ===========================================================================
+  // Core reset
+  // ===========================================================================
+
+  // Core reset during a block phase: no interrupt, the core flushes, the
+  // results read 0, and the same block then decodes from the start.
+  task automatic core_reset_in_phase(input int phase, input bit drain);
+    string what;
+
+    what = $sformatf("core reset in %s", phase_text(phase));
+    random_traffic_settings();
+    load_case(two_pass_case);
+    configure_block();
+    start_block();
+    wait_phase(phase);
+    #(random_fraction() * core_period);
+    core_reset(reset_min_ns + random_fraction() * 6.0 * core_period);
+    settle();
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+    if (irq !== 1'b0) fail({what, ": irq high"});
+    expect_results_zero(what);
+    if (drain) wait_ingress_done(block_limit(), what);
+    end_flush(what);
+    egress_run = 1'b0;
+    run_block(two_pass_case);
+  endtask
+
+  // A beat offered across the release is taken only by the flushing core,
+  // never at the release edges, and a beat offered to the idle core waits.
+  task automatic check_beat_at_release();
+    load_case(small_case);
+    ingress_allowed = 1'b0;
+    start_ingress(0, 1);
+    wait_core(20);
+    if (ingress_count != 0) fail("beat accepted by the idle core");
+    @(posedge clk_core);
+    #(random_fraction() * core_period);
+    core_reset(reset_min_ns);
+    wait (ingress_count == 1);
+    settle();
+    end_flush("beat across a core reset");
+    run_block(small_case);
+  endtask
+
+  task automatic check_commands_in_core_reset();
+    logic [31:0] status;
+
+    load_case(small_case);
+    configure_block();
+    egress_end      = egress_next;
+    ingress_allowed = 1'b1;
+    rst_core_n      = 1'b0;
+    wait_fab(8);
+    read_status(status);
+    if (!status[ST_CORE_IN_RESET] || status[ST_BUSY])
+      fail($sformatf("STATUS 0x%08h during a core reset", status));
+    write_expect(REG_CMD, CMD_START, RESP_ERROR, "START during a core reset");
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_ERROR, "FLUSH_DONE during a core reset");
+    read_expect(REG_K, cfg_k, 32'hFFFF_FFFF, "K during a core reset");
+    #(random_fraction() * core_period);
+    rst_core_n = 1'b1;
+    settle();
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a core reset");
+    read_expect(REG_K, cfg_k, 32'hFFFF_FFFF, "K after a core reset");
+    end_flush("after commands during a core reset");
+    run_block(small_case);
+  endtask
+
+  task automatic test_core_reset();
+    measure_solve();
+    for (int phase = 0; phase < 7; phase++)
+      core_reset_in_phase(phase, phase % 2 == 1);
+    check_beat_at_release();
+    check_commands_in_core_reset();
+  endtask
+
+  // ===========================================================================
+  // Resets in every cycle of a transfer between the clocks
+  // ===========================================================================
+
+  int command_resp = RESP_NONE;
+  bit command_busy = 1'b0;
+
+  task automatic issue_start_background();
+    int resp;
+    command_busy = 1'b1;
+    command_resp = RESP_NONE;
+    fork
+      begin
+        ahb_write_resp(REG_CMD, CMD_START, resp);
+        command_resp = resp;
+        command_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  // R9 command transfer: the reset falls offset clk_fab edges after the
+  // START write begins, so every cycle of its wait states is hit.
+  task automatic sweep_command(input bit fabric);
+    logic [31:0] status;
+    string       outcome = "";
+    string       what;
+
+    for (int offset = 0; offset <= 14; offset++) begin
+      what = $sformatf("R9 %s reset %0d cycles into a START write", fabric ? "fabric" : "core", offset);
+      load_case(small_case);
+      configure_block();
+      @(posedge clk_fab);
+      issue_start_background();
+      wait_fab(offset);
+      #(0.1 + random_fraction() * (fab_period - 0.2));
+      if (fabric) fab_reset(reset_min_ns);
+      else core_reset(reset_min_ns);
+      wait (!command_busy);
+      settle();
+      read_status(status);
+
+      if (fabric) begin
+        if (command_resp == RESP_ERROR)
+          fail($sformatf("%s: START refused", what));
+        if (command_resp == RESP_OKAY && !status[ST_BUSY])
+          fail($sformatf("%s: START acknowledged but STATUS 0x%08h", what, status));
+        if (status[ST_BUSY]) begin
+          outcome = {outcome, "B"};
+          write_ok(REG_CTRL, ctrl_shadow);
+          ingress_gap_pct = 0;
+          egress_bp_pct   = 0;
+          holdoff_check   = 1'b1;
+          ingress_allowed = 1'b1;
+          start_egress(out_beats);
+          start_ingress(0, in_beats);
+          finish_block();
+        end else begin
+          outcome = {outcome, "-"};
+          read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+          if (status[ST_FLUSHING] || status[ST_ERROR])
+            fail($sformatf("%s: STATUS 0x%08h", what, status));
+          run_block(small_case);
+        end
+      end else begin
+        if (command_resp != RESP_OKAY && command_resp != RESP_ERROR)
+          fail($sformatf("%s: START got %s", what, resp_text(command_resp)));
+        if (offset == 0 && command_resp == RESP_OKAY)
+          fail($sformatf("%s: START acknowledged by a core in reset", what));
+        outcome = {outcome, command_resp == RESP_OKAY ? "O" : "E"};
+        read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+        end_flush(what);
+        run_block(small_case);
+      end
+    end
+    note($sformatf("R9 START write, %s reset at offsets 0..14: %s", fabric ? "fabric" : "core", outcome));
+  endtask
+
+  // R9 status transfer: the last egress beat is held, released, and the
+  // reset falls offset clk_fab edges from that release while BUSY falls
+  // and DONE is raised.
+  task automatic sweep_status(input bit fabric);
+    logic [31:0] status;
+    logic [31:0] flags;
+    int          rises;
+    bit          done_before;
+    string       outcome = "";
+    string       what;
+
+    for (int offset = -3; offset <= 12; offset++) begin
+      what = $sformatf("R9 %s reset %0d cycles from the end of a block", fabric ? "fabric" : "core", offset);
+      load_case(small_case);
+      configure_block();
+      start_block();
+      egress_hold = out_beats - 1;
+      wait (m_axis_tvalid && egress_next == out_beats - 1);
+      @(posedge clk_fab);
+      rises = irq_rises;
+      if (offset < 0) begin
+        #(random_fraction() * fab_period);
+        done_before = 1'b0;
+        fork
+          if (fabric) fab_reset(reset_min_ns);
+          else core_reset(reset_min_ns);
+        join_none
+        wait_fab(-offset);
+        egress_hold = -1;
+        #1;
+        wait (rst_fab_n && rst_core_n);
+      end else begin
+        egress_hold = -1;
+        wait_fab(offset);
+        #(0.1 + random_fraction() * (fab_period - 0.2));
+        done_before = irq_rises != rises;
+        if (fabric) fab_reset(reset_min_ns);
+        else core_reset(reset_min_ns);
+      end
+      settle();
+      if (fabric) wait_not_busy(block_limit(), what);
+      read_status(status);
+      read_ok(REG_IRQ_STATUS, flags);
+      if (flags[1])
+        fail($sformatf("%s: IRQ_STATUS 0x%08h shows ERROR", what, flags));
+      if (flags[0] && egress_next != out_beats)
+        fail($sformatf("%s: DONE with %0d of %0d egress beats", what, egress_next, out_beats));
+      if (fabric) begin
+        if (done_before && flags[0])
+          fail($sformatf("%s: DONE raised again after the fabric reset", what));
+        if (status[ST_BUSY] || status[ST_FLUSHING] || status[ST_ERROR])
+          fail($sformatf("%s: STATUS 0x%08h", what, status));
+        if (egress_next != out_beats)
+          fail($sformatf("%s: %0d of %0d egress beats", what, egress_next, out_beats));
+      end else begin
+        if (done_before && !flags[0])
+          fail($sformatf("%s: DONE lost by the core reset", what));
+        if (status[ST_BUSY] || !status[ST_FLUSHING])
+          fail($sformatf("%s: STATUS 0x%08h", what, status));
+      end
+      outcome = {outcome, flags[0] ? "D" : "-"};
+      clear_irq_status();
+      if (!fabric) end_flush(what);
+      ingress_allowed = 1'b0;
+      egress_run      = 1'b0;
+    end
+    note($sformatf("R9 block end, %s reset at offsets -3..12: %s", fabric ? "fabric" : "core", outcome));
+    run_block(small_case);
+  endtask
+
+  task automatic test_reset_sweep();
+    sweep_command(1'b0);
+    sweep_command(1'b1);
+    sweep_status(1'b0);
+    sweep_status(1'b1);
+  endtask
+
+  // ===========================================================================
+  // Resets at the minimum length from a random state
+  // ===========================================================================
+
+  logic [31:0] config_shadow [0:9];
+
+  task automatic random_register_writes();
+    logic [31:0] value;
+    for (int i = 0; i < 12; i++) begin
+      int index;
+      index = random_range(1, 9);
+      if (index == 2 || index == 3) continue;
+      value = next_random(test_random);
+      write_ok(8'(index * 4), value);
+    end
+  endtask
+
+  task automatic read_config(output logic [31:0] values [0:9]);
+    for (int i = 0; i < 10; i++) values[i] = '0;
+    read_ok(REG_CTRL, values[1]);
+    read_ok(REG_K, values[5]);
+    read_ok(REG_NUM_RX, values[6]);
+    read_ok(REG_SYM_BEATS, values[7]);
+    read_ok(REG_REPAIR_FIRST, values[8]);
+    read_ok(REG_REPAIR_COUNT, values[9]);
+  endtask
+
+  // kind 0 core alone, 1 fabric alone, 2 both with the core released
+  // first, 3 both with the fabric released first, 4 both at once
+  task automatic reset_from_random_state(input int kind, input bit traffic);
+    logic [31:0] previous [0:9];
+    logic [31:0] current  [0:9];
+    logic [31:0] status;
+    string       what;
+
+    what = $sformatf("minimum-length reset kind %0d %s traffic", kind, traffic ? "with" : "without");
+    random_register_writes();
+    if (traffic) begin
+      random_traffic_settings();
+      load_case(random_range(0, 1) == 0 ? two_pass_case : encode_case);
+      configure_block();
+      start_block();
+      wait_core(random_range(0, estimate + in_beats));
+    end else begin
+      load_case(small_case);
+      start_ingress(0, random_range(0, 1));
+      wait_core(random_range(1, 20));
+    end
+    read_config(previous);
+
+    @(posedge clk_fab);
+    #(random_fraction() * fab_period);
+    case (kind)
+      0: core_reset(reset_min_ns);
+      1: fab_reset_min();
+      default: begin
+        real asserted;
+        egress_end      = egress_next;
+        ingress_allowed = 1'b1;
+        holdoff_check   = 1'b0;
+        asserted        = $realtime;
+        rst_core_n      = 1'b0;
+        rst_fab_n       = 1'b0;
+        #(reset_min_ns);
+        if (kind == 2) begin
+          rst_core_n = 1'b1;
+          #(random_fraction() * 3.0 * fab_period);
+          @(posedge clk_fab);
+          rst_fab_n <= 1'b1;
+        end else if (kind == 3) begin
+          while ($realtime - asserted < reset_min_ns) #0.1;
+          @(posedge clk_fab);
+          rst_fab_n <= 1'b1;
+          #(random_fraction() * 3.0 * core_period);
+          rst_core_n = 1'b1;
+        end else begin
+          @(posedge clk_fab);
+          rst_fab_n  <= 1'b1;
+          rst_core_n = 1'b1;
+        end
+      end
+    endcase
+    settle();
+
+    if (kind == 0) begin
+      read_config(current);
+      for (int i = 0; i < 10; i++)
+        if (current[i] != previous[i])
+          fail($sformatf("%s: register 0x%02h changed from 0x%08h to 0x%08h", what, i * 4, previous[i], current[i]));
+      expect_results_zero(what);
+    end else begin
+      check_reset_values(kind != 1, what);
+    end
+
+    if (kind == 1) begin
+      read_status(status);
+      if (status[ST_BUSY]) begin
+        if (!traffic) fail($sformatf("%s: STATUS 0x%08h without a block", what, status));
+        write_ok(REG_CTRL, ctrl_shadow);
+        wait_irq(block_limit(), what);
+        if (egress_next != out_beats || ingress_count != in_beats)
+          fail($sformatf("%s: block ended with %0d/%0d ingress and %0d/%0d egress beats", what, ingress_count, in_beats, egress_next, out_beats));
+        read_expect(REG_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+        check_results(what);
+        clear_irq_status();
+      end else if (status[ST_FLUSHING]) begin
+        end_flush(what);
+      end
+      stop_ingress();
+      ingress_allowed = 1'b1;
+      wait_ingress_done(1000, what);
+    end else begin
+      end_flush(what);
+    end
+    ingress_allowed = 1'b0;
+    egress_run      = 1'b0;
+    random_traffic_settings();
+    run_block(random_range(0, 1) == 0 ? small_case : encode_case);
+  endtask
+
+  task automatic test_reset_min();
+    for (int i = 0; i < 10; i++)
+      reset_from_random_state(i % 5, i >= 5);
+  endtask
+
+  // ===========================================================================
+  // Throughput
+  // ===========================================================================
+
+  task automatic test_workload();
+    block_gap_pct = 0;
+    block_bp_pct  = 0;
+    run_block("workload");
+    $display("FIGURE decode_cycles %0d", egress_last_cycle - ingress_first_cycle);
+    note($sformatf("workload: %0d inactivated columns, %0d schedule words, model estimate %0d cycles",
+                   exp_inact, exp_sched_words, estimate));
+  endtask
+
+  task automatic main();
+    case (test_name)
+      "workload":    test_workload();
+      "decode":      test_decode();
+      "encode":      test_encode();
+      "errors":      test_errors();
+      "commands":    test_commands();
+      "fab_reset":   test_fab_reset();
+      "core_reset":  test_core_reset();
+      "reset_sweep": test_reset_sweep();
+      "reset_min":   test_reset_min();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 1.0 || core_period > 100.0) core_period = 8.474;
+
+    test_random    = test_random    ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    ingress_random = ingress_random ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    egress_random  = egress_random  ^ (64'(seed) * 64'h94D0_49BB_1331_11EB);
+    ahb_random     = ahb_random     ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    void'(next_random(test_random));
+    core_phase = random_fraction() * core_period;
+    fab_phase  = random_fraction() * fab_period;
+    note($sformatf("test %s seed %0d clk_core %0.3f ns (phase %0.3f) clk_fab %0.3f ns (phase %0.3f)",
+                   test_name, seed, core_period, core_phase, fab_period, fab_phase));
+
+    fork
+      run_core_clock();
+      run_fab_clock();
+    join_none
+
+    power_up();
+    main();
+    $display("%0d blocks checked", blocks_passed);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail("watchdog expired");
+  end
+
+endmodule
