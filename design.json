@@ -10,8 +10,13 @@
     "rtl/fcd_sram_1p64x64.sv",
     "rtl/fcd_tuple_gen.sv",
     "rtl/fcd_peel_select.sv",
-    "rtl/fcd_peel_sched.sv",
+    "rtl/fcd_peel_ripple.sv",
+    "rtl/fcd_peel_walk.sv",
+    "rtl/fcd_peel_front.sv",
+    "rtl/fcd_peel_ldpc.sv",
+    "rtl/fcd_peel_writer.sv",
     "rtl/fcd_dense_solver.sv",
+    "rtl/fcd_peel_sched.sv",
     "rtl/fcd_bank_slice.sv",
     "rtl/fcd_sym_engine.sv",
     "rtl/fcd_ingress.sv",
@@ -34,7 +39,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=decode +seed=2 +verilator+rand+reset+2",
+      "+test=decode +seed=3",
+      "+test=encode +seed=4 +verilator+rand+reset+2",
+      "+test=errors +seed=5",
+      "+test=commands +seed=6",
+      "+test=fab_reset +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=reset_sweep +seed=10",
+      "+test=reset_min +seed=11 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fcd_block.py",

@@ -11,7 +11,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Flops are counted at the area of their scan twins, which replace them right
 # after the floorplan. ABC's buffers are counted out, as the floorplan step
-# removes them.
+# removes them. Each tie cell counts once for every pin it holds, because the
+# tie fanout repair gives every pin its own.
 set scan_twins {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1
     sg13g2_dfrbp_2   sg13g2_sdfrbp_2
@@ -32,16 +33,25 @@ foreach inst [$block getInsts] {
         incr buffer_count
         continue
     }
+    set copies 1
+    if {[string match sg13g2_tie* $name]} {
+        set copies 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr copies [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+            }
+        }
+    }
     if {[dict exists $scan_twins $name]} {
         set master [$db findMaster [dict get $scan_twins $name]]
         incr flop_count
     }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set area [expr {$copies * double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
-        incr cell_count
+        incr cell_count $copies
     }
 }
 

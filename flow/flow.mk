@@ -19,15 +19,20 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stages
 # -----------------------------------------------------------------------------
 
+# Sign-off reads the netlist as 1_synth.v
+KEEP_NETLIST = cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
 flow-synth:
 	$(ORFS) synth
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	$(KEEP_NETLIST)
 
-flow-floorplan: flow-synth
+flow-floorplan:
 	$(ORFS) floorplan
+	$(KEEP_NETLIST)
 
-flow-place: flow-floorplan
+flow-place:
 	$(ORFS) 3_4_place_resized
+	$(KEEP_NETLIST)
 
 # Any single ORFS target, such as do-2_4_floorplan_pdn or gui_3_3_place_gp
 flow-step-%:

@@ -86,14 +86,14 @@ def random_symbols(count, sym_beats, rng):
     return [rng.getrandbits(64 * sym_beats) for _ in range(count)]
 
 
-def received_ids(k, n, loss, rng, first_repair=None):
-    # Sender order: source IDs, then repair IDs upward; each is lost with probability loss
+def received_ids(k, n, loss, rng):
+    # The sender goes through the source IDs and then the repair IDs upward.
+    # Each symbol is lost with probability loss.
     ids = []
     candidate = 0
     while len(ids) < n:
-        symbol_id = candidate if candidate < k or first_repair is None else first_repair + candidate - k
         if rng.random() >= loss:
-            ids.append(symbol_id & 0xFFFF)
+            ids.append(candidate & 0xFFFF)
         candidate += 1
     return ids
 

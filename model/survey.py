@@ -223,8 +223,8 @@ def survey_adjacency(out, seeds):
     out("  rows on one column        peak %d (LDPC and received)" % max(r[1] for r in rows))
     out("  column-list edges         mean %.1f, peak %d" %
         (statistics.mean(r[2] for r in rows), max(r[2] for r in rows)))
-    out("  column-list words         peak %d when every column starts a new word" %
-        max(r[3] for r in rows))
+    out("  column-list words         mean %.1f, peak %d of 512 when every column starts a new word" %
+        (statistics.mean(r[3] for r in rows), max(r[3] for r in rows)))
     ids = throughput_ids(0)
     plan_rows = schedule_model.block_rows(THROUGHPUT_K, ids)
     lists = schedule_model.column_rows(THROUGHPUT_K, plan_rows, ids)

@@ -37,9 +37,6 @@ module fcd_ctrl #(
     output logic        cfg_mode,
     output logic [8:0]  cfg_k,
     output logic [9:0]  cfg_num_rx,
-    output logic [7:0]  cfg_sym_beats,
-    output logic [15:0] cfg_repair_first,
-    output logic [9:0]  cfg_repair_count,
     output logic [6:0]  cfg_limit,
     input  logic [5:0]  s_rows,
     input  logic [5:0]  h_rows,
@@ -116,6 +113,10 @@ module fcd_ctrl #(
 
     state_t      state;
 
+    logic [7:0]  cfg_sym_beats;
+    logic [15:0] cfg_repair_first;
+    logic [9:0]  cfg_repair_count;
+
     logic [1:0]  check_count;
     logic        config_ok;
     logic        accept;
@@ -127,7 +128,9 @@ module fcd_ctrl #(
     logic        last_pass;
     logic [6:0]  constraint_rows;
     logic [31:0] id_crc_reference;
+    logic        scheduling;
     logic        schedule_ready;
+    logic        schedule_answer;
 
     logic        running;
     logic        id_mismatch;
@@ -208,15 +211,20 @@ module fcd_ctrl #(
     // Block errors
     // -------------------------------------------------------------------------
 
+    // A scheduler left running by a failed block can still answer after the
+    // next block has started, so an answer counts only after this block's
+    // sched_start, which restarts the scheduler.
+    assign schedule_answer = scheduling & (sched_done | sched_error);
+
     assign running     = busy & (state != STATE_END);
     assign id_mismatch = (state == STATE_INGRESS) & pass_done & (pass_index != 7'd0)
                        & (id_crc != id_crc_reference);
-    assign failure     = running & (framing_error | sched_error | id_mismatch);
+    assign failure     = running & (framing_error | (scheduling & sched_error) | id_mismatch);
 
     always_comb begin
         if (framing_error) begin
             failure_code = CODE_FRAMING;
-        end else if (sched_error) begin
+        end else if (scheduling & sched_error) begin
             failure_code = sched_error_code;
         end else begin
             failure_code = CODE_ID_MISMATCH;
@@ -241,6 +249,7 @@ module fcd_ctrl #(
             pass_index       <= 7'd0;
             constraint_rows  <= 7'd0;
             id_crc_reference <= 32'd0;
+            scheduling       <= 1'b0;
             schedule_ready   <= 1'b0;
             zero_start       <= 1'b0;
             pass_start       <= 1'b0;
@@ -255,7 +264,12 @@ module fcd_ctrl #(
             replay_start <= 1'b0;
             regen_start  <= 1'b0;
 
-            if (sched_done & running) begin
+            if (sched_start) begin
+                scheduling <= 1'b1;
+            end else if (schedule_answer | ~busy) begin
+                scheduling <= 1'b0;
+            end
+            if (sched_done & scheduling) begin
                 schedule_ready <= 1'b1;
             end
 
@@ -419,7 +433,7 @@ module fcd_ctrl #(
             if (failure) begin
                 error_code <= failure_code;
             end
-            if (running & (sched_done | sched_error)) begin
+            if (schedule_answer) begin
                 result_inact_count <= inact_count;
                 result_sched_words <= sched_words;
             end

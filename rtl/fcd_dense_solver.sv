@@ -14,7 +14,7 @@ module fcd_dense_solver (
     input  logic        raw_write,
     input  logic [5:0]  raw_addr,
     input  logic [63:0] raw_wdata,
-    input  logic [63:0] raw_wmask,
+    input  logic [6:0]  raw_lanes,
     output logic [63:0] raw_rdata,
 
     input  logic        reduce_start,
@@ -32,7 +32,8 @@ module fcd_dense_solver (
     output logic [5:0]  op_index,
     output logic        op_end,
 
-    output logic [6:0]  pivot_count
+    output logic [6:0]  pivot_count,
+    output logic        busy
 );
 
     // -------------------------------------------------------------------------
@@ -43,7 +44,7 @@ module fcd_dense_solver (
     logic        store_write;
     logic [5:0]  store_addr;
     logic [63:0] store_wdata;
-    logic [63:0] store_wmask;
+    logic [6:0]  store_lanes;
     logic [63:0] store_rdata;
     logic        own_en;
     logic        own_write;
@@ -56,13 +57,13 @@ module fcd_dense_solver (
             store_write <= raw_write;
             store_addr  <= raw_addr;
             store_wdata <= raw_wdata;
-            store_wmask <= raw_wmask;
+            store_lanes <= raw_lanes;
         end else begin
             store_en    <= own_en;
             store_write <= own_write;
             store_addr  <= own_addr;
             store_wdata <= work_mask;
-            store_wmask <= {64{1'b1}};
+            store_lanes <= 7'h7F;
         end
     end
 
@@ -72,7 +73,8 @@ module fcd_dense_solver (
         .write (store_write),
         .addr  (store_addr),
         .wdata (store_wdata),
-        .wmask (store_wmask),
+        .wmask ({{4{store_lanes[6]}}, {10{store_lanes[5]}}, {10{store_lanes[4]}}, {10{store_lanes[3]}},
+                 {10{store_lanes[2]}}, {10{store_lanes[1]}}, {10{store_lanes[0]}}}),
         .rdata (store_rdata)
     );
 
@@ -105,6 +107,7 @@ module fcd_dense_solver (
     logic [6:0]  back_row;
 
     assign work_enable = clear | (state != IDLE) | reduce_start;
+    assign busy        = state != IDLE;
 
     fcd_clock_gate u_work_gate (
         .clk         (clk),
@@ -143,7 +146,6 @@ module fcd_dense_solver (
     logic [5:0]  candidate;
     logic [5:0]  used_next;
     logic [63:0] back_valid;
-    logic [63:0] back_bits;
     logic [5:0]  back_next;
 
     assign candidates = work_mask & valid;
@@ -151,7 +153,6 @@ module fcd_dense_solver (
     assign used_next  = lowest_bit(used);
     assign back_valid = valid & ~({64{1'b1}} << back_row);
     assign back_next  = highest_bit(back_valid);
-    assign back_bits  = used;
 
     // -------------------------------------------------------------------------
     // Sequencer

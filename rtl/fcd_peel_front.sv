@@ -19,6 +19,9 @@ module fcd_peel_front (
     input  logic [8:0]  pick_row,
     output logic        pick_ready,
 
+    input  logic        hint_valid,
+    input  logic [8:0]  hint_row,
+
     output logic        list_req,
     output logic        list_write,
     output logic [8:0]  list_addr,
@@ -29,7 +32,7 @@ module fcd_peel_front (
     output logic        status_write,
     output logic [5:0]  status_addr,
     output logic [63:0] status_wdata,
-    output logic [63:0] status_wmask,
+    output logic [6:0]  status_lanes,
     input  logic [63:0] status_rdata,
 
     output logic        tg_req_valid,
@@ -44,12 +47,25 @@ module fcd_peel_front (
     output logic [8:0]  walk_column,
     output logic [8:0]  walk_row,
     output logic        walk_listed,
+    output logic        walk_head,
+    output logic [8:0]  walk_early_column,
+    output logic        lookahead_req,
+    output logic [8:0]  lookahead_addr,
+    input  logic        lookahead_grant,
     input  logic [3:0]  walk_space,
 
     output logic        op_valid,
+    output logic        op_lookup,
     output logic [9:0]  op_data,
+    output logic        op_pair,
+    output logic [9:0]  op_second,
     input  logic        op_ready,
 
+    input  logic        extra_valid,
+    input  logic [5:0]  extra_index,
+    output logic        extra_ready,
+
+    input  logic        done_ready,
     output logic        done_valid,
     output logic [8:0]  done_row,
     output logic        done_pivot,
@@ -64,8 +80,8 @@ module fcd_peel_front (
     input  logic        reduce_done,
     input  logic        reduce_independent,
     input  logic        reduce_any,
-    output logic        dense_decided,
-    output logic        dense_emit,
+    output logic        emit_start,
+    input  logic        emit_idle,
 
     input  logic        sweep_start,
     output logic        sweep_done,
@@ -92,8 +108,8 @@ module fcd_peel_front (
         return {2'b01, 2'b00, index};
     endfunction
 
-    function automatic logic [63:0] lane_mask(input logic [2:0] lane);
-        return 64'h3FF << (10 * lane);
+    function automatic logic [6:0] lane_mask(input logic [2:0] lane);
+        return 7'h01 << lane;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -159,11 +175,11 @@ module fcd_peel_front (
     logic        ldpc_ready;
     logic [8:0]  ldpc_col;
     logic        ldpc_last;
-    logic        ldpc_busy;
 
     fcd_peel_ldpc u_ldpc (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (clear),
         .k         (k),
         .wide      (wide),
         .start     (ldpc_start),
@@ -171,8 +187,7 @@ module fcd_peel_front (
         .col_valid (ldpc_valid),
         .col_ready (ldpc_ready),
         .col       (ldpc_col),
-        .col_last  (ldpc_last),
-        .busy      (ldpc_busy)
+        .col_last  (ldpc_last)
     );
 
     logic        token_valid;
@@ -181,14 +196,23 @@ module fcd_peel_front (
     logic        token_take;
     logic [8:0]  slot_after;
 
+    logic [8:0]  prefetch_row;
+    logic        word_live;
+    logic        return_valid [3];
+    logic        return_word  [3];
+    logic        return_hint  [3];
+    logic        return_ctx   [3];
+
+    assign word_live  = word_wait & return_valid[2] & return_word[2]
+                      & (~return_hint[2] | (prefetch_row == token_row));
     assign slot_after = (word_index == 3'd6) ? NONE : word_slot[3'(word_index + 3'd1)];
 
     always_comb begin
         unique case (token_source)
             SOURCE_LIST: begin
-                token_valid  = tokenizing & word_loaded;
-                token_column = word_slot[word_index];
-                token_last   = slot_after == NONE;
+                token_valid  = tokenizing & (word_loaded | word_live);
+                token_column = word_live ? list_rdata[8:0] : word_slot[word_index];
+                token_last   = word_live ? (list_rdata[17:9] == NONE) : (slot_after == NONE);
             end
             SOURCE_LDPC: begin
                 token_valid  = tokenizing & ldpc_valid;
@@ -233,20 +257,26 @@ module fcd_peel_front (
     logic [8:0]  stage_column [2:4];
     logic        stage_last   [2:4];
     logic        stage_ctx    [2:4];
+    logic        stage_ahead  [2:4];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 2; i <= 4; i++) begin
                 stage_valid[i] <= 1'b0;
+                stage_ahead[i] <= 1'b0;
             end
         end else if (clear) begin
             for (int i = 2; i <= 4; i++) begin
                 stage_valid[i] <= 1'b0;
+                stage_ahead[i] <= 1'b0;
             end
         end else begin
             stage_valid[2] <= token_take;
             stage_valid[3] <= stage_valid[2];
             stage_valid[4] <= stage_valid[3];
+            stage_ahead[2] <= lookahead_req & lookahead_grant;
+            stage_ahead[3] <= stage_ahead[2];
+            stage_ahead[4] <= stage_ahead[3];
         end
     end
 
@@ -295,12 +325,26 @@ module fcd_peel_front (
     assign x4   = stage_ctx[4];
     assign row4 = ctx_row[x4];
 
-    always_comb begin
-        status = status_rdata[10 * c4[8:6] +: 10];
-        for (int i = 3; i >= 0; i--) begin
-            if (log_valid[i] & (log_column[i] == c4)) begin
-                status = log_value[i];
+    // Entries that are at least one cycle old are matched a stage early;
+    // only the newest update is compared here.
+    logic        early_hit;
+    logic [9:0]  early_value;
+
+    always_ff @(posedge clk) begin
+        early_hit   <= 1'b0;
+        early_value <= log_value[0];
+        for (int i = 2; i >= 0; i--) begin
+            if (log_valid[i] & (log_column[i] == stage_column[3])) begin
+                early_hit   <= 1'b1;
+                early_value <= log_value[i];
             end
+        end
+    end
+
+    always_comb begin
+        status = early_hit ? early_value : status_rdata[10 * c4[8:6] +: 10];
+        if (log_valid[0] & (log_column[0] == c4)) begin
+            status = log_value[0];
         end
     end
 
@@ -332,11 +376,7 @@ module fcd_peel_front (
     logic        retire_ready;
     logic        retire_write;
     logic        row_read_grant;
-    logic        return_valid [3];
-    logic        return_word  [3];
-    logic        return_ctx   [3];
     logic        mask_return;
-    logic        word_return;
 
     always_ff @(posedge gated_clk) begin
         if (read_push) begin
@@ -345,17 +385,38 @@ module fcd_peel_front (
         end
     end
 
+    // A received row's word is read in the cycle the pick is accepted, or
+    // earlier: the row the walk pushes into an empty ripple is the next pick,
+    // so its word is fetched at the push.
+    logic        pick_listed;
+    logic        early_read;
+    logic        hint_read;
+    logic        prefetch_valid;
+    logic        prefetch_pending;
+    logic        prefetch_hit;
+    logic        prefetch_arrive;
+    logic        prefetch_keep;
+
+    assign pick_listed    = pick_row >= 9'(s_rows) + 9'(h_rows);
+    assign prefetch_hit   = (prefetch_valid | prefetch_pending) & (prefetch_row == pick_row);
+    assign early_read     = accept_pick & pick_listed & ~retire_write & ~prefetch_hit;
     assign row_read_grant = row_read_pending & ~retire_write;
-    assign queue_pop      = (queue_count != 4'd0) & ~retire_write & ~row_read_pending;
+    assign hint_read      = hint_valid & ~dense_phase & ~retire_write & ~early_read & ~row_read_pending
+                          & ~prefetch_pending & ~(accept_pick & prefetch_hit);
+    assign queue_pop      = (queue_count != 4'd0) & ~retire_write & ~row_read_pending & ~early_read & ~hint_read;
 
     always_comb begin
-        list_req   = retire_write | row_read_pending | queue_pop;
+        list_req   = retire_write | early_read | row_read_pending | hint_read | queue_pop;
         list_write = retire_write;
         list_wdata = ctx_mask[older];
         if (retire_write) begin
             list_addr = ctx_row[older];
+        end else if (early_read) begin
+            list_addr = pick_row;
         end else if (row_read_pending) begin
             list_addr = token_row;
+        end else if (hint_read) begin
+            list_addr = hint_row;
         end else begin
             list_addr = queue_row[queue_head];
         end
@@ -367,23 +428,24 @@ module fcd_peel_front (
                 return_valid[i] <= 1'b0;
             end
         end else begin
-            return_valid[0] <= row_read_grant | queue_pop;
+            return_valid[0] <= row_read_grant | early_read | hint_read | queue_pop;
             return_valid[1] <= return_valid[0];
             return_valid[2] <= return_valid[1];
         end
     end
 
     always_ff @(posedge clk) begin
-        return_word[0] <= row_read_grant;
+        return_word[0] <= row_read_grant | early_read | hint_read;
+        return_hint[0] <= hint_read;
         return_ctx[0]  <= queue_ctx[queue_head];
         for (int i = 1; i < 3; i++) begin
             return_word[i] <= return_word[i-1];
+            return_hint[i] <= return_hint[i-1];
             return_ctx[i]  <= return_ctx[i-1];
         end
     end
 
     assign mask_return = return_valid[2] & ~return_word[2];
-    assign word_return = return_valid[2] & return_word[2];
 
     // -------------------------------------------------------------------------
     // Operation buffer
@@ -394,14 +456,14 @@ module fcd_peel_front (
     // turns out empty or dependent never reach the schedule.
     localparam int DEPTH = 40;
 
-    logic [9:0]  fifo_op [DEPTH];
+    logic [10:0] fifo_op [DEPTH];
     logic [5:0]  fifo_write;
     logic [5:0]  fifo_read;
     logic [5:0]  fifo_count;
     logic [5:0]  fifo_pending;
     logic [5:0]  run_start;
-    logic [5:0]  run_xors;
-    logic [5:0]  run_xors_now;
+    logic        run_xor;
+    logic        run_xor_now;
     logic [1:0]  push_number;
     logic [5:0]  write_next;
     logic        commit;
@@ -414,20 +476,35 @@ module fcd_peel_front (
 
     assign push_number  = 2'(push_start) + 2'(new_xor);
     assign write_next   = wrap(fifo_write + 6'(push_number));
-    assign run_xors_now = (push_start ? 6'd0 : run_xors) + 6'(new_xor);
+    assign run_xor_now  = (run_xor & ~push_start) | new_xor;
+    logic [5:0]  read_next;
+    logic [1:0]  pop_number;
+    logic        emit_active;
+    logic        emit_begun;
+    logic        push_extra;
+
     assign fifo_free    = 6'(DEPTH) - fifo_count - fifo_pending;
+    assign read_next    = wrap(fifo_read + 6'd1);
     assign op_valid     = fifo_count != 6'd0;
-    assign op_data      = fifo_op[fifo_read];
+    assign op_lookup    = fifo_op[fifo_read][10];
+    assign op_data      = fifo_op[fifo_read][9:0];
+    assign op_pair      = (fifo_count >= 6'd2) & ~fifo_op[read_next][10];
+    assign op_second    = fifo_op[read_next][9:0];
     assign pop_op       = op_valid & op_ready;
+    assign pop_number   = pop_op ? (op_pair ? 2'd2 : 2'd1) : 2'd0;
+    assign extra_ready  = emit_active & (fifo_free >= 6'd2);
+    assign push_extra   = extra_valid & extra_ready;
 
     always_ff @(posedge gated_clk) begin
         if (push_start) begin
-            fifo_op[fifo_write] <= {1'b1, row4};
+            fifo_op[fifo_write] <= {2'b01, row4};
             if (new_xor) begin
-                fifo_op[wrap(fifo_write + 6'd1)] <= {1'b0, pivot_row};
+                fifo_op[wrap(fifo_write + 6'd1)] <= {2'b00, pivot_row};
             end
         end else if (new_xor) begin
-            fifo_op[fifo_write] <= {1'b0, pivot_row};
+            fifo_op[fifo_write] <= {2'b00, pivot_row};
+        end else if (push_extra) begin
+            fifo_op[fifo_write] <= {1'b1, 4'd0, extra_index};
         end
     end
 
@@ -439,13 +516,13 @@ module fcd_peel_front (
         commit  = 1'b0;
         discard = 1'b0;
         if (~dense_phase & v4 & stage_last[4]) begin
-            if ((ctx_found[x4] | new_update) & (run_xors_now != 6'd0)) begin
+            if ((ctx_found[x4] | new_update) & run_xor_now) begin
                 commit = 1'b1;
             end else begin
                 discard = 1'b1;
             end
         end else if (dense_phase & dense_wait & reduce_done) begin
-            if (reduce_independent & ((run_xors != 6'd0) | reduce_any)) begin
+            if (reduce_independent & (run_xor | reduce_any)) begin
                 commit = 1'b1;
             end else begin
                 discard = 1'b1;
@@ -460,36 +537,39 @@ module fcd_peel_front (
             fifo_count   <= 6'd0;
             fifo_pending <= 6'd0;
             run_start    <= 6'd0;
-            run_xors     <= 6'd0;
+            run_xor      <= 1'b0;
         end else if (clear) begin
             fifo_write   <= 6'd0;
             fifo_read    <= 6'd0;
             fifo_count   <= 6'd0;
             fifo_pending <= 6'd0;
             run_start    <= 6'd0;
-            run_xors     <= 6'd0;
+            run_xor      <= 1'b0;
         end else begin
             if (push_start) begin
                 run_start <= fifo_write;
             end
             if (v4) begin
-                run_xors <= run_xors_now;
+                run_xor <= run_xor_now;
             end
             if (commit) begin
                 fifo_write   <= write_next;
                 fifo_pending <= 6'd0;
-                fifo_count   <= fifo_count + fifo_pending + 6'(push_number) - 6'(pop_op);
+                fifo_count   <= fifo_count + fifo_pending + 6'(push_number) - 6'(pop_number);
             end else if (discard) begin
                 fifo_write   <= push_start ? fifo_write : run_start;
                 fifo_pending <= 6'd0;
-                fifo_count   <= fifo_count - 6'(pop_op);
+                fifo_count   <= fifo_count - 6'(pop_number);
+            end else if (push_extra) begin
+                fifo_write   <= wrap(fifo_write + 6'd1);
+                fifo_count   <= fifo_count + 6'd1 - 6'(pop_number);
             end else begin
                 fifo_write   <= write_next;
                 fifo_pending <= fifo_pending + 6'(push_number);
-                fifo_count   <= fifo_count - 6'(pop_op);
+                fifo_count   <= fifo_count - 6'(pop_number);
             end
             if (pop_op) begin
-                fifo_read <= wrap(fifo_read + 6'd1);
+                fifo_read <= wrap(fifo_read + 6'(pop_number));
             end
         end
     end
@@ -500,8 +580,8 @@ module fcd_peel_front (
 
     assign retire_ready = ctx_busy[older] & ctx_tokens[older] & (ctx_reads[older] == 4'd0)
                         & ~ctx_deferred[older] & ~(mask_return & (return_ctx[2] == older));
-    assign retire_write = retire_ready & ~dense_phase & ctx_found[older];
-    assign retire       = retire_ready & (~dense_phase | ctx_decided[older]);
+    assign retire_write = retire_ready & ~dense_phase & ctx_found[older] & done_ready;
+    assign retire       = retire_ready & (dense_phase ? ctx_decided[older] : done_ready);
 
     // -------------------------------------------------------------------------
     // Context and tokenizer control
@@ -576,7 +656,9 @@ module fcd_peel_front (
                     gen_request  <= 1'b1;
                 end else begin
                     token_source     <= SOURCE_LIST;
-                    row_read_pending <= 1'b1;
+                    row_read_pending <= ~early_read & ~prefetch_hit;
+                    word_wait        <= early_read | (prefetch_hit & prefetch_pending & ~prefetch_arrive);
+                    word_loaded      <= prefetch_hit & (prefetch_valid | prefetch_arrive);
                 end
             end
 
@@ -588,12 +670,14 @@ module fcd_peel_front (
             if (gen_request & tg_req_ready) begin
                 gen_request <= 1'b0;
             end
-            if (word_return & word_wait) begin
+            if (word_live) begin
                 word_wait   <= 1'b0;
                 word_loaded <= 1'b1;
-                link_valid  <= 1'b1;
-                link_row    <= token_row;
-                link_next   <= list_rdata[62:54];
+            end
+            if (word_live | (accept_pick & pick_listed & prefetch_hit & (prefetch_valid | prefetch_arrive))) begin
+                link_valid <= 1'b1;
+                link_row   <= word_live ? token_row : pick_row;
+                link_next  <= (word_live | prefetch_arrive) ? list_rdata[62:54] : word_slot[6];
             end
 
             // Token issue
@@ -635,7 +719,10 @@ module fcd_peel_front (
                     end else if (ctx_here[i] & deferred_now) begin
                         ctx_deferred[i] <= 1'b1;
                     end
-                    if (dense_wait & reduce_done & (older == 1'(i))) begin
+                    if (dense_wait & reduce_done & ~(reduce_independent & reduce_any) & (older == 1'(i))) begin
+                        ctx_decided[i] <= 1'b1;
+                    end
+                    if (emit_active & emit_begun & emit_idle & (older == 1'(i))) begin
                         ctx_decided[i] <= 1'b1;
                     end
                 end
@@ -674,9 +761,49 @@ module fcd_peel_front (
     end
 
     always_ff @(posedge gated_clk) begin
-        if (word_return & word_wait) begin
+        if (word_live) begin
             for (int i = 0; i < 7; i++) begin
                 word_slot[i] <= list_rdata[9*i +: 9];
+            end
+        end else if (prefetch_arrive & prefetch_keep) begin
+            for (int i = 0; i < 7; i++) begin
+                word_slot[i] <= list_rdata[9*i +: 9];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Prefetch state
+    // -------------------------------------------------------------------------
+
+    // The fetched word waits in the slot registers, so it is kept only while
+    // the tokenizer does not need them.
+    assign prefetch_arrive = return_valid[2] & return_hint[2] & prefetch_pending;
+    assign prefetch_keep   = ~(tokenizing & (token_source == SOURCE_LIST)) | (accept_pick & prefetch_hit);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prefetch_valid   <= 1'b0;
+            prefetch_pending <= 1'b0;
+            prefetch_row     <= 9'd0;
+        end else if (clear) begin
+            prefetch_valid   <= 1'b0;
+            prefetch_pending <= 1'b0;
+        end else begin
+            if (hint_read) begin
+                prefetch_row     <= hint_row;
+                prefetch_pending <= 1'b1;
+                prefetch_valid   <= 1'b0;
+            end else if (prefetch_arrive) begin
+                prefetch_pending <= 1'b0;
+                prefetch_valid   <= prefetch_keep;
+            end
+            if (word_live | (accept_pick & pick_listed & ~prefetch_hit)) begin
+                prefetch_valid <= 1'b0;
+            end
+            if (accept_pick & prefetch_hit & ~hint_read) begin
+                prefetch_valid   <= 1'b0;
+                prefetch_pending <= 1'b0;
             end
         end
     end
@@ -849,40 +976,58 @@ module fcd_peel_front (
     // Retirement report and dense solve hand-off
     // -------------------------------------------------------------------------
 
+    // The retired context keeps its mask for the cycle of the report.
+    logic done_ctx;
+
+    assign done_masked = ctx_mask[done_ctx] != 64'd0;
+
+    // The reduction ops of an independent row follow its committed forward
+    // ops through the buffer before the row retires, so the next row's ops
+    // come after them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_valid    <= 1'b0;
             done_row      <= 9'd0;
             done_pivot    <= 1'b0;
-            done_masked   <= 1'b0;
+            done_ctx      <= 1'b0;
             reduce_start  <= 1'b0;
             dense_wait    <= 1'b0;
-            dense_decided <= 1'b0;
-            dense_emit    <= 1'b0;
+            emit_start    <= 1'b0;
+            emit_active   <= 1'b0;
+            emit_begun    <= 1'b0;
         end else if (clear) begin
             done_valid    <= 1'b0;
             reduce_start  <= 1'b0;
             dense_wait    <= 1'b0;
-            dense_decided <= 1'b0;
-            dense_emit    <= 1'b0;
+            emit_start    <= 1'b0;
+            emit_active   <= 1'b0;
+            emit_begun    <= 1'b0;
         end else begin
             done_valid    <= retire & ~dense_phase;
             reduce_start  <= 1'b0;
-            dense_decided <= 1'b0;
-            dense_emit    <= 1'b0;
+            emit_start    <= 1'b0;
             if (retire) begin
                 done_row    <= ctx_row[older];
                 done_pivot  <= ctx_found[older];
-                done_masked <= ctx_mask[older] != 64'd0;
+                done_ctx    <= older;
             end
-            if (dense_phase & retire_ready & ~ctx_decided[older] & ~dense_wait & ~reduce_start) begin
+            if (dense_phase & retire_ready & ~ctx_decided[older] & ~dense_wait & ~reduce_start & ~emit_active) begin
                 reduce_start <= 1'b1;
                 dense_wait   <= 1'b1;
             end
             if (dense_wait & reduce_done) begin
                 dense_wait    <= 1'b0;
-                dense_decided <= 1'b1;
-                dense_emit    <= reduce_independent & reduce_any;
+                if (reduce_independent & reduce_any) begin
+                    emit_start  <= 1'b1;
+                    emit_active <= 1'b1;
+                    emit_begun  <= 1'b0;
+                end
+            end
+            if (emit_active) begin
+                emit_begun <= 1'b1;
+                if (emit_begun & emit_idle) begin
+                    emit_active <= 1'b0;
+                end
             end
         end
     end
@@ -895,7 +1040,7 @@ module fcd_peel_front (
         status_req   = update_pending | sweep_issue | token_take;
         status_write = update_pending;
         status_wdata = {4'd0, {6{update_value}}};
-        status_wmask = lane_mask(update_lane);
+        status_lanes = lane_mask(update_lane);
         if (update_pending) begin
             status_addr = update_addr;
         end else if (sweep_issue) begin
@@ -913,6 +1058,14 @@ module fcd_peel_front (
     assign walk_column = c4;
     assign walk_row    = row4;
     assign walk_listed = status[7];
+
+    // The column's list head word is read beside its status, so a column
+    // picked here can start its walk without another read.
+    assign lookahead_req  = token_take & ~dense_phase;
+    assign lookahead_addr = token_column;
+    assign walk_head      = stage_ahead[4];
+
+    assign walk_early_column = stage_column[3];
     assign reduce_mask = ctx_mask[older];
 
     assign pick_ready = ~ctx_busy[alloc] & ~tokenizing & ~sweep_active
@@ -928,7 +1081,7 @@ module fcd_peel_front (
     end
 
     assign busy   = ctx_busy[0] | ctx_busy[1] | tokenizing | update_pending | (fifo_count != 6'd0)
-                  | (fifo_pending != 6'd0) | sweep_active | dense_wait | sweep_start;
+                  | (fifo_pending != 6'd0) | sweep_active | dense_wait | sweep_start | emit_active;
     assign active = clear | busy | pick_valid | dense_phase;
 
 endmodule

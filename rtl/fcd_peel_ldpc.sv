@@ -6,6 +6,7 @@ module fcd_peel_ldpc (
     input  logic       clk,
     input  logic       rst_n,
 
+    input  logic       clear,
     input  logic [8:0] k,
     input  logic       wide,
 
@@ -15,8 +16,7 @@ module fcd_peel_ldpc (
     output logic       col_valid,
     input  logic       col_ready,
     output logic [8:0] col,
-    output logic       col_last,
-    output logic       busy
+    output logic       col_last
 );
 
     // -------------------------------------------------------------------------
@@ -138,6 +138,9 @@ module fcd_peel_ldpc (
             col_valid <= 1'b0;
             col       <= 9'd0;
             col_last  <= 1'b0;
+        end else if (clear) begin
+            state     <= IDLE;
+            col_valid <= 1'b0;
         end else begin
             if (col_valid & col_ready) begin
                 col_valid <= 1'b0;
@@ -189,7 +192,5 @@ module fcd_peel_ldpc (
             endcase
         end
     end
-
-    assign busy = (state != IDLE) | col_valid;
 
 endmodule

@@ -62,12 +62,14 @@ module fcd_peel_sched (
 
     // Row-degree store word: [15:7] build tail, ripple link, column map or
     // dense pivot entry by phase, [6:4] build fill, [3] pivot, [2:0] degree.
-    localparam logic [15:0] FIELD_LINK   = 16'hFF80;
-    localparam logic [15:0] FIELD_FILL   = 16'h0070;
-    localparam logic [15:0] FIELD_BUILD  = 16'hFFF0;
-    localparam logic [15:0] FIELD_ROW    = 16'h000F;
-    localparam logic [15:0] FIELD_PIVOT  = 16'h0008;
-    localparam logic [15:0] FIELD_DEGREE = 16'h0007;
+    // Writes enable whole fields.
+    localparam logic [3:0] FIELD_LINK   = 4'b1000;
+    localparam logic [3:0] FIELD_FILL   = 4'b0100;
+    localparam logic [3:0] FIELD_BUILD  = 4'b1100;
+    localparam logic [3:0] FIELD_ROW    = 4'b0011;
+    localparam logic [3:0] FIELD_PIVOT  = 4'b0010;
+    localparam logic [3:0] FIELD_DEGREE = 4'b0001;
+    localparam logic [15:0] PIVOT_BIT   = 16'h0008;
 
     // -------------------------------------------------------------------------
     // Block configuration
@@ -123,14 +125,16 @@ module fcd_peel_sched (
     assign clear = sched_start;
 
     // Signals used ahead of their sections
+    logic        done_ready;
+    logic        tg_drain;
+    logic        tg_draining;
     logic        op_path_busy;
-    logic        op_path_busy_front;
     logic        writer_flushed_seen;
-    logic        solver_emit_done;
     logic        subst_read;
     logic        subst_arrive;
     logic        subst_emit;
     logic        map_word_request;
+    logic        map_done;
     logic [8:0]  front_pick_row_latched;
 
     // -------------------------------------------------------------------------
@@ -141,28 +145,28 @@ module fcd_peel_sched (
     logic        list_we,   list_we_next;
     logic [8:0]  list_addr, list_addr_next;
     logic [63:0] list_data, list_data_next;
-    logic [63:0] list_mask, list_mask_next;
+    logic        list_rest, list_rest_next;
     logic [63:0] list_rdata;
 
     logic        cols_en,   cols_en_next;
     logic        cols_we,   cols_we_next;
     logic [8:0]  cols_addr, cols_addr_next;
     logic [63:0] cols_data, cols_data_next;
-    logic [63:0] cols_mask, cols_mask_next;
+    logic [7:0]  cols_group, cols_group_next;
     logic [63:0] cols_rdata;
 
     logic        a_en,   a_en_next;
     logic        a_we,   a_we_next;
     logic [8:0]  a_addr, a_addr_next;
     logic [15:0] a_data, a_data_next;
-    logic [15:0] a_mask, a_mask_next;
+    logic [3:0]  a_mask, a_mask_next;
     logic [15:0] a_rdata;
 
     logic        b_en,   b_en_next;
     logic        b_we,   b_we_next;
     logic [8:0]  b_addr, b_addr_next;
     logic [15:0] b_data, b_data_next;
-    logic [15:0] b_mask, b_mask_next;
+    logic [3:0]  b_mask, b_mask_next;
     logic [15:0] b_rdata;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,11 +187,11 @@ module fcd_peel_sched (
         list_we   <= list_we_next;
         list_addr <= list_addr_next;
         list_data <= list_data_next;
-        list_mask <= list_mask_next;
+        list_rest <= list_rest_next;
         cols_we   <= cols_we_next;
         cols_addr <= cols_addr_next;
         cols_data <= cols_data_next;
-        cols_mask <= cols_mask_next;
+        cols_group <= cols_group_next;
         a_we      <= a_we_next;
         a_addr    <= a_addr_next;
         a_data    <= a_data_next;
@@ -204,7 +208,7 @@ module fcd_peel_sched (
         .write (list_we),
         .addr  (list_addr),
         .wdata (list_data),
-        .wmask (list_mask),
+        .wmask ({list_rest, {9{1'b1}}, {54{list_rest}}}),
         .rdata (list_rdata)
     );
 
@@ -214,7 +218,8 @@ module fcd_peel_sched (
         .write (cols_we),
         .addr  (cols_addr),
         .wdata (cols_data),
-        .wmask (cols_mask),
+        .wmask ({cols_group[7], {9{cols_group[6]}}, {9{cols_group[5]}}, {9{cols_group[4]}},
+                 {9{cols_group[3]}}, {9{cols_group[2]}}, {9{cols_group[1]}}, {9{cols_group[0]}}}),
         .rdata (cols_rdata)
     );
 
@@ -224,13 +229,13 @@ module fcd_peel_sched (
         .a_write (a_we),
         .a_addr  (a_addr),
         .a_wdata (a_data),
-        .a_wmask (a_mask),
+        .a_wmask ({{9{a_mask[3]}}, {3{a_mask[2]}}, a_mask[1], {3{a_mask[0]}}}),
         .a_rdata (a_rdata),
         .b_en    (b_en),
         .b_write (b_we),
         .b_addr  (b_addr),
         .b_wdata (b_data),
-        .b_wmask (b_mask),
+        .b_wmask ({{9{b_mask[3]}}, {3{b_mask[2]}}, b_mask[1], {3{b_mask[0]}}}),
         .b_rdata (b_rdata)
     );
 
@@ -243,7 +248,7 @@ module fcd_peel_sched (
     logic        raw_write;
     logic [5:0]  raw_addr;
     logic [63:0] raw_wdata;
-    logic [63:0] raw_wmask;
+    logic [6:0]  raw_lanes;
     logic [63:0] raw_rdata;
     logic        reduce_start;
     logic [63:0] reduce_mask;
@@ -259,6 +264,7 @@ module fcd_peel_sched (
     logic [5:0]  solver_op_index;
     logic        solver_op_end;
     logic [6:0]  pivot_count;
+    logic        solver_busy;
 
     assign raw_select = (phase == INIT) | (phase == BUILD) | (phase == PEEL) | (phase == SWEEP) | (phase == COPY);
 
@@ -272,7 +278,7 @@ module fcd_peel_sched (
         .raw_write          (raw_write),
         .raw_addr           (raw_addr),
         .raw_wdata          (raw_wdata),
-        .raw_wmask          (raw_wmask),
+        .raw_lanes          (raw_lanes),
         .raw_rdata          (raw_rdata),
         .reduce_start       (reduce_start),
         .reduce_mask        (reduce_mask),
@@ -287,7 +293,8 @@ module fcd_peel_sched (
         .op_first           (solver_op_first),
         .op_index           (solver_op_index),
         .op_end             (solver_op_end),
-        .pivot_count        (pivot_count)
+        .pivot_count        (pivot_count),
+        .busy               (solver_busy)
     );
 
     // -------------------------------------------------------------------------
@@ -317,7 +324,7 @@ module fcd_peel_sched (
     logic        build_request;
     logic        requesting;
 
-    assign requesting    = (phase == INIT) | (phase == BUILD);
+    assign requesting    = ((phase == INIT) | (phase == BUILD)) & ~tg_draining;
     assign id_ready      = requesting & (id_count != 2'd2) & (ids_taken < n);
     assign id_take       = id_valid & id_ready;
     assign build_request = requesting & (id_count != 2'd0);
@@ -373,14 +380,11 @@ module fcd_peel_sched (
     logic        cols_queue_two;
     list_write_t cols_queue_out;
 
-    // Row word and degree-one chain writes
-    logic [63:0] list_queue_data [4];
-    logic [63:0] list_queue_mask [4];
-    logic [8:0]  list_queue_addr [4];
-    logic [1:0]  list_queue_head;
-    logic [1:0]  list_queue_tail;
-    logic [2:0]  list_queue_count;
-    logic        list_queue_pop;
+    // A row word is written when the row completes; the link of the
+    // degree-one chain into the previous such row follows a cycle later.
+    logic        chain_pending;
+    logic [8:0]  chain_pending_row;
+    logic [8:0]  chain_pending_addr;
 
     // Received row state writes
     logic [8:0]  state_queue_row    [4];
@@ -407,7 +411,7 @@ module fcd_peel_sched (
     assign append_flight = 3'(append_stage[1]) + 3'(append_stage[2]) + 3'(append_stage[3]);
     assign append_ready  = (phase == BUILD)
                          & (4'(cols_queue_count) + 4'(2 * append_flight) <= 4'd6)
-                         & (list_queue_count <= 3'd2)
+                         & ~chain_pending
                          & (state_queue_count <= 3'd2);
     assign append        = append_ready & tg_col_valid;
     assign row_last      = append & tg_col_last;
@@ -450,7 +454,16 @@ module fcd_peel_sched (
         end
     end
 
+    // The first write of an append goes straight to the port when the queue
+    // is empty; the queue holds the rest.
+    logic cols_direct;
+    logic cols_push_first;
+    logic cols_push_extra;
+
     assign cols_queue_push = append_stage[3] & ~adj_overflow;
+    assign cols_direct     = cols_queue_push & (cols_queue_count == 4'd0);
+    assign cols_push_first = cols_queue_push & ~cols_direct;
+    assign cols_push_extra = cols_queue_push & cols_queue_two;
 
     always_ff @(posedge clk) begin
         append_column[1] <= tg_col;
@@ -459,11 +472,13 @@ module fcd_peel_sched (
             append_column[i] <= append_column[i-1];
             append_row[i]    <= append_row[i-1];
         end
-        if (cols_queue_push) begin
+        if (cols_push_first) begin
             cols_queue[cols_queue_tail] <= cols_queue_entry;
             if (cols_queue_two) begin
                 cols_queue[cols_queue_tail + 3'd1] <= cols_queue_extra;
             end
+        end else if (cols_push_extra) begin
+            cols_queue[cols_queue_tail] <= cols_queue_extra;
         end
         if (append) begin
             row_slot[build_slot] <= tg_col;
@@ -489,10 +504,8 @@ module fcd_peel_sched (
     assign state_queue_push = row_last;
 
     logic       chain_link;
-    logic [2:0] list_pushes;
 
-    assign chain_link  = row_last & (build_slot == 3'd0) & (chain_count != 10'd0);
-    assign list_pushes = 3'(row_last) + 3'(chain_link);
+    assign chain_link = row_last & (build_slot == 3'd0) & (chain_count != 10'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -514,9 +527,7 @@ module fcd_peel_sched (
             cols_queue_head   <= 3'd0;
             cols_queue_tail   <= 3'd0;
             cols_queue_count  <= 4'd0;
-            list_queue_head   <= 2'd0;
-            list_queue_tail   <= 2'd0;
-            list_queue_count  <= 3'd0;
+            chain_pending     <= 1'b0;
             state_queue_head  <= 2'd0;
             state_queue_tail  <= 2'd0;
             state_queue_count <= 3'd0;
@@ -543,15 +554,14 @@ module fcd_peel_sched (
             cols_queue_head   <= 3'd0;
             cols_queue_tail   <= 3'd0;
             cols_queue_count  <= 4'd0;
-            list_queue_head   <= 2'd0;
-            list_queue_tail   <= 2'd0;
-            list_queue_count  <= 3'd0;
+            chain_pending     <= 1'b0;
             state_queue_head  <= 2'd0;
             state_queue_tail  <= 2'd0;
             state_queue_count <= 3'd0;
             chain_count       <= 10'd0;
             select_init_valid <= 1'b0;
         end else begin
+
             // IDs
             id_count <= id_count + 2'(id_take) - 2'(build_request & tg_req_ready);
             if (build_request & tg_req_ready) begin
@@ -600,19 +610,13 @@ module fcd_peel_sched (
             end
 
             // Queues
-            cols_queue_count <= cols_queue_count + 4'(cols_queue_push) + 4'(cols_queue_push & cols_queue_two)
+            cols_queue_count <= cols_queue_count + 4'(cols_push_first) + 4'(cols_push_extra)
                               - 4'(cols_queue_pop);
-            if (cols_queue_push) begin
-                cols_queue_tail <= cols_queue_tail + 3'd1 + 3'(cols_queue_two);
-            end
+            cols_queue_tail  <= cols_queue_tail + 3'(cols_push_first) + 3'(cols_push_extra);
             if (cols_queue_pop) begin
                 cols_queue_head <= cols_queue_head + 3'd1;
             end
-            list_queue_count <= list_queue_count + list_pushes - 3'(list_queue_pop);
-            list_queue_tail  <= list_queue_tail + 2'(list_pushes);
-            if (list_queue_pop) begin
-                list_queue_head <= list_queue_head + 2'd1;
-            end
+            chain_pending <= chain_link;
             state_queue_count <= state_queue_count + 3'(state_queue_push)
                                - 3'(state_queue_pop_a) - 3'(state_queue_pop_b);
             if (state_queue_push) begin
@@ -624,21 +628,15 @@ module fcd_peel_sched (
 
     always_ff @(posedge clk) begin
         if (row_last) begin
-            list_queue_addr[list_queue_tail] <= build_row;
-            list_queue_data[list_queue_tail] <= row_word;
-            list_queue_mask[list_queue_tail] <= {64{1'b1}};
-            if ((build_slot == 3'd0) & (chain_count != 10'd0)) begin
-                list_queue_addr[list_queue_tail + 2'd1] <= chain_tail;
-                list_queue_data[list_queue_tail + 2'd1] <= {1'b0, build_row, 54'd0};
-                list_queue_mask[list_queue_tail + 2'd1] <= {1'b0, {9{1'b1}}, 54'd0};
-            end
+            chain_pending_addr <= chain_tail;
+            chain_pending_row  <= build_row;
             state_queue_row[state_queue_tail]    <= build_row;
             state_queue_degree[state_queue_tail] <= build_slot + 3'd1;
         end
     end
 
     assign build_done = (rows_done == n) & (append_flight == 3'd0) & (cols_queue_count == 4'd0)
-                      & (list_queue_count == 3'd0) & (state_queue_count == 3'd0);
+                      & ~chain_pending & (state_queue_count == 3'd0);
 
     // -------------------------------------------------------------------------
     // Peeling
@@ -649,8 +647,6 @@ module fcd_peel_sched (
     logic [8:0]  select_scan_addr;
     logic        issue_valid;
     logic [8:0]  issue_row;
-    logic        issue_bucket;
-    logic [4:0]  issue_degree;
     logic        exhausted;
     logic        drained;
 
@@ -672,6 +668,11 @@ module fcd_peel_sched (
     logic [8:0]  walk_column;
     logic [8:0]  walk_row;
     logic        walk_listed;
+    logic        walk_head;
+    logic [8:0]  walk_early_column;
+    logic        lookahead_req;
+    logic [8:0]  lookahead_addr;
+    logic        lookahead_grant;
     logic [3:0]  walk_space;
     logic        walk_list_req;
     logic [8:0]  walk_list_addr;
@@ -703,14 +704,19 @@ module fcd_peel_sched (
     logic        front_status_write;
     logic [5:0]  front_status_addr;
     logic [63:0] front_status_wdata;
-    logic [63:0] front_status_wmask;
+    logic [6:0]  front_status_lanes;
     logic [63:0] front_status_rdata;
     logic        front_tg_req_valid;
     logic [15:0] front_tg_req_index;
     logic        front_tg_col_ready;
     logic        front_op_valid;
+    logic        front_op_lookup;
     logic [9:0]  front_op_data;
+    logic        front_op_pair;
+    logic [9:0]  front_op_second;
     logic        front_op_ready;
+    logic        extra_valid;
+    logic        extra_ready;
     logic        done_valid;
     logic [8:0]  done_row;
     logic        done_pivot;
@@ -718,8 +724,6 @@ module fcd_peel_sched (
     logic        link_valid;
     logic [8:0]  link_row;
     logic [8:0]  link_next;
-    logic        dense_decided;
-    logic        dense_emit;
     logic        sweep_start;
     logic        sweep_done;
     logic        front_busy;
@@ -747,7 +751,8 @@ module fcd_peel_sched (
 
     assign flag_push = done_valid & done_pivot & (done_row >= first_received);
 
-    assign drained = ~front_busy & walk_idle & ripple_empty & (flag_count == 3'd0) & ~front_pick_valid;
+
+    assign drained = ~front_busy & walk_idle & ripple_empty & ~done_valid & (flag_count == 3'd0) & ~front_pick_valid;
 
     fcd_peel_select u_select (
         .clk          (clk),
@@ -774,8 +779,8 @@ module fcd_peel_sched (
         .scan_state   (a_rdata[3:0]),
         .issue_valid  (issue_valid),
         .issue_row    (issue_row),
-        .issue_bucket (issue_bucket),
-        .issue_degree (issue_degree),
+        .issue_bucket (),
+        .issue_degree (),
         .exhausted    (exhausted)
     );
 
@@ -818,6 +823,8 @@ module fcd_peel_sched (
         .push_column      (walk_column),
         .push_row         (walk_row),
         .push_listed      (walk_listed),
+        .push_head        (walk_head),
+        .early_column     (walk_early_column),
         .space            (walk_space),
         .list_req         (walk_list_req),
         .list_addr        (walk_list_addr),
@@ -853,6 +860,8 @@ module fcd_peel_sched (
         .pick_valid         (front_pick_valid),
         .pick_row           (front_pick_row),
         .pick_ready         (front_pick_ready),
+        .hint_valid         (walk_ripple_push & ripple_empty & (phase == PEEL)),
+        .hint_row           (walk_ripple_row),
         .list_req           (front_list_req),
         .list_write         (front_list_write),
         .list_addr          (front_list_addr),
@@ -862,7 +871,7 @@ module fcd_peel_sched (
         .status_write       (front_status_write),
         .status_addr        (front_status_addr),
         .status_wdata       (front_status_wdata),
-        .status_wmask       (front_status_wmask),
+        .status_lanes       (front_status_lanes),
         .status_rdata       (front_status_rdata),
         .tg_req_valid       (front_tg_req_valid),
         .tg_req_ready       (tg_req_ready),
@@ -875,10 +884,22 @@ module fcd_peel_sched (
         .walk_column        (walk_column),
         .walk_row           (walk_row),
         .walk_listed        (walk_listed),
+        .walk_head          (walk_head),
+        .walk_early_column  (walk_early_column),
+        .lookahead_req      (lookahead_req),
+        .lookahead_addr     (lookahead_addr),
+        .lookahead_grant    (lookahead_grant),
         .walk_space         (walk_space),
         .op_valid           (front_op_valid),
+        .op_lookup          (front_op_lookup),
         .op_data            (front_op_data),
+        .op_pair            (front_op_pair),
+        .op_second          (front_op_second),
         .op_ready           (front_op_ready),
+        .extra_valid        (extra_valid),
+        .extra_index        (solver_op_index),
+        .extra_ready        (extra_ready),
+        .done_ready         (done_ready),
         .done_valid         (done_valid),
         .done_row           (done_row),
         .done_pivot         (done_pivot),
@@ -891,8 +912,8 @@ module fcd_peel_sched (
         .reduce_done        (reduce_done),
         .reduce_independent (reduce_independent),
         .reduce_any         (reduce_any),
-        .dense_decided      (dense_decided),
-        .dense_emit         (dense_emit),
+        .emit_start         (emit_start),
+        .emit_idle          (~solver_busy),
         .sweep_start        (sweep_start),
         .sweep_done         (sweep_done),
         .busy               (front_busy),
@@ -916,6 +937,10 @@ module fcd_peel_sched (
     logic [5:0]  order_pending_word;
     logic        order_grant;
     logic        order_flush;
+
+    // A pick retires only when its pivot flag and pivot order entry have
+    // room; both queues drain through ports that the walk may hold.
+    assign done_ready = (flag_count <= 3'd2) & ~(order_pending & (order_fill == 3'd6));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -994,21 +1019,13 @@ module fcd_peel_sched (
     logic        peel_end;
     logic        rank_fail;
     logic        dense_rows_done;
-    logic        row_busy;
-    logic        row_decided;
-    logic        emit_wait;
-    logic        solver_busy;
-    logic        back_running;
     logic [8:0]  subst_index;
     logic [2:0]  subst_lane;
-    logic        subst_word_valid;
-    logic        subst_wait;
-    logic [8:0]  subst_slot [7];
+    logic [8:0]  subst_row;
     logic        finish_sent;
     logic        writer_flush;
     logic        writer_flushed;
     logic        writer_overflow;
-    logic        map_done;
     logic        sweep_running;
 
     // Remaining rows of the dense solve
@@ -1019,6 +1036,7 @@ module fcd_peel_sched (
     logic [8:0]  scan_row;
     logic        scan_done;
     logic        scan_probe;
+    logic        scan_step;
     logic        scan_back [3];
     logic [8:0]  scan_probe_row [3];
     logic [2:0]  scan_flight;
@@ -1028,14 +1046,17 @@ module fcd_peel_sched (
 
     assign scan_flight = 3'(scan_back[0]) + 3'(scan_back[1]) + 3'(scan_back[2]);
     assign peel_end    = (phase == PEEL) & ~columns_left & ~front_busy & walk_idle & ~front_pick_valid
-                       & (flag_count == 3'd0);
-    assign solver_busy = solver_op_valid | emit_wait;
+                       & ~done_valid & (flag_count == 3'd0);
 
     always_comb begin
         scan_probe    = 1'b0;
+        scan_step     = 1'b0;
         scan_push     = 1'b0;
         scan_push_row = scan_row;
-        if (dense_phase & ~scan_done & (4'(remain_count) + 4'(scan_flight) < 4'd4)) begin
+        // A dense pivot's entry write takes port A before a probe.
+        if (dense_phase & ~scan_done & (4'(remain_count) + 4'(scan_flight) < 4'd4)
+            & ~(reduce_done & reduce_independent)) begin
+            scan_step = 1'b1;
             if (scan_row < first_received) begin
                 scan_push = (scan_row >= 9'(s)) | ~ldpc_pivot[scan_row[4:0]];
             end else begin
@@ -1049,9 +1070,10 @@ module fcd_peel_sched (
     end
 
     assign dense_rows_done = scan_done & (scan_flight == 3'd0) & (remain_count == 3'd0);
-    assign rank_fail       = dense_phase & ~row_busy & (pivot_count != inact_count) & dense_rows_done;
-    assign remain_pop      = dense_phase & ~row_busy & (pivot_count != inact_count) & (remain_count != 3'd0)
-                           & front_pick_ready & ~front_op_valid;
+    assign rank_fail       = dense_phase & front_pick_ready & ~front_busy & (pivot_count != inact_count)
+                           & dense_rows_done;
+    assign remain_pop      = dense_phase & (pivot_count != inact_count) & (remain_count != 3'd0)
+                           & front_pick_ready & ~reduce_done;
 
     assign front_pick_valid = (phase == PEEL) ? issue_valid : remain_pop;
     assign front_pick_row   = (phase == PEEL) ? issue_row : remain_row[remain_head];
@@ -1086,16 +1108,7 @@ module fcd_peel_sched (
             remain_count     <= 3'd0;
             scan_row         <= 9'd0;
             scan_done        <= 1'b0;
-            row_busy         <= 1'b0;
-            row_decided      <= 1'b0;
-            emit_wait        <= 1'b0;
-            emit_start       <= 1'b0;
             back_start       <= 1'b0;
-            back_running     <= 1'b0;
-            subst_index      <= 9'd0;
-            subst_lane       <= 3'd0;
-            subst_word_valid <= 1'b0;
-            subst_wait       <= 1'b0;
             finish_sent      <= 1'b0;
             writer_flush     <= 1'b0;
             sched_done       <= 1'b0;
@@ -1120,12 +1133,7 @@ module fcd_peel_sched (
             remain_count     <= 3'd0;
             scan_row         <= 9'd0;
             scan_done        <= 1'b0;
-            row_busy         <= 1'b0;
-            row_decided      <= 1'b0;
-            emit_wait        <= 1'b0;
-            emit_start       <= 1'b0;
             back_start       <= 1'b0;
-            back_running     <= 1'b0;
             finish_sent      <= 1'b0;
             writer_flush     <= 1'b0;
             sched_done       <= 1'b0;
@@ -1134,7 +1142,6 @@ module fcd_peel_sched (
         end else begin
             ripple_load  <= 1'b0;
             sweep_start  <= 1'b0;
-            emit_start   <= 1'b0;
             back_start   <= 1'b0;
             writer_flush <= 1'b0;
             sched_done   <= 1'b0;
@@ -1190,7 +1197,7 @@ module fcd_peel_sched (
                         if (sweep_done) begin
                             sweep_running <= 1'b0;
                         end
-                        if (~sweep_running & ~front_busy) begin
+                        if (~sweep_running & ~front_busy & ~done_valid & (flag_count == 3'd0)) begin
                             order_flush <= 1'b1;
                             phase       <= COPY;
                             copy_word   <= 7'd0;
@@ -1212,8 +1219,7 @@ module fcd_peel_sched (
                     end
                     DENSE: begin
                         // Remaining row scan
-                        if (scan_probe | (dense_phase & ~scan_done & (scan_row < first_received)
-                                          & (4'(remain_count) + 4'(scan_flight) < 4'd4))) begin
+                        if (scan_step) begin
                             scan_row <= scan_row + 9'd1;
                             if (scan_row == last_received) begin
                                 scan_done <= 1'b1;
@@ -1225,61 +1231,21 @@ module fcd_peel_sched (
                         end
                         if (remain_pop) begin
                             remain_head <= remain_head + 2'd1;
-                            row_busy    <= 1'b1;
                         end
-
-                        // One row at a time: forward part, reduction, then
-                        // its reduction ops after the forward ops have left.
-                        if (dense_decided) begin
-                            row_decided <= 1'b1;
-                            emit_wait   <= dense_emit;
-                        end
-                        if (emit_wait & ~front_op_valid & ~op_path_busy_front) begin
-                            emit_wait  <= 1'b0;
-                            emit_start <= 1'b1;
-                        end
-                        if (row_busy & row_decided & ~emit_wait & ~emit_start & solver_emit_done) begin
-                            row_busy    <= 1'b0;
-                            row_decided <= 1'b0;
-                        end
-
-                        if (~row_busy & (pivot_count == inact_count) & ~front_busy & ~op_path_busy) begin
+                        if (front_pick_ready & ~front_busy & (pivot_count == inact_count) & ~op_path_busy) begin
                             phase        <= BACK;
                             back_start   <= 1'b1;
-                            back_running <= 1'b1;
                         end
                     end
                     BACK: begin
                         if (solver_op_valid & solver_op_end & solver_op_ready) begin
-                            back_running     <= 1'b0;
-                            phase            <= SUBST;
-                            subst_index      <= 9'd0;
-                            subst_lane       <= 3'd0;
-                            subst_word_valid <= 1'b0;
-                            subst_wait       <= 1'b0;
+                                            phase        <= SUBST;
                         end
                     end
                     SUBST: begin
                         if (subst_index == order_count) begin
                             phase       <= FINISH;
                             finish_sent <= 1'b0;
-                        end else begin
-                            if (subst_read) begin
-                                subst_wait <= 1'b1;
-                            end
-                            if (subst_arrive) begin
-                                subst_wait       <= 1'b0;
-                                subst_word_valid <= 1'b1;
-                            end
-                            if (subst_emit) begin
-                                subst_index <= subst_index + 9'd1;
-                                if (subst_lane == 3'd6) begin
-                                    subst_lane       <= 3'd0;
-                                    subst_word_valid <= 1'b0;
-                                end else begin
-                                    subst_lane <= subst_lane + 3'd1;
-                                end
-                            end
                         end
                     end
                     FINISH: begin
@@ -1333,31 +1299,71 @@ module fcd_peel_sched (
     // Back substitution list reads
     // -------------------------------------------------------------------------
 
-    logic subst_back [3];
+    // Seven pivot rows per word; two words are buffered so that one pivot
+    // row (two ops) leaves in every cycle.
+    logic [62:0] subst_buffer [2];
+    logic        subst_buffer_head;
+    logic [1:0]  subst_buffer_count;
+    logic [5:0]  subst_read_word;
+    logic        subst_back [3];
+    logic [1:0]  subst_flight;
+    logic        subst_pop;
+    logic [5:0]  subst_words;
 
-    assign subst_read   = (phase == SUBST) & (subst_index != order_count) & ~subst_word_valid & ~subst_wait;
+    assign subst_words  = 6'((order_count + 9'd6) / 9'd7);
+    assign subst_flight = 2'(subst_back[0]) + 2'(subst_back[1]) + 2'(subst_back[2]);
+    assign subst_read   = (phase == SUBST) & (subst_read_word != subst_words)
+                        & (3'(subst_buffer_count) + 3'(subst_flight) < 3'd2);
     assign subst_arrive = subst_back[2];
-    assign subst_emit   = (phase == SUBST) & (subst_index != order_count) & subst_word_valid;
+    assign subst_emit   = (phase == SUBST) & (subst_index != order_count) & (subst_buffer_count != 2'd0);
+    assign subst_pop    = subst_emit & ((subst_lane == 3'd6) | (subst_index + 9'd1 == order_count));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 3; i++) begin
                 subst_back[i] <= 1'b0;
             end
+            subst_buffer_head  <= 1'b0;
+            subst_buffer_count <= 2'd0;
+            subst_read_word    <= 6'd0;
+            subst_index        <= 9'd0;
+            subst_lane         <= 3'd0;
+        end else if (clear) begin
+            for (int i = 0; i < 3; i++) begin
+                subst_back[i] <= 1'b0;
+            end
+            subst_buffer_head  <= 1'b0;
+            subst_buffer_count <= 2'd0;
+            subst_read_word    <= 6'd0;
+            subst_index        <= 9'd0;
+            subst_lane         <= 3'd0;
         end else begin
             subst_back[0] <= subst_read;
             subst_back[1] <= subst_back[0];
             subst_back[2] <= subst_back[1];
+            if (subst_read) begin
+                subst_read_word <= subst_read_word + 6'd1;
+            end
+            subst_buffer_count <= subst_buffer_count + 2'(subst_arrive) - 2'(subst_pop);
+            if (subst_pop) begin
+                subst_buffer_head <= ~subst_buffer_head;
+                subst_lane        <= 3'd0;
+            end else if (subst_emit) begin
+                subst_lane <= subst_lane + 3'd1;
+            end
+            if (subst_emit) begin
+                subst_index <= subst_index + 9'd1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (subst_arrive) begin
-            for (int i = 0; i < 7; i++) begin
-                subst_slot[i] <= cols_rdata[9*i +: 9];
-            end
+            subst_buffer[subst_buffer_head ^ subst_buffer_count[0]] <= cols_rdata[62:0];
         end
     end
+
+    assign subst_row = subst_buffer[subst_buffer_head][9*subst_lane +: 9];
 
     // -------------------------------------------------------------------------
     // Operation path: sources, dense pivot entry lookup, writer
@@ -1376,28 +1382,31 @@ module fcd_peel_sched (
     logic [9:0]  path_first  [1:3];
     logic [9:0]  path_second [1:3];
     logic        path_lookup [1:3];
-    logic        emit_seen;
 
     assign front_op_ready  = (phase == PEEL) | (phase == SWEEP) | (phase == DENSE);
-    assign solver_op_ready = (phase == BACK) | (dense_phase & ~front_op_valid);
+    assign extra_valid     = dense_phase & solver_op_valid;
+    assign solver_op_ready = (phase == BACK) | (dense_phase & extra_ready);
 
     always_comb begin
         op_in_valid  = 1'b0;
         op_in_pair   = 1'b0;
         op_in_first  = front_op_data;
-        op_in_second = OP_MASK;
+        op_in_second = front_op_second;
         op_in_lookup = 1'b0;
-        op_in_index  = solver_op_index;
+        op_in_index  = front_op_data[5:0];
         if (front_op_valid & front_op_ready) begin
-            op_in_valid = 1'b1;
-        end else if (solver_op_valid & solver_op_ready & ~solver_op_end) begin
+            op_in_valid  = 1'b1;
+            op_in_pair   = front_op_pair;
+            op_in_lookup = front_op_lookup;
+        end else if ((phase == BACK) & solver_op_valid & ~solver_op_end) begin
             op_in_valid  = 1'b1;
             op_in_lookup = 1'b1;
             op_in_first  = {solver_op_first, 9'd0};
+            op_in_index  = solver_op_index;
         end else if (subst_emit) begin
             op_in_valid  = 1'b1;
             op_in_pair   = 1'b1;
-            op_in_first  = {1'b1, subst_slot[subst_lane]};
+            op_in_first  = {1'b1, subst_row};
             op_in_second = OP_MASK;
         end else if ((phase == FINISH) & ~finish_sent) begin
             op_in_valid = 1'b1;
@@ -1411,13 +1420,11 @@ module fcd_peel_sched (
                 path_valid[i] <= 1'b0;
             end
             writer_flushed_seen <= 1'b0;
-            emit_seen           <= 1'b0;
         end else if (clear) begin
             for (int i = 1; i <= 3; i++) begin
                 path_valid[i] <= 1'b0;
             end
             writer_flushed_seen <= 1'b0;
-            emit_seen           <= 1'b0;
         end else begin
             path_valid[1] <= op_in_valid & (phase != IDLE);
             path_valid[2] <= path_valid[1];
@@ -1425,15 +1432,9 @@ module fcd_peel_sched (
             if (writer_flush) begin
                 writer_flushed_seen <= 1'b1;
             end
-            if (emit_start) begin
-                emit_seen <= 1'b1;
-            end else if (emit_seen & ~solver_op_valid & ~path_valid[1] & ~path_valid[2] & ~path_valid[3]) begin
-                emit_seen <= 1'b0;
-            end
         end
     end
 
-    assign solver_emit_done = ~emit_seen & ~emit_start & ~solver_op_valid;
 
     always_ff @(posedge clk) begin
         path_pair[1]   <= op_in_pair;
@@ -1449,7 +1450,6 @@ module fcd_peel_sched (
     end
 
     assign op_path_busy       = op_in_valid | path_valid[1] | path_valid[2] | path_valid[3];
-    assign op_path_busy_front = path_valid[1] | path_valid[2] | path_valid[3];
 
     logic [9:0] writer_first;
 
@@ -1477,82 +1477,95 @@ module fcd_peel_sched (
     // -------------------------------------------------------------------------
 
     // Word w of the status copy holds columns w, w+64, ... w+320. A pivot
-    // column maps to its row directly; an inactive one reads its dense
-    // pivot's entry first, so every column passes a three-stage pipe.
-    logic [6:0]  map_word;
-    logic        map_word_pending;
-    logic        map_word_valid;
-    logic [59:0] map_statuses;
+    // column maps to its row directly, an inactive one to its dense pivot's
+    // entry, read first, so every column passes a three-stage pipe. The map
+    // runs beside back substitution, which needs neither store port.
+    logic        map_active;
+    logic [6:0]  map_read_word;
+    logic [6:0]  map_words;
+    logic [59:0] map_buffer [2];
+    logic [5:0]  map_buffer_word [2];
+    logic        map_buffer_head;
+    logic [1:0]  map_buffer_count;
+    logic        map_read_back [3];
+    logic [5:0]  map_read_index [3];
+    logic [1:0]  map_flight;
     logic [2:0]  map_lane;
-    logic        map_issue;
     logic [8:0]  map_column;
     logic [9:0]  map_status;
-    logic        map_back      [3];
+    logic        map_issue;
+    logic        map_pop;
+    logic        map_last_lane;
+    logic        map_back        [3];
     logic [8:0]  map_back_column [3];
     logic [9:0]  map_back_status [3];
-    logic        map_read_back [3];
-    logic        map_start;
 
-    assign map_start  = (phase == MAP);
-    assign map_column = {map_lane, map_word[5:0]};
-    assign map_status = map_statuses[10 * map_lane +: 10];
-    assign map_issue  = map_start & map_word_valid & (map_lane != 3'd6) & (map_column < l);
-    assign map_done   = map_start & (map_word[6] | (9'(map_word[5:0]) >= l)) & ~map_word_pending
-                      & ~map_word_valid & ~map_back[0] & ~map_back[1] & ~map_back[2];
+    assign map_words        = (l >= 9'd64) ? 7'd64 : 7'(l);
+    assign map_flight       = 2'(map_read_back[0]) + 2'(map_read_back[1]) + 2'(map_read_back[2]);
+    assign map_word_request = map_active & (map_read_word != map_words) & ~subst_read
+                            & (3'(map_buffer_count) + 3'(map_flight) < 3'd2);
+    assign map_column       = {map_lane, map_buffer_word[map_buffer_head]};
+    assign map_status       = map_buffer[map_buffer_head][10 * map_lane +: 10];
+    assign map_issue        = map_active & (map_buffer_count != 2'd0);
+    assign map_last_lane    = (map_lane == 3'd5) | ((map_column + 9'd64) >= l);
+    assign map_pop          = map_issue & map_last_lane;
+    assign map_done         = ~map_active & ~map_back[0] & ~map_back[1] & ~map_back[2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            map_word         <= 7'd0;
-            map_word_pending <= 1'b0;
-            map_word_valid   <= 1'b0;
+            map_active       <= 1'b0;
+            map_read_word    <= 7'd0;
+            map_buffer_head  <= 1'b0;
+            map_buffer_count <= 2'd0;
             map_lane         <= 3'd0;
             for (int i = 0; i < 3; i++) begin
                 map_back[i]      <= 1'b0;
                 map_read_back[i] <= 1'b0;
             end
         end else if (clear) begin
-            map_word         <= 7'd0;
-            map_word_pending <= 1'b0;
-            map_word_valid   <= 1'b0;
+            map_active       <= 1'b0;
+            map_read_word    <= 7'd0;
+            map_buffer_head  <= 1'b0;
+            map_buffer_count <= 2'd0;
             map_lane         <= 3'd0;
             for (int i = 0; i < 3; i++) begin
                 map_back[i]      <= 1'b0;
                 map_read_back[i] <= 1'b0;
             end
         end else begin
-            map_back[0] <= map_issue;
-            map_back[1] <= map_back[0];
-            map_back[2] <= map_back[1];
+            map_back[0]      <= map_issue;
+            map_back[1]      <= map_back[0];
+            map_back[2]      <= map_back[1];
             map_read_back[0] <= map_word_request;
             map_read_back[1] <= map_read_back[0];
             map_read_back[2] <= map_read_back[1];
+            if ((phase == BACK) & solver_op_valid & solver_op_end & solver_op_ready) begin
+                map_active <= 1'b1;
+            end
             if (map_word_request) begin
-                map_word_pending <= 1'b1;
+                map_read_word <= map_read_word + 7'd1;
             end
-            if (map_read_back[2]) begin
-                map_word_pending <= 1'b0;
-                map_word_valid   <= 1'b1;
-                map_lane         <= 3'd0;
-            end
-            if (map_word_valid & ~map_read_back[2]) begin
-                if ((map_lane == 3'd5) | ~((map_column + 9'd64) < l) | (map_lane == 3'd6)) begin
-                    map_word_valid <= 1'b0;
-                    map_word       <= map_word + 7'd1;
-                end else begin
-                    map_lane <= map_lane + 3'd1;
+            map_buffer_count <= map_buffer_count + 2'(map_read_back[2]) - 2'(map_pop);
+            if (map_pop) begin
+                map_buffer_head <= ~map_buffer_head;
+                map_lane        <= 3'd0;
+                if ((map_read_word == map_words) & (map_flight == 2'd0) & (map_buffer_count == 2'd1)) begin
+                    map_active <= 1'b0;
                 end
+            end else if (map_issue) begin
+                map_lane <= map_lane + 3'd1;
             end
         end
     end
 
-
-    assign map_word_request = map_start & ~map_word[6] & ~map_word_pending & ~map_word_valid
-                            & (9'(map_word[5:0]) < l);
-
     always_ff @(posedge clk) begin
         if (map_read_back[2]) begin
-            map_statuses <= cols_rdata[59:0];
+            map_buffer[map_buffer_head ^ map_buffer_count[0]]      <= cols_rdata[59:0];
+            map_buffer_word[map_buffer_head ^ map_buffer_count[0]] <= map_read_index[2];
         end
+        map_read_index[0] <= map_read_word[5:0];
+        map_read_index[1] <= map_read_index[0];
+        map_read_index[2] <= map_read_index[1];
         map_back_column[0] <= map_column;
         map_back_status[0] <= map_status;
         for (int i = 1; i < 3; i++) begin
@@ -1701,12 +1714,35 @@ module fcd_peel_sched (
     // Tuple generator port
     // -------------------------------------------------------------------------
 
+    // Requests of an abandoned block may still be in the generator when a
+    // new block starts; their values are taken and dropped first.
+    logic [4:0] tg_outstanding;
+
+    assign tg_draining = (tg_outstanding != 5'd0) & tg_drain;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tg_outstanding <= 5'd0;
+            tg_drain       <= 1'b0;
+        end else begin
+            tg_outstanding <= tg_outstanding + 5'(tg_req_valid & tg_req_ready ? 1 : 0)
+                            - 5'(tg_col_valid & tg_col_ready & tg_col_last ? 1 : 0);
+            if (clear) begin
+                tg_drain <= 1'b1;
+            end else if (tg_outstanding == 5'd0) begin
+                tg_drain <= 1'b0;
+            end
+        end
+    end
+
     always_comb begin
         tg_req_valid = 1'b0;
         tg_req_kind  = 2'd0;
         tg_req_index = id_buffer[id_head];
         tg_col_ready = 1'b0;
-        if (requesting) begin
+        if (tg_draining | (clear & (tg_outstanding != 5'd0))) begin
+            tg_col_ready = 1'b1;
+        end else if (requesting) begin
             tg_req_valid = build_request;
             tg_col_ready = append;
         end else if (dense_phase) begin
@@ -1725,20 +1761,20 @@ module fcd_peel_sched (
     // Row list port
     // -------------------------------------------------------------------------
 
-    assign list_queue_pop = (phase == BUILD) & (list_queue_count != 3'd0);
-
+    // Write masks: the chain link touches slot 6 only, every other write is
+    // a full word.
     always_comb begin
         list_en_next   = 1'b0;
         list_we_next   = 1'b0;
         list_addr_next = front_list_addr;
         list_data_next = front_list_wdata;
-        list_mask_next = {64{1'b1}};
+        list_rest_next = 1'b1;
         if (phase == BUILD) begin
-            list_en_next   = list_queue_pop;
+            list_en_next   = row_last | chain_pending;
             list_we_next   = 1'b1;
-            list_addr_next = list_queue_addr[list_queue_head];
-            list_data_next = list_queue_data[list_queue_head];
-            list_mask_next = list_queue_mask[list_queue_head];
+            list_addr_next = row_last ? build_row : chain_pending_addr;
+            list_data_next = row_last ? row_word : {1'b0, chain_pending_row, 54'd0};
+            list_rest_next = row_last;
         end else if ((phase == PEEL) | (phase == SWEEP) | dense_phase) begin
             list_en_next   = front_list_req;
             list_we_next   = front_list_write;
@@ -1752,29 +1788,29 @@ module fcd_peel_sched (
     // Column list port
     // -------------------------------------------------------------------------
 
-    assign cols_queue_out = cols_queue[cols_queue_head];
+    assign cols_queue_out = (cols_queue_count != 4'd0) ? cols_queue[cols_queue_head] : cols_queue_entry;
     assign cols_queue_pop = (phase == BUILD) & (cols_queue_count != 4'd0);
-    assign order_grant    = order_pending & ~((phase == PEEL) & walk_list_req) & ~(phase == BUILD);
+    assign order_grant     = order_pending & ~((phase == PEEL) & walk_list_req) & ~(phase == BUILD);
+    assign lookahead_grant = (phase == PEEL) & ~walk_list_req & ~order_grant;
 
     always_comb begin
         cols_en_next   = 1'b0;
         cols_we_next   = 1'b0;
         cols_addr_next = walk_list_addr;
         cols_data_next = raw_rdata;
-        cols_mask_next = {64{1'b1}};
+        cols_group_next = 8'hFF;
         if (phase == BUILD) begin
-            cols_en_next   = cols_queue_pop;
+            cols_en_next   = cols_queue_pop | cols_direct;
             cols_we_next   = 1'b1;
             cols_addr_next = cols_queue_out.addr;
             if (cols_queue_out.full) begin
                 cols_data_next = {1'b0, NONE, {5{NONE}}, cols_queue_out.value};
             end else if (cols_queue_out.link) begin
-                cols_data_next = {1'b0, cols_queue_out.value, 54'd0};
-                cols_mask_next = {1'b0, {9{1'b1}}, 54'd0};
+                cols_data_next  = {1'b0, cols_queue_out.value, {6{cols_queue_out.value}}};
+                cols_group_next = 8'h40;
             end else begin
-                cols_data_next = {1'b0, NONE, 54'd0};
-                cols_data_next[9*cols_queue_out.slot +: 9] = cols_queue_out.value;
-                cols_mask_next = 64'h1FF << (9 * cols_queue_out.slot);
+                cols_data_next  = {1'b0, cols_queue_out.value, {6{cols_queue_out.value}}};
+                cols_group_next = 8'h01 << cols_queue_out.slot;
             end
         end else if ((phase == PEEL) & walk_list_req) begin
             cols_en_next = 1'b1;
@@ -1783,6 +1819,9 @@ module fcd_peel_sched (
             cols_we_next   = 1'b1;
             cols_addr_next = ORDER_BASE + 9'(order_pending_word);
             cols_data_next = order_data;
+        end else if ((phase == PEEL) & lookahead_req) begin
+            cols_en_next   = 1'b1;
+            cols_addr_next = lookahead_addr;
         end else if ((phase == COPY) & copy_back[2]) begin
             cols_en_next   = 1'b1;
             cols_we_next   = 1'b1;
@@ -1792,11 +1831,11 @@ module fcd_peel_sched (
             cols_en_next   = front_status_req;
             cols_addr_next = {3'd0, front_status_addr};
         end else if (phase == SUBST) begin
-            cols_en_next   = subst_read;
-            cols_addr_next = ORDER_BASE + 9'(subst_index[8:0] / 9'd7);
-        end else if (phase == MAP) begin
+            cols_en_next   = subst_read | map_word_request;
+            cols_addr_next = subst_read ? ORDER_BASE + 9'(subst_read_word) : {3'd0, map_read_word[5:0]};
+        end else if ((phase == FINISH) | (phase == MAP)) begin
             cols_en_next   = map_word_request;
-            cols_addr_next = {3'd0, map_word[5:0]};
+            cols_addr_next = {3'd0, map_read_word[5:0]};
         end
     end
 
@@ -1809,19 +1848,19 @@ module fcd_peel_sched (
         raw_write = 1'b0;
         raw_addr  = front_status_addr;
         raw_wdata = front_status_wdata;
-        raw_wmask = front_status_wmask;
+        raw_lanes = front_status_lanes;
         if (phase == BUILD) begin
             raw_en    = append_stage[3] & (info[2:0] == 3'd0);
             raw_write = 1'b1;
             raw_addr  = append_column[3][5:0];
             raw_wdata = {4'd0, {6{10'h080}}};
-            raw_wmask = 64'h3FF << (10 * append_column[3][8:6]);
+            raw_lanes = 7'h01 << append_column[3][8:6];
         end else if (phase == INIT) begin
             raw_en    = ~init_words_done;
             raw_write = 1'b1;
             raw_addr  = init_word[5:0];
             raw_wdata = 64'd0;
-            raw_wmask = {64{1'b1}};
+            raw_lanes = 7'h7F;
         end else if ((phase == PEEL) | (phase == SWEEP)) begin
             raw_en    = front_status_req;
             raw_write = front_status_write;
@@ -1835,8 +1874,6 @@ module fcd_peel_sched (
     // Row-degree ports
     // -------------------------------------------------------------------------
 
-    logic        ripple_read_a;
-    logic        flag_write_a;
     logic        map_write;
     logic [8:0]  map_value;
 
@@ -1848,12 +1885,12 @@ module fcd_peel_sched (
         a_we_next   = 1'b0;
         a_addr_next = 9'd0;
         a_data_next = 16'd0;
-        a_mask_next = 16'hFFFF;
+        a_mask_next = 4'hF;
         b_en_next   = 1'b0;
         b_we_next   = 1'b0;
         b_addr_next = 9'd0;
         b_data_next = 16'd0;
-        b_mask_next = 16'hFFFF;
+        b_mask_next = 4'hF;
         ripple_read_grant  = 1'b0;
         ripple_write_grant = 1'b0;
         state_queue_pop_a  = 1'b0;
@@ -1918,7 +1955,7 @@ module fcd_peel_sched (
                     b_en_next   = 1'b1;
                     b_we_next   = 1'b1;
                     b_addr_next = flag_queue[flag_head];
-                    b_data_next = FIELD_PIVOT;
+                    b_data_next = PIVOT_BIT;
                     b_mask_next = FIELD_PIVOT;
                     flag_pop_b  = 1'b1;
                 end
@@ -1938,13 +1975,13 @@ module fcd_peel_sched (
                     a_en_next   = 1'b1;
                     a_we_next   = 1'b1;
                     a_addr_next = flag_queue[flag_head + 2'(flag_pop_b)];
-                    a_data_next = FIELD_PIVOT;
+                    a_data_next = PIVOT_BIT;
                     a_mask_next = FIELD_PIVOT;
                     flag_pop_a  = 1'b1;
                 end
             end
             DENSE, BACK: begin
-                if (dense_decided & reduce_independent) begin
+                if (reduce_done & reduce_independent) begin
                     a_en_next   = 1'b1;
                     a_we_next   = 1'b1;
                     a_addr_next = ENTRY_BASE + 9'(reduce_pivot);
@@ -1959,7 +1996,7 @@ module fcd_peel_sched (
                     b_addr_next = ENTRY_BASE + 9'(op_in_index);
                 end
             end
-            MAP: begin
+            SUBST, FINISH, MAP: begin
                 if (map_issue & ~map_status[9]) begin
                     a_en_next   = 1'b1;
                     a_addr_next = ENTRY_BASE + 9'(map_status[5:0]);

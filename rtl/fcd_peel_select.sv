@@ -68,104 +68,51 @@ module fcd_peel_select (
     // LDPC rows, lowest degree of at least 2, lowest row on a tie
     // -------------------------------------------------------------------------
 
-    // Three registered levels of the 32-way minimum keep each level to two
-    // compare-select steps.
-    logic [5:0] level_one_key  [8];
-    logic [4:0] level_one_row  [8];
-    logic [5:0] level_two_key  [2];
-    logic [4:0] level_two_row  [2];
+    // Scanned four rows a cycle once the pipeline has drained: one stage
+    // takes the minimum of the four, the next merges it into the running
+    // minimum, so each stage holds two compare-select steps.
     logic [5:0] ldpc_key;
     logic [4:0] ldpc_row;
+    logic [5:0] group_key;
+    logic [4:0] group_row;
+    logic       group_valid;
+    logic [5:0] group_key_next;
+    logic [4:0] group_row_next;
+    logic [3:0] scan_group;
 
     function automatic logic [5:0] row_key(input logic active, input logic [4:0] degree);
         return (active & (degree >= 5'd2)) ? {1'b0, degree} : 6'h3F;
     endfunction
 
-    logic [5:0] level_one_key_next [8];
-    logic [4:0] level_one_row_next [8];
-    logic [5:0] level_two_key_next [2];
-    logic [4:0] level_two_row_next [2];
-
     always_comb begin
-        for (int i = 0; i < 8; i++) begin
-            logic [5:0] key_a;
-            logic [5:0] key_b;
-            logic [5:0] key_c;
-            logic [5:0] key_d;
-            logic [4:0] row_a;
-            logic [4:0] row_b;
-            key_a = row_key(ldpc_active[4*i],   ldpc_degree[4*i]);
-            key_b = row_key(ldpc_active[4*i+1], ldpc_degree[4*i+1]);
-            key_c = row_key(ldpc_active[4*i+2], ldpc_degree[4*i+2]);
-            key_d = row_key(ldpc_active[4*i+3], ldpc_degree[4*i+3]);
-            row_a = 5'(4*i);
-            row_b = 5'(4*i+2);
-            if (key_b < key_a) begin
-                key_a = key_b;
-                row_a = 5'(4*i+1);
-            end
-            if (key_d < key_c) begin
-                key_c = key_d;
-                row_b = 5'(4*i+3);
-            end
-            if (key_c < key_a) begin
-                key_a = key_c;
-                row_a = row_b;
-            end
-            level_one_key_next[i] = key_a;
-            level_one_row_next[i] = row_a;
+        logic [5:0] key_a;
+        logic [5:0] key_b;
+        logic [5:0] key_c;
+        logic [5:0] key_d;
+        logic [4:0] base;
+        logic [4:0] row_a;
+        logic [4:0] row_c;
+        base  = {scan_group[2:0], 2'b00};
+        key_a = row_key(ldpc_active[base],        ldpc_degree[base]);
+        key_b = row_key(ldpc_active[base + 5'd1], ldpc_degree[base + 5'd1]);
+        key_c = row_key(ldpc_active[base + 5'd2], ldpc_degree[base + 5'd2]);
+        key_d = row_key(ldpc_active[base + 5'd3], ldpc_degree[base + 5'd3]);
+        row_a = base;
+        row_c = base + 5'd2;
+        if (key_b < key_a) begin
+            key_a = key_b;
+            row_a = base + 5'd1;
         end
-        for (int i = 0; i < 2; i++) begin
-            logic [5:0] key_a;
-            logic [5:0] key_b;
-            logic [4:0] row_a;
-            logic [4:0] row_b;
-            key_a = level_one_key[4*i];
-            row_a = level_one_row[4*i];
-            if (level_one_key[4*i+1] < key_a) begin
-                key_a = level_one_key[4*i+1];
-                row_a = level_one_row[4*i+1];
-            end
-            key_b = level_one_key[4*i+2];
-            row_b = level_one_row[4*i+2];
-            if (level_one_key[4*i+3] < key_b) begin
-                key_b = level_one_key[4*i+3];
-                row_b = level_one_row[4*i+3];
-            end
-            if (key_b < key_a) begin
-                key_a = key_b;
-                row_a = row_b;
-            end
-            level_two_key_next[i] = key_a;
-            level_two_row_next[i] = row_a;
+        if (key_d < key_c) begin
+            key_c = key_d;
+            row_c = base + 5'd3;
         end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 8; i++) begin
-                level_one_key[i] <= 6'h3F;
-                level_one_row[i] <= 5'd0;
-            end
-            for (int i = 0; i < 2; i++) begin
-                level_two_key[i] <= 6'h3F;
-                level_two_row[i] <= 5'd0;
-            end
-            ldpc_key <= 6'h3F;
-            ldpc_row <= 5'd0;
-        end else begin
-            level_one_key <= level_one_key_next;
-            level_one_row <= level_one_row_next;
-            level_two_key <= level_two_key_next;
-            level_two_row <= level_two_row_next;
-            if (level_two_key[1] < level_two_key[0]) begin
-                ldpc_key <= level_two_key[1];
-                ldpc_row <= level_two_row[1];
-            end else begin
-                ldpc_key <= level_two_key[0];
-                ldpc_row <= level_two_row[0];
-            end
+        if (key_c < key_a) begin
+            key_a = key_c;
+            row_a = row_c;
         end
+        group_key_next = key_a;
+        group_row_next = row_a;
     end
 
     // -------------------------------------------------------------------------
@@ -181,10 +128,8 @@ module fcd_peel_select (
         DONE
     } state_t;
 
-    // SETTLE covers the three levels of the LDPC minimum after the last
-    // degree change, so DECIDE sees the settled value.
+    // SETTLE scans the LDPC rows; their degrees no longer change then.
     state_t     state;
-    logic [1:0] settle;
     logic [2:0] scan_degree;
     logic [8:0] scan_next;
     logic [8:0] probe_row  [3];
@@ -200,41 +145,53 @@ module fcd_peel_select (
     // Issue
     // -------------------------------------------------------------------------
 
+    // The stop request of a pause enters the issue through one gate.
+    logic from_ripple;
+    logic offer;
+    logic issue;
     logic ripple_issue;
     logic bucket_issue;
     logic ldpc_issue;
     logic received_issue;
 
-    assign ripple_issue   = enable & ~hold & columns_left & ripple_valid & accept;
-    assign ldpc_issue     = enable & ~hold & (state == DECIDE) & ldpc_first & accept;
-    assign received_issue = enable & ~hold & (state == FOUND) & accept;
+    assign from_ripple    = columns_left & ripple_valid;
+    assign offer          = enable & accept & (from_ripple | ((state == DECIDE) & ldpc_first) | (state == FOUND));
+    assign issue          = offer & ~hold;
+    assign ripple_issue   = issue & from_ripple;
+    assign ldpc_issue     = issue & ~from_ripple & (state == DECIDE);
+    assign received_issue = issue & ~from_ripple & (state == FOUND);
     assign bucket_issue   = ldpc_issue | received_issue;
 
     assign ripple_pop   = ripple_issue;
-    assign issue_valid  = ripple_issue | bucket_issue;
+    assign issue_valid  = issue;
     assign issue_bucket = bucket_issue;
 
     always_comb begin
-        if (ldpc_issue) begin
-            issue_row    = {4'd0, ldpc_row};
-            issue_degree = ldpc_key[4:0];
-        end else if (received_issue) begin
-            issue_row    = found_row;
-            issue_degree = {2'd0, scan_degree};
-        end else begin
+        if (from_ripple) begin
             issue_row    = ripple_row;
             issue_degree = 5'd1;
+        end else if (state == DECIDE) begin
+            issue_row    = {4'd0, ldpc_row};
+            issue_degree = ldpc_key[4:0];
+        end else begin
+            issue_row    = found_row;
+            issue_degree = {2'd0, scan_degree};
         end
     end
 
     assign scan_read  = (state == SCAN) & ~hit;
     assign scan_addr  = scan_next;
-    assign exhausted  = enable & (state == DECIDE) & ~ldpc_first & ~bucket_any;
+    assign exhausted  = enable & (state == DECIDE) & ~ldpc_first & ~bucket_any & ~hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= WAIT;
-            settle      <= 2'd0;
+            scan_group  <= 4'd0;
+            group_valid <= 1'b0;
+            group_key   <= 6'h3F;
+            group_row   <= 5'd0;
+            ldpc_key    <= 6'h3F;
+            ldpc_row    <= 5'd0;
             scan_degree <= 3'd2;
             scan_next   <= 9'd0;
             found_row   <= 9'd0;
@@ -243,41 +200,49 @@ module fcd_peel_select (
                 probe_row[i] <= 9'd0;
             end
         end else if (clear | ~enable) begin
-            state      <= WAIT;
-            settle     <= 2'd0;
-            probe_live <= 3'd0;
+            state       <= WAIT;
+            scan_group  <= 4'd0;
+            group_valid <= 1'b0;
+            probe_live  <= 3'd0;
         end else begin
+            group_valid <= 1'b0;
+            group_key   <= group_key_next;
+            group_row   <= group_row_next;
+            if (group_valid & (group_key < ldpc_key)) begin
+                ldpc_key <= group_key;
+                ldpc_row <= group_row;
+            end
             probe_live   <= {probe_live[1:0], scan_read};
             probe_row[0] <= scan_next;
             probe_row[1] <= probe_row[0];
             probe_row[2] <= probe_row[1];
             unique case (state)
                 WAIT: begin
-                    settle <= 2'd0;
+                    scan_group <= 4'd0;
+                    ldpc_key   <= 6'h3F;
                     if (drained & ~ripple_valid & columns_left) begin
                         state <= SETTLE;
                     end
                 end
                 SETTLE: begin
-                    settle <= settle + 2'd1;
+                    scan_group  <= scan_group + 4'd1;
+                    group_valid <= ~scan_group[3];
                     if (~drained | ripple_valid) begin
                         state <= WAIT;
-                    end else if (settle == 2'd3) begin
+                    end else if (scan_group == 4'd9) begin
                         state <= DECIDE;
                     end
                 end
                 DECIDE: begin
-                    if (hold) begin
-                        state <= DECIDE;
-                    end else if (ldpc_first) begin
-                        if (accept) begin
+                    if (ldpc_first) begin
+                        if (ldpc_issue) begin
                             state <= DONE;
                         end
                     end else if (bucket_any) begin
                         state       <= SCAN;
                         scan_degree <= bucket;
                         scan_next   <= lowest[bucket];
-                    end else begin
+                    end else if (~hold) begin
                         state <= DONE;
                     end
                 end
@@ -291,7 +256,7 @@ module fcd_peel_select (
                     end
                 end
                 FOUND: begin
-                    if (accept & ~hold) begin
+                    if (received_issue) begin
                         state <= DONE;
                     end
                 end

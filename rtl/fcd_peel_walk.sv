@@ -15,6 +15,8 @@ module fcd_peel_walk (
     input  logic [8:0]  push_column,
     input  logic [8:0]  push_row,
     input  logic        push_listed,
+    input  logic        push_head,
+    input  logic [8:0]  early_column,
     output logic [3:0]  space,
 
     output logic        list_req,
@@ -91,8 +93,11 @@ module fcd_peel_walk (
 
     assign space = 4'd8 - queue_count;
 
+    logic       bypass;
+    logic       start_column;
+    logic       stage_valid [2:4];
     always_ff @(posedge clk) begin
-        if (push) begin
+        if (push & ~(bypass & start_column)) begin
             queue_column[queue_tail] <= push_column;
             queue_row[queue_tail]    <= push_row;
             queue_listed[queue_tail] <= push_listed;
@@ -102,29 +107,44 @@ module fcd_peel_walk (
     // LDPC rows of the queue head, registered one cycle before the column
     // starts to keep the sort out of the visit stage.
     logic [8:0] head_column;
-    logic [4:0] head_rows [3];
-    logic [1:0] head_count;
     logic [4:0] next_rows [3];
     logic [1:0] next_count;
     logic       next_ready;
 
-    assign head_column = queue_column[queue_head];
+    // The column to run next: the queue head, or the pushed column itself
+    // when the queue is empty, so that a column can start in the cycle it
+    // arrives.
+    logic       next_listed;
+    logic [8:0] next_picker;
 
-    always_comb begin
+    assign bypass      = (queue_count == 4'd0) & push;
+    assign head_column = bypass ? push_column : queue_column[queue_head];
+
+    logic [4:0] head_rows [3];
+    logic [1:0] head_count;
+    assign next_listed = bypass ? push_listed : queue_listed[queue_head];
+    assign next_picker = bypass ? push_row : queue_row[queue_head];
+
+    // LDPC rows holding a column, ascending: three for a source column, one
+    // for an LDPC identity column, none for a dense identity column.
+    function automatic logic [16:0] rows_of(input logic [8:0] column, input logic [8:0] k_value,
+                                            input logic [5:0] s_value, input logic is_wide);
         logic [3:0] block;
         logic [4:0] base;
         logic [4:0] step;
+        logic [4:0] m;
         logic [4:0] a;
         logic [4:0] b;
         logic [4:0] c;
         logic [4:0] t;
-        t = 5'd0;
-        block = wide ? head_column[8:5] : head_column[7:4];
-        base  = 5'(head_column) & mask;
-        step  = {block, 1'b1} & mask;
-        a = base;
-        b = (base + step) & mask;
-        c = (base + 5'(3 * step)) & mask;
+        m     = is_wide ? 5'h1F : 5'h0F;
+        block = is_wide ? column[8:5] : column[7:4];
+        base  = 5'(column) & m;
+        step  = {block, 1'b1} & m;
+        a     = base;
+        b     = (base + step) & m;
+        c     = (base + 5'(3 * step)) & m;
+        t     = 5'd0;
         if (a > b) begin
             t = a;
             a = b;
@@ -140,22 +160,34 @@ module fcd_peel_walk (
             a = b;
             b = t;
         end
-        if (head_column < k) begin
-            head_rows[0] = a;
-            head_rows[1] = b;
-            head_rows[2] = c;
-            head_count   = 2'd3;
-        end else if (head_column < k + 9'(s_rows)) begin
-            head_rows[0] = 5'(head_column - k);
-            head_rows[1] = 5'd0;
-            head_rows[2] = 5'd0;
-            head_count   = 2'd1;
-        end else begin
-            head_rows[0] = 5'd0;
-            head_rows[1] = 5'd0;
-            head_rows[2] = 5'd0;
-            head_count   = 2'd0;
+        if (column < k_value) begin
+            return {2'd3, c, b, a};
+        end else if (column < k_value + 9'(s_value)) begin
+            return {2'd1, 10'd0, 5'(column - k_value)};
         end
+        return 17'd0;
+    endfunction
+
+    logic [16:0] head_set;
+
+    assign head_set     = rows_of(queue_column[queue_head], k, s_rows, wide);
+    assign head_rows[0] = head_set[4:0];
+    assign head_rows[1] = head_set[9:5];
+    assign head_rows[2] = head_set[14:10];
+    assign head_count   = head_set[16:15];
+
+    // Rows of the column now in stage 3 of the status lookup, ready in the
+    // cycle it is pushed so that a column can start at once.
+    logic [4:0] early_rows [3];
+    logic [1:0] early_count;
+
+    always_ff @(posedge clk) begin
+        logic [16:0] early_set;
+        early_set     = rows_of(early_column, k, s_rows, wide);
+        early_rows[0] <= early_set[4:0];
+        early_rows[1] <= early_set[9:5];
+        early_rows[2] <= early_set[14:10];
+        early_count   <= early_set[16:15];
     end
 
     // -------------------------------------------------------------------------
@@ -171,18 +203,18 @@ module fcd_peel_walk (
     logic [8:0] slot      [6];
     logic [2:0] slot_index;
     logic       word_ready;
-    logic       word_pending;
     logic [8:0] link;
     logic       link_pending;
     logic       link_ready;
     logic [8:0] link_slot [6];
     logic [8:0] link_next;
-    logic       start_column;
     logic       head_fetch;
+    logic       head_waiting;
     logic       head_pending;
     logic       head_ready;
     logic [8:0] head_slot [6];
     logic [8:0] head_link;
+    logic       head_arrive;
     logic       tag_link  [3];
     logic       tag_valid [3];
 
@@ -199,6 +231,40 @@ module fcd_peel_walk (
 
     assign issue_ok = ripple_space;
 
+    // The three LDPC visits of a source column go in one cycle when no visit
+    // is in flight and none of the rows can fall to degree one, since then
+    // their order changes nothing.
+    logic       group;
+    logic       in_flight;
+    logic       stage_ldpc  [2:4];
+
+    logic       group_safe;
+    logic       start_safe;
+    logic [4:0] start_rows [3];
+
+    // row_safe is a cycle old, so a decrement in this cycle or the last one
+    // also rules the group out.
+    logic [31:0] row_safe;
+    logic        decrement_last;
+
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < 32; j++) begin
+            row_safe[j] <= ldpc_degree[j] >= 5'd3;
+        end
+        decrement_last <= stage_valid[4] & stage_ldpc[4];
+    end
+
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            start_rows[i] = bypass ? early_rows[i] : next_rows[i];
+        end
+        start_safe = ~(stage_valid[4] & stage_ldpc[4]) & ~decrement_last
+                   & row_safe[start_rows[0]] & row_safe[start_rows[1]] & row_safe[start_rows[2]];
+    end
+
+    assign in_flight = stage_valid[2] | stage_valid[3] | stage_valid[4];
+    assign group     = column_busy & issue_ok & (ldpc_left == 2'd3) & ~in_flight & group_safe;
+
     always_comb begin
         visit      = 1'b0;
         visit_ldpc = 1'b0;
@@ -214,6 +280,8 @@ module fcd_peel_walk (
                 column_end = 1'b0;
             end else if (~column_listed) begin
                 column_end = 1'b1;
+            end else if (head_waiting) begin
+                column_end = 1'b0;
             end else if (word_ready) begin
                 if (slot[slot_index] == NONE) begin
                     column_end = 1'b1;
@@ -238,8 +306,10 @@ module fcd_peel_walk (
     logic list_link;
 
     assign list_link  = column_busy & word_ready & (link != NONE) & ~link_pending & ~link_ready;
-    assign head_fetch = (queue_count != 4'd0) & queue_listed[queue_head] & ~head_pending & ~head_ready & ~list_link;
-    assign list_req   = list_link | head_fetch;
+    assign head_fetch = ((queue_count != 4'd0) | push) & next_listed & ~head_pending & ~head_ready & ~list_link
+                      & ~(bypass & push_head);
+    assign list_req    = list_link | head_fetch;
+    assign head_arrive = tag_valid[2] & ~tag_link[2] & head_pending;
     assign list_addr  = list_link ? link : head_column;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -266,15 +336,13 @@ module fcd_peel_walk (
     // Visit pipeline: stage 1 read, stage 4 decrement
     // -------------------------------------------------------------------------
 
-    logic       stage_valid [2:4];
-    logic       stage_ldpc  [2:4];
     logic [8:0] stage_row   [2:4];
     logic       recent_valid [3];
     logic [8:0] recent_row   [3];
     logic [2:0] recent_degree [3];
     logic       issue_visit;
 
-    assign issue_visit = visit & ~visit_skip;
+    assign issue_visit = visit & ~visit_skip & ~group;
 
     assign degree_read      = issue_visit & ~visit_ldpc;
     assign degree_read_addr = visit_row;
@@ -362,9 +430,12 @@ module fcd_peel_walk (
     // Control
     // -------------------------------------------------------------------------
 
-    assign start_column = ~column_busy & (queue_count != 4'd0) & next_ready
-                        & (head_ready | ~queue_listed[queue_head]);
-    assign queue_pop    = start_column;
+    logic next_valid;
+
+    assign next_valid   = bypass | ((queue_count != 4'd0) & next_ready);
+    assign start_column = ~column_busy & next_valid
+                        & (~next_listed | head_ready | head_pending | head_fetch | (bypass & push_head));
+    assign queue_pop    = start_column & ~bypass;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -372,6 +443,9 @@ module fcd_peel_walk (
             queue_tail   <= 3'd0;
             queue_count  <= 4'd0;
             column_busy  <= 1'b0;
+            group_safe   <= 1'b0;
+            head_pending <= 1'b0;
+            head_ready   <= 1'b0;
             column_listed <= 1'b0;
             picker       <= 9'd0;
             ldpc_left    <= 2'd0;
@@ -381,8 +455,7 @@ module fcd_peel_walk (
             link         <= NONE;
             link_pending <= 1'b0;
             link_ready   <= 1'b0;
-            head_pending <= 1'b0;
-            head_ready   <= 1'b0;
+            head_waiting <= 1'b0;
             next_ready   <= 1'b0;
             init_row     <= 6'd0;
             init_busy    <= 1'b0;
@@ -395,11 +468,12 @@ module fcd_peel_walk (
             queue_tail   <= 3'd0;
             queue_count  <= 4'd0;
             column_busy  <= 1'b0;
+            head_pending <= 1'b0;
+            head_ready   <= 1'b0;
             word_ready   <= 1'b0;
             link_pending <= 1'b0;
             link_ready   <= 1'b0;
-            head_pending <= 1'b0;
-            head_ready   <= 1'b0;
+            head_waiting <= 1'b0;
             next_ready   <= 1'b0;
             init_row     <= 6'd0;
             init_busy    <= 1'b1;
@@ -421,26 +495,15 @@ module fcd_peel_walk (
             end
 
             // Queue
-            if (push) begin
+            if (push & ~(bypass & start_column)) begin
                 queue_tail <= queue_tail + 3'd1;
             end
             if (queue_pop) begin
                 queue_head <= queue_head + 3'd1;
             end
-            queue_count <= queue_count + 4'(push) - 4'(queue_pop);
+            queue_count <= queue_count + 4'(push & ~(bypass & start_column) ? 1 : 0) - 4'(queue_pop);
             next_ready  <= (queue_count != 4'd0) & ~queue_pop;
 
-            // Head word prefetch of the queue head
-            if (head_fetch) begin
-                head_pending <= 1'b1;
-            end
-            if (tag_valid[2] & ~tag_link[2] & head_pending) begin
-                head_pending <= 1'b0;
-                head_ready   <= 1'b1;
-            end
-            if (start_column) begin
-                head_ready <= 1'b0;
-            end
 
             // Link word fetch
             if (list_link) begin
@@ -451,24 +514,49 @@ module fcd_peel_walk (
                 link_ready   <= 1'b1;
             end
 
-            // Column sequencing
+            // Head word of the next column
+            if (head_fetch) begin
+                head_pending <= 1'b1;
+            end
+            if (head_arrive) begin
+                head_pending <= 1'b0;
+                head_ready   <= ~head_waiting & ~start_column;
+            end
             if (start_column) begin
-                column_busy <= 1'b1;
-                picker      <= queue_row[queue_head];
-                column_listed <= queue_listed[queue_head];
-                for (int i = 0; i < 3; i++) begin
-                    ldpc_rows[i] <= next_rows[i];
+                head_ready <= 1'b0;
+            end
+
+            // Column sequencing
+            if (head_arrive & head_waiting) begin
+                head_waiting <= 1'b0;
+                word_ready   <= 1'b1;
+                slot_index   <= 3'd0;
+                for (int i = 0; i < 6; i++) begin
+                    slot[i] <= list_rdata[9*i +: 9];
                 end
-                ldpc_left  <= next_count;
+                link <= list_rdata[62:54];
+            end
+            if (start_column) begin
+                column_busy   <= 1'b1;
+                picker        <= next_picker;
+                column_listed <= next_listed;
+                for (int i = 0; i < 3; i++) begin
+                    ldpc_rows[i] <= bypass ? early_rows[i] : next_rows[i];
+                end
+                ldpc_left  <= bypass ? early_count : next_count;
+                group_safe <= start_safe;
                 ldpc_index <= 2'd0;
                 slot_index <= 3'd0;
-                word_ready <= 1'b1;
+                word_ready   <= next_listed & (head_ready | head_arrive | (bypass & push_head));
+                head_waiting <= next_listed & ~head_ready & ~head_arrive & ~(bypass & push_head);
                 for (int i = 0; i < 6; i++) begin
-                    slot[i] <= head_slot[i];
+                    slot[i] <= (head_arrive | (bypass & push_head)) ? list_rdata[9*i +: 9] : head_slot[i];
                 end
-                link <= head_link;
+                link <= (head_arrive | (bypass & push_head)) ? list_rdata[62:54] : head_link;
             end else if (column_busy & issue_ok) begin
-                if (ldpc_left != 2'd0) begin
+                if (group) begin
+                    ldpc_left <= 2'd0;
+                end else if (ldpc_left != 2'd0) begin
                     ldpc_left  <= ldpc_left - 2'd1;
                     ldpc_index <= ldpc_index + 2'd1;
                 end else if (column_end) begin
@@ -489,7 +577,7 @@ module fcd_peel_walk (
                 end else if (visit) begin
                     slot_index <= slot_index + 3'd1;
                 end
-            end else if (column_busy & ~word_ready & link_ready) begin
+            end else if (column_busy & ~word_ready & ~head_waiting & link_ready) begin
                 for (int i = 0; i < 6; i++) begin
                     slot[i] <= link_slot[i];
                 end
@@ -499,9 +587,13 @@ module fcd_peel_walk (
                 word_ready <= 1'b1;
             end
 
-            // LDPC decrement
-            if (v4 & l4) begin
-                ldpc_degree[r4[4:0]] <= ldpc_old - 5'd1;
+            // LDPC decrement, one decrementer per row
+            for (int j = 0; j < 32; j++) begin
+                if ((v4 & l4 & (r4[4:0] == 5'(j)))
+                    | (group & (9'(j) != picker)
+                       & ((ldpc_rows[0] == 5'(j)) | (ldpc_rows[1] == 5'(j)) | (ldpc_rows[2] == 5'(j))))) begin
+                    ldpc_degree[j] <= ldpc_degree[j] - 5'd1;
+                end
             end
         end
     end
@@ -511,16 +603,16 @@ module fcd_peel_walk (
     // -------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 3; i++) begin
-            next_rows[i] <= head_rows[i];
-        end
-        next_count <= head_count;
-        if (tag_valid[2] & ~tag_link[2]) begin
+        if (head_arrive) begin
             for (int i = 0; i < 6; i++) begin
                 head_slot[i] <= list_rdata[9*i +: 9];
             end
             head_link <= list_rdata[62:54];
         end
+        for (int i = 0; i < 3; i++) begin
+            next_rows[i] <= head_rows[i];
+        end
+        next_count <= head_count;
         if (tag_valid[2] & tag_link[2]) begin
             for (int i = 0; i < 6; i++) begin
                 link_slot[i] <= list_rdata[9*i +: 9];

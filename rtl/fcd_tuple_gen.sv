@@ -5,6 +5,7 @@
 module fcd_tuple_gen (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic [8:0]  tg_k,
     output logic [5:0]  tg_s_rows,
@@ -375,14 +376,22 @@ module fcd_tuple_gen (
     end
 
     // =========================================================================
-    // Pipeline control
+    // Pipeline clock
     // =========================================================================
 
     // Every stage moves together, bubbles included, so the issue stage can rely
     // on draw 0 of an LT row sitting in the third hash stage when draw 4 is due.
     logic advance;
+    logic pipe_clk;
 
     assign advance = ~tg_col_valid | tg_col_ready;
+
+    fcd_clock_gate u_pipe_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_mode),
+        .gated_clk   (pipe_clk)
+    );
 
     // =========================================================================
     // Request buffer
@@ -428,16 +437,18 @@ module fcd_tuple_gen (
     logic        job_finished;
     logic        lt_more;
     logic [5:0]  row_thermometer;
+    logic [5:0]  h3_thermometer;
 
+    // A slot is a hash draw (LT, dense), an LDPC member, or a column given
+    // directly in the aux field. Dense draws also carry their segment start there.
     logic        r0_valid;
     logic [1:0]  r0_kind;
     logic [31:0] r0_state;
     logic [2:0]  r0_draw;
     logic        r0_first;
-    logic [8:0]  r0_span;
-    logic [8:0]  r0_offset;
+    logic [3:0]  r0_length;
+    logic [8:0]  r0_aux;
     logic        r0_direct;
-    logic [8:0]  r0_column;
     logic        r0_ldpc;
     logic        r0_subtract;
     logic [4:0]  r0_base;
@@ -445,11 +456,6 @@ module fcd_tuple_gen (
     logic [1:0]  r0_select;
     logic        r0_last;
     logic        r0_drop;
-
-    logic [5:0]  h3_thermometer;
-    logic        h3_valid;
-    logic        h3_first;
-    logic [1:0]  h3_kind;
 
     // An LT row goes on past draw 3 only while its degree is larger than the draw
     always_comb begin
@@ -466,159 +472,149 @@ module fcd_tuple_gen (
 
     // First slot of a request, taken straight from the buffer
     logic        first_source;
+    logic        first_ldpc_row;
+    logic        first_dense_row;
     logic        first_column_source;
     logic        first_column_identity;
-    logic [8:0]  first_column;
     logic [3:0]  first_block;
-    logic [4:0]  first_base;
 
     assign first_source          = (request_index < {7'd0, k_value});
+    assign first_ldpc_row        = (request_index < {10'd0, tg_s_rows});
+    assign first_dense_row       = (request_index < {10'd0, DENSE_ROWS});
     assign first_column_source   = (request_index[15:9] == 7'd0) & (request_index[8:0] < k_value);
     assign first_column_identity = (request_index[15:9] == 7'd0) & (request_index[8:0] < span_dense);
-    assign first_column          = request_index[8:0] - k_value;
     assign first_block           = wide_ldpc ? request_index[8:5] : request_index[7:4];
-    assign first_base            = request_index[4:0] & ldpc_mask;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
             job_active <= 1'b0;
             r0_valid   <= 1'b0;
-        end else if (advance) begin
-            if (job_finished) begin
-                r0_valid <= request_valid;
-                if (!request_valid) begin
-                    job_active <= 1'b0;
-                end else begin
-                    case (request_kind)
-                        KIND_LT:     job_active <= 1'b1;
-                        KIND_LDPC:   job_active <= (request_index < {10'd0, tg_s_rows});
-                        KIND_DENSE:  job_active <= (request_index < {10'd0, DENSE_ROWS});
-                        default:     job_active <= first_column_source;
-                    endcase
-                end
+        end else if (job_finished) begin
+            r0_valid <= request_valid;
+            if (!request_valid) begin
+                job_active <= 1'b0;
             end else begin
-                r0_valid <= 1'b1;
-                case (job_kind)
-                    KIND_LT:     job_active <= (job_step != 6'd6);
-                    KIND_LDPC:   job_active <= (job_select != 2'd3);
-                    KIND_DENSE:  job_active <= (job_step != 6'd32);
-                    default:     job_active <= (job_select != 2'd2);
+                case (request_kind)
+                    KIND_LT:     job_active <= 1'b1;
+                    KIND_LDPC:   job_active <= first_ldpc_row;
+                    KIND_DENSE:  job_active <= first_dense_row;
+                    default:     job_active <= first_column_source;
                 endcase
             end
+        end else begin
+            r0_valid <= 1'b1;
+            case (job_kind)
+                KIND_LT:     job_active <= (job_step != 6'd6);
+                KIND_LDPC:   job_active <= (job_select != 2'd3);
+                KIND_DENSE:  job_active <= (job_step != 6'd32);
+                default:     job_active <= (job_select != 2'd2);
+            endcase
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            if (job_finished) begin
+    always_ff @(posedge pipe_clk) begin
+        if (job_finished) begin
 
-                // New request
-                job_kind    <= request_kind;
-                job_index   <= request_index;
-                job_key     <= first_source ? key_source : 7'd0;
-                job_step    <= 6'd1;
-                job_block   <= (request_kind == KIND_COLUMN) ? first_block : 4'd0;
-                job_select  <= 2'd1;
-                dense_low   <= {5'd0, span_dense};
-                dense_high  <= {4'd0, span_dense, 1'b0};
-                r0_kind     <= request_kind;
-                r0_state    <= {request_index, 1'b0, 2'b00, first_source ? key_source : 7'd0, 6'd0};
-                r0_draw     <= 3'd0;
-                r0_first    <= 1'b1;
-                r0_offset   <= 9'd0;
-                r0_subtract <= (request_kind == KIND_LDPC);
-                r0_block    <= (request_kind == KIND_COLUMN) ? first_block : 4'd0;
-                r0_select   <= 2'd0;
-                r0_drop     <= 1'b0;
-                case (request_kind)
-                    KIND_LT: begin
-                        r0_span   <= tg_l_cols;
-                        r0_direct <= 1'b0;
-                        r0_column <= NONE;
-                        r0_ldpc   <= 1'b0;
-                        r0_base   <= 5'd0;
-                        r0_last   <= 1'b0;
-                    end
-                    KIND_LDPC: begin
-                        r0_span   <= 9'd0;
-                        r0_direct <= ~(request_index < {10'd0, tg_s_rows});
-                        r0_column <= NONE;
-                        r0_ldpc   <= (request_index < {10'd0, tg_s_rows});
-                        r0_base   <= request_index[4:0];
-                        r0_last   <= ~(request_index < {10'd0, tg_s_rows});
-                    end
-                    KIND_DENSE: begin
-                        r0_span   <= {4'd0, span_dense[8:5]};
-                        r0_state  <= {request_index, 1'b1, 9'd0, 6'd0};
-                        r0_direct <= ~(request_index < {10'd0, DENSE_ROWS});
-                        r0_column <= NONE;
-                        r0_ldpc   <= 1'b0;
-                        r0_base   <= 5'd0;
-                        r0_last   <= ~(request_index < {10'd0, DENSE_ROWS});
-                        r0_drop   <= (span_dense[8:5] == 4'd0) & (request_index < {10'd0, DENSE_ROWS});
-                    end
-                    default: begin
-                        r0_span   <= 9'd0;
-                        r0_direct <= ~first_column_source;
-                        r0_column <= first_column_identity ? first_column : NONE;
-                        r0_ldpc   <= first_column_source;
-                        r0_base   <= first_base;
-                        r0_last   <= ~first_column_source;
-                    end
-                endcase
-            end else begin
+            // New request
+            job_kind    <= request_kind;
+            job_index   <= request_index;
+            job_key     <= first_source ? key_source : 7'd0;
+            job_step    <= 6'd1;
+            job_block   <= (request_kind == KIND_COLUMN) ? first_block : 4'd0;
+            job_select  <= 2'd1;
+            dense_low   <= {5'd0, span_dense};
+            dense_high  <= {4'd0, span_dense, 1'b0};
+            r0_kind     <= request_kind;
+            r0_draw     <= 3'd0;
+            r0_first    <= 1'b1;
+            r0_subtract <= (request_kind == KIND_LDPC);
+            r0_base     <= request_index[4:0] & ldpc_mask;
+            r0_block    <= (request_kind == KIND_COLUMN) ? first_block : 4'd0;
+            r0_select   <= 2'd0;
+            r0_length   <= span_dense[8:5];
+            case (request_kind)
+                KIND_LT: begin
+                    r0_state  <= {request_index, 1'b0, 2'b00, first_source ? key_source : 7'd0, 6'd0};
+                    r0_aux    <= 9'd0;
+                    r0_direct <= 1'b0;
+                    r0_ldpc   <= 1'b0;
+                    r0_last   <= 1'b0;
+                    r0_drop   <= 1'b0;
+                end
+                KIND_LDPC: begin
+                    r0_state  <= {request_index, 16'd0};
+                    r0_aux    <= NONE;
+                    r0_direct <= ~first_ldpc_row;
+                    r0_ldpc   <= first_ldpc_row;
+                    r0_last   <= ~first_ldpc_row;
+                    r0_drop   <= 1'b0;
+                end
+                KIND_DENSE: begin
+                    r0_state  <= {request_index, 1'b1, 9'd0, 6'd0};
+                    r0_aux    <= first_dense_row ? 9'd0 : NONE;
+                    r0_direct <= ~first_dense_row;
+                    r0_ldpc   <= 1'b0;
+                    r0_last   <= ~first_dense_row;
+                    r0_drop   <= first_dense_row & (span_dense[8:5] == 4'd0);
+                end
+                default: begin
+                    r0_state  <= {request_index, 16'd0};
+                    r0_aux    <= first_column_identity ? request_index[8:0] - k_value : NONE;
+                    r0_direct <= ~first_column_source;
+                    r0_ldpc   <= first_column_source;
+                    r0_last   <= ~first_column_source;
+                    r0_drop   <= 1'b0;
+                end
+            endcase
+        end else begin
 
-                // Next slot of the running request
-                r0_kind  <= job_kind;
-                r0_first <= 1'b0;
-                r0_drop  <= 1'b0;
-                r0_ldpc  <= 1'b0;
-                r0_last  <= 1'b0;
-                case (job_kind)
-                    KIND_LT: begin
-                        r0_state  <= {job_index, 1'b0, 2'b00, job_key, job_step};
-                        r0_draw   <= job_step[2:0];
-                        r0_span   <= tg_l_cols;
-                        r0_offset <= 9'd0;
-                        r0_direct <= 1'b0;
-                        job_step  <= job_step + 6'd1;
-                    end
-                    KIND_LDPC: begin
-                        r0_direct <= (job_select == 2'd3);
-                        r0_column <= k_value + {3'd0, job_index[5:0]};
-                        r0_ldpc   <= (job_select != 2'd3);
-                        r0_base   <= job_index[4:0];
-                        r0_block  <= job_block;
-                        r0_select <= job_select;
-                        r0_last   <= (job_select == 2'd3);
-                        if (job_select == 2'd2) begin
-                            job_select <= (job_block + 4'd1 == ldpc_blocks) ? 2'd3 : 2'd0;
-                            job_block  <= job_block + 4'd1;
-                        end else begin
-                            job_select <= job_select + 2'd1;
-                        end
-                    end
-                    KIND_DENSE: begin
-                        r0_state   <= {job_index, 1'b1, 9'd0, job_step};
-                        r0_span    <= {4'd0, 5'(dense_high[13:5] - dense_low[13:5])};
-                        r0_offset  <= dense_low[13:5];
-                        r0_direct  <= (job_step == 6'd32);
-                        r0_column  <= span_dense + {3'd0, job_index[5:0]};
-                        r0_last    <= (job_step == 6'd32);
-                        r0_drop    <= (job_step != 6'd32) & (dense_high[13:5] == dense_low[13:5]);
-                        dense_low  <= dense_high;
-                        dense_high <= dense_high + {5'd0, span_dense};
-                        job_step   <= job_step + 6'd1;
-                    end
-                    default: begin
-                        r0_ldpc   <= 1'b1;
-                        r0_direct <= 1'b0;
-                        r0_select <= job_select;
-                        r0_last   <= (job_select == 2'd2);
+            // Next slot of the running request
+            r0_kind  <= job_kind;
+            r0_first <= 1'b0;
+            r0_drop  <= 1'b0;
+            r0_ldpc  <= 1'b0;
+            r0_last  <= 1'b0;
+            case (job_kind)
+                KIND_LT: begin
+                    r0_state  <= {job_index, 1'b0, 2'b00, job_key, job_step};
+                    r0_draw   <= job_step[2:0];
+                    r0_aux    <= 9'd0;
+                    r0_direct <= 1'b0;
+                    job_step  <= job_step + 6'd1;
+                end
+                KIND_LDPC: begin
+                    r0_aux    <= k_value + {3'd0, job_index[5:0]};
+                    r0_direct <= (job_select == 2'd3);
+                    r0_ldpc   <= (job_select != 2'd3);
+                    r0_block  <= job_block;
+                    r0_select <= job_select;
+                    r0_last   <= (job_select == 2'd3);
+                    if (job_select == 2'd2) begin
+                        job_select <= (job_block + 4'd1 == ldpc_blocks) ? 2'd3 : 2'd0;
+                        job_block  <= job_block + 4'd1;
+                    end else begin
                         job_select <= job_select + 2'd1;
                     end
-                endcase
-            end
+                end
+                KIND_DENSE: begin
+                    r0_state   <= {job_index, 1'b1, 9'd0, job_step};
+                    r0_length  <= 4'(dense_high[13:5] - dense_low[13:5]);
+                    r0_aux     <= (job_step == 6'd32) ? span_dense + {3'd0, job_index[5:0]} : dense_low[13:5];
+                    r0_direct  <= (job_step == 6'd32);
+                    r0_last    <= (job_step == 6'd32);
+                    r0_drop    <= (job_step != 6'd32) & (dense_high[13:5] == dense_low[13:5]);
+                    dense_low  <= dense_high;
+                    dense_high <= dense_high + {5'd0, span_dense};
+                    job_step   <= job_step + 6'd1;
+                end
+                default: begin
+                    r0_ldpc   <= 1'b1;
+                    r0_direct <= 1'b0;
+                    r0_select <= job_select;
+                    r0_last   <= (job_select == 2'd2);
+                    job_select <= job_select + 2'd1;
+                end
+            endcase
         end
     end
 
@@ -628,37 +624,37 @@ module fcd_tuple_gen (
 
     logic        h1_valid;
     logic        h2_valid;
+    logic        h3_valid;
     logic [1:0]  h1_kind;
     logic [1:0]  h2_kind;
+    logic [1:0]  h3_kind;
     logic [31:0] h1_state;
     logic [31:0] h2_state;
-    logic [31:0] h3_state;
+    logic [15:0] h3_word;
     logic [2:0]  h1_draw;
     logic [2:0]  h2_draw;
     logic [2:0]  h3_draw;
     logic        h1_first;
     logic        h2_first;
-    logic [8:0]  h1_span;
-    logic [8:0]  h2_span;
-    logic [8:0]  h3_span;
-    logic [8:0]  h1_offset;
-    logic [8:0]  h2_offset;
-    logic [8:0]  h3_offset;
+    logic        h3_first;
+    logic [3:0]  h1_length;
+    logic [3:0]  h2_length;
+    logic [3:0]  h3_length;
+    logic [8:0]  h1_aux;
+    logic [8:0]  h2_aux;
+    logic [8:0]  h3_aux;
     logic        h1_direct;
     logic        h2_direct;
     logic        h3_direct;
-    logic [8:0]  h1_column;
-    logic [8:0]  h2_column;
-    logic [8:0]  h3_column;
-    logic        h1_ldpc;
-    logic        h2_ldpc;
-    logic        h3_ldpc;
     logic        h1_last;
     logic        h2_last;
     logic        h3_last;
     logic        h1_drop;
     logic        h2_drop;
     logic        h3_drop;
+    logic        h1_ldpc;
+    logic        h2_member;
+    logic        h3_member;
 
     logic [31:0] round_1;
     logic [31:0] round_2;
@@ -690,124 +686,110 @@ module fcd_tuple_gen (
     assign thermometer[4] = (round_8[31:16] >= THRESHOLD_5);
     assign thermometer[5] = (round_8[31:16] >= THRESHOLD_6);
 
-    // LDPC rows of a column, or columns of an LDPC row within one block
-    logic [4:0]  h1_value [3];
-    logic [1:0]  h1_select;
-    logic [3:0]  h1_block;
-    logic [4:0]  h2_value [3];
-    logic [1:0]  h2_select;
-    logic [3:0]  h2_block;
-    logic        h2_less_01;
-    logic        h2_less_02;
-    logic        h2_less_12;
-    logic        h1_subtract;
-    logic        h2_subtract;
-    logic        h3_subtract;
+    // LDPC member of a column or of a row block: three values, sorted, one picked
     logic [4:0]  step;
     logic [4:0]  step_3;
-    logic [4:0]  chosen;
+    logic [4:0]  h1_value [3];
+    logic        h1_subtract;
+    logic [3:0]  h1_block;
+    logic [1:0]  h1_select;
+    logic        less_01;
+    logic        less_02;
+    logic        less_12;
     logic [1:0]  rank [3];
+    logic [4:0]  chosen;
+    logic [8:0]  member;
 
     assign step   = {r0_block, 1'b1} & ldpc_mask;
     assign step_3 = (step + {step[3:0], 1'b0}) & ldpc_mask;
 
+    assign less_01 = (h1_value[0] < h1_value[1]);
+    assign less_02 = (h1_value[0] < h1_value[2]);
+    assign less_12 = (h1_value[1] < h1_value[2]);
+
     always_comb begin
-        rank[0] = {1'b0, ~h2_less_01} + {1'b0, ~h2_less_02};
-        rank[1] = {1'b0, h2_less_01} + {1'b0, ~h2_less_12};
-        rank[2] = {1'b0, h2_less_02} + {1'b0, h2_less_12};
-        if (rank[0] == h2_select) begin
-            chosen = h2_value[0];
-        end else if (rank[1] == h2_select) begin
-            chosen = h2_value[1];
+        rank[0] = {1'b0, ~less_01} + {1'b0, ~less_02};
+        rank[1] = {1'b0, less_01} + {1'b0, ~less_12};
+        rank[2] = {1'b0, less_02} + {1'b0, less_12};
+        if (rank[0] == h1_select) begin
+            chosen = h1_value[0];
+        end else if (rank[1] == h1_select) begin
+            chosen = h1_value[1];
         end else begin
-            chosen = h2_value[2];
+            chosen = h1_value[2];
+        end
+        if (!h1_subtract) begin
+            member = {4'd0, chosen};
+        end else if (wide_ldpc) begin
+            member = {h1_block, chosen};
+        end else begin
+            member = {1'b0, h1_block, chosen[3:0]};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
             h1_valid <= 1'b0;
             h2_valid <= 1'b0;
             h3_valid <= 1'b0;
-        end else if (advance) begin
+        end else begin
             h1_valid <= r0_valid;
             h2_valid <= h1_valid;
             h3_valid <= h2_valid;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
+    always_ff @(posedge pipe_clk) begin
 
-            // Stage 1
-            h1_kind     <= r0_kind;
-            h1_state    <= round_3;
-            h1_draw     <= r0_draw;
-            h1_first    <= r0_first;
-            h1_span     <= r0_span;
-            h1_offset   <= r0_offset;
-            h1_direct   <= r0_direct;
-            h1_column   <= r0_column;
-            h1_ldpc     <= r0_ldpc;
-            h1_last     <= r0_last;
-            h1_drop     <= r0_drop;
-            h1_select   <= r0_select;
-            h1_block    <= r0_block;
-            h1_subtract <= r0_subtract;
-            h1_value[0] <= r0_base & ldpc_mask;
-            h1_value[1] <= (r0_subtract ? r0_base - step : r0_base + step) & ldpc_mask;
-            h1_value[2] <= (r0_subtract ? r0_base - step_3 : r0_base + step_3) & ldpc_mask;
+        // Stage 1
+        h1_kind     <= r0_kind;
+        h1_state    <= round_3;
+        h1_draw     <= r0_draw;
+        h1_first    <= r0_first;
+        h1_length   <= r0_length;
+        h1_aux      <= r0_aux;
+        h1_direct   <= r0_direct;
+        h1_last     <= r0_last;
+        h1_drop     <= r0_drop;
+        h1_ldpc     <= r0_ldpc;
+        h1_subtract <= r0_subtract;
+        h1_block    <= r0_block;
+        h1_select   <= r0_select;
+        h1_value[0] <= r0_base;
+        h1_value[1] <= (r0_subtract ? r0_base - step : r0_base + step) & ldpc_mask;
+        h1_value[2] <= (r0_subtract ? r0_base - step_3 : r0_base + step_3) & ldpc_mask;
 
-            // Stage 2
-            h2_kind     <= h1_kind;
-            h2_state    <= round_6;
-            h2_draw     <= h1_draw;
-            h2_first    <= h1_first;
-            h2_span     <= h1_span;
-            h2_offset   <= h1_offset;
-            h2_direct   <= h1_direct;
-            h2_column   <= h1_column;
-            h2_ldpc     <= h1_ldpc;
-            h2_last     <= h1_last;
-            h2_drop     <= h1_drop;
-            h2_select   <= h1_select;
-            h2_block    <= h1_block;
-            h2_subtract <= h1_subtract;
-            h2_value    <= h1_value;
-            h2_less_01  <= (h1_value[0] < h1_value[1]);
-            h2_less_02  <= (h1_value[0] < h1_value[2]);
-            h2_less_12  <= (h1_value[1] < h1_value[2]);
+        // Stage 2
+        h2_kind     <= h1_kind;
+        h2_state    <= round_6;
+        h2_draw     <= h1_draw;
+        h2_first    <= h1_first;
+        h2_length   <= h1_length;
+        h2_aux      <= h1_ldpc ? member : h1_aux;
+        h2_direct   <= h1_direct | h1_ldpc;
+        h2_last     <= h1_last;
+        h2_drop     <= h1_drop;
+        h2_member   <= h1_ldpc & h1_subtract;
 
-            // Stage 3
-            h3_kind        <= h2_kind;
-            h3_state       <= round_9;
-            h3_thermometer <= thermometer;
-            h3_draw        <= h2_draw;
-            h3_first       <= h2_first;
-            h3_span        <= h2_span;
-            h3_offset      <= h2_offset;
-            h3_direct      <= h2_direct | h2_ldpc;
-            h3_ldpc        <= h2_ldpc;
-            h3_subtract    <= h2_subtract;
-            h3_last        <= h2_last;
-            h3_drop        <= h2_drop;
-            if (!h2_ldpc) begin
-                h3_column <= h2_column;
-            end else if (!h2_subtract) begin
-                h3_column <= {4'd0, chosen};
-            end else if (wide_ldpc) begin
-                h3_column <= {h2_block, chosen};
-            end else begin
-                h3_column <= {1'b0, h2_block, chosen[3:0]};
-            end
-        end
+        // Stage 3
+        h3_kind        <= h2_kind;
+        h3_word        <= round_9[31:16];
+        h3_thermometer <= thermometer;
+        h3_draw        <= h2_draw;
+        h3_first       <= h2_first;
+        h3_length      <= h2_length;
+        h3_aux         <= h2_aux;
+        h3_direct      <= h2_direct;
+        h3_last        <= h2_last;
+        h3_drop        <= h2_drop;
+        h3_member      <= h2_member;
     end
 
     // Degree of the LT row in flight, kept from its draw 0
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
             row_thermometer <= 6'd0;
-        end else if (advance & h3_valid & h3_first & (h3_kind == KIND_LT)) begin
+        end else if (h3_valid & h3_first & (h3_kind == KIND_LT)) begin
             row_thermometer <= h3_thermometer;
         end
     end
@@ -816,6 +798,7 @@ module fcd_tuple_gen (
     // Scaling multiplier, carry-save then carry-propagate
     // =========================================================================
 
+    logic [8:0]  span;
     logic [5:0]  degree_now;
     logic [7:0]  draw_kept;
     logic        lt_drop;
@@ -840,9 +823,11 @@ module fcd_tuple_gen (
         return {(a[23:0] & b[23:0]) | (a[23:0] & c[23:0]) | (b[23:0] & c[23:0]), 1'b0};
     endfunction
 
+    assign span = (h3_kind == KIND_LT) ? tg_l_cols : {5'd0, h3_length};
+
     always_comb begin
         for (int i = 0; i < 9; i++) begin
-            partial[i] = h3_span[i] ? (25'(h3_state[31:16]) << i) : 25'd0;
+            partial[i] = span[i] ? (25'(h3_word) << i) : 25'd0;
         end
     end
 
@@ -865,7 +850,7 @@ module fcd_tuple_gen (
     assign degree_now = h3_first ? h3_thermometer : row_thermometer;
     assign draw_kept  = {1'b0, degree_now, 1'b1};
     assign lt_drop    = ~draw_kept[h3_draw];
-    assign lt_last    = draw_kept[h3_draw] & ~draw_kept[{1'b0, h3_draw} + 4'd1];
+    assign lt_last    = draw_kept[h3_draw] & ~draw_kept[3'(h3_draw + 3'd1)];
 
     logic        m1_valid;
     logic        m2_valid;
@@ -875,12 +860,10 @@ module fcd_tuple_gen (
     logic [2:0]  m2_draw;
     logic        m1_probe;
     logic        m2_probe;
-    logic [8:0]  m1_offset;
-    logic [8:0]  m2_offset;
+    logic [8:0]  m1_aux;
+    logic [8:0]  m2_aux;
     logic        m1_direct;
     logic        m2_direct;
-    logic [8:0]  m1_column;
-    logic [8:0]  m2_column;
     logic        m1_last;
     logic        m2_last;
     logic        m1_drop;
@@ -890,48 +873,44 @@ module fcd_tuple_gen (
 
     assign product = m1_sum + m1_carry;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
             m1_valid <= 1'b0;
             m2_valid <= 1'b0;
-        end else if (advance) begin
+        end else begin
             m1_valid <= h3_valid;
             m2_valid <= m1_valid;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
+    always_ff @(posedge pipe_clk) begin
 
-            // Stage 4
-            m1_sum    <= sum_g;
-            m1_carry  <= carry_g;
-            m1_draw   <= h3_draw;
-            m1_probe  <= (h3_kind == KIND_LT);
-            m1_offset <= h3_offset;
-            m1_direct <= h3_direct;
-            m1_column <= h3_column;
-            if (h3_kind == KIND_LT) begin
-                m1_last <= lt_last;
-                m1_drop <= lt_drop;
-            end else if (h3_ldpc & h3_subtract) begin
-                m1_last <= 1'b0;
-                m1_drop <= (h3_column >= k_value);
-            end else begin
-                m1_last <= h3_last;
-                m1_drop <= h3_drop;
-            end
-
-            // Stage 5
-            m2_scaled <= product[24:16];
-            m2_draw   <= m1_draw;
-            m2_probe  <= m1_probe;
-            m2_offset <= m1_offset;
-            m2_direct <= m1_direct;
-            m2_column <= m1_column;
-            m2_last   <= m1_last;
-            m2_drop   <= m1_drop;
+        // Stage 4
+        m1_sum    <= sum_g;
+        m1_carry  <= carry_g;
+        m1_draw   <= h3_draw;
+        m1_probe  <= (h3_kind == KIND_LT);
+        m1_aux    <= h3_aux;
+        m1_direct <= h3_direct;
+        if (h3_kind == KIND_LT) begin
+            m1_last <= lt_last;
+            m1_drop <= lt_drop;
+        end else if (h3_member) begin
+            m1_last <= 1'b0;
+            m1_drop <= (h3_aux >= k_value);
+        end else begin
+            m1_last <= h3_last;
+            m1_drop <= h3_drop;
         end
+
+        // Stage 5
+        m2_scaled <= product[24:16];
+        m2_draw   <= m1_draw;
+        m2_probe  <= m1_probe;
+        m2_aux    <= m1_aux;
+        m2_direct <= m1_direct;
+        m2_last   <= m1_last;
+        m2_drop   <= m1_drop;
     end
 
     // =========================================================================
@@ -943,35 +922,33 @@ module fcd_tuple_gen (
     logic [2:0]  p_draw;
     logic        p_probe;
     logic        p_direct;
-    logic [8:0]  p_column;
+    logic [8:0]  p_aux;
     logic        p_last;
     logic        p_drop;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
             p_valid <= 1'b0;
-        end else if (advance) begin
+        end else begin
             p_valid <= m2_valid;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            p_candidate[0] <= m2_scaled + m2_offset;
-            for (int i = 1; i < 7; i++) begin
-                if (m2_scaled >= l_minus[i]) begin
-                    p_candidate[i] <= m2_scaled - l_minus[i];
-                end else begin
-                    p_candidate[i] <= m2_scaled + 9'(i);
-                end
+    always_ff @(posedge pipe_clk) begin
+        p_candidate[0] <= m2_scaled + m2_aux;
+        for (int i = 1; i < 7; i++) begin
+            if (m2_scaled >= l_minus[i]) begin
+                p_candidate[i] <= m2_scaled - l_minus[i];
+            end else begin
+                p_candidate[i] <= m2_scaled + 9'(i);
             end
-            p_draw   <= m2_draw;
-            p_probe  <= m2_probe;
-            p_direct <= m2_direct;
-            p_column <= m2_column;
-            p_last   <= m2_last;
-            p_drop   <= m2_drop;
         end
+        p_draw   <= m2_draw;
+        p_probe  <= m2_probe;
+        p_direct <= m2_direct;
+        p_aux    <= m2_aux;
+        p_last   <= m2_last;
+        p_drop   <= m2_drop;
     end
 
     // =========================================================================
@@ -1001,28 +978,26 @@ module fcd_tuple_gen (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
             tg_col_valid <= 1'b0;
             tg_col_last  <= 1'b0;
-        end else if (advance) begin
+        end else begin
             tg_col_valid <= p_valid & ~p_drop;
             tg_col_last  <= p_last;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            if (p_direct) begin
-                tg_col <= p_column;
-            end else if (p_probe) begin
-                tg_col <= free_column;
-            end else begin
-                tg_col <= p_candidate[0];
-            end
-            if (p_valid & p_probe & ~p_drop & (p_draw != 3'd6)) begin
-                taken[p_draw] <= free_column;
-            end
+    always_ff @(posedge pipe_clk) begin
+        if (p_direct) begin
+            tg_col <= p_aux;
+        end else if (p_probe) begin
+            tg_col <= free_column;
+        end else begin
+            tg_col <= p_candidate[0];
+        end
+        if (p_valid & p_probe & ~p_drop & (p_draw != 3'd6)) begin
+            taken[p_draw] <= free_column;
         end
     end
 

@@ -202,9 +202,6 @@ module nitratine_fcd #(
     logic        cfg_mode;
     logic [8:0]  cfg_k;
     logic [9:0]  cfg_num_rx;
-    logic [7:0]  cfg_sym_beats;
-    logic [15:0] cfg_repair_first;
-    logic [9:0]  cfg_repair_count;
     logic [6:0]  cfg_limit;
     logic [5:0]  s_rows;
     logic [5:0]  h_rows;
@@ -271,9 +268,6 @@ module nitratine_fcd #(
         .cfg_mode           (cfg_mode),
         .cfg_k              (cfg_k),
         .cfg_num_rx         (cfg_num_rx),
-        .cfg_sym_beats      (cfg_sym_beats),
-        .cfg_repair_first   (cfg_repair_first),
-        .cfg_repair_count   (cfg_repair_count),
         .cfg_limit          (cfg_limit),
         .s_rows             (s_rows),
         .h_rows             (h_rows),

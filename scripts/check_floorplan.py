@@ -400,6 +400,18 @@ def reaches_port(net, port, depth=0):
     return False
 
 
+def driven_from(net, port, depth=0):
+    while net is not None and depth < 32:
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        driver = driver_of(net)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+        depth += 1
+    return False
+
+
 def check_scan(report, block):
     scan_flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None}
     plain = [inst.getName() for inst in block.getInsts()
@@ -409,8 +421,7 @@ def check_scan(report, block):
 
     enable = block.findBTerm("scan_en").getNet()
     stray = [name for name, inst in scan_flops.items()
-             if inst.findITerm("SCE").getNet() is None
-             or not reaches_port(inst.findITerm("SCE").getNet(), "scan_en")]
+             if not driven_from(inst.findITerm("SCE").getNet(), "scan_en")]
     report.check("scan enable", enable is not None and not stray,
                  "every scan flop's SCE from scan_en" if not stray else f"{len(stray)} flops off scan_en, e.g. {stray[0]}")
 

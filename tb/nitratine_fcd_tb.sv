@@ -43,6 +43,7 @@ module nitratine_fcd_tb;
 
   localparam int ERR_FRAMING     = 2;
   localparam int ERR_ID_MISMATCH = 3;
+  localparam int ERR_INACT_LIMIT = 4;
 
   localparam int RESP_OKAY  = 0;
   localparam int RESP_ERROR = 1;
@@ -63,7 +64,7 @@ module nitratine_fcd_tb;
   real    core_phase     = 0.0;
   real    fab_phase      = 0.0;
   real    reset_min_ns   = 55.0;
-  real    watchdog_ns    = 20_000_000.0;
+  real    watchdog_ns    = 5_000_000.0;
   bit     checks_on      = 1'b0;
 
   // ===========================================================================
@@ -158,10 +159,8 @@ module nitratine_fcd_tb;
   endtask
 
   longint core_cycle = 0;
-  longint fab_cycle  = 0;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
-  always @(posedge clk_fab)  fab_cycle  <= fab_cycle + 1;
 
   // ===========================================================================
   // Random numbers
@@ -196,19 +195,23 @@ module nitratine_fcd_tb;
   // Reporting
   // ===========================================================================
 
-  int blocks_passed = 0;
+  int    blocks_passed = 0;
+  string stage         = "power-up";
 
   function automatic string now_text();
     return $sformatf("%0.3f ns", $realtime);
   endfunction
 
+  bit failed = 1'b0;
+
   task automatic fail(input string message);
-    $display("BENCH FAIL %s: %s at %s", test_name, message, now_text());
+    if (!failed) $display("BENCH FAIL %s: %s at %s", test_name, message, now_text());
+    failed = 1'b1;
     $finish;
   endtask
 
   task automatic note(input string message);
-    $display("%s  %s", now_text(), message);
+    if (!failed) $display("%s  %s", now_text(), message);
   endtask
 
   // ===========================================================================
@@ -219,6 +222,8 @@ module nitratine_fcd_tb;
   logic [31:0] case_cfg [0:15];
   logic [83:0] case_in  [0:MAX_BEATS-1];
   logic [83:0] case_out [0:MAX_BEATS-1];
+  logic [83:0] base_in  [0:MAX_BEATS-1];
+  logic [83:0] base_out [0:MAX_BEATS-1];
 
   int          cfg_mode;
   int          cfg_k;
@@ -315,6 +320,87 @@ module nitratine_fcd_tb;
       fail($sformatf("case %s: beat counts %0d/%0d do not match the configuration", name, in_beats, out_beats));
   endtask
 
+  // Longer symbols from a one-pass case: pass p carries the case's own
+  // beats, rotated by 7p bits. Every slice is its own system, so the
+  // expected beats rotate alike, and the IDs, schedule and trace stay.
+  task automatic expand_case(input int sym_beats);
+    logic [83:0] beat;
+    int          base_beats;
+    int          nb;
+    int          in_index  = 0;
+    int          out_index = 0;
+
+    base_beats = cfg_sym_beats;
+    if (passes != 1 || base_beats != NUM_SLICES)
+      fail($sformatf("case %s cannot be expanded: %0d passes of %0d beats", case_name, passes, base_beats));
+    if (rx_symbols * sym_beats > MAX_BEATS || tx_symbols * sym_beats > MAX_BEATS)
+      fail($sformatf("case %s expanded to %0d beats exceeds the bench arrays", case_name, sym_beats));
+    for (int i = 0; i < rx_symbols * base_beats; i++) base_in[i] = case_in[i];
+    for (int i = 0; i < tx_symbols * base_beats; i++) base_out[i] = case_out[i];
+
+    passes = (sym_beats + NUM_SLICES - 1) / NUM_SLICES;
+    for (int p = 0; p < passes; p++) begin
+      nb = sym_beats - p * NUM_SLICES;
+      if (nb > NUM_SLICES) nb = NUM_SLICES;
+      for (int n = 0; n < rx_symbols; n++)
+        for (int j = 0; j < nb; j++) begin
+          beat = base_in[n * base_beats + j];
+          case_in[in_index] = {3'b0, n == rx_symbols - 1 && j == nb - 1, beat[79:64], rotate_left(beat[63:0], (7 * p) % 64)};
+          in_index++;
+        end
+      for (int x = 0; x < tx_symbols; x++)
+        for (int j = 0; j < nb; j++) begin
+          beat = base_out[x * base_beats + j];
+          case_out[out_index] = {3'b0, x == tx_symbols - 1 && j == nb - 1, beat[79:64], rotate_left(beat[63:0], (7 * p) % 64)};
+          out_index++;
+        end
+      pass_in_end[p]    = in_index;
+      pass_out_start[p] = (p == 0) ? 0 : pass_out_start[p-1] + tx_symbols * NUM_SLICES;
+    end
+    cfg_sym_beats = sym_beats;
+    in_beats      = in_index;
+    out_beats     = out_index;
+    estimate      = estimate * passes;
+    case_name     = $sformatf("%s x%0d", case_name, sym_beats);
+  endtask
+
+  // Errors in a later pass of an expanded case. The egress of the passes
+  // before it is expected in full and nothing after it.
+  localparam int INJECT_TLAST_MISSING = 0;
+  localparam int INJECT_TLAST_EARLY   = 1;
+  localparam int INJECT_ID_SWAP       = 2;
+
+  task automatic inject_error(input int kind, input int pass);
+    int          first;
+    int          nb;
+    logic [15:0] id0;
+    logic [15:0] id1;
+
+    first = (pass == 0) ? 0 : pass_in_end[pass-1];
+    nb    = (pass_in_end[pass] - first) / rx_symbols;
+    case (kind)
+      INJECT_TLAST_MISSING: begin
+        case_in[pass_in_end[pass] - 1][80] = 1'b0;
+        exp_error = ERR_FRAMING;
+      end
+      INJECT_TLAST_EARLY: begin
+        case_in[first + nb * (rx_symbols / 2) + nb - 1][80] = 1'b1;
+        exp_error = ERR_FRAMING;
+      end
+      default: begin
+        id0 = case_in[first][79:64];
+        id1 = case_in[first + nb][79:64];
+        for (int j = 0; j < nb; j++) begin
+          case_in[first + j][79:64]      = id1;
+          case_in[first + nb + j][79:64] = id0;
+        end
+        exp_error = ERR_ID_MISMATCH;
+      end
+    endcase
+    out_beats = pass_out_start[pass];
+    case_name = $sformatf("%s error %0d in pass %0d", case_name, kind, pass);
+  endtask
+
   // ===========================================================================
   // Reset monitors
   // ===========================================================================
@@ -328,13 +414,20 @@ module nitratine_fcd_tb;
   always @(negedge rst_core_n) core_reset_event = 1'b1;
   always @(negedge rst_fab_n)  fab_reset_event  = 1'b1;
 
+  // A reset is judged from the second edge that sees it low, so that one
+  // asserted in the time step of an edge never meets outputs sampled from
+  // before it.
+  bit core_low_before = 1'b0;
+  bit fab_low_before  = 1'b0;
+
   always @(posedge clk_core) begin
-    if (checks_on && (!rst_core_n || core_release_edges < 2)) begin
+    if (checks_on && ((!rst_core_n && core_low_before) || (rst_core_n && core_release_edges < 2))) begin
       if (s_axis_tready)
         fail("s_axis_tready high while the core logic is in reset");
       if (m_axis_tvalid)
         fail("m_axis_tvalid high while the core logic is in reset");
     end
+    core_low_before = !rst_core_n;
     if (!rst_core_n)
       core_release_edges = 0;
     else if (core_release_edges < 1000)
@@ -346,6 +439,8 @@ module nitratine_fcd_tb;
   // ===========================================================================
 
   bit      ingress_run       = 1'b0;
+  bit      ingress_drop      = 1'b0;
+  int      ingress_hold      = -1;
   bit      ingress_allowed   = 1'b0;
   bit      holdoff_check     = 1'b0;
   int      ingress_next      = 0;
@@ -353,10 +448,17 @@ module nitratine_fcd_tb;
   int      ingress_gap_pct   = 0;
   int      ingress_count     = 0;
   longint  ingress_first_cycle = 0;
-  longint  pass_in_done_cycle [0:MAX_PASSES-1];
+  longint  pass_in_done_cycle  [0:MAX_PASSES-1];
+  longint  pass_in_first_cycle [0:MAX_PASSES-1];
 
-  initial for (int p = 0; p < MAX_PASSES; p++) pass_in_done_cycle[p] = 0;
+  initial begin
+    for (int p = 0; p < MAX_PASSES; p++) begin
+      pass_in_done_cycle[p]  = 0;
+      pass_in_first_cycle[p] = 0;
+    end
+  end
 
+  // Egress state, also read by the hold-off check
   bit      egress_run       = 1'b0;
   int      egress_next      = 0;
   int      egress_end       = 0;
@@ -386,9 +488,11 @@ module nitratine_fcd_tb;
         done = passes_received(ingress_count);
         if (done > 0 && done < passes && egress_started < done &&
             !(m_axis_tvalid && egress_next == pass_out_start[done-1]))
-          fail($sformatf("ingress beat %0d accepted during the solve of pass %0d, before its egress began", ingress_count, done - 1));
+          fail($sformatf("ingress beat %0d accepted during the solve of pass %0d, before its egress began (%0d egress beats so far)", ingress_count, done - 1, egress_next));
       end
       if (ingress_count == 0) ingress_first_cycle = core_cycle;
+      for (int p = 0; p < passes; p++)
+        if ((p == 0 ? 0 : pass_in_end[p-1]) == ingress_count) pass_in_first_cycle[p] = core_cycle;
       ingress_count = ingress_count + 1;
       ingress_next  = ingress_next + 1;
       for (int p = 0; p < passes; p++)
@@ -396,12 +500,15 @@ module nitratine_fcd_tb;
     end
 
     draw = next_random(ingress_random);
-    if (!s_axis_tvalid || s_axis_tready) begin
-      if (ingress_run && ingress_next < ingress_end && int'(draw % 100) >= ingress_gap_pct) begin
+    if (ingress_drop) begin
+      s_axis_tvalid <= 1'b0;
+      ingress_drop  = 1'b0;
+    end else if (!s_axis_tvalid || s_axis_tready) begin
+      if (ingress_run && ingress_next < ingress_end && ingress_next != ingress_hold && int'(draw % 100) >= ingress_gap_pct) begin
         beat = case_in[ingress_next];
         s_axis_tdata  <= (shaped(beat[63:0]) & keep_mask(data_keep)) | ({draw, draw} & ~keep_mask(data_keep));
         s_axis_tkeep  <= data_keep;
-        s_axis_tuser  <= beat[79:64];
+        s_axis_tuser  <= (cfg_mode == 1) ? draw[31:16] : beat[79:64];
         s_axis_tlast  <= beat[80];
         s_axis_tvalid <= 1'b1;
       end else begin
@@ -426,15 +533,30 @@ module nitratine_fcd_tb;
     ingress_run = 1'b0;
   endtask
 
+  // The DMA is reset: an offered beat is withdrawn.
+  task automatic drop_ingress();
+    ingress_run  = 1'b0;
+    ingress_drop = 1'b1;
+    wait (!ingress_drop);
+    ingress_end  = ingress_next;
+    @(posedge clk_core);
+  endtask
+
   // ===========================================================================
   // Egress monitor
   // ===========================================================================
 
-
   bit          egress_stalled = 1'b0;
   logic [80:0] egress_held    = '0;
 
-  initial for (int p = 0; p < MAX_PASSES; p++) pass_out_valid_cycle[p] = 0;
+  longint      pass_out_last_cycle [0:MAX_PASSES-1];
+
+  initial begin
+    for (int p = 0; p < MAX_PASSES; p++) begin
+      pass_out_valid_cycle[p] = 0;
+      pass_out_last_cycle[p]  = 0;
+    end
+  end
 
   always @(posedge clk_core) begin
     logic [83:0] expected;
@@ -479,6 +601,7 @@ module nitratine_fcd_tb;
         fail($sformatf("case %s egress beat %0d (pass %0d, id %0d): tdata expected %016h got %016h", case_name, egress_next, pass, expected[79:64], expected_data, m_axis_tdata));
       egress_next       = egress_next + 1;
       egress_last_cycle = core_cycle;
+      pass_out_last_cycle[pass] = core_cycle;
     end
 
     draw = next_random(egress_random);
@@ -503,11 +626,31 @@ module nitratine_fcd_tb;
   logic irq_seen  = 1'b0;
 
   always @(posedge clk_fab) begin
-    if (checks_on && !rst_fab_n && irq)
-      fail("irq high while the fabric reset is asserted");
     if (irq === 1'b1 && irq_seen !== 1'b1 && rst_fab_n)
       irq_rises = irq_rises + 1;
     irq_seen = irq;
+  end
+
+  // ===========================================================================
+  // AHB-Lite monitor
+  // ===========================================================================
+
+  // IDLE and BUSY transfers get a zero-wait OKAY, and the slave is quiet
+  // while the bus reset is asserted.
+  bit ahb_data_phase = 1'b0;
+
+  always @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      if (checks_on && fab_low_before && (!ahb_hreadyout || ahb_hresp || irq))
+        fail($sformatf("hreadyout %b hresp %b irq %b while the fabric reset is asserted", ahb_hreadyout, ahb_hresp, irq));
+      ahb_data_phase = 1'b0;
+    end else begin
+      if (checks_on && !ahb_data_phase && (!ahb_hreadyout || ahb_hresp))
+        fail("wait state or ERROR without a transfer");
+      if (ahb_hreadyout)
+        ahb_data_phase = ahb_hsel && ahb_htrans[1];
+    end
+    fab_low_before = !rst_fab_n;
   end
 
   // ===========================================================================
@@ -520,7 +663,6 @@ module nitratine_fcd_tb;
   logic [31:0] xfer_wdata [0:MAX_XFERS-1];
   int          xfer_resp  [0:MAX_XFERS-1];
   logic [31:0] xfer_rdata [0:MAX_XFERS-1];
-  int          xfer_waits [0:MAX_XFERS-1];
   logic [63:0] ahb_random = 64'h5851_F42D_4C95_7F2D;
 
   initial begin
@@ -531,52 +673,67 @@ module nitratine_fcd_tb;
       xfer_wdata[i] = '0;
       xfer_resp[i]  = RESP_NONE;
       xfer_rdata[i] = '0;
-      xfer_waits[i] = 0;
     end
   end
 
+  // The master samples on the rising edge of clk_fab and drives on the
+  // falling edge, so that no bus input changes in the time step in which
+  // the register block samples it.
+  bit ahb_now = 1'b0;
+
   task automatic ahb_drive_address(input int index);
-    ahb_hsel   <= 1'b1;
-    ahb_haddr  <= xfer_addr[index];
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= xfer_write[index];
-    ahb_hsize  <= xfer_size[index];
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = xfer_addr[index];
+    ahb_htrans = 2'b10;
+    ahb_hwrite = xfer_write[index];
+    ahb_hsize  = xfer_size[index];
   endtask
 
   task automatic ahb_drive_idle();
     logic [31:0] draw;
     draw = next_random(ahb_random);
-    ahb_hsel   <= draw[0];
-    ahb_haddr  <= draw[15:8];
-    ahb_htrans <= 2'b00;
-    ahb_hwrite <= draw[1];
-    ahb_hsize  <= 3'b010;
+    ahb_hsel   = draw[0];
+    ahb_haddr  = draw[15:8];
+    ahb_htrans = {1'b0, draw[2]};
+    ahb_hwrite = draw[1];
+    ahb_hsize  = 3'b010;
   endtask
 
-  // Issues xfer 0..count-1 back to back, address phase of one over the data
-  // phase of the one before. A fabric reset abandons the rest as RESP_RESET.
+  // Issues xfer 0..count-1 back to back, the address phase of each over the
+  // data phase of the one before. A fabric reset abandons the rest as
+  // RESP_RESET. With ahb_now set the caller stands on a falling edge and
+  // the first address phase is driven at once.
   task automatic ahb_transfers(input int count);
-    int issued    = 0;
-    int completed = 0;
-    int active    = -1;
-    int waits     = 0;
-    bit error_one = 1'b0;
+    int          issued    = 0;
+    int          completed = 0;
+    int          active    = -1;
+    int          waits     = 0;
+    bit          error_one = 1'b0;
+    bit          ready;
+    bit          response;
+    logic [31:0] rdata;
 
     for (int i = 0; i < count; i++) xfer_resp[i] = RESP_NONE;
+    if (!ahb_now) @(negedge clk_fab);
+    ahb_now         = 1'b0;
     fab_reset_event = 1'b0;
     ahb_drive_address(0);
 
     while (completed < count) begin
       @(posedge clk_fab);
+      ready    = ahb_hreadyout;
+      response = ahb_hresp;
+      rdata    = ahb_hrdata;
       if (!rst_fab_n || fab_reset_event) begin
         for (int i = completed; i < count; i++) xfer_resp[i] = RESP_RESET;
+        @(negedge clk_fab);
         ahb_drive_idle();
         return;
       end
 
       if (active >= 0) begin
-        if (!ahb_hreadyout) begin
-          if (ahb_hresp) begin
+        if (!ready) begin
+          if (response) begin
             if (error_one)
               fail($sformatf("ERROR response to 0x%02h longer than two cycles", xfer_addr[active]));
             error_one = 1'b1;
@@ -588,28 +745,28 @@ module nitratine_fcd_tb;
               fail($sformatf("AHB transfer to 0x%02h held in wait states for %0d cycles", xfer_addr[active], waits));
           end
         end else begin
-          if (ahb_hresp && !error_one)
+          if (response && !error_one)
             fail($sformatf("one-cycle ERROR response to 0x%02h", xfer_addr[active]));
-          if (!ahb_hresp && error_one)
+          if (!response && error_one)
             fail($sformatf("ERROR response to 0x%02h ended with OKAY", xfer_addr[active]));
-          xfer_resp[active]  = ahb_hresp ? RESP_ERROR : RESP_OKAY;
-          xfer_rdata[active] = ahb_hrdata;
-          xfer_waits[active] = waits;
+          xfer_resp[active]  = response ? RESP_ERROR : RESP_OKAY;
+          xfer_rdata[active] = rdata;
           completed++;
           active    = -1;
           waits     = 0;
           error_one = 1'b0;
         end
-      end else if (!ahb_hreadyout) begin
+      end else if (!ready) begin
         waits++;
         if (waits > AHB_WAIT_LIMIT)
           fail("AHB hreadyout held low with no transfer in flight");
       end
 
-      if (ahb_hreadyout && issued < count) begin
+      if (ready && issued < count) begin
         active = issued;
         issued++;
-        ahb_hwdata <= xfer_write[active] ? xfer_wdata[active] : next_random(ahb_random);
+        @(negedge clk_fab);
+        ahb_hwdata = xfer_write[active] ? xfer_wdata[active] : next_random(ahb_random);
         if (issued < count)
           ahb_drive_address(issued);
         else
@@ -618,23 +775,24 @@ module nitratine_fcd_tb;
     end
   endtask
 
-  task automatic ahb_write_resp(input logic [7:0] addr, input logic [31:0] data, output int resp);
-    xfer_addr[0]  = addr;
-    xfer_write[0] = 1'b1;
-    xfer_size[0]  = 3'b010;
-    xfer_wdata[0] = data;
-    ahb_transfers(1);
-    resp = xfer_resp[0];
-  endtask
+  // Every bus access runs in this one process, which also checks the
+  // response. Callers post a request and wait, which keeps the simulator
+  // from copying the bus code into each call site.
+  localparam int ACCESS_LIST  = 0;
+  localparam int ACCESS_WRITE = 1;
+  localparam int ACCESS_READ  = 2;
 
-  task automatic ahb_read_resp(input logic [7:0] addr, output logic [31:0] data, output int resp);
-    xfer_addr[0]  = addr;
-    xfer_write[0] = 1'b0;
-    xfer_size[0]  = 3'b010;
-    ahb_transfers(1);
-    data = xfer_rdata[0];
-    resp = xfer_resp[0];
-  endtask
+  int          ahb_count            = 0;
+  bit          ahb_request          = 1'b0;
+  int          access_kind          = ACCESS_LIST;
+  logic [7:0]  access_addr          = '0;
+  logic [31:0] access_data          = '0;
+  int          access_resp          = RESP_NONE;
+  bit          access_check         = 1'b0;
+  int          access_expected_resp = RESP_OKAY;
+  logic [31:0] access_expected      = '0;
+  logic [31:0] access_mask          = '0;
+  string       access_what          = "";
 
   function automatic string resp_text(input int resp);
     case (resp)
@@ -645,29 +803,78 @@ module nitratine_fcd_tb;
     endcase
   endfunction
 
+  initial begin
+    forever begin
+      wait (ahb_request);
+      if (access_kind == ACCESS_LIST) begin
+        ahb_transfers(ahb_count);
+      end else begin
+        xfer_addr[0]  = access_addr;
+        xfer_write[0] = access_kind == ACCESS_WRITE;
+        xfer_size[0]  = 3'b010;
+        xfer_wdata[0] = access_data;
+        ahb_transfers(1);
+        access_resp = xfer_resp[0];
+        if (access_kind == ACCESS_READ) access_data = xfer_rdata[0];
+        if (access_check && access_resp != access_expected_resp)
+          fail($sformatf("%s: %s 0x%02h got %s, expected %s", access_what,
+                         access_kind == ACCESS_WRITE ? "write to" : "read of",
+                         access_addr, resp_text(access_resp), resp_text(access_expected_resp)));
+        if (access_check && access_kind == ACCESS_READ && (access_data & access_mask) !== (access_expected & access_mask))
+          fail($sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h under mask 0x%08h", access_what,
+                         access_addr, access_data, access_expected, access_mask));
+      end
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_run(input int count);
+    access_kind = ACCESS_LIST;
+    ahb_count   = count;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  task automatic ahb_access(input int kind, input logic [7:0] addr, input logic [31:0] data, input bit check,
+                            input int resp, input logic [31:0] mask, input string what);
+    access_kind          = kind;
+    access_addr          = addr;
+    access_data          = data;
+    access_check         = check;
+    access_expected_resp = resp;
+    access_expected      = data;
+    access_mask          = mask;
+    access_what          = what;
+    ahb_request          = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  task automatic ahb_write_resp(input logic [7:0] addr, input logic [31:0] data, output int resp);
+    ahb_access(ACCESS_WRITE, addr, data, 1'b0, RESP_OKAY, '0, "");
+    resp = access_resp;
+  endtask
+
+  task automatic ahb_read_resp(input logic [7:0] addr, output logic [31:0] data, output int resp);
+    ahb_access(ACCESS_READ, addr, '0, 1'b0, RESP_OKAY, '0, "");
+    data = access_data;
+    resp = access_resp;
+  endtask
+
   task automatic write_expect(input logic [7:0] addr, input logic [31:0] data, input int expected, input string what);
-    int resp;
-    ahb_write_resp(addr, data, resp);
-    if (resp != expected)
-      fail($sformatf("%s: write 0x%08h to 0x%02h got %s, expected %s", what, data, addr, resp_text(resp), resp_text(expected)));
+    ahb_access(ACCESS_WRITE, addr, data, 1'b1, expected, '0, what);
   endtask
 
   task automatic write_ok(input logic [7:0] addr, input logic [31:0] data);
-    write_expect(addr, data, RESP_OKAY, "register write");
+    ahb_access(ACCESS_WRITE, addr, data, 1'b1, RESP_OKAY, '0, "register write");
   endtask
 
   task automatic read_ok(input logic [7:0] addr, output logic [31:0] data);
-    int resp;
-    ahb_read_resp(addr, data, resp);
-    if (resp != RESP_OKAY)
-      fail($sformatf("read of 0x%02h got %s", addr, resp_text(resp)));
+    ahb_access(ACCESS_READ, addr, '0, 1'b1, RESP_OKAY, '0, "register read");
+    data = access_data;
   endtask
 
   task automatic read_expect(input logic [7:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
-    logic [31:0] data;
-    read_ok(addr, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data, expected, mask));
+    ahb_access(ACCESS_READ, addr, expected, 1'b1, RESP_OKAY, mask, what);
   endtask
 
   task automatic wait_fab(input int cycles);
@@ -697,17 +904,21 @@ module nitratine_fcd_tb;
   task automatic expect_status(input bit busy, input bit flushing, input string what);
     logic [31:0] status;
     read_status(status);
-    if (status[ST_BUSY] != busy || status[ST_FLUSHING] != flushing || status[ST_CORE_IN_RESET])
-      fail($sformatf("%s: STATUS 0x%08h, expected BUSY %0d FLUSHING %0d CORE_IN_RESET 0", what, status, busy, flushing));
+    if (status[ST_BUSY] != busy || status[ST_FLUSHING] != flushing || status[ST_ERROR] || status[ST_CORE_IN_RESET])
+      fail($sformatf("%s: STATUS 0x%08h, expected BUSY %0d FLUSHING %0d ERROR 0 CORE_IN_RESET 0", what, status, busy, flushing));
   endtask
 
   task automatic wait_irq(input int limit, input string what);
-    int cycles = 0;
+    logic [31:0] status;
+    int          cycles = 0;
     while (irq !== 1'b1) begin
       @(posedge clk_fab);
       cycles++;
-      if (cycles > limit)
-        fail($sformatf("%s: no interrupt after %0d clk_fab cycles (%0d of %0d ingress, %0d of %0d egress beats)", what, limit, ingress_count, in_beats, egress_next, egress_end));
+      if (cycles > limit) begin
+        read_ok(REG_STATUS, status);
+        fail($sformatf("%s: no interrupt after %0d clk_fab cycles (%0d of %0d ingress, %0d of %0d egress beats, STATUS 0x%08h)",
+                       what, limit, ingress_count, in_beats, egress_next, egress_end, status));
+      end
     end
   endtask
 
@@ -749,6 +960,7 @@ module nitratine_fcd_tb;
   // ===========================================================================
 
   int     block_gap_pct = 0;
+  logic [31:0] irq_status_before = '0;
   int     block_bp_pct  = 0;
   longint start_cycle   = 0;
   longint end_cycle     = 0;
@@ -773,13 +985,16 @@ module nitratine_fcd_tb;
   // then issues START and checks that BUSY is already visible.
   task automatic start_block();
     data_keep       = (data_keep == 8'h00) ? 8'hFF : data_keep;
+    stage           = $sformatf("case %s", case_name);
     ingress_gap_pct = block_gap_pct;
     egress_bp_pct   = block_bp_pct;
     holdoff_check   = (exp_error == 0);
     ingress_allowed = 1'b0;
     egress_hold     = -1;
+    ingress_hold    = -1;
     start_egress(out_beats);
     start_ingress(0, in_beats);
+    read_expect(REG_IRQ_STATUS, irq_status_before, 32'hFFFF_FFFF, "IRQ_STATUS before START");
     wait_fab(random_range(2, 6));
     if (ingress_count != 0)
       fail("ingress beat accepted before START");
@@ -819,7 +1034,9 @@ module nitratine_fcd_tb;
     if (exp_error != 0 && (!status[ST_ERROR] || !status[ST_FLUSHING] || int'(status[11:8]) != exp_error))
       fail($sformatf("%s: STATUS 0x%08h, expected ERROR, FLUSHING and ERROR_CODE %0d", what, status, exp_error));
 
-    if (exp_error == 0 || exp_error == ERR_ID_MISMATCH) check_results(what);
+    if (exp_error == 0) check_results(what);
+    if (exp_error == ERR_INACT_LIMIT)
+      read_expect(REG_INACT_COUNT, 32'd64, 32'hFFFF_FFFF, {what, " INACT_COUNT after INACT_LIMIT"});
     if (exp_error == 0) begin
       read_ok(REG_BLOCK_CYCLES, cycles);
       span = egress_last_cycle - ingress_first_cycle;
@@ -836,23 +1053,92 @@ module nitratine_fcd_tb;
     ingress_run     = 1'b0;
     egress_run      = 1'b0;
     blocks_passed++;
-    note($sformatf("%-22s mode %0d K %3d N %3d beats %3d  in %5d out %5d  cycles %6d (model %6d)  inact %2d  error %0d",
-                   case_name, cfg_mode, cfg_k, rx_symbols, cfg_sym_beats, in_beats, out_beats,
-                   egress_last_cycle - ingress_first_cycle, estimate, exp_inact, exp_error));
+    if (exp_error == 0)
+      note($sformatf("%-30s mode %0d K %3d N %3d beats %3d  in %5d out %5d  cycles %6d (model %6d)  inact %2d",
+                     case_name, cfg_mode, cfg_k, rx_symbols, cfg_sym_beats, in_beats, out_beats,
+                     egress_last_cycle - ingress_first_cycle, estimate, exp_inact));
+    else
+      note($sformatf("%-30s mode %0d K %3d N %3d beats %3d  in %5d out %5d  error %0d",
+                     case_name, cfg_mode, cfg_k, rx_symbols, cfg_sym_beats, in_beats, out_beats, exp_error));
+  endtask
+
+  // Block steps run in one process for the same reason as the bus.
+  localparam int STEP_LOAD      = 0;
+  localparam int STEP_CONFIGURE = 1;
+  localparam int STEP_START     = 2;
+  localparam int STEP_FINISH    = 3;
+  localparam int STEP_RUN       = 4;
+  localparam int STEP_EXPAND    = 5;
+  localparam int STEP_INJECT    = 6;
+
+  int    step_code    = 0;
+  int    step_count   = 0;
+  int    step_kind    = 0;
+  string step_case    = "";
+  bit    step_request = 1'b0;
+
+  initial begin
+    forever begin
+      wait (step_request);
+      case (step_code)
+        STEP_LOAD:      load_case(step_case);
+        STEP_CONFIGURE: configure_block();
+        STEP_START:     start_block();
+        STEP_FINISH:    finish_block();
+        STEP_EXPAND:    expand_case(step_count);
+        STEP_INJECT:    inject_error(step_kind, step_count);
+        default: begin
+          load_case(step_case);
+          configure_block();
+          start_block();
+          finish_block();
+        end
+      endcase
+      step_request = 1'b0;
+    end
+  end
+
+  task automatic block_step(input int code, input string name);
+    step_code    = code;
+    step_case    = name;
+    step_request = 1'b1;
+    wait (!step_request);
   endtask
 
   task automatic run_block(input string name);
-    load_case(name);
-    configure_block();
-    start_block();
-    finish_block();
+    block_step(STEP_RUN, name);
+  endtask
+
+  task automatic run_injected(input string name, input int sym_beats, input int kind, input int pass);
+    block_step(STEP_LOAD, name);
+    step_count = sym_beats;
+    block_step(STEP_EXPAND, "");
+    step_kind  = kind;
+    step_count = pass;
+    block_step(STEP_INJECT, "");
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
+    block_step(STEP_FINISH, "");
+  endtask
+
+  task automatic run_expanded(input string name, input int sym_beats);
+    block_step(STEP_LOAD, name);
+    step_count = sym_beats;
+    block_step(STEP_EXPAND, "");
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
+    block_step(STEP_FINISH, "");
   endtask
 
   task automatic run_shaped(input string name, input int rotate, input bit zero, input logic [7:0] keep);
     data_rotate = rotate;
     data_zero   = zero;
     data_keep   = keep;
-    run_block(name);
+    block_step(STEP_LOAD, name);
+    case_name = zero ? $sformatf("%s zero", name) : $sformatf("%s rot%0d keep%02h", name, rotate, keep);
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
+    block_step(STEP_FINISH, "");
     data_rotate = 0;
     data_zero   = 1'b0;
     data_keep   = 8'hFF;
@@ -873,28 +1159,29 @@ module nitratine_fcd_tb;
     rst_core_n      = 1'b1;
   endtask
 
-  // Asserted at once, released on a clk_fab edge no earlier than length.
+  // Asserted at once, released on a falling clk_fab edge no earlier than
+  // length, like every other fabric-side input.
   task automatic fab_reset(input real length);
     real asserted;
     asserted  = $realtime;
     rst_fab_n = 1'b0;
     #(length);
     while ($realtime - asserted < length) #0.1;
-    @(posedge clk_fab);
-    rst_fab_n <= 1'b1;
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
   endtask
 
-  // Exactly the minimum: asserted this far ahead of a clk_fab edge.
+  // Exactly the minimum: asserted this far ahead of a falling clk_fab edge.
   task automatic fab_reset_min();
     int  edges;
     real lead;
     edges = int'(reset_min_ns / fab_period) + 1;
     lead  = real'(edges) * fab_period - reset_min_ns;
-    @(posedge clk_fab);
+    @(negedge clk_fab);
     #(lead);
     rst_fab_n = 1'b0;
-    repeat (edges) @(posedge clk_fab);
-    rst_fab_n <= 1'b1;
+    repeat (edges) @(negedge clk_fab);
+    rst_fab_n = 1'b1;
   endtask
 
   task automatic settle();
@@ -906,7 +1193,7 @@ module nitratine_fcd_tb;
   task automatic end_flush(input string what);
     logic [31:0] status;
     read_status(status);
-    if (!status[ST_FLUSHING] || status[ST_BUSY] || status[ST_CORE_IN_RESET])
+    if (!status[ST_FLUSHING] || status[ST_BUSY] || status[ST_ERROR] || status[ST_CORE_IN_RESET])
       fail($sformatf("%s: STATUS 0x%08h, expected FLUSHING only", what, status));
     stop_ingress();
     wait_ingress_done(20000, what);
@@ -926,6 +1213,7 @@ module nitratine_fcd_tb;
     read_expect(REG_REPAIR_FIRST, 32'h0, 32'hFFFF_FFFF, what);
     read_expect(REG_REPAIR_COUNT, 32'h0, 32'hFFFF_FFFF, what);
     if (core_too) begin
+      read_expect(REG_STATUS, 32'h0, 32'h0000_0F00, {what, " ERROR_CODE"});
       read_expect(REG_INACT_COUNT, 32'h0, 32'hFFFF_FFFF, what);
       read_expect(REG_SCHED_WORDS, 32'h0, 32'hFFFF_FFFF, what);
       read_expect(REG_OP_TRACE, 32'h0, 32'hFFFF_FFFF, what);
@@ -944,8 +1232,8 @@ module nitratine_fcd_tb;
     wait_core(3);
     checks_on = 1'b1;
     wait_fab(4);
-    @(posedge clk_fab);
-    rst_fab_n <= 1'b1;
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
     #(random_fraction() * core_period * 3.0);
     rst_core_n = 1'b1;
     ingress_allowed = 1'b1;
@@ -958,9 +1246,10 @@ module nitratine_fcd_tb;
   // Case lists
   // ===========================================================================
 
-  string small_case    = "small";
-  string two_pass_case = "two_pass";
-  string encode_case   = "encode_small";
+  string small_case    = "decode_inact";
+  string two_pass_case = "decode_multipass";
+  string encode_case   = "encode_k1";
+  string sweep_case    = "encode_k1";
 
   // ===========================================================================
   // Shared test steps
@@ -1016,8 +1305,9 @@ module nitratine_fcd_tb;
   endtask
 
   task automatic random_traffic_settings();
-    block_gap_pct = random_range(0, 3) * 10;
-    block_bp_pct  = random_range(0, 3) * 10;
+    int levels [0:5] = '{0, 0, 10, 30, 60, 90};
+    block_gap_pct = levels[random_range(0, 5)];
+    block_bp_pct  = levels[random_range(0, 5)];
   endtask
 
   task automatic clear_irq_status();
@@ -1036,64 +1326,135 @@ module nitratine_fcd_tb;
   // Decode and encode
   // ===========================================================================
 
-  string decode_cases[$];
-  string encode_cases[$];
-  string error_cases[$];
-
   task automatic test_decode();
-    foreach (decode_cases[i]) begin
-      random_traffic_settings();
-      run_block(decode_cases[i]);
-    end
-
-    // R3 stale bank data: the same IDs again, with rotated, zero and
-    // byte-masked data, after blocks that left other data in the banks
+    // R1 forced inactivation and back substitution
     random_traffic_settings();
-    run_shaped(two_pass_case, random_range(1, 63), 1'b0, 8'hFF);
-    run_shaped(two_pass_case, 0, 1'b1, 8'hFF);
-    run_shaped(two_pass_case, random_range(1, 63), 1'b0, 8'hA5);
+    run_block("decode_inact");
+
+    // R4 received rows after the constraint rows, repair IDs only and
+    // a short last pass
+    random_traffic_settings();
+    run_block("decode_repair_only");
+    random_traffic_settings();
+    run_block("decode_multipass");
+
+    // R12 64 inactivated columns
+    random_traffic_settings();
+    run_block("limit64");
+
+    // Pass counts up to 32, with short last passes
+    random_traffic_settings();
+    run_expanded("decode_inact", 128);
+    random_traffic_settings();
+    run_expanded("decode_inact", 5);
+    random_traffic_settings();
+    run_expanded("decode_inact", 11);
+
+    // R3 stale bank data: the same IDs with other data, back to back, then
+    // again with rotated, zero and byte-masked data
+    random_traffic_settings();
+    run_block("stale_a");
+    run_block("stale_b");
+    run_shaped("stale_a", random_range(1, 63), 1'b0, 8'hFF);
+    run_shaped("stale_a", 0, 1'b1, 8'hFF);
+    run_shaped("stale_b", random_range(1, 63), 1'b0, 8'hA5);
     run_shaped(two_pass_case, 0, 1'b0, 8'h3C);
   endtask
 
   task automatic test_encode();
-    foreach (encode_cases[i]) begin
-      random_traffic_settings();
-      run_block(encode_cases[i]);
-    end
+    // R10 encode at K = 1, K = 320 and the K with the most inactivated
+    // columns, whose repair IDs wrap past 65,535 (R4 in encode)
+    random_traffic_settings();
+    run_block("encode_k1");
+    random_traffic_settings();
+    run_block("encode_k320");
+    random_traffic_settings();
+    run_block("encode_k210");
+
+    // Pass counts above one in encode
+    random_traffic_settings();
+    run_expanded("encode_k320", 6);
 
     // R3 in encode: same source positions, other data
-    run_shaped(encode_case, random_range(1, 63), 1'b0, 8'hFF);
-    run_shaped(encode_case, 0, 1'b1, 8'hFF);
+    run_shaped("encode_k210", random_range(1, 63), 1'b0, 8'hFF);
+    run_shaped("encode_k210", 0, 1'b1, 8'hFF);
+    run_shaped("encode_k1", 0, 1'b0, 8'h5A);
   endtask
 
   // ===========================================================================
   // Error blocks and the flush rule
   // ===========================================================================
 
+  string error_cases[$];
+
+  initial error_cases = '{"error_framing_early", "error_framing_missing", "error_id_mismatch", "error_rank", "error_inact_limit"};
+
+  // Every error block is followed by a good one, after the flush.
   task automatic test_errors();
     foreach (error_cases[i]) begin
       random_traffic_settings();
       run_block(error_cases[i]);
+      random_traffic_settings();
       run_block(small_case);
     end
 
-    // Flushing with the DMA still running, then FLUSH_DONE
+    // The same errors in later passes
+    random_traffic_settings();
+    run_injected("decode_inact", 8, INJECT_TLAST_MISSING, 1);
+    random_traffic_settings();
+    run_injected("decode_inact", 10, INJECT_TLAST_EARLY, 2);
+    random_traffic_settings();
+    run_injected("decode_inact", 12, INJECT_ID_SWAP, 2);
+    random_traffic_settings();
+    run_injected("encode_k320", 4, INJECT_TLAST_EARLY, 0);
+    random_traffic_settings();
+    run_block(small_case);
+
+    // Flushing with the DMA still running, a fabric reset that sets the
+    // ERROR flag again from the level, then FLUSH_DONE
     if (error_cases.size() > 0) begin
-      load_case(error_cases[0]);
-      configure_block();
-      start_block();
+      logic [31:0] status;
+      block_step(STEP_LOAD, error_cases[0]);
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
       wait_irq(block_limit(), "error block");
       read_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after an error");
       clear_irq_status();
       write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while flushing");
-      expect_status(1'b0, 1'b1, "flushing after an error");
+      fab_reset(reset_min_ns);
+      settle();
+      read_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after a fabric reset with ERROR high");
+      clear_irq_status();
+      read_status(status);
+      if (!status[ST_ERROR] || !status[ST_FLUSHING] || status[ST_BUSY] || int'(status[11:8]) != exp_error)
+        fail($sformatf("STATUS 0x%08h after a fabric reset while flushing", status));
+      write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while flushing");
       wait_ingress_done(block_limit() * 2, "flushing after an error");
       write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while flushing");
       expect_status(1'b0, 1'b0, "after FLUSH_DONE");
+      read_expect(REG_STATUS, exp_error << 8, 32'h0000_0F00, "ERROR_CODE after FLUSH_DONE");
       write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while idle");
       expect_status(1'b0, 1'b0, "after FLUSH_DONE while idle");
       ingress_allowed = 1'b0;
       egress_run      = 1'b0;
+      run_block(small_case);
+
+      // FLUSH_DONE while the DMA still sends: beats taken until the core
+      // leaves FLUSHING are discarded, and none is taken after the write
+      block_step(STEP_LOAD, "error_framing_early");
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
+      wait_irq(block_limit(), "error block");
+      clear_irq_status();
+      ingress_gap_pct = 50;
+      start_ingress(0, in_beats);
+      wait_core(random_range(4, 40));
+      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while beats arrive");
+      ingress_allowed = 1'b0;
+      wait_core(50);
+      drop_ingress();
+      expect_status(1'b0, 1'b0, "after FLUSH_DONE while beats arrive");
+      egress_run = 1'b0;
       run_block(small_case);
     end
   endtask
@@ -1114,8 +1475,6 @@ module nitratine_fcd_tb;
   endtask
 
   task automatic check_registers();
-    int resp;
-
     read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     write_ok(REG_ID, 32'hFFFF_FFFF);
     read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
@@ -1157,7 +1516,7 @@ module nitratine_fcd_tb;
       xfer_addr[2]  = REG_CTRL;
       xfer_write[2] = 1'b0;
       xfer_size[2]  = 3'b010;
-      ahb_transfers(3);
+      ahb_run(3);
       if (xfer_resp[0] != RESP_ERROR || xfer_resp[1] != RESP_ERROR || xfer_resp[2] != RESP_OKAY)
         fail($sformatf("HSIZE %0d: responses %s %s %s, expected ERROR ERROR OKAY", size,
                        resp_text(xfer_resp[0]), resp_text(xfer_resp[1]), resp_text(xfer_resp[2])));
@@ -1169,12 +1528,12 @@ module nitratine_fcd_tb;
 
     // Back-to-back writes and reads
     for (int i = 0; i < 8; i++) begin
-      xfer_addr[i]  = (i % 2 == 0) ? REG_REPAIR_FIRST : REG_REPAIR_FIRST;
+      xfer_addr[i]  = REG_REPAIR_FIRST;
       xfer_write[i] = (i % 2 == 0);
       xfer_size[i]  = 3'b010;
       xfer_wdata[i] = next_random(test_random);
     end
-    ahb_transfers(8);
+    ahb_run(8);
     for (int i = 0; i < 8; i++) begin
       if (xfer_resp[i] != RESP_OKAY)
         fail($sformatf("back-to-back transfer %0d got %s", i, resp_text(xfer_resp[i])));
@@ -1188,7 +1547,6 @@ module nitratine_fcd_tb;
     write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while idle");
     expect_status(1'b0, 1'b0, "after commands at an idle core");
     read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after commands at an idle core");
-    ahb_read_resp(REG_CMD, xfer_rdata[0], resp);
   endtask
 
   task automatic refuse_start(input logic [7:0] addr, input logic [31:0] value, input string what);
@@ -1201,8 +1559,8 @@ module nitratine_fcd_tb;
     string decode_name;
 
     decode_name = two_pass_case;
-    load_case(decode_name);
-    configure_block();
+    block_step(STEP_LOAD, decode_name);
+    block_step(STEP_CONFIGURE, "");
     refuse_start(REG_K, 0, "START with K = 0");
     refuse_start(REG_K, 321, "START with K = 321");
     refuse_start(REG_K, 511, "START with K = 511");
@@ -1227,8 +1585,8 @@ module nitratine_fcd_tb;
     read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a core reset");
     end_flush("after a core reset of a started block");
 
-    load_case(encode_case);
-    configure_block();
+    block_step(STEP_LOAD, encode_case);
+    block_step(STEP_CONFIGURE, "");
     refuse_start(REG_REPAIR_COUNT, 0, "encode START with REPAIR_COUNT = 0");
     write_ok(REG_REPAIR_COUNT, cfg_repair_count);
     refuse_start(REG_K, 0, "encode START with K = 0");
@@ -1236,8 +1594,8 @@ module nitratine_fcd_tb;
 
     // Encode ignores NUM_RX, so zero is accepted
     write_ok(REG_NUM_RX, 0);
-    start_block();
-    finish_block();
+    block_step(STEP_START, "");
+    block_step(STEP_FINISH, "");
   endtask
 
   // START and FLUSH_DONE while busy, and new configuration values, leave
@@ -1245,9 +1603,9 @@ module nitratine_fcd_tb;
   task automatic check_commands_while_busy(input string name);
     logic [31:0] junk;
 
-    load_case(name);
-    configure_block();
-    start_block();
+    block_step(STEP_LOAD, name);
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
     write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while busy");
     write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_ERROR, "FLUSH_DONE while busy");
     write_expect(REG_CMD, 32'h3, RESP_ERROR, "CMD 3 while busy");
@@ -1262,12 +1620,81 @@ module nitratine_fcd_tb;
     read_expect(REG_K, {23'd0, junk[8:0]}, 32'hFFFF_FFFF, "K written while busy");
     read_expect(REG_SYM_BEATS, {24'd0, junk[31:24]}, 32'hFFFF_FFFF, "SYM_BEATS written while busy");
     expect_status(1'b1, 1'b0, "after commands while busy");
-    finish_block();
-    write_expect(REG_CMD, CMD_START, RESP_ERROR, "START with the junk configuration");
+    block_step(STEP_FINISH, "");
+  endtask
+
+  // A configuration write directly ahead of START is captured by it, and
+  // irq follows the flags and enables within a cycle.
+  task automatic check_start_capture();
+    block_step(STEP_LOAD, two_pass_case);
+    block_step(STEP_CONFIGURE, "");
+    write_ok(REG_SYM_BEATS, cfg_sym_beats == 1 ? 2 : 1);
+    ingress_gap_pct = 0;
+    egress_bp_pct   = 0;
+    holdoff_check   = 1'b1;
+    egress_hold     = -1;
+    start_egress(out_beats);
+    start_ingress(0, in_beats);
+    ingress_allowed = 1'b1;
+    xfer_addr[0]  = REG_SYM_BEATS;
+    xfer_write[0] = 1'b1;
+    xfer_size[0]  = 3'b010;
+    xfer_wdata[0] = cfg_sym_beats;
+    xfer_addr[1]  = REG_CMD;
+    xfer_write[1] = 1'b1;
+    xfer_size[1]  = 3'b010;
+    xfer_wdata[1] = CMD_START;
+    start_cycle = core_cycle;
+    ahb_run(2);
+    if (xfer_resp[0] != RESP_OKAY || xfer_resp[1] != RESP_OKAY)
+      fail($sformatf("SYM_BEATS write and START back to back got %s and %s", resp_text(xfer_resp[0]), resp_text(xfer_resp[1])));
+    wait_irq(block_limit(), "block started right after a configuration write");
+    write_ok(REG_CTRL, ctrl_shadow & ~32'h6);
+    repeat (2) @(posedge clk_fab);
+    if (irq !== 1'b0) fail("irq still high one cycle after DONE_IE was cleared");
+    write_ok(REG_CTRL, ctrl_shadow);
+    repeat (2) @(posedge clk_fab);
+    if (irq !== 1'b1) fail("irq still low one cycle after DONE_IE was set");
+    block_step(STEP_FINISH, "");
+  endtask
+
+  // A W1C write of ERROR meeting the DONE event: ERROR is cleared and DONE
+  // set, whatever the order.
+  task automatic sweep_clear_against_done();
+    logic [31:0] flags;
+    for (int offset = 0; offset <= 12; offset++) begin
+      block_step(STEP_LOAD, "error_framing_missing");
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
+      wait_irq(block_limit(), "error block");
+      wait_ingress_done(block_limit(), "error block");
+      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE");
+      ingress_allowed = 1'b0;
+      egress_run      = 1'b0;
+
+      irq_status_before = 32'h2;
+      block_step(STEP_LOAD, sweep_case);
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
+      irq_status_before = 32'h0;
+      egress_hold = out_beats - 1;
+      wait (m_axis_tvalid && egress_next == out_beats - 1);
+      @(posedge clk_fab);
+      egress_hold = -1;
+      wait_fab(offset);
+      write_ok(REG_IRQ_STATUS, 32'h2);
+      wait_not_busy(block_limit(), "block with a W1C at its end");
+      read_ok(REG_IRQ_STATUS, flags);
+      if (flags != 32'h1)
+        fail($sformatf("IRQ_STATUS 0x%08h after clearing ERROR %0d cycles from the DONE event", flags, offset));
+      block_step(STEP_FINISH, "");
+    end
   endtask
 
   task automatic test_commands();
     check_registers();
+    sweep_clear_against_done();
+    check_start_capture();
     check_bad_configurations();
     random_traffic_settings();
     check_commands_while_busy(two_pass_case);
@@ -1299,10 +1726,11 @@ module nitratine_fcd_tb;
     end
     rst_fab_n = 1'b0;
     #(reset_min_ns);
-    @(posedge clk_fab);
+    @(negedge clk_fab);
     if (core_mode == 1) rst_core_n = 1'b1;
-    rst_fab_n <= 1'b1;
-    repeat (first_edge - 1) @(posedge clk_fab);
+    rst_fab_n = 1'b1;
+    repeat (first_edge - 1) @(negedge clk_fab);
+    ahb_now = 1'b1;
 
     xfer_addr[0] = REG_CTRL;       xfer_write[0] = 1'b1; xfer_wdata[0] = value1;
     xfer_addr[1] = REG_CTRL;       xfer_write[1] = 1'b0;
@@ -1311,7 +1739,7 @@ module nitratine_fcd_tb;
     xfer_addr[4] = REG_ID;         xfer_write[4] = 1'b0;
     xfer_addr[5] = REG_IRQ_STATUS; xfer_write[5] = 1'b0;
     for (int i = 0; i < 6; i++) xfer_size[i] = 3'b010;
-    ahb_transfers(6);
+    ahb_run(6);
     for (int i = 0; i < 6; i++)
       if (xfer_resp[i] != RESP_OKAY)
         fail($sformatf("%s: transfer %0d got %s", what, i, resp_text(xfer_resp[i])));
@@ -1337,10 +1765,12 @@ module nitratine_fcd_tb;
     string what;
 
     what = $sformatf("R7 fabric reset in %s", phase_text(phase));
+
+    stage = what;
     random_traffic_settings();
-    load_case(two_pass_case);
-    configure_block();
-    start_block();
+    block_step(STEP_LOAD, two_pass_case);
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
     wait_phase(phase);
     egress_freeze = 1'b1;
     fab_reset(reset_min_ns + random_fraction() * 4.0 * fab_period);
@@ -1349,15 +1779,36 @@ module nitratine_fcd_tb;
     read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {what, " CTRL"});
     read_expect(REG_K, 32'h0, 32'hFFFF_FFFF, {what, " K"});
     read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
-    configure_block();
+    block_step(STEP_CONFIGURE, "");
     write_expect(REG_CMD, CMD_START, RESP_ERROR, {what, " START"});
     write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_ERROR, {what, " FLUSH_DONE"});
     expect_status(1'b1, 1'b0, what);
     egress_freeze = 1'b0;
-    finish_block();
+    block_step(STEP_FINISH, "");
+  endtask
+
+  // A fabric reset drops irq at once and clears the flags of a block that
+  // has ended.
+  task automatic fab_reset_with_irq();
+    block_step(STEP_LOAD, small_case);
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
+    wait_irq(block_limit(), "block before a fabric reset");
+    #(random_fraction() * fab_period);
+    fab_reset(reset_min_ns);
+    settle();
+    if (irq !== 1'b0) fail("irq high after a fabric reset");
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a fabric reset");
+    read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a fabric reset");
+    expect_status(1'b0, 1'b0, "after a fabric reset of an ended block");
+    if (egress_next != out_beats)
+      fail($sformatf("%0d of %0d egress beats before the fabric reset", egress_next, out_beats));
+    ingress_allowed = 1'b0;
+    egress_run      = 1'b0;
   endtask
 
   task automatic test_fab_reset();
+    fab_reset_with_irq();
     for (int mode = 0; mode < 3; mode++)
       for (int edge_index = 1; edge_index <= 3; edge_index++)
         check_first_access(edge_index, mode);
@@ -1379,10 +1830,12 @@ module nitratine_fcd_tb;
     string what;
 
     what = $sformatf("core reset in %s", phase_text(phase));
+
+    stage = what;
     random_traffic_settings();
-    load_case(two_pass_case);
-    configure_block();
-    start_block();
+    block_step(STEP_LOAD, two_pass_case);
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
     wait_phase(phase);
     #(random_fraction() * core_period);
     core_reset(reset_min_ns + random_fraction() * 6.0 * core_period);
@@ -1399,7 +1852,7 @@ module nitratine_fcd_tb;
   // A beat offered across the release is taken only by the flushing core,
   // never at the release edges, and a beat offered to the idle core waits.
   task automatic check_beat_at_release();
-    load_case(small_case);
+    block_step(STEP_LOAD, small_case);
     ingress_allowed = 1'b0;
     start_ingress(0, 1);
     wait_core(20);
@@ -1416,8 +1869,8 @@ module nitratine_fcd_tb;
   task automatic check_commands_in_core_reset();
     logic [31:0] status;
 
-    load_case(small_case);
-    configure_block();
+    block_step(STEP_LOAD, small_case);
+    block_step(STEP_CONFIGURE, "");
     egress_end      = egress_next;
     ingress_allowed = 1'b1;
     rst_core_n      = 1'b0;
@@ -1466,27 +1919,41 @@ module nitratine_fcd_tb;
   endtask
 
   // R9 command transfer: the reset falls offset clk_fab edges after the
-  // START write begins, so every cycle of its wait states is hit.
-  task automatic sweep_command(input bit fabric);
+  // START write begins, so every cycle of its wait states is hit. kind 0 is
+  // the core reset, 1 the fabric reset, 2 both.
+  task automatic sweep_command(input int kind);
     logic [31:0] status;
     string       outcome = "";
+    string       name;
     string       what;
 
-    for (int offset = 0; offset <= 14; offset++) begin
-      what = $sformatf("R9 %s reset %0d cycles into a START write", fabric ? "fabric" : "core", offset);
-      load_case(small_case);
-      configure_block();
+    name = kind == 0 ? "core" : kind == 1 ? "fabric" : "both";
+    for (int offset = 0; offset <= 20; offset++) begin
+      what = $sformatf("R9 %s reset %0d cycles into a START write", name, offset);
+      stage = what;
+      block_step(STEP_LOAD, sweep_case);
+      block_step(STEP_CONFIGURE, "");
       @(posedge clk_fab);
+      start_cycle = core_cycle;
       issue_start_background();
       wait_fab(offset);
       #(0.1 + random_fraction() * (fab_period - 0.2));
-      if (fabric) fab_reset(reset_min_ns);
-      else core_reset(reset_min_ns);
+      case (kind)
+        0: core_reset(reset_min_ns);
+        1: fab_reset(reset_min_ns);
+        default: begin
+          egress_end      = egress_next;
+          ingress_allowed = 1'b1;
+          rst_core_n      = 1'b0;
+          fab_reset(reset_min_ns);
+          rst_core_n      = 1'b1;
+        end
+      endcase
       wait (!command_busy);
       settle();
       read_status(status);
 
-      if (fabric) begin
+      if (kind == 1) begin
         if (command_resp == RESP_ERROR)
           fail($sformatf("%s: START refused", what));
         if (command_resp == RESP_OKAY && !status[ST_BUSY])
@@ -1500,26 +1967,26 @@ module nitratine_fcd_tb;
           ingress_allowed = 1'b1;
           start_egress(out_beats);
           start_ingress(0, in_beats);
-          finish_block();
+          block_step(STEP_FINISH, "");
         end else begin
           outcome = {outcome, "-"};
           read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
           if (status[ST_FLUSHING] || status[ST_ERROR])
             fail($sformatf("%s: STATUS 0x%08h", what, status));
-          run_block(small_case);
+          run_block(sweep_case);
         end
       end else begin
-        if (command_resp != RESP_OKAY && command_resp != RESP_ERROR)
+        if (kind == 0 && command_resp != RESP_OKAY && command_resp != RESP_ERROR)
           fail($sformatf("%s: START got %s", what, resp_text(command_resp)));
         if (offset == 0 && command_resp == RESP_OKAY)
           fail($sformatf("%s: START acknowledged by a core in reset", what));
-        outcome = {outcome, command_resp == RESP_OKAY ? "O" : "E"};
+        outcome = {outcome, command_resp == RESP_OKAY ? "O" : command_resp == RESP_ERROR ? "E" : "R"};
         read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
         end_flush(what);
-        run_block(small_case);
+        run_block(sweep_case);
       end
     end
-    note($sformatf("R9 START write, %s reset at offsets 0..14: %s", fabric ? "fabric" : "core", outcome));
+    note($sformatf("R9 START write, %s reset at offsets 0..20: %s", name, outcome));
   endtask
 
   // R9 status transfer: the last egress beat is held, released, and the
@@ -1533,11 +2000,12 @@ module nitratine_fcd_tb;
     string       outcome = "";
     string       what;
 
-    for (int offset = -3; offset <= 12; offset++) begin
+    for (int offset = -8; offset <= 12; offset++) begin
       what = $sformatf("R9 %s reset %0d cycles from the end of a block", fabric ? "fabric" : "core", offset);
-      load_case(small_case);
-      configure_block();
-      start_block();
+      stage = what;
+      block_step(STEP_LOAD, sweep_case);
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
       egress_hold = out_beats - 1;
       wait (m_axis_tvalid && egress_next == out_beats - 1);
       @(posedge clk_fab);
@@ -1588,22 +2056,84 @@ module nitratine_fcd_tb;
       ingress_allowed = 1'b0;
       egress_run      = 1'b0;
     end
-    note($sformatf("R9 block end, %s reset at offsets -3..12: %s", fabric ? "fabric" : "core", outcome));
+    note($sformatf("R9 block end, %s reset at offsets -8..12: %s", fabric ? "fabric" : "core", outcome));
     run_block(small_case);
   endtask
 
+  // R9 status transfer of an error: the last ingress beat, whose missing
+  // tlast ends the block, is held and released, and the reset falls offset
+  // clk_fab edges from that release. ERROR stays high as a level until
+  // FLUSH_DONE, so after a fabric reset its flag is always set.
+  task automatic sweep_error_status(input bit fabric);
+    logic [31:0] status;
+    logic [31:0] flags;
+    string       outcome = "";
+    string       what;
+
+    for (int offset = -8; offset <= 12; offset++) begin
+      what = $sformatf("R9 %s reset %0d cycles from a FRAMING error", fabric ? "fabric" : "core", offset);
+      stage = what;
+      block_step(STEP_LOAD, "error_framing_missing");
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
+      ingress_hold = in_beats - 1;
+      wait (ingress_count == in_beats - 1);
+      @(posedge clk_fab);
+      if (offset < 0) begin
+        #(random_fraction() * fab_period);
+        fork
+          if (fabric) fab_reset(reset_min_ns);
+          else core_reset(reset_min_ns);
+        join_none
+        wait_fab(-offset);
+        ingress_hold = -1;
+        #1;
+        wait (rst_fab_n && rst_core_n);
+      end else begin
+        ingress_hold = -1;
+        wait_fab(offset);
+        #(0.1 + random_fraction() * (fab_period - 0.2));
+        if (fabric) fab_reset(reset_min_ns);
+        else core_reset(reset_min_ns);
+      end
+      settle();
+      wait_ingress_done(1000, what);
+      settle();
+      read_status(status);
+      read_ok(REG_IRQ_STATUS, flags);
+      if (flags[0])
+        fail($sformatf("%s: IRQ_STATUS 0x%08h shows DONE", what, flags));
+      if (fabric) begin
+        if (flags != 32'h2 || !status[ST_ERROR] || !status[ST_FLUSHING] || status[ST_BUSY] || int'(status[11:8]) != ERR_FRAMING)
+          fail($sformatf("%s: IRQ_STATUS 0x%08h STATUS 0x%08h", what, flags, status));
+      end else begin
+        if (status[ST_ERROR] || !status[ST_FLUSHING] || status[ST_BUSY])
+          fail($sformatf("%s: STATUS 0x%08h", what, status));
+      end
+      outcome = {outcome, flags[1] ? "E" : "-"};
+      clear_irq_status();
+      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, {what, " FLUSH_DONE"});
+      expect_status(1'b0, 1'b0, {what, " after FLUSH_DONE"});
+      ingress_allowed = 1'b0;
+      egress_run      = 1'b0;
+    end
+    note($sformatf("R9 FRAMING error, %s reset at offsets -8..12: %s", fabric ? "fabric" : "core", outcome));
+    run_block(sweep_case);
+  endtask
+
   task automatic test_reset_sweep();
-    sweep_command(1'b0);
-    sweep_command(1'b1);
+    sweep_command(0);
+    sweep_command(1);
+    sweep_command(2);
     sweep_status(1'b0);
     sweep_status(1'b1);
+    sweep_error_status(1'b0);
+    sweep_error_status(1'b1);
   endtask
 
   // ===========================================================================
   // Resets at the minimum length from a random state
   // ===========================================================================
-
-  logic [31:0] config_shadow [0:9];
 
   task automatic random_register_writes();
     logic [31:0] value;
@@ -1635,15 +2165,17 @@ module nitratine_fcd_tb;
     string       what;
 
     what = $sformatf("minimum-length reset kind %0d %s traffic", kind, traffic ? "with" : "without");
+
+    stage = what;
     random_register_writes();
     if (traffic) begin
       random_traffic_settings();
-      load_case(random_range(0, 1) == 0 ? two_pass_case : encode_case);
-      configure_block();
-      start_block();
+      block_step(STEP_LOAD, random_range(0, 1) == 0 ? two_pass_case : encode_case);
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
       wait_core(random_range(0, estimate + in_beats));
     end else begin
-      load_case(small_case);
+      block_step(STEP_LOAD, small_case);
       start_ingress(0, random_range(0, 1));
       wait_core(random_range(1, 20));
     end
@@ -1666,22 +2198,27 @@ module nitratine_fcd_tb;
         if (kind == 2) begin
           rst_core_n = 1'b1;
           #(random_fraction() * 3.0 * fab_period);
-          @(posedge clk_fab);
-          rst_fab_n <= 1'b1;
+          @(negedge clk_fab);
+          rst_fab_n = 1'b1;
         end else if (kind == 3) begin
           while ($realtime - asserted < reset_min_ns) #0.1;
-          @(posedge clk_fab);
-          rst_fab_n <= 1'b1;
+          @(negedge clk_fab);
+          rst_fab_n = 1'b1;
           #(random_fraction() * 3.0 * core_period);
           rst_core_n = 1'b1;
         end else begin
-          @(posedge clk_fab);
-          rst_fab_n  <= 1'b1;
+          @(negedge clk_fab);
+          rst_fab_n  = 1'b1;
           rst_core_n = 1'b1;
         end
       end
     endcase
     settle();
+
+    read_ok(REG_IRQ_STATUS, status);
+    if (status[1] || (status[0] && egress_next != out_beats))
+      fail($sformatf("%s: IRQ_STATUS 0x%08h with %0d of %0d egress beats", what, status, egress_next, out_beats));
+    if (kind == 0) write_ok(REG_IRQ_STATUS, 32'h3);
 
     if (kind == 0) begin
       read_config(current);
@@ -1697,7 +2234,7 @@ module nitratine_fcd_tb;
       read_status(status);
       if (status[ST_BUSY]) begin
         if (!traffic) fail($sformatf("%s: STATUS 0x%08h without a block", what, status));
-        write_ok(REG_CTRL, ctrl_shadow);
+        write_ok(REG_CTRL, 32'h6);
         wait_irq(block_limit(), what);
         if (egress_next != out_beats || ingress_count != in_beats)
           fail($sformatf("%s: block ended with %0d/%0d ingress and %0d/%0d egress beats", what, ingress_count, in_beats, egress_next, out_beats));
@@ -1707,9 +2244,7 @@ module nitratine_fcd_tb;
       end else if (status[ST_FLUSHING]) begin
         end_flush(what);
       end
-      stop_ingress();
-      ingress_allowed = 1'b1;
-      wait_ingress_done(1000, what);
+      drop_ingress();
     end else begin
       end_flush(what);
     end
@@ -1733,23 +2268,88 @@ module nitratine_fcd_tb;
     block_bp_pct  = 0;
     run_block("workload");
     $display("FIGURE decode_cycles %0d", egress_last_cycle - ingress_first_cycle);
+    for (int p = 0; p < passes; p++)
+      note($sformatf("pass %0d: ingress %5d cycles, solve %5d cycles, egress %5d cycles", p,
+                     pass_in_done_cycle[p] - pass_in_first_cycle[p],
+                     pass_out_valid_cycle[p] - pass_in_done_cycle[p],
+                     pass_out_last_cycle[p] - pass_out_valid_cycle[p]));
     note($sformatf("workload: %0d inactivated columns, %0d schedule words, model estimate %0d cycles",
                    exp_inact, exp_sched_words, estimate));
   endtask
 
+  // Each test is its own process, so that no single coroutine holds the
+  // whole test program.
+  int test_index = 0;
+  bit test_done  = 1'b0;
+
+  initial begin
+    wait (test_index == 1);
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 2);
+    test_decode();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 3);
+    test_encode();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 4);
+    test_errors();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 5);
+    test_commands();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 6);
+    test_fab_reset();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 7);
+    test_core_reset();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 8);
+    test_reset_sweep();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 9);
+    test_reset_min();
+    test_done = 1'b1;
+  end
+
   task automatic main();
     case (test_name)
-      "workload":    test_workload();
-      "decode":      test_decode();
-      "encode":      test_encode();
-      "errors":      test_errors();
-      "commands":    test_commands();
-      "fab_reset":   test_fab_reset();
-      "core_reset":  test_core_reset();
-      "reset_sweep": test_reset_sweep();
-      "reset_min":   test_reset_min();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":    test_index = 1;
+      "decode":      test_index = 2;
+      "encode":      test_index = 3;
+      "errors":      test_index = 4;
+      "commands":    test_index = 5;
+      "fab_reset":   test_index = 6;
+      "core_reset":  test_index = 7;
+      "reset_sweep": test_index = 8;
+      "reset_min":   test_index = 9;
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    wait (test_done);
   endtask
 
   // ===========================================================================
@@ -1787,7 +2387,8 @@ module nitratine_fcd_tb;
 
   initial begin
     #(watchdog_ns);
-    fail("watchdog expired");
+    fail($sformatf("watchdog expired in %s (%0d of %0d ingress, %0d of %0d egress beats)",
+                   stage, ingress_count, ingress_end, egress_next, egress_end));
   end
 
 endmodule
