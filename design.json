@@ -41,16 +41,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=decode +seed=2 +verilator+rand+reset+2",
+      "+test=decode +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=decode +seed=3",
-      "+test=encode +seed=4 +verilator+rand+reset+2",
+      "+test=encode +seed=4",
       "+test=errors +seed=5",
       "+test=commands +seed=6",
       "+test=fab_reset +seed=7",
       "+test=core_reset +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=reset_sweep +seed=10",
-      "+test=reset_min +seed=11 +verilator+rand+reset+2"
+      "+test=reset_min +seed=11 +verilator+rand+reset+2",
+      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -210,10 +210,21 @@ Single   2 (one value only)           2
 
 A back-to-back run measured 6,877 cycles for 1,000 LT rows, every LDPC and
 dense row and all 362 columns at K = 320, against 6,827 issue cycles plus the
-latency and the single-value requests. Synthesis with Yosys gives 4,858 generic
-cells, and 5,028 IHP SG13G2 cells (73,700 um2, of which 632 flops) after
-mapping to the slow library. The worst pre-layout path at the slow corner has
-1.58 ns of slack at 8.474 ns.
+latency and the single-value requests. The synthesis figures are given in the
+next table. Both runs read the slow library with ``read_liberty -lib`` for the
+clock gate cell before ``read_slang rtl/fcd_tuple_gen.sv rtl/fcd_clock_gate.sv``.
+
+====================================================  =====  =====  ==========
+Yosys run                                             Cells  Flops  Area (um2)
+====================================================  =====  =====  ==========
+``synth -top fcd_tuple_gen``                          4,858  632    n/a
+``synth -flatten``, ``dfflibmap``, ``abc -D 8474``    5,028  632    73,700
+====================================================  =====  =====  ==========
+
+OpenSTA on the mapped netlist, with the slow library, 5 % late derate and
+0.25 ns of uncertainty, gives a worst setup slack of 1.58 ns before placement.
+The worst path is the request select of the issue stage, whose fanout is not
+yet buffered.
 
 3 Schedule construction
 =======================

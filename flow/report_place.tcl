@@ -19,8 +19,9 @@ proc report_slack {label} {
 report_slack "after repair_design"
 
 # A setup pass here shows what the netlist reaches once placed, and later
-# stages start from its result.
-repair_timing -setup -skip_last_gasp -verbose
+# stages start from its result. The iteration cap holds the stage to a few
+# minutes on a netlist far from closure, where the pass stalls on one path.
+repair_timing -setup -skip_last_gasp -max_iterations 1000 -verbose
 report_slack "after repair_timing"
 
 # Repair buffers join the supplies
@@ -65,6 +66,21 @@ foreach path $worst {
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 -format full > $report_file
 puts "Worst paths in $report_file"
+
+# Worst endpoint of each unit
+set unit_slack [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set unit [lindex [split $endpoint .] 0]
+    set slack [get_property $path slack]
+    if {![dict exists $unit_slack $unit] || $slack < [lindex [dict get $unit_slack $unit] 0]} {
+        dict set unit_slack $unit [list $slack [get_full_name [get_property $path startpoint]] $endpoint]
+    }
+}
+dict for {unit worst_path} $unit_slack {
+    puts [format "Unit %-16s %8.3f  %s -> %s" $unit {*}$worst_path]
+}
 
 # -----------------------------------------------------------------------------
 # Coverage

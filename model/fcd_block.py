@@ -263,7 +263,7 @@ def estimate_cycles(config, result, plan):
 
 
 # -----------------------------------------------------------------------------
-# Decode and encode helpers
+# Decode and encode blocks
 # -----------------------------------------------------------------------------
 
 def decode_block(config, ids, seed):

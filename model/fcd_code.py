@@ -7,9 +7,6 @@
 # -----------------------------------------------------------------------------
 
 K_MAX = 320
-ROWS = 512
-NONE = 511
-MAX_DEGREE = 7
 MAX_INACTIVE = 64
 SCHED_WORDS = 1024
 OPS_PER_WORD = 6
@@ -24,7 +21,7 @@ DEGREE_THRESHOLDS = (1966, 33423, 43909, 49807, 54395, 57672)
 DENSE_WEIGHT_LOG = 5
 DENSE_WEIGHT = 1 << DENSE_WEIGHT_LOG
 
-DOMAIN_LT = 0
+LT_DOMAIN = 0
 DENSE_DOMAIN = 1
 
 
@@ -87,10 +84,10 @@ def lt_key(k, symbol_id):
 def lt_tuple(k, symbol_id):
     span = columns(k)
     key = lt_key(k, symbol_id)
-    degree = degree_of(hash_word(symbol_id, DOMAIN_LT, key, 0))
+    degree = degree_of(hash_word(symbol_id, LT_DOMAIN, key, 0))
     chosen = []
     for draw in range(degree):
-        column = scale(hash_word(symbol_id, DOMAIN_LT, key, draw), span)
+        column = scale(hash_word(symbol_id, LT_DOMAIN, key, draw), span)
         while column in chosen:
             column = column + 1
             if column == span:

@@ -212,7 +212,7 @@ def peel(schedule, k, ids, limit):
 
 
 def remaining_mask(schedule, r):
-    # Forward part of a remaining row: XOR targets and inactive-column mask
+    # XOR targets and inactive-column mask of a remaining row
     mask = 0
     run = []
     for column in schedule.rows[r]:

@@ -55,6 +55,13 @@ module fcd_peel_sched (
     localparam logic [9:0] OP_MASK       = 10'h1FF;
     localparam logic [9:0] OP_END        = 10'h3FF;
 
+    // Tuple generator values as seen inside (after the registered-ready
+    // buffer at the port)
+    logic        tgc_valid;
+    logic        tgc_ready;
+    logic [8:0]  tgc_value;
+    logic        tgc_last;
+
     localparam logic [3:0] CODE_INACT    = 4'd4;
     localparam logic [3:0] CODE_RANK     = 4'd5;
     localparam logic [3:0] CODE_OVERFLOW = 4'd6;
@@ -413,8 +420,8 @@ module fcd_peel_sched (
                          & (4'(cols_queue_count) + 4'(2 * append_flight) <= 4'd6)
                          & ~chain_pending
                          & (state_queue_count <= 3'd2);
-    assign append        = append_ready & tg_col_valid;
-    assign row_last      = append & tg_col_last;
+    assign append        = append_ready & tgc_valid;
+    assign row_last      = append & tgc_last;
 
     always_comb begin
         info = a_rdata[15:4];
@@ -466,7 +473,7 @@ module fcd_peel_sched (
     assign cols_push_extra = cols_queue_push & cols_queue_two;
 
     always_ff @(posedge clk) begin
-        append_column[1] <= tg_col;
+        append_column[1] <= tgc_value;
         append_row[1]    <= build_row;
         for (int i = 2; i <= 3; i++) begin
             append_column[i] <= append_column[i-1];
@@ -481,7 +488,7 @@ module fcd_peel_sched (
             cols_queue[cols_queue_tail] <= cols_queue_extra;
         end
         if (append) begin
-            row_slot[build_slot] <= tg_col;
+            row_slot[build_slot] <= tgc_value;
         end
     end
 
@@ -498,7 +505,7 @@ module fcd_peel_sched (
                 row_word[9*i +: 9] = row_slot[i];
             end
         end
-        row_word[9*build_slot +: 9] = tg_col;
+        row_word[9*build_slot +: 9] = tgc_value;
     end
 
     assign state_queue_push = row_last;
@@ -876,10 +883,10 @@ module fcd_peel_sched (
         .tg_req_valid       (front_tg_req_valid),
         .tg_req_ready       (tg_req_ready),
         .tg_req_index       (front_tg_req_index),
-        .tg_col_valid       (tg_col_valid),
+        .tg_col_valid       (tgc_valid),
         .tg_col_ready       (front_tg_col_ready),
-        .tg_col             (tg_col),
-        .tg_col_last        (tg_col_last),
+        .tg_col             (tgc_value),
+        .tg_col_last        (tgc_last),
         .walk_push          (walk_push),
         .walk_column        (walk_column),
         .walk_row           (walk_row),
@@ -1621,7 +1628,7 @@ module fcd_peel_sched (
     end
 
     assign ax_issue_mask = service & ax_mask_busy & (ax_mask != 64'd0) & ax_room;
-    assign ax_issue_gen  = service & ax_gen_busy & ~ax_gen_request & tg_col_valid & ax_room;
+    assign ax_issue_gen  = service & ax_gen_busy & ~ax_gen_request & tgc_valid & ax_room;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1672,7 +1679,7 @@ module fcd_peel_sched (
             if (ax_gen_request & tg_req_ready) begin
                 ax_gen_request <= 1'b0;
             end
-            if (ax_issue_gen & tg_col_last) begin
+            if (ax_issue_gen & tgc_last) begin
                 ax_gen_busy <= 1'b0;
             end
             if (ax_back[2]) begin
@@ -1694,7 +1701,7 @@ module fcd_peel_sched (
         end else if (ax_issue_mask) begin
             ax_mask <= ax_mask_rest;
         end
-        ax_back_last[0] <= ax_issue_mask ? (ax_mask_rest == 64'd0) : tg_col_last;
+        ax_back_last[0] <= ax_issue_mask ? (ax_mask_rest == 64'd0) : tgc_last;
         ax_back_port[0] <= ax_issue_mask;
         for (int i = 1; i < 3; i++) begin
             ax_back_last[i] <= ax_back_last[i-1];
@@ -1714,6 +1721,41 @@ module fcd_peel_sched (
     // Tuple generator port
     // -------------------------------------------------------------------------
 
+    // The generator stalls its whole pipeline on tg_col_ready, so the port
+    // ready is a flop: a two-entry buffer takes every value offered while
+    // it announced room, and the consumers pop from the buffer.
+    logic [9:0] tgc_buffer [2];
+    logic [1:0] tgc_count;
+    logic       tgc_head;
+    logic       tgc_push;
+    logic       tgc_pop;
+    logic [1:0] tgc_count_next;
+
+    assign tgc_push       = tg_col_valid & tg_col_ready;
+    assign tgc_pop        = tgc_valid & tgc_ready;
+    assign tgc_count_next = tgc_count + 2'(tgc_push) - 2'(tgc_pop);
+    assign tgc_valid      = tgc_count != 2'd0;
+    assign tgc_value      = tgc_buffer[tgc_head][8:0];
+    assign tgc_last       = tgc_buffer[tgc_head][9];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tgc_count    <= 2'd0;
+            tgc_head     <= 1'b0;
+            tg_col_ready <= 1'b1;
+        end else begin
+            tgc_count    <= tgc_count_next;
+            tgc_head     <= tgc_head ^ tgc_pop;
+            tg_col_ready <= tgc_count_next != 2'd2;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (tgc_push) begin
+            tgc_buffer[tgc_head ^ tgc_count[0]] <= {tg_col_last, tg_col};
+        end
+    end
+
     // Requests of an abandoned block may still be in the generator when a
     // new block starts; their values are taken and dropped first.
     logic [4:0] tg_outstanding;
@@ -1726,7 +1768,7 @@ module fcd_peel_sched (
             tg_drain       <= 1'b0;
         end else begin
             tg_outstanding <= tg_outstanding + 5'(tg_req_valid & tg_req_ready ? 1 : 0)
-                            - 5'(tg_col_valid & tg_col_ready & tg_col_last ? 1 : 0);
+                            - 5'(tgc_valid & tgc_ready & tgc_last ? 1 : 0);
             if (clear) begin
                 tg_drain <= 1'b1;
             end else if (tg_outstanding == 5'd0) begin
@@ -1739,21 +1781,21 @@ module fcd_peel_sched (
         tg_req_valid = 1'b0;
         tg_req_kind  = 2'd0;
         tg_req_index = id_buffer[id_head];
-        tg_col_ready = 1'b0;
+        tgc_ready = 1'b0;
         if (tg_draining | (clear & (tg_outstanding != 5'd0))) begin
-            tg_col_ready = 1'b1;
+            tgc_ready = 1'b1;
         end else if (requesting) begin
             tg_req_valid = build_request;
-            tg_col_ready = append;
+            tgc_ready = append;
         end else if (dense_phase) begin
             tg_req_valid = front_tg_req_valid;
             tg_req_kind  = 2'd2;
             tg_req_index = front_tg_req_index;
-            tg_col_ready = front_tg_col_ready;
+            tgc_ready = front_tg_col_ready;
         end else if (service) begin
             tg_req_valid = ax_gen_request;
             tg_req_index = ax_gen_id;
-            tg_col_ready = ax_issue_gen;
+            tgc_ready = ax_issue_gen;
         end
     end
 
@@ -1926,7 +1968,7 @@ module fcd_peel_sched (
                 // Both ports never write one word in the same cycle.
                 if (append) begin
                     a_en_next   = 1'b1;
-                    a_addr_next = tg_col;
+                    a_addr_next = tgc_value;
                 end else if ((state_queue_count > 3'(state_queue_pop_b))
                              & ~(b_we_next & (b_addr_next == state_queue_row[state_queue_head + 2'(state_queue_pop_b)]))) begin
                     a_en_next         = 1'b1;
@@ -2012,7 +2054,7 @@ module fcd_peel_sched (
             SERVICE: begin
                 if (ax_issue_gen) begin
                     a_en_next   = 1'b1;
-                    a_addr_next = tg_col;
+                    a_addr_next = tgc_value;
                 end
                 if (ax_issue_mask) begin
                     b_en_next   = 1'b1;

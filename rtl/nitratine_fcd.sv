@@ -357,6 +357,7 @@ module nitratine_fcd #(
     fcd_tuple_gen u_tuple_gen (
         .clk          (clk_core),
         .rst_n        (rst_n),
+        .scan_mode    (scan_mode),
         .tg_req_valid (tg_req_valid),
         .tg_req_ready (tg_req_ready),
         .tg_req_kind  (tg_req_kind),

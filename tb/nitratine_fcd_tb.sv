@@ -1162,11 +1162,8 @@ module nitratine_fcd_tb;
   // Asserted at once, released on a falling clk_fab edge no earlier than
   // length, like every other fabric-side input.
   task automatic fab_reset(input real length);
-    real asserted;
-    asserted  = $realtime;
     rst_fab_n = 1'b0;
     #(length);
-    while ($realtime - asserted < length) #0.1;
     @(negedge clk_fab);
     rst_fab_n = 1'b1;
   endtask
@@ -1391,6 +1388,8 @@ module nitratine_fcd_tb;
 
   // Every error block is followed by a good one, after the flush.
   task automatic test_errors();
+    logic [31:0] status;
+
     foreach (error_cases[i]) begin
       random_traffic_settings();
       run_block(error_cases[i]);
@@ -1412,51 +1411,48 @@ module nitratine_fcd_tb;
 
     // Flushing with the DMA still running, a fabric reset that sets the
     // ERROR flag again from the level, then FLUSH_DONE
-    if (error_cases.size() > 0) begin
-      logic [31:0] status;
-      block_step(STEP_LOAD, error_cases[0]);
-      block_step(STEP_CONFIGURE, "");
-      block_step(STEP_START, "");
-      wait_irq(block_limit(), "error block");
-      read_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after an error");
-      clear_irq_status();
-      write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while flushing");
-      fab_reset(reset_min_ns);
-      settle();
-      read_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after a fabric reset with ERROR high");
-      clear_irq_status();
-      read_status(status);
-      if (!status[ST_ERROR] || !status[ST_FLUSHING] || status[ST_BUSY] || int'(status[11:8]) != exp_error)
-        fail($sformatf("STATUS 0x%08h after a fabric reset while flushing", status));
-      write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while flushing");
-      wait_ingress_done(block_limit() * 2, "flushing after an error");
-      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while flushing");
-      expect_status(1'b0, 1'b0, "after FLUSH_DONE");
-      read_expect(REG_STATUS, exp_error << 8, 32'h0000_0F00, "ERROR_CODE after FLUSH_DONE");
-      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while idle");
-      expect_status(1'b0, 1'b0, "after FLUSH_DONE while idle");
-      ingress_allowed = 1'b0;
-      egress_run      = 1'b0;
-      run_block(small_case);
+    block_step(STEP_LOAD, error_cases[0]);
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
+    wait_irq(block_limit(), "error block");
+    read_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after an error");
+    clear_irq_status();
+    write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while flushing");
+    fab_reset(reset_min_ns);
+    settle();
+    read_expect(REG_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after a fabric reset with ERROR high");
+    clear_irq_status();
+    read_status(status);
+    if (!status[ST_ERROR] || !status[ST_FLUSHING] || status[ST_BUSY] || int'(status[11:8]) != exp_error)
+      fail($sformatf("STATUS 0x%08h after a fabric reset while flushing", status));
+    write_expect(REG_CMD, CMD_START, RESP_ERROR, "START while flushing");
+    wait_ingress_done(block_limit() * 2, "flushing after an error");
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while flushing");
+    expect_status(1'b0, 1'b0, "after FLUSH_DONE");
+    read_expect(REG_STATUS, exp_error << 8, 32'h0000_0F00, "ERROR_CODE after FLUSH_DONE");
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while idle");
+    expect_status(1'b0, 1'b0, "after FLUSH_DONE while idle");
+    ingress_allowed = 1'b0;
+    egress_run      = 1'b0;
+    run_block(small_case);
 
-      // FLUSH_DONE while the DMA still sends: beats taken until the core
-      // leaves FLUSHING are discarded, and none is taken after the write
-      block_step(STEP_LOAD, "error_framing_early");
-      block_step(STEP_CONFIGURE, "");
-      block_step(STEP_START, "");
-      wait_irq(block_limit(), "error block");
-      clear_irq_status();
-      ingress_gap_pct = 50;
-      start_ingress(0, in_beats);
-      wait_core(random_range(4, 40));
-      write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while beats arrive");
-      ingress_allowed = 1'b0;
-      wait_core(50);
-      drop_ingress();
-      expect_status(1'b0, 1'b0, "after FLUSH_DONE while beats arrive");
-      egress_run = 1'b0;
-      run_block(small_case);
-    end
+    // FLUSH_DONE while the DMA still sends: beats taken until the core
+    // leaves FLUSHING are discarded, and none is taken after the write
+    block_step(STEP_LOAD, "error_framing_early");
+    block_step(STEP_CONFIGURE, "");
+    block_step(STEP_START, "");
+    wait_irq(block_limit(), "error block");
+    clear_irq_status();
+    ingress_gap_pct = 50;
+    start_ingress(0, in_beats);
+    wait_core(random_range(4, 40));
+    write_expect(REG_CMD, CMD_FLUSH_DONE, RESP_OKAY, "FLUSH_DONE while beats arrive");
+    ingress_allowed = 1'b0;
+    wait_core(50);
+    drop_ingress();
+    expect_status(1'b0, 1'b0, "after FLUSH_DONE while beats arrive");
+    egress_run = 1'b0;
+    run_block(small_case);
   endtask
 
   // ===========================================================================
@@ -2187,11 +2183,9 @@ module nitratine_fcd_tb;
       0: core_reset(reset_min_ns);
       1: fab_reset_min();
       default: begin
-        real asserted;
         egress_end      = egress_next;
         ingress_allowed = 1'b1;
         holdoff_check   = 1'b0;
-        asserted        = $realtime;
         rst_core_n      = 1'b0;
         rst_fab_n       = 1'b0;
         #(reset_min_ns);
@@ -2201,7 +2195,6 @@ module nitratine_fcd_tb;
           @(negedge clk_fab);
           rst_fab_n = 1'b1;
         end else if (kind == 3) begin
-          while ($realtime - asserted < reset_min_ns) #0.1;
           @(negedge clk_fab);
           rst_fab_n = 1'b1;
           #(random_fraction() * 3.0 * core_period);
