@@ -16,6 +16,7 @@
     "rtl/fcd_peel_ldpc.sv",
     "rtl/fcd_peel_writer.sv",
     "rtl/fcd_dense_solver.sv",
+    "rtl/fcd_peel_service.sv",
     "rtl/fcd_peel_sched.sv",
     "rtl/fcd_bank_slice.sv",
     "rtl/fcd_sym_engine.sv",

@@ -102,13 +102,12 @@ module fcd_ctrl #(
     typedef enum logic [3:0] {
         STATE_IDLE     = 4'd0,
         STATE_CHECK    = 4'd1,
-        STATE_ZERO     = 4'd2,
-        STATE_INGRESS  = 4'd3,
-        STATE_SCHEDULE = 4'd4,
-        STATE_REPLAY   = 4'd5,
-        STATE_REGEN    = 4'd6,
-        STATE_DRAIN    = 4'd7,
-        STATE_END      = 4'd8
+        STATE_INGRESS  = 4'd2,
+        STATE_SCHEDULE = 4'd3,
+        STATE_REPLAY   = 4'd4,
+        STATE_REGEN    = 4'd5,
+        STATE_DRAIN    = 4'd6,
+        STATE_END      = 4'd7
     } state_t;
 
     state_t      state;
@@ -131,6 +130,8 @@ module fcd_ctrl #(
     logic        scheduling;
     logic        schedule_ready;
     logic        schedule_answer;
+    logic        zero_seen;
+    logic        zeroed;
 
     logic        running;
     logic        id_mismatch;
@@ -216,6 +217,10 @@ module fcd_ctrl #(
     // sched_start, which restarts the scheduler.
     assign schedule_answer = scheduling & (sched_done | sched_error);
 
+    // Zeroing runs beside the ingress. A done pulse in the cycle of
+    // zero_start belongs to an earlier zeroing and is ignored.
+    assign zeroed = zero_seen | (zero_done & ~zero_start);
+
     assign running     = busy & (state != STATE_END);
     assign id_mismatch = (state == STATE_INGRESS) & pass_done & (pass_index != 7'd0)
                        & (id_crc != id_crc_reference);
@@ -251,6 +256,7 @@ module fcd_ctrl #(
             id_crc_reference <= 32'd0;
             scheduling       <= 1'b0;
             schedule_ready   <= 1'b0;
+            zero_seen        <= 1'b0;
             zero_start       <= 1'b0;
             pass_start       <= 1'b0;
             sched_start      <= 1'b0;
@@ -271,6 +277,9 @@ module fcd_ctrl #(
             end
             if (sched_done & scheduling) begin
                 schedule_ready <= 1'b1;
+            end
+            if (zero_done & ~zero_start) begin
+                zero_seen <= 1'b1;
             end
 
             // Commands that meet a block are refused
@@ -307,9 +316,12 @@ module fcd_ctrl #(
                             cmd_reply    <= 1'b1;
                             cmd_accepted <= config_ok;
                             if (config_ok) begin
-                                state           <= STATE_ZERO;
+                                state           <= STATE_INGRESS;
                                 busy            <= 1'b1;
                                 zero_start      <= 1'b1;
+                                zero_seen       <= 1'b0;
+                                pass_start      <= 1'b1;
+                                sched_start     <= 1'b1;
                                 pass_index      <= 7'd0;
                                 beats_left      <= cfg_sym_beats;
                                 constraint_rows <= 7'(s_rows) + 7'(h_rows);
@@ -320,28 +332,23 @@ module fcd_ctrl #(
                         end
                     end
 
-                    STATE_ZERO: begin
-                        if (zero_done) begin
-                            state       <= STATE_INGRESS;
-                            pass_start  <= 1'b1;
-                            sched_start <= (pass_index == 7'd0);
-                        end
-                    end
-
                     STATE_INGRESS: begin
                         if (pass_done) begin
                             if (pass_index == 7'd0) begin
                                 id_crc_reference <= id_crc;
-                                state            <= STATE_SCHEDULE;
-                            end else begin
+                            end
+                            if ((pass_index != 7'd0) & zeroed) begin
                                 state        <= STATE_REPLAY;
                                 replay_start <= 1'b1;
+                            end else begin
+                                state <= STATE_SCHEDULE;
                             end
                         end
                     end
 
+                    // Replay needs the schedule and the zeroed constraint rows
                     STATE_SCHEDULE: begin
-                        if (schedule_ready) begin
+                        if (schedule_ready & zeroed) begin
                             state        <= STATE_REPLAY;
                             replay_start <= 1'b1;
                         end
@@ -359,8 +366,10 @@ module fcd_ctrl #(
                             if (last_pass) begin
                                 state <= STATE_DRAIN;
                             end else begin
-                                state      <= STATE_ZERO;
+                                state      <= STATE_INGRESS;
                                 zero_start <= 1'b1;
+                                zero_seen  <= 1'b0;
+                                pass_start <= 1'b1;
                                 pass_index <= pass_index + 7'd1;
                                 beats_left <= beats_left - NUM_SLICES;
                             end

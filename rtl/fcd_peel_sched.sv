@@ -143,6 +143,7 @@ module fcd_peel_sched (
     logic        map_word_request;
     logic        map_done;
     logic [8:0]  front_pick_row_latched;
+    logic        service_row_take;
 
     // -------------------------------------------------------------------------
     // Adjacency and row-degree stores
@@ -1303,11 +1304,12 @@ module fcd_peel_sched (
     end
 
     // -------------------------------------------------------------------------
-    // Back substitution list reads
+    // Pivot order reads
     // -------------------------------------------------------------------------
 
     // Seven pivot rows per word; two words are buffered so that one pivot
-    // row (two ops) leaves in every cycle.
+    // row (two ops) leaves in every cycle. Once the schedule is complete the
+    // same list is read again as a ring for the address service.
     logic [62:0] subst_buffer [2];
     logic        subst_buffer_head;
     logic [1:0]  subst_buffer_count;
@@ -1316,14 +1318,21 @@ module fcd_peel_sched (
     logic [1:0]  subst_flight;
     logic        subst_pop;
     logic [5:0]  subst_words;
+    logic        order_ring;
+    logic        order_next;
+    logic        order_wrap;
+    logic        order_word_wrap;
 
-    assign subst_words  = 6'((order_count + 9'd6) / 9'd7);
-    assign subst_flight = 2'(subst_back[0]) + 2'(subst_back[1]) + 2'(subst_back[2]);
-    assign subst_read   = (phase == SUBST) & (subst_read_word != subst_words)
-                        & (3'(subst_buffer_count) + 3'(subst_flight) < 3'd2);
-    assign subst_arrive = subst_back[2];
-    assign subst_emit   = (phase == SUBST) & (subst_index != order_count) & (subst_buffer_count != 2'd0);
-    assign subst_pop    = subst_emit & ((subst_lane == 3'd6) | (subst_index + 9'd1 == order_count));
+    assign subst_flight    = 2'(subst_back[0]) + 2'(subst_back[1]) + 2'(subst_back[2]);
+    assign order_ring      = (phase == SERVICE) & (order_count != 9'd0);
+    assign subst_read      = (((phase == SUBST) & (subst_read_word != subst_words)) | order_ring)
+                           & (3'(subst_buffer_count) + 3'(subst_flight) < 3'd2);
+    assign subst_arrive    = subst_back[2];
+    assign subst_emit      = (phase == SUBST) & (subst_index != order_count) & (subst_buffer_count != 2'd0);
+    assign order_next      = subst_emit | service_row_take;
+    assign order_wrap      = order_ring & (subst_index + 9'd1 == order_count);
+    assign order_word_wrap = order_ring & (subst_read_word + 6'd1 == subst_words);
+    assign subst_pop       = order_next & ((subst_lane == 3'd6) | (subst_index + 9'd1 == order_count));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1349,22 +1358,31 @@ module fcd_peel_sched (
             subst_back[1] <= subst_back[0];
             subst_back[2] <= subst_back[1];
             if (subst_read) begin
-                subst_read_word <= subst_read_word + 6'd1;
+                subst_read_word <= order_word_wrap ? 6'd0 : subst_read_word + 6'd1;
             end
             subst_buffer_count <= subst_buffer_count + 2'(subst_arrive) - 2'(subst_pop);
             if (subst_pop) begin
                 subst_buffer_head <= ~subst_buffer_head;
                 subst_lane        <= 3'd0;
-            end else if (subst_emit) begin
+            end else if (order_next) begin
                 subst_lane <= subst_lane + 3'd1;
             end
-            if (subst_emit) begin
-                subst_index <= subst_index + 9'd1;
+            if (order_next) begin
+                subst_index <= order_wrap ? 9'd0 : subst_index + 9'd1;
+            end
+
+            // The ring starts over from the first word
+            if ((phase == MAP) & map_done) begin
+                subst_read_word <= 6'd0;
+                subst_index     <= 9'd0;
             end
         end
     end
 
+    // The word count is registered to keep the divider off the store port
+    // paths. The pivot order is complete long before the list is read.
     always_ff @(posedge clk) begin
+        subst_words <= 6'((order_count + 9'd6) / 9'd7);
         if (subst_arrive) begin
             subst_buffer[subst_buffer_head ^ subst_buffer_count[0]] <= cols_rdata[62:0];
         end
@@ -1586,136 +1604,41 @@ module fcd_peel_sched (
     // -------------------------------------------------------------------------
 
     logic        service;
-    logic        ax_mask_wait;
-    logic        ax_mask_busy;
-    logic [63:0] ax_mask;
-    logic        ax_gen_busy;
-    logic        ax_gen_request;
-    logic [15:0] ax_gen_id;
-    logic        ax_mask_read;
-    logic        ax_mask_back [3];
-    logic        ax_issue_mask;
-    logic        ax_issue_gen;
-    logic        ax_back       [3];
-    logic        ax_back_last  [3];
-    logic        ax_back_port  [3];
-    logic [8:0]  ax_fifo_addr  [4];
-    logic        ax_fifo_last  [4];
-    logic [1:0]  ax_fifo_head;
-    logic [1:0]  ax_fifo_tail;
-    logic [2:0]  ax_fifo_count;
-    logic [2:0]  ax_flight;
-    logic        ax_room;
-    logic        ax_accept;
-    logic [5:0]  ax_bit;
-    logic [63:0] ax_mask_rest;
+    logic        service_entry_read;
+    logic [5:0]  service_entry_index;
+    logic        service_tg_req_valid;
+    logic [15:0] service_tg_req_index;
+    logic        service_column_take;
 
-    assign service       = phase == SERVICE;
-    assign ax_flight     = 3'(ax_back[0]) + 3'(ax_back[1]) + 3'(ax_back[2]);
-    assign ax_room       = (ax_fifo_count + ax_flight) < 3'd4;
-    assign ax_req_ready  = service & ~ax_mask_busy & ~ax_mask_wait & ~ax_gen_busy & ~ax_gen_request;
-    assign ax_accept     = ax_req_valid & ax_req_ready;
-    assign ax_mask_read  = ax_accept & ~ax_req_kind;
+    assign service = phase == SERVICE;
 
-    always_comb begin
-        ax_bit = 6'd0;
-        for (int i = 63; i >= 0; i--) begin
-            if (ax_mask[i]) begin
-                ax_bit = 6'(i);
-            end
-        end
-        ax_mask_rest = ax_mask & (ax_mask - 64'd1);
-    end
-
-    assign ax_issue_mask = service & ax_mask_busy & (ax_mask != 64'd0) & ax_room;
-    assign ax_issue_gen  = service & ax_gen_busy & ~ax_gen_request & tgc_valid & ax_room;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ax_mask_wait   <= 1'b0;
-            ax_mask_busy   <= 1'b0;
-            ax_gen_busy    <= 1'b0;
-            ax_gen_request <= 1'b0;
-            ax_fifo_head   <= 2'd0;
-            ax_fifo_tail   <= 2'd0;
-            ax_fifo_count  <= 3'd0;
-            for (int i = 0; i < 3; i++) begin
-                ax_back[i]      <= 1'b0;
-                ax_mask_back[i] <= 1'b0;
-            end
-        end else if (clear) begin
-            ax_mask_wait   <= 1'b0;
-            ax_mask_busy   <= 1'b0;
-            ax_gen_busy    <= 1'b0;
-            ax_gen_request <= 1'b0;
-            ax_fifo_head   <= 2'd0;
-            ax_fifo_tail   <= 2'd0;
-            ax_fifo_count  <= 3'd0;
-            for (int i = 0; i < 3; i++) begin
-                ax_back[i]      <= 1'b0;
-                ax_mask_back[i] <= 1'b0;
-            end
-        end else begin
-            ax_mask_back[0] <= ax_mask_read;
-            ax_mask_back[1] <= ax_mask_back[0];
-            ax_mask_back[2] <= ax_mask_back[1];
-            ax_back[0]      <= ax_issue_mask | ax_issue_gen;
-            ax_back[1]      <= ax_back[0];
-            ax_back[2]      <= ax_back[1];
-            if (ax_mask_read) begin
-                ax_mask_wait <= 1'b1;
-            end
-            if (ax_mask_back[2]) begin
-                ax_mask_wait <= 1'b0;
-                ax_mask_busy <= 1'b1;
-            end
-            if (ax_issue_mask & (ax_mask_rest == 64'd0)) begin
-                ax_mask_busy <= 1'b0;
-            end
-            if (ax_accept & ax_req_kind) begin
-                ax_gen_request <= 1'b1;
-                ax_gen_busy    <= 1'b1;
-            end
-            if (ax_gen_request & tg_req_ready) begin
-                ax_gen_request <= 1'b0;
-            end
-            if (ax_issue_gen & tgc_last) begin
-                ax_gen_busy <= 1'b0;
-            end
-            if (ax_back[2]) begin
-                ax_fifo_tail <= ax_fifo_tail + 2'd1;
-            end
-            if (ax_addr_valid & ax_addr_ready) begin
-                ax_fifo_head <= ax_fifo_head + 2'd1;
-            end
-            ax_fifo_count <= ax_fifo_count + 3'(ax_back[2]) - 3'(ax_addr_valid & ax_addr_ready);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (ax_accept & ax_req_kind) begin
-            ax_gen_id <= ax_req_id;
-        end
-        if (ax_mask_back[2]) begin
-            ax_mask <= list_rdata;
-        end else if (ax_issue_mask) begin
-            ax_mask <= ax_mask_rest;
-        end
-        ax_back_last[0] <= ax_issue_mask ? (ax_mask_rest == 64'd0) : tgc_last;
-        ax_back_port[0] <= ax_issue_mask;
-        for (int i = 1; i < 3; i++) begin
-            ax_back_last[i] <= ax_back_last[i-1];
-            ax_back_port[i] <= ax_back_port[i-1];
-        end
-        if (ax_back[2]) begin
-            ax_fifo_addr[ax_fifo_tail] <= ax_back_port[2] ? b_rdata[15:7] : a_rdata[15:7];
-            ax_fifo_last[ax_fifo_tail] <= ax_back_last[2];
-        end
-    end
-
-    assign ax_addr_valid = ax_fifo_count != 3'd0;
-    assign ax_addr       = ax_fifo_addr[ax_fifo_head];
-    assign ax_addr_last  = ax_fifo_last[ax_fifo_head];
+    fcd_peel_service u_service (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .clear         (clear),
+        .enable        (service),
+        .row_valid     (order_ring & (subst_buffer_count != 2'd0)),
+        .row_take      (service_row_take),
+        .mask_rdata    (list_rdata),
+        .entry_read    (service_entry_read),
+        .entry_index   (service_entry_index),
+        .entry_rdata   (b_rdata[15:7]),
+        .tg_req_valid  (service_tg_req_valid),
+        .tg_req_ready  (tg_req_ready),
+        .tg_req_index  (service_tg_req_index),
+        .column_valid  (tgc_valid & ~tg_draining),
+        .column_take   (service_column_take),
+        .column_last   (tgc_last),
+        .map_rdata     (a_rdata[15:7]),
+        .ax_req_valid  (ax_req_valid),
+        .ax_req_ready  (ax_req_ready),
+        .ax_req_kind   (ax_req_kind),
+        .ax_req_id     (ax_req_id),
+        .ax_addr_valid (ax_addr_valid),
+        .ax_addr_ready (ax_addr_ready),
+        .ax_addr       (ax_addr),
+        .ax_addr_last  (ax_addr_last)
+    );
 
     // -------------------------------------------------------------------------
     // Tuple generator port
@@ -1793,9 +1716,9 @@ module fcd_peel_sched (
             tg_req_index = front_tg_req_index;
             tgc_ready = front_tg_col_ready;
         end else if (service) begin
-            tg_req_valid = ax_gen_request;
-            tg_req_index = ax_gen_id;
-            tgc_ready = ax_issue_gen;
+            tg_req_valid = service_tg_req_valid;
+            tg_req_index = service_tg_req_index;
+            tgc_ready = service_column_take;
         end
     end
 
@@ -1821,8 +1744,8 @@ module fcd_peel_sched (
             list_en_next   = front_list_req;
             list_we_next   = front_list_write;
         end else if (service) begin
-            list_en_next   = ax_mask_read;
-            list_addr_next = ax_req_row;
+            list_en_next   = service_row_take;
+            list_addr_next = subst_row;
         end
     end
 
@@ -1878,6 +1801,9 @@ module fcd_peel_sched (
         end else if ((phase == FINISH) | (phase == MAP)) begin
             cols_en_next   = map_word_request;
             cols_addr_next = {3'd0, map_read_word[5:0]};
+        end else if (service) begin
+            cols_en_next   = subst_read;
+            cols_addr_next = ORDER_BASE + 9'(subst_read_word);
         end
     end
 
@@ -2052,13 +1978,13 @@ module fcd_peel_sched (
                 end
             end
             SERVICE: begin
-                if (ax_issue_gen) begin
+                if (service_column_take) begin
                     a_en_next   = 1'b1;
                     a_addr_next = tgc_value;
                 end
-                if (ax_issue_mask) begin
+                if (service_entry_read) begin
                     b_en_next   = 1'b1;
-                    b_addr_next = ENTRY_BASE + 9'(ax_bit);
+                    b_addr_next = ENTRY_BASE + 9'(service_entry_index);
                 end
             end
             default: begin
