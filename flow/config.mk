@@ -72,6 +72,7 @@ export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_placement.tcl
 export MACRO_PLACE_HALO     = 20 20
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 
 export MIN_ROUTING_LAYER = Metal2

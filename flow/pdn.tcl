@@ -19,19 +19,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# TopMetal2 belongs to the chip, so the ring and the block pins are on
-# TopMetal1 alone.
+# TopMetal2 belongs to the chip, so the block pins are on TopMetal1. The
+# ring's upright sides are TopMetal1 and its level sides Metal5, since level
+# TopMetal1 sides would short the straps that cross the inner ring.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
+add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
 
-# Metal1 rails rise straight to the TopMetal1 straps. Metal5 straps over the
-# rows block those stacks wherever they run (PDN-0179), so Metal5 carries
-# supply only over the SRAMs.
+# Each Metal5 strap lies right over a rail of its own supply and is joined to
+# it along its length. The bottom rail is VSS, so VDD rails sit at odd
+# multiples of the row height: 41.58 um is row 11, and VSS follows three rows
+# up. A strap between rails would block the other supply's stacks to TopMetal1.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5    -width 1.60 -spacing 9.74 -pitch 75.6 -offset 41.58 \
+    -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 
+add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # -----------------------------------------------------------------------------
 # SRAM grids

@@ -292,6 +292,27 @@ def check_supplies(report, block):
     report.check("supply pins", supply_layers == {SUPPLY_PIN_LAYER},
                  f"block supply pins on {', '.join(sorted(supply_layers)) or 'nothing'}")
 
+    straps = {}
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        for swire in (net.getSWires() if net is not None else []):
+            for box in swire.getWires():
+                if not box.isVia():
+                    straps.setdefault((name, box.getTechLayer().getName()), []).append(box_um(block, box))
+    bare = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = box_um(block, inst.getBBox())
+        for name in ("VDD", "VSS"):
+            if not any(s[0] < box[2] and s[2] > box[0] and s[1] < box[3] and s[3] > box[1]
+                       for s in straps.get((name, "Metal5"), [])):
+                bare.append(f"{inst.getName()} has no {name} Metal5 stripe")
+    layers = sorted({layer for (name, layer) in straps})
+    report.check("power grid", not bare and {"Metal1", "Metal5", "TopMetal1"} <= set(layers),
+                 f"supply shapes on {', '.join(layers)}" + (f"; {'; '.join(bare[:4])}" if bare else
+                                                            ", Metal5 stripes across every SRAM"))
+
 
 def box_layer(box):
     if box.isVia():
