@@ -144,6 +144,23 @@ module fcd_cdc (
     assign core_in_reset = ~(core_reset_n_sync & core_reset_n_delay);
 
     // -------------------------------------------------------------------------
+    // Fabric side: reset seen by the core
+    // -------------------------------------------------------------------------
+
+    // The core samples this flop and not the port, so the crossing starts at
+    // a clk_fab register instead of behind the bus reset's input delay and
+    // its buffer tree. The assertion still reaches the core at once.
+    logic fab_reset_n;
+
+    always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+        if (!rst_fab_n) begin
+            fab_reset_n <= 1'b0;
+        end else begin
+            fab_reset_n <= 1'b1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Fabric side: command request
     // -------------------------------------------------------------------------
 
@@ -269,7 +286,7 @@ module fcd_cdc (
     fcd_sync u_fab_reset_sync (
         .clk      (clk_core),
         .rst_n    (rst_core_n),
-        .data_in  (rst_fab_n),
+        .data_in  (fab_reset_n),
         .data_out (fab_reset_n_sync)
     );
 

@@ -423,6 +423,8 @@ module fcd_ctrl #(
     // The results cross to the fabric without reset, so that a core reset
     // cannot change them under a capture. They are cleared in the first
     // cycle after the reset instead, while the fabric still sees the reset.
+    // The cycle count carries between two 16-bit halves to keep its adder
+    // within the cycle.
     always_ff @(posedge results_clk) begin
         if (results_clear) begin
             error_code         <= 4'd0;
@@ -436,8 +438,11 @@ module fcd_ctrl #(
             result_op_trace    <= 32'd0;
             block_cycles       <= 32'd0;
         end else begin
-            if (busy & (block_cycles != 32'hFFFF_FFFF)) begin
-                block_cycles <= block_cycles + 32'd1;
+            if (busy & ~(&block_cycles)) begin
+                block_cycles[15:0] <= block_cycles[15:0] + 16'd1;
+                if (&block_cycles[15:0]) begin
+                    block_cycles[31:16] <= block_cycles[31:16] + 16'd1;
+                end
             end
             if (failure) begin
                 error_code <= failure_code;

@@ -1,5 +1,5 @@
 // =============================================================================
-// fcd_egress.sv    Egress stream port with skid register
+// fcd_egress.sv    Egress stream port with two-entry output buffer
 // =============================================================================
 
 module fcd_egress (
@@ -23,60 +23,68 @@ module fcd_egress (
 );
 
     // -------------------------------------------------------------------------
-    // Output and skid registers
+    // Output buffer
     // -------------------------------------------------------------------------
 
-    // eg_ready comes from the skid register alone, so m_axis_tready only
-    // steers register loads and never reaches the engine in the same cycle.
-    logic        skid_valid;
-    logic [63:0] skid_data;
-    logic [15:0] skid_id;
-    logic        skid_last;
-    logic        accept;
-    logic        output_free;
+    // The port reads one of two entries through a mux. m_axis_tready only
+    // moves the read pointer and clears the entry that was sent, so it loads
+    // three flops and never steers the data registers.
+    logic [63:0] entry_data [2];
+    logic [15:0] entry_id   [2];
+    logic [1:0]  entry_last;
+    logic [1:0]  entry_valid;
+    logic        write_pointer;
+    logic        read_pointer;
+    logic        push;
+    logic        pop;
 
-    assign eg_ready    = ~skid_valid;
-    assign accept      = eg_valid & eg_ready;
-    assign output_free = ~m_axis_tvalid | m_axis_tready;
+    assign eg_ready = ~entry_valid[write_pointer];
+    assign push     = eg_valid & eg_ready;
+    assign pop      = m_axis_tvalid & m_axis_tready;
 
     always_ff @(posedge clk) begin
-        if (output_free & skid_valid) begin
-            m_axis_tdata <= skid_data;
-            m_axis_tuser <= skid_id;
-        end else if (output_free & accept) begin
-            m_axis_tdata <= eg_data;
-            m_axis_tuser <= eg_id;
-        end
-
-        if (accept & ~output_free) begin
-            skid_data <= eg_data;
-            skid_id   <= eg_id;
+        for (int i = 0; i < 2; i++) begin
+            if (push & (write_pointer == 1'(i))) begin
+                entry_data[i] <= eg_data;
+                entry_id[i]   <= eg_id;
+            end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            m_axis_tvalid <= 1'b0;
-            m_axis_tlast  <= 1'b0;
-            skid_valid    <= 1'b0;
-            skid_last     <= 1'b0;
+            entry_valid   <= '0;
+            entry_last    <= '0;
+            write_pointer <= 1'b0;
+            read_pointer  <= 1'b0;
         end else begin
-            if (output_free) begin
-                m_axis_tvalid <= skid_valid | accept;
-                if (skid_valid) begin
-                    m_axis_tlast <= skid_last;
-                end else if (accept) begin
-                    m_axis_tlast <= eg_last;
+            for (int i = 0; i < 2; i++) begin
+                if (push & (write_pointer == 1'(i))) begin
+                    entry_valid[i] <= 1'b1;
+                    entry_last[i]  <= eg_last;
+                end else if (pop & (read_pointer == 1'(i))) begin
+                    entry_valid[i] <= 1'b0;
                 end
-                skid_valid <= 1'b0;
-            end else if (accept) begin
-                skid_valid <= 1'b1;
-                skid_last  <= eg_last;
+            end
+
+            if (push) begin
+                write_pointer <= ~write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= ~read_pointer;
             end
         end
     end
 
-    assign m_axis_tkeep = 8'hFF;
-    assign egress_idle  = ~m_axis_tvalid & ~skid_valid;
+    // -------------------------------------------------------------------------
+    // Port
+    // -------------------------------------------------------------------------
+
+    assign m_axis_tvalid = entry_valid[read_pointer];
+    assign m_axis_tdata  = entry_data[read_pointer];
+    assign m_axis_tuser  = entry_id[read_pointer];
+    assign m_axis_tlast  = entry_last[read_pointer];
+    assign m_axis_tkeep  = 8'hFF;
+    assign egress_idle   = ~(|entry_valid);
 
 endmodule

@@ -34,6 +34,8 @@ module fcd_ingress (
     output logic [63:0] in_wr_data
 );
 
+    localparam int DEPTH = 3;
+
     function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [15:0] data);
         logic [31:0] value;
         value = crc ^ {16'd0, data};
@@ -47,67 +49,102 @@ module fcd_ingress (
     // Port registers
     // -------------------------------------------------------------------------
 
-    // Two entries behind a registered tready, so a beat sent in the cycle
-    // that tready falls still has a place.
-    logic [63:0] entry_data [2];
-    logic [7:0]  entry_keep [2];
-    logic [15:0] entry_user [2];
-    logic [1:0]  entry_last;
-    logic [1:0]  entry_valid;
+    // The stream inputs go straight into flops without an enable, so only
+    // port_valid, open and ready see s_axis_tvalid at the west edge.
+    logic [63:0] keep_mask;
+    logic [63:0] port_data;
+    logic [15:0] port_user;
+    logic        port_last;
+    logic        port_valid;
     logic        ready;
     logic        accept;
-    logic        pop;
-    logic        shift;
-    logic        load_first;
-    logic        load_second;
-    logic        second_next;
-    logic        open;
-    logic        open_next;
 
     assign accept        = s_axis_tvalid & ready;
     assign s_axis_tready = ready;
-    assign shift         = pop & entry_valid[1];
-    assign load_first    = accept & (pop | ~entry_valid[0]);
-    assign load_second   = accept & (entry_valid[1] | (entry_valid[0] & ~pop));
-    assign second_next   = load_second | (entry_valid[1] & ~pop);
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            keep_mask[8*i +: 8] = {8{s_axis_tkeep[i]}};
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (shift) begin
-            entry_data[0] <= entry_data[1];
-            entry_keep[0] <= entry_keep[1];
-            entry_user[0] <= entry_user[1];
-        end else if (load_first) begin
-            entry_data[0] <= s_axis_tdata;
-            entry_keep[0] <= s_axis_tkeep;
-            entry_user[0] <= s_axis_tuser;
-        end
+        port_data <= s_axis_tdata & keep_mask;
+        port_user <= s_axis_tuser;
+        port_last <= s_axis_tlast;
+    end
 
-        if (load_second) begin
-            entry_data[1] <= s_axis_tdata;
-            entry_keep[1] <= s_axis_tkeep;
-            entry_user[1] <= s_axis_tuser;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= accept;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Beat buffer
+    // -------------------------------------------------------------------------
+
+    // Entry 0 is the head. ready is registered and the port stage adds a
+    // cycle, so ready falls while two beats can still arrive, which sets
+    // the depth to three.
+    logic [63:0]      entry_data [DEPTH];
+    logic [15:0]      entry_user [DEPTH];
+    logic             entry_last [DEPTH];
+    logic [DEPTH-1:0] entry_valid;
+    logic [DEPTH:0]   valid_above;
+    logic [DEPTH-1:0] shifted_valid;
+    logic [DEPTH:0]   shifted_below;
+    logic [DEPTH-1:0] load;
+    logic [DEPTH-1:0] valid_next;
+    logic             pop;
+    logic             room;
+    logic             open;
+    logic             open_next;
+
+    assign valid_above   = {1'b0, entry_valid};
+    assign shifted_valid = pop ? valid_above[DEPTH:1] : entry_valid;
+    assign shifted_below = {shifted_valid, 1'b1};
+    assign load          = {DEPTH{port_valid}} & ~shifted_valid & shifted_below[DEPTH-1:0];
+    assign valid_next    = shifted_valid | load;
+
+    // Room for every beat that may still come if ready stays high one more cycle
+    assign room = ready ? ~valid_next[DEPTH-2] : ~valid_next[DEPTH-1];
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        if (i < DEPTH - 1) begin : g_inner
+            always_ff @(posedge clk) begin
+                if (load[i]) begin
+                    entry_data[i] <= port_data;
+                    entry_user[i] <= port_user;
+                    entry_last[i] <= port_last;
+                end else if (pop) begin
+                    entry_data[i] <= entry_data[i+1];
+                    entry_user[i] <= entry_user[i+1];
+                    entry_last[i] <= entry_last[i+1];
+                end
+            end
+        end else begin : g_tail
+            always_ff @(posedge clk) begin
+                if (load[i]) begin
+                    entry_data[i] <= port_data;
+                    entry_user[i] <= port_user;
+                    entry_last[i] <= port_last;
+                end
+            end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= '0;
-            entry_last  <= '0;
+            open        <= 1'b0;
             ready       <= 1'b0;
         end else begin
-            if (shift) begin
-                entry_last[0] <= entry_last[1];
-            end else if (load_first) begin
-                entry_last[0] <= s_axis_tlast;
-            end
-            if (load_second) begin
-                entry_last[1] <= s_axis_tlast;
-            end
-
-            entry_valid[0] <= accept | entry_valid[1] | (entry_valid[0] & ~pop);
-            entry_valid[1] <= second_next;
-
-            ready <= flush | (open_next & ~second_next);
+            entry_valid <= valid_next;
+            open        <= open_next;
+            ready       <= flush | (open_next & room);
         end
     end
 
@@ -128,16 +165,18 @@ module fcd_ingress (
     logic        expected_last;
     logic        framing_bad;
     logic        tap_stall;
+    logic        tap_full;
     logic [15:0] symbol_id;
 
     assign first_beat    = (beat == 4'd0);
     assign expected_last = (beat == beat_last) & (symbol == symbol_last);
     assign framing_bad   = entry_last[0] ^ expected_last;
     assign symbol_id     = take_tuser ? entry_user[0] : {6'd0, symbol};
-    assign tap_stall     = pass_zero & first_beat & id_valid & ~id_ready;
+    assign tap_stall     = pass_zero & first_beat & tap_full;
 
     // Beats are dropped whenever no pass is running, which also clears
-    // leftovers from a flush or a failed pass.
+    // leftovers from a flush or a failed pass. The tlast of a pass closes
+    // the port as it is accepted, so no beat of the next pass gets in.
     assign advance = entry_valid[0] & active & ~tap_stall;
     assign pop     = entry_valid[0] & (~active | ~tap_stall);
 
@@ -145,17 +184,13 @@ module fcd_ingress (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            open   <= 1'b0;
             active <= 1'b0;
-        end else begin
-            open <= open_next;
-            if (flush) begin
-                active <= 1'b0;
-            end else if (pass_start) begin
-                active <= 1'b1;
-            end else if (advance & (expected_last | framing_bad)) begin
-                active <= 1'b0;
-            end
+        end else if (flush) begin
+            active <= 1'b0;
+        end else if (pass_start) begin
+            active <= 1'b1;
+        end else if (advance & (expected_last | framing_bad)) begin
+            active <= 1'b0;
         end
     end
 
@@ -191,19 +226,51 @@ module fcd_ingress (
     // Symbol ID tap
     // -------------------------------------------------------------------------
 
+    // Two IDs wait for the scheduler, so id_ready only moves the read
+    // pointer and clears an entry. A pass start drops IDs that a failed
+    // block left, so that a restarted scheduler never sees them.
+    logic [15:0] tap_id [2];
+    logic [1:0]  tap_valid;
+    logic        tap_write;
+    logic        tap_read;
+    logic        tap_push;
+    logic        tap_pop;
     logic [31:0] crc;
+
+    assign tap_push = advance & first_beat & pass_zero;
+    assign tap_pop  = id_valid & id_ready;
+    assign tap_full = tap_valid[tap_write];
+    assign id_valid = tap_valid[tap_read];
+    assign id_value = tap_id[tap_read];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            id_valid <= 1'b0;
-            id_value <= '0;
-            crc      <= '1;
+            tap_id    <= '{default: '0};
+            tap_valid <= '0;
+            tap_write <= 1'b0;
+            tap_read  <= 1'b0;
+            crc       <= '1;
         end else begin
-            if (advance & first_beat & pass_zero) begin
-                id_valid <= 1'b1;
-                id_value <= symbol_id;
-            end else if (id_ready) begin
-                id_valid <= 1'b0;
+            for (int i = 0; i < 2; i++) begin
+                if (pass_start) begin
+                    tap_valid[i] <= 1'b0;
+                end else if (tap_push & (tap_write == 1'(i))) begin
+                    tap_id[i]    <= symbol_id;
+                    tap_valid[i] <= 1'b1;
+                end else if (tap_pop & (tap_read == 1'(i))) begin
+                    tap_valid[i] <= 1'b0;
+                end
+            end
+            if (pass_start) begin
+                tap_write <= 1'b0;
+                tap_read  <= 1'b0;
+            end else begin
+                if (tap_push) begin
+                    tap_write <= ~tap_write;
+                end
+                if (tap_pop) begin
+                    tap_read <= ~tap_read;
+                end
             end
 
             if (pass_start) begin
@@ -220,18 +287,11 @@ module fcd_ingress (
     // Pipeline east
     // -------------------------------------------------------------------------
 
-    logic [63:0] keep_mask;
     logic        stage1_valid;
     logic        stage1_done;
     logic [3:0]  stage1_slice;
     logic [8:0]  stage1_row;
     logic [63:0] stage1_data;
-
-    always_comb begin
-        for (int i = 0; i < 8; i++) begin
-            keep_mask[8*i +: 8] = {8{entry_keep[0][i]}};
-        end
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -253,7 +313,7 @@ module fcd_ingress (
         if (advance) begin
             stage1_slice <= beat;
             stage1_row   <= row;
-            stage1_data  <= entry_data[0] & keep_mask;
+            stage1_data  <= entry_data[0];
         end
         if (stage1_valid) begin
             in_wr_slice <= stage1_slice;

@@ -245,7 +245,7 @@ module fcd_sym_engine #(
     logic       extract;
     logic [8:0] last_start_row;
     logic       ax_req_free;
-    logic [2:0] queue_count;
+    logic       queue_full;
 
     assign op_code     = head_word[10 * op_index +: 10];
     assign op_start    = op_code[9] & (op_code[8:0] != ESCAPE);
@@ -255,7 +255,7 @@ module fcd_sym_engine #(
 
     // A MASK leaves for the queue only with its expansion request, so the
     // scheduler can look the mask up while the ops ahead of it issue.
-    assign extract  = extract_on & (word_count != 2'd0) & (queue_count != 3'd4) & (~op_mask | ax_req_free);
+    assign extract  = extract_on & (word_count != 2'd0) & ~queue_full & (~op_mask | ax_req_free);
     assign word_pop = extract & (op_end | (op_index == 3'd5));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -290,12 +290,17 @@ module fcd_sym_engine #(
     // Operation queue
     // -------------------------------------------------------------------------
 
+    // Entry 0 is the head, so the issue logic starts from flops and not
+    // from a read mux.
     logic [8:0] queue_addr  [4];
-    logic [3:0] queue_start;
-    logic [3:0] queue_mask;
-    logic [3:0] queue_end;
-    logic [1:0] queue_read;
-    logic [1:0] queue_write;
+    logic       queue_start [4];
+    logic       queue_mask  [4];
+    logic       queue_end   [4];
+    logic [3:0] queue_valid;
+    logic [4:0] queue_above;
+    logic [3:0] queue_shifted;
+    logic [4:0] queue_below;
+    logic [3:0] queue_load;
     logic       queue_pop;
     logic       head_valid;
     logic [8:0] head_addr;
@@ -303,41 +308,71 @@ module fcd_sym_engine #(
     logic       head_mask;
     logic       head_end;
 
-    assign head_valid = (queue_count != 3'd0);
-    assign head_addr  = queue_addr[queue_read];
-    assign head_start = queue_start[queue_read];
-    assign head_mask  = queue_mask[queue_read];
-    assign head_end   = queue_end[queue_read];
+    assign queue_full    = queue_valid[3];
+    assign queue_above   = {1'b0, queue_valid};
+    assign queue_shifted = queue_pop ? queue_above[4:1] : queue_valid;
+    assign queue_below   = {queue_shifted, 1'b1};
+    assign queue_load    = {4{extract}} & ~queue_shifted & queue_below[3:0];
 
-    always_ff @(posedge clk) begin
-        if (extract) begin
-            queue_addr[queue_write] <= op_code[8:0];
+    assign head_valid = queue_valid[0];
+    assign head_addr  = queue_addr[0];
+    assign head_start = queue_start[0];
+    assign head_mask  = queue_mask[0];
+    assign head_end   = queue_end[0];
+
+    for (genvar i = 0; i < 4; i++) begin : g_queue
+        if (i < 3) begin : g_inner
+            always_ff @(posedge clk) begin
+                if (queue_load[i]) begin
+                    queue_addr[i] <= op_code[8:0];
+                end else if (queue_pop) begin
+                    queue_addr[i] <= queue_addr[i+1];
+                end
+            end
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue_start[i] <= 1'b0;
+                    queue_mask[i]  <= 1'b0;
+                    queue_end[i]   <= 1'b0;
+                end else if (queue_load[i]) begin
+                    queue_start[i] <= op_start;
+                    queue_mask[i]  <= op_mask;
+                    queue_end[i]   <= op_end;
+                end else if (queue_pop) begin
+                    queue_start[i] <= queue_start[i+1];
+                    queue_mask[i]  <= queue_mask[i+1];
+                    queue_end[i]   <= queue_end[i+1];
+                end
+            end
+        end else begin : g_tail
+            always_ff @(posedge clk) begin
+                if (queue_load[i]) begin
+                    queue_addr[i] <= op_code[8:0];
+                end
+            end
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue_start[i] <= 1'b0;
+                    queue_mask[i]  <= 1'b0;
+                    queue_end[i]   <= 1'b0;
+                end else if (queue_load[i]) begin
+                    queue_start[i] <= op_start;
+                    queue_mask[i]  <= op_mask;
+                    queue_end[i]   <= op_end;
+                end
+            end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_start <= '0;
-            queue_mask  <= '0;
-            queue_end   <= '0;
-            queue_count <= '0;
-            queue_read  <= '0;
-            queue_write <= '0;
+            queue_valid <= '0;
         end else if (replay_start) begin
-            queue_count <= '0;
-            queue_read  <= '0;
-            queue_write <= '0;
+            queue_valid <= '0;
         end else begin
-            if (extract) begin
-                queue_start[queue_write] <= op_start;
-                queue_mask[queue_write]  <= op_mask;
-                queue_end[queue_write]   <= op_end;
-                queue_write              <= queue_write + 2'd1;
-            end
-            if (queue_pop) begin
-                queue_read <= queue_read + 2'd1;
-            end
-            queue_count <= queue_count + 3'(extract) - 3'(queue_pop);
+            queue_valid <= queue_shifted | queue_load;
         end
     end
 
@@ -346,43 +381,43 @@ module fcd_sym_engine #(
     // -------------------------------------------------------------------------
 
     logic [8:0] stream_addr [2];
-    logic [1:0] stream_last;
-    logic [1:0] stream_count;
-    logic       stream_read;
-    logic       stream_write;
+    logic       stream_last [2];
+    logic [1:0] stream_occupied;
+    logic [1:0] stream_shifted;
+    logic [1:0] stream_load;
     logic       stream_push;
     logic       stream_pop;
     logic       stream_valid;
     logic [8:0] stream_head;
     logic       stream_head_last;
 
-    assign ax_addr_ready    = (stream_count != 2'd2);
+    assign ax_addr_ready    = ~stream_occupied[1];
     assign stream_push      = ax_addr_valid & ax_addr_ready;
-    assign stream_valid     = (stream_count != 2'd0);
-    assign stream_head      = stream_addr[stream_read];
-    assign stream_head_last = stream_last[stream_read];
+    assign stream_valid     = stream_occupied[0];
+    assign stream_head      = stream_addr[0];
+    assign stream_head_last = stream_last[0];
+    assign stream_shifted   = stream_pop ? {1'b0, stream_occupied[1]} : stream_occupied;
+    assign stream_load      = {2{stream_push}} & ~stream_shifted & {stream_shifted[0], 1'b1};
 
     always_ff @(posedge clk) begin
-        if (stream_push) begin
-            stream_addr[stream_write] <= ax_addr;
+        if (stream_load[0]) begin
+            stream_addr[0] <= ax_addr;
+            stream_last[0] <= ax_addr_last;
+        end else if (stream_pop) begin
+            stream_addr[0] <= stream_addr[1];
+            stream_last[0] <= stream_last[1];
+        end
+        if (stream_load[1]) begin
+            stream_addr[1] <= ax_addr;
+            stream_last[1] <= ax_addr_last;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stream_last  <= '0;
-            stream_count <= '0;
-            stream_read  <= 1'b0;
-            stream_write <= 1'b0;
+            stream_occupied <= '0;
         end else begin
-            if (stream_push) begin
-                stream_last[stream_write] <= ax_addr_last;
-                stream_write              <= ~stream_write;
-            end
-            if (stream_pop) begin
-                stream_read <= ~stream_read;
-            end
-            stream_count <= stream_count + 2'(stream_push) - 2'(stream_pop);
+            stream_occupied <= stream_shifted | stream_load;
         end
     end
 
@@ -523,16 +558,21 @@ module fcd_sym_engine #(
 
     assign regen_go = regen_on & stream_pop;
 
-    // Forward selects
+    // Forward selects. Both address sources are compared in parallel and
+    // the source select comes last, which keeps it off the compare path.
+    logic use_stream;
     logic own_match;
     logic recent_match [2];
 
+    assign use_stream = regen_on | (replay_on & head_valid & head_mask);
+
     // A START that reopens the run it closes takes the accumulator itself
-    assign own_match = replay_on & issue_load & open_valid & (issue_addr == open_target);
+    assign own_match = replay_on & head_valid & head_start & open_valid & (head_addr == open_target);
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
-            recent_match[i] = recent_store[i] & (issue_addr == recent_row[i]);
+            recent_match[i] = recent_store[i] & (use_stream ? (stream_head == recent_row[i])
+                                                            : (head_addr == recent_row[i]));
         end
     end
 
