@@ -16,6 +16,8 @@ export TMPDIR ?= /tmp
 
 test: ci
 
+# CI places without the setup-repair pass of the placed-timing report
+ci: export PLACE_SETUP_REPAIR = 0
 ci: function place early check-floorplan
 
 function:

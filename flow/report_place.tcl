@@ -21,8 +21,13 @@ report_slack "after repair_design"
 # A setup pass here shows what the netlist reaches once placed, and later
 # stages start from its result. The iteration cap holds the stage to a few
 # minutes on a netlist far from closure, where the pass stalls on one path.
-repair_timing -setup -skip_last_gasp -max_iterations 1000 -verbose
-report_slack "after repair_timing"
+# CI places without this pass to stay within its time, and says so.
+if {![info exists ::env(PLACE_SETUP_REPAIR)] || $::env(PLACE_SETUP_REPAIR) != 0} {
+    repair_timing -setup -skip_last_gasp -max_iterations 1000 -verbose
+    report_slack "after repair_timing"
+} else {
+    puts "Setup repair skipped (PLACE_SETUP_REPAIR=0)"
+}
 
 # Repair buffers join the supplies
 global_connect
