@@ -1,0 +1,26 @@
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Every run that decided something is listed below, failed ones too. Stage is
+the last flow stage reached. Timing is at the slow corner in the ``func`` mode,
+with estimated parasitics after placement, scan flops, clock gates, 5% OCV and
+the stated uncertainty. Hold, overflow and DRC are given once a run reaches the
+stage that measures them. Area is the standard-cell area reported by the
+placer, macros excluded.
+
+=========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
+Run                        Commit     Stage           WNS (ns)   TNS (ns)  Hold    Overflow  DRC    Cells       Record
+=========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
+bench-2330                 96ca67f    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         decode_cycles 85,915 (bench-throughput)
+place-0010                 65add18+   3_4 placed      -6.189     -7,417    n/a     n/a       n/a    63,487      place-first
+place-0150                 dd619ab+   3_4 placed      -3.233     -1,618    n/a     n/a       n/a    65,470      place-first
+bench-0145                 dd619ab    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         decode_cycles 54,818 (bench-throughput)
+=========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
+
+A plus sign after a commit means that the run read RTL with edits that were
+committed later, in the next commit. The records are in this folder under the
+name given in the last column.
