@@ -350,10 +350,13 @@ Banks  Passes  Pass 0 schedule  Replay/pass  Regen/pass  Later ingress  Total
 =====  ======  ===============  ===========  ==========  =============  =======
 
 At 8 banks the pass 0 schedule takes 7,234 of its 8,000 cycles (build 2,516,
-peeling 3,640, dense solve 1,078), and replay with regeneration takes 4,734 of
-5,300 cycles a pass. Over 1,000 throughput blocks every block with up to 17
-inactivated columns met 60,000 cycles, and the only block over it had 18. The
-target is therefore stated for at most 17 inactivated columns.
+peeling 3,640, dense solve 1,078), and replay with regeneration takes 4,734
+cycles a pass, within the share that the specification derives in its cycle
+budget. The bench measured 54,825 cycles for this block, which the
+specification gives in the same section. Over 1,000 throughput blocks every
+block with up to 17 inactivated columns met 60,000 cycles, and the only block
+over it had 18. The target is therefore stated for at most 17 inactivated
+columns.
 
 6 Survey
 ========
@@ -397,8 +400,11 @@ of 7.1 and a maximum of 77.
 
 At the highest overhead (K = 320, N = 469, 1,000 blocks) the row lists hold at
 most 2,546 edges of 3,584, and one column lies in at most 17 rows. A column
-list that starts every column on a new 7-entry word needs up to 512 words, so
-the column lists are packed.
+list that starts every column on a new 7-entry word needs up to 512 words. In
+the RTL each column starts its own word of six rows and a link, and further
+words come from words L to 459. ID sets biased to high degrees can therefore
+overflow the column lists at this N, as the specification gives for
+ADJ_OVERFLOW in its Error statuses section.
 
 Blocks that peel to exactly 64 inactivated columns were made from repair IDs
 biased to degrees 5 to 7 (158 of 4,000 seeds). Each has 80 REMAINING rows. The
@@ -461,3 +467,4 @@ Every decode case is checked by the generator against the source symbols it
 encoded. Received rows always lie above the constraint rows, so every decode
 case also covers the column map. SCHED_OVERFLOW has no case, because no block
 that stays within 64 inactivated columns was found to exceed 5,087 operations.
+ADJ_OVERFLOW has no case either.

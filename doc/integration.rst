@@ -7,12 +7,13 @@ Nitratine-FCD Chip Integration Notes
 
 Nitratine-FCD is the fountain codec of the terminal. It is delivered as one
 hard block, ``nitratine_fcd``, with 14 SRAM macros inside. Its core is a 3:2
-rectangle of about 2,603 by 1,736 um, an estimate that the first synthesis
-replaces. The repository's Makefile builds the hand-off views: GDS, LEF,
-Liberty, netlist, SPEF and SDC, one SDC for each mode (``func`` and
-``shift``). The ports, registers and stream formats are specified in the
-interface chapter, and the derivations of the figures below in the
-specification.
+rectangle of 2,868.96 by 1,912.68 um and its die 2,904.48 by 1,950.48 um in
+run place-0150, and the outline follows the synthesized area. The hand-off
+views are GDS, LEF, Liberty, netlist, SPEF and one SDC for each mode
+(``func`` and ``shift``). So far the flow runs through global placement, and
+only the two SDC files exist. The ports, registers and stream formats are
+specified in the interface chapter, and the derivations of the figures below
+in the specification.
 
 2 Ports and edges
 =================
@@ -21,16 +22,18 @@ Each interface sits on its own edge, so the block is placed with its west edge
 toward the block-buffer DMA and its north edge toward the fabric. The edges
 and budgets are given in the next table.
 
-==================================  ==========================  ==========  ==================
-Interface                           Edge                        Clock       External delay
-==================================  ==========================  ==========  ==================
-Ingress AXI4-Stream                 west, middle third          clk_core    3.4 ns
-Egress AXI4-Stream                  east, lower half            clk_core    4.2 ns
-AHB-Lite, ``irq``, ``rst_fab_n``    north, middle half          clk_fab     6.0 ns
-``clk_fab``                         north, middle half
-``clk_core``, ``rst_core_n``        south, at the west corner
-Scan                                south, west part            both        25% of the period
-==================================  ==========================  ==========  ==================
+==================================  ===============================  ==========  ==================
+Interface                           Edge                             Clock       External delay
+==================================  ===============================  ==========  ==================
+Ingress AXI4-Stream                 west, 300 um centred on the      clk_core    3.4 ns
+                                    middle
+Egress AXI4-Stream                  east, lower part                 clk_core    4.2 ns
+AHB-Lite, ``irq``, ``rst_fab_n``    north, west of centre            clk_fab     6.0 ns
+``clk_fab``                         north, west of centre
+``clk_core``, ``rst_core_n``        south, 20 to 60 um from the
+                                    west corner
+Scan                                south, west part                 both        25% of the period
+==================================  ===============================  ==========  ==================
 
 The budgets are counted from the mean clock arrival at the block's port
 registers. The chip must deliver its stream and AHB signals within them,
@@ -44,8 +47,8 @@ load.
 
 ``clk_core`` runs at 118 MHz and must come from the chip's clock pad into the
 pin at the block's southwest corner, beside the pad. The block's own tree is
-built for at most 3.0 ns of insertion delay and 0.7 ns of skew at every
-corner. ``clk_fab`` is the 75 MHz fabric clock,
+to be built for at most 3.0 ns of insertion delay and 0.7 ns of skew at every
+corner, and it has not been built yet. ``clk_fab`` is the 75 MHz fabric clock,
 asynchronous to ``clk_core``, and enters on the north edge beside the AHB
 pins. All crossings between the two are inside the block. In shift mode both
 clocks run at 25 MHz from the tester.
@@ -60,7 +63,9 @@ both clocks running, because each domain must see the other's reset through
 its synchronizers before the reset ends. If ``clk_fab`` is stopped during a
 core reset, the reset must be held until four ``clk_fab`` edges have passed,
 and likewise for the fabric reset and ``clk_core``. With ``scan_mode`` at 1 the
-core reset synchronizer is bypassed and the tester drives both resets.
+core reset synchronizer is bypassed and the tester drives both resets. For
+a few ``clk_fab`` cycles after a fabric reset the block refuses commands, as
+the interface chapter gives in its Resets section.
 
 Either reset can be applied alone. A fabric reset leaves a running block
 alone, and a core reset ends it without an interrupt and leaves the core
@@ -112,7 +117,8 @@ The block relies on its two DMAs for the rules below:
 Firmware runs a block in the steps below:
 
 1. After power-up, wait until STATUS shows CORE_IN_RESET at 0 and FLUSHING at
-   1, make sure the ingress DMA is stopped, and write FLUSH_DONE.
+   1, make sure the ingress DMA is stopped, and write FLUSH_DONE. After a
+   fabric reset, wait for CORE_IN_RESET at 0 before any command.
 2. Write CTRL (mode and interrupt enables), K, SYM_BEATS, and NUM_RX for
    decode or REPAIR_FIRST and REPAIR_COUNT for encode.
 3. Write START. An ERROR response means that the block was busy or flushing,
@@ -120,5 +126,6 @@ Firmware runs a block in the steps below:
 4. Start the ingress DMA for every pass and the egress DMA for the output.
 5. Wait for ``irq`` and read IRQ_STATUS. Clear the flag by writing 1 to it.
 6. On DONE, read INACT_COUNT, SCHED_WORDS, OP_TRACE and BLOCK_CYCLES if
-   needed. On ERROR, read STATUS.ERROR_CODE, stop the ingress DMA and write
-   FLUSH_DONE before the next START.
+   needed, once BUSY and CORE_IN_RESET read 0. On ERROR, read
+   STATUS.ERROR_CODE, stop the ingress DMA and write FLUSH_DONE before the
+   next START.

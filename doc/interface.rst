@@ -24,7 +24,7 @@ ports and registers, including every case in which requests meet.
 The ports are listed in the next table. No other port exists. The budget is
 the largest external delay on the port, counted from the mean clock arrival
 at the block's registers. Scan budgets are a share of the clock period, which
-is 10 ns in shift mode.
+is 40 ns in shift mode.
 
 =================  ===  =====  ========  ==========  =======  ==============================================
 Port               Dir  Width  Clock     Edge        Budget   Function
@@ -198,8 +198,8 @@ STATUS      0      BUSY           A block is in progress, from the START acknowl
 STATUS      1      ERROR          The last block ended with an error, until FLUSH_DONE or a core reset
 STATUS      2      PAUSED         Selection stopped at the limit (ECO revision), 0 in the base revision
 STATUS      3      FLUSHING       Ingress beats are accepted and discarded
-STATUS      4      CORE_IN_RESET  The core logic is in reset
-STATUS      11:8   ERROR_CODE     Code of the last block that ended with an error, 0 for none
+STATUS      4      CORE_IN_RESET  The core logic is in reset, or the crossing refills after a fabric reset (section 6)
+STATUS      11:8   ERROR_CODE     Code of the last block that ended with an error, kept through later good blocks, 0 after a core reset
 IRQ_STATUS  0      DONE           Set when a block ends without an error, cleared by writing 1
 IRQ_STATUS  1      ERROR          Set when a block ends with an error, cleared by writing 1
 ==========  =====  =============  =============================================================
@@ -235,7 +235,8 @@ decode mode.
 -----------
 
 The result registers are given in the next table. They are valid whenever
-STATUS.BUSY reads 0. A read while BUSY is 1 returns an unspecified value.
+STATUS.BUSY and STATUS.CORE_IN_RESET both read 0. A read while either reads 1
+returns an unspecified value.
 After a block that ended with an error their values are not defined, except
 that INACT_COUNT reads 64 after INACT_LIMIT. After a core reset they read 0.
 
@@ -245,7 +246,7 @@ Register      Bits   Content
 INACT_COUNT   6:0    Inactivated columns of the last block
 SCHED_WORDS   10:0   Schedule words written for the last block
 OP_TRACE      31:0   CRC-32 of the operation trace of the last replayed pass
-BLOCK_CYCLES  31:0   ``clk_core`` cycles from the START acknowledge to the block's end, saturating
+BLOCK_CYCLES  31:0   ``clk_core`` cycles from the core's accept cycle until BUSY falls, saturating
 ============  =====  =============================================================
 
 5 Commands
@@ -268,13 +269,14 @@ FLUSH_DONE               flushing                        OKAY      Completes aft
 FLUSH_DONE               idle, not flushing              OKAY      None
 FLUSH_DONE               busy or paused                  ERROR     None
 START and FLUSH_DONE     any                             ERROR     None
-START or FLUSH_DONE      in reset                        ERROR     None
+START or FLUSH_DONE      in reset, or refilling          ERROR     None
 =======================  ==============================  ========  ===================================================
 
 A configuration is refused when a field is outside the range of section 4.5
 for the mode in CTRL.MODE. Every accepted START is seen as BUSY in STATUS,
 however short the block, and ends with exactly one of the flags DONE and
-ERROR, unless a core reset ends it first.
+ERROR, unless a core reset ends it first or a fabric reset meets its end
+(section 6).
 
 6 Resets
 ========
@@ -293,10 +295,24 @@ FLUSHING once it has left reset.
 
 A fabric reset alone returns every register to its reset value, clears the
 interrupt flags and drops ``irq``. A block in progress goes on with the
-configuration it captured, and STATUS still shows it as BUSY. The flag of its
-end is set as usual, and a STATUS level that is still high after the reset
-(ERROR, or PAUSED in the ECO revision) sets its flag again. The first AHB
-transfer after the release of ``rst_fab_n`` is taken.
+configuration it captured, and STATUS still shows it as BUSY. A STATUS level
+that is still high after the reset (ERROR, or PAUSED in the ECO revision)
+sets its flag again. The first AHB transfer after the release of
+``rst_fab_n`` is taken.
+
+After the release of ``rst_fab_n`` the crossing treats the core as in reset
+for three ``clk_fab`` cycles, while its synchronizers refill. STATUS shows this
+one cycle later, so CORE_IN_RESET reads 1 in transfers whose address phase
+falls on the first four ``clk_fab`` edges after the release. A CMD write whose
+address phase falls on the first two edges gets ERROR and does not reach the
+core. Firmware must read CORE_IN_RESET at 0 before it writes a command after a
+fabric reset.
+
+The DONE flag of a block that ends around a fabric reset depends on whether
+the fabric sees BUSY high after the release. A block whose BUSY falls while
+``rst_fab_n`` is asserted, or before the first ``clk_fab`` edge after its
+release, sets no DONE flag. A block that ends later sets DONE as usual. Near
+that edge either outcome can occur, as the synchronizer decides.
 
 Both resets together reset the whole block, in either order of release, and
 the core is FLUSHING afterwards.
@@ -317,6 +333,7 @@ FLUSH_DONE while flushing                  OKAY once the core has left FLUSHING,
 FLUSH_DONE while idle or busy              OKAY with no effect when idle, ERROR when busy
 Command write during a core reset          ERROR, nothing reaches the core
 Command write during a fabric reset        Not possible, the bus is in reset and no transfer is taken
+Command write just after a fabric reset    ERROR on the first two ``clk_fab`` edges after the release, section 6
 Core reset during a command write          ERROR if the reset is seen before the core's answer, otherwise the
                                            command's own response. The order is free, and in both cases the core
                                            is FLUSHING after the reset and runs no block
@@ -332,10 +349,11 @@ Ingress beats during a solve or replay     Held off, ``s_axis_tready`` low, unti
 Ingress beats while flushing               Accepted and discarded
 Ingress beats during a core reset          Held off, ``s_axis_tready`` low
 Egress backpressure                        The beat is held and regeneration stalls, nothing is lost or repeated
-Fabric reset during a block                The block goes on and its end flag is set, section 6
+Fabric reset during a block                The block goes on, and its DONE flag is set unless it ends before the
+                                           first ``clk_fab`` edge after the release, section 6
 Core reset during a block                  The block ends without a flag, the core is FLUSHING afterwards
 Both resets                                Whole block reset, FLUSHING afterwards
-DONE and ERROR events together             Not possible, a block sets exactly one of them
+DONE and ERROR events together             Not possible, a block sets at most one of them
 Events on different IRQ_STATUS bits        Each bit is set independently, in the same cycle if needed
 W1C write meeting a new event on its bit   The new event wins and the flag stays set
 W1C write meeting an event on another bit  The written bit is cleared and the other is set

@@ -13,7 +13,8 @@ Every symbol is handled as a sequence of sub-symbols of NUM_BANKS x 32 bits,
 which is 256 bits at the planned NUM_BANKS of 8.
 
 The block is hardened as one flat level, ``nitratine_fcd``, on IHP SG13G2. It
-contains 14 SRAM macros and an estimated 31,000 placed cells. All stream and
+contains 14 SRAM macros and, in run place-0150, 65,470 placed standard cells
+(section 8.4). All stream and
 decoding logic runs on ``clk_core`` at 118 MHz, and the AHB-Lite register block
 runs on ``clk_fab`` at 75 MHz, asynchronous to it. Symbols enter and leave on
 64-bit AXI4-Stream ports. The ports and registers are specified in the
@@ -30,7 +31,13 @@ Unit              Module                           Function
 Ingress           ``fcd_ingress``                  Accepts symbols, taps their IDs and writes 64-bit beats into the banks
 Tuple generator   ``fcd_tuple_gen``                Degree and neighbors of a row from its ID, one column per cycle
 Scheduler         ``fcd_peel_sched``,              Adjacency, row degrees, degree buckets, ripple queue, inactivated
-                  ``fcd_peel_select``              columns, and the solve schedule
+                  ``fcd_peel_select``,             columns, and the solve schedule, with the address service that feeds
+                  ``fcd_peel_front``,              the engine during replay and regeneration
+                  ``fcd_peel_ldpc``,
+                  ``fcd_peel_ripple``,
+                  ``fcd_peel_walk``,
+                  ``fcd_peel_writer``,
+                  ``fcd_peel_service``
 Dense solver      ``fcd_dense_solver``             GF(2) elimination of the inactivated columns
 Symbol engine     ``fcd_sym_engine``,              Replays the schedule on one sub-symbol set, one XOR-accumulate per cycle
                   ``fcd_bank_slice``               over all banks, and regenerates output symbols
@@ -48,9 +55,10 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``fcd_sram_*``,
 A decode is started by firmware with the START command, which captures the
 configuration registers in the core. The block then runs as follows:
 
-1. Rows 0 to S+H-1 of every bank are zeroed before the pass's ingress, so
-   that the constraint rows never hold data from power-up or from the
-   previous pass.
+1. Rows 0 to S+H-1 of every bank are zeroed while the pass's ingress runs,
+   in the bank write cycles that the ingress leaves idle, so that the
+   constraint rows never hold data from power-up or from the previous pass.
+   The replay of the pass waits until the zeroing has finished.
 2. Pass 0 brings in the first sub-symbol of each of the N received symbols.
    Their IDs go to the tuple generator, which feeds the adjacency build.
 3. The scheduler peels, the dense solver eliminates the inactivated columns,
@@ -199,12 +207,12 @@ min(SYM_BEATS, (p+1) x NUM_SLICES) - 1 of every symbol, which is nb_p beats
 per symbol. Only the last pass can be short. Beat j of the n-th symbol of a
 pass is written to slice j, entry S+H+n.
 
-Every pass zeroes the constraint rows, receives its beats, replays the
-schedule and regenerates the output. The ingress is held off (s_axis_tready
-low) outside the receiving step, except while the core is flushing. In pass 0
-the IDs are tapped and a CRC-32 of the ID sequence is kept. At the end of
-every later pass the CRC must match pass 0's, or the block ends with
-ID_MISMATCH.
+Every pass zeroes the constraint rows while it receives its beats, then
+replays the schedule and regenerates the output. The ingress is held off
+(s_axis_tready low) outside the receiving step, except while the core is
+flushing. In pass 0 the IDs are tapped and a CRC-32 of the ID sequence is
+kept. At the end of every later pass the CRC must match pass 0's, or the block
+ends with ID_MISMATCH.
 
 6 Error statuses
 ================
@@ -221,16 +229,21 @@ Code  Name            Cause
 4     INACT_LIMIT     A pick would take the inactivated column count above 64
 5     RANK            Fewer dense pivots than inactivated columns after every remaining row was tried
 6     SCHED_OVERFLOW  The schedule is longer than 1,024 words
-7     ADJ_OVERFLOW    An adjacency or ripple store is full
+7     ADJ_OVERFLOW    The column lists of the adjacency store are full
 ====  ==============  =====================================================================
 
 Only the first error of a block is reported, in the order in which the
-schedule is built. When INACT_LIMIT is reported, INACT_COUNT reads 64.
-ADJ_OVERFLOW is not expected for S + H + N up to 511 with this code, but it is
-reported rather than letting a full list corrupt the schedule. After any error
-the core is FLUSHING. It accepts and discards ingress beats until firmware
-writes FLUSH_DONE, so that beats left over from the failed block never enter
-the next one.
+schedule is built. When INACT_LIMIT is reported, INACT_COUNT reads 64. After
+any error the core is FLUSHING. It accepts and discards ingress beats until
+firmware writes FLUSH_DONE, so that beats left over from the failed block
+never enter the next one.
+
+ADJ_OVERFLOW can occur for adversarial ID sets near S + H + N = 511. Each
+column starts its own list word of six rows and a link, and the further words
+come from the 460 - L words above the column heads, which is 98 words at
+K = 320. The random ID sets of the model survey at N = 469 fit, but ID sets
+biased to high degrees overflow the lists at the highest N. The block then
+ends with ADJ_OVERFLOW, although the reference model completes it.
 
 7 Clocks, resets and modes
 ==========================
@@ -271,7 +284,7 @@ captured in the core under the START handshake. STATUS.BUSY, ERROR, PAUSED,
 FLUSHING and CORE_IN_RESET cross as synchronized levels, and the interrupt
 flags are set in the fabric domain from edges of these levels. The result
 values change only while the core is busy and are read through a qualified
-crossing, so they are valid whenever BUSY reads 0.
+crossing, so they are valid whenever BUSY and CORE_IN_RESET both read 0.
 
 7.4 Resets
 ----------
@@ -296,7 +309,9 @@ affects the two domains as follows:
 * A fabric reset alone returns every register to its reset value and clears the
   interrupt flags and their edge detectors. A block in progress goes on with
   the configuration it captured, and STATUS still shows it as busy. A level
-  that is still high after the reset raises its flag again.
+  that is still high after the reset raises its flag again. For a few
+  ``clk_fab`` cycles after the release the synchronizers refill and the core
+  reads as in reset, as the interface chapter gives in its Resets section.
 * Both resets together reset the whole block. The order in which they are
   released is free, and the core is FLUSHING afterwards.
 
@@ -304,18 +319,24 @@ The minimum length of a reset is set by the other domain, which must see it
 and clear its half of each handshake before the reset ends. The reset can
 arrive just after a sampling edge, so it takes up to one period to be
 sampled, two more edges to leave the synchronizer and one edge to clear the
-handshake, which is four periods of the other clock. The longer figure,
-rounded up, is used for both resets, as the next table shows.
+handshake. The conditions are given in the next table.
 
-==============  ===================  ============================  ============
-Reset           Seen through         Four periods                  Minimum
-==============  ===================  ============================  ============
-``rst_core_n``  ``clk_fab``          4 x 13.333 ns = 53.3 ns       55 ns
-``rst_fab_n``   ``clk_core``         4 x 8.474 ns = 33.9 ns        55 ns
-==============  ===================  ============================  ============
+==============  ==========================================================  ===================================
+Reset           Condition                                                   Length
+==============  ==========================================================  ===================================
+``rst_core_n``  The fabric sees the reset and clears its request before     4 x 13.333 = 53.3 ns
+                the core's request synchronizer samples again
+``rst_core_n``  The fabric sees the reset before the core clears its        3 x 13.333 - 8.474 = 31.5 ns
+                results in the first cycle after the release
+``rst_fab_n``   The core sees the reset and clears its acknowledge and      4 x 8.474 = 33.9 ns
+                request-seen state
+``rst_fab_n``   The old request leaves the core's three-stage request path  3 x 8.474 = 25.4 ns
+==============  ==========================================================  ===================================
 
-Both resets are therefore held for at least 55 ns, with both clocks running at
-their functional periods. The reset tests apply exactly this length.
+The longest figure, four ``clk_fab`` periods, is rounded up and used for
+both resets. Both resets are therefore held for at least 55 ns, with both
+clocks running at their functional periods. The reset tests apply exactly
+this length.
 
 8 Sizes, margins and cycle budget
 =================================
@@ -346,19 +367,19 @@ Zeroed rows of a pass        S + H = 32 + 10                             42
 The throughput target is a 320-symbol block of 256-byte symbols at 5%
 overhead (K = 320, N = 336) decoded in 60,000 cycles or fewer, counted from
 the first ingress beat to the last egress beat with the egress never held
-off. The fixed lines of the budget and the bound of pass 0 leave the replay
-and regeneration of each pass the share derived in the next table.
+off. Zeroing runs beside the ingress and takes no cycles of its own. The
+fixed lines of the budget and the bound of pass 0 leave the replay and
+regeneration of each pass the share derived in the next table.
 
 ==============================================  ==================================  ==========
 Step                                            Derivation                          Cycles
 ==============================================  ==================================  ==========
 Pass 0 ingress, adjacency build, peel, dense    bound                               8,000
-Zeroing before passes 1 to 7                    7 x 42                              294
 Ingress of passes 1 to 7                        7 x 1,344                           9,408
-Replay and regeneration, eight passes           60,000 - 8,000 - 294 - 9,408        42,298
-Replay and regeneration, one pass               42,298 / 8                          5,287
+Replay and regeneration, eight passes           60,000 - 8,000 - 9,408              42,592
+Replay and regeneration, one pass               42,592 / 8                          5,324
 Regeneration of one pass (estimate)             320 x 4.53 + 8                      1,458
-Replay of one pass                              5,287 - 1,458                       3,829
+Replay of one pass                              5,324 - 1,458                       3,866
 ==============================================  ==================================  ==========
 
 The regeneration of each output symbol takes max(d, nb_p) cycles, because the
@@ -366,11 +387,31 @@ engine reads one entry a cycle and sends one beat a cycle. With the degree
 table of the code its mean is 4.53 cycles at nb_p = 4, and each pass adds 8
 cycles of latency. The replay takes one cycle per executed micro-operation
 (MASK expanded) and 6 cycles of pipeline, so the target holds while a pass
-executes at most about 3,820 micro-operations. The replay grows with the
-inactivated columns, and the model survey states the count up to which the
-target holds, which the throughput run reports. A block near 64 columns must
-decode correctly but need not meet 60,000 cycles. Every figure of this
-section is an estimate until the throughput run has measured it.
+executes at most about 3,860 micro-operations. The replay grows with the
+inactivated columns. Over 1,000 throughput blocks of the model survey
+(``python3 model/survey.py all --seeds 1000``) every block with up to 17
+inactivated columns met 60,000 cycles, and the only block above it had 18,
+so the target is stated for at most 17 inactivated columns. A block near 64
+columns must decode correctly but need not meet 60,000 cycles.
+
+The bench run ``+test=workload +seed=1`` measured 54,825 cycles (``FIGURE
+decode_cycles``) on commit b916728, against the model's estimate of 54,514
+cycles for the same block with 11 inactivated columns (``python3
+model/survey.py budget``). The bench's per-pass lines are given in the next
+table. Ingress counts from the first to the last beat of a pass, solve from
+the last ingress beat to the first egress beat, and egress from the first to
+the last egress beat.
+
+===========  ================  ================  ================
+Pass         Ingress (cycles)  Solve (cycles)    Egress (cycles)
+===========  ================  ================  ================
+0            1,675             8,945             1,442
+1 to 7       1,343             3,322             1,442
+===========  ================  ================  ================
+
+The ingress of pass 0 takes 1,675 cycles for its 1,344 beats, because the
+adjacency build holds it back. The run record "Throughput of the decoder"
+(section 4) compares the runs before and after the pipelined address service.
 
 8.3 Bank count
 --------------
@@ -378,11 +419,36 @@ section is an estimate until the throughput run has measured it.
 NUM_BANKS sets the sub-symbol width and the pass count, while the total
 ingress of 336 x 32 = 10,752 beats does not change with it. The replay and
 regeneration of a pass hardly depend on the slice count, so the pass count
-sets the total. At the per-pass share above, six banks need 11 passes, whose
-replay and regeneration alone take 11 x 5,287 = 58,157 cycles, so they miss
-the target. Ten banks need 7 passes and about 54,700 cycles in all. Odd counts
-would split beats and bank pairs and are not supported. Of the even counts, 8
-and 10 meet the target.
+sets the total. The model's cycle estimate of the throughput block and the
+synthesized logic cells of one RTL snapshot (ABC buffers and macros not
+counted) are given for each even count in the next table.
+
+=====  ======  ===============  ====================
+Banks  Passes  Cycles (model)   Logic cells (synth)
+=====  ======  ===============  ====================
+6      11      66,448           45,118
+8      8       54,514           46,288
+10     7       50,542           47,547
+=====  ======  ===============  ====================
+
+Six banks miss the target. Odd counts would split beats and bank pairs and
+are not supported. The logic hardly grows with the bank count, so every even
+count is about twice the planned size. Ten banks would not fit the macro
+placement of section 10.3. One bank column would then hold three facing
+pairs, 3 x (2 x 219.77 + 110) + 2 x 40 = 1,729 um, and with the insets, the
+schedule stores and their halos the core would need to be about 2,020 um
+tall. A 3:2 outline at 53% of the ten-bank cells is estimated at about
+1,990 um. Eight banks are therefore kept.
+
+8.4 Size
+--------
+
+At eight banks the block synthesizes to 48,386 logic cells and 8,656 flops,
+and run place-0150 places it as 65,470 standard cells. That is about twice
+the planned 31,000 cells and above the sign-off ceiling of 62,000. The
+scheduler holds 4,849 of the flops. Of the placed cells, 9,313 are tie cells,
+one for each tied pin. About 6,900 of them hold the reset pin of flops that
+have no reset, because every flop of the kit has one.
 
 9 Memories
 ==========
@@ -408,11 +474,15 @@ Dense submatrix    ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      784.48 x 64.36  
 10.1 Outline
 ------------
 
-The core is a 3:2 rectangle whose area gives 53% utilization of cells and
-macros. The 14 macros cover 8 x 0.1507 + 4 x 0.1501 + 0.0885 + 0.0505 =
-1.945 mm2, and the synthesized cells are estimated at 0.45 mm2. The core is
-therefore (1.945 + 0.45) / 0.53 = 4.518 mm2, or about 2,603 by 1,736 um. The
-outline is recomputed from the cell area of the first synthesis.
+The core is a 3:2 rectangle whose area gives 53% utilization of the
+synthesized cells and the macros. Flops are counted at the area of their scan
+versions, and each tie cell once for every pin it holds. In run place-0150 the
+cells took 963,900 um2 and the 14 macros 8 x 0.1507 + 4 x 0.1501 + 0.0885 +
+0.0505 = 1.945 mm2. The core is therefore (0.964 + 1.945) / 0.53 = 5.487 mm2,
+or 2,868.96 by 1,912.68 um. Margins of 17.76 um (37 sites) on the sides and
+18.90 um (5 rows) at the top and bottom hold the ring, so the die is 2,904.48
+by 1,950.48 um. The flow recomputes the outline from the synthesized area on
+every run.
 
 10.2 Regions
 ------------
@@ -423,30 +493,41 @@ listed in the next table.
 =============  =======================  ==================================================================
 Region         Place                    Contents
 =============  =======================  ==================================================================
-Scheduler      west half                Adjacency stores as a facing pair along the north edge, row-degree and dense stores below them, tuple generator, scheduler, selector and dense solver between them
+Scheduler      west half                Adjacency stores as a facing pair at the north edge, dense store below them, row-degree store facing it from below, tuple generator, scheduler, selector and dense solver between the two
 Ingress        west edge, middle        Ingress port logic and ID tap, then a pipelined 64-bit bus to the east
-Bank block     east half, upper         Eight banks in two columns of four, with the bank slices in the channels
-Engine band    east half, lower         Schedule stores along the south edge, issue stage above them, egress logic at the east edge
-Registers      north edge, centre       AHB block, fabric clock tree and crossing logic
+Bank block     east half, upper         Eight banks in two columns of two facing pairs, with the bank slices in the channels
+Engine band    east half, lower         Schedule stores along the south edge at the east end, issue stage above them, egress logic at the east edge
+Registers      north edge               AHB block, fabric clock tree and crossing logic, in the gap between the adjacency stores and the bank block
 =============  =======================  ==================================================================
 
-The scheduler region and the register block are placed at no more than 60%
-local density, so that the ECO finds room (section 14).
+The flow places the block at a target density of 0.60, so that the ECO finds
+room (section 14).
 
 10.3 Macro placement
 --------------------
 
-Macros keep a halo of at least 20 um, channels between facing pins are at
-least 110 um wide, and every macro sits 30 um inside the core or flush with
-it. Every bank column holds two facing pairs, an upper bank in R0 with its pins
-down and a lower bank in MX with its pins up, around a 110 um channel that
-holds both banks' slices and one copy of the engine control. The columns are
-40 um apart. The bank block is therefore 2 x 685.49 + 40 = 1,411 um wide and
-4 x 219.77 + 2 x 110 + 40 = 1,139 um high, which leaves about 537 um of core
-height below it for the engine band. The schedule stores are placed in MX with
-their pins up, side by side along the south edge, 2 x 784.48 + 40 = 1,609 um
-wide. The adjacency stores form a facing pair 2 x 191.34 + 110 = 493 um high
-at the north-west corner.
+Every SRAM has its signal pins on its bottom edge, on Metal2, so a macro in R0
+has its pins down and one in MX its pins up. Macros keep a halo of 20 um,
+channels between facing pins are 110 um wide, and every macro sits 30 um
+inside the core. The stores are placed as given in the next table.
+
+=================  ===========  ====================================================================
+Store              Orientation  Place
+=================  ===========  ====================================================================
+Symbol banks       R0 and MX    Two columns 40 um apart at the east side, each of two facing pairs 40 um apart
+Schedule stores    MX           Side by side, 40 um apart, along the south edge at the east end
+Adjacency stores   R0 over MX   Facing pair at the north of the west half
+Dense submatrix    R0           40 um below the adjacency stores
+Row-degree store   MX           Below the dense store and facing it, its top edge level with the lower edge of the bank block
+=================  ===========  ====================================================================
+
+In every bank pair the upper bank is in R0 and the lower bank in MX, around a
+110 um channel that holds both banks' slices and one copy of the engine
+control. The bank block is therefore 2 x 685.49 + 40 = 1,411 um wide and
+4 x 219.77 + 2 x 110 + 40 = 1,139 um high. The schedule stores are
+2 x 784.48 + 40 = 1,609 um wide, and in run place-0150 the engine band between
+them and the bank block is about 521 um tall. The adjacency stores are
+2 x 191.34 + 110 = 493 um high.
 
 Every SRAM capture flop sits within 100 um of its data pin and shares a clock
 leaf with its macro.
@@ -454,50 +535,77 @@ leaf with its macro.
 10.4 Pins
 ---------
 
-Every interface has its own edge, as the next table shows.
+Every interface has its own edge, as the next table shows. Pins on the west
+and east edges are on Metal3, and pins on the north and south edges on
+Metal2.
 
-=======================  ==========================================  =====
-Edge                     Ports                                       Pins
-=======================  ==========================================  =====
-West, middle third       ``s_axis_*``                                91
-East, lower half         ``m_axis_*``                                91
-North, middle half       ``ahb_*``, ``irq``, ``rst_fab_n``,          85
-                         ``clk_fab``
-South, west part         ``scan_*``                                  20
-South, west corner       ``clk_core``, ``rst_core_n``                2
-Total                                                                289
-=======================  ==========================================  =====
+=======================  =============================================================  =====
+Edge                     Ports                                                          Pins
+=======================  =============================================================  =====
+West, 300 um centred on  ``s_axis_*``                                                   91
+the middle
+East, between the        ``m_axis_*``                                                   91
+schedule stores and
+the bank block
+North, between the       ``ahb_*``, ``irq``, ``rst_fab_n``, ``clk_fab``                 85
+adjacency stores and
+the bank block
+South, 20 to 60 um from  ``clk_core``, ``rst_core_n``                                   2
+the west corner
+South, from 80 um to     ``scan_*``                                                     20
+the schedule stores
+Total                                                                                   289
+=======================  =============================================================  =====
 
-The scan pins lie west of the schedule stores, and the core clock and reset
-pins within 100 um of the southwest corner.
+The east, north and south regions stay 20 um clear of the macros that bound
+them. In run place-0150 the egress pins lie from 260 to 741 um and the fabric
+pins from 852 to 1,425 um along their edges.
 
 10.5 Power grid
 ---------------
 
-The grid uses Metal1 rails along the rows, Metal5 straps over the rows and
-across the SRAMs' Metal4 supply pins, and TopMetal1 straps and a ring. The
-block's supply pins are on TopMetal1. TopMetal2 is left to the chip, whose
-straps cross the block at the pitch that the integration notes state, and the
-static IR drop of at most 3% on each rail is judged with the supply fed at
-those crossings. Signals use Metal1 to Metal5.
+The grid is built from the layers in the next table. The block's supply pins
+are on TopMetal1.
+
+==================  =====================  ================================================================
+Layer               Shape                  Use
+==================  =====================  ================================================================
+Metal1              0.44 um rails          Along every row
+Metal5              1.60 um straps,        Along the rows, each strap over a rail of its own supply and
+                    75.6 um pitch          joined to it, VDD first at 41.58 um
+TopMetal1           2.20 um straps,        Across the rows, joined to Metal1 and Metal5
+                    75.6 um pitch
+Metal5, TopMetal1   5.0 um ring,           Level sides on Metal5 and upright sides on TopMetal1, 4.5 um
+                    2.0 um spacing         outside the core
+Metal5              2.0 um stripes,        Over every SRAM, across its Metal4 supply pins and up to the
+                    25 um pitch            TopMetal1 straps
+==================  =====================  ================================================================
+
+TopMetal2 is left to the chip, whose straps cross the block at the pitch that
+the integration notes state, and the static IR drop of at most 3% on each
+rail is judged with the supply fed at those crossings. Signals use Metal1 to
+Metal5, and the router uses Metal2 to Metal5.
 
 10.6 Clock tree
 ---------------
 
-``clk_core`` enters at the southwest corner, beside the chip's clock pad. A
-placed trunk of strong buffers runs to the core centre, and an H-tree from
-there feeds eight taps: one for each of the scheduler, ingress, engine band
-and register regions, and one for each of the four bank channels. The tree
-builder builds the leaves below the taps in clusters of at most 8 sinks, and at
-most 6 in the scheduler region and the register block, so that the ECO's new
-flops find free slots within the kit's fanout limit of 8. SRAM clock pins hang
-on the register tree next to their capture flops. ``clk_fab`` enters on the
-north edge beside the AHB pins and feeds the register block, with leaves of at
-most 6 sinks.
+No clock tree has been built yet, and this section gives the targets of both
+trees. ``clk_core`` enters at the southwest corner, beside the chip's clock
+pad. A placed trunk of strong buffers runs to the core centre, and an H-tree
+from there feeds eight taps: one for each of the scheduler, ingress, engine
+band and register regions, and one for each of the four bank channels. The
+tree builder builds the leaves below the taps in clusters of at most 8 sinks,
+and at most 6 in the scheduler region and the register block, so that the
+ECO's new flops find free slots within the kit's fanout limit of 8. SRAM clock
+pins hang on the register tree next to their capture flops. ``clk_fab`` enters
+on the north edge beside the AHB pins and feeds the register block, with
+leaves of at most 6 sinks.
 
-Insertion delay is at most 3.0 ns and skew at most 0.7 ns, measured by the
-project's own script at every corner and mode. The insertion delay is
-estimated at about 2.3 ns before the tree is built.
+Insertion delay is at most 3.0 ns and skew at most 0.7 ns at every corner and
+mode, to be measured by a project script that is planned (section 13.3). The
+insertion delay is estimated at about 2.3 ns. The flow's tree builder is set
+to clusters of 8 sinks, and the 6-sink limit of the scheduler region and the
+register block has no setting yet.
 
 11 Timing budget
 ================
@@ -530,8 +638,14 @@ logic and wire between them. Every toggling SRAM input is launched from a flop
 near the macro and gets about 0.7 ns of delay cells to meet the hold figures,
 which the cell estimate counts. The port figures are what remains inside the
 block. They count from the mean clock arrival at the port registers, so every
-port is driven from or captured by a register near its edge. The block is
-hardened as one level, so no path crosses a hierarchy boundary inside it.
+port is driven from or captured by a register near its edge.
+
+The block is synthesized and hardened as one flat level. No path crosses a
+hierarchy boundary inside it, so the flat timing of a hierarchical design does
+not apply. At placement (run place-0150) ``clk_core`` misses by
+3.233 ns, on paths inside the scheduler that start at the selector's bucket
+counters, and ``clk_fab`` meets with 0.337 ns, as the run record "First
+placements of the full RTL" gives in section 2.
 
 12 Scan
 =======
@@ -539,27 +653,85 @@ hardened as one level, so no path crosses a hierarchy boundary inside it.
 Scan uses eight chains on ``clk_core`` (``scan_in[7:0]`` to
 ``scan_out[7:0]``) and one on ``clk_fab`` (``scan_in[8]`` to ``scan_out[8]``).
 Each chain stays within one clock domain, is stitched by location, and never
-ends on the first stage of a synchronizer. Scan flops and clock gates are in
-the netlist before placement. In the RTL the scan outputs are tied to 0 and
-scan insertion connects them.
+ends on the first stage of a synchronizer. The clock gates are in the RTL.
+The flow swaps the flops for scan flops after the floorplan and stitches the
+chains by location after global placement. In the RTL the scan outputs are
+tied to 0 and the stitching connects them.
 
 13 Verification
 ===============
 
+13.1 Model and testbench
+------------------------
+
 A reference model in Python gives the operation schedule, the operation counts
-and the decoded output, and writes the test vectors. The self-checking
-testbench reads them, compares every egress beat and the operation trace with
-the model, and prints ``FIGURE decode_cycles N`` from its throughput run. The
-first scheduler that passes the testbench is frozen as the reference, and the
-restructured selector is compared with it by a formal proof bounded at 24
-cycles from reset, as well as by identical traces in the full testbench.
+and the decoded output, and writes the test vectors of the cases listed in the
+chapter "Code and schedule" (section 7). The self-checking testbench reads
+them, compares every egress beat, the result registers and the operation
+trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
+run. Its twelve runs are given in the next table. All of them pass on commit
+b916728, whose workload run gave the throughput figure of section 8.2.
+
+==================================  =================================================================
+Bench run                           Content
+==================================  =================================================================
+``+test=workload +seed=1``          Throughput block, eight passes, with the per-pass cycle lines
+``+test=decode`` (seeds 2, 3)       Inactivated columns, repair IDs only, short last passes, 64
+                                    inactivated columns, up to 32 passes, stale bank data
+``+test=encode`` (seeds 4, 12)      K = 1, K = 320 and K = 210 across the ID wrap, stale bank data
+``+test=errors +seed=5``            Every error case, errors in later passes, flushing with the DMA
+                                    running, each followed by a good block
+``+test=commands +seed=6``          Register map, transfer sizes, refused configurations, commands
+                                    while busy or flushing
+``+test=fab_reset +seed=7``         AHB access at the first three edges after a fabric reset, and a
+                                    fabric reset in each phase of a block
+``+test=core_reset +seed=8``        A core reset in each phase of a block, beats and commands across
+                                    a core reset
+``+test=reset_sweep``               Each reset in every cycle of a START write and of the end of a
+(seeds 9, 10)                       block or of an error
+``+test=reset_min +seed=11``        Minimum-length resets from a random state, alone and together
+==================================  =================================================================
+
+The selector is compared with a frozen reference copy by a bounded proof of
+24 cycles from reset (SymbiYosys configuration ``select_equiv``, task
+``equiv``), which has not yet completed.
+
+13.2 Open items
+---------------
+
+The mutant check cannot run at present. The workload run fails on the RTL as
+Yosys reads it (flattened) and ends with INACT_LIMIT, while the same bench
+passes on the RTL itself. The cause is under investigation. No bench case
+fills the adjacency lists or provokes ADJ_OVERFLOW or SCHED_OVERFLOW.
+
+13.3 Test plan
+--------------
+
+The tests and checks in the next table are planned and do not exist yet.
+
+======================================  ==============================================================
+Planned test                            Content
+======================================  ==============================================================
+ECO limit jump (``+test=eco_limit``)    LIMIT at 10 with 9 columns inactivated and a degree-3 pick that
+                                        takes the count to 11, which must stop after the picked row
+ECO pause and continue                  PAUSED, LIMIT_FLAG and its interrupt, CONTINUE, and a fabric
+                                        reset during a pause
+Leaf-slot count                         Free clock-leaf slots within 50 um of the ECO sites on the base
+                                        database, at least 12 on ``clk_core`` and 4 on ``clk_fab``
+Clock measurement                       Insertion delay and skew of both trees at every corner and mode
+Scan shift simulation                   Shift through the nine stitched chains of the netlist
+ECO sign-off configuration              The ECO revision signed off on its own configuration with the
+                                        same limits
+Sign-off of the routed block            Setup, hold on every SRAM input at both corners, recovery and
+                                        removal, and the crossings
+======================================  ==============================================================
 
 14 ECO readiness
 ================
 
-The base revision reserves everything that the ECO revision
-(``nitratine_fcd_eco``) needs, so that the ECO adds or moves at most 400 cells
-and keeps macros, pins, grid and clock buffers fixed.
+The ECO revision (``nitratine_fcd_eco``) has not been built yet. The base
+revision reserves everything that it needs, so that the ECO adds or moves at
+most 400 cells and keeps macros, pins, grid and clock buffers fixed.
 
 * CTRL.LIMIT (bits 14 to 8) is read-write storage with no effect in the base
   revision, where the inactivation limit is fixed at 64. It is captured at
@@ -568,10 +740,11 @@ and keeps macros, pins, grid and clock buffers fixed.
   read as zero in the base revision.
 * The core's paused state crosses as a level, STATUS.PAUSED, which is 0 in the
   base revision.
-* The scheduler region and the register block keep the local density of
-  section 10.2 and the leaf size of section 10.6. A project script counts the
-  free leaf slots within 50 um of the ECO sites on the base database, and it
-  must find at least 12 on ``clk_core`` and 4 on ``clk_fab``.
+* The scheduler region and the register block keep the placement density of
+  section 10.2 and the leaf size of section 10.6. A planned project script
+  counts the free leaf slots within 50 um of the ECO sites on the base
+  database, and it must find at least 12 on ``clk_core`` and 4 on
+  ``clk_fab``.
 
 In the ECO revision the selector stops after a pick when the old count is
 below LIMIT and the new count is at or above it (old < LIMIT <= new). The
@@ -586,5 +759,6 @@ reset clears that edge detector, so a pause still in progress raises the flag
 again. LIMIT_FLAG with LIMIT_IE drives ``irq``, and writing 1 to CONTINUE
 resumes selection. The ECO's new flops (about 15, including the core copy of
 LIMIT that synthesis removes from the base revision) join existing clock
-leaves and scan chains. The ECO revision is signed off on its own
-configuration with the same limits.
+leaves and scan chains. The ECO revision is to be signed off on its own
+configuration with the same limits. Its tests are in the test plan of section
+13.3.

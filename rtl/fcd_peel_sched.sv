@@ -101,35 +101,49 @@ module fcd_peel_sched (
         end
     end
 
-    assign wide           = s[5];
-    assign first_received = 9'(s) + 9'(h);
-    assign last_received  = first_received + 9'(n) - 9'd1;
+    // The received row bounds are registered to keep the adders off the
+    // pick and scan paths; nothing reads them before peeling.
+    always_ff @(posedge clk) begin
+        first_received <= 9'(s) + 9'(h);
+        last_received  <= 9'(s) + 9'(h) + 9'(n) - 9'd1;
+    end
+
+    assign wide = s[5];
 
     // -------------------------------------------------------------------------
     // Phases
     // -------------------------------------------------------------------------
 
-    typedef enum logic [3:0] {
-        IDLE,
-        INIT,
-        BUILD,
-        PEEL,
-        SWEEP,
-        COPY,
-        DENSE,
-        BACK,
-        SUBST,
-        FINISH,
-        MAP,
-        SERVICE
-    } phase_t;
+    // One flop per phase, so that no consumer decodes a state vector
+    localparam int IDLE    = 0;
+    localparam int INIT    = 1;
+    localparam int BUILD   = 2;
+    localparam int PEEL    = 3;
+    localparam int SWEEP   = 4;
+    localparam int COPY    = 5;
+    localparam int DENSE   = 6;
+    localparam int BACK    = 7;
+    localparam int SUBST   = 8;
+    localparam int FINISH  = 9;
+    localparam int MAP     = 10;
+    localparam int SERVICE = 11;
+    localparam int PHASES  = 12;
 
-    phase_t phase;
-    logic   clear;
-    logic   fail;
-    logic   [3:0] fail_code;
+    localparam logic [PHASES-1:0] RAW_PHASES   = (1 << INIT) | (1 << BUILD) | (1 << PEEL) | (1 << SWEEP) | (1 << COPY);
+    localparam logic [PHASES-1:0] FRONT_PHASES = (1 << PEEL) | (1 << SWEEP) | (1 << DENSE);
+    localparam logic [PHASES-1:0] ID_PHASES    = (1 << INIT) | (1 << BUILD);
 
-    assign clear = sched_start;
+    logic [PHASES-1:0] phase;
+    logic [PHASES-1:0] phase_next;
+    logic              clear;
+    logic              fail;
+    logic [3:0]        fail_code;
+    logic              raw_phase;
+    logic              front_phase;
+    logic              id_phase_next;
+
+    assign clear         = sched_start;
+    assign id_phase_next = |(phase_next & ID_PHASES);
 
     // Signals used ahead of their sections
     logic        done_ready;
@@ -274,7 +288,7 @@ module fcd_peel_sched (
     logic [6:0]  pivot_count;
     logic        solver_busy;
 
-    assign raw_select = (phase == INIT) | (phase == BUILD) | (phase == PEEL) | (phase == SWEEP) | (phase == COPY);
+    assign raw_select = raw_phase;
 
     fcd_dense_solver u_dense_solver (
         .clk                (clk),
@@ -332,10 +346,31 @@ module fcd_peel_sched (
     logic        build_request;
     logic        requesting;
 
-    assign requesting    = ((phase == INIT) | (phase == BUILD)) & ~tg_draining;
-    assign id_ready      = requesting & (id_count != 2'd2) & (ids_taken < n);
     assign id_take       = id_valid & id_ready;
     assign build_request = requesting & (id_count != 2'd0);
+
+    // The ID port ready and the request window are flops, computed from the
+    // next state of everything they depend on, so the ingress sees no logic.
+    logic [1:0] id_count_next;
+    logic [9:0] ids_taken_next;
+    logic [9:0] rows_expected_next;
+    logic       tg_draining_next;
+    logic       requesting_next;
+
+    assign id_count_next      = clear ? 2'd0 : id_count + 2'(id_take) - 2'(build_request & tg_req_ready);
+    assign ids_taken_next     = clear ? 10'd0 : ids_taken + 10'(id_take);
+    assign rows_expected_next = sched_start ? cfg_num_rx : n;
+    assign requesting_next    = id_phase_next & ~tg_draining_next;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            requesting <= 1'b0;
+            id_ready   <= 1'b0;
+        end else begin
+            requesting <= requesting_next;
+            id_ready   <= requesting_next & (id_count_next != 2'd2) & (ids_taken_next < rows_expected_next);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (id_take) begin
@@ -417,7 +452,7 @@ module fcd_peel_sched (
     logic        build_done;
 
     assign append_flight = 3'(append_stage[1]) + 3'(append_stage[2]) + 3'(append_stage[3]);
-    assign append_ready  = (phase == BUILD)
+    assign append_ready  = phase[BUILD]
                          & (4'(cols_queue_count) + 4'(2 * append_flight) <= 4'd6)
                          & ~chain_pending
                          & (state_queue_count <= 3'd2);
@@ -499,14 +534,18 @@ module fcd_peel_sched (
 
     logic [63:0] row_word;
 
+    // The new column goes in through constant slot offsets, because a
+    // variable part-select write is flattened into a negative-offset shift
+    // that a netlist simulation in the bench's simulator reads as zero.
     always_comb begin
         row_word = {1'b0, {7{NONE}}};
         for (int i = 0; i < 7; i++) begin
             if (3'(i) < build_slot) begin
                 row_word[9*i +: 9] = row_slot[i];
+            end else if (3'(i) == build_slot) begin
+                row_word[9*i +: 9] = tgc_value;
             end
         end
-        row_word[9*build_slot +: 9] = tgc_value;
     end
 
     assign state_queue_push = row_last;
@@ -739,7 +778,7 @@ module fcd_peel_sched (
     logic        limit_error;
     logic        dense_phase;
 
-    assign dense_phase = phase == DENSE;
+    assign dense_phase = phase[DENSE];
 
     always_comb begin
         for (int i = 0; i < 32; i++) begin
@@ -863,12 +902,12 @@ module fcd_peel_sched (
         .k                  (k),
         .wide               (wide),
         .s_rows             (s),
-        .h_rows             (h),
+        .first_received     (first_received),
         .l_cols             (l_cols),
         .pick_valid         (front_pick_valid),
         .pick_row           (front_pick_row),
         .pick_ready         (front_pick_ready),
-        .hint_valid         (walk_ripple_push & ripple_empty & (phase == PEEL)),
+        .hint_valid         (walk_ripple_push & ripple_empty & phase[PEEL]),
         .hint_row           (walk_ripple_row),
         .list_req           (front_list_req),
         .list_write         (front_list_write),
@@ -1053,7 +1092,7 @@ module fcd_peel_sched (
     logic        remain_pop;
 
     assign scan_flight = 3'(scan_back[0]) + 3'(scan_back[1]) + 3'(scan_back[2]);
-    assign peel_end    = (phase == PEEL) & ~columns_left & ~front_busy & walk_idle & ~front_pick_valid
+    assign peel_end    = phase[PEEL] & ~columns_left & ~front_busy & walk_idle & ~front_pick_valid
                        & ~done_valid & (flag_count == 3'd0);
 
     always_comb begin
@@ -1083,8 +1122,8 @@ module fcd_peel_sched (
     assign remain_pop      = dense_phase & (pivot_count != inact_count) & (remain_count != 3'd0)
                            & front_pick_ready & ~reduce_done;
 
-    assign front_pick_valid = (phase == PEEL) ? issue_valid : remain_pop;
-    assign front_pick_row   = (phase == PEEL) ? issue_row : remain_row[remain_head];
+    assign front_pick_valid = phase[PEEL] ? issue_valid : remain_pop;
+    assign front_pick_row   = phase[PEEL] ? issue_row : remain_row[remain_head];
 
     always_ff @(posedge clk) begin
         if (scan_push) begin
@@ -1095,9 +1134,78 @@ module fcd_peel_sched (
         scan_probe_row[2] <= scan_probe_row[1];
     end
 
+    // Phase steps
+    logic init_over;
+    logic build_over;
+    logic peel_exhausted;
+    logic peel_over;
+    logic sweep_over;
+    logic copy_over;
+    logic dense_over;
+    logic back_over;
+    logic subst_over;
+    logic finish_over;
+
+    assign init_over      = init_columns_done & init_words_done & walk_ldpc_ready;
+    assign build_over     = build_done;
+    assign peel_exhausted = exhausted;
+    assign peel_over      = ~exhausted & peel_end;
+    assign sweep_over     = ~sweep_running & ~front_busy & ~done_valid & (flag_count == 3'd0);
+    assign copy_over      = copy_word[6] & ~copy_back[0] & ~copy_back[1] & ~copy_back[2]
+                          & ~order_pending & (order_fill == 3'd0);
+    assign dense_over     = front_pick_ready & ~front_busy & (pivot_count == inact_count) & ~op_path_busy;
+    assign back_over      = solver_op_valid & solver_op_end & solver_op_ready;
+    assign subst_over     = subst_index == order_count;
+    assign finish_over    = finish_sent & ~op_path_busy & writer_flushed;
+
+    function automatic logic [PHASES-1:0] only(input int index);
+        return PHASES'(1) << index;
+    endfunction
+
+    always_comb begin
+        phase_next = phase;
+        if (clear) begin
+            phase_next = only(INIT);
+        end else if (fail & ~phase[IDLE] & ~phase[SERVICE]) begin
+            phase_next = only(IDLE);
+        end else if (phase[INIT] & init_over) begin
+            phase_next = only(BUILD);
+        end else if (phase[BUILD] & build_over) begin
+            phase_next = only(PEEL);
+        end else if (phase[PEEL] & peel_exhausted) begin
+            phase_next = only(SWEEP);
+        end else if ((phase[PEEL] & peel_over) | (phase[SWEEP] & sweep_over)) begin
+            phase_next = only(COPY);
+        end else if (phase[COPY] & copy_over) begin
+            phase_next = only(DENSE);
+        end else if (phase[DENSE] & dense_over) begin
+            phase_next = only(BACK);
+        end else if (phase[BACK] & back_over) begin
+            phase_next = only(SUBST);
+        end else if (phase[SUBST] & subst_over) begin
+            phase_next = only(FINISH);
+        end else if (phase[FINISH] & finish_over) begin
+            phase_next = only(MAP);
+        end else if (phase[MAP] & map_done) begin
+            phase_next = only(SERVICE);
+        end
+    end
+
+    // Phase unions that feed wide muxes get flops of their own
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase            <= IDLE;
+            phase       <= only(IDLE);
+            raw_phase   <= 1'b0;
+            front_phase <= 1'b0;
+        end else begin
+            phase       <= phase_next;
+            raw_phase   <= |(phase_next & RAW_PHASES);
+            front_phase <= |(phase_next & FRONT_PHASES);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             init_column      <= 9'd0;
             init_word        <= 7'd0;
             ripple_load      <= 1'b0;
@@ -1123,7 +1231,6 @@ module fcd_peel_sched (
             sched_error      <= 1'b0;
             sched_error_code <= 4'd0;
         end else if (clear) begin
-            phase            <= INIT;
             init_column      <= 9'd0;
             init_word        <= 7'd0;
             ripple_load      <= 1'b0;
@@ -1163,69 +1270,59 @@ module fcd_peel_sched (
             scan_back[1] <= scan_back[0];
             scan_back[2] <= scan_back[1];
 
-            if (fail & (phase != IDLE) & (phase != SERVICE)) begin
-                phase            <= IDLE;
+            if (fail & ~phase[IDLE] & ~phase[SERVICE]) begin
                 select_enable    <= 1'b0;
                 sched_error      <= 1'b1;
                 sched_error_code <= fail_code;
             end else begin
-                unique case (phase)
-                    INIT: begin
+                case (1'b1)
+                    phase[INIT]: begin
                         if (~init_columns_done) begin
                             init_column <= init_column + 9'd2;
                         end
                         if (~init_words_done) begin
                             init_word <= init_word + 7'd1;
                         end
-                        if (init_columns_done & init_words_done & walk_ldpc_ready) begin
-                            phase <= BUILD;
-                        end
                     end
-                    BUILD: begin
-                        if (build_done) begin
-                            phase         <= PEEL;
+                    phase[BUILD]: begin
+                        if (build_over) begin
                             ripple_load   <= 1'b1;
                             select_enable <= 1'b1;
                         end
                     end
-                    PEEL: begin
-                        if (exhausted) begin
+                    phase[PEEL]: begin
+                        if (peel_exhausted) begin
                             select_enable <= 1'b0;
                             sweep_start   <= 1'b1;
                             sweep_running <= 1'b1;
-                            phase         <= SWEEP;
-                        end else if (peel_end) begin
+                        end else if (peel_over) begin
                             select_enable <= 1'b0;
                             order_flush   <= 1'b1;
-                            phase         <= COPY;
                             copy_word     <= 7'd0;
                         end
                     end
-                    SWEEP: begin
+                    phase[SWEEP]: begin
                         if (sweep_done) begin
                             sweep_running <= 1'b0;
                         end
-                        if (~sweep_running & ~front_busy & ~done_valid & (flag_count == 3'd0)) begin
+                        if (sweep_over) begin
                             order_flush <= 1'b1;
-                            phase       <= COPY;
                             copy_word   <= 7'd0;
                         end
                     end
-                    COPY: begin
+                    phase[COPY]: begin
                         if (~copy_word[6]) begin
                             copy_word    <= copy_word + 7'd1;
                             copy_back[0] <= 1'b1;
                             copy_addr[0] <= copy_word[5:0];
                         end
-                        if (copy_word[6] & ~copy_back[0] & ~copy_back[1] & ~copy_back[2]
-                            & ~order_pending & (order_fill == 3'd0)) begin
+                        if (copy_over) begin
                             order_flush <= 1'b0;
-                            phase       <= DENSE;
                             scan_row    <= 9'd0;
                             scan_done   <= 1'b0;
                         end
                     end
-                    DENSE: begin
+                    phase[DENSE]: begin
                         // Remaining row scan
                         if (scan_step) begin
                             scan_row <= scan_row + 9'd1;
@@ -1240,37 +1337,26 @@ module fcd_peel_sched (
                         if (remain_pop) begin
                             remain_head <= remain_head + 2'd1;
                         end
-                        if (front_pick_ready & ~front_busy & (pivot_count == inact_count) & ~op_path_busy) begin
-                            phase        <= BACK;
-                            back_start   <= 1'b1;
+                        if (dense_over) begin
+                            back_start <= 1'b1;
                         end
                     end
-                    BACK: begin
-                        if (solver_op_valid & solver_op_end & solver_op_ready) begin
-                                            phase        <= SUBST;
-                        end
-                    end
-                    SUBST: begin
-                        if (subst_index == order_count) begin
-                            phase       <= FINISH;
+                    phase[SUBST]: begin
+                        if (subst_over) begin
                             finish_sent <= 1'b0;
                         end
                     end
-                    FINISH: begin
+                    phase[FINISH]: begin
                         if (~finish_sent) begin
                             finish_sent <= 1'b1;
                         end else if (~op_path_busy) begin
                             if (~writer_flush & ~writer_flushed_seen) begin
                                 writer_flush <= 1'b1;
                             end
-                            if (writer_flushed) begin
-                                phase <= MAP;
-                            end
                         end
                     end
-                    MAP: begin
+                    phase[MAP]: begin
                         if (map_done) begin
-                            phase      <= SERVICE;
                             sched_done <= 1'b1;
                         end
                     end
@@ -1324,11 +1410,11 @@ module fcd_peel_sched (
     logic        order_word_wrap;
 
     assign subst_flight    = 2'(subst_back[0]) + 2'(subst_back[1]) + 2'(subst_back[2]);
-    assign order_ring      = (phase == SERVICE) & (order_count != 9'd0);
-    assign subst_read      = (((phase == SUBST) & (subst_read_word != subst_words)) | order_ring)
+    assign order_ring      = phase[SERVICE] & (order_count != 9'd0);
+    assign subst_read      = ((phase[SUBST] & (subst_read_word != subst_words)) | order_ring)
                            & (3'(subst_buffer_count) + 3'(subst_flight) < 3'd2);
     assign subst_arrive    = subst_back[2];
-    assign subst_emit      = (phase == SUBST) & (subst_index != order_count) & (subst_buffer_count != 2'd0);
+    assign subst_emit      = phase[SUBST] & (subst_index != order_count) & (subst_buffer_count != 2'd0);
     assign order_next      = subst_emit | service_row_take;
     assign order_wrap      = order_ring & (subst_index + 9'd1 == order_count);
     assign order_word_wrap = order_ring & (subst_read_word + 6'd1 == subst_words);
@@ -1372,7 +1458,7 @@ module fcd_peel_sched (
             end
 
             // The ring starts over from the first word
-            if ((phase == MAP) & map_done) begin
+            if (phase[MAP] & map_done) begin
                 subst_read_word <= 6'd0;
                 subst_index     <= 9'd0;
             end
@@ -1408,9 +1494,9 @@ module fcd_peel_sched (
     logic [9:0]  path_second [1:3];
     logic        path_lookup [1:3];
 
-    assign front_op_ready  = (phase == PEEL) | (phase == SWEEP) | (phase == DENSE);
+    assign front_op_ready  = front_phase;
     assign extra_valid     = dense_phase & solver_op_valid;
-    assign solver_op_ready = (phase == BACK) | (dense_phase & extra_ready);
+    assign solver_op_ready = phase[BACK] | (dense_phase & extra_ready);
 
     always_comb begin
         op_in_valid  = 1'b0;
@@ -1423,7 +1509,7 @@ module fcd_peel_sched (
             op_in_valid  = 1'b1;
             op_in_pair   = front_op_pair;
             op_in_lookup = front_op_lookup;
-        end else if ((phase == BACK) & solver_op_valid & ~solver_op_end) begin
+        end else if (phase[BACK] & solver_op_valid & ~solver_op_end) begin
             op_in_valid  = 1'b1;
             op_in_lookup = 1'b1;
             op_in_first  = {solver_op_first, 9'd0};
@@ -1433,7 +1519,7 @@ module fcd_peel_sched (
             op_in_pair   = 1'b1;
             op_in_first  = {1'b1, subst_row};
             op_in_second = OP_MASK;
-        end else if ((phase == FINISH) & ~finish_sent) begin
+        end else if (phase[FINISH] & ~finish_sent) begin
             op_in_valid = 1'b1;
             op_in_first = OP_END;
         end
@@ -1451,7 +1537,7 @@ module fcd_peel_sched (
             end
             writer_flushed_seen <= 1'b0;
         end else begin
-            path_valid[1] <= op_in_valid & (phase != IDLE);
+            path_valid[1] <= op_in_valid & ~phase[IDLE];
             path_valid[2] <= path_valid[1];
             path_valid[3] <= path_valid[2];
             if (writer_flush) begin
@@ -1564,7 +1650,7 @@ module fcd_peel_sched (
             map_read_back[0] <= map_word_request;
             map_read_back[1] <= map_read_back[0];
             map_read_back[2] <= map_read_back[1];
-            if ((phase == BACK) & solver_op_valid & solver_op_end & solver_op_ready) begin
+            if (phase[BACK] & solver_op_valid & solver_op_end & solver_op_ready) begin
                 map_active <= 1'b1;
             end
             if (map_word_request) begin
@@ -1610,7 +1696,7 @@ module fcd_peel_sched (
     logic [15:0] service_tg_req_index;
     logic        service_column_take;
 
-    assign service = phase == SERVICE;
+    assign service = phase[SERVICE];
 
     fcd_peel_service u_service (
         .clk           (clk),
@@ -1682,21 +1768,22 @@ module fcd_peel_sched (
     // Requests of an abandoned block may still be in the generator when a
     // new block starts; their values are taken and dropped first.
     logic [4:0] tg_outstanding;
+    logic [4:0] tg_outstanding_next;
+    logic       tg_drain_next;
 
-    assign tg_draining = (tg_outstanding != 5'd0) & tg_drain;
+    assign tg_draining         = (tg_outstanding != 5'd0) & tg_drain;
+    assign tg_outstanding_next = tg_outstanding + 5'(tg_req_valid & tg_req_ready)
+                               - 5'(tgc_valid & tgc_ready & tgc_last);
+    assign tg_drain_next       = clear | (tg_drain & (tg_outstanding != 5'd0));
+    assign tg_draining_next    = (tg_outstanding_next != 5'd0) & tg_drain_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tg_outstanding <= 5'd0;
             tg_drain       <= 1'b0;
         end else begin
-            tg_outstanding <= tg_outstanding + 5'(tg_req_valid & tg_req_ready ? 1 : 0)
-                            - 5'(tgc_valid & tgc_ready & tgc_last ? 1 : 0);
-            if (clear) begin
-                tg_drain <= 1'b1;
-            end else if (tg_outstanding == 5'd0) begin
-                tg_drain <= 1'b0;
-            end
+            tg_outstanding <= tg_outstanding_next;
+            tg_drain       <= tg_drain_next;
         end
     end
 
@@ -1734,13 +1821,13 @@ module fcd_peel_sched (
         list_addr_next = front_list_addr;
         list_data_next = front_list_wdata;
         list_rest_next = 1'b1;
-        if (phase == BUILD) begin
+        if (phase[BUILD]) begin
             list_en_next   = row_last | chain_pending;
             list_we_next   = 1'b1;
             list_addr_next = row_last ? build_row : chain_pending_addr;
             list_data_next = row_last ? row_word : {1'b0, chain_pending_row, 54'd0};
             list_rest_next = row_last;
-        end else if ((phase == PEEL) | (phase == SWEEP) | dense_phase) begin
+        end else if (front_phase) begin
             list_en_next   = front_list_req;
             list_we_next   = front_list_write;
         end else if (service) begin
@@ -1754,9 +1841,9 @@ module fcd_peel_sched (
     // -------------------------------------------------------------------------
 
     assign cols_queue_out = (cols_queue_count != 4'd0) ? cols_queue[cols_queue_head] : cols_queue_entry;
-    assign cols_queue_pop = (phase == BUILD) & (cols_queue_count != 4'd0);
-    assign order_grant     = order_pending & ~((phase == PEEL) & walk_list_req) & ~(phase == BUILD);
-    assign lookahead_grant = (phase == PEEL) & ~walk_list_req & ~order_grant;
+    assign cols_queue_pop = phase[BUILD] & (cols_queue_count != 4'd0);
+    assign order_grant     = order_pending & ~(phase[PEEL] & walk_list_req) & ~phase[BUILD];
+    assign lookahead_grant = phase[PEEL] & ~walk_list_req & ~order_grant;
 
     always_comb begin
         cols_en_next   = 1'b0;
@@ -1764,7 +1851,7 @@ module fcd_peel_sched (
         cols_addr_next = walk_list_addr;
         cols_data_next = raw_rdata;
         cols_group_next = 8'hFF;
-        if (phase == BUILD) begin
+        if (phase[BUILD]) begin
             cols_en_next   = cols_queue_pop | cols_direct;
             cols_we_next   = 1'b1;
             cols_addr_next = cols_queue_out.addr;
@@ -1777,17 +1864,17 @@ module fcd_peel_sched (
                 cols_data_next  = {1'b0, cols_queue_out.value, {6{cols_queue_out.value}}};
                 cols_group_next = 8'h01 << cols_queue_out.slot;
             end
-        end else if ((phase == PEEL) & walk_list_req) begin
+        end else if (phase[PEEL] & walk_list_req) begin
             cols_en_next = 1'b1;
         end else if (order_grant) begin
             cols_en_next   = 1'b1;
             cols_we_next   = 1'b1;
             cols_addr_next = ORDER_BASE + 9'(order_pending_word);
             cols_data_next = order_data;
-        end else if ((phase == PEEL) & lookahead_req) begin
+        end else if (phase[PEEL] & lookahead_req) begin
             cols_en_next   = 1'b1;
             cols_addr_next = lookahead_addr;
-        end else if ((phase == COPY) & copy_back[2]) begin
+        end else if (phase[COPY] & copy_back[2]) begin
             cols_en_next   = 1'b1;
             cols_we_next   = 1'b1;
             cols_addr_next = {3'd0, copy_addr[2]};
@@ -1795,10 +1882,10 @@ module fcd_peel_sched (
         end else if (dense_phase) begin
             cols_en_next   = front_status_req;
             cols_addr_next = {3'd0, front_status_addr};
-        end else if (phase == SUBST) begin
+        end else if (phase[SUBST]) begin
             cols_en_next   = subst_read | map_word_request;
             cols_addr_next = subst_read ? ORDER_BASE + 9'(subst_read_word) : {3'd0, map_read_word[5:0]};
-        end else if ((phase == FINISH) | (phase == MAP)) begin
+        end else if (phase[FINISH] | phase[MAP]) begin
             cols_en_next   = map_word_request;
             cols_addr_next = {3'd0, map_read_word[5:0]};
         end else if (service) begin
@@ -1817,22 +1904,22 @@ module fcd_peel_sched (
         raw_addr  = front_status_addr;
         raw_wdata = front_status_wdata;
         raw_lanes = front_status_lanes;
-        if (phase == BUILD) begin
+        if (phase[BUILD]) begin
             raw_en    = append_stage[3] & (info[2:0] == 3'd0);
             raw_write = 1'b1;
             raw_addr  = append_column[3][5:0];
             raw_wdata = {4'd0, {6{10'h080}}};
             raw_lanes = 7'h01 << append_column[3][8:6];
-        end else if (phase == INIT) begin
+        end else if (phase[INIT]) begin
             raw_en    = ~init_words_done;
             raw_write = 1'b1;
             raw_addr  = init_word[5:0];
             raw_wdata = 64'd0;
             raw_lanes = 7'h7F;
-        end else if ((phase == PEEL) | (phase == SWEEP)) begin
+        end else if (phase[PEEL] | phase[SWEEP]) begin
             raw_en    = front_status_req;
             raw_write = front_status_write;
-        end else if (phase == COPY) begin
+        end else if (phase[COPY]) begin
             raw_en    = ~copy_word[6];
             raw_addr  = copy_word[5:0];
         end
@@ -1865,8 +1952,8 @@ module fcd_peel_sched (
         state_queue_pop_b  = 1'b0;
         flag_pop_a         = 1'b0;
         flag_pop_b         = 1'b0;
-        unique case (phase)
-            INIT: begin
+        case (1'b1)
+            phase[INIT]: begin
                 a_en_next   = ~init_columns_done;
                 a_we_next   = 1'b1;
                 a_addr_next = init_column;
@@ -1876,7 +1963,7 @@ module fcd_peel_sched (
                 b_addr_next = init_column + 9'd1;
                 b_mask_next = FIELD_FILL;
             end
-            BUILD: begin
+            phase[BUILD]: begin
                 if (append_stage[3] & ~adj_overflow) begin
                     b_en_next   = 1'b1;
                     b_we_next   = 1'b1;
@@ -1905,7 +1992,7 @@ module fcd_peel_sched (
                     state_queue_pop_a = 1'b1;
                 end
             end
-            PEEL, SWEEP: begin
+            phase[PEEL], phase[SWEEP]: begin
                 if (walk_write) begin
                     b_en_next   = 1'b1;
                     b_we_next   = 1'b1;
@@ -1948,7 +2035,7 @@ module fcd_peel_sched (
                     flag_pop_a  = 1'b1;
                 end
             end
-            DENSE, BACK: begin
+            phase[DENSE], phase[BACK]: begin
                 if (reduce_done & reduce_independent) begin
                     a_en_next   = 1'b1;
                     a_we_next   = 1'b1;
@@ -1964,7 +2051,7 @@ module fcd_peel_sched (
                     b_addr_next = ENTRY_BASE + 9'(op_in_index);
                 end
             end
-            SUBST, FINISH, MAP: begin
+            phase[SUBST], phase[FINISH], phase[MAP]: begin
                 if (map_issue & ~map_status[9]) begin
                     a_en_next   = 1'b1;
                     a_addr_next = ENTRY_BASE + 9'(map_status[5:0]);
@@ -1977,7 +2064,7 @@ module fcd_peel_sched (
                     b_mask_next = FIELD_LINK;
                 end
             end
-            SERVICE: begin
+            phase[SERVICE]: begin
                 if (service_column_take) begin
                     a_en_next   = 1'b1;
                     a_addr_next = tgc_value;
