@@ -209,14 +209,31 @@ module fcd_bank_slice #(
     // Port B requests
     // -------------------------------------------------------------------------
 
-    logic       store_next;
-    logic       ingress_hit;
-    logic       zero_go;
-    logic [8:0] zero_row;
+    logic        store_next;
+    logic        ingress_hit;
+    logic [8:0]  ingress_row;
+    logic [63:0] ingress_data;
+    logic        zero_go;
+    logic [8:0]  zero_row;
 
-    assign store_next  = r_close & r_store;
-    assign ingress_hit = in_wr_valid & (in_wr_slice == 4'(SLICE));
-    assign zero_go     = zero_busy & ~ingress_hit;
+    // The ingress beat is registered at the pair before it is decoded, so
+    // the bus from the west edge ends in plain flops. Row and data load in
+    // every cycle and count only with the hit.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ingress_hit <= 1'b0;
+        end else begin
+            ingress_hit <= in_wr_valid & (in_wr_slice == 4'(SLICE));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ingress_row  <= in_wr_row;
+        ingress_data <= in_wr_data;
+    end
+
+    assign store_next = r_close & r_store;
+    assign zero_go    = zero_busy & ~ingress_hit;
 
     // A store is requested from the R stage, so the bank is written in the
     // cycle that the closing operation reaches the accumulator.
@@ -229,7 +246,7 @@ module fcd_bank_slice #(
             if (store_next) begin
                 write_addr <= r_target;
             end else if (ingress_hit) begin
-                write_addr <= in_wr_row;
+                write_addr <= ingress_row;
             end else if (zero_go) begin
                 write_addr <= zero_row;
             end
@@ -260,7 +277,7 @@ module fcd_bank_slice #(
         end else if (x_read) begin
             acc <= acc ^ operand;
         end else if (ingress_hit) begin
-            acc <= in_wr_data;
+            acc <= ingress_data;
         end else begin
             acc <= '0;
         end

@@ -120,26 +120,55 @@ module fcd_dense_solver (
     // Lowest set bit helpers
     // -------------------------------------------------------------------------
 
+    // Trees of two-way choices, six levels deep
     function automatic logic [5:0] lowest_bit(input logic [63:0] value);
-        logic [5:0] index;
-        index = 6'd0;
-        for (int i = 63; i >= 0; i--) begin
-            if (value[i]) begin
-                index = 6'(i);
+        logic [63:0] found;
+        logic [5:0]  index [64];
+        found = value;
+        for (int i = 0; i < 64; i++) begin
+            index[i] = 6'd0;
+        end
+        for (int width = 1; width < 64; width = width * 2) begin
+            for (int i = 0; i < 64; i = i + 2 * width) begin
+                if (!found[i]) begin
+                    index[i] = index[i + width] | 6'(width);
+                end
+                found[i] = found[i] | found[i + width];
             end
         end
-        return index;
+        return index[0];
     endfunction
 
     function automatic logic [5:0] highest_bit(input logic [63:0] value);
-        logic [5:0] index;
-        index = 6'd0;
+        logic [63:0] found;
+        logic [5:0]  index [64];
+        found = value;
         for (int i = 0; i < 64; i++) begin
-            if (value[i]) begin
-                index = 6'(i);
+            index[i] = 6'd0;
+        end
+        for (int width = 1; width < 64; width = width * 2) begin
+            for (int i = 0; i < 64; i = i + 2 * width) begin
+                if (found[i + width]) begin
+                    index[i] = index[i + width] | 6'(width);
+                end
+                found[i] = found[i] | found[i + width];
             end
         end
-        return index;
+        return index[0];
+    endfunction
+
+    function automatic logic at_most_one(input logic [63:0] value);
+        logic [63:0] any;
+        logic [63:0] many;
+        any  = value;
+        many = '0;
+        for (int width = 1; width < 64; width = width * 2) begin
+            for (int i = 0; i < 64; i = i + 2 * width) begin
+                many[i] = many[i] | many[i + width] | (any[i] & any[i + width]);
+                any[i]  = any[i] | any[i + width];
+            end
+        end
+        return ~many[0];
     endfunction
 
     logic [63:0] candidates;
@@ -274,7 +303,7 @@ module fcd_dense_solver (
                     end
                 end
                 EMIT: begin
-                    if ((used == 64'd0) | (op_ready & ((used & (used - 64'd1)) == 64'd0))) begin
+                    if ((used == 64'd0) | (op_ready & at_most_one(used))) begin
                         state <= IDLE;
                     end
                 end
@@ -301,7 +330,7 @@ module fcd_dense_solver (
                     end
                 end
                 BACK_EMIT: begin
-                    if (op_ready & ((used & (used - 64'd1)) == 64'd0)) begin
+                    if (op_ready & at_most_one(used)) begin
                         state <= BACK_FIND;
                     end
                 end

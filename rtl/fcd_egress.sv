@@ -22,21 +22,28 @@ module fcd_egress (
     output logic        egress_idle
 );
 
+    // One read select per byte lane of tdata and tuser, and one for tlast
+    // and tvalid
+    localparam int SELECTS = 11;
+    localparam int CONTROL = SELECTS - 1;
+
     // -------------------------------------------------------------------------
     // Output buffer
     // -------------------------------------------------------------------------
 
     // The port reads one of two entries through a mux. m_axis_tready only
-    // moves the read pointer and clears the entry that was sent, so it loads
-    // three flops and never steers the data registers.
-    logic [63:0] entry_data [2];
-    logic [15:0] entry_id   [2];
-    logic [1:0]  entry_last;
-    logic [1:0]  entry_valid;
-    logic        write_pointer;
-    logic        read_pointer;
-    logic        push;
-    logic        pop;
+    // toggles the read selects and clears the entry that was sent, so it
+    // never steers the data registers. The read select is kept in one copy
+    // per byte lane so that every copy drives its muxes without a buffer
+    // tree, which the output budget has no room for.
+    logic [63:0]        entry_data [2];
+    logic [15:0]        entry_id   [2];
+    logic [1:0]         entry_last;
+    logic [1:0]         entry_valid;
+    logic               write_pointer;
+    logic [SELECTS-1:0] read_select;
+    logic               push;
+    logic               pop;
 
     assign eg_ready = ~entry_valid[write_pointer];
     assign push     = eg_valid & eg_ready;
@@ -56,13 +63,13 @@ module fcd_egress (
             entry_valid   <= '0;
             entry_last    <= '0;
             write_pointer <= 1'b0;
-            read_pointer  <= 1'b0;
+            read_select   <= '0;
         end else begin
             for (int i = 0; i < 2; i++) begin
                 if (push & (write_pointer == 1'(i))) begin
                     entry_valid[i] <= 1'b1;
                     entry_last[i]  <= eg_last;
-                end else if (pop & (read_pointer == 1'(i))) begin
+                end else if (pop & (read_select[CONTROL] == 1'(i))) begin
                     entry_valid[i] <= 1'b0;
                 end
             end
@@ -71,7 +78,7 @@ module fcd_egress (
                 write_pointer <= ~write_pointer;
             end
             if (pop) begin
-                read_pointer <= ~read_pointer;
+                read_select <= ~read_select;
             end
         end
     end
@@ -80,10 +87,17 @@ module fcd_egress (
     // Port
     // -------------------------------------------------------------------------
 
-    assign m_axis_tvalid = entry_valid[read_pointer];
-    assign m_axis_tdata  = entry_data[read_pointer];
-    assign m_axis_tuser  = entry_id[read_pointer];
-    assign m_axis_tlast  = entry_last[read_pointer];
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            m_axis_tdata[8*lane +: 8] = read_select[lane] ? entry_data[1][8*lane +: 8] : entry_data[0][8*lane +: 8];
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            m_axis_tuser[8*lane +: 8] = read_select[8+lane] ? entry_id[1][8*lane +: 8] : entry_id[0][8*lane +: 8];
+        end
+    end
+
+    assign m_axis_tvalid = entry_valid[read_select[CONTROL]];
+    assign m_axis_tlast  = entry_last[read_select[CONTROL]];
     assign m_axis_tkeep  = 8'hFF;
     assign egress_idle   = ~(|entry_valid);
 

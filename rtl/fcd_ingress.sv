@@ -168,7 +168,6 @@ module fcd_ingress (
     logic        tap_full;
     logic [15:0] symbol_id;
 
-    assign first_beat    = (beat == 4'd0);
     assign expected_last = (beat == beat_last) & (symbol == symbol_last);
     assign framing_bad   = entry_last[0] ^ expected_last;
     assign symbol_id     = take_tuser ? entry_user[0] : {6'd0, symbol};
@@ -201,6 +200,7 @@ module fcd_ingress (
             beat_last   <= '0;
             symbol_last <= '0;
             beat        <= '0;
+            first_beat  <= 1'b1;
             symbol      <= '0;
             row         <= '0;
         end else if (pass_start) begin
@@ -209,15 +209,18 @@ module fcd_ingress (
             beat_last   <= pass_beats - 4'd1;
             symbol_last <= num_sym - 10'd1;
             beat        <= '0;
+            first_beat  <= 1'b1;
             symbol      <= '0;
             row         <= row_base;
         end else if (advance) begin
             if (beat == beat_last) begin
-                beat   <= '0;
-                symbol <= symbol + 10'd1;
-                row    <= row + 9'd1;
+                beat       <= '0;
+                first_beat <= 1'b1;
+                symbol     <= symbol + 10'd1;
+                row        <= row + 9'd1;
             end else begin
-                beat <= beat + 4'd1;
+                beat       <= beat + 4'd1;
+                first_beat <= 1'b0;
             end
         end
     end
@@ -228,20 +231,40 @@ module fcd_ingress (
 
     // Two IDs wait for the scheduler, so id_ready only moves the read
     // pointer and clears an entry. A pass start drops IDs that a failed
-    // block left, so that a restarted scheduler never sees them.
+    // block left, so that a restarted scheduler never sees them. The full
+    // flag is kept as a flop of its own because it stalls the beat buffer.
     logic [15:0] tap_id [2];
     logic [1:0]  tap_valid;
+    logic [1:0]  tap_valid_next;
     logic        tap_write;
+    logic        tap_write_next;
     logic        tap_read;
+    logic        tap_read_next;
     logic        tap_push;
     logic        tap_pop;
     logic [31:0] crc;
 
     assign tap_push = advance & first_beat & pass_zero;
     assign tap_pop  = id_valid & id_ready;
-    assign tap_full = tap_valid[tap_write];
     assign id_valid = tap_valid[tap_read];
     assign id_value = tap_id[tap_read];
+
+    always_comb begin
+        tap_valid_next = tap_valid;
+        tap_write_next = tap_write ^ tap_push;
+        tap_read_next  = tap_read ^ tap_pop;
+        if (tap_push) begin
+            tap_valid_next[tap_write] = 1'b1;
+        end
+        if (tap_pop) begin
+            tap_valid_next[tap_read] = 1'b0;
+        end
+        if (pass_start) begin
+            tap_valid_next = '0;
+            tap_write_next = 1'b0;
+            tap_read_next  = 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -249,29 +272,16 @@ module fcd_ingress (
             tap_valid <= '0;
             tap_write <= 1'b0;
             tap_read  <= 1'b0;
+            tap_full  <= 1'b0;
             crc       <= '1;
         end else begin
-            for (int i = 0; i < 2; i++) begin
-                if (pass_start) begin
-                    tap_valid[i] <= 1'b0;
-                end else if (tap_push & (tap_write == 1'(i))) begin
-                    tap_id[i]    <= symbol_id;
-                    tap_valid[i] <= 1'b1;
-                end else if (tap_pop & (tap_read == 1'(i))) begin
-                    tap_valid[i] <= 1'b0;
-                end
+            if (tap_push) begin
+                tap_id[tap_write] <= symbol_id;
             end
-            if (pass_start) begin
-                tap_write <= 1'b0;
-                tap_read  <= 1'b0;
-            end else begin
-                if (tap_push) begin
-                    tap_write <= ~tap_write;
-                end
-                if (tap_pop) begin
-                    tap_read <= ~tap_read;
-                end
-            end
+            tap_valid <= tap_valid_next;
+            tap_write <= tap_write_next;
+            tap_read  <= tap_read_next;
+            tap_full  <= tap_valid_next[tap_write_next];
 
             if (pass_start) begin
                 crc <= '1;
@@ -284,41 +294,33 @@ module fcd_ingress (
     assign id_crc = ~crc;
 
     // -------------------------------------------------------------------------
-    // Pipeline east
+    // Bank write
     // -------------------------------------------------------------------------
 
-    logic        stage1_valid;
-    logic        stage1_done;
-    logic [3:0]  stage1_slice;
-    logic [8:0]  stage1_row;
-    logic [63:0] stage1_data;
+    // The beat crosses to the banks in one hop and is registered again at
+    // every bank pair. The pass end takes two stages, so it still comes
+    // with the pairs' own write stage.
+    logic stage1_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1_valid  <= 1'b0;
             stage1_done   <= 1'b0;
             framing_error <= 1'b0;
             in_wr_valid   <= 1'b0;
             pass_done     <= 1'b0;
         end else begin
-            stage1_valid  <= advance;
             stage1_done   <= advance & expected_last & ~framing_bad;
             framing_error <= advance & framing_bad;
-            in_wr_valid   <= stage1_valid;
+            in_wr_valid   <= advance;
             pass_done     <= stage1_done;
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            stage1_slice <= beat;
-            stage1_row   <= row;
-            stage1_data  <= entry_data[0];
-        end
-        if (stage1_valid) begin
-            in_wr_slice <= stage1_slice;
-            in_wr_row   <= stage1_row;
-            in_wr_data  <= stage1_data;
+            in_wr_slice <= beat;
+            in_wr_row   <= row;
+            in_wr_data  <= entry_data[0];
         end
     end
 

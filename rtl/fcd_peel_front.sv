@@ -12,7 +12,7 @@ module fcd_peel_front (
     input  logic [8:0]  k,
     input  logic        wide,
     input  logic [5:0]  s_rows,
-    input  logic [5:0]  h_rows,
+    input  logic [8:0]  first_received,
     input  logic [8:0]  l_cols,
 
     input  logic        pick_valid,
@@ -240,13 +240,14 @@ module fcd_peel_front (
     logic [5:0]  update_addr;
     logic [2:0]  update_lane;
     logic [9:0]  update_value;
-    logic [5:0]  fifo_free;
+    logic        room_two;
+    logic        room_six;
     logic [3:0]  queue_count;
     logic        credit_ok;
     logic        sweep_active;
     logic        sweep_issue;
 
-    assign credit_ok  = (fifo_free >= 6'd6) & (queue_count <= 4'd3) & (walk_space >= 4'd5);
+    assign credit_ok  = room_six & (queue_count <= 4'd3) & (walk_space >= 4'd5);
     assign token_take = token_valid & ~update_pending & ~sweep_active & credit_ok;
 
     // -------------------------------------------------------------------------
@@ -397,7 +398,7 @@ module fcd_peel_front (
     logic        prefetch_arrive;
     logic        prefetch_keep;
 
-    assign pick_listed    = pick_row >= 9'(s_rows) + 9'(h_rows);
+    assign pick_listed    = pick_row >= first_received;
     assign prefetch_hit   = (prefetch_valid | prefetch_pending) & (prefetch_row == pick_row);
     assign early_read     = accept_pick & pick_listed & ~retire_write & ~prefetch_hit;
     assign row_read_grant = row_read_pending & ~retire_write;
@@ -424,6 +425,10 @@ module fcd_peel_front (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            for (int i = 0; i < 3; i++) begin
+                return_valid[i] <= 1'b0;
+            end
+        end else if (clear) begin
             for (int i = 0; i < 3; i++) begin
                 return_valid[i] <= 1'b0;
             end
@@ -459,6 +464,9 @@ module fcd_peel_front (
     logic [10:0] fifo_op [DEPTH];
     logic [5:0]  fifo_write;
     logic [5:0]  fifo_read;
+    logic [5:0]  fifo_after;
+    logic [5:0]  count_next;
+    logic [5:0]  pending_next;
     logic [5:0]  fifo_count;
     logic [5:0]  fifo_pending;
     logic [5:0]  run_start;
@@ -483,8 +491,7 @@ module fcd_peel_front (
     logic        emit_begun;
     logic        push_extra;
 
-    assign fifo_free    = 6'(DEPTH) - fifo_count - fifo_pending;
-    assign read_next    = wrap(fifo_read + 6'd1);
+    assign read_next    = fifo_after;
     assign op_valid     = fifo_count != 6'd0;
     assign op_lookup    = fifo_op[fifo_read][10];
     assign op_data      = fifo_op[fifo_read][9:0];
@@ -492,7 +499,7 @@ module fcd_peel_front (
     assign op_second    = fifo_op[read_next][9:0];
     assign pop_op       = op_valid & op_ready;
     assign pop_number   = pop_op ? (op_pair ? 2'd2 : 2'd1) : 2'd0;
-    assign extra_ready  = emit_active & (fifo_free >= 6'd2);
+    assign extra_ready  = emit_active & room_two;
     assign push_extra   = extra_valid & extra_ready;
 
     always_ff @(posedge gated_clk) begin
@@ -530,22 +537,52 @@ module fcd_peel_front (
         end
     end
 
+    // Free room is kept in flops, computed from the next counts, so the
+    // token credit and the solver's op ready see no subtractor.
+    always_comb begin
+        count_next   = fifo_count - 6'(pop_number);
+        pending_next = fifo_pending;
+        if (clear) begin
+            count_next   = 6'd0;
+            pending_next = 6'd0;
+        end else if (commit) begin
+            count_next   = fifo_count + fifo_pending + 6'(push_number) - 6'(pop_number);
+            pending_next = 6'd0;
+        end else if (discard) begin
+            pending_next = 6'd0;
+        end else if (push_extra) begin
+            count_next   = fifo_count + 6'd1 - 6'(pop_number);
+        end else begin
+            pending_next = fifo_pending + 6'(push_number);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_write   <= 6'd0;
             fifo_read    <= 6'd0;
+            fifo_after   <= 6'd1;
             fifo_count   <= 6'd0;
             fifo_pending <= 6'd0;
+            room_two     <= 1'b1;
+            room_six     <= 1'b1;
             run_start    <= 6'd0;
             run_xor      <= 1'b0;
         end else if (clear) begin
             fifo_write   <= 6'd0;
             fifo_read    <= 6'd0;
+            fifo_after   <= 6'd1;
             fifo_count   <= 6'd0;
             fifo_pending <= 6'd0;
+            room_two     <= 1'b1;
+            room_six     <= 1'b1;
             run_start    <= 6'd0;
             run_xor      <= 1'b0;
         end else begin
+            fifo_count   <= count_next;
+            fifo_pending <= pending_next;
+            room_two     <= 7'(count_next) + 7'(pending_next) <= 7'(DEPTH - 2);
+            room_six     <= 7'(count_next) + 7'(pending_next) <= 7'(DEPTH - 6);
             if (push_start) begin
                 run_start <= fifo_write;
             end
@@ -553,23 +590,17 @@ module fcd_peel_front (
                 run_xor <= run_xor_now;
             end
             if (commit) begin
-                fifo_write   <= write_next;
-                fifo_pending <= 6'd0;
-                fifo_count   <= fifo_count + fifo_pending + 6'(push_number) - 6'(pop_number);
+                fifo_write <= write_next;
             end else if (discard) begin
-                fifo_write   <= push_start ? fifo_write : run_start;
-                fifo_pending <= 6'd0;
-                fifo_count   <= fifo_count - 6'(pop_number);
+                fifo_write <= push_start ? fifo_write : run_start;
             end else if (push_extra) begin
-                fifo_write   <= wrap(fifo_write + 6'd1);
-                fifo_count   <= fifo_count + 6'd1 - 6'(pop_number);
+                fifo_write <= wrap(fifo_write + 6'd1);
             end else begin
-                fifo_write   <= write_next;
-                fifo_pending <= fifo_pending + 6'(push_number);
-                fifo_count   <= fifo_count - 6'(pop_number);
+                fifo_write <= write_next;
             end
             if (pop_op) begin
-                fifo_read <= wrap(fifo_read + 6'(pop_number));
+                fifo_read  <= op_pair ? wrap(fifo_after + 6'd1) : fifo_after;
+                fifo_after <= op_pair ? wrap(fifo_after + 6'd2) : wrap(fifo_after + 6'd1);
             end
         end
     end
@@ -651,7 +682,7 @@ module fcd_peel_front (
                 if (pick_row < 9'(s_rows)) begin
                     token_source <= SOURCE_LDPC;
                     ldpc_start   <= 1'b1;
-                end else if (pick_row < 9'(s_rows) + 9'(h_rows)) begin
+                end else if (pick_row < first_received) begin
                     token_source <= SOURCE_GEN;
                     gen_request  <= 1'b1;
                 end else begin
@@ -737,11 +768,29 @@ module fcd_peel_front (
     // Mask accumulation
     // -------------------------------------------------------------------------
 
+    // A mask is cleared the cycle after its context retires, which keeps the
+    // pick acceptance off the mask flops. The report of the retired row reads
+    // the mask in that cycle, and a new pick flips no bit before its fourth
+    // cycle. Reads of an abandoned block are dropped at the start, so that
+    // none lands in a cleared mask.
+    logic retired;
+    logic retired_ctx;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            retired     <= 1'b0;
+            retired_ctx <= 1'b0;
+        end else begin
+            retired     <= retire & ~clear;
+            retired_ctx <= older;
+        end
+    end
+
     always_ff @(posedge gated_clk) begin
         for (int i = 0; i < 2; i++) begin
             logic [63:0] value;
             value = ctx_mask[i];
-            if (accept_pick & (alloc == 1'(i))) begin
+            if (retired & (retired_ctx == 1'(i))) begin
                 value = 64'd0;
             end
             if (v4 & (x4 == 1'(i)) & is_inactive) begin
@@ -755,6 +804,9 @@ module fcd_peel_front (
             end
             if (retire & (older != 1'(i)) & (ctx_deferred[i] | (deferred_now & (x4 == 1'(i))))) begin
                 value = value ^ ctx_mask[older];
+            end
+            if (clear) begin
+                value = 64'd0;
             end
             ctx_mask[i] <= value;
         end
@@ -888,11 +940,31 @@ module fcd_peel_front (
     logic       any_inactivation;
     logic [8:0] update_column;
     logic [9:0] any_value;
+    logic [6:0] lane_next [6];
+    logic       columns_left_next;
 
     assign any_update       = new_update | sweep_hit;
     assign any_inactivation = new_inactivation | sweep_hit;
     assign update_column    = sweep_hit ? {sweep_lane, sweep_addr[2]} : c4;
     assign any_value        = sweep_hit ? inactive_status(inact_count[5:0]) : new_value;
+
+    // Active columns left in each lane; the summary is a flop so that the
+    // selector sees it without the compare tree.
+    always_comb begin
+        columns_left_next = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+            lane_next[i] = lane_count[i];
+            if (clear) begin
+                lane_next[i] = (l_cols >= 9'(64 * (i + 1))) ? 7'd64
+                             : (l_cols > 9'(64 * i)) ? 7'(l_cols - 9'(64 * i)) : 7'd0;
+            end else if (any_update & (update_column[8:6] == 3'(i))) begin
+                lane_next[i] = lane_count[i] - 7'd1;
+            end
+            if (lane_next[i] != 7'd0) begin
+                columns_left_next = 1'b1;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -910,6 +982,7 @@ module fcd_peel_front (
             for (int i = 0; i < 6; i++) begin
                 lane_count[i] <= 7'd0;
             end
+            columns_left <= 1'b0;
         end else if (clear) begin
             update_pending <= 1'b0;
             inact_count    <= 7'd0;
@@ -917,10 +990,8 @@ module fcd_peel_front (
             for (int i = 0; i < 4; i++) begin
                 log_valid[i] <= 1'b0;
             end
-            for (int i = 0; i < 6; i++) begin
-                lane_count[i] <= (l_cols >= 9'(64 * (i + 1))) ? 7'd64
-                               : (l_cols > 9'(64 * i)) ? 7'(l_cols - 9'(64 * i)) : 7'd0;
-            end
+            lane_count   <= lane_next;
+            columns_left <= columns_left_next;
         end else begin
             limit_error    <= 1'b0;
             update_pending <= any_update;
@@ -928,8 +999,9 @@ module fcd_peel_front (
                 update_addr  <= update_column[5:0];
                 update_lane  <= update_column[8:6];
                 update_value <= any_value;
-                lane_count[update_column[8:6]] <= lane_count[update_column[8:6]] - 7'd1;
             end
+            lane_count   <= lane_next;
+            columns_left <= columns_left_next;
             if (any_inactivation) begin
                 if (inact_count == 7'd64) begin
                     limit_error <= 1'b1;
@@ -1071,17 +1143,8 @@ module fcd_peel_front (
     assign pick_ready = ~ctx_busy[alloc] & ~tokenizing & ~sweep_active
                       & ~(dense_phase & (ctx_busy[0] | ctx_busy[1]));
 
-    always_comb begin
-        columns_left = 1'b0;
-        for (int i = 0; i < 6; i++) begin
-            if (lane_count[i] != 7'd0) begin
-                columns_left = 1'b1;
-            end
-        end
-    end
-
     assign busy   = ctx_busy[0] | ctx_busy[1] | tokenizing | update_pending | (fifo_count != 6'd0)
                   | (fifo_pending != 6'd0) | sweep_active | dense_wait | sweep_start | emit_active;
-    assign active = clear | busy | pick_valid | dense_phase;
+    assign active = clear | busy | pick_valid | dense_phase | retired;
 
 endmodule

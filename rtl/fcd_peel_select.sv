@@ -45,24 +45,25 @@ module fcd_peel_select (
 
     // lowest[d] is a lower bound on the lowest active received row of degree
     // d: it drops when a row enters the bucket and rises only in a scan.
-    logic [8:0] count  [2:7];
-    logic [8:0] lowest [2:7];
+    logic [8:0] count      [2:7];
+    logic [8:0] count_next [2:7];
+    logic [8:0] lowest     [2:7];
     logic [7:2] occupied;
+    logic [7:2] occupied_next;
     logic [2:0] bucket;
+    logic [2:0] bucket_next;
     logic       bucket_any;
 
     always_comb begin
-        for (int d = 2; d <= 7; d++) begin
-            occupied[d] = count[d] != 9'd0;
-        end
-        bucket     = 3'd7;
-        bucket_any = |occupied;
+        bucket_next = 3'd7;
         for (int d = 7; d >= 2; d--) begin
-            if (occupied[d]) begin
-                bucket = 3'(d);
+            if (occupied_next[d]) begin
+                bucket_next = 3'(d);
             end
         end
     end
+
+    assign bucket_any = |occupied;
 
     // -------------------------------------------------------------------------
     // LDPC rows, lowest degree of at least 2, lowest row on a tie
@@ -138,7 +139,37 @@ module fcd_peel_select (
     logic       hit;
     logic       ldpc_first;
 
-    assign ldpc_first = (ldpc_key != 6'h3F) & (~bucket_any | (ldpc_key[4:0] <= 5'(bucket)));
+    // The bucket summary and the LDPC-first choice are flops, computed from
+    // the next counts and key, so the issue sees no compare.
+    logic [5:0] ldpc_key_next;
+    logic       ldpc_first_next;
+
+    always_comb begin
+        ldpc_key_next = ldpc_key;
+        if (~clear & enable) begin
+            if (group_valid & (group_key < ldpc_key)) begin
+                ldpc_key_next = group_key;
+            end
+            if (state == WAIT) begin
+                ldpc_key_next = 6'h3F;
+            end
+        end
+    end
+
+    assign ldpc_first_next = (ldpc_key_next != 6'h3F)
+                           & (~|occupied_next | (ldpc_key_next[4:0] <= 5'(bucket_next)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            occupied   <= '0;
+            bucket     <= 3'd7;
+            ldpc_first <= 1'b0;
+        end else begin
+            occupied   <= occupied_next;
+            bucket     <= bucket_next;
+            ldpc_first <= ldpc_first_next;
+        end
+    end
     assign hit        = probe_live[2] & (scan_state[2:0] == scan_degree) & ~scan_state[3];
 
     // -------------------------------------------------------------------------
@@ -208,8 +239,8 @@ module fcd_peel_select (
             group_valid <= 1'b0;
             group_key   <= group_key_next;
             group_row   <= group_row_next;
+            ldpc_key    <= ldpc_key_next;
             if (group_valid & (group_key < ldpc_key)) begin
-                ldpc_key <= group_key;
                 ldpc_row <= group_row;
             end
             probe_live   <= {probe_live[1:0], scan_read};
@@ -219,7 +250,6 @@ module fcd_peel_select (
             unique case (state)
                 WAIT: begin
                     scan_group <= 4'd0;
-                    ldpc_key   <= 6'h3F;
                     if (drained & ~ripple_valid & columns_left) begin
                         state <= SETTLE;
                     end
@@ -283,6 +313,20 @@ module fcd_peel_select (
         end
     end
 
+    always_comb begin
+        for (int d = 2; d <= 7; d++) begin
+            count_next[d] = count[d];
+            if (clear) begin
+                count_next[d] = 9'd0;
+            end else if (bucket_up[d] & ~bucket_down[d]) begin
+                count_next[d] = count[d] + 9'd1;
+            end else if (bucket_down[d] & ~bucket_up[d]) begin
+                count_next[d] = count[d] - 9'd1;
+            end
+            occupied_next[d] = count_next[d] != 9'd0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int d = 2; d <= 7; d++) begin
@@ -296,11 +340,7 @@ module fcd_peel_select (
             end
         end else begin
             for (int d = 2; d <= 7; d++) begin
-                if (bucket_up[d] & ~bucket_down[d]) begin
-                    count[d] <= count[d] + 9'd1;
-                end else if (bucket_down[d] & ~bucket_up[d]) begin
-                    count[d] <= count[d] - 9'd1;
-                end
+                count[d] <= count_next[d];
                 if (init_valid & (init_degree == 3'(d)) & (init_row < lowest[d])) begin
                     lowest[d] <= init_row;
                 end else if (step_valid & (step_degree == 3'(d + 1)) & (step_row < lowest[d])) begin

@@ -83,9 +83,12 @@ module fcd_peel_walk (
     // Column queue
     // -------------------------------------------------------------------------
 
-    logic [8:0] queue_column [8];
-    logic [8:0] queue_row    [8];
-    logic       queue_listed [8];
+    logic [8:0]  queue_column [8];
+    logic [8:0]  queue_row    [8];
+    logic        queue_listed [8];
+    logic [16:0] queue_set    [8];
+    logic [4:0]  early_rows   [3];
+    logic [1:0]  early_count;
     logic [2:0] queue_head;
     logic [2:0] queue_tail;
     logic [3:0] queue_count;
@@ -101,12 +104,12 @@ module fcd_peel_walk (
             queue_column[queue_tail] <= push_column;
             queue_row[queue_tail]    <= push_row;
             queue_listed[queue_tail] <= push_listed;
+            queue_set[queue_tail]    <= {early_count, early_rows[2], early_rows[1], early_rows[0]};
         end
     end
 
     // LDPC rows of the queue head, registered one cycle before the column
     // starts to keep the sort out of the visit stage.
-    logic [8:0] head_column;
     logic [4:0] next_rows [3];
     logic [1:0] next_count;
     logic       next_ready;
@@ -118,7 +121,6 @@ module fcd_peel_walk (
     logic [8:0] next_picker;
 
     assign bypass      = (queue_count == 4'd0) & push;
-    assign head_column = bypass ? push_column : queue_column[queue_head];
 
     logic [4:0] head_rows [3];
     logic [1:0] head_count;
@@ -170,7 +172,8 @@ module fcd_peel_walk (
 
     logic [16:0] head_set;
 
-    assign head_set     = rows_of(queue_column[queue_head], k, s_rows, wide);
+    // The LDPC rows of a queued column were found before it was pushed.
+    assign head_set     = queue_set[queue_head];
     assign head_rows[0] = head_set[4:0];
     assign head_rows[1] = head_set[9:5];
     assign head_rows[2] = head_set[14:10];
@@ -178,9 +181,6 @@ module fcd_peel_walk (
 
     // Rows of the column now in stage 3 of the status lookup, ready in the
     // cycle it is pushed so that a column can start at once.
-    logic [4:0] early_rows [3];
-    logic [1:0] early_count;
-
     always_ff @(posedge clk) begin
         logic [16:0] early_set;
         early_set     = rows_of(early_column, k, s_rows, wide);
@@ -306,11 +306,13 @@ module fcd_peel_walk (
     logic list_link;
 
     assign list_link  = column_busy & word_ready & (link != NONE) & ~link_pending & ~link_ready;
-    assign head_fetch = ((queue_count != 4'd0) | push) & next_listed & ~head_pending & ~head_ready & ~list_link
-                      & ~(bypass & push_head);
+    // Only a queued column fetches its head word, which keeps the pushed
+    // column's status off the list port. A column pushed into an empty queue
+    // without its head word waits in the queue for the fetch.
+    assign head_fetch  = (queue_count != 4'd0) & queue_listed[queue_head] & ~head_pending & ~head_ready & ~list_link;
     assign list_req    = list_link | head_fetch;
     assign head_arrive = tag_valid[2] & ~tag_link[2] & head_pending;
-    assign list_addr  = list_link ? link : head_column;
+    assign list_addr   = list_link ? link : queue_column[queue_head];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -453,6 +455,12 @@ module fcd_peel_walk (
             slot_index   <= 3'd0;
             word_ready   <= 1'b0;
             link         <= NONE;
+            for (int i = 0; i < 6; i++) begin
+                slot[i] <= NONE;
+            end
+            for (int i = 0; i < 3; i++) begin
+                ldpc_rows[i] <= 5'd0;
+            end
             link_pending <= 1'b0;
             link_ready   <= 1'b0;
             head_waiting <= 1'b0;

@@ -33,8 +33,12 @@ module fcd_peel_writer (
     logic [2:0]  slot;
     logic [12:0] op_count;
     logic [10:0] word_count;
+    logic [10:0] word_after;
     logic [1:0]  op_number;
     logic [12:0] op_count_next;
+    logic [12:0] op_count_kept;
+    logic        room_one;
+    logic        room_two;
     logic        count_over;
     logic [2:0]  slot_second;
     logic        first_closes;
@@ -44,7 +48,11 @@ module fcd_peel_writer (
 
     assign op_number     = op_valid ? (op_pair ? 2'd2 : 2'd1) : 2'd0;
     assign op_count_next = op_count + 13'(op_number);
-    assign count_over    = op_count_next > OPS_MAX;
+    assign count_over    = op_valid & (op_pair ? ~room_two : ~room_one);
+
+    // Room for one or two more ops is kept in flops, so the overflow test
+    // does not wait for the count adder.
+    assign op_count_kept = (op_valid & ~count_over) ? op_count_next : op_count;
     assign slot_second   = (slot == 3'd5) ? 3'd0 : slot + 3'd1;
     assign first_closes  = op_valid & (slot == 3'd5);
     assign second_closes = op_valid & op_pair & (slot == 3'd4);
@@ -64,34 +72,44 @@ module fcd_peel_writer (
         if (!rst_n) begin
             slot       <= 3'd0;
             op_count   <= 13'd0;
+            room_one   <= 1'b1;
+            room_two   <= 1'b1;
             word_count <= 11'd0;
+            word_after <= 11'd1;
             overflow   <= 1'b0;
             flushed    <= 1'b0;
         end else if (clear) begin
             slot       <= 3'd0;
             op_count   <= 13'd0;
+            room_one   <= 1'b1;
+            room_two   <= 1'b1;
             word_count <= 11'd0;
+            word_after <= 11'd1;
             overflow   <= 1'b0;
             flushed    <= 1'b0;
         end else begin
             overflow <= 1'b0;
             flushed  <= 1'b0;
+            op_count <= op_count_kept;
+            room_one <= op_count_kept < OPS_MAX;
+            room_two <= op_count_kept < OPS_MAX - 13'd1;
             if (op_valid & count_over) begin
                 overflow <= 1'b1;
             end else if (op_valid) begin
-                op_count <= op_count_next;
                 if (op_pair) begin
                     slot <= (slot >= 3'd4) ? slot - 3'd4 : slot + 3'd2;
                 end else begin
                     slot <= slot_second;
                 end
                 if (word_done) begin
-                    word_count <= word_count + 11'd1;
+                    word_count <= word_after;
+                    word_after <= word_after + 11'd1;
                 end
             end else if (flush) begin
                 flushed <= 1'b1;
                 if (word_open) begin
-                    word_count <= word_count + 11'd1;
+                    word_count <= word_after;
+                    word_after <= word_after + 11'd1;
                     slot       <= 3'd0;
                 end
             end

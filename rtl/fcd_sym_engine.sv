@@ -197,38 +197,43 @@ module fcd_sym_engine #(
     // Word buffer
     // -------------------------------------------------------------------------
 
+    // Each word keeps a flag per operation slot for the escape address, so
+    // extraction decodes START, MASK and END without a compare.
     logic [63:0] word_buffer [2];
-    logic        word_read;
+    logic [5:0]  word_escape [2];
+    logic [63:0] fetched_word;
+    logic [5:0]  fetched_escape;
     logic        word_write;
     logic        word_push;
     logic        word_pop;
-    logic [63:0] head_word;
 
-    assign word_push = read_stage2 & fetch_on;
-    assign head_word = word_buffer[word_read];
+    assign word_push    = read_stage2 & fetch_on;
+    assign fetched_word = read_high2 ? store_rdata_high : store_rdata_low;
+
+    always_comb begin
+        for (int i = 0; i < 6; i++) begin
+            fetched_escape[i] = (fetched_word[10*i +: 9] == ESCAPE);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (word_push) begin
-            word_buffer[word_write] <= read_high2 ? store_rdata_high : store_rdata_low;
+            word_buffer[word_write] <= fetched_word;
+            word_escape[word_write] <= fetched_escape;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_count <= '0;
-            word_read  <= 1'b0;
             word_write <= 1'b0;
         end else if (replay_start) begin
             word_count <= '0;
-            word_read  <= 1'b0;
             word_write <= 1'b0;
         end else begin
             word_count <= word_count + 2'(word_push) - 2'(word_pop);
             if (word_push) begin
                 word_write <= ~word_write;
-            end
-            if (word_pop) begin
-                word_read <= ~word_read;
             end
         end
     end
@@ -237,46 +242,56 @@ module fcd_sym_engine #(
     // Operation extraction
     // -------------------------------------------------------------------------
 
-    logic [2:0] op_index;
-    logic [9:0] op_code;
-    logic       op_start;
-    logic       op_mask;
-    logic       op_end;
-    logic       extract;
-    logic [8:0] last_start_row;
-    logic       ax_req_free;
-    logic       queue_full;
+    // One-hot over the twelve slots of both buffered words, in read order
+    logic [11:0] op_slot;
+    logic [9:0]  op_code;
+    logic        op_escape;
+    logic        op_start;
+    logic        op_mask;
+    logic        op_end;
+    logic        extract;
+    logic [8:0]  last_start_row;
+    logic        ax_req_free;
+    logic        queue_full;
 
-    assign op_code     = head_word[10 * op_index +: 10];
-    assign op_start    = op_code[9] & (op_code[8:0] != ESCAPE);
-    assign op_end      = op_code[9] & (op_code[8:0] == ESCAPE);
-    assign op_mask     = ~op_code[9] & (op_code[8:0] == ESCAPE);
+    always_comb begin
+        op_code   = '0;
+        op_escape = 1'b0;
+        for (int w = 0; w < 2; w++) begin
+            for (int i = 0; i < 6; i++) begin
+                if (op_slot[6*w + i]) begin
+                    op_code   = op_code | word_buffer[w][10*i +: 10];
+                    op_escape = op_escape | word_escape[w][i];
+                end
+            end
+        end
+    end
+
+    assign op_start    = op_code[9] & ~op_escape;
+    assign op_end      = op_code[9] & op_escape;
+    assign op_mask     = ~op_code[9] & op_escape;
     assign ax_req_free = ~ax_req_valid | ax_req_ready;
 
     // A MASK leaves for the queue only with its expansion request, so the
     // scheduler can look the mask up while the ops ahead of it issue.
     assign extract  = extract_on & (word_count != 2'd0) & ~queue_full & (~op_mask | ax_req_free);
-    assign word_pop = extract & (op_end | (op_index == 3'd5));
+    assign word_pop = extract & (op_end | op_slot[5] | op_slot[11]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_on   <= 1'b0;
             extract_on <= 1'b0;
-            op_index   <= '0;
+            op_slot    <= 12'd1;
         end else if (replay_start) begin
             fetch_on   <= 1'b1;
             extract_on <= 1'b1;
-            op_index   <= '0;
+            op_slot    <= 12'd1;
         end else if (extract) begin
             if (op_end) begin
                 fetch_on   <= 1'b0;
                 extract_on <= 1'b0;
             end
-            if (word_pop) begin
-                op_index <= '0;
-            end else begin
-                op_index <= op_index + 3'd1;
-            end
+            op_slot <= {op_slot[10:0], op_slot[11]};
         end
     end
 
