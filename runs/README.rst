@@ -19,8 +19,11 @@ bench-2330                 96ca67f    RTL bench       n/a        n/a       n/a  
 place-0010                 65add18+   3_4 placed      -6.189     -7,417    n/a     n/a       n/a    63,487      place-first
 place-0150                 dd619ab+   3_4 placed      -3.233     -1,618    n/a     n/a       n/a    65,470      place-first
 bench-0145                 dd619ab    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         decode_cycles 54,818 (bench-throughput)
+ci-0210                    199cbef    3_4 placed      -14.375    -15,024   n/a     n/a       n/a    66,135      CI flow without setup repair
+mutants-0240               f96762e+   RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 14 of 20 (bench-mutants)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
-A plus sign after a commit means that the run read RTL with edits that were
+The CI row places with repair_design only, without the setup-repair pass, so
+its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
 committed later, in the next commit. The records are in this folder under the
 name given in the last column.
