@@ -104,7 +104,6 @@ module fcd_dense_solver (
     logic [63:0] valid;
     logic [1:0]  wait_count;
     logic [5:0]  step;
-    logic [6:0]  back_row;
 
     assign work_enable = clear | (state != IDLE) | reduce_start;
     assign busy        = state != IDLE;
@@ -171,17 +170,23 @@ module fcd_dense_solver (
         return ~many[0];
     endfunction
 
-    logic [63:0] candidates;
+    // The lowest and highest set bits and the empty and single tests of the
+    // working vectors are flops, computed from the next values, so the op
+    // stream and the store address leave the solver from registers.
+    logic [63:0] used_new;
+    logic [63:0] work_new;
+    logic [63:0] valid_new;
+    logic [63:0] back_left;
+    logic [63:0] back_new;
+    logic [5:0]  used_low;
+    logic        used_any;
+    logic        used_single;
+    logic [5:0]  work_low;
+    logic        work_any;
     logic [5:0]  candidate;
-    logic [5:0]  used_next;
-    logic [63:0] back_valid;
-    logic [5:0]  back_next;
-
-    assign candidates = work_mask & valid;
-    assign candidate  = lowest_bit(candidates);
-    assign used_next  = lowest_bit(used);
-    assign back_valid = valid & ~({64{1'b1}} << back_row);
-    assign back_next  = highest_bit(back_valid);
+    logic        candidate_any;
+    logic [5:0]  back_high;
+    logic        back_any;
 
     // -------------------------------------------------------------------------
     // Sequencer
@@ -191,55 +196,44 @@ module fcd_dense_solver (
         own_en    = 1'b0;
         own_write = 1'b0;
         own_addr  = step;
-        if ((state == REDUCE) & (candidates != 64'd0)) begin
+        if ((state == REDUCE) & candidate_any) begin
             own_en   = 1'b1;
             own_addr = candidate;
-        end else if ((state == DECIDE) & (work_mask != 64'd0)) begin
+        end else if ((state == DECIDE) & work_any) begin
             own_en    = 1'b1;
             own_write = 1'b1;
-            own_addr  = lowest_bit(work_mask);
-        end else if ((state == BACK_FIND) & (back_valid != 64'd0)) begin
+            own_addr  = work_low;
+        end else if ((state == BACK_FIND) & back_any) begin
             own_en   = 1'b1;
-            own_addr = back_next;
+            own_addr = back_high;
         end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_comb begin
+        work_new = work_mask;
+        used_new = used;
         unique case (state)
             IDLE: begin
                 if (reduce_start) begin
-                    work_mask <= reduce_mask;
-                    used      <= 64'd0;
-                end
-            end
-            REDUCE: begin
-                if (candidates != 64'd0) begin
-                    step <= candidate;
+                    work_new = reduce_mask;
+                    used_new = 64'd0;
                 end
             end
             REDUCE_WAIT: begin
                 if (wait_count == 2'd2) begin
-                    work_mask  <= work_mask ^ store_rdata;
-                    used[step] <= 1'b1;
+                    work_new       = work_mask ^ store_rdata;
+                    used_new[step] = 1'b1;
                 end
             end
-            EMIT: begin
+            EMIT, BACK_EMIT: begin
                 if (op_ready) begin
-                    used[used_next] <= 1'b0;
+                    used_new[used_low] = 1'b0;
                 end
-            end
-            BACK_FIND: begin
-                step <= back_next;
             end
             BACK_WAIT: begin
                 if (wait_count == 2'd2) begin
-                    used       <= store_rdata;
-                    used[step] <= 1'b0;
-                end
-            end
-            BACK_EMIT: begin
-                if (op_ready) begin
-                    used[used_next] <= 1'b0;
+                    used_new       = store_rdata;
+                    used_new[step] = 1'b0;
                 end
             end
             default: begin
@@ -247,12 +241,72 @@ module fcd_dense_solver (
         endcase
     end
 
+    always_comb begin
+        valid_new = valid;
+        if (clear) begin
+            valid_new = 64'd0;
+        end else if ((state == DECIDE) & work_any) begin
+            valid_new[work_low] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        work_mask   <= work_new;
+        used        <= used_new;
+        work_low    <= lowest_bit(work_new);
+        work_any    <= work_new != 64'd0;
+        used_low    <= lowest_bit(used_new);
+        used_any    <= used_new != 64'd0;
+        used_single <= at_most_one(used_new);
+        if ((state == REDUCE) & candidate_any) begin
+            step <= candidate;
+        end
+        if (state == BACK_FIND) begin
+            step <= back_high;
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid         <= 64'd0;
+            candidate     <= 6'd0;
+            candidate_any <= 1'b0;
+        end else begin
+            valid         <= valid_new;
+            candidate     <= lowest_bit(work_new & valid_new);
+            candidate_any <= (work_new & valid_new) != 64'd0;
+        end
+    end
+
+    // Back elimination walks the dense pivots from the highest down
+    always_comb begin
+        back_new = back_left;
+        if (clear) begin
+            back_new = 64'd0;
+        end else if ((state == IDLE) & ~reduce_start & ~emit_start & back_start) begin
+            back_new = valid;
+        end else if ((state == BACK_FIND) & back_any) begin
+            back_new[back_high] = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back_left <= 64'd0;
+            back_high <= 6'd0;
+            back_any  <= 1'b0;
+        end else begin
+            back_left <= back_new;
+            back_high <= highest_bit(back_new);
+            back_any  <= back_new != 64'd0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state              <= IDLE;
             pivot_count        <= 7'd0;
             wait_count         <= 2'd0;
-            back_row           <= 7'd64;
             reduce_done        <= 1'b0;
             reduce_independent <= 1'b0;
             reduce_any         <= 1'b0;
@@ -261,7 +315,6 @@ module fcd_dense_solver (
             state              <= IDLE;
             pivot_count        <= 7'd0;
             wait_count         <= 2'd0;
-            back_row           <= 7'd64;
             reduce_done        <= 1'b0;
             reduce_independent <= 1'b0;
             reduce_any         <= 1'b0;
@@ -274,13 +327,12 @@ module fcd_dense_solver (
                     end else if (emit_start) begin
                         state <= EMIT;
                     end else if (back_start) begin
-                        state    <= BACK_FIND;
-                        back_row <= 7'd64;
+                        state <= BACK_FIND;
                     end
                 end
                 REDUCE: begin
                     wait_count <= 2'd0;
-                    if (candidates != 64'd0) begin
+                    if (candidate_any) begin
                         state <= REDUCE_WAIT;
                     end else begin
                         state <= DECIDE;
@@ -295,23 +347,22 @@ module fcd_dense_solver (
                 DECIDE: begin
                     state              <= IDLE;
                     reduce_done        <= 1'b1;
-                    reduce_independent <= work_mask != 64'd0;
-                    reduce_any         <= used != 64'd0;
-                    reduce_pivot       <= lowest_bit(work_mask);
-                    if (work_mask != 64'd0) begin
+                    reduce_independent <= work_any;
+                    reduce_any         <= used_any;
+                    reduce_pivot       <= work_low;
+                    if (work_any) begin
                         pivot_count <= pivot_count + 7'd1;
                     end
                 end
                 EMIT: begin
-                    if ((used == 64'd0) | (op_ready & at_most_one(used))) begin
+                    if (~used_any | (op_ready & used_single)) begin
                         state <= IDLE;
                     end
                 end
                 BACK_FIND: begin
                     wait_count <= 2'd0;
-                    if (back_valid != 64'd0) begin
-                        state    <= BACK_WAIT;
-                        back_row <= {1'b0, back_next};
+                    if (back_any) begin
+                        state <= BACK_WAIT;
                     end else begin
                         state <= BACK_END;
                     end
@@ -323,14 +374,14 @@ module fcd_dense_solver (
                     end
                 end
                 BACK_HEAD: begin
-                    if (used == 64'd0) begin
+                    if (~used_any) begin
                         state <= BACK_FIND;
                     end else if (op_ready) begin
                         state <= BACK_EMIT;
                     end
                 end
                 BACK_EMIT: begin
-                    if (op_ready & at_most_one(used)) begin
+                    if (op_ready & used_single) begin
                         state <= BACK_FIND;
                     end
                 end
@@ -340,16 +391,6 @@ module fcd_dense_solver (
                     end
                 end
             endcase
-        end
-    end
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            valid <= 64'd0;
-        end else if (clear) begin
-            valid <= 64'd0;
-        end else if ((state == DECIDE) & (work_mask != 64'd0)) begin
-            valid[lowest_bit(work_mask)] <= 1'b1;
         end
     end
 
@@ -364,13 +405,13 @@ module fcd_dense_solver (
         op_valid = 1'b0;
         op_first = 1'b0;
         op_end   = 1'b0;
-        op_index = used_next;
+        op_index = used_low;
         unique case (state)
             EMIT: begin
-                op_valid = used != 64'd0;
+                op_valid = used_any;
             end
             BACK_HEAD: begin
-                op_valid = used != 64'd0;
+                op_valid = used_any;
                 op_first = 1'b1;
                 op_index = step;
             end
@@ -379,7 +420,7 @@ module fcd_dense_solver (
                 op_end   = 1'b1;
             end
             BACK_EMIT: begin
-                op_valid = used != 64'd0;
+                op_valid = used_any;
             end
             default: begin
             end

@@ -132,6 +132,8 @@ module fcd_peel_sched (
     localparam logic [PHASES-1:0] RAW_PHASES   = (1 << INIT) | (1 << BUILD) | (1 << PEEL) | (1 << SWEEP) | (1 << COPY);
     localparam logic [PHASES-1:0] FRONT_PHASES = (1 << PEEL) | (1 << SWEEP) | (1 << DENSE);
     localparam logic [PHASES-1:0] ID_PHASES    = (1 << INIT) | (1 << BUILD);
+    localparam logic [PHASES-1:0] SOLVE_PHASES = (1 << DENSE) | (1 << BACK);
+    localparam logic [PHASES-1:0] ORDER_PHASES = (1 << DENSE) | (1 << BACK) | (1 << SUBST);
 
     logic [PHASES-1:0] phase;
     logic [PHASES-1:0] phase_next;
@@ -140,10 +142,21 @@ module fcd_peel_sched (
     logic [3:0]        fail_code;
     logic              raw_phase;
     logic              front_phase;
+    logic              front_dense;
+    logic              status_columns;
     logic              id_phase_next;
 
-    assign clear         = sched_start;
     assign id_phase_next = |(phase_next & ID_PHASES);
+
+    // The start pulse is registered here before it fans out to every unit of
+    // the scheduler; the configuration is captured a cycle ahead of it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear <= 1'b0;
+        end else begin
+            clear <= sched_start;
+        end
+    end
 
     // Signals used ahead of their sections
     logic        done_ready;
@@ -353,13 +366,11 @@ module fcd_peel_sched (
     // next state of everything they depend on, so the ingress sees no logic.
     logic [1:0] id_count_next;
     logic [9:0] ids_taken_next;
-    logic [9:0] rows_expected_next;
     logic       tg_draining_next;
     logic       requesting_next;
 
     assign id_count_next      = clear ? 2'd0 : id_count + 2'(id_take) - 2'(build_request & tg_req_ready);
     assign ids_taken_next     = clear ? 10'd0 : ids_taken + 10'(id_take);
-    assign rows_expected_next = sched_start ? cfg_num_rx : n;
     assign requesting_next    = id_phase_next & ~tg_draining_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -368,7 +379,7 @@ module fcd_peel_sched (
             id_ready   <= 1'b0;
         end else begin
             requesting <= requesting_next;
-            id_ready   <= requesting_next & (id_count_next != 2'd2) & (ids_taken_next < rows_expected_next);
+            id_ready   <= requesting_next & (id_count_next != 2'd2) & (ids_taken_next < n);
         end
     end
 
@@ -898,7 +909,7 @@ module fcd_peel_sched (
         .rst_n              (rst_n),
         .scan_mode          (scan_mode),
         .clear              (clear),
-        .dense_phase        (dense_phase),
+        .dense_phase        (front_dense),
         .k                  (k),
         .wide               (wide),
         .s_rows             (s),
@@ -969,7 +980,7 @@ module fcd_peel_sched (
         .limit_error        (limit_error)
     );
 
-    assign front_status_rdata = dense_phase ? cols_rdata : raw_rdata;
+    assign front_status_rdata = status_columns ? cols_rdata : raw_rdata;
 
     // -------------------------------------------------------------------------
     // Pivot order of the masked pivot rows (back substitution)
@@ -1191,16 +1202,22 @@ module fcd_peel_sched (
         end
     end
 
-    // Phase unions that feed wide muxes get flops of their own
+    // Phase unions that feed wide muxes get flops of their own. The front
+    // and the status source take the dense phase extended over phases in
+    // which the front is idle, which gives them their own drivers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase       <= only(IDLE);
-            raw_phase   <= 1'b0;
-            front_phase <= 1'b0;
+            phase          <= only(IDLE);
+            raw_phase      <= 1'b0;
+            front_phase    <= 1'b0;
+            front_dense    <= 1'b0;
+            status_columns <= 1'b0;
         end else begin
-            phase       <= phase_next;
-            raw_phase   <= |(phase_next & RAW_PHASES);
-            front_phase <= |(phase_next & FRONT_PHASES);
+            phase          <= phase_next;
+            raw_phase      <= |(phase_next & RAW_PHASES);
+            front_phase    <= |(phase_next & FRONT_PHASES);
+            front_dense    <= |(phase_next & SOLVE_PHASES);
+            status_columns <= |(phase_next & ORDER_PHASES);
         end
     end
 

@@ -70,10 +70,14 @@ module fcd_peel_select (
     // -------------------------------------------------------------------------
 
     // Scanned four rows a cycle once the pipeline has drained: one stage
-    // takes the minimum of the four, the next merges it into the running
-    // minimum, so each stage holds two compare-select steps.
+    // reads the four keys, one takes their minimum, and the last merges it
+    // into the running minimum. The scan ends two cycles after its last
+    // group, so the final merge still falls before the decision.
     logic [5:0] ldpc_key;
     logic [4:0] ldpc_row;
+    logic [5:0] lane_key [4];
+    logic [4:0] lane_base;
+    logic       lane_valid;
     logic [5:0] group_key;
     logic [4:0] group_row;
     logic       group_valid;
@@ -85,6 +89,15 @@ module fcd_peel_select (
         return (active & (degree >= 5'd2)) ? {1'b0, degree} : 6'h3F;
     endfunction
 
+    always_ff @(posedge clk) begin
+        logic [4:0] base;
+        base = {scan_group[2:0], 2'b00};
+        for (int i = 0; i < 4; i++) begin
+            lane_key[i] <= row_key(ldpc_active[base + 5'(i)], ldpc_degree[base + 5'(i)]);
+        end
+        lane_base <= base;
+    end
+
     always_comb begin
         logic [5:0] key_a;
         logic [5:0] key_b;
@@ -93,11 +106,11 @@ module fcd_peel_select (
         logic [4:0] base;
         logic [4:0] row_a;
         logic [4:0] row_c;
-        base  = {scan_group[2:0], 2'b00};
-        key_a = row_key(ldpc_active[base],        ldpc_degree[base]);
-        key_b = row_key(ldpc_active[base + 5'd1], ldpc_degree[base + 5'd1]);
-        key_c = row_key(ldpc_active[base + 5'd2], ldpc_degree[base + 5'd2]);
-        key_d = row_key(ldpc_active[base + 5'd3], ldpc_degree[base + 5'd3]);
+        base  = lane_base;
+        key_a = lane_key[0];
+        key_b = lane_key[1];
+        key_c = lane_key[2];
+        key_d = lane_key[3];
         row_a = base;
         row_c = base + 5'd2;
         if (key_b < key_a) begin
@@ -218,6 +231,7 @@ module fcd_peel_select (
         if (!rst_n) begin
             state       <= WAIT;
             scan_group  <= 4'd0;
+            lane_valid  <= 1'b0;
             group_valid <= 1'b0;
             group_key   <= 6'h3F;
             group_row   <= 5'd0;
@@ -233,10 +247,12 @@ module fcd_peel_select (
         end else if (clear | ~enable) begin
             state       <= WAIT;
             scan_group  <= 4'd0;
+            lane_valid  <= 1'b0;
             group_valid <= 1'b0;
             probe_live  <= 3'd0;
         end else begin
-            group_valid <= 1'b0;
+            lane_valid  <= 1'b0;
+            group_valid <= lane_valid & (state == SETTLE);
             group_key   <= group_key_next;
             group_row   <= group_row_next;
             ldpc_key    <= ldpc_key_next;
@@ -256,7 +272,7 @@ module fcd_peel_select (
                 end
                 SETTLE: begin
                     scan_group  <= scan_group + 4'd1;
-                    group_valid <= ~scan_group[3];
+                    lane_valid  <= ~scan_group[3];
                     if (~drained | ripple_valid) begin
                         state <= WAIT;
                     end else if (scan_group == 4'd9) begin

@@ -55,28 +55,39 @@ module fcd_peel_walk (
 
     // Row s holds three columns of every full block, those of its bases in
     // the last partial block that fall below K, and its identity column.
+    // The block constants are registered, and each row's degree takes two
+    // stages: the partial-block count, then the sum and the write.
     logic [5:0] init_row;
     logic       init_busy;
     logic [3:0] full_blocks;
     logic [4:0] remainder;
     logic [4:0] last_step;
-    logic [4:0] init_degree;
+    logic [4:0] last_three;
+    logic [4:0] base_degree;
+    logic [1:0] partial;
+    logic       init_write;
+    logic       init_last;
+    logic [4:0] init_target;
 
     assign full_blocks = wide ? 4'(k >> 5) : 4'(k >> 4);
-    assign remainder   = 5'(k) & mask;
-    assign last_step   = {full_blocks, 1'b1} & mask;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
+        remainder   <= 5'(k) & mask;
+        last_step   <= {full_blocks, 1'b1} & mask;
+        last_three  <= 5'(3 * ({full_blocks, 1'b1} & mask)) & mask;
+        base_degree <= 5'(3 * full_blocks) + 5'd1;
+    end
+
+    always_ff @(posedge clk) begin
         logic [4:0] base_one;
         logic [4:0] base_three;
-        logic [1:0] partial;
-        base_one   = (init_row[4:0] - last_step) & mask;
-        base_three = (init_row[4:0] - 5'(3 * last_step)) & mask;
-        partial    = 2'd0;
+        base_one    = (init_row[4:0] - last_step) & mask;
+        base_three  = (init_row[4:0] - last_three) & mask;
+        partial     <= 2'd0;
         if (remainder != 5'd0) begin
-            partial = 2'(init_row[4:0] < remainder) + 2'(base_one < remainder) + 2'(base_three < remainder);
+            partial <= 2'(init_row[4:0] < remainder) + 2'(base_one < remainder) + 2'(base_three < remainder);
         end
-        init_degree = 5'(3 * full_blocks) + 5'(partial) + 5'd1;
+        init_target <= init_row[4:0];
     end
 
     // -------------------------------------------------------------------------
@@ -467,6 +478,8 @@ module fcd_peel_walk (
             next_ready   <= 1'b0;
             init_row     <= 6'd0;
             init_busy    <= 1'b0;
+            init_write   <= 1'b0;
+            init_last    <= 1'b0;
             ldpc_ready   <= 1'b0;
             for (int i = 0; i < 32; i++) begin
                 ldpc_degree[i] <= 5'd0;
@@ -485,21 +498,27 @@ module fcd_peel_walk (
             next_ready   <= 1'b0;
             init_row     <= 6'd0;
             init_busy    <= 1'b1;
+            init_write   <= 1'b0;
+            init_last    <= 1'b0;
             ldpc_ready   <= 1'b0;
             for (int i = 0; i < 32; i++) begin
                 ldpc_degree[i] <= 5'd0;
             end
         end else begin
             // LDPC degree initialisation, one row per cycle
+            init_write <= init_busy & (init_row < 6'(s_rows));
+            init_last  <= init_busy & (init_row == 6'd31);
             if (init_busy) begin
-                if (init_row < 6'(s_rows)) begin
-                    ldpc_degree[init_row[4:0]] <= init_degree;
-                end
                 init_row <= init_row + 6'd1;
                 if (init_row == 6'd31) begin
-                    init_busy  <= 1'b0;
-                    ldpc_ready <= 1'b1;
+                    init_busy <= 1'b0;
                 end
+            end
+            if (init_write) begin
+                ldpc_degree[init_target] <= base_degree + 5'(partial);
+            end
+            if (init_last) begin
+                ldpc_ready <= 1'b1;
             end
 
             // Queue

@@ -37,7 +37,7 @@ gives the same logic. The following table gives the mutant check before and
 after the change.
 
 =================================  ================  =================
-Item                               dd619ab           f96762e+$
+Item                               dd619ab           f96762e+ 
 =================================  ================  =================
 Base run on the Yosys model        fails (workload)  passes
 Mutants caught, all modules        not run           26 of 30 (bar 26)
