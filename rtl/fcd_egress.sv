@@ -49,9 +49,11 @@ module fcd_egress (
     assign push     = eg_valid & eg_ready;
     assign pop      = m_axis_tvalid & m_axis_tready;
 
+    // An entry loads whenever it is empty, so that eg_valid sets only a
+    // valid flag and never enables the data registers.
     always_ff @(posedge clk) begin
         for (int i = 0; i < 2; i++) begin
-            if (push & (write_pointer == 1'(i))) begin
+            if (~entry_valid[i]) begin
                 entry_data[i] <= eg_data;
                 entry_id[i]   <= eg_id;
             end

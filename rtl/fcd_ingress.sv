@@ -152,6 +152,18 @@ module fcd_ingress (
     // Pass state
     // -------------------------------------------------------------------------
 
+    // The sequencer's start pulse also reaches the banks, so it is taken
+    // into a local flop here and the pass opens one cycle later.
+    logic start;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start <= 1'b0;
+        end else begin
+            start <= pass_start;
+        end
+    end
+
     logic        active;
     logic        pass_zero;
     logic        take_tuser;
@@ -179,14 +191,14 @@ module fcd_ingress (
     assign advance = entry_valid[0] & active & ~tap_stall;
     assign pop     = entry_valid[0] & (~active | ~tap_stall);
 
-    assign open_next = ~flush & (pass_start | (open & ~(accept & s_axis_tlast) & ~(advance & framing_bad)));
+    assign open_next = ~flush & (start | (open & ~(accept & s_axis_tlast) & ~(advance & framing_bad)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
         end else if (flush) begin
             active <= 1'b0;
-        end else if (pass_start) begin
+        end else if (start) begin
             active <= 1'b1;
         end else if (advance & (expected_last | framing_bad)) begin
             active <= 1'b0;
@@ -203,7 +215,7 @@ module fcd_ingress (
             first_beat  <= 1'b1;
             symbol      <= '0;
             row         <= '0;
-        end else if (pass_start) begin
+        end else if (start) begin
             pass_zero   <= (pass_index == 7'd0);
             take_tuser  <= ~id_mode;
             beat_last   <= pass_beats - 4'd1;
@@ -259,7 +271,7 @@ module fcd_ingress (
         if (tap_pop) begin
             tap_valid_next[tap_read] = 1'b0;
         end
-        if (pass_start) begin
+        if (start) begin
             tap_valid_next = '0;
             tap_write_next = 1'b0;
             tap_read_next  = 1'b0;
@@ -268,7 +280,8 @@ module fcd_ingress (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tap_id    <= '{default: '0};
+            tap_id[0] <= '0;
+            tap_id[1] <= '0;
             tap_valid <= '0;
             tap_write <= 1'b0;
             tap_read  <= 1'b0;
@@ -283,7 +296,7 @@ module fcd_ingress (
             tap_read  <= tap_read_next;
             tap_full  <= tap_valid_next[tap_write_next];
 
-            if (pass_start) begin
+            if (start) begin
                 crc <= '1;
             end else if (advance & first_beat) begin
                 crc <= crc_step(crc, symbol_id);

@@ -146,6 +146,13 @@ module fcd_peel_front (
     logic        alloc;
 
     assign younger = ~older;
+
+    // The wide mask select has a flop of its own, the complement of older,
+    // so that the retire logic and the 64-bit mux do not share one driver.
+    logic        newer;
+    logic [63:0] older_mask;
+
+    assign older_mask = newer ? ctx_mask[0] : ctx_mask[1];
     assign alloc   = ctx_busy[older] ? younger : older;
 
     // -------------------------------------------------------------------------
@@ -409,7 +416,7 @@ module fcd_peel_front (
     always_comb begin
         list_req   = retire_write | early_read | row_read_pending | hint_read | queue_pop;
         list_write = retire_write;
-        list_wdata = ctx_mask[older];
+        list_wdata = older_mask;
         if (retire_write) begin
             list_addr = ctx_row[older];
         end else if (early_read) begin
@@ -538,23 +545,28 @@ module fcd_peel_front (
     end
 
     // Free room is kept in flops, computed from the next counts, so the
-    // token credit and the solver's op ready see no subtractor.
+    // token credit and the solver's op ready see no subtractor. The room
+    // leaves out the pop of the same cycle, which keeps the read pointer off
+    // this path and frees that room a cycle later.
+    logic [5:0] count_kept;
+
     always_comb begin
-        count_next   = fifo_count - 6'(pop_number);
+        count_kept   = fifo_count;
         pending_next = fifo_pending;
         if (clear) begin
-            count_next   = 6'd0;
+            count_kept   = 6'd0;
             pending_next = 6'd0;
         end else if (commit) begin
-            count_next   = fifo_count + fifo_pending + 6'(push_number) - 6'(pop_number);
+            count_kept   = fifo_count + fifo_pending + 6'(push_number);
             pending_next = 6'd0;
         end else if (discard) begin
             pending_next = 6'd0;
         end else if (push_extra) begin
-            count_next   = fifo_count + 6'd1 - 6'(pop_number);
+            count_kept   = fifo_count + 6'd1;
         end else begin
             pending_next = fifo_pending + 6'(push_number);
         end
+        count_next = clear ? 6'd0 : count_kept - 6'(pop_number);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -581,8 +593,8 @@ module fcd_peel_front (
         end else begin
             fifo_count   <= count_next;
             fifo_pending <= pending_next;
-            room_two     <= 7'(count_next) + 7'(pending_next) <= 7'(DEPTH - 2);
-            room_six     <= 7'(count_next) + 7'(pending_next) <= 7'(DEPTH - 6);
+            room_two     <= 7'(count_kept) + 7'(pending_next) <= 7'(DEPTH - 2);
+            room_six     <= 7'(count_kept) + 7'(pending_next) <= 7'(DEPTH - 6);
             if (push_start) begin
                 run_start <= fifo_write;
             end
@@ -633,6 +645,7 @@ module fcd_peel_front (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             older            <= 1'b0;
+            newer            <= 1'b1;
             tokenizing       <= 1'b0;
             token_ctx        <= 1'b0;
             token_row        <= 9'd0;
@@ -658,6 +671,7 @@ module fcd_peel_front (
             end
         end else if (clear) begin
             older            <= 1'b0;
+            newer            <= 1'b1;
             tokenizing       <= 1'b0;
             row_read_pending <= 1'b0;
             word_wait        <= 1'b0;
@@ -760,6 +774,7 @@ module fcd_peel_front (
             end
             if (retire) begin
                 older <= younger;
+                newer <= ~newer;
             end
         end
     end
@@ -803,7 +818,7 @@ module fcd_peel_front (
                 value = value ^ list_rdata;
             end
             if (retire & (older != 1'(i)) & (ctx_deferred[i] | (deferred_now & (x4 == 1'(i))))) begin
-                value = value ^ ctx_mask[older];
+                value = value ^ older_mask;
             end
             if (clear) begin
                 value = 64'd0;
@@ -1138,7 +1153,7 @@ module fcd_peel_front (
     assign walk_head      = stage_ahead[4];
 
     assign walk_early_column = stage_column[3];
-    assign reduce_mask = ctx_mask[older];
+    assign reduce_mask = older_mask;
 
     assign pick_ready = ~ctx_busy[alloc] & ~tokenizing & ~sweep_active
                       & ~(dense_phase & (ctx_busy[0] | ctx_busy[1]));

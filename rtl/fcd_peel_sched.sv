@@ -791,6 +791,28 @@ module fcd_peel_sched (
 
     assign dense_phase = phase[DENSE];
 
+    // The row pushed into an empty ripple is the likely next pick; the front
+    // prefetches its word. The hint is registered, which keeps the walk's
+    // decrement off the row list port. A pick of that row in the same cycle
+    // reads the word itself and the hint is dropped.
+    logic       hint_push;
+    logic       hint_valid;
+    logic [8:0] hint_row;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hint_push <= 1'b0;
+        end else begin
+            hint_push <= walk_ripple_push & ripple_empty & phase[PEEL] & ~clear;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        hint_row <= walk_ripple_row;
+    end
+
+    assign hint_valid = hint_push & phase[PEEL];
+
     always_comb begin
         for (int i = 0; i < 32; i++) begin
             ldpc_active[i] = (6'(i) < s) & ~ldpc_pivot[i];
@@ -918,8 +940,8 @@ module fcd_peel_sched (
         .pick_valid         (front_pick_valid),
         .pick_row           (front_pick_row),
         .pick_ready         (front_pick_ready),
-        .hint_valid         (walk_ripple_push & ripple_empty & phase[PEEL]),
-        .hint_row           (walk_ripple_row),
+        .hint_valid         (hint_valid),
+        .hint_row           (hint_row),
         .list_req           (front_list_req),
         .list_write         (front_list_write),
         .list_addr          (front_list_addr),
@@ -1862,52 +1884,87 @@ module fcd_peel_sched (
     assign order_grant     = order_pending & ~(phase[PEEL] & walk_list_req) & ~phase[BUILD];
     assign lookahead_grant = phase[PEEL] & ~walk_list_req & ~order_grant;
 
+    // The port is chosen by phase flops first; only the peel phase arbitrates
+    // between requesters. A pending pivot order word goes ahead of every
+    // other user outside the build and the walk's own reads.
+    logic        build_en;
+    logic [8:0]  build_addr;
+    logic [63:0] build_data;
+    logic [7:0]  build_group;
+    logic        peel_en;
+    logic        peel_we;
+    logic [8:0]  peel_addr;
+    logic        rest_en;
+    logic [8:0]  rest_addr;
+    logic [8:0]  order_write_addr;
+    logic [8:0]  order_read_addr;
+
+    assign order_write_addr = ORDER_BASE + 9'(order_pending_word);
+    assign order_read_addr  = ORDER_BASE + 9'(subst_read_word);
+
     always_comb begin
-        cols_en_next   = 1'b0;
-        cols_we_next   = 1'b0;
-        cols_addr_next = walk_list_addr;
-        cols_data_next = raw_rdata;
+        build_en    = cols_queue_pop | cols_direct;
+        build_addr  = cols_queue_out.addr;
+        build_data  = {1'b0, cols_queue_out.value, {6{cols_queue_out.value}}};
+        build_group = 8'h01 << cols_queue_out.slot;
+        if (cols_queue_out.full) begin
+            build_data  = {1'b0, NONE, {5{NONE}}, cols_queue_out.value};
+            build_group = 8'hFF;
+        end else if (cols_queue_out.link) begin
+            build_group = 8'h40;
+        end
+    end
+
+    always_comb begin
+        peel_en   = 1'b0;
+        peel_we   = 1'b0;
+        peel_addr = walk_list_addr;
+        if (walk_list_req) begin
+            peel_en = 1'b1;
+        end else if (order_pending) begin
+            peel_en   = 1'b1;
+            peel_we   = 1'b1;
+            peel_addr = order_write_addr;
+        end else if (lookahead_req) begin
+            peel_en   = 1'b1;
+            peel_addr = lookahead_addr;
+        end
+    end
+
+    always_comb begin
+        rest_en   = (phase[COPY] & copy_back[2])
+                  | (dense_phase & front_status_req)
+                  | (phase[SUBST] & (subst_read | map_word_request))
+                  | ((phase[FINISH] | phase[MAP]) & map_word_request)
+                  | (service & subst_read);
+        rest_addr = ({9{phase[COPY]}} & {3'd0, copy_addr[2]})
+                  | ({9{dense_phase}} & {3'd0, front_status_addr})
+                  | ({9{phase[SUBST] & subst_read}} & order_read_addr)
+                  | ({9{(phase[SUBST] & ~subst_read) | phase[FINISH] | phase[MAP]}} & {3'd0, map_read_word[5:0]})
+                  | ({9{service}} & order_read_addr);
+        if (order_pending) begin
+            rest_en   = 1'b1;
+            rest_addr = order_write_addr;
+        end
+    end
+
+    always_comb begin
+        cols_data_next  = order_pending ? order_data : raw_rdata;
         cols_group_next = 8'hFF;
         if (phase[BUILD]) begin
-            cols_en_next   = cols_queue_pop | cols_direct;
-            cols_we_next   = 1'b1;
-            cols_addr_next = cols_queue_out.addr;
-            if (cols_queue_out.full) begin
-                cols_data_next = {1'b0, NONE, {5{NONE}}, cols_queue_out.value};
-            end else if (cols_queue_out.link) begin
-                cols_data_next  = {1'b0, cols_queue_out.value, {6{cols_queue_out.value}}};
-                cols_group_next = 8'h40;
-            end else begin
-                cols_data_next  = {1'b0, cols_queue_out.value, {6{cols_queue_out.value}}};
-                cols_group_next = 8'h01 << cols_queue_out.slot;
-            end
-        end else if (phase[PEEL] & walk_list_req) begin
-            cols_en_next = 1'b1;
-        end else if (order_grant) begin
-            cols_en_next   = 1'b1;
-            cols_we_next   = 1'b1;
-            cols_addr_next = ORDER_BASE + 9'(order_pending_word);
-            cols_data_next = order_data;
-        end else if (phase[PEEL] & lookahead_req) begin
-            cols_en_next   = 1'b1;
-            cols_addr_next = lookahead_addr;
-        end else if (phase[COPY] & copy_back[2]) begin
-            cols_en_next   = 1'b1;
-            cols_we_next   = 1'b1;
-            cols_addr_next = {3'd0, copy_addr[2]};
-            cols_data_next = raw_rdata;
-        end else if (dense_phase) begin
-            cols_en_next   = front_status_req;
-            cols_addr_next = {3'd0, front_status_addr};
-        end else if (phase[SUBST]) begin
-            cols_en_next   = subst_read | map_word_request;
-            cols_addr_next = subst_read ? ORDER_BASE + 9'(subst_read_word) : {3'd0, map_read_word[5:0]};
-        end else if (phase[FINISH] | phase[MAP]) begin
-            cols_en_next   = map_word_request;
-            cols_addr_next = {3'd0, map_read_word[5:0]};
-        end else if (service) begin
-            cols_en_next   = subst_read;
-            cols_addr_next = ORDER_BASE + 9'(subst_read_word);
+            cols_en_next    = build_en;
+            cols_we_next    = 1'b1;
+            cols_addr_next  = build_addr;
+            cols_data_next  = build_data;
+            cols_group_next = build_group;
+        end else if (phase[PEEL]) begin
+            cols_en_next   = peel_en;
+            cols_we_next   = peel_we;
+            cols_addr_next = peel_addr;
+        end else begin
+            cols_en_next   = rest_en;
+            cols_we_next   = order_pending | (phase[COPY] & copy_back[2]);
+            cols_addr_next = rest_addr;
         end
     end
 

@@ -118,6 +118,8 @@ module fcd_reg_ahb (
     logic        done_event;
     logic        error_event;
 
+    logic        read_pending;
+    logic [5:0]  read_index;
     logic [31:0] read_value;
 
     // -------------------------------------------------------------------------
@@ -246,7 +248,7 @@ module fcd_reg_ahb (
     assign write_repair_first = write_pending & (write_index == INDEX_REPAIR_FIRST);
     assign write_repair_count = write_pending & (write_index == INDEX_REPAIR_COUNT);
 
-    // Next values, also read back so that a read right after a write sees it
+    // Next values
     assign mode_next         = write_ctrl         ? ahb_hwdata[0]     : reg_mode;
     assign done_ie_next      = write_ctrl         ? ahb_hwdata[1]     : ctrl_done_ie;
     assign error_ie_next     = write_ctrl         ? ahb_hwdata[2]     : ctrl_error_ie;
@@ -295,18 +297,31 @@ module fcd_reg_ahb (
     // Read data
     // -------------------------------------------------------------------------
 
+    // A read is decoded in its data phase from the address taken in the
+    // address phase, so the bus inputs land in flops at the north edge and
+    // a write just before the read has already updated its register.
+    always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+        if (!rst_fab_n) begin
+            read_pending <= 1'b0;
+            read_index   <= 6'd0;
+        end else begin
+            read_pending <= register_read;
+            read_index   <= address_index;
+        end
+    end
+
     always_comb begin
-        case (address_index)
+        case (read_index)
             INDEX_ID:           read_value = ID_VALUE;
-            INDEX_CTRL:         read_value = {17'd0, limit_next, 5'd0, error_ie_next, done_ie_next, mode_next};
+            INDEX_CTRL:         read_value = {17'd0, reg_limit, 5'd0, ctrl_error_ie, ctrl_done_ie, reg_mode};
             INDEX_STATUS:       read_value = {20'd0, result_error_code, 3'd0, status_in_reset, status_flushing,
                                               status_paused, status_error, status_busy};
-            INDEX_IRQ_STATUS:   read_value = {30'd0, irq_error_next, irq_done_next};
-            INDEX_K:            read_value = {23'd0, k_next};
-            INDEX_NUM_RX:       read_value = {22'd0, num_rx_next};
-            INDEX_SYM_BEATS:    read_value = {24'd0, sym_beats_next};
-            INDEX_REPAIR_FIRST: read_value = {16'd0, repair_first_next};
-            INDEX_REPAIR_COUNT: read_value = {22'd0, repair_count_next};
+            INDEX_IRQ_STATUS:   read_value = {30'd0, irq_error, irq_done};
+            INDEX_K:            read_value = {23'd0, reg_k};
+            INDEX_NUM_RX:       read_value = {22'd0, reg_num_rx};
+            INDEX_SYM_BEATS:    read_value = {24'd0, reg_sym_beats};
+            INDEX_REPAIR_FIRST: read_value = {16'd0, reg_repair_first};
+            INDEX_REPAIR_COUNT: read_value = {22'd0, reg_repair_count};
             INDEX_INACT_COUNT:  read_value = {25'd0, result_inact_count};
             INDEX_SCHED_WORDS:  read_value = {21'd0, result_sched_words};
             INDEX_OP_TRACE:     read_value = result_op_trace;
@@ -315,12 +330,6 @@ module fcd_reg_ahb (
         endcase
     end
 
-    always_ff @(posedge clk_fab or negedge rst_fab_n) begin
-        if (!rst_fab_n) begin
-            ahb_hrdata <= 32'd0;
-        end else if (register_read) begin
-            ahb_hrdata <= read_value;
-        end
-    end
+    assign ahb_hrdata = read_pending ? read_value : 32'd0;
 
 endmodule

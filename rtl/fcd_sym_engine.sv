@@ -50,7 +50,6 @@ module fcd_sym_engine #(
 );
 
     localparam int NUM_SLICES = NUM_BANKS / 2;
-    localparam int SLICE_BITS = $clog2(NUM_SLICES);
 
     // -------------------------------------------------------------------------
     // Encodings
@@ -750,73 +749,114 @@ module fcd_sym_engine #(
     // Hand-off to the egress
     // -------------------------------------------------------------------------
 
+    // The beat position is one-hot. send_slot steers the control and
+    // send_lane the data mux, so neither carries the 256-bit select fanout
+    // into the other. The two-entry output buffer keeps eg_ready off the
+    // send logic, and eg_ready only moves out_read and clears one entry.
     logic                  send_active;
-    logic [3:0]            send_beat;
-    logic [3:0]            send_beat_last;
+    logic [NUM_SLICES-1:0] send_slot;
+    logic [NUM_SLICES-1:0] send_lane;
+    logic [NUM_SLICES-1:0] send_last_slot;
     logic [9:0]            send_left;
     logic [15:0]           send_id;
     logic                  send_free;
     logic                  send_take;
     logic                  send_symbol_end;
-    logic [SLICE_BITS-1:0] send_slice;
+    logic [63:0]           send_data;
 
-    assign send_free       = ~eg_valid | eg_ready;
-    assign send_slice      = send_beat[SLICE_BITS-1:0];
-    assign send_take       = send_active & hold_full[send_slice] & send_free;
-    assign send_symbol_end = send_take & (send_beat == send_beat_last);
+    logic [63:0]           out_data [2];
+    logic [15:0]           out_id   [2];
+    logic [1:0]            out_last;
+    logic [1:0]            out_valid;
+    logic                  out_write;
+    logic                  out_read;
+    logic                  out_pop;
+
+    assign send_free       = ~out_valid[out_write];
+    assign send_take       = send_active & send_free & (|(send_slot & hold_full));
+    assign send_symbol_end = send_take & (|(send_slot & send_last_slot));
     assign credit_return   = send_symbol_end;
+    assign out_pop         = eg_valid & eg_ready;
 
     // Each slice takes its beat from its own hold_full, so no path runs from
     // one slice through the engine and back to a slice.
+    assign select = {NUM_SLICES{send_active & send_free}} & send_slot;
+
     always_comb begin
+        send_data = '0;
         for (int s = 0; s < NUM_SLICES; s++) begin
-            select[s] = send_active & send_free & (send_beat == 4'(s));
+            if (send_lane[s]) begin
+                send_data = send_data | hold_data[s];
+            end
         end
     end
 
-    // The data register loads whenever it is free during regeneration,
-    // because its contents do not matter while eg_valid is low.
+    // An entry loads whenever it is empty, because its contents do not
+    // matter until it is marked valid.
     always_ff @(posedge clk) begin
-        if (send_active & send_free) begin
-            eg_data <= hold_data[send_slice];
-            eg_id   <= send_id;
+        for (int i = 0; i < 2; i++) begin
+            if (~out_valid[i]) begin
+                out_data[i] <= send_data;
+                out_id[i]   <= send_id;
+            end
         end
     end
+
+    assign eg_valid = out_valid[out_read];
+    assign eg_data  = out_data[out_read];
+    assign eg_id    = out_id[out_read];
+    assign eg_last  = out_last[out_read];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            eg_valid       <= 1'b0;
-            eg_last        <= 1'b0;
+            out_valid      <= '0;
+            out_last       <= '0;
+            out_write      <= 1'b0;
+            out_read       <= 1'b0;
             send_active    <= 1'b0;
-            send_beat      <= '0;
-            send_beat_last <= '0;
+            send_slot      <= '0;
+            send_lane      <= '0;
+            send_last_slot <= '0;
             send_left      <= '0;
             send_id        <= '0;
             credits        <= '0;
             regen_done     <= 1'b0;
         end else begin
+            for (int i = 0; i < 2; i++) begin
+                if (send_take & (out_write == 1'(i))) begin
+                    out_valid[i] <= 1'b1;
+                    out_last[i]  <= send_symbol_end & (send_left == 10'd1);
+                end else if (out_pop & (out_read == 1'(i))) begin
+                    out_valid[i] <= 1'b0;
+                end
+            end
             if (send_take) begin
-                eg_valid <= 1'b1;
-                eg_last  <= send_symbol_end & (send_left == 10'd1);
-            end else if (eg_ready) begin
-                eg_valid <= 1'b0;
+                out_write <= ~out_write;
+            end
+            if (out_pop) begin
+                out_read <= ~out_read;
             end
 
             if (regen_start) begin
-                send_active    <= 1'b1;
-                send_beat      <= '0;
-                send_beat_last <= regen_beats - 4'd1;
-                send_left      <= regen_count;
-                send_id        <= regen_first_id;
+                send_active <= 1'b1;
+                send_slot   <= NUM_SLICES'(1);
+                send_lane   <= NUM_SLICES'(1);
+                for (int s = 0; s < NUM_SLICES; s++) begin
+                    send_last_slot[s] <= (regen_beats == 4'(s + 1));
+                end
+                send_left <= regen_count;
+                send_id   <= regen_first_id;
             end else if (send_symbol_end) begin
-                send_beat <= '0;
+                send_slot <= NUM_SLICES'(1);
+                send_lane <= NUM_SLICES'(1);
                 send_left <= send_left - 10'd1;
                 send_id   <= send_id + 16'd1;
                 if (send_left == 10'd1) begin
                     send_active <= 1'b0;
                 end
             end else if (send_take) begin
-                send_beat <= send_beat + 4'd1;
+                send_slot <= send_slot << 1;
+                send_lane <= send_lane << 1;
             end
 
             if (regen_start) begin
@@ -825,7 +865,7 @@ module fcd_sym_engine #(
                 credits <= credits + 2'(regen_on & issue_close) - 2'(credit_return);
             end
 
-            regen_done <= eg_valid & eg_ready & eg_last;
+            regen_done <= out_pop & eg_last;
         end
     end
 
