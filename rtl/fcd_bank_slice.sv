@@ -216,7 +216,7 @@ module fcd_bank_slice #(
     logic        zero_go;
     logic [8:0]  zero_row;
 
-    // The ingress beat is registered at the pair before it is decoded, so
+    // The ingress beat is registered once more before it is decoded, so
     // the bus from the west edge ends in plain flops. Row and data load in
     // every cycle and count only with the hit.
     always_ff @(posedge clk or negedge rst_n) begin

@@ -266,6 +266,9 @@ module fcd_dense_solver (
         end
     end
 
+    // The candidate takes the pivot set before this cycle's update. That is
+    // exact where it is read, because every reduction step is entered from a
+    // cycle that leaves the pivot set unchanged.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid         <= 64'd0;
@@ -273,17 +276,15 @@ module fcd_dense_solver (
             candidate_any <= 1'b0;
         end else begin
             valid         <= valid_new;
-            candidate     <= lowest_bit(work_new & valid_new);
-            candidate_any <= (work_new & valid_new) != 64'd0;
+            candidate     <= lowest_bit(work_new & valid);
+            candidate_any <= (work_new & valid) != 64'd0;
         end
     end
 
     // Back elimination walks the dense pivots from the highest down
     always_comb begin
         back_new = back_left;
-        if (clear) begin
-            back_new = 64'd0;
-        end else if ((state == IDLE) & ~reduce_start & ~emit_start & back_start) begin
+        if ((state == IDLE) & ~reduce_start & ~emit_start & back_start) begin
             back_new = valid;
         end else if ((state == BACK_FIND) & back_any) begin
             back_new[back_high] = 1'b0;
@@ -292,6 +293,10 @@ module fcd_dense_solver (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            back_left <= 64'd0;
+            back_high <= 6'd0;
+            back_any  <= 1'b0;
+        end else if (clear) begin
             back_left <= 64'd0;
             back_high <= 6'd0;
             back_any  <= 1'b0;

@@ -22,9 +22,9 @@ module fcd_egress (
     output logic        egress_idle
 );
 
-    // One read select per byte lane of tdata and tuser, and one for tlast
-    // and tvalid
-    localparam int SELECTS = 11;
+    // One read select per nibble of tdata and tuser, and one for tlast and
+    // tvalid
+    localparam int SELECTS = 21;
     localparam int CONTROL = SELECTS - 1;
 
     // -------------------------------------------------------------------------
@@ -34,7 +34,7 @@ module fcd_egress (
     // The port reads one of two entries through a mux. m_axis_tready only
     // toggles the read selects and clears the entry that was sent, so it
     // never steers the data registers. The read select is kept in one copy
-    // per byte lane so that every copy drives its muxes without a buffer
+    // per nibble so that every copy drives its four muxes without a buffer
     // tree, which the output budget has no room for.
     logic [63:0]        entry_data [2];
     logic [15:0]        entry_id   [2];
@@ -90,11 +90,11 @@ module fcd_egress (
     // -------------------------------------------------------------------------
 
     always_comb begin
-        for (int lane = 0; lane < 8; lane++) begin
-            m_axis_tdata[8*lane +: 8] = read_select[lane] ? entry_data[1][8*lane +: 8] : entry_data[0][8*lane +: 8];
+        for (int lane = 0; lane < 16; lane++) begin
+            m_axis_tdata[4*lane +: 4] = read_select[lane] ? entry_data[1][4*lane +: 4] : entry_data[0][4*lane +: 4];
         end
-        for (int lane = 0; lane < 2; lane++) begin
-            m_axis_tuser[8*lane +: 8] = read_select[8+lane] ? entry_id[1][8*lane +: 8] : entry_id[0][8*lane +: 8];
+        for (int lane = 0; lane < 4; lane++) begin
+            m_axis_tuser[4*lane +: 4] = read_select[16+lane] ? entry_id[1][4*lane +: 4] : entry_id[0][4*lane +: 4];
         end
     end
 

@@ -144,6 +144,14 @@ module fcd_peel_front (
     logic        older;
     logic        younger;
     logic        alloc;
+    logic        retired;
+    logic        retired_ctx;
+    logic        last_token;
+    logic        last_ctx;
+    logic        flip_valid;
+    logic        flip_ctx;
+    logic [5:0]  flip_index;
+    logic        merge_pending [2];
 
     assign younger = ~older;
 
@@ -204,6 +212,7 @@ module fcd_peel_front (
     logic [8:0]  slot_after;
 
     logic [8:0]  prefetch_row;
+    logic        prefetch_is_token;
     logic        word_live;
     logic        return_valid [3];
     logic        return_word  [3];
@@ -211,7 +220,7 @@ module fcd_peel_front (
     logic        return_ctx   [3];
 
     assign word_live  = word_wait & return_valid[2] & return_word[2]
-                      & (~return_hint[2] | (prefetch_row == token_row));
+                      & (~return_hint[2] | prefetch_is_token);
     assign slot_after = (word_index == 3'd6) ? NONE : word_slot[3'(word_index + 3'd1)];
 
     always_comb begin
@@ -349,9 +358,17 @@ module fcd_peel_front (
         end
     end
 
+    // The newest update is matched through a flop that compared the column
+    // now in stage 4 with the one then in stage 4, which the log took.
+    logic same_column;
+
+    always_ff @(posedge clk) begin
+        same_column <= stage_column[3] == c4;
+    end
+
     always_comb begin
         status = early_hit ? early_value : status_rdata[10 * c4[8:6] +: 10];
-        if (log_valid[0] & (log_column[0] == c4)) begin
+        if (log_valid[0] & same_column) begin
             status = log_value[0];
         end
     end
@@ -622,7 +639,8 @@ module fcd_peel_front (
     // -------------------------------------------------------------------------
 
     assign retire_ready = ctx_busy[older] & ctx_tokens[older] & (ctx_reads[older] == 4'd0)
-                        & ~ctx_deferred[older] & ~(mask_return & (return_ctx[2] == older));
+                        & ~ctx_deferred[older] & ~merge_pending[older]
+                        & ~(mask_return & (return_ctx[2] == older));
     assign retire_write = retire_ready & ~dense_phase & ctx_found[older] & done_ready;
     assign retire       = retire_ready & (dense_phase ? ctx_decided[older] : done_ready);
 
@@ -747,11 +765,11 @@ module fcd_peel_front (
                     ctx_decided[i]  <= 1'b0;
                 end else begin
                     ctx_reads[i] <= ctx_reads[i] + 4'(ctx_here[i] & read_push) - 4'(ctx_back[i]);
+                    if (last_token & (last_ctx == 1'(i))) begin
+                        ctx_tokens[i] <= 1'b1;
+                    end
                     if (ctx_here[i]) begin
                         ctx_started[i] <= 1'b1;
-                        if (stage_last[4]) begin
-                            ctx_tokens[i] <= 1'b1;
-                        end
                         if (new_update) begin
                             ctx_found[i] <= 1'b1;
                         end
@@ -783,21 +801,45 @@ module fcd_peel_front (
     // Mask accumulation
     // -------------------------------------------------------------------------
 
-    // A mask is cleared the cycle after its context retires, which keeps the
-    // pick acceptance off the mask flops. The report of the retired row reads
-    // the mask in that cycle, and a new pick flips no bit before its fourth
-    // cycle. Reads of an abandoned block are dropped at the start, so that
-    // none lands in a cleared mask.
-    logic retired;
-    logic retired_ctx;
-
+    // Mask updates are applied a cycle after the events that cause them, so
+    // that the status classification and the retire decision stay off the
+    // 128 mask flops. A bit flip of stage 4 lands in stage 5, and the tokens
+    // of a context count as done one cycle later to match. The mask of a
+    // retiring context is merged into a context that refers to it in the
+    // next cycle, while it is still held, and that context waits for it.
+    // A mask is cleared the cycle after its context retires. The report of
+    // the retired row reads the mask in that cycle, and a new pick flips no
+    // bit before its fifth cycle. Reads of an abandoned block are dropped at
+    // the start, so that none lands in a cleared mask.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            retired     <= 1'b0;
-            retired_ctx <= 1'b0;
+            retired          <= 1'b0;
+            retired_ctx      <= 1'b0;
+            last_token       <= 1'b0;
+            last_ctx         <= 1'b0;
+            flip_valid       <= 1'b0;
+            flip_ctx         <= 1'b0;
+            flip_index       <= 6'd0;
+            merge_pending[0] <= 1'b0;
+            merge_pending[1] <= 1'b0;
+        end else if (clear) begin
+            retired          <= 1'b0;
+            last_token       <= 1'b0;
+            flip_valid       <= 1'b0;
+            merge_pending[0] <= 1'b0;
+            merge_pending[1] <= 1'b0;
         end else begin
-            retired     <= retire & ~clear;
+            retired     <= retire;
             retired_ctx <= older;
+            last_token  <= v4 & stage_last[4];
+            last_ctx    <= x4;
+            flip_valid  <= v4 & (is_inactive | new_inactivation);
+            flip_ctx    <= x4;
+            flip_index  <= is_inactive ? inactive_index : inact_count[5:0];
+            for (int i = 0; i < 2; i++) begin
+                merge_pending[i] <= retire & (older != 1'(i))
+                                  & (ctx_deferred[i] | (deferred_now & (x4 == 1'(i))));
+            end
         end
     end
 
@@ -808,17 +850,14 @@ module fcd_peel_front (
             if (retired & (retired_ctx == 1'(i))) begin
                 value = 64'd0;
             end
-            if (v4 & (x4 == 1'(i)) & is_inactive) begin
-                value[inactive_index] = ~value[inactive_index];
-            end
-            if (new_inactivation & (x4 == 1'(i))) begin
-                value[inact_count[5:0]] = ~value[inact_count[5:0]];
+            if (flip_valid & (flip_ctx == 1'(i))) begin
+                value[flip_index] = ~value[flip_index];
             end
             if (mask_return & (return_ctx[2] == 1'(i))) begin
                 value = value ^ list_rdata;
             end
-            if (retire & (older != 1'(i)) & (ctx_deferred[i] | (deferred_now & (x4 == 1'(i))))) begin
-                value = value ^ older_mask;
+            if (merge_pending[i]) begin
+                value = value ^ ctx_mask[1 - i];
             end
             if (clear) begin
                 value = 64'd0;
@@ -872,6 +911,17 @@ module fcd_peel_front (
                 prefetch_valid   <= 1'b0;
                 prefetch_pending <= 1'b0;
             end
+        end
+    end
+
+    // Whether the prefetched row is the row being tokenized, kept in a flop
+    // so that the arriving word is taken without a compare
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prefetch_is_token <= 1'b1;
+        end else begin
+            prefetch_is_token <= ((hint_read & ~clear) ? hint_row : prefetch_row)
+                              == ((accept_pick & ~clear) ? pick_row : token_row);
         end
     end
 
@@ -966,19 +1016,23 @@ module fcd_peel_front (
     // Active columns left in each lane; the summary is a flop so that the
     // selector sees it without the compare tree.
     always_comb begin
-        columns_left_next = 1'b0;
+        logic step;
+        logic left;
+        left = 1'b0;
         for (int i = 0; i < 6; i++) begin
+            step         = any_update & (update_column[8:6] == 3'(i));
             lane_next[i] = lane_count[i];
             if (clear) begin
                 lane_next[i] = (l_cols >= 9'(64 * (i + 1))) ? 7'd64
                              : (l_cols > 9'(64 * i)) ? 7'(l_cols - 9'(64 * i)) : 7'd0;
-            end else if (any_update & (update_column[8:6] == 3'(i))) begin
+            end else if (step) begin
                 lane_next[i] = lane_count[i] - 7'd1;
             end
-            if (lane_next[i] != 7'd0) begin
-                columns_left_next = 1'b1;
+            if (step ? (lane_count[i] > 7'd1) : (lane_count[i] != 7'd0)) begin
+                left = 1'b1;
             end
         end
+        columns_left_next = clear ? (l_cols != 9'd0) : left;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

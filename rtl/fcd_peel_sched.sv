@@ -134,6 +134,7 @@ module fcd_peel_sched (
     localparam logic [PHASES-1:0] ID_PHASES    = (1 << INIT) | (1 << BUILD);
     localparam logic [PHASES-1:0] SOLVE_PHASES = (1 << DENSE) | (1 << BACK);
     localparam logic [PHASES-1:0] ORDER_PHASES = (1 << DENSE) | (1 << BACK) | (1 << SUBST);
+    localparam logic [PHASES-1:0] PICK_PHASES  = (1 << PEEL) | (1 << SWEEP);
 
     logic [PHASES-1:0] phase;
     logic [PHASES-1:0] phase_next;
@@ -144,6 +145,7 @@ module fcd_peel_sched (
     logic              front_phase;
     logic              front_dense;
     logic              status_columns;
+    logic              pick_select;
     logic              id_phase_next;
 
     assign id_phase_next = |(phase_next & ID_PHASES);
@@ -1155,8 +1157,10 @@ module fcd_peel_sched (
     assign remain_pop      = dense_phase & (pivot_count != inact_count) & (remain_count != 3'd0)
                            & front_pick_ready & ~reduce_done;
 
-    assign front_pick_valid = phase[PEEL] ? issue_valid : remain_pop;
-    assign front_pick_row   = phase[PEEL] ? issue_row : remain_row[remain_head];
+    // Neither source offers a pick in the sweep, so the pick source flop
+    // can cover it and keep a driver apart from the peel flag.
+    assign front_pick_valid = pick_select ? issue_valid : remain_pop;
+    assign front_pick_row   = pick_select ? issue_row : remain_row[remain_head];
 
     always_ff @(posedge clk) begin
         if (scan_push) begin
@@ -1234,12 +1238,14 @@ module fcd_peel_sched (
             front_phase    <= 1'b0;
             front_dense    <= 1'b0;
             status_columns <= 1'b0;
+            pick_select    <= 1'b0;
         end else begin
             phase          <= phase_next;
             raw_phase      <= |(phase_next & RAW_PHASES);
             front_phase    <= |(phase_next & FRONT_PHASES);
             front_dense    <= |(phase_next & SOLVE_PHASES);
             status_columns <= |(phase_next & ORDER_PHASES);
+            pick_select    <= |(phase_next & PICK_PHASES);
         end
     end
 
@@ -1918,16 +1924,16 @@ module fcd_peel_sched (
     always_comb begin
         peel_en   = 1'b0;
         peel_we   = 1'b0;
-        peel_addr = walk_list_addr;
+        peel_addr = lookahead_addr;
         if (walk_list_req) begin
-            peel_en = 1'b1;
+            peel_en   = 1'b1;
+            peel_addr = walk_list_addr;
         end else if (order_pending) begin
             peel_en   = 1'b1;
             peel_we   = 1'b1;
             peel_addr = order_write_addr;
         end else if (lookahead_req) begin
             peel_en   = 1'b1;
-            peel_addr = lookahead_addr;
         end
     end
 

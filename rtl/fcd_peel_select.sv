@@ -47,18 +47,21 @@ module fcd_peel_select (
     // d: it drops when a row enters the bucket and rises only in a scan.
     logic [8:0] count      [2:7];
     logic [8:0] count_next [2:7];
+    logic [8:0] count_step [2:7];
     logic [8:0] lowest     [2:7];
     logic [7:2] occupied;
     logic [7:2] occupied_next;
+    logic [7:2] occupied_step;
     logic [2:0] bucket;
     logic [2:0] bucket_next;
+    logic [2:0] bucket_step;
     logic       bucket_any;
 
     always_comb begin
-        bucket_next = 3'd7;
+        bucket_step = 3'd7;
         for (int d = 7; d >= 2; d--) begin
-            if (occupied_next[d]) begin
-                bucket_next = 3'(d);
+            if (occupied_step[d]) begin
+                bucket_step = 3'(d);
             end
         end
     end
@@ -153,24 +156,30 @@ module fcd_peel_select (
     logic       ldpc_first;
 
     // The bucket summary and the LDPC-first choice are flops, computed from
-    // the next counts and key, so the issue sees no compare.
+    // the next counts and key, so the issue sees no compare. The block clear
+    // enters last to keep its fanout tree off the compare chain.
     logic [5:0] ldpc_key_next;
+    logic [5:0] ldpc_key_step;
     logic       ldpc_first_next;
 
     always_comb begin
-        ldpc_key_next = ldpc_key;
-        if (~clear & enable) begin
+        ldpc_key_step = ldpc_key;
+        if (enable) begin
             if (group_valid & (group_key < ldpc_key)) begin
-                ldpc_key_next = group_key;
+                ldpc_key_step = group_key;
             end
             if (state == WAIT) begin
-                ldpc_key_next = 6'h3F;
+                ldpc_key_step = 6'h3F;
             end
         end
     end
 
-    assign ldpc_first_next = (ldpc_key_next != 6'h3F)
-                           & (~|occupied_next | (ldpc_key_next[4:0] <= 5'(bucket_next)));
+    assign ldpc_key_next   = clear ? ldpc_key : ldpc_key_step;
+    assign bucket_next     = clear ? 3'd7 : bucket_step;
+    assign occupied_next   = clear ? '0 : occupied_step;
+    assign ldpc_first_next = clear ? (ldpc_key != 6'h3F)
+                           : (ldpc_key_step != 6'h3F)
+                             & (~|occupied_step | (ldpc_key_step[4:0] <= 5'(bucket_step)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -331,15 +340,14 @@ module fcd_peel_select (
 
     always_comb begin
         for (int d = 2; d <= 7; d++) begin
-            count_next[d] = count[d];
-            if (clear) begin
-                count_next[d] = 9'd0;
-            end else if (bucket_up[d] & ~bucket_down[d]) begin
-                count_next[d] = count[d] + 9'd1;
+            count_step[d] = count[d];
+            if (bucket_up[d] & ~bucket_down[d]) begin
+                count_step[d] = count[d] + 9'd1;
             end else if (bucket_down[d] & ~bucket_up[d]) begin
-                count_next[d] = count[d] - 9'd1;
+                count_step[d] = count[d] - 9'd1;
             end
-            occupied_next[d] = count_next[d] != 9'd0;
+            count_next[d]    = clear ? 9'd0 : count_step[d];
+            occupied_step[d] = count_step[d] != 9'd0;
         end
     end
 

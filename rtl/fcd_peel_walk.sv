@@ -251,7 +251,6 @@ module fcd_peel_walk (
 
     logic       group_safe;
     logic       start_safe;
-    logic [4:0] start_rows [3];
 
     // row_safe is a cycle old, so a decrement in this cycle or the last one
     // also rules the group out.
@@ -265,13 +264,14 @@ module fcd_peel_walk (
         decrement_last <= stage_valid[4] & stage_ldpc[4];
     end
 
-    always_comb begin
-        for (int i = 0; i < 3; i++) begin
-            start_rows[i] = bypass ? early_rows[i] : next_rows[i];
-        end
-        start_safe = ~(stage_valid[4] & stage_ldpc[4]) & ~decrement_last
-                   & row_safe[start_rows[0]] & row_safe[start_rows[1]] & row_safe[start_rows[2]];
-    end
+    // Both candidates are tested before the pushed column is known.
+    logic safe_early;
+    logic safe_queued;
+
+    assign safe_early  = row_safe[early_rows[0]] & row_safe[early_rows[1]] & row_safe[early_rows[2]];
+    assign safe_queued = row_safe[next_rows[0]] & row_safe[next_rows[1]] & row_safe[next_rows[2]];
+    assign start_safe  = ~(stage_valid[4] & stage_ldpc[4]) & ~decrement_last
+                       & (bypass ? safe_early : safe_queued);
 
     assign in_flight = stage_valid[2] | stage_valid[3] | stage_valid[4];
     assign group     = column_busy & issue_ok & (ldpc_left == 2'd3) & ~in_flight & group_safe;

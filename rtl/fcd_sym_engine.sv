@@ -749,13 +749,14 @@ module fcd_sym_engine #(
     // Hand-off to the egress
     // -------------------------------------------------------------------------
 
-    // The beat position is one-hot. send_slot steers the control and
-    // send_lane the data mux, so neither carries the 256-bit select fanout
-    // into the other. The two-entry output buffer keeps eg_ready off the
-    // send logic, and eg_ready only moves out_read and clears one entry.
+    // The beat position is one-hot. send_slot steers the control, and one
+    // copy of it per byte lane steers the data mux, so no select flop drives
+    // more than eight mux inputs per slice. The two-entry output buffer
+    // keeps eg_ready off the send logic, and eg_ready only moves out_read
+    // and clears one entry.
     logic                  send_active;
     logic [NUM_SLICES-1:0] send_slot;
-    logic [NUM_SLICES-1:0] send_lane;
+    logic [NUM_SLICES-1:0] send_lane [8];
     logic [NUM_SLICES-1:0] send_last_slot;
     logic [9:0]            send_left;
     logic [15:0]           send_id;
@@ -784,9 +785,11 @@ module fcd_sym_engine #(
 
     always_comb begin
         send_data = '0;
-        for (int s = 0; s < NUM_SLICES; s++) begin
-            if (send_lane[s]) begin
-                send_data = send_data | hold_data[s];
+        for (int lane = 0; lane < 8; lane++) begin
+            for (int s = 0; s < NUM_SLICES; s++) begin
+                if (send_lane[lane][s]) begin
+                    send_data[8*lane +: 8] = send_data[8*lane +: 8] | hold_data[s][8*lane +: 8];
+                end
             end
         end
     end
@@ -815,7 +818,9 @@ module fcd_sym_engine #(
             out_read       <= 1'b0;
             send_active    <= 1'b0;
             send_slot      <= '0;
-            send_lane      <= '0;
+            for (int lane = 0; lane < 8; lane++) begin
+                send_lane[lane] <= '0;
+            end
             send_last_slot <= '0;
             send_left      <= '0;
             send_id        <= '0;
@@ -840,7 +845,9 @@ module fcd_sym_engine #(
             if (regen_start) begin
                 send_active <= 1'b1;
                 send_slot   <= NUM_SLICES'(1);
-                send_lane   <= NUM_SLICES'(1);
+                for (int lane = 0; lane < 8; lane++) begin
+                    send_lane[lane] <= NUM_SLICES'(1);
+                end
                 for (int s = 0; s < NUM_SLICES; s++) begin
                     send_last_slot[s] <= (regen_beats == 4'(s + 1));
                 end
@@ -848,7 +855,9 @@ module fcd_sym_engine #(
                 send_id   <= regen_first_id;
             end else if (send_symbol_end) begin
                 send_slot <= NUM_SLICES'(1);
-                send_lane <= NUM_SLICES'(1);
+                for (int lane = 0; lane < 8; lane++) begin
+                    send_lane[lane] <= NUM_SLICES'(1);
+                end
                 send_left <= send_left - 10'd1;
                 send_id   <= send_id + 16'd1;
                 if (send_left == 10'd1) begin
@@ -856,7 +865,9 @@ module fcd_sym_engine #(
                 end
             end else if (send_take) begin
                 send_slot <= send_slot << 1;
-                send_lane <= send_lane << 1;
+                for (int lane = 0; lane < 8; lane++) begin
+                    send_lane[lane] <= send_lane[lane] << 1;
+                end
             end
 
             if (regen_start) begin

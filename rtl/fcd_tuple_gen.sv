@@ -345,6 +345,9 @@ module fcd_tuple_gen (
     logic [8:0]  l_minus [1:6];
     logic [6:0]  key_source;
 
+    // The probe limits follow a cycle after the other constants, from the
+    // registered K, since no row is drawn that early in a block.
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             k_value     <= 9'd0;
@@ -370,7 +373,7 @@ module fcd_tuple_gen (
             tg_l_cols   <= tg_k + ((tg_k > 9'd128) ? 9'd42 : 9'd26);
             key_source  <= systematic_index(tg_k);
             for (int i = 1; i <= 6; i++) begin
-                l_minus[i] <= tg_k + ((tg_k > 9'd128) ? 9'd42 : 9'd26) - 9'(i);
+                l_minus[i] <= k_value + (wide_ldpc ? 9'd42 : 9'd26) - 9'(i);
             end
         end
     end
