@@ -39,6 +39,12 @@ survey:
 
 include flow/flow.mk
 
+# ------------------------------------------------------------------------------
+# Selector comparison against the frozen reference
+# ------------------------------------------------------------------------------
+
+include formal/formal.mk
+
 place: flow-place
 
 early: flow-early

@@ -1,0 +1,315 @@
+// =============================================================================
+// fcd_peel_select_ref.sv    Frozen reference pivot row selector
+// =============================================================================
+
+module fcd_peel_select_ref (
+    input  logic            clk,
+    input  logic            rst_n,
+
+    input  logic            clear,
+    input  logic            enable,
+    input  logic            hold,
+
+    input  logic            init_valid,
+    input  logic [8:0]      init_row,
+    input  logic [2:0]      init_degree,
+    input  logic            step_valid,
+    input  logic [8:0]      step_row,
+    input  logic [2:0]      step_degree,
+
+    input  logic [31:0]     ldpc_active,
+    input  logic [4:0]      ldpc_degree [32],
+
+    input  logic            ripple_valid,
+    input  logic [8:0]      ripple_row,
+    output logic            ripple_pop,
+
+    input  logic            drained,
+    input  logic            accept,
+    input  logic            columns_left,
+
+    output logic            scan_read,
+    output logic [8:0]      scan_addr,
+    input  logic [3:0]      scan_state,
+
+    output logic            issue_valid,
+    output logic [8:0]      issue_row,
+    output logic            issue_bucket,
+    output logic [4:0]      issue_degree,
+    output logic            exhausted
+);
+
+    // -------------------------------------------------------------------------
+    // Received-row buckets, degrees 2 to 7
+    // -------------------------------------------------------------------------
+
+    // lowest[d] is a lower bound on the lowest active received row of degree
+    // d: it drops when a row enters the bucket and rises only in a scan.
+    logic [8:0] count  [2:7];
+    logic [8:0] lowest [2:7];
+    logic [7:2] occupied;
+    logic [2:0] bucket;
+    logic       bucket_any;
+
+    always_comb begin
+        for (int d = 2; d <= 7; d++) begin
+            occupied[d] = count[d] != 9'd0;
+        end
+        bucket     = 3'd7;
+        bucket_any = |occupied;
+        for (int d = 7; d >= 2; d--) begin
+            if (occupied[d]) begin
+                bucket = 3'(d);
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // LDPC rows, lowest degree of at least 2, lowest row on a tie
+    // -------------------------------------------------------------------------
+
+    // Scanned four rows a cycle once the pipeline has drained: one stage
+    // takes the minimum of the four, the next merges it into the running
+    // minimum, so each stage holds two compare-select steps.
+    logic [5:0] ldpc_key;
+    logic [4:0] ldpc_row;
+    logic [5:0] group_key;
+    logic [4:0] group_row;
+    logic       group_valid;
+    logic [5:0] group_key_next;
+    logic [4:0] group_row_next;
+    logic [3:0] scan_group;
+
+    function automatic logic [5:0] row_key(input logic active, input logic [4:0] degree);
+        return (active & (degree >= 5'd2)) ? {1'b0, degree} : 6'h3F;
+    endfunction
+
+    always_comb begin
+        logic [5:0] key_a;
+        logic [5:0] key_b;
+        logic [5:0] key_c;
+        logic [5:0] key_d;
+        logic [4:0] base;
+        logic [4:0] row_a;
+        logic [4:0] row_c;
+        base  = {scan_group[2:0], 2'b00};
+        key_a = row_key(ldpc_active[base],        ldpc_degree[base]);
+        key_b = row_key(ldpc_active[base + 5'd1], ldpc_degree[base + 5'd1]);
+        key_c = row_key(ldpc_active[base + 5'd2], ldpc_degree[base + 5'd2]);
+        key_d = row_key(ldpc_active[base + 5'd3], ldpc_degree[base + 5'd3]);
+        row_a = base;
+        row_c = base + 5'd2;
+        if (key_b < key_a) begin
+            key_a = key_b;
+            row_a = base + 5'd1;
+        end
+        if (key_d < key_c) begin
+            key_c = key_d;
+            row_c = base + 5'd3;
+        end
+        if (key_c < key_a) begin
+            key_a = key_c;
+            row_a = row_c;
+        end
+        group_key_next = key_a;
+        group_row_next = row_a;
+    end
+
+    // -------------------------------------------------------------------------
+    // Bucket pick sequencer
+    // -------------------------------------------------------------------------
+
+    typedef enum logic [2:0] {
+        WAIT,
+        SETTLE,
+        DECIDE,
+        SCAN,
+        FOUND,
+        DONE
+    } state_t;
+
+    // SETTLE scans the LDPC rows; their degrees no longer change then.
+    state_t     state;
+    logic [2:0] scan_degree;
+    logic [8:0] scan_next;
+    logic [8:0] probe_row  [3];
+    logic [2:0] probe_live;
+    logic [8:0] found_row;
+    logic       hit;
+    logic       ldpc_first;
+
+    assign ldpc_first = (ldpc_key != 6'h3F) & (~bucket_any | (ldpc_key[4:0] <= 5'(bucket)));
+    assign hit        = probe_live[2] & (scan_state[2:0] == scan_degree) & ~scan_state[3];
+
+    // -------------------------------------------------------------------------
+    // Issue
+    // -------------------------------------------------------------------------
+
+    // The stop request of a pause enters the issue through one gate.
+    logic from_ripple;
+    logic offer;
+    logic issue;
+    logic ripple_issue;
+    logic bucket_issue;
+    logic ldpc_issue;
+    logic received_issue;
+
+    assign from_ripple    = columns_left & ripple_valid;
+    assign offer          = enable & accept & (from_ripple | ((state == DECIDE) & ldpc_first) | (state == FOUND));
+    assign issue          = offer & ~hold;
+    assign ripple_issue   = issue & from_ripple;
+    assign ldpc_issue     = issue & ~from_ripple & (state == DECIDE);
+    assign received_issue = issue & ~from_ripple & (state == FOUND);
+    assign bucket_issue   = ldpc_issue | received_issue;
+
+    assign ripple_pop   = ripple_issue;
+    assign issue_valid  = issue;
+    assign issue_bucket = bucket_issue;
+
+    always_comb begin
+        if (from_ripple) begin
+            issue_row    = ripple_row;
+            issue_degree = 5'd1;
+        end else if (state == DECIDE) begin
+            issue_row    = {4'd0, ldpc_row};
+            issue_degree = ldpc_key[4:0];
+        end else begin
+            issue_row    = found_row;
+            issue_degree = {2'd0, scan_degree};
+        end
+    end
+
+    assign scan_read  = (state == SCAN) & ~hit;
+    assign scan_addr  = scan_next;
+    assign exhausted  = enable & (state == DECIDE) & ~ldpc_first & ~bucket_any & ~hold;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state       <= WAIT;
+            scan_group  <= 4'd0;
+            group_valid <= 1'b0;
+            group_key   <= 6'h3F;
+            group_row   <= 5'd0;
+            ldpc_key    <= 6'h3F;
+            ldpc_row    <= 5'd0;
+            scan_degree <= 3'd2;
+            scan_next   <= 9'd0;
+            found_row   <= 9'd0;
+            probe_live  <= 3'd0;
+            for (int i = 0; i < 3; i++) begin
+                probe_row[i] <= 9'd0;
+            end
+        end else if (clear | ~enable) begin
+            state       <= WAIT;
+            scan_group  <= 4'd0;
+            group_valid <= 1'b0;
+            probe_live  <= 3'd0;
+        end else begin
+            group_valid <= 1'b0;
+            group_key   <= group_key_next;
+            group_row   <= group_row_next;
+            if (group_valid & (group_key < ldpc_key)) begin
+                ldpc_key <= group_key;
+                ldpc_row <= group_row;
+            end
+            probe_live   <= {probe_live[1:0], scan_read};
+            probe_row[0] <= scan_next;
+            probe_row[1] <= probe_row[0];
+            probe_row[2] <= probe_row[1];
+            unique case (state)
+                WAIT: begin
+                    scan_group <= 4'd0;
+                    ldpc_key   <= 6'h3F;
+                    if (drained & ~ripple_valid & columns_left) begin
+                        state <= SETTLE;
+                    end
+                end
+                SETTLE: begin
+                    scan_group  <= scan_group + 4'd1;
+                    group_valid <= ~scan_group[3];
+                    if (~drained | ripple_valid) begin
+                        state <= WAIT;
+                    end else if (scan_group == 4'd9) begin
+                        state <= DECIDE;
+                    end
+                end
+                DECIDE: begin
+                    if (ldpc_first) begin
+                        if (ldpc_issue) begin
+                            state <= DONE;
+                        end
+                    end else if (bucket_any) begin
+                        state       <= SCAN;
+                        scan_degree <= bucket;
+                        scan_next   <= lowest[bucket];
+                    end else if (~hold) begin
+                        state <= DONE;
+                    end
+                end
+                SCAN: begin
+                    if (hit) begin
+                        state      <= FOUND;
+                        found_row  <= probe_row[2];
+                        probe_live <= 3'd0;
+                    end else begin
+                        scan_next <= scan_next + 9'd1;
+                    end
+                end
+                FOUND: begin
+                    if (received_issue) begin
+                        state <= DONE;
+                    end
+                end
+                default: begin
+                    if (~drained) begin
+                        state <= WAIT;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Bucket counters
+    // -------------------------------------------------------------------------
+
+    logic [7:2] bucket_up;
+    logic [7:2] bucket_down;
+
+    always_comb begin
+        for (int d = 2; d <= 7; d++) begin
+            bucket_up[d]   = (init_valid & (init_degree == 3'(d))) | (step_valid & (step_degree == 3'(d + 1)));
+            bucket_down[d] = (step_valid & (step_degree == 3'(d))) | (received_issue & (scan_degree == 3'(d)));
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int d = 2; d <= 7; d++) begin
+                count[d]  <= 9'd0;
+                lowest[d] <= 9'd511;
+            end
+        end else if (clear) begin
+            for (int d = 2; d <= 7; d++) begin
+                count[d]  <= 9'd0;
+                lowest[d] <= 9'd511;
+            end
+        end else begin
+            for (int d = 2; d <= 7; d++) begin
+                if (bucket_up[d] & ~bucket_down[d]) begin
+                    count[d] <= count[d] + 9'd1;
+                end else if (bucket_down[d] & ~bucket_up[d]) begin
+                    count[d] <= count[d] - 9'd1;
+                end
+                if (init_valid & (init_degree == 3'(d)) & (init_row < lowest[d])) begin
+                    lowest[d] <= init_row;
+                end else if (step_valid & (step_degree == 3'(d + 1)) & (step_row < lowest[d])) begin
+                    lowest[d] <= step_row;
+                end else if ((state == SCAN) & hit & (scan_degree == 3'(d))) begin
+                    lowest[d] <= probe_row[2];
+                end
+            end
+        end
+    end
+
+endmodule

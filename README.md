@@ -20,7 +20,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 | Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built | place-0320 | built, drop not measured |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | not built | | open |
 | Static IR drop | 3% per rail | not measured | | open |
-| Selector loop, requirement 1 | bounded proof at 24 cycles | see formal/ | | open |
+| Selector loop, requirement 1 | bounded comparison at 24 cycles | reference PASS, restructured FAIL at step 14 | formal-0422, 41b2634 | open |
 | ECO revision | limit stop, 400 cells | not started | | open |
 
 ## Closed and open
@@ -57,4 +57,4 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,mutants`, the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
 
-Other targets: `make cases` regenerates the vectors, `make survey` reruns the model's survey, `make flow-place` places with the setup-repair pass, `make flow-image` draws the layout picture.
+Other targets: `make formal` runs the selector comparison and `make formal-fault` its deliberate failing case, `make cases` regenerates the vectors, `make survey` reruns the model's survey, `make flow-place` places with the setup-repair pass, `make flow-image` draws the layout picture.
