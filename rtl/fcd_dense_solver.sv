@@ -156,6 +156,16 @@ module fcd_dense_solver (
         return index[0];
     endfunction
 
+    // Every bit above the lowest set bit, by a prefix OR tree
+    function automatic logic [63:0] above_lowest(input logic [63:0] value);
+        logic [63:0] below;
+        below = value << 1;
+        for (int width = 1; width < 64; width = width * 2) begin
+            below = below | (below << width);
+        end
+        return value & below;
+    endfunction
+
     function automatic logic at_most_one(input logic [63:0] value);
         logic [63:0] any;
         logic [63:0] many;
@@ -172,8 +182,12 @@ module fcd_dense_solver (
 
     // The lowest and highest set bits and the empty and single tests of the
     // working vectors are flops, computed from the next values, so the op
-    // stream and the store address leave the solver from registers.
+    // stream and the store address leave the solver from registers. The
+    // decision reads the working mask a cycle after a reduction step that
+    // left it unchanged, so its bit search takes the mask itself.
     logic [63:0] used_new;
+    logic [63:0] used_rest;
+    logic [63:0] loaded;
     logic [63:0] work_new;
     logic [63:0] valid_new;
     logic [63:0] back_left;
@@ -227,13 +241,12 @@ module fcd_dense_solver (
             end
             EMIT, BACK_EMIT: begin
                 if (op_ready) begin
-                    used_new[used_low] = 1'b0;
+                    used_new = used_rest;
                 end
             end
             BACK_WAIT: begin
                 if (wait_count == 2'd2) begin
-                    used_new       = store_rdata;
-                    used_new[step] = 1'b0;
+                    used_new = loaded;
                 end
             end
             default: begin
@@ -250,14 +263,48 @@ module fcd_dense_solver (
         end
     end
 
+    // The searches of the next used set are made on each candidate set
+    // before the state picks one, so the state decode is the last mux.
+    assign used_rest = above_lowest(used);
+    assign loaded    = store_rdata & ~(64'd1 << step);
+
     always_ff @(posedge gated_clk) begin
-        work_mask   <= work_new;
-        used        <= used_new;
-        work_low    <= lowest_bit(work_new);
-        work_any    <= work_new != 64'd0;
-        used_low    <= lowest_bit(used_new);
-        used_any    <= used_new != 64'd0;
-        used_single <= at_most_one(used_new);
+        work_mask <= work_new;
+        used      <= used_new;
+        work_low  <= lowest_bit(work_mask);
+        work_any  <= work_mask != 64'd0;
+        unique case (state)
+            IDLE: begin
+                if (reduce_start) begin
+                    used_low    <= 6'd0;
+                    used_any    <= 1'b0;
+                    used_single <= 1'b1;
+                end
+            end
+            REDUCE_WAIT: begin
+                if (wait_count == 2'd2) begin
+                    used_low    <= (used_any & (used_low < step)) ? used_low : step;
+                    used_any    <= 1'b1;
+                    used_single <= ~used_any | (used_single & (used_low == step));
+                end
+            end
+            EMIT, BACK_EMIT: begin
+                if (op_ready) begin
+                    used_low    <= lowest_bit(used_rest);
+                    used_any    <= used_any & ~used_single;
+                    used_single <= at_most_one(used_rest);
+                end
+            end
+            BACK_WAIT: begin
+                if (wait_count == 2'd2) begin
+                    used_low    <= lowest_bit(loaded);
+                    used_any    <= loaded != 64'd0;
+                    used_single <= at_most_one(loaded);
+                end
+            end
+            default: begin
+            end
+        endcase
         if ((state == REDUCE) & candidate_any) begin
             step <= candidate;
         end

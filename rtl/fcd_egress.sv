@@ -1,10 +1,11 @@
 // =============================================================================
-// fcd_egress.sv    Egress stream port with two-entry output buffer
+// fcd_egress.sv    Egress stream port with skid register
 // =============================================================================
 
 module fcd_egress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        eg_valid,
     output logic        eg_ready,
@@ -22,85 +23,75 @@ module fcd_egress (
     output logic        egress_idle
 );
 
-    // One read select per nibble of tdata and tuser, and one for tlast and
-    // tvalid
-    localparam int SELECTS = 21;
-    localparam int CONTROL = SELECTS - 1;
-
     // -------------------------------------------------------------------------
-    // Output buffer
+    // Output and skid registers
     // -------------------------------------------------------------------------
 
-    // The port reads one of two entries through a mux. m_axis_tready only
-    // toggles the read selects and clears the entry that was sent, so it
-    // never steers the data registers. The read select is kept in one copy
-    // per nibble so that every copy drives its four muxes without a buffer
-    // tree, which the output budget has no room for.
-    logic [63:0]        entry_data [2];
-    logic [15:0]        entry_id   [2];
-    logic [1:0]         entry_last;
-    logic [1:0]         entry_valid;
-    logic               write_pointer;
-    logic [SELECTS-1:0] read_select;
-    logic               push;
-    logic               pop;
+    // The stream ports are driven straight from registers. m_axis_tready
+    // reaches the data registers only through the enables of their two
+    // clock gates, so it loads two gates and the valid flags instead of a
+    // select tree over 80 flops. eg_ready comes from the skid register
+    // alone and never depends on m_axis_tready.
+    logic        skid_valid;
+    logic [63:0] skid_data;
+    logic [15:0] skid_id;
+    logic        skid_last;
+    logic        accept;
+    logic        output_free;
+    logic        skid_load;
+    logic        output_clk;
+    logic        skid_clk;
 
-    assign eg_ready = ~entry_valid[write_pointer];
-    assign push     = eg_valid & eg_ready;
-    assign pop      = m_axis_tvalid & m_axis_tready;
+    assign eg_ready    = ~skid_valid;
+    assign accept      = eg_valid & ~skid_valid;
+    assign output_free = ~m_axis_tvalid | m_axis_tready;
+    assign skid_load   = accept & ~output_free;
 
-    // An entry loads whenever it is empty, so that eg_valid sets only a
-    // valid flag and never enables the data registers.
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 2; i++) begin
-            if (~entry_valid[i]) begin
-                entry_data[i] <= eg_data;
-                entry_id[i]   <= eg_id;
-            end
-        end
+    fcd_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_free),
+        .test_enable (scan_mode),
+        .gated_clk   (output_clk)
+    );
+
+    fcd_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_mode),
+        .gated_clk   (skid_clk)
+    );
+
+    // The output registers load whenever they are free. While nothing is
+    // accepted they take eg_data with m_axis_tvalid low.
+    always_ff @(posedge output_clk) begin
+        m_axis_tdata <= skid_valid ? skid_data : eg_data;
+        m_axis_tuser <= skid_valid ? skid_id : eg_id;
+    end
+
+    always_ff @(posedge skid_clk) begin
+        skid_data <= eg_data;
+        skid_id   <= eg_id;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_valid   <= '0;
-            entry_last    <= '0;
-            write_pointer <= 1'b0;
-            read_select   <= '0;
+            m_axis_tvalid <= 1'b0;
+            m_axis_tlast  <= 1'b0;
+            skid_valid    <= 1'b0;
+            skid_last     <= 1'b0;
         end else begin
-            for (int i = 0; i < 2; i++) begin
-                if (push & (write_pointer == 1'(i))) begin
-                    entry_valid[i] <= 1'b1;
-                    entry_last[i]  <= eg_last;
-                end else if (pop & (read_select[CONTROL] == 1'(i))) begin
-                    entry_valid[i] <= 1'b0;
-                end
-            end
-
-            if (push) begin
-                write_pointer <= ~write_pointer;
-            end
-            if (pop) begin
-                read_select <= ~read_select;
+            if (output_free) begin
+                m_axis_tvalid <= skid_valid | accept;
+                m_axis_tlast  <= skid_valid ? skid_last : eg_last;
+                skid_valid    <= 1'b0;
+            end else if (accept) begin
+                skid_valid <= 1'b1;
+                skid_last  <= eg_last;
             end
         end
     end
 
-    // -------------------------------------------------------------------------
-    // Port
-    // -------------------------------------------------------------------------
-
-    always_comb begin
-        for (int lane = 0; lane < 16; lane++) begin
-            m_axis_tdata[4*lane +: 4] = read_select[lane] ? entry_data[1][4*lane +: 4] : entry_data[0][4*lane +: 4];
-        end
-        for (int lane = 0; lane < 4; lane++) begin
-            m_axis_tuser[4*lane +: 4] = read_select[16+lane] ? entry_id[1][4*lane +: 4] : entry_id[0][4*lane +: 4];
-        end
-    end
-
-    assign m_axis_tvalid = entry_valid[read_select[CONTROL]];
-    assign m_axis_tlast  = entry_last[read_select[CONTROL]];
-    assign m_axis_tkeep  = 8'hFF;
-    assign egress_idle   = ~(|entry_valid);
+    assign m_axis_tkeep = 8'hFF;
+    assign egress_idle  = ~m_axis_tvalid & ~skid_valid;
 
 endmodule

@@ -561,10 +561,10 @@ module fcd_peel_front (
         end
     end
 
-    // Free room is kept in flops, computed from the next counts, so the
-    // token credit and the solver's op ready see no subtractor. The room
-    // leaves out the pop of the same cycle, which keeps the read pointer off
-    // this path and frees that room a cycle later.
+    // Free room is kept in flops so that the token credit and the solver's
+    // op ready see no adder. It is taken from the present counts with room
+    // for the two ops one cycle can add, which keeps the status lookup and
+    // the read pointer off this path.
     logic [5:0] count_kept;
 
     always_comb begin
@@ -610,8 +610,8 @@ module fcd_peel_front (
         end else begin
             fifo_count   <= count_next;
             fifo_pending <= pending_next;
-            room_two     <= 7'(count_kept) + 7'(pending_next) <= 7'(DEPTH - 2);
-            room_six     <= 7'(count_kept) + 7'(pending_next) <= 7'(DEPTH - 6);
+            room_two     <= 7'(fifo_count) + 7'(fifo_pending) <= 7'(DEPTH - 4);
+            room_six     <= 7'(fifo_count) + 7'(fifo_pending) <= 7'(DEPTH - 8);
             if (push_start) begin
                 run_start <= fifo_write;
             end

@@ -25,6 +25,7 @@ module fcd_peel_ripple (
     input  logic [8:0]  link_row,
     input  logic [8:0]  link_next,
 
+    output logic        read_due,
     output logic        read_req,
     output logic [8:0]  read_addr,
     input  logic        read_grant,
@@ -106,6 +107,7 @@ module fcd_peel_ripple (
     end
 
     assign fetch_needed = (walk_count >= 10'd2) & ~walk_next_valid & ~fetch_pending;
+    assign read_due     = fetch_needed;
     assign read_req     = fetch_needed & ~forward_hit;
     assign read_addr    = walk_head;
 

@@ -131,10 +131,10 @@ module fcd_peel_sched (
 
     localparam logic [PHASES-1:0] RAW_PHASES   = (1 << INIT) | (1 << BUILD) | (1 << PEEL) | (1 << SWEEP) | (1 << COPY);
     localparam logic [PHASES-1:0] FRONT_PHASES = (1 << PEEL) | (1 << SWEEP) | (1 << DENSE);
-    localparam logic [PHASES-1:0] ID_PHASES    = (1 << INIT) | (1 << BUILD);
     localparam logic [PHASES-1:0] SOLVE_PHASES = (1 << DENSE) | (1 << BACK);
     localparam logic [PHASES-1:0] ORDER_PHASES = (1 << DENSE) | (1 << BACK) | (1 << SUBST);
     localparam logic [PHASES-1:0] PICK_PHASES  = (1 << PEEL) | (1 << SWEEP);
+    localparam logic [PHASES-1:0] ENTRY_PHASES = (1 << INIT) | (1 << BUILD);
 
     logic [PHASES-1:0] phase;
     logic [PHASES-1:0] phase_next;
@@ -146,9 +146,7 @@ module fcd_peel_sched (
     logic              front_dense;
     logic              status_columns;
     logic              pick_select;
-    logic              id_phase_next;
-
-    assign id_phase_next = |(phase_next & ID_PHASES);
+    logic              entry_phase;
 
     // The start pulse is registered here before it fans out to every unit of
     // the scheduler; the configuration is captured a cycle ahead of it.
@@ -161,6 +159,7 @@ module fcd_peel_sched (
     end
 
     // Signals used ahead of their sections
+    logic        build_over;
     logic        done_ready;
     logic        tg_drain;
     logic        tg_draining;
@@ -366,22 +365,30 @@ module fcd_peel_sched (
 
     // The ID port ready and the request window are flops, computed from the
     // next state of everything they depend on, so the ingress sees no logic.
-    logic [1:0] id_count_next;
-    logic [9:0] ids_taken_next;
+    // The block clear is applied last. A drain of the generator that is still
+    // running holds the window closed for one more cycle, which keeps the
+    // generator port handshake off these flops.
+    logic [1:0] id_count_step;
+    logic [9:0] ids_taken_step;
+    logic       id_window_step;
     logic       tg_draining_next;
-    logic       requesting_next;
+    logic       requesting_step;
 
-    assign id_count_next      = clear ? 2'd0 : id_count + 2'(id_take) - 2'(build_request & tg_req_ready);
-    assign ids_taken_next     = clear ? 10'd0 : ids_taken + 10'(id_take);
-    assign requesting_next    = id_phase_next & ~tg_draining_next;
+    assign id_count_step   = id_count + 2'(id_take) - 2'(build_request & tg_req_ready);
+    assign ids_taken_step  = ids_taken + 10'(id_take);
+    assign id_window_step  = ~(fail & ~phase[IDLE] & ~phase[SERVICE]) & (phase[INIT] | (phase[BUILD] & ~build_over));
+    assign requesting_step = id_window_step & ~tg_draining;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             requesting <= 1'b0;
             id_ready   <= 1'b0;
+        end else if (clear) begin
+            requesting <= ~tg_draining_next;
+            id_ready   <= ~tg_draining_next & (n != 10'd0);
         end else begin
-            requesting <= requesting_next;
-            id_ready   <= requesting_next & (id_count_next != 2'd2) & (ids_taken_next < n);
+            requesting <= requesting_step;
+            id_ready   <= requesting_step & (id_count_step != 2'd2) & (ids_taken_step < n);
         end
     end
 
@@ -472,10 +479,26 @@ module fcd_peel_sched (
     assign append        = append_ready & tgc_valid;
     assign row_last      = append & tgc_last;
 
+    // The column compares of the forwarding are made a stage early, against
+    // the entries the history will hold when the append reaches stage 3.
+    logic [2:0] recent_hit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recent_hit <= 3'd0;
+        end else if (clear) begin
+            recent_hit <= 3'd0;
+        end else begin
+            recent_hit[0] <= append_stage[3] & (append_column[3] == append_column[2]);
+            recent_hit[1] <= recent_valid[0] & (recent_column[0] == append_column[2]);
+            recent_hit[2] <= recent_valid[1] & (recent_column[1] == append_column[2]);
+        end
+    end
+
     always_comb begin
         info = a_rdata[15:4];
         for (int i = 2; i >= 0; i--) begin
-            if (recent_valid[i] & (recent_column[i] == append_column[3])) begin
+            if (recent_hit[i]) begin
                 info = recent_info[i];
             end
         end
@@ -717,6 +740,7 @@ module fcd_peel_sched (
     logic        ripple_space;
     logic        ripple_load;
     logic        ripple_read_req;
+    logic        ripple_read_due;
     logic [8:0]  ripple_read_addr;
     logic        ripple_read_grant;
     logic        ripple_write_req;
@@ -884,6 +908,7 @@ module fcd_peel_sched (
         .link_valid  (link_valid),
         .link_row    (link_row),
         .link_next   (link_next),
+        .read_due    (ripple_read_due),
         .read_req    (ripple_read_req),
         .read_addr   (ripple_read_addr),
         .read_grant  (ripple_read_grant),
@@ -1173,7 +1198,6 @@ module fcd_peel_sched (
 
     // Phase steps
     logic init_over;
-    logic build_over;
     logic peel_exhausted;
     logic peel_over;
     logic sweep_over;
@@ -1239,6 +1263,7 @@ module fcd_peel_sched (
             front_dense    <= 1'b0;
             status_columns <= 1'b0;
             pick_select    <= 1'b0;
+            entry_phase    <= 1'b0;
         end else begin
             phase          <= phase_next;
             raw_phase      <= |(phase_next & RAW_PHASES);
@@ -1246,6 +1271,7 @@ module fcd_peel_sched (
             front_dense    <= |(phase_next & SOLVE_PHASES);
             status_columns <= |(phase_next & ORDER_PHASES);
             pick_select    <= |(phase_next & PICK_PHASES);
+            entry_phase    <= |(phase_next & ENTRY_PHASES);
         end
     end
 
@@ -1777,10 +1803,11 @@ module fcd_peel_sched (
 
     // The generator stalls its whole pipeline on tg_col_ready, so the port
     // ready is a flop: a two-entry buffer takes every value offered while
-    // it announced room, and the consumers pop from the buffer.
-    logic [9:0] tgc_buffer [2];
+    // it announced room, and the consumers pop from the buffer. The head
+    // entry has a register of its own, so the value leaves without a mux.
+    logic [9:0] tgc_first;
+    logic [9:0] tgc_second;
     logic [1:0] tgc_count;
-    logic       tgc_head;
     logic       tgc_push;
     logic       tgc_pop;
     logic [1:0] tgc_count_next;
@@ -1789,24 +1816,27 @@ module fcd_peel_sched (
     assign tgc_pop        = tgc_valid & tgc_ready;
     assign tgc_count_next = tgc_count + 2'(tgc_push) - 2'(tgc_pop);
     assign tgc_valid      = tgc_count != 2'd0;
-    assign tgc_value      = tgc_buffer[tgc_head][8:0];
-    assign tgc_last       = tgc_buffer[tgc_head][9];
+    assign tgc_value      = tgc_first[8:0];
+    assign tgc_last       = tgc_first[9];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tgc_count    <= 2'd0;
-            tgc_head     <= 1'b0;
             tg_col_ready <= 1'b1;
         end else begin
             tgc_count    <= tgc_count_next;
-            tgc_head     <= tgc_head ^ tgc_pop;
             tg_col_ready <= tgc_count_next != 2'd2;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (tgc_push) begin
-            tgc_buffer[tgc_head ^ tgc_count[0]] <= {tg_col_last, tg_col};
+        if (tgc_pop) begin
+            tgc_first <= (tgc_count == 2'd2) ? tgc_second : {tg_col_last, tg_col};
+        end else if (tgc_count == 2'd0) begin
+            tgc_first <= {tg_col_last, tg_col};
+        end
+        if (tgc_push & (tgc_count_next == 2'd2)) begin
+            tgc_second <= {tg_col_last, tg_col};
         end
     end
 
@@ -1892,7 +1922,9 @@ module fcd_peel_sched (
 
     // The port is chosen by phase flops first; only the peel phase arbitrates
     // between requesters. A pending pivot order word goes ahead of every
-    // other user outside the build and the walk's own reads.
+    // other user outside the build and the walk's own reads. In the dense
+    // phase the front has no status write or sweep read, so its status
+    // address is the token column itself.
     logic        build_en;
     logic [8:0]  build_addr;
     logic [63:0] build_data;
@@ -1944,7 +1976,7 @@ module fcd_peel_sched (
                   | ((phase[FINISH] | phase[MAP]) & map_word_request)
                   | (service & subst_read);
         rest_addr = ({9{phase[COPY]}} & {3'd0, copy_addr[2]})
-                  | ({9{dense_phase}} & {3'd0, front_status_addr})
+                  | ({9{dense_phase}} & {3'd0, lookahead_addr[5:0]})
                   | ({9{phase[SUBST] & subst_read}} & order_read_addr)
                   | ({9{(phase[SUBST] & ~subst_read) | phase[FINISH] | phase[MAP]}} & {3'd0, map_read_word[5:0]})
                   | ({9{service}} & order_read_addr);
@@ -1978,23 +2010,24 @@ module fcd_peel_sched (
     // Dense store port while the scheduler owns it
     // -------------------------------------------------------------------------
 
+    // The build writes the listed flag (bit 7 of a status lane) and the
+    // initialisation writes zero, both through one select flop.
+    assign raw_wdata = entry_phase ? {4'd0, {6{2'b00, phase[BUILD], 7'd0}}} : front_status_wdata;
+
     always_comb begin
         raw_en    = 1'b0;
         raw_write = 1'b0;
         raw_addr  = front_status_addr;
-        raw_wdata = front_status_wdata;
         raw_lanes = front_status_lanes;
         if (phase[BUILD]) begin
             raw_en    = append_stage[3] & (info[2:0] == 3'd0);
             raw_write = 1'b1;
             raw_addr  = append_column[3][5:0];
-            raw_wdata = {4'd0, {6{10'h080}}};
             raw_lanes = 7'h01 << append_column[3][8:6];
         end else if (phase[INIT]) begin
             raw_en    = ~init_words_done;
             raw_write = 1'b1;
             raw_addr  = init_word[5:0];
-            raw_wdata = 64'd0;
             raw_lanes = 7'h7F;
         end else if (phase[PEEL] | phase[SWEEP]) begin
             raw_en    = front_status_req;
@@ -2101,10 +2134,13 @@ module fcd_peel_sched (
                 end else if (select_scan_read) begin
                     a_en_next   = 1'b1;
                     a_addr_next = select_scan_addr;
-                end else if (ripple_read_req) begin
-                    a_en_next         = 1'b1;
+                end else if (ripple_read_due) begin
+                    // The port is held for a successor fetch even when the
+                    // link is found in the ripple's own queue, which keeps
+                    // that compare off the address.
+                    a_en_next         = ripple_read_req;
                     a_addr_next       = ripple_read_addr;
-                    ripple_read_grant = 1'b1;
+                    ripple_read_grant = ripple_read_req;
                 end else if ((flag_count > 3'(flag_pop_b))
                              & ~(b_we_next & (b_addr_next == flag_queue[flag_head + 2'(flag_pop_b)]))) begin
                     a_en_next   = 1'b1;

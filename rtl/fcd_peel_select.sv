@@ -74,18 +74,25 @@ module fcd_peel_select (
 
     // Scanned four rows a cycle once the pipeline has drained: one stage
     // reads the four keys, one takes their minimum, and the last merges it
-    // into the running minimum. The scan ends two cycles after its last
-    // group, so the final merge still falls before the decision.
+    // into the running minimum. The minimum and the merge run one cycle
+    // behind the first form of this scan, each on the same terms it had,
+    // including the hold and the reset of the key in WAIT. The running
+    // minimum is settled two cycles before the decision, so the key and row
+    // are the same in DECIDE.
     logic [5:0] ldpc_key;
     logic [4:0] ldpc_row;
     logic [5:0] lane_key [4];
     logic [4:0] lane_base;
     logic       lane_valid;
+    logic       lane_hold;
     logic [5:0] group_key;
     logic [4:0] group_row;
     logic       group_valid;
     logic [5:0] group_key_next;
     logic [4:0] group_row_next;
+    logic       key_hold;
+    logic       key_wait;
+    logic       key_merge;
     logic [3:0] scan_group;
 
     function automatic logic [5:0] row_key(input logic active, input logic [4:0] degree);
@@ -159,27 +166,44 @@ module fcd_peel_select (
     // the next counts and key, so the issue sees no compare. The block clear
     // enters last to keep its fanout tree off the compare chain.
     logic [5:0] ldpc_key_next;
-    logic [5:0] ldpc_key_step;
     logic       ldpc_first_next;
 
-    always_comb begin
-        ldpc_key_step = ldpc_key;
-        if (enable) begin
-            if (group_valid & (group_key < ldpc_key)) begin
-                ldpc_key_step = group_key;
+    assign key_merge     = group_valid & (group_key < ldpc_key);
+    assign ldpc_key_next = key_hold ? ldpc_key : key_wait ? 6'h3F : key_merge ? group_key : ldpc_key;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_valid  <= 1'b0;
+            lane_hold   <= 1'b1;
+            group_valid <= 1'b0;
+            group_key   <= 6'h3F;
+            group_row   <= 5'd0;
+            key_hold    <= 1'b1;
+            key_wait    <= 1'b0;
+            ldpc_key    <= 6'h3F;
+            ldpc_row    <= 5'd0;
+        end else begin
+            lane_valid  <= ~clear & enable & (state == SETTLE) & ~scan_group[3];
+            lane_hold   <= clear | ~enable;
+            group_valid <= lane_valid;
+            if (~lane_hold) begin
+                group_key <= group_key_next;
+                group_row <= group_row_next;
             end
-            if (state == WAIT) begin
-                ldpc_key_step = 6'h3F;
+            key_hold <= clear | ~enable;
+            key_wait <= state == WAIT;
+            ldpc_key <= ldpc_key_next;
+            if (~key_hold & key_merge) begin
+                ldpc_row <= group_row;
             end
         end
     end
 
-    assign ldpc_key_next   = clear ? ldpc_key : ldpc_key_step;
     assign bucket_next     = clear ? 3'd7 : bucket_step;
     assign occupied_next   = clear ? '0 : occupied_step;
-    assign ldpc_first_next = clear ? (ldpc_key != 6'h3F)
-                           : (ldpc_key_step != 6'h3F)
-                             & (~|occupied_step | (ldpc_key_step[4:0] <= 5'(bucket_step)));
+    assign ldpc_first_next = clear ? (ldpc_key_next != 6'h3F)
+                           : (ldpc_key_next != 6'h3F)
+                             & (~|occupied_step | (ldpc_key_next[4:0] <= 5'(bucket_step)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -240,12 +264,6 @@ module fcd_peel_select (
         if (!rst_n) begin
             state       <= WAIT;
             scan_group  <= 4'd0;
-            lane_valid  <= 1'b0;
-            group_valid <= 1'b0;
-            group_key   <= 6'h3F;
-            group_row   <= 5'd0;
-            ldpc_key    <= 6'h3F;
-            ldpc_row    <= 5'd0;
             scan_degree <= 3'd2;
             scan_next   <= 9'd0;
             found_row   <= 9'd0;
@@ -256,18 +274,8 @@ module fcd_peel_select (
         end else if (clear | ~enable) begin
             state       <= WAIT;
             scan_group  <= 4'd0;
-            lane_valid  <= 1'b0;
-            group_valid <= 1'b0;
             probe_live  <= 3'd0;
         end else begin
-            lane_valid  <= 1'b0;
-            group_valid <= lane_valid & (state == SETTLE);
-            group_key   <= group_key_next;
-            group_row   <= group_row_next;
-            ldpc_key    <= ldpc_key_next;
-            if (group_valid & (group_key < ldpc_key)) begin
-                ldpc_row <= group_row;
-            end
             probe_live   <= {probe_live[1:0], scan_read};
             probe_row[0] <= scan_next;
             probe_row[1] <= probe_row[0];
@@ -281,7 +289,6 @@ module fcd_peel_select (
                 end
                 SETTLE: begin
                     scan_group  <= scan_group + 4'd1;
-                    lane_valid  <= ~scan_group[3];
                     if (~drained | ripple_valid) begin
                         state <= WAIT;
                     end else if (scan_group == 4'd9) begin

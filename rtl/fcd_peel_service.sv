@@ -82,6 +82,16 @@ module fcd_peel_service (
         return index[0];
     endfunction
 
+    // Every bit above the lowest set bit, by a prefix OR tree
+    function automatic logic [63:0] above_lowest(input logic [63:0] value);
+        logic [63:0] below;
+        below = value << 1;
+        for (int width = 1; width < 64; width = width * 2) begin
+            below = below | (below << width);
+        end
+        return value & below;
+    endfunction
+
     function automatic logic at_most_one(input logic [63:0] value);
         logic [63:0] any;
         logic [63:0] many;
@@ -132,11 +142,13 @@ module fcd_peel_service (
     assign arrive_single = at_most_one(mask_rdata);
 
     assign rest_index  = lowest_index(slot_rest[0]);
-    assign rest_next   = slot_rest[0] & ~(64'd1 << rest_index);
+    assign rest_next   = above_lowest(slot_rest[0]);
     assign rest_single = at_most_one(slot_rest[0]);
 
     assign entry_room   = (entry_count + 4'(entry_flight)) < 4'(ENTRY_DEPTH);
-    assign issue        = enable & slot_valid[0] & entry_room;
+    // A slot fills only through a row taken while enabled, and only a block
+    // clear ends the service, so the slot state stands for the enable here.
+    assign issue        = slot_valid[0] & entry_room;
     assign release_slot = issue & slot_single[0];
     assign slot_load    = 3'(slot_valid[0]) + 3'(slot_valid[1])
                         + 3'(mask_back[0]) + 3'(mask_back[1]) + 3'(mask_back[2]);

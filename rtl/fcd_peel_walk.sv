@@ -389,7 +389,10 @@ module fcd_peel_walk (
     // results are forwarded.
     logic [2:0] old_degree;
     logic [2:0] new_degree;
-    logic [4:0] ldpc_old;
+    logic       ldpc_old;
+
+    // LDPC rows at degree two, kept beside the degrees for the ripple test
+    logic [31:0] ldpc_two;
     logic       v4;
     logic       l4;
     logic [8:0] r4;
@@ -398,27 +401,54 @@ module fcd_peel_walk (
     assign l4 = stage_ldpc[4];
     assign r4 = stage_row[4];
 
+    // The row compares of the forwarding are made a stage early, against
+    // the entries the history will hold when the visit reaches stage 4.
+    logic [2:0] recent_hit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recent_hit <= 3'd0;
+        end else begin
+            recent_hit[0] <= v4 & ~l4 & (r4 == stage_row[3]);
+            recent_hit[1] <= recent_valid[0] & (recent_row[0] == stage_row[3]);
+            recent_hit[2] <= recent_valid[1] & (recent_row[1] == stage_row[3]);
+        end
+    end
+
     always_comb begin
         old_degree = degree_rdata;
         for (int i = 2; i >= 0; i--) begin
-            if (recent_valid[i] & (recent_row[i] == r4)) begin
+            if (recent_hit[i]) begin
                 old_degree = recent_degree[i];
             end
         end
         new_degree = old_degree - 3'd1;
     end
 
-    assign ldpc_old = ldpc_degree[r4[4:0]];
+    assign ldpc_old = ldpc_two[r4[4:0]];
 
     assign degree_write      = v4 & ~l4;
     assign degree_write_addr = r4;
     assign degree_wdata      = new_degree;
 
-    assign ripple_push = v4 & (l4 ? (ldpc_old == 5'd2) : (old_degree == 3'd2));
+    assign ripple_push = v4 & (l4 ? ldpc_old : (old_degree == 3'd2));
     assign ripple_row  = r4;
-    assign step_valid  = v4 & ~l4;
-    assign step_row    = r4;
-    assign step_degree = old_degree;
+    // Degree steps reach the selector's buckets a cycle later; the walk
+    // counts as busy until then, so no bucket decision sees them missing.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_valid <= 1'b0;
+        end else if (clear) begin
+            step_valid <= 1'b0;
+        end else begin
+            step_valid <= v4 & ~l4;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        step_row    <= r4;
+        step_degree <= old_degree;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -484,6 +514,7 @@ module fcd_peel_walk (
             for (int i = 0; i < 32; i++) begin
                 ldpc_degree[i] <= 5'd0;
             end
+            ldpc_two <= 32'd0;
         end else if (clear) begin
             queue_head   <= 3'd0;
             queue_tail   <= 3'd0;
@@ -504,6 +535,7 @@ module fcd_peel_walk (
             for (int i = 0; i < 32; i++) begin
                 ldpc_degree[i] <= 5'd0;
             end
+            ldpc_two <= 32'd0;
         end else begin
             // LDPC degree initialisation, one row per cycle
             init_write <= init_busy & (init_row < 6'(s_rows));
@@ -516,6 +548,7 @@ module fcd_peel_walk (
             end
             if (init_write) begin
                 ldpc_degree[init_target] <= base_degree + 5'(partial);
+                ldpc_two[init_target]    <= base_degree + 5'(partial) == 5'd2;
             end
             if (init_last) begin
                 ldpc_ready <= 1'b1;
@@ -620,6 +653,7 @@ module fcd_peel_walk (
                     | (group & (9'(j) != picker)
                        & ((ldpc_rows[0] == 5'(j)) | (ldpc_rows[1] == 5'(j)) | (ldpc_rows[2] == 5'(j))))) begin
                     ldpc_degree[j] <= ldpc_degree[j] - 5'd1;
+                    ldpc_two[j]    <= ldpc_degree[j] == 5'd3;
                 end
             end
         end
@@ -648,6 +682,7 @@ module fcd_peel_walk (
         end
     end
 
-    assign idle = (queue_count == 4'd0) & ~column_busy & ~stage_valid[2] & ~stage_valid[3] & ~stage_valid[4];
+    assign idle = (queue_count == 4'd0) & ~column_busy & ~stage_valid[2] & ~stage_valid[3] & ~stage_valid[4]
+                & ~step_valid;
 
 endmodule

@@ -77,22 +77,29 @@ module fcd_sym_engine #(
 
     logic replay_on;
     logic regen_on;
+    logic regen_launch;
     logic extract_on;
     logic end_issue;
     logic regen_end_issue;
 
+    // The regeneration start fans out over the send registers and every
+    // slice, so it is taken into a local flop first and the step begins
+    // one cycle later.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            replay_on <= 1'b0;
-            regen_on  <= 1'b0;
+            replay_on    <= 1'b0;
+            regen_on     <= 1'b0;
+            regen_launch <= 1'b0;
         end else begin
+            regen_launch <= regen_start;
+
             if (replay_start) begin
                 replay_on <= 1'b1;
             end else if (end_issue) begin
                 replay_on <= 1'b0;
             end
 
-            if (regen_start) begin
+            if (regen_launch) begin
                 regen_on <= 1'b1;
             end else if (regen_end_issue) begin
                 regen_on <= 1'b0;
@@ -473,7 +480,7 @@ module fcd_sym_engine #(
                 ax_req_id   <= request_id;
             end
 
-            if (regen_start) begin
+            if (regen_launch) begin
                 request_id   <= regen_first_id;
                 request_left <= regen_count;
             end else if (regen_request) begin
@@ -612,7 +619,7 @@ module fcd_sym_engine #(
             recent_store <= {recent_store[0], issue_close & issue_store};
             recent_row   <= {recent_row[0], open_target};
 
-            if (replay_start | regen_start) begin
+            if (replay_start | regen_launch) begin
                 open_valid <= 1'b0;
             end else if (issue_load & issue_read) begin
                 open_valid  <= 1'b1;
@@ -621,7 +628,7 @@ module fcd_sym_engine #(
                 open_valid <= 1'b0;
             end
 
-            if (regen_start) begin
+            if (regen_launch) begin
                 symbol_first <= 1'b1;
                 issue_left   <= regen_count;
             end else if (regen_go) begin
@@ -728,7 +735,7 @@ module fcd_sym_engine #(
             .issue_load    (issue_load),
             .issue_close   (issue_close),
             .issue_store   (issue_store),
-            .issue_clear   (regen_start),
+            .issue_clear   (regen_launch),
             .issue_addr    (issue_addr),
             .issue_target  (open_target),
             .issue_forward (issue_forward),
@@ -751,9 +758,10 @@ module fcd_sym_engine #(
 
     // The beat position is one-hot. send_slot steers the control, and one
     // copy of it per byte lane steers the data mux, so no select flop drives
-    // more than eight mux inputs per slice. The two-entry output buffer
-    // keeps eg_ready off the send logic, and eg_ready only moves out_read
-    // and clears one entry.
+    // more than eight mux inputs per slice. The positions rotate rather than
+    // shift, so that every bit depends on its own copy and synthesis keeps
+    // the copies apart. The two-entry output buffer keeps eg_ready off the
+    // send logic, and eg_ready only moves out_read and clears one entry.
     logic                  send_active;
     logic [NUM_SLICES-1:0] send_slot;
     logic [NUM_SLICES-1:0] send_lane [8];
@@ -842,7 +850,7 @@ module fcd_sym_engine #(
                 out_read <= ~out_read;
             end
 
-            if (regen_start) begin
+            if (regen_launch) begin
                 send_active <= 1'b1;
                 send_slot   <= NUM_SLICES'(1);
                 for (int lane = 0; lane < 8; lane++) begin
@@ -864,13 +872,13 @@ module fcd_sym_engine #(
                     send_active <= 1'b0;
                 end
             end else if (send_take) begin
-                send_slot <= send_slot << 1;
+                send_slot <= {send_slot[NUM_SLICES-2:0], send_slot[NUM_SLICES-1]};
                 for (int lane = 0; lane < 8; lane++) begin
-                    send_lane[lane] <= send_lane[lane] << 1;
+                    send_lane[lane] <= {send_lane[lane][NUM_SLICES-2:0], send_lane[lane][NUM_SLICES-1]};
                 end
             end
 
-            if (regen_start) begin
+            if (regen_launch) begin
                 credits <= '0;
             end else begin
                 credits <= credits + 2'(regen_on & issue_close) - 2'(credit_return);

@@ -483,6 +483,7 @@ module nitratine_fcd #(
     fcd_egress u_egress (
         .clk           (clk_core),
         .rst_n         (rst_n),
+        .scan_mode     (scan_mode),
         .eg_valid      (eg_valid),
         .eg_ready      (eg_ready),
         .eg_data       (eg_data),
