@@ -21,6 +21,7 @@ place-0150                 dd619ab+   3_4 placed      -3.233     -1,618    n/a  
 bench-0145                 dd619ab    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         decode_cycles 54,818 (bench-throughput)
 ci-0210                    199cbef    3_4 placed      -14.375    -15,024   n/a     n/a       n/a    66,135      CI flow without setup repair
 place-0320                 2625f73    3_4 placed      -0.941     -391      n/a     n/a       n/a    68,871      place-0320
+place-0435                 6de6adb    3_4 placed      -0.855     -174      n/a     n/a       n/a    67,376      place-0435
 formal-0422                41b2634    RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         fails at step 14 (formal-select)
 mutants-0240               f96762e+   RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 14 of 20 (bench-mutants)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================

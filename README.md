@@ -2,7 +2,7 @@
 
 Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level, `nitratine_fcd`, with 14 SRAM macros. It is not signed off.
 
-![Placed layout, run place-0320](runs/img/place-0320.png)
+![Placed layout, run place-0435](runs/img/place-0435.png)
 
 ## Targets and measured figures
 
@@ -10,14 +10,14 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 54,855 cycles | bench +test=workload, 2625f73 | met in RTL simulation |
-| Core clock at the slow corner, with OCV | 8.474 ns, WNS >= -0.42 ns at placement | WNS -0.941 ns | place-0320, 2625f73 | open |
-| Fabric clock | 13.333 ns | WNS +1.351 ns | place-0320, 2625f73 | met at placement |
-| Outline | 3:2 | 2,899.20 x 1,931.58 um core | place-0320 | met |
-| Starting utilization | 53% | 53.02% | place-0320 | met |
-| Placed cells | about 31,000 | 68,871 | place-0320 | open, more than twice the plan |
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 54,866 cycles | bench +test=workload, 6de6adb | met in RTL simulation |
+| Core clock at the slow corner, with OCV | 8.474 ns, WNS >= -0.42 ns at placement | WNS -0.855 ns | place-0435, 6de6adb | open |
+| Fabric clock | 13.333 ns | WNS +1.701 ns | place-0435, 6de6adb | met at placement |
+| Outline | 3:2 | 2,893.44 x 1,927.80 um core | place-0435 | met |
+| Starting utilization | 53% | 53.04% | place-0435 | met |
+| Placed cells | about 31,000 | 67,376 | place-0435 | open, more than twice the plan |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | flow/config.mk | set, not routed |
-| Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built | place-0320 | built, drop not measured |
+| Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built | place-0435 | built, drop not measured |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | not built | | open |
 | Static IR drop | 3% per rail | not measured | | open |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles | reference PASS, restructured FAIL at step 14 | formal-0422, 41b2634 | open |
