@@ -25,9 +25,9 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the throughput target in RTL simulation, the floorplan, macro placement, pins, power grid and scan chains through global placement.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the mutant check in CI, the throughput target in RTL simulation, the floorplan, macro placement, pins, power grid and scan chains through global placement.
 
-Open: placed timing (the scheduler's deep paths), the block's size, the mutant check (the bench fails on the RTL as Yosys reads it, see signoff/pending), coverage (81% of branches against 90%), clock trees, routing, GDS, power and IR drop, the selector proof and the ECO revision.
+Open: placed timing (WNS -0.855 ns against -0.42 ns, in the scheduler's front, dense solver and the ingress ID tap), the proof that the restructured selector equals the frozen one (it fails the bounded comparison at step 14, runs/formal-select.rst), better tests for the mutant survivors (the check passes at 26 of 30 and 15 of 20), coverage (81.8% of branches against 90%), the block's size, congestion at global placement, clock trees, routing, GDS, power and IR drop, and the ECO revision.
 
 ## Layout of the repository
 
