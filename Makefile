@@ -45,6 +45,12 @@ include flow/flow.mk
 
 include formal/formal.mk
 
+# ------------------------------------------------------------------------------
+# Full build and sign-off
+# ------------------------------------------------------------------------------
+
+include flow/signoff.mk
+
 place: flow-place
 
 early: flow-early

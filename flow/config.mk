@@ -91,16 +91,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/report_place.tcl
 
 # -----------------------------------------------------------------------------
-# Clock tree
+# Clock tree, routing and finishing
 # -----------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.05
-
-# -----------------------------------------------------------------------------
-# Routing and finishing
-# -----------------------------------------------------------------------------
-
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
