@@ -15,8 +15,7 @@ source $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 
-# Both are static within a 40 ns shift cycle, so here they start at the clock
-# edge and their buffer trees get the whole functional period.
+# Input delays at the edge of either clock
 set core_arrival   [at_mean_arrival clk_core]
 set fabric_arrival [at_mean_arrival clk_fab]
 foreach port {scan_mode scan_en} {
@@ -25,3 +24,10 @@ foreach port {scan_mode scan_en} {
     set_input_delay {*}$fabric_arrival -max 0.0 -add_delay [get_ports $port]
     set_input_delay {*}$fabric_arrival -min 0.0 -add_delay [get_ports $port]
 }
+
+# Sign-off never times these two at a functional period. Func holds both at 0,
+# and shift times them against its 40 ns period after 10 ns of input delay.
+# Their setup and recovery paths are bounded here by the 30 ns that leaves, so
+# the placed slack is the functional figure and setup repair does not work on
+# their trees. Hold keeps the clocked input delays above.
+set_max_delay 30.0 -from [get_ports {scan_mode scan_en}]

@@ -4,4 +4,12 @@
 
 set_routing_layers -signal Metal2-Metal5
 
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# Metal2 carries most pin access and Metal3 the short hops between rows, so
+# the global router leaves the detailed router most room there. The SRAM
+# pins are on Metal2 as well, about 380 a bank along each bank channel, so
+# both keep more capacity than on a block of logic alone. The placer's
+# routability pass reads the same capacities.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -26,16 +26,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
 
-# Each Metal5 strap lies right over a rail of its own supply and is joined to
-# it along its length. The bottom rail is VSS, so VDD rails sit at odd
-# multiples of the row height: 41.58 um is row 11, and VSS follows three rows
-# up. A strap between rails would block the other supply's stacks to TopMetal1.
+# Each Metal5 strap lies midway between a rail of its own supply and the next
+# rail up, clear of both rails' via stacks to TopMetal1. The bottom rail is
+# VSS, so VDD rails sit at odd multiples of the row height: 43.47 um is half a
+# row above row 11, and VSS follows three rows up.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer Metal5    -width 1.60 -spacing 9.74 -pitch 75.6 -offset 41.58 \
+add_pdn_stripe -grid core -layer Metal5    -width 1.60 -spacing 9.74 -pitch 75.6 -offset 43.47 \
     -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# Rails and straps are joined only where TopMetal1 crosses them. Metal1 and
+# Metal5 both run along the rows, and a via array along a strap over its rail
+# would leave a wall on Metal2 to Metal4 that no upright wire could cross.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

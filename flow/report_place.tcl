@@ -8,10 +8,10 @@
 
 proc report_slack {label} {
     puts "Slow corner, estimated parasitics, $label"
-    foreach clock {clk_core clk_fab} {
-        set path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow]
+    foreach group {clk_core clk_fab asynchronous} {
+        set path [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1 -corner slow]
         set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
-        puts "  worst setup slack $clock: $slack"
+        puts "  worst setup slack $group: $slack"
     }
     report_tns -digits 3
 }
@@ -19,15 +19,49 @@ proc report_slack {label} {
 report_slack "after repair_design"
 
 # A setup pass here shows what the netlist reaches once placed, and later
-# stages start from its result. The iteration cap holds the stage to a few
-# minutes on a netlist far from closure, where the pass stalls on one path.
-# CI places without this pass to stay within its time, and says so.
+# stages start from its result. It runs to its own end, which took under a
+# minute once the buffer trees were sized by gain. CI places without this
+# pass to stay within its time, and says so.
+proc chained_rebuffers {} {
+    set chained {}
+    foreach inst [get_cells -hierarchical rebuffer*] {
+        set input [get_pins -of_objects $inst -filter "direction == input"]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {[llength $driver] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $driver]]]} {
+            lappend chained [get_full_name $inst]
+        }
+    }
+    return $chained
+}
+
 if {![info exists ::env(PLACE_SETUP_REPAIR)] || $::env(PLACE_SETUP_REPAIR) != 0} {
-    repair_timing -setup -skip_last_gasp -max_iterations 1000 -verbose
+    repair_timing -setup -verbose
     report_slack "after repair_timing"
+
+    # Buffers that setup repair strings one behind another on a side path are
+    # taken out and the pass repeated. remove_buffers strips every buffer in
+    # the design, the clock nets too, when its list is empty or matches
+    # nothing, so it is only called with names just found.
+    set chained [chained_rebuffers]
+    puts "Rebuffer chains: [llength $chained] buffers driven by another rebuffer"
+    if {[llength $chained] > 0} {
+        set buffers_before [llength [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf_*" *]]
+        remove_buffers {*}$chained
+        set removed [expr {$buffers_before - [llength [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf_*" *]]}]
+        if {$removed != [llength $chained]} {
+            utl::error FLW 931 "remove_buffers took $removed buffers for [llength $chained] names"
+        }
+        repair_timing -setup -verbose
+        report_slack "after chain removal and repair_timing"
+    }
 } else {
     puts "Setup repair skipped (PLACE_SETUP_REPAIR=0)"
 }
+
+# Functional mode as sign-off reads it, with both scan controls at 0
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+report_slack "func mode"
+unset_case_analysis [get_ports {scan_mode scan_en}]
 
 # Repair buffers join the supplies
 global_connect
@@ -40,6 +74,7 @@ set cells 0
 set macros 0
 set flops 0
 set gates 0
+set ties 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -53,9 +88,66 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match sg13g2_*gcp_* [$master getName]]} {
         incr gates
     }
+    if {[string match sg13g2_tie* [$master getName]]} {
+        incr ties
+    }
 }
-puts "Placed: $cells cells, $flops scan flops, $gates clock gates, $macros macros"
+puts "Placed: $cells cells, $flops scan flops, $gates clock gates, $ties tie cells, $macros macros"
 report_design_area
+
+# -----------------------------------------------------------------------------
+# Local density of the limited regions
+# -----------------------------------------------------------------------------
+
+# Density in 50 um windows, over the rows that each window holds. Windows with
+# less than half their area in rows lie along a macro halo and are left out.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set window [expr {50 * $dbu}]
+set region_file [open $::env(RESULTS_DIR)/density_regions.txt]
+set regions [lmap line [split [string trim [read $region_file]] \n] {lmap value $line {expr {round($value * $dbu)}}}]
+close $region_file
+foreach region $regions {
+    lassign $region left bottom right top
+    set row_area [dict create]
+    set cell_area [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $bottom || [$box yMax] > $top} {
+            continue
+        }
+        set j [expr {([$box yMin] - $bottom) / $window}]
+        for {set x [expr {max([$box xMin], $left)}]} {$x < min([$box xMax], $right)} {set x $next} {
+            set i [expr {($x - $left) / $window}]
+            set next [expr {min($left + ($i + 1) * $window, [$box xMax], $right)}]
+            dict incr row_area "$i $j" [expr {($next - $x) * [$box dy] / 1000}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x < $left || $x >= $right || $y < $bottom || $y >= $top} {
+            continue
+        }
+        dict incr cell_area "[expr {($x - $left) / $window}] [expr {($y - $bottom) / $window}]" \
+            [expr {[$master getWidth] * [$master getHeight] / 1000}]
+    }
+    set densities {}
+    dict for {key area} $row_area {
+        if {$area * 1000 >= $window * $window / 2} {
+            set cells [expr {[dict exists $cell_area $key] ? [dict get $cell_area $key] : 0}]
+            lappend densities [expr {double($cells) / $area}]
+        }
+    }
+    set densities [lsort -real $densities]
+    puts [format "Local density (%.0f, %.0f) to (%.0f, %.0f): %d windows, mean %.3f, 95th percentile %.3f, highest %.3f" \
+        {*}[lmap value $region {expr {double($value) / $dbu}}] [llength $densities] \
+        [expr {[tcl::mathop::+ {*}$densities] / [llength $densities]}] \
+        [lindex $densities [expr {int(0.95 * ([llength $densities] - 1))}]] [lindex $densities end]]
+}
 
 # -----------------------------------------------------------------------------
 # Worst paths

@@ -20,7 +20,7 @@ NUM_BANKS = 8
 # -----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, description, config, beats, expected, note=""):
+    def __init__(self, name, description, config, beats, expected, note="", error=None):
         self.name = name
         self.description = description
         self.config = config
@@ -28,6 +28,12 @@ class Case:
         self.expected = expected
         self.result = block.run_block(config, beats)
         self.note = note
+
+        # An error that the model does not raise itself (the list store
+        # capacity) ends the block before any egress.
+        if error is not None:
+            self.result.error = error
+            self.result.egress = []
 
     def check(self):
         got = [b.word() for b in self.result.egress]
@@ -87,6 +93,39 @@ def encode_case(name, description, k, sym_beats, repair_first, repair_count, see
             if first.data != source[beat.user] & block.BEAT_MASK:
                 raise RuntimeError("%s: ID %d does not return its source symbol" % (name, beat.user))
     return case
+
+
+def degree_ids(k, n, degree, first, rng):
+    # Distinct IDs from first upward whose LT rows have at least the given degree
+    ids = []
+    chosen = set()
+    while len(ids) < n:
+        x = rng.randrange(first, 65536)
+        if x not in chosen and len(code.lt_tuple(k, x)) >= degree:
+            chosen.add(x)
+            ids.append(x)
+    return ids
+
+
+def list_words_needed(k, ids):
+    # Column list words beyond the column heads: each column head holds six
+    # rows and a link, and every further six rows take one word of the
+    # 460 - L words above the heads.
+    rows = [0] * code.columns(k)
+    for symbol_id in ids:
+        for column in code.lt_tuple(k, symbol_id):
+            rows[column] += 1
+    return sum((count - 1) // 6 for count in rows if count > 6)
+
+
+def single_back_run(plan, column):
+    # A dense pivot whose back elimination run holds the pivot of the given
+    # column alone, or that column and the next
+    for u, (mask, entry) in plan.dense_pivots.items():
+        higher = mask >> (u + 1) << (u + 1)
+        if higher in (1 << column, (1 << column) | (1 << (column + 1))):
+            return True
+    return False
 
 
 def first_seed(condition, start=0):
@@ -177,6 +216,43 @@ def build_cases():
                              "ID_MISMATCH after pass 1, egress of pass 0 only",
                              30, ids, 8, 31, ids_by_pass=[ids, swapped], passes_out=1))
 
+    # Dense pivot whose back elimination run is the column-44 pivot alone
+    def back_single(seed):
+        plan = schedule_model.build(320, survey.heavy_ids(seed, 0.4))
+        return plan.error == 0 and plan.inactive >= 45 and single_back_run(plan, 44)
+    seed = first_seed(back_single)
+    ids = survey.heavy_ids(seed, 0.4)
+    if schedule_model.build(320, ids).inactive != 46:
+        raise RuntimeError("decode_inact46: seed %d gives another inactivation count" % seed)
+    cases.append(decode_case("decode_inact46", "Decode K=320, N=336, 1 beat, 46 inactivated columns, a back "
+                             "elimination run of the column-44 pivot alone (heavy repair IDs, seed %d)" % seed,
+                             320, ids, 1, seed))
+
+    # Column lists over their capacity at the highest N
+    ids = degree_ids(320, survey.PEAK_RX, 7, 320, random.Random(51))
+    needed = list_words_needed(320, ids)
+    spare = 460 - code.columns(320)
+    if needed < 2 * spare:
+        raise RuntimeError("error_adj_overflow: %d list words needed against %d" % (needed, spare))
+    case = decode_case("error_adj_overflow", "Decode K=320, N=469 repair IDs of degree 7: the column lists "
+                       "need %d words beyond the heads against %d, ADJ_OVERFLOW" % (needed, spare),
+                       320, ids, 1, 51)
+    cases.append(Case(case.name, case.description, case.config, case.beats, [],
+                      error=schedule_model.ADJ_OVERFLOW))
+
+    # Columns of about 15 rows, which span several list words each
+    ids = block.received_ids(8, 160, 0.05, random.Random(62))
+    cases.append(decode_case("decode_wide", "Decode K=8, N=160, 2 beats: columns of about 15 rows, "
+                             "three list words each", 8, ids, 2, 62))
+
+    # FRAMING at the end of pass 0, while the scheduler still builds and
+    # peels a block whose columns span several list words each
+    ids = block.received_ids(40, 160, 0.05, random.Random(61))
+    case = decode_case("error_framing_late", "Decode K=40, N=160, 2 beats, no tlast on the last beat: "
+                       "FRAMING while the scheduler still peels columns of about 8 rows", 40, ids, 2, 61)
+    case.beats[-1].last = 0
+    cases.append(Case(case.name, case.description, case.config, case.beats, []))
+
     ids = block.received_ids(16, 18, 0.0, random.Random(41))
     case = decode_case("error_framing_early", "Decode K=16, N=18, 2 beats, tlast on beat 10 of 36: "
                        "FRAMING at that beat, the rest is flushed", 16, ids, 2, 41)
@@ -187,6 +263,47 @@ def build_cases():
     case.beats[-1].last = 0
     cases.append(Case(case.name, case.description, case.config, case.beats, []))
     return cases
+
+
+# -----------------------------------------------------------------------------
+# Encode at every K
+# -----------------------------------------------------------------------------
+
+# Block K sends source symbols 0 to K-1 of one fixed set, one beat each, and
+# asks for IDs K-1 (a source symbol back) and K (the first repair symbol).
+# The three files hold the 16 configuration words of every K in turn, the
+# 320 source beats with tlast clear, and the two egress beats of every K.
+SWEEP_NAME = "encode_sweep"
+SWEEP_SEED = 71
+
+
+def write_sweep(folder):
+    rng = random.Random(SWEEP_SEED)
+    source = block.random_symbols(code.K_MAX, 1, rng)
+    words = []
+    egress = []
+    for k in range(1, code.K_MAX + 1):
+        config = block.Config(block.ENCODE, k, k, 1, k - 1, 2, NUM_BANKS)
+        beats = block.ingress_beats(config, list(range(k)), [source[:k]])
+        case = Case("%s_k%d" % (SWEEP_NAME, k), "", config, beats, block.expected_encode(config, source[:k]))
+        case.check()
+        if case.result.error:
+            raise RuntimeError("encode of K=%d fails" % k)
+        words.extend(case.cfg_words())
+        egress.extend(case.result.egress)
+    with open(os.path.join(folder, SWEEP_NAME + ".cfg.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        for word in words:
+            handle.write("%08x\n" % word)
+    with open(os.path.join(folder, SWEEP_NAME + ".in.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        for n, value in enumerate(source):
+            handle.write("%021x\n" % block.Beat(0, n, value).word())
+    with open(os.path.join(folder, SWEEP_NAME + ".out.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        for beat in egress:
+            handle.write("%021x\n" % beat.word())
+    return sum(words[16 * i + 14] for i in range(code.K_MAX))
 
 
 # -----------------------------------------------------------------------------
@@ -203,16 +320,20 @@ def main():
     for case in cases:
         case.check()
         case.write(args.folder)
+    sweep_cycles = write_sweep(args.folder)
     with open(os.path.join(args.folder, "index.txt"), "w") as handle:
         handle.write("# Generated by model/gen_cases.py, do not edit\n")
         for case in cases:
             handle.write("%-22s %s\n" % (case.name, case.description))
+        handle.write("%-22s %s\n" % (SWEEP_NAME, "Encode at every K from 1 to 320, 1 beat, IDs K-1 and K "
+                                      "(16 configuration words and 2 egress beats per K, in order of K)"))
     for case in cases:
         result = case.result
         print("%-22s %-14s inact %2d words %4d trace %08x in %5d out %5d cycles %6d" % (
             case.name, schedule_model.ERROR_NAMES[result.error], result.inactive,
             result.sched_words, result.op_trace, len(case.beats), len(result.egress),
             result.cycles["total"]))
+    print("%-22s %-14s cycles %6d over K = 1 to %d" % (SWEEP_NAME, "OK", sweep_cycles, code.K_MAX))
 
 
 if __name__ == "__main__":

@@ -102,10 +102,11 @@ module fcd_bank_slice #(
     logic [1:0] r_forward;
 
     logic       x_read;
-    logic       x_load;
     logic       x_close;
     logic       x_store;
-    logic [1:0] x_forward;
+    logic       x_keep_acc;
+    logic       x_take_bank;
+    logic       x_take_stored;
 
     logic issue_any;
     logic c_any;
@@ -157,21 +158,27 @@ module fcd_bank_slice #(
         r_forward <= c_forward;
     end
 
-    // Result stage
+    // Result stage. The operand selects are decoded here into one flop
+    // each, so every select reaches the 64 accumulator bits through its own
+    // buffer tree and no decode sits behind a tree.
     always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
-            x_read  <= 1'b0;
-            x_close <= 1'b0;
+            x_read        <= 1'b0;
+            x_close       <= 1'b0;
+            x_keep_acc    <= 1'b0;
+            x_take_bank   <= 1'b0;
+            x_take_stored <= 1'b0;
         end else begin
-            x_read  <= r_read;
-            x_close <= r_close;
+            x_read        <= r_read;
+            x_close       <= r_close;
+            x_keep_acc    <= r_read & (r_load == (r_forward == FORWARD_ACC));
+            x_take_bank   <= r_read & (r_forward == FORWARD_BANK);
+            x_take_stored <= r_read & (r_forward != FORWARD_BANK) & (r_forward != FORWARD_ACC);
         end
     end
 
     always_ff @(posedge control_clk) begin
-        x_load    <= r_load;
-        x_store   <= r_store;
-        x_forward <= r_forward;
+        x_store <= r_store;
     end
 
     // -------------------------------------------------------------------------
@@ -257,30 +264,31 @@ module fcd_bank_slice #(
     // Accumulator
     // -------------------------------------------------------------------------
 
+    // A load takes the operand, an XOR adds it to the kept accumulator, and
+    // an XOR of the accumulator with itself keeps nothing. The operand is
+    // the bank read, the accumulator or the stored copy, as forwarded.
     logic [63:0] stored;
     logic [63:0] hold;
+    logic [63:0] kept;
     logic [63:0] operand;
+    logic        take_ingress;
 
-    always_comb begin
-        case (x_forward)
-            FORWARD_BANK:  operand = read_data;
-            FORWARD_ACC:   operand = acc;
-            default:       operand = stored;
-        endcase
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_ingress <= 1'b0;
+        end else begin
+            take_ingress <= ~r_read & in_wr_valid & (in_wr_slice == 4'(SLICE));
+        end
     end
+
+    assign kept    = acc & {64{x_keep_acc}};
+    assign operand = (read_data & {64{x_take_bank}}) | (stored & {64{x_take_stored}})
+                   | (ingress_data & {64{take_ingress}});
 
     assign acc_load = x_read | ingress_hit | zero_go;
 
     always_ff @(posedge acc_clk) begin
-        if (x_read & x_load) begin
-            acc <= operand;
-        end else if (x_read) begin
-            acc <= acc ^ operand;
-        end else if (ingress_hit) begin
-            acc <= ingress_data;
-        end else begin
-            acc <= '0;
-        end
+        acc <= kept ^ operand;
     end
 
     // A closed run stays in stored until its bank write can be read back

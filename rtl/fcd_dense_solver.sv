@@ -98,6 +98,8 @@ module fcd_dense_solver (
     } state_t;
 
     state_t      state;
+    state_t      state_next;
+    logic [9:0]  state_hot;
     logic        gated_clk;
     logic        work_enable;
     logic [63:0] used;
@@ -105,8 +107,8 @@ module fcd_dense_solver (
     logic [1:0]  wait_count;
     logic [5:0]  step;
 
-    assign work_enable = clear | (state != IDLE) | reduce_start;
-    assign busy        = state != IDLE;
+    assign work_enable = clear | ~state_hot[IDLE] | reduce_start;
+    assign busy        = ~state_hot[IDLE];
 
     fcd_clock_gate u_work_gate (
         .clk         (clk),
@@ -156,14 +158,35 @@ module fcd_dense_solver (
         return index[0];
     endfunction
 
-    // Every bit above the lowest set bit, by a prefix OR tree
-    function automatic logic [63:0] above_lowest(input logic [63:0] value);
-        logic [63:0] below;
-        below = value << 1;
-        for (int width = 1; width < 64; width = width * 2) begin
-            below = below | (below << width);
+    // Second lowest set bit and a test for three or more set bits, by one
+    // tree that carries the two lowest indices of each block
+    function automatic logic [6:0] second_bit(input logic [63:0] value);
+        logic [63:0] any;
+        logic [63:0] two;
+        logic [63:0] three;
+        logic [5:0]  low [64];
+        logic [5:0]  next [64];
+        any   = value;
+        two   = '0;
+        three = '0;
+        for (int i = 0; i < 64; i++) begin
+            low[i]  = 6'd0;
+            next[i] = 6'd0;
         end
-        return value & below;
+        for (int width = 1; width < 64; width = width * 2) begin
+            for (int i = 0; i < 64; i = i + 2 * width) begin
+                three[i] = three[i] | three[i + width] | (two[i] & any[i + width]) | (any[i] & two[i + width]);
+                if (!two[i]) begin
+                    next[i] = any[i] ? (low[i + width] | 6'(width)) : (next[i + width] | 6'(width));
+                end
+                if (!any[i]) begin
+                    low[i] = low[i + width] | 6'(width);
+                end
+                two[i] = two[i] | two[i + width] | (any[i] & any[i + width]);
+                any[i] = any[i] | any[i + width];
+            end
+        end
+        return {three[0], next[0]};
     endfunction
 
     function automatic logic at_most_one(input logic [63:0] value);
@@ -210,14 +233,14 @@ module fcd_dense_solver (
         own_en    = 1'b0;
         own_write = 1'b0;
         own_addr  = step;
-        if ((state == REDUCE) & candidate_any) begin
+        if (state_hot[REDUCE] & candidate_any) begin
             own_en   = 1'b1;
             own_addr = candidate;
-        end else if ((state == DECIDE) & work_any) begin
+        end else if (state_hot[DECIDE] & work_any) begin
             own_en    = 1'b1;
             own_write = 1'b1;
             own_addr  = work_low;
-        end else if ((state == BACK_FIND) & back_any) begin
+        end else if (state_hot[BACK_FIND] & back_any) begin
             own_en   = 1'b1;
             own_addr = back_high;
         end
@@ -226,25 +249,25 @@ module fcd_dense_solver (
     always_comb begin
         work_new = work_mask;
         used_new = used;
-        unique case (state)
-            IDLE: begin
+        case (1'b1)
+            state_hot[IDLE]: begin
                 if (reduce_start) begin
                     work_new = reduce_mask;
                     used_new = 64'd0;
                 end
             end
-            REDUCE_WAIT: begin
+            state_hot[REDUCE_WAIT]: begin
                 if (wait_count == 2'd2) begin
                     work_new       = work_mask ^ store_rdata;
                     used_new[step] = 1'b1;
                 end
             end
-            EMIT, BACK_EMIT: begin
+            state_hot[EMIT], state_hot[BACK_EMIT]: begin
                 if (op_ready) begin
                     used_new = used_rest;
                 end
             end
-            BACK_WAIT: begin
+            state_hot[BACK_WAIT]: begin
                 if (wait_count == 2'd2) begin
                     used_new = loaded;
                 end
@@ -258,14 +281,18 @@ module fcd_dense_solver (
         valid_new = valid;
         if (clear) begin
             valid_new = 64'd0;
-        end else if ((state == DECIDE) & work_any) begin
+        end else if (state_hot[DECIDE] & work_any) begin
             valid_new[work_low] = 1'b1;
         end
     end
 
     // The searches of the next used set are made on each candidate set
-    // before the state picks one, so the state decode is the last mux.
-    assign used_rest = above_lowest(used);
+    // before the state picks one, so the state decode is the last mux. An
+    // emitted op leaves the second lowest bit as the lowest.
+    logic [6:0] used_second;
+
+    assign used_second = second_bit(used);
+    assign used_rest   = used & ~(64'd1 << used_low);
     assign loaded    = store_rdata & ~(64'd1 << step);
 
     always_ff @(posedge gated_clk) begin
@@ -273,29 +300,29 @@ module fcd_dense_solver (
         used      <= used_new;
         work_low  <= lowest_bit(work_mask);
         work_any  <= work_mask != 64'd0;
-        unique case (state)
-            IDLE: begin
+        case (1'b1)
+            state_hot[IDLE]: begin
                 if (reduce_start) begin
                     used_low    <= 6'd0;
                     used_any    <= 1'b0;
                     used_single <= 1'b1;
                 end
             end
-            REDUCE_WAIT: begin
+            state_hot[REDUCE_WAIT]: begin
                 if (wait_count == 2'd2) begin
                     used_low    <= (used_any & (used_low < step)) ? used_low : step;
                     used_any    <= 1'b1;
                     used_single <= ~used_any | (used_single & (used_low == step));
                 end
             end
-            EMIT, BACK_EMIT: begin
+            state_hot[EMIT], state_hot[BACK_EMIT]: begin
                 if (op_ready) begin
-                    used_low    <= lowest_bit(used_rest);
+                    used_low    <= used_second[5:0];
                     used_any    <= used_any & ~used_single;
-                    used_single <= at_most_one(used_rest);
+                    used_single <= ~used_second[6];
                 end
             end
-            BACK_WAIT: begin
+            state_hot[BACK_WAIT]: begin
                 if (wait_count == 2'd2) begin
                     used_low    <= lowest_bit(loaded);
                     used_any    <= loaded != 64'd0;
@@ -305,11 +332,33 @@ module fcd_dense_solver (
             default: begin
             end
         endcase
-        if ((state == REDUCE) & candidate_any) begin
+        if (state_hot[REDUCE] & candidate_any) begin
             step <= candidate;
         end
-        if (state == BACK_FIND) begin
+        if (state_hot[BACK_FIND]) begin
             step <= back_high;
+        end
+    end
+
+    // The candidate is searched in each of the three working masks that the
+    // state can choose, so the state picks among finished searches.
+    logic [63:0] loaded_work;
+    logic [63:0] folded_work;
+    logic [5:0]  candidate_next;
+    logic        candidate_any_next;
+
+    assign loaded_work = reduce_mask & valid;
+    assign folded_work = (work_mask ^ store_rdata) & valid;
+
+    always_comb begin
+        candidate_next     = lowest_bit(work_mask & valid);
+        candidate_any_next = (work_mask & valid) != 64'd0;
+        if (state_hot[IDLE] & reduce_start) begin
+            candidate_next     = lowest_bit(loaded_work);
+            candidate_any_next = loaded_work != 64'd0;
+        end else if (state_hot[REDUCE_WAIT] & (wait_count == 2'd2)) begin
+            candidate_next     = lowest_bit(folded_work);
+            candidate_any_next = folded_work != 64'd0;
         end
     end
 
@@ -323,17 +372,17 @@ module fcd_dense_solver (
             candidate_any <= 1'b0;
         end else begin
             valid         <= valid_new;
-            candidate     <= lowest_bit(work_new & valid);
-            candidate_any <= (work_new & valid) != 64'd0;
+            candidate     <= candidate_next;
+            candidate_any <= candidate_any_next;
         end
     end
 
     // Back elimination walks the dense pivots from the highest down
     always_comb begin
         back_new = back_left;
-        if ((state == IDLE) & ~reduce_start & ~emit_start & back_start) begin
+        if (state_hot[IDLE] & ~reduce_start & ~emit_start & back_start) begin
             back_new = valid;
-        end else if ((state == BACK_FIND) & back_any) begin
+        end else if (state_hot[BACK_FIND] & back_any) begin
             back_new[back_high] = 1'b0;
         end
     end
@@ -354,9 +403,67 @@ module fcd_dense_solver (
         end
     end
 
+    // The next state is also registered one-hot for the datapath selects.
+    always_comb begin
+        state_next = state;
+        unique case (state)
+            IDLE: begin
+                if (reduce_start) begin
+                    state_next = REDUCE;
+                end else if (emit_start) begin
+                    state_next = EMIT;
+                end else if (back_start) begin
+                    state_next = BACK_FIND;
+                end
+            end
+            REDUCE: begin
+                state_next = candidate_any ? REDUCE_WAIT : DECIDE;
+            end
+            REDUCE_WAIT: begin
+                if (wait_count == 2'd2) begin
+                    state_next = REDUCE;
+                end
+            end
+            DECIDE: begin
+                state_next = IDLE;
+            end
+            EMIT: begin
+                if (~used_any | (op_ready & used_single)) begin
+                    state_next = IDLE;
+                end
+            end
+            BACK_FIND: begin
+                state_next = back_any ? BACK_WAIT : BACK_END;
+            end
+            BACK_WAIT: begin
+                if (wait_count == 2'd2) begin
+                    state_next = BACK_HEAD;
+                end
+            end
+            BACK_HEAD: begin
+                if (~used_any) begin
+                    state_next = BACK_FIND;
+                end else if (op_ready) begin
+                    state_next = BACK_EMIT;
+                end
+            end
+            BACK_EMIT: begin
+                if (op_ready & used_single) begin
+                    state_next = BACK_FIND;
+                end
+            end
+            default: begin
+                if (op_ready) begin
+                    state_next = IDLE;
+                end
+            end
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state              <= IDLE;
+            state_hot          <= 10'd1;
             pivot_count        <= 7'd0;
             wait_count         <= 2'd0;
             reduce_done        <= 1'b0;
@@ -365,39 +472,24 @@ module fcd_dense_solver (
             reduce_pivot       <= 6'd0;
         end else if (clear) begin
             state              <= IDLE;
+            state_hot          <= 10'd1;
             pivot_count        <= 7'd0;
             wait_count         <= 2'd0;
             reduce_done        <= 1'b0;
             reduce_independent <= 1'b0;
             reduce_any         <= 1'b0;
         end else begin
+            state       <= state_next;
+            state_hot   <= 10'd1 << state_next;
             reduce_done <= 1'b0;
             unique case (state)
-                IDLE: begin
-                    if (reduce_start) begin
-                        state <= REDUCE;
-                    end else if (emit_start) begin
-                        state <= EMIT;
-                    end else if (back_start) begin
-                        state <= BACK_FIND;
-                    end
-                end
-                REDUCE: begin
+                REDUCE, BACK_FIND: begin
                     wait_count <= 2'd0;
-                    if (candidate_any) begin
-                        state <= REDUCE_WAIT;
-                    end else begin
-                        state <= DECIDE;
-                    end
                 end
-                REDUCE_WAIT: begin
+                REDUCE_WAIT, BACK_WAIT: begin
                     wait_count <= wait_count + 2'd1;
-                    if (wait_count == 2'd2) begin
-                        state <= REDUCE;
-                    end
                 end
                 DECIDE: begin
-                    state              <= IDLE;
                     reduce_done        <= 1'b1;
                     reduce_independent <= work_any;
                     reduce_any         <= used_any;
@@ -406,41 +498,7 @@ module fcd_dense_solver (
                         pivot_count <= pivot_count + 7'd1;
                     end
                 end
-                EMIT: begin
-                    if (~used_any | (op_ready & used_single)) begin
-                        state <= IDLE;
-                    end
-                end
-                BACK_FIND: begin
-                    wait_count <= 2'd0;
-                    if (back_any) begin
-                        state <= BACK_WAIT;
-                    end else begin
-                        state <= BACK_END;
-                    end
-                end
-                BACK_WAIT: begin
-                    wait_count <= wait_count + 2'd1;
-                    if (wait_count == 2'd2) begin
-                        state <= BACK_HEAD;
-                    end
-                end
-                BACK_HEAD: begin
-                    if (~used_any) begin
-                        state <= BACK_FIND;
-                    end else if (op_ready) begin
-                        state <= BACK_EMIT;
-                    end
-                end
-                BACK_EMIT: begin
-                    if (op_ready & used_single) begin
-                        state <= BACK_FIND;
-                    end
-                end
                 default: begin
-                    if (op_ready) begin
-                        state <= IDLE;
-                    end
                 end
             endcase
         end
@@ -458,20 +516,20 @@ module fcd_dense_solver (
         op_first = 1'b0;
         op_end   = 1'b0;
         op_index = used_low;
-        unique case (state)
-            EMIT: begin
+        case (1'b1)
+            state_hot[EMIT]: begin
                 op_valid = used_any;
             end
-            BACK_HEAD: begin
+            state_hot[BACK_HEAD]: begin
                 op_valid = used_any;
                 op_first = 1'b1;
                 op_index = step;
             end
-            BACK_END: begin
+            state_hot[BACK_END]: begin
                 op_valid = 1'b1;
                 op_end   = 1'b1;
             end
-            BACK_EMIT: begin
+            state_hot[BACK_EMIT]: begin
                 op_valid = used_any;
             end
             default: begin

@@ -5,6 +5,7 @@
 module fcd_ingress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic [63:0] s_axis_tdata,
     input  logic [7:0]  s_axis_tkeep,
@@ -86,52 +87,67 @@ module fcd_ingress (
     // Beat buffer
     // -------------------------------------------------------------------------
 
-    // Entry 0 is the head. ready is registered and the port stage adds a
-    // cycle, so ready falls while two beats can still arrive, which sets
-    // the depth to three.
+    // A ring of three entries. ready is registered and the port stage adds
+    // a cycle, so ready falls while two beats can still arrive, which sets
+    // the depth. An entry loads whenever it is empty and the read position
+    // selects the head, so a pop moves only the positions and one flag and
+    // never enables the entry registers. read_slot serves the pass control
+    // and read_lane the data mux. They rotate, which keeps synthesis from
+    // merging them.
     logic [63:0]      entry_data [DEPTH];
     logic [15:0]      entry_user [DEPTH];
-    logic             entry_last [DEPTH];
+    logic [DEPTH-1:0] entry_last;
     logic [DEPTH-1:0] entry_valid;
-    logic [DEPTH:0]   valid_above;
-    logic [DEPTH-1:0] shifted_valid;
-    logic [DEPTH:0]   shifted_below;
-    logic [DEPTH-1:0] load;
+    logic [DEPTH-1:0] entry_free;
     logic [DEPTH-1:0] valid_next;
+    logic [DEPTH-1:0] write_slot;
+    logic [DEPTH-1:0] read_slot;
+    logic [DEPTH-1:0] read_lane;
+    logic             head_valid;
+    logic             head_last;
+    logic [15:0]      head_user;
+    logic [63:0]      head_data;
+    logic [1:0]       used_next;
     logic             pop;
     logic             room;
     logic             open;
     logic             open_next;
 
-    assign valid_above   = {1'b0, entry_valid};
-    assign shifted_valid = pop ? valid_above[DEPTH:1] : entry_valid;
-    assign shifted_below = {shifted_valid, 1'b1};
-    assign load          = {DEPTH{port_valid}} & ~shifted_valid & shifted_below[DEPTH-1:0];
-    assign valid_next    = shifted_valid | load;
+    assign valid_next = (entry_valid & ~({DEPTH{pop}} & read_slot)) | ({DEPTH{port_valid}} & write_slot);
+    assign head_valid = |(entry_valid & read_slot);
+    assign head_last  = |(entry_last & read_slot);
+
+    always_comb begin
+        head_user = '0;
+        head_data = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (read_slot[i]) begin
+                head_user = head_user | entry_user[i];
+            end
+            if (read_lane[i]) begin
+                head_data = head_data | entry_data[i];
+            end
+        end
+    end
 
     // Room for every beat that may still come if ready stays high one more cycle
-    assign room = ready ? ~valid_next[DEPTH-2] : ~valid_next[DEPTH-1];
+    always_comb begin
+        used_next = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            used_next = used_next + 2'(valid_next[i]);
+        end
+    end
 
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-        if (i < DEPTH - 1) begin : g_inner
-            always_ff @(posedge clk) begin
-                if (load[i]) begin
-                    entry_data[i] <= port_data;
-                    entry_user[i] <= port_user;
-                    entry_last[i] <= port_last;
-                end else if (pop) begin
-                    entry_data[i] <= entry_data[i+1];
-                    entry_user[i] <= entry_user[i+1];
-                    entry_last[i] <= entry_last[i+1];
-                end
-            end
-        end else begin : g_tail
-            always_ff @(posedge clk) begin
-                if (load[i]) begin
-                    entry_data[i] <= port_data;
-                    entry_user[i] <= port_user;
-                    entry_last[i] <= port_last;
-                end
+    assign room = ready ? (used_next < 2'd2) : (used_next < 2'd3);
+
+    // The entry loads take an inverted copy of the valid flags, so the pass
+    // control does not wait for the 81 load enables of each entry.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < DEPTH; i++) begin
+            if (entry_free[i]) begin
+                entry_data[i] <= port_data;
+                entry_user[i] <= port_user;
+                entry_last[i] <= port_last;
             end
         end
     end
@@ -139,12 +155,24 @@ module fcd_ingress (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= '0;
+            entry_free  <= '1;
+            write_slot  <= DEPTH'(1);
+            read_slot   <= DEPTH'(1);
+            read_lane   <= DEPTH'(1);
             open        <= 1'b0;
             ready       <= 1'b0;
         end else begin
             entry_valid <= valid_next;
-            open        <= open_next;
-            ready       <= flush | (open_next & room);
+            entry_free  <= ~valid_next;
+            if (port_valid) begin
+                write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+            end
+            if (pop) begin
+                read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+                read_lane <= {read_lane[DEPTH-2:0], read_lane[DEPTH-1]};
+            end
+            open  <= open_next;
+            ready <= flush | (open_next & room);
         end
     end
 
@@ -181,15 +209,15 @@ module fcd_ingress (
     logic [15:0] symbol_id;
 
     assign expected_last = (beat == beat_last) & (symbol == symbol_last);
-    assign framing_bad   = entry_last[0] ^ expected_last;
-    assign symbol_id     = take_tuser ? entry_user[0] : {6'd0, symbol};
+    assign framing_bad   = head_last ^ expected_last;
+    assign symbol_id     = take_tuser ? head_user : {6'd0, symbol};
     assign tap_stall     = pass_zero & first_beat & tap_full;
 
     // Beats are dropped whenever no pass is running, which also clears
     // leftovers from a flush or a failed pass. The tlast of a pass closes
     // the port as it is accepted, so no beat of the next pass gets in.
-    assign advance = entry_valid[0] & active & ~tap_stall;
-    assign pop     = entry_valid[0] & (~active | ~tap_stall);
+    assign advance = head_valid & active & ~tap_stall;
+    assign pop     = head_valid & (~active | ~tap_stall);
 
     assign open_next = ~flush & (start | (open & ~(accept & s_axis_tlast) & ~(advance & framing_bad)));
 
@@ -211,29 +239,47 @@ module fcd_ingress (
             take_tuser  <= 1'b0;
             beat_last   <= '0;
             symbol_last <= '0;
-            beat        <= '0;
-            first_beat  <= 1'b1;
-            symbol      <= '0;
-            row         <= '0;
         end else if (start) begin
             pass_zero   <= (pass_index == 7'd0);
             take_tuser  <= ~id_mode;
             beat_last   <= pass_beats - 4'd1;
             symbol_last <= num_sym - 10'd1;
-            beat        <= '0;
-            first_beat  <= 1'b1;
-            symbol      <= '0;
-            row         <= row_base;
-        end else if (advance) begin
-            if (beat == beat_last) begin
-                beat       <= '0;
-                first_beat <= 1'b1;
-                symbol     <= symbol + 10'd1;
-                row        <= row + 9'd1;
-            end else begin
-                beat       <= beat + 4'd1;
-                first_beat <= 1'b0;
-            end
+        end
+    end
+
+    // The position counters sit behind a clock gate, so that advance
+    // enables one gate and stays out of their carry chains.
+    logic count_step;
+    logic count_clk;
+
+    assign count_step = start | advance;
+
+    fcd_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_step),
+        .test_enable (scan_mode),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat       <= '0;
+            first_beat <= 1'b1;
+            symbol     <= '0;
+            row        <= '0;
+        end else if (start) begin
+            beat       <= '0;
+            first_beat <= 1'b1;
+            symbol     <= '0;
+            row        <= row_base;
+        end else if (beat == beat_last) begin
+            beat       <= '0;
+            first_beat <= 1'b1;
+            symbol     <= symbol + 10'd1;
+            row        <= row + 9'd1;
+        end else begin
+            beat       <= beat + 4'd1;
+            first_beat <= 1'b0;
         end
     end
 
@@ -310,9 +356,9 @@ module fcd_ingress (
     // Bank write
     // -------------------------------------------------------------------------
 
-    // The beat crosses to the banks in one hop and is registered again at
-    // every bank pair. The pass end takes two stages, so it still comes
-    // with the pairs' own write stage.
+    // The beat crosses to the banks in one hop and is registered again
+    // beside them. The pass end takes two stages, so it still comes with
+    // that second register.
     logic stage1_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -329,12 +375,11 @@ module fcd_ingress (
         end
     end
 
+    // The bus registers load in every cycle and count only with in_wr_valid
     always_ff @(posedge clk) begin
-        if (advance) begin
-            in_wr_slice <= beat;
-            in_wr_row   <= row;
-            in_wr_data  <= entry_data[0];
-        end
+        in_wr_slice <= beat;
+        in_wr_row   <= row;
+        in_wr_data  <= head_data;
     end
 
 endmodule

@@ -8,6 +8,7 @@ module fcd_peel_front (
     input  logic        scan_mode,
 
     input  logic        clear,
+    input  logic        control_clear,
     input  logic        dense_phase,
     input  logic [8:0]  k,
     input  logic        wide,
@@ -194,7 +195,7 @@ module fcd_peel_front (
     fcd_peel_ldpc u_ldpc (
         .clk       (clk),
         .rst_n     (rst_n),
-        .clear     (clear),
+        .clear     (control_clear),
         .k         (k),
         .wide      (wide),
         .start     (ldpc_start),
@@ -226,9 +227,9 @@ module fcd_peel_front (
     always_comb begin
         unique case (token_source)
             SOURCE_LIST: begin
-                token_valid  = tokenizing & (word_loaded | word_live);
-                token_column = word_live ? list_rdata[8:0] : word_slot[word_index];
-                token_last   = word_live ? (list_rdata[17:9] == NONE) : (slot_after == NONE);
+                token_valid  = tokenizing & word_loaded;
+                token_column = word_slot[word_index];
+                token_last   = slot_after == NONE;
             end
             SOURCE_LDPC: begin
                 token_valid  = tokenizing & ldpc_valid;
@@ -358,8 +359,8 @@ module fcd_peel_front (
         end
     end
 
-    // The newest update is matched through a flop that compared the column
-    // now in stage 4 with the one then in stage 4, which the log took.
+    // The newest log entry is the column that left stage 4 in the last
+    // cycle, so its match is a flop that compared stages 3 and 4 then.
     logic same_column;
 
     always_ff @(posedge clk) begin
@@ -403,8 +404,10 @@ module fcd_peel_front (
     logic        row_read_grant;
     logic        mask_return;
 
+    // The tail entry is written in every cycle and counts only once the tail
+    // moves past it, so the write waits for no classification.
     always_ff @(posedge gated_clk) begin
-        if (read_push) begin
+        if (~queue_count[3]) begin
             queue_row[queue_tail] <= pivot_row;
             queue_ctx[queue_tail] <= x4;
         end
@@ -452,7 +455,7 @@ module fcd_peel_front (
             for (int i = 0; i < 3; i++) begin
                 return_valid[i] <= 1'b0;
             end
-        end else if (clear) begin
+        end else if (control_clear) begin
             for (int i = 0; i < 3; i++) begin
                 return_valid[i] <= 1'b0;
             end
@@ -487,8 +490,9 @@ module fcd_peel_front (
 
     logic [10:0] fifo_op [DEPTH];
     logic [5:0]  fifo_write;
-    logic [5:0]  fifo_read;
-    logic [5:0]  fifo_after;
+    logic [DEPTH-1:0] read_hot;
+    logic [DEPTH-1:0] after_hot;
+    logic [DEPTH-1:0] lookup_flag;
     logic [5:0]  count_next;
     logic [5:0]  pending_next;
     logic [5:0]  fifo_count;
@@ -509,18 +513,30 @@ module fcd_peel_front (
     assign push_number  = 2'(push_start) + 2'(new_xor);
     assign write_next   = wrap(fifo_write + 6'(push_number));
     assign run_xor_now  = (run_xor & ~push_start) | new_xor;
-    logic [5:0]  read_next;
     logic [1:0]  pop_number;
     logic        emit_active;
     logic        emit_begun;
     logic        push_extra;
 
-    assign read_next    = fifo_after;
+    // The read position and the one after it are one-hot, so the op muxes
+    // are AND-OR trees with no decode and a small load on each flop.
+    function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value);
+        return {value[DEPTH-2:0], value[DEPTH-1]};
+    endfunction
+
+    always_comb begin
+        op_data   = 10'd0;
+        op_second = 10'd0;
+        for (int i = 0; i < DEPTH; i++) begin
+            lookup_flag[i] = fifo_op[i][10];
+            op_data        = op_data | ({10{read_hot[i]}} & fifo_op[i][9:0]);
+            op_second      = op_second | ({10{after_hot[i]}} & fifo_op[i][9:0]);
+        end
+    end
+
     assign op_valid     = fifo_count != 6'd0;
-    assign op_lookup    = fifo_op[fifo_read][10];
-    assign op_data      = fifo_op[fifo_read][9:0];
-    assign op_pair      = (fifo_count >= 6'd2) & ~fifo_op[read_next][10];
-    assign op_second    = fifo_op[read_next][9:0];
+    assign op_lookup    = |(read_hot & lookup_flag);
+    assign op_pair      = (fifo_count >= 6'd2) & ~|(after_hot & lookup_flag);
     assign pop_op       = op_valid & op_ready;
     assign pop_number   = pop_op ? (op_pair ? 2'd2 : 2'd1) : 2'd0;
     assign extra_ready  = emit_active & room_two;
@@ -567,6 +583,18 @@ module fcd_peel_front (
     // the read pointer off this path.
     logic [5:0] count_kept;
 
+    // The sums for each number of pushed ops are formed ahead of the
+    // classification that picks one.
+    logic [5:0] commit_sum [3];
+    logic [5:0] pending_sum [3];
+
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            commit_sum[i]  = fifo_count + fifo_pending + 6'(i);
+            pending_sum[i] = fifo_pending + 6'(i);
+        end
+    end
+
     always_comb begin
         count_kept   = fifo_count;
         pending_next = fifo_pending;
@@ -574,14 +602,14 @@ module fcd_peel_front (
             count_kept   = 6'd0;
             pending_next = 6'd0;
         end else if (commit) begin
-            count_kept   = fifo_count + fifo_pending + 6'(push_number);
+            count_kept   = commit_sum[push_number];
             pending_next = 6'd0;
         end else if (discard) begin
             pending_next = 6'd0;
         end else if (push_extra) begin
             count_kept   = fifo_count + 6'd1;
         end else begin
-            pending_next = fifo_pending + 6'(push_number);
+            pending_next = pending_sum[push_number];
         end
         count_next = clear ? 6'd0 : count_kept - 6'(pop_number);
     end
@@ -589,8 +617,8 @@ module fcd_peel_front (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_write   <= 6'd0;
-            fifo_read    <= 6'd0;
-            fifo_after   <= 6'd1;
+            read_hot     <= DEPTH'(1);
+            after_hot    <= DEPTH'(2);
             fifo_count   <= 6'd0;
             fifo_pending <= 6'd0;
             room_two     <= 1'b1;
@@ -599,8 +627,8 @@ module fcd_peel_front (
             run_xor      <= 1'b0;
         end else if (clear) begin
             fifo_write   <= 6'd0;
-            fifo_read    <= 6'd0;
-            fifo_after   <= 6'd1;
+            read_hot     <= DEPTH'(1);
+            after_hot    <= DEPTH'(2);
             fifo_count   <= 6'd0;
             fifo_pending <= 6'd0;
             room_two     <= 1'b1;
@@ -628,8 +656,8 @@ module fcd_peel_front (
                 fifo_write <= write_next;
             end
             if (pop_op) begin
-                fifo_read  <= op_pair ? wrap(fifo_after + 6'd1) : fifo_after;
-                fifo_after <= op_pair ? wrap(fifo_after + 6'd2) : wrap(fifo_after + 6'd1);
+                read_hot  <= op_pair ? rotate(after_hot) : after_hot;
+                after_hot <= op_pair ? rotate(rotate(after_hot)) : rotate(after_hot);
             end
         end
     end
@@ -687,7 +715,7 @@ module fcd_peel_front (
                 ctx_reads[i]    <= 4'd0;
                 ctx_decided[i]  <= 1'b0;
             end
-        end else if (clear) begin
+        end else if (control_clear) begin
             older            <= 1'b0;
             newer            <= 1'b1;
             tokenizing       <= 1'b0;
@@ -892,7 +920,7 @@ module fcd_peel_front (
             prefetch_valid   <= 1'b0;
             prefetch_pending <= 1'b0;
             prefetch_row     <= 9'd0;
-        end else if (clear) begin
+        end else if (control_clear) begin
             prefetch_valid   <= 1'b0;
             prefetch_pending <= 1'b0;
         end else begin
@@ -915,13 +943,18 @@ module fcd_peel_front (
     end
 
     // Whether the prefetched row is the row being tokenized, kept in a flop
-    // so that the arriving word is taken without a compare
+    // so that the arriving word is taken without a compare. The four
+    // compares run first and the late selects come last.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prefetch_is_token <= 1'b1;
         end else begin
-            prefetch_is_token <= ((hint_read & ~clear) ? hint_row : prefetch_row)
-                              == ((accept_pick & ~clear) ? pick_row : token_row);
+            unique case ({hint_read & ~control_clear, accept_pick & ~control_clear})
+                2'b11: prefetch_is_token <= hint_row == pick_row;
+                2'b10: prefetch_is_token <= hint_row == token_row;
+                2'b01: prefetch_is_token <= prefetch_row == pick_row;
+                default: prefetch_is_token <= prefetch_row == token_row;
+            endcase
         end
     end
 
@@ -958,7 +991,7 @@ module fcd_peel_front (
                 sweep_back[i] <= 1'b0;
                 sweep_addr[i] <= 6'd0;
             end
-        end else if (clear) begin
+        end else if (control_clear) begin
             sweep_active <= 1'b0;
             sweep_done   <= 1'b0;
             for (int i = 0; i < 3; i++) begin
@@ -1013,7 +1046,7 @@ module fcd_peel_front (
     assign update_column    = sweep_hit ? {sweep_lane, sweep_addr[2]} : c4;
     assign any_value        = sweep_hit ? inactive_status(inact_count[5:0]) : new_value;
 
-    // Active columns left in each lane; the summary is a flop so that the
+    // Active columns left in each lane. The summary is a flop, so that the
     // selector sees it without the compare tree.
     always_comb begin
         logic step;
@@ -1117,10 +1150,9 @@ module fcd_peel_front (
     // Retirement report and dense solve hand-off
     // -------------------------------------------------------------------------
 
-    // The retired context keeps its mask for the cycle of the report.
-    logic done_ctx;
-
-    assign done_masked = ctx_mask[done_ctx] != 64'd0;
+    // The retired context keeps its mask for the cycle of the report, and
+    // no update reaches that mask at the retire, so the test of the older
+    // mask at the retire is registered with the report.
 
     // The reduction ops of an independent row follow its committed forward
     // ops through the buffer before the row retires, so the next row's ops
@@ -1130,13 +1162,13 @@ module fcd_peel_front (
             done_valid    <= 1'b0;
             done_row      <= 9'd0;
             done_pivot    <= 1'b0;
-            done_ctx      <= 1'b0;
+            done_masked   <= 1'b0;
             reduce_start  <= 1'b0;
             dense_wait    <= 1'b0;
             emit_start    <= 1'b0;
             emit_active   <= 1'b0;
             emit_begun    <= 1'b0;
-        end else if (clear) begin
+        end else if (control_clear) begin
             done_valid    <= 1'b0;
             reduce_start  <= 1'b0;
             dense_wait    <= 1'b0;
@@ -1150,7 +1182,7 @@ module fcd_peel_front (
             if (retire) begin
                 done_row    <= ctx_row[older];
                 done_pivot  <= ctx_found[older];
-                done_ctx    <= older;
+                done_masked <= newer ? (ctx_mask[0] != 64'd0) : (ctx_mask[1] != 64'd0);
             end
             if (dense_phase & retire_ready & ~ctx_decided[older] & ~dense_wait & ~reduce_start & ~emit_active) begin
                 reduce_start <= 1'b1;
@@ -1207,7 +1239,12 @@ module fcd_peel_front (
     assign walk_head      = stage_ahead[4];
 
     assign walk_early_column = stage_column[3];
-    assign reduce_mask = older_mask;
+    // The solver takes the mask the cycle after the reduction start was
+    // decided. The older context had retired every update by then, so a
+    // registered copy gives the same mask without the context mux.
+    always_ff @(posedge gated_clk) begin
+        reduce_mask <= older_mask;
+    end
 
     assign pick_ready = ~ctx_busy[alloc] & ~tokenizing & ~sweep_active
                       & ~(dense_phase & (ctx_busy[0] | ctx_busy[1]));

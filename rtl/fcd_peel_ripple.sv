@@ -93,7 +93,12 @@ module fcd_peel_ripple (
     logic       forward_hit;
     logic [8:0] forward_data;
 
-    assign space = queue_count <= 4'd4;
+    // Room for the walk's visits in flight, four of them plus the one issued.
+    // The test is a flop, computed from the next count, because it gates
+    // the walk's visit and the row-degree port behind it.
+    logic [3:0] queue_count_next;
+
+    assign queue_count_next = queue_count + 4'(queue_push) - 4'(write_req & write_grant);
 
     always_comb begin
         forward_hit  = 1'b0;
@@ -180,6 +185,7 @@ module fcd_peel_ripple (
             queue_tail      <= 3'd0;
             queue_count     <= 4'd0;
             queue_valid     <= 8'd0;
+            space           <= 1'b1;
         end else if (clear) begin
             ldpc_left       <= 32'd0;
             chain_left      <= 10'd0;
@@ -191,6 +197,7 @@ module fcd_peel_ripple (
             queue_tail      <= 3'd0;
             queue_count     <= 4'd0;
             queue_valid     <= 8'd0;
+            space           <= 1'b1;
         end else begin
             if (load) begin
                 ldpc_left  <= ldpc_rows;
@@ -260,7 +267,8 @@ module fcd_peel_ripple (
                 queue_head              <= queue_head + 3'd1;
                 queue_valid[queue_head] <= 1'b0;
             end
-            queue_count <= queue_count + 4'(queue_push) - 4'(write_req & write_grant);
+            queue_count <= queue_count_next;
+            space       <= queue_count_next <= 4'd3;
         end
     end
 

@@ -102,7 +102,7 @@ module fcd_peel_sched (
     end
 
     // The received row bounds are registered to keep the adders off the
-    // pick and scan paths; nothing reads them before peeling.
+    // pick and scan paths. Nothing reads them before peeling.
     always_ff @(posedge clk) begin
         first_received <= 9'(s) + 9'(h);
         last_received  <= 9'(s) + 9'(h) + 9'(n) - 9'd1;
@@ -147,14 +147,128 @@ module fcd_peel_sched (
     logic              status_columns;
     logic              pick_select;
     logic              entry_phase;
+    logic              solver_dense_n;
+    logic              solver_back_n;
+    logic [PHASES-1:0] list_phase_n;
+    logic [PHASES-1:0] list_phase;
+    logic [PHASES-1:0] cols_phase_n;
+    logic [PHASES-1:0] cols_phase;
+    logic [PHASES-1:0] port_phase;
 
     // The start pulse is registered here before it fans out to every unit of
-    // the scheduler; the configuration is captured a cycle ahead of it.
+    // the scheduler. The configuration is captured a cycle ahead of it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear <= 1'b0;
         end else begin
             clear <= sched_start;
+        end
+    end
+
+    // The selector, the dense solver, the front, the ripple and the walk
+    // take copies of their own to split the fanout tree. Each copy has a different form (reset or
+    // not, hold or not, inverted or not) so that synthesis keeps it apart
+    // from the others. The units are held in reset for longer than a copy
+    // takes to settle.
+    logic select_clear;
+    logic solver_clear;
+    logic front_clear_n;
+    logic ripple_clear_n;
+    logic walk_clear_n;
+
+    always_ff @(posedge clk) begin
+        select_clear <= sched_start;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            solver_clear <= 1'b0;
+        end else if (sched_start | solver_clear) begin
+            solver_clear <= sched_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        front_clear_n <= ~sched_start;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ripple_clear_n <= 1'b1;
+        end else begin
+            ripple_clear_n <= ~sched_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_clear_n <= 1'b1;
+        end else if (sched_start | ~walk_clear_n) begin
+            walk_clear_n <= ~sched_start;
+        end
+    end
+
+    // The front's context control, prefetch, sweep, read returns,
+    // retirement report and LDPC row generator take a second copy, whose
+    // form is a synchronous reset.
+    logic front_control_clear;
+
+    always_ff @(posedge clk) begin
+        front_control_clear <= sched_start & rst_n;
+    end
+
+    // The scheduler's own sections take copies in the same way: the phase
+    // sequencing, the pivot order, the pivot order reads and the address
+    // service, the op path, the writer and the column map. Copies that are
+    // set by the reset clear a section whose reset and clear values agree.
+    logic phase_clear;
+    logic order_clear_n;
+    logic subst_clear;
+    logic path_clear;
+    logic writer_clear_n;
+    logic map_clear_n;
+
+    always_ff @(posedge clk) begin
+        if (sched_start | phase_clear) begin
+            phase_clear <= sched_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (sched_start | ~order_clear_n) begin
+            order_clear_n <= ~sched_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            subst_clear <= 1'b1;
+        end else begin
+            subst_clear <= sched_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            path_clear <= 1'b1;
+        end else if (sched_start | path_clear) begin
+            path_clear <= sched_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            writer_clear_n <= 1'b0;
+        end else begin
+            writer_clear_n <= ~sched_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_clear_n <= 1'b0;
+        end else if (sched_start | ~map_clear_n) begin
+            map_clear_n <= ~sched_start;
         end
     end
 
@@ -308,7 +422,7 @@ module fcd_peel_sched (
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_mode          (scan_mode),
-        .clear              (clear),
+        .clear              (solver_clear),
         .raw_select         (raw_select),
         .raw_en             (raw_en),
         .raw_write          (raw_write),
@@ -418,6 +532,9 @@ module fcd_peel_sched (
     logic        recent_valid  [3];
     logic [8:0]  recent_column [3];
     logic [11:0] recent_info   [3];
+    logic        recent_six    [3];
+    logic        info_six;
+    logic        free_full;
     logic [11:0] info;
     logic [11:0] info_next;
     logic        adj_overflow;
@@ -442,6 +559,10 @@ module fcd_peel_sched (
     list_write_t cols_queue_extra;
     logic        cols_queue_two;
     list_write_t cols_queue_out;
+    logic        cols_write_valid;
+    list_write_t cols_write_entry;
+    list_write_t cols_write_extra;
+    logic        cols_write_two;
 
     // A row word is written when the row completes; the link of the
     // degree-one chain into the previous such row follows a cycle later.
@@ -472,8 +593,16 @@ module fcd_peel_sched (
     logic        build_done;
 
     assign append_flight = 3'(append_stage[1]) + 3'(append_stage[2]) + 3'(append_stage[3]);
+    // Every landing append adds at most one queue entry net of the pop or
+    // the direct write of that cycle, so the queue room covers one entry for
+    // each append in flight, the write stage included. The room test is a
+    // flop, computed from the next count and the next appends in flight.
+    logic       cols_room;
+    logic       cols_queue_filled;
+    logic [3:0] cols_count_next;
+
     assign append_ready  = phase[BUILD]
-                         & (4'(cols_queue_count) + 4'(2 * append_flight) <= 4'd6)
+                         & cols_room
                          & ~chain_pending
                          & (state_queue_count <= 3'd2);
     assign append        = append_ready & tgc_valid;
@@ -495,11 +624,16 @@ module fcd_peel_sched (
         end
     end
 
+    // The full-word test of the fill count and the free word bound are
+    // flops as well, so that a list overflow reaches the phase through a
+    // one-bit mux.
     always_comb begin
-        info = a_rdata[15:4];
+        info     = a_rdata[15:4];
+        info_six = a_rdata[6:4] == 3'd6;
         for (int i = 2; i >= 0; i--) begin
             if (recent_hit[i]) begin
-                info = recent_info[i];
+                info     = recent_info[i];
+                info_six = recent_six[i];
             end
         end
     end
@@ -524,25 +658,28 @@ module fcd_peel_sched (
             cols_queue_entry.full = 1'b1;
             cols_queue_entry.slot = 3'd0;
             info_next             = {append_column[3], 3'd1};
-        end else if (info[2:0] == 3'd6) begin
+        end else if (info_six) begin
             cols_queue_entry.link  = 1'b1;
             cols_queue_entry.value = free_word;
             cols_queue_two         = 1'b1;
             info_next              = {free_word, 3'd1};
-            adj_overflow           = append_stage[3] & (free_word >= ORDER_BASE);
+            adj_overflow           = append_stage[3] & free_full;
         end
     end
 
-    // The first write of an append goes straight to the port when the queue
-    // is empty; the queue holds the rest.
+    // The list writes of an append are registered in a write stage after
+    // stage 3, which keeps the forwarding mux off the queue entries. The
+    // first write goes straight to the port when the queue is empty; the
+    // queue holds the rest.
     logic cols_direct;
     logic cols_push_first;
     logic cols_push_extra;
 
     assign cols_queue_push = append_stage[3] & ~adj_overflow;
-    assign cols_direct     = cols_queue_push & (cols_queue_count == 4'd0);
-    assign cols_push_first = cols_queue_push & ~cols_direct;
-    assign cols_push_extra = cols_queue_push & cols_queue_two;
+    assign cols_count_next = cols_queue_count + 4'(cols_push_first) + 4'(cols_push_extra) - 4'(cols_queue_pop);
+    assign cols_direct     = cols_write_valid & ~cols_queue_filled;
+    assign cols_push_first = cols_write_valid & ~cols_direct;
+    assign cols_push_extra = cols_write_valid & cols_write_two;
 
     always_ff @(posedge clk) begin
         append_column[1] <= tgc_value;
@@ -551,13 +688,16 @@ module fcd_peel_sched (
             append_column[i] <= append_column[i-1];
             append_row[i]    <= append_row[i-1];
         end
+        cols_write_entry <= cols_queue_entry;
+        cols_write_extra <= cols_queue_extra;
+        cols_write_two   <= cols_queue_two;
         if (cols_push_first) begin
-            cols_queue[cols_queue_tail] <= cols_queue_entry;
-            if (cols_queue_two) begin
-                cols_queue[cols_queue_tail + 3'd1] <= cols_queue_extra;
+            cols_queue[cols_queue_tail] <= cols_write_entry;
+            if (cols_write_two) begin
+                cols_queue[cols_queue_tail + 3'd1] <= cols_write_extra;
             end
         end else if (cols_push_extra) begin
-            cols_queue[cols_queue_tail] <= cols_queue_extra;
+            cols_queue[cols_queue_tail] <= cols_write_extra;
         end
         if (append) begin
             row_slot[build_slot] <= tgc_value;
@@ -606,10 +746,15 @@ module fcd_peel_sched (
                 recent_valid[i]  <= 1'b0;
                 recent_column[i] <= 9'd0;
                 recent_info[i]   <= 12'd0;
+                recent_six[i]    <= 1'b0;
             end
+            free_full         <= 1'b0;
             cols_queue_head   <= 3'd0;
             cols_queue_tail   <= 3'd0;
             cols_queue_count  <= 4'd0;
+            cols_write_valid  <= 1'b0;
+            cols_room         <= 1'b1;
+            cols_queue_filled <= 1'b0;
             chain_pending     <= 1'b0;
             state_queue_head  <= 2'd0;
             state_queue_tail  <= 2'd0;
@@ -631,12 +776,16 @@ module fcd_peel_sched (
             build_slot        <= 3'd0;
             rows_done         <= 10'd0;
             free_word         <= l_cols;
+            free_full         <= l_cols >= ORDER_BASE;
             for (int i = 0; i < 3; i++) begin
                 recent_valid[i] <= 1'b0;
             end
             cols_queue_head   <= 3'd0;
             cols_queue_tail   <= 3'd0;
             cols_queue_count  <= 4'd0;
+            cols_write_valid  <= 1'b0;
+            cols_room         <= 1'b1;
+            cols_queue_filled <= 1'b0;
             chain_pending     <= 1'b0;
             state_queue_head  <= 2'd0;
             state_queue_tail  <= 2'd0;
@@ -661,13 +810,16 @@ module fcd_peel_sched (
             recent_valid[0]  <= append_stage[3];
             recent_column[0] <= append_column[3];
             recent_info[0]   <= info_next;
+            recent_six[0]    <= info_next[2:0] == 3'd6;
             for (int i = 1; i < 3; i++) begin
                 recent_valid[i]  <= recent_valid[i-1];
                 recent_column[i] <= recent_column[i-1];
                 recent_info[i]   <= recent_info[i-1];
+                recent_six[i]    <= recent_six[i-1];
             end
             if (append_stage[3] & cols_queue_two) begin
                 free_word <= free_word + 9'd1;
+                free_full <= free_word + 9'd1 >= ORDER_BASE;
             end
 
             // Row completion
@@ -693,8 +845,11 @@ module fcd_peel_sched (
             end
 
             // Queues
-            cols_queue_count <= cols_queue_count + 4'(cols_push_first) + 4'(cols_push_extra)
-                              - 4'(cols_queue_pop);
+            cols_write_valid <= cols_queue_push;
+            cols_queue_count <= cols_count_next;
+            cols_queue_filled <= cols_count_next != 4'd0;
+            cols_room        <= 4'(cols_count_next) + 4'(append) + 4'(append_stage[1]) + 4'(append_stage[2])
+                              + 4'(cols_queue_push) <= 4'd7;
             cols_queue_tail  <= cols_queue_tail + 3'(cols_push_first) + 3'(cols_push_extra);
             if (cols_queue_pop) begin
                 cols_queue_head <= cols_queue_head + 3'd1;
@@ -709,16 +864,17 @@ module fcd_peel_sched (
         end
     end
 
+    // These registers are read only after a row completes, and the queue
+    // never fills, so they load in every cycle and the completion test
+    // stays off their enables.
     always_ff @(posedge clk) begin
-        if (row_last) begin
-            chain_pending_addr <= chain_tail;
-            chain_pending_row  <= build_row;
-            state_queue_row[state_queue_tail]    <= build_row;
-            state_queue_degree[state_queue_tail] <= build_slot + 3'd1;
-        end
+        chain_pending_addr <= chain_tail;
+        chain_pending_row  <= build_row;
+        state_queue_row[state_queue_tail]    <= build_row;
+        state_queue_degree[state_queue_tail] <= build_slot + 3'd1;
     end
 
-    assign build_done = (rows_done == n) & (append_flight == 3'd0) & (cols_queue_count == 4'd0)
+    assign build_done = (rows_done == n) & (append_flight == 3'd0) & ~cols_write_valid & (cols_queue_count == 4'd0)
                       & ~chain_pending & (state_queue_count == 3'd0);
 
     // -------------------------------------------------------------------------
@@ -772,6 +928,7 @@ module fcd_peel_sched (
     logic [2:0]  step_degree;
     logic [4:0]  ldpc_degree [32];
     logic        walk_idle;
+    logic        walk_walking;
 
     logic [31:0] ldpc_pivot;
     logic [31:0] ldpc_active;
@@ -817,8 +974,8 @@ module fcd_peel_sched (
 
     assign dense_phase = phase[DENSE];
 
-    // The row pushed into an empty ripple is the likely next pick; the front
-    // prefetches its word. The hint is registered, which keeps the walk's
+    // The row pushed into an empty ripple is the likely next pick, and the
+    // front prefetches its word. The hint is registered to keep the walk's
     // decrement off the row list port. A pick of that row in the same cycle
     // reads the word itself and the hint is dropped.
     logic       hint_push;
@@ -863,7 +1020,7 @@ module fcd_peel_sched (
     fcd_peel_select u_select (
         .clk          (clk),
         .rst_n        (rst_n),
-        .clear        (clear),
+        .clear        (select_clear),
         .enable       (select_enable),
         .hold         (1'b0),
         .init_valid   (select_init_valid),
@@ -893,7 +1050,7 @@ module fcd_peel_sched (
     fcd_peel_ripple u_ripple (
         .clk         (clk),
         .rst_n       (rst_n),
-        .clear       (clear),
+        .clear       (~ripple_clear_n),
         .load        (ripple_load),
         .ldpc_rows   (ldpc_single),
         .chain_head  (chain_head),
@@ -922,7 +1079,7 @@ module fcd_peel_sched (
     fcd_peel_walk u_walk (
         .clk              (clk),
         .rst_n            (rst_n),
-        .clear            (clear),
+        .clear            (~walk_clear_n),
         .k                (k),
         .wide             (wide),
         .s_rows           (s),
@@ -950,6 +1107,7 @@ module fcd_peel_sched (
         .step_degree      (step_degree),
         .ldpc_degree      (ldpc_degree),
         .ldpc_ready       (walk_ldpc_ready),
+        .walking          (walk_walking),
         .idle             (walk_idle)
     );
 
@@ -957,7 +1115,8 @@ module fcd_peel_sched (
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_mode          (scan_mode),
-        .clear              (clear),
+        .clear              (~front_clear_n),
+        .control_clear      (front_control_clear),
         .dense_phase        (front_dense),
         .k                  (k),
         .wide               (wide),
@@ -1046,8 +1205,57 @@ module fcd_peel_sched (
     logic        order_flush;
 
     // A pick retires only when its pivot flag and pivot order entry have
-    // room; both queues drain through ports that the walk may hold.
-    assign done_ready = (flag_count <= 3'd2) & ~(order_pending & (order_fill == 3'd6));
+    // room; both queues drain through ports that the walk may hold. The
+    // test is a flop, computed from the next queue state. Flags and order
+    // words written in the same cycle count as still queued, which keeps
+    // the port choices off this flop.
+    logic       order_take;
+    logic       order_close;
+    logic       order_pending_kept;
+    logic [2:0] order_fill_next;
+    logic [2:0] flag_count_kept;
+
+    assign order_take         = done_valid & done_pivot & done_masked;
+    assign order_close        = ~order_take & order_flush & (order_fill != 3'd0) & ~order_pending;
+    assign order_pending_kept = order_pending | (order_take & (order_fill == 3'd6)) | order_close;
+    assign order_fill_next    = order_take ? ((order_fill == 3'd6) ? 3'd0 : order_fill + 3'd1)
+                              : order_close ? 3'd0 : order_fill;
+    assign flag_count_kept    = flag_count + 3'(flag_push);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_ready <= 1'b1;
+        end else if (~order_clear_n) begin
+            done_ready <= 1'b1;
+        end else begin
+            done_ready <= (flag_count_kept <= 3'd2) & ~(order_pending_kept & (order_fill_next == 3'd6));
+        end
+    end
+
+    // The column list port takes an inverted copy of the pending flag for
+    // its control and a copy without reset for its write data.
+    logic order_pending_next;
+    logic cols_order_idle;
+    logic cols_order_pending;
+    logic cols_data_order;
+
+    assign order_pending_next = (order_pending & ~order_grant) | (order_take & (order_fill == 3'd6)) | order_close;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cols_order_idle <= 1'b1;
+        end else if (~order_clear_n) begin
+            cols_order_idle <= 1'b1;
+        end else begin
+            cols_order_idle <= ~order_pending_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        cols_data_order <= order_clear_n & order_pending_next;
+    end
+
+    assign cols_order_pending = ~cols_order_idle;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1060,7 +1268,7 @@ module fcd_peel_sched (
             flag_head          <= 2'd0;
             flag_tail          <= 2'd0;
             flag_count         <= 3'd0;
-        end else if (clear) begin
+        end else if (~order_clear_n) begin
             order_fill    <= 3'd0;
             order_count   <= 9'd0;
             order_word    <= 6'd0;
@@ -1100,16 +1308,17 @@ module fcd_peel_sched (
         end
     end
 
+    // The word register is read only while a word is pending, so it loads
+    // in every cycle without one. The load of the closing cycle is the one
+    // that stays, which keeps the pending flag and the flush test off the
+    // 64 enables.
     always_ff @(posedge clk) begin
-        if (done_valid & done_pivot & done_masked) begin
+        if (order_take) begin
             order_slot[order_fill] <= done_row;
-            if (order_fill == 3'd6) begin
-                order_data <= {1'b0, done_row, order_slot[5], order_slot[4], order_slot[3],
-                               order_slot[2], order_slot[1], order_slot[0]};
-            end
-        end else if (order_flush & (order_fill != 3'd0) & ~order_pending) begin
-            order_data <= {1'b0, order_slot[6], order_slot[5], order_slot[4], order_slot[3],
-                           order_slot[2], order_slot[1], order_slot[0]};
+        end
+        if (~order_pending | (order_take & (order_fill == 3'd6))) begin
+            order_data <= {1'b0, order_take ? done_row : order_slot[6], order_slot[5], order_slot[4],
+                           order_slot[3], order_slot[2], order_slot[1], order_slot[0]};
         end
         if (flag_push) begin
             flag_queue[flag_tail] <= done_row;
@@ -1150,6 +1359,8 @@ module fcd_peel_sched (
     logic        scan_push;
     logic [8:0]  scan_push_row;
     logic        remain_pop;
+    logic [8:0]  remain_first;
+    logic [2:0]  remain_after;
 
     assign scan_flight = 3'(scan_back[0]) + 3'(scan_back[1]) + 3'(scan_back[2]);
     assign peel_end    = phase[PEEL] & ~columns_left & ~front_busy & walk_idle & ~front_pick_valid
@@ -1177,17 +1388,45 @@ module fcd_peel_sched (
     end
 
     assign dense_rows_done = scan_done & (scan_flight == 3'd0) & (remain_count == 3'd0);
-    assign rank_fail       = dense_phase & front_pick_ready & ~front_busy & (pivot_count != inact_count)
+    // The dense pivot count grows only in the cycle before the solver reports
+    // an independent row, so the compare with the inactivation count is
+    // kept in flops for the present count and for one more. The
+    // inactivation count no longer moves once the dense phase starts.
+    logic pivots_equal;
+    logic pivots_short;
+    logic pivots_full;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pivots_equal <= 1'b1;
+            pivots_short <= 1'b0;
+        end else begin
+            pivots_equal <= pivot_count == inact_count;
+            pivots_short <= pivot_count + 7'd1 == inact_count;
+        end
+    end
+
+    assign pivots_full = (reduce_done & reduce_independent) ? pivots_short : pivots_equal;
+
+    assign rank_fail       = dense_phase & front_pick_ready & ~front_busy & ~pivots_full
                            & dense_rows_done;
-    assign remain_pop      = dense_phase & (pivot_count != inact_count) & (remain_count != 3'd0)
+    assign remain_pop      = dense_phase & ~pivots_full & (remain_count != 3'd0)
                            & front_pick_ready & ~reduce_done;
 
     // Neither source offers a pick in the sweep, so the pick source flop
     // can cover it and keep a driver apart from the peel flag.
     assign front_pick_valid = pick_select ? issue_valid : remain_pop;
-    assign front_pick_row   = pick_select ? issue_row : remain_row[remain_head];
+    assign front_pick_row   = pick_select ? issue_row : remain_first;
+
+    // The head row of the remaining rows is a register of its own, loaded
+    // with the row behind the head or with a row pushed into an emptied
+    // queue, so the pick leaves without the queue mux.
+    assign remain_after = remain_count - 3'(remain_pop);
 
     always_ff @(posedge clk) begin
+        if (phase[DENSE]) begin
+            remain_first <= (remain_after == 3'd0) ? scan_push_row : remain_row[remain_head + 2'(remain_pop)];
+        end
         if (scan_push) begin
             remain_row[remain_tail] <= scan_push_row;
         end
@@ -1214,7 +1453,7 @@ module fcd_peel_sched (
     assign sweep_over     = ~sweep_running & ~front_busy & ~done_valid & (flag_count == 3'd0);
     assign copy_over      = copy_word[6] & ~copy_back[0] & ~copy_back[1] & ~copy_back[2]
                           & ~order_pending & (order_fill == 3'd0);
-    assign dense_over     = front_pick_ready & ~front_busy & (pivot_count == inact_count) & ~op_path_busy;
+    assign dense_over     = front_pick_ready & ~front_busy & pivots_full & ~op_path_busy;
     assign back_over      = solver_op_valid & solver_op_end & solver_op_ready;
     assign subst_over     = subst_index == order_count;
     assign finish_over    = finish_sent & ~op_path_busy & writer_flushed;
@@ -1225,7 +1464,7 @@ module fcd_peel_sched (
 
     always_comb begin
         phase_next = phase;
-        if (clear) begin
+        if (phase_clear) begin
             phase_next = only(INIT);
         end else if (fail & ~phase[IDLE] & ~phase[SERVICE]) begin
             phase_next = only(IDLE);
@@ -1252,9 +1491,31 @@ module fcd_peel_sched (
         end
     end
 
+    // Each store port's mux takes its own copy of the phase flops, so that
+    // the selects start at the port and not behind the phase fanout tree.
+    // The copies differ in form from the phase flops and from each other
+    // to stay apart in synthesis. The copies without reset settle in the
+    // first clock of the reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            list_phase_n <= ~only(IDLE);
+        end else begin
+            list_phase_n <= ~phase_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        cols_phase_n <= ~phase_next;
+        port_phase   <= phase_next;
+    end
+
+    assign list_phase = ~list_phase_n;
+    assign cols_phase = ~cols_phase_n;
+
     // Phase unions that feed wide muxes get flops of their own. The front
     // and the status source take the dense phase extended over phases in
-    // which the front is idle, which gives them their own drivers.
+    // which the front is idle, which gives them their own drivers. The
+    // solver's op ready takes inverted copies of its two phases.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase          <= only(IDLE);
@@ -1264,6 +1525,8 @@ module fcd_peel_sched (
             status_columns <= 1'b0;
             pick_select    <= 1'b0;
             entry_phase    <= 1'b0;
+            solver_dense_n <= 1'b1;
+            solver_back_n  <= 1'b1;
         end else begin
             phase          <= phase_next;
             raw_phase      <= |(phase_next & RAW_PHASES);
@@ -1272,6 +1535,8 @@ module fcd_peel_sched (
             status_columns <= |(phase_next & ORDER_PHASES);
             pick_select    <= |(phase_next & PICK_PHASES);
             entry_phase    <= |(phase_next & ENTRY_PHASES);
+            solver_dense_n <= ~phase_next[DENSE];
+            solver_back_n  <= ~phase_next[BACK];
         end
     end
 
@@ -1301,7 +1566,7 @@ module fcd_peel_sched (
             sched_done       <= 1'b0;
             sched_error      <= 1'b0;
             sched_error_code <= 4'd0;
-        end else if (clear) begin
+        end else if (phase_clear) begin
             init_column      <= 9'd0;
             init_word        <= 7'd0;
             ripple_load      <= 1'b0;
@@ -1341,99 +1606,102 @@ module fcd_peel_sched (
             scan_back[1] <= scan_back[0];
             scan_back[2] <= scan_back[1];
 
+            // Only the phase and the error report see a failure. The other
+            // sequencing state may still step in that cycle, and the next
+            // block starts from a clear.
+            case (1'b1)
+                phase[INIT]: begin
+                    if (~init_columns_done) begin
+                        init_column <= init_column + 9'd2;
+                    end
+                    if (~init_words_done) begin
+                        init_word <= init_word + 7'd1;
+                    end
+                end
+                phase[BUILD]: begin
+                    if (build_over) begin
+                        ripple_load   <= 1'b1;
+                        select_enable <= 1'b1;
+                    end
+                end
+                phase[PEEL]: begin
+                    if (peel_exhausted) begin
+                        select_enable <= 1'b0;
+                        sweep_start   <= 1'b1;
+                        sweep_running <= 1'b1;
+                    end else if (peel_over) begin
+                        select_enable <= 1'b0;
+                        order_flush   <= 1'b1;
+                        copy_word     <= 7'd0;
+                    end
+                end
+                phase[SWEEP]: begin
+                    if (sweep_done) begin
+                        sweep_running <= 1'b0;
+                    end
+                    if (sweep_over) begin
+                        order_flush <= 1'b1;
+                        copy_word   <= 7'd0;
+                    end
+                end
+                phase[COPY]: begin
+                    if (~copy_word[6]) begin
+                        copy_word    <= copy_word + 7'd1;
+                        copy_back[0] <= 1'b1;
+                        copy_addr[0] <= copy_word[5:0];
+                    end
+                    if (copy_over) begin
+                        order_flush <= 1'b0;
+                        scan_row    <= 9'd0;
+                        scan_done   <= 1'b0;
+                    end
+                end
+                phase[DENSE]: begin
+                    // Remaining row scan
+                    if (scan_step) begin
+                        scan_row <= scan_row + 9'd1;
+                        if (scan_row == last_received) begin
+                            scan_done <= 1'b1;
+                        end
+                    end
+                    remain_count <= remain_count + 3'(scan_push) - 3'(remain_pop);
+                    if (scan_push) begin
+                        remain_tail <= remain_tail + 2'd1;
+                    end
+                    if (remain_pop) begin
+                        remain_head <= remain_head + 2'd1;
+                    end
+                    if (dense_over) begin
+                        back_start <= 1'b1;
+                    end
+                end
+                phase[SUBST]: begin
+                    if (subst_over) begin
+                        finish_sent <= 1'b0;
+                    end
+                end
+                phase[FINISH]: begin
+                    if (~finish_sent) begin
+                        finish_sent <= 1'b1;
+                    end else if (~op_path_busy) begin
+                        if (~writer_flush & ~writer_flushed_seen) begin
+                            writer_flush <= 1'b1;
+                        end
+                    end
+                end
+                phase[MAP]: begin
+                    if (map_done) begin
+                        sched_done <= 1'b1;
+                    end
+                end
+                default: begin
+                end
+            endcase
+
             if (fail & ~phase[IDLE] & ~phase[SERVICE]) begin
                 select_enable    <= 1'b0;
                 sched_error      <= 1'b1;
                 sched_error_code <= fail_code;
-            end else begin
-                case (1'b1)
-                    phase[INIT]: begin
-                        if (~init_columns_done) begin
-                            init_column <= init_column + 9'd2;
-                        end
-                        if (~init_words_done) begin
-                            init_word <= init_word + 7'd1;
-                        end
-                    end
-                    phase[BUILD]: begin
-                        if (build_over) begin
-                            ripple_load   <= 1'b1;
-                            select_enable <= 1'b1;
-                        end
-                    end
-                    phase[PEEL]: begin
-                        if (peel_exhausted) begin
-                            select_enable <= 1'b0;
-                            sweep_start   <= 1'b1;
-                            sweep_running <= 1'b1;
-                        end else if (peel_over) begin
-                            select_enable <= 1'b0;
-                            order_flush   <= 1'b1;
-                            copy_word     <= 7'd0;
-                        end
-                    end
-                    phase[SWEEP]: begin
-                        if (sweep_done) begin
-                            sweep_running <= 1'b0;
-                        end
-                        if (sweep_over) begin
-                            order_flush <= 1'b1;
-                            copy_word   <= 7'd0;
-                        end
-                    end
-                    phase[COPY]: begin
-                        if (~copy_word[6]) begin
-                            copy_word    <= copy_word + 7'd1;
-                            copy_back[0] <= 1'b1;
-                            copy_addr[0] <= copy_word[5:0];
-                        end
-                        if (copy_over) begin
-                            order_flush <= 1'b0;
-                            scan_row    <= 9'd0;
-                            scan_done   <= 1'b0;
-                        end
-                    end
-                    phase[DENSE]: begin
-                        // Remaining row scan
-                        if (scan_step) begin
-                            scan_row <= scan_row + 9'd1;
-                            if (scan_row == last_received) begin
-                                scan_done <= 1'b1;
-                            end
-                        end
-                        remain_count <= remain_count + 3'(scan_push) - 3'(remain_pop);
-                        if (scan_push) begin
-                            remain_tail <= remain_tail + 2'd1;
-                        end
-                        if (remain_pop) begin
-                            remain_head <= remain_head + 2'd1;
-                        end
-                        if (dense_over) begin
-                            back_start <= 1'b1;
-                        end
-                    end
-                    phase[SUBST]: begin
-                        if (subst_over) begin
-                            finish_sent <= 1'b0;
-                        end
-                    end
-                    phase[FINISH]: begin
-                        if (~finish_sent) begin
-                            finish_sent <= 1'b1;
-                        end else if (~op_path_busy) begin
-                            if (~writer_flush & ~writer_flushed_seen) begin
-                                writer_flush <= 1'b1;
-                            end
-                        end
-                    end
-                    phase[MAP]: begin
-                        if (map_done) begin
-                            sched_done <= 1'b1;
-                        end
-                    end
-                    default: begin
-                    end
-                endcase
             end
         end
     end
@@ -1472,7 +1740,6 @@ module fcd_peel_sched (
     logic [1:0]  subst_buffer_count;
     logic [5:0]  subst_read_word;
     logic        subst_back [3];
-    logic [1:0]  subst_flight;
     logic        subst_pop;
     logic [5:0]  subst_words;
     logic        order_ring;
@@ -1480,10 +1747,14 @@ module fcd_peel_sched (
     logic        order_wrap;
     logic        order_word_wrap;
 
-    assign subst_flight    = 2'(subst_back[0]) + 2'(subst_back[1]) + 2'(subst_back[2]);
+    // Buffer room for another word read is a flop, computed from the next
+    // buffer count and reads in flight.
+    logic       subst_room;
+    logic [1:0] subst_count_next;
+
     assign order_ring      = phase[SERVICE] & (order_count != 9'd0);
-    assign subst_read      = ((phase[SUBST] & (subst_read_word != subst_words)) | order_ring)
-                           & (3'(subst_buffer_count) + 3'(subst_flight) < 3'd2);
+    assign subst_read      = ((phase[SUBST] & (subst_read_word != subst_words)) | order_ring) & subst_room;
+    assign subst_count_next = subst_buffer_count + 2'(subst_arrive) - 2'(subst_pop);
     assign subst_arrive    = subst_back[2];
     assign subst_emit      = phase[SUBST] & (subst_index != order_count) & (subst_buffer_count != 2'd0);
     assign order_next      = subst_emit | service_row_take;
@@ -1498,15 +1769,17 @@ module fcd_peel_sched (
             end
             subst_buffer_head  <= 1'b0;
             subst_buffer_count <= 2'd0;
+            subst_room         <= 1'b1;
             subst_read_word    <= 6'd0;
             subst_index        <= 9'd0;
             subst_lane         <= 3'd0;
-        end else if (clear) begin
+        end else if (subst_clear) begin
             for (int i = 0; i < 3; i++) begin
                 subst_back[i] <= 1'b0;
             end
             subst_buffer_head  <= 1'b0;
             subst_buffer_count <= 2'd0;
+            subst_room         <= 1'b1;
             subst_read_word    <= 6'd0;
             subst_index        <= 9'd0;
             subst_lane         <= 3'd0;
@@ -1517,7 +1790,8 @@ module fcd_peel_sched (
             if (subst_read) begin
                 subst_read_word <= order_word_wrap ? 6'd0 : subst_read_word + 6'd1;
             end
-            subst_buffer_count <= subst_buffer_count + 2'(subst_arrive) - 2'(subst_pop);
+            subst_buffer_count <= subst_count_next;
+            subst_room         <= 3'(subst_count_next) + 3'(subst_read) + 3'(subst_back[0]) + 3'(subst_back[1]) < 3'd2;
             if (subst_pop) begin
                 subst_buffer_head <= ~subst_buffer_head;
                 subst_lane        <= 3'd0;
@@ -1551,23 +1825,25 @@ module fcd_peel_sched (
     // Operation path: sources, dense pivot entry lookup, writer
     // -------------------------------------------------------------------------
 
-    // Every op passes the same three stages so that order is kept; ops that
-    // name a dense pivot by index read its entry from the row-degree store.
+    // Every op passes the same four stages so that order is kept. Ops that
+    // name a dense pivot by index read its entry from the row-degree store,
+    // from the first stage's registers.
     logic        op_in_valid;
     logic        op_in_pair;
     logic [9:0]  op_in_first;
     logic [9:0]  op_in_second;
     logic        op_in_lookup;
     logic [5:0]  op_in_index;
-    logic        path_valid  [1:3];
-    logic        path_pair   [1:3];
-    logic [9:0]  path_first  [1:3];
-    logic [9:0]  path_second [1:3];
-    logic        path_lookup [1:3];
+    logic        path_valid  [1:4];
+    logic        path_pair   [1:4];
+    logic [9:0]  path_first  [1:4];
+    logic [9:0]  path_second [1:4];
+    logic        path_lookup [1:4];
+    logic [5:0]  path_index;
 
     assign front_op_ready  = front_phase;
     assign extra_valid     = dense_phase & solver_op_valid;
-    assign solver_op_ready = phase[BACK] | (dense_phase & extra_ready);
+    assign solver_op_ready = ~solver_back_n | (~solver_dense_n & extra_ready);
 
     always_comb begin
         op_in_valid  = 1'b0;
@@ -1598,12 +1874,12 @@ module fcd_peel_sched (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 1; i <= 3; i++) begin
+            for (int i = 1; i <= 4; i++) begin
                 path_valid[i] <= 1'b0;
             end
             writer_flushed_seen <= 1'b0;
-        end else if (clear) begin
-            for (int i = 1; i <= 3; i++) begin
+        end else if (path_clear) begin
+            for (int i = 1; i <= 4; i++) begin
                 path_valid[i] <= 1'b0;
             end
             writer_flushed_seen <= 1'b0;
@@ -1611,6 +1887,7 @@ module fcd_peel_sched (
             path_valid[1] <= op_in_valid & ~phase[IDLE];
             path_valid[2] <= path_valid[1];
             path_valid[3] <= path_valid[2];
+            path_valid[4] <= path_valid[3];
             if (writer_flush) begin
                 writer_flushed_seen <= 1'b1;
             end
@@ -1623,7 +1900,8 @@ module fcd_peel_sched (
         path_first[1]  <= op_in_first;
         path_second[1] <= op_in_second;
         path_lookup[1] <= op_in_lookup;
-        for (int i = 2; i <= 3; i++) begin
+        path_index     <= op_in_index;
+        for (int i = 2; i <= 4; i++) begin
             path_pair[i]   <= path_pair[i-1];
             path_first[i]  <= path_first[i-1];
             path_second[i] <= path_second[i-1];
@@ -1631,20 +1909,20 @@ module fcd_peel_sched (
         end
     end
 
-    assign op_path_busy       = op_in_valid | path_valid[1] | path_valid[2] | path_valid[3];
+    assign op_path_busy       = op_in_valid | path_valid[1] | path_valid[2] | path_valid[3] | path_valid[4];
 
     logic [9:0] writer_first;
 
-    assign writer_first = path_lookup[3] ? {path_first[3][9], b_rdata[15:7]} : path_first[3];
+    assign writer_first = path_lookup[4] ? {path_first[4][9], b_rdata[15:7]} : path_first[4];
 
     fcd_peel_writer u_writer (
         .clk       (clk),
         .rst_n     (rst_n),
-        .clear     (clear),
-        .op_valid  (path_valid[3]),
-        .op_pair   (path_pair[3]),
+        .clear     (~writer_clear_n),
+        .op_valid  (path_valid[4]),
+        .op_pair   (path_pair[4]),
         .op_first  (writer_first),
-        .op_second (path_second[3]),
+        .op_second (path_second[4]),
         .flush     (writer_flush),
         .overflow  (writer_overflow),
         .flushed   (writer_flushed),
@@ -1673,6 +1951,8 @@ module fcd_peel_sched (
     logic [5:0]  map_read_index [3];
     logic [1:0]  map_flight;
     logic [2:0]  map_lane;
+    logic [5:0]  map_lane_hot;
+    logic [59:0] map_head_word;
     logic [8:0]  map_column;
     logic [9:0]  map_status;
     logic        map_issue;
@@ -1687,7 +1967,17 @@ module fcd_peel_sched (
     assign map_word_request = map_active & (map_read_word != map_words) & ~subst_read
                             & (3'(map_buffer_count) + 3'(map_flight) < 3'd2);
     assign map_column       = {map_lane, map_buffer_word[map_buffer_head]};
-    assign map_status       = map_buffer[map_buffer_head][10 * map_lane +: 10];
+    assign map_head_word    = map_buffer[map_buffer_head];
+
+    // The lane of the status word is also kept one-hot, which selects the
+    // status without a decode on the way to the row-degree port.
+    always_comb begin
+        map_status = 10'd0;
+        for (int i = 0; i < 6; i++) begin
+            map_status = map_status | ({10{map_lane_hot[i]}} & map_head_word[10 * i +: 10]);
+        end
+    end
+
     assign map_issue        = map_active & (map_buffer_count != 2'd0);
     assign map_last_lane    = (map_lane == 3'd5) | ((map_column + 9'd64) >= l);
     assign map_pop          = map_issue & map_last_lane;
@@ -1700,16 +1990,18 @@ module fcd_peel_sched (
             map_buffer_head  <= 1'b0;
             map_buffer_count <= 2'd0;
             map_lane         <= 3'd0;
+            map_lane_hot     <= 6'd1;
             for (int i = 0; i < 3; i++) begin
                 map_back[i]      <= 1'b0;
                 map_read_back[i] <= 1'b0;
             end
-        end else if (clear) begin
+        end else if (~map_clear_n) begin
             map_active       <= 1'b0;
             map_read_word    <= 7'd0;
             map_buffer_head  <= 1'b0;
             map_buffer_count <= 2'd0;
             map_lane         <= 3'd0;
+            map_lane_hot     <= 6'd1;
             for (int i = 0; i < 3; i++) begin
                 map_back[i]      <= 1'b0;
                 map_read_back[i] <= 1'b0;
@@ -1731,11 +2023,13 @@ module fcd_peel_sched (
             if (map_pop) begin
                 map_buffer_head <= ~map_buffer_head;
                 map_lane        <= 3'd0;
+                map_lane_hot    <= 6'd1;
                 if ((map_read_word == map_words) & (map_flight == 2'd0) & (map_buffer_count == 2'd1)) begin
                     map_active <= 1'b0;
                 end
             end else if (map_issue) begin
-                map_lane <= map_lane + 3'd1;
+                map_lane     <= map_lane + 3'd1;
+                map_lane_hot <= {map_lane_hot[4:0], 1'b0};
             end
         end
     end
@@ -1767,15 +2061,23 @@ module fcd_peel_sched (
     logic [15:0] service_tg_req_index;
     logic        service_column_take;
 
+    logic        service_row_valid;
+    logic        service_row_room;
+
     assign service = phase[SERVICE];
+
+    // The service's row take is formed again here from its room flag, so
+    // the take does not travel back from the service.
+    assign service_row_valid = order_ring & (subst_buffer_count != 2'd0);
+    assign service_row_take  = service & service_row_valid & service_row_room;
 
     fcd_peel_service u_service (
         .clk           (clk),
         .rst_n         (rst_n),
-        .clear         (clear),
+        .clear         (subst_clear),
         .enable        (service),
-        .row_valid     (order_ring & (subst_buffer_count != 2'd0)),
-        .row_take      (service_row_take),
+        .row_valid     (service_row_valid),
+        .row_room      (service_row_room),
         .mask_rdata    (list_rdata),
         .entry_read    (service_entry_read),
         .entry_index   (service_entry_index),
@@ -1862,25 +2164,25 @@ module fcd_peel_sched (
         end
     end
 
+    // Kind and index follow the phase flops alone; they matter only with a
+    // valid request, which the handshake choice below gives.
+    assign tg_req_kind  = dense_phase ? 2'd2 : 2'd0;
+    assign tg_req_index = dense_phase ? front_tg_req_index : service ? service_tg_req_index : id_buffer[id_head];
+
     always_comb begin
         tg_req_valid = 1'b0;
-        tg_req_kind  = 2'd0;
-        tg_req_index = id_buffer[id_head];
-        tgc_ready = 1'b0;
+        tgc_ready    = 1'b0;
         if (tg_draining | (clear & (tg_outstanding != 5'd0))) begin
             tgc_ready = 1'b1;
         end else if (requesting) begin
             tg_req_valid = build_request;
-            tgc_ready = append;
+            tgc_ready    = append;
         end else if (dense_phase) begin
             tg_req_valid = front_tg_req_valid;
-            tg_req_kind  = 2'd2;
-            tg_req_index = front_tg_req_index;
-            tgc_ready = front_tg_col_ready;
+            tgc_ready    = front_tg_col_ready;
         end else if (service) begin
             tg_req_valid = service_tg_req_valid;
-            tg_req_index = service_tg_req_index;
-            tgc_ready = service_column_take;
+            tgc_ready    = service_column_take;
         end
     end
 
@@ -1896,16 +2198,18 @@ module fcd_peel_sched (
         list_addr_next = front_list_addr;
         list_data_next = front_list_wdata;
         list_rest_next = 1'b1;
-        if (phase[BUILD]) begin
+        if (list_phase[BUILD]) begin
+            // A row completes only when no chain link is pending, so the
+            // link flop picks the write.
             list_en_next   = row_last | chain_pending;
             list_we_next   = 1'b1;
-            list_addr_next = row_last ? build_row : chain_pending_addr;
-            list_data_next = row_last ? row_word : {1'b0, chain_pending_row, 54'd0};
-            list_rest_next = row_last;
+            list_addr_next = chain_pending ? chain_pending_addr : build_row;
+            list_data_next = chain_pending ? {1'b0, chain_pending_row, 54'd0} : row_word;
+            list_rest_next = ~chain_pending;
         end else if (front_phase) begin
             list_en_next   = front_list_req;
             list_we_next   = front_list_write;
-        end else if (service) begin
+        end else if (list_phase[SERVICE]) begin
             list_en_next   = service_row_take;
             list_addr_next = subst_row;
         end
@@ -1915,13 +2219,13 @@ module fcd_peel_sched (
     // Column list port
     // -------------------------------------------------------------------------
 
-    assign cols_queue_out = (cols_queue_count != 4'd0) ? cols_queue[cols_queue_head] : cols_queue_entry;
-    assign cols_queue_pop = phase[BUILD] & (cols_queue_count != 4'd0);
-    assign order_grant     = order_pending & ~(phase[PEEL] & walk_list_req) & ~phase[BUILD];
-    assign lookahead_grant = phase[PEEL] & ~walk_list_req & ~order_grant;
+    assign cols_queue_out = cols_queue_filled ? cols_queue[cols_queue_head] : cols_write_entry;
+    assign cols_queue_pop = cols_phase[BUILD] & cols_queue_filled;
+    assign order_grant     = cols_order_pending & ~(cols_phase[PEEL] & walk_list_req) & ~cols_phase[BUILD];
+    assign lookahead_grant = cols_phase[PEEL] & ~walk_list_req & ~order_grant;
 
-    // The port is chosen by phase flops first; only the peel phase arbitrates
-    // between requesters. A pending pivot order word goes ahead of every
+    // The port is chosen by phase flops first, and only the peel phase
+    // arbitrates between requesters. A pending pivot order word goes ahead of every
     // other user outside the build and the walk's own reads. In the dense
     // phase the front has no status write or sweep read, so its status
     // address is the token column itself.
@@ -1937,6 +2241,12 @@ module fcd_peel_sched (
     logic [8:0]  order_write_addr;
     logic [8:0]  order_read_addr;
 
+    // The word read of the pivot order is formed again from the port's own
+    // phase copies.
+    logic cols_subst_read;
+
+    assign cols_subst_read  = ((cols_phase[SUBST] & (subst_read_word != subst_words))
+                              | (cols_phase[SERVICE] & (order_count != 9'd0))) & subst_room;
     assign order_write_addr = ORDER_BASE + 9'(order_pending_word);
     assign order_read_addr  = ORDER_BASE + 9'(subst_read_word);
 
@@ -1960,7 +2270,7 @@ module fcd_peel_sched (
         if (walk_list_req) begin
             peel_en   = 1'b1;
             peel_addr = walk_list_addr;
-        end else if (order_pending) begin
+        end else if (cols_order_pending) begin
             peel_en   = 1'b1;
             peel_we   = 1'b1;
             peel_addr = order_write_addr;
@@ -1970,38 +2280,50 @@ module fcd_peel_sched (
     end
 
     always_comb begin
-        rest_en   = (phase[COPY] & copy_back[2])
-                  | (dense_phase & front_status_req)
-                  | (phase[SUBST] & (subst_read | map_word_request))
-                  | ((phase[FINISH] | phase[MAP]) & map_word_request)
-                  | (service & subst_read);
-        rest_addr = ({9{phase[COPY]}} & {3'd0, copy_addr[2]})
-                  | ({9{dense_phase}} & {3'd0, lookahead_addr[5:0]})
-                  | ({9{phase[SUBST] & subst_read}} & order_read_addr)
-                  | ({9{(phase[SUBST] & ~subst_read) | phase[FINISH] | phase[MAP]}} & {3'd0, map_read_word[5:0]})
-                  | ({9{service}} & order_read_addr);
-        if (order_pending) begin
+        rest_en   = (cols_phase[COPY] & copy_back[2])
+                  | (cols_phase[DENSE] & front_status_req)
+                  | (cols_phase[SUBST] & (cols_subst_read | map_word_request))
+                  | ((cols_phase[FINISH] | cols_phase[MAP]) & map_word_request)
+                  | (cols_phase[SERVICE] & cols_subst_read);
+        rest_addr = ({9{cols_phase[COPY]}} & {3'd0, copy_addr[2]})
+                  | ({9{cols_phase[DENSE]}} & {3'd0, lookahead_addr[5:0]})
+                  | ({9{cols_phase[SUBST] & cols_subst_read}} & order_read_addr)
+                  | ({9{(cols_phase[SUBST] & ~cols_subst_read) | cols_phase[FINISH] | cols_phase[MAP]}} & {3'd0, map_read_word[5:0]})
+                  | ({9{cols_phase[SERVICE]}} & order_read_addr);
+        if (cols_order_pending) begin
             rest_en   = 1'b1;
             rest_addr = order_write_addr;
         end
     end
 
+    // The write data takes a phase copy of its own, which is set in reset
+    // because the data does not matter without the enable.
+    logic cols_data_build;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cols_data_build <= 1'b1;
+        end else begin
+            cols_data_build <= phase_next[BUILD];
+        end
+    end
+
+    assign cols_data_next = cols_data_build ? build_data : cols_data_order ? order_data : raw_rdata;
+
     always_comb begin
-        cols_data_next  = order_pending ? order_data : raw_rdata;
         cols_group_next = 8'hFF;
-        if (phase[BUILD]) begin
+        if (cols_phase[BUILD]) begin
             cols_en_next    = build_en;
             cols_we_next    = 1'b1;
             cols_addr_next  = build_addr;
-            cols_data_next  = build_data;
             cols_group_next = build_group;
-        end else if (phase[PEEL]) begin
+        end else if (cols_phase[PEEL]) begin
             cols_en_next   = peel_en;
             cols_we_next   = peel_we;
             cols_addr_next = peel_addr;
         end else begin
             cols_en_next   = rest_en;
-            cols_we_next   = order_pending | (phase[COPY] & copy_back[2]);
+            cols_we_next   = cols_order_pending | (cols_phase[COPY] & copy_back[2]);
             cols_addr_next = rest_addr;
         end
     end
@@ -2012,27 +2334,27 @@ module fcd_peel_sched (
 
     // The build writes the listed flag (bit 7 of a status lane) and the
     // initialisation writes zero, both through one select flop.
-    assign raw_wdata = entry_phase ? {4'd0, {6{2'b00, phase[BUILD], 7'd0}}} : front_status_wdata;
+    assign raw_wdata = entry_phase ? {4'd0, {6{2'b00, port_phase[BUILD], 7'd0}}} : front_status_wdata;
 
     always_comb begin
         raw_en    = 1'b0;
         raw_write = 1'b0;
         raw_addr  = front_status_addr;
         raw_lanes = front_status_lanes;
-        if (phase[BUILD]) begin
+        if (port_phase[BUILD]) begin
             raw_en    = append_stage[3] & (info[2:0] == 3'd0);
             raw_write = 1'b1;
             raw_addr  = append_column[3][5:0];
             raw_lanes = 7'h01 << append_column[3][8:6];
-        end else if (phase[INIT]) begin
+        end else if (port_phase[INIT]) begin
             raw_en    = ~init_words_done;
             raw_write = 1'b1;
             raw_addr  = init_word[5:0];
             raw_lanes = 7'h7F;
-        end else if (phase[PEEL] | phase[SWEEP]) begin
+        end else if (port_phase[PEEL] | port_phase[SWEEP]) begin
             raw_en    = front_status_req;
             raw_write = front_status_write;
-        end else if (phase[COPY]) begin
+        end else if (port_phase[COPY]) begin
             raw_en    = ~copy_word[6];
             raw_addr  = copy_word[5:0];
         end
@@ -2044,6 +2366,18 @@ module fcd_peel_sched (
 
     logic        map_write;
     logic [8:0]  map_value;
+
+    // Pivot flag writes of the peel and sweep are decided apart from the port
+    // choice below, so that they see only the pick source flop.
+    logic        flag_b_write;
+    logic [8:0]  flag_b_addr;
+
+    assign flag_b_write = walk_write | ripple_write_req | (flag_count != 3'd0);
+    assign flag_b_addr  = walk_write ? walk_write_addr : ripple_write_req ? ripple_write_addr : flag_queue[flag_head];
+    assign flag_pop_b   = pick_select & ~walk_write & ~ripple_write_req & (flag_count != 3'd0);
+    assign flag_pop_a   = pick_select & ~walk_read & ~select_scan_read & ~ripple_read_due
+                        & (flag_count > 3'(flag_pop_b)) & ~walk_walking
+                        & ~(flag_b_write & (flag_b_addr == flag_queue[flag_head + 2'(flag_pop_b)]));
 
     assign map_write = map_back[2];
     assign map_value = map_back_status[2][9] ? map_back_status[2][8:0] : a_rdata[15:7];
@@ -2063,10 +2397,8 @@ module fcd_peel_sched (
         ripple_write_grant = 1'b0;
         state_queue_pop_a  = 1'b0;
         state_queue_pop_b  = 1'b0;
-        flag_pop_a         = 1'b0;
-        flag_pop_b         = 1'b0;
         case (1'b1)
-            phase[INIT]: begin
+            port_phase[INIT]: begin
                 a_en_next   = ~init_columns_done;
                 a_we_next   = 1'b1;
                 a_addr_next = init_column;
@@ -2076,8 +2408,11 @@ module fcd_peel_sched (
                 b_addr_next = init_column + 9'd1;
                 b_mask_next = FIELD_FILL;
             end
-            phase[BUILD]: begin
-                if (append_stage[3] & ~adj_overflow) begin
+            port_phase[BUILD]: begin
+                // An append that overflows the list store still writes its
+                // column state. The block ends with the error in that cycle,
+                // and the next build starts from cleared fill counts.
+                if (append_stage[3]) begin
                     b_en_next   = 1'b1;
                     b_we_next   = 1'b1;
                     b_addr_next = append_column[3];
@@ -2105,7 +2440,7 @@ module fcd_peel_sched (
                     state_queue_pop_a = 1'b1;
                 end
             end
-            phase[PEEL], phase[SWEEP]: begin
+            port_phase[PEEL], port_phase[SWEEP]: begin
                 if (walk_write) begin
                     b_en_next   = 1'b1;
                     b_we_next   = 1'b1;
@@ -2125,9 +2460,17 @@ module fcd_peel_sched (
                     b_addr_next = flag_queue[flag_head];
                     b_data_next = PIVOT_BIT;
                     b_mask_next = FIELD_PIVOT;
-                    flag_pop_b  = 1'b1;
                 end
-                // Both ports never write one word in the same cycle.
+                // Both ports never write one word in the same cycle. The
+                // pivot flag is the default address and data, so the flag
+                // checks drive only the enables. Flags take port A only
+                // while no column is walked, which keeps the visit logic off
+                // the flag count. The port is held for a successor fetch
+                // even when the link is found in the ripple's own queue,
+                // which keeps that compare off the address.
+                a_addr_next = flag_queue[flag_head + 2'(flag_pop_b)];
+                a_data_next = PIVOT_BIT;
+                a_mask_next = FIELD_PIVOT;
                 if (walk_read) begin
                     a_en_next   = 1'b1;
                     a_addr_next = walk_read_addr;
@@ -2135,23 +2478,15 @@ module fcd_peel_sched (
                     a_en_next   = 1'b1;
                     a_addr_next = select_scan_addr;
                 end else if (ripple_read_due) begin
-                    // The port is held for a successor fetch even when the
-                    // link is found in the ripple's own queue, which keeps
-                    // that compare off the address.
                     a_en_next         = ripple_read_req;
                     a_addr_next       = ripple_read_addr;
                     ripple_read_grant = ripple_read_req;
-                end else if ((flag_count > 3'(flag_pop_b))
-                             & ~(b_we_next & (b_addr_next == flag_queue[flag_head + 2'(flag_pop_b)]))) begin
-                    a_en_next   = 1'b1;
-                    a_we_next   = 1'b1;
-                    a_addr_next = flag_queue[flag_head + 2'(flag_pop_b)];
-                    a_data_next = PIVOT_BIT;
-                    a_mask_next = FIELD_PIVOT;
-                    flag_pop_a  = 1'b1;
+                end else if (flag_pop_a) begin
+                    a_en_next = 1'b1;
+                    a_we_next = 1'b1;
                 end
             end
-            phase[DENSE], phase[BACK]: begin
+            port_phase[DENSE], port_phase[BACK]: begin
                 if (reduce_done & reduce_independent) begin
                     a_en_next   = 1'b1;
                     a_we_next   = 1'b1;
@@ -2162,12 +2497,12 @@ module fcd_peel_sched (
                     a_en_next   = 1'b1;
                     a_addr_next = scan_row;
                 end
-                if (op_in_valid & op_in_lookup) begin
+                if (path_valid[1] & path_lookup[1]) begin
                     b_en_next   = 1'b1;
-                    b_addr_next = ENTRY_BASE + 9'(op_in_index);
+                    b_addr_next = ENTRY_BASE + 9'(path_index);
                 end
             end
-            phase[SUBST], phase[FINISH], phase[MAP]: begin
+            port_phase[SUBST], port_phase[FINISH], port_phase[MAP]: begin
                 if (map_issue & ~map_status[9]) begin
                     a_en_next   = 1'b1;
                     a_addr_next = ENTRY_BASE + 9'(map_status[5:0]);
@@ -2180,7 +2515,7 @@ module fcd_peel_sched (
                     b_mask_next = FIELD_LINK;
                 end
             end
-            phase[SERVICE]: begin
+            port_phase[SERVICE]: begin
                 if (service_column_take) begin
                     a_en_next   = 1'b1;
                     a_addr_next = tgc_value;
@@ -2199,7 +2534,7 @@ module fcd_peel_sched (
 
     always_ff @(posedge clk) begin
         if (remain_pop) begin
-            front_pick_row_latched <= remain_row[remain_head];
+            front_pick_row_latched <= remain_first;
         end
     end
 

@@ -74,11 +74,10 @@ module fcd_peel_select (
 
     // Scanned four rows a cycle once the pipeline has drained: one stage
     // reads the four keys, one takes their minimum, and the last merges it
-    // into the running minimum. The minimum and the merge run one cycle
-    // behind the first form of this scan, each on the same terms it had,
-    // including the hold and the reset of the key in WAIT. The running
-    // minimum is settled two cycles before the decision, so the key and row
-    // are the same in DECIDE.
+    // into the running minimum. The minimum and the merge take the hold and
+    // the WAIT reset of the cycle before, from flops, so the running key and
+    // row follow the key reads exactly one cycle late. The last group still
+    // merges before DECIDE, and neither changes there.
     logic [5:0] ldpc_key;
     logic [4:0] ldpc_row;
     logic [5:0] lane_key [4];
@@ -216,6 +215,7 @@ module fcd_peel_select (
             ldpc_first <= ldpc_first_next;
         end
     end
+
     assign hit        = probe_live[2] & (scan_state[2:0] == scan_degree) & ~scan_state[3];
 
     // -------------------------------------------------------------------------
@@ -337,11 +337,13 @@ module fcd_peel_select (
 
     logic [7:2] bucket_up;
     logic [7:2] bucket_down;
+    logic [7:2] walk_down;
 
     always_comb begin
         for (int d = 2; d <= 7; d++) begin
             bucket_up[d]   = (init_valid & (init_degree == 3'(d))) | (step_valid & (step_degree == 3'(d + 1)));
-            bucket_down[d] = (step_valid & (step_degree == 3'(d))) | (received_issue & (scan_degree == 3'(d)));
+            walk_down[d]   = step_valid & (step_degree == 3'(d));
+            bucket_down[d] = walk_down[d] | (received_issue & (scan_degree == 3'(d)));
         end
     end
 
@@ -353,8 +355,18 @@ module fcd_peel_select (
             end else if (bucket_down[d] & ~bucket_up[d]) begin
                 count_step[d] = count[d] - 9'd1;
             end
-            count_next[d]    = clear ? 9'd0 : count_step[d];
-            occupied_step[d] = count_step[d] != 9'd0;
+            count_next[d] = clear ? 9'd0 : count_step[d];
+
+            // The summary leaves out the selector's own issue, which keeps
+            // the issue off its flops. The summary is read only in DECIDE,
+            // and DECIDE never follows the issue cycle, so the count it
+            // shows there is exact.
+            occupied_step[d] = count[d] != 9'd0;
+            if (bucket_up[d] & ~walk_down[d]) begin
+                occupied_step[d] = count[d] != 9'd511;
+            end else if (walk_down[d] & ~bucket_up[d]) begin
+                occupied_step[d] = count[d] != 9'd1;
+            end
         end
     end
 

@@ -9,7 +9,7 @@ module fcd_peel_service (
     input  logic        enable,
 
     input  logic        row_valid,
-    output logic        row_take,
+    output logic        row_room,
     input  logic [63:0] mask_rdata,
 
     output logic        entry_read,
@@ -35,8 +35,9 @@ module fcd_peel_service (
 );
 
     // Each address queue covers its read latency plus two entries, which
-    // keeps one address a cycle flowing.
-    localparam int ENTRY_DEPTH = 6;
+    // keeps one address a cycle flowing. The entry queue has one more,
+    // because its room test is a flop that sees pops a cycle late.
+    localparam int ENTRY_DEPTH = 7;
     localparam int MAP_DEPTH   = 5;
     localparam int KIND_DEPTH  = 8;
 
@@ -121,7 +122,11 @@ module fcd_peel_service (
     logic [63:0] slot_rest   [2];
     logic [5:0]  slot_top    [2];
     logic        slot_single [2];
-    logic [2:0]  slot_load;
+    logic        row_take;
+    logic        room_two;
+    logic        room_three;
+    logic [1:0]  slot_valid_next;
+    logic [2:0]  load_next;
 
     logic [63:0] arrive_rest;
     logic [5:0]  arrive_top;
@@ -145,14 +150,49 @@ module fcd_peel_service (
     assign rest_next   = above_lowest(slot_rest[0]);
     assign rest_single = at_most_one(slot_rest[0]);
 
-    assign entry_room   = (entry_count + 4'(entry_flight)) < 4'(ENTRY_DEPTH);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_room <= 1'b1;
+        end else if (clear) begin
+            entry_room <= 1'b1;
+        end else begin
+            entry_room <= (entry_count + 4'(entry_flight) + 4'(issue)) < 4'(ENTRY_DEPTH);
+        end
+    end
     // A slot fills only through a row taken while enabled, and only a block
     // clear ends the service, so the slot state stands for the enable here.
     assign issue        = slot_valid[0] & entry_room;
     assign release_slot = issue & slot_single[0];
-    assign slot_load    = 3'(slot_valid[0]) + 3'(slot_valid[1])
-                        + 3'(mask_back[0]) + 3'(mask_back[1]) + 3'(mask_back[2]);
-    assign row_take     = enable & row_valid & (slot_load < 3'(2 + int'(release_slot)));
+
+    // Room for a row is taken from flops that hold the next slot load
+    // compared with two and three, so the row take leaves through one mux.
+    // A released slot makes room for one more row in the same cycle.
+    assign row_room = release_slot ? room_three : room_two;
+    assign row_take = enable & row_valid & row_room;
+
+    always_comb begin
+        slot_valid_next = {slot_valid[1], slot_valid[0]};
+        if (release_slot) begin
+            slot_valid_next = {slot_valid[1] & mask_back[2], slot_valid[1] | mask_back[2]};
+        end else if (mask_back[2]) begin
+            slot_valid_next = {slot_valid[0], 1'b1};
+        end
+        load_next = 3'(slot_valid_next[0]) + 3'(slot_valid_next[1])
+                  + 3'(row_take) + 3'(mask_back[0]) + 3'(mask_back[1]);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            room_two   <= 1'b1;
+            room_three <= 1'b1;
+        end else if (clear) begin
+            room_two   <= 1'b1;
+            room_three <= 1'b1;
+        end else begin
+            room_two   <= load_next < 3'd2;
+            room_three <= load_next < 3'd3;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

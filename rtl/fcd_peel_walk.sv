@@ -40,6 +40,7 @@ module fcd_peel_walk (
 
     output logic [4:0]  ldpc_degree [32],
     output logic        ldpc_ready,
+    output logic        walking,
     output logic        idle
 );
 
@@ -64,6 +65,7 @@ module fcd_peel_walk (
     logic [4:0] last_step;
     logic [4:0] last_three;
     logic [4:0] base_degree;
+    logic       base_single;
     logic [1:0] partial;
     logic       init_write;
     logic       init_last;
@@ -76,6 +78,7 @@ module fcd_peel_walk (
         last_step   <= {full_blocks, 1'b1} & mask;
         last_three  <= 5'(3 * ({full_blocks, 1'b1} & mask)) & mask;
         base_degree <= 5'(3 * full_blocks) + 5'd1;
+        base_single <= full_blocks == 4'd0;
     end
 
     always_ff @(posedge clk) begin
@@ -110,6 +113,25 @@ module fcd_peel_walk (
     logic       bypass;
     logic       start_column;
     logic       stage_valid [2:4];
+    // The column at the queue head and its listed flag have registers of
+    // their own for the list port. A write into an empty queue lands in
+    // them directly.
+    logic [8:0] head_column;
+    logic       head_listed;
+    logic [2:0] head_after;
+
+    assign head_after = queue_pop ? queue_head + 3'd1 : queue_head;
+
+    always_ff @(posedge clk) begin
+        if (push & ~(bypass & start_column) & (queue_tail == head_after)) begin
+            head_column <= push_column;
+            head_listed <= push_listed;
+        end else if (queue_pop) begin
+            head_column <= queue_column[queue_head + 3'd1];
+            head_listed <= queue_listed[queue_head + 3'd1];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (push & ~(bypass & start_column)) begin
             queue_column[queue_tail] <= push_column;
@@ -141,7 +163,7 @@ module fcd_peel_walk (
     // LDPC rows holding a column, ascending: three for a source column, one
     // for an LDPC identity column, none for a dense identity column.
     function automatic logic [16:0] rows_of(input logic [8:0] column, input logic [8:0] k_value,
-                                            input logic [5:0] s_value, input logic is_wide);
+                                            input logic [8:0] limit, input logic is_wide);
         logic [3:0] block;
         logic [4:0] base;
         logic [4:0] step;
@@ -175,7 +197,7 @@ module fcd_peel_walk (
         end
         if (column < k_value) begin
             return {2'd3, c, b, a};
-        end else if (column < k_value + 9'(s_value)) begin
+        end else if (column < limit) begin
             return {2'd1, 10'd0, 5'(column - k_value)};
         end
         return 17'd0;
@@ -191,10 +213,22 @@ module fcd_peel_walk (
     assign head_count   = head_set[16:15];
 
     // Rows of the column now in stage 3 of the status lookup, ready in the
-    // cycle it is pushed so that a column can start at once.
+    // cycle it is pushed so that a column can start at once. The block
+    // constants are copied into local flops, which hold them long before
+    // the first column is walked.
+    logic [8:0] column_k;
+    logic [8:0] column_limit;
+    logic       column_wide;
+
+    always_ff @(posedge clk) begin
+        column_k     <= k;
+        column_limit <= k + 9'(s_rows);
+        column_wide  <= wide;
+    end
+
     always_ff @(posedge clk) begin
         logic [16:0] early_set;
-        early_set     = rows_of(early_column, k, s_rows, wide);
+        early_set     = rows_of(early_column, column_k, column_limit, column_wide);
         early_rows[0] <= early_set[4:0];
         early_rows[1] <= early_set[9:5];
         early_rows[2] <= early_set[14:10];
@@ -212,7 +246,9 @@ module fcd_peel_walk (
     logic [1:0] ldpc_left;
     logic [1:0] ldpc_index;
     logic [8:0] slot      [6];
-    logic [2:0] slot_index;
+    logic [5:0] slot_hot;
+    logic [8:0] slot_row;
+    logic [5:0] slot_skip;
     logic       word_ready;
     logic [8:0] link;
     logic       link_pending;
@@ -276,10 +312,19 @@ module fcd_peel_walk (
     assign in_flight = stage_valid[2] | stage_valid[3] | stage_valid[4];
     assign group     = column_busy & issue_ok & (ldpc_left == 2'd3) & ~in_flight & group_safe;
 
+    // The slot position is one-hot, so the row of the slot is an AND-OR
+    // of six words without a decode.
+    always_comb begin
+        slot_row = 9'd0;
+        for (int i = 0; i < 6; i++) begin
+            slot_row = slot_row | ({9{slot_hot[i]}} & slot[i]);
+        end
+    end
+
     always_comb begin
         visit      = 1'b0;
         visit_ldpc = 1'b0;
-        visit_row  = slot[slot_index];
+        visit_row  = slot_row;
         slot_end   = 1'b0;
         word_end   = 1'b0;
         column_end = 1'b0;
@@ -294,11 +339,11 @@ module fcd_peel_walk (
             end else if (head_waiting) begin
                 column_end = 1'b0;
             end else if (word_ready) begin
-                if (slot[slot_index] == NONE) begin
+                if (slot_row == NONE) begin
                     column_end = 1'b1;
                 end else begin
                     visit    = 1'b1;
-                    slot_end = (slot_index == 3'd5);
+                    slot_end = slot_hot[5];
                     word_end = slot_end;
                     if (slot_end & (link == NONE)) begin
                         column_end = 1'b1;
@@ -308,7 +353,9 @@ module fcd_peel_walk (
         end
     end
 
-    assign visit_skip = visit & (visit_row == picker);
+    // Whether a slot holds the picking row is found as the word is loaded,
+    // so a listed visit tests a flop.
+    assign visit_skip = visit & (visit_ldpc ? ({4'd0, ldpc_rows[ldpc_index]} == picker) : |(slot_hot & slot_skip));
 
     // -------------------------------------------------------------------------
     // List reads: head word of the next column, then link words
@@ -320,10 +367,10 @@ module fcd_peel_walk (
     // Only a queued column fetches its head word, which keeps the pushed
     // column's status off the list port. A column pushed into an empty queue
     // without its head word waits in the queue for the fetch.
-    assign head_fetch  = (queue_count != 4'd0) & queue_listed[queue_head] & ~head_pending & ~head_ready & ~list_link;
+    assign head_fetch  = (queue_count != 4'd0) & head_listed & ~head_pending & ~head_ready & ~list_link;
     assign list_req    = list_link | head_fetch;
     assign head_arrive = tag_valid[2] & ~tag_link[2] & head_pending;
-    assign list_addr   = list_link ? link : queue_column[queue_head];
+    assign list_addr   = list_link ? link : head_column;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -431,10 +478,24 @@ module fcd_peel_walk (
     assign degree_write_addr = r4;
     assign degree_wdata      = new_degree;
 
-    assign ripple_push = v4 & (l4 ? ldpc_old : (old_degree == 3'd2));
-    assign ripple_row  = r4;
-    // Degree steps reach the selector's buckets a cycle later; the walk
-    // counts as busy until then, so no bucket decision sees them missing.
+    // Rows that fall to degree one reach the ripple a cycle later. The ripple
+    // offers room for one more visit in flight, and the walk counts as busy
+    // until the push has landed.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ripple_push <= 1'b0;
+        end else if (clear) begin
+            ripple_push <= 1'b0;
+        end else begin
+            ripple_push <= v4 & (l4 ? ldpc_old : (old_degree == 3'd2));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ripple_row <= r4;
+    end
+    // Degree steps reach the selector's buckets a cycle later. The walk
+    // counts as busy until then, so no bucket decision misses one.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_valid <= 1'b0;
@@ -493,12 +554,13 @@ module fcd_peel_walk (
             picker       <= 9'd0;
             ldpc_left    <= 2'd0;
             ldpc_index   <= 2'd0;
-            slot_index   <= 3'd0;
+            slot_hot     <= 6'd1;
             word_ready   <= 1'b0;
             link         <= NONE;
             for (int i = 0; i < 6; i++) begin
                 slot[i] <= NONE;
             end
+            slot_skip    <= 6'd0;
             for (int i = 0; i < 3; i++) begin
                 ldpc_rows[i] <= 5'd0;
             end
@@ -548,7 +610,7 @@ module fcd_peel_walk (
             end
             if (init_write) begin
                 ldpc_degree[init_target] <= base_degree + 5'(partial);
-                ldpc_two[init_target]    <= base_degree + 5'(partial) == 5'd2;
+                ldpc_two[init_target]    <= base_single & (partial == 2'd1);
             end
             if (init_last) begin
                 ldpc_ready <= 1'b1;
@@ -590,9 +652,10 @@ module fcd_peel_walk (
             if (head_arrive & head_waiting) begin
                 head_waiting <= 1'b0;
                 word_ready   <= 1'b1;
-                slot_index   <= 3'd0;
+                slot_hot     <= 6'd1;
                 for (int i = 0; i < 6; i++) begin
-                    slot[i] <= list_rdata[9*i +: 9];
+                    slot[i]      <= list_rdata[9*i +: 9];
+                    slot_skip[i] <= list_rdata[9*i +: 9] == picker;
                 end
                 link <= list_rdata[62:54];
             end
@@ -606,11 +669,13 @@ module fcd_peel_walk (
                 ldpc_left  <= bypass ? early_count : next_count;
                 group_safe <= start_safe;
                 ldpc_index <= 2'd0;
-                slot_index <= 3'd0;
+                slot_hot   <= 6'd1;
                 word_ready   <= next_listed & (head_ready | head_arrive | (bypass & push_head));
                 head_waiting <= next_listed & ~head_ready & ~head_arrive & ~(bypass & push_head);
                 for (int i = 0; i < 6; i++) begin
-                    slot[i] <= (head_arrive | (bypass & push_head)) ? list_rdata[9*i +: 9] : head_slot[i];
+                    slot[i]      <= (head_arrive | (bypass & push_head)) ? list_rdata[9*i +: 9] : head_slot[i];
+                    slot_skip[i] <= ((head_arrive | (bypass & push_head)) ? list_rdata[9*i +: 9] : head_slot[i])
+                                  == next_picker;
                 end
                 link <= (head_arrive | (bypass & push_head)) ? list_rdata[62:54] : head_link;
             end else if (column_busy & issue_ok) begin
@@ -626,24 +691,26 @@ module fcd_peel_walk (
                 end else if (word_end) begin
                     if (link_ready) begin
                         for (int i = 0; i < 6; i++) begin
-                            slot[i] <= link_slot[i];
+                            slot[i]      <= link_slot[i];
+                            slot_skip[i] <= link_slot[i] == picker;
                         end
                         link       <= link_next;
                         link_ready <= 1'b0;
-                        slot_index <= 3'd0;
+                        slot_hot   <= 6'd1;
                     end else begin
                         word_ready <= 1'b0;
                     end
                 end else if (visit) begin
-                    slot_index <= slot_index + 3'd1;
+                    slot_hot   <= {slot_hot[4:0], 1'b0};
                 end
             end else if (column_busy & ~word_ready & ~head_waiting & link_ready) begin
                 for (int i = 0; i < 6; i++) begin
-                    slot[i] <= link_slot[i];
+                    slot[i]      <= link_slot[i];
+                    slot_skip[i] <= link_slot[i] == picker;
                 end
                 link       <= link_next;
                 link_ready <= 1'b0;
-                slot_index <= 3'd0;
+                slot_hot   <= 6'd1;
                 word_ready <= 1'b1;
             end
 
@@ -682,7 +749,8 @@ module fcd_peel_walk (
         end
     end
 
-    assign idle = (queue_count == 4'd0) & ~column_busy & ~stage_valid[2] & ~stage_valid[3] & ~stage_valid[4]
-                & ~step_valid;
+    assign walking = column_busy;
+    assign idle    = (queue_count == 4'd0) & ~column_busy & ~stage_valid[2] & ~stage_valid[3] & ~stage_valid[4]
+                & ~step_valid & ~ripple_push;
 
 endmodule

@@ -35,7 +35,6 @@ module fcd_peel_writer (
     logic [10:0] word_count;
     logic [10:0] word_after;
     logic [1:0]  op_number;
-    logic [12:0] op_count_next;
     logic [12:0] op_count_kept;
     logic        room_one;
     logic        room_two;
@@ -47,12 +46,15 @@ module fcd_peel_writer (
     logic        word_open;
 
     assign op_number     = op_valid ? (op_pair ? 2'd2 : 2'd1) : 2'd0;
-    assign op_count_next = op_count + 13'(op_number);
     assign count_over    = op_valid & (op_pair ? ~room_two : ~room_one);
 
     // Room for one or two more ops is kept in flops, so the overflow test
-    // does not wait for the count adder.
-    assign op_count_kept = (op_valid & ~count_over) ? op_count_next : op_count;
+    // does not wait for the count adder. The next room is chosen among
+    // compares of the present count, by the number of ops taken.
+    logic [1:0] op_taken;
+
+    assign op_taken      = count_over ? 2'd0 : op_number;
+    assign op_count_kept = op_count + 13'(op_taken);
     assign slot_second   = (slot == 3'd5) ? 3'd0 : slot + 3'd1;
     assign first_closes  = op_valid & (slot == 3'd5);
     assign second_closes = op_valid & op_pair & (slot == 3'd4);
@@ -91,8 +93,20 @@ module fcd_peel_writer (
             overflow <= 1'b0;
             flushed  <= 1'b0;
             op_count <= op_count_kept;
-            room_one <= op_count_kept < OPS_MAX;
-            room_two <= op_count_kept < OPS_MAX - 13'd1;
+            unique case (op_taken)
+                2'd1: begin
+                    room_one <= op_count < OPS_MAX - 13'd1;
+                    room_two <= op_count < OPS_MAX - 13'd2;
+                end
+                2'd2: begin
+                    room_one <= op_count < OPS_MAX - 13'd2;
+                    room_two <= op_count < OPS_MAX - 13'd3;
+                end
+                default: begin
+                    room_one <= op_count < OPS_MAX;
+                    room_two <= op_count < OPS_MAX - 13'd1;
+                end
+            endcase
             if (op_valid & count_over) begin
                 overflow <= 1'b1;
             end else if (op_valid) begin

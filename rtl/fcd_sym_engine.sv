@@ -461,8 +461,6 @@ module fcd_sym_engine #(
             ax_req_kind  <= KIND_MASK;
             ax_req_row   <= '0;
             ax_req_id    <= '0;
-            request_id   <= '0;
-            request_left <= '0;
         end else begin
             if (mask_request | regen_request) begin
                 ax_req_valid <= 1'b1;
@@ -480,13 +478,33 @@ module fcd_sym_engine #(
                 ax_req_id   <= request_id;
             end
 
-            if (regen_launch) begin
-                request_id   <= regen_first_id;
-                request_left <= regen_count;
-            end else if (regen_request) begin
-                request_id   <= request_id + 16'd1;
-                request_left <= request_left - 10'd1;
-            end
+        end
+    end
+
+    // The request counters sit behind a clock gate, because ax_req_ready
+    // arrives late and would otherwise enter their carry chains.
+    logic request_step;
+    logic request_clk;
+
+    assign request_step = regen_launch | regen_request;
+
+    fcd_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_step),
+        .test_enable (scan_mode),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_id   <= '0;
+            request_left <= '0;
+        end else if (regen_launch) begin
+            request_id   <= regen_first_id;
+            request_left <= regen_count;
+        end else begin
+            request_id   <= request_id + 16'd1;
+            request_left <= request_left - 10'd1;
         end
     end
 
@@ -760,7 +778,9 @@ module fcd_sym_engine #(
     // copy of it per byte lane steers the data mux, so no select flop drives
     // more than eight mux inputs per slice. The positions rotate rather than
     // shift, so that every bit depends on its own copy and synthesis keeps
-    // the copies apart. The two-entry output buffer keeps eg_ready off the
+    // the copies apart. The position and the symbol counters sit behind a
+    // clock gate enabled by the take, so the take loads one gate instead of
+    // their 60 enables. The two-entry output buffer keeps eg_ready off the
     // send logic, and eg_ready only moves out_read and clears one entry.
     logic                  send_active;
     logic [NUM_SLICES-1:0] send_slot;
@@ -771,6 +791,12 @@ module fcd_sym_engine #(
     logic                  send_free;
     logic                  send_take;
     logic                  send_symbol_end;
+    logic                  send_at_last;
+    logic                  send_last_flag;
+    logic [NUM_SLICES-1:0] slot_after;
+    logic [NUM_SLICES-1:0] last_after;
+    logic                  send_step;
+    logic                  send_clk;
     logic [63:0]           send_data;
 
     logic [63:0]           out_data [2];
@@ -783,9 +809,78 @@ module fcd_sym_engine #(
 
     assign send_free       = ~out_valid[out_write];
     assign send_take       = send_active & send_free & (|(send_slot & hold_full));
-    assign send_symbol_end = send_take & (|(send_slot & send_last_slot));
+    assign send_at_last    = send_last_flag;
+    assign send_symbol_end = send_take & send_at_last;
+    assign send_step       = send_take | regen_launch;
     assign credit_return   = send_symbol_end;
     assign out_pop         = eg_valid & eg_ready;
+
+    fcd_clock_gate u_send_gate (
+        .clk         (clk),
+        .enable      (send_step),
+        .test_enable (scan_mode),
+        .gated_clk   (send_clk)
+    );
+
+    always_ff @(posedge send_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_slot <= '0;
+            send_left <= '0;
+            send_id   <= '0;
+        end else if (regen_launch) begin
+            send_slot <= NUM_SLICES'(1);
+            send_left <= regen_count;
+            send_id   <= regen_first_id;
+        end else if (send_at_last) begin
+            send_slot <= NUM_SLICES'(1);
+            send_left <= send_left - 10'd1;
+            send_id   <= send_id + 16'd1;
+        end else begin
+            send_slot <= {send_slot[NUM_SLICES-2:0], send_slot[NUM_SLICES-1]};
+        end
+    end
+
+    // The last-beat test of the next position is a flop, so the counters'
+    // selects and the credit return start at a register.
+    always_comb begin
+        slot_after = send_slot;
+        last_after = send_last_slot;
+        if (send_step) begin
+            slot_after = (regen_launch | send_last_flag) ? NUM_SLICES'(1)
+                       : {send_slot[NUM_SLICES-2:0], send_slot[NUM_SLICES-1]};
+        end
+        if (regen_launch) begin
+            for (int s = 0; s < NUM_SLICES; s++) begin
+                last_after[s] = (regen_beats == 4'(s + 1));
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_last_flag <= 1'b0;
+        end else begin
+            send_last_flag <= |(slot_after & last_after);
+        end
+    end
+
+    // Each lane copy finds the symbol end from its own bits, so only
+    // regen_launch is shared between the copies.
+    always_ff @(posedge send_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                send_lane[lane] <= '0;
+            end
+        end else begin
+            for (int lane = 0; lane < 8; lane++) begin
+                if (regen_launch | (|(send_lane[lane] & send_last_slot))) begin
+                    send_lane[lane] <= NUM_SLICES'(1);
+                end else begin
+                    send_lane[lane] <= {send_lane[lane][NUM_SLICES-2:0], send_lane[lane][NUM_SLICES-1]};
+                end
+            end
+        end
+    end
 
     // Each slice takes its beat from its own hold_full, so no path runs from
     // one slice through the engine and back to a slice.
@@ -825,13 +920,7 @@ module fcd_sym_engine #(
             out_write      <= 1'b0;
             out_read       <= 1'b0;
             send_active    <= 1'b0;
-            send_slot      <= '0;
-            for (int lane = 0; lane < 8; lane++) begin
-                send_lane[lane] <= '0;
-            end
             send_last_slot <= '0;
-            send_left      <= '0;
-            send_id        <= '0;
             credits        <= '0;
             regen_done     <= 1'b0;
         end else begin
@@ -852,30 +941,11 @@ module fcd_sym_engine #(
 
             if (regen_launch) begin
                 send_active <= 1'b1;
-                send_slot   <= NUM_SLICES'(1);
-                for (int lane = 0; lane < 8; lane++) begin
-                    send_lane[lane] <= NUM_SLICES'(1);
-                end
                 for (int s = 0; s < NUM_SLICES; s++) begin
                     send_last_slot[s] <= (regen_beats == 4'(s + 1));
                 end
-                send_left <= regen_count;
-                send_id   <= regen_first_id;
-            end else if (send_symbol_end) begin
-                send_slot <= NUM_SLICES'(1);
-                for (int lane = 0; lane < 8; lane++) begin
-                    send_lane[lane] <= NUM_SLICES'(1);
-                end
-                send_left <= send_left - 10'd1;
-                send_id   <= send_id + 16'd1;
-                if (send_left == 10'd1) begin
-                    send_active <= 1'b0;
-                end
-            end else if (send_take) begin
-                send_slot <= {send_slot[NUM_SLICES-2:0], send_slot[NUM_SLICES-1]};
-                for (int lane = 0; lane < 8; lane++) begin
-                    send_lane[lane] <= {send_lane[lane][NUM_SLICES-2:0], send_lane[lane][NUM_SLICES-1]};
-                end
+            end else if (send_symbol_end & (send_left == 10'd1)) begin
+                send_active <= 1'b0;
             end
 
             if (regen_launch) begin

@@ -923,6 +923,7 @@ module fcd_tuple_gen (
     logic        p_valid;
     logic [8:0]  p_candidate [7];
     logic [2:0]  p_draw;
+    logic [5:0]  p_earlier;
     logic        p_probe;
     logic        p_direct;
     logic [8:0]  p_aux;
@@ -947,6 +948,9 @@ module fcd_tuple_gen (
             end
         end
         p_draw   <= m2_draw;
+        for (int m = 0; m < 6; m++) begin
+            p_earlier[m] <= 3'(m) < m2_draw;
+        end
         p_probe  <= m2_probe;
         p_direct <= m2_direct;
         p_aux    <= m2_aux;
@@ -959,7 +963,8 @@ module fcd_tuple_gen (
     // =========================================================================
 
     // The first candidate not yet taken by an earlier draw of the row wins.
-    // Taken entries at or above the draw number belong to an older row.
+    // Taken entries at or above the draw number belong to an older row. The
+    // entries below it come as a mask registered with the draw.
     logic [8:0]  taken [6];
     logic [6:0]  busy;
     logic [8:0]  free_column;
@@ -968,7 +973,7 @@ module fcd_tuple_gen (
         for (int i = 0; i < 7; i++) begin
             busy[i] = 1'b0;
             for (int m = 0; m < 6; m++) begin
-                if ((3'(m) < p_draw) && (p_candidate[i] == taken[m])) begin
+                if (p_earlier[m] && (p_candidate[i] == taken[m])) begin
                     busy[i] = 1'b1;
                 end
             end

@@ -316,6 +316,7 @@ module nitratine_fcd #(
     fcd_ingress u_ingress (
         .clk           (clk_core),
         .rst_n         (rst_n),
+        .scan_mode     (scan_mode),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tkeep  (s_axis_tkeep),
         .s_axis_tuser  (s_axis_tuser),

@@ -13,6 +13,7 @@ module nitratine_fcd_tb;
   localparam int NUM_SLICES = 4;
   localparam int MAX_BEATS  = 16384;
   localparam int MAX_PASSES = 32;
+  localparam int K_MAX      = 320;
 
   localparam logic [7:0] REG_ID           = 8'h00;
   localparam logic [7:0] REG_CTRL         = 8'h04;
@@ -59,6 +60,8 @@ module nitratine_fcd_tb;
 
   string  test_name      = "workload";
   int     seed           = 1;
+  int     sweep_first    = 0;
+  int     sweep_last     = 320;
   real    core_period    = 8.474;
   real    fab_period     = 13.333;
   real    core_phase     = 0.0;
@@ -399,6 +402,56 @@ module nitratine_fcd_tb;
     endcase
     out_beats = pass_out_start[pass];
     case_name = $sformatf("%s error %0d in pass %0d", case_name, kind, pass);
+  endtask
+
+  // Encode at every K: one file set holds the configuration words and the
+  // two egress beats of each K, and the 320 source beats that block K sends
+  // the first K of.
+  logic [31:0] sweep_cfg [0:16*K_MAX-1];
+  logic [83:0] sweep_in  [0:K_MAX-1];
+  logic [83:0] sweep_out [0:2*K_MAX-1];
+  bit          sweep_loaded = 1'b0;
+
+  task automatic load_sweep(input int k);
+    logic [83:0] beat;
+    if (!sweep_loaded) begin
+      for (int i = 0; i < 16 * K_MAX; i++) sweep_cfg[i] = '0;
+      $readmemh("tests/cases/encode_sweep.cfg.hex", sweep_cfg);
+      $readmemh("tests/cases/encode_sweep.in.hex", sweep_in);
+      $readmemh("tests/cases/encode_sweep.out.hex", sweep_out);
+      sweep_loaded = 1'b1;
+    end
+    for (int i = 0; i < 16; i++) case_cfg[i] = sweep_cfg[16 * (k - 1) + i];
+    if (int'(case_cfg[1]) != k || case_cfg[0] != 32'd1 || int'(case_cfg[11]) != 2 || int'(case_cfg[15]) != 1)
+      fail($sformatf("encode_sweep: configuration of K = %0d reads K %0d mode %0d", k, case_cfg[1], case_cfg[0]));
+    case_name        = $sformatf("encode_sweep K %0d", k);
+    cfg_mode         = 1;
+    cfg_k            = k;
+    cfg_num_rx       = int'(case_cfg[2]);
+    cfg_sym_beats    = int'(case_cfg[3]);
+    cfg_repair_first = int'(case_cfg[4]);
+    cfg_repair_count = int'(case_cfg[5]);
+    exp_error        = int'(case_cfg[6]);
+    exp_inact        = int'(case_cfg[7]);
+    exp_sched_words  = int'(case_cfg[8]);
+    exp_op_trace     = case_cfg[9];
+    in_beats         = k;
+    out_beats        = 2;
+    s_rows           = int'(case_cfg[12]);
+    h_rows           = int'(case_cfg[13]);
+    estimate         = int'(case_cfg[14]);
+    passes           = 1;
+    rx_symbols       = k;
+    tx_symbols       = 2;
+    for (int n = 0; n < k; n++) begin
+      beat       = sweep_in[n];
+      beat[80]   = (n == k - 1);
+      case_in[n] = beat;
+    end
+    case_out[0]       = sweep_out[2 * (k - 1)];
+    case_out[1]       = sweep_out[2 * (k - 1) + 1];
+    pass_in_end[0]    = k;
+    pass_out_start[0] = 0;
   endtask
 
   // ===========================================================================
@@ -1070,6 +1123,7 @@ module nitratine_fcd_tb;
   localparam int STEP_RUN       = 4;
   localparam int STEP_EXPAND    = 5;
   localparam int STEP_INJECT    = 6;
+  localparam int STEP_SWEEP     = 7;
 
   int    step_code    = 0;
   int    step_count   = 0;
@@ -1087,6 +1141,7 @@ module nitratine_fcd_tb;
         STEP_FINISH:    finish_block();
         STEP_EXPAND:    expand_case(step_count);
         STEP_INJECT:    inject_error(step_kind, step_count);
+        STEP_SWEEP:     load_sweep(step_count);
         default: begin
           load_case(step_case);
           configure_block();
@@ -1339,6 +1394,10 @@ module nitratine_fcd_tb;
     random_traffic_settings();
     run_block("limit64");
 
+    // Back elimination run of one pivot at 46 inactivated columns
+    random_traffic_settings();
+    run_block("decode_inact46");
+
     // Pass counts up to 32, with short last passes
     random_traffic_settings();
     run_expanded("decode_inact", 128);
@@ -1376,6 +1435,23 @@ module nitratine_fcd_tb;
     run_shaped("encode_k210", random_range(1, 63), 1'b0, 8'hFF);
     run_shaped("encode_k210", 0, 1'b1, 8'hFF);
     run_shaped("encode_k1", 0, 1'b0, 8'h5A);
+
+    // R10 at every K, odd or even K from +sweep up to +sweep_last
+    if (sweep_first > 0) begin
+      int count = 0;
+      for (int k = sweep_first; k <= sweep_last; k += 2) begin
+        int levels [0:2] = '{0, 0, 10};
+        block_gap_pct = levels[random_range(0, 2)];
+        block_bp_pct  = levels[random_range(0, 2)] * 3;
+        step_count    = k;
+        block_step(STEP_SWEEP, "");
+        block_step(STEP_CONFIGURE, "");
+        block_step(STEP_START, "");
+        block_step(STEP_FINISH, "");
+        count++;
+      end
+      note($sformatf("encode_sweep: %0d blocks from K = %0d to %0d in steps of 2", count, sweep_first, sweep_last));
+    end
   endtask
 
   // ===========================================================================
@@ -1384,7 +1460,26 @@ module nitratine_fcd_tb;
 
   string error_cases[$];
 
-  initial error_cases = '{"error_framing_early", "error_framing_missing", "error_id_mismatch", "error_rank", "error_inact_limit"};
+  initial error_cases = '{"error_framing_early", "error_framing_missing", "error_id_mismatch", "error_rank", "error_inact_limit",
+                          "error_adj_overflow"};
+
+  // A block that fails at the end of its pass-0 ingress leaves the
+  // scheduler still working on its rows. FLUSH_DONE and a START at once, or
+  // at any later point of that work, must give a block that decodes as if
+  // the failed one had never run.
+  task automatic start_after_late_error();
+    int delay;
+    for (int trial = 0; trial < 32; trial++) begin
+      block_gap_pct = 0;
+      block_bp_pct  = 0;
+      run_block("error_framing_late");
+      delay = trial * 25 + random_range(0, 24);
+      stage = $sformatf("START %0d cycles after a late FRAMING error", delay);
+      wait_core(delay);
+      random_traffic_settings();
+      run_block("decode_wide");
+    end
+  endtask
 
   // Every error block is followed by a good one, after the flush.
   task automatic test_errors();
@@ -1408,6 +1503,8 @@ module nitratine_fcd_tb;
     run_injected("encode_k320", 4, INJECT_TLAST_EARLY, 0);
     random_traffic_settings();
     run_block(small_case);
+
+    start_after_late_error();
 
     // Flushing with the DMA still running, a fabric reset that sets the
     // ERROR flag again from the level, then FLUSH_DONE
@@ -2353,6 +2450,9 @@ module nitratine_fcd_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sweep=%d", sweep_first));
+    void'($value$plusargs("sweep_last=%d", sweep_last));
+    if (sweep_last > K_MAX) sweep_last = K_MAX;
     void'($value$plusargs("period_ns=%f", core_period));
     if (core_period < 1.0 || core_period > 100.0) core_period = 8.474;
 
@@ -2378,8 +2478,12 @@ module nitratine_fcd_tb;
     $finish;
   end
 
+  // The limit is read a step after the options, and the encode sweep
+  // adds its own share.
   initial begin
-    #(watchdog_ns);
+    #1;
+    if (sweep_first > 0) watchdog_ns = watchdog_ns + 15_000_000.0 * sweep_last / K_MAX;
+    #(watchdog_ns - 1.0);
     fail($sformatf("watchdog expired in %s (%0d of %0d ingress, %0d of %0d egress beats)",
                    stage, ingress_count, ingress_end, egress_next, egress_end));
   end
