@@ -13,7 +13,7 @@ Every symbol is handled as a sequence of sub-symbols of NUM_BANKS x 32 bits,
 which is 256 bits at the planned NUM_BANKS of 8.
 
 The block is hardened as one flat level, ``nitratine_fcd``, on IHP SG13G2. It
-contains 14 SRAM macros and, in run place-0150, 65,470 placed standard cells
+contains 14 SRAM macros and, in run place-0927, 64,104 placed standard cells
 (section 8.4). All stream and
 decoding logic runs on ``clk_core`` at 118 MHz, and the AHB-Lite register block
 runs on ``clk_fab`` at 75 MHz, asynchronous to it. Symbols enter and leave on
@@ -443,12 +443,14 @@ tall. A 3:2 outline at 53% of the ten-bank cells is estimated at about
 8.4 Size
 --------
 
-At eight banks the block synthesizes to 48,386 logic cells and 8,656 flops,
-and run place-0150 places it as 65,470 standard cells. That is about twice
-the planned 31,000 cells and above the sign-off ceiling of 62,000. The
-scheduler holds 4,849 of the flops. Of the placed cells, 9,313 are tie cells,
-one for each tied pin. About 6,900 of them hold the reset pin of flops that
-have no reset, because every flop of the kit has one.
+At eight banks the block synthesizes to 50,991 logic cells (buffers and ties
+aside) and 9,616 flops at commit 3a37ee7, and run place-0927 places it as
+64,104 standard cells. That is about twice the planned 31,000 placed cells,
+and the logic cells are 1.64 times the plan, against the 1.5 times that
+sign-off allows. The scheduler holds most of the flops. Every flop of the kit
+has a reset pin, so each flop without a reset ties its pin high. The flow
+shares those tie cells among up to eight nearby flops, which leaves 4,792 tie
+cells in run place-0927 (9,313 in run place-0150, one for each tied pin).
 
 9 Memories
 ==========
@@ -571,15 +573,21 @@ are on TopMetal1.
 Layer               Shape                  Use
 ==================  =====================  ================================================================
 Metal1              0.44 um rails          Along every row
-Metal5              1.60 um straps,        Along the rows, each strap over a rail of its own supply and
-                    75.6 um pitch          joined to it, VDD first at 41.58 um
-TopMetal1           2.20 um straps,        Across the rows, joined to Metal1 and Metal5
+Metal5              1.60 um straps,        Along the rows, each strap midway between two rails, VDD first
+                    75.6 um pitch          at 43.47 um
+TopMetal1           2.20 um straps,        Across the rows, joined to Metal1 and Metal5 at every crossing
                     75.6 um pitch
 Metal5, TopMetal1   5.0 um ring,           Level sides on Metal5 and upright sides on TopMetal1, 4.5 um
                     2.0 um spacing         outside the core
 Metal5              2.0 um stripes,        Over every SRAM, across its Metal4 supply pins and up to the
                     25 um pitch            TopMetal1 straps
 ==================  =====================  ================================================================
+
+The Metal5 straps meet the rails only through the rails' via stacks at the
+TopMetal1 crossings. A via array along a strap over its own rail would leave a
+wall on Metal2 to Metal4 under every strap, two every 75.6 um, which upright
+wires cannot cross (run record "Placement repair, scan controls, tie cells and
+the grid", section 5).
 
 TopMetal2 is left to the chip, whose straps cross the block at the pitch that
 the integration notes state, and the static IR drop of at most 3% on each
@@ -642,10 +650,11 @@ port is driven from or captured by a register near its edge.
 
 The block is synthesized and hardened as one flat level. No path crosses a
 hierarchy boundary inside it, so the flat timing of a hierarchical design does
-not apply. At placement (run place-0150) ``clk_core`` misses by
-3.233 ns, on paths inside the scheduler that start at the selector's bucket
-counters, and ``clk_fab`` meets with 0.337 ns, as the run record "First
-placements of the full RTL" gives in section 2.
+not apply. At placement (run place-0927), after the setup repair of the
+placement stage, ``clk_core`` meets with a worst slack of +0.008 ns and
+``clk_fab`` with +3.252 ns, both with estimated parasitics at the slow corner.
+The nearest endpoints lie in the scheduler's column-list port and the selector's
+initial row.
 
 12 Scan
 =======
@@ -670,17 +679,20 @@ chapter "Code and schedule" (section 7). The self-checking testbench reads
 them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
 run. Its twelve runs are given in the next table. All of them pass on commit
-b916728, whose workload run gave the throughput figure of section 8.2.
+3a37ee7 in 33 s together, and its workload run gives 55,006 cycles.
 
 ==================================  =================================================================
 Bench run                           Content
 ==================================  =================================================================
 ``+test=workload +seed=1``          Throughput block, eight passes, with the per-pass cycle lines
-``+test=decode`` (seeds 2, 3)       Inactivated columns, repair IDs only, short last passes, 64
-                                    inactivated columns, up to 32 passes, stale bank data
-``+test=encode`` (seeds 4, 12)      K = 1, K = 320 and K = 210 across the ID wrap, stale bank data
-``+test=errors +seed=5``            Every error case, errors in later passes, flushing with the DMA
-                                    running, each followed by a good block
+``+test=decode`` (seeds 2, 3)       Inactivated columns, repair IDs only, short last passes, 46 and
+                                    64 inactivated columns, up to 32 passes, stale bank data
+``+test=encode`` (seeds 4, 12)      K = 1, K = 320 and K = 210 across the ID wrap, stale bank data,
+                                    and a sweep of every K from 1 to 256 (odd K in one run, even K in
+                                    the other)
+``+test=errors +seed=5``            Every error case but SCHED_OVERFLOW, errors in later passes,
+                                    flushing with the DMA running, each followed by a good block, and
+                                    a START 0 to 800 cycles after a late FRAMING error
 ``+test=commands +seed=6``          Register map, transfer sizes, refused configurations, commands
                                     while busy or flushing
 ``+test=fab_reset +seed=7``         AHB access at the first three edges after a fabric reset, and a
@@ -694,15 +706,18 @@ Bench run                           Content
 
 The selector is compared with a frozen reference copy by a bounded proof of
 24 cycles from reset (SymbiYosys configuration ``select_equiv``, task
-``equiv``), which has not yet completed.
+``equiv``), as the run record "Selector against its frozen reference" gives.
 
 13.2 Open items
 ---------------
 
-The mutant check cannot run at present. The workload run fails on the RTL as
-Yosys reads it (flattened) and ends with INACT_LIMIT, while the same bench
-passes on the RTL itself. The cause is under investigation. No bench case
-fills the adjacency lists or provokes ADJ_OVERFLOW or SCHED_OVERFLOW.
+No bench case provokes SCHED_OVERFLOW, because no block within 64 inactivated
+columns was found whose schedule exceeds 6,144 operations (the survey's
+largest is 5,087). The sweep of the encode runs ends at K = 256 to keep the
+bench within its time, so the systematic index items of K = 257 to 320 are
+reached only by the encode at K = 320. Eight mutants of the last draw survive,
+as the run record "Mutant survivors and branch coverage" lists with their
+reasons.
 
 13.3 Test plan
 --------------

@@ -24,9 +24,15 @@ place-0320                 2625f73    3_4 placed      -0.941     -391      n/a  
 place-0435                 6de6adb    3_4 placed      -0.855     -174      n/a     n/a       n/a    67,376      place-0435
 formal-0422                41b2634    RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         fails at step 14 (formal-select)
 mutants-0240               f96762e+   RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 14 of 20 (bench-mutants)
+place-0927                 3a37ee7    3_4 placed      +0.008     0.000     n/a     n/a       n/a    64,104      place-0927
+grt-0945                   3a37ee7-   5_1 global      +0.021     0.000     n/a     274       n/a    63,195      grt-0945 (stock tree, GRT-0116)
+bench-0927                 3a37ee7    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 16 of 20; coverage 97.8/95.3%
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
-The CI row places with repair_design only, without the setup-repair pass, so
+A minus sign after a commit means that the run read the commit's RTL with
+the placement setup of an earlier state of the flow files (run grt-0945 read
+the RTL of round r14, before the scheduler changes of that commit). The CI
+row places with repair_design only, without the setup-repair pass, so
 its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
 committed later, in the next commit. The records are in this folder under the
 name given in the last column.
