@@ -461,10 +461,22 @@ error_rank             Rank-deficient decode
 error_id_mismatch      Pass 1 swaps two IDs, egress of pass 0 only
 error_framing_early    tlast on beat 10 of 36
 error_framing_missing  No tlast on the last beat
+decode_inact46         46 inactivated columns, a back elimination run of one pivot alone
+decode_wide            K = 8, N = 160, columns of about 15 rows in three list words each
+error_adj_overflow     N = 469 repair IDs of degree 7, column lists full: ADJ_OVERFLOW
+error_framing_late     FRAMING at the end of pass 0 while the scheduler still peels
+encode_sweep           Encode at every K from 1 to 320, IDs K-1 and K, one beat each
 =====================  ======================================================================
 
 Every decode case is checked by the generator against the source symbols it
 encoded. Received rows always lie above the constraint rows, so every decode
 case also covers the column map. SCHED_OVERFLOW has no case, because no block
 that stays within 64 inactivated columns was found to exceed 5,087 operations.
-ADJ_OVERFLOW has no case either.
+The expected code of error_adj_overflow follows the list capacity rule of the
+specification's section on error statuses (335 list words needed beyond the
+heads against 98). The model's own schedule reports INACT_LIMIT for that
+block, because it does not model the capacity of the lists, so the generator
+writes ADJ_OVERFLOW into the case.
+encode_sweep holds 16 configuration words per K, the 320 source beats with
+tlast clear, and 2 egress beats per K. The bench's encode runs take K up to
+256 of it.

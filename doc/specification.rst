@@ -597,23 +597,32 @@ Metal5, and the router uses Metal2 to Metal5.
 10.6 Clock tree
 ---------------
 
-No clock tree has been built yet, and this section gives the targets of both
-trees. ``clk_core`` enters at the southwest corner, beside the chip's clock
-pad. A placed trunk of strong buffers runs to the core centre, and an H-tree
-from there feeds eight taps: one for each of the scheduler, ingress, engine
-band and register regions, and one for each of the four bank channels. The
-tree builder builds the leaves below the taps in clusters of at most 8 sinks,
-and at most 6 in the scheduler region and the register block, so that the
-ECO's new flops find free slots within the kit's fanout limit of 8. SRAM clock
-pins hang on the register tree next to their capture flops. ``clk_fab`` enters
-on the north edge beside the AHB pins and feeds the register block, with
-leaves of at most 6 sinks.
+``clk_core`` enters at the southwest corner, beside the chip's clock pad. An
+entry buffer and a trunk of ``sg13g2_buf_16`` at most 560 um apart run to the
+core centre, and an H-tree from there feeds eight taps: one for each of the
+scheduler, ingress, engine band and register regions, and one for each of the
+four bank channels (``flow/clock_tree.tcl``). The clock gates are first moved
+to the median of their registers. The tree builder then builds the leaves
+below the taps and below every clock gate, in clusters of at most 6 sinks
+everywhere, since the tree builder takes one cluster size for a call. That
+meets the 6-sink limit of the scheduler region and the register block and
+leaves free slots for the ECO's flops within the kit's fanout limit of 8.
+SRAM clock pins are held out of the tree and then join the nearest ungated
+register leaf with room, or get a buffer of their own beside the pin
+(``flow/clock_finish.tcl``). Every branch is padded until its latest
+register reaches the clock's latest arrival. ``clk_fab`` runs from the north
+pin to the register block's tap.
 
-Insertion delay is at most 3.0 ns and skew at most 0.7 ns at every corner and
-mode, to be measured by a project script that is planned (section 13.3). The
-insertion delay is estimated at about 2.3 ns. The flow's tree builder is set
-to clusters of 8 sinks, and the 6-sink limit of the scheduler region and the
-register block has no setting yet.
+Insertion delay must be at most 3.0 ns and skew at most 0.7 ns at every
+corner and mode, as ``scripts/clock_tree_report.py`` measures from the
+registers' arrivals. In run cts-1040, on placement estimates of the wires, the
+skew of ``clk_core`` is 0.60 ns and its insertion delay 4.43 ns at the slow
+corner, 3.18 ns at the typical and 2.44 ns at the fast one. The regions'
+registers are spread over up to 1.7 mm, so the trees below the taps take 1.5
+to 2 ns, and the insertion target is not met yet. ``scripts/leaf_slots.tcl``
+finds 67 free leaf slots on ``clk_core`` within 50 um of the selector's state
+register and 11 on ``clk_fab`` within 50 um of the control register's limit
+field, against 12 and 4 required.
 
 11 Timing budget
 ================
@@ -666,6 +675,12 @@ ends on the first stage of a synchronizer. The clock gates are in the RTL.
 The flow swaps the flops for scan flops after the floorplan and stitches the
 chains by location after global placement. In the RTL the scan outputs are
 tied to 0 and the stitching connects them.
+
+``scripts/scan_shift_sim.py`` traces every chain in the layout's netlist,
+fails on a broken, looping or mixed-clock chain and on one that ends on a
+synchronizer's first stage, and shifts a pattern through all nine chains at
+the shift period in Icarus (run record "Scan shift simulation and
+four-state check").
 
 13 Verification
 ===============
@@ -731,10 +746,6 @@ ECO limit jump (``+test=eco_limit``)    LIMIT at 10 with 9 columns inactivated a
                                         takes the count to 11, which must stop after the picked row
 ECO pause and continue                  PAUSED, LIMIT_FLAG and its interrupt, CONTINUE, and a fabric
                                         reset during a pause
-Leaf-slot count                         Free clock-leaf slots within 50 um of the ECO sites on the base
-                                        database, at least 12 on ``clk_core`` and 4 on ``clk_fab``
-Clock measurement                       Insertion delay and skew of both trees at every corner and mode
-Scan shift simulation                   Shift through the nine stitched chains of the netlist
 ECO sign-off configuration              The ECO revision signed off on its own configuration with the
                                         same limits
 Sign-off of the routed block            Setup, hold on every SRAM input at both corners, recovery and
@@ -756,7 +767,7 @@ most 400 cells and keeps macros, pins, grid and clock buffers fixed.
 * The core's paused state crosses as a level, STATUS.PAUSED, which is 0 in the
   base revision.
 * The scheduler region and the register block keep the placement density of
-  section 10.2 and the leaf size of section 10.6. A planned project script
+  section 10.2 and the leaf size of section 10.6. ``scripts/leaf_slots.tcl``
   counts the free leaf slots within 50 um of the ECO sites on the base
   database, and it must find at least 12 on ``clk_core`` and 4 on
   ``clk_fab``.

@@ -3,7 +3,23 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
-# Routing and finishing
+# Global routing
 # -----------------------------------------------------------------------------
 
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/sram_antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Setup and hold are repaired after the tree only. The stage's own repair on
+# global-route parasitics is slow at this size while setup is far from met.
+export SKIP_INCREMENTAL_REPAIR      = 1
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+
+# Fill goes in ahead of the router, so that its Metal1 rails are routed
+# around from the start. Decap cells are left out because they break Metal1
+# spacing (M1.b) on this kit.
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/route_fill.tcl
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

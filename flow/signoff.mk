@@ -1,3 +1,107 @@
 # =============================================================================
 # signoff.mk    Full build to GDS and the sign-off run
 # =============================================================================
+
+# Both folders are relative to the checkout. The configuration reads the
+# flow's results through its variable flow.
+SIGNOFF_WORK    ?= build/signoff_flow
+SIGNOFF_OUT     ?= build/signoff/nitratine_fcd
+SIGNOFF_RESULTS  = $(SIGNOFF_WORK)/results/ihp-sg13g2/nitratine_fcd/base
+SIGNOFF_VIEWS    = $(SIGNOFF_WORK)/views
+
+SIGNOFF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(abspath $(SIGNOFF_WORK)) \
+               FLOW_VARIANT=base \
+               NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: signoff signoff-flow signoff-run signoff-views clock-tree-report leaf-slots signoff-floorplan
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every step runs even when an earlier one fails, so that one pass gives all
+# the misses. The target fails if any step failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-flow      || status=1; \
+	$(MAKE) --no-print-directory signoff-run       || status=1; \
+	$(MAKE) --no-print-directory signoff-views     || status=1; \
+	$(MAKE) --no-print-directory clock-tree-report || status=1; \
+	$(MAKE) --no-print-directory leaf-slots        || status=1; \
+	$(MAKE) --no-print-directory signoff-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-shift        || status=1; \
+	$(MAKE) --no-print-directory xcheck            || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(SIGNOFF_WORK) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+# -----------------------------------------------------------------------------
+# Flow from a clean checkout to GDS
+# -----------------------------------------------------------------------------
+
+signoff-flow:
+	rm -rf $(SIGNOFF_WORK)
+	$(SIGNOFF_ORFS) synth
+	cp -p $(SIGNOFF_RESULTS)/1_2_yosys.v $(SIGNOFF_RESULTS)/1_synth.v
+	$(SIGNOFF_ORFS) place
+	$(SIGNOFF_ORFS) cts
+	$(SIGNOFF_ORFS) route
+	$(SIGNOFF_ORFS) finish
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Each Liberty view is written in a session with its corner alone, because
+# with several loaded the fast view takes the slow clock-to-output. The SPEF
+# per corner is the one that sign-off extracted.
+signoff-views:
+	rm -rf $(SIGNOFF_VIEWS)
+	mkdir -p $(SIGNOFF_VIEWS)
+	for corner in slow typ fast; do \
+	    $(SIGNOFF_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    cp $(SIGNOFF_RESULTS)/nitratine_fcd_$$corner.lib $(SIGNOFF_VIEWS)/ || exit 1; \
+	done
+	cp $(SIGNOFF_RESULTS)/nitratine_fcd.lef $(SIGNOFF_VIEWS)/
+	cp $(SIGNOFF_RESULTS)/6_final.gds $(SIGNOFF_VIEWS)/nitratine_fcd.gds
+	cp $(SIGNOFF_RESULTS)/6_final.v $(SIGNOFF_VIEWS)/nitratine_fcd.v
+	cp $(SIGNOFF_RESULTS)/6_final.sdc $(SIGNOFF_VIEWS)/nitratine_fcd.sdc
+	cp constraints/nitratine_fcd.func.sdc constraints/nitratine_fcd.shift.sdc $(SIGNOFF_VIEWS)/
+	for spef in $(SIGNOFF_OUT)/parasitics/*.spef; do \
+	    cp $$spef $(SIGNOFF_VIEWS)/nitratine_fcd_$$(basename $$spef) || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Project checks on the routed database
+# -----------------------------------------------------------------------------
+
+clock-tree-report:
+	$(PYTHON) scripts/clock_tree_report.py --odb $(SIGNOFF_RESULTS)/6_final.odb \
+	    --spef-dir $(SIGNOFF_OUT)/parasitics --out $(SIGNOFF_WORK)/clock_tree_report
+
+leaf-slots:
+	LEAF_ODB=$(SIGNOFF_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/leaf_slots.tcl
+
+signoff-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/3_4_place_resized.odb --config flow/config.mk
+
+# =============================================================================
+# Scan shift and four-state simulation
+# =============================================================================
+
+CHECKS_WORK    ?= $(SIGNOFF_WORK)
+SCAN_SHIFT_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
+
+.PHONY: scan-shift xcheck
+
+# Chains traced in the layout's netlist and flushed at the shift clock
+scan-shift:
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(SCAN_SHIFT_ODB) --out $(CHECKS_WORK)/scan_shift
+
+# RTL from both resets with idle inputs and a register access, four-state
+xcheck:
+	$(PYTHON) scripts/xcheck.py --out $(CHECKS_WORK)/xcheck

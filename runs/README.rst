@@ -27,6 +27,10 @@ mutants-0240               f96762e+   RTL mutants     n/a        n/a       n/a  
 place-0927                 3a37ee7    3_4 placed      +0.008     0.000     n/a     n/a       n/a    64,104      place-0927
 grt-0945                   3a37ee7-   5_1 global      +0.021     0.000     n/a     274       n/a    63,195      grt-0945 (stock tree, GRT-0116)
 bench-0927                 3a37ee7    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 16 of 20; coverage 97.8/95.3%
+checks-0800                3a37ee7-   3_4 and 4_1     n/a        n/a       n/a     n/a       n/a    n/a         scan shift and four-state check pass
+cts-1040                   3a37ee7-   4_1 tree        0.000      0.000     +0.050  n/a       n/a    n/a         cts-1040 (insertion 4.43 ns at slow)
+signoff-1038               3a37ee7-   signoff, 4_1    n/a        n/a       n/a     n/a       n/a    n/a         cts-1040: FAIL, 13 passed, no routing
+signoff-1110               3a37ee7-   5_1 stopped     n/a        n/a       n/a     n/a       n/a    n/a         cts-1040: make signoff, global route stopped
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 A minus sign after a commit means that the run read the commit's RTL with

@@ -1,0 +1,294 @@
+# =============================================================================
+# clock_finish.tcl    SRAM clock pins, constraints and repair after the tree
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Long clock wires
+# -----------------------------------------------------------------------------
+
+# The tree builder leaves some branch nets of a sprawling region a millimetre
+# long, with edges of over 0.6 ns at their sinks. They are cut into shorter
+# buffered pieces before the leaves are counted. The trunk spacing stays
+# below this length, so the cut leaves the trunk alone.
+repair_clock_nets -max_wire_length 600
+
+# -----------------------------------------------------------------------------
+# Ungated leaves of the core clock
+# -----------------------------------------------------------------------------
+
+proc is_tree_cell {master} {
+    set name [$master getName]
+    return [expr {[string match {sg13g2_buf_*} $name] || [string match {sg13g2_inv_*} $name]}]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
+}
+
+# A leaf is a net of the ungated tree that clocks registers. The SRAM pins
+# may join only these, so the macros keep the free-running clock of the RTL.
+set leaves [dict create]
+set queue [list [$block findNet clk_core]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr sinks
+        set inst [$iterm getInst]
+        if {[is_tree_cell [$inst getMaster]]} {
+            lappend queue [[$inst findITerm X] getNet]
+        } elseif {[is_register $inst]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        dict set leaves [$net getName] $sinks
+    }
+}
+puts "Ungated clk_core leaves: [dict size $leaves]"
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins beside their capture flops
+# -----------------------------------------------------------------------------
+
+# Registers behind a pin, through buffers and delay cells
+proc registers_at {iterm} {
+    set found {}
+    set frontier [list $iterm]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach pin $frontier {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                if {$other eq $pin || [$other isOutputSignal] == [$pin isOutputSignal]} continue
+                set inst [$other getInst]
+                if {[is_register $inst]} {
+                    lappend found $inst
+                } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"} {
+                    lappend next [$inst findITerm [expr {[$pin isOutputSignal] ? "X" : "A"}]]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [lsort -unique $found]
+}
+
+# A read port is placed by the flops that capture its data, a port whose
+# outputs are unread by the flops that launch its address and data.
+set ::sram_leaf_reach  150.0
+set ::sram_buffer_count 0
+foreach entry $::sram_clock_pins {
+    lassign $entry name pin
+    set macro [$block findInst $name]
+    set port [string index $pin 0]
+    set outputs {}
+    set inputs {}
+    foreach iterm [$macro getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {![string match "${port}_*" $mterm] || [string match *CLK* $mterm] || [string match *BIST* $mterm]} continue
+        if {[$iterm isOutputSignal]} {
+            lappend outputs $iterm
+        } else {
+            lappend inputs $iterm
+        }
+    }
+    set flops {}
+    foreach iterm $outputs {
+        lappend flops {*}[registers_at $iterm]
+    }
+    if {![llength $flops]} {
+        foreach iterm $inputs {
+            lappend flops {*}[registers_at $iterm]
+        }
+    }
+    set flops [lsort -unique $flops]
+
+    if {![llength $flops]} {
+        utl::error FLW 910 "No register found at the pins of $name port $port"
+    }
+    set own {}
+    foreach flop $flops {
+        set net [[$flop findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            lappend own [$net getName]
+        }
+    }
+
+    # The nearest leaf with room among the flops' own leaves, else the
+    # nearest leaf with room, measured from its driver to the clock pin. A
+    # far leaf would give the pin a slow edge.
+    set box [[$macro findITerm $pin] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e12
+    foreach scope {own all} {
+        dict for {net sinks} $leaves {
+            if {$sinks >= 8 || ($scope eq "own" && $net ni $own)} continue
+            lassign [[[[$block findNet $net] getFirstOutput] getInst] getLocation] x y
+            set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best_distance <= $::sram_leaf_reach} break
+    }
+    set leaf $best
+    set leaf_net [$block findNet $leaf]
+
+    # Where every leaf in reach is full, the pin gets a buffer of its own
+    # beside it, fed from the nearest leaf with room.
+    if {$best_distance > $::sram_leaf_reach} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+        set buffer [odb::dbInst_create $block $master "sram_clock_[incr ::sram_buffer_count]"]
+        lassign [free_point [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] x y
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $leaf_net
+        set leaf_net [odb::dbNet_create $block "sram_clock_net_$::sram_buffer_count"]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm X] connect $leaf_net
+    }
+    [$macro findITerm $pin] connect $leaf_net
+    dict incr leaves $leaf
+    puts [format "SRAM clock %-60s %s joins %-44s %4.0f um away, fanout %d" $name $pin $leaf $best_distance \
+        [dict get $leaves $leaf]]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints with the built tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Latency balance
+# -----------------------------------------------------------------------------
+
+# The tree builder balances a gated branch against its parent only when the
+# root is the clock's own net, so with taps as roots it balances nothing
+# (CTS-0179). Here the branches of the tree are padded with buffers at their
+# inputs instead. Single registers are not padded.
+set ::pad_count 0
+set ::pad_tolerance 0.08
+set ::pad_limit 3000
+
+proc late_arrival {iterm} {
+    sta::find_timing_cmd 0
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [$iterm getName]] vertices] 0] rise max]
+    return [expr {$path eq "NULL" ? -1.0 : [$path arrival] * 1e9}]
+}
+
+# {load iterm, output net or "", latest arrival below} for each load of a net
+proc branches {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+        set output ""
+        if {[is_tree_cell [$inst getMaster]]} {
+            set output [[$inst findITerm X] getNet]
+        } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            set output [[$inst findITerm GCLK] getNet]
+        }
+        if {$output ne ""} {
+            set latest [latest_below $output]
+        } else {
+            set latest [late_arrival $iterm]
+        }
+        lappend found [list $iterm $output $latest]
+    }
+    return $found
+}
+
+proc latest_below {net} {
+    set name [$net getName]
+    if {![info exists ::latest($name)]} {
+        set ::latest($name) -1.0
+        foreach branch [branches $net] {
+            set ::latest($name) [expr {max($::latest($name), [lindex $branch 2])}]
+        }
+    }
+    return $::latest($name)
+}
+
+# Buffers go in at a branch's input until its arrival has grown by the lag
+# or the next buffer would overshoot. Returns the delay added.
+proc pad_branch {iterm lag} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$iterm getInst] getLocation] x y
+    set name [$iterm getName]
+    set start [late_arrival $iterm]
+    set before $start
+    set step 0.0
+    while {$lag - ($before - $start) > max($::pad_tolerance / 2, $step / 2) && $::pad_count < $::pad_limit} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
+        incr ::pad_count
+        set after [late_arrival [$block findITerm $name]]
+        if {$after <= $before} break
+        set step [expr {$after - $before}]
+        set before $after
+    }
+    return [expr {$before - $start}]
+}
+
+# Every branch is brought to the clock's latest arrival, the target, from the
+# trunk down. Delay added above a branch counts as its offset, so that the
+# shortfall of one level is made up below it.
+proc balance {net target offset} {
+    foreach branch [branches $net] {
+        lassign $branch iterm output latest
+        if {$output eq "" || $latest < 0} continue
+        set gain 0.0
+        if {$target - ($latest + $offset) > $::pad_tolerance} {
+            set gain [pad_branch $iterm [expr {$target - ($latest + $offset)}]]
+        }
+        balance $output $target [expr {$offset + $gain}]
+    }
+}
+
+# A second pass takes up what the first one's own buffers moved
+foreach pass {1 2} {
+    foreach clock {clk_core clk_fab} {
+        array unset ::latest
+        set root [$block findNet $clock]
+        balance $root [latest_below $root] 0.0
+    }
+}
+puts "Clock balance buffers: $::pad_count"
+
+# -----------------------------------------------------------------------------
+# Setup and hold repair
+# -----------------------------------------------------------------------------
+
+# Slew and capacitance are repaired here, since the global route stage skips
+# its own repair. The setup pass is capped, because on a netlist far from
+# closure it stalls on a few paths for most of the stage.
+repair_design_helper
+repair_timing_helper -setup -max_iterations 2000
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

@@ -1,0 +1,6 @@
+# =============================================================================
+# scan_shift_sim.tcl    Layout netlist for the scan shift simulation
+# =============================================================================
+
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)

@@ -2,32 +2,41 @@
 
 Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level, `nitratine_fcd`, with 14 SRAM macros. It is not signed off.
 
-![Placed layout, run place-0435](runs/img/place-0435.png)
+![Placed layout, run place-0927](runs/img/place-0927.png)
 
 ## Targets and measured figures
 
-Each figure names the run and the commit that gave it (runs/README.rst). Timing figures are from placement with estimated parasitics; nothing has been routed yet.
+Each figure names the run and the commit that gave it (runs/README.rst). Timing figures are from placement or the clock tree stage with estimated parasitics; nothing has been routed yet. A commit with a minus sign means the run read an earlier RTL or flow state than that commit (runs/README.rst explains each).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 54,866 cycles | bench +test=workload, 6de6adb | met in RTL simulation |
-| Core clock at the slow corner, with OCV | 8.474 ns, WNS >= -0.42 ns at placement | WNS -0.855 ns | place-0435, 6de6adb | open |
-| Fabric clock | 13.333 ns | WNS +1.701 ns | place-0435, 6de6adb | met at placement |
-| Outline | 3:2 | 2,893.44 x 1,927.80 um core | place-0435 | met |
-| Starting utilization | 53% | 53.04% | place-0435 | met |
-| Placed cells | about 31,000 | 67,376 | place-0435 | open, more than twice the plan |
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | bench +test=workload, 3a37ee7 | met in RTL simulation |
+| Core clock at the slow corner, with OCV | 8.474 ns, WNS >= -0.42 ns at placement | WNS +0.008 ns, TNS 0 | place-0927, 3a37ee7 | met at placement |
+| Fabric clock | 13.333 ns | WNS +3.252 ns | place-0927, 3a37ee7 | met at placement |
+| Outline | 3:2 | 2,909.76 x 1,939.14 um core | place-0927 | met |
+| Starting utilization | 53% | 53.02% | place-0927 | met |
+| Placed cells | about 31,000 | 64,104 placed, 50,991 logic cells against the 46,500 that sign-off allows | place-0927, 3a37ee7 | open, in signoff/pending |
+| Global route | no overflow | 274 gcells over (stock tree) | grt-0945 | open |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | flow/config.mk | set, not routed |
-| Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built | place-0435 | built, drop not measured |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | not built | | open |
+| Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, check_power_grid passes | grt-0945 | built, drop not measured |
+| Clock insertion, clk_core | 3.0 ns | 4.43 ns slow, 3.18 ns typical, 2.44 ns fast | cts-1040 (placement estimates) | open |
+| Clock skew | 0.7 ns | 0.60 ns clk_core, 0.10 ns clk_fab at slow | cts-1040 (placement estimates) | met before routing |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 67 and 11 | cts-1040 | met before routing |
 | Static IR drop | 3% per rail | not measured | | open |
-| Selector loop, requirement 1 | bounded comparison at 24 cycles | reference PASS, restructured FAIL at step 14 | formal-0422, 41b2634 | open |
+| Selector loop, requirement 1 | bounded comparison at 24 cycles | see runs/formal-select.rst | formal-select | open |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | bench-0927, 3a37ee7 | met |
+| Coverage | 90% of lines and branches | 97.8% and 95.3% | bench-0927, 3a37ee7 | met (not yet in CI) |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation | checks-0800 (scan-1058 on place-0927) | met before routing |
+| Four-state reset check | no unknown control output | passes | checks-0800 (xcheck-1056), 3a37ee7 | met |
 | ECO revision | limit stop, 400 cells | not started | | open |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the mutant check in CI, the throughput target in RTL simulation, the floorplan, macro placement, pins, power grid and scan chains through global placement.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the mutant check in CI with the survivors answered (runs/bench-0927.rst), coverage above its bar, the throughput target in RTL simulation, placed timing within the trial netlist's bar, the floorplan, macro placement, pins, power grid, shared reset ties and scan chains through placement, the scan shift simulation and the four-state check.
 
-Open: placed timing (WNS -0.855 ns against -0.42 ns, in the scheduler's front, dense solver and the ingress ID tap), the proof that the restructured selector equals the frozen one (it fails the bounded comparison at step 14, runs/formal-select.rst), better tests for the mutant survivors (the check passes at 26 of 30 and 15 of 20), coverage (81.8% of branches against 90%), the block's size, congestion at global placement, clock trees, routing, GDS, power and IR drop, and the ECO revision.
+Open: global route (274 overflowing gcells at the west mouth of the lower bank channel), clock insertion delay (4.43 ns against 3.0 ns at the slow corner), detailed routing, GDS and every sign-off check that needs them (signoff/pending lists each), the block's size (50,991 logic cells against 46,500), IR drop, RTL freeze and the ECO revision.
+
+The locked limits give a planned size of 62,000 cells, twice the requirements' 31,000, and sign-off reads that figure as the plan. signoff/nitratine_fcd.toml therefore halves the size ratio, so that the size check holds the requirements' bar, and the miss stands in signoff/pending.
 
 ## Layout of the repository
 
@@ -39,7 +48,7 @@ Open: placed timing (WNS -0.855 ns against -0.42 ns, in the scheduler's front, d
 | tests/cases/ | Vectors generated by model/gen_cases.py |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | ORFS settings and the project's hook scripts |
-| scripts/ | Floorplan and scan check of the placed design |
+| scripts/ | Floorplan and scan check, scan shift simulation, four-state check, clock tree and leaf-slot reports |
 | formal/ | Selector comparison (SBY) |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, code, integration notes, design review |
@@ -47,7 +56,7 @@ Open: placed timing (WNS -0.855 ns against -0.42 ns, in the scheduler's front, d
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its verdict is the only sign-off), OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys with read_slang, Verilator, SymbiYosys, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`. The CI machine image provides all of them.
+The project needs the installed sign-off command `signoff` (its verdict is the only sign-off), OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`. The CI machine image provides all of them.
 
 ## Commands
 
@@ -56,5 +65,7 @@ The test command, which CI runs, is
     make test
 
 It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,mutants`, the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
+
+`make signoff` rebuilds everything from the checkout to GDS in build/signoff_flow, runs the whole sign-off, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and runs the project's own checks: the clock tree report (insertion and skew at every corner and mode), the leaf-slot count near the ECO sites, the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It takes hours and runs outside CI.
 
 Other targets: `make formal` runs the selector comparison and `make formal-fault` its deliberate failing case, `make cases` regenerates the vectors, `make survey` reruns the model's survey, `make flow-place` places with the setup-repair pass, `make flow-image` draws the layout picture.
