@@ -721,7 +721,13 @@ Bench run                           Content
 
 The selector is compared with a frozen reference copy by a bounded proof of
 24 cycles from reset (SymbiYosys configuration ``select_equiv``, task
-``equiv``), as the run record "Selector against its frozen reference" gives.
+``equiv``, smtbmc with yices, and ``equiv_z3`` with z3), which passes, and by
+an unbounded proof (k-induction and abc pdr), which passes too. The bench,
+built once with the frozen selector and once with the selector under work,
+gives identical selector and operation traces in all twelve runs
+(``make select-trace``). Both comparisons fail on a copy with a deliberate
+test bug, as the run record "Selector against its frozen reference,
+completed" gives.
 
 13.2 Open items
 ---------------

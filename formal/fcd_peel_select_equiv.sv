@@ -218,4 +218,99 @@ module fcd_peel_select_equiv (
         exhausted_equal:    assert (exhausted[NEW]    == exhausted[REF]);
     end
 
+    // -------------------------------------------------------------------------
+    // Register correspondence
+    // -------------------------------------------------------------------------
+
+    // These assertions tie the registers of the two copies together. They are
+    // checked like the outputs, so they add no assumption, but the solver
+    // takes every one that holds in a step as a fact for the later steps.
+    // Without them it has to find again in every step that the two copies
+    // hold the same counters, and the run time grows by two to two and a half
+    // times a step from step 12 on.
+    //
+    // The restructured selector runs its LDPC scan one stage deeper, so its
+    // group and running minimum registers equal the reference's one cycle
+    // earlier. Its bucket summary leaves out the received-row issue of the
+    // cycle before and is exact in every other cycle.
+    //
+    // read_slang resolves the hierarchical names below. The fault task shows
+    // them failing, so they are read and not dropped as a bind would be.
+    logic       select_ldpc_first;
+    logic       reference_issue_late;
+    logic       reference_valid_late;
+    logic [5:0] reference_group_key_late;
+    logic [4:0] reference_group_row_late;
+    logic [5:0] reference_key_late;
+    logic [4:0] reference_row_late;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reference_issue_late     <= 1'b0;
+            reference_valid_late     <= 1'b0;
+            reference_group_key_late <= 6'h3F;
+            reference_group_row_late <= 5'd0;
+            reference_key_late       <= 6'h3F;
+            reference_row_late       <= 5'd0;
+        end else begin
+            reference_issue_late     <= u_reference.received_issue;
+            reference_valid_late     <= u_reference.group_valid;
+            reference_group_key_late <= u_reference.group_key;
+            reference_group_row_late <= u_reference.group_row;
+            reference_key_late       <= u_reference.ldpc_key;
+            reference_row_late       <= u_reference.ldpc_row;
+        end
+    end
+
+    // Sequencer and scan
+    always_comb begin
+        state_match:       assert (u_select.state       == u_reference.state);
+        scan_group_match:  assert (u_select.scan_group  == u_reference.scan_group);
+        scan_degree_match: assert (u_select.scan_degree == u_reference.scan_degree);
+        scan_next_match:   assert (u_select.scan_next   == u_reference.scan_next);
+        probe_live_match:  assert (u_select.probe_live  == u_reference.probe_live);
+        probe_row_match:   assert (u_select.probe_row   == u_reference.probe_row);
+        found_row_match:   assert (u_select.found_row   == u_reference.found_row);
+    end
+
+    // Bucket counters and summary
+    always_comb begin
+        count_match:  assert (u_select.count  == u_reference.count);
+        lowest_match: assert (u_select.lowest == u_reference.lowest);
+        if (!reference_issue_late) begin
+            occupied_match: assert (u_select.occupied == u_reference.occupied);
+            bucket_match:   assert (u_select.bucket   == u_reference.bucket);
+        end
+    end
+
+    // LDPC scan, one cycle behind
+    assign select_ldpc_first = (u_select.ldpc_key != 6'h3F)
+                             & (~|u_select.occupied
+                                | (u_select.ldpc_key[4:0] <= 5'(u_select.bucket)));
+
+    always_comb begin
+        lane_valid_match:  assert (u_select.lane_valid  == u_reference.group_valid);
+        group_valid_match: assert (u_select.group_valid == reference_valid_late);
+        group_key_match:   assert (u_select.group_key   == reference_group_key_late);
+        group_row_match:   assert (u_select.group_row   == reference_group_row_late);
+        ldpc_key_match:    assert (u_select.ldpc_key    == reference_key_late);
+        ldpc_row_match:    assert (u_select.ldpc_row    == reference_row_late);
+        ldpc_first_match:  assert (u_select.ldpc_first  == select_ldpc_first);
+    end
+
+    // -------------------------------------------------------------------------
+    // Reachable picks
+    // -------------------------------------------------------------------------
+
+    // Within the 24 cycles every kind of pick is reached, a received row only
+    // after a scan through the row-degree store.
+    always_comb begin
+        if (reset_n) begin
+            ripple_pick_reached:   cover (u_reference.ripple_issue);
+            ldpc_pick_reached:     cover (u_reference.ldpc_issue);
+            received_pick_reached: cover (u_reference.received_issue);
+            exhausted_reached:     cover (exhausted[REF]);
+        end
+    end
+
 endmodule

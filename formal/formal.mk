@@ -2,32 +2,66 @@
 # formal.mk    Selector comparison against the frozen reference
 # =============================================================================
 
-FORMAL_WORK  = build/formal
-FORMAL_SBY   = formal/select_equiv.sby
-FORMAL_FAULT = $(FORMAL_WORK)/fault/fcd_peel_select.sv
+FORMAL_WORK  ?= build/formal
+FORMAL_SBY    = formal/select_equiv.sby
+FORMAL_COPIES = rtl/fcd_peel_select.sv formal/fcd_peel_select_ref.sv
+FORMAL_FAULT  = $(FORMAL_WORK)/fault/fcd_peel_select.sv
+FORMAL_FROZEN = $(FORMAL_WORK)/reference/fcd_peel_select.sv
+TRACE_FILES   = --extra formal/select_trace_cells.sv --extra formal/select_trace_probe.sv
 
-.PHONY: formal formal-fault
+export FORMAL_WORK
+
+.PHONY: formal formal-fault select-trace select-trace-fault formal-reference formal-fault-copy
+
+# -----------------------------------------------------------------------------
+# Copies of the selector
+# -----------------------------------------------------------------------------
+
+# Neither copy may assign an unknown value, because the two-state proof
+# would read it as a constant that simulation does not have.
+formal-reference:
+	! sed 's://.*$$::' $(FORMAL_COPIES) | grep -nE "'[sS]?[bBoOdDhH]?[0-9a-fA-F_]*[xXzZ?]"
+	rm -rf $(FORMAL_WORK)/reference
+	mkdir -p $(FORMAL_WORK)/reference
+	sed 's/^module fcd_peel_select_ref (/module fcd_peel_select (/' formal/fcd_peel_select_ref.sv > $(FORMAL_FROZEN)
+
+formal-fault-copy:
+	rm -rf $(FORMAL_WORK)/fault
+	mkdir -p $(FORMAL_WORK)/fault
+	cp rtl/fcd_peel_select.sv $(FORMAL_FAULT)
+	patch $(FORMAL_FAULT) formal/select_fault.patch
 
 # -----------------------------------------------------------------------------
 # Comparison, bounded at 24 cycles from reset
 # -----------------------------------------------------------------------------
 
 # Anything other than PASS (FAIL, UNKNOWN, TIMEOUT, ERROR) fails the target.
-formal:
-	mkdir -p $(FORMAL_WORK)
-	TMPDIR=/tmp sby -f $(FORMAL_SBY) -d $(FORMAL_WORK)/select_equiv equiv
-	test "$$(cut -d' ' -f1 $(FORMAL_WORK)/select_equiv/status)" = PASS
+formal: formal-reference
+	TMPDIR=/tmp sby -f $(FORMAL_SBY) --prefix $(FORMAL_WORK)/select -j 2 equiv equiv_z3 proof proof_pdr reach
+	for task in equiv equiv_z3 proof proof_pdr reach; do \
+	    test "$$(cut -d' ' -f1 $(FORMAL_WORK)/select_$$task/status)" = PASS || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Deliberate test bug, must fail
 # -----------------------------------------------------------------------------
 
-# The bug goes into a copy of the frozen reference, so the patch applies
-# whatever state the selector under work is in.
-formal-fault:
-	rm -rf $(FORMAL_WORK)/fault
-	mkdir -p $(FORMAL_WORK)/fault
-	sed 's/^module fcd_peel_select_ref (/module fcd_peel_select (/' formal/fcd_peel_select_ref.sv > $(FORMAL_FAULT)
-	patch $(FORMAL_FAULT) formal/select_fault.patch
-	TMPDIR=/tmp sby -f $(FORMAL_SBY) -d $(FORMAL_WORK)/select_fault fault; test $$? -eq 2
-	test "$$(cut -d' ' -f1 $(FORMAL_WORK)/select_fault/status)" = FAIL
+# The bug goes into a copy of the selector under work. The bounded run and
+# both proofs must fail on an output of the selector.
+formal-fault: formal-fault-copy
+	TMPDIR=/tmp sby -f $(FORMAL_SBY) --prefix $(FORMAL_WORK)/select -j 2 fault fault_proof fault_pdr; test $$? -eq 2
+	for task in fault fault_proof fault_pdr; do \
+	    test "$$(cut -d' ' -f1 $(FORMAL_WORK)/select_$$task/status)" = FAIL || exit 1; \
+	    grep -q "failed assertion fcd_peel_select_equiv\.[a-z_]*_equal " $(FORMAL_WORK)/select_$$task/logfile.txt || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Bench traces, frozen selector against the selector under work
+# -----------------------------------------------------------------------------
+
+select-trace: formal-reference
+	python3 formal/select_trace.py --work $(FORMAL_WORK)/trace $(TRACE_FILES) $(FORMAL_FROZEN) rtl/fcd_peel_select.sv
+
+# The traces of the copy with the test bug must differ.
+select-trace-fault: formal-reference formal-fault-copy
+	python3 formal/select_trace.py --work $(FORMAL_WORK)/trace_fault $(TRACE_FILES) $(FORMAL_FROZEN) $(FORMAL_FAULT); test $$? -eq 1

@@ -31,6 +31,7 @@ checks-0800                3a37ee7-   3_4 and 4_1     n/a        n/a       n/a  
 cts-1040                   3a37ee7-   4_1 tree        0.000      0.000     +0.050  n/a       n/a    n/a         cts-1040 (insertion 4.43 ns at slow)
 signoff-1038               3a37ee7-   signoff, 4_1    n/a        n/a       n/a     n/a       n/a    n/a         cts-1040: FAIL, 13 passed, no routing
 signoff-1110               3a37ee7-   5_1 stopped     n/a        n/a       n/a     n/a       n/a    n/a         cts-1040: make signoff, global route stopped
+formal-1120                3a37ee7+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         PASS bounded 24, proved; traces equal (formal-1120)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 A minus sign after a commit means that the run read the commit's RTL with

@@ -23,7 +23,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 | Clock skew | 0.7 ns | 0.60 ns clk_core, 0.10 ns clk_fab at slow | cts-1040 (placement estimates) | met before routing |
 | Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 67 and 11 | cts-1040 | met before routing |
 | Static IR drop | 3% per rail | not measured | | open |
-| Selector loop, requirement 1 | bounded comparison at 24 cycles | see runs/formal-select.rst | formal-select | open |
+| Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | bench-0927, 3a37ee7 | met |
 | Coverage | 90% of lines and branches | 97.8% and 95.3% | bench-0927, 3a37ee7 | met (not yet in CI) |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation | checks-0800 (scan-1058 on place-0927) | met before routing |
@@ -32,7 +32,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the mutant check in CI with the survivors answered (runs/bench-0927.rst), coverage above its bar, the throughput target in RTL simulation, placed timing within the trial netlist's bar, the floorplan, macro placement, pins, power grid, shared reset ties and scan chains through placement, the scan shift simulation and the four-state check.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant check in CI with the survivors answered (runs/bench-0927.rst), coverage above its bar, the throughput target in RTL simulation, placed timing within the trial netlist's bar, the floorplan, macro placement, pins, power grid, shared reset ties and scan chains through placement, the scan shift simulation and the four-state check.
 
 Open: global route (274 overflowing gcells at the west mouth of the lower bank channel), clock insertion delay (4.43 ns against 3.0 ns at the slow corner), detailed routing, GDS and every sign-off check that needs them (signoff/pending lists each), the block's size (50,991 logic cells against 46,500), IR drop, RTL freeze and the ECO revision.
 
