@@ -510,13 +510,13 @@ room (section 14).
 
 Every SRAM has its signal pins on its bottom edge, on Metal2, so a macro in R0
 has its pins down and one in MX its pins up. Macros keep a halo of 20 um,
-channels between facing pins are 110 um wide, and every macro sits 30 um
-inside the core. The stores are placed as given in the next table.
+channels between facing pins are at least 110 um wide (150 um in the bank
+block), and every macro sits 30 um inside the core. The stores are placed as given in the next table.
 
 =================  ===========  ====================================================================
 Store              Orientation  Place
 =================  ===========  ====================================================================
-Symbol banks       R0 and MX    Two columns 40 um apart at the east side, each of two facing pairs 40 um apart
+Symbol banks       R0 and MX    Two columns 120 um apart at the east side, each of two facing pairs 40 um apart
 Schedule stores    MX           Side by side, 40 um apart, along the south edge at the east end
 Adjacency stores   R0 over MX   Facing pair at the north of the west half
 Dense submatrix    R0           40 um below the adjacency stores
@@ -524,12 +524,19 @@ Row-degree store   MX           Below the dense store and facing it, its top edg
 =================  ===========  ====================================================================
 
 In every bank pair the upper bank is in R0 and the lower bank in MX, around a
-110 um channel that holds both banks' slices and one copy of the engine
-control. The bank block is therefore 2 x 685.49 + 40 = 1,411 um wide and
-4 x 219.77 + 2 x 110 + 40 = 1,139 um high. The schedule stores are
-2 x 784.48 + 40 = 1,609 um wide, and in run place-0150 the engine band between
-them and the bank block is about 521 um tall. The adjacency stores are
-2 x 191.34 + 110 = 493 um high.
+150 um channel that holds both banks' slices and one copy of the engine
+control. At 110 um, the plan's minimum, the slices filled the channel's 70 um
+of rows to about 0.8 after the clock tree and spilled out of its west end,
+where global route overflowed (run grt-0945). The SRAMs' supply pins and
+obstructions cover each macro, so no wire crosses a bank upright, and the gap
+between the two columns is widened to a 120 um street, kept free of cells
+beside the banks, for the wires between the engine band and the channels.
+The bank block is therefore 2 x 685.49 + 120 = 1,491 um wide and
+4 x 219.77 + 2 x 150 + 40 = 1,219 um high. The schedule stores are
+2 x 784.48 + 40 = 1,609 um wide. The adjacency stores are
+2 x 191.34 + 110 = 493 um high. The ingress pins sit between the two bank
+pairs' heights, as far as the middle third of the west edge allows, so that
+the ingress bus divides into both channels.
 
 Every SRAM capture flop sits within 100 um of its data pin and shares a clock
 leaf with its macro.

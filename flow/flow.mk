@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FLOW_VARIANT=base \
        NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-early flow-image flow-times flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-early flow-image flow-congestion flow-times flow-clean
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -51,6 +51,13 @@ flow-early: flow-place
 flow-image: flow-place
 	IMAGE_PNG=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
 	    -db $(FLOW_RESULTS)/3_4_place_resized.odb -exit flow/layout_image.tcl
+
+# Congestion of the last global route, failed or not
+GRT_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt-failed.odb))
+
+flow-congestion:
+	IMAGE_PNG=$(FLOW_WORK)/congestion.png IMAGE_CONGESTION=1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
+	    -db $(GRT_ODB) -exit flow/layout_image.tcl
 
 flow-times:
 	python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_WORK)/logs/ihp-sg13g2/nitratine_fcd/base

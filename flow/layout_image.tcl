@@ -1,5 +1,5 @@
 # =============================================================================
-# layout_image.tcl    Picture of a placed database
+# layout_image.tcl    Picture of a placed or global-routed database
 # =============================================================================
 
 # Run as: openroad -gui -db DATABASE -exit layout_image.tcl, with IMAGE_PNG set
@@ -15,6 +15,15 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# Routing congestion from the global route guides, with IMAGE_CONGESTION set
+if {[info exists ::env(IMAGE_CONGESTION)]} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing DisplayMin 60
+    gui::set_heatmap Routing ShowLegend 1
+}
 gui::fit
 
 save_image -area $area -width 1800 $::env(IMAGE_PNG)

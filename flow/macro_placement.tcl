@@ -11,11 +11,13 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 
-set inset   30.0
-set halo    20.0
-set channel 110.0
-set column_gap 40.0
-set back_gap   [expr {2 * $halo}]
+set inset        30.0
+set halo         20.0
+set channel      110.0
+set bank_channel 150.0
+set column_gap   120.0
+set store_gap    40.0
+set back_gap     [expr {2 * $halo}]
 
 # -----------------------------------------------------------------------------
 # Stores by master and hierarchy
@@ -91,6 +93,15 @@ if {$bank_count % 2 != 0 || [llength $schedule_stores] != 2 || [llength $adjacen
 
 # Banks pair up by slice, in name order. A pair faces its datapath channel:
 # the upper bank unmirrored with pins down, the lower one mirrored with pins up.
+# The channel is wider than the 110 um minimum because it holds both banks'
+# slices and the engine control. At 110 um they filled its 70 um of rows to
+# about 0.8 after the clock tree and spilled out of the west end, where
+# global route then overflowed.
+#
+# The SRAMs' Metal4 supply pins and obstructions cover the whole macro, so no
+# wire can cross a bank upright. The gap between the columns is widened into
+# a street for the wires between the engine band and the channels, which
+# otherwise all pass beside the bank block's west edge.
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set pair_count [expr {$bank_count / 2}]
 set pairs_per_column [expr {($pair_count + 1) / 2}]
@@ -107,7 +118,7 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     }
     lassign [place_store [lindex $banks [expr {2 * $pair}]] $x [expr {$top - $bank_height}] R0 floor floor] x upper_y
     lassign [place_store [lindex $banks [expr {2 * $pair + 1}]] $x \
-        [expr {$upper_y - $channel - $bank_height}] MX floor floor] x lower_y
+        [expr {$upper_y - $bank_channel - $bank_height}] MX floor floor] x lower_y
     set top [expr {$lower_y - $back_gap}]
     set bank_block_bottom [expr {min($bank_block_bottom, $lower_y)}]
 }
@@ -121,9 +132,9 @@ lassign [macro_size [lindex $schedule_stores 0]] store_width store_height
 set right [expr {$core_right - $inset}]
 foreach inst [lreverse $schedule_stores] {
     lassign [place_store $inst [expr {$right - $store_width}] [expr {$core_bottom + $inset}] MX floor ceil] x y
-    set right [expr {$x - $column_gap}]
+    set right [expr {$x - $store_gap}]
 }
-set engine_left [expr {$right + $column_gap}]
+set engine_left [expr {$right + $store_gap}]
 
 # -----------------------------------------------------------------------------
 # Scheduler, west half

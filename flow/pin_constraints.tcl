@@ -29,6 +29,7 @@ set banks [macro_boxes RM_IHPSG13_2P_512x32_c2_bm_bist]
 set lists [macro_boxes RM_IHPSG13_1P_512x64_c2_bm_bist]
 set bank_left   [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]]
 set bank_bottom [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 1}]]
+set bank_top    [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 3}]]
 
 # The register block sits in the north gap between the adjacency lists and the
 # bank block, and the egress logic in the east end of the engine band.
@@ -52,7 +53,12 @@ set fabric_pins  [port_names {ahb_* irq rst_fab_n clk_fab}]
 set clock_pins   [port_names {clk_core rst_core_n}]
 set scan_pins    [port_names {scan_*}]
 
-set middle [expr {$die_height / 2}]
+# The ingress bus is broadcast to the slices of both bank channels. Centred
+# on the die's middle, its pins faced the lower channel, and the whole bus
+# ran along it through its mouth. They move up toward the middle of the bank
+# block, between the two bank pairs, as far as the middle third of the west
+# edge allows.
+set middle [expr {min(($bank_bottom + $bank_top) / 2, 2 * $die_height / 3 - 150)}]
 set_io_pin_constraint -pin_names $ingress_pins -region [format "left:%.2f-%.2f" \
     [expr {$middle - 150}] [expr {$middle + 150}]]
 set_io_pin_constraint -pin_names $egress_pins -region [format "right:%.2f-%.2f" \

@@ -70,10 +70,13 @@ dict for {name box} $regions {
 # -----------------------------------------------------------------------------
 
 # Every signal of a bank channel enters it at its west end, past the ends of
-# the SRAM pin rows, and global route overflowed there. Cells within the reach
-# of that end are held to half the usual density, so their own wiring leaves
-# the tracks to the channel. These blockages are taken out with the others.
-set mouth_reach [expr {120 * [$block getDbUnitsPerMicron]}]
+# the SRAM pin rows, and global route overflowed there. Cells in front of that
+# end are held to 30% density over 200 um, so that their own wiring leaves the
+# tracks to the channel and fewer slice cells settle outside it. A limit
+# inside the channel pushed the flops of the westmost data bits out past the
+# mouth, and their wires to the SRAM pins crossed it. These blockages are
+# taken out with the others.
+set mouth_reach [expr {200 * [$block getDbUnitsPerMicron]}]
 set channel_min [expr {100 * [$block getDbUnitsPerMicron]}]
 set west_banks [lsort -integer -index 1 [lmap box $banks {expr {[lindex $box 0] == $bank_left ? $box : [continue]}}]]
 foreach lower [lrange $west_banks 0 end-1] upper [lrange $west_banks 1 end] {
@@ -81,10 +84,26 @@ foreach lower [lrange $west_banks 0 end-1] upper [lrange $west_banks 1 end] {
         continue
     }
     set box [list [expr {$bank_left - $mouth_reach}] [expr {[lindex $lower 3] - $margin}] \
-                  [expr {$bank_left + $mouth_reach}] [expr {[lindex $upper 1] + $margin}]]
+                  $bank_left [expr {[lindex $upper 1] + $margin}]]
     set blockage [odb::dbBlockage_create $block {*}$box]
-    $blockage setMaxDensity 50.0
-    puts [format "Density limit: bank channel mouth (%.1f, %.1f) to (%.1f, %.1f) at 50%%" \
+    $blockage setMaxDensity 30.0
+    puts [format "Density limit: bank channel mouth (%.1f, %.1f) to (%.1f, %.1f) at 30%%" \
         {*}[lmap value $box {expr {double($value) / [$block getDbUnitsPerMicron]}}]]
 }
 
+# -----------------------------------------------------------------------------
+# Street between the bank columns
+# -----------------------------------------------------------------------------
+
+# No wire crosses a bank upright, so the gap between the two columns carries
+# the wires between the engine band and the channels. Beside the banks it is
+# kept free of cells, so that its tracks are left to those wires. Cells may
+# still sit where the channels cross it.
+set west_right [tcl::mathfunc::max {*}[lmap box $west_banks {lindex $box 2}]]
+set east_left  [tcl::mathfunc::min {*}[lmap box $banks {expr {[lindex $box 0] > $bank_left ? [lindex $box 0] : [continue]}}]]
+foreach box $west_banks {
+    odb::dbBlockage_create $block $west_right [expr {[lindex $box 1] - $margin}] \
+        $east_left [expr {[lindex $box 3] + $margin}]
+}
+puts [format "Street between the bank columns: x %.1f to %.1f" \
+    [expr {double($west_right) / [$block getDbUnitsPerMicron]}] [expr {double($east_left) / [$block getDbUnitsPerMicron]}]]

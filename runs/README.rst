@@ -32,6 +32,8 @@ cts-1040                   3a37ee7-   4_1 tree        0.000      0.000     +0.05
 signoff-1038               3a37ee7-   signoff, 4_1    n/a        n/a       n/a     n/a       n/a    n/a         cts-1040: FAIL, 13 passed, no routing
 signoff-1110               3a37ee7-   5_1 stopped     n/a        n/a       n/a     n/a       n/a    n/a         cts-1040: make signoff, global route stopped
 formal-1120                3a37ee7+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         PASS bounded 24, proved; traces equal (formal-1120)
+grt-1115                   df8640c+   5_1 global      +0.005     0.000     -0.622  0         n/a    64,150      grt-1151 (t2, placed WNS; hold at GRT)
+grt-1151                   df8640c+   5_1 global      +0.005     0.000     -0.588  0         n/a    64,150      grt-1151 (t3, confirmation)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 A minus sign after a commit means that the run read the commit's RTL with

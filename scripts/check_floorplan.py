@@ -24,6 +24,7 @@ UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 HALO = 20.0
 CHANNEL = 110.0
+BANK_CHANNEL = 150.0
 INSET = 30.0
 GRID = 0.005
 
@@ -193,7 +194,7 @@ def check_macros(report, block):
         if bank.getOrient() == "R0":
             partner = [other for other in banks if other.getOrient() == "MX"
                        and abs(box_um(block, other.getBBox())[0] - box[0]) < 1.0
-                       and CHANNEL - 0.5 <= box[1] - box_um(block, other.getBBox())[3] <= CHANNEL + 10.0]
+                       and BANK_CHANNEL - 0.5 <= box[1] - box_um(block, other.getBBox())[3] <= BANK_CHANNEL + 10.0]
             if len(partner) != 1:
                 wrong.append(f"{bank.getName()} has no MX bank facing it across the channel")
     if sum(1 for bank in banks if bank.getOrient() == "R0") * 2 != len(banks):

@@ -2,7 +2,7 @@
 
 Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level, `nitratine_fcd`, with 14 SRAM macros. It is not signed off.
 
-![Placed layout, run place-0927](runs/img/place-0927.png)
+![Placed layout, run grt-1151](runs/img/grt-1151.png)
 
 ## Targets and measured figures
 
@@ -16,7 +16,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 | Outline | 3:2 | 2,909.76 x 1,939.14 um core | place-0927 | met |
 | Starting utilization | 53% | 53.02% | place-0927 | met |
 | Placed cells | about 31,000 | 64,104 placed, 50,991 logic cells against the 46,500 that sign-off allows | place-0927, 3a37ee7 | open, in signoff/pending |
-| Global route | no overflow | 274 gcells over (stock tree) | grt-0945 | open |
+| Global route | no overflow | 0 on Metal2 to Metal5; setup -0.609 ns and hold -0.622 ns at global route before repair | grt-1115, grt-1151 | overflow met, timing open |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | flow/config.mk | set, not routed |
 | Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, check_power_grid passes | grt-0945 | built, drop not measured |
 | Clock insertion, clk_core | 3.0 ns | 4.43 ns slow, 3.18 ns typical, 2.44 ns fast | cts-1040 (placement estimates) | open |
@@ -32,9 +32,9 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant check in CI with the survivors answered (runs/bench-0927.rst), coverage above its bar, the throughput target in RTL simulation, placed timing within the trial netlist's bar, the floorplan, macro placement, pins, power grid, shared reset ties and scan chains through placement, the scan shift simulation and the four-state check.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant check in CI with the survivors answered (runs/bench-0927.rst), coverage above its bar, the throughput target in RTL simulation, placed timing within the trial netlist's bar, global route without overflow (wider bank channels and a street between the bank columns), the floorplan, macro placement, pins, power grid, shared reset ties and scan chains through placement, the scan shift simulation and the four-state check.
 
-Open: global route (274 overflowing gcells at the west mouth of the lower bank channel), clock insertion delay (4.43 ns against 3.0 ns at the slow corner), detailed routing, GDS and every sign-off check that needs them (signoff/pending lists each), the block's size (50,991 logic cells against 46,500), IR drop, RTL freeze and the ECO revision.
+Open: timing at global route (setup -0.609 ns and hold -0.622 ns before incremental repair), the scheduler region's local density (0.712 in its densest 50 um window against 0.60, since the bank block moved west), clock insertion delay (4.43 ns against 3.0 ns at the slow corner), detailed routing, GDS and every sign-off check that needs them (signoff/pending lists each), the block's size (50,991 logic cells against 46,500), IR drop, RTL freeze and the ECO revision.
 
 The locked limits give a planned size of 62,000 cells, twice the requirements' 31,000, and sign-off reads that figure as the plan. signoff/nitratine_fcd.toml therefore halves the size ratio, so that the size check holds the requirements' bar, and the miss stands in signoff/pending.
 
