@@ -77,10 +77,15 @@ flushing.
 The supply pins VDD and VSS are on TopMetal1, where the block's straps and
 ring end. The block draws nothing on TopMetal2, which is left to the chip.
 The chip's TopMetal2 supply straps are expected to cross the block east to
-west every 100 um and to connect to every block TopMetal1 strap that they
-cross. The block's static IR drop limit of 3% on each rail is judged with the
-supply fed at those crossings, so the chip's own drop down to the crossings
-comes on top and must be kept within the chip's share of its budget. Because
+west, one of each supply every 100 um, and to connect to every block
+TopMetal1 strap of their own supply that they cross. The block's static IR
+drop limit of 3% on each rail is judged with the supply fed at those
+crossings, with VDD straps 25 um above the block's lower edge plus multiples
+of 100 um and VSS straps 50 um above each VDD strap. The feed points are
+generated from the floorplan's grid by ``scripts/power_sources.tcl`` into
+``signoff/power_sources.toml``, and ``make signoff`` fails if the committed
+points no longer match the rebuilt grid. The chip's own drop down to the
+crossings comes on top and must be kept within the chip's share of its budget. Because
 the block has no TopMetal2, the kit's spacing rule for wide TopMetal2 lines
 (TM2.bR) over the block is the chip's to keep. Power and IR figures are
 planned, and none has been measured yet.

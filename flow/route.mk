@@ -9,9 +9,9 @@
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/sram_antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Setup and hold are repaired after the tree only. The stage's own repair on
-# global-route parasitics is slow at this size while setup is far from met.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Setup and hold are repaired again on global-route parasitics, which lengthen
+# the gated clock branches enough to break scan shift hold by up to 0.6 ns.
+export SKIP_INCREMENTAL_REPAIR      = 0
 
 # -----------------------------------------------------------------------------
 # Detailed routing

@@ -9,13 +9,16 @@ SIGNOFF_OUT     ?= build/signoff/nitratine_fcd
 SIGNOFF_RESULTS  = $(SIGNOFF_WORK)/results/ihp-sg13g2/nitratine_fcd/base
 SIGNOFF_VIEWS    = $(SIGNOFF_WORK)/views
 
+# The thread count is fixed, since results repeat only at one count
+SIGNOFF_THREADS  = 8
+
 SIGNOFF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(abspath $(SIGNOFF_WORK)) \
                FLOW_VARIANT=base \
-               NUM_CORES=$(FLOW_THREADS)
+               NUM_CORES=$(SIGNOFF_THREADS)
 
-.PHONY: signoff signoff-flow signoff-run signoff-views clock-tree-report leaf-slots signoff-floorplan
+.PHONY: signoff signoff-flow signoff-run signoff-views clock-tree-report leaf-slots signoff-floorplan power-sources
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -26,6 +29,7 @@ SIGNOFF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-flow      || status=1; \
+	$(MAKE) --no-print-directory power-sources     || status=1; \
 	$(MAKE) --no-print-directory signoff-run       || status=1; \
 	$(MAKE) --no-print-directory signoff-views     || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
@@ -36,8 +40,17 @@ signoff:
 	echo "make signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# SIGNOFF_RECORD=--record writes runs/signoff.csv from this run
+SIGNOFF_RECORD ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(SIGNOFF_WORK) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(SIGNOFF_WORK) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
+
+# The committed feed points must match the grid of the rebuilt floorplan
+power-sources:
+	POWER_ODB=$(SIGNOFF_RESULTS)/2_floorplan.odb POWER_TOML=$(SIGNOFF_WORK)/power_sources.toml \
+	    openroad -exit -no_init -no_splash scripts/power_sources.tcl
+	diff -u signoff/power_sources.toml $(SIGNOFF_WORK)/power_sources.toml
 
 # -----------------------------------------------------------------------------
 # Flow from a clean checkout to GDS

@@ -2,7 +2,7 @@
 # nitratine_fcd.toml    Sign-off configuration of the base revision
 # ==============================================================================
 
-include  = "signoff/nitratine_fcd.limits.toml"
+include  = ["signoff/nitratine_fcd.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
