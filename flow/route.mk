@@ -22,4 +22,10 @@ export SKIP_INCREMENTAL_REPAIR      = 0
 # spacing (M1.b) on this kit.
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/route_fill.tcl
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
+
+# route_eco.tcl takes the fillers out, repairs setup, hold and design rules on
+# extracted parasitics, reroutes the changed nets, repairs antennas and fills
+# again. The stage's own antenna loop would find no room for its diodes.
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_eco.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
