@@ -21,7 +21,7 @@ ci: export PLACE_SETUP_REPAIR = 0
 ci: function place early check-floorplan
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Model and vectors

@@ -245,6 +245,20 @@ def build_cases():
     cases.append(decode_case("decode_wide", "Decode K=8, N=160, 2 beats: columns of about 15 rows, "
                              "three list words each", 8, ids, 2, 62))
 
+    # IDs sent more than once, which the interface allows. A repeat peels to
+    # degree 0 or stays a dependent row.
+    rng = random.Random(81)
+    ids = block.received_ids(40, 46, 0.1, rng)
+    repeated = []
+    for n, symbol_id in enumerate(ids):
+        repeated.append(symbol_id)
+        if n % 5 == 1:
+            repeated.append(symbol_id)
+    repeated.extend(rng.sample(ids, 6))
+    cases.append(decode_case("decode_repeated", "Decode K=40, N=%d, 2 beats: 46 IDs, 9 of them sent again "
+                             "directly after themselves and 6 again at the end" % len(repeated),
+                             40, repeated, 2, 81))
+
     # FRAMING at the end of pass 0, while the scheduler still builds and
     # peels a block whose columns span several list words each
     ids = block.received_ids(40, 160, 0.05, random.Random(61))

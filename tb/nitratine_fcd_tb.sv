@@ -54,6 +54,16 @@ module nitratine_fcd_tb;
   localparam int AHB_WAIT_LIMIT = 2000;
   localparam int MAX_XFERS      = 16;
 
+  // Timing of the throughput block on the frozen RTL, as run bench-0927
+  // measured it. The workload run fails on any change of the core's timing,
+  // so a change that keeps every beat right but moves a stall is still seen.
+  localparam longint FROZEN_DECODE_CYCLES = 55006;
+  localparam longint FROZEN_PASS0_INGRESS = 1669;
+  localparam longint FROZEN_PASS0_SOLVE   = 9118;
+  localparam longint FROZEN_PASS_INGRESS  = 1343;
+  localparam longint FROZEN_PASS_SOLVE    = 3323;
+  localparam longint FROZEN_PASS_EGRESS   = 1442;
+
   // ===========================================================================
   // Run options
   // ===========================================================================
@@ -474,7 +484,7 @@ module nitratine_fcd_tb;
   bit fab_low_before  = 1'b0;
 
   always @(posedge clk_core) begin
-    if (checks_on && ((!rst_core_n && core_low_before) || (rst_core_n && core_release_edges < 2))) begin
+    if (checks_on && ((!rst_core_n && core_low_before) || (rst_core_n && core_release_edges < 2 && !scan_mode))) begin
       if (s_axis_tready)
         fail("s_axis_tready high while the core logic is in reset");
       if (m_axis_tvalid)
@@ -1398,6 +1408,10 @@ module nitratine_fcd_tb;
     random_traffic_settings();
     run_block("decode_inact46");
 
+    // IDs sent more than once
+    random_traffic_settings();
+    run_block("decode_repeated");
+
     // Pass counts up to 32, with short last passes
     random_traffic_settings();
     run_expanded("decode_inact", 128);
@@ -1983,12 +1997,49 @@ module nitratine_fcd_tb;
     run_block(small_case);
   endtask
 
+  // Scan mode bypasses the core reset synchronizer and forces every clock
+  // gate on. The flushing core then takes an offered beat within two edges
+  // of the release, which the synchronizer would forbid, and the idle
+  // result registers hold their values with their clock running.
+  task automatic check_scan_reset_bypass();
+    longint release_cycle;
+
+    stage = "core reset in scan mode";
+    block_step(STEP_LOAD, small_case);
+    ingress_allowed = 1'b1;
+    @(negedge clk_core);
+    scan_mode  = 1'b1;
+    rst_core_n = 1'b0;
+    start_ingress(0, 1);
+    wait_core(8);
+    if (ingress_count != 0) fail("beat accepted during a core reset in scan mode");
+    @(negedge clk_core);
+    rst_core_n    = 1'b1;
+    release_cycle = core_cycle;
+    wait_core(2);
+    @(negedge clk_core);
+    if (ingress_count != 1)
+      fail($sformatf("scan mode: no beat taken in the two edges after the core reset released (%0d edges)",
+                     core_cycle - release_cycle));
+    wait_core(40);
+    read_expect(REG_BLOCK_CYCLES, 32'h0, 32'hFFFF_FFFF, "BLOCK_CYCLES after a core reset in scan mode");
+    wait_core(40);
+    read_expect(REG_BLOCK_CYCLES, 32'h0, 32'hFFFF_FFFF, "BLOCK_CYCLES of the idle core in scan mode");
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    core_reset(reset_min_ns);
+    settle();
+    end_flush("after a core reset in scan mode");
+    run_block(small_case);
+  endtask
+
   task automatic test_core_reset();
     measure_solve();
     for (int phase = 0; phase < 7; phase++)
       core_reset_in_phase(phase, phase % 2 == 1);
     check_beat_at_release();
     check_commands_in_core_reset();
+    check_scan_reset_bypass();
   endtask
 
   // ===========================================================================
@@ -2354,15 +2405,28 @@ module nitratine_fcd_tb;
   // ===========================================================================
 
   task automatic test_workload();
+    longint ingress_cycles;
+    longint solve_cycles;
+    longint egress_cycles;
+
     block_gap_pct = 0;
     block_bp_pct  = 0;
     run_block("workload");
     $display("FIGURE decode_cycles %0d", egress_last_cycle - ingress_first_cycle);
-    for (int p = 0; p < passes; p++)
+    if (egress_last_cycle - ingress_first_cycle != FROZEN_DECODE_CYCLES)
+      fail($sformatf("workload took %0d cycles, the frozen RTL %0d", egress_last_cycle - ingress_first_cycle,
+                     FROZEN_DECODE_CYCLES));
+    for (int p = 0; p < passes; p++) begin
+      ingress_cycles = pass_in_done_cycle[p] - pass_in_first_cycle[p];
+      solve_cycles   = pass_out_valid_cycle[p] - pass_in_done_cycle[p];
+      egress_cycles  = pass_out_last_cycle[p] - pass_out_valid_cycle[p];
       note($sformatf("pass %0d: ingress %5d cycles, solve %5d cycles, egress %5d cycles", p,
-                     pass_in_done_cycle[p] - pass_in_first_cycle[p],
-                     pass_out_valid_cycle[p] - pass_in_done_cycle[p],
-                     pass_out_last_cycle[p] - pass_out_valid_cycle[p]));
+                     ingress_cycles, solve_cycles, egress_cycles));
+      if (ingress_cycles != (p == 0 ? FROZEN_PASS0_INGRESS : FROZEN_PASS_INGRESS) ||
+          solve_cycles != (p == 0 ? FROZEN_PASS0_SOLVE : FROZEN_PASS_SOLVE) || egress_cycles != FROZEN_PASS_EGRESS)
+        fail($sformatf("workload pass %0d: ingress %0d, solve %0d, egress %0d cycles differ from the frozen RTL", p,
+                       ingress_cycles, solve_cycles, egress_cycles));
+    end
     note($sformatf("workload: %0d inactivated columns, %0d schedule words, model estimate %0d cycles",
                    exp_inact, exp_sched_words, estimate));
   endtask
@@ -2474,7 +2538,7 @@ module nitratine_fcd_tb;
     power_up();
     main();
     $display("%0d blocks checked", blocks_passed);
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
