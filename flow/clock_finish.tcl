@@ -9,11 +9,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Long clock wires
 # -----------------------------------------------------------------------------
 
-# The tree builder leaves some branch nets of a sprawling region a millimetre
-# long, with edges of over 0.6 ns at their sinks. They are cut into shorter
-# buffered pieces before the leaves are counted. The trunk spacing stays
-# below this length, so the cut leaves the trunk alone.
-repair_clock_nets -max_wire_length 600
+# Long clock nets give slow edges at their sinks, so they are cut into
+# buffered pieces before the leaves are counted. The limit stays above the
+# trunk spacing, so the cut leaves the trunk alone.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LIMIT)
 
 # -----------------------------------------------------------------------------
 # Ungated leaves of the core clock
@@ -179,12 +178,13 @@ estimate_parasitics -placement
 # Latency balance
 # -----------------------------------------------------------------------------
 
-# The tree builder balances a gated branch against its parent only when the
-# root is the clock's own net, so with taps as roots it balances nothing
-# (CTS-0179). Here the branches of the tree are padded with buffers at their
-# inputs instead. Single registers are not padded.
+# The H-tree does not balance gated branches against free ones, and the tree
+# builder does so only when its root is the clock's own net (CTS-0179).
+# Here the branches of the tree are padded with buffers at their inputs
+# instead. Single registers are not padded.
 set ::pad_count 0
 set ::pad_tolerance 0.08
+set ::pad_step      0.12
 set ::pad_limit 3000
 
 proc late_arrival {iterm} {
@@ -227,22 +227,28 @@ proc latest_below {net} {
     return $::latest($name)
 }
 
-# Buffers go in at a branch's input until its arrival has grown by the lag
-# or the next buffer would overshoot. Returns the delay added.
+# Buffers go in at a branch's input while the lag left exceeds three
+# quarters of a buffer's delay, so that a branch overshoots its target by a
+# quarter at most. Nothing below can take an overshoot back, and every pass
+# would raise the target by it. The arrival is read at the branch's output,
+# which counts the slower edge that a pad gives the branch's own cell.
+# Returns the delay added.
 proc pad_branch {iterm lag} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    lassign [[$iterm getInst] getLocation] x y
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
     set name [$iterm getName]
-    set start [late_arrival $iterm]
+    set output [[expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}] getName]
+    set start [late_arrival [$block findITerm $output]]
     set before $start
-    set step 0.0
-    while {$lag - ($before - $start) > max($::pad_tolerance / 2, $step / 2) && $::pad_count < $::pad_limit} {
+    set step $::pad_step
+    while {$lag - ($before - $start) > 0.75 * $step && $::pad_count < $::pad_limit} {
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
         incr ::pad_count
-        set after [late_arrival [$block findITerm $name]]
+        set after [late_arrival [$block findITerm $output]]
         if {$after <= $before} break
         set step [expr {$after - $before}]
         set before $after
@@ -265,13 +271,13 @@ proc balance {net target offset} {
     }
 }
 
-# A second pass takes up what the first one's own buffers moved
-foreach pass {1 2} {
-    foreach clock {clk_core clk_fab} {
-        array unset ::latest
-        set root [$block findNet $clock]
-        balance $root [latest_below $root] 0.0
-    }
+# One pass from the trunk down. A second pass takes the new latest arrival
+# as its target, so it raises every branch again by what the first one
+# overshot.
+foreach clock {clk_core clk_fab} {
+    array unset ::latest
+    set root [$block findNet $clock]
+    balance $root [latest_below $root] 0.0
 }
 puts "Clock balance buffers: $::pad_count"
 

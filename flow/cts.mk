@@ -6,15 +6,24 @@
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# clock_tree.tcl builds the trunks and the H-tree and hands the taps and the
-# gated nets to the stage's tree builder through CTS_ARGS. Leaves of at most
-# 6 sinks leave room for the ECO's flops within the kit's fanout limit of 8.
-# At a buffer distance of 350 um the tree builder's roots drove 16 loads.
+# clock_tree.tcl builds the trunks, the H-tree, the taps and the core
+# clock's leaves, and hands the fabric clock's tap and gated nets to the
+# stage's tree builder through CTS_ARGS. Leaves of at most 6 sinks leave room
+# for the ECO's flops within the kit's fanout limit of 8. Over the register
+# block's small area, a buffer distance of 200 um left the tree builder's
+# roots with 16 loads, and 60 um keeps them within the limit.
 export PRE_CTS_TCL      = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/clock_finish.tcl
 export CTS_CLUSTER_SIZE = 6
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 60
 export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Trunk and H-tree buffers stand at most 1.2 times CLOCK_TRUNK_SPACING
+# apart, and taps cover one square of CLOCK_TAP_SIZE. Clock nets longer than
+# CLOCK_WIRE_LIMIT are cut after the tree, which leaves the trunk alone.
+export CLOCK_TRUNK_SPACING = 700
+export CLOCK_TAP_SIZE      = 400
+export CLOCK_WIRE_LIMIT    = 1000
 
 # -----------------------------------------------------------------------------
 # Repair after the tree
