@@ -18,8 +18,8 @@ write_db $::env(ECO_ODB)
 exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $flow_dir/route_extract.tcl >@ stdout 2>@ stderr
 
-# Nets that the repair changes fall back to placement estimates
-estimate_parasitics -placement
+# No estimate_parasitics ahead of the SPEF: repair_design then stops with
+# EST-0104 (inconsistent parasitics state).
 read_spef $::env(ECO_SPEF)
 
 puts "ECO: timing on extracted parasitics before repair"

@@ -76,7 +76,7 @@ signoff-views:
 	rm -rf $(SIGNOFF_VIEWS)
 	mkdir -p $(SIGNOFF_VIEWS)
 	for corner in slow typ fast; do \
-	    $(SIGNOFF_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
 	    cp $(SIGNOFF_RESULTS)/nitratine_fcd_$$corner.lib $(SIGNOFF_VIEWS)/ || exit 1; \
 	done
 	cp $(SIGNOFF_RESULTS)/nitratine_fcd.lef $(SIGNOFF_VIEWS)/
