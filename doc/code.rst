@@ -463,6 +463,7 @@ error_framing_early    tlast on beat 10 of 36
 error_framing_missing  No tlast on the last beat
 decode_inact46         46 inactivated columns, a back elimination run of one pivot alone
 decode_wide            K = 8, N = 160, columns of about 15 rows in three list words each
+decode_repeated        IDs sent twice, nine directly after themselves and six at the end
 error_adj_overflow     N = 469 repair IDs of degree 7, column lists full: ADJ_OVERFLOW
 error_framing_late     FRAMING at the end of pass 0 while the scheduler still peels
 encode_sweep           Encode at every K from 1 to 320, IDs K-1 and K, one beat each

@@ -605,31 +605,67 @@ Metal5, and the router uses Metal2 to Metal5.
 ---------------
 
 ``clk_core`` enters at the southwest corner, beside the chip's clock pad. An
-entry buffer and a trunk of ``sg13g2_buf_16`` at most 560 um apart run to the
-core centre, and an H-tree from there feeds eight taps: one for each of the
-scheduler, ingress, engine band and register regions, and one for each of the
-four bank channels (``flow/clock_tree.tcl``). The clock gates are first moved
-to the median of their registers. The tree builder then builds the leaves
-below the taps and below every clock gate, in clusters of at most 6 sinks
-everywhere, since the tree builder takes one cluster size for a call. That
-meets the 6-sink limit of the scheduler region and the register block and
-leaves free slots for the ECO's flops within the kit's fanout limit of 8.
+entry buffer and a trunk of ``sg13g2_buf_16`` no more than 840 um apart run
+to the core centre (``flow/clock_tree.tcl``). The last trunk stage drives
+one buffer for each quadrant of the taps and one for each quadrant of the
+clock gates, eight at most. From these the H-tree grows to the taps and to
+the gates' clock pins. In each quadrant a group of ends branches at the
+corner of its box nearest the centre and splits there in two by direction,
+so the path from the centre to every tap and gate is as short as their
+Manhattan distance. A net of the H-tree carries at most 8 loads and 1,120 um
+of wire, and a branch that would exceed either starts with a buffer of its
+own.
+
+Every region has taps of its own. The registers of a region are grouped on a
+grid of 400 um squares, a square with more than 150 registers is halved until
+no part has more, and a group of fewer than 8 joins the nearest group of its
+region within 300 um. Each tap is a buffer at the median of its group. Below
+it the registers are clustered by location into leaves of at most 6 on an
+``sg13g2_buf_8``, and where a tap has more than 8 leaves they hang on a
+middle level of ``sg13g2_buf_16``, so that no clock net drives more than the
+kit's fanout limit of 8. The 6-sink leaves meet the limit of the scheduler
+region and the register block and leave free slots for the ECO's flops.
+
+A clock gate whose registers fit in one 400 um square, at most 150 of them, is
+moved to their median. A gate whose registers spread wider is moved to the
+point of their inner box (the 10th to 90th percentile on each side) nearest
+the core centre, and its registers get taps of their own on an H-tree grown
+from the gate. Either way a ``sg13g2_buf_16`` beside the gate drives its tree,
+and the gate's clock pin hangs on the gates' H-tree without a tap, which
+offsets part of the gate's own delay.
+
 SRAM clock pins are held out of the tree and then join the nearest ungated
-register leaf with room, or get a buffer of their own beside the pin
-(``flow/clock_finish.tcl``). Every branch is padded until its latest
-register reaches the clock's latest arrival. ``clk_fab`` runs from the north
-pin to the register block's tap.
+register leaf of their capture flops with room, or the nearest leaf with room,
+or get a buffer of their own beside the pin (``flow/clock_finish.tcl``). Every
+branch is then padded with ``sg13g2_buf_2`` at its input, from the trunk
+down, until its latest register reaches the clock's latest arrival. A branch
+takes a further buffer only while its lag exceeds three quarters of a
+buffer's delay, since nothing below can take back an overshoot. ``clk_fab``
+runs from the north pin to the register block's tap, and the tree builder
+grows the leaves below that tap and below the crossing's two gates, with a
+buffer every 60 um so that its roots stay within the fanout limit.
 
 Insertion delay must be at most 3.0 ns and skew at most 0.7 ns at every
 corner and mode, as ``scripts/clock_tree_report.py`` measures from the
-registers' arrivals. In run cts-1040, on placement estimates of the wires, the
-skew of ``clk_core`` is 0.60 ns and its insertion delay 4.43 ns at the slow
-corner, 3.18 ns at the typical and 2.44 ns at the fast one. The regions'
-registers are spread over up to 1.7 mm, so the trees below the taps take 1.5
-to 2 ns, and the insertion target is not met yet. ``scripts/leaf_slots.tcl``
-finds 67 free leaf slots on ``clk_core`` within 50 um of the selector's state
-register and 11 on ``clk_fab`` within 50 um of the control register's limit
-field, against 12 and 4 required.
+registers' arrivals. The figures of run cts-1323, on placement estimates of
+the wires, are given in the next table. Both modes give the same figures.
+
+===============  ==================  =============  =================  ============
+Corner           clk_core insertion  clk_core skew  clk_fab insertion  clk_fab skew
+===============  ==================  =============  =================  ============
+slow_1p08V_125C  2.882 ns            0.259 ns       1.761 ns           0.029 ns
+typ_1p20V_25C    2.114 ns            0.221 ns       1.255 ns           0.032 ns
+fast_1p32V_m40C  1.680 ns            0.260 ns       0.954 ns           0.024 ns
+===============  ==================  =============  =================  ============
+
+The balance reads placement estimates, while the router puts each clock net
+on its own mix of Metal2 to Metal5. On the global-route parasitics of the
+same run the skew of ``clk_core`` grows to 0.595 ns at the slow corner, with
+2.790 ns of insertion. No register clock pin sees an edge over 81 ps at the
+typical corner, and no clock net drives more than 8 loads.
+``scripts/leaf_slots.tcl`` finds 39 free leaf slots on ``clk_core`` within
+50 um of the selector's state register and 12 on ``clk_fab`` within 50 um of
+the control register's limit field, against 12 and 4 required.
 
 11 Timing budget
 ================
@@ -700,15 +736,20 @@ and the decoded output, and writes the test vectors of the cases listed in the
 chapter "Code and schedule" (section 7). The self-checking testbench reads
 them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
-run. Its twelve runs are given in the next table. All of them pass on commit
-3a37ee7 in 33 s together, and its workload run gives 55,006 cycles.
+run. Its twelve runs are given in the next table. All of them pass on the RTL
+of commit c8a1247 (unchanged since 3a37ee7) in runs bench-1254, fn-1321 and
+fn-1334. Their simulation took 33.3 s together in run fn-1334, and 36.6 s and
+40.7 s in the other two on a machine shared with placement jobs, against a
+budget of 40 s.
 
 ==================================  =================================================================
 Bench run                           Content
 ==================================  =================================================================
-``+test=workload +seed=1``          Throughput block, eight passes, with the per-pass cycle lines
+``+test=workload +seed=1``          Throughput block, eight passes, with the per-pass cycle lines and
+                                    the frozen timing check
 ``+test=decode`` (seeds 2, 3)       Inactivated columns, repair IDs only, short last passes, 46 and
-                                    64 inactivated columns, up to 32 passes, stale bank data
+                                    64 inactivated columns, IDs sent twice, up to 32 passes, stale
+                                    bank data
 ``+test=encode`` (seeds 4, 12)      K = 1, K = 320 and K = 210 across the ID wrap, stale bank data,
                                     and a sweep of every K from 1 to 256 (odd K in one run, even K in
                                     the other)
@@ -720,11 +761,25 @@ Bench run                           Content
 ``+test=fab_reset +seed=7``         AHB access at the first three edges after a fabric reset, and a
                                     fabric reset in each phase of a block
 ``+test=core_reset +seed=8``        A core reset in each phase of a block, beats and commands across
-                                    a core reset
+                                    a core reset, and the reset bypass of scan mode
 ``+test=reset_sweep``               Each reset in every cycle of a START write and of the end of a
 (seeds 9, 10)                       block or of an error
 ``+test=reset_min +seed=11``        Minimum-length resets from a random state, alone and together
 ==================================  =================================================================
+
+The RTL is frozen, so the workload run also holds the core's timing to the
+frozen RTL: the span of 55,006 cycles and every pass's ingress, solve and
+egress lines (1,669, 9,118 and 1,442 cycles in pass 0, then 1,343, 3,323 and
+1,442) must come out exactly. A change that leaves every beat right but moves
+a stall fails there. A deliberate change of timing records the new figures
+with the run that measured them.
+
+In scan mode (``scan_mode`` at 1, ``scan_en`` at 0) the core reset
+synchronizer is bypassed and every clock gate is on. The core reset run checks
+that the flushing core then takes an offered beat within two ``clk_core``
+edges of the release of ``rst_core_n``, which the synchronizer forbids in
+``func`` mode, and that BLOCK_CYCLES of the idle core holds its value with the
+result clock running. No block is decoded in scan mode.
 
 The selector is compared with a frozen reference copy by a bounded proof of
 24 cycles from reset (SymbiYosys configuration ``select_equiv``, task
@@ -736,16 +791,43 @@ gives identical selector and operation traces in all twelve runs
 test bug, as the run record "Selector against its frozen reference,
 completed" gives.
 
+The sign-off's coverage and mutant checks run in CI from RTL freeze on, in
+``make function``. In run cov-1253 the runs cover 97.757% of the lines and
+95.390% of the branches, against 90%. In run bench-1254 the bench catches 27
+of 30 mutants over all modules and 17 of 20 in control logic, against 26 and
+14.
+
 13.2 Open items
 ---------------
 
-No bench case provokes SCHED_OVERFLOW, because no block within 64 inactivated
-columns was found whose schedule exceeds 6,144 operations (the survey's
-largest is 5,087). The sweep of the encode runs ends at K = 256 to keep the
-bench within its time, so the systematic index items of K = 257 to 320 are
-reached only by the encode at K = 320. Eight mutants of the last draw survive,
-as the run record "Mutant survivors and branch coverage" lists with their
-reasons.
+No bench case provokes SCHED_OVERFLOW. It needs a schedule of more than 6,144
+operations from a block within 64 inactivated columns that passes the rank
+test and fits the column lists. The model survey's largest is 5,087, and
+searches that exchanged, added and removed IDs of such blocks reached 5,182
+over more than 60,000 ID sets. The schedule rules bound a block at 64 columns
+by 8,318 operations, so the error is neither reached nor shown unreachable.
+
+The sweep of the encode runs ends at K = 256 to keep the bench within its
+time, so the systematic index items of K = 257 to 320 are reached only by the
+encode at K = 320.
+
+Six mutants of the draw survive, as the run record "Mutant survivors and
+coverage at RTL freeze" lists with what was run for each. Two have no stimulus
+(the SCHED_OVERFLOW report, and the pivot-flag collision guard, whose
+collision no run gave). Three left every output port unchanged in every cycle
+of every run although their condition occurred (the drain flag of the tuple
+generator, the lost reset of the column-list port enable and the LDPC column
+register while its valid is low). The fourth, the sweep flag, differs only if
+the peel phase is exhausted in its first cycle, which the selector cannot
+signal before its twelfth enabled cycle. None of them is proved equivalent.
+
+Coverage holes other than these are the tuple generator's LDPC-row and column
+requests (the scheduler asks for kinds 0 and 2 only), the sequencer's default
+state, stalls of the dense solver's op stream and some stalls of the front,
+the selector and the walk that no vector reaches, and the engine's forward of
+a START that reopens the run it closes, which no schedule of 83,898 random
+model blocks contains. Gate-level simulation ran on the synthesized netlist
+only.
 
 13.3 Test plan
 --------------

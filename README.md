@@ -24,8 +24,8 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 | Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 67 and 11 | cts-1040 | met before routing |
 | Static IR drop | 3% per rail | not measured | | open |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | bench-0927, 3a37ee7 | met |
-| Coverage | 90% of lines and branches | 97.8% and 95.3% | bench-0927, 3a37ee7 | met (not yet in CI) |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | bench-1254, 494e90c | met |
+| Coverage | 90% of lines and branches | 97.8% and 95.4% | cov-1253, 494e90c | met, in CI |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation | checks-0800 (scan-1058 on place-0927) | met before routing |
 | Four-state reset check | no unknown control output | passes | checks-0800 (xcheck-1056), 3a37ee7 | met |
 | ECO revision | limit stop, 400 cells | not started | | open |
@@ -64,7 +64,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,mutants`, the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
 
 `make signoff` rebuilds everything from the checkout to GDS in build/signoff_flow, runs the whole sign-off, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and runs the project's own checks: the clock tree report (insertion and skew at every corner and mode), the leaf-slot count near the ECO sites, the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It takes hours and runs outside CI.
 
