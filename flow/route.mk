@@ -28,4 +28,5 @@ export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 # again. The stage's own antenna loop would find no room for its diodes.
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_eco.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export ROUTE_HOLD_MARGIN            = 0.05
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -59,9 +59,15 @@ proc eco_snapshot { block } {
 remove_fillers
 lassign [eco_snapshot $block] cells_before pins_before
 
+# No repair_design here: it counts antenna diodes as loads, and on the wire
+# load model that the changed nets fall back to it split long nets with
+# sg13g2_buf_1 cells (setup -1.21 ns and 199 slew misses at the end of run
+# signoff-1400, against -0.59 ns before its repair)
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper
+
+# The stage clears the margins of earlier stages, so routing has its own
+repair_timing_helper -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN)
 
 # Only new and resized cells move in legalisation
 set locked {}
