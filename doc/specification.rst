@@ -598,7 +598,11 @@ the grid", section 5).
 
 TopMetal2 is left to the chip, whose straps cross the block at the pitch that
 the integration notes state, and the static IR drop of at most 3% on each
-rail is judged with the supply fed at those crossings. Signals use Metal1 to
+rail is judged with the supply fed at those crossings. The feed points are
+generated from the floorplan's TopMetal1 straps, one for each crossing with a
+VDD strap of the chip at 25 um plus multiples of 100 um above the lower edge
+and with a VSS strap 50 um above each of those (800 points on VDD and 779 on
+VSS). Signals use Metal1 to
 Metal5, and the router uses Metal2 to Metal5.
 
 10.6 Clock tree
@@ -667,6 +671,29 @@ typical corner, and no clock net drives more than 8 loads.
 50 um of the selector's state register and 12 on ``clk_fab`` within 50 um of
 the control register's limit field, against 12 and 4 required.
 
+10.7 Routing
+------------
+
+Global routing runs on Metal2 to Metal5 with the layer adjustments of
+``flow/fastroute.tcl``, and setup and hold are then repaired on the
+global-route parasitics, because the gated clock branches grow enough on them
+to break scan shift hold by up to 0.6 ns. Filler cells go in ahead of
+detailed routing, so that the router sees their Metal1 rails from the start.
+
+After detailed routing, ``flow/route_eco.tcl`` writes a copy of the database
+and extracts its parasitics in a session of its own, because extraction drops
+the router's patches from the database it reads. On that SPEF it takes the
+fillers out and repairs hold with a margin of 0.05 ns. Setup is not repaired
+after routing, because the repair crashed in the router's pin access with
+incremental routing on, and design rules are not repaired there either,
+because repair_design counts antenna diodes as loads and sized its buffers
+on wire-load estimates (run record "Routing and whole sign-off runs"). Only the
+new and resized cells move in legalization, the wires of every net whose pins
+changed or moved are removed, and global and detailed routing run again on
+those nets. Antennas are then repaired in up to five rounds of diodes and
+detailed routing, and the fillers go back in. The stage's own antenna loop is
+off, because its diodes found no room between the fillers.
+
 11 Timing budget
 ================
 
@@ -707,6 +734,13 @@ placement stage, ``clk_core`` meets with a worst slack of +0.008 ns and
 ``clk_fab`` with +3.252 ns, both with estimated parasitics at the slow corner.
 The nearest endpoints lie in the scheduler's column-list port and the selector's
 initial row.
+
+After routing, in the whole sign-off run signoff-1428, setup misses by
+2.010 ns at the slow corner in ``func`` mode on 497 of 20,328 endpoints, and
+hold by 0.045 ns on one SRAM address pin at the fast corner. The extracted
+database read -0.59 ns of setup before the repair after routing, whose
+buffers caused most of the rest. The worst paths end at the enables of the
+clock gates that the tree moves toward the core centre.
 
 12 Scan
 =======

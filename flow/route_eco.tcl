@@ -66,8 +66,10 @@ lassign [eco_snapshot $block] cells_before pins_before
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 
-# The stage clears the margins of earlier stages, so routing has its own
-repair_timing_helper -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN)
+# Hold only, with a margin of its own since the stage clears the earlier
+# ones. Setup repair here crashed in the router's pin access (signal 11 in
+# journalRestore with incremental routing on, run signoff-1518).
+repair_timing_helper -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 
 # Only new and resized cells move in legalisation
 set locked {}

@@ -34,9 +34,23 @@ signoff-1110               3a37ee7-   5_1 stopped     n/a        n/a       n/a  
 formal-1120                3a37ee7+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         PASS bounded 24, proved; traces equal (formal-1120)
 grt-1115                   df8640c+   5_1 global      +0.005     0.000     -0.622  0         n/a    64,150      grt-1151 (t2, placed WNS; hold at GRT)
 grt-1151                   df8640c+   5_1 global      +0.005     0.000     -0.588  0         n/a    64,150      grt-1151 (t3, confirmation)
+grt-1228                   c8a1247    5_1 global      -0.070     -0.190    -0.310  0         n/a    n/a         signoff-1400 (t3 with repair at global route)
+signoff-1242               3a33866    5_2 stopped     n/a        n/a       n/a     0         n/a    n/a         signoff-1400 (antenna diodes found no room)
+route1                     162258d+   5_2 stopped     -1.210     -3.550    -0.180  0         0      n/a         signoff-1400 (EST-0104 in the routing hook)
+cov-1253                   494e90c    RTL coverage    n/a        n/a       n/a     n/a       n/a    n/a         97.8/95.4% (bench-1254)
+bench-1254                 494e90c    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20 (bench-1254)
+cts-1323                   fcd129e    5_1 global      -1.074     -24.4     -0.061  0         n/a    n/a         cts-1323 (insertion 2.882 ns at slow)
+grt-1439                   fcd129e+   5_1 global      -0.715     n/a       n/a     0         n/a    n/a         grt-1439 (density limits, not adopted)
+signoff-1400               3bd8973    signoff         -2.010     n/a       -0.045  0         0      n/a         signoff-1428 (same DEF, stopped in DRC)
+signoff-1428               3bd8973    signoff         -2.010     -281.6    -0.045  0         0      68,442      signoff-1428 (whole run, make signoff)
+signoff-1518               a293df2    5_2 stopped     -0.590     -7.090    -0.010  0         0      n/a         signoff-1428 (crash in setup repair)
+eco-1645                   a293df2+   5_2 hook        n/a        n/a       +0.050  0         0      n/a         signoff-1428 (hold repair on signoff-1518)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
-A minus sign after a commit means that the run read the commit's RTL with
+Rows from grt-1228 on give slack on global-route parasitics at the global
+route stage and on extracted parasitics after routing, at the worst corner,
+and their Cells column counts the standard cells of the routed block without
+fillers, taps and antenna cells. A minus sign after a commit means that the run read the commit's RTL with
 the placement setup of an earlier state of the flow files (run grt-0945 read
 the RTL of round r14, before the scheduler changes of that commit). The CI
 row places with repair_design only, without the setup-repair pass, so

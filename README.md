@@ -2,27 +2,30 @@
 
 Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level, `nitratine_fcd`, with 14 SRAM macros. It is not signed off.
 
-![Placed layout, run grt-1151](runs/img/grt-1151.png)
+![Routed layout, run signoff-1428](runs/img/signoff-1428.png)
 
 ## Targets and measured figures
 
-Each figure names the run and the commit that gave it (runs/README.rst). Timing figures are from placement or the clock tree stage with estimated parasitics; nothing has been routed yet. A commit with a minus sign means the run read an earlier RTL or flow state than that commit (runs/README.rst explains each).
+Each figure names the run and the commit that gave it (runs/README.rst). Figures of run signoff-1428 come from the whole sign-off run of `make signoff` on a clean clone of commit 3bd8973, on the routed layout with extracted parasitics; earlier figures are from placement or the clock tree stage with estimated parasitics. A commit with a minus sign means the run read an earlier RTL or flow state than that commit (runs/README.rst explains each).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | bench +test=workload, 3a37ee7 | met in RTL simulation |
 | Core clock at the slow corner, with OCV | 8.474 ns, WNS >= -0.42 ns at placement | WNS +0.008 ns, TNS 0 | place-0927, 3a37ee7 | met at placement |
+| Setup and hold after routing, every corner and mode | 0 ns | setup -2.010 ns (497 endpoints), hold -0.045 ns (1 endpoint) | signoff-1428, 3bd8973 | open, in signoff/pending |
 | Fabric clock | 13.333 ns | WNS +3.252 ns | place-0927, 3a37ee7 | met at placement |
 | Outline | 3:2 | 2,909.76 x 1,939.14 um core | place-0927 | met |
 | Starting utilization | 53% | 53.02% | place-0927 | met |
 | Placed cells | about 31,000 | 64,104 placed, 50,991 logic cells against the 46,500 that sign-off allows | place-0927, 3a37ee7 | open, in signoff/pending |
-| Global route | no overflow | 0 on Metal2 to Metal5; setup -0.609 ns and hold -0.622 ns at global route before repair | grt-1115, grt-1151 | overflow met, timing open |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | flow/config.mk | set, not routed |
-| Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, check_power_grid passes | grt-0945 | built, drop not measured |
-| Clock insertion, clk_core | 3.0 ns | 4.43 ns slow, 3.18 ns typical, 2.44 ns fast | cts-1040 (placement estimates) | open |
-| Clock skew | 0.7 ns | 0.60 ns clk_core, 0.10 ns clk_fab at slow | cts-1040 (placement estimates) | met before routing |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 67 and 11 | cts-1040 | met before routing |
-| Static IR drop | 3% per rail | not measured | | open |
+| Global route | no overflow | 0 on Metal2 to Metal5; after repair on global-route parasitics setup -0.31 ns (5 endpoints), no hold miss | signoff-1428, 3bd8973 | overflow met |
+| Detailed routing, antennas | no violation | router 0 violations, LVS passes; 1 antenna net (ratio 433.55) | signoff-1428, 3bd8973 | antenna open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 299 slew and 104 capacitance pins over at the slow corner | signoff-1428, 3bd8973 | open |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | signoff-1428 (floorplan check and routing) | met |
+| Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, grid check passes | signoff-1428, 3bd8973 | met |
+| Clock insertion, clk_core | 3.0 ns | 2.882 ns slow, 2.114 ns typical, 1.680 ns fast | cts-1323 (placement estimates), fcd129e | met before routing |
+| Clock skew | 0.7 ns | 0.259 ns clk_core, 0.029 ns clk_fab at slow; 0.595 ns clk_core on global-route parasitics | cts-1323, fcd129e | met before routing |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 39 and 12 | cts-1323, fcd129e | met before routing |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings every 100 um | VSS 0.17%; the ir check passes on both rails | signoff-1428, 3bd8973 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | bench-1254, 494e90c | met |
 | Coverage | 90% of lines and branches | 97.8% and 95.4% | cov-1253, 494e90c | met, in CI |
@@ -32,9 +35,13 @@ Each figure names the run and the commit that gave it (runs/README.rst). Timing 
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant check in CI with the survivors answered (runs/bench-0927.rst), coverage above its bar, the throughput target in RTL simulation, placed timing within the trial netlist's bar, global route without overflow (wider bank channels and a street between the bank columns), the floorplan, macro placement, pins, power grid, shared reset ties and scan chains through placement, the scan shift simulation and the four-state check.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI (runs/bench-1254.rst), the throughput target in RTL simulation, placed timing within the trial netlist's bar, global route without overflow, the clock tree's insertion and skew before routing (runs/cts-1323.rst), the floorplan, macro placement, pins, power grid and its static IR drop, scan chains, detailed routing without router violations, LVS, the crossings, equivalence and gate simulation on the final netlist, and a whole `make signoff` run on a clean clone (run signoff-1428, runs/signoff-1428.rst).
 
-Open: timing at global route (setup -0.609 ns and hold -0.622 ns before incremental repair), the scheduler region's local density (0.712 in its densest 50 um window against 0.60, since the bank block moved west), clock insertion delay (4.43 ns against 3.0 ns at the slow corner), detailed routing, GDS and every sign-off check that needs them (signoff/pending lists each), the block's size (50,991 logic cells against 46,500), IR drop, RTL freeze and the ECO revision.
+Open (each with its figure in signoff/pending): setup and hold after routing, slew and capacitance after routing, one antenna net, the register comparison of the rtl check, the block's size (50,991 logic cells against 46,500), the checks of `make signoff` that the last run left open, the scheduler region's local density for the ECO, and the ECO revision. The routing hook of the recorded run repaired design rules after routing on wire-load estimates, which caused most of its setup, slew and capacitance misses. The current hook repairs hold only after routing and was tried on one routed database, not in a whole run (runs/signoff-1428.rst, section 5).
+
+## RTL freeze
+
+The RTL is frozen at commit 3a37ee7, the last commit that changed rtl/ or the file list in design.json; commit 494e90c and later only add tests. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and CI runs the coverage check with the bench and the mutants. The sign-off reports of run signoff-1428 called for no RTL change: its misses lie in the flow, the clock tree and routing, and the size miss stands against a locked figure that misstates the requirements.
 
 The locked limits give a planned size of 62,000 cells, twice the requirements' 31,000, and sign-off reads that figure as the plan. signoff/nitratine_fcd.toml therefore halves the size ratio, so that the size check holds the requirements' bar, and the miss stands in signoff/pending.
 
@@ -66,6 +73,6 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
 
-`make signoff` rebuilds everything from the checkout to GDS in build/signoff_flow, runs the whole sign-off, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and runs the project's own checks: the clock tree report (insertion and skew at every corner and mode), the leaf-slot count near the ECO sites, the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It takes hours and runs outside CI.
+`make signoff` rebuilds everything from the checkout to GDS in build/signoff_flow, runs the whole sign-off, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and runs the project's own checks: the clock tree report (insertion and skew at every corner and mode), the leaf-slot count near the ECO sites, the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs at eight threads and took about three hours in run signoff-1428, most of it in detailed routing and the DRC decks, and runs outside CI. `make signoff SIGNOFF_RECORD=--record` also writes runs/signoff.csv, against which the record check compares later runs.
 
 Other targets: `make formal` runs the selector comparison and `make formal-fault` its deliberate failing case, `make cases` regenerates the vectors, `make survey` reruns the model's survey, `make flow-place` places with the setup-repair pass, `make flow-image` draws the layout picture.
