@@ -79,10 +79,14 @@ antenna rounds left 4, 2, 2, 1 and 1 of the first 46 nets, so one net still brok
 4 Sign-off of run signoff-1428
 ==============================
 
-``make signoff`` ran from 14:28 to the time given in section 6. Synthesis
-to global route took 22 minutes, routing 49 (with the hook), finishing 5,
-and the sign-off run about 90 minutes at four jobs, most of it in the DRC
-decks. The verdicts are given in the next table. Checks that fail only
+``make signoff`` started at 14:28. Synthesis to global route took 22
+minutes, routing 49 (with the hook) and finishing 5. The sign-off run
+started at 15:55 with four jobs. When these records were written, at 17:35,
+every check but drc and record had ended, and two of the kit's DRC decks,
+which the sign-off runs flat on one thread, had been running for 95 minutes.
+The later steps of ``make signoff`` (hand-off views and the project's
+checks) had therefore not started, so the whole run has not completed. The
+verdicts are given in the next table. Checks that fail only
 because ``signoff/pending`` still held a row for them from before routing
 passed on their own items.
 
@@ -144,11 +148,24 @@ The routed layout is shown below (flow picture of the final stage).
 * The hook removed the wires of 112 nets in signoff-1428 but of none in
   eco-1645, where 3 hold buffers went in. Detailed routing ended with no
   violation, and why no changed net was found was not traced.
-* The sign-off run was the whole run with ``--record``, so ``runs/signoff.csv``
-  was written by it.
+* The sign-off run is the whole run with ``--record``, so it writes
+  ``runs/signoff.csv`` when it ends. It had not ended, so no record file is
+  committed, and the DRC verdict and the hand-off views are not known.
 
-6 End of the run
+6 Project checks
 ================
 
-The figures of the remaining steps are in ``signoff/pending`` and the
-README.
+While the DRC decks of the sign-off run were still running, the project's
+own scripts were run on the final database and the sign-off's SPEF of run
+signoff-1428 with the commands of ``make signoff``, into a folder of their
+own (``build/s3/post1428``). All four passed. The clock tree report gave::
+
+    mode   corner           clock     registers insertion ns  skew ns earliest ns  state
+    func   slow_1p08V_125C  clk_core       9388        2.738    0.583       1.950  pass
+    func   slow_1p08V_125C  clk_fab         251        1.765    0.021       1.578  pass
+    func   typ_1p20V_25C    clk_core       9388        1.811    0.396       1.280  pass
+    func   fast_1p32V_m40C  clk_core       9388        1.281    0.298       0.890  pass
+
+The shift mode gives the same figures. The leaf-slot count found 39 free
+slots on ``clk_core`` and 12 on ``clk_fab`` (12 and 4 needed), the scan shift
+simulation passed all nine chains in 210 s, and the four-state check passed.

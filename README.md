@@ -6,7 +6,7 @@ Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain c
 
 ## Targets and measured figures
 
-Each figure names the run and the commit that gave it (runs/README.rst). Figures of run signoff-1428 come from the whole sign-off run of `make signoff` on a clean clone of commit 3bd8973, on the routed layout with extracted parasitics; earlier figures are from placement or the clock tree stage with estimated parasitics. A commit with a minus sign means the run read an earlier RTL or flow state than that commit (runs/README.rst explains each).
+Each figure names the run and the commit that gave it (runs/README.rst). Figures of run signoff-1428 come from `make signoff` on a clean clone of commit 3bd8973, on the routed layout with extracted parasitics (its DRC had not ended, runs/signoff-1428.rst); earlier figures are from placement or the clock tree stage with estimated parasitics. A commit with a minus sign means the run read an earlier RTL or flow state than that commit (runs/README.rst explains each).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -22,22 +22,22 @@ Each figure names the run and the commit that gave it (runs/README.rst). Figures
 | Slew, capacitance, fanout | Liberty and SDC limits | 299 slew and 104 capacitance pins over at the slow corner | signoff-1428, 3bd8973 | open |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | signoff-1428 (floorplan check and routing) | met |
 | Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, grid check passes | signoff-1428, 3bd8973 | met |
-| Clock insertion, clk_core | 3.0 ns | 2.882 ns slow, 2.114 ns typical, 1.680 ns fast | cts-1323 (placement estimates), fcd129e | met before routing |
-| Clock skew | 0.7 ns | 0.259 ns clk_core, 0.029 ns clk_fab at slow; 0.595 ns clk_core on global-route parasitics | cts-1323, fcd129e | met before routing |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 39 and 12 | cts-1323, fcd129e | met before routing |
+| Clock insertion, clk_core | 3.0 ns | 2.738 ns slow, 1.811 ns typical, 1.281 ns fast, extracted | signoff-1428 (clock tree report), 3bd8973 | met |
+| Clock skew | 0.7 ns | 0.583 ns clk_core, 0.021 ns clk_fab at slow, extracted, both modes | signoff-1428 (clock tree report), 3bd8973 | met |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 39 and 12 | signoff-1428 (leaf-slot count), 3bd8973 | met |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings every 100 um | VSS 0.17%; the ir check passes on both rails | signoff-1428, 3bd8973 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | bench-1254, 494e90c | met |
 | Coverage | 90% of lines and branches | 97.8% and 95.4% | cov-1253, 494e90c | met, in CI |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation | checks-0800 (scan-1058 on place-0927) | met before routing |
-| Four-state reset check | no unknown control output | passes | checks-0800 (xcheck-1056), 3a37ee7 | met |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the final netlist | signoff-1428 (scan shift), 3bd8973 | met |
+| Four-state reset check | no unknown control output | passes | signoff-1428 (xcheck), 3bd8973 | met |
 | ECO revision | limit stop, 400 cells | not started | | open |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI (runs/bench-1254.rst), the throughput target in RTL simulation, placed timing within the trial netlist's bar, global route without overflow, the clock tree's insertion and skew before routing (runs/cts-1323.rst), the floorplan, macro placement, pins, power grid and its static IR drop, scan chains, detailed routing without router violations, LVS, the crossings, equivalence and gate simulation on the final netlist, and a whole `make signoff` run on a clean clone (run signoff-1428, runs/signoff-1428.rst).
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI (runs/bench-1254.rst), the throughput target in RTL simulation, placed timing within the trial netlist's bar, global route without overflow, the clock tree's insertion and skew on the routed block (runs/cts-1323.rst, runs/signoff-1428.rst), the floorplan, macro placement, pins, power grid and its static IR drop, scan chains and their shift on the final netlist, detailed routing without router violations, LVS, the crossings, equivalence and gate simulation on the final netlist.
 
-Open (each with its figure in signoff/pending): setup and hold after routing, slew and capacitance after routing, one antenna net, the register comparison of the rtl check, the block's size (50,991 logic cells against 46,500), the checks of `make signoff` that the last run left open, the scheduler region's local density for the ECO, and the ECO revision. The routing hook of the recorded run repaired design rules after routing on wire-load estimates, which caused most of its setup, slew and capacitance misses. The current hook repairs hold only after routing and was tried on one routed database, not in a whole run (runs/signoff-1428.rst, section 5).
+Open (each with its figure in signoff/pending): the end of the whole `make signoff` run on a clean clone (run signoff-1428 reached GDS and every sign-off check but DRC, whose two longest decks were still running when these records were written, so the hand-off views and the record file are not yet built), setup and hold after routing, slew and capacitance after routing, one antenna net, the register comparison of the rtl check, the block's size (50,991 logic cells against 46,500), the checks of `make signoff` that the last run left open, the scheduler region's local density for the ECO, and the ECO revision. The routing hook of the recorded run repaired design rules after routing on wire-load estimates, which caused most of its setup, slew and capacitance misses. The current hook repairs hold only after routing and was tried on one routed database, not in a whole run (runs/signoff-1428.rst, section 5).
 
 ## RTL freeze
 
