@@ -25,7 +25,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Figures
 | Clock insertion, clk_core | 3.0 ns | 2.738 ns slow, 1.811 ns typical, 1.281 ns fast, extracted | signoff-1428 (clock tree report), 3bd8973 | met |
 | Clock skew | 0.7 ns | 0.583 ns clk_core, 0.021 ns clk_fab at slow, extracted, both modes | signoff-1428 (clock tree report), 3bd8973 | met |
 | Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 39 and 12 | signoff-1428 (leaf-slot count), 3bd8973 | met |
-| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings every 100 um | VSS 0.17%; the ir check passes on both rails | signoff-1428, 3bd8973 | met |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings every 100 um | VDD 0.21%, VSS 0.17% | signoff-1428, 3bd8973 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | bench-1254, 494e90c | met |
 | Coverage | 90% of lines and branches | 97.8% and 95.4% | cov-1253, 494e90c | met, in CI |
