@@ -169,3 +169,9 @@ own (``build/s3/post1428``). All four passed. The clock tree report gave::
 The shift mode gives the same figures. The leaf-slot count found 39 free
 slots on ``clk_core`` and 12 on ``clk_fab`` (12 and 4 needed), the scan shift
 simulation passed all nine chains in 210 s, and the four-state check passed.
+
+The timing view script ``flow/views.tcl`` was run once on a copy of the
+final database at the slow corner (run views-1752, in ``build/s3/vtest``). It
+wrote a Liberty view with 291 pins and the abstract LEF, from a copy of the
+SDC with its 154 ``set_driving_cell`` lines left out. The typical and fast
+views were not written.
