@@ -175,3 +175,8 @@ final database at the slow corner (run views-1752, in ``build/s3/vtest``). It
 wrote a Liberty view with 291 pins and the abstract LEF, from a copy of the
 SDC with its 154 ``set_driving_cell`` lines left out. The typical and fast
 views were not written.
+
+At 18:04 one DRC deck (``extra4``) was still running after 128 minutes. The
+report files of the seven decks that had ended (front, back, wells and four
+of the extra decks) held no marker when counted by their items, but the
+sign-off had not yet given the drc verdict, so it is not claimed here.
