@@ -37,7 +37,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Figures
 
 Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI (runs/bench-1254.rst), the throughput target in RTL simulation, placed timing within the trial netlist's bar, global route without overflow, the clock tree's insertion and skew on the routed block (runs/cts-1323.rst, runs/signoff-1428.rst), the floorplan, macro placement, pins, power grid and its static IR drop, scan chains and their shift on the final netlist, detailed routing without router violations, LVS, the crossings, equivalence and gate simulation on the final netlist.
 
-Open (each with its figure in signoff/pending): the end of the whole `make signoff` run on a clean clone (run signoff-1428 reached GDS and every sign-off check but DRC, whose two longest decks were still running when these records were written, so the hand-off views and the record file are not yet built), setup and hold after routing, slew and capacitance after routing, one antenna net, the register comparison of the rtl check, the block's size (50,991 logic cells against 46,500), the checks of `make signoff` that the last run left open, the scheduler region's local density for the ECO, and the ECO revision. The routing hook of the recorded run repaired design rules after routing on wire-load estimates, which caused most of its setup, slew and capacitance misses. The current hook repairs hold only after routing and was tried on one routed database, not in a whole run (runs/signoff-1428.rst, section 5).
+Open (each with its figure in signoff/pending): the end of the whole `make signoff` run on a clean clone (run signoff-1428 reached GDS and every sign-off check but DRC, whose last deck was still running after 128 minutes when these records were written, so the hand-off views and the record file are not yet built), setup and hold after routing, slew and capacitance after routing, one antenna net, the register comparison of the rtl check, the block's size (50,991 logic cells against 46,500), the checks of `make signoff` that the last run left open, the scheduler region's local density for the ECO, and the ECO revision. The routing hook of the recorded run repaired design rules after routing on wire-load estimates, which caused most of its setup, slew and capacitance misses. The current hook repairs hold only after routing and was tried on one routed database, not in a whole run (runs/signoff-1428.rst, section 5).
 
 ## RTL freeze
 
