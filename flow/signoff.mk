@@ -118,3 +118,20 @@ scan-shift:
 # RTL from both resets with idle inputs and a register access, four-state
 xcheck:
 	$(PYTHON) scripts/xcheck.py --out $(CHECKS_WORK)/xcheck
+
+# =============================================================================
+# The kit's extra DRC rules
+# =============================================================================
+
+# The sign-off configuration leaves the extra rules out, as at a release; this
+# target runs the drc check with them on the same GDS, from a copy of the
+# configuration that differs only in decks.extra_rules. It takes hours.
+DRC_EXTRA_WORK ?= build/drc_extra
+DRC_EXTRA_FLOW ?= $(SIGNOFF_WORK)
+
+.PHONY: signoff-drc-extra
+signoff-drc-extra:
+	mkdir -p $(DRC_EXTRA_WORK)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_WORK)/nitratine_fcd.toml
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_WORK)/nitratine_fcd.toml
+	signoff run $(DRC_EXTRA_WORK)/nitratine_fcd.toml -D flow=$(DRC_EXTRA_FLOW) --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA_WORK)/report

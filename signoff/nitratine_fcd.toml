@@ -122,3 +122,14 @@ scheme = "qualified"
 from   = ["u_ctrl.result_sched_words", "u_ctrl.result_op_trace", "u_ctrl.result_inact_count", "u_ctrl.error_code",
           "u_ctrl.block_cycles", "u_cdc.verdict"]
 reason = "results and the command verdict are held in the core while the acknowledge toggle crosses, and the fabric takes them on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules are left out, as at a release of over 10,000
+# cells: the sign-off runs them flat on one thread, and on the routed block
+# the latch-up deck had not ended after more than two hours (run
+# signoff-1428). make signoff-drc-extra runs them on their own.
+[decks]
+extra_rules = false
