@@ -60,6 +60,12 @@ export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
 
+# State registers keep their RTL encoding, and the hook keeps the names of
+# the other registers, so that sign-off can match the final netlist to the
+# RTL register by register.
+export SYNTH_ARGS             = -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
