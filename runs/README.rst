@@ -45,6 +45,10 @@ signoff-1400               3bd8973    signoff         -2.010     n/a       -0.04
 signoff-1428               3bd8973    signoff         -2.010     -281.6    -0.045  0         0      68,442      signoff-1428 (whole run, make signoff)
 signoff-1518               a293df2    5_2 stopped     -0.590     -7.090    -0.010  0         0      n/a         signoff-1428 (crash in setup repair)
 eco-1645                   a293df2+   5_2 hook        n/a        n/a       +0.050  0         0      n/a         signoff-1428 (hold repair on signoff-1518)
+rtl-1849                   f1bdf44-   2_floorplan     n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (scan open, not counted)
+rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
+rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
+rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -55,5 +59,6 @@ the placement setup of an earlier state of the flow files (run grt-0945 read
 the RTL of round r14, before the scheduler changes of that commit). The CI
 row places with repair_design only, without the setup-repair pass, so
 its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
-committed later, in the next commit. The records are in this folder under the
+committed later, in the next commit. The rtl runs with a minus sign synthesized with part of
+the settings of their commit (runs/rtl-1936.rst). The records are in this folder under the
 name given in the last column.
