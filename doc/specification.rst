@@ -735,12 +735,14 @@ placement stage, ``clk_core`` meets with a worst slack of +0.008 ns and
 The nearest endpoints lie in the scheduler's column-list port and the selector's
 initial row.
 
-After routing, in the whole sign-off run signoff-1428, setup misses by
-2.010 ns at the slow corner in ``func`` mode on 497 of 20,328 endpoints, and
-hold by 0.045 ns on one SRAM address pin at the fast corner. The extracted
-database read -0.59 ns of setup before the repair after routing, whose
-buffers caused most of the rest. The worst paths end at the enables of the
-clock gates that the tree moves toward the core centre.
+After routing, in the whole sign-off run signoff-1825, setup misses by
+1.203 ns at the slow corner in ``func`` mode on 243 of 20,328 endpoints, and
+hold is met with +0.042 ns. The flow's own extraction read -0.607 ns, against
+which the sign-off's maximum RC adds 12%. The worst paths run through drivers
+that are too weak for the routed wire they drive, such as an SRAM read-data
+capture flop at 338 fF and single gates at 75 fF, whose slow edges also raise
+the capture flops' setup time. The repair after routing mends hold only, so
+these drivers keep the size that placement gave them.
 
 12 Scan
 =======
