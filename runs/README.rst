@@ -47,6 +47,7 @@ signoff-1518               a293df2    5_2 stopped     -0.590     -7.090    -0.01
 eco-1645                   a293df2+   5_2 hook        n/a        n/a       +0.050  0         0      n/a         signoff-1428 (hold repair on signoff-1518)
 rtl-1849                   f1bdf44-   2_floorplan     n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (scan open, not counted)
 signoff-1825               6d4f595    signoff         -1.203     -95.16    +0.042  0         0      68,387      signoff-1825 (whole run, make signoff)
+drc-1823                   3bd8973    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1825 (extra rules on signoff-1428)
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)

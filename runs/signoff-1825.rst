@@ -114,8 +114,10 @@ and the sign-off, whose maximum RC is 1.12 times nominal, read -1.203 ns.
 
 * Setup, slew and capacitance after routing stay open (signoff/pending).
 * The kit's extra DRC rules were not part of the run. On the GDS of run
-  signoff-1428 they ran on their own in run drc-1823 (``signoff run --only
-  drc`` with the extra rules); the README gives the state of that run.
+  signoff-1428 they ran with the main deck in run drc-1823 (``signoff run
+  --only drc`` with the extra rules), which found no marker in 9,604 s; its
+  latch-up deck alone took 9,189 s on one thread. They were not run on the
+  GDS of this run.
 * The sign-off did not check metal density (``decks.density`` is not set).
 * The Liberty views were timed on the flow's nominal extraction
   (6_final.spef), not on the sign-off's SPEF of each corner.

@@ -19,7 +19,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Figures
 | Placed cells | about 31,000 | 64,104 placed, 50,991 logic cells against the 46,500 that sign-off allows | place-0927, 3a37ee7 | open, in signoff/pending |
 | Global route | no overflow | 0 on Metal2 to Metal5; after repair on global-route parasitics setup -0.309 ns (5 endpoints), hold +0.038 ns | signoff-1825, 6d4f595 | overflow met |
 | Detailed routing, antennas | no violation | router 0 violations, 0 antenna nets, LVS passes | signoff-1825, 6d4f595 | met |
-| DRC | no marker | main deck 0 markers (590 rules); the kit's extra rules run on their own (`make signoff-drc-extra`) | signoff-1825, 6d4f595 | main deck met, extra rules below |
+| DRC | no marker | main deck 0 markers (590 rules); main and extra rules 0 markers on the GDS of run signoff-1428 | signoff-1825, 6d4f595; drc-1823, 3bd8973 | main deck met; extra rules not yet run on the current GDS |
 | Slew, capacitance, fanout | Liberty and SDC limits | 221 slew and 95 capacitance pins over at the slow corner, fanout met | signoff-1825, 6d4f595 | open, in signoff/pending |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | signoff-1825 (floorplan check and routing) | met |
 | Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, grid check passes | signoff-1825, 6d4f595 | met |
