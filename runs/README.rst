@@ -48,6 +48,7 @@ eco-1645                   a293df2+   5_2 hook        n/a        n/a       +0.05
 rtl-1849                   f1bdf44-   2_floorplan     n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (scan open, not counted)
 signoff-1825               6d4f595    signoff         -1.203     -95.16    +0.042  0         0      68,387      signoff-1825 (whole run, make signoff)
 drc-1823                   3bd8973    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1825 (extra rules on signoff-1428)
+eco-2013                   fa922de-   5_2 hook        -0.291     -1.535    +0.046  0         0      n/a         eco-2013 (hook in rounds, sign-off timing)
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
@@ -62,5 +63,6 @@ the RTL of round r14, before the scheduler changes of that commit). The CI
 row places with repair_design only, without the setup-repair pass, so
 its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
 committed later, in the next commit. The rtl runs with a minus sign synthesized with part of
-the settings of their commit (runs/rtl-1936.rst). The records are in this folder under the
+the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of commit fa922de
+with a setup margin of 0.2 ns instead of 0.5 ns. The records are in this folder under the
 name given in the last column.
