@@ -601,8 +601,8 @@ the integration notes state, and the static IR drop of at most 3% on each
 rail is judged with the supply fed at those crossings. The feed points are
 generated from the floorplan's TopMetal1 straps, one for each crossing with a
 VDD strap of the chip at 25 um plus multiples of 100 um above the lower edge
-and with a VSS strap 50 um above each of those (800 points on VDD and 779 on
-VSS). Signals use Metal1 to
+and with a VSS strap 50 um above each of those (820 points on each
+rail at the current floorplan). Signals use Metal1 to
 Metal5, and the router uses Metal2 to Metal5.
 
 10.6 Clock tree
