@@ -87,10 +87,9 @@ generated from the floorplan's grid by ``scripts/power_sources.tcl`` into
 points no longer match the rebuilt grid. The chip's own drop down to the
 crossings comes on top and must be kept within the chip's share of its budget. Because
 the block has no TopMetal2, the kit's spacing rule for wide TopMetal2 lines
-(TM2.bR) over the block is the chip's to keep. In run signoff-1825 the
-workload gives 94.71 mW at the typical corner, and the static drop is 0.211%
-on VDD and 0.164% on VSS, fed at those crossings. The run's timing misses were still open, so these
-figures will move with the fixes.
+(TM2.bR) over the block is the chip's to keep. In run route-2128 the
+workload gives 98.35 mW at the typical corner, and the static drop is 0.207%
+on VDD and 0.126% on VSS, fed at those crossings.
 
 6 Test
 ======

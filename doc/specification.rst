@@ -680,19 +680,22 @@ global-route parasitics, because the gated clock branches grow enough on them
 to break scan shift hold by up to 0.6 ns. Filler cells go in ahead of
 detailed routing, so that the router sees their Metal1 rails from the start.
 
-After detailed routing, ``flow/route_eco.tcl`` writes a copy of the database
-and extracts its parasitics in a session of its own, because extraction drops
-the router's patches from the database it reads. On that SPEF it takes the
-fillers out and repairs hold with a margin of 0.05 ns. Setup is not repaired
-after routing, because the repair crashed in the router's pin access with
-incremental routing on, and design rules are not repaired there either,
-because repair_design counts antenna diodes as loads and sized its buffers
-on wire-load estimates (run record "Routing and whole sign-off runs"). Only the
-new and resized cells move in legalization, the wires of every net whose pins
-changed or moved are removed, and global and detailed routing run again on
-those nets. Antennas are then repaired in up to five rounds of diodes and
-detailed routing, and the fillers go back in. The stage's own antenna loop is
-off, because its diodes found no room between the fillers.
+After detailed routing, ``flow/route_eco.tcl`` repairs the block in rounds.
+Each round writes a copy of the database, extracts it in a session of its own,
+because extraction drops the router's patches from the database it reads, and
+plans the edits in another session on that SPEF (``flow/eco_plan.tcl``). The
+plan holds sizing-only setup repair with a margin of 0.5 ns, a ``buf_4`` or
+``buf_8`` after every driver whose net breaks limits tightened to 2.15 ns and
+0.26 pF, the same for SRAM input nets over 400 um from a weak driver, and a
+``buf_8`` ahead of a gate that still breaks the antenna rule. The hook
+replays the plan between incremental global routes, repairs hold with a margin
+of 0.05 ns, legalizes only the new and resized cells, removes the wires of
+every net whose pins changed or moved, routes them again and runs up to three
+rounds of diodes. Two rounds are followed by a third extraction that only
+reports, and the fillers go back in. Setup repair with buffering is not used
+after routing, because it crashed in the router's pin access, and repair_design
+is not used there, because it counts antenna diodes as loads and sized its
+buffers on wire-load estimates (run records signoff-1428 and eco-2013).
 
 11 Timing budget
 ================
@@ -735,14 +738,16 @@ placement stage, ``clk_core`` meets with a worst slack of +0.008 ns and
 The nearest endpoints lie in the scheduler's column-list port and the selector's
 initial row.
 
-After routing, in the whole sign-off run signoff-1825, setup misses by
-1.203 ns at the slow corner in ``func`` mode on 243 of 20,328 endpoints, and
-hold is met with +0.042 ns. The flow's own extraction read -0.607 ns, against
-which the sign-off's maximum RC adds 12%. The worst paths run through drivers
-that are too weak for the routed wire they drive, such as an SRAM read-data
-capture flop at 338 fF and single gates at 75 fF, whose slow edges also raise
-the capture flops' setup time. The repair after routing mends hold only, so
-these drivers keep the size that placement gave them.
+After routing, the sign-off read setup -1.282 ns at the slow corner in
+``func`` mode in the whole run signoff-1951, whose routing hook repaired hold
+only. The worst paths ran through drivers too weak for the routed wire they
+drive, such as a ``nor2_1`` at 219 fF, whose slow edges also raise the capture
+flops' setup time. With the hook in rounds (section 10.7), which sizes gates
+and buffers long nets on extracted parasitics, setup is met with +0.068 ns
+and hold with +0.039 ns in both modes at every corner (run route-2128). The
+hook plans with a setup margin of 0.5 ns, because the sign-off's slow corner
+takes the extraction's capacitance times 1.12 and read the same database about
+0.5 ns worse than the flow.
 
 12 Scan
 =======
