@@ -108,7 +108,10 @@ views were written.
 * One antenna net and 21 SRAM pins stay open (signoff/pending).
 * The clock insertion delay at the slow corner has 12 ps left to its 3.0 ns
   limit.
-* The kit's extra DRC rules were not run on this GDS.
+* The kit's extra DRC rules were not run on this GDS. On the GDS of run
+  signoff-1951 (run drc-2116, from 21:16), the main deck and every extra deck
+  but the latch-up one had ended without a marker at 23:36, and the latch-up
+  deck was still running.
 
 The routed layout is shown below (flow picture of the final stage).
 
