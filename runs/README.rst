@@ -51,7 +51,7 @@ drc-1823                   3bd8973    signoff drc     n/a        n/a       n/a  
 eco-2013                   fa922de-   5_2 hook        -0.291     -1.535    +0.046  0         0      n/a         eco-2013 (hook in rounds, sign-off timing)
 signoff-1951               f1bdf44    signoff         -1.282     -28.65    +0.025  0         0      70,548      signoff-1951 (whole run, kept names)
 route-2128                 fa922de    signoff         +0.068     0.000     +0.039  0         0      70,771      route-2128 (hook in rounds on signoff-1951)
-drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a     n/a       n/a    n/a         route-2128 (extra rules on signoff-1951, not ended)
+drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a     n/a       0      n/a         route-2128 (extra rules on signoff-1951)
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)

@@ -109,9 +109,8 @@ views were written.
 * The clock insertion delay at the slow corner has 12 ps left to its 3.0 ns
   limit.
 * The kit's extra DRC rules were not run on this GDS. On the GDS of run
-  signoff-1951 (run drc-2116, from 21:16), the main deck and every extra deck
-  but the latch-up one had ended without a marker at 23:36, and the latch-up
-  deck was still running.
+  signoff-1951 they passed with the main deck in run drc-2116 (``make
+  signoff-drc-extra``, 9,747 s, latch-up deck 9,330 s).
 
 The routed layout is shown below (flow picture of the final stage).
 

@@ -20,7 +20,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Run sig
 | Global route | no overflow | 0 on Metal2 to Metal5; after repair on global-route parasitics setup -0.239 ns, hold -0.031 ns | signoff-1951, f1bdf44 | overflow met |
 | Detailed routing | no violation | router 0 violations, LVS passes | route-2128, fa922de | met |
 | Antennas | no violation | 1 net (ratio 211.43 on Metal3) | route-2128, fa922de | open, in signoff/pending |
-| DRC | no marker | main deck 0 markers; main and extra rules 0 markers on the GDS of run signoff-1428; on the GDS of run signoff-1951 every extra deck but the latch-up one ended without a marker, and the latch-up deck had not ended when this was written | route-2128, fa922de; drc-1823, 3bd8973; drc-2116, f1bdf44 | main deck met; extra rules not yet judged on the current GDS |
+| DRC | no marker | main deck 0 markers; main and extra rules 0 markers on the GDS of run signoff-1428; main and extra rules 0 markers on the GDS of run signoff-1951 (drc check passed, 9,747 s) | route-2128, fa922de; drc-1823, 3bd8973; drc-2116, f1bdf44 | main deck met; extra rules met on the GDS of signoff-1951, not run on that of route-2128 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 8 SRAM inputs over the slew limit and 13 SRAM outputs over the capacitance limit at the slow corner, fanout met | route-2128, fa922de | open, in signoff/pending |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | signoff-1951 (floorplan check), route-2128 (routing) | met |
 | Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, grid check passes | route-2128, fa922de | met |
