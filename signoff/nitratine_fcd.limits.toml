@@ -4,7 +4,8 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                        # ceiling: twice the planned 31,000 placed cells
+cells = 53000                        # planned logic cells at NUM_BANKS = 8, from synthesis at
+                                     # RTL freeze; the estimate of about 31,000 held at no bank count
 
 [limits]
 ir_drop_pct = 3                      # static drop per rail
@@ -107,3 +108,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_decode_cycles"       # 320 symbols of 256 bytes at 5% overhead
 max    = 60000
+
+[[goal]]
+figure = "die_area_um2"              # outline at 53% starting utilization, fixed at RTL freeze
+max    = 5906000

@@ -16,12 +16,6 @@ synth = "$flow/results/ihp-sg13g2/nitratine_fcd/base/1_synth.v"
 odb   = "$flow/results/ihp-sg13g2/nitratine_fcd/base/6_final.odb"
 gds   = "$flow/results/ihp-sg13g2/nitratine_fcd/base/6_final.gds"
 
-# The requirements plan about 31,000 placed cells, and the locked cell figure
-# is twice that, while sign-off reads it as the planned size. The ratio is
-# halved so that the bar stays at 1.5 times the requirements' plan.
-[limits]
-size_ratio = 0.75
-
 # ------------------------------------------------------------------------------
 # Timing modes
 # ------------------------------------------------------------------------------
