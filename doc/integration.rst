@@ -10,10 +10,9 @@ hard block, ``nitratine_fcd``, with 14 SRAM macros inside. Its core is a 3:2
 rectangle of 2,868.96 by 1,912.68 um and its die 2,904.48 by 1,950.48 um in
 run place-0150, and the outline follows the synthesized area. The hand-off
 views are GDS, LEF, Liberty, netlist, SPEF and one SDC for each mode
-(``func`` and ``shift``). So far the flow runs through global placement, and
-only the two SDC files exist. The ports, registers and stream formats are
-specified in the interface chapter, and the derivations of the figures below
-in the specification.
+(``func`` and ``shift``), as section 9 lists them. The ports, registers and
+stream formats are specified in the interface chapter, and the derivations of
+the figures below in the specification.
 
 2 Ports and edges
 =================
@@ -135,3 +134,65 @@ Firmware runs a block in the steps below:
    needed, once BUSY and CORE_IN_RESET read 0. On ERROR, read
    STATUS.ERROR_CODE, stop the ingress DMA and write FLUSH_DONE before the
    next START.
+
+9 Hand-off views
+================
+
+``make signoff`` writes the views of the routed block into
+``build/signoff_flow/views`` (``make signoff-views`` alone, once the flow and
+the sign-off have run). They are listed in the next table.
+
+==========================================  ==============================================================
+File                                        Content
+==========================================  ==============================================================
+``nitratine_fcd.gds``                       Layout with the SRAM macros merged
+``nitratine_fcd.lef``                       Abstract with the occupied layers bloated as obstructions
+``nitratine_fcd.v``                         Netlist of the routed block
+``nitratine_fcd_slow.lib``                  Timing model at 1.08 V and 125 C
+``nitratine_fcd_typ.lib``                   Timing model at 1.20 V and 25 C
+``nitratine_fcd_fast.lib``                  Timing model at 1.32 V and -40 C (SRAMs at -55 C)
+``nitratine_fcd_<corner>.spef``             Sign-off's extraction at each of the three corners
+``nitratine_fcd.func.sdc``                  Functional mode
+``nitratine_fcd.shift.sdc``                 Scan shift mode
+``nitratine_fcd.sdc``                       The flow's constraints as written with the routed block
+==========================================  ==============================================================
+
+Each Liberty model is written in an OpenROAD session that loads its corner
+alone, because with several corners loaded the fast model took the slow
+clock-to-output. It is timed on the SPEF that the sign-off extracted for that
+corner, so the models, the SPEF files above and the sign-off's timing rest on
+one extraction. The sign-off's SPEF carries the extracted capacitance times
+1.12 at the slow corner and times 0.88 at the fast one, and the nominal
+extraction at the typical corner. The slow model is therefore slower and the
+fast model faster than models timed on the nominal extraction.
+``make signoff-views`` fails if a corner's extraction is missing.
+
+The models are timed with the flow's functional constraints, with the scan
+controls free, and with the clocks propagated. The SDC's driving cells are
+left out, because the model writer would count the clock port's driving cell
+into every arc and make hold at the chip look better than the block's own.
+The clocks' source latency is zero in the models, so the chip adds its own.
+On the files of run route-2128, the models timed on the sign-off's
+extraction differ from those timed on the nominal one as the next table
+shows. Clock-to-output is given for a rising output into 23.4 fF, and setup
+and hold for a rising input.
+
+=====================================  ================  ================
+Arc                                    Slow corner (ns)  Fast corner (ns)
+=====================================  ================  ================
+``clk_core`` to ``m_axis_tdata[0]``    4.201 to 4.396    1.900 to 1.809
+``clk_core`` to ``m_axis_tvalid``      3.503 to 3.622    1.633 to 1.571
+``clk_core`` to ``s_axis_tready``      3.840 to 3.998    1.977 to 1.878
+``clk_fab`` to ``ahb_hrdata[0]``       5.345 to 5.620    2.394 to 2.268
+``clk_fab`` to ``irq``                 2.266 to 2.326    1.113 to 1.075
+``s_axis_tvalid`` setup, rising        -0.004 to 0.063   -0.157 to -0.175
+``s_axis_tvalid`` hold, rising         0.724 to 0.682    0.451 to 0.459
+``m_axis_tready`` setup, rising        0.256 to 0.299    0.042 to 0.023
+``m_axis_tready`` hold, rising         1.657 to 1.730    0.850 to 0.819
+``ahb_hsel`` setup, rising             1.219 to 1.295    0.439 to 0.412
+``ahb_hsel`` hold, rising              -0.298 to -0.353  -0.042 to -0.025
+=====================================  ================  ================
+
+Across the 800 delay and constraint tables of each model, the largest change is +0.287 ns at the
+slow corner and -0.133 ns at the fast one, both on a clock-to-output arc of
+``ahb_hrdata``. The typical model is unchanged.

@@ -70,13 +70,21 @@ signoff-flow:
 # -----------------------------------------------------------------------------
 
 # Each Liberty view is written in a session with its corner alone, because
-# with several loaded the fast view takes the slow clock-to-output. The SPEF
-# per corner is the one that sign-off extracted.
+# with several loaded the fast view takes the slow clock-to-output. It is
+# timed on the SPEF that sign-off extracted for that corner, so the target
+# fails without it. A view left from an earlier run is removed first.
+VIEWS_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
 signoff-views:
 	rm -rf $(SIGNOFF_VIEWS)
 	mkdir -p $(SIGNOFF_VIEWS)
-	for corner in slow typ fast; do \
-	    $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+	for pair in $(VIEWS_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    spef=$(abspath $(SIGNOFF_OUT))/parasitics/$${pair#*:}.spef; \
+	    if [ ! -s $$spef ]; then echo "signoff-views: no sign-off extraction $$spef"; exit 1; fi; \
+	    rm -f $(SIGNOFF_RESULTS)/nitratine_fcd_$$corner.lib; \
+	    $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        CORNERS=$$corner VIEWS_SPEF=$$spef || exit 1; \
 	    cp $(SIGNOFF_RESULTS)/nitratine_fcd_$$corner.lib $(SIGNOFF_VIEWS)/ || exit 1; \
 	done
 	cp $(SIGNOFF_RESULTS)/nitratine_fcd.lef $(SIGNOFF_VIEWS)/
