@@ -902,11 +902,11 @@ most 400 cells and keeps macros, pins, grid and clock buffers fixed.
   read as zero in the base revision.
 * The core's paused state crosses as a level, STATUS.PAUSED, which is 0 in the
   base revision.
-* The scheduler region and the register block keep the placement density of
-  section 10.2 and the leaf size of section 10.6. ``scripts/leaf_slots.tcl``
-  counts the free leaf slots within 50 um of the ECO sites on the base
-  database, and it must find at least 12 on ``clk_core`` and 4 on
-  ``clk_fab``.
+* The scheduler region and the register block must keep a local placement
+  density of at most 0.60 (section 14.1) and the leaf size of section 10.6.
+  ``scripts/leaf_slots.tcl`` counts the free leaf slots within 50 um of the
+  ECO sites on the base database, and it must find at least 12 on
+  ``clk_core`` and 4 on ``clk_fab``.
 
 In the ECO revision the selector stops after a pick when the old count is
 below LIMIT and the new count is at or above it (old < LIMIT <= new). The
@@ -924,3 +924,68 @@ LIMIT that synthesis removes from the base revision) join existing clock
 leaves and scan chains. The ECO revision is to be signed off on its own
 configuration with the same limits. Its tests are in the test plan of section
 13.3.
+
+14.1 Local placement density
+----------------------------
+
+The ECO's cells are placed beside the registers that it changes, so the room
+for them is measured there. The scheduler region is the box that holds every
+register of the selector (``u_peel_sched.u_select``), and the register block
+the box that holds every register of ``u_reg_ahb``. Each box is widened by
+50 um on every side, the reach of the leaf slots, and clipped to the core.
+The units are found by their register names, which synthesis keeps, and not
+by the places of section 10.2, because the placer puts the register block in
+the engine band and the selector around the row-degree store. The measure is
+defined in the next table.
+
+==================  ==========================================================================
+Item                Definition
+==================  ==========================================================================
+Window              50 by 50 um
+Step                2 um in x and in y, from the lower left corner of the core
+Windows measured    Every window whose centre lies in the region's box and whose placeable
+                    area is at least half the window
+Placeable area      Area of the rows inside the window, less hard placement blockages
+Cell area           Area of every standard cell inside the window, clipped at the window's
+                    edges: logic, flops, clock gates, clock and repair buffers, delay cells,
+                    tie cells and antenna diodes. Fillers (LEF class CORE SPACER, which also
+                    holds the kit's decap cells) are left out, since the ECO takes their place.
+                    The kit has no tap cells
+Density             Cell area divided by placeable area
+Limit               0.60 in the densest window of each region
+==================  ==========================================================================
+
+``make eco-density`` measures any placed database (``ECO_DENSITY_ODB``, by
+default the routed database of ``make signoff``) with
+``scripts/eco_density.py``. It prints the five densest windows of each region
+that do not overlap, and it fails where a window is over 0.60, where a site
+has no register and where a cell is not placed.
+
+The routed database of run route-2128 misses the limit in both regions, as
+the next table shows. Its densest windows hold 55 to 77% flops, 13 to 30%
+buffers and 3 to 22% logic.
+
+==================  ============================  =======  =====  ===============  =======
+Region              Box (um)                      Windows  Mean   95th percentile  Highest
+==================  ============================  =======  =====  ===============  =======
+Scheduler region    (18, 343) to (1,171, 738)     83,524   0.528  0.651            0.750
+Register block      (1,544, 445) to (1,851, 659)  16,478   0.646  0.770            0.848
+==================  ============================  =======  =====  ===============  =======
+
+The densest windows lie at (140, 681) um, beside the row-degree store, and at
+(1,770, 559) um. Run route-2128 routed the global-routed database of run
+signoff-1951 again, so the earlier stages are that run's. The densest window
+of each stage is given in the next table. Both regions were over the limit
+from placement on, and the clock tree added most of the rest. The placed
+report of the flow still counts cells by their origin on a fixed 50 um grid
+in the boxes of its density limits, so its figures differ from these.
+
+===================  ==============  ================  ==============
+Database             Run             Scheduler region  Register block
+===================  ==============  ================  ==============
+Placed and resized   signoff-1951    0.682             0.731
+Detailed placement   signoff-1951    0.690             0.710
+Clock tree           signoff-1951    0.735             0.848
+Global route         signoff-1951    0.745             0.848
+Final                route-2128      0.750             0.848
+===================  ==============  ================  ==============

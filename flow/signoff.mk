@@ -18,7 +18,7 @@ SIGNOFF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                FLOW_VARIANT=base \
                NUM_CORES=$(SIGNOFF_THREADS)
 
-.PHONY: signoff signoff-flow signoff-run signoff-views clock-tree-report leaf-slots signoff-floorplan power-sources
+.PHONY: signoff signoff-flow signoff-run signoff-views clock-tree-report leaf-slots eco-density signoff-floorplan power-sources
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -106,6 +106,12 @@ clock-tree-report:
 
 leaf-slots:
 	LEAF_ODB=$(SIGNOFF_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/leaf_slots.tcl
+
+# Local placement density at the ECO sites, on any placed database
+ECO_DENSITY_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
+
+eco-density:
+	$(PYTHON) scripts/eco_density.py --odb $(ECO_DENSITY_ODB)
 
 signoff-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/3_4_place_resized.odb --config flow/config.mk
