@@ -269,6 +269,11 @@ every ACTIVE row, including those still in the ripple, becomes REMAINING. The
 65th inactivation, in step 2 or step 3, ends the block with INACT_LIMIT, and
 INACT_COUNT then reads 64.
 
+In the ECO revision the loop stops after step 5 of a pick whose step 3 took
+the inactive count from below LIMIT to LIMIT or above, and goes on at step 1
+after CONTINUE. The inactivations of step 2 never stop it. The order of the
+loop, and therefore the schedule, does not depend on the stop.
+
 3.2 Dense solve
 ---------------
 
@@ -481,3 +486,34 @@ writes ADJ_OVERFLOW into the case.
 encode_sweep holds 16 configuration words per K, the 320 source beats with
 tlast clear, and 2 egress beats per K. The bench's encode runs take K up to
 256 of it.
+
+The cases of the ECO revision, named eco_*, have six more configuration
+words, given in the next table. The stop changes no other word, so words 0
+to 15 are those of the same block in the base revision.
+
+====  ======================================================================
+Word  Content
+====  ======================================================================
+16    LIMIT written into CTRL
+17    1 if the selection stops, else 0
+18    Number of the pick after which it stops, counted from 1, else 0
+19    Inactive count before that pick, else 0
+20    Inactive count after that pick, else 0
+21    Inactive count at the start of the final sweep, ffffffff without a sweep
+====  ======================================================================
+
+The ECO cases are listed in the next table.
+
+=====================  ======================================================================
+Case                   Purpose
+=====================  ======================================================================
+eco_limit_jump         LIMIT 10, a pick of three columns takes the count from 9 to 11
+eco_limit0             The block of eco_limit_jump with LIMIT 0, no stop
+eco_pause              LIMIT 6 in a decode of three passes
+eco_limit_last         LIMIT 8, reached by the last pick of the peel
+eco_encode             Encode K = 210 with LIMIT 20
+eco_limit_sweep        LIMIT 18, reached only by the final sweep, no stop
+eco_limit64            The block of limit64 with LIMIT 64, a stop after pick 157 of 298
+eco_limit65            The block of limit64 with LIMIT 65, no stop
+eco_limit64_error      The block of error_inact_limit with LIMIT 64, a stop, then INACT_LIMIT
+=====================  ======================================================================

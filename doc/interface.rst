@@ -183,7 +183,8 @@ RAZ fields read as zero and ignore writes. In the ECO revision, writing 1 to
 CONTINUE resumes a paused selection and the bit reads 0. LIMIT_FLAG is sticky
 and is cleared by writing 1 to it, and LIMIT_IE enables it onto ``irq``.
 Firmware that rewrites CTRL must then write 0 to bits 16 and 17, to avoid
-clearing the flag or resuming by accident.
+clearing the flag or resuming by accident. Section 8 gives the fields and the
+limit stop of the ECO revision.
 
 4.4 Status and interrupt flags
 ------------------------------
@@ -358,3 +359,130 @@ Events on different IRQ_STATUS bits        Each bit is set independently, in the
 W1C write meeting a new event on its bit   The new event wins and the flag stays set
 W1C write meeting an event on another bit  The written bit is cleared and the other is set
 =========================================  ============================================================================
+
+8 ECO revision
+==============
+
+8.1 Limit stop
+--------------
+
+The ECO revision (``nitratine_fcd_eco``) has the ports, the register map and
+the streams of the base revision, and adds a stop of the peeling at an
+inactivation count that firmware chooses. Firmware writes the count into
+CTRL.LIMIT with the configuration, and START captures it as it captures the
+other fields. When a pick takes the block's inactivated-column count from
+below LIMIT to LIMIT or above, the picked row is completed and the selection
+stops. The core then shows PAUSED, the fabric sets CTRL.LIMIT_FLAG, and
+``irq`` rises if CTRL.LIMIT_IE is set. While the block is paused, nothing is
+selected and the streams stay idle. Firmware either writes 1 to CTRL.CONTINUE,
+and the block goes on from where it stopped, or abandons the block with a
+core reset.
+
+A pause only delays the block. Its egress, OP_TRACE, SCHED_WORDS and
+INACT_COUNT are those of the same block without a pause, in decode and in
+encode. BLOCK_CYCLES counts the paused cycles too. A block pauses at most once,
+because the count only grows. LIMIT 0 never stops, and LIMIT 65 to 127 never
+stop either, because a count above 64 ends the block with INACT_LIMIT as in
+the base revision. The inactivations of the final sweep, when no row of degree
+2 or more is left, never stop the block (a sweep is not a pick). The
+specification gives the cycle-level function in its section on the ECO
+revision.
+
+8.2 Registers
+-------------
+
+The fields of CTRL, STATUS.PAUSED and the interrupt of the ECO revision are
+given in the next table. Every other register and field is that of section 4.
+
+========  =====  ============  ======  =====  =================================================================
+Register  Bits   Field         Access  Reset  Function
+========  =====  ============  ======  =====  =================================================================
+CTRL      0      MODE          RW      0      0 decode, 1 encode
+CTRL      1      DONE_IE       RW      0      Enables IRQ_STATUS.DONE onto ``irq``
+CTRL      2      ERROR_IE      RW      0      Enables IRQ_STATUS.ERROR onto ``irq``
+CTRL      14:8   LIMIT         RW      0      Inactivation count that stops the selection, captured at START, 0 never stops
+CTRL      16     CONTINUE      W1      0      Write 1 to resume a stopped selection, reads 0
+CTRL      17     LIMIT_FLAG    RW1C    0      Set by the rising edge of STATUS.PAUSED, cleared by writing 1
+CTRL      18     LIMIT_IE      RW      0      Enables LIMIT_FLAG onto ``irq``
+STATUS    2      PAUSED        RO      0      The selection is stopped at LIMIT and every picked row is complete
+========  =====  ============  ======  =====  =================================================================
+
+``irq`` is high while IRQ_STATUS & {ERROR_IE, DONE_IE} is not zero or
+LIMIT_FLAG and LIMIT_IE are both set. LIMIT_FLAG and STATUS.PAUSED rise at the
+same ``clk_fab`` edge, so a STATUS read that shows PAUSED finds LIMIT_FLAG set
+unless firmware has cleared it since. After a CONTINUE write, STATUS.PAUSED
+reads 0 from the eighth ``clk_fab`` edge after the write's data phase at the
+latest. LIMIT_FLAG stays set until it is cleared, and clearing it while the
+block is still paused leaves it clear.
+
+8.3 Requests that meet
+----------------------
+
+The outcome wherever a request of the ECO revision meets another is given in
+the next table. Where the order is free, every allowed outcome is listed. The
+cases of section 7 hold unchanged.
+
+==============================================  ==========================================================================
+Case                                            Outcome
+==============================================  ==========================================================================
+CONTINUE while no stop has been taken           No effect, and nothing is kept. A later stop pauses as usual
+CONTINUE written while STATUS.PAUSED reads 0,   The order is free. Either the CONTINUE reaches the core before the stop
+just before or after a stop                     and has no effect (the block then pauses), or it releases the stop. A
+                                                released stop may show PAUSED for a few cycles or not at all, so
+                                                LIMIT_FLAG may stay clear. The block's outputs are the same in every case
+CONTINUE reaching the core in the cycle of a    The stop wins, the CONTINUE is dropped, and the block pauses until the
+new stop                                        next CONTINUE
+CONTINUE while paused                           Selection resumes, STATUS.PAUSED falls, LIMIT_FLAG keeps its value
+A second CONTINUE after the one that resumed    No effect, the block does not pause again
+CONTINUE while CORE_IN_RESET reads 1            Dropped, including the writes on the first three ``clk_fab`` edges after
+                                                a fabric reset
+LIMIT_FLAG clear meeting a new rising edge      The new edge wins and the flag stays set
+of PAUSED
+LIMIT_FLAG clear and CONTINUE in one write      Both take effect. The flag is cleared and the block resumes
+LIMIT write while busy or paused                Taken into CTRL. The running block keeps the LIMIT captured at its START,
+                                                and the new value applies from the next START
+START while paused                              ERROR, the block stays paused
+FLUSH_DONE while paused                         ERROR, the block stays paused
+An error raised by a row picked before the      The block ends with the error as in the base revision. PAUSED falls in
+stop (INACT_LIMIT at LIMIT 64,                  the core cycle in which ERROR rises, or never rises, and LIMIT_FLAG is
+SCHED_OVERFLOW)                                 set only if PAUSED was seen high
+Fabric reset while paused                       CTRL returns to its reset value (LIMIT 0, LIMIT_FLAG and LIMIT_IE clear)
+                                                and ``irq`` is low. The block stays paused with the LIMIT it captured.
+                                                STATUS.PAUSED and LIMIT_FLAG read 1 again from the fourth ``clk_fab`` edge
+                                                after the release, and ``irq`` rises only once LIMIT_IE is written 1
+Fabric reset meeting a CONTINUE write           The write gets no response. The CONTINUE is taken or dropped, never
+                                                twice, and STATUS.PAUSED after the reset shows which. The order is free
+Core reset while paused                         The block ends without a flag, as in section 6. PAUSED falls, the core
+                                                is FLUSHING afterwards, and LIMIT_FLAG keeps its value
+Both resets while paused                        Whole block reset, FLUSHING afterwards, LIMIT_FLAG clear
+LIMIT_FLAG event meeting a DONE or ERROR        Each flag is set on its own, in the same cycle if needed
+event
+==============================================  ==========================================================================
+
+8.4 Firmware
+------------
+
+The differences that firmware sees between the revisions are given in the
+next table. ID reads the same in both. Firmware tells them apart by writing
+CTRL with LIMIT_IE set and reading the bit back, which reads 1 only in the ECO
+revision.
+
+==============================  ==================================  ===============================================
+Item                            Base revision                       ECO revision
+==============================  ==================================  ===============================================
+CTRL.LIMIT                      Storage, no effect                  Stop at the inactivation count, captured at START
+CTRL bits 16 to 18              Read 0, writes ignored              CONTINUE, LIMIT_FLAG and LIMIT_IE
+STATUS.PAUSED                   Always 0                            Selection stopped at LIMIT
+``irq``                         DONE and ERROR                      DONE, ERROR and LIMIT_FLAG
+More than 64 inactivated        INACT_LIMIT                         INACT_LIMIT
+columns
+Blocks with LIMIT 0             Run to their end                    Run to their end, cycle for cycle as the base
+==============================  ==================================  ===============================================
+
+Firmware written for the base revision runs unchanged on the ECO revision if
+it writes LIMIT as 0 and bits 16 to 18 as 0. Firmware written for the ECO
+revision runs on the base revision, where no block pauses and no LIMIT_FLAG is
+raised. Firmware that uses the stop should write CONTINUE only after it has
+seen STATUS.PAUSED or LIMIT_FLAG at 1, and should clear the flag in the same
+write. A fabric reset clears LIMIT_IE, so firmware that resets the bus while a
+block may be paused must set LIMIT_IE again.

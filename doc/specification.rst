@@ -878,49 +878,165 @@ The tests and checks in the next table are planned and do not exist yet.
 ======================================  ==============================================================
 Planned test                            Content
 ======================================  ==============================================================
-ECO limit jump (``+test=eco_limit``)    LIMIT at 10 with 9 columns inactivated and a degree-3 pick that
-                                        takes the count to 11, which must stop after the picked row
-ECO pause and continue                  PAUSED, LIMIT_FLAG and its interrupt, CONTINUE, and a fabric
-                                        reset during a pause
+ECO bench                               The tests of section 14.5 on the patched copy of the RTL
 ECO sign-off configuration              The ECO revision signed off on its own configuration with the
                                         same limits
 Sign-off of the routed block            Setup, hold on every SRAM input at both corners, recovery and
                                         removal, and the crossings
 ======================================  ==============================================================
 
-14 ECO readiness
-================
+14 ECO revision
+===============
 
-The ECO revision (``nitratine_fcd_eco``) has not been built yet. The base
-revision reserves everything that it needs, so that the ECO adds or moves at
-most 400 cells and keeps macros, pins, grid and clock buffers fixed.
+14.1 Readiness of the base revision
+-----------------------------------
+
+The ECO revision (``nitratine_fcd_eco``) stops the peeling at an inactivation
+count that firmware chooses, as the interface chapter gives in its section on
+the ECO revision. The base revision reserves everything that it needs, so that
+the ECO adds or moves at most 400 cells and keeps macros, pins, grid and clock
+buffers fixed.
 
 * CTRL.LIMIT (bits 14 to 8) is read-write storage with no effect in the base
   revision, where the inactivation limit is fixed at 64. It is captured at
-  START with the rest of the configuration.
+  START with the rest of the configuration, into the command payload and into
+  the sequencer's configuration (``cfg_limit``), which synthesis removes from
+  the base revision because nothing reads it.
 * CTRL bits 16 (CONTINUE), 17 (LIMIT_FLAG) and 18 (LIMIT_IE) are reserved and
   read as zero in the base revision.
 * The core's paused state crosses as a level, STATUS.PAUSED, which is 0 in the
   base revision.
+* The selector has a hold input that gates its issue, tied to 0 in the base
+  revision.
 * The scheduler region and the register block keep the placement density of
   section 10.2 and the leaf size of section 10.6. ``scripts/leaf_slots.tcl``
   counts the free leaf slots within 50 um of the ECO sites on the base
   database, and it must find at least 12 on ``clk_core`` and 4 on
   ``clk_fab``.
 
-In the ECO revision the selector stops after a pick when the old count is
-below LIMIT and the new count is at or above it (old < LIMIT <= new). The
-picked row is completed first, with its forward substitution and its walk, so
-a pick that inactivates two columns and jumps past the limit still stops. A
-LIMIT of 0 never stops. The stop condition comes from a register and enters
-the selector loop through one gate at the issue.
+14.2 Stop and resume in the core
+--------------------------------
 
-While stopped, the core holds PAUSED high. LIMIT_FLAG is sticky and is set in
-the fabric domain by the rising edge of the synchronized PAUSED level. A fabric
-reset clears that edge detector, so a pause still in progress raises the flag
-again. LIMIT_FLAG with LIMIT_IE drives ``irq``, and writing 1 to CONTINUE
-resumes selection. The ECO's new flops (about 15, including the core copy of
-LIMIT that synthesis removes from the base revision) join existing clock
-leaves and scan chains. The ECO revision is to be signed off on its own
-configuration with the same limits. Its tests are in the test plan of section
-13.3.
+The running block's inactivation count is a register of the scheduler's
+front. It starts at 0, grows by one in the cycle after the front classifies a
+column as newly inactive, and never falls during the block. The LIMIT captured
+at START stays in ``cfg_limit`` until the next START. The steps below are in
+``clk_core`` cycles, where cycle n is the first cycle of the peel phase in
+which LIMIT is not 0 and the count equals LIMIT.
+
+1. The count steps by one, so cycle n falls inside the pick that takes the
+   count from below LIMIT to LIMIT or above (old < LIMIT <= new). A pick that
+   inactivates two columns and takes the count from LIMIT-1 to LIMIT+1 passes
+   through LIMIT and stops. The final sweep runs in a phase of its own and
+   never stops. Cycle n occurs at most once in a block, and never when LIMIT
+   is above 64.
+2. The stop register is set at the end of cycle n. It drives the selector's
+   hold input, whose single gate at the issue (issue = offer and not hold) is
+   the only way by which the stop enters the selector loop. While it is set,
+   no row is issued, the final sweep does not start and the peel does not
+   end. In cycle n the front is still busy with the update that made the
+   count, so the peel cannot end before the stop holds it.
+3. The front holds at most two picks. The picked row that reached LIMIT, and
+   at most one row picked after it and issued no later than cycle n, complete
+   their forward substitution, status updates and walk.
+4. The PAUSED level is a register of the sequencer. It is set one cycle after
+   a cycle in which the stop register is set, the front and the walk are idle
+   and no pivot flag waits for the row-degree store. It is shown only while
+   the sequencer waits for this block's schedule.
+5. A CONTINUE reaches the core as a one-cycle resume (section 14.3). A resume
+   in a cycle in which the stop register is set clears it at the end of that
+   cycle, and the selector may issue from the next cycle. A resume in cycle n
+   is dropped, because the stop has priority, and a resume while the stop is
+   clear has no effect. PAUSED falls one cycle after the stop clears.
+6. A failure of the block clears PAUSED in the cycle in which ERROR is set,
+   and the stop when the scheduler leaves the peel phase. The next START and a
+   core reset clear both.
+
+A pause only delays the selection, so the schedule, the operation trace, the
+egress and the result registers are those of the same block without a pause,
+in decode and in encode. BLOCK_CYCLES counts the paused cycles. With LIMIT 0
+the ECO revision runs every block cycle for cycle as the base revision.
+
+14.3 Crossing and registers
+---------------------------
+
+PAUSED crosses to ``clk_fab`` as a level through a two-flop synchronizer and a
+delay flop, as BUSY and ERROR do. The displayed STATUS.PAUSED flop is the edge
+detector. LIMIT_FLAG takes (LIMIT_FLAG and not a CTRL write with bit 17 set)
+or (synchronized PAUSED and not STATUS.PAUSED), so a new edge wins over a
+clear, and ``irq`` is registered from the next values of the flags and their
+enables. LIMIT_FLAG and STATUS.PAUSED therefore rise at the same edge, three or
+four ``clk_fab`` edges after the core's PAUSED. A fabric reset clears LIMIT,
+LIMIT_FLAG, LIMIT_IE, the displayed level and the synchronizers, so a pause
+still in progress shows PAUSED and sets LIMIT_FLAG again from the fourth
+``clk_fab`` edge after the release.
+
+A CTRL write with bit 16 set toggles the continue request flop at the end of
+its data phase. The flop is cleared while the fabric sees the core in reset
+(CORE_IN_RESET), so a CONTINUE then is dropped. The toggle has no
+acknowledge, because each of its levels lasts at least one ``clk_fab`` period
+of 13.333 ns, longer than the ``clk_core`` period, and the core samples every
+level. The core takes it through a two-flop synchronizer and a delay flop,
+three stages as on the command request, and compares it with the level it saw
+last. A difference is the resume unless the core sees the fabric reset, which
+arrives in two stages, one ahead of the toggle that it clears. While the
+fabric reset is seen, the core's last-seen level is cleared. The path has the
+depth of the command request, so the reset lengths of section 7.4 hold
+unchanged. From the end of the CONTINUE write, the resume reaches the stop
+register after three or four ``clk_core`` edges, and STATUS.PAUSED reads 0 from
+the eighth ``clk_fab`` edge at the latest.
+
+14.4 Reference model
+--------------------
+
+The reference model takes CTRL.LIMIT as the parameter ``limit`` of a block's
+configuration (``pause_limit`` of the schedule builder). Its default, none,
+is the base revision, in which no block stops and the 65th inactivation ends
+the block with INACT_LIMIT. With a value from 0 to 127 the model records the
+pick after which the selection stops (its number, its row and the count
+before and after it) and the count at which the final sweep began, and then
+goes on. The schedule, the trace and the egress do not depend on the limit,
+and the bench compares them with the model across a pause and a continue. The
+model does not see the front's pipeline, so the RTL can complete one row more
+before PAUSED rises (step 3 of section 14.2), which is not visible at the
+ports. ``model/gen_cases.py`` writes the ECO cases listed in the chapter "Code
+and schedule" (section 7).
+
+14.5 Tests of the ECO bench
+---------------------------
+
+The ECO bench is the base bench with a patch of its own in eco/, written from
+this section and the interface chapter's section on the ECO revision by an
+author other than the RTL's. It checks at the ports only and keeps within the
+sign-off's limit of twelve runs. It must contain the tests in the next table.
+Every block is compared with the model's egress, OP_TRACE, SCHED_WORDS and
+INACT_COUNT as in the base bench.
+
+==============================  ===========================================================================
+Test                            Content
+==============================  ===========================================================================
+Limit jump                      eco_limit_jump: LIMIT 10, a pick of three columns takes the count from 9 to
+                                11, and the block pauses once
+Pause and continue              eco_pause (three passes) and eco_encode: PAUSED, LIMIT_FLAG and ``irq``
+                                with LIMIT_IE at 1 and at 0, CONTINUE with and without the flag clear in
+                                the same write, BLOCK_CYCLES counting the pause, pauses of random length
+LIMIT 0, 65 and the sweep       eco_limit0, eco_limit65 and eco_limit_sweep never pause and set no flag
+LIMIT 64                        eco_limit64 pauses at 64 and completes. eco_limit64_error pauses at 64,
+                                then ends with INACT_LIMIT after the CONTINUE, INACT_COUNT reads 64, and
+                                PAUSED reads 0 after the error
+Last pick                       eco_limit_last pauses after the last pick, and the dense phase waits for
+                                the CONTINUE
+Registers                       CTRL fields and reset values, CONTINUE reads 0, LIMIT_FLAG write-one-to-
+                                clear while PAUSED stays high, LIMIT_IE, ``irq`` from each of the three
+                                enables
+Requests that meet              Every row of the interface chapter's table of the ECO revision: CONTINUE
+                                while not paused, CONTINUE written at random times around the stop, a
+                                flag clear in the cycle of a new edge, START and FLUSH_DONE while paused,
+                                a LIMIT write while busy and while paused, two CONTINUE writes
+Resets while paused             A fabric reset (flag raised again, LIMIT_IE clear, CONTINUE dropped while
+                                CORE_IN_RESET reads 1 and taken after), a core reset (no flag, FLUSHING,
+                                a good block after) and both, at the minimum length, and each reset in
+                                every cycle of a CONTINUE write
+Base behaviour                  The base bench's runs with CTRL written with LIMIT 0 and bits 16 to 18 at
+                                0, including the frozen cycle figures of the workload run
+==============================  ===========================================================================

@@ -24,9 +24,11 @@ LT_ISSUE_MIN = 4
 
 
 class Config:
+    # limit is CTRL.LIMIT of the ECO revision, None for the base revision
     def __init__(self, mode, k, num_rx, sym_beats, repair_first=0, repair_count=0,
-                 num_banks=8):
+                 num_banks=8, limit=None):
         self.mode = mode
+        self.limit = limit
         self.k = k
         self.num_rx = k if mode == ENCODE else num_rx
         self.sym_beats = sym_beats
@@ -65,6 +67,7 @@ class Beat:
 class BlockResult:
     def __init__(self):
         self.error = schedule_model.OK
+        self.pause = None
         self.inactive = 0
         self.sched_words = 0
         self.op_trace = 0
@@ -188,8 +191,9 @@ def run_block(config, beats):
         # Schedule or ID check
         if p == 0:
             first_crc = id_crc(ids)
-            plan = schedule_model.build(k, ids)
+            plan = schedule_model.build(k, ids, pause_limit=config.limit)
             result.schedule = plan
+            result.pause = plan.pause
             result.received = ids
             result.inactive = plan.inactive
             if plan.error:
@@ -324,15 +328,16 @@ def main():
     parser.add_argument("--encode", action="store_true")
     parser.add_argument("--repair-first", type=int, default=320)
     parser.add_argument("--repair-count", type=int, default=16)
+    parser.add_argument("--limit", type=int, default=None, help="CTRL.LIMIT of the ECO revision")
     args = parser.parse_args()
 
     if args.encode:
         config = Config(ENCODE, args.k, args.k, args.beats, args.repair_first,
-                        args.repair_count, args.banks)
+                        args.repair_count, args.banks, args.limit)
         source, beats = encode_block(config, args.seed)
         expected = expected_encode(config, source)
     else:
-        config = Config(DECODE, args.k, args.rx, args.beats, num_banks=args.banks)
+        config = Config(DECODE, args.k, args.rx, args.beats, num_banks=args.banks, limit=args.limit)
         ids = received_ids(args.k, args.rx, args.loss, random.Random(args.seed))
         source, beats = decode_block(config, ids, args.seed)
         expected = expected_decode(config, source)
@@ -340,6 +345,10 @@ def main():
     match = [b.word() for b in result.egress] == [b.word() for b in expected]
     print("error          %s" % schedule_model.ERROR_NAMES[result.error])
     print("inactivated    %d" % result.inactive)
+    if result.pause is not None:
+        pause = result.pause
+        print("limit stop     after pick %d (row %d), count %d to %d" % (pause.pick, pause.row, pause.before,
+                                                                          pause.after))
     print("schedule words %d" % result.sched_words)
     print("op trace       %08x (%d elements)" % (result.op_trace, result.trace_length))
     print("egress beats   %d, %s" % (len(result.egress), "match" if match else "MISMATCH"))

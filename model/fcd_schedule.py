@@ -45,9 +45,19 @@ class ScheduleError(Exception):
         self.error = error
 
 
+class Pause:
+    def __init__(self, pick, row, before, after):
+        self.pick = pick
+        self.row = row
+        self.before = before
+        self.after = after
+
+
 class Schedule:
     def __init__(self):
         self.error = OK
+        self.pause = None
+        self.sweep_start = None
         self.ops = []
         self.words = []
         self.inactive = 0
@@ -99,11 +109,14 @@ def column_rows(k, rows, ids):
 # Schedule construction
 # -----------------------------------------------------------------------------
 
-def build(k, ids, limit=code.MAX_INACTIVE):
+# The base revision has no pause (pause_limit None). In the ECO revision
+# pause_limit is CTRL.LIMIT, and 0 never stops. A pause only delays the
+# selection, so the schedule is the same with or without it.
+def build(k, ids, limit=code.MAX_INACTIVE, pause_limit=None):
     schedule = Schedule()
     schedule.rows = block_rows(k, ids)
     try:
-        peel(schedule, k, ids, limit)
+        peel(schedule, k, ids, limit, pause_limit)
         dense_solve(schedule)
         back_substitute(schedule)
     except ScheduleError as failure:
@@ -112,7 +125,7 @@ def build(k, ids, limit=code.MAX_INACTIVE):
     return schedule
 
 
-def peel(schedule, k, ids, limit):
+def peel(schedule, k, ids, limit, pause_limit=None):
     s = code.ldpc_rows(k)
     h = code.dense_rows(k)
     l = code.columns(k)
@@ -160,6 +173,7 @@ def peel(schedule, k, ids, limit):
                     if best is None or degree[candidate] < degree[best]:
                         best = candidate
             if best is None:
+                schedule.sweep_start = schedule.inactive
                 for column in range(l):
                     if column_state[column] == COLUMN_ACTIVE:
                         inactivate(column)
@@ -169,6 +183,7 @@ def peel(schedule, k, ids, limit):
 
         # Pivot and inactivations
         counts["picks"] += 1
+        before = schedule.inactive
         picked = [c for c in rows[r] if column_state[c] == COLUMN_ACTIVE]
         column_state[picked[0]] = COLUMN_PIVOT
         column_value[picked[0]] = r
@@ -204,6 +219,10 @@ def peel(schedule, k, ids, limit):
         counts["walk_visits"] += visits
         counts["peel_cycles"] += 2 + max(len(rows[r]), visits)
         active_columns -= len(picked)
+
+        # Limit stop of the ECO revision, after the whole pick
+        if pause_limit and before < pause_limit <= schedule.inactive:
+            schedule.pause = Pause(counts["picks"], r, before, schedule.inactive)
 
     for r in rows:
         if row_state[r] == ROW_ACTIVE:
