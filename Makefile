@@ -51,6 +51,12 @@ include formal/formal.mk
 
 include flow/signoff.mk
 
+# ------------------------------------------------------------------------------
+# ECO revision: patched copy of the frozen tree
+# ------------------------------------------------------------------------------
+
+include eco/eco.mk
+
 place: flow-place
 
 early: flow-early

@@ -965,8 +965,8 @@ delay flop, as BUSY and ERROR do. The displayed STATUS.PAUSED flop is the edge
 detector. LIMIT_FLAG takes (LIMIT_FLAG and not a CTRL write with bit 17 set)
 or (synchronized PAUSED and not STATUS.PAUSED), so a new edge wins over a
 clear, and ``irq`` is registered from the next values of the flags and their
-enables. LIMIT_FLAG and STATUS.PAUSED therefore rise at the same edge, three or
-four ``clk_fab`` edges after the core's PAUSED. A fabric reset clears LIMIT,
+enables. LIMIT_FLAG and STATUS.PAUSED therefore rise at the same edge, the
+fourth or fifth ``clk_fab`` edge after the core's PAUSED rises. A fabric reset clears LIMIT,
 LIMIT_FLAG, LIMIT_IE, the displayed level and the synchronizers, so a pause
 still in progress shows PAUSED and sets LIMIT_FLAG again from the fourth
 ``clk_fab`` edge after the release.
@@ -982,9 +982,9 @@ last. A difference is the resume unless the core sees the fabric reset, which
 arrives in two stages, one ahead of the toggle that it clears. While the
 fabric reset is seen, the core's last-seen level is cleared. The path has the
 depth of the command request, so the reset lengths of section 7.4 hold
-unchanged. From the end of the CONTINUE write, the resume reaches the stop
-register after three or four ``clk_core`` edges, and STATUS.PAUSED reads 0 from
-the eighth ``clk_fab`` edge at the latest.
+unchanged. The stop register clears at the fourth or fifth ``clk_core`` edge
+after the end of the CONTINUE write, and STATUS.PAUSED reads 0 from the eighth
+``clk_fab`` edge at the latest.
 
 14.4 Reference model
 --------------------
@@ -1040,3 +1040,62 @@ Resets while paused             A fabric reset (flag raised again, LIMIT_IE clea
 Base behaviour                  The base bench's runs with CTRL written with LIMIT 0 and bits 16 to 18 at
                                 0, including the frozen cycle figures of the workload run
 ==============================  ===========================================================================
+
+14.6 Patch and sign-off configuration
+-------------------------------------
+
+The ECO revision's RTL is the frozen RTL with ``eco/rtl.patch`` applied. rtl/
+and tb/ stay as they are, so make still builds the base revision. ``make
+eco-tree`` copies design.json, rtl/, tb/ and the files that the bench and
+sign-off read (tests/, model/, doc/, flow/, constraints/) to build/eco/tree,
+applies ``eco/rtl.patch``, then ``eco/tb.patch`` where it exists, then any other
+patch in eco/ in name order, and stops at the first one that does not apply
+exactly. Sign-off reads the paths of design.json from the project's root, so
+``eco/tree_design.py`` then puts the tree's folder in front of every path of
+the copy. ``signoff/nitratine_fcd_eco.toml`` includes the locked limits of the
+ECO revision and names that copy. The [frozen] table and the ECO database's
+files join it once the ECO script on the routed base database exists.
+
+The patch changes the modules in the next table. The base register names
+stay, so the changed registers can be found in the routed database.
+
+=====================  =========================================================================
+Module                 Change
+=====================  =========================================================================
+``fcd_reg_ahb``        CTRL.LIMIT_FLAG and LIMIT_IE, the PAUSED edge, the CONTINUE strobe, ``irq``
+``fcd_cdc``            Continue toggle on ``clk_fab``, its synchronizer, delay and last-seen flops
+``fcd_peel_sched``     Hit, stop and once-a-block flops, the hold of the selector, the end of the
+                       peel held by the stop, the settled condition for PAUSED
+``fcd_ctrl``           PAUSED as a register instead of a constant 0
+``fcd_peel_front``     Clock gate of the slot registers also open while a prefetch is pending
+``nitratine_fcd``      Wiring of LIMIT, the resume and PAUSED
+=====================  =========================================================================
+
+The front's change was found by a development run of the ECO RTL (run
+record bench-0045). With LIMIT 10, eco_limit_jump gave SCHED_WORDS 120
+against the model's 121. The row that the walk pushed into an empty ripple
+during the pause had its word prefetched while the selector held its pick,
+and with no pick offered and the front idle, the gated slot registers missed
+the word. In the base revision a pushed ripple row is offered at once unless
+the front is busy, so the gate is open when the word arrives. After the
+change every ECO case, and nine base cases in 17 runs with LIMIT values from 1 to 46,
+matched the model.
+
+Counted from the RTL, the synthesized netlist of the ECO revision gains 24
+flops: LIMIT_FLAG, LIMIT_IE and the continue toggle on ``clk_fab``, and on
+``clk_core`` two synchronizer stages, the delay and the last-seen level of the
+continue path, the hit-once and stop flops and PAUSED, together with the 7
+flops of ``cfg_limit`` and the 7 of the LIMIT payload, which synthesis removes
+from the base revision. The plan counted about 15 flops. No ECO netlist has
+been synthesized yet, so the cell count against the 400 cells that the ECO
+may add or move is not measured.
+
+The base bench, unchanged, was run on the patched tree by the sign-off's
+bench check (run bench-0045). Each of its twelve runs fails at its first CTRL
+read-back, because the bench writes bits 16 to 18 at random and expects them
+to read 0, and LIMIT_IE now reads back. With two lines of the bench changed
+in a scratch copy, CTRL written with LIMIT 0 and bits 16 to 18 at 0 and
+LIMIT_IE counted as writable, all twelve runs pass on the patched RTL,
+INACT_LIMIT included, and the workload run gives the frozen figures
+(``FIGURE decode_cycles 55006``). The ECO bench of section 14.5 is not
+written yet.

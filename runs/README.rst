@@ -55,6 +55,7 @@ drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a  
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
+bench-0045                 0a98d2f+   RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0045 (ECO RTL: base bench 0 of 12, 12 of 12 at LIMIT 0)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
