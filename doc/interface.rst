@@ -401,7 +401,7 @@ CTRL      0      MODE          RW      0      0 decode, 1 encode
 CTRL      1      DONE_IE       RW      0      Enables IRQ_STATUS.DONE onto ``irq``
 CTRL      2      ERROR_IE      RW      0      Enables IRQ_STATUS.ERROR onto ``irq``
 CTRL      14:8   LIMIT         RW      0      Inactivation count that stops the selection, captured at START, 0 never stops
-CTRL      16     CONTINUE      W1      0      Write 1 to resume a stopped selection, reads 0
+CTRL      16     CONTINUE      WO      0      Write 1 to resume a stopped selection, reads 0
 CTRL      17     LIMIT_FLAG    RW1C    0      Set by the rising edge of STATUS.PAUSED, cleared by writing 1
 CTRL      18     LIMIT_IE      RW      0      Enables LIMIT_FLAG onto ``irq``
 STATUS    2      PAUSED        RO      0      The selection is stopped at LIMIT and every picked row is complete

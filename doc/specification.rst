@@ -1086,9 +1086,14 @@ flops: LIMIT_FLAG, LIMIT_IE and the continue toggle on ``clk_fab``, and on
 ``clk_core`` two synchronizer stages, the delay and the last-seen level of the
 continue path, the hit-once and stop flops and PAUSED, together with the 7
 flops of ``cfg_limit`` and the 7 of the LIMIT payload, which synthesis removes
-from the base revision. The plan counted about 15 flops. No ECO netlist has
-been synthesized yet, so the cell count against the 400 cells that the ECO
-may add or move is not measured.
+from the base revision. The plan counted about 15 flops. Ten of the new flops
+are on ``clk_fab`` (the 7 of the payload behind its clock gate) and 14 on
+``clk_core`` (the 7 of ``cfg_limit`` behind the configuration clock gate), in
+the register block, the crossing, the sequencer and the scheduler, while the
+leaf-slot count of section 14.1 was sized for 12 and 4 flops at two sites. No
+ECO netlist has been synthesized yet, so neither the cell count against the
+400 cells that the ECO may add or move nor the leaves that the new flops join
+is measured.
 
 The base bench, unchanged, was run on the patched tree by the sign-off's
 bench check (run bench-0045). Each of its twelve runs fails at its first CTRL
