@@ -900,8 +900,8 @@ buffers fixed.
 * CTRL.LIMIT (bits 14 to 8) is read-write storage with no effect in the base
   revision, where the inactivation limit is fixed at 64. It is captured at
   START with the rest of the configuration, into the command payload and into
-  the sequencer's configuration (``cfg_limit``), which synthesis removes from
-  the base revision because nothing reads it.
+  the sequencer's configuration (``cfg_limit``). Nothing reads either in the
+  base revision, and synthesis removes ``cfg_limit``.
 * CTRL bits 16 (CONTINUE), 17 (LIMIT_FLAG) and 18 (LIMIT_IE) are reserved and
   read as zero in the base revision.
 * The core's paused state crosses as a level, STATUS.PAUSED, which is 0 in the
@@ -1081,19 +1081,20 @@ the front is busy, so the gate is open when the word arrives. After the
 change every ECO case, and nine base cases in 17 runs with LIMIT values from 1 to 46,
 matched the model.
 
-Counted from the RTL, the synthesized netlist of the ECO revision gains 24
-flops: LIMIT_FLAG, LIMIT_IE and the continue toggle on ``clk_fab``, and on
-``clk_core`` two synchronizer stages, the delay and the last-seen level of the
-continue path, the hit-once and stop flops and PAUSED, together with the 7
-flops of ``cfg_limit`` and the 7 of the LIMIT payload, which synthesis removes
-from the base revision. The plan counted about 15 flops. Ten of the new flops
-are on ``clk_fab`` (the 7 of the payload behind its clock gate) and 14 on
-``clk_core`` (the 7 of ``cfg_limit`` behind the configuration clock gate), in
-the register block, the crossing, the sequencer and the scheduler, while the
-leaf-slot count of section 14.1 was sized for 12 and 4 flops at two sites. No
-ECO netlist has been synthesized yet, so neither the cell count against the
-400 cells that the ECO may add or move nor the leaves that the new flops join
-is measured.
+Counted from the RTL, the synthesized netlist of the ECO revision gains 17
+flops. Three are on ``clk_fab`` (LIMIT_FLAG, LIMIT_IE and the continue
+toggle). Fourteen are on ``clk_core``: two synchronizer stages, the delay and
+the last-seen level of the continue path, the hit-once and stop flops,
+PAUSED, and the 7 flops of ``cfg_limit``, which sit behind the configuration
+clock gate and which synthesis removes from the base revision. The 7 flops of
+the LIMIT payload in the crossing stay in the base netlist although nothing
+reads them (a synthesized netlist of the base RTL holds ``u_cdc.cmd_limit``
+and no ``cfg_limit``). The plan counted about 15 flops, and the leaf-slot
+count of section 14.1 was sized for 12 on ``clk_core`` and 4 on ``clk_fab`` at
+two sites, while the new core flops lie in the crossing, the sequencer and
+the scheduler. No ECO netlist has been synthesized yet, so neither the cell
+count against the 400 cells that the ECO may add or move nor the leaves that
+the new flops join is measured.
 
 The base bench, unchanged, was run on the patched tree by the sign-off's
 bench check (run bench-0045). Each of its twelve runs fails at its first CTRL
