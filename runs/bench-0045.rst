@@ -87,9 +87,18 @@ dropped and the block paused, and a resume forced in the first stopped cycle
 released the stop before PAUSED rose, so no flag was set. The STATUS.PAUSED
 level fell six ``clk_fab`` cycles after the CONTINUE toggle in six seeds.
 
+A fabric reset of 60 ns during the pause (eco_pause at LIMIT 6, and
+eco_limit_jump at LIMIT 10 in three seeds, with the interrupt enables held on
+by force so that the bench could finish) left the stop and the core's PAUSED
+set, cleared LIMIT, LIMIT_FLAG and LIMIT_IE, and set LIMIT_FLAG and
+STATUS.PAUSED again at the fourth ``clk_fab`` edge after the release, with
+``irq`` low. The CONTINUE written afterwards resumed the block, and its
+results matched the model.
+
 3 Not run
 =========
 
 The ECO bench, coverage, mutants, the selector comparison and any synthesis
-or layout of the ECO revision were not run. Resets during a pause were not
+or layout of the ECO revision were not run. A core reset during a pause,
+resets at the minimum length and resets during a CONTINUE transfer were not
 tried in the development runs.
