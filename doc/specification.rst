@@ -1081,20 +1081,31 @@ the front is busy, so the gate is open when the word arrives. After the
 change every ECO case, and nine base cases in 17 runs with LIMIT values from 1 to 46,
 matched the model.
 
-Counted from the RTL, the synthesized netlist of the ECO revision gains 17
-flops. Three are on ``clk_fab`` (LIMIT_FLAG, LIMIT_IE and the continue
-toggle). Fourteen are on ``clk_core``: two synchronizer stages, the delay and
-the last-seen level of the continue path, the hit-once and stop flops,
-PAUSED, and the 7 flops of ``cfg_limit``, which sit behind the configuration
-clock gate and which synthesis removes from the base revision. The 7 flops of
-the LIMIT payload in the crossing stay in the base netlist although nothing
-reads them (a synthesized netlist of the base RTL holds ``u_cdc.cmd_limit``
-and no ``cfg_limit``). The plan counted about 15 flops, and the leaf-slot
-count of section 14.1 was sized for 12 on ``clk_core`` and 4 on ``clk_fab`` at
-two sites, while the new core flops lie in the crossing, the sequencer and
-the scheduler. No ECO netlist has been synthesized yet, so neither the cell
-count against the 400 cells that the ECO may add or move nor the leaves that
-the new flops join is measured.
+The flow's synthesis of the patched tree and of the frozen RTL, with the
+same settings (run synth-0048), gives 10,046 flops against 10,025. Every flop
+of the base netlist keeps its name, and the 21 new ones are listed in the next
+table. The flops of the PAUSED path and of ``cfg_limit`` are in the RTL of the
+base revision, but synthesis removes them there because PAUSED is a constant
+0 and nothing reads ``cfg_limit``. The LIMIT payload (``u_cdc.cmd_limit``)
+stays in the base netlist.
+
+=========  =====  =====================================================================================
+Clock      Flops  Registers
+=========  =====  =====================================================================================
+clk_fab    7      ``u_reg_ahb.ctrl_limit_flag``, ``ctrl_limit_ie``, ``status_paused``,
+                  ``u_cdc.continue_request``, ``core_paused``, ``u_paused_sync`` (2)
+clk_core   14     ``u_cdc.u_continue_sync`` (2), ``continue_delay``, ``continue_seen``,
+                  ``u_peel_sched.limit_stop``, ``limit_taken``, ``u_ctrl.paused``, ``cfg_limit`` (7)
+=========  =====  =====================================================================================
+
+The plan counted about 15 flops. The leaf-slot count of section 14.1 was
+sized for 12 on ``clk_core`` and 4 on ``clk_fab`` at two sites, while the new
+core flops lie in the crossing, the sequencer (``cfg_limit`` behind the
+configuration clock gate) and the scheduler. The whole netlist of the patched
+tree has 95 instances fewer than the base one, because synthesis maps every
+cone anew, so it does not measure the cells that an ECO on the routed database
+adds or moves. That count, and the leaves that the new flops join, are not
+measured yet.
 
 The base bench, unchanged, was run on the patched tree by the sign-off's
 bench check (run bench-0045). Each of its twelve runs fails at its first CTRL

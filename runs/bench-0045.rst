@@ -95,10 +95,22 @@ STATUS.PAUSED again at the fourth ``clk_fab`` edge after the release, with
 ``irq`` low. The CONTINUE written afterwards resumed the block, and its
 results matched the model.
 
+The flow's synthesis ran on the patched tree (``make flow-step-synth`` with
+VERILOG_FILES naming build/eco/tree/rtl, two threads) and on the frozen RTL
+with the same settings (run synth-0048). The results are given in the next
+table.
+
+==========  ==========  =======  =====================================
+Netlist     Instances   Flops    New flops
+==========  ==========  =======  =====================================
+Base        111,280     10,025
+ECO tree    111,185     10,046   21, every base flop name kept
+==========  ==========  =======  =====================================
+
 3 Not run
 =========
 
-The ECO bench, coverage, mutants, the selector comparison and any synthesis
-or layout of the ECO revision were not run. A core reset during a pause,
+The ECO bench, coverage, mutants, the selector comparison and any layout of
+the ECO revision were not run, nor an ECO of the routed base database. A core reset during a pause,
 resets at the minimum length and resets during a CONTINUE transfer were not
 tried in the development runs.

@@ -36,7 +36,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Run sig
 | Equivalence, gate simulation, crossings | no difference, every bench run, every crossing listed | pass | route-2128, fa922de | met |
 | Four-state reset check | no unknown control output | passes | route-2128 (xcheck), fa922de | met |
 | Hand-off views | Liberty per corner, LEF, GDS, netlist, SDC, SPEF | written, each Liberty corner in its own session | route-2128, fa922de | met |
-| ECO revision | limit stop, 400 cells | specified, RTL patch in eco/ passes the ECO cases in development runs and the base bench at LIMIT 0; 17 new flops counted from the RTL, no ECO netlist or layout yet | bench-0045, 0a98d2f+ | open |
+| ECO revision | limit stop, 400 cells | specified, RTL patch in eco/ passes the ECO cases in development runs and the base bench at LIMIT 0; 21 new flops in synthesis (10,046 against 10,025), no ECO layout yet | bench-0045, synth-0048, 0a98d2f+ | open |
 
 ## Closed and open
 
