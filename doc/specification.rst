@@ -878,54 +878,246 @@ The tests and checks in the next table are planned and do not exist yet.
 ======================================  ==============================================================
 Planned test                            Content
 ======================================  ==============================================================
-ECO limit jump (``+test=eco_limit``)    LIMIT at 10 with 9 columns inactivated and a degree-3 pick that
-                                        takes the count to 11, which must stop after the picked row
-ECO pause and continue                  PAUSED, LIMIT_FLAG and its interrupt, CONTINUE, and a fabric
-                                        reset during a pause
+ECO bench                               The tests of section 14.5 on the patched copy of the RTL
 ECO sign-off configuration              The ECO revision signed off on its own configuration with the
                                         same limits
 Sign-off of the routed block            Setup, hold on every SRAM input at both corners, recovery and
                                         removal, and the crossings
 ======================================  ==============================================================
 
-14 ECO readiness
-================
+14 ECO revision
+===============
 
-The ECO revision (``nitratine_fcd_eco``) has not been built yet. The base
-revision reserves everything that it needs, so that the ECO adds or moves at
-most 400 cells and keeps macros, pins, grid and clock buffers fixed.
+14.1 Readiness of the base revision
+-----------------------------------
+
+The ECO revision (``nitratine_fcd_eco``) stops the peeling at an inactivation
+count that firmware chooses, as the interface chapter gives in its section on
+the ECO revision. The base revision reserves everything that it needs, so that
+the ECO adds or moves at most 400 cells and keeps macros, pins, grid and clock
+buffers fixed.
 
 * CTRL.LIMIT (bits 14 to 8) is read-write storage with no effect in the base
   revision, where the inactivation limit is fixed at 64. It is captured at
-  START with the rest of the configuration.
+  START with the rest of the configuration, into the command payload and into
+  the sequencer's configuration (``cfg_limit``). Nothing reads either in the
+  base revision, and synthesis removes ``cfg_limit``.
 * CTRL bits 16 (CONTINUE), 17 (LIMIT_FLAG) and 18 (LIMIT_IE) are reserved and
   read as zero in the base revision.
 * The core's paused state crosses as a level, STATUS.PAUSED, which is 0 in the
   base revision.
+* The selector has a hold input that gates its issue, tied to 0 in the base
+  revision.
 * The scheduler region and the register block must keep a local placement
-  density of at most 0.60 (section 14.1) and the leaf size of section 10.6.
+  density of at most 0.60 (section 14.7) and the leaf size of section 10.6.
   ``scripts/leaf_slots.tcl`` counts the free leaf slots within 50 um of the
   ECO sites on the base database, and it must find at least 12 on
   ``clk_core`` and 4 on ``clk_fab``.
 
-In the ECO revision the selector stops after a pick when the old count is
-below LIMIT and the new count is at or above it (old < LIMIT <= new). The
-picked row is completed first, with its forward substitution and its walk, so
-a pick that inactivates two columns and jumps past the limit still stops. A
-LIMIT of 0 never stops. The stop condition comes from a register and enters
-the selector loop through one gate at the issue.
+14.2 Stop and resume in the core
+--------------------------------
 
-While stopped, the core holds PAUSED high. LIMIT_FLAG is sticky and is set in
-the fabric domain by the rising edge of the synchronized PAUSED level. A fabric
-reset clears that edge detector, so a pause still in progress raises the flag
-again. LIMIT_FLAG with LIMIT_IE drives ``irq``, and writing 1 to CONTINUE
-resumes selection. The ECO's new flops (about 15, including the core copy of
-LIMIT that synthesis removes from the base revision) join existing clock
-leaves and scan chains. The ECO revision is to be signed off on its own
-configuration with the same limits. Its tests are in the test plan of section
-13.3.
+The running block's inactivation count is a register of the scheduler's
+front. It starts at 0, grows by one in the cycle after the front classifies a
+column as newly inactive, and never falls during the block. The LIMIT captured
+at START stays in ``cfg_limit`` until the next START. The steps below are in
+``clk_core`` cycles, where cycle n is the first cycle of the peel phase in
+which LIMIT is not 0 and the count equals LIMIT.
 
-14.1 Local placement density
+1. The count steps by one, so cycle n falls inside the pick that takes the
+   count from below LIMIT to LIMIT or above (old < LIMIT <= new). A pick that
+   inactivates two columns and takes the count from LIMIT-1 to LIMIT+1 passes
+   through LIMIT and stops. The final sweep runs in a phase of its own and
+   never stops. Cycle n occurs at most once in a block, and never when LIMIT
+   is above 64.
+2. The stop register is set at the end of cycle n. It drives the selector's
+   hold input, whose single gate at the issue (issue = offer and not hold) is
+   the only way by which the stop enters the selector loop. While it is set,
+   no row is issued, the final sweep does not start and the peel does not
+   end. In cycle n the front is still busy with the update that made the
+   count, so the peel cannot end before the stop holds it.
+3. The front holds at most two picks. The picked row that reached LIMIT, and
+   at most one row picked after it and issued no later than cycle n, complete
+   their forward substitution, status updates and walk.
+4. The PAUSED level is a register of the sequencer. It is set one cycle after
+   a cycle in which the stop register is set, the front and the walk are idle
+   and no pivot flag waits for the row-degree store. It is shown only while
+   the sequencer waits for this block's schedule.
+5. A CONTINUE reaches the core as a one-cycle resume (section 14.3). A resume
+   in a cycle in which the stop register is set clears it at the end of that
+   cycle, and the selector may issue from the next cycle. A resume in cycle n
+   is dropped, because the stop has priority, and a resume while the stop is
+   clear has no effect. PAUSED falls one cycle after the stop clears.
+6. A failure of the block clears PAUSED in the cycle in which ERROR is set,
+   and the stop when the scheduler leaves the peel phase. The next START and a
+   core reset clear both.
+
+A pause only delays the selection, so the schedule, the operation trace, the
+egress and the result registers are those of the same block without a pause,
+in decode and in encode. BLOCK_CYCLES counts the paused cycles. With LIMIT 0
+the ECO revision runs every block cycle for cycle as the base revision.
+
+14.3 Crossing and registers
+---------------------------
+
+PAUSED crosses to ``clk_fab`` as a level through a two-flop synchronizer and a
+delay flop, as BUSY and ERROR do. The displayed STATUS.PAUSED flop is the edge
+detector. LIMIT_FLAG takes (LIMIT_FLAG and not a CTRL write with bit 17 set)
+or (synchronized PAUSED and not STATUS.PAUSED), so a new edge wins over a
+clear, and ``irq`` is registered from the next values of the flags and their
+enables. LIMIT_FLAG and STATUS.PAUSED therefore rise at the same edge, the
+fourth or fifth ``clk_fab`` edge after the core's PAUSED rises. A fabric reset clears LIMIT,
+LIMIT_FLAG, LIMIT_IE, the displayed level and the synchronizers, so a pause
+still in progress shows PAUSED and sets LIMIT_FLAG again from the fourth
+``clk_fab`` edge after the release.
+
+A CTRL write with bit 16 set toggles the continue request flop at the end of
+its data phase. The flop is cleared while the fabric sees the core in reset
+(CORE_IN_RESET), so a CONTINUE then is dropped. The toggle has no
+acknowledge, because each of its levels lasts at least one ``clk_fab`` period
+of 13.333 ns, longer than the ``clk_core`` period, and the core samples every
+level. The core takes it through a two-flop synchronizer and a delay flop,
+three stages as on the command request, and compares it with the level it saw
+last. A difference is the resume unless the core sees the fabric reset, which
+arrives in two stages, one ahead of the toggle that it clears. While the
+fabric reset is seen, the core's last-seen level is cleared. The path has the
+depth of the command request, so the reset lengths of section 7.4 hold
+unchanged. The stop register clears at the fourth or fifth ``clk_core`` edge
+after the end of the CONTINUE write, and STATUS.PAUSED reads 0 from the eighth
+``clk_fab`` edge at the latest.
+
+14.4 Reference model
+--------------------
+
+The reference model takes CTRL.LIMIT as the parameter ``limit`` of a block's
+configuration (``pause_limit`` of the schedule builder). Its default, none,
+is the base revision, in which no block stops and the 65th inactivation ends
+the block with INACT_LIMIT. With a value from 0 to 127 the model records the
+pick after which the selection stops (its number, its row and the count
+before and after it) and the count at which the final sweep began, and then
+goes on. The schedule, the trace and the egress do not depend on the limit,
+and the bench compares them with the model across a pause and a continue. The
+model does not see the front's pipeline, so the RTL can complete one row more
+before PAUSED rises (step 3 of section 14.2), which is not visible at the
+ports. ``model/gen_cases.py`` writes the ECO cases listed in the chapter "Code
+and schedule" (section 7).
+
+14.5 Tests of the ECO bench
+---------------------------
+
+The ECO bench is the base bench with a patch of its own in eco/, written from
+this section and the interface chapter's section on the ECO revision by an
+author other than the RTL's. It checks at the ports only and keeps within the
+sign-off's limit of twelve runs. It must contain the tests in the next table.
+Every block is compared with the model's egress, OP_TRACE, SCHED_WORDS and
+INACT_COUNT as in the base bench.
+
+==============================  ===========================================================================
+Test                            Content
+==============================  ===========================================================================
+Limit jump                      eco_limit_jump: LIMIT 10, a pick of three columns takes the count from 9 to
+                                11, and the block pauses once
+Pause and continue              eco_pause (three passes) and eco_encode: PAUSED, LIMIT_FLAG and ``irq``
+                                with LIMIT_IE at 1 and at 0, CONTINUE with and without the flag clear in
+                                the same write, BLOCK_CYCLES counting the pause, pauses of random length
+LIMIT 0, 65 and the sweep       eco_limit0, eco_limit65 and eco_limit_sweep never pause and set no flag
+LIMIT 64                        eco_limit64 pauses at 64 and completes. eco_limit64_error pauses at 64,
+                                then ends with INACT_LIMIT after the CONTINUE, INACT_COUNT reads 64, and
+                                PAUSED reads 0 after the error
+Last pick                       eco_limit_last pauses after the last pick, and the dense phase waits for
+                                the CONTINUE
+Registers                       CTRL fields and reset values, CONTINUE reads 0, LIMIT_FLAG write-one-to-
+                                clear while PAUSED stays high, LIMIT_IE, ``irq`` from each of the three
+                                enables
+Requests that meet              Every row of the interface chapter's table of the ECO revision: CONTINUE
+                                while not paused, CONTINUE written at random times around the stop, a
+                                flag clear in the cycle of a new edge, START and FLUSH_DONE while paused,
+                                a LIMIT write while busy and while paused, two CONTINUE writes
+Resets while paused             A fabric reset (flag raised again, LIMIT_IE clear, CONTINUE dropped while
+                                CORE_IN_RESET reads 1 and taken after), a core reset (no flag, FLUSHING,
+                                a good block after) and both, at the minimum length, and each reset in
+                                every cycle of a CONTINUE write
+Base behaviour                  The base bench's runs with CTRL written with LIMIT 0 and bits 16 to 18 at
+                                0, including the frozen cycle figures of the workload run
+==============================  ===========================================================================
+
+14.6 Patch and sign-off configuration
+-------------------------------------
+
+The ECO revision's RTL is the frozen RTL with ``eco/rtl.patch`` applied. rtl/
+and tb/ stay as they are, so make still builds the base revision. ``make
+eco-tree`` copies design.json, rtl/, tb/ and the files that the bench and
+sign-off read (tests/, model/, doc/, flow/, constraints/) to build/eco/tree,
+applies ``eco/rtl.patch``, then ``eco/tb.patch`` where it exists, then any other
+patch in eco/ in name order, and stops at the first one that does not apply
+exactly. Sign-off reads the paths of design.json from the project's root, so
+``eco/tree_design.py`` then puts the tree's folder in front of every path of
+the copy. ``signoff/nitratine_fcd_eco.toml`` includes the locked limits of the
+ECO revision and names that copy. The [frozen] table and the ECO database's
+files join it once the ECO script on the routed base database exists.
+
+The patch changes the modules in the next table. The base register names
+stay, so the changed registers can be found in the routed database.
+
+=====================  =========================================================================
+Module                 Change
+=====================  =========================================================================
+``fcd_reg_ahb``        CTRL.LIMIT_FLAG and LIMIT_IE, the PAUSED edge, the CONTINUE strobe, ``irq``
+``fcd_cdc``            Continue toggle on ``clk_fab``, its synchronizer, delay and last-seen flops
+``fcd_peel_sched``     Hit, stop and once-a-block flops, the hold of the selector, the end of the
+                       peel held by the stop, the settled condition for PAUSED
+``fcd_ctrl``           PAUSED as a register instead of a constant 0
+``fcd_peel_front``     Clock gate of the slot registers also open while a prefetch is pending
+``nitratine_fcd``      Wiring of LIMIT, the resume and PAUSED
+=====================  =========================================================================
+
+The front's change was found by a development run of the ECO RTL (run
+record bench-0045). With LIMIT 10, eco_limit_jump gave SCHED_WORDS 120
+against the model's 121. The row that the walk pushed into an empty ripple
+during the pause had its word prefetched while the selector held its pick,
+and with no pick offered and the front idle, the gated slot registers missed
+the word. In the base revision a pushed ripple row is offered at once unless
+the front is busy, so the gate is open when the word arrives. After the
+change every ECO case, and nine base cases in 17 runs with LIMIT values from 1 to 46,
+matched the model.
+
+The flow's synthesis of the patched tree and of the frozen RTL, with the
+same settings (run synth-0048), gives 10,046 flops against 10,025. Every flop
+of the base netlist keeps its name, and the 21 new ones are listed in the next
+table. The flops of the PAUSED path and of ``cfg_limit`` are in the RTL of the
+base revision, but synthesis removes them there because PAUSED is a constant
+0 and nothing reads ``cfg_limit``. The LIMIT payload (``u_cdc.cmd_limit``)
+stays in the base netlist.
+
+=========  =====  =====================================================================================
+Clock      Flops  Registers
+=========  =====  =====================================================================================
+clk_fab    7      ``u_reg_ahb.ctrl_limit_flag``, ``ctrl_limit_ie``, ``status_paused``,
+                  ``u_cdc.continue_request``, ``core_paused``, ``u_paused_sync`` (2)
+clk_core   14     ``u_cdc.u_continue_sync`` (2), ``continue_delay``, ``continue_seen``,
+                  ``u_peel_sched.limit_stop``, ``limit_taken``, ``u_ctrl.paused``, ``cfg_limit`` (7)
+=========  =====  =====================================================================================
+
+The plan counted about 15 flops. The leaf-slot count of section 14.1 was
+sized for 12 on ``clk_core`` and 4 on ``clk_fab`` at two sites, while the new
+core flops lie in the crossing, the sequencer (``cfg_limit`` behind the
+configuration clock gate) and the scheduler. The whole netlist of the patched
+tree has 95 instances fewer than the base one, because synthesis maps every
+cone anew, so it does not measure the cells that an ECO on the routed database
+adds or moves. That count, and the leaves that the new flops join, are not
+measured yet.
+
+The base bench, unchanged, was run on the patched tree by the sign-off's
+bench check (run bench-0045). Each of its twelve runs fails at its first CTRL
+read-back, because the bench writes bits 16 to 18 at random and expects them
+to read 0, and LIMIT_IE now reads back. With two lines of the bench changed
+in a scratch copy, CTRL written with LIMIT 0 and bits 16 to 18 at 0 and
+LIMIT_IE counted as writable, all twelve runs pass on the patched RTL,
+INACT_LIMIT included, and the workload run gives the frozen figures
+(``FIGURE decode_cycles 55006``). The ECO bench of section 14.5 is not
+written yet.
+
+14.7 Local placement density
 ----------------------------
 
 The ECO's cells are placed beside the registers that it changes, so the room
