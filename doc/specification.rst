@@ -686,16 +686,48 @@ because extraction drops the router's patches from the database it reads, and
 plans the edits in another session on that SPEF (``flow/eco_plan.tcl``). The
 plan holds sizing-only setup repair with a margin of 0.5 ns, a ``buf_4`` or
 ``buf_8`` after every driver whose net breaks limits tightened to 2.15 ns and
-0.26 pF, the same for SRAM input nets over 400 um from a weak driver, and a
-``buf_8`` ahead of a gate that still breaks the antenna rule. The hook
-replays the plan between incremental global routes, repairs hold with a margin
-of 0.05 ns, legalizes only the new and resized cells, removes the wires of
-every net whose pins changed or moved, routes them again and runs up to three
-rounds of diodes. Two rounds are followed by a third extraction that only
-reports, and the fillers go back in. Setup repair with buffering is not used
-after routing, because it crashed in the router's pin access, and repair_design
-is not used there, because it counts antenna diodes as loads and sized its
-buffers on wire-load estimates (run records signoff-1428 and eco-2013).
+0.26 pF, and the same for SRAM input nets over 400 um from a weak driver. The
+hook replays the plan between incremental global routes, repairs hold with a
+margin of 0.05 ns, legalizes only the new and resized cells, removes the wires
+of every net whose pins changed or moved and routes them again. Antennas are
+then repaired in the same round (``flow/route_edits.tcl``). Up to three rounds
+of diodes run first. Every gate that still breaks the rule gets a ``buf_8``
+beside it, whose larger gate takes the long run, the changed nets are routed
+again, and up to three more rounds of diodes follow. Two rounds are followed
+by a third extraction that only reports, and the fillers go back in. Setup
+repair with buffering is not used after routing, because it crashed in the
+router's pin access, and repair_design is not used there, because it counts
+antenna diodes as loads and sized its buffers on wire-load estimates (run
+records signoff-1428 and eco-2013).
+
+A diode does not always protect its gate, which is why the buffer follows the
+diodes within the round. In run route-2128 the sign-off found one net over the
+rule, ``net18650`` to the data pin of the SRAM capture flop
+``u_column_list.rdata[25]``, with a Metal3 ratio of 211.43 against 200. Its
+driver had been sized from ``buf_4`` to ``buf_8`` in the hook, and the new
+route changed Metal3 tracks through a short Metal4 jog, which left 235 um of
+Metal3 at the flop with no diffusion below Metal4. The flop's row and the rows
+beside it were 93 to 99% full within 25 um of its data pin, so the three
+diodes were placed two rows below and 25 to 28 um to the side, and the router
+joined them to the net on Metal5. The net stayed over the rule through the
+three rounds. That hook planned the buffer for such a gate only in the next
+round, and the last round only reports, so the net was left over the rule. The
+buffer step was then applied alone to the routed database of run route-2128
+(run antenna-0036), and the sign-off's antenna, slack, routing and electrical
+checks were run on the result. The figures are compared in the next table.
+
+==============================  ====================  ====================
+Item                            route-2128            antenna-0036
+==============================  ====================  ====================
+Antenna nets                    1 (Metal3, 211.43)    0
+Setup at the flop's D, slow     +0.507 ns             +0.400 ns
+Setup, worst, slow              +0.068 ns             +0.068 ns
+Hold, worst corner              +0.039 ns             +0.039 ns
+Routing check                   pass                  pass
+==============================  ====================  ====================
+
+The ``buf_8`` was placed 17 um from the flop, and the long net now runs on
+Metal5. The SRAM pins over their slew and capacitance limits are unchanged.
 
 11 Timing budget
 ================

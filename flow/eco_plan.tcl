@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_plan.tcl    Timing, design rule and antenna edits on extracted parasitics
+# eco_plan.tcl    Timing and design rule edits on extracted parasitics
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -170,31 +170,5 @@ foreach inst [$block getInsts] {
     }
 }
 
-# -----------------------------------------------------------------------------
-# Antenna gates
-# -----------------------------------------------------------------------------
-
-# A gate that keeps a violation after the diode rounds sits at the end of a
-# long lower-metal run that the router joins to its diode only through a
-# higher layer. A buffer beside it brings a larger gate and a short net.
-set gates {}
-if {$::env(ECO_SPLIT_ANTENNAS)} {
-    set file $::env(OBJECTS_DIR)/eco_antenna.rpt
-    check_antennas -report_file $file
-    set handle [open $file]
-    set pin ""
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} { continue }
-        if {$pin ne "" && [string match {*(VIOLATED)*} $line]} { dict set gates $pin 1 }
-    }
-    close $handle
-}
-foreach pin [dict keys $gates] {
-    set term [sta::sta_to_db_pin [get_pins $pin]]
-    set box [[$term getInst] getBBox]
-    puts $edits [list eco_split $pin sg13g2_buf_8 [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-    puts "ECO buffer sg13g2_buf_8 ahead of antenna gate $pin"
-}
-
 close $edits
-puts "ECO plan: $resized cells resized, $buffered nets buffered or their drivers sized, [dict size $gates] antenna gates split"
+puts "ECO plan: $resized cells resized, $buffered nets buffered or their drivers sized"

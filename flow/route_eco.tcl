@@ -17,48 +17,10 @@ set ::env(ECO_MAX_SLEW)      2.15
 set ::env(ECO_MAX_CAP)       0.26
 set ::env(ECO_MACRO_LENGTH)  400
 set ::env(ECO_EDITS)         $::env(OBJECTS_DIR)/eco_edits.tcl
-set ::env(ECO_SPLIT_ANTENNAS) 0
 set eco_rounds               2
 set antenna_rounds           3
 
-# -----------------------------------------------------------------------------
-# Edits
-# -----------------------------------------------------------------------------
-
-proc eco_snapshot { block } {
-    set cells {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE_SPACER"} { continue }
-        dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
-    }
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} { continue }
-        set terms {}
-        foreach iterm [$net getITerms] {
-            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return [list $cells $pins]
-}
-
-proc eco_resize { name master } {
-    set inst [[ord::get_db_block] findInst $name]
-    $inst swapMaster [[ord::get_db] findMaster $master]
-}
-
-# insert_buffer crashes in its name maker (signal 11) when no names are given
-proc eco_insert { net cell x y } {
-    insert_buffer -net [get_nets $net] -buffer_cell $cell -location [list $x $y] \
-        -buffer_name eco_buffer -net_name eco_net
-}
-
-proc eco_split { pin cell x y } {
-    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location [list $x $y] \
-        -buffer_name eco_antenna_buffer -net_name eco_antenna_net
-}
+source $flow_dir/route_edits.tcl
 
 # -----------------------------------------------------------------------------
 # Rounds of extraction, repair and routing
@@ -101,73 +63,24 @@ for {set round 1} {1} {incr round} {
     # EST-0104 (inconsistent parasitics state).
     read_spef $::env(ECO_SPEF)
 
-    lassign [eco_snapshot $block] cells_before pins_before
-    global_route -start_incremental
-    source $::env(ECO_EDITS)
-
     # Hold last, with a margin of its own since the stage clears the earlier
     # ones
-    repair_timing_helper -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-
-    # Only new and resized cells move in legalisation
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} { continue }
-        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} { continue }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Wires of changed nets
-    lassign [eco_snapshot $block] cells_after pins_after
-    set moved {}
-    dict for {name state} $cells_after {
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-            dict set moved $name 1
-        }
-    }
-    set touched 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $pins_after $name]} { continue }
-        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-        if {!$changed} {
-            foreach iterm [$net getITerms] {
-                if {[dict exists $moved [[$iterm getInst] getName]]} {
-                    set changed 1
-                    break
-                }
-            }
-        }
-        if {$changed && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
-    }
-    puts "ECO: round $round, [dict size $moved] cells new, resized or moved; wires of $touched nets removed"
-    if {[dict size $moved] == 0 && $touched == 0} {
-        global_route -end_incremental
+    lassign [eco_reroute $block {
+        source $::env(ECO_EDITS)
+        repair_timing_helper -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+    }] moved touched
+    puts "ECO: round $round, $moved cells new, resized or moved; wires of $touched nets removed"
+    if {$moved == 0 && $touched == 0} {
         break
     }
-    global_route -end_incremental
     detailed_route {*}$::all_args
 
     # Antennas. The stage's own loop is off (SKIP_ANTENNA_REPAIR_POST_DRT),
     # since its diodes found no room between the fillers.
-    set antenna_round 0
-    while {[check_antennas] && $antenna_round < $antenna_rounds} {
-        repair_antennas
-        detailed_route {*}$::all_args
-        incr antenna_round
+    if {[eco_diodes $antenna_rounds]} {
+        eco_split_antennas $block $::env(OBJECTS_DIR)/eco_antenna.rpt
+        eco_diodes $antenna_rounds
     }
-    set ::env(ECO_SPLIT_ANTENNAS) [check_antennas]
 }
 
 # -----------------------------------------------------------------------------
