@@ -86,3 +86,21 @@ puts [format "Outline: core %.2f x %.2f um (%.4f mm2, aspect %.4f), utilization 
     [expr {$core_width / $core_height}] \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+# -----------------------------------------------------------------------------
+# ECO spare
+# -----------------------------------------------------------------------------
+
+# The core copy of CTRL.LIMIT has no load in the base revision, so the
+# floorplan's dead-logic removal would take it and its payload flops. They
+# stay untouched until scan_replace.tcl releases them.
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {[string match {u_ctrl.cfg_limit*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_count
+    }
+}
+if {$spare_count != 7} {
+    utl::error FLW 911 "$spare_count flops of u_ctrl.cfg_limit found, 7 expected"
+}
