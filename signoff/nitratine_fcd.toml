@@ -108,7 +108,7 @@ reason = "the fabric reset is asserted asynchronously into the core's crossing f
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.cmd_mode", "u_cdc.cmd_k", "u_cdc.cmd_num_rx", "u_cdc.cmd_sym_beats", "u_cdc.cmd_repair_first",
-          "u_cdc.cmd_repair_count", "u_cdc.payload_flush"]
+          "u_cdc.cmd_repair_count", "u_cdc.cmd_limit", "u_cdc.payload_flush"]
 reason = "the command payload is held in the fabric while the request toggle crosses, and the core takes it on the synchronized request"
 
 [[crossing]]
