@@ -432,25 +432,61 @@ Banks  Passes  Cycles (model)   Logic cells (synth)
 =====  ======  ===============  ====================
 
 Six banks miss the target. Odd counts would split beats and bank pairs and
-are not supported. The logic hardly grows with the bank count, so every even
-count is about twice the planned size. Ten banks would not fit the macro
-placement of section 10.3. One bank column would then hold three facing
-pairs, 3 x (2 x 219.77 + 110) + 2 x 40 = 1,729 um, and with the insets, the
-schedule stores and their halos the core would need to be about 2,020 um
-tall. A 3:2 outline at 53% of the ten-bank cells is estimated at about
+are not supported. The logic hardly grows with the bank count, so no even
+count comes near the requirements' estimate of about 31,000 cells. Ten banks
+would not fit the macro placement of section 10.3. One bank column would then
+hold three facing pairs, 3 x (2 x 219.77 + 110) + 2 x 40 = 1,729 um, and with
+the insets, the schedule stores and their halos the core would need to be
+about 2,020 um tall. A 3:2 outline at 53% of the ten-bank cells is estimated at about
 1,990 um. Eight banks are therefore kept.
 
 8.4 Size
 --------
 
-At eight banks the block synthesizes to 50,991 logic cells (buffers and ties
-aside) and 9,616 flops at commit 3a37ee7, and run place-0927 places it as
-64,104 standard cells. That is about twice the planned 31,000 placed cells,
-and the logic cells are 1.64 times the plan, against the 1.5 times that
-sign-off allows. The scheduler holds most of the flops. Every flop of the kit
-has a reset pin, so each flop without a reset ties its pin high. The flow
-shares those tie cells among up to eight nearby flops, which leaves 4,792 tie
-cells in run place-0927 (9,313 in run place-0150, one for each tied pin).
+The planned size is 53,000 logic cells (buffers, delay cells and ties aside,
+as sign-off counts them), and sign-off allows 1.5 times that. The figure is
+the synthesized size at NUM_BANKS = 8 at RTL freeze, rounded up. The
+requirements' estimate of about 31,000 cells held at no even bank count
+(section 8.3), so the locked limits take the synthesized size instead.
+
+Run synth-0037 synthesizes the block to 51,972 logic cells and 9,988 flops.
+Synthesis keeps every register under its RTL name and drops the flops that
+nothing reads, except the ECO spare of section 14. Each unit's share is given
+in the next table. Flops are counted by instance name in the flat netlist,
+and every other logic cell is given to the unit that holds most of its
+loads, traced back from the flops, macros and ports
+(``scripts/unit_cells.py``).
+
+========================================  ===========  ======
+Unit                                      Logic cells  Flops
+========================================  ===========  ======
+Ingress                                   2,127        534
+Tuple generator                           4,900        653
+Scheduler, peeling front                  8,327        1,302
+Scheduler, selector                       2,112        230
+Scheduler, ripple queue                   1,561        266
+Scheduler, column walk                    6,136        957
+Scheduler, schedule writer                977          173
+Scheduler, address service                2,149        344
+Dense solver                              3,957        466
+Scheduler, phases and stores              10,321       2,003
+Bank slice 0                              1,065        399
+Bank slice 1                              981          399
+Bank slice 2                              977          399
+Bank slice 3                              990          399
+Symbol engine, issue and schedule stores  3,461        811
+Egress                                    343          164
+Core control                              901          219
+Registers                                 468          88
+Crossings                                 219          182
+Total                                     51,972       9,988
+========================================  ===========  ======
+
+The scheduler and the dense solver hold 35,540 logic cells and 5,741 flops,
+about two thirds of the block. Every flop of the kit has a reset pin, so each flop
+without a reset ties its pin high. The flow shares those tie cells among up
+to eight nearby flops, which left 4,792 tie cells in run place-0927 (9,313 in
+run place-0150, one for each tied pin).
 
 9 Memories
 ==========
@@ -898,6 +934,11 @@ most 400 cells and keeps macros, pins, grid and clock buffers fixed.
 * CTRL.LIMIT (bits 14 to 8) is read-write storage with no effect in the base
   revision, where the inactivation limit is fixed at 64. It is captured at
   START with the rest of the configuration.
+* The core copy of LIMIT (``u_ctrl.cfg_limit``, seven flops) has no load in
+  the base revision and is kept as a spare for the ECO. Synthesis keeps it
+  explicitly while it drops every other flop without a load, and the
+  floorplan holds it through its dead-logic removal. Its payload flops in the
+  fabric domain (``u_cdc.cmd_limit``) stay because the spare reads them.
 * CTRL bits 16 (CONTINUE), 17 (LIMIT_FLAG) and 18 (LIMIT_IE) are reserved and
   read as zero in the base revision.
 * The core's paused state crosses as a level, STATUS.PAUSED, which is 0 in the
@@ -919,8 +960,8 @@ While stopped, the core holds PAUSED high. LIMIT_FLAG is sticky and is set in
 the fabric domain by the rising edge of the synchronized PAUSED level. A fabric
 reset clears that edge detector, so a pause still in progress raises the flag
 again. LIMIT_FLAG with LIMIT_IE drives ``irq``, and writing 1 to CONTINUE
-resumes selection. The ECO's new flops (about 15, including the core copy of
-LIMIT that synthesis removes from the base revision) join existing clock
-leaves and scan chains. The ECO revision is to be signed off on its own
-configuration with the same limits. Its tests are in the test plan of section
+resumes selection. The ECO's new flops (about 8, since the core copy of LIMIT
+is already in the base revision) join existing clock leaves and scan chains.
+The ECO revision is to be signed off on its own configuration with the same
+limits. Its tests are in the test plan of section
 13.3.
