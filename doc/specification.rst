@@ -476,15 +476,21 @@ Dense submatrix    ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      784.48 x 64.36  
 10.1 Outline
 ------------
 
-The core is a 3:2 rectangle whose area gives 53% utilization of the
-synthesized cells and the macros. Flops are counted at the area of their scan
-versions, and each tie cell once for every pin it holds. In run place-0150 the
-cells took 963,900 um2 and the 14 macros 8 x 0.1507 + 4 x 0.1501 + 0.0885 +
-0.0505 = 1.945 mm2. The core is therefore (0.964 + 1.945) / 0.53 = 5.487 mm2,
-or 2,868.96 by 1,912.68 um. Margins of 17.76 um (37 sites) on the sides and
-18.90 um (5 rows) at the top and bottom hold the ring, so the die is 2,904.48
-by 1,950.48 um. The flow recomputes the outline from the synthesized area on
-every run.
+The outline was fixed at RTL freeze and is the same on every run. Its
+figures come from run signoff-1951, a whole run on the frozen RTL with the
+register names kept in synthesis, where the synthesized cells took 1,086,390 um2 and the 14 macros
+1,944,581 um2. Flops were counted at the area of their scan versions and each
+tie cell once for every pin it holds. A 3:2 core at 53% utilization is then
+(1.086 + 1.945) / 0.53 = 5.72 mm2, or 2,928.96 by 1,954.26 um on the site and
+row grid. Margins of 17.76 um (37 sites) on the sides and 18.90 um (5 rows) at
+the top and bottom hold the ring, so the die is 2,964.48 by 1,992.06 um, or
+5,905,422 um2 against the limit of 5,906,000 um2. The starting utilization was
+52.88% in run signoff-1951.
+
+The flow no longer derives the outline from the synthesized area. It sets
+the core and the die as constants and reports the utilization that the
+synthesized cells give in them, and the floorplan check fails on any other
+outline or on a die over the limit.
 
 10.2 Regions
 ------------

@@ -1,12 +1,12 @@
 # =============================================================================
-# floorplan_outline.tcl    Core and die outline from the synthesized area
+# floorplan_outline.tcl    Fixed core and die outline, utilization report
 # =============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Synthesized area
+# Synthesized area for the utilization report
 # -----------------------------------------------------------------------------
 
 # Flops are counted at the area of their scan twins, which replace them right
@@ -56,31 +56,27 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Core at 53% utilization, 3:2
+# Outline fixed at RTL freeze
 # -----------------------------------------------------------------------------
 
-set utilization 0.53
-set aspect      1.5
-set site_width  0.48
-set row_height  3.78
+# Core and die of run signoff-1951, the first outline from the netlist of the
+# RTL freeze (53% utilization, 3:2). The outline no longer follows the
+# synthesized area, so that the die stays within the 5,906,000 um2 goal.
+set core_width  2928.96
+set core_height 1954.26
+set die_width   2964.48
+set die_height  1992.06
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
-
-# Margins hold the TopMetal1 ring and stay on the track grid.
-set margin_x [expr {37 * $site_width}]
-set margin_y [expr {5 * $row_height}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Margins of 37 sites and 5 rows hold the TopMetal1 ring on the track grid
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y [expr {($die_height - $core_height) / 2}]
 
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 puts "Outline: $cell_count cells ($flop_count flops at scan area, $buffer_count ABC buffers left out)"
-puts [format "Outline: cells %.0f um2, macros %.0f um2, target utilization %.0f%%" \
-    $cell_area $macro_area [expr {100 * $utilization}]]
+puts [format "Outline: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "Outline: core %.2f x %.2f um (%.4f mm2, aspect %.4f), utilization %.2f%%" \
     $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
     [expr {$core_width / $core_height}] \

@@ -20,6 +20,9 @@ except ImportError:
 
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+DIE = (0.0, 0.0, 2964.48, 1992.06)
+CORE = (17.76, 18.90, 2946.72, 1973.16)
+DIE_AREA_LIMIT = 5906000.0
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 HALO = 20.0
@@ -74,12 +77,23 @@ def gap(a, b):
 # Outline and utilization
 # -----------------------------------------------------------------------------
 
+# The outline is the one fixed at RTL freeze, so any difference fails
 def check_outline(report, block):
     for label, area in (("die", block.getDieArea()), ("core", block.getCoreArea())):
         x0, y0, x1, y1 = box_um(block, area)
         aspect = (x1 - x0) / (y1 - y0)
         report.check(f"outline {label}", abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE,
                      f"{x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f} (3:2 within 1%)")
+
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    fixed = all(abs(a - b) < GRID for a, b in zip(die + core, DIE + CORE))
+    report.check("die area", area <= DIE_AREA_LIMIT and fixed,
+                 f"{area:,.0f} um2 (at most {DIE_AREA_LIMIT:,.0f}), die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f}, "
+                 f"core at ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f})"
+                 + ("" if fixed else f", fixed outline is die {DIE[2]:.2f} x {DIE[3]:.2f}, "
+                    f"core ({CORE[0]:.2f}, {CORE[1]:.2f}) to ({CORE[2]:.2f}, {CORE[3]:.2f})"))
 
 
 def check_utilization(report, block):
