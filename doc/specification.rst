@@ -545,7 +545,41 @@ pairs' heights, as far as the middle third of the west edge allows, so that
 the ingress bus divides into both channels.
 
 Every SRAM capture flop sits within 100 um of its data pin and shares a clock
-leaf with its macro.
+leaf with its macro, and every flop that launches a toggling SRAM input sits
+within 100 um of the pins that it drives. The flow finds these flops by
+tracing each macro's data outputs forward and its other inputs back through
+buffers and inverters (``flow/sram_flops.tcl``). Before the first global
+placement each flop is put on the free site nearest the middle of its pins
+and fixed there, so that both global placements draw its logic toward the
+macro and the scan chains are stitched with the flop in place. After the
+second global placement the flops are released and move only by
+legalization. A flop whose pins lie more than 260 um apart is left to the
+placer, since no site is within 100 um of all of them. ``make sram-flops``
+lists the ten worst flop-to-pin distances of a database (``SRAM_FLOPS_ODB``,
+by default the final one) and fails when one exceeds 100 um or a toggling
+input has no launch flop.
+
+In run grt-0103 the 593 capture flops lie within 52 um of their pins at
+global route, and 629 of the 705 launch flops within 100 um of every pin that
+they drive. The other 76 are listed in the next table.
+
+========================================================  =====  ======================================================  ============
+Flops                                                     Count  Pins                                                    Span
+========================================================  =====  ======================================================  ============
+``store_addr``, ``store_wdata``, ``store_write``          70     Address, data and write enable of both schedule stores  825 um
+``list_rest``                                             1      55 bit-mask pins of the row list                        762 um
+``a_mask[3]``, ``b_mask[3]``                              2      9 bit-mask pins each, row-degree store                  243, 272 um
+``cols_group[1]``, ``cols_group[3]``, ``store_lanes[3]``  3      9 or 10 bit-mask pins, column list and dense store      90 to 155 um
+========================================================  =====  ======================================================  ============
+
+The first 73 would need a copy for every group of pins, which the netlist
+does not have. The last three sit at the middle of their pins, 102 to 127 um
+from the farthest, because the halo and the rows in front of the macro add
+25 um or more to half the span. The check fails on all 76.
+
+The read enables of the adjacency lists, the dense store, both ports of the
+row-degree store and the schedule stores (7 pins) come from a gate, not from
+a flop, and the check lists them too.
 
 10.4 Pins
 ---------

@@ -1,5 +1,5 @@
 # =============================================================================
-# density_release.tcl    Density limits lifted after global placement
+# density_release.tcl    Density limits and SRAM flops released
 # =============================================================================
 
 # The partial blockages of the scheduler region and the register block steer
@@ -18,3 +18,17 @@ foreach blockage [$block getBlockages] {
     }
 }
 close $regions
+
+# The SRAM flops stay on their legal sites but become movable again, so that
+# sizing and legalization may shift them by a few sites.
+set released 0
+set names [open $::env(RESULTS_DIR)/sram_flops.txt]
+foreach name [split [string trim [read $names]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+close $names
+puts "SRAM flops: $released released after global placement"

@@ -102,6 +102,13 @@ leaf-slots:
 signoff-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/3_4_place_resized.odb --config flow/config.mk
 
+# SRAM capture and launch flops within 100 um of their pins
+SRAM_FLOPS_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
+
+.PHONY: sram-flops
+sram-flops:
+	$(PYTHON) scripts/sram_flops.py --odb $(SRAM_FLOPS_ODB)
+
 # =============================================================================
 # Scan shift and four-state simulation
 # =============================================================================

@@ -55,6 +55,8 @@ drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a  
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
+grt-0028                   2b20533+   5_1 global      -0.494     -81.82    -0.676  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_3)
+grt-0103                   2b20533+   5_1 global      -0.181     -0.489    -0.275  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_1)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
