@@ -512,15 +512,21 @@ Dense submatrix    ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      784.48 x 64.36  
 10.1 Outline
 ------------
 
-The core is a 3:2 rectangle whose area gives 53% utilization of the
-synthesized cells and the macros. Flops are counted at the area of their scan
-versions, and each tie cell once for every pin it holds. In run place-0150 the
-cells took 963,900 um2 and the 14 macros 8 x 0.1507 + 4 x 0.1501 + 0.0885 +
-0.0505 = 1.945 mm2. The core is therefore (0.964 + 1.945) / 0.53 = 5.487 mm2,
-or 2,868.96 by 1,912.68 um. Margins of 17.76 um (37 sites) on the sides and
-18.90 um (5 rows) at the top and bottom hold the ring, so the die is 2,904.48
-by 1,950.48 um. The flow recomputes the outline from the synthesized area on
-every run.
+The outline was fixed at RTL freeze and is the same on every run. Its
+figures come from run signoff-1951, a whole run on the frozen RTL with the
+register names kept in synthesis, where the synthesized cells took 1,086,390 um2 and the 14 macros
+1,944,581 um2. Flops were counted at the area of their scan versions and each
+tie cell once for every pin it holds. A 3:2 core at 53% utilization is then
+(1.086 + 1.945) / 0.53 = 5.72 mm2, or 2,928.96 by 1,954.26 um on the site and
+row grid. Margins of 17.76 um (37 sites) on the sides and 18.90 um (5 rows) at
+the top and bottom hold the ring, so the die is 2,964.48 by 1,992.06 um, or
+5,905,422 um2 against the limit of 5,906,000 um2. The starting utilization was
+52.88% in run signoff-1951.
+
+The flow no longer derives the outline from the synthesized area. It sets
+the core and the die as constants and reports the utilization that the
+synthesized cells give in them, and the floorplan check fails on any other
+outline or on a die over the limit.
 
 10.2 Regions
 ------------
@@ -575,7 +581,41 @@ pairs' heights, as far as the middle third of the west edge allows, so that
 the ingress bus divides into both channels.
 
 Every SRAM capture flop sits within 100 um of its data pin and shares a clock
-leaf with its macro.
+leaf with its macro, and every flop that launches a toggling SRAM input sits
+within 100 um of the pins that it drives. The flow finds these flops by
+tracing each macro's data outputs forward and its other inputs back through
+buffers and inverters (``flow/sram_flops.tcl``). Before the first global
+placement each flop is put on the free site nearest the middle of its pins
+and fixed there, so that both global placements draw its logic toward the
+macro and the scan chains are stitched with the flop in place. After the
+second global placement the flops are released and move only by
+legalization. A flop whose pins lie more than 260 um apart is left to the
+placer, since no site is within 100 um of all of them. ``make sram-flops``
+lists the ten worst flop-to-pin distances of a database (``SRAM_FLOPS_ODB``,
+by default the final one) and fails when one exceeds 100 um or a toggling
+input has no launch flop.
+
+In run grt-0103 the 593 capture flops lie within 52 um of their pins at
+global route, and 629 of the 705 launch flops within 100 um of every pin that
+they drive. The other 76 are listed in the next table.
+
+========================================================  =====  ======================================================  ============
+Flops                                                     Count  Pins                                                    Span
+========================================================  =====  ======================================================  ============
+``store_addr``, ``store_wdata``, ``store_write``          70     Address, data and write enable of both schedule stores  825 um
+``list_rest``                                             1      55 bit-mask pins of the row list                        762 um
+``a_mask[3]``, ``b_mask[3]``                              2      9 bit-mask pins each, row-degree store                  243, 272 um
+``cols_group[1]``, ``cols_group[3]``, ``store_lanes[3]``  3      9 or 10 bit-mask pins, column list and dense store      90 to 155 um
+========================================================  =====  ======================================================  ============
+
+The first 73 would need a copy for every group of pins, which the netlist
+does not have. The last three sit at the middle of their pins, 102 to 127 um
+from the farthest, because the halo and the rows in front of the macro add
+25 um or more to half the span. The check fails on all 76.
+
+The read enables of the adjacency lists, the dense store, both ports of the
+row-degree store and the schedule stores (7 pins) come from a gate, not from
+a flop, and the check lists them too.
 
 10.4 Pins
 ---------

@@ -58,6 +58,8 @@ rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a  
 bench-0045                 0a98d2f+   RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0045 (ECO RTL: base bench 0 of 12, 12 of 12 at LIMIT 0)
 synth-0048                 153453c+   1_synth         n/a        n/a       n/a     n/a       n/a    n/a         bench-0045 (ECO tree 10,046 flops, base 10,025)
 synth-0037                 18b805a    3_4 placed      +0.002     0.000     n/a     n/a       n/a    65,272      synth-0037 (flops without load dropped)
+grt-0028                   2b20533+   5_1 global      -0.494     -81.82    -0.676  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_3)
+grt-0103                   2b20533+   5_1 global      -0.181     -0.489    -0.275  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_1)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
