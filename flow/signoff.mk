@@ -35,6 +35,7 @@ signoff:
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory leaf-slots        || status=1; \
 	$(MAKE) --no-print-directory eco-density       || status=1; \
+	$(MAKE) --no-print-directory sram-flops        || status=1; \
 	$(MAKE) --no-print-directory signoff-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-shift        || status=1; \
 	$(MAKE) --no-print-directory xcheck            || status=1; \
