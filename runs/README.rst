@@ -60,6 +60,7 @@ synth-0048                 153453c+   1_synth         n/a        n/a       n/a  
 synth-0037                 18b805a    3_4 placed      +0.002     0.000     n/a     n/a       n/a    65,272      synth-0037 (flops without load dropped)
 grt-0028                   2b20533+   5_1 global      -0.494     -81.82    -0.676  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_3)
 grt-0103                   2b20533+   5_1 global      -0.181     -0.489    -0.275  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_1)
+antenna-0036               c450b5c    signoff antenna +0.068     0.000     +0.039  0         0      n/a         antenna-0036 (buffer step on route-2128: 0 nets)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
