@@ -36,6 +36,12 @@ CLOCKS = ["clk_core", "clk_fab"]
 # A tree whose latest register sees less than this was not built
 BUILT_NS = 0.05
 
+# The parts of an arrival must add up to it within this
+SPLIT_NS = 0.002
+
+PART_NAMES = {"trunk": "trunk", "htree": "H-tree", "taps": "taps", "gates": "gates", "leaves": "leaves",
+              "padding": "padding", "cuts": "cuts", "other": "other"}
+
 
 def libraries(corner):
     cells, macros = CORNERS[corner]
@@ -84,13 +90,21 @@ def measure(odb, spef, mode, corner, folder):
     result = run_openroad(ROOT / "scripts" / "clock_arrivals.tcl", env, log)
     arrivals = {clock: [] for clock in CLOCKS}
     untimed = {clock: 0 for clock in CLOCKS}
+    parts = None
     done = False
     for line in result.stdout.splitlines():
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "ARRIVAL":
-            arrivals[fields[1]].append((float(fields[2]), float(fields[3]), fields[4]))
+        if fields[0] == "PARTS":
+            parts = fields[1:]
+        elif fields[0] == "ARRIVAL":
+            split = dict(zip(parts or [], (float(value) for value in fields[5:])))
+            if parts is None or set(parts) != set(PART_NAMES) or len(fields) != 5 + len(parts) \
+                    or abs(sum(split.values()) - float(fields[2])) > SPLIT_NS:
+                untimed[fields[1]] += 1
+                continue
+            arrivals[fields[1]].append((float(fields[2]), float(fields[3]), fields[4], split))
         elif fields[0] == "UNTIMED":
             untimed[fields[1]] += 1
         elif fields[0] == "DONE":
@@ -105,11 +119,16 @@ def main():
     parser.add_argument("--odb", required=True, type=pathlib.Path)
     parser.add_argument("--spef-dir", type=pathlib.Path,
                         help="folder with CORNER.spef for each corner; otherwise the flow's rules are extracted once")
-    parser.add_argument("--placement", action="store_true",
-                        help="a database before routing, timed on placement estimates")
+    estimate = parser.add_mutually_exclusive_group()
+    estimate.add_argument("--placement", action="store_const", dest="estimate", const="placement",
+                          help="a database before routing, timed on placement estimates")
+    estimate.add_argument("--global-route", action="store_const", dest="estimate", const="global_route",
+                          help="a globally routed database, timed on the estimates of its routes")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "clock_tree_report")
     parser.add_argument("--max-insertion", type=float, default=3.0)
     parser.add_argument("--max-skew", type=float, default=0.7)
+    parser.add_argument("--target-insertion", type=float, default=2.85,
+                        help="design target, reported as a figure and not judged")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -117,9 +136,9 @@ def main():
     if not odb.exists():
         sys.exit(f"FAIL {odb} does not exist")
 
-    if args.placement:
-        shared_spef = "placement"
-        print("Parasitics: placement estimates at every corner")
+    if args.estimate:
+        shared_spef = args.estimate
+        print(f"Parasitics: {args.estimate.replace('_', ' ')} estimates at every corner")
     elif args.spef_dir is None:
         shared_spef = extract(odb, args.out)
         print(f"Parasitics: {shared_spef}, the flow's extraction rules at every corner")
@@ -127,12 +146,13 @@ def main():
         print(f"Parasitics: {args.spef_dir}/CORNER.spef")
 
     misses = 0
+    splits = []
     print(f"{'mode':6} {'corner':16} {'clock':9} {'registers':>9} {'insertion ns':>12} {'skew ns':>8} "
-          f"{'earliest ns':>11}  state")
+          f"{'earliest ns':>11} {'to target':>9}  state")
     for mode in MODES:
         for corner in CORNERS:
-            spef = shared_spef if args.spef_dir is None or args.placement else args.spef_dir / f"{corner}.spef"
-            if spef != "placement" and not pathlib.Path(spef).exists():
+            spef = shared_spef if args.spef_dir is None or args.estimate else args.spef_dir / f"{corner}.spef"
+            if not args.estimate and not pathlib.Path(spef).exists():
                 print(f"{mode:6} {corner:16} FAIL no parasitics at {spef}")
                 misses += 1
                 continue
@@ -159,13 +179,25 @@ def main():
                 if skew > args.max_skew:
                     reasons.append(f"skew over {args.max_skew}")
                 if untimed[clock]:
-                    reasons.append(f"{untimed[clock]} untimed pins")
+                    reasons.append(f"{untimed[clock]} untimed or unsplit pins")
                 state = "pass" if not reasons else "FAIL " + ", ".join(reasons)
                 misses += bool(reasons)
                 print(f"{mode:6} {corner:16} {clock:9} {len(found):9d} {insertion:12.3f} {skew:8.3f} "
-                      f"{min(early):11.3f}  {state}")
+                      f"{min(early):11.3f} {args.target_insertion - insertion:+9.3f}  {state}")
                 latest = max(found)
                 print(f"{'':33} latest {latest[2]}, earliest {min(found)[2]}")
+                mean = {part: sum(entry[3][part] for entry in found) / len(found) for part in latest[3]}
+                splits.append((mode, corner, clock, latest[3], mean))
+
+    # Insertion by part
+    print()
+    print(f"Insertion by part in ns, latest register / mean over registers "
+          f"(design target {args.target_insertion:.2f} ns, not judged)")
+    print(f"{'mode':6} {'corner':16} {'clock':9} "
+          + " ".join(f"{PART_NAMES[part]:>13}" for part in PART_NAMES))
+    for mode, corner, clock, latest, mean in splits:
+        print(f"{mode:6} {corner:16} {clock:9} "
+              + " ".join(f"{latest[part]:6.3f}/{mean[part]:6.3f}" for part in PART_NAMES))
 
     print("clock_tree_report: " + ("PASS" if misses == 0 else f"FAIL ({misses} misses)"))
     return 1 if misses else 0
