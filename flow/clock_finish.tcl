@@ -282,6 +282,123 @@ foreach clock {clk_core clk_fab} {
 puts "Clock balance buffers: $::pad_count"
 
 # -----------------------------------------------------------------------------
+# Balance trim
+# -----------------------------------------------------------------------------
+
+# The pads go in where their branch stands, and legalizing the stacks of
+# them added up to 0.15 ns to the padded branches. Pads also lighten the
+# loads of the nets above them, so the unpadded branch that set the target
+# ends up earlier than it. The pads are therefore legalized here, and every
+# branch is trimmed back to the latest arrival over paths without pads.
+proc is_pad {inst} {
+    return [string match clock_pad_* [$inst getName]]
+}
+
+proc only_load {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc free_latest {net} {
+    set name [$net getName]
+    if {![info exists ::free($name)]} {
+        set ::free($name) -1.0
+        foreach branch [branches $net] {
+            lassign $branch iterm output latest
+            if {[is_pad [$iterm getInst]]} continue
+            if {$output ne ""} {
+                set latest [free_latest $output]
+            }
+            set ::free($name) [expr {max($::free($name), $latest)}]
+        }
+    }
+    return $::free($name)
+}
+
+# Pads come out from the top of a chain while the excess left exceeds three
+# quarters of what a pad adds. A pad's own delay, with the wire it drives,
+# overstates that at both ends of a chain, where the first pad takes the slow
+# edge of the wire above and the last drives the branch's cell. Either goes
+# to its neighbor when the pad is removed, so a pad is taken to add the
+# least delay of its chain. The pads are only marked here, so every arrival
+# is read on the same tree. Returns the net below the chain and the delay
+# taken out.
+proc trim_chain {iterm excess} {
+    set pads {}
+    set delays {}
+    while {[is_pad [$iterm getInst]]} {
+        set pad [$iterm getInst]
+        set next [only_load [[$pad findITerm X] getNet]]
+        lappend pads $pad
+        lappend delays [expr {[late_arrival $next] - [late_arrival $iterm]}]
+        set iterm $next
+    }
+    set delay [tcl::mathfunc::min {*}$delays]
+    set removed 0.0
+    foreach pad $pads {
+        if {$excess - $removed <= 0.75 * $delay} break
+        lappend ::trimmed $pad
+        set removed [expr {$removed + $delay}]
+    }
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    return [list [$output getNet] $removed]
+}
+
+proc trim {net target offset} {
+    foreach branch [branches $net] {
+        lassign $branch iterm output latest
+        if {$output eq "" || $latest < 0} continue
+        set removed 0.0
+        if {[is_pad [$iterm getInst]]} {
+            lassign [trim_chain $iterm [expr {$latest + $offset - $target}]] output removed
+        }
+        trim $output $target [expr {$offset - $removed}]
+    }
+}
+
+# Each pass reads the tree that the last one left
+detailed_placement
+estimate_parasitics -placement
+set ::trim_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set ::trimmed {}
+    foreach clock {clk_core clk_fab} {
+        array unset ::latest
+        array unset ::free
+        set root [$block findNet $clock]
+        set unpadded [free_latest $root]
+        puts [format "Clock %s trim pass %d, latest %.3f ns, latest without pads %.3f ns" \
+            $clock $pass [latest_below $root] $unpadded]
+        trim $root $unpadded 0.0
+    }
+    if {![llength $::trimmed]} break
+    foreach pad $::trimmed {
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+    }
+    incr ::trim_count [llength $::trimmed]
+    estimate_parasitics -placement
+}
+foreach clock {clk_core clk_fab} {
+    array unset ::latest
+    puts [format "Clock %s latest after trimming %.3f ns" $clock [latest_below [$block findNet $clock]]]
+}
+puts "Clock balance buffers trimmed: $::trim_count"
+
+# -----------------------------------------------------------------------------
 # Setup and hold repair
 # -----------------------------------------------------------------------------
 
