@@ -325,9 +325,9 @@ proc free_latest {net} {
 # edge of the wire above and the last drives the branch's cell. Either goes
 # to its neighbor when the pad is removed, so a pad is taken to add the
 # least delay of its chain. The pads are only marked here, so every arrival
-# is read on the same tree. Returns the net below the chain and the delay
-# taken out.
-proc trim_chain {iterm excess} {
+# is read on the same tree. Returns the net below the chain, the delay taken
+# out and the pads' delay left in.
+proc trim_chain {iterm lag padded} {
     set pads {}
     set delays {}
     while {[is_pad [$iterm getInst]]} {
@@ -338,26 +338,36 @@ proc trim_chain {iterm excess} {
         set iterm $next
     }
     set delay [tcl::mathfunc::min {*}$delays]
+    set total [tcl::mathop::+ {*}$delays]
+    set excess [expr {$lag + $::pad_surplus * ($padded + $total)}]
     set removed 0.0
     foreach pad $pads {
-        if {$excess - $removed <= 0.75 * $delay} break
+        if {$excess - $removed * (1.0 + $::pad_surplus) <= 0.75 * $delay} break
         lappend ::trimmed $pad
         set removed [expr {$removed + $delay}]
     }
     set inst [$iterm getInst]
     set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
-    return [list [$output getNet] $removed]
+    return [list [$output getNet] $removed [expr {$total - $removed}]]
 }
 
-proc trim {net target offset} {
+# On the sign-off's extraction of run route-2128 the pads of the latest
+# register took 5% longer than on placement estimates (1.589 against
+# 1.511 ns), while the unpadded branch that sets the target came out as
+# estimated below the trunk. A branch is therefore trimmed to the target
+# less that surplus on the pads above and in its chain.
+set ::pad_surplus 0.05
+
+proc trim {net target offset padded} {
     foreach branch [branches $net] {
         lassign $branch iterm output latest
         if {$output eq "" || $latest < 0} continue
         set removed 0.0
+        set kept 0.0
         if {[is_pad [$iterm getInst]]} {
-            lassign [trim_chain $iterm [expr {$latest + $offset - $target}]] output removed
+            lassign [trim_chain $iterm [expr {$latest + $offset - $target}] $padded] output removed kept
         }
-        trim $output $target [expr {$offset - $removed}]
+        trim $output $target [expr {$offset - $removed}] [expr {$padded + $kept}]
     }
 }
 
@@ -374,7 +384,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set unpadded [free_latest $root]
         puts [format "Clock %s trim pass %d, latest %.3f ns, latest without pads %.3f ns" \
             $clock $pass [latest_below $root] $unpadded]
-        trim $root $unpadded 0.0
+        trim $root $unpadded 0.0 0.0
     }
     if {![llength $::trimmed]} break
     foreach pad $::trimmed {

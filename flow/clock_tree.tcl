@@ -7,10 +7,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set ::trunk_master  [[ord::get_db] findMaster sg13g2_buf_16]
-set ::trunk_spacing $::env(CLOCK_TRUNK_SPACING)
+set ::trunk_spacing  $::env(CLOCK_TRUNK_SPACING)
+set ::branch_spacing $::env(CLOCK_BRANCH_SPACING)
 set ::tap_size      $::env(CLOCK_TAP_SIZE)
 set ::branch_loads  8
-set ::branch_wire   [expr {1.6 * $::trunk_spacing}]
+set ::branch_wire   [expr {1.6 * $::branch_spacing}]
 set ::tap_sinks     150
 set ::leaf_master   [[ord::get_db] findMaster sg13g2_buf_8]
 set ::leaf_size     $::env(CTS_CLUSTER_SIZE)
@@ -132,14 +133,17 @@ proc add_buffer {name x y input {master ""}} {
 }
 
 # A straight run of buffers from one point to another, at most 1.2 times the
-# trunk spacing apart, ending with a buffer at the far point. A short run
-# with no buffer required stays a wire of its parent.
-proc buffer_run {prefix input from to {least 1}} {
+# spacing apart, ending with a buffer at the far point. A short run with no
+# buffer required stays a wire of its parent.
+proc buffer_run {prefix input from to {least 1} {spacing ""}} {
+    if {$spacing eq ""} {
+        set spacing $::branch_spacing
+    }
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {max($least, int(ceil($length / $::trunk_spacing - 0.2)))}]
-    if {$least == 0 && $length < $::trunk_spacing / 2} {
+    set count [expr {max($least, int(ceil($length / $spacing - 0.2)))}]
+    if {$least == 0 && $length < $spacing / 2} {
         set count 0
     }
     dict set ::wire [$input getName] [expr {[wire $input] + $length / max($count, 1)}]
@@ -445,7 +449,7 @@ foreach clock {clk_core clk_fab} {
 # region has taps of its own. Clock gates hang on the H-tree beside their
 # registers without a tap, which offsets part of their own delay.
 set entry [add_buffer clk_core_entry {*}[pin_point clk_core] [$block findNet clk_core]]
-set trunk [buffer_run clk_core_trunk $entry [pin_point clk_core] $centre]
+set trunk [buffer_run clk_core_trunk $entry [pin_point clk_core] $centre 1 $::trunk_spacing]
 set last  [[$trunk getFirstOutput] getInst]
 set feed  [[$last findITerm A] getNet]
 
@@ -544,7 +548,7 @@ set entry [add_buffer clk_fab_entry {*}[pin_point clk_fab] [$block findNet clk_f
 set iterms [dict get $sinks(clk_fab) registers]
 set points [lmap iterm $iterms {location $iterm}]
 set tap [free_point [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
-set net [buffer_run clk_fab_trunk $entry [pin_point clk_fab] $tap]
+set net [buffer_run clk_fab_trunk $entry [pin_point clk_fab] $tap 1 $::trunk_spacing]
 $net rename clk_fab_tap_registers
 foreach iterm $iterms {
     $iterm disconnect
