@@ -609,16 +609,17 @@ Metal5, and the router uses Metal2 to Metal5.
 ---------------
 
 ``clk_core`` enters at the southwest corner, beside the chip's clock pad. An
-entry buffer and a trunk of ``sg13g2_buf_16`` no more than 840 um apart run
-to the core centre (``flow/clock_tree.tcl``). The last trunk stage drives
-one buffer for each quadrant of the taps and one for each quadrant of the
-clock gates, eight at most. From these the H-tree grows to the taps and to
-the gates' clock pins. In each quadrant a group of ends branches at the
-corner of its box nearest the centre and splits there in two by direction,
-so the path from the centre to every tap and gate is as short as their
-Manhattan distance. A net of the H-tree carries at most 8 loads and 1,120 um
-of wire, and a branch that would exceed either starts with a buffer of its
-own.
+entry buffer and a trunk of ``sg13g2_buf_16`` no more than 960 um apart run
+to the core centre (``flow/clock_tree.tcl``), in three stages over the
+2,448 um from the pin. The last trunk stage drives one buffer for each
+quadrant of the taps and one for each quadrant of the clock gates, eight at
+most. From these the H-tree grows to the taps and to the gates' clock pins.
+In each quadrant a group of ends branches at the corner of its box nearest
+the centre and splits there in two by direction, so the path from the centre
+to every tap and gate is as short as their Manhattan distance. H-tree
+buffers stand no more than 840 um apart. A net of the H-tree carries at most
+8 loads and 1,120 um of wire, and a branch that would exceed either starts
+with a buffer of its own.
 
 Every region has taps of its own. The registers of a region are grouped on a
 grid of 400 um squares, a square with more than 150 registers is halved until
@@ -644,32 +645,87 @@ or get a buffer of their own beside the pin (``flow/clock_finish.tcl``). Every
 branch is then padded with ``sg13g2_buf_2`` at its input, from the trunk
 down, until its latest register reaches the clock's latest arrival. A branch
 takes a further buffer only while its lag exceeds three quarters of a
-buffer's delay, since nothing below can take back an overshoot. ``clk_fab``
-runs from the north pin to the register block's tap, and the tree builder
-grows the leaves below that tap and below the crossing's two gates, with a
-buffer every 60 um so that its roots stay within the fanout limit.
+buffer's delay, since nothing below can take back an overshoot. The pads are
+then legalized, which moves them off the branch's own site, and the pads
+lighten the nets above them, so the padded branches end up late. Each padded
+branch therefore gives back pads from the top of its chain, in up to three
+passes, until it stands within three quarters of a pad's delay of the latest
+branch without pads, less 5% of the pads' delay on its path. The pads took
+that much longer on the sign-off's extraction than on the placement
+estimates that the balance reads. ``clk_fab`` runs from the north pin to the
+register block's tap, and the tree builder grows the leaves below that tap
+and below the crossing's two gates, with a buffer every 60 um so that its
+roots stay within the fanout limit.
 
 Insertion delay must be at most 3.0 ns and skew at most 0.7 ns at every
 corner and mode, as ``scripts/clock_tree_report.py`` measures from the
-registers' arrivals. The figures of run cts-1323, on placement estimates of
-the wires, are given in the next table. Both modes give the same figures.
+registers' arrivals. The tree is built for 2.85 ns at the slow corner, so
+that the ECO revision's flops on the same leaves stay within the limit. The
+report gives the margin to that target as a figure and fails only on the
+limits.
 
-===============  ==================  =============  =================  ============
-Corner           clk_core insertion  clk_core skew  clk_fab insertion  clk_fab skew
-===============  ==================  =============  =================  ============
-slow_1p08V_125C  2.882 ns            0.259 ns       1.761 ns           0.029 ns
-typ_1p20V_25C    2.114 ns            0.221 ns       1.255 ns           0.032 ns
-fast_1p32V_m40C  1.680 ns            0.260 ns       0.954 ns           0.024 ns
-===============  ==================  =============  =================  ============
+The report also splits each arrival by part. Each part is a cell together
+with the wire it drives. The trunk includes the entry buffer and the port's
+wire, the gates include their ``sg13g2_buf_16`` drivers, the leaves include
+the middle level and the tree builder's buffers, and the cuts are the
+buffers of the long-wire cut. The split of ``clk_core`` at the slow corner in
+the ``func`` mode is given in the next table, for the latest register and as
+a mean over the 9,747 register and SRAM clock pins. Run route-2128 is read on
+its sign-off's extraction, and runs signoff-1951 (the same tree before
+routing) and cts-0131 (the current tree on the same placement) on
+global-route estimates.
 
-The balance reads placement estimates, while the router puts each clock net
-on its own mix of Metal2 to Metal5. On the global-route parasitics of the
-same run the skew of ``clk_core`` grows to 0.595 ns at the slow corner, with
-2.790 ns of insertion. No register clock pin sees an edge over 81 ps at the
-typical corner, and no clock net drives more than 8 loads.
-``scripts/leaf_slots.tcl`` finds 39 free leaf slots on ``clk_core`` within
-50 um of the selector's state register and 12 on ``clk_fab`` within 50 um of
-the control register's limit field, against 12 and 4 required.
+=========  ======================  ======================  ======================
+Part       route-2128, extracted   signoff-1951, global    cts-0131, global
+           latest / mean (ns)      latest / mean (ns)      latest / mean (ns)
+=========  ======================  ======================  ======================
+Trunk      0.681 / 0.683           0.908 / 0.909           0.835 / 0.833
+H-tree     0.446 / 0.542           0.346 / 0.512           1.051 / 0.502
+Taps       0.145 / 0.158           0.141 / 0.159           0.276 / 0.157
+Gates      0.000 / 0.136           0.000 / 0.135           0.638 / 0.135
+Leaves     0.127 / 0.247           0.273 / 0.248           0.146 / 0.248
+Padding    1.589 / 0.854           1.582 / 0.869           0.000 / 0.686
+Cuts       0.000 / 0.057           0.000 / 0.056           0.000 / 0.061
+Arrival    2.988 / 2.677           3.250 / 2.888           2.947 / 2.622
+=========  ======================  ======================  ======================
+
+In run route-2128 the latest branch without pads, a gated tree of slice 3,
+arrived at 2.607 ns, and the padding took the padded branches 0.38 ns past
+it. The latest register of run cts-0131 is on that gated tree itself. The
+clock figures of the same runs are given in the next table. Both modes give
+the same figures.
+
+===============  ======================  ======================  ======================
+Corner           route-2128, extracted   signoff-1951, global    cts-0131, global
+                 core / fab (ns)         core / fab (ns)         core / fab (ns)
+===============  ======================  ======================  ======================
+Slow insertion   2.988 / 1.770           3.250 / 1.764           2.947 / 1.753
+Slow skew        0.617 / 0.166           0.724 / 0.174           0.617 / 0.176
+Typ insertion    1.951 / 1.172           2.327 / 1.208           2.182 / 1.190
+Typ skew         0.363 / 0.103           0.504 / 0.108           0.527 / 0.110
+Fast insertion   1.381 / 0.822           1.800 / 0.881           1.720 / 0.864
+Fast skew        0.276 / 0.067           0.423 / 0.070           0.475 / 0.073
+===============  ======================  ======================  ======================
+
+The estimates overstate the extracted insertion, mostly in the trunk, whose
+long nets the estimates time on the resistance of the lower layers. On
+signoff-1951's tree the placement estimate read 3.227 ns and the global-route
+estimate 3.250 ns, against 2.988 ns extracted after routing. Taken as
+offsets, these put the slow insertion of cts-0131 at 2.78 ns and 2.68 ns.
+Taken register by register, with each register's own difference below the
+trunk and the trunk timed on a wire resistance and capacitance that
+reproduce its extracted delay (0.596 ns in three stages against 0.673 ns in
+four), they put it at 2.87 ns and 2.79 ns, with a skew of at most 0.65 ns.
+This second reading carries the routing's scatter of up to 0.2 ns on single
+branches twice, once from each run, so it is the pessimistic one. The
+figure is settled only by a routed and extracted run.
+
+No register clock pin sees an edge over 81 ps at the typical corner, and no
+clock net drives more than 8 loads (run cts-1323). ``scripts/leaf_slots.tcl``
+finds 39 free leaf slots on ``clk_core`` within 50 um of the selector's state
+register and 12 on ``clk_fab`` within 50 um of the control register's limit
+field, against 12 and 4 required (run cts-1323), and run route-2128 found 17
+and 17 after routing.
 
 10.7 Routing
 ------------

@@ -55,6 +55,10 @@ drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a  
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
+cts-0032                   47addf2    5_1 global      -0.239     -1.407    -0.031  0         n/a    n/a         cts-0131 (signoff-1951's tree again, 4 threads)
+cts-0051                   2a7f838    5_1 global      -0.005     -0.005    -0.061  0         n/a    n/a         cts-0131 (balance trim)
+cts-0108                   2a7f838+   5_1 global      +0.003     0.000     -0.040  0         n/a    n/a         cts-0131 (trim, trunk at 800 um)
+cts-0131                   72e41d0    5_1 global      -0.052     -0.060    -0.026  0         n/a    n/a         cts-0131 (insertion 2.947 ns at slow, global)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -67,5 +71,6 @@ row places with repair_design only, without the setup-repair pass, so
 its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
 committed later, in the next commit. The rtl runs with a minus sign synthesized with part of
 the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of commit fa922de
-with a setup margin of 0.2 ns instead of 0.5 ns. The records are in this folder under the
+with a setup margin of 0.2 ns instead of 0.5 ns. Run cts-0108 used the trunk spacing of commit
+72e41d0 with the balance trim of 2a7f838, which has no pad surplus. The records are in this folder under the
 name given in the last column.
