@@ -2,6 +2,8 @@
 # clock_finish.tcl    SRAM clock pins, constraints and repair after the tree
 # =============================================================================
 
+source [file join [file dirname [info script]] eco_room.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

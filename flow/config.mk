@@ -90,13 +90,28 @@ export IO_PLACER_V       = Metal2
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY                 = 0.60
+# The target stays below the ECO limit of 0.60, so that the padding of
+# eco_room.tcl only has to flatten local peaks. Over a placement at 0.60 it
+# moved thousands of cells by more than 50 um.
+export PLACE_DENSITY                 = 0.52
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/density_release.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/report_place.tcl
+
+# Room for the ECO (eco_room.tcl): cells within ECO_ROOM_REACH um of the
+# registers of the selector and the register block are padded to a row fill
+# of ECO_ROOM_FILL at every legalization, and row ends beside halos there are
+# kept free over ECO_ROOM_BAND um until fill. The fill stays below the limit
+# of 0.60 because a 50 um window cuts through padded flops and because the
+# cells added after a stage's legalization go unpadded. The band exceeds two
+# thirds of the widest flop (17.28 um), so that no flop fills a row piece of
+# less than 28.8 um beside a halo.
+export ECO_ROOM_FILL  = 0.52
+export ECO_ROOM_REACH = 110
+export ECO_ROOM_BAND  = 12.0
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and finishing

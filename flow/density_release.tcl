@@ -18,3 +18,4 @@ foreach blockage [$block getBlockages] {
     }
 }
 close $regions
+source [file join [file dirname [info script]] eco_room.tcl]

@@ -2,6 +2,8 @@
 # sram_antenna.tcl    Antenna diodes at the SRAM pins before routing
 # =============================================================================
 
+source [file join [file dirname [info script]] eco_room.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
