@@ -502,8 +502,8 @@ Engine band    east half, lower         Schedule stores along the south edge at 
 Registers      north edge               AHB block, fabric clock tree and crossing logic, in the gap between the adjacency stores and the bank block
 =============  =======================  ==================================================================
 
-The flow places the block at a target density of 0.60, so that the ECO finds
-room (section 14).
+The flow places the block at a target density of 0.52 and keeps room for the
+ECO at its sites (section 14.1).
 
 10.3 Macro placement
 --------------------
@@ -989,3 +989,39 @@ Clock tree           signoff-1951    0.735             0.848
 Global route         signoff-1951    0.745             0.848
 Final                route-2128      0.750             0.848
 ===================  ==============  ================  ==============
+
+The densest windows are scan flops of the scheduler (``u_walk``, the
+selector's counters, the ``hint_row`` and ``remain_row`` arrays) and, in the
+register block, of ``u_cdc``, ``u_ctrl`` and ``u_reg_ahb``. The global placer
+leaves such clusters near 0.7 at its target of 0.60, and every later stage
+legalizes the cells that it adds into the nearest free sites, the tree of
+``clk_fab`` most of all.
+
+The flow therefore keeps the room as follows (``flow/eco_room.tcl``):
+
+* The block is placed at a target density of 0.52.
+* Every cell within 110 um of the registers of either unit is padded to
+  1 / 0.52 of its width and the block is legalized, after global placement,
+  at the start of the repair after the clock tree and ahead of global
+  routing. The legalizer keeps padding only within one session, so it is set
+  again in each of these stages, and the clock, repair and antenna cells of
+  the earlier stages are padded with the rest. Detailed placement is not
+  padded, because ``improve_placement`` breaks the padding.
+* A row end beside a macro halo within the same reach is reserved over 12 um
+  by a hard blockage, since padding may hang past the end of a row. The
+  reservation is released ahead of fill, so that the ECO finds it empty.
+
+Run grt-0052 measured the figures in the next table, on copies of its
+databases with the reservation released. Its setup at global route is
+-1.054 ns with -56.1 ns of TNS, against -0.239 ns and -1.41 ns in run
+signoff-1951, on a selector loop path through a chain of 17 ``buf_1``
+rebuffers that the repair after the tree added. The flow was not run past
+global route with these settings.
+
+===================  ================  ==============
+Database             Scheduler region  Register block
+===================  ================  ==============
+Detailed placement   0.621             0.626
+Clock tree           0.570             0.555
+Global route         0.567             0.555
+===================  ================  ==============

@@ -55,6 +55,8 @@ drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a  
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
+grt-0043                   925849e-   3_4 stopped     -1.739     -344.1    n/a     n/a       n/a    n/a         grt-0052 (padding at target 0.60, stopped)
+grt-0052                   925849e    5_1 global      -1.054     -56.14    +0.027  0         n/a    n/a         grt-0052 (ECO room 0.567 and 0.555)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -67,5 +69,6 @@ row places with repair_design only, without the setup-repair pass, so
 its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
 committed later, in the next commit. The rtl runs with a minus sign synthesized with part of
 the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of commit fa922de
-with a setup margin of 0.2 ns instead of 0.5 ns. The records are in this folder under the
+with a setup margin of 0.2 ns instead of 0.5 ns. Run grt-0043 gives the
+slack of the placement stage's setup repair when it was stopped. The records are in this folder under the
 name given in the last column.
