@@ -55,7 +55,7 @@ drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a  
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
-grt-0043                   925849e-   3_4 stopped     -1.739     -344.1    n/a     n/a       n/a    n/a         grt-0052 (padding at target 0.60, stopped)
+grt-0043                   925849e-   3_4 stopped     -1.739     -242.7    n/a     n/a       n/a    n/a         grt-0052 (padding at target 0.60, stopped)
 grt-0052                   925849e    5_1 global      -1.054     -56.14    +0.027  0         n/a    n/a         grt-0052 (ECO room 0.567 and 0.555)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
