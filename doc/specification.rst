@@ -1014,8 +1014,8 @@ The flow therefore keeps the room as follows (``flow/eco_room.tcl``):
 Run grt-0052 measured the figures in the next table, on copies of its
 databases with the reservation released. Its setup at global route is
 -1.054 ns with -56.1 ns of TNS, against -0.239 ns and -1.41 ns in run
-signoff-1951, on a selector loop path through a chain of 17 ``buf_1``
-rebuffers that the repair after the tree added. The flow was not run past
+signoff-1951, on a selector loop path through a chain of 17 rebuffers that
+the repair after the tree added. The flow was not run past
 global route with these settings.
 
 ===================  ================  ==============

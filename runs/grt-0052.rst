@@ -11,8 +11,7 @@ the placement stages from that floorplan with the explicit ORFS targets
 (``do-3_3_place_gp`` on), because ``flow/config.mk`` had changed since. The
 unpadded placement matches run signoff-1951 (same final HPWL of global
 placement, 5,387,600 um, and the same slack after the placement repair), so
-signoff-1951 is the reference. The runs are listed in the
-next table.
+signoff-1951 is the reference. The runs are listed in the next table.
 
 =========  ==========  ===================================================================
 Run        Commit      Content
@@ -35,14 +34,14 @@ selector's own counters and ``select_init_row``, and the one at (558, 403) um
 the scheduler's ``hint_row``, ``remain_row`` and ``scan_probe_row`` arrays. In
 the register block the flops of ``u_cdc`` (38 to 53%), ``u_ctrl`` (30 to 41%)
 and ``u_reg_ahb`` (26 to 35%) share the densest windows. The global placer
-stops at 10% overflow of its 0.60 target, and such flop clusters come out of
-it at 0.68 to 0.71, before any repair. The stages add the share given in the
-next table, read from the densest window of each stage.
+stops at 10% overflow of its target of 0.60, and such flop clusters reach
+0.682 and 0.731 in the placed and resized database. The later stages add the
+share given in the next table, read from the densest window of each stage.
 
 =====================  ======================  ======================  ===============================================
 Database               Scheduler region        Register block          Added there
 =====================  ======================  ======================  ===============================================
-Detailed placement     0.690                   0.710                   Buffers of the gain trees and of repair_design
+Detailed placement     0.690                   0.710                   Legalization of the placed and resized cells
 Clock tree             0.735                   0.848                   Leaf and tap buffers (``clk_core_tap_scheduler``
                                                                        5 to 8%), and in the register block the
                                                                        ``clk_fab`` tree of the stage's builder with a
@@ -50,8 +49,8 @@ Clock tree             0.735                   0.848                   Leaf and 
 Global route           0.745                   0.848                   Hold buffers, delay cells and antenna diodes
 =====================  ======================  ======================  ===============================================
 
-No legalizer setting held the room, because every stage legalizes the cells
-that it adds into the nearest free sites.
+Nothing held the room after global placement, because every stage legalizes
+the cells that it adds into the nearest free sites.
 
 3 Fix
 =====
@@ -64,15 +63,16 @@ after global placement (``density_release.tcl``), at the start of the tree's
 repair hook (``clock_finish.tcl``) and ahead of global routing
 (``sram_antenna.tcl``), each time over the cells present, clock and repair
 buffers included. A row end beside a macro halo within the same reach is
-reserved over 12 um by a hard blockage. Padding may hang past a row's end. In a
-trial on signoff-1951's database a window over row pieces 26 um long beside a
-halo read 0.621, with one flop (16.8 um) in nearly every row. The reservation is lifted ahead of fill (``route_fill.tcl``). Detailed
-placement keeps no padding, because ``improve_placement`` broke it on two cells
-and ``check_placement`` then stopped the stage (DPL-0033) in a trial on
-signoff-1951's database. The routing hook is not padded. Its cells
-are locked while it legalizes, and a padding set after routing could reach
-cells that cannot move, so its closing ``check_placement`` could fail. This
-was not tried.
+reserved over 12 um by a hard blockage, because padding may hang past a row's
+end. In a trial at a fill of 0.55 on signoff-1951's resized database, a window over
+row pieces 26 um long beside a halo read 0.621, with one flop (16.8 um) in
+nearly every row. The reservation is lifted ahead of fill
+(``route_fill.tcl``). Detailed placement keeps no padding, because
+``improve_placement`` broke it on two cells in the same trial and
+``check_placement`` then stopped the stage (DPL-0033). The routing hook is not
+padded either. It locks the old cells while it legalizes, and a padding set
+after routing could reach cells that cannot move, so that its closing
+``check_placement`` could fail. This was not tried.
 
 In run grt-0043, at the placer's target of 0.60, the padded legalization moved
 4,520 cells by more than 50 um and 2,340 by more than 100 um (263 um at most),
@@ -138,7 +138,7 @@ the global-route database with placement estimates at the slow corner in the
         12.090  u_peel_sched.u_front.word_wait$_DFFE_PN0P_/D  (855, 435)
 
 It is the selector loop. From (705, 389) to (647, 348) um it runs through 17
-``buf_1`` rebuffers in series, laid back and forth between x 591 and 797 um,
+rebuffers in series (16 ``buf_1`` and one ``buf_2``), laid back and forth between x 591 and 797 um,
 which the setup repair after the tree strung one behind another
 (``rebuffer21123`` comes from the repair at global route). The placement
 stage removes such chains, and the later stages do not.
@@ -160,12 +160,16 @@ stage removes such chains, and the later stages do not.
   ECO sites were not checked.
 * Only one fill (0.52), reach (110 um) and band (12 um) were run through the
   flow, besides grt-0043. A trial at a fill of 0.55 on signoff-1951's
-  database read 0.600 in a register-block window of flops alone, after
+  resized database read 0.600 in a register-block window of flops alone, after
   detailed placement only. The chained rebuffers were not removed or
   prevented.
-* The floorplan check passed (19 of 19) on grt-0052's resized database. The
-  early sign-off run, the leaf-slot count, the clock tree report, the scan
-  shift simulation and the four-state check were not run.
+* On grt-0052's resized database the floorplan check passed (19 of 19) and
+  the early sign-off run passed its three items (constrained, exceptions,
+  sdc). On its global-route database the leaf-slot count finds 13 free
+  ungated ``clk_core`` slots near the selector's state register (12 needed,
+  17 on signoff-1951's global-route database) and 24 ``clk_fab`` slots
+  (4 needed, 17). The clock tree report, the scan shift simulation and the
+  four-state check were not run.
 
 The logs are under ``build/flow/logs`` of the run's folder and its global-route
 database under ``build/grt-0052``.
