@@ -57,6 +57,7 @@ rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a  
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
 grt-0043                   925849e-   3_4 stopped     -1.739     -242.7    n/a     n/a       n/a    n/a         grt-0052 (padding at target 0.60, stopped)
 grt-0052                   925849e    5_1 global      -1.054     -56.14    +0.027  0         n/a    n/a         grt-0052 (ECO room 0.567 and 0.555)
+grt-0133                   925849e    5_1 global      -1.328     -52.13    -0.288  0         n/a    n/a         grt-0052 (also padded after detailed placement)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -70,5 +71,6 @@ its slack is not comparable with the other placements. A plus sign after a commi
 committed later, in the next commit. The rtl runs with a minus sign synthesized with part of
 the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of commit fa922de
 with a setup margin of 0.2 ns instead of 0.5 ns. Run grt-0043 gives the
-slack of the placement stage's setup repair when it was stopped. The records are in this folder under the
+slack of the placement stage's setup repair when it was stopped. Run grt-0133
+also sourced flow/eco_room.tcl after detailed placement, which was not committed. The records are in this folder under the
 name given in the last column.

@@ -6,9 +6,10 @@ Run grt-0052: room for the ECO by padding at every stage
 ======
 
 ``make flow-floorplan`` and ``make flow-place`` ran first with the flow of
-commit 2ba2909 in a clean clone, at three threads. Both runs then restarted
+commit 2ba2909 in a clean clone, at three threads. The runs then restarted
 the placement stages from that floorplan with the explicit ORFS targets
-(``do-3_3_place_gp`` on), because ``flow/config.mk`` had changed since. The
+(``do-3_3_place_gp`` on, ``do-3_5_place_dp`` on for grt-0133), because
+``flow/config.mk`` had changed since. The
 unpadded placement matches run signoff-1951 (same final HPWL of global
 placement, 5,387,600 um, and the same slack after the placement repair), so
 signoff-1951 is the reference. The runs are listed in the next table.
@@ -19,6 +20,8 @@ Run        Commit      Content
 grt-0043   925849e-    Padding and reserved row ends of ``flow/eco_room.tcl`` at a placer
                        target of 0.60, stopped in the setup repair of the resize stage
 grt-0052   925849e     The same at a placer target of 0.52, through global route
+grt-0133   925849e     As grt-0052 from its resized database, with ``flow/eco_room.tcl``
+                       also as the hook after detailed placement (not committed)
 =========  ==========  ===================================================================
 
 The minus sign means that grt-0043 ran with the placer target of 2ba2909
@@ -143,6 +146,14 @@ which the setup repair after the tree strung one behind another
 (``rebuffer21123`` comes from the repair at global route). The placement
 stage removes such chains, and the later stages do not.
 
+Run grt-0133 padded and legalized once more after detailed placement, so that
+the tree is built on padded positions. Its densest windows read 0.563 and
+0.553 after detailed placement, 0.566 and 0.556 after the tree and 0.554 and
+0.556 at global route. The tree's own legalization still moved cells by
+3.3 um on average (grt-0052 4.4 um), and at global route setup read -1.328 ns
+with -52.1 ns of TNS over 109 endpoints and hold -0.288 ns with -5.48 ns of
+TNS. The hook after detailed placement was therefore not kept.
+
 5 What failed or went unchecked
 ===============================
 
@@ -154,7 +165,8 @@ stage removes such chains, and the later stages do not.
 * The measure passes at global route only. The final database was not
   built, and the cells that the routing hook adds are not padded.
 * Detailed placement ends over the limit (0.621 and 0.626), because the
-  stage is not padded.
+  stage is not padded. Padding it as well (grt-0133) cost hold and setup at
+  global route.
 * The lower placer target spreads the whole block. The global route wire
   grew by 19% and needed seven more extra iterations, and areas away from the
   ECO sites were not checked.
@@ -171,5 +183,5 @@ stage removes such chains, and the later stages do not.
   (4 needed, 17). The clock tree report, the scan shift simulation and the
   four-state check were not run.
 
-The logs are under ``build/flow/logs`` of the run's folder and its global-route
-database under ``build/grt-0052``.
+The logs and databases of grt-0052 and grt-0133 are under ``build/grt-0052``
+and ``build/grt-0133`` of the run's folder.
