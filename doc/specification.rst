@@ -1351,3 +1351,10 @@ Clock tree           signoff-1951    0.735             0.848
 Global route         signoff-1951    0.745             0.848
 Final                route-2128      0.750             0.848
 ===================  ==============  ================  ==============
+
+Padding the cells within 110 um of the two units' registers to a row fill of
+0.52 at every legalization, with a placer target of 0.52, kept both regions
+at 0.567 and 0.555 at global route (run grt-0052), but lost setup there
+(-1.054 ns against -0.239 ns) through the selector loop, whose cells it
+spread, and added 19% of wirelength. The flow of commit 925849e that ran it
+was not adopted, and the limit stays open.
