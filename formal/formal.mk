@@ -11,7 +11,8 @@ TRACE_FILES   = --extra formal/select_trace_cells.sv --extra formal/select_trace
 
 export FORMAL_WORK
 
-.PHONY: formal formal-fault select-trace select-trace-fault formal-reference formal-fault-copy
+.PHONY: formal formal-fault select-trace select-trace-fault formal-reference formal-fault-copy \
+        mutant-proofs mutant-proofs-fault mutant-stubs
 
 # -----------------------------------------------------------------------------
 # Copies of the selector
@@ -65,3 +66,31 @@ select-trace: formal-reference
 # The traces of the copy with the test bug must differ.
 select-trace-fault: formal-reference formal-fault-copy
 	python3 formal/select_trace.py --work $(FORMAL_WORK)/trace_fault $(TRACE_FILES) $(FORMAL_FROZEN) $(FORMAL_FAULT); test $$? -eq 1
+
+# -----------------------------------------------------------------------------
+# Surviving mutants proved equivalent
+# -----------------------------------------------------------------------------
+
+# Units around the scheduler are cut to free outputs. Their port lists are
+# taken from the RTL, so the stubs follow any port change.
+CUT_MODULES = fcd_sram_1p512x64 fcd_sram_2p512x16 fcd_dense_solver fcd_peel_ripple \
+              fcd_peel_walk fcd_peel_front fcd_peel_writer fcd_peel_service
+
+mutant-stubs:
+	mkdir -p $(FORMAL_WORK)/stubs
+	for module in $(CUT_MODULES); do \
+	    sed -n '/^module/,/^);/p' rtl/$$module.sv; echo endmodule; \
+	done > $(FORMAL_WORK)/stubs/cut_stubs.sv
+
+# Sweep flag with its peel-exhausted test inverted: k-induction and pdr must
+# pass, and the cover must reach the sweep with the flag set.
+mutant-proofs: mutant-stubs
+	TMPDIR=/tmp sby -f formal/sweep_flag.sby --prefix $(FORMAL_WORK)/sweep_flag -j 2 proof proof_pdr reach
+	for task in proof proof_pdr reach; do \
+	    test "$$(cut -d' ' -f1 $(FORMAL_WORK)/sweep_flag_$$task/status)" = PASS || exit 1; \
+	done
+
+# A flag that is never set in the peel phase must fail in the sweep.
+mutant-proofs-fault: mutant-stubs
+	TMPDIR=/tmp sby -f formal/sweep_flag.sby --prefix $(FORMAL_WORK)/sweep_flag fault; test $$? -eq 2
+	test "$$(cut -d' ' -f1 $(FORMAL_WORK)/sweep_flag_fault/status)" = FAIL
