@@ -778,10 +778,12 @@ chapter "Code and schedule" (section 7). The self-checking testbench reads
 them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
 run. Its twelve runs are given in the next table. All of them pass on the RTL
-of commit c8a1247 (unchanged since 3a37ee7) in runs bench-1254, fn-1321 and
-fn-1334. Their simulation took 33.3 s together in run fn-1334, and 36.6 s and
-40.7 s in the other two on a machine shared with placement jobs, against a
-budget of 40 s.
+of commit c8a1247 (unchanged since 3a37ee7) in runs bench-1254, fn-1321,
+fn-1334 and bench-0022. Their simulation took 33.3 s together in run fn-1334
+and 37.1 s in run bench-0051, which ran the bench alone, against a budget of
+40 s. Beside other checks on a shared machine they took 36.6 s to 41.3 s (runs
+fn-1321, bench-1254 and bench-0022), so the bench has no room for a further
+run of more than about 2 s.
 
 ==================================  =================================================================
 Bench run                           Content
@@ -833,34 +835,91 @@ test bug, as the run record "Selector against its frozen reference,
 completed" gives.
 
 The sign-off's coverage and mutant checks run in CI from RTL freeze on, in
-``make function``. In run cov-1253 the runs cover 97.757% of the lines and
-95.390% of the branches, against 90%. In run bench-1254 the bench catches 27
-of 30 mutants over all modules and 17 of 20 in control logic, against 26 and
-14.
+``make function``. In runs cov-1253 and bench-0022 the runs cover 97.757% of
+the lines and 95.390% of the branches, against 90%. In runs bench-1254 and
+bench-0022 the bench catches 27 of 30 mutants over all modules and 17 of 20
+in control logic, against 26 and 14.
+
+One survivor of the draw is proved equivalent by the project's own proof,
+which the sign-off does not read, so it still counts as a survivor there.
+The sweep flag with its peel-exhausted test inverted (control survivor 92)
+is compared with the scheduler's own flag by SymbiYosys configuration
+``sweep_flag`` (``make mutant-proofs``). The flag is read only through the
+sweep-over test, which acts only in the sweep phase, and the proof shows
+that the two flags are equal in every cycle of that phase. It passes by
+k-induction (smtbmc with yices) and by abc pdr, its cover reaches the sweep
+with the flag set at step 80, and a flag that is never set fails at step 80
+(``make mutant-proofs-fault``). The scheduler is read whole with its
+selector, and the stores and the other units are cut to free outputs.
 
 13.2 Open items
 ---------------
 
-No bench case provokes SCHED_OVERFLOW. It needs a schedule of more than 6,144
-operations from a block within 64 inactivated columns that passes the rank
-test and fits the column lists. The model survey's largest is 5,087, and
-searches that exchanged, added and removed IDs of such blocks reached 5,182
-over more than 60,000 ID sets. The schedule rules bound a block at 64 columns
-by 8,318 operations, so the error is neither reached nor shown unreachable.
+No bench case provokes SCHED_OVERFLOW, and the error is neither reached nor
+shown unreachable. It needs more than 6,144 operations from a block within 64
+inactivated columns that fits the column lists. The rank test does not stand
+in the way if the store fills during the dense solve, which comes before it.
+The schedule rules bound the length at I inactivated columns and P = L - I
+pivot rows as follows (K = 320, I = 64, P = 298):
+
+===========================  ====================================================  ==========
+Part                         Bound                                                 Operations
+===========================  ====================================================  ==========
+Peel runs                    A START and one XOR per column already pivoted, at         2,854
+                             most 31 for each of the 32 LDPC rows and 7 for each
+                             received pivot row (32 x 31 + 266 x 7)
+Dense solve                  At most I rows emit, each with a START, one XOR per        2,788
+                             pivoted column (at most 33 in each of the 10 dense
+                             rows and 7 in each other row) and at most j
+                             reductions for the j-th pivot. An LDPC row that
+                             remains adds here what it takes from the peel
+Back elimination             One START per pivot, and the run of pivot u holds          2,079
+                             only pivots above u found after it: I(I-1)/2
+Back substitution            START and MASK for each pivot row with a mask: 2P            596
+END                                                                                         1
+Total                                                                                   8,318
+===========================  ====================================================  ==========
+
+A counting argument cannot close the gap to 6,144, because the two
+elimination parts reach I(I-1)/2 each together. If the j-th remaining row
+reaches the solve with the mask that alternates 1, 0, 1 from bit 0 up to bit
+j-1 and has every higher bit equal to the parity of j plus one, the sweep
+reduces it by all j earlier pivots and leaves the mask of all bits from j up.
+Each pivot then carries every higher bit, and the dense solve and back
+elimination give 4,159 operations without a single pivoted column. Whether
+the peel can hand such masks to the solve from legal IDs depends on the
+GF(2) combinations that it forms and is not decided. Observed masks are near
+half density: blocks of the model survey at 60 to 64 inactivated columns
+make about 1,000 reductions and 1,000 back elimination operations (I^2/4
+each) and 4,700 to 4,960 operations in all. With half-density masks the
+parts other than the peel come to about 3,440 operations, so a peel of about
+2,700 would be needed, against the 2,416 that the staircase search reached at
+5 inactivated columns. The model survey's largest schedule is 5,087
+operations, and searches over more than 60,000 ID sets reached 5,182.
+SCHED_OVERFLOW and the report path behind it therefore have no test, and
+the survivor in the writer's overflow flag (survivor 14) depends on it.
 
 The sweep of the encode runs ends at K = 256 to keep the bench within its
 time, so the systematic index items of K = 257 to 320 are reached only by the
 encode at K = 320.
 
-Six mutants of the draw survive, as the run record "Mutant survivors and
-coverage at RTL freeze" lists with what was run for each. Two have no stimulus
-(the SCHED_OVERFLOW report, and the pivot-flag collision guard, whose
-collision no run gave). Three left every output port unchanged in every cycle
-of every run although their condition occurred (the drain flag of the tuple
-generator, the lost reset of the column-list port enable and the LDPC column
-register while its valid is low). The fourth, the sweep flag, differs only if
-the peel phase is exhausted in its first cycle, which the selector cannot
-signal before its twelfth enabled cycle. None of them is proved equivalent.
+Five mutants of the draw survive without a proof, as the run record "Mutant
+survivors after the proofs" lists with what was run for each. Two have no
+stimulus: the overflow flag of the schedule writer, which differs only when
+an operation meets a full store in the cycle of the writer's clear, and the
+pivot-flag collision guard, whose collision no run gave (it needs a port B
+write to the row whose flag port A would write while no walk runs). Three
+left every output unchanged in every run although their condition occurred:
+the extra drain cycle of the tuple generator (the drains seen were shorter
+than the 64-cycle list initialization that every block starts with), the
+lost reset of the column-list port enable (it repeats the pending access at
+the first clock edge of a reset) and the LDPC column register, which loads
+the identity column in the idle and setup states. While its valid is high
+both versions hold the same value, but the front takes the register into
+its column pipeline and its address outputs without the valid, so an
+equivalence proof must carry the scheduler's qualifiers, and the one tried
+did not finish. None of the five is proved equivalent. This is a weakness of
+the bench and of the proofs, not a waiver.
 
 Coverage holes other than these are the tuple generator's LDPC-row and column
 requests (the scheduler asks for kinds 0 and 2 only), the sequencer's default

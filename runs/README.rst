@@ -55,6 +55,9 @@ drc-2116                   f1bdf44    signoff drc     n/a        n/a       n/a  
 rtl-1901                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (386 registers differ)
 rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (1,685 registers differ)
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
+bench-0022                 47addf2    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20; 97.8/95.4% (bench-0022)
+bench-0051                 47addf2    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 37.1 s (bench-0022)
+formal-0126                47addf2+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 92 proved equivalent (bench-0022)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -67,5 +70,6 @@ row places with repair_design only, without the setup-repair pass, so
 its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
 committed later, in the next commit. The rtl runs with a minus sign synthesized with part of
 the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of commit fa922de
-with a setup margin of 0.2 ns instead of 0.5 ns. The records are in this folder under the
+with a setup margin of 0.2 ns instead of 0.5 ns. Run formal-0126 read the proof files
+that the commit after 47addf2 adds, with the RTL of 47addf2. The records are in this folder under the
 name given in the last column.
