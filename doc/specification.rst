@@ -781,9 +781,9 @@ run. Its twelve runs are given in the next table. All of them pass on the RTL
 of commit c8a1247 (unchanged since 3a37ee7) in runs bench-1254, fn-1321,
 fn-1334 and bench-0022. Their simulation took 33.3 s together in run fn-1334
 and 37.1 s in run bench-0051, which ran the bench alone, against a budget of
-40 s. Beside other checks on a shared machine they took 36.6 s to 41.3 s (runs
-fn-1321, bench-1254 and bench-0022), so the bench has no room for a further
-run of more than about 2 s.
+40 s. Beside other checks on a shared machine they took 36.6 s to 45.7 s (runs
+fn-1321, bench-1254, bench-0022 and bench-0141), so the bench has no room for
+a further run of more than about 2 s.
 
 ==================================  =================================================================
 Bench run                           Content

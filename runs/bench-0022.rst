@@ -157,6 +157,17 @@ columns show half-density masks, about 1,000 reductions and 1,000 back
 elimination operations each and 4,709 to 4,957 operations in all (heavy
 repair IDs, 12 blocks from the first 49 seeds). No new search was run.
 
+The same checks ran again on commit e0f6d76, which adds the proof and this
+record (run bench-0141). They gave the same draw, the same six survivors,
+27 of 30 and 17 of 20 mutants and 97.757% and 95.39% coverage. The bench's
+runs took 45.7 s beside the coverage check, at a machine load of about 11:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 181 s
+   note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 961 s
+
 6 Not run
 =========
 
