@@ -68,6 +68,10 @@ cts-0131                   72e41d0    5_1 global      -0.052     -0.060    -0.02
 grt-0043                   925849e-   3_4 stopped     -1.739     -242.7    n/a     n/a       n/a    n/a         grt-0052 (padding at target 0.60, stopped)
 grt-0052                   925849e    5_1 global      -1.054     -56.14    +0.027  0         n/a    n/a         grt-0052 (ECO room 0.567 and 0.555)
 grt-0133                   925849e    5_1 global      -1.328     -52.13    -0.288  0         n/a    n/a         grt-0052 (also padded after detailed placement)
+bench-0022                 47addf2    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20; 97.8/95.4% (bench-0022)
+bench-0051                 47addf2    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 37.1 s (bench-0022)
+formal-0126                47addf2+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 92 proved equivalent (bench-0022)
+bench-0141                 e0f6d76    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20; bench 45.7 s (bench-0022)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -85,4 +89,6 @@ with a setup margin of 0.2 ns instead of 0.5 ns. Run cts-0108 used the trunk spa
 with a setup margin of 0.2 ns instead of 0.5 ns. Run grt-0043 gives the
 slack of the placement stage's setup repair when it was stopped. Run grt-0133
 also sourced flow/eco_room.tcl after detailed placement, which was not committed. The records are in this folder under the
+with a setup margin of 0.2 ns instead of 0.5 ns. Run formal-0126 read the proof files
+that the commit after 47addf2 adds, with the RTL of 47addf2. The records are in this folder under the
 name given in the last column.

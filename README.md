@@ -29,7 +29,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Run sig
 | Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 17 and 17 | route-2128 (leaf-slot count), fa922de | met |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings every 100 um | VDD 0.207%, VSS 0.126%; workload power 98.35 mW at typical | route-2128, fa922de | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | bench-1254, 494e90c | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20; of the six survivors one is proved equivalent by the project's own proof, five are open | bench-0022, 47addf2 | met |
 | Coverage | 90% of lines and branches | 97.8% and 95.4% | cov-1253, 494e90c | met, in CI |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the final netlist | route-2128 (scan shift), fa922de | met |
 | RTL comparison | every register's next state as in the RTL | every register matched (7 of 7 items); one of 34,169 compare points rests on 20,000 random cycles | route-2128, fa922de | met |
@@ -61,7 +61,7 @@ The locked limits give a planned size of 62,000 cells, twice the requirements' 3
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | ORFS settings and the project's hook scripts |
 | scripts/ | Floorplan and scan check, scan shift simulation, four-state check, clock tree and leaf-slot reports |
-| formal/ | Selector comparison (SBY) |
+| formal/ | Selector comparison and mutant proofs (SBY) |
 | eco/ | ECO revision: RTL patch and the make target of its patched tree |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, code, integration notes, design review |
@@ -83,4 +83,4 @@ It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverag
 
 `make eco-tree` copies the frozen tree to build/eco/tree and applies the patches in eco/, and `signoff run signoff/nitratine_fcd_eco.toml` judges that copy as the ECO revision.
 
-Other targets: `make formal` runs the selector comparison and `make formal-fault` its deliberate failing case, `make cases` regenerates the vectors, `make survey` reruns the model's survey, `make flow-place` places with the setup-repair pass, `make flow-image` draws the layout picture.
+Other targets: `make formal` runs the selector comparison and `make formal-fault` its deliberate failing case, `make mutant-proofs` the equivalence proof of a surviving mutant and `make mutant-proofs-fault` its failing case, `make cases` regenerates the vectors, `make survey` reruns the model's survey, `make flow-place` places with the setup-repair pass, `make flow-image` draws the layout picture.
