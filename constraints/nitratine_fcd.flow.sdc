@@ -31,3 +31,13 @@ foreach port {scan_mode scan_en} {
 # the placed slack is the functional figure and setup repair does not work on
 # their trees. Hold keeps the clocked input delays above.
 set_max_delay 30.0 -from [get_ports {scan_mode scan_en}]
+
+# -----------------------------------------------------------------------------
+# Repair targets
+# -----------------------------------------------------------------------------
+
+# Data edges are held to 1.0 ns at the slow corner, far below the kit's own
+# limit. With the SRAM launch flops held at the macros, single-stage gates
+# drove 0.1 to 0.18 pF across the die at 1.2 to 1.6 ns, and setup repair
+# strung 30 or more buffers on a side path instead of buffering them.
+set_max_transition 1.0 [current_design]
