@@ -2,13 +2,14 @@
 # Makefile    Build, test and sign-off entry points
 # ==============================================================================
 
-SIGNOFF_CONFIG := signoff/nitratine_fcd.toml
-SIGNOFF_JOBS   ?= 8
-PYTHON         ?= python3
+SIGNOFF_CONFIG     := signoff/nitratine_fcd.toml
+ECO_SIGNOFF_CONFIG := signoff/nitratine_fcd_eco.toml
+SIGNOFF_JOBS       ?= 8
+PYTHON             ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: test ci function cases survey place early check-floorplan
+.PHONY: test ci function function-eco cases survey place early check-floorplan
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -18,10 +19,14 @@ test: ci
 
 # CI places without the setup-repair pass of the placed-timing report
 ci: export PLACE_SETUP_REPAIR = 0
-ci: function place early check-floorplan
+ci: function function-eco place early check-floorplan
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# ECO revision on the patched copy of the frozen tree
+function-eco: eco-tree
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_eco
 
 # ------------------------------------------------------------------------------
 # Model and vectors

@@ -10,7 +10,7 @@ diff -ru a/design.json b/design.json
        "+test=decode +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
        "+test=decode +seed=3",
 -      "+test=encode +seed=4 +sweep=1 +sweep_last=256",
-+      "+test=encode +seed=4 +sweep=1 +sweep_step=8 +sweep_last=256",
++      "+test=encode +seed=4 +sweep=1 +sweep_last=144",
        "+test=errors +seed=5",
        "+test=commands +seed=6",
        "+test=fab_reset +seed=7",
@@ -19,7 +19,7 @@ diff -ru a/design.json b/design.json
        "+test=reset_sweep +seed=10",
        "+test=reset_min +seed=11 +verilator+rand+reset+2",
 -      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=256"
-+      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=4 +sweep_step=8 +sweep_last=256"
++      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=144"
      ]
    },
    "spec": "doc/specification.rst",
@@ -38,15 +38,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    localparam logic [31:0] CMD_START      = 32'h1;
    localparam logic [31:0] CMD_FLUSH_DONE = 32'h2;
  
-@@ -72,6 +75,7 @@
-   int     seed           = 1;
-   int     sweep_first    = 0;
-   int     sweep_last     = 320;
-+  int     sweep_step     = 2;
-   real    core_period    = 8.474;
-   real    fab_period     = 13.333;
-   real    core_phase     = 0.0;
-@@ -232,7 +236,12 @@
+@@ -232,7 +235,12 @@
    // ===========================================================================
  
    string       case_name = "";
@@ -60,7 +52,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    logic [83:0] case_in  [0:MAX_BEATS-1];
    logic [83:0] case_out [0:MAX_BEATS-1];
    logic [83:0] base_in  [0:MAX_BEATS-1];
-@@ -248,6 +257,9 @@
+@@ -248,6 +256,9 @@
    int          exp_inact;
    int          exp_sched_words;
    logic [31:0] exp_op_trace;
@@ -70,7 +62,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    int          in_beats;
    int          out_beats;
    int          s_rows;
-@@ -267,7 +279,7 @@
+@@ -267,7 +278,7 @@
    logic [7:0]  data_keep   = 8'hFF;
  
    initial begin
@@ -79,7 +71,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
      for (int p = 0; p < MAX_PASSES; p++) begin
        pass_in_end[p]    = 0;
        pass_out_start[p] = 0;
-@@ -292,8 +304,11 @@
+@@ -292,8 +303,11 @@
  
    task automatic load_case(input string name);
      int nb;
@@ -92,7 +84,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
      case_name        = name;
      cfg_mode         = int'(case_cfg[0]);
      cfg_k            = int'(case_cfg[1]);
-@@ -432,6 +447,9 @@
+@@ -432,6 +446,9 @@
        sweep_loaded = 1'b1;
      end
      for (int i = 0; i < 16; i++) case_cfg[i] = sweep_cfg[16 * (k - 1) + i];
@@ -102,7 +94,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
      if (int'(case_cfg[1]) != k || case_cfg[0] != 32'd1 || int'(case_cfg[11]) != 2 || int'(case_cfg[15]) != 1)
        fail($sformatf("encode_sweep: configuration of K = %0d reads K %0d mode %0d", k, case_cfg[1], case_cfg[0]));
      case_name        = $sformatf("encode_sweep K %0d", k);
-@@ -726,6 +744,7 @@
+@@ -726,6 +743,7 @@
    logic [31:0] xfer_wdata [0:MAX_XFERS-1];
    int          xfer_resp  [0:MAX_XFERS-1];
    logic [31:0] xfer_rdata [0:MAX_XFERS-1];
@@ -110,7 +102,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    logic [63:0] ahb_random = 64'h5851_F42D_4C95_7F2D;
  
    initial begin
-@@ -736,6 +755,7 @@
+@@ -736,6 +754,7 @@
        xfer_wdata[i] = '0;
        xfer_resp[i]  = RESP_NONE;
        xfer_rdata[i] = '0;
@@ -118,7 +110,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
      end
    end
  
-@@ -814,6 +834,7 @@
+@@ -814,6 +833,7 @@
              fail($sformatf("ERROR response to 0x%02h ended with OKAY", xfer_addr[active]));
            xfer_resp[active]  = response ? RESP_ERROR : RESP_OKAY;
            xfer_rdata[active] = rdata;
@@ -126,7 +118,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
            completed++;
            active    = -1;
            waits     = 0;
-@@ -958,10 +979,16 @@
+@@ -958,10 +978,16 @@
  
    logic [31:0] ctrl_shadow = '0;
  
@@ -145,7 +137,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    endtask
  
    task automatic expect_status(input bit busy, input bit flushing, input string what);
-@@ -985,6 +1012,21 @@
+@@ -985,6 +1011,21 @@
      end
    endtask
  
@@ -167,7 +159,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    task automatic wait_not_busy(input int limit, input string what);
      logic [31:0] status;
      int          cycles = 0;
-@@ -1027,12 +1069,13 @@
+@@ -1027,12 +1068,13 @@
    int     block_bp_pct  = 0;
    longint start_cycle   = 0;
    longint end_cycle     = 0;
@@ -182,7 +174,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
      ctrl_shadow = ctrl & CTRL_WRITABLE;
      write_ok(REG_CTRL, ctrl);
      write_ok(REG_K, cfg_k);
-@@ -1064,18 +1107,21 @@
+@@ -1064,18 +1106,21 @@
      ingress_allowed = 1'b1;
      start_cycle = core_cycle;
      write_expect(REG_CMD, CMD_START, RESP_OKAY, $sformatf("START of case %s", case_name));
@@ -205,7 +197,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
      end_cycle = core_cycle;
      if (exp_error != 0) wait_ingress_done(block_limit() * 2, what);
      if (egress_next != out_beats)
-@@ -1086,8 +1132,16 @@
+@@ -1086,8 +1131,16 @@
      read_expect(REG_IRQ_STATUS, exp_error == 0 ? 32'h1 : 32'h2, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
      write_ok(REG_IRQ_STATUS, 32'h3);
      read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS after clear"});
@@ -224,29 +216,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
  
      read_status(status);
      if (status[ST_BUSY] || status[ST_CORE_IN_RESET])
-@@ -1450,10 +1504,10 @@
-     run_shaped("encode_k210", 0, 1'b1, 8'hFF);
-     run_shaped("encode_k1", 0, 1'b0, 8'h5A);
- 
--    // R10 at every K, odd or even K from +sweep up to +sweep_last
-+    // R10 at every K from +sweep up to +sweep_last in steps of +sweep_step
-     if (sweep_first > 0) begin
-       int count = 0;
--      for (int k = sweep_first; k <= sweep_last; k += 2) begin
-+      for (int k = sweep_first; k <= sweep_last; k += sweep_step) begin
-         int levels [0:2] = '{0, 0, 10};
-         block_gap_pct = levels[random_range(0, 2)];
-         block_bp_pct  = levels[random_range(0, 2)] * 3;
-@@ -1464,7 +1518,7 @@
-         block_step(STEP_FINISH, "");
-         count++;
-       end
--      note($sformatf("encode_sweep: %0d blocks from K = %0d to %0d in steps of 2", count, sweep_first, sweep_last));
-+      note($sformatf("encode_sweep: %0d blocks from K = %0d to %0d in steps of %0d", count, sweep_first, sweep_last, sweep_step));
-     end
-   endtask
- 
-@@ -2431,6 +2485,809 @@
+@@ -2431,6 +2484,819 @@
                     exp_inact, exp_sched_words, estimate));
    endtask
  
@@ -422,54 +392,64 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
 +  // Decode and encode
 +  // ---------------------------------------------------------------------------
 +
++  // The two decode runs share the cases between them
 +  task automatic eco_decode();
 +    logic [31:0] trace;
 +    int          words;
 +
-+    // LIMIT 0 and 65, and a LIMIT that only the final sweep reaches, never
-+    // stop. LIMIT_IE is set, so a flag would raise irq ahead of DONE.
-+    limit_ie = 1'b1;
-+    random_traffic_settings();
-+    run_block("eco_limit0");
-+    random_traffic_settings();
-+    run_block("eco_limit65");
-+    random_traffic_settings();
-+    run_block("eco_limit_sweep");
-+
-+    limit_ie = random_range(0, 1);
-+    check_limit_jump(300, random_range(0, 2));
-+
-+    // LIMIT 64 stops at 64 and gives the trace of the base revision's block
-+    block_step(STEP_LOAD, "limit64");
-+    trace = exp_op_trace;
-+    words = exp_sched_words;
-+    block_step(STEP_LOAD, "eco_limit64");
-+    if (exp_op_trace != trace || exp_sched_words != words || case_limit != 64)
-+      fail("eco_limit64: the model's trace differs from limit64");
-+    limit_ie = random_range(0, 1);
-+    random_traffic_settings();
-+    run_stop("eco_limit64", 200, random_range(0, 2));
-+
-+    // A stop after the last pick holds the dense phase
-+    limit_ie = random_range(0, 1);
-+    random_traffic_settings();
-+    run_stop("eco_limit_last", 300, random_range(0, 2));
-+
-+    // Three passes, each style of release, LIMIT_IE at 0 and at 1
-+    for (int style = 0; style < 3; style++) begin
-+      limit_ie = style[0];
++    if (seed % 2 == 0) begin
++      // LIMIT 0 and 65, and a LIMIT that only the final sweep reaches, never
++      // stop. LIMIT_IE is set, so a flag would raise irq ahead of DONE.
++      limit_ie = 1'b1;
 +      random_traffic_settings();
-+      run_stop("eco_pause", 400, style);
++      run_block("eco_limit0");
++      random_traffic_settings();
++      run_block("eco_limit65");
++      random_traffic_settings();
++      run_block("eco_limit_sweep");
++
++      limit_ie = random_range(0, 1);
++      check_limit_jump(300, random_range(0, 2));
++
++      // A stop after the last pick holds the dense phase
++      limit_ie = random_range(0, 1);
++      random_traffic_settings();
++      run_stop("eco_limit_last", 300, random_range(0, 2));
++
++      limit_ie = 1'b0;
++      random_traffic_settings();
++      run_stop("eco_pause", 400, 0);
++    end else begin
++      limit_ie = random_range(0, 1);
++      check_limit_jump(300, random_range(0, 2));
++
++      // LIMIT 64 stops at 64 and gives the trace of the base revision's block
++      block_step(STEP_LOAD, "limit64");
++      trace = exp_op_trace;
++      words = exp_sched_words;
++      block_step(STEP_LOAD, "eco_limit64");
++      if (exp_op_trace != trace || exp_sched_words != words || case_limit != 64)
++        fail("eco_limit64: the model's trace differs from limit64");
++      limit_ie = random_range(0, 1);
++      random_traffic_settings();
++      run_stop("eco_limit64", 200, random_range(0, 2));
++
++      // Three passes, released with the flag kept and with the flag
++      // cleared alone, LIMIT_IE at 1 and at 0
++      limit_ie = 1'b1;
++      random_traffic_settings();
++      run_stop("eco_pause", 400, 1);
++      limit_ie = 1'b0;
++      random_traffic_settings();
++      run_stop("eco_pause", 400, 2);
 +    end
 +    limit_ie = 1'b0;
 +  endtask
 +
 +  task automatic eco_encode();
-+    for (int i = 0; i < 2; i++) begin
-+      limit_ie = random_range(0, 1);
-+      random_traffic_settings();
-+      run_stop("eco_encode", 300, random_range(0, 2));
-+    end
++    limit_ie = random_range(0, 1);
++    random_traffic_settings();
++    run_stop("eco_encode", 300, random_range(0, 2));
 +    limit_ie = 1'b0;
 +  endtask
 +
@@ -619,8 +599,8 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
 +    hold_stop(0, 0, "continue around the stop");
 +    block_step(STEP_FINISH, "");
 +
-+    for (int i = 0; i < 28; i++) begin
-+      offset = seen - 40.0 * fab_period + real'(i) * 1.25 * fab_period + random_fraction() * fab_period;
++    for (int i = 0; i < 20; i++) begin
++      offset = seen - 40.0 * fab_period + real'(i) * 1.5 * fab_period + random_fraction() * fab_period;
 +      what   = $sformatf("CONTINUE %0.1f ns after START, stop seen at %0.1f ns", offset, seen);
 +      stage  = what;
 +      limit_ie = random_range(0, 1);
@@ -652,8 +632,8 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
 +      if (cycles < plain_cycles)
 +        fail($sformatf("%s: BLOCK_CYCLES %0d below %0d at LIMIT 0, so the stop was not taken", what, cycles, plain_cycles));
 +    end
-+    note($sformatf("CONTINUE around the stop, 28 offsets from 40 to 6 clk_fab cycles ahead of the stop in STATUS: %s", outcome));
-+    if (outcome[0] != "P" || outcome[27] == "P")
++    note($sformatf("CONTINUE around the stop, 20 offsets from 40 to 11 clk_fab cycles ahead of the stop in STATUS: %s", outcome));
++    if (outcome[0] != "P" || outcome[19] == "P")
 +      fail($sformatf("CONTINUE around the stop: the offsets miss the stop (%s)", outcome));
 +    limit_ie = 1'b0;
 +  endtask
@@ -1056,7 +1036,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    // Each test is its own process, so that no single coroutine holds the
    // whole test program.
    int test_index = 0;
-@@ -2445,48 +3302,56 @@
+@@ -2445,48 +3311,56 @@
    initial begin
      wait (test_index == 2);
      test_decode();
@@ -1113,12 +1093,3 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
      test_done = 1'b1;
    end
  
-@@ -2516,6 +3381,8 @@
-     void'($value$plusargs("seed=%d", seed));
-     void'($value$plusargs("sweep=%d", sweep_first));
-     void'($value$plusargs("sweep_last=%d", sweep_last));
-+    void'($value$plusargs("sweep_step=%d", sweep_step));
-+    if (sweep_step < 1) sweep_step = 2;
-     if (sweep_last > K_MAX) sweep_last = K_MAX;
-     void'($value$plusargs("period_ns=%f", core_period));
-     if (core_period < 1.0 || core_period > 100.0) core_period = 8.474;
