@@ -10,7 +10,7 @@ diff -ru a/design.json b/design.json
        "+test=decode +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
        "+test=decode +seed=3",
 -      "+test=encode +seed=4 +sweep=1 +sweep_last=256",
-+      "+test=encode +seed=4 +sweep=1 +sweep_last=144",
++      "+test=encode +seed=4 +sweep=1 +sweep_last=160",
        "+test=errors +seed=5",
        "+test=commands +seed=6",
        "+test=fab_reset +seed=7",
@@ -19,7 +19,7 @@ diff -ru a/design.json b/design.json
        "+test=reset_sweep +seed=10",
        "+test=reset_min +seed=11 +verilator+rand+reset+2",
 -      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=256"
-+      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=144"
++      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=160"
      ]
    },
    "spec": "doc/specification.rst",

@@ -20,6 +20,14 @@ patience = 4
 # gds   = "$flow/results/ihp-sg13g2/nitratine_fcd/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Bench, coverage and mutants
+# ------------------------------------------------------------------------------
+
+# The bench is the copy's, with eco/tb.patch applied to tb/ and to the
+# plusargs in design.json. Coverage and mutants judge it as the base
+# configuration does, with no exclusion, kept module or extra bench.
+
+# ------------------------------------------------------------------------------
 # Timing modes
 # ------------------------------------------------------------------------------
 
