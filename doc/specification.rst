@@ -878,7 +878,6 @@ The tests and checks in the next table are planned and do not exist yet.
 ======================================  ==============================================================
 Planned test                            Content
 ======================================  ==============================================================
-ECO bench                               The tests of section 14.5 on the patched copy of the RTL
 ECO sign-off configuration              The ECO revision signed off on its own configuration with the
                                         same limits
 Sign-off of the routed block            Setup, hold on every SRAM input at both corners, recovery and
@@ -1041,6 +1040,67 @@ Base behaviour                  The base bench's runs with CTRL written with LIM
                                 0, including the frozen cycle figures of the workload run
 ==============================  ===========================================================================
 
+The patch is ``eco/tb.patch``, which ``make eco-tree`` applies to the
+copy of tb/ and design.json. It keeps the base bench's twelve runs and their
+checks, writes CTRL with LIMIT 0 and bits 16 to 18 at 0 in every base block,
+and adds the ECO tests to the runs as the next table gives. The encode sweep
+of the two encode runs ends at K = 160 instead of 256, which keeps the twelve
+runs within 40 s, so the systematic index items of K = 161 to 320 are reached
+only by the encode blocks at K = 210 and 320.
+
+=============================  ==============================================================================
+Run                            ECO tests
+=============================  ==============================================================================
+``workload``                   None. The throughput block at LIMIT 0 with the frozen figures
+``decode`` seed 2              eco_limit0, eco_limit65 and eco_limit_sweep with LIMIT_IE at 1, limit jump,
+                               eco_limit_last, eco_pause with the flag cleared by the CONTINUE
+``decode`` seed 3              Limit jump, eco_limit64 (its model trace also checked against limit64's),
+                               eco_pause with the flag kept to the end and with the flag cleared alone
+``encode`` (seeds 4, 12)       eco_encode stopped and continued
+``errors``                     eco_limit64_error twice, with START, FLUSH_DONE and CMD 3 while paused
+``commands``                   CTRL fields, CONTINUE and a LIMIT write before the stop, commands, enables, a
+                               LIMIT write and a flag clear while paused, two CONTINUE writes, a LIMIT write
+                               to a running LIMIT 0 block, CONTINUE at 20 times around the stop, and a flag
+                               clear in each of 16 cycles around the PAUSED edge
+``fab_reset``                  Fabric reset while paused, with STATUS and CTRL read at every edge after the
+                               release, and CONTINUE written at ``clk_fab`` edges 1, 2 and 3 after it
+``core_reset``                 Core reset and both resets while paused, each followed by a block that stops
+``reset_sweep`` (seeds 9, 10)  Core, fabric and both resets 0 to 8 ``clk_fab`` cycles into a CONTINUE write
+``reset_min``                  The five minimum-length reset cases during a stop held for a random time
+=============================  ==============================================================================
+
+In every block that stops, STATUS.PAUSED must show while BUSY, LIMIT_FLAG
+must read 1 with it, ``irq`` must follow LIMIT_IE, no beat may move on
+either stream while the bench sees PAUSED, and PAUSED must read 0 from the
+eighth ``clk_fab`` edge after the CONTINUE. The limit jump also compares
+BLOCK_CYCLES with the same block at LIMIT 0 and the streams never held. It
+must exceed it by the cycles for which the stop was seen, less four, and by
+no more than 400 cycles beyond them. The CONTINUE sweep requires every block
+to match the model with a BLOCK_CYCLES no lower than at LIMIT 0, so that the
+stop is taken in every order. The flag clear passes where ``irq`` is high for
+exactly the cycle after the edge, which shows that the edge won.
+
+Three points of the table above cannot be seen at the ports. The pick after
+which the selection stops is not shown, because the result registers are
+not defined while BUSY reads 1. A CONTINUE that reaches the core in the
+cycle of the stop cannot be told from one that arrives earlier, since both
+leave the block paused, so the sweep shows only that every outcome is an
+allowed one. An error raised while paused by a row picked before the stop
+needs INACT_LIMIT in the pick after the stopping one, which no case gives,
+and a LIMIT_FLAG event cannot meet DONE or ERROR without it.
+
+The ECO bench was run in run bench-0209. Eleven of its twelve runs pass, they
+simulated for 35.2 s together, and the workload run gave the frozen ``FIGURE
+decode_cycles 55006``. The ``fab_reset`` run fails at its last step, because
+the RTL takes a CONTINUE whose address phase falls on the third ``clk_fab``
+edge after a fabric reset, where the interface's table of the ECO revision
+drops it (a STATUS read in that slot shows CORE_IN_RESET at 1). The RTL drops
+it on the first two edges only, as it does a command. The miss stands in
+signoff/pending. While a run fails, the sign-off runs neither the coverage nor
+the mutant check. In a scratch copy without that step the runs cover 95.974%
+of the lines and 91.022% of the branches, and the bench catches 26 of 30
+mutants over all modules and 17 of 20 in control logic.
+
 14.6 Patch and sign-off configuration
 -------------------------------------
 
@@ -1114,8 +1174,8 @@ to read 0, and LIMIT_IE now reads back. With two lines of the bench changed
 in a scratch copy, CTRL written with LIMIT 0 and bits 16 to 18 at 0 and
 LIMIT_IE counted as writable, all twelve runs pass on the patched RTL,
 INACT_LIMIT included, and the workload run gives the frozen figures
-(``FIGURE decode_cycles 55006``). The ECO bench of section 14.5 is not
-written yet.
+(``FIGURE decode_cycles 55006``). These runs were followed by the ECO bench
+of section 14.5 (run bench-0209).
 
 14.7 Local placement density
 ----------------------------

@@ -57,6 +57,7 @@ rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a  
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
 bench-0045                 0a98d2f+   RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0045 (ECO RTL: base bench 0 of 12, 12 of 12 at LIMIT 0)
 synth-0048                 153453c+   1_synth         n/a        n/a       n/a     n/a       n/a    n/a         bench-0045 (ECO tree 10,046 flops, base 10,025)
+bench-0209                 fc45367    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0209 (ECO bench 11 of 12, decode_cycles 55,006)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
