@@ -216,7 +216,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
  
      read_status(status);
      if (status[ST_BUSY] || status[ST_CORE_IN_RESET])
-@@ -2431,6 +2484,819 @@
+@@ -2431,6 +2484,818 @@
                     exp_inact, exp_sched_words, estimate));
    endtask
  
@@ -228,7 +228,6 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
 +  longint pause_seen_cycle = 0;
 +  longint continue_cycle   = 0;
 +  longint plain_cycles     = 0;
-+  real    stop_delay       = 0.0;
 +
 +  // Stream check while paused
 +  always @(posedge clk_core) begin
@@ -1036,7 +1035,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    // Each test is its own process, so that no single coroutine holds the
    // whole test program.
    int test_index = 0;
-@@ -2445,48 +3311,56 @@
+@@ -2445,48 +3310,56 @@
    initial begin
      wait (test_index == 2);
      test_decode();
