@@ -11,7 +11,9 @@ signoff/nitratine_fcd_eco.toml --only lock,design,bench,coverage,mutants``
 on the copy that ``make eco-tree`` writes. It started at 02:09 on a machine
 shared with other jobs (load about 10 on 15 cores). Run bench-0144, at 01:44
 on commit ada8edf, differed only in its encode sweep, which ended at K = 144.
-The sign-off then ran on a scratch copy of the tree without the failing step
+A repeat at 02:33 on commit d3bfe22, which only drops an unused variable of
+the bench, gave the same verdict with 31.7 s of simulation and took 193.3 s.
+The sign-off also ran on a scratch copy of the tree without the failing step
 of the ``fab_reset`` run, with the same checks, only to give the coverage and
 mutant figures that the real runs cannot. The scratch copy is not committed.
 
