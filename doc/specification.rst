@@ -1316,17 +1316,16 @@ allowed one. An error raised while paused by a row picked before the stop
 needs INACT_LIMIT in the pick after the stopping one, which no case gives,
 and a LIMIT_FLAG event cannot meet DONE or ERROR without it.
 
-The ECO bench was run in run bench-0209. Eleven of its twelve runs pass, they
-simulated for 35.2 s together, and the workload run gave the frozen ``FIGURE
-decode_cycles 55006``. The ``fab_reset`` run fails at its last step, because
-the RTL takes a CONTINUE whose address phase falls on the third ``clk_fab``
-edge after a fabric reset, where the interface's table of the ECO revision
-drops it (a STATUS read in that slot shows CORE_IN_RESET at 1). The RTL drops
-it on the first two edges only, as it does a command. The miss stands in
-signoff/pending. While a run fails, the sign-off runs neither the coverage nor
-the mutant check. In a scratch copy without that step the runs cover 95.974%
-of the lines and 91.022% of the branches, and the bench catches 26 of 30
-mutants over all modules and 17 of 20 in control logic.
+The ECO bench was first run in run bench-0209, where the ``fab_reset`` run
+failed at its last step. The patched RTL took a CONTINUE whose address phase
+fell on the third ``clk_fab`` edge after a fabric reset, where the interface
+drops it because a STATUS read in that slot shows CORE_IN_RESET at 1. The
+patch now drops the CONTINUE strobe while the STATUS copy of the core reset
+is high (run bench-0238). All twelve runs then pass, they simulate for 32.5 s
+together, and the workload run gives the frozen ``FIGURE decode_cycles
+55006``. The runs cover 95.97% of the lines and 91.02% of the branches, and
+the bench catches 26 of 30 mutants over all modules and 17 of 20 in control
+logic. The six survivors are the base revision's open ones (section 13.2).
 
 14.6 Patch and sign-off configuration
 -------------------------------------

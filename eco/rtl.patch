@@ -261,14 +261,15 @@ diff -ru a/rtl/fcd_reg_ahb.sv b/rtl/fcd_reg_ahb.sv
      assign limit_next        = write_ctrl         ? ahb_hwdata[14:8]  : reg_limit;
      assign k_next            = write_k            ? ahb_hwdata[8:0]   : reg_k;
      assign num_rx_next       = write_num_rx       ? ahb_hwdata[9:0]   : reg_num_rx;
-@@ -263,11 +271,18 @@
+@@ -263,11 +271,19 @@
      assign irq_done_next  = (irq_done  & ~(write_irq_status & ahb_hwdata[0])) | done_event;
      assign irq_error_next = (irq_error & ~(write_irq_status & ahb_hwdata[1])) | error_event;
  
 +    // CTRL.LIMIT_FLAG is cleared by writing 1, and a new pause wins as above.
-+    // CTRL.CONTINUE is a write strobe and reads 0.
++    // CTRL.CONTINUE is a write strobe and reads 0. It is dropped while
++    // STATUS shows the core in reset, one edge longer than a command.
 +    assign limit_flag_next = (ctrl_limit_flag & ~(write_ctrl & ahb_hwdata[17])) | limit_event;
-+    assign cmd_continue    = write_ctrl & ahb_hwdata[16];
++    assign cmd_continue    = write_ctrl & ahb_hwdata[16] & ~status_in_reset;
 +
      always_ff @(posedge clk_fab or negedge rst_fab_n) begin
          if (!rst_fab_n) begin
@@ -280,7 +281,7 @@ diff -ru a/rtl/fcd_reg_ahb.sv b/rtl/fcd_reg_ahb.sv
              reg_limit        <= 7'd0;
              reg_k            <= 9'd0;
              reg_num_rx       <= 10'd0;
-@@ -281,6 +296,8 @@
+@@ -281,6 +297,8 @@
              reg_mode         <= mode_next;
              ctrl_done_ie     <= done_ie_next;
              ctrl_error_ie    <= error_ie_next;
@@ -289,7 +290,7 @@ diff -ru a/rtl/fcd_reg_ahb.sv b/rtl/fcd_reg_ahb.sv
              reg_limit        <= limit_next;
              reg_k            <= k_next;
              reg_num_rx       <= num_rx_next;
-@@ -289,7 +306,8 @@
+@@ -289,7 +307,8 @@
              reg_repair_count <= repair_count_next;
              irq_done         <= irq_done_next;
              irq_error        <= irq_error_next;
@@ -299,7 +300,7 @@ diff -ru a/rtl/fcd_reg_ahb.sv b/rtl/fcd_reg_ahb.sv
          end
      end
  
-@@ -313,7 +331,8 @@
+@@ -313,7 +332,8 @@
      always_comb begin
          case (read_index)
              INDEX_ID:           read_value = ID_VALUE;

@@ -74,6 +74,7 @@ bench-0051                 47addf2    RTL bench       n/a        n/a       n/a  
 formal-0126                47addf2+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 92 proved equivalent (bench-0022)
 bench-0141                 e0f6d76    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20; bench 45.7 s (bench-0022)
 bench-0209                 fc45367    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0209 (ECO bench 11 of 12, decode_cycles 55,006)
+bench-0238                 9234df5+   RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0238 (ECO bench 12 of 12, 26 of 30, 17 of 20)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
