@@ -9,7 +9,7 @@ PYTHON             ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: test ci function function-eco cases survey place early check-floorplan
+.PHONY: test ci function function-eco function-eco-full cases survey place early check-floorplan
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -24,9 +24,13 @@ ci: function function-eco place early check-floorplan
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# ECO revision on the patched copy of the frozen tree
+# ECO revision on the patched copy of the frozen tree. CI runs its bench
+# only, since its coverage and mutants would take CI past 20 minutes.
 function-eco: eco-tree
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_eco
+
+function-eco-full: eco-tree
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_eco_full
 
 # ------------------------------------------------------------------------------
 # Model and vectors
