@@ -913,6 +913,14 @@ hook plans with a setup margin of 0.5 ns, because the sign-off's slow corner
 takes the extraction's capacitance times 1.12 and read the same database about
 0.5 ns worse than the flow.
 
+The SRAM launch flops stand at their macros (section 10.3), so the data
+cones that feed them end in a net across the die. Single-stage gates drove
+those nets at 1.1 to 1.6 ns edges, within the kit's limits, and setup repair
+did not buffer them (run signoff-0158: -1.522 ns at global route). The flow
+SDC therefore limits data edges to 1.0 ns, and repair_design buffers such
+nets from placement on (run signoff-0233: +0.015 ns at placement, +0.001 ns
+after the tree). Sign-off judges the kit's own limits, not this one.
+
 12 Scan
 =======
 
