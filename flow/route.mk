@@ -6,7 +6,7 @@
 # Global routing
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/sram_antenna.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Setup and hold are repaired again on global-route parasitics, which lengthen
