@@ -48,7 +48,7 @@ Open (each with its figure in signoff/pending): one antenna net, 21 SRAM pins ov
 
 The RTL is frozen at commit 3a37ee7, the last commit that changed rtl/ or the file list in design.json; commit 494e90c and later only add tests. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and CI runs the coverage check with the bench and the mutants. The sign-off reports of runs signoff-1428 to route-2128 called for no RTL change: their misses lie in synthesis, the flow and routing, and the size miss stands against a locked figure that misstates the requirements.
 
-The locked limits give a planned size of 62,000 cells, twice the requirements' 31,000, and sign-off reads that figure as the plan. signoff/nitratine_fcd.toml therefore halves the size ratio, so that the size check holds the requirements' bar, and the miss stands in signoff/pending.
+The locked limits give a planned size of 53,000 logic cells, the synthesized size at eight banks at RTL freeze, because the requirements' estimate of about 31,000 held at no even bank count (specification sections 8.3 and 8.4). The outline was fixed at RTL freeze as well (specification section 10.1).
 
 ## Layout of the repository
 
