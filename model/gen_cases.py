@@ -118,6 +118,31 @@ def degree_ids(k, n, degree, first, rng):
     return ids
 
 
+def repeated_heavy_ids(seed):
+    # K, N and a share of repair IDs of degree 5 or more, drawn from the
+    # seed, then every ID sent up to three more times at random places
+    rng = random.Random(seed)
+    k = rng.choice([32, 40, 48, 60, 80])
+    n = rng.randint(k + 4, 2 * k + 20)
+    share = rng.choice([0.8, 1.0, 1.0])
+    ids = []
+    chosen = set()
+    while len(ids) < n:
+        heavy = rng.random() < share
+        x = rng.randrange(k, 40000)
+        while heavy and len(code.lt_tuple(k, x)) < 5:
+            x = rng.randrange(k, 40000)
+        if x not in chosen:
+            chosen.add(x)
+            ids.append(x)
+    sent = []
+    for symbol_id in ids:
+        sent.append(symbol_id)
+        for _ in range(rng.choice([0, 0, 0, 1, 2, 3])):
+            sent.insert(rng.randrange(len(sent) + 1), symbol_id)
+    return k, sent[:450]
+
+
 def list_words_needed(k, ids):
     # Column list words beyond the column heads: each column head holds six
     # rows and a link, and every further six rows take one word of the
@@ -269,6 +294,17 @@ def build_cases():
     cases.append(decode_case("decode_repeated", "Decode K=40, N=%d, 2 beats: 46 IDs, 9 of them sent again "
                              "directly after themselves and 6 again at the end" % len(repeated),
                              40, repeated, 2, 81))
+
+    # A ripple link write and a pending pivot flag meet on one row of the
+    # row-degree store in the first cycle after a walk ends. The seed was
+    # found by a search of the bench over seeds of this recipe; the row is
+    # one that the dense phase scans before it has all its pivots.
+    seed = 3010619
+    k, ids = repeated_heavy_ids(seed)
+    cases.append(decode_case("decode_flag_link", "Decode K=%d, N=%d, 1 beat: repair IDs of degree 5 or more, "
+                             "each sent up to four times, where a ripple link write meets a pending pivot "
+                             "flag on one row as a walk ends (seed %d)" % (k, len(ids), seed),
+                             k, ids, 1, seed))
 
     # FRAMING at the end of pass 0, while the scheduler still builds and
     # peels a block whose columns span several list words each

@@ -1412,6 +1412,11 @@ module nitratine_fcd_tb;
     random_traffic_settings();
     run_block("decode_repeated");
 
+    // A ripple link write and the pending pivot flag of the same row in
+    // the first cycle after a walk
+    random_traffic_settings();
+    run_block("decode_flag_link");
+
     // Pass counts up to 32, with short last passes
     random_traffic_settings();
     run_expanded("decode_inact", 128);
