@@ -1412,11 +1412,6 @@ module nitratine_fcd_tb;
     random_traffic_settings();
     run_block("decode_repeated");
 
-    // A ripple link write and the pending pivot flag of the same row in
-    // the first cycle after a walk
-    random_traffic_settings();
-    run_block("decode_flag_link");
-
     // Pass counts up to 32, with short last passes
     random_traffic_settings();
     run_expanded("decode_inact", 128);
@@ -1434,6 +1429,12 @@ module nitratine_fcd_tb;
     run_shaped("stale_a", 0, 1'b1, 8'hFF);
     run_shaped("stale_b", random_range(1, 63), 1'b0, 8'hA5);
     run_shaped(two_pass_case, 0, 1'b0, 8'h3C);
+
+    // A ripple link write and the pending pivot flag of the same row in
+    // the first cycle after a walk. It runs last, so that the blocks above
+    // keep their traffic draws.
+    random_traffic_settings();
+    run_block("decode_flag_link");
   endtask
 
   task automatic test_encode();
