@@ -471,6 +471,8 @@ decode_wide            K = 8, N = 160, columns of about 15 rows in three list wo
 decode_repeated        IDs sent twice, nine directly after themselves and six at the end
 error_adj_overflow     N = 469 repair IDs of degree 7, column lists full: ADJ_OVERFLOW
 error_framing_late     FRAMING at the end of pass 0 while the scheduler still peels
+decode_flag_link       K = 80, N = 301, repair IDs sent up to four times: a ripple link write and
+                       a pending pivot flag meet on one row as a walk ends
 encode_sweep           Encode at every K from 1 to 320, IDs K-1 and K, one beat each
 =====================  ======================================================================
 

@@ -943,11 +943,13 @@ them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
 run. Its twelve runs are given in the next table. All of them pass on the RTL
 of commit c8a1247 (unchanged since 3a37ee7) in runs bench-1254, fn-1321,
-fn-1334 and bench-0022. Their simulation took 33.3 s together in run fn-1334
-and 37.1 s in run bench-0051, which ran the bench alone, against a budget of
-40 s. Beside other checks on a shared machine they took 36.6 s to 45.7 s (runs
-fn-1321, bench-1254, bench-0022 and bench-0141), so the bench has no room for
-a further run of more than about 2 s.
+fn-1334, bench-0022 and bench-0330. Their simulation took 33.3 s together in
+run fn-1334 and 37.1 s in run bench-0051, which ran the bench alone, against a
+budget of 40 s. Beside other checks on a shared machine they took 36.6 s to
+45.7 s (runs fn-1321, bench-1254, bench-0022 and bench-0141). With the case
+decode_flag_link they took 40.1 s in run bench-0330, two runs at a time, and
+34.5 s one run at a time beside another bench, so the bench is at its budget
+on a loaded machine and has no room for a further run.
 
 ==================================  =================================================================
 Bench run                           Content
@@ -956,7 +958,8 @@ Bench run                           Content
                                     the frozen timing check
 ``+test=decode`` (seeds 2, 3)       Inactivated columns, repair IDs only, short last passes, 46 and
                                     64 inactivated columns, IDs sent twice, up to 32 passes, stale
-                                    bank data
+                                    bank data, and last a ripple link write that meets the pending
+                                    pivot flag of its row in the first cycle after a walk
 ``+test=encode`` (seeds 4, 12)      K = 1, K = 320 and K = 210 across the ID wrap, stale bank data,
                                     and a sweep of every K from 1 to 256 (odd K in one run, even K in
                                     the other)
@@ -1000,9 +1003,15 @@ completed" gives.
 
 The sign-off's coverage and mutant checks run in CI from RTL freeze on, in
 ``make function``. In runs cov-1253 and bench-0022 the runs cover 97.757% of
-the lines and 95.390% of the branches, against 90%. In runs bench-1254 and
-bench-0022 the bench catches 27 of 30 mutants over all modules and 17 of 20
-in control logic, against 26 and 14.
+the lines and 95.390% of the branches, against 90%. In run bench-0330 the
+bench catches 27 of 30 mutants over all modules and 18 of 20 in control
+logic, against 26 and 14. The case decode_flag_link, which the decode runs
+take last, catches the pivot-flag collision guard stuck open (control
+survivor 97 of runs bench-1254 and bench-0022): a ripple link write and the
+pop of the same row's pivot flag meet in the first cycle after a walk, the
+row loses its flag, and the dense phase takes it as a remaining row. The
+case runs last because an earlier place changed the traffic draws of the
+blocks after it and lost another mutant (run bench-0330).
 
 One survivor of the draw is proved equivalent by the project's own proof,
 which the sign-off does not read, so it still counts as a survivor there.
@@ -1067,22 +1076,26 @@ The sweep of the encode runs ends at K = 256 to keep the bench within its
 time, so the systematic index items of K = 257 to 320 are reached only by the
 encode at K = 320.
 
-Five mutants of the draw survive without a proof, as the run record "Mutant
-survivors after the proofs" lists with what was run for each. Two have no
-stimulus: the overflow flag of the schedule writer, which differs only when
-an operation meets a full store in the cycle of the writer's clear, and the
-pivot-flag collision guard, whose collision no run gave (it needs a port B
-write to the row whose flag port A would write while no walk runs). Three
-left every output unchanged in every run although their condition occurred:
-the extra drain cycle of the tuple generator (the drains seen were shorter
-than the 64-cycle list initialization that every block starts with), the
-lost reset of the column-list port enable (it repeats the pending access at
-the first clock edge of a reset) and the LDPC column register, which loads
-the identity column in the idle and setup states. While its valid is high
-both versions hold the same value, but the front takes the register into
-its column pipeline and its address outputs without the valid, so an
-equivalence proof must carry the scheduler's qualifiers, and the one tried
-did not finish. None of the five is proved equivalent. This is a weakness of
+Four mutants of the draw survive without a test or a proof, as the run
+records "Mutant survivors after the proofs" and "Pivot-flag collision and the
+open mutants" list with what was run for each. The overflow flag of the
+schedule writer has no stimulus. It differs only when an operation meets a
+full store in the cycle of the writer's clear, and a failed block's
+scheduler, which runs on, can meet a START there only after more than 6,144
+operations. Three left every output unchanged in every run although their
+condition occurred. The extra drain cycle of the tuple generator delays the
+first request of a block by a cycle after a drain. It reaches the build only
+after a drain of about 53 cycles, because the build begins 66 cycles after
+the clear and a column follows its request by 9 cycles, and the longest
+drain seen ended 21 cycles after the clear. The lost reset of the
+column-list port enable completes the write pending at the first clock edge
+of a core reset (77 of 100 minimum-length resets across a block met one),
+and a block writes every column-list word whose data it uses before reading
+it. The LDPC column register loads the identity column in the idle and
+setup states while its valid is low. The front takes the register into its
+column pipeline and its address outputs without the valid, so an
+equivalence proof must carry the front's and the walk's qualifiers, and
+none was run. None of the four is proved equivalent. This is a weakness of
 the bench and of the proofs, not a waiver.
 
 Coverage holes other than these are the tuple generator's LDPC-row and column
