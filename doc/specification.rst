@@ -947,9 +947,9 @@ fn-1334, bench-0022 and bench-0330. Their simulation took 33.3 s together in
 run fn-1334 and 37.1 s in run bench-0051, which ran the bench alone, against a
 budget of 40 s. Beside other checks on a shared machine they took 36.6 s to
 45.7 s (runs fn-1321, bench-1254, bench-0022 and bench-0141). With the case
-decode_flag_link they took 40.1 s in run bench-0330, two runs at a time, and
-34.5 s one run at a time beside another bench, so the bench is at its budget
-on a loaded machine and has no room for a further run.
+decode_flag_link they took 36.3 s in run bench-0349, which ran the bench
+alone, and 40.1 s in run bench-0330 beside the mutant check, so the bench is
+at its budget on a loaded machine and has no room for a further run.
 
 ==================================  =================================================================
 Bench run                           Content

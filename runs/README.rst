@@ -74,6 +74,7 @@ formal-0126                47addf2+   RTL formal      n/a        n/a       n/a  
 bench-0141                 e0f6d76    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20; bench 45.7 s (bench-0022)
 bench-0313                 c435aab    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 18 of 20; mutant 9 lost (bench-0330)
 bench-0330                 d200228    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 40.1 s (bench-0330)
+bench-0349                 5bb627a    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 36.3 s (bench-0330)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

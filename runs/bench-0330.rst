@@ -117,22 +117,24 @@ bench,mutants -j 2``) on commit d200228 gave the following lines.
 The figures before and after are given in the next table. Before is run
 bench-0022.
 
-===========================================  ===============  ===============  ===============
+===========================================  ===============  ===============  =================================
 Figure                                       bench-0022       bench-0313       bench-0330
-===========================================  ===============  ===============  ===============
+===========================================  ===============  ===============  =================================
 Commit                                       47addf2          c435aab          d200228
 Mutants caught, all modules                  27 of 30         26 of 30         27 of 30
 Mutants caught, control logic                17 of 20         18 of 20         18 of 20
 Survivors                                    14, 26, 28,      9, 14, 26, 28,   14, 26, 28,
                                              92, 97, 108      92, 108          92, 108
 Survivors proved by the project              92               92               92
-Bench runs, sum of run times (2 at a time)   41 s             39.3 s           40.1 s
+Bench runs, sum of run times (2 at a time)   41 s             39.3 s           40.1 s; alone 36.3 s (bench-0349)
 FIGURE decode_cycles                         55,006           55,006           55,006
-===========================================  ===============  ===============  ===============
+===========================================  ===============  ===============  =================================
 
-The run times move by several seconds with the machine's load. The bench of
-commit 42ff99e (before) and of commit d200228 (after), each run one run at a
-time beside the other, took 37.3 s and 34.5 s in all. In three paired
+The run times move by several seconds with the machine's load. Run
+bench-0349 (``--only bench -j 2``) on commit 5bb627a, whose bench is that of
+d200228, took 36.3 s in all. The bench of commit 42ff99e (before) and of
+commit d200228 (after), each run one run at a time beside the other, took
+37.3 s and 34.5 s in all. In three paired
 repetitions the new case added 0.03 to 0.17 s to decode seed 3 and 0.2 to
 0.9 s to decode seed 2, whose random start makes it the noisier of the two.
 The bench is therefore at its 40 s budget on a loaded machine.
