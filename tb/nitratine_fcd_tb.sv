@@ -1435,6 +1435,12 @@ module nitratine_fcd_tb;
     // keep their traffic draws.
     random_traffic_settings();
     run_block("decode_flag_link");
+
+    // A last pass of one beat at the full ingress rate ends its ingress
+    // before the zeroing of the constraint rows, and its replay must wait
+    block_gap_pct = 0;
+    block_bp_pct  = 0;
+    run_expanded("decode_inact", 5);
   endtask
 
   task automatic test_encode();
