@@ -943,13 +943,14 @@ them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
 run. Its twelve runs are given in the next table. All of them pass on the RTL
 of commit c8a1247 (unchanged since 3a37ee7) in runs bench-1254, fn-1321,
-fn-1334, bench-0022 and bench-0330. Their simulation took 33.3 s together in
-run fn-1334 and 37.1 s in run bench-0051, which ran the bench alone, against a
-budget of 40 s. Beside other checks on a shared machine they took 36.6 s to
+fn-1334, bench-0022, bench-0330 and bench-0353. Their simulation took 33.3 s
+together in run fn-1334 and 37.1 s in run bench-0051, which ran the bench
+alone, against a budget of 40 s. Beside other checks on a shared machine they took 36.6 s to
 45.7 s (runs fn-1321, bench-1254, bench-0022 and bench-0141). With the case
 decode_flag_link they took 36.3 s in run bench-0349, which ran the bench
-alone, and 40.1 s in run bench-0330 beside the mutant check, so the bench is
-at its budget on a loaded machine and has no room for a further run.
+alone, and 40.1 s and 37.3 s in runs bench-0330 and bench-0353 beside the
+mutant check, so the bench is at its budget on a loaded machine and has no
+room for a further run.
 
 ==================================  =================================================================
 Bench run                           Content
@@ -959,7 +960,9 @@ Bench run                           Content
 ``+test=decode`` (seeds 2, 3)       Inactivated columns, repair IDs only, short last passes, 46 and
                                     64 inactivated columns, IDs sent twice, up to 32 passes, stale
                                     bank data, and last a ripple link write that meets the pending
-                                    pivot flag of its row in the first cycle after a walk
+                                    pivot flag of its row in the first cycle after a walk, and a
+                                    last pass of one beat at the full ingress rate, whose replay
+                                    waits for the zeroing
 ``+test=encode`` (seeds 4, 12)      K = 1, K = 320 and K = 210 across the ID wrap, stale bank data,
                                     and a sweep of every K from 1 to 256 (odd K in one run, even K in
                                     the other)
@@ -1003,15 +1006,18 @@ completed" gives.
 
 The sign-off's coverage and mutant checks run in CI from RTL freeze on, in
 ``make function``. In runs cov-1253 and bench-0022 the runs cover 97.757% of
-the lines and 95.390% of the branches, against 90%. In run bench-0330 the
-bench catches 27 of 30 mutants over all modules and 18 of 20 in control
-logic, against 26 and 14. The case decode_flag_link, which the decode runs
-take last, catches the pivot-flag collision guard stuck open (control
-survivor 97 of runs bench-1254 and bench-0022): a ripple link write and the
-pop of the same row's pivot flag meet in the first cycle after a walk, the
-row loses its flag, and the dense phase takes it as a remaining row. The
-case runs last because an earlier place changed the traffic draws of the
-blocks after it and lost another mutant (run bench-0330).
+the lines and 95.390% of the branches, against 90%. In runs bench-0330 and
+bench-0353 the bench catches 27 of 30 mutants over all modules and 18 of 20
+in control logic, against 26 and 14. The case decode_flag_link, which the
+decode runs take near their end, catches the pivot-flag collision guard
+stuck open (control survivor 97 of runs bench-1254 and bench-0022): a ripple
+link write and the pop of the same row's pivot flag meet in the first cycle
+after a walk, the row loses its flag, and the dense phase takes it as a
+remaining row. Placed earlier, the case changed the traffic draws of the
+blocks after it and lost the controller's zeroing flag kept at a pass change
+(run bench-0313). The decode runs therefore end with a pass of one beat at
+the full ingress rate, whose replay must wait for the zeroing, and that
+mutant now fails there with fixed traffic as well.
 
 One survivor of the draw is proved equivalent by the project's own proof,
 which the sign-off does not read, so it still counts as a survivor there.

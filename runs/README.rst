@@ -75,6 +75,7 @@ bench-0141                 e0f6d76    RTL mutants     n/a        n/a       n/a  
 bench-0313                 c435aab    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 18 of 20; mutant 9 lost (bench-0330)
 bench-0330                 d200228    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 40.1 s (bench-0330)
 bench-0349                 5bb627a    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 36.3 s (bench-0330)
+bench-0353                 d436501    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 37.3 s (bench-0330)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

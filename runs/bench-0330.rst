@@ -87,8 +87,8 @@ Mutant   What was run and found                                                 
 The case decode_flag_link (K = 80, N = 301, 1 beat, 26 inactivated columns)
 is written by model/gen_cases.py from the recipe ``repeated_heavy_ids`` with
 seed 3010619: a share of repair IDs of degree 5 or more, each sent up to
-four times. Both decode runs run it last. In development runs on the mutated
-copy both failed at the first egress beat:
+four times. Both decode runs take it after all their earlier blocks. In
+development runs on the mutated copy both failed at the first egress beat:
 
 .. code-block:: text
 
@@ -97,8 +97,19 @@ copy both failed at the first egress beat:
 The first placement, after decode_repeated (commit c435aab, run bench-0313),
 caught survivor 97 but lost mutant 9 (``zero_seen`` of the controller kept at
 a pass change), which decode seed 2 had caught through the traffic draws of
-its later blocks. The case now runs last (commit d200228), so the blocks
-before it keep their draws, and mutant 9 is caught again in decode seed 2.
+its later blocks. From commit d200228 the case runs after them, so they
+keep their draws, and mutant 9 is caught again in decode seed 2.
+
+Mutant 9 lets the replay of a pass start before the zeroing of the
+constraint rows has finished, which shows only when the pass's ingress ends
+first. The decode runs now end with decode_inact in passes of 4 and 1 beats
+at the full ingress rate and no egress backpressure (commit d436501). On a
+mutated copy both decode runs fail on a decode_inact x5 block, decode seed 3
+at the new one:
+
+.. code-block:: text
+
+   BENCH FAIL decode: case decode_inact x5 egress beat 184 (pass 1, id 24): tdata expected be384d658bad2d2d got 767348379f3b14d6
 
 4 Results
 =========
@@ -114,21 +125,33 @@ bench,mutants -j 2``) on commit d200228 gave the following lines.
    90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
-The figures before and after are given in the next table. Before is run
-bench-0022.
+Run bench-0353, the same check on commit d436501, gave the same figures with
+the bench's runs at 37.3 s in all. Mutant 17 (a clock pin of the row list
+stuck at 0) hung the commands run there instead of failing it, which counts
+as caught as before.
 
-===========================================  ===============  ===============  =================================
-Figure                                       bench-0022       bench-0313       bench-0330
-===========================================  ===============  ===============  =================================
-Commit                                       47addf2          c435aab          d200228
-Mutants caught, all modules                  27 of 30         26 of 30         27 of 30
-Mutants caught, control logic                17 of 20         18 of 20         18 of 20
-Survivors                                    14, 26, 28,      9, 14, 26, 28,   14, 26, 28,
-                                             92, 97, 108      92, 108          92, 108
-Survivors proved by the project              92               92               92
-Bench runs, sum of run times (2 at a time)   41 s             39.3 s           40.1 s; alone 36.3 s (bench-0349)
-FIGURE decode_cycles                         55,006           55,006           55,006
-===========================================  ===============  ===============  =================================
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 91 s
+   PASS  mutants      2 of 2 items passed, 883 s
+   90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The figures before and after are given in the next table. Before is run
+bench-0022, after is run bench-0353.
+
+===========================================  ===============  ===============  =================================  ===============
+Figure                                       bench-0022       bench-0313       bench-0330                         bench-0353
+===========================================  ===============  ===============  =================================  ===============
+Commit                                       47addf2          c435aab          d200228                            d436501
+Mutants caught, all modules                  27 of 30         26 of 30         27 of 30                           27 of 30
+Mutants caught, control logic                17 of 20         18 of 20         18 of 20                           18 of 20
+Survivors                                    14, 26, 28,      9, 14, 26, 28,   14, 26, 28,                        14, 26, 28,
+                                             92, 97, 108      92, 108          92, 108                            92, 108
+Survivors proved by the project              92               92               92                                 92
+Bench runs, sum of run times (2 at a time)   41 s             39.3 s           40.1 s; alone 36.3 s (bench-0349)  37.3 s
+FIGURE decode_cycles                         55,006           55,006           55,006                             55,006
+===========================================  ===============  ===============  =================================  ===============
 
 The run times move by several seconds with the machine's load. Run
 bench-0349 (``--only bench -j 2``) on commit 5bb627a, whose bench is that of
@@ -144,6 +167,7 @@ The bench is therefore at its 40 s budget on a loaded machine.
 
 Coverage, gate-level simulation, the formal targets, ``make test`` and the
 flow were not run. Survivors 14, 26, 28 and 108 have neither a test that
-kills them nor a proof, and none of them was proved equivalent. The kill of
-mutant 9 rests on the traffic draws of decode seed 2, so an added block or
-draw ahead of it can lose it again.
+kills them nor a proof, and none of them was proved equivalent. Mutant 9 is
+still caught first by a block whose traffic is drawn at random in decode
+seed 2; the fixed-traffic block at the end of both decode runs catches it in
+development runs, and in the sign-off only the first failure is recorded.

@@ -29,7 +29,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Run sig
 | Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 17 and 17 | route-2128 (leaf-slot count), fa922de | met |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings every 100 um | VDD 0.207%, VSS 0.126%; workload power 98.35 mW at typical | route-2128, fa922de | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; of the five survivors one is proved equivalent by the project's own proof, four are open | bench-0330, d200228 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; of the five survivors one is proved equivalent by the project's own proof, four are open | bench-0353, d436501 | met |
 | Coverage | 90% of lines and branches | 97.8% and 95.4% | cov-1253, 494e90c | met, in CI |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the final netlist | route-2128 (scan shift), fa922de | met |
 | RTL comparison | every register's next state as in the RTL | every register matched (7 of 7 items); one of 34,169 compare points rests on 20,000 random cycles | route-2128, fa922de | met |
