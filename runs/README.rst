@@ -77,6 +77,10 @@ formal-0126                47addf2+   RTL formal      n/a        n/a       n/a  
 bench-0141                 e0f6d76    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20; bench 45.7 s (bench-0022)
 bench-0209                 fc45367    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0209 (ECO bench 11 of 12, decode_cycles 55,006)
 bench-0238                 9234df5+   RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0238 (ECO bench 12 of 12, 26 of 30, 17 of 20)
+bench-0313                 c435aab    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         26 of 30, 18 of 20; mutant 9 lost (bench-0330)
+bench-0330                 d200228    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 40.1 s (bench-0330)
+bench-0349                 5bb627a    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 36.3 s (bench-0330)
+bench-0353                 d436501    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 37.3 s (bench-0330)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

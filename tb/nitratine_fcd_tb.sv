@@ -1429,6 +1429,18 @@ module nitratine_fcd_tb;
     run_shaped("stale_a", 0, 1'b1, 8'hFF);
     run_shaped("stale_b", random_range(1, 63), 1'b0, 8'hA5);
     run_shaped(two_pass_case, 0, 1'b0, 8'h3C);
+
+    // A ripple link write and the pending pivot flag of the same row in
+    // the first cycle after a walk. It runs last, so that the blocks above
+    // keep their traffic draws.
+    random_traffic_settings();
+    run_block("decode_flag_link");
+
+    // A last pass of one beat at the full ingress rate ends its ingress
+    // before the zeroing of the constraint rows, and its replay must wait
+    block_gap_pct = 0;
+    block_bp_pct  = 0;
+    run_expanded("decode_inact", 5);
   endtask
 
   task automatic test_encode();
