@@ -2,7 +2,6 @@
 # tb.patch    Testbench of the ECO revision
 # ==============================================================================
 
-diff -ru a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -44,7 +44,7 @@
@@ -23,7 +22,6 @@ diff -ru a/design.json b/design.json
      ]
    },
    "spec": "doc/specification.rst",
-diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
 --- a/tb/nitratine_fcd_tb.sv
 +++ b/tb/nitratine_fcd_tb.sv
 @@ -32,7 +32,10 @@
@@ -216,7 +214,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
  
      read_status(status);
      if (status[ST_BUSY] || status[ST_CORE_IN_RESET])
-@@ -2431,6 +2484,818 @@
+@@ -2443,6 +2496,818 @@
                     exp_inact, exp_sched_words, estimate));
    endtask
  
@@ -1035,7 +1033,7 @@ diff -ru a/tb/nitratine_fcd_tb.sv b/tb/nitratine_fcd_tb.sv
    // Each test is its own process, so that no single coroutine holds the
    // whole test program.
    int test_index = 0;
-@@ -2445,48 +3310,56 @@
+@@ -2457,48 +3322,56 @@
    initial begin
      wait (test_index == 2);
      test_decode();
