@@ -60,7 +60,7 @@ synth-0048                 153453c+   1_synth         n/a        n/a       n/a  
 synth-0037                 18b805a    3_4 placed      +0.002     0.000     n/a     n/a       n/a    65,272      synth-0037 (flops without load dropped)
 grt-0028                   2b20533+   5_1 global      -0.494     -81.82    -0.676  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_3)
 grt-0103                   2b20533+   5_1 global      -0.181     -0.489    -0.275  0         n/a    n/a         grt-0103 (SRAM flops fixed at 3_1)
-antenna-0036               c450b5c    signoff antenna +0.068     0.000     +0.039  0         0      n/a         antenna-0036 (buffer step on route-2128: 0 nets)
+antenna-0036               c450b5c    antenna check   +0.068     0.000     +0.039  0         0      n/a         antenna-0036 (buffer step on route-2128: 0 nets)
 cts-0032                   47addf2    5_1 global      -0.239     -1.407    -0.031  0         n/a    n/a         cts-0131 (signoff-1951's tree again, 4 threads)
 cts-0051                   2a7f838    5_1 global      -0.005     -0.005    -0.061  0         n/a    n/a         cts-0131 (balance trim)
 cts-0108                   2a7f838+   5_1 global      +0.003     0.000     -0.040  0         n/a    n/a         cts-0131 (trim, trunk at 800 um)
@@ -86,18 +86,21 @@ bench-0353                 d436501    RTL mutants     n/a        n/a       n/a  
 Rows from grt-1228 on give slack on global-route parasitics at the global
 route stage and on extracted parasitics after routing, at the worst corner,
 and their Cells column counts the standard cells of the routed block without
-fillers, taps and antenna cells. A minus sign after a commit means that the run read the commit's RTL with
+fillers, taps and antenna cells. The CI row places with repair_design only,
+without the setup-repair pass, so its slack is not comparable with the other
+placements.
+
+A minus sign after a commit means that the run read the commit's RTL with
 the placement setup of an earlier state of the flow files (run grt-0945 read
-the RTL of round r14, before the scheduler changes of that commit). The CI
-row places with repair_design only, without the setup-repair pass, so
-its slack is not comparable with the other placements. A plus sign after a commit means that the run read RTL with edits that were
-committed later, in the next commit. The rtl runs with a minus sign synthesized with part of
-the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of commit fa922de
-with a setup margin of 0.2 ns instead of 0.5 ns. Run cts-0108 used the trunk spacing of commit
-72e41d0 with the balance trim of 2a7f838, which has no pad surplus. The records are in this folder under the
-with a setup margin of 0.2 ns instead of 0.5 ns. Run grt-0043 gives the
-slack of the placement stage's setup repair when it was stopped. Run grt-0133
-also sourced flow/eco_room.tcl after detailed placement, which was not committed. The records are in this folder under the
-with a setup margin of 0.2 ns instead of 0.5 ns. Run formal-0126 read the proof files
-that the commit after 47addf2 adds, with the RTL of 47addf2. The records are in this folder under the
-name given in the last column.
+the RTL of round r14, before the scheduler changes of that commit). A plus
+sign means that the run read RTL or files with edits that were committed
+later, in the next commit. The rtl runs with a minus sign synthesized with
+part of the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used
+the hook of commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns.
+Run cts-0108 used the trunk spacing of commit 72e41d0 with the balance trim
+of 2a7f838, which has no pad surplus. Run grt-0043 gives the slack of the
+placement stage's setup repair when it was stopped. Run grt-0133 also sourced
+flow/eco_room.tcl after detailed placement, which was not committed. Run
+formal-0126 read the proof files that the commit after 47addf2 adds, with the
+RTL of 47addf2. The records are in this folder under the name given in the
+last column.
