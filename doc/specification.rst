@@ -807,7 +807,11 @@ and 17 after routing.
 ------------
 
 Global routing runs on Metal2 to Metal5 with the layer adjustments of
-``flow/fastroute.tcl``, and setup and hold are then repaired on the
+``flow/fastroute.tcl`` (0.45, 0.30, 0.15 and 0.10), which the placer reads
+too. Global route itself keeps only 0.25 of Metal3
+(``flow/global_route_setup.tcl``), because the mouths of the bank channels
+overflowed by one track with the SRAM flops at their pins (runs signoff-0233
+and signoff-0309). Setup and hold are then repaired on the
 global-route parasitics, because the gated clock branches grow enough on them
 to break scan shift hold by up to 0.6 ns. Filler cells go in ahead of
 detailed routing, so that the router sees their Metal1 rails from the start.
