@@ -1,0 +1,822 @@
+# =============================================================================
+# eco_apply.tcl    Functional ECO on the routed base database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_base.odb 5_eco_base.sdc
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set fanout_limit 8
+set report_file  $::env(REPORTS_DIR)/eco.rpt
+set report       [open $report_file w]
+
+proc say {text} {
+    puts $text
+    puts $::report $text
+}
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+
+# Names in the plan are escaped as the database holds them; port bits are not
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\[ [ \\] ]} $name]]
+    }
+    return $net
+}
+
+proc is_diode {inst} {
+    return [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        incr count
+    }
+    return $count
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Point of an existing net: its driver, or its first port
+proc net_point {net} {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        return [centre [$driver getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach iterm [$net getITerms] {
+        return [centre [$iterm getInst]]
+    }
+    return {}
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc mean {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# -----------------------------------------------------------------------------
+# Plan
+# -----------------------------------------------------------------------------
+
+set flops        {}
+set cells        {}
+set rewires      {}
+set replacements {}
+
+proc eco_flop {name master clock pins outputs} {
+    lappend ::flops [dict create name $name master $master clock $clock pins $pins outputs $outputs]
+}
+
+proc eco_cell {name master pins output net} {
+    lappend ::cells [dict create name $name master $master pins $pins outputs [list $output $net]]
+}
+
+proc eco_rewire {register pin reference} {
+    lappend ::rewires [dict create kind pin register $register pin $pin reference $reference]
+}
+
+set equal [dict create]
+proc eco_equal {index names} {
+    dict set ::equal $index $names
+}
+
+proc eco_replace {net reference} {
+    lappend ::replacements [dict create net $net reference $reference]
+}
+
+proc eco_rewire_port {port reference} {
+    lappend ::rewires [dict create kind port port $port reference $reference]
+}
+
+source $::env(ECO_PLAN)
+say "ECO plan: [llength $flops] new flops, [llength $cells] cone cells, [llength $replacements] replaced nets,\
+ [llength $rewires] endpoints with copied cones"
+
+set before [snapshot]
+
+# Fillers go, so that the new cells find room, and come back at the end
+remove_fillers
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Cells and their new nets
+# -----------------------------------------------------------------------------
+
+set new_insts [dict create]
+set new_nets  [dict create]
+set touched   [dict create]
+
+foreach item [concat $flops $cells] {
+    set name   [dict get $item name]
+    set master [$db findMaster [dict get $item master]]
+    if {$master eq "NULL"} {
+        utl::error FLW 940 "No master [dict get $item master] for $name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 941 "Cell $name exists already"
+    }
+    dict set new_insts $name [dict replace $item inst $inst]
+    foreach {pin planned} [dict get $item outputs] {
+        set net_name $planned
+        set net [find_net $net_name]
+        if {$net ne "NULL" && [net_driver $net] eq "NULL" && [llength [$net getBTerms]] == 0} {
+            # A register that the base flow removed left its output net
+        } else {
+            if {$net ne "NULL"} {
+                set net_name "${net_name}_eco"
+            }
+            set net [odb::dbNet_create $block $net_name]
+        }
+        [$inst findITerm $pin] connect $net
+        dict set new_nets $planned [list $net $name]
+        dict set touched [$net getName] $net
+    }
+}
+
+proc new_net {name} {
+    if {![dict exists $::new_nets $name]} {
+        utl::error FLW 942 "Plan names net $name, which no new cell drives"
+    }
+    return [lindex [dict get $::new_nets $name] 0]
+}
+
+# -----------------------------------------------------------------------------
+# Places of the new cells
+# -----------------------------------------------------------------------------
+
+# Each new cell goes to the mean of what it connects: the drivers of the
+# existing nets it reads, the registers and ports it feeds, and the other new
+# cells. A few rounds of averaging settle a chain of new cells between them.
+set anchors   [dict create]
+set neighbors [dict create]
+dict for {name item} $new_insts {
+    dict set anchors $name {}
+    dict set neighbors $name {}
+}
+
+# Existing nets of one signal, with their points
+set equal_nets [dict create]
+proc equal_nets {index} {
+    if {![dict exists $::equal_nets $index]} {
+        set found {}
+        foreach name [dict get $::equal $index] {
+            set net [find_net $name]
+            if {$net eq "NULL"} continue
+            set point [net_point $net]
+            if {$point ne ""} {
+                lappend found [list $net $point]
+            }
+        }
+        dict set ::equal_nets $index $found
+    }
+    return [dict get $::equal_nets $index]
+}
+
+# A signal that many nets carry (a reset, a constant) anchors nothing
+proc reference_point {reference} {
+    set found [equal_nets [lindex $reference 1]]
+    if {[llength $found] > 4} {
+        return {}
+    }
+    return [lmap entry $found {lindex $entry 1}]
+}
+
+dict for {name item} $new_insts {
+    foreach {pin reference} [dict get $item pins] {
+        if {[lindex $reference 0] eq "new"} {
+            set driver [lindex [dict get $new_nets [lindex $reference 1]] 1]
+            dict lappend neighbors $name $driver
+            dict lappend neighbors $driver $name
+        } else {
+            set points [reference_point $reference]
+            if {[llength $points]} {
+                dict lappend anchors $name [lindex $points 0]
+            }
+        }
+    }
+}
+
+# Endpoint of a changed register or port: the input of the buffers that
+# serve it alone, so that its hold buffers stay in place
+proc endpoint_iterm {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [load_count $net] != 1} {
+            return $iterm
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return $iterm
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+set endpoints {}
+foreach rewire $rewires {
+    if {[dict get $rewire kind] eq "pin"} {
+        set inst [$block findInst [dict get $rewire register]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 943 "Register [dict get $rewire register] is not in the database"
+        }
+        set iterm [endpoint_iterm [$inst findITerm [dict get $rewire pin]]]
+        set label "[dict get $rewire register]/[dict get $rewire pin]"
+    } else {
+        set bterm [$block findBTerm [string map {\\[ [ \\] ]} [dict get $rewire port]]]
+        set driver [net_driver [$bterm getNet]]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            utl::error FLW 944 "Port [dict get $rewire port] has no output buffer"
+        }
+        set iterm [endpoint_iterm [[$driver getInst] findITerm A]]
+        set label [dict get $rewire port]
+    }
+    set reference [dict get $rewire reference]
+    lappend endpoints [list $iterm $reference $label]
+    if {[lindex $reference 0] eq "new"} {
+        set driver [lindex [dict get $new_nets [lindex $reference 1]] 1]
+        dict lappend anchors $driver [centre [$iterm getInst]]
+    }
+}
+
+# A replaced net's new driver goes where the old one stood
+foreach replacement $replacements {
+    set old [find_net [dict get $replacement net]]
+    if {$old eq "NULL"} {
+        utl::error FLW 951 "Net [dict get $replacement net] is not in the database"
+    }
+    set reference [dict get $replacement reference]
+    if {[lindex $reference 0] eq "new"} {
+        set driver [lindex [dict get $new_nets [lindex $reference 1]] 1]
+        dict lappend anchors $driver [net_point $old]
+    }
+}
+
+proc settle {rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set moved [dict create]
+        dict for {name item} $::new_insts {
+            if {[dict exists $::fixed $name]} {
+                dict set moved $name [dict get $::places $name]
+                continue
+            }
+            set points [dict get $::anchors $name]
+            foreach other [dict get $::neighbors $name] {
+                if {[dict exists $::places $other]} {
+                    lappend points [dict get $::places $other]
+                }
+            }
+            if {[llength $points]} {
+                dict set moved $name [mean $points]
+            }
+        }
+        set ::places $moved
+    }
+}
+
+# Cells with nothing placed around them take the middle of the others
+proc place_rest {} {
+    set points [dict values $::places]
+    dict for {name item} $::new_insts {
+        if {![dict exists $::places $name]} {
+            dict set ::places $name [mean $points]
+        }
+    }
+}
+
+set fixed  [dict create]
+set places [dict create]
+settle 40
+place_rest
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+
+proc is_tree_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![is_tree_cell $inst]}]
+}
+
+# Leaves of one root: nets that a tree buffer drives and that clock
+# registers, below the port or the clock gate and above no other gate
+proc clock_leaves {root_net} {
+    set leaves {}
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_diode $inst]} continue
+            if {[is_tree_cell $inst] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[is_register $inst]} {
+                lappend sinks [centre $inst]
+            }
+        }
+        set driver [net_driver $net]
+        if {[llength $sinks] && $driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
+            lappend leaves [list $net [mean $sinks]]
+        }
+    }
+    return $leaves
+}
+
+set leaves_of [dict create]
+foreach flop $flops {
+    set clock [dict get $flop clock]
+    if {[dict exists $leaves_of $clock]} continue
+    if {[lindex $clock 0] eq "port"} {
+        set root [[$block findBTerm [lindex $clock 1]] getNet]
+    } else {
+        set gate [$block findInst [lindex $clock 1]]
+        if {$gate eq "NULL"} {
+            utl::error FLW 945 "Clock gate [lindex $clock 1] is not in the database"
+        }
+        set root [[$gate findITerm GCLK] getNet]
+    }
+    dict set leaves_of $clock [clock_leaves $root]
+}
+
+# A synchronizer's first stage goes straight ahead of its second stage in
+# the chain, so the pair joins one leaf, the second stage first
+proc follower {flop} {
+    set name [dict get $flop name]
+    if {![regexp {^(.*)\.stage1\$} $name -> unit]} {
+        return ""
+    }
+    foreach other $::flops {
+        if {[string match "${unit}.*" [dict get $other name]] && [dict get $other name] ne $name} {
+            return [dict get $other name]
+        }
+    }
+    return ""
+}
+
+set ordered {}
+foreach flop $flops {
+    if {[follower $flop] eq ""} {
+        lappend ordered $flop
+    }
+}
+foreach flop $flops {
+    if {[follower $flop] ne ""} {
+        lappend ordered $flop
+    }
+}
+
+set leads [dict create]
+foreach flop $flops {
+    set partner [follower $flop]
+    if {$partner ne ""} {
+        dict set leads $partner 1
+    }
+}
+
+set leaf_of [dict create]
+set leaf_loads [dict create]
+foreach flop $ordered {
+    set name [dict get $flop name]
+    set clock [dict get $flop clock]
+    set partner [follower $flop]
+    if {$partner ne ""} {
+        set best [dict get $leaf_of $partner]
+    } else {
+        set point [dict get $places $name]
+        set best ""
+        set best_distance 1e18
+        foreach leaf [dict get $leaves_of $clock] {
+            lassign $leaf net sink_point
+            set loads [expr {[dict exists $leaf_loads [$net getName]] ? [dict get $leaf_loads [$net getName]] : [load_count $net]}]
+            set room [expr {[dict exists $leads $name] ? 2 : 1}]
+            if {$loads + $room > $::fanout_limit} continue
+            set gap [distance $point $sink_point]
+            if {$gap < $best_distance} {
+                set best_distance $gap
+                set best $leaf
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 946 "No leaf of $clock has a free slot for $name"
+        }
+    }
+    lassign $best net sink_point
+    set loads [expr {[dict exists $leaf_loads [$net getName]] ? [dict get $leaf_loads [$net getName]] : [load_count $net]}]
+    if {$loads >= $fanout_limit} {
+        utl::error FLW 947 "Leaf [$net getName] is full for $name"
+    }
+    dict set leaf_loads [$net getName] [expr {$loads + 1}]
+    dict set leaf_of $name $best
+    dict set places $name $sink_point
+    dict set fixed $name 1
+}
+settle 40
+place_rest
+
+# -----------------------------------------------------------------------------
+# Connections
+# -----------------------------------------------------------------------------
+
+# Where every net of a signal is at the fanout limit, a buffer on the nearest
+# one takes over its two loads closest to the new cell, and the new cells
+# join the buffer's net. The buffer counts as an added cell.
+set split_count 0
+proc split_net {net point index} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        if {[dict exists $::new_insts [[$iterm getInst] getName]]} continue
+        lappend loads [list $iterm [distance $point [centre [$iterm getInst]]]]
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set name "eco_fanout_[incr ::split_count]"
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach entry [lrange $loads 0 1] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    dict set ::new_insts $name [dict create inst $buffer pins {} outputs {}]
+    dict set ::places $name $point
+    dict set ::touched [$net getName] $net
+    dict set ::touched [$output getName] $output
+    dict set ::equal_nets $index [linsert [dict get $::equal_nets $index] 0 [list $output $point]]
+    say [format "Fanout %-44s split by %s" [$net getName] $name]
+    return $output
+}
+
+# An existing signal is taken from the nearest of its equal nets that still
+# has room within the fanout limit
+set added_loads [dict create]
+proc pick_net {reference point label} {
+    if {[lindex $reference 0] eq "new"} {
+        return [new_net [lindex $reference 1]]
+    }
+    set best ""
+    set best_distance 1e18
+    set spare ""
+    set spare_distance 1e18
+    foreach entry [equal_nets [lindex $reference 1]] {
+        lassign $entry net net_at
+        set gap [distance $point $net_at]
+        if {[load_count $net] < $::fanout_limit && $gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+        if {$gap < $spare_distance} {
+            set spare $net
+            set spare_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        if {$spare eq ""} {
+            utl::error FLW 948 "No net found for $label: $reference"
+        }
+        set best [split_net $spare $point [lindex $reference 1]]
+    }
+    return $best
+}
+
+dict for {name item} $new_insts {
+    set inst [dict get $item inst]
+    set point [dict get $places $name]
+    foreach {pin reference} [dict get $item pins] {
+        set net [pick_net $reference $point "$name/$pin"]
+        [$inst findITerm $pin] connect $net
+        dict set touched [$net getName] $net
+    }
+}
+
+# Changed endpoints move to the new logic. The nets they leave are swept
+# below where nothing else reads them.
+set released {}
+foreach endpoint $endpoints {
+    lassign $endpoint iterm reference label
+    set old [$iterm getNet]
+    set net [pick_net $reference [centre [$iterm getInst]] $label]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+        lappend released $old
+    }
+}
+
+# Replaced nets hand every load to their new driver
+foreach replacement $replacements {
+    set old [find_net [dict get $replacement net]]
+    set net [pick_net [dict get $replacement reference] [net_point $old] [dict get $replacement net]]
+    set moved_loads 0
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        $iterm disconnect
+        $iterm connect $net
+        incr moved_loads
+    }
+    foreach bterm [$old getBTerms] {
+        $bterm disconnect
+        $bterm connect $net
+        incr moved_loads
+    }
+    dict set touched [$net getName] $net
+    dict set touched [$old getName] $old
+    lappend released $old
+    say [format "Net    %-44s replaced by %s, %d loads" [dict get $replacement net] [$net getName] $moved_loads]
+}
+
+# Clock leaves
+foreach flop $flops {
+    set name [dict get $flop name]
+    set inst [dict get [dict get $new_insts $name] inst]
+    set net [lindex [dict get $leaf_of $name] 0]
+    [$inst findITerm CLK] connect $net
+    dict set touched [$net getName] $net
+    say [format "Clock  %-44s leaf %-40s %d loads" $name [$net getName] [load_count $net]]
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# A new flop goes into a chain of its leaf, ahead of a scan flop there. The
+# scan data that reached that flop now reaches the new one, whose output
+# shifts on into the old one. The second stage of a synchronizer is never
+# split from its first stage.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+foreach flop $ordered {
+    set name [dict get $flop name]
+    set inst [dict get [dict get $new_insts $name] inst]
+    set partner [follower $flop]
+    set target ""
+    if {$partner ne ""} {
+        set target [dict get [dict get $new_insts $partner] inst]
+    } else {
+        set leaf [lindex [dict get $leaf_of $name] 0]
+        set best_distance 1e18
+        foreach iterm [$leaf getITerms] {
+            set candidate [$iterm getInst]
+            if {$candidate eq $inst || [$candidate findITerm SCD] eq "NULL"} continue
+            set source [scan_source [$candidate findITerm SCD]]
+            if {$source ne "" && [regexp {\.stage1\$} [$source getName]]} continue
+            set gap [distance [dict get $places $name] [centre $candidate]]
+            if {$gap < $best_distance} {
+                set best_distance $gap
+                set target $candidate
+            }
+        }
+    }
+    if {$target eq ""} {
+        utl::error FLW 950 "No scan flop on the leaf of $name to chain ahead of"
+    }
+    set scan_in [[$target findITerm SCD] getNet]
+    [$target findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $scan_in
+    [$target findITerm SCD] connect [[$inst findITerm Q] getNet]
+    dict set touched [$scan_in getName] $scan_in
+    say [format "Scan   %-44s ahead of %s" $name [$target getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Sweep
+# -----------------------------------------------------------------------------
+
+# Logic, buffers and ties whose outputs no longer reach anything go, with the
+# diodes on their nets, back to the registers and ports
+set removed {}
+set queue $released
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[catch {$net getName}]} continue
+    if {[load_count $net] > 0} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [$master getType] ne "CORE"} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst && [is_diode $load]} {
+            lappend removed [list [$load getName] [[$load getMaster] getName]]
+            odb::dbInst_destroy $load
+        }
+    }
+    lappend removed [list [$inst getName] [$master getName]]
+    dict unset touched [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        dict set touched [$input getName] $input
+        lappend queue $input
+    }
+}
+say "Sweep: [llength $removed] cells removed"
+
+# -----------------------------------------------------------------------------
+# Legalisation of the new cells alone
+# -----------------------------------------------------------------------------
+
+dict for {name item} $new_insts {
+    set inst [dict get $item inst]
+    lassign [dict get $places $name] x y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setOrient R0
+    $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_insts [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of every net whose pins changed or moved
+set after [snapshot]
+dict for {name item} $new_insts {
+    foreach iterm [[dict get $item inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] ne $state} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    if {[catch {$net getWire} wire]} continue
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+say "Nets to route again: $rerouted"
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_round
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+
+# -----------------------------------------------------------------------------
+# Fill and results
+# -----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_eco_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# -----------------------------------------------------------------------------
+# Cells added, moved, resized and removed
+# -----------------------------------------------------------------------------
+
+set final [snapshot]
+set added {}
+set moved {}
+set resized {}
+set gone {}
+dict for {name state} $final {
+    if {![dict exists $before $name]} {
+        lappend added [list $name [lindex $state 0]]
+        continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+        lappend resized [list $name [lindex $old 0] [lindex $state 0]]
+    }
+    if {[lrange $old 1 end] ne [lrange $state 1 end]} {
+        lappend moved [list $name {*}[lrange $old 1 2] {*}[lrange $state 1 2]]
+    }
+}
+dict for {name state} $before {
+    if {![dict exists $final $name]} {
+        lappend gone [list $name [lindex $state 0]]
+    }
+}
+
+set budget 400
+set spent [expr {[llength $added] + [llength $moved]}]
+say ""
+say [format "%-24s %6d" "Cells added"   [llength $added]]
+say [format "%-24s %6d" "Cells moved"   [llength $moved]]
+say [format "%-24s %6d" "Cells resized" [llength $resized]]
+say [format "%-24s %6d" "Cells removed" [llength $gone]]
+say [format "%-24s %6d of %d  %s" "Added plus moved" $spent $budget [expr {$spent <= $budget ? "within budget" : "OVER BUDGET"}]]
+say [format "%-24s %6d" "Antenna nets" $antenna_nets]
+say ""
+foreach entry $added   { say "added    [join $entry { }]" }
+foreach entry $moved   { say "moved    [join $entry { }]" }
+foreach entry $resized { say "resized  [join $entry { }]" }
+foreach entry $gone    { say "removed  [join $entry { }]" }
+close $report
