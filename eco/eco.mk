@@ -49,13 +49,14 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            FLOW_VARIANT=eco \
            NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco eco-synth eco-patch eco-finish
+.PHONY: eco eco-synth eco-patch eco-finish eco-frozen
 
 eco:
 	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-finish
+	$(MAKE) --no-print-directory eco-frozen
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched tree
@@ -81,13 +82,14 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 eco-patch:
 	test -f $(ECO_RESULTS)/1_synth.v
 	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/eco.rpt
 	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_base.odb
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_base.sdc
 	SCAN_ODB=$(ECO_RESULTS)/5_eco_base.odb SCAN_NETLIST=$(ECO_OBJECTS)/base_routed.v \
 	    openroad -exit -no_init -no_splash -threads 1 scripts/scan_shift_sim.tcl > $(ECO_LOGS)/5_eco_netlist.log 2>&1
 	$(PYTHON) eco/eco_cones.py --eco-synth $(ECO_RESULTS)/1_synth.v --routed $(ECO_OBJECTS)/base_routed.v \
 	    --liberty $(ECO_LIBERTY) --plan $(ECO_OBJECTS)/eco_plan.tcl --report $(ECO_REPORTS)/eco_cones.json \
-	    | tee $(ECO_LOGS)/5_eco_cones.log
+	    > $(ECO_LOGS)/5_eco_cones.log 2>&1; status=$$?; cat $(ECO_LOGS)/5_eco_cones.log; exit $$status
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco \
 	    ECO_PLAN=$(abspath $(ECO_OBJECTS))/eco_plan.tcl
 	test -f $(ECO_RESULTS)/6_1_fill.odb
@@ -99,3 +101,9 @@ eco-patch:
 eco-finish:
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+
+# The frozen table of the sign-off configuration excepts the cells that this
+# ECO added and removed, so it is written again after each ECO.
+eco-frozen:
+	$(PYTHON) eco/frozen_except.py --report $(ECO_REPORTS)/eco.rpt --config signoff/nitratine_fcd_eco.toml
+

@@ -142,6 +142,8 @@ say "ECO plan: [llength $flops] new flops, [llength $cells] cone cells, [llength
  [llength $rewires] endpoints with copied cones"
 
 set before [snapshot]
+set base_antenna_nets [check_antennas]
+say "Antenna nets of the base: $base_antenna_nets"
 
 # Fillers go, so that the new cells find room, and come back at the end
 remove_fillers
@@ -758,8 +760,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::e
     -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
+# The base's own antenna nets stay as they were, so diode rounds stop once
+# no more nets break the rule than in the base
 set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
+while {[check_antennas] > $base_antenna_nets && $antenna_round < 3} {
     repair_antennas
     detailed_route {*}$route_args
     incr antenna_round
@@ -813,7 +817,7 @@ say [format "%-24s %6d" "Cells moved"   [llength $moved]]
 say [format "%-24s %6d" "Cells resized" [llength $resized]]
 say [format "%-24s %6d" "Cells removed" [llength $gone]]
 say [format "%-24s %6d of %d  %s" "Added plus moved" $spent $budget [expr {$spent <= $budget ? "within budget" : "OVER BUDGET"}]]
-say [format "%-24s %6d" "Antenna nets" $antenna_nets]
+say [format "%-24s %6d (base %d)" "Antenna nets" $antenna_nets $base_antenna_nets]
 say ""
 foreach entry $added   { say "added    [join $entry { }]" }
 foreach entry $moved   { say "moved    [join $entry { }]" }

@@ -476,9 +476,9 @@ def main():
             # One inverter serves where the routed netlist holds the complement
             found = available(~value & MASK, excluded)
             if found and eco.kind(name) != "buffer":
-                local[current_net] = ("new", f"{cell_name}_n")
+                local[current_net] = ("new", f"{cell_name}_n_net")
                 made[cell_name + "_n"] = {"master": "sg13g2_inv_1", "pins": {"A": offer(found)},
-                                          "output": "Y", "net": f"{cell_name}_n"}
+                                          "output": "Y", "net": f"{cell_name}_n_net"}
                 if used is not None:
                     used.update(found)
                 stack.pop()
@@ -492,9 +492,11 @@ def main():
                 local[current_net] = known(inputs["A"])
                 stack.pop()
                 continue
-            local[current_net] = ("new", cell_name)
+            # Yosys, which sign-off reads the netlist with, refuses a net named
+            # like a cell
+            local[current_net] = ("new", f"{cell_name}_net")
             made[cell_name] = {"master": master, "pins": {p: known(n) for p, n in inputs.items()},
-                               "output": pin, "net": cell_name}
+                               "output": pin, "net": f"{cell_name}_net"}
             stack.pop()
         for item, reference in local.items():
             if reference[0] == "new":
