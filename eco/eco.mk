@@ -78,7 +78,7 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 
 # The base database is copied into the variant, the changed registers and
 # their cones are found on the netlists, and eco_apply.tcl edits, places and
-# routes the copy into 6_1_fill.odb.
+# routes the copy into 6_1_fill.odb. The chain list gains the new flops.
 eco-patch:
 	test -f $(ECO_RESULTS)/1_synth.v
 	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -93,6 +93,8 @@ eco-patch:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco \
 	    ECO_PLAN=$(abspath $(ECO_OBJECTS))/eco_plan.tcl
 	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(PYTHON) eco/scan_chains.py --base $(ECO_BASE_RESULTS)/scan_chains.txt --report $(ECO_REPORTS)/eco.rpt \
+	    --out $(ECO_RESULTS)/scan_chains.txt
 
 # -----------------------------------------------------------------------------
 # Report and GDS through the stock targets

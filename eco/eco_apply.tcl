@@ -224,6 +224,25 @@ proc equal_nets {index} {
     return [dict get $::equal_nets $index]
 }
 
+# An input port that the base left unread gets an input buffer of its own,
+# as the flow gives every port
+proc port_buffer {net} {
+    set bterm [lindex [$net getBTerms] 0]
+    set name "eco_input_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_1] $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set point [net_point $net]
+    dict set ::new_insts $name [dict create inst $buffer pins {} outputs {}]
+    dict set ::places $name $point
+    dict set ::fixed $name 1
+    dict set ::touched [$net getName] $net
+    dict set ::touched [$output getName] $output
+    say [format "Port   %-44s buffered by %s" [$bterm getName] $name]
+    return [list $output $point]
+}
+
 # A signal that many nets carry (a reset, a constant) anchors nothing
 proc reference_point {reference} {
     set found [equal_nets [lindex $reference 1]]
@@ -508,21 +527,64 @@ proc split_net {net point index} {
 # An existing signal is taken from the nearest of its equal nets that still
 # has room within the fanout limit
 set added_loads [dict create]
+proc pin_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_diode $inst] || [dict exists $::new_insts [$inst getName]]} continue
+        lappend points [centre [$iterm getInst]]
+    }
+    return $points
+}
+
+# A logic gate of the smallest size that already drives several loads
+proc weak_driver {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(buf|dlygate|tie)} [$master getName]]} {
+        return 0
+    }
+    return [regexp {_1$} [$master getName]]
+}
+
+# The new load joins the net whose nearest pin is closest. A net at the
+# fanout limit has no room, nor has a weak gate that already drives four
+# loads while other nets carry the signal too, such as the root of a
+# buffered reset.
+set tapped [dict create]
 proc pick_net {reference point label} {
     if {[lindex $reference 0] eq "new"} {
         return [new_net [lindex $reference 1]]
+    }
+    set index [lindex $reference 1]
+    set found [equal_nets $index]
+    if {[llength $found] == 1} {
+        set net [lindex $found 0 0]
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 1} {
+            set found [list [port_buffer $net]]
+            dict set ::equal_nets $index $found
+        }
     }
     set best ""
     set best_distance 1e18
     set spare ""
     set spare_distance 1e18
-    foreach entry [equal_nets [lindex $reference 1]] {
+    foreach entry $found {
         lassign $entry net net_at
         set gap [distance $point $net_at]
-        if {[load_count $net] < $::fanout_limit && $gap < $best_distance} {
+        foreach pin_at [pin_points $net] {
+            set gap [expr {min($gap, [distance $point $pin_at])}]
+        }
+        set loads [load_count $net]
+        set room [expr {$loads < $::fanout_limit && !([llength $found] > 1 && $loads >= 4 && [weak_driver $net])}]
+        if {$room && $gap < $best_distance} {
             set best $net
             set best_distance $gap
         }
+        set gap [expr {[weak_driver $net] ? $gap + 1e9 : $gap}]
         if {$gap < $spare_distance} {
             set spare $net
             set spare_distance $gap
@@ -532,8 +594,10 @@ proc pick_net {reference point label} {
         if {$spare eq ""} {
             utl::error FLW 948 "No net found for $label: $reference"
         }
-        set best [split_net $spare $point [lindex $reference 1]]
+        return [split_net $spare $point [lindex $reference 1]]
     }
+    set previous [expr {[dict exists $::tapped [$best getName]] ? [lindex [dict get $::tapped [$best getName]] 1] : 0}]
+    dict set ::tapped [$best getName] [list $best [expr {max($previous, $best_distance)}]]
     return $best
 }
 
@@ -567,6 +631,18 @@ foreach endpoint $endpoints {
 foreach replacement $replacements {
     set old [find_net [dict get $replacement net]]
     set net [pick_net [dict get $replacement reference] [net_point $old] [dict get $replacement net]]
+
+    # The new driver takes at least the old driver's size, which repair
+    # chose for the wire it drives
+    set old_master [[[net_driver $old] getInst] getMaster]
+    set new_inst [[net_driver $net] getInst]
+    if {[regexp {_(\d+)$} [$old_master getName] -> old_size] &&
+        [regexp {^(.*)_(\d+)$} [[$new_inst getMaster] getName] -> family new_size] && $old_size > $new_size} {
+        set stronger [$db findMaster "${family}_$old_size"]
+        if {$stronger ne "NULL"} {
+            $new_inst swapMaster $stronger
+        }
+    }
     set moved_loads 0
     foreach iterm [$old getITerms] {
         if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
@@ -694,6 +770,25 @@ while {[llength $queue]} {
 say "Sweep: [llength $removed] cells removed"
 
 # -----------------------------------------------------------------------------
+# Drivers of tapped nets
+# -----------------------------------------------------------------------------
+
+# A weak gate whose net gains a load more than 30 um from its pins takes the
+# next size, so that the longer wire keeps its slew. A split net is left to
+# its own buffer.
+set upsized {}
+dict for {name entry} $tapped {
+    lassign $entry net gap
+    if {[catch {$net getName}] || $gap <= 30 * $dbu || ![weak_driver $net]} continue
+    set inst [[net_driver $net] getInst]
+    set stronger [$db findMaster [regsub {_1$} [[$inst getMaster] getName] _2]]
+    if {$stronger eq "NULL"} continue
+    $inst swapMaster $stronger
+    lappend upsized $inst
+    say [format "Size   %-44s to %s for %s" [$inst getName] [$stronger getName] $name]
+}
+
+# -----------------------------------------------------------------------------
 # Legalisation of the new cells alone
 # -----------------------------------------------------------------------------
 
@@ -706,9 +801,10 @@ dict for {name item} $new_insts {
     $inst setPlacementStatus PLACED
 }
 
+# New and resized cells move, the rest is locked
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $new_insts [$inst getName]]} continue
+    if {[dict exists $new_insts [$inst getName]] || $inst in $upsized} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
