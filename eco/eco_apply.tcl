@@ -537,24 +537,53 @@ proc pin_points {net} {
     return $points
 }
 
-# A logic gate of the smallest size that already drives several loads
+# A gate or buffer of the smallest size
 proc weak_driver {net} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
         return 0
     }
     set master [[$driver getInst] getMaster]
-    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(buf|dlygate|tie)} [$master getName]]} {
+    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
         return 0
     }
     return [regexp {_1$} [$master getName]]
+}
+
+# New loads more than 10 um from a weak gate's pins hang on a buffer of
+# their own at the nearest pin, so that the gate sees a short stub and
+# keeps its slew. The base cells stay as they are.
+set tap_count 0
+proc tap_net {net point index} {
+    set nearest ""
+    set gap 1e18
+    foreach pin_at [pin_points $net] {
+        if {[distance $point $pin_at] < $gap} {
+            set gap [distance $point $pin_at]
+            set nearest $pin_at
+        }
+    }
+    if {$nearest eq ""} {
+        set nearest [net_point $net]
+    }
+    set name "eco_tap_[incr ::tap_count]"
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    dict set ::new_insts $name [dict create inst $buffer pins {} outputs {}]
+    dict set ::places $name $nearest
+    dict set ::touched [$net getName] $net
+    dict set ::touched [$output getName] $output
+    dict set ::equal_nets $index [linsert [dict get $::equal_nets $index] 0 [list $output $nearest]]
+    say [format "Tap    %-44s buffered by %s" [$net getName] $name]
+    return $output
 }
 
 # The new load joins the net whose nearest pin is closest. A net at the
 # fanout limit has no room, nor has a weak gate that already drives four
 # loads while other nets carry the signal too, such as the root of a
 # buffered reset.
-set tapped [dict create]
 proc pick_net {reference point label} {
     if {[lindex $reference 0] eq "new"} {
         return [new_net [lindex $reference 1]]
@@ -596,8 +625,9 @@ proc pick_net {reference point label} {
         }
         return [split_net $spare $point [lindex $reference 1]]
     }
-    set previous [expr {[dict exists $::tapped [$best getName]] ? [lindex [dict get $::tapped [$best getName]] 1] : 0}]
-    dict set ::tapped [$best getName] [list $best [expr {max($previous, $best_distance)}]]
+    if {[weak_driver $best] && $best_distance > 10 * $::dbu} {
+        return [tap_net $best $point $index]
+    }
     return $best
 }
 
@@ -770,25 +800,6 @@ while {[llength $queue]} {
 say "Sweep: [llength $removed] cells removed"
 
 # -----------------------------------------------------------------------------
-# Drivers of tapped nets
-# -----------------------------------------------------------------------------
-
-# A weak gate whose net gains a load more than 30 um from its pins takes the
-# next size, so that the longer wire keeps its slew. A split net is left to
-# its own buffer.
-set upsized {}
-dict for {name entry} $tapped {
-    lassign $entry net gap
-    if {[catch {$net getName}] || $gap <= 30 * $dbu || ![weak_driver $net]} continue
-    set inst [[net_driver $net] getInst]
-    set stronger [$db findMaster [regsub {_1$} [[$inst getMaster] getName] _2]]
-    if {$stronger eq "NULL"} continue
-    $inst swapMaster $stronger
-    lappend upsized $inst
-    say [format "Size   %-44s to %s for %s" [$inst getName] [$stronger getName] $name]
-}
-
-# -----------------------------------------------------------------------------
 # Legalisation of the new cells alone
 # -----------------------------------------------------------------------------
 
@@ -801,10 +812,9 @@ dict for {name item} $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# New and resized cells move, the rest is locked
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $new_insts [$inst getName]] || $inst in $upsized} continue
+    if {[dict exists $new_insts [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

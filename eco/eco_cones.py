@@ -398,8 +398,8 @@ def main():
             if current[net] in (0, MASK) and routed.kind(driver[0]) != "tie":
                 return False
         else:
-            if driver[1] in ("clk_core", "clk_fab") or current[net] in (0, MASK):
-                return False
+            # Ports are read through their input buffers
+            return False
         if net in routed.ports and routed.ports[net] == "output":
             return False
         return True
@@ -458,6 +458,8 @@ def main():
                 stack.pop()
                 continue
             found = available(value, excluded)
+            if not found and key is not None and key[0] == "port" and key[1] not in ("clk_core", "clk_fab"):
+                found = (key[1],)
             if found:
                 local[current_net] = offer(found)
                 if used is not None:
