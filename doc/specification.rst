@@ -1104,8 +1104,13 @@ core flops lie in the crossing, the sequencer (``cfg_limit`` behind the
 configuration clock gate) and the scheduler. The whole netlist of the patched
 tree has 95 instances fewer than the base one, because synthesis maps every
 cone anew, so it does not measure the cells that an ECO on the routed database
-adds or moves. That count, and the leaves that the new flops join, are not
-measured yet.
+adds or moves. ``make eco`` measures that count on the routed database (run
+eco-0346, on the database of run route-2128). The routed base lacks the seven
+``u_cdc.cmd_limit`` flops, which nothing read, so the ECO adds 28 flops. It
+added 160 cells and moved none, against the 400 allowed, and every new flop
+joined an existing leaf of its clock or clock gate and an existing chain.
+That layout does not yet pass the equivalence check against the
+resynthesized patched RTL (run record eco-0346).
 
 The base bench, unchanged, was run on the patched tree by the sign-off's
 bench check (run bench-0045). Each of its twelve runs fails at its first CTRL

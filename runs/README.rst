@@ -57,6 +57,7 @@ rtl-1917                   f1bdf44-   3_4 placed      n/a        n/a       n/a  
 rtl-1936                   f1bdf44    3_4 placed      n/a        n/a       n/a     n/a       n/a    n/a         rtl-1936 (registers item passes)
 bench-0045                 0a98d2f+   RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench-0045 (ECO RTL: base bench 0 of 12, 12 of 12 at LIMIT 0)
 synth-0048                 153453c+   1_synth         n/a        n/a       n/a     n/a       n/a    n/a         bench-0045 (ECO tree 10,046 flops, base 10,025)
+eco-0346                   7236b64    signoff (ECO)   -0.988     -1.763    met     n/a       0      70,885      eco-0346 (160 added, 0 moved; equiv fails)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

@@ -36,7 +36,7 @@ Each figure names the run and the commit that gave it (runs/README.rst). Run sig
 | Equivalence, gate simulation, crossings | no difference, every bench run, every crossing listed | pass | route-2128, fa922de | met |
 | Four-state reset check | no unknown control output | passes | route-2128 (xcheck), fa922de | met |
 | Hand-off views | Liberty per corner, LEF, GDS, netlist, SDC, SPEF | written, each Liberty corner in its own session | route-2128, fa922de | met |
-| ECO revision | limit stop, 400 cells | specified, RTL patch in eco/ passes the ECO cases in development runs and the base bench at LIMIT 0; 21 new flops in synthesis (10,046 against 10,025), no ECO layout yet | bench-0045, synth-0048, 0a98d2f+ | open |
+| ECO revision | limit stop, 400 cells | specified, RTL patch in eco/ passes the ECO cases in development runs and the base bench at LIMIT 0; 21 new flops in synthesis (10,046 against 10,025); `make eco` on route-2128's database added 160 cells and moved none, frozen passes, but equivalence (830 registers), setup (-0.988 ns at a new port path) and electrical fail | bench-0045, synth-0048, eco-0346, 7236b64 | open |
 
 ## Closed and open
 
