@@ -225,11 +225,12 @@ proc equal_nets {index} {
 }
 
 # An input port that the base left unread gets an input buffer of its own,
-# as the flow gives every port
+# as the flow gives every port. It drives the whole way to the register
+# block, so it is a strong one.
 proc port_buffer {net} {
     set bterm [lindex [$net getBTerms] 0]
     set name "eco_input_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
-    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_1] $name]
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] $name]
     set output [odb::dbNet_create $::block "${name}_net"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output

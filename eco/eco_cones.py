@@ -253,9 +253,22 @@ class Simulation:
         self.rng = rng
         self.cache = {}
 
+    # Each leaf is 1 with its own odds in each of 16 segments of the word, from
+    # 1 in 32 to 31 in 32, so that a change behind a wide AND or OR of rarely
+    # set signals also shows
     def leaf(self, key):
         if key not in self.leaves:
-            self.leaves[key] = self.rng.getrandbits(WIDTH)
+            value = 0
+            segment = WIDTH // 16
+            for index in range(16):
+                depth = self.rng.choice((1, 1, 2, 3, 5))
+                bits = (1 << segment) - 1
+                for _ in range(depth):
+                    bits &= self.rng.getrandbits(segment)
+                if self.rng.random() < 0.5:
+                    bits ^= (1 << segment) - 1
+                value |= bits << (index * segment)
+            self.leaves[key] = value
         return self.leaves[key]
 
     def leaf_key(self, net):
@@ -457,7 +470,10 @@ def main():
                     wanted.append(key[1])
                 stack.pop()
                 continue
-            found = available(value, excluded)
+            # A word that stays 0 or 1 says nothing: only a true constant
+            # is taken from a tie cell
+            constant = value in (0, MASK)
+            found = available(value, excluded) if not constant or (key is not None and key[0] == "const") else ()
             if not found and key is not None and key[0] == "port" and key[1] not in ("clk_core", "clk_fab"):
                 found = (key[1],)
             if found:
@@ -476,7 +492,7 @@ def main():
             cell_name = "eco_" + name.strip("_").replace("$", "_")
 
             # One inverter serves where the routed netlist holds the complement
-            found = available(~value & MASK, excluded)
+            found = available(~value & MASK, excluded) if not constant else ()
             if found and eco.kind(name) != "buffer":
                 local[current_net] = ("new", f"{cell_name}_n_net")
                 made[cell_name + "_n"] = {"master": "sg13g2_inv_1", "pins": {"A": offer(found)},
