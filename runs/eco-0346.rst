@@ -16,8 +16,8 @@ started at 03:46, ran the database edits, legalisation, incremental global
 route, detailed route, diode rounds and fill until 04:15, and the stock
 ``do-6_report`` and ``do-gds`` targets until 04:21. Most of the sign-off then
 ran on the result (section 6). Its equivalence failure led to the changes of
-section 7, with which the stage ran again from 04:38 (run eco-0438, not
-finished when this record was written).
+section 7, with which the stage ran again from 04:38 (run eco-0438, stopped
+before its final report).
 
 2 Changed registers
 ===================
@@ -185,8 +185,10 @@ On the same netlists the changed search then found 126 changed endpoints,
 mended by 6 replacements with 105 cone cells (the front's replacement takes
 41 cells instead of 13). The biased words show 11 fewer changed endpoints
 than the uniform ones, so neither set of words is complete on its own. Run
-eco-0438 added 46 tap, split and port buffers before routing and had passed
-two diode rounds at 05:10, with 2 antenna nets against the base's 1.
+eco-0438 added 187 cells (46 of them tap, split and port buffers), moved
+none and removed 23, and after three diode rounds left only the base's
+antenna net. It was stopped at 05:26 during the final report, before its
+GDS, so no sign-off has judged it.
 
 8 Earlier tries
 ===============
@@ -213,7 +215,8 @@ two diode rounds at 05:10, with 2 antenna nets against the base's 1.
   bench, coverage, mutants, gatesim, power and ir, which need the ECO bench
   of another author, were not asked for. The frozen check's figures
   (cells_added and cells_moved) were therefore not judged against the goal.
-* Run eco-0438 and any sign-off of it had not ended.
+* Run eco-0438 was stopped before its final report and GDS, and no
+  sign-off ran on it.
 * The project's scan shift simulation, leaf-slot count and local density
   were not run on the ECO database. The chains were checked only by the
   sign-off's crossing check and by the stage's own bookkeeping.
