@@ -83,4 +83,5 @@ It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverag
 
 `make eco-tree` copies the frozen tree to build/eco/tree and applies the patches in eco/, and `signoff run signoff/nitratine_fcd_eco.toml` judges that copy as the ECO revision.
 
-Other targets: `make formal` runs the selector comparison and `make formal-fault` its deliberate failing case, `make mutant-proofs` the equivalence proof of a surviving mutant and `make mutant-proofs-fault` its failing case, `make cases` regenerates the vectors, `make survey` reruns the model's survey, `make flow-place` places with the setup-repair pass, `make flow-image` draws the layout picture.
+| formal/ | Selector comparison and mutant proofs (SBY) |
+| eco/ | ECO revision: RTL and testbench patches, the patched tree and the ECO stage on the routed base database |
