@@ -2,47 +2,59 @@
 
 Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level, `nitratine_fcd`, with 14 SRAM macros. It is not signed off.
 
-![Routed layout, run route-2128](runs/img/route-2128.png)
+![Routed layout, run route-0350](runs/img/route-0350.png)
 
 ## Targets and measured figures
 
-Each figure names the run and the commit that gave it (runs/README.rst). Run signoff-1951 is a whole `make signoff` on a clean clone of commit f1bdf44. Run route-2128 routed that run's global-routed database again with the routing hook of commit fa922de, in a clean clone of that commit, then ran the whole sign-off and the project's checks; between the two commits only the routing hook, documents and records changed (runs/route-2128.rst). Routed figures are on the sign-off's extracted parasitics. A commit with a minus sign means the run read an earlier RTL or flow state than that commit (runs/README.rst explains each).
+Each figure names the run that gave it, and runs/README.rst names each run's commit. Run route-0350 routed the database of whole run signoff-0309 (a clean clone of commit a96a23b) again from its clock tree, with commit b73c987, whose only flow change from a96a23b is the global route capacity (runs/route-0350.rst). It then ran the whole sign-off and every project check. Routed figures are on the sign-off's extracted parasitics. The ECO revision's figures come from its patched tree (bench-0238) and from the ECO stage on the routed database of run route-2128 (eco-0346).
 
-| Target | Limit | Measured | Run, commit | State |
+The base revision, `nitratine_fcd`, is compared with its targets in the next table.
+
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | bench +test=workload, 3a37ee7 | met in RTL simulation |
-| Core clock at the slow corner, with OCV | 8.474 ns, WNS >= -0.42 ns at placement | WNS +0.008 ns, TNS 0 | place-0927, 3a37ee7 | met at placement |
-| Setup and hold after routing, every corner and mode | 0 ns | setup +0.068 ns, hold +0.039 ns | route-2128, fa922de | met |
-| Fabric clock | 13.333 ns | met in every corner and mode | route-2128, fa922de | met |
-| Outline | 3:2 | 2,928.96 x 1,954.26 um core, aspect 1.4988 | signoff-1951 (floorplan check), f1bdf44 | met |
-| Starting utilization | 53% | 52.88% | signoff-1951 (floorplan check), f1bdf44 | met |
-| Placed cells | about 31,000 | 52,569 logic cells against the 46,500 that sign-off allows | signoff-1951, f1bdf44 | open, in signoff/pending |
-| Global route | no overflow | 0 on Metal2 to Metal5; after repair on global-route parasitics setup -0.239 ns, hold -0.031 ns | signoff-1951, f1bdf44 | overflow met |
-| Detailed routing | no violation | router 0 violations, LVS passes | route-2128, fa922de | met |
-| Antennas | no violation | 1 net (ratio 211.43 on Metal3) | route-2128, fa922de | open, in signoff/pending |
-| DRC | no marker | main deck 0 markers; main and extra rules 0 markers on the GDS of run signoff-1428; main and extra rules 0 markers on the GDS of run signoff-1951 (drc check passed, 9,747 s) | route-2128, fa922de; drc-1823, 3bd8973; drc-2116, f1bdf44 | main deck met; extra rules met on the GDS of signoff-1951, not run on that of route-2128 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 8 SRAM inputs over the slew limit and 13 SRAM outputs over the capacitance limit at the slow corner, fanout met | route-2128, fa922de | open, in signoff/pending |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | signoff-1951 (floorplan check), route-2128 (routing) | met |
-| Grid | Metal5 and TopMetal1, nothing on TopMetal2 | as built, grid check passes | route-2128, fa922de | met |
-| Clock insertion, clk_core | 3.0 ns | 2.988 ns slow, 1.951 ns typical, 1.381 ns fast, extracted | route-2128 (clock tree report), fa922de | met |
-| Clock skew | 0.7 ns | 0.617 ns clk_core, 0.166 ns clk_fab at slow, extracted, both modes | route-2128 (clock tree report), fa922de | met |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 17 and 17 | route-2128 (leaf-slot count), fa922de | met |
-| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings every 100 um | VDD 0.207%, VSS 0.126%; workload power 98.35 mW at typical | route-2128, fa922de | met |
-| Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth (k-induction, pdr); traces identical in 12 of 12 runs; the deliberate fault fails both | formal-1120, 3a37ee7+ | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; of the five survivors one is proved equivalent by the project's own proof, four are open | bench-0353, d436501 | met |
-| Coverage | 90% of lines and branches | 97.8% and 95.4% | cov-1253, 494e90c | met, in CI |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the final netlist | route-2128 (scan shift), fa922de | met |
-| RTL comparison | every register's next state as in the RTL | every register matched (7 of 7 items); one of 34,169 compare points rests on 20,000 random cycles | route-2128, fa922de | met |
-| Equivalence, gate simulation, crossings | no difference, every bench run, every crossing listed | pass | route-2128, fa922de | met |
-| Four-state reset check | no unknown control output | passes | route-2128 (xcheck), fa922de | met |
-| Hand-off views | Liberty per corner, LEF, GDS, netlist, SDC, SPEF | written, each Liberty corner in its own session | route-2128, fa922de | met |
-| ECO revision | limit stop, 400 cells | specified; ECO bench (eco/tb.patch) passes 11 of 12 runs, the fabric-reset run fails where the RTL takes a CONTINUE on the third clk_fab edge after a fabric reset; 21 new flops in synthesis (10,046 against 10,025), no ECO layout yet | bench-0209, fc45367; synth-0048, 153453c+ | open, in signoff/pending |
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | route-0350 (bench) | met in RTL simulation |
+| Setup after routing, every corner and mode | 0 ns | -0.369 ns at slow in func, 3 column-list address flops | route-0350 | open, in signoff/pending |
+| Hold after routing, every corner and mode | 0 ns | +0.048 ns (fast) | route-0350 | met |
+| Fabric clock | 13.333 ns | met in every corner and mode | route-0350 | met |
+| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | route-0350 (floorplan check) | met |
+| Starting utilization | 53% | 52.81% | route-0350 (floorplan check) | met |
+| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | route-0350 | met |
+| Global route | no overflow | 0 after the Metal3 capacity of global route; 13 and 29 before | route-0350, signoff-0309, signoff-0233 | met |
+| Detailed routing | no violation | router 0 violations, LVS passes | route-0350 | met |
+| Antennas | no violation | 0 nets | route-0350 | met |
+| DRC | no marker | main deck 0 markers; extra rules on this GDS running when this README was written; extra rules 0 markers on the GDS of run signoff-1951 | route-0350, drc-2116 | main deck met, extra rules open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 12 SRAM inputs over the slew limit (worst 0.648 ns against 0.595), no capacitance pin, fanout met | route-0350 | open, in signoff/pending |
+| Port skew | 0.5 ns | 0.763 ns clk_core at slow | route-0350 | open, in signoff/pending |
+| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | route-0350 (floorplan check, grid) | met |
+| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 3.176 ns slow | route-0350 (clock tree report) | open, in signoff/pending |
+| Clock skew | 0.7 ns | 1.132 ns clk_core at slow, 0.043 ns clk_fab | route-0350 (clock tree report) | open, in signoff/pending |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 14 and 33 | route-0350 (leaf-slot count) | met |
+| Room for the ECO | local density 0.60 | 0.724 scheduler region, 0.902 register block | route-0350 (make eco-density) | open, in signoff/pending |
+| SRAM flops at their pins | 100 um | capture flops 68.2 um worst; 206 launch pairs over | route-0350 (make sram-flops) | open, in signoff/pending |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.137% worst; workload power 99.19 mW at typical | route-0350 | met |
+| Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1120 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 26, 28 and 108 open | bench-0353, formal-0126 | met |
+| Coverage | 90% of lines and branches | 97.76% and 95.39% | route-0350 | met, in CI |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains | route-0350 (floorplan and scan check) | see runs/route-0350.rst |
+| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | route-0350 | met |
+| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | route-0350 | met |
+
+The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Function | limit stop, flag, continue | ECO bench 12 of 12 runs on the patched tree, decode_cycles 55,006 | bench-0238 | met in RTL simulation |
+| Coverage and mutants | as the base | 95.97% and 91.02%; 26 of 30, 17 of 20 | bench-0238 | met |
+| Cells added and moved | 400 | 160 added, 0 moved, 24 removed | eco-0346, on route-2128 | met on that database |
+| Equivalence with the patched RTL | no difference | 830 registers differ | eco-0346 | open, in signoff/pending |
+| Setup, slew and capacitance | as the base | -0.988 ns on ahb_hwdata[17] to irq; three buf_1 port buffers over 300 fF | eco-0346 | open, in signoff/pending |
+| Every other target of the base | as the base | not run on an ECO database | | open |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI (runs/bench-1254.rst), the throughput target in RTL simulation, placed timing within the trial netlist's bar, and whole `make signoff` runs from a clean clone to GDS, sign-off, hand-off views and the project's checks (runs/signoff-1825.rst, runs/signoff-1951.rst). With the register names kept in synthesis (runs/rtl-1936.rst) and the routing hook in rounds (runs/eco-2013.rst, runs/route-2128.rst), setup and hold are met in both modes at every corner, and the register comparison with the RTL, equivalence, gate simulation, crossings, the main DRC deck, LVS, power and static IR drop pass, as do the clock tree's insertion and skew, the leaf slots, the floorplan, the scan shift and the four-state check.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run route-0350 the antenna, capacitance, DRC main deck, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database.
 
-Open (each with its figure in signoff/pending): one antenna net, 21 SRAM pins over their slew or capacitance limits, the block's size (52,569 logic cells against 46,500), the scheduler region's local density for the ECO, and the ECO revision. The routing hook in rounds has run inside a routing stage restarted from a whole run's global route (route-2128), not yet in one whole `make signoff`. The kit's extra DRC rules are left out of the sign-off, as at a release, because their latch-up deck runs for hours; `make signoff-drc-extra` runs them alone, and they passed on the GDS of run signoff-1428 (drc-1823). The design is not signed off.
+Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, the kit's extra DRC rules on the last GDS, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off, and no release has been made.
 
 ## RTL freeze
 
@@ -79,9 +91,9 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench checks of the ECO revision on its patched copy (`make function-eco`; `make function-eco-full` adds its coverage and mutants outside CI), the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
 
-`make signoff` rebuilds everything from the checkout to GDS in build/signoff_flow, runs the whole sign-off, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs at eight threads and took 124 minutes in run signoff-1825 and 129 minutes in run signoff-1951, most of it in detailed routing and the sign-off; the routing hook in rounds made the routing stage 73 minutes long instead of 53 (run route-2128). It runs outside CI. The kit's extra DRC rules are not part of it: `make signoff-drc-extra` runs the drc check with them on the same GDS, which takes hours. `make signoff SIGNOFF_RECORD=--record` also writes runs/signoff.csv, against which the record check compares later runs.
+`make signoff` rebuilds everything from the checkout to GDS in build/signoff_flow, runs the whole sign-off, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs at eight threads and took 124 minutes in run signoff-1825 and 129 minutes in run signoff-1951, most of it in detailed routing and the sign-off; the routing hook in rounds made the routing stage 73 minutes long instead of 53 (run route-2128). It runs outside CI. The kit's extra DRC rules are not part of it: `make signoff-drc-extra` runs the drc check with them on the same GDS, which takes hours. `make signoff SIGNOFF_RECORD=--record` also writes runs/signoff.csv, against which the record check compares later runs.
 
-`make eco-tree` copies the frozen tree to build/eco/tree and applies the patches in eco/, and `signoff run signoff/nitratine_fcd_eco.toml` judges that copy as the ECO revision.
+`make eco-tree` copies the frozen tree to build/eco/tree and applies the patches in eco/, and `signoff run signoff/nitratine_fcd_eco.toml` judges that copy as the ECO revision. `make eco` then synthesizes the patched tree with the base's settings and applies the changed registers' logic to a copy of the base's routed database (`ECO_BASE_FLOW`, by default build/signoff_flow), with incremental routing, fill and GDS. `make signoff` does not run it yet, and `make signoff` does not yet rebuild the ECO revision.
 
 | formal/ | Selector comparison and mutant proofs (SBY) |
 | eco/ | ECO revision: RTL and testbench patches, the patched tree and the ECO stage on the routed base database |
