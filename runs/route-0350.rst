@@ -114,6 +114,8 @@ SRAM flop distances    FAIL      capture 593 flops, worst 68.2 um; launch 206
                                  pairs over 100 um (worst 1,054.7 um); 7
                                  toggling inputs from gates
 Floorplan and scan     pass      20 of 20, die 5,905,422 um2
+Scan shift             pass      9 chains flushed on the routed netlist
+Four-state check       pass      no unknown control output after reset
 =====================  ========  =============================================
 
 5 Diagnosis

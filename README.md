@@ -35,7 +35,8 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1120 | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 26, 28 and 108 open | bench-0353, formal-0126 | met |
 | Coverage | 90% of lines and branches | 97.76% and 95.39% | route-0350 | met, in CI |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains | route-0350 (floorplan and scan check) | see runs/route-0350.rst |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | route-0350 (scan shift) | met |
+| Four-state reset check | no unknown control output | passes | route-0350 (xcheck) | met |
 | RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | route-0350 | met |
 | Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | route-0350 | met |
 
