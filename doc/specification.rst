@@ -796,6 +796,17 @@ This second reading carries the routing's scatter of up to 0.2 ns on single
 branches twice, once from each run, so it is the pessimistic one. The
 figure is settled only by a routed and extracted run.
 
+The first routed and extracted run with the trimmed tree, route-0350, missed
+both limits. Its slow insertion is 3.176 ns and its skew 1.132 ns on
+``clk_core`` (typical skew 0.868 ns), while ``clk_fab`` stays at 1.993 ns and
+0.043 ns. The latest register there (``u_sym_engine.send_lane[28]``) spends
+1.113 ns below a clock gate and 0.972 ns in pads, so the trim, judged on
+placement estimates at 2.898 ns, left pads above a gated subtree that grew
+after routing. The ingress port registers also arrive about 0.75 ns before the
+egress ones, which fails the sign-off's port skew of 0.5 ns. The trim is
+therefore not settled, and the tree of run route-2128 (2.988 ns, 0.617 ns,
+port skew met) is the last one that met the limits.
+
 No register clock pin sees an edge over 81 ps at the typical corner, and no
 clock net drives more than 8 loads (run cts-1323). ``scripts/leaf_slots.tcl``
 finds 39 free leaf slots on ``clk_core`` within 50 um of the selector's state
