@@ -613,6 +613,14 @@ does not have. The last three sit at the middle of their pins, 102 to 127 um
 from the farthest, because the halo and the rows in front of the macro add
 25 um or more to half the span. The check fails on all 76.
 
+After routing, in run route-0350, the capture flops stay within 68.2 um of
+their pins and no SRAM output is over its capacitance limit, against 13 in
+run route-2128. The launch side has 206 flop-to-pin pairs over 100 um (worst
+1,054.7 um), because repair and legalization after the release move the
+flops that the placer holds. Twelve SRAM inputs remain 2 to 53 ps over the
+slew limit, and the address flops of the column list, held at the macro, end
+the three paths that miss setup (section 11).
+
 The read enables of the adjacency lists, the dense store, both ports of the
 row-degree store and the schedule stores (7 pins) come from a gate, not from
 a flop, and the check lists them too.
@@ -935,6 +943,13 @@ did not buffer them (run signoff-0158: -1.522 ns at global route). The flow
 SDC therefore limits data edges to 1.0 ns, and repair_design buffers such
 nets from placement on (run signoff-0233: +0.015 ns at placement, +0.001 ns
 after the tree). Sign-off judges the kit's own limits, not this one.
+
+After routing, run route-0350 still misses setup by 0.369 ns on three address
+flops of the column list (``list_addr``), whose cone starts at
+``u_front.columns_left`` and crosses the die twice through single-stage gates
+at slow edges before a ``buf_16`` drives 247 fF to the flop held at the
+macro. The routing hook's sizing did not reach them. Hold is met with
++0.048 ns at the fast corner.
 
 12 Scan
 =======
