@@ -809,8 +809,9 @@ both limits. Its slow insertion is 3.176 ns and its skew 1.132 ns on
 ``clk_core`` (typical skew 0.868 ns), while ``clk_fab`` stays at 1.993 ns and
 0.043 ns. The latest register there (``u_sym_engine.send_lane[28]``) spends
 1.113 ns below a clock gate and 0.972 ns in pads, so the trim, judged on
-placement estimates at 2.898 ns, left pads above a gated subtree that grew
-after routing. The ingress port registers also arrive about 0.75 ns before the
+placement estimates at 2.898 ns, left two ``buf_2`` pads between the send
+gate's driver and the whole tree below it, and the first of them takes
+0.980 ns on that load. The ingress port registers also arrive about 0.75 ns before the
 egress ones, which fails the sign-off's port skew of 0.5 ns. The trim is
 therefore not settled, and the tree of run route-2128 (2.988 ns, 0.617 ns,
 port skew met) is the last one that met the limits.

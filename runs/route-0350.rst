@@ -137,6 +137,19 @@ left a padded branch above a gated subtree that grew after routing, and the
 trim also leaves the ingress port registers about 0.75 ns earlier than the
 egress ones, which the sign-off's port skew check fails.
 
+The clock path of that register at the slow corner shows where the time
+goes::
+
+    0.184    9.959 ^ clk_gate_25_driver/X (sg13g2_buf_16)
+    0.980   10.939 ^ clock_pad_6219881/X (sg13g2_buf_2)
+    0.154   11.093 ^ clock_pad_6319882/X (sg13g2_buf_2)
+    0.135   11.227 ^ clk_gate_25_tree_nw_1/X (sg13g2_buf_16)
+
+A ``buf_2`` balance pad stands between the engine's send gate driver and the
+whole tree below that gate, and takes 0.980 ns on its load, where a pad takes
+0.11 to 0.15 ns elsewhere. The balance inserted pads at the driver of a gated
+tree, and the trim kept them there.
+
 SRAM slew. The 12 pins are the row-degree store's bit mask (one flop drives
 several mask pins) and data inputs of slices 1 and 2, 2 to 53 ps over.
 
