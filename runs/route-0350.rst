@@ -145,10 +145,13 @@ goes::
     0.154   11.093 ^ clock_pad_6319882/X (sg13g2_buf_2)
     0.135   11.227 ^ clk_gate_25_tree_nw_1/X (sg13g2_buf_16)
 
-A ``buf_2`` balance pad stands between the engine's send gate driver and the
-whole tree below that gate, and takes 0.980 ns on its load, where a pad takes
-0.11 to 0.15 ns elsewhere. The balance inserted pads at the driver of a gated
-tree, and the trim kept them there.
+Two ``buf_2`` balance pads stand at the input of ``clk_gate_25_tree_nw_1``
+at (1,358, 1,486) um, while the gate's driver sits at (1,491, 1,005) um. The
+driver's net therefore runs about 620 um to the first pad, whose slow input
+edge gives it 0.980 ns, where a pad takes 0.11 to 0.15 ns elsewhere. The
+``buf_16`` that the pads stand in front of had taken that edge at its own
+strength before. A pad at the far end of a long clock wire, or a stronger
+pad there, is the change that this calls for.
 
 SRAM slew. The 12 pins are the row-degree store's bit mask (one flop drives
 several mask pins) and data inputs of slices 1 and 2, 2 to 53 ps over.
