@@ -151,7 +151,9 @@ driver's net therefore runs about 620 um to the first pad, whose slow input
 edge gives it 0.980 ns, where a pad takes 0.11 to 0.15 ns elsewhere. The
 ``buf_16`` that the pads stand in front of had taken that edge at its own
 strength before. A pad at the far end of a long clock wire, or a stronger
-pad there, is the change that this calls for.
+pad there, is the change that this calls for. The global-route estimate of
+this run already gives the pad 1.053 ns, while the placement estimate that
+the trim reads did not, so the trim can be judged at global route.
 
 SRAM slew. The 12 pins are the row-degree store's bit mask (one flop drives
 several mask pins) and data inputs of slices 1 and 2, 2 to 53 ps over.
