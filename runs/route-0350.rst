@@ -153,7 +153,13 @@ edge gives it 0.980 ns, where a pad takes 0.11 to 0.15 ns elsewhere. The
 strength before. A pad at the far end of a long clock wire, or a stronger
 pad there, is the change that this calls for. The global-route estimate of
 this run already gives the pad 1.053 ns, while the placement estimate that
-the trim reads did not, so the trim can be judged at global route.
+the trim reads did not, so the trim can be judged at global route. On
+global-route estimates the whole tree of this run reads 3.531 ns of insertion
+and 1.265 ns of skew at slow. A trial that rebuilt the tree from this run's
+placement with the first pad of each branch taking the branch cell's own
+master (``buf_16`` here) read 3.470 ns and 1.219 ns, with 1.208 ns still below
+the send gate, so the long wire from the gate's driver to its subtree is the
+cause and not the pad's strength alone. That trial was not committed.
 
 SRAM slew. The 12 pins are the row-degree store's bit mask (one flop drives
 several mask pins) and data inputs of slices 1 and 2, 2 to 53 ps over.
