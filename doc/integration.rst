@@ -47,7 +47,10 @@ load.
 ``clk_core`` runs at 118 MHz and must come from the chip's clock pad into the
 pin at the block's southwest corner, beside the pad. The block's own tree is
 to be built for at most 3.0 ns of insertion delay and 0.7 ns of skew at every
-corner, and it has not been built yet. ``clk_fab`` is the 75 MHz fabric clock,
+corner. The tree of run route-2128 met both (2.988 ns and 0.617 ns at the slow
+corner), and the tree of the latest run, route-0350, does not yet (3.176 ns
+and 1.132 ns), so the chip's clock budget must not be set from the latter.
+``clk_fab`` is the 75 MHz fabric clock,
 asynchronous to ``clk_core``, and enters on the north edge beside the AHB
 pins. All crossings between the two are inside the block. In shift mode both
 clocks run at 25 MHz from the tester.
@@ -135,6 +138,15 @@ Firmware runs a block in the steps below:
    STATUS.ERROR_CODE, stop the ingress DMA and write FLUSH_DONE before the
    next START.
 
+The ECO revision (``nitratine_fcd_eco``) adds the limit stop. Firmware for it
+writes CTRL.LIMIT with the rest of the configuration (0 never stops), enables
+LIMIT_IE if it waits on ``irq``, and on LIMIT_FLAG reads STATUS.PAUSED,
+clears the flag by writing 1 to bit 17 and resumes by writing 1 to CONTINUE
+(bit 16). Firmware that rewrites CTRL writes 0 to bits 16 and 17, so that it
+neither clears the flag nor resumes by accident. Firmware written for the base
+revision runs unchanged on the ECO revision if it keeps CTRL.LIMIT at 0. The
+interface chapter gives the outcome wherever these requests meet.
+
 9 Hand-off views
 ================
 
@@ -165,7 +177,11 @@ one extraction. The sign-off's SPEF carries the extracted capacitance times
 1.12 at the slow corner and times 0.88 at the fast one, and the nominal
 extraction at the typical corner. The slow model is therefore slower and the
 fast model faster than models timed on the nominal extraction.
-``make signoff-views`` fails if a corner's extraction is missing.
+``make signoff-views`` fails if a corner's extraction is missing. The
+views listed here are those of the base revision. The ECO revision's views
+are to be written the same way from its own routed database, once ``make
+eco`` has run on the final base database, and they have not been written
+yet.
 
 The models are timed with the flow's functional constraints, with the scan
 controls free, and with the clocks propagated. The SDC's driving cells are
