@@ -72,6 +72,7 @@ signoff-0158               a45efc7    5_2 stopped     -1.522     -32.0     +0.05
 signoff-0233               a5e8319    5_1 failed      +0.001     0.000     +0.050  29        n/a    75,278      signoff-0233 (whole run, bank-channel overflow)
 signoff-0309               a96a23b    5_1 failed      -0.268     -0.268    +0.050  13        n/a    75,298      signoff-0309 (whole run, channel mouth)
 route-0350                 b73c987    signoff         -0.369     -0.819    +0.048  0         0      76,586      route-0350 (routing of signoff-0309)
+drc-0517                   b73c987    signoff drc     n/a        n/a       n/a     n/a       0      n/a         route-0350 (extra rules on route-0350)
 bench-0022                 47addf2    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 17 of 20; 97.8/95.4% (bench-0022)
 bench-0051                 47addf2    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 37.1 s (bench-0022)
 formal-0126                47addf2+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 92 proved equivalent (bench-0022)

@@ -22,7 +22,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Global route | no overflow | 0 after the Metal3 capacity of global route; 13 and 29 before | route-0350, signoff-0309, signoff-0233 | met |
 | Detailed routing | no violation | router 0 violations, LVS passes | route-0350 | met |
 | Antennas | no violation | 0 nets | route-0350 | met |
-| DRC | no marker | main deck 0 markers; extra rules on this GDS running when this README was written; extra rules 0 markers on the GDS of run signoff-1951 | route-0350, drc-2116 | main deck met, extra rules open |
+| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, 9,499 s) | route-0350, drc-0517 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 12 SRAM inputs over the slew limit (worst 0.648 ns against 0.595), no capacitance pin, fanout met | route-0350 | open, in signoff/pending |
 | Port skew | 0.5 ns | 0.763 ns clk_core at slow | route-0350 | open, in signoff/pending |
 | Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | route-0350 (floorplan check, grid) | met |
@@ -53,9 +53,9 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run route-0350 the antenna, capacitance, DRC main deck, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run route-0350 the antenna, capacitance, DRC (with the kit's extra rules), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database.
 
-Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, the kit's extra DRC rules on the last GDS, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off, and no release has been made.
+Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off, and no release has been made.
 
 ## RTL freeze
 
