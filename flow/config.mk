@@ -46,6 +46,9 @@ export TYP_LIB_FILES  = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Estimates take the sign-off's capacitance of each corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # The RTL places sg13g2_slgcp_1 through fcd_clock_gate, so it leaves the
 # platform's list. The override keeps the platform from appending it again.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2

@@ -5,7 +5,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+}
 
 set block [ord::get_db_block]
 

@@ -9,10 +9,9 @@ set block    [ord::get_db_block]
 # Settings
 # -----------------------------------------------------------------------------
 
-# The margins cover the sign-off extraction, whose slow corner reads the long
-# nets about 14% slower than the flow's rules. At a setup margin of 0.2 ns the
-# flow read +0.213 ns where the sign-off read -0.291 ns.
-set ::env(ECO_SETUP_MARGIN)  0.5
+# Each corner reads the extraction at the sign-off's capacitance scale. The
+# setup margin stays, since sizing alone converges slowly near zero slack.
+set ::env(ECO_SETUP_MARGIN)  0.3
 set ::env(ECO_MAX_SLEW)      2.15
 set ::env(ECO_MAX_CAP)       0.26
 set ::env(ECO_MACRO_LENGTH)  400
@@ -61,7 +60,9 @@ for {set round 1} {1} {incr round} {
 
     # No estimate_parasitics ahead of the SPEF: repair then stops with
     # EST-0104 (inconsistent parasitics state).
-    read_spef $::env(ECO_SPEF)
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+    }
 
     # Hold last, with a margin of its own since the stage clears the earlier
     # ones

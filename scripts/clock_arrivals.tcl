@@ -9,12 +9,14 @@ foreach lib $::env(CLOCK_LIBS) {
     read_liberty $lib
 }
 read_db $::env(CLOCK_ODB)
-# A database before routing is timed on placement or global-route estimates
+# A database before routing is timed on placement or global-route estimates,
+# at the corner's own capacitance scale, as the flow sees them.
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
 if {$::env(CLOCK_SPEF) eq "placement"} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source [file dirname [info script]]/../flow/layer_rc.tcl
     estimate_parasitics -placement
 } elseif {$::env(CLOCK_SPEF) eq "global_route"} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source [file dirname [info script]]/../flow/layer_rc.tcl
     estimate_parasitics -global_routing
 } else {
     read_spef $::env(CLOCK_SPEF)

@@ -85,6 +85,7 @@ def measure(odb, spef, mode, corner, folder):
     env["CLOCK_SPEF"] = str(spef)
     env["CLOCK_LIBS"] = " ".join(libraries(corner))
     env["CLOCK_SDC"] = " ".join(str(ROOT / sdc) for sdc in MODES[mode])
+    env["LAYER_RC_CORNER"] = corner.split("_")[0]
     env["FLOW_HOME"] = str(FLOW_HOME)
     log = folder / f"{mode}_{corner}.log"
     result = run_openroad(ROOT / "scripts" / "clock_arrivals.tcl", env, log)
