@@ -1,13 +1,19 @@
 # =============================================================================
-# signoff.mk    Full build to GDS and the sign-off run
+# signoff.mk    Both revisions to GDS, sign-off and hand-off views
 # =============================================================================
 
-# Both folders are relative to the checkout. The configuration reads the
-# flow's results through its variable flow.
+# Every folder is relative to the checkout. The configurations read the
+# flows' results through their variables flow and base.
 SIGNOFF_WORK    ?= build/signoff_flow
 SIGNOFF_OUT     ?= build/signoff/nitratine_fcd
 SIGNOFF_RESULTS  = $(SIGNOFF_WORK)/results/ihp-sg13g2/nitratine_fcd/base
 SIGNOFF_VIEWS    = $(SIGNOFF_WORK)/views
+
+# The ECO revision starts from the base database of the same build. eco.mk
+# keeps this value, since it sets ECO_BASE_FLOW only where it is unset.
+ECO_BASE_FLOW   ?= $(SIGNOFF_WORK)
+SIGNOFF_ECO_OUT ?= build/signoff/nitratine_fcd_eco
+SIGNOFF_ECO_VIEWS = $(ECO_FLOW)/views
 
 # The thread count is fixed, since results repeat only at one count
 SIGNOFF_THREADS  = 8
@@ -18,29 +24,51 @@ SIGNOFF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                FLOW_VARIANT=base \
                NUM_CORES=$(SIGNOFF_THREADS)
 
-.PHONY: signoff signoff-flow signoff-run signoff-views clock-tree-report leaf-slots eco-density signoff-floorplan power-sources
+SIGNOFF_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                   WORK_HOME=$(abspath $(ECO_FLOW)) \
+                   FLOW_VARIANT=eco \
+                   NUM_CORES=$(SIGNOFF_THREADS)
+
+.PHONY: signoff signoff-base signoff-eco signoff-release
+.PHONY: signoff-flow power-sources signoff-run signoff-views clock-tree-report leaf-slots eco-density signoff-floorplan
+.PHONY: signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco sram-flops-eco scan-shift-eco xcheck-eco
 
 # -----------------------------------------------------------------------------
-# Sign-off
+# Sign-off of both revisions
 # -----------------------------------------------------------------------------
+
+SIGNOFF_BASE_STEPS = signoff-flow power-sources signoff-run signoff-views clock-tree-report leaf-slots \
+                     eco-density sram-flops signoff-floorplan scan-shift xcheck
+
+# The local density at the ECO sites and the floorplan check judge the base
+# database that the ECO starts from, so the ECO revision has neither.
+SIGNOFF_ECO_STEPS  = eco signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco \
+                     sram-flops-eco scan-shift-eco xcheck-eco
 
 # Every step runs even when an earlier one fails, so that one pass gives all
-# the misses. The target fails if any step failed.
+# the misses. The target fails if any step failed, and names those steps.
+define run-steps
+	+@failed=""; \
+	for step in $(2); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make $(1): FAIL,$$failed"; exit 1; fi; \
+	echo "make $(1): PASS"
+endef
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-flow      || status=1; \
-	$(MAKE) --no-print-directory power-sources     || status=1; \
-	$(MAKE) --no-print-directory signoff-run       || status=1; \
-	$(MAKE) --no-print-directory signoff-views     || status=1; \
-	$(MAKE) --no-print-directory clock-tree-report || status=1; \
-	$(MAKE) --no-print-directory leaf-slots        || status=1; \
-	$(MAKE) --no-print-directory eco-density       || status=1; \
-	$(MAKE) --no-print-directory sram-flops        || status=1; \
-	$(MAKE) --no-print-directory signoff-floorplan || status=1; \
-	$(MAKE) --no-print-directory scan-shift        || status=1; \
-	$(MAKE) --no-print-directory xcheck            || status=1; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco  || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+signoff-base:
+	$(call run-steps,signoff-base,$(SIGNOFF_BASE_STEPS))
+
+signoff-eco:
+	$(call run-steps,signoff-eco,$(SIGNOFF_ECO_STEPS))
 
 # SIGNOFF_RECORD=--record writes runs/signoff.csv from this run
 SIGNOFF_RECORD ?=
@@ -48,11 +76,32 @@ SIGNOFF_RECORD ?=
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(SIGNOFF_WORK) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
+signoff-run-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(ECO_FLOW) -D base=$(ECO_BASE_FLOW) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    --out $(SIGNOFF_ECO_OUT)
+
 # The committed feed points must match the grid of the rebuilt floorplan
 power-sources:
 	POWER_ODB=$(SIGNOFF_RESULTS)/2_floorplan.odb POWER_TOML=$(SIGNOFF_WORK)/power_sources.toml \
 	    openroad -exit -no_init -no_splash scripts/power_sources.tcl
 	diff -u signoff/power_sources.toml $(SIGNOFF_WORK)/power_sources.toml
+
+# -----------------------------------------------------------------------------
+# Release bars
+# -----------------------------------------------------------------------------
+
+# Both revisions after make signoff, each into a folder of its own. Both run
+# even when the first fails.
+SIGNOFF_RELEASE_OUT ?= build/signoff/release
+
+signoff-release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -D flow=$(SIGNOFF_WORK) -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_RELEASE_OUT)/nitratine_fcd || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -D flow=$(ECO_FLOW) -D base=$(ECO_BASE_FLOW) -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_RELEASE_OUT)/nitratine_fcd_eco || status=1; \
+	echo "make signoff-release: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Flow from a clean checkout to GDS
@@ -74,29 +123,42 @@ signoff-flow:
 # Each Liberty view is written in a session with its corner alone, because
 # with several loaded the fast view takes the slow clock-to-output. It is
 # timed on the SPEF that sign-off extracted for that corner, so the target
-# fails without it. A view left from an earlier run is removed first.
+# fails without it. A view left from an earlier run is removed first. The
+# files are named after the revision, and the cell in each is nitratine_fcd.
 VIEWS_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-signoff-views:
-	rm -rf $(SIGNOFF_VIEWS)
-	mkdir -p $(SIGNOFF_VIEWS)
+# $(call write-views,ORFS command,results,sign-off output,views folder,revision)
+define write-views
+	rm -rf $(4)
+	mkdir -p $(4)
 	for pair in $(VIEWS_CORNERS); do \
 	    corner=$${pair%%:*}; \
-	    spef=$(abspath $(SIGNOFF_OUT))/parasitics/$${pair#*:}.spef; \
-	    if [ ! -s $$spef ]; then echo "signoff-views: no sign-off extraction $$spef"; exit 1; fi; \
-	    rm -f $(SIGNOFF_RESULTS)/nitratine_fcd_$$corner.lib; \
-	    $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    spef=$(abspath $(3))/parasitics/$${pair#*:}.spef; \
+	    if [ ! -s $$spef ]; then echo "$@: no sign-off extraction $$spef"; exit 1; fi; \
+	    rm -f $(2)/nitratine_fcd_$$corner.lib; \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        CORNERS=$$corner VIEWS_SPEF=$$spef || exit 1; \
-	    cp $(SIGNOFF_RESULTS)/nitratine_fcd_$$corner.lib $(SIGNOFF_VIEWS)/ || exit 1; \
+	    cp $(2)/nitratine_fcd_$$corner.lib $(4)/$(5)_$$corner.lib || exit 1; \
 	done
-	cp $(SIGNOFF_RESULTS)/nitratine_fcd.lef $(SIGNOFF_VIEWS)/
-	cp $(SIGNOFF_RESULTS)/6_final.gds $(SIGNOFF_VIEWS)/nitratine_fcd.gds
-	cp $(SIGNOFF_RESULTS)/6_final.v $(SIGNOFF_VIEWS)/nitratine_fcd.v
-	cp $(SIGNOFF_RESULTS)/6_final.sdc $(SIGNOFF_VIEWS)/nitratine_fcd.sdc
-	cp constraints/nitratine_fcd.func.sdc constraints/nitratine_fcd.shift.sdc $(SIGNOFF_VIEWS)/
-	for spef in $(SIGNOFF_OUT)/parasitics/*.spef; do \
-	    cp $$spef $(SIGNOFF_VIEWS)/nitratine_fcd_$$(basename $$spef) || exit 1; \
+	cp $(2)/nitratine_fcd.lef $(4)/$(5).lef
+	cp $(2)/6_final.gds $(4)/$(5).gds
+	cp $(2)/6_final.v $(4)/$(5).v
+	cp $(2)/6_final.sdc $(4)/$(5).sdc
+	cp constraints/nitratine_fcd.func.sdc $(4)/$(5).func.sdc
+	cp constraints/nitratine_fcd.shift.sdc $(4)/$(5).shift.sdc
+	for spef in $(3)/parasitics/*.spef; do \
+	    cp $$spef $(4)/$(5)_$$(basename $$spef) || exit 1; \
 	done
+endef
+
+signoff-views:
+	$(call write-views,$(SIGNOFF_ORFS),$(SIGNOFF_RESULTS),$(SIGNOFF_OUT),$(SIGNOFF_VIEWS),nitratine_fcd)
+
+# The ECO stage ends with its constraints in 6_1_fill.sdc, which the stock
+# finish would have copied to 6_final.sdc.
+signoff-views-eco:
+	cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call write-views,$(SIGNOFF_ECO_ORFS),$(ECO_RESULTS),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_VIEWS),nitratine_fcd_eco)
 
 # -----------------------------------------------------------------------------
 # Project checks on the routed database
@@ -143,18 +205,61 @@ xcheck:
 	$(PYTHON) scripts/xcheck.py --out $(CHECKS_WORK)/xcheck
 
 # =============================================================================
+# Project checks on the ECO database
+# =============================================================================
+
+clock-tree-report-eco:
+	$(PYTHON) scripts/clock_tree_report.py --odb $(ECO_RESULTS)/6_final.odb \
+	    --spef-dir $(SIGNOFF_ECO_OUT)/parasitics --out $(ECO_FLOW)/clock_tree_report
+
+# The ECO's flops take slots near its sites, and the sign-off's fanout check
+# judges every leaf, so the slots left are reported without a minimum.
+leaf-slots-eco:
+	LEAF_ODB=$(ECO_RESULTS)/6_final.odb LEAF_CORE_MIN=0 LEAF_FAB_MIN=0 \
+	    openroad -exit -no_init -no_splash scripts/leaf_slots.tcl
+
+sram-flops-eco:
+	$(PYTHON) scripts/sram_flops.py --odb $(ECO_RESULTS)/6_final.odb
+
+scan-shift-eco:
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO_RESULTS)/6_final.odb --out $(ECO_FLOW)/scan_shift
+
+# The RTL files that eco/rtl.patch changes are read from the patched tree
+ECO_RTL_CHANGED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/rtl.patch 2>/dev/null)
+
+xcheck-eco:
+	test -f $(ECO_TREE)/design.json
+	test -n "$(ECO_RTL_CHANGED)"
+	$(PYTHON) scripts/xcheck.py --out $(ECO_FLOW)/xcheck \
+	    $(foreach file,$(ECO_RTL_CHANGED),--replace $(file)=$(ECO_TREE)/$(file))
+
+# =============================================================================
 # The kit's extra DRC rules
 # =============================================================================
 
-# The sign-off configuration leaves the extra rules out, as at a release; this
-# target runs the drc check with them on the same GDS, from a copy of the
-# configuration that differs only in decks.extra_rules. It takes hours.
-DRC_EXTRA_WORK ?= build/drc_extra
-DRC_EXTRA_FLOW ?= $(SIGNOFF_WORK)
+# The sign-off configurations leave the extra rules out, as at a release;
+# this target runs the drc check with them on one revision's GDS, from a copy
+# of its configuration that differs only in decks.extra_rules. It takes
+# hours. DRC_EXTRA_REVISION=nitratine_fcd_eco judges the ECO revision.
+DRC_EXTRA_REVISION ?= nitratine_fcd
+DRC_EXTRA_WORK     ?= build/drc_extra/$(DRC_EXTRA_REVISION)
+DRC_EXTRA_CONFIG    = $(DRC_EXTRA_WORK)/$(DRC_EXTRA_REVISION).toml
 
-.PHONY: signoff-drc-extra
+ifeq ($(DRC_EXTRA_REVISION),nitratine_fcd)
+DRC_EXTRA_FLOW ?= $(SIGNOFF_WORK)
+DRC_EXTRA_VARS  = -D flow=$(DRC_EXTRA_FLOW)
+else ifeq ($(DRC_EXTRA_REVISION),nitratine_fcd_eco)
+DRC_EXTRA_FLOW ?= $(ECO_FLOW)
+DRC_EXTRA_VARS  = -D flow=$(DRC_EXTRA_FLOW) -D base=$(ECO_BASE_FLOW)
+endif
+
+.PHONY: signoff-drc-extra signoff-drc-extra-eco
 signoff-drc-extra:
+	test -n "$(DRC_EXTRA_VARS)" || { echo "$@: no revision $(DRC_EXTRA_REVISION)"; exit 1; }
 	mkdir -p $(DRC_EXTRA_WORK)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_WORK)/nitratine_fcd.toml
-	grep -qx 'extra_rules = true' $(DRC_EXTRA_WORK)/nitratine_fcd.toml
-	signoff run $(DRC_EXTRA_WORK)/nitratine_fcd.toml -D flow=$(DRC_EXTRA_FLOW) --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA_WORK)/report
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_EXTRA_REVISION).toml > $(DRC_EXTRA_CONFIG)
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) $(DRC_EXTRA_VARS) --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA_WORK)/report
+
+signoff-drc-extra-eco:
+	$(MAKE) --no-print-directory signoff-drc-extra DRC_EXTRA_REVISION=nitratine_fcd_eco
