@@ -6,68 +6,114 @@ Nitratine-FCD Chip Integration Notes
 =======
 
 Nitratine-FCD is the fountain codec of the terminal. It is delivered as one
-hard block, ``nitratine_fcd``, with 14 SRAM macros inside. Its core is a 3:2
-rectangle of 2,868.96 by 1,912.68 um and its die 2,904.48 by 1,950.48 um in
-run place-0150, and the outline follows the synthesized area. The hand-off
-views are GDS, LEF, Liberty, netlist, SPEF and one SDC for each mode
-(``func`` and ``shift``), as section 9 lists them. The ports, registers and
-stream formats are specified in the interface chapter, and the derivations of
-the figures below in the specification.
+hard block with 14 SRAM macros inside, in two revisions that share their
+ports, pins, outline, power grid and clock tree. The base revision,
+``nitratine_fcd``, is built from the frozen RTL. The ECO revision,
+``nitratine_fcd_eco``, adds the limit stop of the interface chapter's
+section "ECO revision" as a change of the base's routed database, so that at
+most 400 cells are added or moved. The cell is named ``nitratine_fcd`` in
+both, and a chip instantiates exactly one of them.
 
-2 Ports and edges
-=================
+In run route-0350 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and the
+core 2,928.96 by 1,954.26 um. Neither revision is signed off. Section 11
+gives the state of each, and the figures below name the run that gave them.
+The ports, registers and stream formats are specified in the interface
+chapter, and the derivations of the figures in the specification.
 
-Each interface sits on its own edge, so the block is placed with its west edge
-toward the block-buffer DMA and its north edge toward the fabric. The edges
-and budgets are given in the next table.
+2 Pin map and edges
+===================
 
-==================================  ===============================  ==========  ==================
-Interface                           Edge                             Clock       External delay
-==================================  ===============================  ==========  ==================
-Ingress AXI4-Stream                 west, 300 um centred on the      clk_core    3.4 ns
-                                    middle
-Egress AXI4-Stream                  east, lower part                 clk_core    4.2 ns
-AHB-Lite, ``irq``, ``rst_fab_n``    north, west of centre            clk_fab     6.0 ns
-``clk_fab``                         north, west of centre
-``clk_core``, ``rst_core_n``        south, 20 to 60 um from the
-                                    west corner
-Scan                                south, west part                 both        25% of the period
-==================================  ===============================  ==========  ==================
+Each interface sits on its own edge, so the block is placed with its west
+edge toward the block-buffer DMA and its north edge toward the fabric. The
+pins of run route-0350 are given in the next table, with positions along the
+edge measured from the die's lower left corner. Pins on the west and east
+edges are on Metal3, and pins on the north and south edges on Metal2.
 
-The budgets are counted from the mean clock arrival at the block's port
-registers. The chip must deliver its stream and AHB signals within them,
-driven by cells no weaker than ``sg13g2_buf_4`` and loading the outputs with
-no more than 10 fF, or 20 fF on the egress stream. The egress stream runs
-across the die to its DMA, so it is allowed the larger external delay and
-load.
+==============  =====  =====  ========================  ==========  ==============
+Ports           Edge   Pins   Position (um)             Clock       External delay
+==============  =====  =====  ========================  ==========  ==============
+``s_axis_*``    west   91     y 1,028.6 to 1,110.1      clk_core    3.4 ns
+``m_axis_*``    east   91     y 313.7 to 702.7          clk_core    4.2 ns
+``ahb_*``       north  82     x 1,324.3 to 1,405.0      clk_fab     6.0 ns
+``irq``         north  1      x 1,397.3                 clk_fab     6.0 ns
+``rst_fab_n``   north  1      x 1,374.2                 clk_fab     6.0 ns
+``clk_fab``     north  1      x 1,375.2
+``clk_core``    south  1      x 30.2
+``rst_core_n``  south  1      x 59.0                    async
+``scan_*``      south  20     x 80.2 to 1,286.9         both        25% of 40 ns
+==============  =====  =====  ========================  ==========  ==============
+
+The external delays are counted from the mean clock arrival at the block's
+port registers. The chip must deliver its stream and AHB signals within them,
+driven by cells no weaker than ``sg13g2_buf_4`` (clocks ``sg13g2_buf_8``),
+and must load the outputs with no more than 10 fF, or 20 fF on the egress
+stream. The egress stream runs across the die to its DMA, so it is allowed
+the larger external delay and load. The ECO revision has the same pins at
+the same places, which the sign-off's frozen check confirmed for ports, pins,
+pin order and outline in run eco-0346.
 
 3 Clocks
 ========
 
-``clk_core`` runs at 118 MHz and must come from the chip's clock pad into the
-pin at the block's southwest corner, beside the pad. The block's own tree is
-to be built for at most 3.0 ns of insertion delay and 0.7 ns of skew at every
-corner. The tree of run route-2128 met both (2.988 ns and 0.617 ns at the slow
-corner), and the tree of the latest run, route-0350, does not yet (3.176 ns
-and 1.132 ns), so the chip's clock budget must not be set from the latter.
-``clk_fab`` is the 75 MHz fabric clock,
-asynchronous to ``clk_core``, and enters on the north edge beside the AHB
-pins. All crossings between the two are inside the block. In shift mode both
-clocks run at 25 MHz from the tester.
+``clk_core`` runs at 118 MHz (8.474 ns). Its pin is on the south edge
+30.2 um from the west corner, and it must come from the chip's clock pad
+beside that corner. The block's tree must give at most 3.0 ns of insertion
+delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
+(13.333 ns) fabric clock, asynchronous to ``clk_core``, and enters on the
+north edge beside the AHB pins. All crossings between the two are inside the
+block. In shift mode both clocks run at 25 MHz from the tester.
+
+The insertion delay and skew of run route-0350, read by the project's clock
+tree report on the sign-off's extraction of each corner, are given in the
+next table. Both modes give the same figures.
+
+=======================  ============  ============  ============  =========
+Figure                   Slow (ns)     Typical (ns)  Fast (ns)     Limit
+=======================  ============  ============  ============  =========
+``clk_core`` insertion   3.176         2.205         1.616         3.0 ns
+``clk_core`` skew        1.132         0.868         0.684         0.7 ns
+``clk_fab`` insertion    1.993         1.319         0.933         3.0 ns
+``clk_fab`` skew         0.043         0.030         0.028         0.7 ns
+=======================  ============  ============  ============  =========
+
+The ``clk_core`` tree of route-0350 misses both limits at the slow corner,
+and its skew at the typical corner. The tree of run route-2128 met them
+(2.988 ns and 0.617 ns at slow), so the chip's clock budget must not be set
+from route-0350 and is to be taken from the run that the release names. The
+mean arrival at the registers, which the port budgets count from, was
+2.191 ns at slow, 1.437 ns at typical and 1.005 ns at fast on ``clk_core``,
+and 1.883 ns, 1.243 ns and 0.879 ns on ``clk_fab`` (sign-off of route-0350).
+The Liberty models carry these latencies inside their arcs, and their clock
+source latency is zero, so the chip adds only its own.
+
+The ECO revision keeps the base's clock buffers in place, and its new flops
+hang on existing leaves (run eco-0346, frozen check). Its insertion delay
+and skew have not been measured, since the clock tree report has not yet run
+on an ECO database.
 
 4 Resets
 ========
 
 ``rst_core_n`` is asynchronous and passes its own synchronizer.
 ``rst_fab_n`` is the AHB bus reset, asserted asynchronously and released
-synchronously to ``clk_fab``. Each must be held low for at least 55 ns, with
-both clocks running, because each domain must see the other's reset through
-its synchronizers before the reset ends. If ``clk_fab`` is stopped during a
-core reset, the reset must be held until four ``clk_fab`` edges have passed,
-and likewise for the fabric reset and ``clk_core``. With ``scan_mode`` at 1 the
-core reset synchronizer is bypassed and the tester drives both resets. For
-a few ``clk_fab`` cycles after a fabric reset the block refuses commands, as
-the interface chapter gives in its Resets section.
+synchronously to ``clk_fab``. The minimum lengths are given in the next
+table. They are the same in both revisions.
+
+==============  ==========  ============================================================
+Reset           Minimum     Condition
+==============  ==========  ============================================================
+``rst_core_n``  55 ns       Both clocks running at their functional periods
+``rst_fab_n``   55 ns       Both clocks running at their functional periods
+``rst_core_n``  4 edges     Of ``clk_fab`` after the assertion, if ``clk_fab`` is stopped
+``rst_fab_n``   4 edges     Of ``clk_core`` after the assertion, if ``clk_core`` is stopped
+==============  ==========  ============================================================
+
+Each domain must see the other's reset through its synchronizers before the
+reset ends, which sets these lengths (specification section 7.4). With
+``scan_mode`` at 1 the core reset synchronizer is bypassed and the tester
+drives both resets. For a few ``clk_fab`` cycles after a fabric reset the
+block refuses commands, as the interface chapter gives in its section
+"Resets".
 
 Either reset can be applied alone. A fabric reset leaves a running block
 alone, and a core reset ends it without an interrupt and leaves the core
@@ -76,31 +122,51 @@ flushing.
 5 Power
 =======
 
-The supply pins VDD and VSS are on TopMetal1, where the block's straps and
-ring end. The block draws nothing on TopMetal2, which is left to the chip.
+The supply pins are 41 VDD and 41 VSS straps on TopMetal1, 2.2 um wide at a
+pitch of 75.6 um, running the full height of the block (run route-0350). The
+block's straps and ring end there, and the block draws nothing on TopMetal2,
+which is left to the chip.
+
 The chip's TopMetal2 supply straps are expected to cross the block east to
 west, one of each supply every 100 um, and to connect to every block
-TopMetal1 strap of their own supply that they cross. The block's static IR
-drop limit of 3% on each rail is judged with the supply fed at those
-crossings, with VDD straps 25 um above the block's lower edge plus multiples
-of 100 um and VSS straps 50 um above each VDD strap. The feed points are
-generated from the floorplan's grid by ``scripts/power_sources.tcl`` into
+TopMetal1 strap of their own supply that they cross. VDD straps lie 25 um
+above the block's lower edge plus multiples of 100 um, and VSS straps 50 um
+above each VDD strap. The block's static IR drop is judged with the supply
+fed at these crossings, 820 points on each rail. The points are generated
+from the floorplan's grid by ``scripts/power_sources.tcl`` into
 ``signoff/power_sources.toml``, and ``make signoff`` fails if the committed
-points no longer match the rebuilt grid. The chip's own drop down to the
-crossings comes on top and must be kept within the chip's share of its budget. Because
-the block has no TopMetal2, the kit's spacing rule for wide TopMetal2 lines
-(TM2.bR) over the block is the chip's to keep. In run route-2128 the
-workload gives 98.35 mW at the typical corner, and the static drop is 0.207%
-on VDD and 0.126% on VSS, fed at those crossings.
+points no longer match the rebuilt grid.
+
+The drops of the two levels add, so the rail's budget is shared between
+them. The block's share is 3% of each rail, counted from the crossings down
+to its cells, and the chip must hold its own drop from the supply pads to the
+crossings within the rest of the chip's budget. The block's measured use of
+its share is given in the next table.
+
+=====  ===========  ==================  =================================
+Rail   Block share  Measured drop       Run
+=====  ===========  ==================  =================================
+VDD    3%           0.137% (1.64 mV)    route-0350, workload at typical
+VSS    3%           0.120% (1.44 mV)    route-0350, workload at typical
+=====  ===========  ==================  =================================
+
+The workload draws 99.19 mW at the typical corner in route-0350. Because the
+block has no TopMetal2, the kit's spacing rule for wide TopMetal2 lines
+(TM2.bR) over the block is the chip's to keep. The ECO revision keeps the
+base's grid unchanged, and its power and IR drop have not been run.
 
 6 Test
 ======
 
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
-``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
-on and bypasses the core reset synchronizer. Memory BIST is outside the scope
-of this block. The BIST ports of all 14 macros are tied inactive inside the
-block, so the memories have no test access at the block's ports.
+``scan_in[8:0]`` and ``scan_out[8:0]``. In run route-0350 all nine shift
+through on the routed netlist. ``scan_mode`` forces every clock gate on and
+bypasses the core reset synchronizer. The ECO revision's new flops join the
+existing chains (run eco-0346), so the chains, their ports and the test mode
+are those of the base, and only the chain lengths grow. Memory BIST is
+outside the scope of this block. The BIST ports of all 14 macros are tied
+inactive inside the block, so the memories have no test access at the
+block's ports.
 
 7 DMA requirements
 ==================
@@ -112,12 +178,17 @@ The block relies on its two DMAs for the rules below:
 * ``s_axis_tlast`` is set on the last beat of each pass and on no other beat.
 * The ingress DMA holds a beat while ``s_axis_tready`` is low, as AXI4-Stream
   requires. Between passes the block holds it off for the whole solve.
-* After a block that ends with an error, and after a core reset, the block
-  discards ingress beats until firmware writes FLUSH_DONE. The DMA must be
-  stopped before that write, so that no beat of the failed block is left.
 * The egress DMA can hold off the stream at any time. It receives the output
   pass by pass and reassembles each symbol from its passes. After a core reset
   it discards a partial pass.
+
+The flush rule protects the next block from beats of a failed one. After
+power-up, after a core reset and after a block that ends with an error, the
+core is FLUSHING and accepts and discards every ingress beat until firmware
+writes FLUSH_DONE. The ingress DMA must be stopped before that write, so
+that no beat of the failed block is left to enter the next one. START is
+refused while the core is FLUSHING. The rule is the same in both revisions,
+and FLUSH_DONE while the ECO revision is paused gets ERROR.
 
 8 Firmware sequence
 ===================
@@ -138,77 +209,128 @@ Firmware runs a block in the steps below:
    STATUS.ERROR_CODE, stop the ingress DMA and write FLUSH_DONE before the
    next START.
 
-The ECO revision (``nitratine_fcd_eco``) adds the limit stop. Firmware for it
-writes CTRL.LIMIT with the rest of the configuration (0 never stops), enables
-LIMIT_IE if it waits on ``irq``, and on LIMIT_FLAG reads STATUS.PAUSED,
-clears the flag by writing 1 to bit 17 and resumes by writing 1 to CONTINUE
-(bit 16). Firmware that rewrites CTRL writes 0 to bits 16 and 17, so that it
-neither clears the flag nor resumes by accident. Firmware written for the base
-revision runs unchanged on the ECO revision if it keeps CTRL.LIMIT at 0. The
-interface chapter gives the outcome wherever these requests meet.
+9 Firmware difference between the revisions
+===========================================
 
-9 Hand-off views
-================
+The ECO revision stops the selection when a block's inactivated-column count
+reaches CTRL.LIMIT, and resumes it on a CONTINUE write. The differences that
+firmware sees are given in the next table. The interface chapter gives the
+full function in its section "ECO revision".
 
-``make signoff`` writes the views of the routed block into
-``build/signoff_flow/views`` (``make signoff-views`` alone, once the flow and
-the sign-off have run). They are listed in the next table.
+==============================  ==================================  ===============================================
+Item                            ``nitratine_fcd``                   ``nitratine_fcd_eco``
+==============================  ==================================  ===============================================
+CTRL.LIMIT (bits 14:8)          Storage, no effect                  Stop at the inactivation count, captured at START
+CTRL bits 16 to 18              Read 0, writes ignored              CONTINUE, LIMIT_FLAG and LIMIT_IE
+STATUS.PAUSED                   Always 0                            Selection stopped at LIMIT
+``irq``                         DONE and ERROR                      DONE, ERROR and LIMIT_FLAG
+Blocks with LIMIT 0             Run to their end                    Run to their end, cycle for cycle as the base
+==============================  ==================================  ===============================================
 
-==========================================  ==============================================================
-File                                        Content
-==========================================  ==============================================================
-``nitratine_fcd.gds``                       Layout with the SRAM macros merged
-``nitratine_fcd.lef``                       Abstract with the occupied layers bloated as obstructions
-``nitratine_fcd.v``                         Netlist of the routed block
-``nitratine_fcd_slow.lib``                  Timing model at 1.08 V and 125 C
-``nitratine_fcd_typ.lib``                   Timing model at 1.20 V and 25 C
-``nitratine_fcd_fast.lib``                  Timing model at 1.32 V and -40 C (SRAMs at -55 C)
-``nitratine_fcd_<corner>.spef``             Sign-off's extraction at each of the three corners
-``nitratine_fcd.func.sdc``                  Functional mode
-``nitratine_fcd.shift.sdc``                 Scan shift mode
-``nitratine_fcd.sdc``                       The flow's constraints as written with the routed block
-==========================================  ==============================================================
+Firmware for the ECO revision writes CTRL.LIMIT with the rest of the
+configuration, enables LIMIT_IE if it waits on ``irq``, and on LIMIT_FLAG
+reads STATUS.PAUSED, clears the flag by writing 1 to bit 17 and resumes by
+writing 1 to CONTINUE (bit 16). Firmware that rewrites CTRL writes 0 to bits
+16 and 17, so that it neither clears the flag nor resumes by accident.
+Firmware written for the base revision runs unchanged on the ECO revision if
+it keeps LIMIT and bits 16 to 18 at 0. ID reads the same in both revisions,
+so firmware tells them apart by writing LIMIT_IE and reading it back, which
+gives 1 only in the ECO revision.
+
+10 Hand-off views
+=================
+
+``make signoff`` writes the views of each revision from its own final
+database into a folder of its own, ``build/signoff_flow/views`` for the base
+revision and ``build/eco_flow/views`` for the ECO revision. The files are
+named after the revision,
+and the cell in every one of them is ``nitratine_fcd``, so the views of one
+revision must never be mixed with those of the other. They are listed in the
+next table.
+
+=================================  =====================================  ==========================================================
+Base revision                      ECO revision                           Content
+=================================  =====================================  ==========================================================
+``nitratine_fcd.gds``              ``nitratine_fcd_eco.gds``              Layout with the SRAM macros merged
+``nitratine_fcd.lef``              ``nitratine_fcd_eco.lef``              Abstract with the occupied layers bloated as obstructions
+``nitratine_fcd.v``                ``nitratine_fcd_eco.v``                Netlist of the routed block
+``nitratine_fcd_slow.lib``         ``nitratine_fcd_eco_slow.lib``         Timing model at 1.08 V and 125 C
+``nitratine_fcd_typ.lib``          ``nitratine_fcd_eco_typ.lib``          Timing model at 1.20 V and 25 C
+``nitratine_fcd_fast.lib``         ``nitratine_fcd_eco_fast.lib``         Timing model at 1.32 V and -40 C (SRAMs at -55 C)
+``nitratine_fcd_<corner>.spef``    ``nitratine_fcd_eco_<corner>.spef``    The sign-off's extraction at each of the three corners
+``nitratine_fcd.func.sdc``         ``nitratine_fcd_eco.func.sdc``         Functional mode
+``nitratine_fcd.shift.sdc``        ``nitratine_fcd_eco.shift.sdc``        Scan shift mode
+``nitratine_fcd.sdc``              ``nitratine_fcd_eco.sdc``              The flow's constraints as written with the routed block
+=================================  =====================================  ==========================================================
+
+The base revision's views come from ``build/signoff_flow`` and the sign-off
+output ``build/signoff/nitratine_fcd``. The ECO revision's views come from
+``build/eco_flow``, which ``make eco`` writes from the base's final database
+of the same build, and from the ECO sign-off's output
+``build/signoff/nitratine_fcd_eco``. The two revisions' modes have the same
+constraints.
 
 Each Liberty model is written in an OpenROAD session that loads its corner
 alone, because with several corners loaded the fast model took the slow
-clock-to-output. It is timed on the SPEF that the sign-off extracted for that
-corner, so the models, the SPEF files above and the sign-off's timing rest on
+clock-to-output. It is timed on the SPEF that the sign-off extracted for
+that corner, so the models, the SPEF files and the sign-off's timing rest on
 one extraction. The sign-off's SPEF carries the extracted capacitance times
 1.12 at the slow corner and times 0.88 at the fast one, and the nominal
-extraction at the typical corner. The slow model is therefore slower and the
-fast model faster than models timed on the nominal extraction.
-``make signoff-views`` fails if a corner's extraction is missing. The
-views listed here are those of the base revision. The ECO revision's views
-are to be written the same way from its own routed database, once ``make
-eco`` has run on the final base database, and they have not been written
-yet.
+extraction at the typical corner. A view target fails if a corner's
+extraction is missing. The models are timed with the flow's functional
+constraints, with the scan controls free and with the clocks propagated. The
+SDC's driving cells are left out, because the model writer would count the
+clock port's driving cell into every arc and make hold at the chip look
+better than the block's own.
 
-The models are timed with the flow's functional constraints, with the scan
-controls free, and with the clocks propagated. The SDC's driving cells are
-left out, because the model writer would count the clock port's driving cell
-into every arc and make hold at the chip look better than the block's own.
-The clocks' source latency is zero in the models, so the chip adds its own.
-On the files of run route-2128, the models timed on the sign-off's
-extraction differ from those timed on the nominal one as the next table
-shows. Clock-to-output is given for a rising output into 23.4 fF, and setup
-and hold for a rising input.
+The base revision's views of run route-0350 give the port arcs in the next
+table. Clock-to-output is given for a rising and a falling output into the
+specified load (20 fF on the egress stream, 10 fF elsewhere), and setup and
+hold for a rising and a falling input.
 
-=====================================  ================  ================
-Arc                                    Slow corner (ns)  Fast corner (ns)
-=====================================  ================  ================
-``clk_core`` to ``m_axis_tdata[0]``    4.201 to 4.396    1.900 to 1.809
-``clk_core`` to ``m_axis_tvalid``      3.503 to 3.622    1.633 to 1.571
-``clk_core`` to ``s_axis_tready``      3.840 to 3.998    1.977 to 1.878
-``clk_fab`` to ``ahb_hrdata[0]``       5.345 to 5.620    2.394 to 2.268
-``clk_fab`` to ``irq``                 2.266 to 2.326    1.113 to 1.075
-``s_axis_tvalid`` setup, rising        -0.004 to 0.063   -0.157 to -0.175
-``s_axis_tvalid`` hold, rising         0.724 to 0.682    0.451 to 0.459
-``m_axis_tready`` setup, rising        0.256 to 0.299    0.042 to 0.023
-``m_axis_tready`` hold, rising         1.657 to 1.730    0.850 to 0.819
-``ahb_hsel`` setup, rising             1.219 to 1.295    0.439 to 0.412
-``ahb_hsel`` hold, rising              -0.298 to -0.353  -0.042 to -0.025
-=====================================  ================  ================
+=====================================  ===============  ===============  ===============
+Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
+=====================================  ===============  ===============  ===============
+``clk_core`` to ``m_axis_tdata[0]``    3.463 / 3.469    2.360 / 2.370    1.709 / 1.713
+``clk_core`` to ``m_axis_tvalid``      3.051 / 3.005    1.971 / 1.944    1.357 / 1.342
+``clk_core`` to ``s_axis_tready``      3.581 / 3.564    2.319 / 2.318    1.601 / 1.601
+``clk_fab`` to ``ahb_hrdata[0]``       5.534 / 5.004    3.504 / 3.202    2.344 / 2.175
+``clk_fab`` to ``ahb_hreadyout``       2.928 / 2.959    1.865 / 1.885    1.274 / 1.285
+``clk_fab`` to ``irq``                 2.394 / 2.392    1.568 / 1.569    1.108 / 1.109
+``s_axis_tvalid`` setup                0.045 / 0.013    -0.081 / -0.091  -0.136 / -0.137
+``s_axis_tvalid`` hold                 0.656 / 0.816    0.506 / 0.586    0.395 / 0.459
+``m_axis_tready`` setup                1.301 / 1.217    0.698 / 0.617    0.354 / 0.325
+``m_axis_tready`` hold                 0.992 / 0.980    0.728 / 0.740    0.582 / 0.576
+``ahb_hsel`` setup                     1.188 / 0.489    0.565 / 0.191    0.257 / 0.040
+``ahb_hsel`` hold                      -0.521 / 0.144   -0.193 / 0.175   -0.028 / 0.199
+``ahb_hwdata[0]`` setup                0.518 / 0.410    0.225 / 0.155    0.046 / 0.023
+``ahb_hwdata[0]`` hold                 0.604 / 0.705    0.443 / 0.511    0.360 / 0.403
+=====================================  ===============  ===============  ===============
 
-Across the 800 delay and constraint tables of each model, the largest change is +0.287 ns at the
-slow corner and -0.133 ns at the fast one, both on a clock-to-output arc of
-``ahb_hrdata``. The typical model is unchanged.
+The ECO revision's views have not been written by any run yet. ``make eco``
+has not run on route-0350's database, and no ECO sign-off has extracted an
+ECO database, so no ECO view or ECO figure of this section exists.
+
+11 State of the revisions
+=========================
+
+The state of each revision is given in the next table, from the last run
+that built its database. Neither may be taken into a chip as signed off, and
+release 1.0 has not been made.
+
+======================  ===============================================  ===============================================
+Item                    ``nitratine_fcd``                                ``nitratine_fcd_eco``
+======================  ===============================================  ===============================================
+Database                Run route-0350                                   Run eco-0346, on the database of run route-2128
+Sign-off                SIGNOFF FAIL, 25 checks passed, slack, clocks    Layout checks only, stopped before macros, rtl,
+                        and electrical failed                            drc, lvs and goals; equiv, slack, electrical
+                                                                         and antenna failed
+Setup, hold             -0.369 ns at slow, +0.048 ns at fast             -0.988 ns at slow, hold met
+Clock tree              3.176 ns insertion, 1.132 ns skew at slow        Not measured
+DRC, LVS                Pass, with the kit's extra rules (run drc-0517)  Not run
+IR drop                 0.137% VDD, 0.120% VSS                           Not run
+Views                   Written                                          Not written
+======================  ===============================================  ===============================================
+
+The open items of both revisions are listed with their figures in
+``signoff/pending``.
