@@ -1,61 +1,77 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level, `nitratine_fcd`, with 14 SRAM macros. It is not signed off.
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Neither revision is signed off, and release 1.0 has not been made.
 
 ![Routed layout, run route-0350](runs/img/route-0350.png)
 
 ## Targets and measured figures
 
-Each figure names the run that gave it, and runs/README.rst names each run's commit. Run route-0350 routed the database of whole run signoff-0309 (a clean clone of commit a96a23b) again from its clock tree, with commit b73c987, whose only flow change from a96a23b is the global route capacity (runs/route-0350.rst). It then ran the whole sign-off and every project check. Routed figures are on the sign-off's extracted parasitics. The ECO revision's figures come from its patched tree (bench-0238) and from the ECO stage on the routed database of run route-2128 (eco-0346).
+Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run route-0350 routed the database of whole run signoff-0309 (a clean clone of commit a96a23b) again from its clock tree, with commit b73c987, whose only flow change from a96a23b is the global route capacity (runs/route-0350.rst). It then ran the whole sign-off and every project check. Routed figures are on the sign-off's extracted parasitics. The ECO revision's figures come from its patched tree (bench-0238) and from the ECO stage on the routed database of run route-2128 (eco-0346), not from the final base database.
 
 The base revision, `nitratine_fcd`, is compared with its targets in the next table.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | route-0350 (bench) | met in RTL simulation |
-| Setup after routing, every corner and mode | 0 ns | -0.369 ns at slow in func, 3 column-list address flops | route-0350 | open, in signoff/pending |
-| Hold after routing, every corner and mode | 0 ns | +0.048 ns (fast) | route-0350 | met |
-| Fabric clock | 13.333 ns | met in every corner and mode | route-0350 | met |
-| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | route-0350 (floorplan check) | met |
-| Starting utilization | 53% | 52.81% | route-0350 (floorplan check) | met |
-| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | route-0350 | met |
-| Global route | no overflow | 0 after the Metal3 capacity of global route; 13 and 29 before | route-0350, signoff-0309, signoff-0233 | met |
-| Detailed routing | no violation | router 0 violations, LVS passes | route-0350 | met |
-| Antennas | no violation | 0 nets | route-0350 | met |
-| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, 9,499 s) | route-0350, drc-0517 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 12 SRAM inputs over the slew limit (worst 0.648 ns against 0.595), no capacitance pin, fanout met | route-0350 | open, in signoff/pending |
-| Port skew | 0.5 ns | 0.763 ns clk_core at slow | route-0350 | open, in signoff/pending |
-| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | route-0350 (floorplan check, grid) | met |
-| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 3.176 ns slow | route-0350 (clock tree report) | open, in signoff/pending |
-| Clock skew | 0.7 ns | 1.132 ns clk_core at slow, 0.043 ns clk_fab | route-0350 (clock tree report) | open, in signoff/pending |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 14 and 33 | route-0350 (leaf-slot count) | met |
-| Room for the ECO | local density 0.60 | 0.724 scheduler region, 0.902 register block | route-0350 (make eco-density) | open, in signoff/pending |
-| SRAM flops at their pins | 100 um | capture flops 68.2 um worst; 206 launch pairs over | route-0350 (make sram-flops) | open, in signoff/pending |
-| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.137% worst; workload power 99.19 mW at typical | route-0350 | met |
-| Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1120 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 26, 28 and 108 open | bench-0353, formal-0126 | met |
-| Coverage | 90% of lines and branches | 97.76% and 95.39% | route-0350 | met, in CI |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | route-0350 (scan shift) | met |
-| Four-state reset check | no unknown control output | passes | route-0350 (xcheck) | met |
-| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | route-0350 | met |
-| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | route-0350 | met |
+| Target | Limit | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | route-0350 (bench) | b73c987 | met in RTL simulation |
+| Setup after routing, every corner and mode | 0 ns | -0.369 ns at slow in func, 3 column-list address flops | route-0350 | b73c987 | open, in signoff/pending |
+| Hold after routing, every corner and mode | 0 ns | +0.048 ns (fast) | route-0350 | b73c987 | met |
+| Fabric clock | 13.333 ns | met in every corner and mode | route-0350 | b73c987 | met |
+| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | route-0350 (floorplan check) | b73c987 | met |
+| Starting utilization | 53% | 52.81% | route-0350 (floorplan check) | b73c987 | met |
+| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | route-0350 | b73c987 | met |
+| Global route | no overflow | 0 after the Metal3 capacity of global route; 13 and 29 before | route-0350, signoff-0309, signoff-0233 | b73c987, a96a23b, a5e8319 | met |
+| Detailed routing | no violation | router 0 violations, LVS passes | route-0350 | b73c987 | met |
+| Antennas | no violation | 0 nets | route-0350 | b73c987 | met |
+| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, 9,499 s) | route-0350, drc-0517 | b73c987 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 12 SRAM inputs over the slew limit (worst 0.648 ns against 0.595), no capacitance pin, fanout met | route-0350 | b73c987 | open, in signoff/pending |
+| Port skew | 0.5 ns | 0.763 ns clk_core at slow | route-0350 | b73c987 | open, in signoff/pending |
+| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | route-0350 (floorplan check, grid) | b73c987 | met |
+| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 3.176 ns slow | route-0350 (clock tree report) | b73c987 | open, in signoff/pending |
+| Clock skew | 0.7 ns | 1.132 ns clk_core at slow, 0.043 ns clk_fab | route-0350 (clock tree report) | b73c987 | open, in signoff/pending |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 14 and 33 | route-0350 (leaf-slot count) | b73c987 | met |
+| Room for the ECO | local density 0.60 | 0.724 scheduler region, 0.902 register block | route-0350 (make eco-density) | b73c987 | open, in signoff/pending |
+| SRAM flops at their pins | 100 um | capture flops 68.2 um worst; 206 launch pairs over | route-0350 (make sram-flops) | b73c987 | open, in signoff/pending |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.137% VDD, 0.120% VSS; workload power 99.19 mW at typical | route-0350 | b73c987 | met |
+| Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1120 | 3a37ee7+ | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 26, 28 and 108 open | bench-0353, formal-0126 | d436501, 47addf2+ | met |
+| Coverage | 90% of lines and branches | 97.76% and 95.39% | route-0350 | b73c987 | met, in CI |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | route-0350 (scan shift) | b73c987 | met |
+| Four-state reset check | no unknown control output | passes | route-0350 (xcheck) | b73c987 | met |
+| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | route-0350 | b73c987 | met |
+| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | route-0350 | b73c987 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; slack, clocks and electrical failed | route-0350 | b73c987 | open |
 
-The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table.
+The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. It has no signed-off figure, and no ECO has yet been made on the final base database of route-0350.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Function | limit stop, flag, continue | ECO bench 12 of 12 runs on the patched tree, decode_cycles 55,006 | bench-0238 | met in RTL simulation |
-| Coverage and mutants | as the base | 95.97% and 91.02%; 26 of 30, 17 of 20 | bench-0238 | met |
-| Cells added and moved | 400 | 160 added, 0 moved, 24 removed | eco-0346, on route-2128 | met on that database |
-| Equivalence with the patched RTL | no difference | 830 registers differ | eco-0346 | open, in signoff/pending |
-| Setup, slew and capacitance | as the base | -0.988 ns on ahb_hwdata[17] to irq; three buf_1 port buffers over 300 fF | eco-0346 | open, in signoff/pending |
-| Every other target of the base | as the base | not run on an ECO database | | open |
+| Target | Limit | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Function | limit stop, flag, continue | ECO bench 12 of 12 runs on the patched tree, decode_cycles 55,006 | bench-0238 | 9234df5+ | met in RTL simulation |
+| Coverage and mutants | as the base | 95.97% and 91.02%; 26 of 30, 17 of 20 | bench-0238 | 9234df5+ | met |
+| Cells added and moved | 400 | 160 added, 0 moved, 24 removed | eco-0346, on route-2128 | 7236b64 | met on that database |
+| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells | eco-0346, on route-2128 | 7236b64 | met on that database |
+| Equivalence with the patched RTL | no difference | 830 registers differ | eco-0346 | 7236b64 | open, in signoff/pending |
+| Setup, slew and capacitance | as the base | -0.988 ns on ahb_hwdata[17] to irq; three buf_1 port buffers over 300 fF | eco-0346 | 7236b64 | open, in signoff/pending |
+| Antennas | no violation | net18650 only, the base's own net (route-2128) | eco-0346 | 7236b64 | open, in signoff/pending |
+| Hand-off views | as the base | not written | | | open |
+| Every other target of the base | as the base | not run on an ECO database | | | open |
+| Sign-off | SIGNOFF PASS | layout checks only, stopped before macros, rtl, drc, lvs and goals | eco-0346 | 7236b64 | open |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run route-0350 the antenna, capacitance, DRC (with the kit's extra rules), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` of the base revision from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run route-0350 the antenna, capacitance, DRC (with the kit's extra rules), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database.
 
-Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off, and no release has been made.
+Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). `make signoff` now builds and signs off the ECO revision after the base, but no run of it has been made. The design is not signed off.
+
+## Release 1.0
+
+Release 1.0 has not been made. It waits for the following:
+
+1. One `make signoff SIGNOFF_RECORD=--record` of a clean checkout that gives SIGNOFF PASS for `nitratine_fcd` and `nitratine_fcd_eco`, with every project script passing on both databases and the views of both revisions written.
+2. Closure of the open items above and removal of their rows from signoff/pending, since the release bars accept no open item.
+3. `make signoff-release`, which runs `signoff run --release` on each configuration and fails on any open item.
+4. `make signoff-drc-extra` and `make signoff-drc-extra-eco`, the kit's extra DRC rules on each revision's GDS.
+
+The release then names its commit and run here, and the integration notes (doc/integration.rst) take their clock, IR and view figures from that run. A target that three well-founded attempts have missed stays listed with its best figure and cause, the release then goes on from the best routed database, and this README says that the design is not signed off.
 
 ## RTL freeze
 
@@ -75,7 +91,7 @@ The locked limits give a planned size of 53,000 logic cells, the synthesized siz
 | flow/ | ORFS settings and the project's hook scripts |
 | scripts/ | Floorplan and scan check, scan shift simulation, four-state check, clock tree and leaf-slot reports |
 | formal/ | Selector comparison and mutant proofs (SBY) |
-| eco/ | ECO revision: RTL and testbench patches and the make target of its patched tree |
+| eco/ | ECO revision: RTL and testbench patches, the patched tree and the ECO stage on the routed base database |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, code, integration notes, design review |
 | runs/ | Table of runs and their records |
@@ -92,9 +108,10 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench checks of the ECO revision on its patched copy (`make function-eco`; `make function-eco-full` adds its coverage and mutants outside CI), the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
 
-`make signoff` rebuilds everything from the checkout to GDS in build/signoff_flow, runs the whole sign-off, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs at eight threads and took 124 minutes in run signoff-1825 and 129 minutes in run signoff-1951, most of it in detailed routing and the sign-off; the routing hook in rounds made the routing stage 73 minutes long instead of 53 (run route-2128). It runs outside CI. The kit's extra DRC rules are not part of it: `make signoff-drc-extra` runs the drc check with them on the same GDS, which takes hours. `make signoff SIGNOFF_RECORD=--record` also writes runs/signoff.csv, against which the record check compares later runs.
+`make signoff` rebuilds both revisions from the checkout, the base first and then the ECO revision, and runs every step even when an earlier one failed. It fails if any step failed and names those steps. Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs at eight threads and took 124 minutes in run signoff-1825 and 129 minutes in run signoff-1951, most of it in detailed routing and the sign-off; the routing hook in rounds made the routing stage 73 minutes long instead of 53 (run route-2128).
 
-`make eco-tree` copies the frozen tree to build/eco/tree and applies the patches in eco/, and `signoff run signoff/nitratine_fcd_eco.toml` judges that copy as the ECO revision. `make eco` then synthesizes the patched tree with the base's settings and applies the changed registers' logic to a copy of the base's routed database (`ECO_BASE_FLOW`, by default build/signoff_flow), with incremental routing, fill and GDS. `make signoff` does not run it yet, and `make signoff` does not yet rebuild the ECO revision.
+Its second part, `make signoff-eco`, runs `make eco` on the base's final database of the same build, the ECO sign-off into build/signoff/nitratine_fcd_eco, the ECO revision's views into build/eco_flow/views (one corner a session, on the ECO sign-off's extraction), and on the ECO database the clock tree report, the leaf-slot count (reported without a minimum, since the ECO takes those slots), the SRAM flop distances, the scan shift simulation and the four-state check on the patched RTL. The local density and the floorplan check judge the base database only. No run of this part has been made yet, so its duration is not known; the ECO stage alone took 35 minutes in run eco-0346, synthesis apart.
 
-| formal/ | Selector comparison and mutant proofs (SBY) |
-| eco/ | ECO revision: RTL and testbench patches, the patched tree and the ECO stage on the routed base database |
+`make signoff` runs outside CI. `make signoff SIGNOFF_RECORD=--record` also passes `--record` to both sign-offs, so that runs/signoff.csv, against which the record check compares later runs, is written from this run. The kit's extra DRC rules are not part of it: `make signoff-drc-extra` runs the drc check with them on the base revision's GDS and `make signoff-drc-extra-eco` on the ECO revision's, which takes hours each. `make signoff-release` runs `signoff run --release` on both configurations, each into its own folder under build/signoff/release.
+
+`make eco-tree` copies the frozen tree to build/eco/tree and applies the patches in eco/, and `signoff run signoff/nitratine_fcd_eco.toml` judges that copy as the ECO revision. `make eco` then synthesizes the patched tree with the base's settings and applies the changed registers' logic to a copy of the base's routed database (`ECO_BASE_FLOW`, by default the base's flow folder build/signoff_flow), with incremental routing, fill and GDS.
