@@ -10,9 +10,9 @@ hard block with 14 SRAM macros inside, in two revisions that share their
 ports, pins, outline, power grid and clock tree. The base revision,
 ``nitratine_fcd``, is built from the frozen RTL. The ECO revision,
 ``nitratine_fcd_eco``, adds the limit stop of the interface chapter's
-section "ECO revision" as a change of the base's routed database, so that at
-most 400 cells are added or moved. The cell is named ``nitratine_fcd`` in
-both, and a chip instantiates exactly one of them.
+section "ECO revision" as a change of the base's routed database that adds or
+moves at most 400 cells. The cell is named ``nitratine_fcd`` in both, and a
+chip instantiates exactly one of them.
 
 In run route-0350 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and the
 core 2,928.96 by 1,954.26 um. Neither revision is signed off. Section 11
