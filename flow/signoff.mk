@@ -11,9 +11,9 @@ SIGNOFF_VIEWS    = $(SIGNOFF_WORK)/views
 
 # The ECO revision starts from the base database of the same build. eco.mk
 # keeps this value, since it sets ECO_BASE_FLOW only where it is unset.
-ECO_BASE_FLOW   ?= $(SIGNOFF_WORK)
-SIGNOFF_ECO_OUT ?= build/signoff/nitratine_fcd_eco
-SIGNOFF_ECO_VIEWS = $(ECO_FLOW)/views
+ECO_BASE_FLOW     ?= $(SIGNOFF_WORK)
+SIGNOFF_ECO_OUT   ?= build/signoff/nitratine_fcd_eco
+SIGNOFF_ECO_VIEWS  = $(ECO_FLOW)/views
 
 # The thread count is fixed, since results repeat only at one count
 SIGNOFF_THREADS  = 8
