@@ -60,7 +60,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 
 Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` of the base revision from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run route-0350 the antenna, capacitance, DRC (with the kit's extra rules), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database.
 
-Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). `make signoff` now builds and signs off the ECO revision after the base, but no run of it has been made. The design is not signed off.
+Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). `make signoff` builds and signs off the ECO revision after the base, but no run of it has been made yet. The design is not signed off.
 
 ## Release 1.0
 
