@@ -1,14 +1,16 @@
 # =============================================================================
-# site_room.tcl    Room for the ECO beside the site flops
+# site_room.tcl    Room for the ECO beside the site cells
 # =============================================================================
 
-# The densest windows at the ECO sites are scan flop clusters, and the clock
-# tree and the repairs of later stages legalize their cells into whatever
-# room is left there. The flops near the selector's and the AHB register
-# block's registers are therefore padded and legalized once, and the padding
-# is then held by locked fillers, which no later legalization can take. The
-# logic between the flops is not padded, so the selector loop stays compact.
-# Fillers count as free room in the local density measure.
+# The densest windows at the ECO sites are scan flop clusters with their
+# buffers and logic, and the clock tree and the repairs of later stages
+# legalize their cells into whatever room is left there. The cells near the
+# selector's and the AHB register block's registers are therefore padded and
+# legalized once, and the padding is then held by locked fillers, which no
+# later legalization can take. Cells on paths with less than the margin of
+# setup slack are not padded, so that the selector loop and other near
+# paths stay compact. Fillers count as free room in the local density
+# measure.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -52,14 +54,32 @@ foreach pattern {u_peel_sched.u_select.* u_reg_ahb.*} {
 }
 
 # -----------------------------------------------------------------------------
+# Near paths
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set near [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $::env(SITE_ROOM_MARGIN)] {
+    foreach point [get_property $path points] {
+        set cell [[get_property $point pin] instance]
+        if {$cell ne "NULL"} {
+            dict set near [[sta::sta_to_db_inst $cell] getName] 1
+        }
+    }
+}
+puts "Site room: [dict size $near] cells on paths within $::env(SITE_ROOM_MARGIN) ns of setup"
+
+# -----------------------------------------------------------------------------
 # Padded legalization
 # -----------------------------------------------------------------------------
 
-# Each flop takes 1 / fill of its width, half of the padding on each side
+# Each cell takes 1 / fill of its width, half of the padding on each side
 set padded {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_flop $master] || [$inst isFixed]} {
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [$master findMTerm GCLK] ne "NULL"
+        || [$inst isFixed] || [dict exists $near [$inst getName]]} {
         continue
     }
     set bounds [$inst getBBox]
@@ -75,14 +95,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "Site room: [llength $padded] flops padded at a fill of $fill"
+puts "Site room: [llength $padded] cells padded at a fill of $fill"
 detailed_placement
 
 # -----------------------------------------------------------------------------
 # Fillers on the padding
 # -----------------------------------------------------------------------------
 
-# Free intervals are taken from the row piece under each flop, less every
+# Free intervals are taken from the row piece under each cell, less every
 # other cell in it, since padding may hang past a row end at a halo.
 set pieces [dict create]
 foreach row [$block getRows] {
