@@ -7,8 +7,8 @@
 # legalize their cells into whatever room is left there. The cells near the
 # selector's and the AHB register block's registers are therefore padded and
 # legalized once, and the padding is then held by locked fillers, which no
-# later legalization can take. Cells on paths with less than the margin of
-# setup slack are not padded, so that the selector loop and other near
+# later legalization can take. Cells on the worst path of an endpoint with
+# less than the margin of setup slack are not padded, so that the nearest
 # paths stay compact. Fillers count as free room in the local density
 # measure.
 set block [ord::get_db_block]

@@ -84,6 +84,7 @@ bench-0330                 d200228    RTL mutants     n/a        n/a       n/a  
 bench-0349                 5bb627a    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 36.3 s (bench-0330)
 bench-0353                 d436501    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 37.3 s (bench-0330)
 eco-0346                   7236b64    signoff (ECO)   -0.988     -1.763    met     n/a       0      70,885      eco-0346 (160 added, 0 moved; equiv fails)
+grt-0814                   0501eba    5_1 global      -0.101     -0.176    -0.859  0         n/a    n/a         grt-0814 (ECO room 0.593 and 0.583, t3)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
