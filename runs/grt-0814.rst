@@ -25,6 +25,8 @@ t3     0501eba     Every cell within 100 um of the sites padded to a fill of 0.5
                    cells on the worst path of an endpoint within 1.0 ns of setup
 t4     0501eba     As t3, except every cell with a pin within 1.0 ns of setup, stopped
                    after detailed placement (not committed)
+t5     0501eba     The tree stage on t3's placement with ``CTS_BUF_LIST`` set to
+                   ``sg13g2_buf_4 sg13g2_buf_8`` on the command line
 =====  ==========  ======================================================================
 
 The commit after 0501eba differs from what t3 ran only in a comment.
@@ -166,6 +168,14 @@ In t3 the ``clk_fab`` leaves take 0.822 ns to the latest register (reference
 0.744 ns) and its balance pads 0.877 ns (0.378 ns). Both trees already miss
 the report's ``clk_core`` limits in the reference.
 
+On placement estimates after the tree, ``clk_fab`` reads 1.933 ns of
+insertion and 0.057 ns of skew in the reference and 2.499 ns and 0.197 ns in
+t3. With the builder's buffers limited to ``buf_4`` and ``buf_8`` (t5) it
+reads 2.483 ns and 0.126 ns, with the same densities (0.591 and 0.583) and the
+same setup after the tree's repair (-0.187 ns). Its buffers still stand south
+of the block (median y 537 um), so smaller buffers halve the added skew but
+not the insertion.
+
 5 What failed or went unchecked
 ===============================
 
@@ -184,7 +194,8 @@ the report's ``clk_core`` limits in the reference.
 * The ``clk_fab`` tree's skew rose from 0.057 to 0.274 ns and its insertion
   by 0.66 ns, because its 82 buffers stand south of the register block. The
   sign-off's port skew check on the AHB ports (300 ps) was not run. Smaller
-  buffers for that tree's builder, or room left for them, were not tried.
+  builder buffers (t5) were tried at the tree stage only, and room left for
+  the tree's buffers was not tried.
 * Hold after the incremental route is 0.357 ns worse than the reference on a
   scan shift path outside the sites. The routing hook repairs hold on
   extracted parasitics, but that was not run.
@@ -197,11 +208,10 @@ the report's ``clk_core`` limits in the reference.
 * Only one fill (0.55), reach (100 um) and margin (1.0 ns) were run. The
   clock tree report ran on global-route estimates only. The scan shift
   simulation and the four-state check were not run, and the floorplan check
-  was not run again, since the resized database is the reference's. The
-  ``clk_fab`` builder's buffers (``CTS_BUF_LIST``, ``CTS_BUF_DISTANCE``) were
-  not changed.
+  was not run again, since the resized database is the reference's.
+  ``CTS_BUF_DISTANCE`` was not changed.
 
-The logs and databases of the trials are under ``build/t1`` to ``build/t4``
+The logs and databases of the trials are under ``build/t1`` to ``build/t5``
 of the run's folder, and the reference's under its own folder.
 
 6 Decision
