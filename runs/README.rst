@@ -65,6 +65,10 @@ cts-0032                   47addf2    5_1 global      -0.239     -1.407    -0.03
 cts-0051                   2a7f838    5_1 global      -0.005     -0.005    -0.061  0         n/a    n/a         cts-0131 (balance trim)
 cts-0108                   2a7f838+   5_1 global      +0.003     0.000     -0.040  0         n/a    n/a         cts-0131 (trim, trunk at 800 um)
 cts-0131                   72e41d0    5_1 global      -0.052     -0.060    -0.026  0         n/a    n/a         cts-0131 (insertion 2.947 ns at slow, global)
+cts-0811                   547290e    5_1 global      n/a        n/a       n/a     0         n/a    n/a         cts-0907 (547290e tree, 3.464 ns, 0.946 ns)
+cts-0825                   547290e+   5_1 global      n/a        n/a       n/a     14        n/a    n/a         cts-0907 (leg buffers, 4.362 ns)
+cts-0849                   547290e+   5_1 global      n/a        n/a       n/a     16        n/a    n/a         cts-0907 (pads at the driver, 3.810 ns)
+cts-0907                   547290e+   5_1 global      n/a        n/a       n/a     0         n/a    n/a         cts-0907 (trim at global route, 3.344 ns)
 grt-0043                   925849e-   3_4 stopped     -1.739     -242.7    n/a     n/a       n/a    n/a         grt-0052 (padding at target 0.60, stopped)
 grt-0052                   925849e    5_1 global      -1.054     -56.14    +0.027  0         n/a    n/a         grt-0052 (ECO room 0.567 and 0.555)
 grt-0133                   925849e    5_1 global      -1.328     -52.13    -0.288  0         n/a    n/a         grt-0052 (also padded after detailed placement)
@@ -101,7 +105,9 @@ later, in the next commit. The rtl runs with a minus sign synthesized with
 part of the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used
 the hook of commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns.
 Run cts-0108 used the trunk spacing of commit 72e41d0 with the balance trim
-of 2a7f838, which has no pad surplus. Run grt-0043 gives the slack of the
+of 2a7f838, which has no pad surplus. Runs cts-0811 to cts-0907 were globally routed
+without the stage's repair, so they give no slack, and runs cts-0825 and
+cts-0849 read edits of the clock scripts that were not committed. Run grt-0043 gives the slack of the
 placement stage's setup repair when it was stopped. Run grt-0133 also sourced
 flow/eco_room.tcl after detailed placement, which was not committed. Run
 formal-0126 read the proof files that the commit after 47addf2 adds, with the
