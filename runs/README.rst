@@ -97,19 +97,19 @@ fillers, taps and antenna cells. The CI row places with repair_design only,
 without the setup-repair pass, so its slack is not comparable with the other
 placements.
 
-A minus sign after a commit means that the run read the commit's RTL with
-the placement setup of an earlier state of the flow files (run grt-0945 read
-the RTL of round r14, before the scheduler changes of that commit). A plus
-sign means that the run read RTL or files with edits that were committed
-later, in the next commit. The rtl runs with a minus sign synthesized with
-part of the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used
-the hook of commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns.
-Run cts-0108 used the trunk spacing of commit 72e41d0 with the balance trim
-of 2a7f838, which has no pad surplus. Runs cts-0811 to cts-0907 were globally routed
+A minus sign after a commit means that the run read the commit's RTL with the
+placement setup of an earlier state of the flow files (run grt-0945 read the
+RTL of round r14, before the scheduler changes of that commit). A plus sign
+means that the run read RTL or files with edits that were committed later, in
+the next commit. The rtl runs with a minus sign synthesized with part of the
+settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of
+commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns. Run cts-0108
+used the trunk spacing of commit 72e41d0 with the balance trim of 2a7f838,
+which has no pad surplus. Runs cts-0811 to cts-0907 were globally routed
 without the stage's repair, so they give no slack, and runs cts-0825 and
-cts-0849 read edits of the clock scripts that were not committed. Run grt-0043 gives the slack of the
-placement stage's setup repair when it was stopped. Run grt-0133 also sourced
-flow/eco_room.tcl after detailed placement, which was not committed. Run
-formal-0126 read the proof files that the commit after 47addf2 adds, with the
-RTL of 47addf2. The records are in this folder under the name given in the
-last column.
+cts-0849 read edits of the clock scripts that were not committed. Run grt-0043
+gives the slack of the placement stage's setup repair when it was stopped. Run
+grt-0133 also sourced flow/eco_room.tcl after detailed placement, which was
+not committed. Run formal-0126 read the proof files that the commit after
+47addf2 adds, with the RTL of 47addf2. The records are in this folder under
+the name given in the last column.

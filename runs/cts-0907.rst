@@ -109,9 +109,12 @@ clock read 1.973 ns and 0.062 ns at slow in both runs.
   Typical and fast meet both limits, and the port skew is within 0.5 ns at
   every corner on these estimates.
 * The gated trees' driver nets, the cause above, are unchanged.
-* The two global routes of the trim differ from run to run near the bank
-  channels, where the second pass read the fabric clock 0.8 ns later than the
-  first. The trim is only as good as that reading.
+* The second pass of the trim reads a flawed estimate. Its global route
+  left routes missing on signal nets (``EST-0026 Missing route to pin``,
+  over 1,000 warnings, none in the first pass), and it read the fabric clock
+  0.8 ns later than the first pass. The pads that it removed were judged on
+  that estimate, so the trim should stop after one pass or route
+  incrementally between passes. Neither was run.
 * The flow's own ``do-5_1_grt`` with its repair, detailed routing, extraction
   and sign-off were not run on any of these trees. The flow's global route
   stops on overflow, as runs cts-0825 and cts-0849 would have.
