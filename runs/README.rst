@@ -69,6 +69,7 @@ cts-0811                   547290e    5_1 global      n/a        n/a       n/a  
 cts-0825                   547290e+   5_1 global      n/a        n/a       n/a     14        n/a    n/a         cts-0907 (leg buffers, 4.362 ns)
 cts-0849                   547290e+   5_1 global      n/a        n/a       n/a     16        n/a    n/a         cts-0907 (pads at the driver, 3.810 ns)
 cts-0907                   547290e+   5_1 global      n/a        n/a       n/a     0         n/a    n/a         cts-0907 (trim at global route, 3.344 ns)
+cts-0930                   547290e+   5_1 global      n/a        n/a       n/a     13        n/a    n/a         cts-0907 (quadrant hubs, 3.203 ns, 1.536 ns)
 grt-0043                   925849e-   3_4 stopped     -1.739     -242.7    n/a     n/a       n/a    n/a         grt-0052 (padding at target 0.60, stopped)
 grt-0052                   925849e    5_1 global      -1.054     -56.14    +0.027  0         n/a    n/a         grt-0052 (ECO room 0.567 and 0.555)
 grt-0133                   925849e    5_1 global      -1.328     -52.13    -0.288  0         n/a    n/a         grt-0052 (also padded after detailed placement)
@@ -105,9 +106,9 @@ the next commit. The rtl runs with a minus sign synthesized with part of the
 settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of
 commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns. Run cts-0108
 used the trunk spacing of commit 72e41d0 with the balance trim of 2a7f838,
-which has no pad surplus. Runs cts-0811 to cts-0907 were globally routed
-without the stage's repair, so they give no slack, and runs cts-0825 and
-cts-0849 read edits of the clock scripts that were not committed. Run grt-0043
+which has no pad surplus. Runs cts-0811 to cts-0930 were globally routed
+without the stage's repair, so they give no slack, and runs cts-0825,
+cts-0849 and cts-0930 read edits of the clock scripts that were not committed. Run grt-0043
 gives the slack of the placement stage's setup repair when it was stopped. Run
 grt-0133 also sourced flow/eco_room.tcl after detailed placement, which was
 not committed. Run formal-0126 read the proof files that the commit after

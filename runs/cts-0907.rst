@@ -25,9 +25,11 @@ cts-0825  A second long run from one clock net starts with a buffer    547290e+
 cts-0849  Pads of a branch over 400 um from its driver stand beside    547290e+
           the driver, the last a buf_16 that drives the leg
 cts-0907  Trim on global-route estimates, no pad surplus               this
+cts-0930  As cts-0907, with a hub buffer for each quadrant below the   547290e+
+          gated trees' drivers
 ========  ===========================================================  =========
 
-Run cts-0825 and cts-0849 were not committed. The same port skew reading on
+Runs cts-0825, cts-0849 and cts-0930 were not committed. The same port skew reading on
 route-0350's own databases gave 0.763 ns at slow on the sign-off's extraction,
 as the sign-off did, and 1.017 ns on its global-route estimates.
 
@@ -92,6 +94,8 @@ cts-0849      3.810        1.703        1.275       1.033       0.947 / 0.716
                                                                 / 0.558
 cts-0907      3.344        0.904        0.663       0.522       0.441 / 0.370
                                                                 / 0.300
+cts-0930      3.203        1.536        1.073       0.782       0.792 / 0.507
+                                                                / 0.345
 ============  ===========  ===========  ==========  ==========  ==========
 
 Run cts-0907 kept 476 of 508 pads. Its trim read the unpadded latest branch
@@ -108,7 +112,11 @@ clock read 1.973 ns and 0.062 ns at slow in both runs.
   0.7 ns on global-route estimates. The 2.85 ns target is missed by 0.49 ns.
   Typical and fast meet both limits, and the port skew is within 0.5 ns at
   every corner on these estimates.
-* The gated trees' driver nets, the cause above, are unchanged.
+* The gated trees' driver nets, the cause above, are unchanged. With a hub
+  buffer for each quadrant (run cts-0930) the trim's first pass read the
+  latest branch without pads at 2.661 ns and removed 186 pads, its second
+  read 3.535 ns, and the routed tree came out at 3.203 ns with 1.536 ns of
+  skew and 13 overflows.
 * The second pass of the trim reads a flawed estimate. Its global route
   left routes missing on signal nets (``EST-0026 Missing route to pin``,
   over 1,000 warnings, none in the first pass), and it read the fabric clock
