@@ -172,5 +172,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Buffers on paths that sizing left short
+# -----------------------------------------------------------------------------
+
+# Sizing cannot help a gate that has no stronger variant (o21ai_1, a22oi_1)
+# and drives a routed wire to a distant buffer, whose slow edge then costs
+# the next stage as well. On a path still short of the margin, each such net
+# gets a buffer at its driver, as for a slew limit.
+set path_nets 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $::env(ECO_PATH_MARGIN)] {
+    set points [get_property $path points]
+    for {set index 0} {$index < [llength $points] - 1} {incr index} {
+        set pin [get_property [lindex $points $index] pin]
+        if {[$pin is_top_level_port] || ![$pin is_driver]} { continue }
+        set load [get_property [lindex $points [expr {$index + 1}]] pin]
+        if {[get_property $load slew_max] < $::env(ECO_PATH_SLEW)} { continue }
+        set net [sta::sta_to_db_net [$pin net]]
+        if {$net eq "NULL" || [eco_length $net] < $::env(ECO_PATH_LENGTH)} { continue }
+        incr path_nets [eco_buffer $edits $net path]
+    }
+}
+incr buffered $path_nets
+puts "ECO plan: $path_nets nets on paths within $::env(ECO_PATH_MARGIN) ns of setup buffered"
+
 close $edits
 puts "ECO plan: $resized cells resized, $buffered nets buffered or their drivers sized"

@@ -15,6 +15,9 @@ set ::env(ECO_SETUP_MARGIN)  0.3
 set ::env(ECO_MAX_SLEW)      2.15
 set ::env(ECO_MAX_CAP)       0.26
 set ::env(ECO_MACRO_LENGTH)  400
+set ::env(ECO_PATH_MARGIN)   0.1
+set ::env(ECO_PATH_SLEW)     0.3
+set ::env(ECO_PATH_LENGTH)   100
 set ::env(ECO_EDITS)         $::env(OBJECTS_DIR)/eco_edits.tcl
 set eco_rounds               2
 set antenna_rounds           3
