@@ -64,6 +64,12 @@ module nitratine_fcd_tb;
   localparam longint FROZEN_PASS_SOLVE    = 3323;
   localparam longint FROZEN_PASS_EGRESS   = 1442;
 
+  // First ten ingress beats of decode_flag_link at the full rate after the
+  // tuple generator drains an adjacency overflow, in cycles from the first
+  // beat, as run bench-0930 measured them on the frozen RTL
+  localparam int FROZEN_DRAIN_BEATS = 10;
+  localparam int FROZEN_DRAIN_ACCEPT [FROZEN_DRAIN_BEATS] = '{0, 1, 2, 3, 4, 23, 24, 25, 27, 33};
+
   // ===========================================================================
   // Run options
   // ===========================================================================
@@ -532,6 +538,8 @@ module nitratine_fcd_tb;
   longint  egress_last_cycle = 0;
   longint  pass_out_valid_cycle [0:MAX_PASSES-1];
 
+  int      accept_offset [0:FROZEN_DRAIN_BEATS-1];
+
   function automatic int passes_received(input int beats);
     int count = 0;
     for (int p = 0; p < passes; p++)
@@ -554,6 +562,7 @@ module nitratine_fcd_tb;
           fail($sformatf("ingress beat %0d accepted during the solve of pass %0d, before its egress began (%0d egress beats so far)", ingress_count, done - 1, egress_next));
       end
       if (ingress_count == 0) ingress_first_cycle = core_cycle;
+      if (ingress_count < FROZEN_DRAIN_BEATS) accept_offset[ingress_count] = int'(core_cycle - ingress_first_cycle);
       for (int p = 0; p < passes; p++)
         if ((p == 0 ? 0 : pass_in_end[p-1]) == ingress_count) pass_in_first_cycle[p] = core_cycle;
       ingress_count = ingress_count + 1;
@@ -1576,6 +1585,20 @@ module nitratine_fcd_tb;
     expect_status(1'b0, 1'b0, "after FLUSH_DONE while beats arrive");
     egress_run = 1'b0;
     run_block(small_case);
+
+    // An adjacency overflow leaves requests in the tuple generator, which
+    // the next START drains. The scheduler's ID port opens in the cycle after
+    // the drain ends, and a block of one-beat symbols at the full rate shows
+    // that cycle in the pace of its first beats, which the two-entry ID tap
+    // holds back. It runs last, so that the blocks above keep their draws.
+    block_gap_pct = 0;
+    block_bp_pct  = 0;
+    run_block("error_adj_overflow");
+    run_block("decode_flag_link");
+    for (int i = 0; i < FROZEN_DRAIN_BEATS; i++)
+      if (accept_offset[i] != FROZEN_DRAIN_ACCEPT[i])
+        fail($sformatf("decode_flag_link after a generator drain: ingress beat %0d taken %0d cycles after the first, the frozen RTL %0d",
+                       i, accept_offset[i], FROZEN_DRAIN_ACCEPT[i]));
   endtask
 
   // ===========================================================================
