@@ -44,7 +44,7 @@
       "+test=workload +seed=1",
       "+test=decode +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=decode +seed=3",
-      "+test=encode +seed=4 +sweep=1 +sweep_last=256",
+      "+test=encode +seed=4 +sweep=1 +sweep_last=256 +sweep_fab_ns=50",
       "+test=errors +seed=5",
       "+test=commands +seed=6",
       "+test=fab_reset +seed=7",
@@ -52,7 +52,7 @@
       "+test=reset_sweep +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=reset_min +seed=11 +verilator+rand+reset+2",
-      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=256"
+      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=256 +sweep_fab_ns=50"
     ]
   },
   "spec": "doc/specification.rst",

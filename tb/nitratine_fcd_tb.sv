@@ -80,6 +80,7 @@ module nitratine_fcd_tb;
   int     sweep_last     = 320;
   real    core_period    = 8.474;
   real    fab_period     = 13.333;
+  real    sweep_fab      = 0.0;
   real    core_phase     = 0.0;
   real    fab_phase      = 0.0;
   real    reset_min_ns   = 55.0;
@@ -1471,9 +1472,16 @@ module nitratine_fcd_tb;
     run_shaped("encode_k210", 0, 1'b1, 8'hFF);
     run_shaped("encode_k1", 0, 1'b0, 8'h5A);
 
-    // R10 at every K, odd or even K from +sweep up to +sweep_last
+    // R10 at every K, odd or even K from +sweep up to +sweep_last. With
+    // +sweep_fab_ns the fabric clock slows to that period from here on, a
+    // second clock ratio, and its edges then take a smaller share of the
+    // simulation time. The change takes effect at the next clock edge.
     if (sweep_first > 0) begin
       int count = 0;
+      if (sweep_fab > 0.0) begin
+        fab_period = sweep_fab;
+        note($sformatf("encode_sweep: clk_fab %0.3f ns", fab_period));
+      end
       for (int k = sweep_first; k <= sweep_last; k += 2) begin
         int levels [0:2] = '{0, 0, 10};
         block_gap_pct = levels[random_range(0, 2)];
@@ -2551,6 +2559,7 @@ module nitratine_fcd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep=%d", sweep_first));
     void'($value$plusargs("sweep_last=%d", sweep_last));
+    void'($value$plusargs("sweep_fab_ns=%f", sweep_fab));
     if (sweep_last > K_MAX) sweep_last = K_MAX;
     void'($value$plusargs("period_ns=%f", core_period));
     if (core_period < 1.0 || core_period > 100.0) core_period = 8.474;
