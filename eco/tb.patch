@@ -8,8 +8,8 @@
        "+test=workload +seed=1",
        "+test=decode +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
        "+test=decode +seed=3",
--      "+test=encode +seed=4 +sweep=1 +sweep_last=256",
-+      "+test=encode +seed=4 +sweep=1 +sweep_last=160",
+-      "+test=encode +seed=4 +sweep=1 +sweep_last=256 +sweep_fab_ns=50",
++      "+test=encode +seed=4 +sweep=1 +sweep_last=160 +sweep_fab_ns=50",
        "+test=errors +seed=5",
        "+test=commands +seed=6",
        "+test=fab_reset +seed=7",
@@ -17,8 +17,8 @@
        "+test=reset_sweep +seed=9",
        "+test=reset_sweep +seed=10",
        "+test=reset_min +seed=11 +verilator+rand+reset+2",
--      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=256"
-+      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=160"
+-      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=256 +sweep_fab_ns=50"
++      "+test=encode +seed=12 +verilator+rand+reset+2 +verilator+seed+4 +sweep=2 +sweep_last=160 +sweep_fab_ns=50"
      ]
    },
    "spec": "doc/specification.rst",
@@ -36,7 +36,7 @@
    localparam logic [31:0] CMD_START      = 32'h1;
    localparam logic [31:0] CMD_FLUSH_DONE = 32'h2;
  
-@@ -232,7 +235,12 @@
+@@ -239,7 +242,12 @@
    // ===========================================================================
  
    string       case_name = "";
@@ -50,7 +50,7 @@
    logic [83:0] case_in  [0:MAX_BEATS-1];
    logic [83:0] case_out [0:MAX_BEATS-1];
    logic [83:0] base_in  [0:MAX_BEATS-1];
-@@ -248,6 +256,9 @@
+@@ -255,6 +263,9 @@
    int          exp_inact;
    int          exp_sched_words;
    logic [31:0] exp_op_trace;
@@ -60,7 +60,7 @@
    int          in_beats;
    int          out_beats;
    int          s_rows;
-@@ -267,7 +278,7 @@
+@@ -274,7 +285,7 @@
    logic [7:0]  data_keep   = 8'hFF;
  
    initial begin
@@ -69,7 +69,7 @@
      for (int p = 0; p < MAX_PASSES; p++) begin
        pass_in_end[p]    = 0;
        pass_out_start[p] = 0;
-@@ -292,8 +303,11 @@
+@@ -299,8 +310,11 @@
  
    task automatic load_case(input string name);
      int nb;
@@ -82,7 +82,7 @@
      case_name        = name;
      cfg_mode         = int'(case_cfg[0]);
      cfg_k            = int'(case_cfg[1]);
-@@ -432,6 +446,9 @@
+@@ -439,6 +453,9 @@
        sweep_loaded = 1'b1;
      end
      for (int i = 0; i < 16; i++) case_cfg[i] = sweep_cfg[16 * (k - 1) + i];
@@ -92,7 +92,7 @@
      if (int'(case_cfg[1]) != k || case_cfg[0] != 32'd1 || int'(case_cfg[11]) != 2 || int'(case_cfg[15]) != 1)
        fail($sformatf("encode_sweep: configuration of K = %0d reads K %0d mode %0d", k, case_cfg[1], case_cfg[0]));
      case_name        = $sformatf("encode_sweep K %0d", k);
-@@ -726,6 +743,7 @@
+@@ -736,6 +753,7 @@
    logic [31:0] xfer_wdata [0:MAX_XFERS-1];
    int          xfer_resp  [0:MAX_XFERS-1];
    logic [31:0] xfer_rdata [0:MAX_XFERS-1];
@@ -100,7 +100,7 @@
    logic [63:0] ahb_random = 64'h5851_F42D_4C95_7F2D;
  
    initial begin
-@@ -736,6 +754,7 @@
+@@ -746,6 +764,7 @@
        xfer_wdata[i] = '0;
        xfer_resp[i]  = RESP_NONE;
        xfer_rdata[i] = '0;
@@ -108,7 +108,7 @@
      end
    end
  
-@@ -814,6 +833,7 @@
+@@ -824,6 +843,7 @@
              fail($sformatf("ERROR response to 0x%02h ended with OKAY", xfer_addr[active]));
            xfer_resp[active]  = response ? RESP_ERROR : RESP_OKAY;
            xfer_rdata[active] = rdata;
@@ -116,7 +116,7 @@
            completed++;
            active    = -1;
            waits     = 0;
-@@ -958,10 +978,16 @@
+@@ -968,10 +988,16 @@
  
    logic [31:0] ctrl_shadow = '0;
  
@@ -135,7 +135,7 @@
    endtask
  
    task automatic expect_status(input bit busy, input bit flushing, input string what);
-@@ -985,6 +1011,21 @@
+@@ -995,6 +1021,21 @@
      end
    endtask
  
@@ -157,7 +157,7 @@
    task automatic wait_not_busy(input int limit, input string what);
      logic [31:0] status;
      int          cycles = 0;
-@@ -1027,12 +1068,13 @@
+@@ -1037,12 +1078,13 @@
    int     block_bp_pct  = 0;
    longint start_cycle   = 0;
    longint end_cycle     = 0;
@@ -172,7 +172,7 @@
      ctrl_shadow = ctrl & CTRL_WRITABLE;
      write_ok(REG_CTRL, ctrl);
      write_ok(REG_K, cfg_k);
-@@ -1064,18 +1106,21 @@
+@@ -1074,18 +1116,21 @@
      ingress_allowed = 1'b1;
      start_cycle = core_cycle;
      write_expect(REG_CMD, CMD_START, RESP_OKAY, $sformatf("START of case %s", case_name));
@@ -195,7 +195,7 @@
      end_cycle = core_cycle;
      if (exp_error != 0) wait_ingress_done(block_limit() * 2, what);
      if (egress_next != out_beats)
-@@ -1086,8 +1131,16 @@
+@@ -1096,8 +1141,16 @@
      read_expect(REG_IRQ_STATUS, exp_error == 0 ? 32'h1 : 32'h2, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
      write_ok(REG_IRQ_STATUS, 32'h3);
      read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS after clear"});
@@ -214,7 +214,7 @@
  
      read_status(status);
      if (status[ST_BUSY] || status[ST_CORE_IN_RESET])
-@@ -2443,6 +2496,818 @@
+@@ -2474,6 +2527,818 @@
                     exp_inact, exp_sched_words, estimate));
    endtask
  
@@ -1033,7 +1033,7 @@
    // Each test is its own process, so that no single coroutine holds the
    // whole test program.
    int test_index = 0;
-@@ -2457,48 +3322,56 @@
+@@ -2488,48 +3353,56 @@
    initial begin
      wait (test_index == 2);
      test_decode();
