@@ -981,15 +981,16 @@ chapter "Code and schedule" (section 7). The self-checking testbench reads
 them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
 run. Its twelve runs are given in the next table. All of them pass on the RTL
-of commit c8a1247 (unchanged since 3a37ee7) in runs bench-1254, fn-1321,
-fn-1334, bench-0022, bench-0330 and bench-0353. Their simulation took 33.3 s
-together in run fn-1334 and 37.1 s in run bench-0051, which ran the bench
-alone, against a budget of 40 s. Beside other checks on a shared machine they took 36.6 s to
-45.7 s (runs fn-1321, bench-1254, bench-0022 and bench-0141). With the case
-decode_flag_link they took 36.3 s in run bench-0349, which ran the bench
-alone, and 40.1 s and 37.3 s in runs bench-0330 and bench-0353 beside the
-mutant check, so the bench is at its budget on a loaded machine and has no
-room for a further run.
+of commit c8a1247 (unchanged since 3a37ee7), most recently in run bench-0853.
+The encode runs take their sweep of K with ``clk_fab`` at 50 ns, a second
+clock ratio, while every other run and the fixed encode cases keep 13.333 ns.
+The sweeps hold about three fifths of the bench's simulated cycles, and the
+fabric clock's edges cost about a fifth of their simulation time. The twelve
+runs took 39.0 s together in run bench-0808 (commit 0d80f08, bench alone)
+and 33.3 s in run bench-0853 (bench alone, at a machine load of about 16),
+against a budget of 40 s. The rest is the design's own simulation. The runs
+simulate about 3.1 million ``clk_core`` cycles, nearly all of them inside
+blocks, so the bench has no idle cycles left to trim.
 
 ==================================  =================================================================
 Bench run                           Content
@@ -1004,10 +1005,12 @@ Bench run                           Content
                                     waits for the zeroing
 ``+test=encode`` (seeds 4, 12)      K = 1, K = 320 and K = 210 across the ID wrap, stale bank data,
                                     and a sweep of every K from 1 to 256 (odd K in one run, even K in
-                                    the other)
+                                    the other) with ``clk_fab`` at 50 ns
 ``+test=errors +seed=5``            Every error case but SCHED_OVERFLOW, errors in later passes,
-                                    flushing with the DMA running, each followed by a good block, and
-                                    a START 0 to 800 cycles after a late FRAMING error
+                                    flushing with the DMA running, each followed by a good block, a
+                                    START 0 to 800 cycles after a late FRAMING error, and last an
+                                    adjacency overflow followed by decode_flag_link at the full rate
+                                    with the frozen pace of its first ten beats
 ``+test=commands +seed=6``          Register map, transfer sizes, refused configurations, commands
                                     while busy or flushing
 ``+test=fab_reset +seed=7``         AHB access at the first three edges after a fabric reset, and a
@@ -1025,6 +1028,14 @@ egress lines (1,669, 9,118 and 1,442 cycles in pass 0, then 1,343, 3,323 and
 1,442) must come out exactly. A change that leaves every beat right but moves
 a stall fails there. A deliberate change of timing records the new figures
 with the run that measured them.
+
+The errors run holds one more pace to the frozen RTL. An adjacency overflow
+leaves three requests in the tuple generator, which the next START drains
+before the scheduler's ID port opens. The block after it, decode_flag_link
+with one-beat symbols at the full ingress rate, must then take its first ten
+beats 0, 1, 2, 3, 4, 23, 24, 25, 27 and 33 cycles after the first (run
+bench-0853), because the two-entry ID tap holds the stream until the port
+opens.
 
 In scan mode (``scan_mode`` at 1, ``scan_en`` at 0) the core reset
 synchronizer is bypassed and every clock gate is on. The core reset run checks
@@ -1044,15 +1055,17 @@ test bug, as the run record "Selector against its frozen reference,
 completed" gives.
 
 The sign-off's coverage and mutant checks run in CI from RTL freeze on, in
-``make function``. In runs cov-1253 and bench-0022 the runs cover 97.757% of
-the lines and 95.390% of the branches, against 90%. In runs bench-0330 and
-bench-0353 the bench catches 27 of 30 mutants over all modules and 18 of 20
-in control logic, against 26 and 14. The case decode_flag_link, which the
-decode runs take near their end, catches the pivot-flag collision guard
-stuck open (control survivor 97 of runs bench-1254 and bench-0022): a ripple
-link write and the pop of the same row's pivot flag meet in the first cycle
-after a walk, the row loses its flag, and the dense phase takes it as a
-remaining row. Placed earlier, the case changed the traffic draws of the
+``make function``. In runs cov-1253, bench-0022 and bench-0853 the runs
+cover 97.757% of the lines and 95.390% of the branches, against 90%. In run
+bench-0853 the bench catches 28 of 30 mutants over all modules and 18 of 20
+in control logic, against 26 and 14. The drain check at the end of the
+errors run catches the tuple generator's drain flag held one cycle past the
+drain (survivor 26 of runs bench-0022 to bench-0353). The case
+decode_flag_link, which the decode runs take near their end, catches the
+pivot-flag collision guard stuck open (control survivor 97 of runs
+bench-1254 and bench-0022): a ripple link write and the pop of the same
+row's pivot flag meet in the first cycle after a walk, the row loses its
+flag, and the dense phase takes it as a remaining row. Placed earlier, the case changed the traffic draws of the
 blocks after it and lost the controller's zeroing flag kept at a pass change
 (run bench-0313). The decode runs therefore end with a pass of one beat at
 the full ingress rate, whose replay must wait for the zeroing, and that
@@ -1121,27 +1134,38 @@ The sweep of the encode runs ends at K = 256 to keep the bench within its
 time, so the systematic index items of K = 257 to 320 are reached only by the
 encode at K = 320.
 
-Four mutants of the draw survive without a test or a proof, as the run
-records "Mutant survivors after the proofs" and "Pivot-flag collision and the
-open mutants" list with what was run for each. The overflow flag of the
-schedule writer has no stimulus. It differs only when an operation meets a
-full store in the cycle of the writer's clear, and a failed block's
-scheduler, which runs on, can meet a START there only after more than 6,144
-operations. Three left every output unchanged in every run although their
-condition occurred. The extra drain cycle of the tuple generator delays the
-first request of a block by a cycle after a drain. It reaches the build only
-after a drain of about 53 cycles, because the build begins 66 cycles after
-the clear and a column follows its request by 9 cycles, and the longest
-drain seen ended 21 cycles after the clear. The lost reset of the
-column-list port enable completes the write pending at the first clock edge
-of a core reset (77 of 100 minimum-length resets across a block met one),
-and a block writes every column-list word whose data it uses before reading
-it. The LDPC column register loads the identity column in the idle and
-setup states while its valid is low. The front takes the register into its
-column pipeline and its address outputs without the valid, so an
-equivalence proof must carry the front's and the walk's qualifiers, and
-none was run. None of the four is proved equivalent. This is a weakness of
-the bench and of the proofs, not a waiver.
+Three mutants of the draw survive without a test or a proof. The run records
+"Mutant survivors after the proofs", "Pivot-flag collision and the open
+mutants" and "Generator drain test and bench time" give what was run for
+each.
+
+* The schedule writer's overflow flag with its set term stuck at 0 (survivor
+  14) never raises SCHED_OVERFLOW, so only a schedule of more than 6,144
+  operations can show it, and no case has one.
+* The column-list port enable without its reset (survivor 28) completes the
+  access pending at the first clock edge of a core reset (77 of 100
+  minimum-length resets across a block met one). A block writes every
+  column-list word whose data it uses before it reads it, and the walk ends
+  at once a column without rows, whose head word the lookahead reads.
+* The LDPC column register loads the identity column in the idle and setup
+  states while its valid is low (survivor 108). The front takes the register
+  into its column pipeline, its status and lookahead addresses and the walk's
+  early column without the valid.
+
+In all twelve runs a hash of every output in every cycle of both clocks is
+the same with and without each of these mutants, so the bench reaches no
+output difference. Survivor 28 needs a proof that a block writes each
+column-list word before it reads it after a core reset, and survivor 108 one
+that carries the valids of the front's column pipeline. A comparison of two
+copies of the front by induction over equal signals left the column register
+unproven, and with the signals that differ while their valid is low left out
+it lost the status, queue and update logic that reads them under a valid, so
+no proof was completed. This is a weakness of the bench and of the proofs,
+not a waiver.
+
+The tuple generator's drain flag held one cycle past the drain (survivor 26
+of runs bench-0022 to bench-0353) is caught by the errors run's frozen pace
+after a drain (section 13.1).
 
 Coverage holes other than these are the tuple generator's LDPC-row and column
 requests (the scheduler asks for kinds 0 and 2 only), the sequencer's default
@@ -1329,9 +1353,10 @@ The patch is ``eco/tb.patch``, which ``make eco-tree`` applies to the
 copy of tb/ and design.json. It keeps the base bench's twelve runs and their
 checks, writes CTRL with LIMIT 0 and bits 16 to 18 at 0 in every base block,
 and adds the ECO tests to the runs as the next table gives. The encode sweep
-of the two encode runs ends at K = 160 instead of 256, which keeps the twelve
-runs within 40 s, so the systematic index items of K = 161 to 320 are reached
-only by the encode blocks at K = 210 and 320.
+of the two encode runs ends at K = 160 instead of 256 and takes ``clk_fab``
+at 50 ns as in the base bench, which keeps the twelve runs within 40 s (29.8 s
+in run bench-0853), so the systematic index items of K = 161 to 320 are
+reached only by the encode blocks at K = 210 and 320.
 
 =============================  ==============================================================================
 Run                            ECO tests

@@ -66,7 +66,7 @@ module nitratine_fcd_tb;
 
   // First ten ingress beats of decode_flag_link at the full rate after the
   // tuple generator drains an adjacency overflow, in cycles from the first
-  // beat, as run bench-0930 measured them on the frozen RTL
+  // beat, on the frozen RTL (run bench-0853)
   localparam int FROZEN_DRAIN_BEATS = 10;
   localparam int FROZEN_DRAIN_ACCEPT [FROZEN_DRAIN_BEATS] = '{0, 1, 2, 3, 4, 23, 24, 25, 27, 33};
 

@@ -33,7 +33,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | SRAM flops at their pins | 100 um | capture flops 68.2 um worst; 206 launch pairs over | route-0350 (make sram-flops) | open, in signoff/pending |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.137% worst; workload power 99.19 mW at typical | route-0350 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1120 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 26, 28 and 108 open | bench-0353, formal-0126 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 28 and 108 open | bench-0853, formal-0126 | met |
 | Coverage | 90% of lines and branches | 97.76% and 95.39% | route-0350 | met, in CI |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | route-0350 (scan shift) | met |
 | Four-state reset check | no unknown control output | passes | route-0350 (xcheck) | met |
@@ -55,7 +55,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 
 Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose twelve runs pass, the selector comparison against the frozen reference (runs/formal-1120.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run route-0350 the antenna, capacitance, DRC (with the kit's extra rules), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database.
 
-Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, and the ECO revision's equivalence, timing and sign-off on the final base database. Four mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off, and no release has been made.
+Open (each with its figure in signoff/pending): setup on the three column-list address flops, 12 SRAM input pins over their slew limit, the port skew and the clock tree's insertion and skew after the balance trim, the local density at the ECO sites, the SRAM launch flops that two macros share, and the ECO revision's equivalence, timing and sign-off on the final base database. Three mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off, and no release has been made.
 
 ## RTL freeze
 
