@@ -986,8 +986,9 @@ The encode runs take their sweep of K with ``clk_fab`` at 50 ns, a second
 clock ratio, while every other run and the fixed encode cases keep 13.333 ns.
 The sweeps hold about three fifths of the bench's simulated cycles, and the
 fabric clock's edges cost about a fifth of their simulation time. The twelve
-runs took 39.0 s together in run bench-0808 (commit 0d80f08, bench alone)
-and 33.3 s in run bench-0853 (bench alone, at a machine load of about 16),
+runs took 39.0 s together in run bench-0808 (commit 0d80f08, bench alone),
+33.3 s in run bench-0853 (bench alone, at a machine load of about 16) and
+33.4 s in run fn-0913 (``make function``, beside the coverage check),
 against a budget of 40 s. The rest is the design's own simulation. The runs
 simulate about 3.1 million ``clk_core`` cycles, nearly all of them inside
 blocks, so the bench has no idle cycles left to trim.

@@ -86,6 +86,7 @@ bench-0353                 d436501    RTL mutants     n/a        n/a       n/a  
 eco-0346                   7236b64    signoff (ECO)   -0.988     -1.763    met     n/a       0      70,885      eco-0346 (160 added, 0 moved; equiv fails)
 bench-0808                 0d80f08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         bench alone 39.0 s; 27 of 30, 18 of 20 (bench-0853)
 bench-0853                 3f4c4c4    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         28 of 30, 18 of 20; bench 33.3 s (bench-0853)
+fn-0913                    e82ea08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         make function 14 min 17 s; bench 33.4 s (bench-0853)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

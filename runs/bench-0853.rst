@@ -24,17 +24,18 @@ RTL is that of commit 3a37ee7. The sign-off describes the four as follows.
 
 Each mutant was read in the sign-off's mutated netlist (``mutated.v`` of the
 mutant check of run bench-0808 on commit 0d80f08, which gave 27 of 30 and 18
-of 20 as run bench-0353 did). Survivor 14 holds the
-flag's whole set term, ``~clear & op_valid & count_over``, at 0, so the
-writer never raises overflow. The records of runs bench-0022 and bench-0330
-had read it as a change in the cycle of the clear only.
+of 20 as run bench-0353 did). Survivor 14 holds the flag's whole set term,
+``~clear & op_valid & count_over``, at 0, so the writer never raises
+overflow. The records of runs bench-0022 and bench-0330 had read it as a
+change in the cycle of the clear only.
 
 A copy of the testbench that was not kept hashed every output of the block
 in every cycle (``s_axis_tready`` and the egress stream on ``clk_core``, the
 AHB outputs, ``irq`` and ``scan_out`` on ``clk_fab``) and printed the hash
 at every block. Built on the mutated netlist, its twelve runs gave the same
 hashes with mutants 26, 28 and 108 as with none, so no run of the bench
-showed any output difference.
+showed any output difference. With the bench of commit 3f4c4c4 the hashes
+were again the same for mutants 28 and 108 in all twelve runs.
 
 =======  =====================================================================  ==========================
 Mutant   What was run and found                                                 Verdict
@@ -140,27 +141,40 @@ was about 3 in run bench-0808 and about 16 in run bench-0853.
    93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
+Run fn-0913 ran ``time make function SIGNOFF_JOBS=2`` as CI runs it, on
+commit e82ea08, whose bench is that of 3f4c4c4. It took 14 min 17 s, with
+the bench's runs at 33.4 s together beside the coverage check and the same
+coverage and mutant figures.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  mutants      2 of 2 items passed, 856 s
+   real	14m16.941s
+
 Every other mutant kept its verdict and the run that caught it, against the
 mutant check of run bench-0808. The figures before and after are given in
 the next table.
 
-=============================================  ==================  ==================
-Figure                                         Before              After
-=============================================  ==================  ==================
-Commit                                         0d80f08             3f4c4c4
-Run                                            bench-0808,         bench-0853
+=============================================  =====================  =====================
+Figure                                         Before                 After
+=============================================  =====================  =====================
+Commit                                         0d80f08                3f4c4c4
+Run                                            bench-0808,            bench-0853
                                                bench-0353
-Bench runs, sum of run times (rtl_simulation)  39.0 s              33.3 s
-Encode run seed 4, seed 12                     11.6 s, 12.4 s      9.4 s, 9.9 s
-Errors run                                     1.9 s               2.1 s
-Bench check, wall time with the build          52 s                48 s
-Mutants caught, all modules                    27 of 30            28 of 30
-Mutants caught, control logic                  18 of 20            18 of 20
-Survivors                                      14, 26, 28, 92,     14, 28, 92, 108
+Bench runs, sum of run times (rtl_simulation)  39.0 s                 33.3 s
+Same, beside other checks                      40.1 s (bench-0330)    33.4 s (fn-0913)
+Encode run seed 4, seed 12                     11.6 s, 12.4 s         9.4 s, 9.9 s
+Errors run                                     1.9 s                  2.1 s
+Bench check, wall time with the build          52 s                   48 s
+Mutants caught, all modules                    27 of 30               28 of 30
+Mutants caught, control logic                  18 of 20               18 of 20
+Survivors                                      14, 26, 28, 92,        14, 28, 92, 108
                                                108
-Lines and branches covered                     97.757%, 95.390%    97.757%, 95.390%
-FIGURE decode_cycles                           55,006              55,006
-=============================================  ==================  ==================
+Lines and branches covered                     97.757%, 95.390%       97.757%, 95.390%
+FIGURE decode_cycles                           55,006                 55,006
+=============================================  =====================  =====================
 
 6 Not run
 =========
