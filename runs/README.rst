@@ -90,6 +90,9 @@ bench-0349                 5bb627a    RTL bench       n/a        n/a       n/a  
 bench-0353                 d436501    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 37.3 s (bench-0330)
 eco-0346                   7236b64    signoff (ECO)   -0.988     -1.763    met     n/a       0      70,885      eco-0346 (160 added, 0 moved; equiv fails)
 grt-0814                   0501eba    5_1 global      -0.101     -0.176    -0.859  0         n/a    n/a         grt-0814 (ECO room 0.593 and 0.583, t3)
+bench-0808                 0d80f08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         bench alone 39.0 s; 27 of 30, 18 of 20 (bench-0853)
+bench-0853                 3f4c4c4    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         28 of 30, 18 of 20; bench 33.3 s (bench-0853)
+fn-0913                    e82ea08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         make function 14 min 17 s; bench 33.4 s (bench-0853)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
