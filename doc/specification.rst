@@ -839,10 +839,15 @@ detailed routing, so that the router sees their Metal1 rails from the start.
 After detailed routing, ``flow/route_eco.tcl`` repairs the block in rounds.
 Each round writes a copy of the database, extracts it in a session of its own,
 because extraction drops the router's patches from the database it reads, and
-plans the edits in another session on that SPEF (``flow/eco_plan.tcl``). The
-plan holds sizing-only setup repair with a margin of 0.5 ns, a ``buf_4`` or
-``buf_8`` after every driver whose net breaks limits tightened to 2.15 ns and
-0.26 pF, and the same for SRAM input nets over 400 um from a weak driver. The
+plans the edits in another session on that SPEF (``flow/eco_plan.tcl``).
+Each corner reads a copy of the SPEF whose capacitance unit is scaled as the
+sign-off scales it (section 11). The plan holds sizing-only setup repair with
+a margin of 0.3 ns, a ``buf_4`` or ``buf_8`` after every driver whose net
+breaks limits tightened to 2.15 ns and 0.26 pF, the same for SRAM input nets
+over 400 um from a weak driver, and the same for every net of a path within
+0.1 ns of setup whose load sees an edge over 0.3 ns across more than 100 um.
+The last item serves gates that have no stronger variant, such as
+``o21ai_1`` and ``a22oi_1``, which sizing cannot help. The
 hook replays the plan between incremental global routes, repairs hold with a
 margin of 0.05 ns, legalizes only the new and resized cells, removes the wires
 of every net whose pins changed or moved and routes them again. Antennas are
@@ -932,10 +937,16 @@ only. The worst paths ran through drivers too weak for the routed wire they
 drive, such as a ``nor2_1`` at 219 fF, whose slow edges also raise the capture
 flops' setup time. With the hook in rounds (section 10.7), which sizes gates
 and buffers long nets on extracted parasitics, setup is met with +0.068 ns
-and hold with +0.039 ns in both modes at every corner (run route-2128). The
-hook plans with a setup margin of 0.5 ns, because the sign-off's slow corner
-takes the extraction's capacitance times 1.12 and read the same database about
-0.5 ns worse than the flow.
+and hold with +0.039 ns in both modes at every corner (run route-2128).
+
+The sign-off extracts the slow corner at 1.12 and the fast corner at 0.88 of
+the extraction rules' capacitance, with the same resistance, and it read the
+same database about 0.5 ns worse than the flow as long as the flow used the
+nominal figures at every corner (runs route-2128 and route-0350). The flow's
+estimates therefore scale the platform's wire capacitance by corner in the
+same way (``flow/layer_rc.tcl``), and the routing hook scales its extraction
+by corner. On run route-0350's global-route database the scaled estimates
+read setup -0.68 ns at slow against -0.21 ns nominal.
 
 The SRAM launch flops stand at their macros (section 10.3), so the data
 cones that feed them end in a net across the die. Single-stage gates drove
