@@ -1187,6 +1187,14 @@ a START that reopens the run it closes, which no schedule of 83,898 random
 model blocks contains. Gate-level simulation ran on the synthesized netlist
 only.
 
+A probe with random initial values in every flop (Verilator
+``+verilator+rand+reset+2``, seeds 1 and 5) made the synthesized netlist fail
+the errors run at the first egress beat of ``decode_inact`` after
+``error_framing_early``, while the RTL passes with the same option and the
+sign-off's gate-level runs start from all ones. The cause was not traced, so
+a flop whose start value reaches an output after that error may exist. This
+is listed as a weakness.
+
 13.3 Test plan
 --------------
 
