@@ -351,10 +351,12 @@ proc trim_chain {iterm lag padded} {
     return [list [$output getNet] $removed [expr {$total - $removed}]]
 }
 
-# On the sign-off's extraction of run route-0350 the latest register's
-# first pad took 0.980 ns against 1.053 ns at global route, so the global
-# route estimate that the trim reads already holds the routing's surplus.
-set ::pad_surplus 0.0
+# On the sign-off's extraction of run route-2128 the pads of the latest
+# register took 5% longer than on placement estimates (1.589 against
+# 1.511 ns), while the unpadded branch that sets the target came out as
+# estimated below the trunk. A branch is therefore trimmed to the target
+# less that surplus on the pads above and in its chain.
+set ::pad_surplus 0.05
 
 proc trim {net target offset padded} {
     foreach branch [branches $net] {
@@ -369,17 +371,11 @@ proc trim {net target offset padded} {
     }
 }
 
-# The trim reads global-route estimates. On placement estimates the pads at
-# the far end of long clock wires took a fraction of what they took after
-# routing (a buf_2 pad of run route-0350 took 0.980 ns there), so the trim
-# left them in. Each pass routes the tree that the last one left. The
-# routes serve only as estimates here, and the route stage routes again.
+# Each pass reads the tree that the last one left
 detailed_placement
-source [file join [file dirname [info script]] fastroute.tcl]
+estimate_parasitics -placement
 set ::trim_count 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-    global_route -allow_congestion -congestion_iterations 30
-    estimate_parasitics -global_routing
+for {set pass 1} {$pass <= 3} {incr pass} {
     set ::trimmed {}
     foreach clock {clk_core clk_fab} {
         array unset ::latest
@@ -404,12 +400,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         odb::dbNet_destroy $output
     }
     incr ::trim_count [llength $::trimmed]
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 foreach clock {clk_core clk_fab} {
     array unset ::latest
-    puts [format "Clock %s latest after trimming %.3f ns on placement estimates" $clock \
-        [latest_below [$block findNet $clock]]]
+    puts [format "Clock %s latest after trimming %.3f ns" $clock [latest_below [$block findNet $clock]]]
 }
 puts "Clock balance buffers trimmed: $::trim_count"
 
