@@ -101,14 +101,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/density_release.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/report_place.tcl
-export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/site_room.tcl
-
-# Cells within the reach (um) of the ECO units' registers take 1 / fill of
-# their width at detailed placement, unless their paths are within the
-# margin (ns) of setup, and fillers keep the padding free
-export SITE_ROOM_REACH  = 100
-export SITE_ROOM_FILL   = 0.55
-export SITE_ROOM_MARGIN = 1.0
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and finishing

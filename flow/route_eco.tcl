@@ -28,14 +28,8 @@ source $flow_dir/route_edits.tcl
 # Rounds of extraction, repair and routing
 # -----------------------------------------------------------------------------
 
-# Fillers went in ahead of the router, so they leave no room for new cells.
-# The locked fillers of the ECO room (site_room.tcl) stay, so that the
-# repairs here do not fill it.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER" && ![string match eco_room_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-    }
-}
+# Fillers went in ahead of the router, so they leave no room for new cells
+remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction and planning run in sessions of their own on a copy, because
