@@ -129,3 +129,14 @@ clock read 1.973 ns and 0.062 ns at slow in both runs.
 * Global-route estimates read route-0350 0.355 ns (insertion) and 0.254 ns
   (port skew) above its sign-off, so the figures above are not sign-off
   figures.
+
+Whole run
+=========
+
+The trim of commit 4fd60dc ran in whole run signoff-1004 (commit b24c1a5).
+Its first pass trimmed every branch to 2.563 ns, and its second pass, on a
+global route with missing signal routes, read 3.101 ns without pads and
+removed nothing more. The tree then left the column-list address flops
+0.33 ns ahead of ``u_front.columns_left`` (setup -0.494 ns at global route
+against -0.083 ns in run signoff-0810), so commit 9a7eec1 put the trim on
+placement estimates back.

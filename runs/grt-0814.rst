@@ -224,3 +224,15 @@ reference's (-0.083 ns and -0.114 ns). Its costs are the ``clk_fab`` skew and
 insertion above, 4.4% of wirelength and the hold of the incremental route,
 and the routing hook still frees the room. The ``eco_density`` row stays in
 ``signoff/pending`` until a routed run measures the final database.
+
+7 Whole run
+===========
+
+The change was in whole run signoff-1004 (commit b24c1a5) together with the
+trim of run cts-0907. There the column-list address path, whose cells the
+script leaves unpadded, ran 0.36 ns longer in its data part than in run
+signoff-0810 without the room (7.02 against 6.66 ns on placement estimates),
+and setup read -0.494 ns at global route. The run was stopped in routing, and
+commit bfe9b2f took the script out of the flow, so the third attempt at the
+density limit is recorded as not adopted. The ECO of run eco-0843 fitted 333
+cells with none moved on a base without this room.
