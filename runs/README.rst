@@ -95,6 +95,7 @@ bench-0853                 3f4c4c4    RTL mutants     n/a        n/a       n/a  
 fn-0913                    e82ea08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         make function 14 min 17 s; bench 33.4 s (bench-0853)
 signoff-0810               547290e    signoff         -0.095     -0.095    +0.050  0         0      77,030      signoff-0810 (corner capacitance scale)
 signoff-1004               b24c1a5    5_2 stopped     -0.494     n/a       +0.050  0         n/a    n/a         signoff-0810 (GRT trim and ECO room)
+formal-1051                71d704e    RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         PASS bounded 24, proved; traces equal (formal-1051)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
