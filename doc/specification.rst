@@ -1187,13 +1187,42 @@ a START that reopens the run it closes, which no schedule of 83,898 random
 model blocks contains. Gate-level simulation ran on the synthesized netlist
 only.
 
-A probe with random initial values in every flop (Verilator
-``+verilator+rand+reset+2``, seeds 1 and 5) made the synthesized netlist fail
-the errors run at the first egress beat of ``decode_inact`` after
-``error_framing_early``, while the RTL passes with the same option and the
-sign-off's gate-level runs start from all ones. The cause was not traced, so
-a flop whose start value reaches an output after that error may exist. This
-is listed as a weakness.
+With random start values in every flop (Verilator
+``+verilator+rand+reset+2``) the errors run fails at an early egress beat of
+``decode_inact``, the first block after power-up whose data is checked. It
+failed at one seed of 12 (seed 1) on the sign-off's mutated netlist with no
+mutant chosen, and at one of 120 (seed 31) on the RTL, so the netlist does
+not differ from the RTL here (run record "Random start values and the
+power-up reset", run bench-1044). The cause is the power-up reset in a
+two-state simulation. The internal core reset is the second flop of
+``fcd_reset_sync``, and when that flop starts at 0 the falling edge of
+``rst_core_n`` does not change it, so the internal reset never falls. The
+simulation applies an asynchronous clear only at a falling edge of the reset
+or at a clock edge, so a flop behind a clock gate keeps its start value while
+the gate stays off. The synthesized netlist has 300 such flops behind ten
+clock gates. In RTL seed 31 the operand selects ``x_keep_acc`` and
+``x_take_bank`` of bank slice 0 stay at 1 until its control gate first opens
+at 24,292.865 ns. The zeroing writes of the slice then store nonzero words
+and the first ingress beat of source symbol 0 is stored XORed with the
+accumulator, which egress beat 0 returns at 30,809.371 ns. With the
+synchronizer's second flop starting at 1, all 120 RTL seeds and the failing
+seed of the mutated netlist pass. The synthesized netlist with the PDK's cell
+functions passed 54 seeds, because its internal reset is a gate output, which
+fell at time zero as the gates settled in every start state tried with the
+synchronizer at 0.
+
+The clear is level-sensitive in silicon and in a four-state simulation, and
+the sign-off's gate-level runs start from all ones, where the synchronizer
+falls with the reset. This is therefore a testbench artifact, not a design
+bug and not a synthesis difference, and no RTL change is needed. The
+weakness is in the bench's power-up, which asserts ``rst_core_n`` 0.5 ns into
+the run, before the first ``clk_core`` edge. In 63 of 120 RTL start states
+the internal reset had no falling edge, and in such a start state the
+random-start runs (``decode`` seed 2, ``reset_min`` and the second
+``encode`` run) do not test the clear of the gated flops at power-up.
+Asserting the core reset only after two
+``clk_core`` edges would make it fall in every start state. The bench is
+unchanged, so this stays an open item.
 
 13.3 Test plan
 --------------

@@ -93,6 +93,7 @@ grt-0814                   0501eba    5_1 global      -0.101     -0.176    -0.85
 bench-0808                 0d80f08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         bench alone 39.0 s; 27 of 30, 18 of 20 (bench-0853)
 bench-0853                 3f4c4c4    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         28 of 30, 18 of 20; bench 33.3 s (bench-0853)
 fn-0913                    e82ea08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         make function 14 min 17 s; bench 33.4 s (bench-0853)
+bench-1044                 f5404e2    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         errors run, random start: RTL 119 of 120 (bench-1044)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
