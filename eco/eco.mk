@@ -89,6 +89,7 @@ eco-patch:
 	    openroad -exit -no_init -no_splash -threads 1 scripts/scan_shift_sim.tcl > $(ECO_LOGS)/5_eco_netlist.log 2>&1
 	$(PYTHON) eco/eco_cones.py --eco-synth $(ECO_RESULTS)/1_synth.v --routed $(ECO_OBJECTS)/base_routed.v \
 	    --liberty $(ECO_LIBERTY) --plan $(ECO_OBJECTS)/eco_plan.tcl --report $(ECO_REPORTS)/eco_cones.json \
+	    --proof-log $(ECO_LOGS)/5_eco_proof.log \
 	    > $(ECO_LOGS)/5_eco_cones.log 2>&1; status=$$?; cat $(ECO_LOGS)/5_eco_cones.log; exit $$status
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco \
 	    ECO_PLAN=$(abspath $(ECO_OBJECTS))/eco_plan.tcl
