@@ -478,11 +478,17 @@ foreach flop $ordered {
         }
     }
     lassign $best net sink_point
-    set loads [expr {[dict exists $leaf_loads [$net getName]] ? [dict get $leaf_loads [$net getName]] : [load_count $net]}]
-    if {$loads >= $fanout_limit} {
-        utl::error FLW 947 "Leaf [$net getName] is full for $name"
+
+    # A synchronizer's second stage takes the slot of its first stage too,
+    # so that no later flop fills it
+    if {$partner eq ""} {
+        set loads [expr {[dict exists $leaf_loads [$net getName]] ? [dict get $leaf_loads [$net getName]] : [load_count $net]}]
+        set room [expr {[dict exists $leads $name] ? 2 : 1}]
+        if {$loads + $room > $fanout_limit} {
+            utl::error FLW 947 "Leaf [$net getName] is full for $name"
+        }
+        dict set leaf_loads [$net getName] [expr {$loads + $room}]
     }
-    dict set leaf_loads [$net getName] [expr {$loads + 1}]
     dict set leaf_of $name $best
     dict set places $name $sink_point
     dict set fixed $name 1
