@@ -833,10 +833,108 @@ foreach inst $locked {
 }
 check_placement
 
+# -----------------------------------------------------------------------------
+# Timing repair of the new logic
+# -----------------------------------------------------------------------------
+
+# The sign-off extraction scales capacitance by corner and keeps resistance,
+# so the estimates here are scaled alike. Without it the flow read +0.100 ns
+# where the sign-off read -0.369 ns on the base.
+# The estimator reports SI units per metre, and set_layer_rc takes the
+# user units per micron.
+proc per_micron {kind value} {
+    return [expr {[sta::${kind}_sta_ui $value] / [sta::distance_sta_ui 1.0]}]
+}
+
+set capacitance_scale {slow 1.12 fast 0.88}
+foreach {corner scale} $capacitance_scale {
+    set scene [sta::find_scene $corner]
+    foreach layer [[$db getTech] getLayers] {
+        if {[$layer getRoutingLevel] == 0} continue
+        set_layer_rc -corner $corner -layer [$layer getName] \
+            -resistance [per_micron resistance [est::layer_resistance $layer $scene]] \
+            -capacitance [per_micron capacitance [expr {[est::layer_capacitance $layer $scene] * $scale}]]
+    }
+    set_wire_rc -corner $corner -signal \
+        -resistance [per_micron resistance [est::wire_signal_resistance $scene]] \
+        -capacitance [per_micron capacitance [expr {[est::wire_signal_capacitance $scene] * $scale}]]
+}
+
+# Only the new cells and the nets whose pins changed may be repaired. Every
+# other net is dont_touch, and so is every base cell without a pin on a
+# repaired net, since a buffer can only go in front of a free load pin.
+set guarded_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend guarded_nets $net
+    }
+}
+set guarded_insts {}
+set open_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $new_insts [$inst getName]] || [$inst isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+            set free 1
+        }
+    }
+    if {$free} {
+        dict set open_masters [$inst getName] [$inst getMaster]
+    } else {
+        $inst setDoNotTouch 1
+        lappend guarded_insts $inst
+    }
+}
+
+# The margins stand for the routing that the placement estimate does not see
+set setup_margin 0.2
+set hold_margin  0.05
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 50 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_passes 50 -skip_buffer_removal
+report_worst_slack -max
+report_worst_slack -min
+
+foreach inst $guarded_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $guarded_nets {
+    $net setDoNotTouch 0
+}
+
+# A base cell that repair resized gets its own master back, because it stays
+# where it stood between its neighbours
+dict for {name master} $open_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+        say [format "Resize %-44s %s undone" $name [[$inst getMaster] getName]]
+        $inst swapMaster $master
+    }
+}
+
+# Cells that repair added are legalised like the other new cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
 # Wires of every net whose pins changed or moved
 set after [snapshot]
-dict for {name item} $new_insts {
-    foreach iterm [[dict get $item inst] getITerms] {
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
