@@ -557,36 +557,6 @@ proc weak_driver {net} {
     return [regexp {_1$} [$master getName]]
 }
 
-# New loads more than 10 um from a weak gate's pins hang on a buffer of
-# their own at the nearest pin, so that the gate sees a short stub and
-# keeps its slew. The base cells stay as they are.
-set tap_count 0
-proc tap_net {net point index} {
-    set nearest ""
-    set gap 1e18
-    foreach pin_at [pin_points $net] {
-        if {[distance $point $pin_at] < $gap} {
-            set gap [distance $point $pin_at]
-            set nearest $pin_at
-        }
-    }
-    if {$nearest eq ""} {
-        set nearest [net_point $net]
-    }
-    set name "eco_tap_[incr ::tap_count]"
-    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] $name]
-    set output [odb::dbNet_create $::block "${name}_net"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    dict set ::new_insts $name [dict create inst $buffer pins {} outputs {}]
-    dict set ::places $name $nearest
-    dict set ::touched [$net getName] $net
-    dict set ::touched [$output getName] $output
-    dict set ::equal_nets $index [linsert [dict get $::equal_nets $index] 0 [list $output $nearest]]
-    say [format "Tap    %-44s buffered by %s" [$net getName] $name]
-    return $output
-}
-
 # The new load joins the net whose nearest pin is closest. A net at the
 # fanout limit has no room, nor has a weak gate that already drives four
 # loads while other nets carry the signal too, such as the root of a
@@ -631,9 +601,6 @@ proc pick_net {reference point label} {
             utl::error FLW 948 "No net found for $label: $reference"
         }
         return [split_net $spare $point [lindex $reference 1]]
-    }
-    if {[weak_driver $best] && $best_distance > 10 * $::dbu} {
-        return [tap_net $best $point $index]
     }
     return $best
 }
@@ -892,8 +859,10 @@ foreach inst [$block getInsts] {
 # The margins stand for the routing that the placement estimate does not see
 set setup_margin 0.2
 set hold_margin  0.05
+# New loads on weak base gates are left to repair_design, which buffers
+# only the nets that break a limit
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_passes 50 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_passes 50 -skip_buffer_removal
 report_worst_slack -max
