@@ -1450,13 +1450,18 @@ core flops lie in the crossing, the sequencer (``cfg_limit`` behind the
 configuration clock gate) and the scheduler. The whole netlist of the patched
 tree has 95 instances fewer than the base one, because synthesis maps every
 cone anew, so it does not measure the cells that an ECO on the routed database
-adds or moves. ``make eco`` measures that count on the routed database (run
-eco-0346, on the database of run route-2128). The routed base lacks the seven
-``u_cdc.cmd_limit`` flops, which nothing read, so the ECO adds 28 flops. It
-added 160 cells and moved none, against the 400 allowed, and every new flop
-joined an existing leaf of its clock or clock gate and an existing chain.
-That layout does not yet pass the equivalence check against the
-resynthesized patched RTL (run record eco-0346).
+adds or moves. ``make eco`` measures that count on the routed database. The
+changed registers are found by proof, not by simulation: every register,
+clock-gate and macro input and every output port of the patched netlist is
+compared with the routed base by SAT sweeping, with registers matched by
+name, and an endpoint that the proof leaves undecided counts as changed. The
+plan of the patch is proved equal to the patched netlist before it is
+applied. On the database of run route-0350, which already holds the
+``cmd_limit`` and ``cfg_limit`` flops, 307 endpoints changed and the ECO added
+14 flops. It added 333 cells, 9 of them antenna diodes, moved none and
+removed 140, against the 400 allowed, and every new flop joined an existing
+leaf of its clock and an existing chain. The sign-off's equivalence and RTL
+checks pass on that layout (run record eco-0843).
 
 The base bench, unchanged, was run on the patched tree by the sign-off's
 bench check (run bench-0045). Each of its twelve runs fails at its first CTRL

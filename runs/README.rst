@@ -84,6 +84,7 @@ bench-0330                 d200228    RTL mutants     n/a        n/a       n/a  
 bench-0349                 5bb627a    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         bench alone 36.3 s (bench-0330)
 bench-0353                 d436501    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         27 of 30, 18 of 20; bench 37.3 s (bench-0330)
 eco-0346                   7236b64    signoff (ECO)   -0.988     -1.763    met     n/a       0      70,885      eco-0346 (160 added, 0 moved; equiv fails)
+eco-0843                   e670871+   signoff (ECO)   -0.103     -0.115    +0.047  n/a       0      76,779      eco-0843 (324 added, 0 moved; equiv passes)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -100,8 +101,9 @@ sign means that the run read RTL or files with edits that were committed
 later, in the next commit. The rtl runs with a minus sign synthesized with
 part of the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used
 the hook of commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns.
-Run cts-0108 used the trunk spacing of commit 72e41d0 with the balance trim
-of 2a7f838, which has no pad surplus. Run grt-0043 gives the slack of the
+Run eco-0843 ran commit e670871 without the tap buffers that commit
+dfa98af removes. Run cts-0108 used the trunk spacing of commit 72e41d0 with
+the balance trim of 2a7f838, which has no pad surplus. Run grt-0043 gives the slack of the
 placement stage's setup repair when it was stopped. Run grt-0133 also sourced
 flow/eco_room.tcl after detailed placement, which was not committed. Run
 formal-0126 read the proof files that the commit after 47addf2 adds, with the

@@ -6,7 +6,7 @@ Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain c
 
 ## Targets and measured figures
 
-Each figure names the run that gave it, and runs/README.rst names each run's commit. Run route-0350 routed the database of whole run signoff-0309 (a clean clone of commit a96a23b) again from its clock tree, with commit b73c987, whose only flow change from a96a23b is the global route capacity (runs/route-0350.rst). It then ran the whole sign-off and every project check. Routed figures are on the sign-off's extracted parasitics. The ECO revision's figures come from its patched tree (bench-0238) and from the ECO stage on the routed database of run route-2128 (eco-0346).
+Each figure names the run that gave it, and runs/README.rst names each run's commit. Run route-0350 routed the database of whole run signoff-0309 (a clean clone of commit a96a23b) again from its clock tree, with commit b73c987, whose only flow change from a96a23b is the global route capacity (runs/route-0350.rst). It then ran the whole sign-off and every project check. Routed figures are on the sign-off's extracted parasitics. The ECO revision's figures come from its patched tree (bench-0238) and from the ECO stage on the routed database of run route-0350 (eco-0843).
 
 The base revision, `nitratine_fcd`, is compared with its targets in the next table.
 
@@ -46,10 +46,12 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 |---|---|---|---|---|
 | Function | limit stop, flag, continue | ECO bench 12 of 12 runs on the patched tree, decode_cycles 55,006 | bench-0238 | met in RTL simulation |
 | Coverage and mutants | as the base | 95.97% and 91.02%; 26 of 30, 17 of 20 | bench-0238 | met |
-| Cells added and moved | 400 | 160 added, 0 moved, 24 removed | eco-0346, on route-2128 | met on that database |
-| Equivalence with the patched RTL | no difference | 830 registers differ | eco-0346 | open, in signoff/pending |
-| Setup, slew and capacitance | as the base | -0.988 ns on ahb_hwdata[17] to irq; three buf_1 port buffers over 300 fF | eco-0346 | open, in signoff/pending |
-| Every other target of the base | as the base | not run on an ECO database | | open |
+| Cells added and moved | 400 | 324 added (333 with 9 antenna diodes), 0 moved, 140 removed | eco-0843, on route-0350 | met |
+| Equivalence with the patched RTL, RTL comparison | no difference, every register as in the RTL | no register differs; 7 of 7 | eco-0843 | met |
+| Setup, slew and capacitance | as the base | -0.103 ns on the base's list_addr path; the base's 12 SRAM slew pins; no capacitance pin | eco-0843 | open, the base's misses, in signoff/pending |
+| Port skew of clk_core | 0.5 ns | 0.775 ns at slow, the base's frozen tree | eco-0843 | open, in signoff/pending |
+| Gate simulation, power, IR drop, DRC, LVS, antenna | as the base | 24 of 24; 99.3 mW; 0.137%; pass; pass; no net | eco-0843 | met |
+| Scan chains on the ECO database | every chain shifts | 9 chains pass the shift simulation, 10,002 scan flops | eco-0843 (scan shift) | met |
 
 ## Closed and open
 
