@@ -289,7 +289,9 @@ def decide(graph, pairs, conflicts=100000, timeout=1800, log=None, rounds=8, see
             text = f"yosys-abc: time-out after {timeout} s"
         if log is not None:
             log.write(text)
-        reduced = read_aiger_outputs(swept) if os.path.exists(swept) else [None] * len(outputs)
+        reduced = read_aiger_outputs(swept) if os.path.exists(swept) else []
+        if len(reduced) != len(outputs):
+            reduced = [None] * len(outputs)
         examples = {}
         if os.path.exists(status):
             for line in open(status):

@@ -210,6 +210,11 @@ figure. A third run from 10:06 (``--only design,bench,placement,frozen,goals``,
 folder build/signoff/eco_0843_goals) passed all three goals (``SIGNOFF
 PARTIAL``, 5 passed).
 
+With the pending rows of this change, a fourth run from 10:17 (``--only
+equiv,antenna,slack,electrical,clocks``, folder build/signoff/eco_0843_pending)
+passed equiv (6 of 6) and antenna and left slack, electrical and clocks open
+on their rows (``SIGNOFF PARTIAL``).
+
 The project's scan shift simulation (``make scan-shift`` on the ECO
 database, 10:12) traced 10,002 scan flops in 9 chains and passed, with no
 mismatch in any chain (``SCAN SHIFT PASS (9 chains)``, 173 s). The setup miss is the base's path, which read -0.369 ns
