@@ -23,9 +23,10 @@ equal. On the netlists of this run that search found 150 changed endpoints,
 while the proof below finds 307. The 157 that it missed are registers of the
 scheduler (``u_select.count``, ``u_ripple.ldpc_left``, ``walk_count``,
 ``u_front.link_row`` and others) whose new term matters only when several
-rare conditions meet, so no random word showed them. The simulated
-replacements had the same weakness, and a plan built from them failed the
-proof of section 3 at 54 endpoints and 16 offered nets.
+rare conditions meet, so no random word showed them. Nets matched by their
+words had the same weakness. In a trial on the same netlists, a plan made
+wholly from simulated matches, as in run eco-0346, failed the proof of
+section 3 at 56 endpoints and 14 offered nets.
 
 3 Fix: change search and plan by proof
 ======================================
@@ -68,8 +69,9 @@ The check was seen to fail on a bad input. In a copy of the patched netlist
 one ``sg13g2_nor3_1`` (``_168555_``, behind ``u_ctrl.block_cycles[3]``) was
 made a ``sg13g2_nand3_1``. The search then gave 308 changed endpoints, the
 307 above and ``u_ctrl.block_cycles[3] D``, and the plan copied that cone
-(233 cells). The first plan of this run, with the replacements that the
-simulation chose, was rejected at 54 endpoints, as section 2 says.
+(233 cells). The first plan of this run, with proved offers but the
+replacements that the simulation scored, was rejected at 54 endpoints, and
+the second passed.
 
 The route-0350 base already holds the ``cfg_limit`` and ``cmd_limit`` flops,
 so 14 flops are new: the seven of ``clk_fab`` and seven of ``clk_core`` of
@@ -165,7 +167,7 @@ frozen                          PASS                          PASS, 140 placemen
 goals                           not ended                     ERROR, 2 of 3 items: cells added plus moved 324
                                                               (diodes not counted) within 400, but
                                                               ``bench_decode_cycles`` needs the bench in the
-                                                              same run (section 9)
+                                                              same run (see below)
 drc, lvs, macros                not ended                     PASS (main deck, no extra rules)
 design, size, structure,        PASS                          PASS, hold +0.047 ns
 crossings, placement, grid,
@@ -192,6 +194,15 @@ Lines of the report:
 The run ended at 09:51 with ``SIGNOFF FAIL`` (17 passed; failed: equiv,
 antenna, clocks, goals; open: slack, electrical). The equiv and antenna
 checks failed only on their stale pending rows, which this change removes.
+The setup miss is the base's path, which read -0.369 ns on three address
+flops in route-0350's sign-off. It runs through base cells only and reads
+0.266 ns better here, which was not traced further. The twelve slew pins
+are route-0350's own, each 0.1 to 13 ps worse (A_BM[7] 0.661 ns against
+0.648 ns, with the same cells and connections on its net). The port skew is
+the base's frozen tree (0.763 ns in route-0350), which the ECO's new loads on
+its leaves moved by 12 ps. The pending rows of the ECO revision now hold
+these three figures.
+
 A second run from 09:51 (``--only design,bench,gatesim,power,ir,frozen,goals``,
 folder build/signoff/eco_0843_function) judged the ECO database against the
 patched bench:
@@ -217,13 +228,7 @@ on their rows (``SIGNOFF PARTIAL``).
 
 The project's scan shift simulation (``make scan-shift`` on the ECO
 database, 10:12) traced 10,002 scan flops in 9 chains and passed, with no
-mismatch in any chain (``SCAN SHIFT PASS (9 chains)``, 173 s). The setup miss is the base's path, which read -0.369 ns
-on three address flops in route-0350's sign-off; ``list_addr`` is among the
-changed endpoints, so its cone was copied and repaired here. The twelve slew
-pins are route-0350's own, each 0.1 to 13 ps worse (A_BM[7] 0.661 ns against
-0.648 ns). The port skew is the base's frozen tree (0.763 ns in route-0350),
-which the ECO's new loads on its leaves moved by 12 ps. The pending rows of
-the ECO revision now hold these three figures.
+mismatch in any chain (``SCAN SHIFT PASS (9 chains)``, 173 s).
 
 8 Before and after
 ==================
@@ -237,7 +242,7 @@ Figure                           eco-0346           eco-0843
 Base database                    route-2128         route-0350
 Changed endpoints found          137 (simulated)    307 (proved)
 New flops                        28                 14
-Cells added, moved               160, 0             333, 0
+Cells added, moved               160, 0             333 (324 counted), 0
 Registers that differ (equiv)    830                0
 RTL comparison                   not ended          7 of 7
 DRC, LVS                         not ended          pass, pass
