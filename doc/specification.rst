@@ -1451,10 +1451,10 @@ configuration clock gate) and the scheduler. The whole netlist of the patched
 tree has 95 instances fewer than the base one, because synthesis maps every
 cone anew, so it does not measure the cells that an ECO on the routed database
 adds or moves. ``make eco`` measures that count on the routed database. The
-changed registers are found by proof, not by simulation: every register,
-clock-gate and macro input and every output port of the patched netlist is
-compared with the routed base by SAT sweeping, with registers matched by
-name, and an endpoint that the proof leaves undecided counts as changed. The
+changed registers are found by proof. Every register, clock-gate and macro
+input and every output port of the patched netlist is compared with the
+routed base by SAT sweeping, with registers matched by name, and an endpoint
+that the proof leaves undecided counts as changed. The
 plan of the patch is proved equal to the patched netlist before it is
 applied. On the database of run route-0350, which already holds the
 ``cmd_limit`` and ``cfg_limit`` flops, 307 endpoints changed and the ECO added
