@@ -12,7 +12,10 @@ synthesized by ``make eco-tree eco-synth`` at 08:09 with the base's settings
 (68 s). ``make eco-patch eco-finish eco-frozen`` started at 08:43 at commit
 e670871 with the tap buffers of section 5 removed (committed as dfa98af) and
 ended at 09:23 with the final report, GDS and the frozen except list. The
-sign-off then ran on the result (section 7).
+sign-off then ran on the result (section 7). A whole ``make eco`` at commit
+c7fc4f1 into a second flow folder (build/eco_flow_check, 10:32 to 11:20)
+gave the same eco.rpt, line for line, and the same frozen except list. No
+sign-off ran on that second database.
 
 2 Cause of the equivalence failure
 ==================================
