@@ -478,11 +478,17 @@ foreach flop $ordered {
         }
     }
     lassign $best net sink_point
-    set loads [expr {[dict exists $leaf_loads [$net getName]] ? [dict get $leaf_loads [$net getName]] : [load_count $net]}]
-    if {$loads >= $fanout_limit} {
-        utl::error FLW 947 "Leaf [$net getName] is full for $name"
+
+    # A synchronizer's second stage takes the slot of its first stage too,
+    # so that no later flop fills it
+    if {$partner eq ""} {
+        set loads [expr {[dict exists $leaf_loads [$net getName]] ? [dict get $leaf_loads [$net getName]] : [load_count $net]}]
+        set room [expr {[dict exists $leads $name] ? 2 : 1}]
+        if {$loads + $room > $fanout_limit} {
+            utl::error FLW 947 "Leaf [$net getName] is full for $name"
+        }
+        dict set leaf_loads [$net getName] [expr {$loads + $room}]
     }
-    dict set leaf_loads [$net getName] [expr {$loads + 1}]
     dict set leaf_of $name $best
     dict set places $name $sink_point
     dict set fixed $name 1
@@ -551,36 +557,6 @@ proc weak_driver {net} {
     return [regexp {_1$} [$master getName]]
 }
 
-# New loads more than 10 um from a weak gate's pins hang on a buffer of
-# their own at the nearest pin, so that the gate sees a short stub and
-# keeps its slew. The base cells stay as they are.
-set tap_count 0
-proc tap_net {net point index} {
-    set nearest ""
-    set gap 1e18
-    foreach pin_at [pin_points $net] {
-        if {[distance $point $pin_at] < $gap} {
-            set gap [distance $point $pin_at]
-            set nearest $pin_at
-        }
-    }
-    if {$nearest eq ""} {
-        set nearest [net_point $net]
-    }
-    set name "eco_tap_[incr ::tap_count]"
-    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] $name]
-    set output [odb::dbNet_create $::block "${name}_net"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    dict set ::new_insts $name [dict create inst $buffer pins {} outputs {}]
-    dict set ::places $name $nearest
-    dict set ::touched [$net getName] $net
-    dict set ::touched [$output getName] $output
-    dict set ::equal_nets $index [linsert [dict get $::equal_nets $index] 0 [list $output $nearest]]
-    say [format "Tap    %-44s buffered by %s" [$net getName] $name]
-    return $output
-}
-
 # The new load joins the net whose nearest pin is closest. A net at the
 # fanout limit has no room, nor has a weak gate that already drives four
 # loads while other nets carry the signal too, such as the root of a
@@ -625,9 +601,6 @@ proc pick_net {reference point label} {
             utl::error FLW 948 "No net found for $label: $reference"
         }
         return [split_net $spare $point [lindex $reference 1]]
-    }
-    if {[weak_driver $best] && $best_distance > 10 * $::dbu} {
-        return [tap_net $best $point $index]
     }
     return $best
 }
@@ -827,10 +800,110 @@ foreach inst $locked {
 }
 check_placement
 
+# -----------------------------------------------------------------------------
+# Timing repair of the new logic
+# -----------------------------------------------------------------------------
+
+# The sign-off extraction scales capacitance by corner and keeps resistance,
+# so the estimates here are scaled alike. Without it the flow read +0.100 ns
+# where the sign-off read -0.369 ns on the base.
+# The estimator reports SI units per metre, and set_layer_rc takes the
+# user units per micron.
+proc per_micron {kind value} {
+    return [expr {[sta::${kind}_sta_ui $value] / [sta::distance_sta_ui 1.0]}]
+}
+
+set capacitance_scale {slow 1.12 fast 0.88}
+foreach {corner scale} $capacitance_scale {
+    set scene [sta::find_scene $corner]
+    foreach layer [[$db getTech] getLayers] {
+        if {[$layer getRoutingLevel] == 0} continue
+        set_layer_rc -corner $corner -layer [$layer getName] \
+            -resistance [per_micron resistance [est::layer_resistance $layer $scene]] \
+            -capacitance [per_micron capacitance [expr {[est::layer_capacitance $layer $scene] * $scale}]]
+    }
+    set_wire_rc -corner $corner -signal \
+        -resistance [per_micron resistance [est::wire_signal_resistance $scene]] \
+        -capacitance [per_micron capacitance [expr {[est::wire_signal_capacitance $scene] * $scale}]]
+}
+
+# Only the new cells and the nets whose pins changed may be repaired. Every
+# other net is dont_touch, and so is every base cell without a pin on a
+# repaired net, since a buffer can only go in front of a free load pin.
+set guarded_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend guarded_nets $net
+    }
+}
+set guarded_insts {}
+set open_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $new_insts [$inst getName]] || [$inst isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+            set free 1
+        }
+    }
+    if {$free} {
+        dict set open_masters [$inst getName] [$inst getMaster]
+    } else {
+        $inst setDoNotTouch 1
+        lappend guarded_insts $inst
+    }
+}
+
+# The margins stand for the routing that the placement estimate does not see
+set setup_margin 0.2
+set hold_margin  0.05
+# New loads on weak base gates are left to repair_design, which buffers
+# only the nets that break a limit
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -max_passes 50 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_passes 50 -skip_buffer_removal
+report_worst_slack -max
+report_worst_slack -min
+
+foreach inst $guarded_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $guarded_nets {
+    $net setDoNotTouch 0
+}
+
+# A base cell that repair resized gets its own master back, because it stays
+# where it stood between its neighbours
+dict for {name master} $open_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+        say [format "Resize %-44s %s undone" $name [[$inst getMaster] getName]]
+        $inst swapMaster $master
+    }
+}
+
+# Cells that repair added are legalised like the other new cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
 # Wires of every net whose pins changed or moved
 set after [snapshot]
-dict for {name item} $new_insts {
-    foreach iterm [[dict get $item inst] getITerms] {
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net

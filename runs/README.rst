@@ -97,6 +97,7 @@ signoff-0810               547290e    signoff         -0.095     -0.095    +0.05
 signoff-1004               b24c1a5    5_2 stopped     -0.494     n/a       +0.050  0         n/a    n/a         signoff-0810 (GRT trim and ECO room)
 formal-1051                71d704e    RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         PASS bounded 24, proved; traces equal (formal-1051)
 bench-1044                 f5404e2    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         errors run, random start: RTL 119 of 120 (bench-1044)
+eco-0843                   e670871+   signoff (ECO)   -0.103     -0.115    +0.047  n/a       0      76,779      eco-0843 (324 added, 0 moved; equiv passes)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -122,3 +123,18 @@ grt-0133 also sourced flow/eco_room.tcl after detailed placement, which was
 not committed. Run formal-0126 read the proof files that the commit after
 47addf2 adds, with the RTL of 47addf2. The records are in this folder under
 the name given in the last column.
+A minus sign after a commit means that the run read the commit's RTL with
+the placement setup of an earlier state of the flow files (run grt-0945 read
+the RTL of round r14, before the scheduler changes of that commit). A plus
+sign means that the run read RTL or files with edits that were committed
+later, in the next commit. The rtl runs with a minus sign synthesized with
+part of the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used
+the hook of commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns.
+Run eco-0843 ran commit e670871 without the tap buffers that commit
+dfa98af removes. Run cts-0108 used the trunk spacing of commit 72e41d0 with
+the balance trim of 2a7f838, which has no pad surplus. Run grt-0043 gives the slack of the
+placement stage's setup repair when it was stopped. Run grt-0133 also sourced
+flow/eco_room.tcl after detailed placement, which was not committed. Run
+formal-0126 read the proof files that the commit after 47addf2 adds, with the
+RTL of 47addf2. The records are in this folder under the name given in the
+last column.
