@@ -481,6 +481,10 @@ module nitratine_fcd_tb;
   bit  core_reset_event   = 1'b0;
   bit  fab_reset_event    = 1'b0;
 
+  // The outputs are judged from the power-up assertion of rst_core_n on.
+  // Before it the block runs from its start state.
+  bit  reset_applied      = 1'b0;
+
   always @(negedge rst_core_n) core_reset_event = 1'b1;
   always @(negedge rst_fab_n)  fab_reset_event  = 1'b1;
 
@@ -637,7 +641,7 @@ module nitratine_fcd_tb;
     logic [31:0] draw;
     int          pass;
 
-    if (egress_stalled && !core_reset_event && rst_core_n) begin
+    if (reset_applied && egress_stalled && !core_reset_event && rst_core_n) begin
       if (!m_axis_tvalid)
         fail($sformatf("egress beat %0d withdrawn before it was accepted", egress_next));
       else if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} != egress_held)
@@ -655,10 +659,10 @@ module nitratine_fcd_tb;
         end
     end
 
-    if (m_axis_tvalid && m_axis_tkeep != 8'hFF)
+    if (reset_applied && m_axis_tvalid && m_axis_tkeep != 8'hFF)
       fail($sformatf("egress beat %0d has tkeep %02h", egress_next, m_axis_tkeep));
 
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (reset_applied && m_axis_tvalid && m_axis_tready) begin
       if (!egress_run || egress_next >= egress_end)
         fail($sformatf("unexpected egress beat (id %0d, data %016h) after %0d expected beats of case %s", m_axis_tuser, m_axis_tdata, egress_next, case_name));
       expected      = case_out[egress_next];
@@ -1296,17 +1300,43 @@ module nitratine_fcd_tb;
     ctrl_shadow = '0;
   endtask
 
+  // Each reset is asserted only after two edges of its own clock, so that
+  // the core reset synchronizer holds 1 and its output falls with
+  // rst_core_n. A two-state simulator clears a flop asynchronously only on
+  // that falling edge, so a flop behind a clock gate that stays off would
+  // otherwise keep its start value.
   task automatic power_up();
-    #(0.5);
-    rst_core_n = 1'b0;
-    rst_fab_n  = 1'b0;
-    wait_fab(3);
-    wait_core(3);
+    real core_asserted;
+    real fab_asserted;
+
+    fork
+      begin
+        wait_core(2);
+        @(negedge clk_core);
+        rst_core_n     = 1'b0;
+        core_asserted  = $realtime;
+        reset_applied  = 1'b1;
+      end
+      begin
+        wait_fab(2);
+        @(negedge clk_fab);
+        rst_fab_n    = 1'b0;
+        fab_asserted = $realtime;
+      end
+      begin
+        wait_fab(3);
+        wait_core(3);
+      end
+    join
     checks_on = 1'b1;
     wait_fab(4);
     @(negedge clk_fab);
+    if ($realtime - fab_asserted < reset_min_ns)
+      fail($sformatf("power-up fabric reset held %0.3f ns", $realtime - fab_asserted));
     rst_fab_n = 1'b1;
     #(random_fraction() * core_period * 3.0);
+    if ($realtime - core_asserted < reset_min_ns)
+      fail($sformatf("power-up core reset held %0.3f ns", $realtime - core_asserted));
     rst_core_n = 1'b1;
     ingress_allowed = 1'b1;
     settle();
