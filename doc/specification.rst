@@ -992,15 +992,16 @@ chapter "Code and schedule" (section 7). The self-checking testbench reads
 them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
 run. Its twelve runs are given in the next table. All of them pass on the RTL
-of commit c8a1247 (unchanged since 3a37ee7), most recently in run bench-0853.
+of commit c8a1247 (unchanged since 3a37ee7), most recently in run bench-1121.
 The encode runs take their sweep of K with ``clk_fab`` at 50 ns, a second
 clock ratio, while every other run and the fixed encode cases keep 13.333 ns.
 The sweeps hold about three fifths of the bench's simulated cycles, and the
 fabric clock's edges cost about a fifth of their simulation time. The twelve
 runs took 39.0 s together in run bench-0808 (commit 0d80f08, bench alone),
-33.3 s in run bench-0853 (bench alone, at a machine load of about 16) and
-33.4 s in run fn-0913 (``make function``, beside the coverage check),
-against a budget of 40 s. The rest is the design's own simulation. The runs
+33.3 s in run bench-0853 (bench alone, at a machine load of about 16),
+33.4 s in run fn-0913 (``make function``, beside the coverage check) and
+30.8 s in run bench-1121 (bench alone, at a load of about 10), against a
+budget of 40 s. The rest is the design's own simulation. The runs
 simulate about 3.1 million ``clk_core`` cycles, nearly all of them inside
 blocks, so the bench has no idle cycles left to trim.
 
@@ -1033,6 +1034,16 @@ Bench run                           Content
 (seeds 9, 10)                       block or of an error
 ``+test=reset_min +seed=11``        Minimum-length resets from a random state, alone and together
 ==================================  =================================================================
+
+At power-up both clocks run from time zero with a random phase. Each reset
+is asserted on the falling edge that follows the second rising edge of its
+own clock and is held for at least 55 ns, which the bench checks. The core
+reset synchronizer then holds 1, so the internal core reset falls with
+``rst_core_n`` in every start state. A two-state simulation applies an
+asynchronous clear only at that falling edge or at a clock edge, and a flop
+behind a clock gate that stays off through the reset would otherwise keep
+its start value (section 13.2). The egress checks start with the assertion
+of ``rst_core_n``, since the block runs from its start values before it.
 
 The RTL is frozen, so the workload run also holds the core's timing to the
 frozen RTL: the span of 55,006 cycles and every pass's ingress, solve and
@@ -1068,8 +1079,13 @@ completed" gives.
 
 The sign-off's coverage and mutant checks run in CI from RTL freeze on, in
 ``make function``. In runs cov-1253, bench-0022 and bench-0853 the runs
-cover 97.757% of the lines and 95.390% of the branches, against 90%. In run
-bench-0853 the bench catches 28 of 30 mutants over all modules and 18 of 20
+cover 97.757% of the lines and 95.390% of the branches, against 90%, and in
+run bench-1121 97.981% and 95.499%. The difference (10 lines and 2
+branches, the sequencer's default state and one arm of the walk's link
+load) is reached in the cycles before the power-up reset, from random start
+values, as a build that stops every run at that reset shows, and no check
+reads its outcome. In runs bench-0853 and
+bench-1121 the bench catches 28 of 30 mutants over all modules and 18 of 20
 in control logic, against 26 and 14. The drain check at the end of the
 errors run catches the tuple generator's drain flag held one cycle past the
 drain (survivor 26 of runs bench-0022 to bench-0353). The case
@@ -1181,48 +1197,43 @@ after a drain (section 13.1).
 
 Coverage holes other than these are the tuple generator's LDPC-row and column
 requests (the scheduler asks for kinds 0 and 2 only), the sequencer's default
-state, stalls of the dense solver's op stream and some stalls of the front,
-the selector and the walk that no vector reaches, and the engine's forward of
-a START that reopens the run it closes, which no schedule of 83,898 random
-model blocks contains. Gate-level simulation ran on the synthesized netlist
-only.
+state (reached from start values before the power-up reset, section 13.1),
+stalls of the dense solver's op stream and some stalls of the front, the
+selector and the walk that no vector reaches, and the engine's forward of a
+START that reopens the run it closes, which no schedule of 83,898 random model
+blocks contains. Gate-level simulation ran on the synthesized netlist only.
 
 With random start values in every flop (Verilator
-``+verilator+rand+reset+2``) the errors run fails at an early egress beat of
-``decode_inact``, the first block after power-up whose data is checked. It
-failed at one seed of 12 (seed 1) on the sign-off's mutated netlist with no
-mutant chosen, and at one of 120 (seed 31) on the RTL, so the netlist does
-not differ from the RTL here (run record "Random start values and the
-power-up reset", run bench-1044). The cause is the power-up reset in a
-two-state simulation. The internal core reset is the second flop of
-``fcd_reset_sync``, and when that flop starts at 0 the falling edge of
-``rst_core_n`` does not change it, so the internal reset never falls. The
-simulation applies an asynchronous clear only at a falling edge of the reset
-or at a clock edge, so a flop behind a clock gate keeps its start value while
-the gate stays off. The synthesized netlist has 300 such flops behind ten
-clock gates. In RTL seed 31 the operand selects ``x_keep_acc`` and
-``x_take_bank`` of bank slice 0 stay at 1 until its control gate first opens
-at 24,292.865 ns. The zeroing writes of the slice then store nonzero words
-and the first ingress beat of source symbol 0 is stored XORed with the
-accumulator, which egress beat 0 returns at 30,809.371 ns. With the
-synchronizer's second flop starting at 1, all 120 RTL seeds and the failing
-seed of the mutated netlist pass. The synthesized netlist with the PDK's cell
-functions passed 54 seeds, because its internal reset is a gate output, which
-fell at time zero as the gates settled in every start state tried with the
-synchronizer at 0.
+``+verilator+rand+reset+2``) the errors run failed at an early egress beat of
+``decode_inact``, the first block after power-up whose data is checked, at
+RTL seed 31 of 120 and at seed 1 of 12 on the sign-off's mutated netlist
+with no mutant chosen (run record "Random start values and the power-up
+reset", run bench-1044). The bench then asserted ``rst_core_n`` 0.5 ns into
+the run, before the first ``clk_core`` edge. When the second flop of
+``fcd_reset_sync`` started at 0, the internal core reset never fell (63 of
+120 RTL start states), and the flops behind clock gates that stayed off kept
+their start values, since a two-state simulation clears asynchronously only
+at a falling reset edge or a clock edge. In seed 31 these were the operand
+selects of bank slice 0, whose zeroing writes then stored nonzero words. The
+clear is level-sensitive in silicon and in a four-state simulation, so this
+was a testbench artifact and no RTL change was made.
 
-The clear is level-sensitive in silicon and in a four-state simulation, and
-the sign-off's gate-level runs start from all ones, where the synchronizer
-falls with the reset. This is therefore a testbench artifact, not a design
-bug and not a synthesis difference, and no RTL change is needed. The
-weakness is in the bench's power-up, which asserts ``rst_core_n`` 0.5 ns into
-the run, before the first ``clk_core`` edge. In 63 of 120 RTL start states
-the internal reset had no falling edge, and in such a start state the
-random-start runs (``decode`` seed 2, ``reset_min`` and the second
-``encode`` run) do not test the clear of the gated flops at power-up.
-Asserting the core reset only after two
-``clk_core`` edges would make it fall in every start state. The bench is
-unchanged, so this stays an open item.
+Since run bench-1121 each reset is asserted after two edges of its own clock
+(section 13.1). A probe build counted a falling edge of the internal reset
+after time zero in all 120 RTL start states, against none in 63 of them with
+the earlier bench. The results of the errors run from random start values
+are given in the next table (run bench-1121).
+
+================================  ===========  ==============  ==============
+Model                             Seeds        Earlier bench   Current bench
+================================  ===========  ==============  ==============
+RTL                               1 to 120     119 (31 fails)  120
+Mutated netlist, no mutant        1 to 12      11 (1 fails)    12
+Mutated netlist, no mutant        13 to 40     not run         28
+================================  ===========  ==============  ==============
+
+A four-state simulation of the bench and gate-level runs of the synthesized
+netlist from random start values with the current bench were not run.
 
 13.3 Test plan
 --------------

@@ -97,6 +97,7 @@ signoff-0810               547290e    signoff         -0.095     -0.095    +0.05
 signoff-1004               b24c1a5    5_2 stopped     -0.494     n/a       +0.050  0         n/a    n/a         signoff-0810 (GRT trim and ECO room)
 formal-1051                71d704e    RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         PASS bounded 24, proved; traces equal (formal-1051)
 bench-1044                 f5404e2    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         errors run, random start: RTL 119 of 120 (bench-1044)
+bench-1121                 ebe1d79    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         errors run, random start: RTL 120 of 120; 28 of 30, 18 of 20; bench 30.8 s (bench-1121)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
