@@ -40,6 +40,8 @@ build/signoff/run1121-ITEM``) at a machine load of about 10. Beside them:
   mutant check of this run (``+signoff_mutant=150``, no mutant), built with
   the new bench (seeds 1 to 40) and with the bench of 7ba6ce8 (seeds 1 to
   12);
+* the decode run of seed 2 and the reset_min run with random start values
+  at ``+verilator+seed`` 1 to 40, on the bench binary of this run;
 * ``make function-eco SIGNOFF_JOBS=2``.
 
 Five scratch copies of the bench were built with the sign-off's Verilator
@@ -64,7 +66,8 @@ Mutated netlist, no mutant      1 to 12   11 (1 fails)         12
 Mutated netlist, no mutant      13 to 40  not run              28
 ==============================  ========  ===================  ===================
 
-The earlier bench failed as in run bench-1044.
+The earlier bench failed as in run bench-1044. The decode run of seed 2 and
+the reset_min run passed at all 40 start seeds with the new bench.
 
 .. code-block:: text
 
@@ -140,6 +143,6 @@ regenerated.
 A four-state simulation of the bench was not run. Gate-level simulation of
 the synthesized netlist, with random start values or from ones, was not run
 with the new bench, and nor were ``make function`` as a whole, the ECO
-revision's coverage and mutants, the formal targets and the flow. The other
-random-start runs (``decode`` seed 2, ``reset_min`` and the second
-``encode`` run) were run only at their own seeds.
+revision's coverage and mutants, the formal targets and the flow. The second
+encode run, which also starts from random values, was run only at its own
+seed, and the earlier bench was not swept on the decode and reset_min runs.
