@@ -16,12 +16,11 @@ its start value.
 The testbench now asserts each reset on the falling edge that follows the
 second rising edge of its own clock, as a system with running clocks would.
 The synchronizer then holds 1, and its output falls with ``rst_core_n`` in
-every start state. The releases keep their earlier times, and the bench fails
-if either reset is held less than the 55 ns minimum of the interface
-document (section "Resets"). The egress
-monitor judges the stream from the assertion of ``rst_core_n`` on, because
-the block runs from its start values before it. No RTL, case or check was
-removed or changed otherwise.
+every start state. The releases keep their earlier times, and the bench
+fails if either reset is held less than the 55 ns minimum of the interface
+document (section "Resets"). The egress monitor judges the stream from the
+assertion of ``rst_core_n`` on, because the block runs from its start values
+before it. No RTL, case or check was removed or changed otherwise.
 
 2 Runs
 ======
@@ -50,8 +49,8 @@ zero and counted its falling edges up to the end of the power-up, one with
 each power-up. Two shortened the power-up reset (the fabric release three
 ``clk_fab`` edges earlier, or the core assertion seven ``clk_core`` edges
 later with the fabric release two edges earlier) to see the length checks
-fail. One stopped every run at the
-power-up assertion and recorded line coverage.
+fail. One stopped every run at the power-up assertion and recorded line
+coverage.
 
 3 Results
 =========
