@@ -17,8 +17,8 @@ The testbench now asserts each reset on the falling edge that follows the
 second rising edge of its own clock, as a system with running clocks would.
 The synchronizer then holds 1, and its output falls with ``rst_core_n`` in
 every start state. The releases keep their earlier times, and the bench
-fails if either reset is held less than the 55 ns minimum of the interface
-document (section "Resets"). The egress monitor judges the stream from the
+fails if either reset is held less than the 55 ns minimum of "Nitratine-FCD
+Interface" (section 6, Resets). The egress monitor judges the stream from the
 assertion of ``rst_core_n`` on, because the block runs from its start values
 before it. No RTL, case or check was removed or changed otherwise.
 
