@@ -93,6 +93,8 @@ grt-0814                   0501eba    5_1 global      -0.101     -0.176    -0.85
 bench-0808                 0d80f08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         bench alone 39.0 s; 27 of 30, 18 of 20 (bench-0853)
 bench-0853                 3f4c4c4    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         28 of 30, 18 of 20; bench 33.3 s (bench-0853)
 fn-0913                    e82ea08    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         make function 14 min 17 s; bench 33.4 s (bench-0853)
+cts-1049                   bfe9b2f+   5_1 stopped     -0.063     -0.3      +0.027  2         n/a    n/a         cts-1142 (gate hubs, 3.449 ns on short route)
+cts-1142                   bfe9b2f+   5_1 failed      n/a        n/a       n/a     21        n/a    n/a         cts-1142 (run-start buffers, 3.796 ns)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -112,7 +114,8 @@ commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns. Run cts-0108
 used the trunk spacing of commit 72e41d0 with the balance trim of 2a7f838,
 which has no pad surplus. Runs cts-0811 to cts-0930 were globally routed
 without the stage's repair, so they give no slack, and runs cts-0825,
-cts-0849 and cts-0930 read edits of the clock scripts that were not committed. Run grt-0043
+cts-0849 and cts-0930 read edits of the clock scripts that were not committed. So did
+runs cts-1049 and cts-1142, whose short-route figures are in their record. Run grt-0043
 gives the slack of the placement stage's setup repair when it was stopped. Run
 grt-0133 also sourced flow/eco_room.tcl after detailed placement, which was
 not committed. Run formal-0126 read the proof files that the commit after
