@@ -101,6 +101,7 @@ eco-0843                   e670871+   signoff (ECO)   -0.103     -0.115    +0.04
 bench-1121                 ebe1d79    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         errors run, random start: RTL 120 of 120; 28 of 30, 18 of 20; bench 30.8 s (bench-1121)
 cts-1049                   bfe9b2f+   5_1 stopped     -0.063     -0.3      +0.027  2         n/a    n/a         cts-1142 (gate hubs, 3.449 ns on short route)
 cts-1142                   bfe9b2f+   5_1 failed      n/a        n/a       n/a     21        n/a    n/a         cts-1142 (run-start buffers, 3.796 ns)
+signoff-1044               bfe9b2f    signoff         +0.310     0.000     +0.051  0         0      76,995      signoff-1044 (port skew open; clocks)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
