@@ -702,8 +702,9 @@ In each quadrant a group of ends branches at the corner of its box nearest
 the centre and splits there in two by direction, so the path from the centre
 to every tap and gate is as short as their Manhattan distance. H-tree
 buffers stand no more than 840 um apart. A net of the H-tree carries at most
-8 loads and 1,120 um of wire, and a branch that would exceed either starts
-with a buffer of its own.
+8 loads. A run that would take its net past 1,120 um of wire gets a buffer at
+its far end, which leaves the run's first piece on the net above, so the
+wire limit does not bound every net (see the end of this section).
 
 Every region has taps of its own. The registers of a region are grouped on a
 grid of 400 um squares, a square with more than 150 registers is halved until
@@ -804,17 +805,27 @@ This second reading carries the routing's scatter of up to 0.2 ns on single
 branches twice, once from each run, so it is the pessimistic one. The
 figure is settled only by a routed and extracted run.
 
-The first routed and extracted run with the trimmed tree, route-0350, missed
-both limits. Its slow insertion is 3.176 ns and its skew 1.132 ns on
-``clk_core`` (typical skew 0.868 ns), while ``clk_fab`` stays at 1.993 ns and
-0.043 ns. The latest register there (``u_sym_engine.send_lane[28]``) spends
-1.113 ns below a clock gate and 0.972 ns in pads, so the trim, judged on
-placement estimates at 2.898 ns, left two ``buf_2`` pads between the send
-gate's driver and the whole tree below it, and the first of them takes
-0.980 ns on that load. The ingress port registers also arrive about 0.75 ns before the
-egress ones, which fails the sign-off's port skew of 0.5 ns. The trim is
-therefore not settled, and the tree of run route-2128 (2.988 ns, 0.617 ns,
-port skew met) is the last one that met the limits.
+The routed and extracted runs with the trimmed tree missed both limits. In
+run signoff-1044 the slow insertion of ``clk_core`` is 3.305 ns and its skew
+1.270 ns (typical skew 0.942 ns, fast 0.727 ns), while ``clk_fab`` stays at
+1.988 ns and 0.059 ns. The latest register (``u_sym_engine.send_lane[15]``)
+spends 1.156 ns below the send gate and 1.064 ns in pads. The send gate and
+the two egress gates spread their registers wider than one square, so their
+drivers stand near the core centre and drive the first legs of all four
+quadrants on one net of 2,422 to 2,876 um. The H-tree's wire limit does not
+bound such a net, because a run that would exceed the limit gets its buffer
+at the far end, and a branch point less than 350 um from its parent gets
+none (run cts-1142). A balance pad at a far end of such a net takes up to
+1 ns at slow. The egress registers arrive 0.75 ns after the mean of the port
+registers, which fails the sign-off's port skew of 0.5 ns. Hub buffers below
+the drivers, a buffer on a second leg, pads beside the driver and a buffer at
+the start of every long run made the tree later or overflowed the channel
+between slice 1's banks (runs cts-0825 to cts-1142), and the trim on
+global-route estimates read a route with missing signal nets in its second
+pass (runs cts-0907 and signoff-1004). The tree of run route-2128 (2.988 ns,
+0.617 ns, port skew met) is the last one that met the limits, on the netlist
+before unloaded flops were dropped and the SRAM flops were placed at their
+pins.
 
 No register clock pin sees an edge over 81 ps at the typical corner, and no
 clock net drives more than 8 loads (run cts-1323). ``scripts/leaf_slots.tcl``
@@ -956,12 +967,15 @@ SDC therefore limits data edges to 1.0 ns, and repair_design buffers such
 nets from placement on (run signoff-0233: +0.015 ns at placement, +0.001 ns
 after the tree). Sign-off judges the kit's own limits, not this one.
 
-After routing, run route-0350 still misses setup by 0.369 ns on three address
+After routing, run route-0350 missed setup by 0.369 ns on three address
 flops of the column list (``list_addr``), whose cone starts at
 ``u_front.columns_left`` and crosses the die twice through single-stage gates
-at slow edges before a ``buf_16`` drives 247 fF to the flop held at the
-macro. The routing hook's sizing did not reach them. Hold is met with
-+0.048 ns at the fast corner.
+at slow edges. With the corner scaling, run signoff-0810 missed by 0.095 ns on
+one of them, since its ``o21ai_1``, ``a22oi_1`` and ``nand2b_2`` gates have no
+stronger variant for the hook's sizing. The hook's buffers on such paths
+(section 10.7) closed it, and the whole run signoff-1044 meets setup with
++0.310 ns at slow and hold with +0.051 ns at fast, in both modes at every
+corner, on the sign-off's extraction.
 
 12 Scan
 =======
