@@ -14,7 +14,7 @@ section "ECO revision" as a change of the base's routed database that adds or
 moves at most 400 cells. The cell is named ``nitratine_fcd`` in both, and a
 chip instantiates exactly one of them.
 
-In run route-0350 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and the
+In run signoff-1044 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and the
 core 2,928.96 by 1,954.26 um. Neither revision is signed off. Section 11
 gives the state of each, and the figures below name the run that gave them.
 The ports, registers and stream formats are specified in the interface
@@ -25,9 +25,10 @@ chapter, and the derivations of the figures in the specification.
 
 Each interface sits on its own edge, so the block is placed with its west
 edge toward the block-buffer DMA and its north edge toward the fabric. The
-pins of run route-0350 are given in the next table, with positions along the
-edge measured from the die's lower left corner. Pins on the west and east
-edges are on Metal3, and pins on the north and south edges on Metal2.
+pins of run signoff-1044 are given in the next table, with positions along
+the edge measured from the die's lower left corner. They were read from that
+run's abstract and are unchanged from run route-0350. Pins on the west and
+east edges are on Metal3, and pins on the north and south edges on Metal2.
 
 ==============  =====  =====  ========================  ==========  ==============
 Ports           Edge   Pins   Position (um)             Clock       External delay
@@ -63,26 +64,41 @@ delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
 north edge beside the AHB pins. All crossings between the two are inside the
 block. In shift mode both clocks run at 25 MHz from the tester.
 
-The insertion delay and skew of run route-0350, read by the project's clock
+The insertion delay and skew of run signoff-1044, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
 next table. Both modes give the same figures.
 
 =======================  ============  ============  ============  =========
 Figure                   Slow (ns)     Typical (ns)  Fast (ns)     Limit
 =======================  ============  ============  ============  =========
-``clk_core`` insertion   3.176         2.205         1.616         3.0 ns
-``clk_core`` skew        1.132         0.868         0.684         0.7 ns
-``clk_fab`` insertion    1.993         1.319         0.933         3.0 ns
-``clk_fab`` skew         0.043         0.030         0.028         0.7 ns
+``clk_core`` insertion   3.305         2.295         1.683         3.0 ns
+``clk_core`` skew        1.270         0.942         0.727         0.7 ns
+``clk_fab`` insertion    1.988         1.310         0.928         3.0 ns
+``clk_fab`` skew         0.059         0.033         0.030         0.7 ns
 =======================  ============  ============  ============  =========
 
-The ``clk_core`` tree of route-0350 misses both limits at the slow corner,
-and its skew at the typical corner. The tree of run route-2128 met them
-(2.988 ns and 0.617 ns at slow), so the chip's clock budget must not be set
-from route-0350 and is to be taken from the run that the release names. The
-mean arrival at the registers, which the port budgets count from, was
-2.191 ns at slow, 1.437 ns at typical and 1.005 ns at fast on ``clk_core``,
-and 1.883 ns, 1.243 ns and 0.879 ns on ``clk_fab`` (sign-off of route-0350).
+The ``clk_core`` tree of signoff-1044 misses both limits at the slow corner,
+and its skew at the typical and fast corners. The tree of run route-2128 met
+them (2.988 ns and 0.617 ns at slow), so the chip's clock budget must not be
+set from signoff-1044 and is to be taken from the run that the release names.
+The mean arrival at the port registers, which the port budgets count from, and
+the spread of those registers about it, read by the sign-off of signoff-1044,
+are given in the next table. The port skew limit is 0.5 ns in functional mode.
+
+==========================  ============  ============  ============
+Figure                      Slow (ns)     Typical (ns)  Fast (ns)
+==========================  ============  ============  ============
+``clk_core`` mean arrival   2.254         1.472         1.025
+``clk_core`` port skew      0.746         0.556         0.424
+``clk_fab`` mean arrival    1.868         1.235         0.874
+``clk_fab`` port skew       0.025         0.012         0.011
+==========================  ============  ============  ============
+
+The ``clk_core`` port skew misses the limit at the slow and typical corners.
+The latest port registers are those of the egress stream
+(``m_axis_tdata[35]`` at 3.0 ns at slow), and 34 of the 184 port registers
+are over the limit at slow.
+
 The Liberty models carry these latencies inside their arcs, and their clock
 source latency is zero, so the chip adds only its own.
 
@@ -122,10 +138,11 @@ flushing.
 5 Power
 =======
 
-The supply pins are 41 VDD and 41 VSS straps on TopMetal1, 2.2 um wide at a
-pitch of 75.6 um, running the full height of the block (run route-0350). The
-block's straps and ring end there, and the block draws nothing on TopMetal2,
-which is left to the chip.
+The supply pins are 41 VDD and 41 VSS shapes on TopMetal1, running the full
+height of the block (abstract of run signoff-1044). Of each supply, 39 are
+straps 2.2 um wide at a pitch of 75.6 um and two are the ring's west and east
+sides, 5.0 um wide. The block's straps and ring end there, and the block
+draws nothing on TopMetal2, which is left to the chip.
 
 The chip's TopMetal2 supply straps are expected to cross the block east to
 west, one of each supply every 100 um, and to connect to every block
@@ -146,11 +163,11 @@ its share is given in the next table.
 =====  ===========  ==================  =================================
 Rail   Block share  Measured drop       Run
 =====  ===========  ==================  =================================
-VDD    3%           0.137% (1.64 mV)    route-0350, workload at typical
-VSS    3%           0.120% (1.44 mV)    route-0350, workload at typical
+VDD    3%           0.145% (1.74 mV)    signoff-1044, workload at typical
+VSS    3%           0.167% (2.00 mV)    signoff-1044, workload at typical
 =====  ===========  ==================  =================================
 
-The workload draws 99.19 mW at the typical corner in route-0350. Because the
+The workload draws 99.49 mW at the typical corner in signoff-1044. Because the
 block has no TopMetal2, the kit's spacing rule for wide TopMetal2 lines
 (TM2.bR) over the block is the chip's to keep. The ECO revision keeps the
 base's grid unchanged, and its power and IR drop have not been run.
@@ -159,13 +176,14 @@ base's grid unchanged, and its power and IR drop have not been run.
 ======
 
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
-``scan_in[8:0]`` and ``scan_out[8:0]``. In run route-0350 all nine shift
-through on the routed netlist. ``scan_mode`` forces every clock gate on and
-bypasses the core reset synchronizer. The ECO revision's new flops join the
-existing chains (run eco-0346), so the chains, their ports and the test mode
-are those of the base, and only the chain lengths grow. Memory BIST is
-outside the scope of this block. The BIST ports of all 14 macros are tied
-inactive inside the block, so the memories have no test access at the
+``scan_in[8:0]`` and ``scan_out[8:0]``. In run signoff-1044 all nine shift
+through on the routed netlist (chains of 1,216 to 1,218 flops on ``clk_core``
+and 256 on ``clk_fab``, 9,988 flops in all). ``scan_mode`` forces every clock
+gate on and bypasses the core reset synchronizer. The ECO revision's new
+flops join the existing chains (run eco-0346), so the chains, their ports and
+the test mode are those of the base, and only the chain lengths grow. Memory
+BIST is outside the scope of this block. The BIST ports of all 14 macros are
+tied inactive inside the block, so the memories have no test access at the
 block's ports.
 
 7 DMA requirements
@@ -283,33 +301,35 @@ SDC's driving cells are left out, because the model writer would count the
 clock port's driving cell into every arc and make hold at the chip look
 better than the block's own.
 
-The base revision's views of run route-0350 give the port arcs in the next
+The base revision's views of run signoff-1044 give the port arcs in the next
 table. Clock-to-output is given for a rising and a falling output into the
-specified load (20 fF on the egress stream, 10 fF elsewhere), and setup and
-hold for a rising and a falling input.
+specified load (20 fF on the egress stream, 10 fF elsewhere), interpolated
+linearly in the model's load table, and setup and hold for a rising and a
+falling input.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    3.463 / 3.469    2.360 / 2.370    1.709 / 1.713
-``clk_core`` to ``m_axis_tvalid``      3.051 / 3.005    1.971 / 1.944    1.357 / 1.342
-``clk_core`` to ``s_axis_tready``      3.581 / 3.564    2.319 / 2.318    1.601 / 1.601
-``clk_fab`` to ``ahb_hrdata[0]``       5.534 / 5.004    3.504 / 3.202    2.344 / 2.175
-``clk_fab`` to ``ahb_hreadyout``       2.928 / 2.959    1.865 / 1.885    1.274 / 1.285
-``clk_fab`` to ``irq``                 2.394 / 2.392    1.568 / 1.569    1.108 / 1.109
-``s_axis_tvalid`` setup                0.045 / 0.013    -0.081 / -0.091  -0.136 / -0.137
-``s_axis_tvalid`` hold                 0.656 / 0.816    0.506 / 0.586    0.395 / 0.459
-``m_axis_tready`` setup                1.301 / 1.217    0.698 / 0.617    0.354 / 0.325
-``m_axis_tready`` hold                 0.992 / 0.980    0.728 / 0.740    0.582 / 0.576
-``ahb_hsel`` setup                     1.188 / 0.489    0.565 / 0.191    0.257 / 0.040
-``ahb_hsel`` hold                      -0.521 / 0.144   -0.193 / 0.175   -0.028 / 0.199
-``ahb_hwdata[0]`` setup                0.518 / 0.410    0.225 / 0.155    0.046 / 0.023
-``ahb_hwdata[0]`` hold                 0.604 / 0.705    0.443 / 0.511    0.360 / 0.403
+``clk_core`` to ``m_axis_tdata[0]``    3.458 / 3.464    2.348 / 2.359    1.697 / 1.701
+``clk_core`` to ``m_axis_tvalid``      3.262 / 3.223    2.087 / 2.066    1.427 / 1.415
+``clk_core`` to ``s_axis_tready``      3.746 / 3.703    2.397 / 2.376    1.626 / 1.616
+``clk_fab`` to ``ahb_hrdata[0]``       6.101 / 5.450    3.767 / 3.382    2.438 / 2.241
+``clk_fab`` to ``ahb_hreadyout``       2.882 / 2.908    1.839 / 1.853    1.258 / 1.264
+``clk_fab`` to ``irq``                 2.456 / 2.451    1.622 / 1.622    1.152 / 1.152
+``s_axis_tvalid`` setup                0.118 / 0.139    -0.015 / -0.005  -0.086 / -0.074
+``s_axis_tvalid`` hold                 0.583 / 0.684    0.440 / 0.499    0.344 / 0.391
+``m_axis_tready`` setup                0.904 / 1.172    0.484 / 0.636    0.256 / 0.355
+``m_axis_tready`` hold                 1.242 / 1.062    0.857 / 0.754    0.648 / 0.569
+``ahb_hsel`` setup                     1.458 / 0.578    0.751 / 0.233    0.365 / 0.052
+``ahb_hsel`` hold                      -0.683 / 0.061   -0.282 / 0.145   -0.081 / 0.193
+``ahb_hwdata[0]`` setup                0.418 / 0.333    0.157 / 0.104    -0.002 / -0.020
+``ahb_hwdata[0]`` hold                 0.724 / 0.815    0.522 / 0.580    0.414 / 0.451
 =====================================  ===============  ===============  ===============
 
-The ECO revision's views have not been written by any run yet. ``make eco``
-has not run on route-0350's database, and no ECO sign-off has extracted an
-ECO database, so no ECO view or ECO figure of this section exists.
+The ECO revision's views have not been written by any run yet. Run eco-1232,
+which builds the ECO revision on the database of signoff-1044, had not ended
+when this section was written, and no ECO sign-off has extracted an ECO
+database, so no ECO view or ECO figure of this section exists.
 
 11 State of the revisions
 =========================
@@ -321,14 +341,14 @@ release 1.0 has not been made.
 ======================  ===============================================  ===============================================
 Item                    ``nitratine_fcd``                                ``nitratine_fcd_eco``
 ======================  ===============================================  ===============================================
-Database                Run route-0350                                   Run eco-0346, on the database of run route-2128
-Sign-off                SIGNOFF FAIL, 25 checks passed, slack, clocks    Layout checks only, stopped before macros, rtl,
-                        and electrical failed                            drc, lvs and goals; equiv, slack, electrical
-                                                                         and antenna failed
-Setup, hold             -0.369 ns at slow, +0.048 ns at fast             -0.988 ns at slow, hold met
-Clock tree              3.176 ns insertion, 1.132 ns skew at slow        Not measured
-DRC, LVS                Pass, with the kit's extra rules (run drc-0517)  Not run
-IR drop                 0.137% VDD, 0.120% VSS                           Not run
+Database                Run signoff-1044                                 Run eco-0346, on the database of run route-2128
+Sign-off                SIGNOFF FAIL, 25 checks passed, slack and        Layout checks only, stopped before macros, rtl,
+                        electrical failed on their pending rows only,    drc, lvs and goals; equiv, slack, electrical
+                        clocks open on the port skew                     and antenna failed
+Setup, hold             +0.310 ns at slow, +0.051 ns at fast             -0.988 ns at slow, hold met
+Clock tree              3.305 ns insertion, 1.270 ns skew at slow        Not measured
+DRC, LVS                Pass, the kit's extra rules not yet ended        Not run
+IR drop                 0.145% VDD, 0.167% VSS                           Not run
 Views                   Written                                          Not written
 ======================  ===============================================  ===============================================
 
