@@ -326,6 +326,15 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 ``ahb_hwdata[0]`` hold                 0.724 / 0.815    0.522 / 0.580    0.414 / 0.451
 =====================================  ===============  ===============  ===============
 
+The models also give several outputs a pin capacitance, which grows with the
+corner as the extraction does (0.401 pF on ``m_axis_tdata[0]``, 0.236 pF on
+``ahb_hreadyout`` and 0.313 pF on ``irq`` at slow). A timing tool that reads
+the models adds it to the external load, so OpenSTA on the slow model reads
+``m_axis_tdata[0]`` at 3.687 / 3.669 ns, ``ahb_hreadyout`` at
+3.406 / 3.360 ns and ``irq`` at 2.640 / 2.617 ns. Whether the tables already
+hold this capacitance, so that the chip's timing counts it twice, has not
+been checked.
+
 The ECO revision's views have not been written by any run yet. Run eco-1232,
 which builds the ECO revision on the database of signoff-1044, had not ended
 when this section was written, and no ECO sign-off has extracted an ECO
