@@ -41,26 +41,26 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-1044 | bfe9b2f | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed, port skew open, and slack and electrical failed only through pending rows written before the run (removed) | signoff-1044 | bfe9b2f | open |
 
-The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. It has no signed-off figure, and no ECO has yet been made on the final base database of route-0350.
+The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its routed figures come from run eco-1232, `make signoff-eco` of commit 4bb9b52 on the final database of run signoff-1044, and its function from the patched tree.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | limit stop, flag, continue | ECO bench 12 of 12 runs on the patched tree, decode_cycles 55,006 | bench-0238 | 9234df5+ | met in RTL simulation |
-| Coverage and mutants | as the base | 95.97% and 91.02%; 26 of 30, 17 of 20 | bench-0238 | 9234df5+ | met |
-| Cells added and moved | 400 | 160 added, 0 moved, 24 removed | eco-0346, on route-2128 | 7236b64 | met on that database |
-| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells | eco-0346, on route-2128 | 7236b64 | met on that database |
-| Equivalence with the patched RTL | no difference | 830 registers differ | eco-0346 | 7236b64 | open, in signoff/pending |
-| Setup, slew and capacitance | as the base | -0.988 ns on ahb_hwdata[17] to irq; three buf_1 port buffers over 300 fF | eco-0346 | 7236b64 | open, in signoff/pending |
-| Antennas | no violation | net18650 only, the base's own net (route-2128) | eco-0346 | 7236b64 | open, in signoff/pending |
-| Hand-off views | as the base | not written | | | open |
-| Every other target of the base | as the base | not run on an ECO database | | | open |
-| Sign-off | SIGNOFF PASS | layout checks only, stopped before macros, rtl, drc, lvs and goals | eco-0346 | 7236b64 | open |
+| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | bench-1121, eco-1232 | ebe1d79, 4bb9b52 | met in RTL simulation |
+| Throughput | 60,000 cycles | 55,006 cycles | eco-1232 (bench) | 4bb9b52 | met in RTL simulation |
+| Cells added and moved | 400 | 337 added, 0 moved, 151 base cells removed | eco-1232 | 4bb9b52 | met |
+| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | eco-1232 | 4bb9b52 | met |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided | eco-1232 | 4bb9b52 | met |
+| Setup and hold | as the base | met in both modes at every corner | eco-1232 | 4bb9b52 | met |
+| Slew, capacitance, fanout | as the base | 5 row-degree mask pins 3.7 ps over the SRAM slew limit | eco-1232 | 4bb9b52 | open, in signoff/pending |
+| Port skew | 0.5 ns | 0.761 ns clk_core at slow, the base's tree | eco-1232 | 4bb9b52 | open, in signoff/pending |
+| Antennas | no violation | 0 nets | eco-1232 | 4bb9b52 | met |
+| Sign-off | SIGNOFF PASS | electrical and clocks open | eco-1232 | 4bb9b52 | open |
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff-base` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run signoff-1044 setup and hold are met in both modes at every corner, and the electrical, antenna, DRC (main deck), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database with a change search that is proved.
 
-Open (each with its figure in signoff/pending): the port skew of `clk_core` and the clock tree's insertion and skew, whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change; and the ECO revision's sign-off on the final base database. Three mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off.
+Open (each with its figure in signoff/pending): the port skew of `clk_core` and the clock tree's insertion and skew, whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change; and the ECO revision's slew on five row-degree mask pins (run eco-1232). Three mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off.
 
 ## Release 1.0
 
