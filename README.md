@@ -54,7 +54,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Slew, capacitance, fanout | as the base | 5 row-degree mask pins 3.7 ps over the SRAM slew limit | eco-1232 | 4bb9b52 | open, in signoff/pending |
 | Port skew | 0.5 ns | 0.761 ns clk_core at slow, the base's tree | eco-1232 | 4bb9b52 | open, in signoff/pending |
 | Antennas | no violation | 0 nets | eco-1232 | 4bb9b52 | met |
-| Sign-off | SIGNOFF PASS | electrical and clocks open | eco-1232 | 4bb9b52 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; electrical and clocks open; slack failed only through its pending row (removed), record for want of a recorded ECO row | eco-1232 | 4bb9b52 | open |
 
 ## Closed and open
 
