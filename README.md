@@ -47,6 +47,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 |---|---|---|---|---|---|
 | Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | bench-1121, eco-1232 | ebe1d79, 4bb9b52 | met in RTL simulation |
 | Throughput | 60,000 cycles | 55,006 cycles | eco-1232 (bench) | 4bb9b52 | met in RTL simulation |
+| Coverage and mutants | as the base | 95.97% and 91.02%; 90% of all and 90% of control mutants caught | eco-1232 | 4bb9b52 | met |
 | Cells added and moved | 400 | 337 added, 0 moved, 151 base cells removed | eco-1232 | 4bb9b52 | met |
 | Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | eco-1232 | 4bb9b52 | met |
 | Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided | eco-1232 | 4bb9b52 | met |
