@@ -55,6 +55,9 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Slew, capacitance, fanout | as the base | 5 row-degree mask pins 3.7 ps over the SRAM slew limit | eco-1232 | 4bb9b52 | open, in signoff/pending |
 | Port skew | 0.5 ns | 0.761 ns clk_core at slow, the base's tree | eco-1232 | 4bb9b52 | open, in signoff/pending |
 | Antennas | no violation | 0 nets | eco-1232 | 4bb9b52 | met |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 3.318 ns and 1.284 ns clk_core at slow, the base's tree with the new flops | eco-1232 (clock tree report) | 4bb9b52 | open, as the base |
+| Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | eco-1232 | 4bb9b52 | met |
+| Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | eco-1232 | 4bb9b52 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; electrical and clocks open; slack failed only through its pending row (removed), record for want of a recorded ECO row | eco-1232 | 4bb9b52 | open |
 
 ## Closed and open
