@@ -103,9 +103,9 @@ The Liberty models carry these latencies inside their arcs, and their clock
 source latency is zero, so the chip adds only its own.
 
 The ECO revision keeps the base's clock buffers in place, and its new flops
-hang on existing leaves (run eco-0346, frozen check). Its insertion delay
-and skew have not been measured, since the clock tree report has not yet run
-on an ECO database.
+hang on existing leaves (run eco-1232, frozen check). Its ``clk_core``
+insertion is 3.318 ns and its skew 1.284 ns at slow, 13 and 14 ps more than
+the base's, and its port skew 0.761 ns at slow (run eco-1232).
 
 4 Resets
 ========
@@ -180,7 +180,7 @@ The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
 through on the routed netlist (chains of 1,216 to 1,218 flops on ``clk_core``
 and 256 on ``clk_fab``, 9,988 flops in all). ``scan_mode`` forces every clock
 gate on and bypasses the core reset synchronizer. The ECO revision's new
-flops join the existing chains (run eco-0346), so the chains, their ports and
+flops join the existing chains (run eco-1232, scan shift through all nine), so the chains, their ports and
 the test mode are those of the base, and only the chain lengths grow. Memory
 BIST is outside the scope of this block. The BIST ports of all 14 macros are
 tied inactive inside the block, so the memories have no test access at the
@@ -335,10 +335,9 @@ the models adds it to the external load, so OpenSTA on the slow model reads
 hold this capacitance, so that the chip's timing counts it twice, has not
 been checked.
 
-The ECO revision's views have not been written by any run yet. Run eco-1232,
-which builds the ECO revision on the database of signoff-1044, had not ended
-when this section was written, and no ECO sign-off has extracted an ECO
-database, so no ECO view or ECO figure of this section exists.
+The ECO revision's views were written by run eco-1232 from its database on
+the base of run signoff-1044, each Liberty model timed on the ECO sign-off's
+extraction of its corner. Its port arcs were not read into a table here.
 
 11 State of the revisions
 =========================
@@ -350,15 +349,15 @@ release 1.0 has not been made.
 ======================  ===============================================  ===============================================
 Item                    ``nitratine_fcd``                                ``nitratine_fcd_eco``
 ======================  ===============================================  ===============================================
-Database                Run signoff-1044                                 Run eco-0346, on the database of run route-2128
-Sign-off                SIGNOFF FAIL, 25 checks passed, slack and        Layout checks only, stopped before macros, rtl,
-                        electrical failed on their pending rows only,    drc, lvs and goals; equiv, slack, electrical
-                        clocks open on the port skew                     and antenna failed
-Setup, hold             +0.310 ns at slow, +0.051 ns at fast             -0.988 ns at slow, hold met
-Clock tree              3.305 ns insertion, 1.270 ns skew at slow        Not measured
-DRC, LVS                Pass, the kit's extra rules not yet ended        Not run
-IR drop                 0.145% VDD, 0.167% VSS                           Not run
-Views                   Written                                          Not written
+Database                Run signoff-1044                                 Run eco-1232, on the database of run signoff-1044
+Sign-off                SIGNOFF FAIL, 25 checks passed, slack and        SIGNOFF FAIL, 26 checks passed, clocks open on
+                        electrical failed on their pending rows only,    the port skew, electrical open on 5 SRAM mask
+                        clocks open on the port skew                     pins, slack and record failed on rows only
+Setup, hold             +0.310 ns at slow, +0.051 ns at fast             +0.100 ns at slow, +0.047 ns at fast
+Clock tree              3.305 ns insertion, 1.270 ns skew at slow        3.318 ns insertion, 1.284 ns skew at slow
+DRC, LVS                Pass, the kit's extra rules not yet ended        Pass, the kit's extra rules not run
+IR drop                 0.145% VDD, 0.167% VSS                           0.168% worst rail
+Views                   Written                                          Written
 ======================  ===============================================  ===============================================
 
 The open items of both revisions are listed with their figures in
