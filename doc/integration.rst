@@ -51,7 +51,7 @@ and must load the outputs with no more than 10 fF, or 20 fF on the egress
 stream. The egress stream runs across the die to its DMA, so it is allowed
 the larger external delay and load. The ECO revision has the same pins at
 the same places, which the sign-off's frozen check confirmed for ports, pins,
-pin order and outline in run eco-0346.
+pin order and outline in run eco-1232.
 
 3 Clocks
 ========
