@@ -3,6 +3,70 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set eco_script [file normalize [info script]]
+
+# -----------------------------------------------------------------------------
+# Slew check of a routed copy
+# -----------------------------------------------------------------------------
+
+# The stage runs this file again in a session of its own on a copy of the
+# routed database, because extract_parasitics drops the router's patches from
+# the database it reads. Each corner reads the extraction at the sign-off's
+# capacitance scale, and every SRAM input over its limit is listed.
+if {[info exists ::env(ECO_SLEW_ODB)]} {
+    load_design [file tail $::env(ECO_SLEW_ODB)] 5_eco_base.sdc
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(ECO_SLEW_ODB)].spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        set scale  [dict get $::layer_rc_scale $corner]
+        set copy   [file rootname $spef]_$corner.spef
+        set source [open $spef]
+        set target [open $copy w]
+        while {[gets $source line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                puts $target "*C_UNIT [expr {[lindex $line 1] * $scale}] [lindex $line 2]"
+                break
+            }
+            puts $target $line
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        read_spef -corner $corner $copy
+    }
+
+    set file [file rootname $spef]_slew.rpt
+    report_check_types -max_slew -violators -digits 4 > $file
+    set handle [open $file]
+    set over [dict create]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+            continue
+        }
+        # Macro bus pins are written plain, register names escaped
+        set pins [get_pins -quiet $name]
+        if {$pins eq ""} {
+            set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pins eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pins]
+        if {[[[$iterm getInst] getMaster] getType] ne "BLOCK" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set net [[$iterm getNet] getName]
+        puts [format "SRAM slew  %-44s %.4f ns (at most %.4f) on %s" $name $slew $limit $net]
+        dict set over $net 1
+    }
+    close $handle
+    set handle [open $::env(ECO_SLEW_NETS) w]
+    puts $handle [dict keys $over]
+    close $handle
+    exit
+}
+
 load_design 5_eco_base.odb 5_eco_base.sdc
 source $::env(FASTROUTE_TCL)
 
@@ -948,6 +1012,87 @@ while {[check_antennas] > $base_antenna_nets && $antenna_round < 3} {
     detailed_route {*}$route_args
     incr antenna_round
 }
+
+# -----------------------------------------------------------------------------
+# Slew at the SRAM inputs
+# -----------------------------------------------------------------------------
+
+# A new wire beside a base net to an SRAM input adds coupling that the repair
+# above never sees, and the base left some of those nets within a few
+# picoseconds of the pin's limit. Each net over the limit on the extracted
+# wires gets a buffer at its driver, and both halves are routed again.
+proc slew_check {round} {
+    set ::env(ECO_SLEW_ODB)  $::env(RESULTS_DIR)/5_eco_slew_$round.odb
+    set ::env(ECO_SLEW_NETS) $::env(OBJECTS_DIR)/eco_slew_nets_$round.txt
+    file delete $::env(ECO_SLEW_NETS)
+    write_db $::env(ECO_SLEW_ODB)
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
+    set handle [open $::env(ECO_SLEW_NETS)]
+    set nets [string trim [read $handle]]
+    close $handle
+    set root [file rootname $::env(ECO_SLEW_ODB)]
+    file delete $::env(ECO_SLEW_ODB) $root.spef {*}[glob -nocomplain ${root}_*.spef]
+    unset ::env(ECO_SLEW_ODB) ::env(ECO_SLEW_NETS)
+    return $nets
+}
+
+set slew_round 0
+set slew_nets [slew_check $slew_round]
+while {[llength $slew_nets] && $slew_round < 2} {
+    incr slew_round
+    set cells_before [snapshot]
+    global_route -start_incremental
+    foreach name $slew_nets {
+        set net [find_net $name]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            utl::error FLW 952 "SRAM net $name has no driver"
+        }
+        lassign [centre [$driver getInst]] x y
+        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net
+    }
+
+    # Only the new buffers move in legalisation
+    set locked {}
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            lappend buffers $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    foreach buffer $buffers {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        say [format "Slew   %-44s buffered by %s" [[[$buffer findITerm X] getNet] getName] [$buffer getName]]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    set antenna_round 0
+    while {[check_antennas] > $base_antenna_nets && $antenna_round < 3} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_round
+    }
+    set slew_nets [slew_check $slew_round]
+}
+say "SRAM nets over the slew limit: [llength $slew_nets] after $slew_round rounds of buffering"
+
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 
 # -----------------------------------------------------------------------------
