@@ -103,6 +103,7 @@ cts-1049                   bfe9b2f+   5_1 stopped     -0.063     -0.3      +0.02
 cts-1142                   bfe9b2f+   5_1 failed      n/a        n/a       n/a     21        n/a    n/a         cts-1142 (run-start buffers, 3.796 ns)
 signoff-1044               bfe9b2f    signoff         +0.310     0.000     +0.051  0         0      76,995      signoff-1044 (port skew open; clocks)
 eco-1232                   4bb9b52    signoff (ECO)   met        0.000     met     0         n/a    n/a         eco-1232 (on signoff-1044: 337 added, 0 moved)
+eco-1403                   21b8980    signoff (ECO)   +0.100     0.000     +0.047  0         n/a    n/a         eco-1232 section 7 (SRAM slew check, 0 over)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

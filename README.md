@@ -52,7 +52,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | eco-1232 | 4bb9b52 | met |
 | Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided | eco-1232 | 4bb9b52 | met |
 | Setup and hold | as the base | met in both modes at every corner | eco-1232 | 4bb9b52 | met |
-| Slew, capacitance, fanout | as the base | 5 row-degree mask pins 3.7 ps over the SRAM slew limit | eco-1232 | 4bb9b52 | open, in signoff/pending |
+| Slew, capacitance, fanout | as the base | 5 row-degree mask pins 3.7 ps over the SRAM slew limit; none over with the stage's slew check after routing (electrical, slack, frozen and goals only) | eco-1232, eco-1403 | 4bb9b52, 21b8980 | met in eco-1403, whole ECO sign-off not run on it |
 | Port skew | 0.5 ns | 0.761 ns clk_core at slow, the base's tree | eco-1232 | 4bb9b52 | open, in signoff/pending |
 | Antennas | no violation | 0 nets | eco-1232 | 4bb9b52 | met |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 3.318 ns and 1.284 ns clk_core at slow, the base's tree with the new flops | eco-1232 (clock tree report) | 4bb9b52 | open, as the base |
@@ -64,7 +64,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 
 Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff-base` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run signoff-1044 setup and hold are met in both modes at every corner, and the electrical, antenna, DRC (main deck), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database with a change search that is proved.
 
-Open (each with its figure in signoff/pending): the port skew of `clk_core` and the clock tree's insertion and skew, whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change; and the ECO revision's slew on five row-degree mask pins (run eco-1232). Three mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off.
+Open (each with its figure in signoff/pending): the port skew of `clk_core` and the clock tree's insertion and skew, whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change; and a whole ECO sign-off with the stage's SRAM slew check (run eco-1403 ran part of it). Three mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off.
 
 ## Release 1.0
 
