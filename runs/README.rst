@@ -103,6 +103,7 @@ cts-1049                   bfe9b2f+   5_1 stopped     -0.063     -0.3      +0.02
 cts-1142                   bfe9b2f+   5_1 failed      n/a        n/a       n/a     21        n/a    n/a         cts-1142 (run-start buffers, 3.796 ns)
 signoff-1044               bfe9b2f    signoff         +0.310     0.000     +0.051  0         0      76,995      signoff-1044 (port skew open; clocks)
 eco-1232                   4bb9b52    signoff (ECO)   met        0.000     met     0         n/a    n/a         eco-1232 (on signoff-1044: 337 added, 0 moved)
+cts-1427                   bfe9b2f+   5_1 global      -0.154     -0.2      +0.050  0         n/a    n/a         cts-1427 (port balance, port skew 0.394 ns at GR)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -123,7 +124,8 @@ used the trunk spacing of commit 72e41d0 with the balance trim of 2a7f838,
 which has no pad surplus. Runs cts-0811 to cts-0930 were globally routed
 without the stage's repair, so they give no slack, and runs cts-0825,
 cts-0849 and cts-0930 read edits of the clock scripts that were not committed. So did
-runs cts-1049 and cts-1142, whose short-route figures are in their record. Run grt-0043
+runs cts-1049 and cts-1142, whose short-route figures are in their record. Run cts-1427
+read an edit of flow/clock_finish.tcl that was not committed. Run grt-0043
 gives the slack of the placement stage's setup repair when it was stopped. Run
 grt-0133 also sourced flow/eco_room.tcl after detailed placement, which was
 not committed. Run formal-0126 read the proof files that the commit after
