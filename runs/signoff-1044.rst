@@ -146,7 +146,8 @@ signoff-0810 (pending rows with their attempts).
 6 Not run
 =========
 
-``make signoff-drc-extra`` was started on this run's GDS at 12:32 and is
-recorded in its own row when it ends. The ECO revision was built on this
+``make signoff-drc-extra`` ran the drc check with the kit's extra rules on
+this run's GDS from 12:32 to 15:31 UTC (run drc-1232): PASS, 3 of 3 items, no
+marker, 10,764 s beside the other runs of the session. The ECO revision was built on this
 database by a separate ``make signoff-eco`` (run eco-1232), not by a whole
 ``make signoff``.

@@ -22,7 +22,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Global route | no overflow | 0 | signoff-1044 | bfe9b2f | met |
 | Detailed routing | no violation | router 0 violations, LVS passes | signoff-1044 | bfe9b2f | met |
 | Antennas | no violation | 0 nets | signoff-1044 | bfe9b2f | met |
-| DRC | no marker | main deck 0 markers; extra rules on this GDS in run drc-1232 | signoff-1044 | bfe9b2f | met for the main deck |
+| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, 10,764 s) | signoff-1044, drc-1232 | bfe9b2f | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-1044 | bfe9b2f | met |
 | Port skew | 0.5 ns | 0.746 ns clk_core at slow, 0.556 ns at typical | signoff-1044 | bfe9b2f | open, in signoff/pending |
 | Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-1044 (floorplan check, grid) | bfe9b2f | met |
@@ -62,7 +62,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff-base` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run signoff-1044 setup and hold are met in both modes at every corner, and the electrical, antenna, DRC (main deck), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database with a change search that is proved.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff-base` from a clean clone to GDS, sign-off, hand-off views and the project's checks. In run signoff-1044 setup and hold are met in both modes at every corner, and the electrical, antenna, DRC (with the kit's extra rules), LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO revision's RTL and bench patches pass on its patched tree, and `make eco` applies it to a routed database with a change search that is proved.
 
 Open (each with its figure in signoff/pending): the port skew of `clk_core` and the clock tree's insertion and skew, whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change; and a whole ECO sign-off with the stage's SRAM slew check (run eco-1403 ran part of it). Three mutants survive without a test or a proof, and no case reaches SCHED_OVERFLOW (specification section 13.2). The design is not signed off.
 
