@@ -355,7 +355,7 @@ Sign-off                SIGNOFF FAIL, 25 checks passed, slack and        SIGNOFF
                         clocks open on the port skew                     pins, slack and record failed on rows only
 Setup, hold             +0.310 ns at slow, +0.051 ns at fast             +0.100 ns at slow, +0.047 ns at fast
 Clock tree              3.305 ns insertion, 1.270 ns skew at slow        3.318 ns insertion, 1.284 ns skew at slow
-DRC, LVS                Pass, the kit's extra rules too (drc-1232)          Pass, the kit's extra rules not run
+DRC, LVS                Pass, the kit's extra rules too (drc-1232)       Pass, the kit's extra rules not run
 IR drop                 0.145% VDD, 0.167% VSS                           0.168% worst rail
 Views                   Written                                          Written
 ======================  ===============================================  ===============================================
