@@ -371,6 +371,21 @@ proc trim {net target offset padded} {
     }
 }
 
+proc remove_pads {pads} {
+    foreach pad $pads {
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+    }
+}
+
 # Each pass reads the tree that the last one left
 detailed_placement
 estimate_parasitics -placement
@@ -387,18 +402,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         trim $root $unpadded 0.0 0.0
     }
     if {![llength $::trimmed]} break
-    foreach pad $::trimmed {
-        set input [[$pad findITerm A] getNet]
-        set output [[$pad findITerm X] getNet]
-        foreach iterm [$output getITerms] {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $input
-            }
-        }
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $output
-    }
+    remove_pads $::trimmed
     incr ::trim_count [llength $::trimmed]
     estimate_parasitics -placement
 }
@@ -407,6 +411,165 @@ foreach clock {clk_core clk_fab} {
     puts [format "Clock %s latest after trimming %.3f ns" $clock [latest_below [$block findNet $clock]]]
 }
 puts "Clock balance buffers trimmed: $::trim_count"
+
+# -----------------------------------------------------------------------------
+# Port register balance
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean arrival, so the registers on
+# port paths must lie near it. The balance above pads every branch up to the
+# clock's latest register, and the egress data registers behind their clock
+# gates then arrived 0.75 ns after the mean at sign-off (run signoff-1044).
+# Each branch that holds port registers is therefore trimmed or padded until
+# they lie within the window of the mean of all the clock's registers, as
+# far as the span of the port registers below it allows.
+set ::port_window 0.4
+
+# Port registers take data from an input or drive an output without a
+# register between. Scan enable and asynchronous pins do not count.
+set ::port_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {![$pin is_top_level_port] && [get_name [$pin port]] in {D SCD}} {
+        dict set ::port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port] && [get_name [$pin port]] eq "CLK"} {
+        dict set ::port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+}
+
+# {earliest latest} arrival of the port registers below a net, or {} for none
+proc port_span {net} {
+    set name [$net getName]
+    if {![info exists ::span($name)]} {
+        set span {}
+        foreach branch [branches $net] {
+            lassign $branch iterm output latest
+            if {$output ne ""} {
+                set below [port_span $output]
+            } elseif {[dict exists $::port_registers [[$iterm getInst] getName]]} {
+                set below [list $latest $latest]
+            } else {
+                continue
+            }
+            if {![llength $below]} continue
+            if {![llength $span]} {
+                set span $below
+            } else {
+                set span [list [expr {min([lindex $span 0], [lindex $below 0])}] \
+                    [expr {max([lindex $span 1], [lindex $below 1])}]]
+            }
+        }
+        set ::span($name) $span
+    }
+    return $::span($name)
+}
+
+# {arrival port} of every register below a net
+proc register_arrivals {net} {
+    set found {}
+    foreach branch [branches $net] {
+        lassign $branch iterm output latest
+        set inst [$iterm getInst]
+        if {$output ne ""} {
+            lappend found {*}[register_arrivals $output]
+        } elseif {[is_register $inst] && $latest >= 0} {
+            lappend found [list $latest [dict exists $::port_registers [$inst getName]]]
+        }
+    }
+    return $found
+}
+
+# Pads come out from the top of a chain while its port registers are late
+# and the earliest of them stays in the window. A pad is taken to add the
+# least delay of its chain, as in the trim. The window is wide, so a pad of
+# a long leg can go as a whole, where the trim would keep it.
+proc port_trim_chain {iterm late room} {
+    set pads {}
+    set delays {}
+    while {[is_pad [$iterm getInst]]} {
+        set pad [$iterm getInst]
+        set next [only_load [[$pad findITerm X] getNet]]
+        lappend pads $pad
+        lappend delays [expr {[late_arrival $next] - [late_arrival $iterm]}]
+        set iterm $next
+    }
+    set delay [tcl::mathfunc::min {*}$delays]
+    set removed 0.0
+    foreach pad $pads {
+        if {$late - $removed <= 0.0 || $room - $removed - $delay < 0.0} break
+        lappend ::trimmed $pad
+        set removed [expr {$removed + $delay}]
+    }
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    return [list [$output getNet] $removed]
+}
+
+# A late branch loses pads, an early one gains them at its input, but
+# neither moves its own port registers out of the window at the other side.
+# Delay taken out or added above a branch counts as its offset.
+proc port_balance {net low high offset} {
+    foreach branch [branches $net] {
+        lassign $branch iterm output latest
+        if {$output eq ""} continue
+        set span [port_span $output]
+        if {![llength $span]} continue
+        lassign $span earliest latest
+        set earliest [expr {$earliest + $offset}]
+        set latest   [expr {$latest + $offset}]
+        set change 0.0
+        if {$latest > $high && [is_pad [$iterm getInst]]} {
+            lassign [port_trim_chain $iterm [expr {$latest - $high}] [expr {$earliest - $low}]] output removed
+            set change [expr {-$removed}]
+        } elseif {$earliest < $low} {
+            set lag [expr {min($low - $earliest, $high - $latest)}]
+            if {$lag > $::pad_tolerance} {
+                set change [pad_branch $iterm $lag]
+            }
+        }
+        port_balance $output $low $high [expr {$offset + $change}]
+    }
+}
+
+# On placement estimates every branch reads close to the target, since the
+# legs behind the gated trees' drivers and their far pads come out slow only
+# once routed. The balance therefore reads global-route estimates, in one
+# pass, because a second route of the edited tree misses routes to pins.
+detailed_placement
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
+set ::trimmed {}
+set before $::pad_count
+foreach clock {clk_core clk_fab} {
+    array unset ::latest
+    array unset ::span
+    set root [$block findNet $clock]
+    set arrivals [register_arrivals $root]
+    set span [port_span $root]
+    if {![llength $span]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+    set ports [llength [lsearch -all -index 1 $arrivals 1]]
+    lassign $span earliest latest
+    puts [format "Clock %s at global route, %d registers, mean %.3f ns, %d port registers from %.3f to %.3f ns" \
+        $clock [llength $arrivals] $mean $ports $earliest $latest]
+    if {$latest - $mean > $::port_window || $mean - $earliest > $::port_window} {
+        port_balance $root [expr {$mean - $::port_window}] [expr {$mean + $::port_window}] 0.0
+    }
+}
+remove_pads $::trimmed
+puts "Clock port balance: [llength $::trimmed] pads removed, [expr {$::pad_count - $before}] added"
+detailed_placement
+estimate_parasitics -placement
+foreach clock {clk_core clk_fab} {
+    array unset ::latest
+    array unset ::span
+    set root [$block findNet $clock]
+    puts [format "Clock %s on placement estimates, latest %.3f ns, port registers from %.3f to %.3f ns" \
+        $clock [latest_below $root] {*}[port_span $root]]
+}
 
 # -----------------------------------------------------------------------------
 # Setup and hold repair
