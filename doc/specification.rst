@@ -737,7 +737,21 @@ branch therefore gives back pads from the top of its chain, in up to three
 passes, until it stands within three quarters of a pad's delay of the latest
 branch without pads, less 5% of the pads' delay on its path. The pads took
 that much longer on the sign-off's extraction than on the placement
-estimates that the balance reads. ``clk_fab`` runs from the north pin to the
+estimates that the balance reads.
+
+The port budgets count from the mean clock arrival of all the clock's
+registers, so the port registers must stand near that mean. Port registers
+take data from an input or drive an output with no register between. After
+the balance the stage routes the design globally once and reads the
+arrivals on global-route estimates. A branch whose port registers end more
+than 0.4 ns after the mean gives back pads from the top of its chain, as
+long as its earliest port register stays within 0.4 ns of the mean, and a
+branch whose port registers come more than 0.4 ns early is padded at its
+input. On the placement of run signoff-1044 this took three pads off the
+egress branches and brought the port skew at global route from 0.968 ns to
+0.394 ns at slow (run cts-1427).
+
+``clk_fab`` runs from the north pin to the
 register block's tap, and the tree builder grows the leaves below that tap
 and below the crossing's two gates, with a buffer every 60 um so that its
 roots stay within the fanout limit.
