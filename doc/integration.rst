@@ -328,12 +328,16 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 
 The models also give several outputs a pin capacitance, which grows with the
 corner as the extraction does (0.401 pF on ``m_axis_tdata[0]``, 0.236 pF on
-``ahb_hreadyout`` and 0.313 pF on ``irq`` at slow). A timing tool that reads
-the models adds it to the external load, so OpenSTA on the slow model reads
-``m_axis_tdata[0]`` at 3.687 / 3.669 ns, ``ahb_hreadyout`` at
-3.406 / 3.360 ns and ``irq`` at 2.640 / 2.617 ns. Whether the tables already
-hold this capacitance, so that the chip's timing counts it twice, has not
-been checked.
+``ahb_hreadyout`` and 0.313 pF on ``irq`` at slow). It stands for the
+block's own wire to the pin, and the tables are indexed by the total load on
+the block's driver, so a timing tool that adds it to the external load counts
+it once. OpenSTA on the slow model reads ``m_axis_tdata[0]`` at
+3.687 / 3.669 ns, ``ahb_hreadyout`` at 3.406 / 3.360 ns and ``irq`` at
+2.640 / 2.617 ns. The models carry neither the SDC's 5% derate nor the clock
+ports' driving cells. With the derate applied to the model, eight outputs
+came within 33 to 45 ps of the block's own timing at slow, the delay of the
+clock port's driving cell (run views-1635). The chip's timing must apply its
+own derate to the models' arcs.
 
 The ECO revision's views were written by run eco-1232 from its database on
 the base of run signoff-1044, each Liberty model timed on the ECO sign-off's
