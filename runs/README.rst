@@ -107,6 +107,7 @@ eco-1403                   21b8980    signoff (ECO)   +0.100     0.000     +0.04
 cts-1427                   bfe9b2f+   5_1 global      -0.154     -0.2      +0.050  0         n/a    n/a         cts-1427 (port balance, port skew 0.394 ns at GR)
 drc-1232                   bfe9b2f    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1044 (extra rules on signoff-1044)
 views-1635                 bfe9b2f    views           n/a        n/a       n/a     n/a       n/a    n/a         views-1635 (output pin capacitance counted once)
+signoff-1551               998b3c1    signoff         +0.291     0.000     +0.051  0         0      76,889      signoff-1551 (SIGNOFF PASS; clock skew 0.833 ns at slow)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

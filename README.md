@@ -2,44 +2,44 @@
 
 Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Neither revision is signed off, and release 1.0 has not been made.
 
-![Routed layout, run signoff-1044](runs/img/signoff-1044.png)
+![Routed layout, run signoff-1551](runs/img/signoff-1551.png)
 
 ## Targets and measured figures
 
-Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-1044 is a whole `make signoff-base SIGNOFF_RECORD=--record` of a clean clone of commit bfe9b2f, from synthesis through the sign-off and every project check (runs/signoff-1044.rst). Routed figures are on the sign-off's extracted parasitics.
+Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-1551 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 998b3c1, from synthesis through the sign-off and every project check of both revisions (runs/signoff-1551.rst). Routed figures are on the sign-off's extracted parasitics.
 
 The base revision, `nitratine_fcd`, is compared with its targets in the next table.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | signoff-1044 (bench) | bfe9b2f | met in RTL simulation |
-| Setup after routing, every corner and mode | 0 ns | +0.310 ns at slow in func | signoff-1044 | bfe9b2f | met |
-| Hold after routing, every corner and mode | 0 ns | +0.051 ns (fast) | signoff-1044 | bfe9b2f | met |
-| Fabric clock | 13.333 ns | met in every corner and mode (setup +2.242 ns) | signoff-1044 | bfe9b2f | met |
-| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-1044 (floorplan check) | bfe9b2f | met |
-| Starting utilization | 53% | 52.81% | signoff-1044 (floorplan check) | bfe9b2f | met |
-| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | signoff-1044 | bfe9b2f | met |
-| Global route | no overflow | 0 | signoff-1044 | bfe9b2f | met |
-| Detailed routing | no violation | router 0 violations, LVS passes | signoff-1044 | bfe9b2f | met |
-| Antennas | no violation | 0 nets | signoff-1044 | bfe9b2f | met |
-| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, 10,764 s) | signoff-1044, drc-1232 | bfe9b2f | met |
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | signoff-1551 (bench) | 998b3c1 | met in RTL simulation |
+| Setup after routing, every corner and mode | 0 ns | +0.291 ns at slow in func | signoff-1551 | 998b3c1 | met |
+| Hold after routing, every corner and mode | 0 ns | +0.051 ns (fast) | signoff-1551 | 998b3c1 | met |
+| Fabric clock | 13.333 ns | met in every corner and mode (setup +2.357 ns) | signoff-1551 | 998b3c1 | met |
+| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-1551 (floorplan check) | 998b3c1 | met |
+| Starting utilization | 53% | 52.81% | signoff-1551 (floorplan check) | 998b3c1 | met |
+| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | signoff-1551 | 998b3c1 | met |
+| Global route | no overflow | 0 | signoff-1551 | 998b3c1 | met |
+| Detailed routing | no violation | router 0 violations, LVS passes | signoff-1551 | 998b3c1 | met |
+| Antennas | no violation | 0 nets | signoff-1551 | 998b3c1 | met |
+| DRC | no marker | main deck 0 markers; extra rules on this GDS running (make signoff-drc-extra, run drc-1805); on signoff-1044's GDS 0 markers (drc-1232) | signoff-1551 | 998b3c1 | main deck met |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-1044 | bfe9b2f | met |
-| Port skew | 0.5 ns | 0.746 ns clk_core at slow, 0.556 ns at typical | signoff-1044 | bfe9b2f | open, in signoff/pending |
-| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-1044 (floorplan check, grid) | bfe9b2f | met |
-| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 3.305 ns slow | signoff-1044 (clock tree report) | bfe9b2f | open, in signoff/pending |
-| Clock skew | 0.7 ns | 1.270 ns clk_core at slow, 0.059 ns clk_fab | signoff-1044 (clock tree report) | bfe9b2f | open, in signoff/pending |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 15 and 32 | signoff-1044 (leaf-slot count) | bfe9b2f | met |
-| Room for the ECO | local density 0.60 | 0.747 scheduler region, 0.893 register block | signoff-1044 (make eco-density) | bfe9b2f | open after three attempts, in signoff/pending |
-| SRAM flops at their pins | 100 um | capture flops 58.8 um worst; 203 launch pairs over, 7 read enables from gates | signoff-1044 (make sram-flops) | bfe9b2f | open, in signoff/pending |
-| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.145% VDD, 0.167% VSS; workload power 99.49 mW at typical | signoff-1044 | bfe9b2f | met |
+| Port skew | 0.5 ns | 0.275 ns clk_core at slow, 0.201 ns at typical, 0.020 ns clk_fab | signoff-1551 | 998b3c1 | met |
+| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-1551 (floorplan check, grid) | 998b3c1 | met |
+| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.875 ns slow | signoff-1551 (clock tree report) | 998b3c1 | met, 25 ps over the design target |
+| Clock skew | 0.7 ns | 0.833 ns clk_core at slow (0.533 ns typical, 0.384 ns fast), 0.051 ns clk_fab | signoff-1551 (clock tree report) | 998b3c1 | open at slow, in signoff/pending |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 15 and 32 | signoff-1551 (leaf-slot count) | 998b3c1 | met |
+| Room for the ECO | local density 0.60 | 0.738 scheduler region, 0.893 register block | signoff-1551 (make eco-density) | 998b3c1 | open after three attempts, in signoff/pending |
+| SRAM flops at their pins | 100 um | capture flops 58.8 um worst; 203 launch pairs over, 7 read enables from gates | signoff-1551 (make sram-flops) | 998b3c1 | open, in signoff/pending |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.139% VDD, 0.155% VSS; workload power 99.40 mW at typical | signoff-1551 | 998b3c1 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 28 and 108 open | signoff-1044, bench-1121 | bfe9b2f, ebe1d79 | met |
-| Coverage | 90% of lines and branches | 97.76% and 95.39% (97.98% and 95.50% with the power-up reset of bench-1121) | signoff-1044, bench-1121 | bfe9b2f, ebe1d79 | met, in CI |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | signoff-1044 (scan shift) | bfe9b2f | met |
-| Four-state reset check | no unknown control output | passes | signoff-1044 (xcheck) | bfe9b2f | met |
-| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-1044 | bfe9b2f | met |
-| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-1044 | bfe9b2f | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed, port skew open, and slack and electrical failed only through pending rows written before the run (removed) | signoff-1044 | bfe9b2f | open |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 28 and 108 open | signoff-1551 | 998b3c1 | met |
+| Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-1551 | 998b3c1 | met, in CI |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | signoff-1551 (scan shift) | 998b3c1 | met |
+| Four-state reset check | no unknown control output | passes | signoff-1551 (xcheck) | 998b3c1 | met |
+| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-1551 | 998b3c1 | met |
+| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session; output pin capacitance counted once (views-1635) | signoff-1551 | 998b3c1 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | signoff-1551 | 998b3c1 | met |
 
 The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its routed figures come from run eco-1232, `make signoff-eco` of commit 4bb9b52 on the final database of run signoff-1044, and its function from the patched tree.
 
