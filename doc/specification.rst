@@ -841,6 +841,13 @@ pass (runs cts-0907 and signoff-1004). The tree of run route-2128 (2.988 ns,
 before unloaded flops were dropped and the SRAM flops were placed at their
 pins.
 
+With the port-register trim, run signoff-1551 gives a slow insertion of
+2.875 ns and a port skew of 0.275 ns, but a slow skew of 0.833 ns (typical
+0.533 ns, fast 0.384 ns). The latest register (``u_egress.skid_data[16]``)
+still spends 0.794 ns below its gate and 0.795 ns in pads, and the earliest
+(``u_peel_sched.u_select.count[52]``) arrives at 1.847 ns. The slow skew
+misses the limit and is listed as open.
+
 No register clock pin sees an edge over 81 ps at the typical corner, and no
 clock net drives more than 8 loads (run cts-1323). ``scripts/leaf_slots.tcl``
 finds 39 free leaf slots on ``clk_core`` within 50 um of the selector's state
