@@ -1113,17 +1113,32 @@ blocks after it and lost the controller's zeroing flag kept at a pass change
 the full ingress rate, whose replay must wait for the zeroing, and that
 mutant now fails there with fixed traffic as well.
 
-One survivor of the draw is proved equivalent by the project's own proof,
-which the sign-off does not read, so it still counts as a survivor there.
-The sweep flag with its peel-exhausted test inverted (control survivor 92)
-is compared with the scheduler's own flag by SymbiYosys configuration
-``sweep_flag`` (``make mutant-proofs``). The flag is read only through the
-sweep-over test, which acts only in the sweep phase, and the proof shows
-that the two flags are equal in every cycle of that phase. It passes by
-k-induction (smtbmc with yices) and by abc pdr, its cover reaches the sweep
-with the flag set at step 80, and a flag that is never set fails at step 80
-(``make mutant-proofs-fault``). The scheduler is read whole with its
-selector, and the stores and the other units are cut to free outputs.
+Two survivors of the draw are proved equivalent by the project's own
+proofs, which the sign-off does not read, so they still count as survivors
+there. The sweep flag with its peel-exhausted test inverted (control
+survivor 92) is compared with the scheduler's own flag by SymbiYosys
+configuration ``sweep_flag`` (``make mutant-proofs``). The flag is read only
+through the sweep-over test, which acts only in the sweep phase, and the
+proof shows that the two flags are equal in every cycle of that phase. It
+passes by k-induction (smtbmc with yices) and by abc pdr, its cover reaches
+the sweep with the flag set at step 80, and a flag that is never set fails
+at step 80 (``make mutant-proofs-fault``). The scheduler is read whole with
+its selector, and the stores and the other units are cut to free outputs.
+
+The LDPC column register that loads the identity column in the idle and
+setup states (control survivor 108) is compared by SymbiYosys configuration
+``ldpc_col`` (``make ldpc-col-proofs``): the frozen scheduler and a copy
+with the mutant, each read whole, with the same inputs and the same store
+data. Every output is equal in every cycle. The registers that take the
+column while its valid is low (the front's status pipeline, its mask read
+queue, the walk's early rows and the store addresses) are compared under
+their valids, and every other register is equal. Facts of one scheduler,
+proved apart by k-induction on yices and on z3, give the comparison the
+states that it reaches, chiefly that a status read of the dense phase comes
+from a token. The comparison passes by k-induction on yices. A mutant that
+keeps the old column while its valid rises fails the induction at the
+column register (``make ldpc-col-fault``). Run record "Column register
+mutant proved equivalent" gives the model and its limits.
 
 13.2 Open items
 ---------------
@@ -1176,7 +1191,7 @@ The sweep of the encode runs ends at K = 256 to keep the bench within its
 time, so the systematic index items of K = 257 to 320 are reached only by the
 encode at K = 320.
 
-Three mutants of the draw survive without a test or a proof. The run records
+Two mutants of the draw survive without a test or a proof. The run records
 "Mutant survivors after the proofs", "Pivot-flag collision and the open
 mutants" and "Generator drain test and bench time" give what was run for
 each.
@@ -1189,21 +1204,13 @@ each.
   minimum-length resets across a block met one). A block writes every
   column-list word whose data it uses before it reads it, and the walk ends
   at once a column without rows, whose head word the lookahead reads.
-* The LDPC column register loads the identity column in the idle and setup
-  states while its valid is low (survivor 108). The front takes the register
-  into its column pipeline, its status and lookahead addresses and the walk's
-  early column without the valid.
 
 In all twelve runs a hash of every output in every cycle of both clocks is
-the same with and without each of these mutants, so the bench reaches no
-output difference. Survivor 28 needs a proof that a block writes each
-column-list word before it reads it after a core reset, and survivor 108 one
-that carries the valids of the front's column pipeline. A comparison of two
-copies of the front by induction over equal signals left the column register
-unproven, and with the signals that differ while their valid is low left out
-it lost the status, queue and update logic that reads them under a valid, so
-no proof was completed. This is a weakness of the bench and of the proofs,
-not a waiver.
+the same with and without survivor 28, so the bench reaches no output
+difference. It needs a proof that a block writes each column-list word
+before it reads it after a core reset, and none was run. This is a weakness
+of the bench and of the proofs, not a waiver. The LDPC column register of
+survivor 108 is proved equivalent (section 13.1).
 
 The tuple generator's drain flag held one cycle past the drain (survivor 26
 of runs bench-0022 to bench-0353) is caught by the errors run's frozen pace

@@ -94,3 +94,73 @@ mutant-proofs: mutant-stubs
 mutant-proofs-fault: mutant-stubs
 	TMPDIR=/tmp sby -f formal/sweep_flag.sby --prefix $(FORMAL_WORK)/sweep_flag fault; test $$? -eq 2
 	test "$$(cut -d' ' -f1 $(FORMAL_WORK)/sweep_flag_fault/status)" = FAIL
+
+# -----------------------------------------------------------------------------
+# LDPC column register mutant: two schedulers side by side
+# -----------------------------------------------------------------------------
+
+LDPC_COL_RTL    = rtl/fcd_peel_sched.sv rtl/fcd_peel_front.sv rtl/fcd_peel_ldpc.sv rtl/fcd_peel_select.sv \
+                  rtl/fcd_peel_walk.sv rtl/fcd_peel_ripple.sv rtl/fcd_peel_writer.sv rtl/fcd_dense_solver.sv \
+                  rtl/fcd_peel_service.sv rtl/fcd_clock_gate.sv formal/select_trace_cells.sv
+LDPC_COL_STORES = fcd_sram_1p512x64 fcd_sram_2p512x16 fcd_sram_1p64x64
+LDPC_COL_WORK   = $(FORMAL_WORK)/ldpc_col
+
+# Registers that may differ while their valid is low. The miter compares
+# them under their valids, and ldpc_col_pairs.py pairs every other register.
+LDPC_COL_CHECKED = u_front.u_ldpc.col u_front.ldpc_col u_front.stage_column u_front.early_hit \
+                   u_front.early_value u_front.same_column u_front.log_column u_front.queue_row \
+                   u_front.flip_index u_walk.early_rows u_walk.early_count list_addr cols_addr \
+                   u_dense_solver.store_addr
+
+.PHONY: ldpc-col-reach ldpc-col-miter ldpc-col-proofs ldpc-col-fault
+
+$(LDPC_COL_WORK)/store_stubs.sv: $(LDPC_COL_STORES:%=rtl/%.sv)
+	mkdir -p $(LDPC_COL_WORK)
+	for module in $(LDPC_COL_STORES); do \
+	    sed -n '/^module/,/^);/p' rtl/$$module.sv; echo endmodule; \
+	done > $@
+
+# One frozen scheduler for the facts that the miter assumes
+ldpc-col-reach: $(LDPC_COL_WORK)/store_stubs.sv
+	LDPC_COL_TOP=fcd_ldpc_col_reach LDPC_COL_KEEP=0 LDPC_COL_OUTPUT=$(LDPC_COL_WORK)/reach \
+	LDPC_COL_SOURCES="formal/fcd_ldpc_col_reach.sv $(LDPC_COL_RTL) $(LDPC_COL_WORK)/store_stubs.sv" \
+	    yosys -q -l $(LDPC_COL_WORK)/reach.log -c formal/ldpc_col_netlist.tcl
+
+# The mutated copy renames the scheduler, the front and the enumerator, and
+# LDPC_COL_PATCH applies the mutant to the enumerator in LDPC_COL_COPY.
+LDPC_COL_COPY  ?= $(LDPC_COL_WORK)/mutant
+LDPC_COL_PATCH ?= formal/ldpc_col_mutant.patch
+
+ldpc-col-miter: $(LDPC_COL_WORK)/store_stubs.sv
+	rm -rf $(LDPC_COL_COPY)
+	mkdir -p $(LDPC_COL_COPY)
+	sed -e 's/^module fcd_peel_sched (/module fcd_peel_sched_mutant (/' \
+	    -e 's/^    fcd_peel_front u_front (/    fcd_peel_front_mutant u_front (/' \
+	    rtl/fcd_peel_sched.sv > $(LDPC_COL_COPY)/fcd_peel_sched_mutant.sv
+	sed -e 's/^module fcd_peel_front (/module fcd_peel_front_mutant (/' \
+	    -e 's/^    fcd_peel_ldpc u_ldpc (/    fcd_peel_ldpc_mutant u_ldpc (/' \
+	    rtl/fcd_peel_front.sv > $(LDPC_COL_COPY)/fcd_peel_front_mutant.sv
+	sed 's/^module fcd_peel_ldpc (/module fcd_peel_ldpc_mutant (/' rtl/fcd_peel_ldpc.sv > $(LDPC_COL_COPY)/fcd_peel_ldpc_mutant.sv
+	test "$$(cat $(LDPC_COL_COPY)/*.sv | grep -c '_mutant')" = 5
+	patch $(LDPC_COL_COPY)/fcd_peel_ldpc_mutant.sv $(LDPC_COL_PATCH)
+	LDPC_COL_TOP=fcd_ldpc_col_check LDPC_COL_KEEP=1 LDPC_COL_OUTPUT=$(LDPC_COL_COPY)/miter_raw \
+	LDPC_COL_SOURCES="formal/fcd_ldpc_col_check.sv $(LDPC_COL_RTL) $(LDPC_COL_WORK)/store_stubs.sv $(LDPC_COL_COPY)/*.sv" \
+	    yosys -q -l $(LDPC_COL_COPY)/netlist.log -c formal/ldpc_col_netlist.tcl
+	$(PYTHON) formal/ldpc_col_pairs.py --json $(LDPC_COL_COPY)/miter_raw.json --rtlil $(LDPC_COL_COPY)/miter_raw.il \
+	    --top fcd_ldpc_col_check --out $(LDPC_COL_COPY)/miter.il --skip $(LDPC_COL_CHECKED)
+
+# The facts by k-induction on one scheduler, then the comparison of the two
+# by k-induction with the facts assumed. Anything but PASS fails.
+ldpc-col-proofs: ldpc-col-reach ldpc-col-miter
+	TMPDIR=/tmp sby -f formal/ldpc_col.sby --prefix $(LDPC_COL_WORK)/run -j 2 reach reach_z3 proof
+	for task in reach reach_z3 proof; do \
+	    test "$$(cut -d' ' -f1 $(LDPC_COL_WORK)/run_$$task/status)" = PASS || exit 1; \
+	done
+
+# A mutant that leaves the column register stale while its valid rises
+# must fail the induction at the column register check.
+ldpc-col-fault: ldpc-col-reach
+	$(MAKE) ldpc-col-miter LDPC_COL_COPY=$(LDPC_COL_WORK)/fault LDPC_COL_PATCH=formal/ldpc_col_fault.patch
+	TMPDIR=/tmp sby -f formal/ldpc_col.sby --prefix $(LDPC_COL_WORK)/run fault; test $$? -ne 0
+	test "$$(cut -d' ' -f1 $(LDPC_COL_WORK)/run_fault/status)" != PASS
+	grep -q "failed assertion fcd_ldpc_col_check\.column_register " $(LDPC_COL_WORK)/run_fault/logfile.txt

@@ -1,0 +1,71 @@
+// =============================================================================
+// fcd_ldpc_col_reach.sv    Dense phase status reads of the scheduler
+// =============================================================================
+
+module fcd_ldpc_col_reach (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+    input  logic        cfg_mode,
+    input  logic [8:0]  cfg_k,
+    input  logic [9:0]  cfg_num_rx,
+    input  logic [5:0]  s_rows,
+    input  logic [5:0]  h_rows,
+    input  logic [8:0]  l_cols,
+    input  logic        sched_start,
+    input  logic        id_valid,
+    input  logic [15:0] id_value,
+    input  logic        tg_req_ready,
+    input  logic        tg_col_valid,
+    input  logic [8:0]  tg_col,
+    input  logic        tg_col_last,
+    input  logic        ax_req_valid,
+    input  logic        ax_req_kind,
+    input  logic [8:0]  ax_req_row,
+    input  logic [15:0] ax_req_id,
+    input  logic        ax_addr_ready
+);
+
+    logic        sched_done;
+    logic        sched_error;
+    logic [3:0]  sched_error_code;
+    logic [6:0]  inact_count;
+    logic [10:0] sched_words;
+    logic        id_ready;
+    logic        tg_req_valid;
+    logic [1:0]  tg_req_kind;
+    logic [15:0] tg_req_index;
+    logic        tg_col_ready;
+    logic        ax_req_ready;
+    logic        ax_addr_valid;
+    logic [8:0]  ax_addr;
+    logic        ax_addr_last;
+    logic        sw_valid;
+    logic [9:0]  sw_addr;
+    logic [63:0] sw_data;
+
+    fcd_peel_sched u_frozen (.*);
+
+    logic first = 1'b1;
+
+    always_ff @(posedge clk) begin
+        first <= 1'b0;
+    end
+
+    always_comb begin
+        if (first) begin
+            assume (!rst_n);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Properties
+    // -------------------------------------------------------------------------
+
+`define SCHED u_frozen
+`define FACT(name, condition) name: assert (condition)
+`include "ldpc_col_facts.svh"
+`undef FACT
+`undef SCHED
+
+endmodule

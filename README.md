@@ -33,7 +33,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | SRAM flops at their pins | 100 um | capture flops 58.8 um worst; 203 launch pairs over, 7 read enables from gates | signoff-1044 (make sram-flops) | bfe9b2f | open, in signoff/pending |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.145% VDD, 0.167% VSS; workload power 99.49 mW at typical | signoff-1044 | bfe9b2f | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivor 92 proved equivalent by the project's proof, 14, 28 and 108 open | signoff-1044, bench-1121 | bfe9b2f, ebe1d79 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs, 14 and 28 open | signoff-1044, bench-1121, formal-1800 | bfe9b2f, ebe1d79 | met |
 | Coverage | 90% of lines and branches | 97.76% and 95.39% (97.98% and 95.50% with the power-up reset of bench-1121) | signoff-1044, bench-1121 | bfe9b2f, ebe1d79 | met, in CI |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | signoff-1044 (scan shift) | bfe9b2f | met |
 | Four-state reset check | no unknown control output | passes | signoff-1044 (xcheck) | bfe9b2f | met |
