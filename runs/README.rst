@@ -107,6 +107,7 @@ eco-1403                   21b8980    signoff (ECO)   +0.100     0.000     +0.04
 cts-1427                   bfe9b2f+   5_1 global      -0.154     -0.2      +0.050  0         n/a    n/a         cts-1427 (port balance, port skew 0.394 ns at GR)
 drc-1232                   bfe9b2f    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1044 (extra rules on signoff-1044)
 formal-1800                998b3c1+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 108 proved equivalent (formal-1800)
+bench-1832                 30ed014    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         28 of 30, 18 of 20; mutant 108 read in the netlist (formal-1800)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

@@ -84,9 +84,9 @@ Clock gates as enables              ``formalff -declockgate`` turns the gated re
 Undefined values                    Reads past the end of an array and unused words of a mapped
                                     memory give zero in both copies. Left free, they differ
                                     between the copies, which no one netlist does
-The mutant as read in the netlist   The patch writes the reading of runs bench-0022 and
-                                    bench-0330 in RTL. The sign-off's mutated netlist itself was
-                                    not compared with it
+The mutant in RTL                   The patch writes in RTL what the sign-off's mutated netlist
+                                    does (section 3). The two were read side by side, not
+                                    compared by a tool
 ==================================  ==============================================================
 
 No latch is left after the clock gates are converted, which the netlist
@@ -125,6 +125,24 @@ frozen copy loads the identity column and the fault keeps the old one:
    fault        summary:   failed assertion fcd_ldpc_col_check.column_register at formal/fcd_ldpc_col_check.sv:183.13-184.85
    fault        DONE (UNKNOWN, rc=4)
 
+Run bench-1832 (``signoff run signoff/nitratine_fcd.toml --only mutants -j
+2``, 806 s) gave the same draw, figures and survivors (14, 28, 92 and 108)
+as run bench-0853. The sign-off does not read the project's proofs.
+In its mutated netlist the select of the idle and setup arms of the column
+register is forced low when mutant 108 is on, so those states take the
+default arm, which loads ``k + row`` while ``advance`` is high and holds
+otherwise (``_06371_`` is the column register, ``_04277_`` is ``advance``
+and ``_04314_`` is ``k + row``). The patch makes the same change in RTL.
+
+.. code-block:: text
+
+   93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   assign _10202_ = _05871_ & ~(_10249_[108]);
+   assign _00424_ = _10202_ ? _06371_ : _00423_;
+   assign _00423_ = _08624_ ? _08595_ : _08575_;
+   assign _08575_ = _04277_ ? _04314_ : _06371_;
+
 The development runs of the comparison failed the induction step in turn
 on the following, each fixed in the wrapper and not in the design: reads
 past the end of an array, which were free in each copy, the early status
@@ -145,15 +163,15 @@ Figure                                         Before                          A
 =============================================  ==============================  ==============================
 Survivors proved equivalent by the project     92                              92, 108
 Survivors without a test or a proof            14, 28, 108                     14, 28
-Mutants caught by the sign-off                 28 of 30, 18 of 20 (bench-0853) not run again
+Mutants caught by the sign-off                 28 of 30, 18 of 20 (bench-0853) 28 of 30, 18 of 20 (bench-1832)
 Bench                                          not changed                     not changed
 =============================================  ==============================  ==============================
 
 4 Not run
 =========
 
-The sign-off's mutant check was not run again, and it does not read the
-project's proof, so it still counts survivor 108. Neither the comparison
+The sign-off does not read the project's proof, so it still counts
+survivor 108. Neither the comparison
 with abc pdr nor its induction on z3 was run to the end. No bounded run
 from reset reaches an output difference of the fault mutant: a cover on one
 scheduler first reached an LDPC token in the front at step 76 after 27
