@@ -1135,10 +1135,10 @@ queue, the walk's early rows and the store addresses) are compared under
 their valids, and every other register is equal. Facts of one scheduler,
 proved apart by k-induction on yices and on z3, give the comparison the
 states that it reaches, chiefly that a status read of the dense phase comes
-from a token. The comparison passes by k-induction on yices. A mutant that
-keeps the old column while its valid rises fails the induction at the
-column register (``make ldpc-col-fault``). Run record "Column register
-mutant proved equivalent" gives the model and its limits.
+from a token. The comparison passes by k-induction on yices and on z3. A
+mutant that keeps the old column while its valid rises fails the induction
+at the column register (``make ldpc-col-fault``). Run record "Column
+register mutant proved equivalent" gives the model and its limits.
 
 13.2 Open items
 ---------------

@@ -152,8 +152,8 @@ ldpc-col-miter: $(LDPC_COL_WORK)/store_stubs.sv
 # The facts by k-induction on one scheduler, then the comparison of the two
 # by k-induction with the facts assumed. Anything but PASS fails.
 ldpc-col-proofs: ldpc-col-reach ldpc-col-miter
-	TMPDIR=/tmp sby -f formal/ldpc_col.sby --prefix $(LDPC_COL_WORK)/run -j 2 reach reach_z3 proof
-	for task in reach reach_z3 proof; do \
+	TMPDIR=/tmp sby -f formal/ldpc_col.sby --prefix $(LDPC_COL_WORK)/run -j 2 reach reach_z3 proof proof_z3
+	for task in reach reach_z3 proof proof_z3; do \
 	    test "$$(cut -d' ' -f1 $(LDPC_COL_WORK)/run_$$task/status)" = PASS || exit 1; \
 	done
 

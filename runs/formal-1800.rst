@@ -91,15 +91,18 @@ The mutant in RTL                   The patch writes in RTL what the sign-off's 
 
 No latch is left after the clock gates are converted, which the netlist
 script checks. Neither copy assigns an unknown value, so the only undefined
-values are those of the table. The widest arithmetic in the model is 32 bits wide, so the
-limit on the installed Yices for 64-bit sums does not apply.
+values are those of the table. The widest arithmetic in the model is 32
+bits wide, so the limit on the installed Yices for 64-bit sums does not
+apply.
 
 3 Results
 =========
 
-Run formal-1800 (``make ldpc-col-proofs`` on the files of this commit) gave
-the following lines. The reach tasks took 12 s and 11 s, and the comparison
-21 min 37 s on one thread.
+Run formal-1800 (``make ldpc-col-proofs`` on the files of commit 30ed014)
+gave the following lines. The reach tasks took 12 s and 11 s, and the
+comparison 21 min 37 s on one thread. The same comparison on z3 (task
+``proof_z3``, which the target runs since the commit after 3589863) ran
+beside it on the same netlist and passed in 53 min 55 s.
 
 .. code-block:: text
 
@@ -110,6 +113,9 @@ the following lines. The reach tasks took 12 s and 11 s, and the comparison
    proof        summary: Elapsed clock time [H:MM:SS (secs)]: 0:21:37 (1297)
    proof        summary: successful proof by k-induction.
    proof        DONE (PASS, rc=0)
+   proof_z3     summary: Elapsed clock time [H:MM:SS (secs)]: 0:53:55 (3235)
+   proof_z3     summary: successful proof by k-induction.
+   proof_z3     DONE (PASS, rc=0)
 
 ``make ldpc-col-fault`` (run formal-1801) applies
 ``formal/ldpc_col_fault.patch`` instead, a mutant that keeps the old column
@@ -171,9 +177,8 @@ Bench                                          not changed                     n
 =========
 
 The sign-off does not read the project's proof, so it still counts
-survivor 108. Neither the comparison
-with abc pdr nor its induction on z3 was run to the end. No bounded run
-from reset reaches an output difference of the fault mutant: a cover on one
+survivor 108. The comparison was not run with abc pdr. No bounded run from
+reset reaches an output difference of the fault mutant: a cover on one
 scheduler first reached an LDPC token in the front at step 76 after 27
 minutes, and the comparison is twice that model. Survivors 14 and 28 were
 not worked on.
