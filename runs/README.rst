@@ -108,6 +108,8 @@ cts-1427                   bfe9b2f+   5_1 global      -0.154     -0.2      +0.05
 drc-1232                   bfe9b2f    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1044 (extra rules on signoff-1044)
 views-1635                 bfe9b2f    views           n/a        n/a       n/a     n/a       n/a    n/a         views-1635 (output pin capacitance counted once)
 signoff-1551               998b3c1    signoff         +0.291     0.000     +0.051  0         0      76,889      signoff-1551 (SIGNOFF PASS; clock skew 0.833 ns at slow)
+formal-1800                998b3c1+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 108 proved equivalent (formal-1800)
+bench-1832                 30ed014    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         28 of 30, 18 of 20; mutant 108 read in the netlist (formal-1800)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
