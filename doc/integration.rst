@@ -51,7 +51,7 @@ and must load the outputs with no more than 10 fF, or 20 fF on the egress
 stream. The egress stream runs across the die to its DMA, so it is allowed
 the larger external delay and load. The ECO revision has the same pins at
 the same places, which the sign-off's frozen check confirmed for ports, pins,
-pin order and outline in run eco-1232.
+pin order and outline in run signoff-1551.
 
 3 Clocks
 ========
@@ -64,48 +64,47 @@ delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
 north edge beside the AHB pins. All crossings between the two are inside the
 block. In shift mode both clocks run at 25 MHz from the tester.
 
-The insertion delay and skew of run signoff-1044, read by the project's clock
+The insertion delay and skew of run signoff-1551, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
 next table. Both modes give the same figures.
 
 =======================  ============  ============  ============  =========
 Figure                   Slow (ns)     Typical (ns)  Fast (ns)     Limit
 =======================  ============  ============  ============  =========
-``clk_core`` insertion   3.305         2.295         1.683         3.0 ns
-``clk_core`` skew        1.270         0.942         0.727         0.7 ns
-``clk_fab`` insertion    1.988         1.310         0.928         3.0 ns
-``clk_fab`` skew         0.059         0.033         0.030         0.7 ns
+``clk_core`` insertion   2.875         1.905         1.341         3.0 ns
+``clk_core`` skew        0.833         0.533         0.384         0.7 ns
+``clk_fab`` insertion    2.021         1.341         0.952         3.0 ns
+``clk_fab`` skew         0.051         0.031         0.028         0.7 ns
 =======================  ============  ============  ============  =========
 
-The ``clk_core`` tree of signoff-1044 misses both limits at the slow corner,
-and its skew at the typical and fast corners. The tree of run route-2128 met
-them (2.988 ns and 0.617 ns at slow), so the chip's clock budget must not be
-set from signoff-1044 and is to be taken from the run that the release names.
-The mean arrival at the port registers, which the port budgets count from, and
-the spread of those registers about it, read by the sign-off of signoff-1044,
-are given in the next table. The port skew limit is 0.5 ns in functional mode.
+The ``clk_core`` skew misses its limit at the slow corner by 0.133 ns. The
+skew lies inside the block, between the selector's counters (earliest) and the
+egress skid registers (latest), and the sign-off's setup and hold checks
+include it. The mean arrival of all of a clock's registers, which the port
+budgets count from, and the spread of the port registers about it, read by
+the sign-off of signoff-1551, are given in the next table. The port skew
+limit is 0.5 ns in functional mode.
 
 ==========================  ============  ============  ============
 Figure                      Slow (ns)     Typical (ns)  Fast (ns)
 ==========================  ============  ============  ============
-``clk_core`` mean arrival   2.254         1.472         1.025
-``clk_core`` port skew      0.746         0.556         0.424
-``clk_fab`` mean arrival    1.868         1.235         0.874
-``clk_fab`` port skew       0.025         0.012         0.011
+``clk_core`` mean arrival   2.258         1.481         1.035
+``clk_core`` port skew      0.275         0.201         0.151
+``clk_fab`` mean arrival    1.905         1.265         0.897
+``clk_fab`` port skew       0.020         0.012         0.010
 ==========================  ============  ============  ============
 
-The ``clk_core`` port skew misses the limit at the slow and typical corners.
-The latest port registers are those of the egress stream
-(``m_axis_tdata[35]`` at 3.0 ns at slow), and 34 of the 184 port registers
-are over the limit at slow.
+The latest port register of ``clk_core`` is the egress skid's last flag
+(``u_egress.skid_last``, 2.534 ns at slow), and none of the 184 port
+registers is over the limit.
 
 The Liberty models carry these latencies inside their arcs, and their clock
 source latency is zero, so the chip adds only its own.
 
 The ECO revision keeps the base's clock buffers in place, and its new flops
-hang on existing leaves (run eco-1232, frozen check). Its ``clk_core``
-insertion is 3.318 ns and its skew 1.284 ns at slow, 13 and 14 ps more than
-the base's, and its port skew 0.761 ns at slow (run eco-1232).
+hang on existing leaves (frozen check of run signoff-1551). Its ``clk_core``
+insertion is 2.871 ns and its skew 0.845 ns at slow, and its port skew
+0.277 ns at slow.
 
 4 Resets
 ========
@@ -163,24 +162,25 @@ its share is given in the next table.
 =====  ===========  ==================  =================================
 Rail   Block share  Measured drop       Run
 =====  ===========  ==================  =================================
-VDD    3%           0.145% (1.74 mV)    signoff-1044, workload at typical
-VSS    3%           0.167% (2.00 mV)    signoff-1044, workload at typical
+VDD    3%           0.139% (1.67 mV)    signoff-1551, workload at typical
+VSS    3%           0.155% (1.86 mV)    signoff-1551, workload at typical
 =====  ===========  ==================  =================================
 
-The workload draws 99.49 mW at the typical corner in signoff-1044. Because the
+The workload draws 99.40 mW at the typical corner in signoff-1551. Because the
 block has no TopMetal2, the kit's spacing rule for wide TopMetal2 lines
 (TM2.bR) over the block is the chip's to keep. The ECO revision keeps the
-base's grid unchanged, and its power and IR drop have not been run.
+base's grid unchanged, and in run signoff-1551 it draws 99.49 mW with drops
+of 0.140% on VDD and 0.155% on VSS.
 
 6 Test
 ======
 
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
-``scan_in[8:0]`` and ``scan_out[8:0]``. In run signoff-1044 all nine shift
+``scan_in[8:0]`` and ``scan_out[8:0]``. In run signoff-1551 all nine shift
 through on the routed netlist (chains of 1,216 to 1,218 flops on ``clk_core``
 and 256 on ``clk_fab``, 9,988 flops in all). ``scan_mode`` forces every clock
 gate on and bypasses the core reset synchronizer. The ECO revision's new
-flops join the existing chains (run eco-1232, scan shift through all nine), so the chains, their ports and
+flops join the existing chains (run signoff-1551, scan shift through all nine), so the chains, their ports and
 the test mode are those of the base, and only the chain lengths grow. Memory
 BIST is outside the scope of this block. The BIST ports of all 14 macros are
 tied inactive inside the block, so the memories have no test access at the
@@ -301,7 +301,7 @@ SDC's driving cells are left out, because the model writer would count the
 clock port's driving cell into every arc and make hold at the chip look
 better than the block's own.
 
-The base revision's views of run signoff-1044 give the port arcs in the next
+The base revision's views of run signoff-1551 give the port arcs in the next
 table. Clock-to-output is given for a rising and a falling output into the
 specified load (20 fF on the egress stream, 10 fF elsewhere), interpolated
 linearly in the model's load table, and setup and hold for a rising and a
@@ -310,28 +310,28 @@ falling input.
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    3.458 / 3.464    2.348 / 2.359    1.697 / 1.701
-``clk_core`` to ``m_axis_tvalid``      3.262 / 3.223    2.087 / 2.066    1.427 / 1.415
-``clk_core`` to ``s_axis_tready``      3.746 / 3.703    2.397 / 2.376    1.626 / 1.616
-``clk_fab`` to ``ahb_hrdata[0]``       6.101 / 5.450    3.767 / 3.382    2.438 / 2.241
-``clk_fab`` to ``ahb_hreadyout``       2.882 / 2.908    1.839 / 1.853    1.258 / 1.264
-``clk_fab`` to ``irq``                 2.456 / 2.451    1.622 / 1.622    1.152 / 1.152
-``s_axis_tvalid`` setup                0.118 / 0.139    -0.015 / -0.005  -0.086 / -0.074
-``s_axis_tvalid`` hold                 0.583 / 0.684    0.440 / 0.499    0.344 / 0.391
-``m_axis_tready`` setup                0.904 / 1.172    0.484 / 0.636    0.256 / 0.355
-``m_axis_tready`` hold                 1.242 / 1.062    0.857 / 0.754    0.648 / 0.569
-``ahb_hsel`` setup                     1.458 / 0.578    0.751 / 0.233    0.365 / 0.052
-``ahb_hsel`` hold                      -0.683 / 0.061   -0.282 / 0.145   -0.081 / 0.193
-``ahb_hwdata[0]`` setup                0.418 / 0.333    0.157 / 0.104    -0.002 / -0.020
-``ahb_hwdata[0]`` hold                 0.724 / 0.815    0.522 / 0.580    0.414 / 0.451
+``clk_core`` to ``m_axis_tdata[0]``    2.739 / 2.750    1.815 / 1.830    1.290 / 1.296
+``clk_core`` to ``m_axis_tvalid``      3.380 / 3.336    2.193 / 2.168    1.513 / 1.499
+``clk_core`` to ``s_axis_tready``      3.747 / 3.707    2.405 / 2.386    1.637 / 1.627
+``clk_fab`` to ``ahb_hrdata[0]``       5.836 / 5.407    3.660 / 3.414    2.414 / 2.283
+``clk_fab`` to ``ahb_hreadyout``       3.009 / 3.044    1.914 / 1.938    1.307 / 1.319
+``clk_fab`` to ``irq``                 2.469 / 2.466    1.633 / 1.633    1.160 / 1.159
+``s_axis_tvalid`` setup                0.175 / 0.210    0.017 / 0.036    -0.067 / -0.050
+``s_axis_tvalid`` hold                 0.541 / 0.636    0.417 / 0.471    0.330 / 0.375
+``m_axis_tready`` setup                0.873 / 1.141    0.452 / 0.603    0.222 / 0.322
+``m_axis_tready`` hold                 1.317 / 1.142    0.932 / 0.833    0.712 / 0.637
+``ahb_hsel`` setup                     1.365 / 0.500    0.692 / 0.192    0.326 / 0.040
+``ahb_hsel`` hold                      -0.689 / 0.066   -0.279 / 0.154   -0.076 / 0.201
+``ahb_hwdata[0]`` setup                0.443 / 0.363    0.171 / 0.120    0.009 / -0.012
+``ahb_hwdata[0]`` hold                 0.693 / 0.785    0.506 / 0.564    0.403 / 0.441
 =====================================  ===============  ===============  ===============
 
 The models also give several outputs a pin capacitance, which grows with the
-corner as the extraction does (0.401 pF on ``m_axis_tdata[0]``, 0.236 pF on
-``ahb_hreadyout`` and 0.313 pF on ``irq`` at slow). It stands for the
+corner as the extraction does (0.395 pF on ``m_axis_tdata[0]``, 0.242 pF on
+``ahb_hreadyout`` and 0.264 pF on ``irq`` at slow in signoff-1551). It stands for the
 block's own wire to the pin, and the tables are indexed by the total load on
 the block's driver, so a timing tool that adds it to the external load counts
-it once. OpenSTA on the slow model reads ``m_axis_tdata[0]`` at
+it once. On the slow model of run signoff-1044, OpenSTA reads ``m_axis_tdata[0]`` at
 3.687 / 3.669 ns, ``ahb_hreadyout`` at 3.406 / 3.360 ns and ``irq`` at
 2.640 / 2.617 ns. The models carry neither the SDC's 5% derate nor the clock
 ports' driving cells. With the derate applied to the model, eight outputs
@@ -339,9 +339,29 @@ came within 33 to 45 ps of the block's own timing at slow, the delay of the
 clock port's driving cell (run views-1635). The chip's timing must apply its
 own derate to the models' arcs.
 
-The ECO revision's views were written by run eco-1232 from its database on
-the base of run signoff-1044, each Liberty model timed on the ECO sign-off's
-extraction of its corner. Its port arcs were not read into a table here.
+The ECO revision's views were written by run signoff-1551 from its ECO
+database, each Liberty model timed on the ECO sign-off's extraction of its
+corner. Its port arcs differ from the base's by at most 0.162 ns, on
+``ahb_hrdata[0]`` at slow, and are given in the next table.
+
+=====================================  ===============  ===============  ===============
+Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
+=====================================  ===============  ===============  ===============
+``clk_core`` to ``m_axis_tdata[0]``    2.739 / 2.749    1.814 / 1.829    1.289 / 1.295
+``clk_core`` to ``m_axis_tvalid``      3.381 / 3.337    2.193 / 2.168    1.513 / 1.499
+``clk_core`` to ``s_axis_tready``      3.750 / 3.710    2.406 / 2.387    1.637 / 1.627
+``clk_fab`` to ``ahb_hrdata[0]``       5.998 / 5.432    3.753 / 3.435    2.473 / 2.297
+``clk_fab`` to ``ahb_hreadyout``       3.037 / 3.078    1.931 / 1.958    1.319 / 1.332
+``clk_fab`` to ``irq``                 2.484 / 2.478    1.644 / 1.643    1.167 / 1.167
+``s_axis_tvalid`` setup                0.178 / 0.212    0.020 / 0.038    -0.065 / -0.048
+``s_axis_tvalid`` hold                 0.538 / 0.633    0.414 / 0.469    0.328 / 0.373
+``m_axis_tready`` setup                0.879 / 1.148    0.457 / 0.608    0.226 / 0.325
+``m_axis_tready`` hold                 1.318 / 1.143    0.932 / 0.833    0.712 / 0.637
+``ahb_hsel`` setup                     1.358 / 0.501    0.686 / 0.192    0.322 / 0.039
+``ahb_hsel`` hold                      -0.689 / 0.067   -0.277 / 0.156   -0.073 / 0.203
+``ahb_hwdata[0]`` setup                0.523 / 0.437    0.214 / 0.156    0.031 / 0.003
+``ahb_hwdata[0]`` hold                 0.646 / 0.742    0.480 / 0.544    0.389 / 0.430
+=====================================  ===============  ===============  ===============
 
 11 State of the revisions
 =========================
