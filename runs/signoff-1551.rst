@@ -151,8 +151,58 @@ arrives at 1.847 ns. The cause is still the gate drivers' four-quadrant nets
 (run cts-1740) read 2.973 ns and 0.631 ns at global route, and whole run
 signoff-1813 takes it through routing.
 
-5 Not run
+5 ECO revision
+==============
+
+``make signoff-eco`` followed in the same run on this base. The ECO stage
+ran from 18:52 to 19:31 UTC and its sign-off from 19:31 to 20:05. The change
+search by proof found 307 changed endpoints of 34,268, none undecided, and
+14 new flops. The stage's figures are::
+
+    Cells added                 337
+    Cells moved                   0
+    Cells removed               149
+    Added plus moved            337 of 400  within budget
+    Antenna nets                  0 (base 0)
+    SRAM nets over the slew limit: 0 after 0 rounds of buffering
+
+The verdict was::
+
+    SIGNOFF PASS nitratine_fcd_eco: 29 passed; not applicable: lock,
+        rebuilt, levels, faults, record
+
+The sign-off's goal counts 327 cells added or moved (at most 400). The ECO
+revision's figures are compared with the base's in the next table.
+
+==============================  ==============  ==============
+Item                            Base            ECO
+==============================  ==============  ==============
+Setup, slow, func               +0.291 ns       +0.117 ns
+Hold, worst corner              +0.051 ns       +0.051 ns
+Port skew of clk_core, slow     0.275 ns        0.277 ns
+Clock insertion, slow           2.875 ns        2.871 ns
+Clock skew, slow                0.833 ns        0.845 ns
+Frozen layout                   n/a             7 of 7, no change
+Equivalence                     6 of 6          6 of 6
+Power, workload                 99.40 mW        99.49 mW
+IR drop, VDD and VSS            0.139%, 0.155%  0.140%, 0.155%
+Registers                       9,988           10,002
+Workload cycles                 55,006          55,006
+==============================  ==============  ==============
+
+The ECO's worst setup path ends at ``u_peel_sched.list_addr[0]`` from the
+selector's state register (+0.117 ns). The project checks on the ECO
+database give the same results as the base's: the clock tree report fails on
+the slow skew (0.845 ns), the SRAM flop distances are the base's, and the
+leaf slots, scan shift (9 chains) and four-state check pass.
+
+``make signoff`` ended ``FAIL`` only through the project checks of the clock
+tree, the local density and the SRAM flops, which are listed in
+signoff/pending.
+
+6 Not run
 =========
 
-The extra DRC rules on this run's GDS (``make signoff-drc-extra``) and the
-ECO revision are given in their own sections as they end.
+The extra DRC rules on this run's GDS of both revisions are run by
+``make signoff-drc-extra`` and ``make signoff-drc-extra-eco``, given in the
+next section when they end.

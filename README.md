@@ -41,24 +41,25 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session; output pin capacitance counted once (views-1635) | signoff-1551 | 998b3c1 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | signoff-1551 | 998b3c1 | met |
 
-The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its routed figures come from run eco-1232, `make signoff-eco` of commit 4bb9b52 on the final database of run signoff-1044, and its function from the patched tree.
+The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its routed figures come from the same run signoff-1551, whose `make signoff-eco` step applied the ECO to that run's final base database, and its function from the patched tree.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | bench-1121, eco-1232 | ebe1d79, 4bb9b52 | met in RTL simulation |
-| Throughput | 60,000 cycles | 55,006 cycles | eco-1232 (bench) | 4bb9b52 | met in RTL simulation |
-| Coverage and mutants | as the base | 95.97% and 91.02%; 90% of all and 90% of control mutants caught | eco-1232 | 4bb9b52 | met |
-| Cells added and moved | 400 | 337 added, 0 moved, 151 base cells removed | eco-1232 | 4bb9b52 | met |
-| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | eco-1232 | 4bb9b52 | met |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided | eco-1232 | 4bb9b52 | met |
-| Setup and hold | as the base | met in both modes at every corner | eco-1232 | 4bb9b52 | met |
-| Slew, capacitance, fanout | as the base | 5 row-degree mask pins 3.7 ps over the SRAM slew limit; none over with the stage's slew check after routing (electrical, slack, frozen and goals only) | eco-1232, eco-1403 | 4bb9b52, 21b8980 | met in eco-1403, whole ECO sign-off not run on it |
-| Port skew | 0.5 ns | 0.761 ns clk_core at slow, the base's tree | eco-1232 | 4bb9b52 | open, in signoff/pending |
-| Antennas | no violation | 0 nets | eco-1232 | 4bb9b52 | met |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 3.318 ns and 1.284 ns clk_core at slow, the base's tree with the new flops | eco-1232 (clock tree report) | 4bb9b52 | open, as the base |
-| Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | eco-1232 | 4bb9b52 | met |
-| Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | eco-1232 | 4bb9b52 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; electrical and clocks open; slack failed only through its pending row (removed), record for want of a recorded ECO row | eco-1232 | 4bb9b52 | open |
+| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | signoff-1551 | 998b3c1 | met in RTL simulation |
+| Throughput | 60,000 cycles | 55,006 cycles | signoff-1551 (bench) | 998b3c1 | met in RTL simulation |
+| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught | signoff-1551 | 998b3c1 | met |
+| Cells added and moved | 400 | 337 added, 0 moved, 149 base cells removed (the sign-off's goal counts 327) | signoff-1551 | 998b3c1 | met |
+| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | signoff-1551 | 998b3c1 | met |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided | signoff-1551 | 998b3c1 | met |
+| Setup and hold | as the base | +0.117 ns at slow, +0.051 ns at fast, both modes at every corner | signoff-1551 | 998b3c1 | met |
+| Slew, capacitance, fanout | as the base | met, SRAM pins included (the stage's SRAM slew check found none over) | signoff-1551 | 998b3c1 | met |
+| Port skew | 0.5 ns | 0.277 ns clk_core at slow | signoff-1551 | 998b3c1 | met |
+| Antennas | no violation | 0 nets | signoff-1551 | 998b3c1 | met |
+| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.140% VDD and 0.155% VSS; extra rules running (make signoff-drc-extra-eco, run drc-1931) | signoff-1551 | 998b3c1 | main deck met |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.871 ns and 0.845 ns clk_core at slow, the base's tree with the new flops | signoff-1551 (clock tree report) | 998b3c1 | skew open at slow, as the base |
+| Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-1551 | 998b3c1 | met |
+| Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-1551 | 998b3c1 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | signoff-1551 | 998b3c1 | met |
 
 ## Closed and open
 
