@@ -106,6 +106,10 @@ eco-1232                   4bb9b52    signoff (ECO)   met        0.000     met  
 eco-1403                   21b8980    signoff (ECO)   +0.100     0.000     +0.047  0         n/a    n/a         eco-1232 section 7 (SRAM slew check, 0 over)
 cts-1427                   bfe9b2f+   5_1 global      -0.154     -0.2      +0.050  0         n/a    n/a         cts-1427 (port balance, port skew 0.394 ns at GR)
 drc-1232                   bfe9b2f    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1044 (extra rules on signoff-1044)
+cts-1612                   998b3c1+   5_1 global      -0.257     -0.5      +0.050  0         n/a    n/a         cts-1740 (every spread gate copied, 2.990 ns)
+cts-1644                   998b3c1+   5_1 global      -0.180     -0.2      +0.051  0         n/a    n/a         cts-1740 (far gates copied, 3.082 ns)
+cts-1711                   998b3c1+   5_1 global      -0.085     -0.1      +0.050  0         n/a    n/a         cts-1740 (copies on the taps' H-tree, 2.986 ns)
+cts-1740                   998b3c1+   5_1 global      +0.008     0.000     +0.050  0         n/a    n/a         cts-1740 (gate copies, 2.973 ns, 0.631 ns at GR)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -127,7 +131,10 @@ which has no pad surplus. Runs cts-0811 to cts-0930 were globally routed
 without the stage's repair, so they give no slack, and runs cts-0825,
 cts-0849 and cts-0930 read edits of the clock scripts that were not committed. So did
 runs cts-1049 and cts-1142, whose short-route figures are in their record. Run cts-1427
-read an edit of flow/clock_finish.tcl that was not committed. Run grt-0043
+read an edit of flow/clock_finish.tcl that was not committed. Runs cts-1612 to
+cts-1740 rebuilt the tree of 998b3c1 on the placement of run signoff-1044,
+and runs cts-1612, cts-1644 and cts-1711 read edits of flow/clock_tree.tcl
+that were not committed. Run grt-0043
 gives the slack of the placement stage's setup repair when it was stopped. Run
 grt-0133 also sourced flow/eco_room.tcl after detailed placement, which was
 not committed. Run formal-0126 read the proof files that the commit after
