@@ -164,5 +164,5 @@ and 42 clock gates forced on by ``scan_mode``.
   sets most of the insertion. In the control, global route read the branch
   that set it 0.37 ns earlier. Balancing on global-route estimates was not
   tried again.
-* The four-state check was not run. The port-skew script is not part of the
-  repository.
+* The port-skew reading and the per-gate readings are short scripts outside
+  the repository.
