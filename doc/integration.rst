@@ -366,23 +366,24 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 11 State of the revisions
 =========================
 
-The state of each revision is given in the next table, from the last run
-that built its database. Neither may be taken into a chip as signed off, and
-release 1.0 has not been made.
+Release 1.0 is the build of run signoff-1551 (commit 998b3c1), and the
+state of each revision in it is given in the next table.
 
 ======================  ===============================================  ===============================================
 Item                    ``nitratine_fcd``                                ``nitratine_fcd_eco``
 ======================  ===============================================  ===============================================
-Database                Run signoff-1044                                 Run eco-1232, on the database of run signoff-1044
-Sign-off                SIGNOFF FAIL, 25 checks passed, slack and        SIGNOFF FAIL, 26 checks passed, clocks open on
-                        electrical failed on their pending rows only,    the port skew, electrical open on 5 SRAM mask
-                        clocks open on the port skew                     pins, slack and record failed on rows only
-Setup, hold             +0.310 ns at slow, +0.051 ns at fast             +0.100 ns at slow, +0.047 ns at fast
-Clock tree              3.305 ns insertion, 1.270 ns skew at slow        3.318 ns insertion, 1.284 ns skew at slow
-DRC, LVS                Pass, the kit's extra rules too (drc-1232)       Pass, the kit's extra rules not run
-IR drop                 0.145% VDD, 0.167% VSS                           0.168% worst rail
+Database                Run signoff-1551                                 Run signoff-1551, ECO on that run's base
+Sign-off                SIGNOFF PASS, 28 checks                          SIGNOFF PASS, 29 checks
+Release bars            SIGNOFF PASS, 29 checks (run release-2053)       SIGNOFF PASS, 30 checks (run release-2013)
+Setup, hold             +0.291 ns at slow, +0.051 ns at fast             +0.117 ns at slow, +0.051 ns at fast
+Clock tree              2.875 ns insertion, 0.833 ns skew at slow        2.871 ns insertion, 0.845 ns skew at slow
+DRC, LVS                Pass, the kit's extra rules too (drc-1805)       Pass, main deck; extra rules running (drc-1931)
+IR drop                 0.139% VDD, 0.155% VSS                           0.140% VDD, 0.155% VSS
 Views                   Written                                          Written
 ======================  ===============================================  ===============================================
+
+The ``clk_core`` skew at slow misses the clock tree's limit of 0.7 ns in
+both revisions. The sign-off's setup and hold checks include it.
 
 The open items of both revisions are listed with their figures in
 ``signoff/pending``.

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run views-1635: output pin capacitance of the views
-==================================================
+===================================================
 
 1 Runs
 ======
