@@ -116,6 +116,8 @@ cts-1711                   998b3c1+   5_1 global      -0.085     -0.1      +0.05
 cts-1740                   998b3c1+   5_1 global      +0.008     0.000     +0.050  0         n/a    n/a         cts-1740 (gate copies, 2.973 ns, 0.631 ns at GR)
 signoff-1813               c7dfe73    signoff         +0.302     0.000     +0.050  0         0      76,722      signoff-1813 (base SIGNOFF PASS; clock tree report passes)
 drc-1805                   998b3c1    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1551 (extra rules on signoff-1551, 9,689 s)
+release-2013               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (ECO PASS; base ended by out of memory)
+release-2053               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (base PASS)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

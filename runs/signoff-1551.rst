@@ -200,9 +200,31 @@ leaf slots, scan shift (9 chains) and four-state check pass.
 tree, the local density and the SRAM flops, which are listed in
 signoff/pending.
 
-6 Not run
-=========
+6 Release bars and extra DRC rules
+==================================
 
-The extra DRC rules on this run's GDS of both revisions are run by
-``make signoff-drc-extra`` and ``make signoff-drc-extra-eco``, given in the
-next section when they end.
+``make signoff-release`` ran on this run's build from 20:13 UTC (run
+release-2013). Its base part was ended by the machine's out-of-memory handler
+after its timing checks, while run signoff-1813 and both extra-rule DRC runs
+shared the memory (``Killed`` in the log), and the target ended ``FAIL``. Its
+ECO part passed::
+
+    SIGNOFF PASS nitratine_fcd_eco: 30 passed; not applicable: lock, rebuilt,
+        levels, faults
+
+The base's release bars then ran on their own with the target's command line,
+``signoff run signoff/nitratine_fcd.toml --release -D flow=build/signoff_flow
+-j 4 --out build/signoff/release/nitratine_fcd``, from 20:53 to 21:26 (run
+release-2053)::
+
+    SIGNOFF PASS nitratine_fcd: 29 passed; not applicable: lock, frozen,
+        rebuilt, levels, faults
+
+Both note that the kit's extra DRC rules are left out at a release of over
+10,000 cells and that density was not checked. ``make signoff-drc-extra`` ran
+them on the base GDS from 18:05 to 20:47 (run drc-1805)::
+
+    PASS  drc          3 of 3 items passed, 9689 s
+
+``make signoff-drc-extra-eco`` on the ECO GDS started at 19:31 (run drc-1931)
+and had not ended when this record was written.
