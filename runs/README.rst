@@ -114,7 +114,7 @@ cts-1612                   998b3c1+   5_1 global      -0.257     -0.5      +0.05
 cts-1644                   998b3c1+   5_1 global      -0.180     -0.2      +0.051  0         n/a    n/a         cts-1740 (far gates copied, 3.082 ns)
 cts-1711                   998b3c1+   5_1 global      -0.085     -0.1      +0.050  0         n/a    n/a         cts-1740 (copies on the taps' H-tree, 2.986 ns)
 cts-1740                   998b3c1+   5_1 global      +0.008     0.000     +0.050  0         n/a    n/a         cts-1740 (gate copies, 2.973 ns, 0.631 ns at GR)
-signoff-1813               c7dfe73    signoff         +0.302     0.000     +0.050  0         0      76,722      signoff-1813 (base SIGNOFF PASS; clock tree report passes)
+signoff-1813               c7dfe73    signoff         +0.302     0.000     +0.050  0         0      76,722      signoff-1813 (base PASS, clock tree passes; ECO stage stopped)
 drc-1805                   998b3c1    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1551 (extra rules on signoff-1551, 9,689 s)
 release-2013               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (ECO PASS; base ended by out of memory)
 release-2053               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (base PASS)

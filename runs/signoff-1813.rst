@@ -82,9 +82,26 @@ The latest register is now ``u_sym_engine.g_slice[0].u_slice.acc[0]``
 ``u_peel_sched.u_ripple.queue_valid[1]`` at 1.831 ns. The worst setup path
 runs from the column list's read data to ``u_peel_sched.u_front.flip_valid``.
 
-4 Not run
+4 ECO revision
+==============
+
+``make signoff-eco`` stopped in the ECO stage. The change search compares
+every endpoint of the routed base, clock pins included, with the resynthesized
+patched netlist, in which every register of a copied gate still hangs on the
+original gate. Each of the eight plans differed at the clock pins of those
+registers::
+
+    eco_cones: plan 8 differ at endpoint u_sym_engine.send_lane[9] CLK
+    eco_cones: no plan proved equal to the ECO netlist
+    make signoff-eco: FAIL, eco signoff-run-eco signoff-views-eco ...
+
+The ECO sign-off then failed for want of the ECO database. The gate copies
+were taken out of the flow again after this run, since the ECO revision
+must be built from the base. The ECO stage would have to map each copy's
+clock net to its original gate before the copies can return.
+
+5 Not run
 =========
 
-The ECO revision on this base was still running when this record was
-written, and the extra DRC rules and the release bars were not run on this
-run's GDS. The ten worst paths were not extracted for this record.
+The extra DRC rules and the release bars were not run on this run's GDS,
+and the ten worst paths were not extracted for this record.

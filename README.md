@@ -67,7 +67,7 @@ Closed: the specification and interface (doc/), the reference model and its vect
 
 Open (each with its figure in signoff/pending): the slow-corner skew of `clk_core` in the release build (0.833 ns against 0.7 ns, project clock tree report), whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change. Two mutants survive without a test or a proof (14 and 28), and no case reaches SCHED_OVERFLOW (specification section 13.2).
 
-After release 1.0, main copies the clock gates whose registers lie far apart (commit c7dfe73, run cts-1740). Whole run signoff-1813 of that commit gave SIGNOFF PASS for the base, and its clock tree report passes at every corner (2.699 ns insertion, 0.675 ns skew at slow; runs/signoff-1813.rst). Its ECO revision, release bars and extra DRC rules are not run, so it is not part of the release.
+A copy of each clock gate whose registers lie far apart (commit c7dfe73, run cts-1740) was tried after the release build. Whole run signoff-1813 of that commit gave SIGNOFF PASS for the base, and its clock tree report passed at every corner (2.699 ns insertion, 0.675 ns skew at slow), but its ECO stage stopped: the change search compares each register's clock with the ECO netlist's, and the registers on the copies' nets differed, so no plan was proved equal (runs/signoff-1813.rst). The copies were therefore taken out of main again until the ECO stage maps them, and main builds release 1.0.
 
 ## Release 1.0
 
