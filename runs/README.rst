@@ -133,33 +133,21 @@ RTL of round r14, before the scheduler changes of that commit). A plus sign
 means that the run read RTL or files with edits that were committed later, in
 the next commit. The rtl runs with a minus sign synthesized with part of the
 settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of
-commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns. Run cts-0108
-used the trunk spacing of commit 72e41d0 with the balance trim of 2a7f838,
-which has no pad surplus. Runs cts-0811 to cts-0930 were globally routed
-without the stage's repair, so they give no slack, and runs cts-0825,
-cts-0849 and cts-0930 read edits of the clock scripts that were not committed. So did
-runs cts-1049 and cts-1142, whose short-route figures are in their record. Run cts-1427
-read an edit of flow/clock_finish.tcl that was not committed. Runs cts-1612 to
-cts-1740 rebuilt the tree of 998b3c1 on the placement of run signoff-1044,
-and runs cts-1612, cts-1644 and cts-1711 read edits of flow/clock_tree.tcl
-that were not committed. Run grt-0043
-gives the slack of the placement stage's setup repair when it was stopped. Run
-grt-0133 also sourced flow/eco_room.tcl after detailed placement, which was
-not committed. Run formal-0126 read the proof files that the commit after
-47addf2 adds, with the RTL of 47addf2. The records are in this folder under
-the name given in the last column.
-A minus sign after a commit means that the run read the commit's RTL with
-the placement setup of an earlier state of the flow files (run grt-0945 read
-the RTL of round r14, before the scheduler changes of that commit). A plus
-sign means that the run read RTL or files with edits that were committed
-later, in the next commit. The rtl runs with a minus sign synthesized with
-part of the settings of their commit (runs/rtl-1936.rst). Run eco-2013 used
-the hook of commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns.
-Run eco-0843 ran commit e670871 without the tap buffers that commit
-dfa98af removes. Run cts-0108 used the trunk spacing of commit 72e41d0 with
-the balance trim of 2a7f838, which has no pad surplus. Run grt-0043 gives the slack of the
-placement stage's setup repair when it was stopped. Run grt-0133 also sourced
-flow/eco_room.tcl after detailed placement, which was not committed. Run
-formal-0126 read the proof files that the commit after 47addf2 adds, with the
-RTL of 47addf2. The records are in this folder under the name given in the
-last column.
+commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns. Run eco-0843
+ran commit e670871 without the tap buffers that commit dfa98af removes. Run
+cts-0108 used the trunk spacing of commit 72e41d0 with the balance trim of
+2a7f838, which has no pad surplus. Runs cts-0811 to cts-0930 were globally
+routed without the stage's repair, so they give no slack, and runs cts-0825,
+cts-0849 and cts-0930 read edits of the clock scripts that were not
+committed. So did runs cts-1049 and cts-1142, whose short-route figures are
+in their record. Run cts-1427 read an edit of flow/clock_finish.tcl that was
+committed later as 998b3c1. Runs cts-1612 to cts-1740 rebuilt the tree of
+998b3c1 on the placement of run signoff-1044, and runs cts-1612, cts-1644
+and cts-1711 read edits of flow/clock_tree.tcl that were not committed. Run
+signoff-1813 built commit c7dfe73, whose clock-gate copies were merged into
+main and taken out again in commit 2cf69d3. Run grt-0043 gives the slack of
+the placement stage's setup repair when it was stopped. Run grt-0133 also
+sourced flow/eco_room.tcl after detailed placement, which was not committed.
+Run formal-0126 read the proof files that the commit after 47addf2 adds,
+with the RTL of 47addf2. The records are in this folder under the name given
+in the last column.
