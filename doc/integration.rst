@@ -377,7 +377,7 @@ Sign-off                SIGNOFF PASS, 28 checks                          SIGNOFF
 Release bars            SIGNOFF PASS, 29 checks (run release-2053)       SIGNOFF PASS, 30 checks (run release-2013)
 Setup, hold             +0.291 ns at slow, +0.051 ns at fast             +0.117 ns at slow, +0.051 ns at fast
 Clock tree              2.875 ns insertion, 0.833 ns skew at slow        2.871 ns insertion, 0.845 ns skew at slow
-DRC, LVS                Pass, the kit's extra rules too (drc-1805)       Pass, main deck; extra rules running (drc-1931)
+DRC, LVS                Pass, the kit's extra rules too (drc-1805)       Pass, the kit's extra rules too (drc-1931)
 IR drop                 0.139% VDD, 0.155% VSS                           0.140% VDD, 0.155% VSS
 Views                   Written                                          Written
 ======================  ===============================================  ===============================================

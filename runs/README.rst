@@ -118,6 +118,7 @@ signoff-1813               c7dfe73    signoff         +0.302     0.000     +0.05
 drc-1805                   998b3c1    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1551 (extra rules on signoff-1551, 9,689 s)
 release-2013               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (ECO PASS; base ended by out of memory)
 release-2053               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (base PASS)
+drc-1931                   998b3c1    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1551 section 6 (extra rules on the ECO GDS, 9,622 s)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

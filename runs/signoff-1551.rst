@@ -226,5 +226,7 @@ them on the base GDS from 18:05 to 20:47 (run drc-1805)::
 
     PASS  drc          3 of 3 items passed, 9689 s
 
-``make signoff-drc-extra-eco`` on the ECO GDS started at 19:31 (run drc-1931)
-and had not ended when this record was written.
+``make signoff-drc-extra-eco`` ran them on the ECO GDS from 19:31 to 22:11
+(run drc-1931)::
+
+    PASS  drc          3 of 3 items passed, 9622 s

@@ -22,7 +22,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Global route | no overflow | 0 | signoff-1551 | 998b3c1 | met |
 | Detailed routing | no violation | router 0 violations, LVS passes | signoff-1551 | 998b3c1 | met |
 | Antennas | no violation | 0 nets | signoff-1551 | 998b3c1 | met |
-| DRC | no marker | main deck 0 markers; extra rules on this GDS running (make signoff-drc-extra, run drc-1805); on signoff-1044's GDS 0 markers (drc-1232) | signoff-1551 | 998b3c1 | main deck met |
+| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, run drc-1805, 9,689 s) | signoff-1551, drc-1805 | 998b3c1 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-1044 | bfe9b2f | met |
 | Port skew | 0.5 ns | 0.275 ns clk_core at slow, 0.201 ns at typical, 0.020 ns clk_fab | signoff-1551 | 998b3c1 | met |
 | Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-1551 (floorplan check, grid) | 998b3c1 | met |
@@ -55,7 +55,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Slew, capacitance, fanout | as the base | met, SRAM pins included (the stage's SRAM slew check found none over) | signoff-1551 | 998b3c1 | met |
 | Port skew | 0.5 ns | 0.277 ns clk_core at slow | signoff-1551 | 998b3c1 | met |
 | Antennas | no violation | 0 nets | signoff-1551 | 998b3c1 | met |
-| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.140% VDD and 0.155% VSS; extra rules running (make signoff-drc-extra-eco, run drc-1931) | signoff-1551 | 998b3c1 | main deck met |
+| DRC, LVS, IR drop | as the base | main deck 0 markers, extra rules 0 markers (make signoff-drc-extra-eco, run drc-1931, 9,622 s), LVS passes, 0.140% VDD and 0.155% VSS | signoff-1551, drc-1931 | 998b3c1 | met |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 2.871 ns and 0.845 ns clk_core at slow, the base's tree with the new flops | signoff-1551 (clock tree report) | 998b3c1 | skew open at slow, as the base |
 | Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-1551 | 998b3c1 | met |
 | Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-1551 | 998b3c1 | met |
@@ -79,7 +79,7 @@ Release 1.0 is the build of commit 998b3c1 by run signoff-1551, a whole `make si
 | Release bars, ECO revision | `make signoff-release` | release-2013 | SIGNOFF PASS nitratine_fcd_eco, 30 checks passed under the release bars |
 | Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-2053 | SIGNOFF PASS nitratine_fcd, 29 checks passed under the release bars |
 | Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1805 | PASS, no marker, 9,689 s |
-| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931 | running when this was written (the main deck passed in signoff-1551 and release-2013) |
+| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931 | PASS, no marker, 9,622 s |
 
 The base's release bars first ran inside `make signoff-release` and were ended by the machine's out-of-memory handler while other runs shared the memory, so they were run again on their own with the same command line.
 
