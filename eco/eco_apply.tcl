@@ -468,20 +468,40 @@ proc clock_leaves {root_net} {
     return $leaves
 }
 
+# The clock stage may copy a gate once per register group, as
+# <gate>_copy_<n> on the same inputs, so a new flop of that gate may join a
+# leaf below any of the copies
+proc gate_roots {gate} {
+    set roots [list [[$gate findITerm GCLK] getNet]]
+    set prefix "[$gate getName]_copy_"
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[string equal -length [string length $prefix] $prefix $name]
+            && [string is digit -strict [string range $name [string length $prefix] end]]} {
+            lappend roots [[$inst findITerm GCLK] getNet]
+        }
+    }
+    return $roots
+}
+
 set leaves_of [dict create]
 foreach flop $flops {
     set clock [dict get $flop clock]
     if {[dict exists $leaves_of $clock]} continue
     if {[lindex $clock 0] eq "port"} {
-        set root [[$block findBTerm [lindex $clock 1]] getNet]
+        set roots [list [[$block findBTerm [lindex $clock 1]] getNet]]
     } else {
         set gate [$block findInst [lindex $clock 1]]
         if {$gate eq "NULL"} {
             utl::error FLW 945 "Clock gate [lindex $clock 1] is not in the database"
         }
-        set root [[$gate findITerm GCLK] getNet]
+        set roots [gate_roots $gate]
     }
-    dict set leaves_of $clock [clock_leaves $root]
+    set leaves {}
+    foreach root $roots {
+        lappend leaves {*}[clock_leaves $root]
+    }
+    dict set leaves_of $clock $leaves
 }
 
 # A synchronizer's first stage goes straight ahead of its second stage in
