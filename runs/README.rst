@@ -119,7 +119,7 @@ drc-1805                   998b3c1    signoff drc     n/a        n/a       n/a  
 release-2013               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (ECO PASS; base ended by out of memory)
 release-2053               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (base PASS)
 drc-1931                   998b3c1    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1551 section 6 (extra rules on the ECO GDS, 9,622 s)
-eco-2149                   dd8b41a    signoff (ECO)   +0.265     0.000     +0.050  n/a       n/a    n/a         eco-2149 (base of signoff-1813, gate copies mapped)
+eco-2149                   dd8b41a    signoff (ECO)   +0.265     0.000     +0.050  n/a       0      n/a         eco-2149 (SIGNOFF PASS on the base of signoff-1813)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -148,8 +148,8 @@ committed later as 998b3c1. Runs cts-1612 to cts-1740 rebuilt the tree of
 and cts-1711 read edits of flow/clock_tree.tcl that were not committed. Run
 signoff-1813 built commit c7dfe73, whose clock-gate copies were merged into
 main and taken out again in commit 2cf69d3. Run eco-2149 ran the ECO stage of
-commit dd8b41a on a copy of that run's routed base, with the sign-off
-limited to slack, electrical, frozen, equivalence and goals. Run grt-0043
+commit dd8b41a on a copy of that run's routed base, with the frozen table
+written for that base and not committed. Run grt-0043
 gives the slack of the placement stage's setup repair when it was stopped.
 Run grt-0133 also sourced flow/eco_room.tcl after detailed placement, which
 was not committed.

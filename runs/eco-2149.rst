@@ -104,8 +104,17 @@ removed or moved)::
 
 The budget goal passed (331 of 400). The goals on the workload cycles and
 the die area had no figure, because the bench and the size checks were not
-part of this run, so the verdict was ``SIGNOFF FAIL`` and the ECO revision
-is not signed off by it.
+part of this run, so its verdict was ``SIGNOFF FAIL``.
+
+The whole sign-off of the ECO revision then ran on the same folders from
+22:29 to 23:02 UTC at four jobs, with its own output folder. Every check
+that applies passed (DRC, LVS, gate simulation, bench, mutants and IR drop
+included)::
+
+    figures: bench_decode_cycles=55006 power_mw=99.476 period_ns=8.474
+        setup_slack_ns=0.26464 hold_slack_ns=0.050137 eco_cells_added_moved=331
+    SIGNOFF PASS nitratine_fcd_eco: 30 passed; not applicable: lock, rebuilt,
+        levels, faults
 
 5 Check of the pairing
 ======================
