@@ -724,12 +724,19 @@ from the gate. Either way a ``sg13g2_buf_16`` beside the gate drives its tree,
 and the gate's clock pin hangs on the gates' H-tree without a tap, which
 offsets part of the gate's own delay.
 
-A copy of each ``clk_core`` gate outside the scheduler whose tap groups lie
-farther apart than the branch wire limit, at its group's median with its own
-``sg13g2_buf_16``, met the clock tree's limits in run signoff-1813 (2.699 ns
-insertion, 0.675 ns skew at slow). The ECO stage's change search does not
-map the copies' clock nets to the ECO netlist's gates, so that build could
-not take the ECO, and the flow does not copy gates.
+A gate of ``clk_core`` outside the scheduler whose tap groups lie farther
+apart than the branch wire limit (1,120 um) is copied once for each group
+instead. Each copy takes every input of the original, test enable included,
+and stands at its group's median with its own ``sg13g2_buf_16``, and the
+largest group keeps the original. The copies hang on the taps' H-tree. In
+run signoff-1813 the send gate and the two egress gates were copied into 14
+copies, and the slow insertion fell from 2.875 ns to 2.699 ns and the skew
+from 0.833 ns to 0.675 ns against run signoff-1551. The scheduler's gates are
+not copied; that is the tree whose ECO was run (run eco-2149). The ECO
+stage's change search takes each copy (``<gate>_copy_<n>``) as its original:
+it stops unless every copy input reads the original's nets past buffers,
+rewires a changed gate input on every copy, and its plan proof checks every
+copy input (section 14).
 
 SRAM clock pins are held out of the tree and then join the nearest ungated
 register leaf of their capture flops with room, or the nearest leaf with room,

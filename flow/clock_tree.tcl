@@ -388,16 +388,59 @@ puts "SRAM clock pins held out of the tree: [llength $::sram_clock_pins]"
 # Clock gates
 # -----------------------------------------------------------------------------
 
+# A copy of a clock gate takes every input of the original, its test enable
+# too, and clocks the given registers on a net of its own.
+proc copy_gate {inst iterms index} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set output [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_copy_$index"]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+# Largest Manhattan distance between two groups {x y members}
+proc group_span {groups} {
+    set span 0.0
+    foreach first $groups {
+        foreach second $groups {
+            set span [expr {max($span, abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1]))}]
+        }
+    }
+    return $span
+}
+
 # A core clock gate whose registers fit in one tap moves to their median. A
 # gate whose registers spread wider moves to the point of their inner box
 # nearest the core centre, so that only a few registers near the centre see
 # a gated path that doubles back. Either way a buffer beside the gate drives
 # its tree. The fabric clock's gates stay with the tree builder.
+#
+# A gate whose tap groups lie farther apart than the branch wire limit is
+# copied once for each group instead, and each copy stands at its group's
+# median with a driver of its own, the largest group keeping the original.
+# A single driver would carry the first leg of every group, and such legs
+# gave the latest registers of run signoff-1044. The copies hang on the
+# taps' H-tree, so that the gates' own H-tree keeps its few long runs. The
+# scheduler's gates stay whole, because the ECO revision rewires the enable
+# of the front gate alone and a copy would keep the old enable.
 set centre [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
 set ::loads [dict create]
 set ::wire  [dict create]
 set fabric_gates {}
 set core_gates {}
+set copies 0
+set ::copied [dict create]
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
     if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
@@ -414,6 +457,23 @@ foreach inst [$block getInsts] {
     if {[[[$inst findITerm CLK] getNet] getName] eq "clk_fab"} {
         lappend fabric_gates [[$gated getNet] getName]
         set compact 1
+    } elseif {!$compact && [region_of [$inst getName]] ne "scheduler" && [group_span [set groups [tap_groups $loads]]] > $::branch_wire} {
+        set groups [lsort -command {apply {{a b} {expr {[llength [lindex $b 2]] - [llength [lindex $a 2]]}}}} $groups]
+        set index 0
+        foreach group $groups {
+            lassign $group x y members
+            set gate $inst
+            if {$index} {
+                set gate [copy_gate $inst $members $index]
+                incr copies
+            }
+            incr index
+            lappend core_gates [list $gate $members 1]
+            dict set ::copied [$gate getName] 1
+            lassign [free_point $x $y] x y
+            $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        }
+        continue
     } else {
         lappend core_gates [list $inst $loads $compact]
     }
@@ -425,6 +485,7 @@ foreach inst [$block getInsts] {
     lassign [free_point {*}$point] x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
+puts "Clock gate copies: $copies"
 
 # -----------------------------------------------------------------------------
 # Sinks by region
@@ -458,7 +519,11 @@ set members [dict create]
 dict for {region iterms} $sinks(clk_core) {
     set registers {}
     foreach iterm $iterms {
-        if {[[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+        if {[dict exists $::copied [[$iterm getInst] getName]]} {
+            set name "copy_[incr ::pin_count]"
+            lappend ends [list $name {*}[location $iterm] 0]
+            dict set members $name [list $iterm]
+        } elseif {[[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
             set name "pin_[incr ::pin_count]"
             lappend ends [list $name {*}[location $iterm] 0]
             dict set members $name [list $iterm]
@@ -478,7 +543,8 @@ dict for {region iterms} $sinks(clk_core) {
 # trees start as early as their place allows. Four hubs for the taps and four
 # for the gates load the last trunk stage with the kit's fanout limit of 8.
 set pins [lsearch -all -inline -glob -index 0 $ends pin_*]
-set taps [lsearch -all -inline -glob -index 0 $ends clk_core_tap_*]
+set taps [concat [lsearch -all -inline -glob -index 0 $ends clk_core_tap_*] \
+                 [lsearch -all -inline -glob -index 0 $ends copy_*]]
 set tap_nets [concat [distribute clk_core_tree $trunk $centre $taps $feed] \
                      [distribute clk_core_gates $trunk $centre $pins $feed]]
 odb::dbInst_destroy $last
@@ -518,7 +584,7 @@ puts "Clock trunk and H-tree buffers: $::tree_count"
 
 # Gate clock pins join the H-tree's nets, and every tap gets its leaves
 foreach {name net} $tap_nets {
-    if {[string match pin_* $name]} {
+    if {[string match pin_* $name] || [string match copy_* $name]} {
         set iterm [dict get $members $name]
         $iterm disconnect
         $iterm connect $net
