@@ -1175,6 +1175,25 @@ mutant that keeps the old column while its valid rises fails the induction
 at the column register (``make ldpc-col-fault``). Run record "Column
 register mutant proved equivalent" gives the model and its limits.
 
+The draw of the ECO revision has one survivor of its own (ECO survivor 13),
+the selector's LDPC issue without its ripple term. It differs from the
+design only when the selector issues in DECIDE while a ripple row is
+offered. SymbiYosys configuration ``ripple_issue`` (``make
+ripple-issue-proofs``) shows on one whole scheduler, with the stores cut,
+that the selector never holds a ripple row in DECIDE and that the front, the
+walk and the ripple queue are empty there, so the mutant is equivalent. The
+proof passes by k-induction at depth 4 on yices and on z3, on the frozen RTL
+and on the patched tree, and a selector that returns to DECIDE while the
+front is busy fails it (``make ripple-issue-fault``). Run record "Ripple test
+of the LDPC issue proved true" gives the model.
+
+Every proof of this section also runs on the scheduler of the patched tree
+of ``make eco-tree``, with the limit and resume inputs free, as the target of
+the same name with ``-eco`` added (``make mutant-proofs-eco``,
+``ldpc-col-proofs-eco``, ``ripple-issue-proofs-eco`` and the fault targets).
+The ECO survivors 92 and 109 are the base survivors 92 and 108, and those
+targets prove them equivalent on the ECO revision (run formal-2335).
+
 13.2 Open items
 ---------------
 
@@ -1525,6 +1544,28 @@ together, and the workload run gives the frozen ``FIGURE decode_cycles
 55006``. The runs cover 95.97% of the lines and 91.02% of the branches, and
 the bench catches 26 of 30 mutants over all modules and 17 of 20 in control
 logic. The six survivors are the base revision's open ones (section 13.2).
+
+In run signoff-1551 the ECO bench covers 96.22% of the lines and 91.18% of
+the branches and catches 27 of 30 mutants over all modules and 18 of 20 in
+control logic. Its draw is the ECO revision's own, and its survivors stand
+as the next table gives.
+
+=========  ===================================================  ================================================
+Survivor   Change                                               State
+=========  ===================================================  ================================================
+13         Selector's LDPC issue without its ripple term        Proved equivalent (section 13.1, run formal-0014)
+14         Schedule writer's overflow set term stuck at 0       Open, needs SCHED_OVERFLOW (section 13.2)
+29         Column-list port enable without its reset            Open, as base survivor 28 (section 13.2)
+92         Sweep flag with its peel-exhausted test inverted     Proved equivalent on the patched tree (run
+                                                                formal-2335)
+109        LDPC column register loaded in idle and setup        Proved equivalent on the patched tree (run
+                                                                formal-2335)
+=========  ===================================================  ================================================
+
+The coverage of the ECO bench lists as never taken the arms in which DECIDE
+and FOUND wait with a chosen row or wait for a resume, so no ECO case takes a
+stop after the selector has chosen a bucket or LDPC row. This is a gap of the
+ECO bench.
 
 14.6 Patch and sign-off configuration
 -------------------------------------

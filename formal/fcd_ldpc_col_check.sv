@@ -13,6 +13,10 @@ module fcd_ldpc_col_check (
     input  logic [5:0]  h_rows,
     input  logic [8:0]  l_cols,
     input  logic        sched_start,
+`ifdef ECO_REVISION
+    input  logic [6:0]  cfg_limit,
+    input  logic        cmd_resume,
+`endif
     input  logic        id_valid,
     input  logic [15:0] id_value,
     input  logic        tg_req_ready,
@@ -47,6 +51,9 @@ module fcd_ldpc_col_check (
     logic        frozen_sw_valid,        mutant_sw_valid;
     logic [9:0]  frozen_sw_addr,         mutant_sw_addr;
     logic [63:0] frozen_sw_data,         mutant_sw_data;
+`ifdef ECO_REVISION
+    logic        frozen_sched_paused,    mutant_sched_paused;
+`endif
 
     fcd_peel_sched u_frozen (
         .clk              (clk),
@@ -64,6 +71,11 @@ module fcd_ldpc_col_check (
         .sched_error_code (frozen_sched_error_code),
         .inact_count      (frozen_inact_count),
         .sched_words      (frozen_sched_words),
+`ifdef ECO_REVISION
+        .cfg_limit        (cfg_limit),
+        .cmd_resume       (cmd_resume),
+        .sched_paused     (frozen_sched_paused),
+`endif
         .id_valid         (id_valid),
         .id_ready         (frozen_id_ready),
         .id_value         (id_value),
@@ -105,6 +117,11 @@ module fcd_ldpc_col_check (
         .sched_error_code (mutant_sched_error_code),
         .inact_count      (mutant_inact_count),
         .sched_words      (mutant_sched_words),
+`ifdef ECO_REVISION
+        .cfg_limit        (cfg_limit),
+        .cmd_resume       (cmd_resume),
+        .sched_paused     (mutant_sched_paused),
+`endif
         .id_valid         (id_valid),
         .id_ready         (mutant_id_ready),
         .id_value         (id_value),
@@ -255,6 +272,9 @@ module fcd_ldpc_col_check (
             assert (frozen_sw_valid == mutant_sw_valid);
             assert (frozen_sw_addr == mutant_sw_addr);
             assert (frozen_sw_data == mutant_sw_data);
+`ifdef ECO_REVISION
+            assert (frozen_sched_paused == mutant_sched_paused);
+`endif
         end
     end
 

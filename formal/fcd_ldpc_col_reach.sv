@@ -13,6 +13,8 @@ module fcd_ldpc_col_reach (
     input  logic [5:0]  h_rows,
     input  logic [8:0]  l_cols,
     input  logic        sched_start,
+    input  logic [6:0]  cfg_limit,
+    input  logic        cmd_resume,
     input  logic        id_valid,
     input  logic [15:0] id_value,
     input  logic        tg_req_ready,
@@ -31,6 +33,7 @@ module fcd_ldpc_col_reach (
     logic [3:0]  sched_error_code;
     logic [6:0]  inact_count;
     logic [10:0] sched_words;
+    logic        sched_paused;
     logic        id_ready;
     logic        tg_req_valid;
     logic [1:0]  tg_req_kind;
@@ -44,6 +47,7 @@ module fcd_ldpc_col_reach (
     logic [9:0]  sw_addr;
     logic [63:0] sw_data;
 
+    // The limit ports and sched_paused connect on the ECO revision only
     fcd_peel_sched u_frozen (.*);
 
     logic first = 1'b1;

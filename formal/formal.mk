@@ -9,7 +9,12 @@ FORMAL_FAULT  = $(FORMAL_WORK)/fault/fcd_peel_select.sv
 FORMAL_FROZEN = $(FORMAL_WORK)/reference/fcd_peel_select.sv
 TRACE_FILES   = --extra formal/select_trace_cells.sv --extra formal/select_trace_probe.sv
 
-export FORMAL_WORK
+# The mutant proofs read the scheduler from PROOF_RTL, the frozen RTL by
+# default and the patched tree in the -eco targets.
+PROOF_RTL    ?= rtl
+PROOF_DEFINES ?=
+
+export FORMAL_WORK PROOF_RTL
 
 .PHONY: formal formal-fault select-trace select-trace-fault formal-reference formal-fault-copy \
         mutant-proofs mutant-proofs-fault mutant-stubs
@@ -79,7 +84,7 @@ CUT_MODULES = fcd_sram_1p512x64 fcd_sram_2p512x16 fcd_dense_solver fcd_peel_ripp
 mutant-stubs:
 	mkdir -p $(FORMAL_WORK)/stubs
 	for module in $(CUT_MODULES); do \
-	    sed -n '/^module/,/^);/p' rtl/$$module.sv; echo endmodule; \
+	    sed -n '/^module/,/^);/p' $(PROOF_RTL)/$$module.sv; echo endmodule; \
 	done > $(FORMAL_WORK)/stubs/cut_stubs.sv
 
 # Sweep flag with its peel-exhausted test inverted: k-induction and pdr must
@@ -99,9 +104,9 @@ mutant-proofs-fault: mutant-stubs
 # LDPC column register mutant: two schedulers side by side
 # -----------------------------------------------------------------------------
 
-LDPC_COL_RTL    = rtl/fcd_peel_sched.sv rtl/fcd_peel_front.sv rtl/fcd_peel_ldpc.sv rtl/fcd_peel_select.sv \
-                  rtl/fcd_peel_walk.sv rtl/fcd_peel_ripple.sv rtl/fcd_peel_writer.sv rtl/fcd_dense_solver.sv \
-                  rtl/fcd_peel_service.sv rtl/fcd_clock_gate.sv formal/select_trace_cells.sv
+SCHED_UNITS     = fcd_peel_sched fcd_peel_front fcd_peel_ldpc fcd_peel_select fcd_peel_walk fcd_peel_ripple \
+                  fcd_peel_writer fcd_dense_solver fcd_peel_service fcd_clock_gate
+LDPC_COL_RTL    = $(SCHED_UNITS:%=$(PROOF_RTL)/%.sv) formal/select_trace_cells.sv
 LDPC_COL_STORES = fcd_sram_1p512x64 fcd_sram_2p512x16 fcd_sram_1p64x64
 LDPC_COL_WORK   = $(FORMAL_WORK)/ldpc_col
 
@@ -114,15 +119,15 @@ LDPC_COL_CHECKED = u_front.u_ldpc.col u_front.ldpc_col u_front.stage_column u_fr
 
 .PHONY: ldpc-col-reach ldpc-col-miter ldpc-col-proofs ldpc-col-fault
 
-$(LDPC_COL_WORK)/store_stubs.sv: $(LDPC_COL_STORES:%=rtl/%.sv)
+$(LDPC_COL_WORK)/store_stubs.sv: $(LDPC_COL_STORES:%=$(PROOF_RTL)/%.sv)
 	mkdir -p $(LDPC_COL_WORK)
 	for module in $(LDPC_COL_STORES); do \
-	    sed -n '/^module/,/^);/p' rtl/$$module.sv; echo endmodule; \
+	    sed -n '/^module/,/^);/p' $(PROOF_RTL)/$$module.sv; echo endmodule; \
 	done > $@
 
 # One frozen scheduler for the facts that the miter assumes
 ldpc-col-reach: $(LDPC_COL_WORK)/store_stubs.sv
-	LDPC_COL_TOP=fcd_ldpc_col_reach LDPC_COL_KEEP=0 LDPC_COL_OUTPUT=$(LDPC_COL_WORK)/reach \
+	LDPC_COL_TOP=fcd_ldpc_col_reach LDPC_COL_KEEP=0 LDPC_COL_DEFINES="$(PROOF_DEFINES)" LDPC_COL_OUTPUT=$(LDPC_COL_WORK)/reach \
 	LDPC_COL_SOURCES="formal/fcd_ldpc_col_reach.sv $(LDPC_COL_RTL) $(LDPC_COL_WORK)/store_stubs.sv" \
 	    yosys -q -l $(LDPC_COL_WORK)/reach.log -c formal/ldpc_col_netlist.tcl
 
@@ -136,14 +141,15 @@ ldpc-col-miter: $(LDPC_COL_WORK)/store_stubs.sv
 	mkdir -p $(LDPC_COL_COPY)
 	sed -e 's/^module fcd_peel_sched (/module fcd_peel_sched_mutant (/' \
 	    -e 's/^    fcd_peel_front u_front (/    fcd_peel_front_mutant u_front (/' \
-	    rtl/fcd_peel_sched.sv > $(LDPC_COL_COPY)/fcd_peel_sched_mutant.sv
+	    $(PROOF_RTL)/fcd_peel_sched.sv > $(LDPC_COL_COPY)/fcd_peel_sched_mutant.sv
 	sed -e 's/^module fcd_peel_front (/module fcd_peel_front_mutant (/' \
 	    -e 's/^    fcd_peel_ldpc u_ldpc (/    fcd_peel_ldpc_mutant u_ldpc (/' \
-	    rtl/fcd_peel_front.sv > $(LDPC_COL_COPY)/fcd_peel_front_mutant.sv
-	sed 's/^module fcd_peel_ldpc (/module fcd_peel_ldpc_mutant (/' rtl/fcd_peel_ldpc.sv > $(LDPC_COL_COPY)/fcd_peel_ldpc_mutant.sv
+	    $(PROOF_RTL)/fcd_peel_front.sv > $(LDPC_COL_COPY)/fcd_peel_front_mutant.sv
+	sed 's/^module fcd_peel_ldpc (/module fcd_peel_ldpc_mutant (/' $(PROOF_RTL)/fcd_peel_ldpc.sv \
+	    > $(LDPC_COL_COPY)/fcd_peel_ldpc_mutant.sv
 	test "$$(cat $(LDPC_COL_COPY)/*.sv | grep -c '_mutant')" = 5
 	patch $(LDPC_COL_COPY)/fcd_peel_ldpc_mutant.sv $(LDPC_COL_PATCH)
-	LDPC_COL_TOP=fcd_ldpc_col_check LDPC_COL_KEEP=1 LDPC_COL_OUTPUT=$(LDPC_COL_COPY)/miter_raw \
+	LDPC_COL_TOP=fcd_ldpc_col_check LDPC_COL_KEEP=1 LDPC_COL_DEFINES="$(PROOF_DEFINES)" LDPC_COL_OUTPUT=$(LDPC_COL_COPY)/miter_raw \
 	LDPC_COL_SOURCES="formal/fcd_ldpc_col_check.sv $(LDPC_COL_RTL) $(LDPC_COL_WORK)/store_stubs.sv $(LDPC_COL_COPY)/*.sv" \
 	    yosys -q -l $(LDPC_COL_COPY)/netlist.log -c formal/ldpc_col_netlist.tcl
 	$(PYTHON) formal/ldpc_col_pairs.py --json $(LDPC_COL_COPY)/miter_raw.json --rtlil $(LDPC_COL_COPY)/miter_raw.il \
@@ -164,3 +170,59 @@ ldpc-col-fault: ldpc-col-reach
 	TMPDIR=/tmp sby -f formal/ldpc_col.sby --prefix $(LDPC_COL_WORK)/run fault; test $$? -ne 0
 	test "$$(cut -d' ' -f1 $(LDPC_COL_WORK)/run_fault/status)" != PASS
 	grep -q "failed assertion fcd_ldpc_col_check\.column_register " $(LDPC_COL_WORK)/run_fault/logfile.txt
+
+# -----------------------------------------------------------------------------
+# Ripple rows in DECIDE
+# -----------------------------------------------------------------------------
+
+# The selector never sees a ripple row in DECIDE, so the ripple test of its
+# LDPC issue can be left out. Proved on one whole scheduler with the stores
+# cut, on the RTL of PROOF_RTL.
+RIPPLE_WORK  = $(FORMAL_WORK)/ripple_issue
+RIPPLE_FAULT = $(RIPPLE_WORK)/fault
+
+.PHONY: ripple-issue-netlist ripple-issue-proofs ripple-issue-fault
+
+ripple-issue-netlist: $(LDPC_COL_WORK)/store_stubs.sv
+	mkdir -p $(RIPPLE_WORK)
+	LDPC_COL_TOP=fcd_ripple_issue_check LDPC_COL_KEEP=0 LDPC_COL_OUTPUT=$(RIPPLE_WORK)/check \
+	LDPC_COL_SOURCES="formal/fcd_ripple_issue_check.sv $(LDPC_COL_RTL) $(LDPC_COL_WORK)/store_stubs.sv" \
+	    yosys -q -l $(RIPPLE_WORK)/netlist.log -c formal/ldpc_col_netlist.tcl
+
+ripple-issue-proofs: ripple-issue-netlist
+	TMPDIR=/tmp sby -f formal/ripple_issue.sby --prefix $(RIPPLE_WORK)/run -j 1 proof proof_z3
+	for task in proof proof_z3; do \
+	    test "$$(cut -d' ' -f1 $(RIPPLE_WORK)/run_$$task/status)" = PASS || exit 1; \
+	done
+
+# A selector that returns to DECIDE while the front is still busy must fail
+# the proof on one of its two assertions.
+ripple-issue-fault: $(LDPC_COL_WORK)/store_stubs.sv
+	rm -rf $(RIPPLE_FAULT)
+	mkdir -p $(RIPPLE_FAULT)
+	cp $(PROOF_RTL)/fcd_peel_select.sv $(RIPPLE_FAULT)/
+	patch $(RIPPLE_FAULT)/fcd_peel_select.sv formal/ripple_issue_fault.patch
+	LDPC_COL_TOP=fcd_ripple_issue_check LDPC_COL_KEEP=0 LDPC_COL_OUTPUT=$(RIPPLE_FAULT)/check \
+	LDPC_COL_SOURCES="formal/fcd_ripple_issue_check.sv $(filter-out %/fcd_peel_select.sv,$(LDPC_COL_RTL)) \
+	    $(RIPPLE_FAULT)/fcd_peel_select.sv $(LDPC_COL_WORK)/store_stubs.sv" \
+	    yosys -q -l $(RIPPLE_FAULT)/netlist.log -c formal/ldpc_col_netlist.tcl
+	TMPDIR=/tmp sby -f formal/ripple_issue.sby --prefix $(RIPPLE_WORK)/run fault; test $$? -ne 0
+	test "$$(cut -d' ' -f1 $(RIPPLE_WORK)/run_fault/status)" != PASS
+	grep -qE "failed assertion fcd_ripple_issue_check\.(ripple_in_decide|decide_drained) " \
+	    $(RIPPLE_WORK)/run_fault/logfile.txt
+
+# -----------------------------------------------------------------------------
+# Mutant proofs on the ECO revision
+# -----------------------------------------------------------------------------
+
+# The same proofs on the scheduler of the patched tree, which make eco-tree
+# writes, in a work folder of their own.
+ECO_PROOF_TARGETS = mutant-proofs mutant-proofs-fault ldpc-col-proofs ldpc-col-fault \
+                    ripple-issue-proofs ripple-issue-fault
+
+.PHONY: $(ECO_PROOF_TARGETS:%=%-eco)
+
+$(ECO_PROOF_TARGETS:%=%-eco): %-eco:
+	test -f $(ECO_TREE)/rtl/fcd_peel_sched.sv
+	$(MAKE) --no-print-directory $* PROOF_RTL=$(ECO_TREE)/rtl PROOF_DEFINES=-DECO_REVISION \
+	    FORMAL_WORK=$(FORMAL_WORK)_eco

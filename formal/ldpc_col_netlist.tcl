@@ -1,5 +1,5 @@
 # =============================================================================
-# ldpc_col_netlist.tcl    Scheduler netlists for the column register proofs
+# ldpc_col_netlist.tcl    Scheduler netlists for the mutant proofs
 # =============================================================================
 
 yosys -import
@@ -7,12 +7,13 @@ yosys -import
 set top     $::env(LDPC_COL_TOP)
 set sources $::env(LDPC_COL_SOURCES)
 set output  $::env(LDPC_COL_OUTPUT)
+set defines [expr {[info exists ::env(LDPC_COL_DEFINES)] ? $::env(LDPC_COL_DEFINES) : ""}]
 
 # -----------------------------------------------------------------------------
 # Read with the store wrappers cut
 # -----------------------------------------------------------------------------
 
-read_slang -I formal --top $top --empty-blackboxes {*}$sources
+read_slang -I formal {*}$defines --top $top --empty-blackboxes {*}$sources
 hierarchy -top $top
 cutpoint -blackbox
 yosys proc

@@ -120,6 +120,8 @@ release-2013               998b3c1    release         n/a        n/a       n/a  
 release-2053               998b3c1    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-1551 section 6 (base PASS)
 drc-1931                   998b3c1    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1551 section 6 (extra rules on the ECO GDS, 9,622 s)
 eco-2149                   dd8b41a    signoff (ECO)   +0.265     0.000     +0.050  n/a       0      n/a         eco-2149 (SIGNOFF PASS on the base of signoff-1813)
+formal-2335                1592cf0+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         ECO survivors 92 and 109 proved on the patched tree (formal-2335)
+formal-0014                1592cf0+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         ECO survivor 13 proved equivalent (formal-0014)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

@@ -47,7 +47,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 |---|---|---|---|---|---|
 | Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | signoff-1551 | 998b3c1 | met in RTL simulation |
 | Throughput | 60,000 cycles | 55,006 cycles | signoff-1551 (bench) | 998b3c1 | met in RTL simulation |
-| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught | signoff-1551 | 998b3c1 | met |
+| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught; survivors 13, 92 and 109 proved equivalent by the project's proofs (formal-0014, formal-2335), 14 and 29 open | signoff-1551, formal-0014, formal-2335 | 998b3c1 | met |
 | Cells added and moved | 400 | 337 added, 0 moved, 149 base cells removed (the sign-off's goal counts 327) | signoff-1551 | 998b3c1 | met |
 | Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | signoff-1551 | 998b3c1 | met |
 | Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided | signoff-1551 | 998b3c1 | met |
