@@ -1261,10 +1261,18 @@ each.
 
 In all twelve runs a hash of every output in every cycle of both clocks is
 the same with and without survivor 28, so the bench reaches no output
-difference. It needs a proof that a block writes each column-list word
-before it reads it after a core reset, and none was run. This is a weakness
-of the bench and of the proofs, not a waiver. The LDPC column register of
-survivor 108 is proved equivalent (section 13.1).
+difference. It needs a proof that the scheduler's outputs after a core reset
+do not depend on a column-list word that no write has covered since the
+reset. SymbiYosys configuration ``cols_reset`` (``make cols-reset-proofs``
+and ``-eco``) compares two frozen schedulers whose column lists differ in one
+such word, and its induction fails on both revisions (run formal-0058), so
+the proof is undecided and counts as failed. Two problems are open. After a
+failed block the front and the walk run on in the idle phase until the next
+START clears them, on whatever the column-list port last read, and with the
+stores cut the column list's links are free, so the walk can follow one into
+the stale word. This is a weakness of the bench and of the proofs, not a
+waiver. The LDPC column register of survivor 108 is proved equivalent
+(section 13.1).
 
 The tuple generator's drain flag held one cycle past the drain (survivor 26
 of runs bench-0022 to bench-0353) is caught by the errors run's frozen pace
@@ -1555,7 +1563,8 @@ Survivor   Change                                               State
 =========  ===================================================  ================================================
 13         Selector's LDPC issue without its ripple term        Proved equivalent (section 13.1, run formal-0014)
 14         Schedule writer's overflow set term stuck at 0       Open, needs SCHED_OVERFLOW (section 13.2)
-29         Column-list port enable without its reset            Open, as base survivor 28 (section 13.2)
+29         Column-list port enable without its reset            Open, proof attempted and undecided (section
+                                                                13.2, run formal-0058)
 92         Sweep flag with its peel-exhausted test inverted     Proved equivalent on the patched tree (run
                                                                 formal-2335)
 109        LDPC column register loaded in idle and setup        Proved equivalent on the patched tree (run

@@ -218,7 +218,7 @@ ripple-issue-fault: $(LDPC_COL_WORK)/store_stubs.sv
 # The same proofs on the scheduler of the patched tree, which make eco-tree
 # writes, in a work folder of their own.
 ECO_PROOF_TARGETS = mutant-proofs mutant-proofs-fault ldpc-col-proofs ldpc-col-fault \
-                    ripple-issue-proofs ripple-issue-fault
+                    ripple-issue-proofs ripple-issue-fault cols-reset-proofs
 
 .PHONY: $(ECO_PROOF_TARGETS:%=%-eco)
 
@@ -226,3 +226,51 @@ $(ECO_PROOF_TARGETS:%=%-eco): %-eco:
 	test -f $(ECO_TREE)/rtl/fcd_peel_sched.sv
 	$(MAKE) --no-print-directory $* PROOF_RTL=$(ECO_TREE)/rtl PROOF_DEFINES=-DECO_REVISION \
 	    FORMAL_WORK=$(FORMAL_WORK)_eco
+
+# -----------------------------------------------------------------------------
+# Column list word left over by a core reset
+# -----------------------------------------------------------------------------
+
+# Two frozen schedulers whose column lists differ in one word after the
+# reset, which is what the port enable without its reset leaves. The
+# registers below are compared under their valids in the checker.
+COLS_RESET_WORK    = $(FORMAL_WORK)/cols_reset
+COLS_RESET_CHECKED = list_addr list_data list_we list_rest cols_addr reduce_mask u_dense_solver.store_addr \
+                     subst_buffer map_buffer map_buffer_word map_back_column map_back_status hint_row path_first \
+                     path_second path_pair path_lookup path_index step_row step_degree u_writer.slot_op sw_data \
+                     u_service.map_back_last u_service.entry_back_last pivots_equal pivots_short flag_queue \
+                     order_slot[7] cols_data cols_data_order u_front.queue_row u_front.fifo_op u_ripple.push_row \
+                     u_walk.slot u_walk.slot_skip u_walk.link u_walk.link_slot u_walk.link_next u_walk.head_slot \
+                     u_walk.head_link u_walk.head_column u_walk.head_listed u_walk.queue_column u_walk.queue_row \
+                     u_walk.queue_listed u_walk.queue_set u_walk.next_rows u_walk.next_count u_walk.stage_row \
+                     u_walk.step_row u_walk.step_degree u_walk.ripple_row u_walk.recent_row u_walk.recent_hit \
+                     u_walk.recent_degree u_walk.picker u_walk.column_listed u_walk.ldpc_rows u_walk.ldpc_left \
+                     u_walk.ldpc_index u_walk.group_safe u_walk.slot_hot u_walk.tag_link u_front.token_source \
+                     u_front.word_slot u_walk.init_target u_walk.early_rows u_walk.early_count \
+                     u_front.u_ldpc.row_reg u_front.u_ldpc.step_one u_front.u_ldpc.step_three \
+                     u_front.u_ldpc.diff_one u_front.u_ldpc.diff_three u_front.u_ldpc.base_low \
+                     u_front.u_ldpc.base_mid u_front.u_ldpc.base_high u_front.u_ldpc.col u_front.ldpc_col \
+                     u_front.stage_column u_front.early_hit u_front.early_value u_front.same_column \
+                     u_front.log_column u_front.log_value u_front.flip_index u_front.ctx_row u_front.ctx_started \
+                     u_front.ctx_tokens u_front.ctx_found u_front.ctx_deferred u_front.ctx_reads \
+                     u_front.ctx_decided u_front.ctx_mask u_front.return_word u_front.return_hint \
+                     u_front.return_ctx
+COLS_RESET_OWN     = stale_before stale_written stale_dout stale_rdata clear_age
+COLS_RESET_BUSY    = u_walk u_front u_ripple u_select u_dense_solver
+
+.PHONY: cols-reset-miter cols-reset-proofs
+
+cols-reset-miter: $(LDPC_COL_WORK)/store_stubs.sv
+	mkdir -p $(COLS_RESET_WORK)
+	LDPC_COL_TOP=fcd_cols_reset_check LDPC_COL_KEEP=1 LDPC_COL_DEFINES="$(PROOF_DEFINES)" \
+	LDPC_COL_OUTPUT=$(COLS_RESET_WORK)/miter_raw \
+	LDPC_COL_SOURCES="formal/fcd_cols_reset_check.sv $(LDPC_COL_RTL) $(LDPC_COL_WORK)/store_stubs.sv" \
+	    yosys -q -l $(COLS_RESET_WORK)/netlist.log -c formal/ldpc_col_netlist.tcl
+	$(PYTHON) formal/ldpc_col_pairs.py --json $(COLS_RESET_WORK)/miter_raw.json --rtlil $(COLS_RESET_WORK)/miter_raw.il \
+	    --top fcd_cols_reset_check --out $(COLS_RESET_WORK)/miter.il --own $(COLS_RESET_OWN) --busy $(COLS_RESET_BUSY) \
+	    --skip $(COLS_RESET_CHECKED)
+
+# Anything but PASS fails, an undecided induction included.
+cols-reset-proofs: cols-reset-miter
+	TMPDIR=/tmp sby -f formal/cols_reset.sby --prefix $(COLS_RESET_WORK)/run proof
+	test "$$(cut -d' ' -f1 $(COLS_RESET_WORK)/run_proof/status)" = PASS

@@ -38,6 +38,9 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--skip", nargs="*", default=[])
+    parser.add_argument("--own", nargs="*", default=[], help="registers of the checker itself")
+    parser.add_argument("--busy", nargs="*", default=[],
+                        help="units whose registers are compared only while checking_busy is high")
     args = parser.parse_args()
 
     with open(args.json) as handle:
@@ -53,6 +56,7 @@ def main():
 
     # Register bits of each copy
     groups = {}
+    busy_names = set()
     starts = {}
     mutant_bits = set()
     for cell_name, cell in module["cells"].items():
@@ -68,7 +72,8 @@ def main():
                 continue
             if not frozen:
                 # A register that nothing reads is left out of the pairs
-                if bit not in read_bits or any(n[0] == "first" for n in names.get(bit, [])):
+                own = ["first"] + args.own
+                if bit not in read_bits or any(n[0] in own for n in names.get(bit, [])):
                     continue
                 sys.exit(f"ldpc_col_pairs: register bit {bit} of {cell_name} has no name in either copy")
             local = [(n[len(FROZEN):], i) for n, i in frozen]
@@ -80,6 +85,10 @@ def main():
                 starts.setdefault(name, set()).add(index)
                 continue
             groups.setdefault(name, set()).add(index)
+            # The unit is the one whose process holds the register
+            owner = cell_name.split(FROZEN, 1)[-1]
+            if any(owner.startswith(unit + ".") for unit in args.busy):
+                busy_names.add(name)
 
     if set(groups) & set(starts):
         sys.exit("ldpc_col_pairs: a register is both paired and left to the checker")
@@ -124,11 +133,12 @@ def main():
             "  end",
         ]
         if name in groups:
+            enable = "\\checking_busy" if name in busy_names else "\\checking"
             lines += [
                 f"  attribute \\src \"register {name}\"",
                 f"  cell $assert \\pair_{label}",
                 f"    connect \\A $pair_equal_{number}",
-                "    connect \\EN \\checking",
+                f"    connect \\EN {enable}",
                 "  end",
             ]
         lines += [

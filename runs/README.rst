@@ -122,6 +122,7 @@ drc-1931                   998b3c1    signoff drc     n/a        n/a       n/a  
 eco-2149                   dd8b41a    signoff (ECO)   +0.265     0.000     +0.050  n/a       0      n/a         eco-2149 (SIGNOFF PASS on the base of signoff-1813)
 formal-2335                1592cf0+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         ECO survivors 92 and 109 proved on the patched tree (formal-2335)
 formal-0014                1592cf0+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         ECO survivor 13 proved equivalent (formal-0014)
+formal-0058                2022c3c+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 28 (ECO 29) proof undecided (formal-0058)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

@@ -33,7 +33,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | SRAM flops at their pins | 100 um | capture flops 58.8 um worst; 203 launch pairs over, 7 read enables from gates | signoff-1551 (make sram-flops) | 998b3c1 | open, in signoff/pending |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.139% VDD, 0.155% VSS; workload power 99.40 mW at typical | signoff-1551 | 998b3c1 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800), 14 and 28 open | signoff-1551, formal-1800 | 998b3c1 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800), 14 and 28 open, a proof of 28 attempted and undecided (formal-0058) | signoff-1551, formal-1800 | 998b3c1 | met |
 | Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-1551 | 998b3c1 | met, in CI |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | signoff-1551 (scan shift) | 998b3c1 | met |
 | Four-state reset check | no unknown control output | passes | signoff-1551 (xcheck) | 998b3c1 | met |
@@ -65,7 +65,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 
 Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone through both revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-1551 both revisions give SIGNOFF PASS: setup and hold are met in both modes at every corner, the port skew is met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO is applied to the routed base with a change search that is proved, 337 cells added and none moved.
 
-Open (each with its figure in signoff/pending): the slow-corner skew of `clk_core` in the release build (0.833 ns against 0.7 ns, project clock tree report), whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change. Two mutants survive without a test or a proof (14 and 28), and no case reaches SCHED_OVERFLOW (specification section 13.2).
+Open (each with its figure in signoff/pending): the slow-corner skew of `clk_core` in the release build (0.833 ns against 0.7 ns, project clock tree report), whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change. Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO draw), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058).
 
 A copy of each clock gate whose registers lie far apart (commit c7dfe73, run cts-1740) was tried after the release build. Whole run signoff-1813 of that commit gave SIGNOFF PASS for the base, and its clock tree report passed at every corner (2.699 ns insertion, 0.675 ns skew at slow), but its ECO stage stopped: the change search compares each register's clock with the ECO netlist's, and the registers on the copies' nets differed, so no plan was proved equal (runs/signoff-1813.rst). The copies were therefore taken out of main again until the ECO stage maps them, and main builds release 1.0.
 
