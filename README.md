@@ -33,7 +33,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | SRAM flops at their pins | 100 um | capture flops 58.8 um worst; 203 launch pairs over, 7 read enables from gates | signoff-1551 (make sram-flops) | 998b3c1 | open, in signoff/pending |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.139% VDD, 0.155% VSS; workload power 99.40 mW at typical | signoff-1551 | 998b3c1 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800), 14 and 28 open, a proof of 28 attempted and undecided (formal-0058) | signoff-1551, formal-1800 | 998b3c1 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800), 14 and 28 open, a proof of 28 attempted and undecided (formal-0058) | signoff-1551, formal-1800, formal-0058 | 998b3c1 | met |
 | Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-1551 | 998b3c1 | met, in CI |
 | Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | signoff-1551 (scan shift) | 998b3c1 | met |
 | Four-state reset check | no unknown control output | passes | signoff-1551 (xcheck) | 998b3c1 | met |
