@@ -1238,8 +1238,13 @@ parts other than the peel come to about 3,440 operations, so a peel of about
 2,700 would be needed, against the 2,416 that the staircase search reached at
 5 inactivated columns. The model survey's largest schedule is 5,087
 operations, and searches over more than 60,000 ID sets reached 5,182.
-SCHED_OVERFLOW and the report path behind it therefore have no test, and
-the survivor in the writer's overflow flag (survivor 14) depends on it.
+The sender also chooses the order of the IDs, and the dense solve takes the
+remaining rows in that order. Blocks at the largest NUM_RX that START
+accepts (469 at K = 320) whose remaining rows were put in a greedy order of
+the most operations (``model/overflow_order.py``) reached 5,326 operations in
+run survey-0117, 818 short of the store. SCHED_OVERFLOW and the report path
+behind it therefore have no test, and the survivor in the writer's overflow
+flag (survivor 14) depends on it.
 
 The sweep of the encode runs ends at K = 256 to keep the bench within its
 time, so the systematic index items of K = 257 to 320 are reached only by the
