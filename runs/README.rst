@@ -124,6 +124,7 @@ formal-2335                1592cf0+   RTL formal      n/a        n/a       n/a  
 formal-0014                1592cf0+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         ECO survivor 13 proved equivalent (formal-0014)
 formal-0058                2022c3c+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 28 (ECO 29) proof undecided (formal-0058)
 survey-0117                0d3fb8b+   RTL model       n/a        n/a       n/a     n/a       n/a    n/a         longest schedule 5,326 operations of 6,144 (survey-0117)
+formal-0108                2022c3c    RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         base mutant proofs pass again after the change (formal-2335)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

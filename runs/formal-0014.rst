@@ -32,7 +32,7 @@ issues in DECIDE while a ripple row is offered. The selector leaves SETTLE for
 DECIDE only when the scheduler is drained and no ripple row is offered, and in
 DECIDE it waits for its own issue. Nothing but that issue can start the front
 or the walk, so no row can enter the ripple queue while it waits. No bench
-case can therefore reach the mutant, and a proof is the right answer.
+case can therefore reach the mutant, which needs a proof and not a test.
 
 The ECO bench agrees. Its coverage in run signoff-1551 lists the arm of
 DECIDE that waits with an LDPC row (``if (ldpc_issue)`` not taken) as never

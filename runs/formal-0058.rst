@@ -87,7 +87,9 @@ following.
   (``order_slot``, the last failure). The comparison must either hold a
   smaller set of registers equal in the idle phase, or show that this
   activity cannot change INACT_COUNT, SCHED_WORDS or any register that the
-  next START keeps.
+  next START keeps. The interface leaves the result registers undefined
+  after a failed block, except INACT_COUNT after INACT_LIMIT, so a
+  comparison that lets them differ there would still check the interface.
 * With the stores cut, the column list's link fields are free, so the
   walk can follow a link into the stale word, which no real list does. The
   proof needs the fact that every link written by a run points to a word

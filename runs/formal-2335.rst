@@ -71,16 +71,29 @@ Figure                                                 Before                   
 =====================================================  ==============================  ==============================
 ECO survivors proved equivalent on the patched tree    none                            92, 109 (and 13, formal-0014)
 ECO survivors without a test or a proof                13, 14, 29, 92, 109             14, 29
-Base proofs after the change                           as formal-0126, formal-1800     sweep flag passes, column
-                                                                                       register miter pairs 637
+Base proofs after the change                           as formal-0126, formal-1800     pass, 637 pairs (formal-0108)
 =====================================================  ==============================  ==============================
+
+The base proofs were run again on the changed files, so that the change is
+seen not to alter them. Run formal-0108 (``make ldpc-col-proofs`` from 01:08
+and ``make ldpc-col-fault`` from 01:35, with ``make mutant-proofs`` at 00:33)
+gave the following lines. The comparison pairs the same 637 registers as in
+run formal-1800.
+
+.. code-block:: text
+
+   build/formal/ldpc_col/run_reach      summary: successful proof by k-induction.  (24 s)
+   build/formal/ldpc_col/run_reach_z3   summary: successful proof by k-induction.  (23 s)
+   build/formal/ldpc_col/run_proof      summary: successful proof by k-induction.  (0:24:46)
+   build/formal/ldpc_col/run_proof_z3   summary: successful proof by k-induction.  (0:56:54)
+   build/formal/ldpc_col/run_fault      summary:   failed assertion fcd_ldpc_col_check.column_register  (0:11:57)
+   build/formal/sweep_flag_proof        DONE (PASS, rc=0)
+   build/formal/sweep_flag_proof_pdr    DONE (PASS, rc=0)
+   build/formal/sweep_flag_reach        DONE (PASS, rc=0)
 
 4 Not run
 =========
 
-The base comparison (``make ldpc-col-proofs``) was not run again after the
-change. Its netlist was rebuilt, pairs the same 637 registers, and its reach
-tasks pass. The base sweep flag proofs were run again and pass. The sign-off
-does not read the project's proofs, so its ECO draw still counts survivors
-92 and 109. The ``-eco`` targets read build/eco/tree and stop when it is
-missing, so ``make eco-tree`` must run first.
+The sign-off does not read the project's proofs, so its ECO draw still
+counts survivors 92 and 109. The ``-eco`` targets read build/eco/tree and
+stop when it is missing, so ``make eco-tree`` must run first.
