@@ -385,5 +385,25 @@ Views                   Written                                          Written
 The ``clk_core`` skew at slow misses the clock tree's limit of 0.7 ns in
 both revisions. The sign-off's setup and hold checks include it.
 
+The build of run signoff-2325 (commit 1592cf0) is the candidate for release
+1.1. It copies each clock gate whose registers lie far apart, and its state
+is given in the next table. The other figures of these notes are those of
+release 1.0 until the candidate is released.
+
+======================  ===============================================  ===============================================
+Item                    ``nitratine_fcd``                                ``nitratine_fcd_eco``
+======================  ===============================================  ===============================================
+Database                Run signoff-2325                                 Run signoff-2325, ECO on that run's base
+Sign-off                SIGNOFF PASS, 28 checks                          SIGNOFF PASS, 29 checks
+Release bars            SIGNOFF PASS, 29 checks (run release-0205)       Running (run release-0352)
+Setup, hold             +0.302 ns at slow, +0.050 ns at fast             +0.265 ns at slow, +0.050 ns at fast
+Port skew, clk_core     0.256 ns at slow                                 0.256 ns at slow
+Clock tree              2.699 ns insertion, 0.675 ns skew at slow        2.710 ns insertion, 0.671 ns skew at slow
+DRC, LVS                Pass; extra rules running (drc-0129)             Pass; extra rules not yet run to the end
+IR drop                 0.112% VDD, 0.153% VSS                           0.112% VDD, 0.153% VSS
+Power, workload         99.39 mW at typical                              99.48 mW at typical
+Views                   Written                                          Written
+======================  ===============================================  ===============================================
+
 The open items of both revisions are listed with their figures in
 ``signoff/pending``.

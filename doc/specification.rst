@@ -613,6 +613,15 @@ does not have. The last three sit at the middle of their pins, 102 to 127 um
 from the farthest, because the halo and the rows in front of the macro add
 25 um or more to half the span. The check fails on all 76.
 
+The release builds (runs signoff-1551 and signoff-2325) keep 203 launch
+pairs over 100 um and seven read enables formed by gates in the wrappers.
+An RTL change that gives each macro its own launch flops and mask copies
+and loads every read enable into a flop was proved equal to the frozen RTL
+at every macro pin and passed the bench, but its copies inside the bank
+channels overflowed global route at the channels' ends (run record
+"SRAM launch-flop copies"). It is not part of the design, and the check's
+miss is listed as open.
+
 After routing, in run route-0350, the capture flops stay within 68.2 um of
 their pins and no SRAM output is over its capacitance limit, against 13 in
 run route-2128. The launch side has 206 flop-to-pin pairs over 100 um (worst
@@ -859,8 +868,11 @@ With the port-register trim, run signoff-1551 gives a slow insertion of
 2.875 ns and a port skew of 0.275 ns, but a slow skew of 0.833 ns (typical
 0.533 ns, fast 0.384 ns). The latest register (``u_egress.skid_data[16]``)
 still spends 0.794 ns below its gate and 0.795 ns in pads, and the earliest
-(``u_peel_sched.u_select.count[52]``) arrives at 1.847 ns. The slow skew
-misses the limit and is listed as open.
+(``u_peel_sched.u_select.count[52]``) arrives at 1.847 ns. The copies of the
+spread gates described above remove that lag. Run signoff-2325 gives a slow
+insertion of 2.699 ns and a skew of 0.675 ns (typical 0.387 ns, fast
+0.266 ns), and a port skew of 0.256 ns, so the clock tree meets its limits
+at every corner and in both modes.
 
 No register clock pin sees an edge over 81 ps at the typical corner, and no
 clock net drives more than 8 loads (run cts-1323). ``scripts/leaf_slots.tcl``

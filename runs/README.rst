@@ -125,6 +125,17 @@ formal-0014                1592cf0+   RTL formal      n/a        n/a       n/a  
 formal-0058                2022c3c+   RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         survivor 28 (ECO 29) proof undecided (formal-0058)
 survey-0117                0d3fb8b+   RTL model       n/a        n/a       n/a     n/a       n/a    n/a         longest schedule 5,326 operations of 6,144 (survey-0117)
 formal-0108                2022c3c    RTL formal      n/a        n/a       n/a     n/a       n/a    n/a         base mutant proofs pass again after the change (formal-2335)
+signoff-2325               1592cf0    signoff         +0.302     0.000     +0.050  0         0      76,722      signoff-2325 (base PASS, clock tree passes)
+signoff-2325               1592cf0    signoff (ECO)   +0.265     0.000     +0.050  0         0      76,910      signoff-2325 section 3 (ECO PASS, clock tree passes)
+release-0205               1592cf0    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (base PASS, 29 checks)
+release-0352               1592cf0    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (ECO bars, running)
+drc-0129                   1592cf0    signoff drc     n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (extra rules on the base GDS, running)
+rtl-2347                   1592cf0+   5_1 global      n/a        n/a       n/a     GRT-0232  n/a    n/a         signoff-0021 (launch copies step 1, 4 threads)
+signoff-0021               1592cf0+   5_1 global      n/a        n/a       n/a     GRT-0232  n/a    n/a         signoff-0021 (launch copies step 1, stopped)
+rtl-0051                   1592cf0+   5_1 global      +0.020     n/a       +0.042  0         n/a    n/a         signoff-0021 (step 2, 4 threads, one pair 101.8 um)
+signoff-0135               1592cf0+   5_1 global      n/a        n/a       n/a     121       n/a    n/a         signoff-0021 (step 2 with a centre limit, stopped)
+rtl-0148                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 4 threads)
+grt-0227                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 8 threads)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -138,7 +149,8 @@ A minus sign after a commit means that the run read the commit's RTL with the
 placement setup of an earlier state of the flow files (run grt-0945 read the
 RTL of round r14, before the scheduler changes of that commit). A plus sign
 means that the run read RTL or files with edits that were committed later, in
-the next commit. The rtl runs with a minus sign synthesized with part of the
+the next commit, except for runs rtl-2347 to grt-0227, which read the SRAM
+launch-flop RTL change that was kept out of main (runs/signoff-0021.rst). The rtl runs with a minus sign synthesized with part of the
 settings of their commit (runs/rtl-1936.rst). Run eco-2013 used the hook of
 commit fa922de with a setup margin of 0.2 ns instead of 0.5 ns. Run eco-0843
 ran commit e670871 without the tap buffers that commit dfa98af removes. Run

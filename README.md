@@ -1,93 +1,92 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Both revisions are signed off by the project's sign-off command (SIGNOFF PASS in run signoff-1551), and release 1.0 is that build, with three project targets listed as missed (see "Release 1.0").
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Both revisions are signed off by the project's sign-off command. Release 1.0 is the build of run signoff-1551, with three project targets listed as missed. Run signoff-2325, a whole build of commit 1592cf0, gives SIGNOFF PASS for both revisions and also meets the clock tree's limits, so two project targets stay missed (see "Releases").
 
-![Routed layout, run signoff-1551](runs/img/signoff-1551.png)
+![Routed layout, run signoff-2325](runs/img/signoff-2325.png)
 
 ## Targets and measured figures
 
-Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-1551 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 998b3c1, from synthesis through the sign-off and every project check of both revisions (runs/signoff-1551.rst). Routed figures are on the sign-off's extracted parasitics.
+Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-2325 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 1592cf0, from synthesis through the sign-off and every project check of both revisions (runs/signoff-2325.rst). Routed figures are on the sign-off's extracted parasitics.
 
 The base revision, `nitratine_fcd`, is compared with its targets in the next table.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | signoff-1551 (bench) | 998b3c1 | met in RTL simulation |
-| Setup after routing, every corner and mode | 0 ns | +0.291 ns at slow in func | signoff-1551 | 998b3c1 | met |
-| Hold after routing, every corner and mode | 0 ns | +0.051 ns (fast) | signoff-1551 | 998b3c1 | met |
-| Fabric clock | 13.333 ns | met in every corner and mode (setup +2.357 ns) | signoff-1551 | 998b3c1 | met |
-| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-1551 (floorplan check) | 998b3c1 | met |
-| Starting utilization | 53% | 52.81% | signoff-1551 (floorplan check) | 998b3c1 | met |
-| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | signoff-1551 | 998b3c1 | met |
-| Global route | no overflow | 0 | signoff-1551 | 998b3c1 | met |
-| Detailed routing | no violation | router 0 violations, LVS passes | signoff-1551 | 998b3c1 | met |
-| Antennas | no violation | 0 nets | signoff-1551 | 998b3c1 | met |
-| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, run drc-1805, 9,689 s) | signoff-1551, drc-1805 | 998b3c1 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-1044 | bfe9b2f | met |
-| Port skew | 0.5 ns | 0.275 ns clk_core at slow, 0.201 ns at typical, 0.020 ns clk_fab | signoff-1551 | 998b3c1 | met |
-| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-1551 (floorplan check, grid) | 998b3c1 | met |
-| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.875 ns slow | signoff-1551 (clock tree report) | 998b3c1 | met, 25 ps over the design target |
-| Clock skew | 0.7 ns | 0.833 ns clk_core at slow (0.533 ns typical, 0.384 ns fast), 0.051 ns clk_fab | signoff-1551 (clock tree report) | 998b3c1 | open at slow, in signoff/pending |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 15 and 32 | signoff-1551 (leaf-slot count) | 998b3c1 | met |
-| Room for the ECO | local density 0.60 | 0.738 scheduler region, 0.893 register block | signoff-1551 (make eco-density) | 998b3c1 | open after three attempts, in signoff/pending |
-| SRAM flops at their pins | 100 um | capture flops 58.8 um worst; 203 launch pairs over, 7 read enables from gates | signoff-1551 (make sram-flops) | 998b3c1 | open, in signoff/pending |
-| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.139% VDD, 0.155% VSS; workload power 99.40 mW at typical | signoff-1551 | 998b3c1 | met |
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | signoff-2325 (bench) | 1592cf0 | met in RTL simulation |
+| Setup after routing, every corner and mode | 0 ns | +0.302 ns at slow in func | signoff-2325 | 1592cf0 | met |
+| Hold after routing, every corner and mode | 0 ns | +0.050 ns (fast) | signoff-2325 | 1592cf0 | met |
+| Fabric clock | 13.333 ns | met in every corner and mode | signoff-2325 | 1592cf0 | met |
+| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-2325 (floorplan check) | 1592cf0 | met |
+| Starting utilization | 53% | 52.81% | signoff-2325 (floorplan check) | 1592cf0 | met |
+| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | signoff-2325 | 1592cf0 | met |
+| Global route | no overflow | 0 | signoff-2325 | 1592cf0 | met |
+| Detailed routing | no violation | router 0 violations, LVS passes | signoff-2325 | 1592cf0 | met |
+| Antennas | no violation | 0 nets | signoff-2325 | 1592cf0 | met |
+| DRC | no marker | main deck 0 markers; extra rules running (make signoff-drc-extra, run drc-0129) | signoff-2325, drc-0129 | 1592cf0 | main deck met; extra rules not yet judged |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-2325 | 1592cf0 | met |
+| Port skew | 0.5 ns | 0.256 ns clk_core at slow, 0.154 ns at typical, 0.017 ns clk_fab | signoff-2325 | 1592cf0 | met |
+| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-2325 (floorplan check, grid) | 1592cf0 | met |
+| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.699 ns slow | signoff-2325 (clock tree report) | 1592cf0 | met |
+| Clock skew | 0.7 ns | 0.675 ns clk_core at slow (0.387 ns typical, 0.266 ns fast), 0.049 ns clk_fab | signoff-2325 (clock tree report) | 1592cf0 | met |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 15 and 32 | signoff-2325 (leaf-slot count) | 1592cf0 | met |
+| Room for the ECO | local density 0.60 | 0.734 scheduler region, 0.893 register block | signoff-2325 (make eco-density) | 1592cf0 | open after three attempts, in signoff/pending |
+| SRAM flops at their pins | 100 um | capture flops 58.8 um worst; 203 launch pairs over, 7 read enables from gates | signoff-2325 (make sram-flops) | 1592cf0 | open after three attempts, in signoff/pending |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.112% VDD, 0.153% VSS; workload power 99.39 mW at typical | signoff-2325 | 1592cf0 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800), 14 and 28 open, a proof of 28 attempted and undecided (formal-0058) | signoff-1551, formal-1800, formal-0058 | 998b3c1 | met |
-| Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-1551 | 998b3c1 | met, in CI |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | signoff-1551 (scan shift) | 998b3c1 | met |
-| Four-state reset check | no unknown control output | passes | signoff-1551 (xcheck) | 998b3c1 | met |
-| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-1551 | 998b3c1 | met |
-| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session; output pin capacitance counted once (views-1635) | signoff-1551 | 998b3c1 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | signoff-1551 | 998b3c1 | met |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800, formal-0108), 14 and 28 open (formal-0058 undecided) | signoff-2325, formal-0108, formal-0058 | 1592cf0 | met |
+| Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-2325 | 1592cf0 | met, in CI |
+| Bench time | 40 s for all runs together | 48.6 s with the machine loaded by other runs; 33.2 s in signoff-1813 | signoff-2325 | 1592cf0 | met only on an unloaded machine |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist | signoff-2325 (scan shift) | 1592cf0 | met |
+| Four-state reset check | no unknown control output | passes | signoff-2325 (xcheck) | 1592cf0 | met |
+| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-2325 | 1592cf0 | met |
+| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-2325 | 1592cf0 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; under the release bars 29 (release-0205) | signoff-2325, release-0205 | 1592cf0 | met |
 
-The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its routed figures come from the same run signoff-1551, whose `make signoff-eco` step applied the ECO to that run's final base database, and its function from the patched tree.
+The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its routed figures come from the same run signoff-2325, whose `make signoff-eco` step applied the ECO to that run's final base database, and its function from the patched tree.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | signoff-1551 | 998b3c1 | met in RTL simulation |
-| Throughput | 60,000 cycles | 55,006 cycles | signoff-1551 (bench) | 998b3c1 | met in RTL simulation |
-| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught; survivors 13, 92 and 109 proved equivalent by the project's proofs (formal-0014, formal-2335), 14 and 29 open | signoff-1551, formal-0014, formal-2335 | 998b3c1 | met |
-| Cells added and moved | 400 | 337 added, 0 moved, 149 base cells removed (the sign-off's goal counts 327) | signoff-1551 | 998b3c1 | met |
-| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | signoff-1551 | 998b3c1 | met |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided | signoff-1551 | 998b3c1 | met |
-| Setup and hold | as the base | +0.117 ns at slow, +0.051 ns at fast, both modes at every corner | signoff-1551 | 998b3c1 | met |
-| Slew, capacitance, fanout | as the base | met, SRAM pins included (the stage's SRAM slew check found none over) | signoff-1551 | 998b3c1 | met |
-| Port skew | 0.5 ns | 0.277 ns clk_core at slow | signoff-1551 | 998b3c1 | met |
-| Antennas | no violation | 0 nets | signoff-1551 | 998b3c1 | met |
-| DRC, LVS, IR drop | as the base | main deck 0 markers, extra rules 0 markers (make signoff-drc-extra-eco, run drc-1931, 9,622 s), LVS passes, 0.140% VDD and 0.155% VSS | signoff-1551, drc-1931 | 998b3c1 | met |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.871 ns and 0.845 ns clk_core at slow, the base's tree with the new flops | signoff-1551 (clock tree report) | 998b3c1 | skew open at slow, as the base |
-| Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-1551 | 998b3c1 | met |
-| Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-1551 | 998b3c1 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | signoff-1551 | 998b3c1 | met |
+| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | signoff-2325 | 1592cf0 | met in RTL simulation |
+| Throughput | 60,000 cycles | 55,006 cycles | signoff-2325 (bench) | 1592cf0 | met in RTL simulation |
+| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught; survivors 13, 92 and 109 proved equivalent by the project's proofs (formal-0014, formal-2335) | signoff-2325 | 1592cf0 | met |
+| Cells added and moved | 400 | 336 added, 0 moved, 148 base cells removed (the sign-off's goal counts 331) | signoff-2325 | 1592cf0 | met |
+| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | signoff-2325 | 1592cf0 | met |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided, the 14 clock-gate copies taken as their originals | signoff-2325 | 1592cf0 | met |
+| Setup and hold | as the base | +0.265 ns at slow, +0.050 ns at fast, both modes at every corner | signoff-2325 | 1592cf0 | met |
+| Slew, capacitance, fanout | as the base | met, SRAM pins included (the stage's SRAM slew check found none over) | signoff-2325 | 1592cf0 | met |
+| Port skew | 0.5 ns | 0.256 ns clk_core at slow | signoff-2325 | 1592cf0 | met |
+| Antennas | no violation | 0 nets | signoff-2325 | 1592cf0 | met |
+| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.112% VDD and 0.153% VSS; extra rules not yet run to the end (make signoff-drc-extra-eco) | signoff-2325 | 1592cf0 | main deck met; extra rules not yet judged |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.710 ns and 0.671 ns clk_core at slow, the base's tree with the new flops | signoff-2325 (clock tree report) | 1592cf0 | met |
+| Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-2325 | 1592cf0 | met |
+| Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-2325 | 1592cf0 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; release bars running | signoff-2325 | 1592cf0 | met |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone through both revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-1551 both revisions give SIGNOFF PASS: setup and hold are met in both modes at every corner, the port skew is met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO is applied to the routed base with a change search that is proved, 337 cells added and none moved.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone through both revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-2325 both revisions give SIGNOFF PASS: setup and hold are met in both modes at every corner, the port skew is met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The clock tree meets its insertion and skew limits at every corner in both revisions, since each clock gate whose registers lie far apart is copied once per register group and the ECO stage takes each copy as its original gate. The ECO is applied to the routed base with a change search that is proved, 336 cells added and none moved.
 
-Open (each with its figure in signoff/pending): the slow-corner skew of `clk_core` in the release build (0.833 ns against 0.7 ns, project clock tree report), whose cause is the send and egress gate drivers' four-quadrant nets (specification section 10.6); the local density at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates, which need an RTL change. Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO draw), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058).
+Open (each with its figure in signoff/pending): the local density at the ECO sites after three attempts, and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO draw), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). The bench takes more than its 40 s when the machine is loaded by other runs.
 
-A copy of each clock gate whose registers lie far apart (commit c7dfe73, run cts-1740) was tried after the release build. Whole run signoff-1813 of that commit gave SIGNOFF PASS for the base, and its clock tree report passed at every corner (2.699 ns insertion, 0.675 ns skew at slow), but its ECO stage stopped: the change search compares each register's clock with the ECO netlist's, and the registers on the copies' nets differed, so no plan was proved equal (runs/signoff-1813.rst). The copies were therefore taken out of main again until the ECO stage maps them, and main builds release 1.0.
+## Releases
 
-## Release 1.0
+Release 1.0 is the build of commit 998b3c1 by run signoff-1551, a whole `make signoff SIGNOFF_RECORD=--record` of a clean checkout that gave SIGNOFF PASS for `nitratine_fcd` and `nitratine_fcd_eco` and wrote the views of both revisions (runs/signoff-1551.rst). It misses three project targets: the `clk_core` skew at slow (0.833 ns against 0.7 ns), the local density at the ECO sites and the SRAM launch flops. The integration notes (doc/integration.rst) give its figures.
 
-Release 1.0 is the build of commit 998b3c1 by run signoff-1551, a whole `make signoff SIGNOFF_RECORD=--record` of a clean checkout that gave SIGNOFF PASS for `nitratine_fcd` and `nitratine_fcd_eco` and wrote the views of both revisions (runs/signoff-1551.rst). The release steps on that build are given in the next table.
+The build of commit 1592cf0 by run signoff-2325 is the candidate for release 1.1. It adds the clock-gate copies and their mapping in the ECO stage to release 1.0, and its clock tree meets every limit. The release steps on both builds are given in the next table.
 
-| Step | Command | Run | Result |
+| Step | Command | Release 1.0 (998b3c1) | Candidate 1.1 (1592cf0) |
 |---|---|---|---|
-| Sign-off of both revisions | `make signoff SIGNOFF_RECORD=--record` | signoff-1551 | SIGNOFF PASS for both; make fails on the three project checks below |
-| Release bars, ECO revision | `make signoff-release` | release-2013 | SIGNOFF PASS nitratine_fcd_eco, 30 checks passed under the release bars |
-| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-2053 | SIGNOFF PASS nitratine_fcd, 29 checks passed under the release bars |
-| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1805 | PASS, no marker, 9,689 s |
-| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931 | PASS, no marker, 9,622 s |
+| Sign-off of both revisions | `make signoff SIGNOFF_RECORD=--record` | signoff-1551: SIGNOFF PASS for both; make fails on three project checks | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops |
+| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-2053: SIGNOFF PASS, 29 checks | release-0205: SIGNOFF PASS, 29 checks |
+| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-2013: SIGNOFF PASS, 30 checks | running |
+| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1805: PASS, no marker, 9,689 s | drc-0129: running |
+| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931: PASS, no marker, 9,622 s | running |
 
-The base's release bars first ran inside `make signoff-release` and were ended by the machine's out-of-memory handler while other runs shared the memory, so they were run again on their own with the same command line.
-
-The release misses three project targets, each listed in signoff/pending with its figure, cause and attempts: the `clk_core` skew at slow (0.833 ns against 0.7 ns; insertion 2.875 ns meets 3.0 ns), the local density at the ECO sites (0.738 and 0.893 against 0.60), and the SRAM launch flops (203 launch pairs over 100 um, 7 read enables from gates). The ECO revision inherits the first and third. The release is rebuilt from committed files by checking out commit 998b3c1 and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release`, `make signoff-drc-extra` and `make signoff-drc-extra-eco`.
+`make signoff-release` runs both release lines one after the other. For release 1.0 its base part was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone, and for the candidate both lines were run on their own with the same command lines. A release is rebuilt from committed files by checking out its commit and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release`, `make signoff-drc-extra` and `make signoff-drc-extra-eco`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a37ee7, the last commit that changed rtl/ or the file list in design.json; commit 494e90c and later only add tests. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and CI runs the coverage check with the bench and the mutants. The sign-off reports of runs signoff-1428 to route-2128 called for no RTL change: their misses lie in synthesis, the flow and routing, and the size miss stands against a locked figure that misstates the requirements.
+The RTL is frozen at commit 3a37ee7, the last commit that changed rtl/ or the file list in design.json; commit 494e90c and later only add tests. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and CI runs the coverage check with the bench and the mutants. The sign-off reports of runs signoff-1428 to route-2128 called for no RTL change: their misses lie in synthesis, the flow and routing, and the size miss stands against a locked figure that misstates the requirements. The SRAM flop check of runs signoff-1551 and signoff-2325 does call for one (launch flops per macro and read enables from flops); it was made and proved, but did not route, and is not merged (runs/signoff-0021.rst).
 
 The locked limits give a planned size of 53,000 logic cells, the synthesized size at eight banks at RTL freeze, because the requirements' estimate of about 31,000 held at no even bank count (specification sections 8.3 and 8.4). The outline was fixed at RTL freeze as well (specification section 10.1).
 
@@ -120,9 +119,9 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants`, the lock, design and bench checks of the ECO revision on its patched copy (`make function-eco`; `make function-eco-full` adds its coverage and mutants outside CI), the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check.
 
-`make signoff` rebuilds both revisions from the checkout, the base first and then the ECO revision, and runs every step even when an earlier one failed. It fails if any step failed and names those steps. Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs at eight threads and took 124 minutes in run signoff-1825 and 129 minutes in run signoff-1951, most of it in detailed routing and the sign-off; the routing hook in rounds made the routing stage 73 minutes long instead of 53 (run route-2128).
+`make signoff` rebuilds both revisions from the checkout, the base first and then the ECO revision, and runs every step even when an earlier one failed. It fails if any step failed and names those steps. Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs the flow at eight threads and the sign-off at four jobs, and took 2 hours 51 minutes in run signoff-2325 (synthesis to global route 33 minutes, the routing stage with its hook 83 minutes, the finish 7 minutes, the sign-off 37 minutes, views and checks 11 minutes), on a machine shared with other runs.
 
-Its second part, `make signoff-eco`, runs `make eco` on the base's final database of the same build, the ECO sign-off into build/signoff/nitratine_fcd_eco, the ECO revision's views into build/eco_flow/views (one corner a session, on the ECO sign-off's extraction), and on the ECO database the clock tree report, the leaf-slot count (reported without a minimum, since the ECO takes those slots), the SRAM flop distances, the scan shift simulation and the four-state check on the patched RTL. The local density and the floorplan check judge the base database only. No run of this part has been made yet, so its duration is not known; the ECO stage alone took 35 minutes in run eco-0346, synthesis apart.
+Its second part, `make signoff-eco`, runs `make eco` on the base's final database of the same build, the ECO sign-off into build/signoff/nitratine_fcd_eco, the ECO revision's views into build/eco_flow/views (one corner a session, on the ECO sign-off's extraction), and on the ECO database the clock tree report, the leaf-slot count (reported without a minimum, since the ECO takes those slots), the SRAM flop distances, the scan shift simulation and the four-state check on the patched RTL. The local density and the floorplan check judge the base database only. It took 96 minutes in run signoff-2325 (the ECO stage 46 minutes, its sign-off 36 minutes, views and checks 14 minutes), so the whole `make signoff` took 4 hours 27 minutes.
 
 `make signoff` runs outside CI. `make signoff SIGNOFF_RECORD=--record` also passes `--record` to both sign-offs, so that runs/signoff.csv, against which the record check compares later runs, is written from this run. The kit's extra DRC rules are not part of it: `make signoff-drc-extra` runs the drc check with them on the base revision's GDS and `make signoff-drc-extra-eco` on the ECO revision's, which takes hours each. `make signoff-release` runs `signoff run --release` on both configurations, each into its own folder under build/signoff/release.
 
