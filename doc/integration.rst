@@ -395,7 +395,7 @@ Item                    ``nitratine_fcd``                                ``nitra
 ======================  ===============================================  ===============================================
 Database                Run signoff-2325                                 Run signoff-2325, ECO on that run's base
 Sign-off                SIGNOFF PASS, 28 checks                          SIGNOFF PASS, 29 checks
-Release bars            SIGNOFF PASS, 29 checks (run release-0205)       Running (run release-0352)
+Release bars            SIGNOFF PASS, 29 checks (run release-0205)       SIGNOFF PASS, 30 checks (run release-0352)
 Setup, hold             +0.302 ns at slow, +0.050 ns at fast             +0.265 ns at slow, +0.050 ns at fast
 Port skew, clk_core     0.256 ns at slow                                 0.256 ns at slow
 Clock tree              2.699 ns insertion, 0.675 ns skew at slow        2.710 ns insertion, 0.671 ns skew at slow

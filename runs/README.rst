@@ -128,7 +128,7 @@ formal-0108                2022c3c    RTL formal      n/a        n/a       n/a  
 signoff-2325               1592cf0    signoff         +0.302     0.000     +0.050  0         0      76,722      signoff-2325 (base PASS, clock tree passes)
 signoff-2325               1592cf0    signoff (ECO)   +0.265     0.000     +0.050  0         0      76,910      signoff-2325 section 3 (ECO PASS, clock tree passes)
 release-0205               1592cf0    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (base PASS, 29 checks)
-release-0352               1592cf0    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (ECO bars, running)
+release-0352               1592cf0    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (ECO PASS, 30 checks)
 drc-0129                   1592cf0    signoff drc     n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (extra rules on the base GDS, running)
 rtl-2347                   1592cf0+   5_1 global      n/a        n/a       n/a     GRT-0232  n/a    n/a         signoff-0021 (launch copies step 1, 4 threads)
 signoff-0021               1592cf0+   5_1 global      n/a        n/a       n/a     GRT-0232  n/a    n/a         signoff-0021 (launch copies step 1, stopped)

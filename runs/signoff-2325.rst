@@ -100,6 +100,7 @@ The ten worst hold endpoints of ``clk_core`` at fast::
     u_peel_sched.u_front.queue_row[4][4]/SCD                   0.055
     u_peel_sched.u_front.reduce_mask[48]/SCD                   0.056
     u_sym_engine.g_slice[2].u_slice.u_bank_high.u_macro/B_ADDR[8]  0.056
+    u_peel_sched.u_front.reduce_mask[53]/SCD                   0.056
 
 The asynchronous reset recovery group is 4.86 ns or more at slow, and
 removal 0.21 ns or more at fast. The worst setup paths all start at the
@@ -157,6 +158,13 @@ IR drop, VDD and VSS            0.140%, 0.155%  0.112%, 0.153%
 Power, workload                 99.49 mW        99.48 mW
 ==============================  ==============  ==============
 
+On the ECO database the five worst setup endpoints of ``clk_core`` at slow
+are ``u_peel_sched.u_walk.slot_skip[5]`` (+0.265 ns),
+``u_walk.queue_set[7][9]`` (+0.272 ns), ``u_front.flip_valid`` (+0.283 ns),
+``u_walk.head_column[3]`` (+0.298 ns) and ``u_walk.queue_set[7][5]``
+(+0.305 ns), and the worst hold endpoints at fast are the base's, from
++0.050 ns.
+
 The clock tree report passes on the ECO database at every corner in both
 modes (typical 1.740 ns and 0.384 ns, fast 1.217 ns and 0.268 ns), and the
 leaf-slot count, scan shift (9 chains, 10,002 flops) and four-state check
@@ -178,14 +186,18 @@ line of ``make signoff-release`` (run release-0205)::
     SIGNOFF PASS nitratine_fcd: 29 passed; not applicable: lock, frozen,
         rebuilt, levels, faults
 
-The ECO revision's release bars (run release-0352) and the extra DRC rules
-on the base GDS (``make signoff-drc-extra``, run drc-0129, from 01:29) and on
-the ECO GDS (``make signoff-drc-extra-eco``) were still running when this
-record was written.
+The ECO revision's release bars ran alone from 03:52 to 04:35 with the
+command line of ``make signoff-release`` (run release-0352)::
+
+    SIGNOFF PASS nitratine_fcd_eco: 30 passed; not applicable: lock,
+        rebuilt, levels, faults
+
+The extra DRC rules on the base GDS (``make signoff-drc-extra``, run
+drc-0129, from 01:29) and on the ECO GDS (``make signoff-drc-extra-eco``,
+from 03:02) were still running when this record was written.
 
 5 Not run
 =========
 
 The stricter antenna deck was not run. The bench figures of the sign-off
-were taken on a loaded machine. The ten worst paths of the ECO revision were
-not extracted.
+were taken on a loaded machine. Only the five worst setup endpoints of the ECO revision are given here.

@@ -60,7 +60,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 2.710 ns and 0.671 ns clk_core at slow, the base's tree with the new flops | signoff-2325 (clock tree report) | 1592cf0 | met |
 | Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-2325 | 1592cf0 | met |
 | Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-2325 | 1592cf0 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; release bars running | signoff-2325 | 1592cf0 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; under the release bars 30 (release-0352) | signoff-2325 | 1592cf0 | met |
 
 ## Closed and open
 
@@ -78,7 +78,7 @@ The build of commit 1592cf0 by run signoff-2325 is the candidate for release 1.1
 |---|---|---|---|
 | Sign-off of both revisions | `make signoff SIGNOFF_RECORD=--record` | signoff-1551: SIGNOFF PASS for both; make fails on three project checks | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops |
 | Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-2053: SIGNOFF PASS, 29 checks | release-0205: SIGNOFF PASS, 29 checks |
-| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-2013: SIGNOFF PASS, 30 checks | running |
+| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-2013: SIGNOFF PASS, 30 checks | release-0352: SIGNOFF PASS, 30 checks |
 | Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1805: PASS, no marker, 9,689 s | drc-0129: running |
 | Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931: PASS, no marker, 9,622 s | running |
 
