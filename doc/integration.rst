@@ -399,7 +399,7 @@ Release bars            SIGNOFF PASS, 29 checks (run release-0205)       SIGNOFF
 Setup, hold             +0.302 ns at slow, +0.050 ns at fast             +0.265 ns at slow, +0.050 ns at fast
 Port skew, clk_core     0.256 ns at slow                                 0.256 ns at slow
 Clock tree              2.699 ns insertion, 0.675 ns skew at slow        2.710 ns insertion, 0.671 ns skew at slow
-DRC, LVS                Pass; extra rules running (drc-0129)             Pass; extra rules not yet run to the end
+DRC, LVS                Pass, the kit's extra rules too (drc-0129)       Pass; extra rules not finished (drc-0302)
 IR drop                 0.112% VDD, 0.153% VSS                           0.112% VDD, 0.153% VSS
 Power, workload         99.39 mW at typical                              99.48 mW at typical
 Views                   Written                                          Written

@@ -192,9 +192,16 @@ command line of ``make signoff-release`` (run release-0352)::
     SIGNOFF PASS nitratine_fcd_eco: 30 passed; not applicable: lock,
         rebuilt, levels, faults
 
-The extra DRC rules on the base GDS (``make signoff-drc-extra``, run
-drc-0129, from 01:29) and on the ECO GDS (``make signoff-drc-extra-eco``,
-from 03:02) were still running when this record was written.
+``make signoff-drc-extra`` ran the kit's extra rules with the main deck on
+the base GDS from 01:29 to 04:40 (run drc-0129), beside the rest of this
+run and other runs::
+
+    PASS  drc          3 of 3 items passed, 11502 s
+        deck pass ran 862 KLayout rules
+        note: density was not checked
+
+``make signoff-drc-extra-eco`` on the ECO GDS started at 03:02 (run
+drc-0302) and was still running when this record was written.
 
 5 Not run
 =========

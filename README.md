@@ -22,7 +22,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Global route | no overflow | 0 | signoff-2325 | 1592cf0 | met |
 | Detailed routing | no violation | router 0 violations, LVS passes | signoff-2325 | 1592cf0 | met |
 | Antennas | no violation | 0 nets | signoff-2325 | 1592cf0 | met |
-| DRC | no marker | main deck 0 markers; extra rules running (make signoff-drc-extra, run drc-0129) | signoff-2325, drc-0129 | 1592cf0 | main deck met; extra rules not yet judged |
+| DRC | no marker | main deck 0 markers; main and extra rules 0 markers (make signoff-drc-extra, run drc-0129, 11,502 s) | signoff-2325, drc-0129 | 1592cf0 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-2325 | 1592cf0 | met |
 | Port skew | 0.5 ns | 0.256 ns clk_core at slow, 0.154 ns at typical, 0.017 ns clk_fab | signoff-2325 | 1592cf0 | met |
 | Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-2325 (floorplan check, grid) | 1592cf0 | met |
@@ -56,7 +56,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Slew, capacitance, fanout | as the base | met, SRAM pins included (the stage's SRAM slew check found none over) | signoff-2325 | 1592cf0 | met |
 | Port skew | 0.5 ns | 0.256 ns clk_core at slow | signoff-2325 | 1592cf0 | met |
 | Antennas | no violation | 0 nets | signoff-2325 | 1592cf0 | met |
-| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.112% VDD and 0.153% VSS; extra rules not yet run to the end (make signoff-drc-extra-eco) | signoff-2325 | 1592cf0 | main deck met; extra rules not yet judged |
+| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.112% VDD and 0.153% VSS; extra rules not finished when this table was written (make signoff-drc-extra-eco, run drc-0302) | signoff-2325 | 1592cf0 | main deck met; extra rules not yet judged |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 2.710 ns and 0.671 ns clk_core at slow, the base's tree with the new flops | signoff-2325 (clock tree report) | 1592cf0 | met |
 | Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-2325 | 1592cf0 | met |
 | Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-2325 | 1592cf0 | met |
@@ -79,8 +79,8 @@ The build of commit 1592cf0 by run signoff-2325 is the candidate for release 1.1
 | Sign-off of both revisions | `make signoff SIGNOFF_RECORD=--record` | signoff-1551: SIGNOFF PASS for both; make fails on three project checks | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops |
 | Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-2053: SIGNOFF PASS, 29 checks | release-0205: SIGNOFF PASS, 29 checks |
 | Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-2013: SIGNOFF PASS, 30 checks | release-0352: SIGNOFF PASS, 30 checks |
-| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1805: PASS, no marker, 9,689 s | drc-0129: running |
-| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931: PASS, no marker, 9,622 s | running |
+| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1805: PASS, no marker, 9,689 s | drc-0129: PASS, no marker, 11,502 s |
+| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931: PASS, no marker, 9,622 s | drc-0302: not finished when this table was written |
 
 `make signoff-release` runs both release lines one after the other. For release 1.0 its base part was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone, and for the candidate both lines were run on their own with the same command lines. A release is rebuilt from committed files by checking out its commit and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release`, `make signoff-drc-extra` and `make signoff-drc-extra-eco`.
 
