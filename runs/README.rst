@@ -130,7 +130,7 @@ signoff-2325               1592cf0    signoff (ECO)   +0.265     0.000     +0.05
 release-0205               1592cf0    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (base PASS, 29 checks)
 release-0352               1592cf0    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (ECO PASS, 30 checks)
 drc-0129                   1592cf0    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-2325 section 4 (extra rules on the base GDS, 11,502 s)
-drc-0302                   1592cf0    signoff drc     n/a        n/a       n/a     n/a       n/a    n/a         signoff-2325 section 4 (extra rules on the ECO GDS, not finished)
+drc-0302                   1592cf0    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-2325 section 4 (extra rules on the ECO GDS, 12,335 s)
 rtl-2347                   1592cf0+   5_1 global      n/a        n/a       n/a     GRT-0232  n/a    n/a         signoff-0021 (launch copies step 1, 4 threads)
 signoff-0021               1592cf0+   5_1 global      n/a        n/a       n/a     GRT-0232  n/a    n/a         signoff-0021 (launch copies step 1, stopped)
 rtl-0051                   1592cf0+   5_1 global      +0.020     n/a       +0.042  0         n/a    n/a         signoff-0021 (step 2, 4 threads, one pair 101.8 um)

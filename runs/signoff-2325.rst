@@ -200,8 +200,16 @@ run and other runs::
         deck pass ran 862 KLayout rules
         note: density was not checked
 
-``make signoff-drc-extra-eco`` on the ECO GDS started at 03:02 (run
-drc-0302) and was still running when this record was written.
+``make signoff-drc-extra-eco`` ran the same rules on the ECO GDS from 03:02
+to 06:28 (run drc-0302), beside a global-route run. Its log and the deck
+item of its report.json read::
+
+    PASS  drc          3 of 3 items passed, 12335 s
+        note: density was not checked
+    deck: pass, ran 862 KLayout rules
+
+Both GDS files are therefore clean under the main deck and the kit's extra
+rules, so this build is release 1.1 (README, "Releases").
 
 5 Not run
 =========

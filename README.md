@@ -1,6 +1,6 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Both revisions are signed off by the project's sign-off command. Release 1.0 is the build of run signoff-1551, with three project targets listed as missed. Run signoff-2325, a whole build of commit 1592cf0, gives SIGNOFF PASS for both revisions and also meets the clock tree's limits, so two project targets stay missed (see "Releases").
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Both revisions are signed off by the project's sign-off command. Release 1.1 is the build of commit 1592cf0 by run signoff-2325, which gives SIGNOFF PASS for both revisions, passes the release bars and the kit's extra DRC rules on both GDS files, and meets the clock tree's limits. It supersedes release 1.0, which missed the requirements' skew limit. Two project targets stay missed (see "Releases").
 
 ![Routed layout, run signoff-2325](runs/img/signoff-2325.png)
 
@@ -56,7 +56,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Slew, capacitance, fanout | as the base | met, SRAM pins included (the stage's SRAM slew check found none over) | signoff-2325 | 1592cf0 | met |
 | Port skew | 0.5 ns | 0.256 ns clk_core at slow | signoff-2325 | 1592cf0 | met |
 | Antennas | no violation | 0 nets | signoff-2325 | 1592cf0 | met |
-| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.112% VDD and 0.153% VSS; extra rules not finished when this table was written (make signoff-drc-extra-eco, run drc-0302) | signoff-2325 | 1592cf0 | main deck met; extra rules not yet judged |
+| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.112% VDD and 0.153% VSS; main and extra rules 0 markers (make signoff-drc-extra-eco, run drc-0302, 12,335 s) | signoff-2325, drc-0302 | 1592cf0 | met |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 2.710 ns and 0.671 ns clk_core at slow, the base's tree with the new flops | signoff-2325 (clock tree report) | 1592cf0 | met |
 | Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-2325 | 1592cf0 | met |
 | Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-2325 | 1592cf0 | met |
@@ -70,19 +70,38 @@ Open (each with its figure in signoff/pending): the local density at the ECO sit
 
 ## Releases
 
-Release 1.0 is the build of commit 998b3c1 by run signoff-1551, a whole `make signoff SIGNOFF_RECORD=--record` of a clean checkout that gave SIGNOFF PASS for `nitratine_fcd` and `nitratine_fcd_eco` and wrote the views of both revisions (runs/signoff-1551.rst). It misses three project targets: the `clk_core` skew at slow (0.833 ns against 0.7 ns), the local density at the ECO sites and the SRAM launch flops. The integration notes (doc/integration.rst) give its figures.
+Release 1.1 is the build of commit 1592cf0 by run signoff-2325, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd` and `nitratine_fcd_eco` and wrote the views of both revisions (runs/signoff-2325.rst). Its figures are those of the tables above, and the integration notes (doc/integration.rst) take theirs from it. It misses two project targets, the local density at the ECO sites and the SRAM launch flops, which stay in signoff/pending.
 
-The build of commit 1592cf0 by run signoff-2325 is the candidate for release 1.1. It adds the clock-gate copies and their mapping in the ECO stage to release 1.0, and its clock tree meets every limit. The release steps on both builds are given in the next table.
+Release 1.0 is the build of commit 998b3c1 by run signoff-1551. Its `clk_core` skew at the slow corner is 0.833 ns, which misses the requirements' limit of 0.7 ns, so release 1.1 supersedes it and it must not be integrated. Release 1.1 adds to it the copies of far-spread clock gates per register group and their mapping in the ECO stage. The steps of both releases are given in the next table.
 
-| Step | Command | Release 1.0 (998b3c1) | Candidate 1.1 (1592cf0) |
+| Step | Command | Release 1.1 (1592cf0) | Release 1.0 (998b3c1) |
 |---|---|---|---|
-| Sign-off of both revisions | `make signoff SIGNOFF_RECORD=--record` | signoff-1551: SIGNOFF PASS for both; make fails on three project checks | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops |
-| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-2053: SIGNOFF PASS, 29 checks | release-0205: SIGNOFF PASS, 29 checks |
-| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-2013: SIGNOFF PASS, 30 checks | release-0352: SIGNOFF PASS, 30 checks |
-| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1805: PASS, no marker, 9,689 s | drc-0129: PASS, no marker, 11,502 s |
-| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1931: PASS, no marker, 9,622 s | drc-0302: not finished when this table was written |
+| Sign-off of both revisions | `make signoff SIGNOFF_RECORD=--record` | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops | signoff-1551: SIGNOFF PASS for both; make fails on the clock tree report, eco-density and sram-flops |
+| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-0205: SIGNOFF PASS, 29 checks | release-2053: SIGNOFF PASS, 29 checks |
+| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-0352: SIGNOFF PASS, 30 checks | release-2013: SIGNOFF PASS, 30 checks |
+| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-0129: PASS, 862 rules, no marker, 11,502 s | drc-1805: PASS, no marker, 9,689 s |
+| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-0302: PASS, 862 rules, no marker, 12,335 s | drc-1931: PASS, no marker, 9,622 s |
+| Clock tree report, both revisions | part of `make signoff` | pass at every corner: 2.699 / 0.675 ns and 2.710 / 0.671 ns at slow | fails at slow: skew 0.833 ns |
 
-`make signoff-release` runs both release lines one after the other. For release 1.0 its base part was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone, and for the candidate both lines were run on their own with the same command lines. A release is rebuilt from committed files by checking out its commit and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release`, `make signoff-drc-extra` and `make signoff-drc-extra-eco`.
+`make signoff-release` runs both release lines one after the other. For release 1.0 its base part was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone, and for release 1.1 both lines were run on their own with the same command lines. A release is rebuilt from committed files by checking out its commit in a clean clone and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release`, `make signoff-drc-extra` and `make signoff-drc-extra-eco`; later commits do not change what those commits build.
+
+### What the sign-off leaves out
+
+Both releases pass with notes that bound what the sign-off proved. Each is given once in the next table, with what stands in for it.
+
+| Check | Note of the sign-off (run signoff-2325) | What stands in |
+|---|---|---|
+| rtl | 1 of 34,169 compare points (34,249 in the ECO revision) rests on 20,000 random cycles, not on a proof: `u_peel_sched.u_service.slot_rest[0][63]` | the gate-level simulation of every bench run (gatesim, 24 of 24); no proof |
+| rtl | eight store data-input bits (`u_sym_engine.u_store_low.u_macro/A_DIN[60]` to `[63]` and four of `u_store_high`) are always unknown in the RTL's random cycles and are not compared there | the equivalence of the final netlist with the synthesized one (equiv) and the gate-level simulation of the bench runs; nothing compares those bits with the RTL |
+| equiv | compared only with `scan_en` and `scan_mode` at 0, and the scan outputs are not compared | the scan shift simulation of the nine chains on the routed netlist (`make scan-shift`) |
+| crossings | structure only: Gray coding, pulse widths and the data's stability are left to the bench | the bench's runs at two fabric clock ratios; no formal check |
+| ir | static, with ideal supplies at the 820 feed points of each rail | nothing; the integration notes state the feed pitch that the chip must give, and dynamic drop is not analysed |
+| power | activity from a run without cell delays, so glitch power is left out | nothing |
+| parasitics | the kit's extraction rules are nominal only; maximum and minimum RC are their capacitance times 1.12 and 0.88 | nothing |
+| drc | metal density is not checked (the chip fills) | nothing in the block; the kit's extra rules run by `make signoff-drc-extra` and `make signoff-drc-extra-eco` (drc-0129, drc-0302) |
+| drc, lvs | the SRAM macros are black boxes, not checked inside | the kit's own views of the macros, used as they are |
+| routing | nets with a non-default rule are held to the LEF's spacing, not to that rule's, and the router's checker skips some LEF58_ENCLOSURE rules of the LEF | the DRC deck on the GDS, which passes |
+| slack | `scan_en` and `scan_in` are taken as 0 in the functional mode, so paths along the scan chains are not searched there | the shift mode, in which the chains are timed |
 
 ## RTL freeze
 
