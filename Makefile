@@ -17,9 +17,23 @@ export TMPDIR ?= /tmp
 
 test: ci
 
-# CI places without the setup-repair pass of the placed-timing report
-ci: export PLACE_SETUP_REPAIR = 0
-ci: function function-eco place early check-floorplan
+# The function checks and the placement run side by side, each in its own
+# order, to keep CI within its 20 minutes. CI places without the
+# setup-repair pass of the placed-timing report.
+.PHONY: ci-function ci-layout
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory function-eco
+
+ci-layout: export PLACE_SETUP_REPAIR = 0
+ci-layout:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
