@@ -17,13 +17,20 @@ export TMPDIR ?= /tmp
 
 test: ci
 
-# The function checks and the placement run side by side, each in its own
-# order, to keep CI within its 20 minutes. CI places without the
-# setup-repair pass of the placed-timing report.
+# The function checks and the placement run side by side to keep CI within
+# its 20 minutes, as two plain sub-makes rather than make -j, because the ORFS
+# makefiles must run one target at a time. CI places without the setup-repair
+# pass of the placed-timing report.
 .PHONY: ci-function ci-layout
 
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-layout
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat build/ci_function.log; \
+	echo "make ci: function $$function_status, layout $$layout_status"; \
+	[ $$function_status = 0 ] && [ $$layout_status = 0 ]
 
 ci-function:
 	$(MAKE) --no-print-directory function
