@@ -1,0 +1,407 @@
+#!/usr/bin/env python3
+# =============================================================================
+# integration_figures.py    Integration note figures from one build
+# =============================================================================
+
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+import tempfile
+
+CORNERS = {
+    "slow": "slow_1p08V_125C",
+    "typ":  "typ_1p20V_25C",
+    "fast": "fast_1p32V_m40C",
+}
+
+REVISIONS = {
+    "nitratine_fcd":     ("signoff_flow", "nitratine_fcd"),
+    "nitratine_fcd_eco": ("eco_flow",     "nitratine_fcd_eco"),
+}
+
+# Clock, pin, arc kind, external load in pF (None for a constraint)
+ARCS = [
+    ("clk_core", "m_axis_tdata[0]", "rising_edge",  0.020),
+    ("clk_core", "m_axis_tvalid",   "rising_edge",  0.020),
+    ("clk_core", "s_axis_tready",   "rising_edge",  0.010),
+    ("clk_fab",  "ahb_hrdata[0]",   "rising_edge",  0.010),
+    ("clk_fab",  "ahb_hreadyout",   "rising_edge",  0.010),
+    ("clk_fab",  "irq",             "rising_edge",  0.010),
+    ("clk_core", "s_axis_tvalid",   "setup_rising", None),
+    ("clk_core", "s_axis_tvalid",   "hold_rising",  None),
+    ("clk_core", "m_axis_tready",   "setup_rising", None),
+    ("clk_core", "m_axis_tready",   "hold_rising",  None),
+    ("clk_fab",  "ahb_hsel",        "setup_rising", None),
+    ("clk_fab",  "ahb_hsel",        "hold_rising",  None),
+    ("clk_fab",  "ahb_hwdata[0]",   "setup_rising", None),
+    ("clk_fab",  "ahb_hwdata[0]",   "hold_rising",  None),
+]
+
+# Outputs whose pin capacitance and OpenSTA delay the notes quote
+CAP_OUTPUTS = [("clk_core", "m_axis_tdata[0]", 0.020),
+               ("clk_fab", "ahb_hreadyout", 0.010),
+               ("clk_fab", "irq", 0.010)]
+
+
+def fail(message):
+    sys.exit(f"integration_figures: {message}")
+
+
+def read_text(path):
+    if not path.is_file():
+        fail(f"missing {path}")
+    return path.read_text()
+
+
+def port_group(name):
+    for prefix in ("s_axis_", "m_axis_", "ahb_", "scan_"):
+        if name.startswith(prefix):
+            return prefix + "*"
+    return name
+
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+
+def read_lef(path):
+    text = read_text(path)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    if not size:
+        fail(f"no SIZE in {path}")
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = {}
+    for match in re.finditer(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
+        body = match.group(2)
+        use = re.search(r"USE (\w+)", body).group(1)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            line = line.strip()
+            if line.startswith("LAYER"):
+                layer = line.split()[1]
+            elif line.startswith("RECT"):
+                x1, y1, x2, y2 = (float(v) for v in line.split()[1:5])
+                shapes.append((layer, x1, y1, x2, y2))
+        if not shapes:
+            fail(f"pin {match.group(1)} has no shape in {path}")
+        pins[match.group(1)] = (use, shapes)
+    return width, height, pins
+
+
+def edge_of(shape, width, height):
+    _, x1, y1, x2, y2 = shape
+    if y2 >= height - 0.01:
+        return "north", (x1 + x2) / 2
+    if y1 <= 0.01:
+        return "south", (x1 + x2) / 2
+    if x1 <= 0.01:
+        return "west", (y1 + y2) / 2
+    if x2 >= width - 0.01:
+        return "east", (y1 + y2) / 2
+    fail(f"pin shape {shape} touches no edge")
+
+
+def report_abstract(path):
+    width, height, pins = read_lef(path)
+    print(f"Abstract {path}")
+    print(f"Size {width:.2f} x {height:.2f} um, {width * height:,.0f} um2")
+
+    groups = {}
+    for name, (use, shapes) in pins.items():
+        if use != "SIGNAL":
+            continue
+        if len(shapes) != 1:
+            fail(f"signal pin {name} has {len(shapes)} shapes")
+        edge, position = edge_of(shapes[0], width, height)
+        entry = groups.setdefault(port_group(name), {"edges": set(), "layers": set(), "positions": []})
+        entry["edges"].add(edge)
+        entry["layers"].add(shapes[0][0])
+        entry["positions"].append(position)
+    print(f"{'Ports':16} {'Edge':6} {'Pins':>5}  {'Position (um)':24} Layer")
+    for name, entry in sorted(groups.items(), key=lambda item: min(item[1]["positions"])):
+        axis = "x" if entry["edges"] & {"north", "south"} else "y"
+        low, high = min(entry["positions"]), max(entry["positions"])
+        span = f"{axis} {low:,.1f}" if low == high else f"{axis} {low:,.1f} to {high:,.1f}"
+        print(f"{name:16} {'/'.join(sorted(entry['edges'])):6} {len(entry['positions']):5d}  "
+              f"{span:24} {'/'.join(sorted(entry['layers']))}")
+
+    for name, (use, shapes) in sorted(pins.items()):
+        if use == "SIGNAL":
+            continue
+        widths = sorted({round(x2 - x1, 3) for _, x1, _, x2, _ in shapes})
+        layers = sorted({layer for layer, *_ in shapes})
+        heights = sorted({round(y2 - y1, 2) for _, _, y1, _, y2 in shapes})
+        straps = sorted(x1 for _, x1, _, x2, _ in shapes if round(x2 - x1, 3) == widths[0])
+        pitches = sorted({round(b - a, 2) for a, b in zip(straps, straps[1:])})
+        counts = {w: sum(1 for _, x1, _, x2, _ in shapes if round(x2 - x1, 3) == w) for w in widths}
+        print(f"Supply {name} ({use}): {len(shapes)} shapes on {', '.join(layers)}, "
+              f"widths {counts} um, heights {heights} um, pitch of the narrowest {pitches} um")
+    return path.read_bytes()
+
+
+# -----------------------------------------------------------------------------
+# Clock tree report
+# -----------------------------------------------------------------------------
+
+def clock_tree(folder):
+    result = {}
+    for mode in ("func", "shift"):
+        for short, corner in CORNERS.items():
+            arrivals = {}
+            path = folder / f"{mode}_{corner}.log"
+            for line in read_text(path).splitlines():
+                if line.startswith("ARRIVAL "):
+                    fields = line.split()
+                    arrivals.setdefault(fields[1], []).append((float(fields[2]), fields[4]))
+            if set(arrivals) != {"clk_core", "clk_fab"}:
+                fail(f"clocks {sorted(arrivals)} in {path}")
+            for clock, pairs in arrivals.items():
+                latest, earliest = max(pairs), min(pairs)
+                result[(mode, short, clock)] = (latest[0], latest[0] - earliest[0], len(pairs),
+                                                latest[1], earliest[1])
+    return result
+
+
+def report_clock_tree(folder):
+    tree = clock_tree(folder)
+    print(f"Clock tree report {folder}")
+    for clock in ("clk_core", "clk_fab"):
+        for short in CORNERS:
+            insertion, skew, count, latest, earliest = tree[("func", short, clock)]
+            same = tree[("shift", short, clock)][:2] == (insertion, skew)
+            print(f"  {clock:8} {short:4} insertion {insertion:.3f} ns, skew {skew:.3f} ns, "
+                  f"{count} registers, shift mode {'the same' if same else 'DIFFERS'}")
+            print(f"           latest {latest}, earliest {earliest}")
+
+
+# -----------------------------------------------------------------------------
+# Sign-off report
+# -----------------------------------------------------------------------------
+
+def report_signoff(path):
+    report = json.loads(read_text(path))
+    checks = report["checks"]
+    figures = report["figures"]
+    print(f"Sign-off report {path}: verdict {report['verdict']}")
+    for name in ("design", "slack", "clocks", "ir", "power", "drc", "lvs", "frozen", "goals"):
+        if name in checks:
+            print(f"  {name:8} {checks[name]['status']}")
+
+    for corner, full in CORNERS.items():
+        print(f"  setup {figures[f'setup_slack_func_{full}_ns']:+.3f} ns, "
+              f"hold {figures[f'hold_slack_func_{full}_ns']:+.3f} ns at {corner} in func")
+
+    pattern = re.compile(r"([\d.]+) ns \(at most ([\d.]+)\), (\S+) at ([\d.]+), mean ([\d.]+); "
+                         r"(\d+) of (\d+) port registers over")
+    for item in checks["clocks"]["items"]:
+        if not item["name"].startswith("port_skew/func/"):
+            continue
+        match = pattern.fullmatch(item["text"])
+        if not match:
+            fail(f"unparsed port skew line: {item['text']}")
+        skew, limit, register, arrival, mean, over, total = match.groups()
+        print(f"  {item['name']:38} skew {float(skew):.3f} ns (limit {limit}), mean {float(mean):.3f} ns, "
+              f"farthest {register} at {float(arrival):.3f} ns, {over} of {total} over")
+
+    for item in checks["ir"]["items"]:
+        match = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.*)", item["text"])
+        if not match:
+            fail(f"unparsed IR line: {item['text']}")
+        print(f"  {item['name']:10} {float(match.group(1)):.3f}% ({match.group(3)} mV) of {match.group(2)}% "
+              f"at {match.group(4)}")
+    for item in checks["power"]["items"]:
+        if item["name"] == "total":
+            print(f"  power    {item['text']}")
+    print(f"  die {figures['die_width_um']} x {figures['die_height_um']} um, core {figures['core_width_um']} x "
+          f"{figures['core_height_um']} um, registers {figures['registers']:.0f}")
+
+
+def report_scan(path):
+    text = read_text(path)
+    lengths = [int(m.group(1)) for m in re.finditer(r"^\d+\s+clk_\w+\s+(\d+)\s+\d+\s+\S+$", text, re.M)]
+    mismatches = [int(m.group(1)) for m in re.finditer(r"^\d+\s+\d+\s+\d+\s+(\d+)$", text, re.M)]
+    verdict = re.search(r"^SCAN SHIFT (\w+) \((\d+) chains\)$", text, re.M)
+    if not verdict or len(lengths) != len(mismatches):
+        fail(f"unparsed scan shift report {path}")
+    print(f"Scan shift {path}: {verdict.group(1)}, {verdict.group(2)} chains, lengths {lengths} "
+          f"(sum {sum(lengths)}), mismatches {sum(mismatches)}")
+
+
+# -----------------------------------------------------------------------------
+# Liberty models
+# -----------------------------------------------------------------------------
+
+def read_liberty(path):
+    text = read_text(path)
+    pins = {}
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, re.S):
+        pins[match.group(1)] = match.group(2)
+    return pins
+
+
+def interpolate(index, values, load):
+    for low, high, first, second in zip(index, index[1:], values, values[1:]):
+        if low <= load <= high:
+            return first + (second - first) * (load - low) / (high - low)
+    fail(f"load {load} outside the table {index}")
+
+
+def arc_values(pins, pin, clock, kind, load):
+    values = []
+    for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n      \}", pins[pin], re.S):
+        body = timing.group(1)
+        if f'related_pin : "{clock}"' not in body:
+            continue
+        if re.search(r"timing_type : (\w+)", body).group(1) != kind:
+            continue
+        tables = ("cell_rise", "cell_fall") if kind == "rising_edge" else ("rise_constraint", "fall_constraint")
+        for table in tables:
+            block = re.search(table + r"\([^)]*\)\s*\{(.*?)\}", body, re.S).group(1)
+            numbers = [float(v) for v in re.search(r'values\("([^"]+)"\)', block).group(1).split(",")]
+            if load is None:
+                if len(numbers) != 1:
+                    fail(f"{pin} {kind} has a table, not one value")
+                values.append(numbers[0])
+            else:
+                index = [float(v) for v in re.search(r'index_1\("([^"]+)"\)', block).group(1).split(",")]
+                values.append(interpolate(index, numbers, load))
+    if len(values) != 2:
+        fail(f"no single {kind} arc from {clock} at {pin}")
+    return values
+
+
+def port_arcs(views, stem):
+    models = {short: read_liberty(views / f"{stem}_{short}.lib") for short in CORNERS}
+    table = {}
+    for clock, pin, kind, load in ARCS:
+        for short, pins in models.items():
+            table[(clock, pin, kind, short)] = arc_values(pins, pin, clock, kind, load)
+    return models, table
+
+
+def arc_label(clock, pin, kind):
+    if kind == "rising_edge":
+        return f"``{clock}`` to ``{pin}``"
+    return f"``{pin}`` " + ("setup" if kind.startswith("setup") else "hold")
+
+
+def report_arcs(table):
+    print(f"{'Arc, rise / fall':37}  {'Slow (ns)':15}  {'Typical (ns)':15}  Fast (ns)")
+    for clock, pin, kind, _ in ARCS:
+        cells = [f"{rise:.3f} / {fall:.3f}" for rise, fall in
+                 (table[(clock, pin, kind, short)] for short in CORNERS)]
+        print(f"{arc_label(clock, pin, kind):37}  " + "  ".join(f"{cell:15}" for cell in cells).rstrip())
+
+
+def pin_capacitance(pins, pin):
+    match = re.search(r"capacitance : ([\d.]+);", pins[pin])
+    if not match:
+        fail(f"no capacitance on {pin}")
+    return float(match.group(1))
+
+
+def lightest_transition(pins, pin):
+    match = re.search(r"rise_transition\([^)]*\)\s*\{\s*index_1\(\"([\d.]+),.*?values\(\"([\d.]+),", pins[pin], re.S)
+    if not match:
+        fail(f"no rise transition table on {pin}")
+    return float(match.group(1)), float(match.group(2))
+
+
+# -----------------------------------------------------------------------------
+# OpenSTA delay with the pin capacitance added
+# -----------------------------------------------------------------------------
+
+def sta_delays(liberty):
+    ports = ", ".join(f"output q{n}" for n in range(len(CAP_OUTPUTS)))
+    connections = [".clk_core(clk_core)", ".clk_fab(clk_fab)"]
+    commands = [f"read_liberty {liberty}", "read_verilog top.v", "link_design top"]
+    for n, (clock, pin, load) in enumerate(CAP_OUTPUTS):
+        bus = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        if bus:
+            width = {"m_axis_tdata": 64}[bus.group(1)]
+            connections.append(f".{bus.group(1)}({{{width - 1}'b0, q{n}}})")
+        else:
+            connections.append(f".{pin}(q{n})")
+        commands.append(f"set_load {load} [get_ports q{n}]")
+    commands += ["create_clock -name clk_core -period 8.474 [get_ports clk_core]",
+                 "create_clock -name clk_fab -period 13.333 [get_ports clk_fab]"]
+    for n, (clock, pin, _) in enumerate(CAP_OUTPUTS):
+        commands.append(f"puts \"PIN {pin}\"")
+        commands.append(f"report_dcalc -from u/{clock} -to u/{pin} -digits 4")
+    commands.append("exit")
+
+    with tempfile.TemporaryDirectory() as folder:
+        folder = pathlib.Path(folder)
+        (folder / "top.v").write_text(
+            f"module top(input clk_core, input clk_fab, {ports});\n"
+            f"  nitratine_fcd u({', '.join(connections)});\n"
+            "endmodule\n")
+        (folder / "dcalc.tcl").write_text("\n".join(commands) + "\n")
+        run = subprocess.run(["sta", "-no_splash", "-threads", "1", "dcalc.tcl"], cwd=folder,
+                             capture_output=True, text=True, timeout=600)
+    if run.returncode != 0:
+        fail(f"sta failed: {run.stderr[-2000:]}")
+
+    delays = {}
+    pin = None
+    for line in run.stdout.splitlines():
+        if line.startswith("PIN "):
+            pin = line.split()[1]
+        elif "total_output_net_capacitance =" in line:
+            delays.setdefault(pin, {"index": float(line.split("=")[1])})
+        elif line.startswith("Delay = "):
+            delays[pin].setdefault("delay", []).append(float(line.split("=")[1]))
+    for _, pin, _ in CAP_OUTPUTS:
+        if pin not in delays or len(delays[pin].get("delay", [])) != 2:
+            fail(f"OpenSTA gave no rise and fall delay for {pin}:\n{run.stdout[-3000:]}")
+    return delays
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build"))
+    parser.add_argument("--no-sta", action="store_true")
+    args = parser.parse_args()
+
+    abstracts = {}
+    tables = {}
+    for revision, (flow, stem) in REVISIONS.items():
+        print(f"=== {revision}")
+        views = args.build / flow / "views"
+        abstracts[revision] = report_abstract(views / f"{stem}.lef")
+        report_clock_tree(args.build / flow / "clock_tree_report")
+        report_signoff(args.build / "signoff" / revision / "report.json")
+        report_scan(args.build / flow / "scan_shift" / "scan_shift.rpt")
+
+        models, tables[revision] = port_arcs(views, stem)
+        report_arcs(tables[revision])
+        for _, pin, _ in CAP_OUTPUTS:
+            print(f"Pin capacitance {pin}: " + ", ".join(
+                f"{short} {pin_capacitance(models[short], pin):.4f} pF" for short in CORNERS))
+            load, transition = lightest_transition(models["slow"], pin)
+            print(f"  slow rise transition at the lightest load {load} pF: {transition * 1000:.1f} ps")
+        if not args.no_sta:
+            for pin, reading in sta_delays(views / f"{stem}_slow.lib").items():
+                print(f"OpenSTA slow {pin}: index {reading['index']:.4f} pF, "
+                      f"rise {reading['delay'][0]:.3f} ns, fall {reading['delay'][1]:.3f} ns")
+        print()
+
+    print("=== Between the revisions")
+    same = abstracts["nitratine_fcd"] == abstracts["nitratine_fcd_eco"].replace(b"nitratine_fcd_eco", b"nitratine_fcd")
+    print(f"Abstracts {'identical' if same else 'DIFFER'}")
+    largest = max(((abs(eco - base), key, which)
+                   for key in tables["nitratine_fcd"]
+                   for which, (base, eco) in enumerate(zip(tables["nitratine_fcd"][key],
+                                                            tables["nitratine_fcd_eco"][key]))),
+                  key=lambda entry: entry[0])
+    difference, (clock, pin, kind, short), which = largest
+    print(f"Largest port arc difference {difference:.3f} ns: {arc_label(clock, pin, kind)} "
+          f"{('rise', 'fall')[which]} at {short}")
+
+
+if __name__ == "__main__":
+    main()
