@@ -368,9 +368,15 @@ the specified loads) reads ``m_axis_tdata[0]`` at 3.184 / 3.170 ns,
 
 The models carry neither the SDC's 5% derate nor the clock ports' driving
 cells, so the chip's timing must apply its own derate and clock source to
-the models' arcs. How close the derated models come to the block's own
-timing was measured on the views of run signoff-1044 (run views-1635) and
-was not measured again on those of run signoff-2325.
+the models' arcs. On eight outputs of the base revision at slow, the
+model's later arc at its OpenSTA load, taken times 1.05, was compared with
+the arrival that the block's own timing gives with the functional SDC on
+the sign-off's slow extraction of run signoff-2325. The block's arrival is
+later by 33 to 48 ps on each of them (``s_axis_tready`` 33 ps,
+``m_axis_tdata[0]`` 48 ps). The block's timing includes the clock port's
+driving cell, which the models leave out, and the share of that cell in the
+difference was not measured. The ECO revision's models and the typical and
+fast models were not compared in this way.
 
 The ECO revision's views were written by run signoff-2325 from its ECO
 database, each Liberty model timed on the ECO sign-off's extraction of its

@@ -41,9 +41,7 @@ ARCS = [
 ]
 
 # Outputs whose pin capacitance and OpenSTA delay the notes quote
-CAP_OUTPUTS = [("clk_core", "m_axis_tdata[0]", 0.020),
-               ("clk_fab", "ahb_hreadyout", 0.010),
-               ("clk_fab", "irq", 0.010)]
+CAP_OUTPUTS = [("clk_core", "m_axis_tdata[0]"), ("clk_fab", "ahb_hreadyout"), ("clk_fab", "irq")]
 
 
 def fail(message):
@@ -315,55 +313,117 @@ def lightest_transition(pins, pin):
 # OpenSTA delay with the pin capacitance added
 # -----------------------------------------------------------------------------
 
-def sta_delays(liberty):
-    ports = ", ".join(f"output q{n}" for n in range(len(CAP_OUTPUTS)))
-    connections = [".clk_core(clk_core)", ".clk_fab(clk_fab)"]
-    commands = [f"read_liberty {liberty}", "read_verilog top.v", "link_design top"]
-    for n, (clock, pin, load) in enumerate(CAP_OUTPUTS):
-        bus = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
-        if bus:
-            width = {"m_axis_tdata": 64}[bus.group(1)]
-            connections.append(f".{bus.group(1)}({{{width - 1}'b0, q{n}}})")
-        else:
-            connections.append(f".{pin}(q{n})")
-        commands.append(f"set_load {load} [get_ports q{n}]")
-    commands += ["create_clock -name clk_core -period 8.474 [get_ports clk_core]",
-                 "create_clock -name clk_fab -period 13.333 [get_ports clk_fab]"]
-    for n, (clock, pin, _) in enumerate(CAP_OUTPUTS):
-        commands.append(f"puts \"PIN {pin}\"")
-        commands.append(f"report_dcalc -from u/{clock} -to u/{pin} -digits 4")
-    commands.append("exit")
+def external_load(pin):
+    return 0.020 if pin.startswith("m_axis_") else 0.010
+
+
+def run_tool(command, script, folder):
+    (folder / "session.tcl").write_text("\n".join(script) + "\nexit\n")
+    run = subprocess.run(command + ["session.tcl"], cwd=folder, capture_output=True, text=True, timeout=1800)
+    if run.returncode != 0 or "Error" in run.stdout:
+        fail(f"{command[0]} failed:\n{run.stdout[-3000:]}\n{run.stderr[-2000:]}")
+    return run.stdout
+
+
+def model_delays(liberty, outputs):
+    text = read_text(liberty)
+    widths = {m.group(1): int(m.group(2)) for m in
+              re.finditer(r'type \("(\w+)"\) \{.*?bit_width : (\d+);', text, re.S)}
+    buses = {re.sub(r"\[\d+\]$", "", pin) for _, pin in outputs}
+    declarations = ["input clk_core", "input clk_fab"]
+    declarations += [f"output [{widths[bus] - 1}:0] {bus}" if bus in widths else f"output {bus}"
+                     for bus in sorted(buses)]
+    connections = [f".{name}({name})" for name in ["clk_core", "clk_fab"] + sorted(buses)]
+
+    script = [f"read_liberty {liberty}", "read_verilog top.v", "link_design top"]
+    for clock, pin in outputs:
+        script.append(f"set_load {external_load(pin)} [get_ports {{{pin}}}]")
+    for clock, pin in outputs:
+        script.append(f'puts "PIN {pin}"')
+        script.append(f"report_dcalc -from u/{clock} -to {{u/{pin}}} -digits 4")
 
     with tempfile.TemporaryDirectory() as folder:
         folder = pathlib.Path(folder)
         (folder / "top.v").write_text(
-            f"module top(input clk_core, input clk_fab, {ports});\n"
-            f"  nitratine_fcd u({', '.join(connections)});\n"
+            f"module top({', '.join(d.split()[-1] for d in declarations)});\n"
+            + "".join(f"  {d};\n" for d in declarations)
+            + f"  nitratine_fcd u({', '.join(connections)});\n"
             "endmodule\n")
-        (folder / "dcalc.tcl").write_text("\n".join(commands) + "\n")
-        run = subprocess.run(["sta", "-no_splash", "-threads", "1", "dcalc.tcl"], cwd=folder,
-                             capture_output=True, text=True, timeout=600)
-    if run.returncode != 0:
-        fail(f"sta failed: {run.stderr[-2000:]}")
+        output = run_tool(["sta", "-no_splash", "-threads", "1"], script, folder)
 
     delays = {}
     pin = None
-    for line in run.stdout.splitlines():
+    for line in output.splitlines():
         if line.startswith("PIN "):
             pin = line.split()[1]
+            delays[pin] = {"delay": []}
         elif "total_output_net_capacitance =" in line:
-            delays.setdefault(pin, {"index": float(line.split("=")[1])})
+            delays[pin]["index"] = float(line.split("=")[1])
         elif line.startswith("Delay = "):
-            delays[pin].setdefault("delay", []).append(float(line.split("=")[1]))
-    for _, pin, _ in CAP_OUTPUTS:
-        if pin not in delays or len(delays[pin].get("delay", [])) != 2:
-            fail(f"OpenSTA gave no rise and fall delay for {pin}:\n{run.stdout[-3000:]}")
+            delays[pin]["delay"].append(float(line.split("=")[1]))
+    for _, pin in outputs:
+        if len(delays.get(pin, {}).get("delay", [])) != 2:
+            fail(f"OpenSTA gave no rise and fall delay for {pin}:\n{output[-3000:]}")
     return delays
+
+
+# -----------------------------------------------------------------------------
+# Block timing at the outputs
+# -----------------------------------------------------------------------------
+
+# Outputs compared between the slow model and the block's own timing
+BLOCK_OUTPUTS = [("clk_fab", "ahb_hreadyout"), ("clk_fab", "ahb_hresp"), ("clk_fab", "irq"),
+                 ("clk_core", "m_axis_tlast"), ("clk_core", "m_axis_tdata[0]"),
+                 ("clk_core", "m_axis_tdata[35]"), ("clk_core", "s_axis_tready"),
+                 ("clk_fab", "ahb_hrdata[31]")]
+STDCELL_SLOW = "/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+SRAM_SLOW = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{}_slow_1p08V_125C.lib"
+SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+         "RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
+
+
+def block_arrivals(odb, spef, source):
+    script = [f"read_liberty {STDCELL_SLOW}"]
+    script += [f"read_liberty {SRAM_SLOW.format(sram)}" for sram in SRAMS]
+    script += [f"read_db {odb}", f"read_spef {spef}", "set ::clock_tree_built 1",
+               f"cd {source}", "read_sdc constraints/nitratine_fcd.func.sdc",
+               "set_propagated_clock [all_clocks]"]
+    for _, pin in BLOCK_OUTPUTS:
+        script.append(f'puts "PORT {pin}"')
+        script.append(f"report_checks -to [get_ports {{{pin}}}] -path_delay max -digits 4")
+    with tempfile.TemporaryDirectory() as folder:
+        output = run_tool(["openroad", "-no_splash", "-threads", "2", "-exit"], script, pathlib.Path(folder))
+
+    arrivals = {}
+    pin = None
+    for line in output.splitlines():
+        if line.startswith("PORT "):
+            pin = line.split()[1]
+        elif line.strip().endswith("data arrival time") and pin not in arrivals:
+            arrivals[pin] = float(line.split()[0])
+    for _, pin in BLOCK_OUTPUTS:
+        if pin not in arrivals:
+            fail(f"no arrival at {pin}:\n{output[-3000:]}")
+    return arrivals
+
+
+def report_block_timing(build, source):
+    models = model_delays(build / "signoff_flow" / "views" / "nitratine_fcd_slow.lib", BLOCK_OUTPUTS)
+    arrivals = block_arrivals(build / "signoff_flow" / "results" / "ihp-sg13g2" / "nitratine_fcd" / "base"
+                              / "6_final.odb",
+                              build / "signoff_flow" / "views" / "nitratine_fcd_slow_1p08V_125C.spef", source)
+    print("Slow model against the block's own timing (func SDC, 5% derate, driving cells)")
+    print(f"{'Output':18} {'Index (pF)':>10} {'Model (ns)':>10} {'x 1.05':>8} {'Block (ns)':>10} {'Difference':>10}")
+    for _, pin in BLOCK_OUTPUTS:
+        latest = max(models[pin]["delay"])
+        print(f"{pin:18} {models[pin]['index']:10.4f} {latest:10.3f} {latest * 1.05:8.3f} "
+              f"{arrivals[pin]:10.3f} {arrivals[pin] - latest * 1.05:+10.3f}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build"))
+    parser.add_argument("--source", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent.parent)
     parser.add_argument("--no-sta", action="store_true")
     args = parser.parse_args()
 
@@ -379,13 +439,13 @@ def main():
 
         models, tables[revision] = port_arcs(views, stem)
         report_arcs(tables[revision])
-        for _, pin, _ in CAP_OUTPUTS:
+        for _, pin in CAP_OUTPUTS:
             print(f"Pin capacitance {pin}: " + ", ".join(
                 f"{short} {pin_capacitance(models[short], pin):.4f} pF" for short in CORNERS))
             load, transition = lightest_transition(models["slow"], pin)
             print(f"  slow rise transition at the lightest load {load} pF: {transition * 1000:.1f} ps")
         if not args.no_sta:
-            for pin, reading in sta_delays(views / f"{stem}_slow.lib").items():
+            for pin, reading in model_delays(views / f"{stem}_slow.lib", CAP_OUTPUTS).items():
                 print(f"OpenSTA slow {pin}: index {reading['index']:.4f} pF, "
                       f"rise {reading['delay'][0]:.3f} ns, fall {reading['delay'][1]:.3f} ns")
         print()
@@ -401,6 +461,10 @@ def main():
     difference, (clock, pin, kind, short), which = largest
     print(f"Largest port arc difference {difference:.3f} ns: {arc_label(clock, pin, kind)} "
           f"{('rise', 'fall')[which]} at {short}")
+
+    if not args.no_sta:
+        print()
+        report_block_timing(args.build, args.source)
 
 
 if __name__ == "__main__":
