@@ -320,7 +320,7 @@ def external_load(pin):
 def run_tool(command, script, folder):
     (folder / "session.tcl").write_text("\n".join(script) + "\nexit\n")
     run = subprocess.run(command + ["session.tcl"], cwd=folder, capture_output=True, text=True, timeout=1800)
-    if run.returncode != 0 or "Error" in run.stdout:
+    if run.returncode != 0 or "Error" in run.stdout or "[ERROR" in run.stdout:
         fail(f"{command[0]} failed:\n{run.stdout[-3000:]}\n{run.stderr[-2000:]}")
     return run.stdout
 
