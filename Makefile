@@ -2,14 +2,15 @@
 # Makefile    Build, test and sign-off entry points
 # ==============================================================================
 
-SIGNOFF_CONFIG     := signoff/nitratine_fcd.toml
-ECO_SIGNOFF_CONFIG := signoff/nitratine_fcd_eco.toml
-SIGNOFF_JOBS       ?= 8
-PYTHON             ?= python3
+SIGNOFF_CONFIG      := signoff/nitratine_fcd.toml
+ECO_SIGNOFF_CONFIG  := signoff/nitratine_fcd_eco.toml
+MECO_SIGNOFF_CONFIG := signoff/nitratine_fcd_meco.toml
+SIGNOFF_JOBS        ?= 8
+PYTHON              ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: test ci function function-eco function-eco-full cases survey place early check-floorplan
+.PHONY: test ci function function-eco function-eco-full function-meco function-meco-full cases survey place early check-floorplan
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -31,6 +32,13 @@ function-eco: eco-tree
 
 function-eco-full: eco-tree
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_eco_full
+
+# Metal-only revision on the ECO tree with its own patches, outside CI
+function-meco: meco-tree
+	signoff run $(MECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_meco
+
+function-meco-full: meco-tree
+	signoff run $(MECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_meco_full
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -65,6 +73,12 @@ include flow/signoff.mk
 # ------------------------------------------------------------------------------
 
 include eco/eco.mk
+
+# ------------------------------------------------------------------------------
+# Metal-only revision: ECO tree with its own patches
+# ------------------------------------------------------------------------------
+
+include meco/meco.mk
 
 place: flow-place
 
