@@ -129,7 +129,8 @@ START.
 
 The registers are 32-bit words on the AHB-Lite slave. The map is given in the
 next table. Offsets not listed read 0 and ignore writes with OKAY, and so do
-writes to read-only registers. Fields not listed read 0.
+writes to read-only registers. The metal-only revision answers both with
+ERROR instead (section 9). Fields not listed read 0.
 
 ======  ============  ======  ============  ===========================================
 Offset  Name          Access  Reset         Function
@@ -486,3 +487,120 @@ raised. Firmware that uses the stop should write CONTINUE only after it has
 seen STATUS.PAUSED or LIMIT_FLAG at 1, and should clear the flag in the same
 write. A fabric reset clears LIMIT_IE, so firmware that resets the bus while a
 block may be paused must set LIMIT_IE again.
+
+9 Metal-only revision
+=====================
+
+9.1 Bus errors
+--------------
+
+The metal-only revision (``nitratine_fcd_meco``) is made from the ECO
+revision with spare cells and metal alone. It has the ports, the streams, the
+limit stop and the registers of the ECO revision, and it answers a transfer
+that no register can serve with ERROR. A transfer is refused when one of the
+following holds in its address phase:
+
+* its offset lies from 0x38 to 0xFC, outside the register map;
+* it is a write to a read-only register (ID, STATUS, INACT_COUNT,
+  SCHED_WORDS, OP_TRACE or BLOCK_CYCLES).
+
+A refused transfer gets the two-cycle ERROR response of section 4.2 and
+changes no register. A refused read returns 0 in both cycles. Reads of the
+read-only registers complete with OKAY as before, and CMD still reads 0 with
+OKAY. A refused transfer sets IRQ_STATUS.BUS_ERROR, whatever its HSIZE. A
+transfer that these rules accept but whose size is not a word gets ERROR as
+in section 4.2 and leaves BUS_ERROR as it is. IDLE and BUSY transfers get a
+zero-wait OKAY at every offset.
+
+The block decodes only the eight address bits on ``ahb_haddr``, so the
+system's address decoder must assert ``ahb_hsel`` for exactly the block's
+256-byte window. A wider window would alias the map, and a stray write at
+base + 0x108, for example, would reach CMD with OKAY.
+
+9.2 Registers
+-------------
+
+The registers and fields that differ from the ECO revision are given in the
+next table. Every other register and field is that of sections 4 and 8.
+
+==========  =====  ============  ======  ===========  ===========================================================
+Register    Bits   Field         Access  Reset        Function
+==========  =====  ============  ======  ===========  ===========================================================
+ID          31:0   ID            RO      0x4E46_0101  Block identification, the low byte counts metal-only revisions
+CTRL        3      BUS_ERROR_IE  RW      0            Enables IRQ_STATUS.BUS_ERROR onto ``irq``
+IRQ_STATUS  2      BUS_ERROR     RW1C    0            Set by every refused transfer, cleared by writing 1
+==========  =====  ============  ======  ===========  ===========================================================
+
+BUS_ERROR is set at the ``clk_fab`` edge that ends the refused transfer's
+address phase, so it reads 1 from the first cycle of the ERROR response. It
+stays set until firmware writes 1 to it. ``irq`` is high while IRQ_STATUS &
+{BUS_ERROR_IE, ERROR_IE, DONE_IE} is not zero or LIMIT_FLAG and LIMIT_IE are
+both set, and it rises at the same edge as BUS_ERROR when BUS_ERROR_IE is 1.
+A fabric reset clears BUS_ERROR and BUS_ERROR_IE. A core reset leaves both as
+they are.
+
+9.3 Requests that meet
+----------------------
+
+The outcome wherever a request of the metal-only revision meets another is
+given in the next table. The cases of sections 7 and 8.3 hold unchanged.
+
+==============================================  ==========================================================================
+Case                                            Outcome
+==============================================  ==========================================================================
+BUS_ERROR clear meeting a refused transfer      The event wins and the flag stays set. This is the case where the address
+                                                phase of the refused transfer falls in the data phase of the IRQ_STATUS
+                                                write
+BUS_ERROR event meeting a clear of DONE or      The written bits are cleared and BUS_ERROR is set
+ERROR
+BUS_ERROR event meeting a DONE, ERROR or        Each flag is set on its own, in the same cycle if needed
+LIMIT_FLAG event
+Two refused transfers back to back              The second, whose address phase falls in the second cycle of the first's
+                                                ERROR, gets its own two-cycle ERROR. BUS_ERROR stays set
+Transfer after a refused transfer               Taken as usual when its address phase falls in the second ERROR cycle
+Refused transfer just after a fabric reset      Refused and BUS_ERROR set, also on the first ``clk_fab`` edge after the
+                                                release
+Fabric reset during the ERROR response          The response ends. While ``rst_fab_n`` is low ``ahb_hreadyout`` is high,
+                                                ``ahb_hresp`` is OKAY and ``irq`` is low, and after the release
+                                                BUS_ERROR and BUS_ERROR_IE read 0
+Fabric reset while BUS_ERROR is set             BUS_ERROR and BUS_ERROR_IE clear and ``irq`` falls. Nothing sets the flag
+                                                again, since it has no level behind it
+Core reset while BUS_ERROR is set               BUS_ERROR keeps its value, and ``irq`` follows it as before
+Refused transfer while a block is busy,         Refused as at any other time. The block, the limit stop and the crossing
+paused or flushing                              are not affected
+==============================================  ==========================================================================
+
+9.4 Firmware
+------------
+
+The differences that firmware sees between the three revisions are given in
+the next table.
+
+==========================  =====================  ==================================  ===================================
+Item                        Base revision          ECO revision                        Metal-only revision
+==========================  =====================  ==================================  ===================================
+ID                          0x4E46_0100            0x4E46_0100                         0x4E46_0101
+CTRL.LIMIT                  Storage, no effect     Stop at the inactivation count      As the ECO revision
+CTRL bits 16 to 18          Read 0, writes         CONTINUE, LIMIT_FLAG and LIMIT_IE   As the ECO revision
+                            ignored
+CTRL bit 3                  Reads 0, writes        Reads 0, writes ignored             BUS_ERROR_IE
+                            ignored
+IRQ_STATUS bit 2            Reads 0, writes        Reads 0, writes ignored             BUS_ERROR
+                            ignored
+STATUS.PAUSED               Always 0               Selection stopped at LIMIT          As the ECO revision
+Offsets 0x38 to 0xFC        Read 0, writes         Read 0, writes ignored, OKAY        ERROR, no register changes
+                            ignored, OKAY
+Writes to read-only         Ignored, OKAY          Ignored, OKAY                       ERROR, no register changes
+registers
+``irq``                     DONE and ERROR         DONE, ERROR and LIMIT_FLAG          DONE, ERROR, LIMIT_FLAG and
+                                                                                       BUS_ERROR
+==========================  =====================  ==================================  ===================================
+
+Firmware tells the metal-only revision from the other two by the low byte
+of ID. Firmware written for the ECO revision runs unchanged on the metal-only
+revision if it writes CTRL bit 3 as 0 and never writes a read-only register
+or an offset from 0x38 to 0xFC. Such a write now ends with ERROR, which the
+bus master may raise as a fault. Firmware that uses BUS_ERROR must clear it
+with a write of 1 to IRQ_STATUS bit 2, and a clear of DONE or ERROR that
+writes bit 2 as 0 leaves it set. A fabric reset clears BUS_ERROR_IE, so
+firmware that resets the bus must set it again.
