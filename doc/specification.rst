@@ -1752,3 +1752,122 @@ at 0.567 and 0.555 at global route (run grt-0052), but lost setup there
 (-1.054 ns against -0.239 ns) through the selector loop, whose cells it
 spread, and added 19% of wirelength. The flow of commit 925849e that ran it
 was not adopted, and the limit stays open.
+
+15 Metal-only revision
+======================
+
+15.1 Bus errors in the register block
+-------------------------------------
+
+The metal-only revision (``nitratine_fcd_meco``) is the ECO revision with
+one change in the register block, which the interface chapter gives in its
+section on the metal-only revision. It is made on the routed ECO database
+with spare cells and metal alone, so the change stays in the ``clk_fab``
+domain, adds no port and no crossing, and leaves every other register as it
+is.
+
+The change is decoded in the address phase from the word index
+(``ahb_haddr[7:2]``), as the size error is. A transfer is refused when the
+index is above 0x0D, or when it is a write and the index is 0x00, 0x03 or
+0x0A to 0x0D. In the READY state of the response machine a refused transfer
+is taken like a size error. ``ahb_hreadyout`` falls and ``ahb_hresp`` rises
+for one cycle, then ``ahb_hreadyout`` rises with ``ahb_hresp`` still high,
+and the next address phase is decoded in that second cycle. A refused write
+still passes to the data phase, where its index selects no writable
+register, and a refused read selects the default arm of the read mux, which
+gives 0.
+
+The refusal also sets IRQ_STATUS.BUS_ERROR (``u_reg_ahb.irq_bus_error``) at
+the edge that ends the address phase. Its next value is the flag and not an
+IRQ_STATUS write with bit 2 set, or the refusal, so a refusal wins over a
+clear in the same cycle as for the other flags. CTRL.BUS_ERROR_IE
+(``u_reg_ahb.ctrl_bus_error_ie``) is written with CTRL, and ``irq`` is
+registered from the next values of the flags and their enables, BUS_ERROR
+included. Both new flops reset with ``rst_fab_n``. ID reads 0x4E46_0101.
+
+15.2 Patch and sign-off configuration
+-------------------------------------
+
+The revision's RTL is the ECO tree with ``meco/rtl.patch`` applied, which
+changes ``fcd_reg_ahb`` only. ``make meco-tree`` copies the files of section
+14.6 to build/meco/tree, applies the ECO patches in their order, then
+``meco/rtl.patch``, ``meco/tb.patch`` where it exists and any other patch in
+meco/ in name order, and stops at the first one that does not apply exactly.
+``eco/tree_design.py`` then points design.json at the copy. ``make
+function-meco`` runs the sign-off's lock, design and bench checks on it with
+``signoff/nitratine_fcd_meco.toml``, and ``make function-meco-full`` adds
+coverage and mutants. Neither is part of CI. The configuration includes the
+revision's locked limits and names the metal-only database in
+build/meco_flow, made from the ECO database in build/eco_flow. Its modes,
+macros, scan, crossings and allow lists are those of the ECO revision,
+because the new decode reads no address bit that the ECO revision leaves
+unread and the change adds no crossing. The [frozen] table and the goals join
+it with the layout stage.
+
+15.3 Size of the change
+-----------------------
+
+The register block of the ECO tree and of the metal-only tree was
+synthesized alone by Yosys (run synth-1249), first onto two-input gates of
+the spare kinds (NAND, NOR, AOI21, OAI21, MUX2, XOR2 and inverters) with the
+commands below, then onto the whole kit library with ``dfflibmap`` and
+``abc -liberty`` on the slow corner's Liberty.
+
+.. code-block:: text
+
+   read_slang build/meco/tree/rtl/fcd_reg_ahb.sv --top fcd_reg_ahb
+   synth -top fcd_reg_ahb -flatten -noabc
+   abc -g NAND,NOR,AOI3,OAI3,MUX,XOR
+   opt_clean -purge
+   stat
+
+The counts are given in the next table.
+
+==========================  ============  ===================  ==========
+Synthesis                   ECO revision  Metal-only revision  Difference
+==========================  ============  ===================  ==========
+Spare gate kinds, cells     513           548                  +35
+Spare gate kinds, flops     93            95                   +2
+Kit library, cells          537           559                  +22
+Kit library, area (um2)     8,093.2       8,269.2              +176.0
+==========================  ============  ===================  ==========
+
+A resynthesis maps every cone of the block anew, so its difference only
+approximates the cells that the change needs on the routed database. On the
+spare gate kinds it adds 33 gates, 11 of them inverters, and two flops,
+within the 30 to 45 gates and two flops that the spare islands beside the
+register block provide. The islands hold two inverters each, so most
+inverters of the change must be made from spare NAND2 or NOR2 gates.
+
+15.4 ECO bench on the metal-only RTL
+------------------------------------
+
+The ECO bench, unchanged, was run on the metal-only tree by ``make
+function-meco`` (run bench-1234). Each of its twelve runs fails at its first
+read of ID, which gives 0x4E46_0101 against the bench's 0x4E46_0100. In a
+scratch copy of the bench, the ECO bench's expectations that the new function
+contradicts were changed, as the next table gives, and all twelve runs then
+pass (run bench-1237) with the frozen ``FIGURE decode_cycles 55006``. Only
+the ``commands`` and ``fab_reset`` runs reach a contradicted expectation
+other than ID. The metal-only bench (``meco/tb.patch``) takes these changes
+with its own tests, and until it exists ``make function-meco`` fails.
+
+===============================================  ==================================  =============================
+ECO bench expectation                            Metal-only function                 Runs that reach it
+===============================================  ==================================  =============================
+ID reads 0x4E46_0100                             ID reads 0x4E46_0101                All twelve, at power-up
+CTRL bit 3 reads 0 after a write of 1            BUS_ERROR_IE reads back             ``fab_reset`` (R6 accesses),
+(writable mask 0x0004_7F07)                                                          ``commands``
+A write to ID gets OKAY                          ERROR                               ``commands``
+Writes to INACT_COUNT, SCHED_WORDS, OP_TRACE,    ERROR                               ``commands``
+BLOCK_CYCLES and STATUS get OKAY
+Writes and reads at 0x38 to 0xFC get OKAY,       ERROR, and BUS_ERROR is set         ``commands``
+reads return 0
+===============================================  ==================================  =============================
+
+A further scratch run (run bench-1241) read BUS_ERROR at 1 after the
+refused transfers, saw ``irq`` rise with BUS_ERROR_IE and fall after the
+clear, and found the flag set after an IRQ_STATUS clear followed at once by
+a refused read. That run does not show that the two fell in one cycle, and
+no bench has yet run the resets of the interface chapter's table on the new
+flag.
