@@ -36,6 +36,7 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory function-eco
+	$(MAKE) --no-print-directory function-meco
 
 ci-layout: export PLACE_SETUP_REPAIR = 0
 ci-layout:
@@ -54,7 +55,8 @@ function-eco: eco-tree
 function-eco-full: eco-tree
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_eco_full
 
-# Metal-only revision on the ECO tree with its own patches, outside CI
+# Metal-only revision on the ECO tree with its own patches. CI runs its
+# bench only, as for the ECO revision.
 function-meco: meco-tree
 	signoff run $(MECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_meco
 
