@@ -1871,3 +1871,101 @@ clear, and found the flag set after an IRQ_STATUS clear followed at once by
 a refused read. That run does not show that the two fell in one cycle, and
 no bench has yet run the resets of the interface chapter's table on the new
 flag.
+
+15.5 Tests of the metal-only bench
+----------------------------------
+
+The metal-only bench is the ECO bench with ``meco/tb.patch``, which ``make
+meco-tree`` applies after ``meco/rtl.patch``. It was written from the
+interface chapter's section on the metal-only revision by an author other
+than the RTL's, and it checks at the ports only. It keeps the twelve runs and
+the plusargs of the ECO bench. Its changes to the ECO bench's expectations
+are those of the table in section 15.4, and two checks were added to the
+register test: BUS_ERROR is cleared and read back as 0 after the unmapped
+offsets, and IRQ_STATUS reads 0 after the transfers of other sizes. The
+metal-only tests are added to the runs as the next table gives.
+
+=============================  ==============================================================================
+Run                            Metal-only tests
+=============================  ==============================================================================
+``commands``                   A write of the inverse to each read-only register while it holds the last
+                               block's results. A write and a read at every offset from 0x38 to 0xFC, each
+                               write right after a BUS_ERROR clear, so that the clear meets the event, and
+                               each read right before a clear of DONE and ERROR. The whole map compared
+                               before and after both. BUS_ERROR_IE onto ``irq`` alone, and ``irq`` rising
+                               at the edge that ends the refused address phase. Refused transfers mixed
+                               with FLUSH_DONE, a CMD read and register reads, and two writes that the
+                               master withdraws in the first ERROR cycle. Refused transfers of other sizes
+                               and size errors on CTRL with BUS_ERROR set and clear. NONSEQ with
+                               ``ahb_hsel`` low, and IDLE and BUSY, at unmapped offsets. Refused transfers
+                               in every other cycle up to a stop of eco_limit_jump, and the CTRL and CMD
+                               aliases 0x44, 0x88 and 0xC4 with CONTINUE and START while paused. Sixteen
+                               refused transfers around the DONE event of encode_k1, twice, one cycle
+                               apart, then a clear of DONE right before a refused transfer
+``errors``                     Sixteen refused transfers around the ERROR event of error_framing_missing,
+                               a clear of ERROR right before a refused write, and a refused write while
+                               flushing
+``fab_reset``                  A fabric reset with BUS_ERROR and BUS_ERROR_IE set, and a fabric reset in
+                               the address phase, in each ERROR cycle and in the cycle after an unmapped
+                               write, each followed by a refused transfer at the first edge after the
+                               release
+``core_reset``                 A core reset with BUS_ERROR and BUS_ERROR_IE set, with refused transfers
+                               and read-only writes while the core is in reset
+``reset_sweep`` (seeds 9, 10)  Core, fabric and both resets 0 to 6 ``clk_fab`` cycles into an unmapped
+                               write, a CTRL write and an unmapped read
+``reset_min``                  The five minimum-length reset cases with BUS_ERROR and BUS_ERROR_IE set and
+                               eight refused transfers running
+=============================  ==============================================================================
+
+Every transfer of these tests must give its response, with no wait state
+except on a command write. An ERROR must last exactly two cycles
+(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), and a
+refused read must give 0 in both cycles. Where a test asserts the fabric
+reset, ``ahb_hreadyout`` must be high and ``ahb_hresp`` and ``irq`` low
+0.1 ns later. ``irq`` is judged at the falling edge one cycle after the
+change of a flag or an enable, except for the exact edge above.
+
+The bench was run on the metal-only tree of commit fc80b20 with ``make
+function-meco`` (run fn-1317). All twelve runs pass, and the workload run
+gives the frozen ``FIGURE decode_cycles 55006``. In ``make
+function-meco-full`` (run fn-1320) the runs cover 96.22% of the lines and
+91.19% of the branches and catch 27 of 30 mutants over all modules and 18 of
+20 in control logic. The survivors are the ECO revision's 13, 14, 29, 92 and
+109 (section 14.5). ``fcd_reg_ahb`` is the only RTL file that differs
+between the ECO and the metal-only trees, so the proofs of 13, 92 and 109
+hold as on the ECO tree, and 14 and 29 stay open (section 13.2).
+
+The draw has no mutant in the lines that ``meco/rtl.patch`` adds. Seventeen
+faults of those lines were therefore made by hand, each in a copy of the
+metal-only tree, and each was run through the six runs above until the first
+failure (run fault-1341). Every fault fails a run, as the next table gives.
+
+==============================================================  ==============  ===========================================
+Fault                                                           Run             First failure
+==============================================================  ==============  ===========================================
+ID, STATUS or INACT_COUNT taken as writable (three faults)      ``commands``    Write to it gets OKAY
+Offset 0x34 taken as unmapped                                   ``commands``    Read of BLOCK_CYCLES gets ERROR
+Refusal without ``ahb_hsel``                                    ``commands``    ERROR without a transfer
+Reads of read-only registers refused                            ``commands``    Read of ID gets ERROR
+No ERROR response to a refusal                                  ``commands``    Write to ID gets OKAY
+ERROR of one cycle, and ERROR to refused reads only             ``commands``    One-cycle ERROR, write to ID gets OKAY
+Clear wins over the event                                       ``commands``    BUS_ERROR 0 after a clear and a refusal
+BUS_ERROR set by size errors                                    ``commands``    IRQ_STATUS 4 after the size errors
+BUS_ERROR cleared by bit 1                                      ``commands``    BUS_ERROR 1 after its clear
+BUS_ERROR not onto ``irq``                                      ``commands``    ``irq`` low with the enable
+``irq`` from the registered flag and enable                     ``commands``    ``irq`` one edge late
+BUS_ERROR_IE written from bit 2                                 ``commands``    CTRL read back
+BUS_ERROR or BUS_ERROR_IE without its reset (two faults)        ``fab_reset``   Flag or enable 1 after the fabric reset
+==============================================================  ==============  ===========================================
+
+The refused transfers add 1.5% to the simulated time of the twelve runs
+(24.28 ms against 23.93 ms of the ECO bench). With the machine at a load of
+10 to 19, the runs took 40 s in run fn-1412 against 41 s for the ECO bench
+in run fn-1411, where the budget is 40 s.
+
+Two points of the interface chapter's table cannot be seen at the ports. A
+BUS_ERROR event in the same cycle as a DONE, ERROR or LIMIT_FLAG event cannot
+be told from one a cycle apart, so the tests show only that both flags are
+set after refused transfers in every other cycle around the other event. A
+refused write whose index selects no writable register cannot show that it
+reached the data phase.
