@@ -1796,7 +1796,7 @@ meco/ in name order, and stops at the first one that does not apply exactly.
 ``eco/tree_design.py`` then points design.json at the copy. ``make
 function-meco`` runs the sign-off's lock, design and bench checks on it with
 ``signoff/nitratine_fcd_meco.toml``, and ``make function-meco-full`` adds
-coverage and mutants. Neither is part of CI. The configuration includes the
+coverage and mutants. CI runs ``make function-meco``. The configuration includes the
 revision's locked limits and names the metal-only database in
 build/meco_flow, made from the ECO database in build/eco_flow. Its modes,
 macros, scan, crossings and allow lists are those of the ECO revision,
@@ -1850,7 +1850,7 @@ contradicts were changed, as the next table gives, and all twelve runs then
 pass (run bench-1237) with the frozen ``FIGURE decode_cycles 55006``. Only
 the ``commands`` and ``fab_reset`` runs reach a contradicted expectation
 other than ID. The metal-only bench (``meco/tb.patch``) takes these changes
-with its own tests, and until it exists ``make function-meco`` fails.
+with its own tests (section 15.5).
 
 ===============================================  ==================================  =============================
 ECO bench expectation                            Metal-only function                 Runs that reach it
