@@ -96,10 +96,11 @@ export IO_PLACER_V       = Metal2
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/sram_flops.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/place_start.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_setup.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/density_release.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_finish.tcl
+export DONT_BUFFER_PORTS             = 1
 export POST_RESIZE_TCL               = $(FLOW_DIR)/report_place.tcl
 
 # -----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # =============================================================================
-# density_release.tcl    Density limits and SRAM flops released
+# density_release.tcl    Density limits and held cells released
 # =============================================================================
 
 # The partial blockages of the scheduler region and the register block steer
@@ -18,6 +18,23 @@ foreach blockage [$block getBlockages] {
     }
 }
 close $regions
+
+# The register block's members were held in their box for the placement and
+# are now free, so that repair and legalization treat them as any other cell
+set released 0
+set region_file [open $::env(RESULTS_DIR)/register_region.txt]
+foreach line [split [string trim [read $region_file]] "\n"] {
+    if {![string match "member *" $line]} {
+        continue
+    }
+    set inst [$block findInst [string range $line 7 end]]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+close $region_file
+puts "Register region: $released members released after global placement"
 
 # The SRAM flops stay on their legal sites but become movable again, so that
 # sizing and legalization may shift them by a few sites.

@@ -33,18 +33,19 @@ SIGNOFF_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: signoff signoff-base signoff-eco signoff-release
 .PHONY: signoff-flow power-sources signoff-run signoff-views clock-tree-report leaf-slots eco-density signoff-floorplan
 .PHONY: signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco sram-flops-eco scan-shift-eco xcheck-eco
+.PHONY: spares spares-eco
 
 # -----------------------------------------------------------------------------
 # Sign-off of both revisions
 # -----------------------------------------------------------------------------
 
 SIGNOFF_BASE_STEPS = signoff-flow power-sources signoff-run signoff-views clock-tree-report leaf-slots \
-                     eco-density sram-flops signoff-floorplan scan-shift xcheck
+                     eco-density spares sram-flops signoff-floorplan scan-shift xcheck
 
 # The local density at the ECO sites and the floorplan check judge the base
 # database that the ECO starts from, so the ECO revision has neither.
 SIGNOFF_ECO_STEPS  = eco signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco \
-                     sram-flops-eco scan-shift-eco xcheck-eco
+                     spares-eco sram-flops-eco scan-shift-eco xcheck-eco
 
 # Every step runs even when an earlier one fails, so that one pass gives all
 # the misses. The target fails if any step failed, and names those steps.
@@ -177,6 +178,14 @@ ECO_DENSITY_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
 eco-density:
 	$(PYTHON) scripts/eco_density.py --odb $(ECO_DENSITY_ODB)
 
+# Spare islands of any placed database against the list beside it. The clock
+# leaf distances need a database with its clock tree.
+SPARES_ODB  ?= $(SIGNOFF_RESULTS)/6_final.odb
+SPARES_LIST ?= $(dir $(SPARES_ODB))spares.txt
+
+spares:
+	$(PYTHON) scripts/spares.py --odb $(SPARES_ODB) --list $(SPARES_LIST)
+
 signoff-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/3_4_place_resized.odb --config flow/config.mk
 
@@ -217,6 +226,10 @@ clock-tree-report-eco:
 leaf-slots-eco:
 	LEAF_ODB=$(ECO_RESULTS)/6_final.odb LEAF_CORE_MIN=0 LEAF_FAB_MIN=0 \
 	    openroad -exit -no_init -no_splash scripts/leaf_slots.tcl
+
+# The ECO stage keeps every spare and copies the base's list
+spares-eco:
+	$(PYTHON) scripts/spares.py --odb $(ECO_RESULTS)/6_final.odb --list $(ECO_RESULTS)/spares.txt
 
 sram-flops-eco:
 	$(PYTHON) scripts/sram_flops.py --odb $(ECO_RESULTS)/6_final.odb
