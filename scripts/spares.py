@@ -318,6 +318,8 @@ def main():
         text = f"  {name} at ({middle[0] / dbu:.1f}, {middle[1] / dbu:.1f}) um: register "
         text += f"{register:.1f} um" if register is not None else "none"
         text += f", leaf {leaf[0]:.1f} um ({leaf[1]}, {leaf[2]} free)" if leaf else ", leaf none"
+        slots = sum(free for inst, free in leaves or [] if distance(middle, centre(inst), dbu) <= REACH)
+        text += f", {slots} free slots within {REACH:.0f} um"
         print(text)
         if register is None or register > REACH:
             errors.append(f"island {name}: no u_reg_ahb register within {REACH:.0f} um")
