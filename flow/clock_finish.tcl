@@ -580,6 +580,10 @@ foreach clock {clk_core clk_fab} {
 # closure it stalls on a few paths for most of the stage.
 repair_design_helper
 repair_timing_helper -setup -max_iterations 2000
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[remove_rebuffer_chains] > 0} {
+    repair_timing_helper -setup -max_iterations 2000
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -18,6 +18,14 @@ export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 60
 export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
+# Left to choose, the tree builder took sg13g2_buf_16 for all 95 buffers of
+# the fabric tree, 4,293 um2 in the register block, where they made up 24 to
+# 29% of the densest windows after the tree (run grt-1304). A leaf drives at
+# most 8 flops and a tree buffer at most two branches of the small block, so
+# the smaller cells serve.
+export CTS_TREE_BUF = sg13g2_buf_8
+export CTS_SINK_BUF = sg13g2_buf_4
+
 # Trunk buffers stand at most 1.2 times CLOCK_TRUNK_SPACING apart, H-tree
 # buffers 1.2 times CLOCK_BRANCH_SPACING, and taps cover one square of
 # CLOCK_TAP_SIZE. Clock nets longer than CLOCK_WIRE_LIMIT are cut after the

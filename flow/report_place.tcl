@@ -21,36 +21,14 @@ report_slack "after repair_design"
 # A setup pass here shows what the netlist reaches once placed, and later
 # stages start from its result. It runs to its own end, which took under a
 # minute once the buffer trees were sized by gain. CI places without this
-# pass to stay within its time, and says so.
-proc chained_rebuffers {} {
-    set chained {}
-    foreach inst [get_cells -hierarchical rebuffer*] {
-        set input [get_pins -of_objects $inst -filter "direction == input"]
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-        if {[llength $driver] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $driver]]]} {
-            lappend chained [get_full_name $inst]
-        }
-    }
-    return $chained
-}
+# pass to stay within its time, and says so. Chained rebuffers are taken out
+# and the pass repeated.
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 if {![info exists ::env(PLACE_SETUP_REPAIR)] || $::env(PLACE_SETUP_REPAIR) != 0} {
     repair_timing -setup -verbose
     report_slack "after repair_timing"
-
-    # Buffers that setup repair strings one behind another on a side path are
-    # taken out and the pass repeated. remove_buffers strips every buffer in
-    # the design, the clock nets too, when its list is empty or matches
-    # nothing, so it is only called with names just found.
-    set chained [chained_rebuffers]
-    puts "Rebuffer chains: [llength $chained] buffers driven by another rebuffer"
-    if {[llength $chained] > 0} {
-        set buffers_before [llength [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf_*" *]]
-        remove_buffers {*}$chained
-        set removed [expr {$buffers_before - [llength [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf_*" *]]}]
-        if {$removed != [llength $chained]} {
-            utl::error FLW 931 "remove_buffers took $removed buffers for [llength $chained] names"
-        }
+    if {[remove_rebuffer_chains] > 0} {
         repair_timing -setup -verbose
         report_slack "after chain removal and repair_timing"
     }
