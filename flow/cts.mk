@@ -16,15 +16,15 @@ export PRE_CTS_TCL      = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/clock_finish.tcl
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 60
-export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8
 
-# Left to choose, the tree builder took sg13g2_buf_16 for all 95 buffers of
-# the fabric tree, 4,293 um2 in the register block, where they made up 24 to
-# 29% of the densest windows after the tree (run grt-1304). A leaf drives at
-# most 8 flops and a tree buffer at most two branches of the small block, so
-# the smaller cells serve.
+# The tree builder took sg13g2_buf_16 for all 95 buffers of the fabric tree,
+# 4,293 um2 in the register block, where they made up 24 to 29% of the
+# densest windows after the tree (run grt-1304). With CTS_TREE_BUF it still
+# drove every leaf with the largest cell of its list (48 sg13g2_buf_16 on 3
+# to 7 loads, run grt-1345), so sg13g2_buf_16 is left to the root alone. A
+# leaf drives at most 8 flops and a tree buffer two branches of the block.
 export CTS_TREE_BUF = sg13g2_buf_8
-export CTS_SINK_BUF = sg13g2_buf_4
 
 # Trunk buffers stand at most 1.2 times CLOCK_TRUNK_SPACING apart, H-tree
 # buffers 1.2 times CLOCK_BRANCH_SPACING, and taps cover one square of

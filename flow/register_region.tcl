@@ -472,14 +472,18 @@ spread $members $left $right 0 [llength $::region_rows]
 # Other cells are kept out of the box while the members are held there, by a
 # partial blockage at a value that no other blockage has, so that the second
 # run finds the first one's. Without it the placer filled the free area
-# around the held members up to its target, to 0.83 local density.
+# around the held members up to its target, to 0.83 local density. The
+# blockage reaches 50 um below the box, the reach of the local density
+# measure, because the core side of the crossing gathered against the box's
+# lower edge at up to 0.60 after the clock tree.
 set hold_density 1.0
+set keep_out [expr {50 * $dbu}]
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] == $hold_density} {
         odb::dbBlockage_destroy $blockage
     }
 }
-set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+set blockage [odb::dbBlockage_create $block $left [expr {$bottom - $keep_out}] $right $top]
 $blockage setMaxDensity $hold_density
 
 foreach inst $members {
