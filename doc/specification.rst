@@ -1041,6 +1041,18 @@ synchronizer's first stage, and shifts a pattern through all nine chains at
 the shift period in Icarus (run record "Scan shift simulation and
 four-state check").
 
+The flops of the spare-cell islands are no scan cells. The floorplan check
+and the scan shift simulation read the spare list that the flow writes beside
+its database (``spares.txt``), leave exactly the listed flops out of the
+chains, and require their ``CLK``, ``D``, ``SCD`` and ``SCE`` pins on tie-low
+nets and ``RESET_B`` on a tie-high net, with the output unread. A tie net is
+one whose only driver is a tie cell. Both checks fail on a listed spare that
+the database lacks, on a listed flop with a pin off its tie net, and on a scan
+flop that is neither on a chain nor on the list. A database with cells named
+``spare_*`` must have the list, and one without them needs none. The make
+variables ``FLOW_SPARES`` (CI), ``SIGNOFF_SPARES`` and ``SCAN_SHIFT_SPARES``
+give its path, by default ``spares.txt`` in the flow's results folder.
+
 13 Verification
 ===============
 

@@ -42,8 +42,12 @@ flow-step-%:
 # Checks
 # -----------------------------------------------------------------------------
 
+# The placement stage writes the spare list beside its database
+FLOW_SPARES ?= $(FLOW_RESULTS)/spares.txt
+
 flow-check: flow-place
-	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_4_place_resized.odb --config flow/config.mk
+	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_4_place_resized.odb --config flow/config.mk \
+	    --spares $(FLOW_SPARES)
 
 flow-early: flow-place
 	signoff run signoff/nitratine_fcd.toml --early $(FLOW_RESULTS)/3_4_place_resized.odb --out $(FLOW_WORK)/early

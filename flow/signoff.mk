@@ -177,8 +177,13 @@ ECO_DENSITY_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
 eco-density:
 	$(PYTHON) scripts/eco_density.py --odb $(ECO_DENSITY_ODB)
 
+# Spare list of the base flow. A database with cells named spare_* needs it,
+# and one without needs none.
+SIGNOFF_SPARES ?= $(SIGNOFF_RESULTS)/spares.txt
+
 signoff-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/3_4_place_resized.odb --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/3_4_place_resized.odb --config flow/config.mk \
+	    --spares $(SIGNOFF_SPARES)
 
 # SRAM capture and launch flops within 100 um of their pins
 SRAM_FLOPS_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
@@ -191,14 +196,15 @@ sram-flops:
 # Scan shift and four-state simulation
 # =============================================================================
 
-CHECKS_WORK    ?= $(SIGNOFF_WORK)
-SCAN_SHIFT_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
+CHECKS_WORK       ?= $(SIGNOFF_WORK)
+SCAN_SHIFT_ODB    ?= $(SIGNOFF_RESULTS)/6_final.odb
+SCAN_SHIFT_SPARES ?= $(SIGNOFF_SPARES)
 
 .PHONY: scan-shift xcheck
 
 # Chains traced in the layout's netlist and flushed at the shift clock
 scan-shift:
-	$(PYTHON) scripts/scan_shift_sim.py --odb $(SCAN_SHIFT_ODB) --out $(CHECKS_WORK)/scan_shift
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(SCAN_SHIFT_ODB) --spares $(SCAN_SHIFT_SPARES) --out $(CHECKS_WORK)/scan_shift
 
 # RTL from both resets with idle inputs and a register access, four-state
 xcheck:
@@ -222,7 +228,8 @@ sram-flops-eco:
 	$(PYTHON) scripts/sram_flops.py --odb $(ECO_RESULTS)/6_final.odb
 
 scan-shift-eco:
-	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO_RESULTS)/6_final.odb --out $(ECO_FLOW)/scan_shift
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO_RESULTS)/6_final.odb --spares $(ECO_RESULTS)/spares.txt \
+	    --out $(ECO_FLOW)/scan_shift
 
 # The RTL files that eco/rtl.patch changes are read from the patched tree
 ECO_RTL_CHANGED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/rtl.patch 2>/dev/null)

@@ -14,6 +14,9 @@ try:
 except ImportError:
     odb = None
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_list
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
@@ -44,6 +47,9 @@ ROUTING = {"MIN_ROUTING_LAYER": "Metal2", "MAX_ROUTING_LAYER": "Metal5"}
 FIRST_STAGE = re.compile(r"\.stage1\$")
 CORE_CHAINS = 8
 FABRIC_CHAIN = 8
+
+# Hold repair puts delay cells on scan paths of the routed database
+BUFFER = re.compile(r"sg13g2_(buf_|dlygate)")
 
 
 class Report:
@@ -413,7 +419,7 @@ def follow(net, scan_flops):
             return iterm.getInst()
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.getMTerm().getName() == "A" and inst.getMaster().getName().startswith("sg13g2_buf_"):
+        if iterm.getMTerm().getName() == "A" and BUFFER.match(inst.getMaster().getName()):
             output = inst.findITerm("X").getNet()
             if output is not None:
                 found = follow(output, scan_flops)
@@ -429,7 +435,7 @@ def reaches_port(net, port, depth=0):
         return False
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.getMTerm().getName() == "A" and inst.getMaster().getName().startswith("sg13g2_buf_"):
+        if iterm.getMTerm().getName() == "A" and BUFFER.match(inst.getMaster().getName()):
             output = inst.findITerm("X").getNet()
             if output is not None and reaches_port(output, port, depth + 1):
                 return True
@@ -441,19 +447,79 @@ def driven_from(net, port, depth=0):
         if any(bterm.getName() == port for bterm in net.getBTerms()):
             return True
         driver = driver_of(net)
-        if driver is None or not driver.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+        if driver is None or not BUFFER.match(driver.getInst().getMaster().getName()):
             return False
         net = driver.getInst().findITerm("A").getNet()
         depth += 1
     return False
 
 
-def check_scan(report, block):
-    scan_flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None}
+# Level of a net whose only driver is a tie cell, or None
+def tie_level(net):
+    if net is None or net.getBTerms():
+        return None
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1:
+        return None
+    tie = spare_list.TIE_CELLS.get(drivers[0].getInst().getMaster().getName())
+    if tie is None or drivers[0].getMTerm().getName() != tie[0]:
+        return None
+    return tie[1]
+
+
+# Listed spares are in the database as listed, and every listed flop sits on
+# its tie nets with its output unread. Returns the listed flops.
+def check_spares(report, block, path):
+    try:
+        spares = spare_list.load(path, (inst.getName() for inst in block.getInsts()))
+    except (spare_list.SpareError, OSError) as error:
+        report.check("spare list", False, str(error))
+        return set()
+    if not spares:
+        report.check("spare list", True, f"no spare list and no cell named spare_* ({path} absent)")
+        return set()
+
+    missing = []
+    wrong = []
+    flops = set()
+    off_tie = []
+    for name, entry in sorted(spares.items()):
+        inst = block.findInst(name)
+        if inst is None:
+            missing.append(name)
+            continue
+        master = inst.getMaster()
+        if master.getName() != entry["master"]:
+            wrong.append(f"{name} is a {master.getName()}, listed as {entry['master']}")
+        if master.findMTerm("SCD") is None:
+            continue
+        flops.add(name)
+        for pin, level in spare_list.FLOP_TIES.items():
+            iterm = inst.findITerm(pin)
+            net = iterm.getNet() if iterm is not None else None
+            if tie_level(net) != level:
+                off_tie.append(f"{name}/{pin} on {net.getName() if net is not None else 'no net'}, not tie-{level}")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isOutputSignal() and net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+                off_tie.append(f"{name}/{iterm.getMTerm().getName()} drives {net.getName()}")
+    islands = len({entry["island"] for entry in spares.values()})
+    report.check("spare list", not missing and not wrong,
+                 f"{len(spares)} spares in {islands} islands, {len(missing)} missing from the database"
+                 + (f"; {'; '.join((missing[:4] + wrong)[:6])}" if missing or wrong else ""))
+    report.check("spare flops", not off_tie,
+                 f"{len(flops)} listed flops, CLK, D, SCD and SCE on tie-low and RESET_B on tie-high nets"
+                 + (f"; {len(off_tie)} pins wrong: {'; '.join(off_tie[:5])}" if off_tie else ""))
+    return flops
+
+
+def check_scan(report, block, spare_flops):
+    scan_flops = {inst.getName(): inst for inst in block.getInsts()
+                  if inst.getMaster().findMTerm("SCD") is not None and inst.getName() not in spare_flops}
     plain = [inst.getName() for inst in block.getInsts()
-             if inst.getMaster().getName().startswith("sg13g2_df") or inst.getMaster().getName().startswith("sg13g2_dl")]
+             if re.match(r"sg13g2_(df|dl)", inst.getMaster().getName()) and not BUFFER.match(inst.getMaster().getName())]
     report.check("scan flops", not plain and len(scan_flops) > 0,
-                 f"{len(scan_flops)} scan flops, {len(plain)} plain flops or latches")
+                 f"{len(scan_flops)} scan flops and {len(spare_flops)} spare flops, {len(plain)} plain flops or latches")
 
     enable = block.findBTerm("scan_en").getNet()
     stray = [name for name, inst in scan_flops.items()
@@ -493,9 +559,10 @@ def check_scan(report, block):
             if FIRST_STAGE.search(first.getName()) and first.findITerm("Q").getNet().getName() != \
                     (second.findITerm("D").getNet().getName() if second.findITerm("D").getNet() else ""):
                 problems.append(f"chain {index} runs {first.getName()} into {second.getName()}")
-    missing = len(scan_flops) - len(covered)
-    report.check("scan chains", not problems and missing == 0,
-                 f"9 chains of {', '.join(str(n) for n in lengths)} flops, {missing} flops off every chain"
+    missing = sorted(set(scan_flops) - covered)
+    report.check("scan chains", not problems and not missing,
+                 f"9 chains of {', '.join(str(n) for n in lengths)} flops, {len(missing)} flops off every chain"
+                 + (f", e.g. {missing[0]}" if missing else "")
                  + (f"; {'; '.join(problems[:5])}" if problems else ""))
 
 
@@ -508,6 +575,7 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--floorplan", help="floorplan database for the starting utilization (default: beside --odb)")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--spares", help="spare list (default: spares.txt beside --odb)")
     args = parser.parse_args()
 
     if odb is None:
@@ -515,6 +583,7 @@ def main():
         sys.exit(subprocess.run(command).returncode)
 
     floorplan = args.floorplan or os.path.join(os.path.dirname(args.odb), "2_floorplan.odb")
+    spares = args.spares or os.path.join(os.path.dirname(args.odb), "spares.txt")
     report = Report()
 
     database = odb.dbDatabase.create()
@@ -529,7 +598,7 @@ def main():
     check_pins(report, block)
     check_supplies(report, block)
     check_layers(report, block, args.config)
-    check_scan(report, block)
+    check_scan(report, block, check_spares(report, block, spares))
 
     print(f"{report.passes} passed, {report.failures} failed")
     sys.exit(1 if report.failures else 0)

@@ -13,6 +13,9 @@ import time
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import spare_list
+
 BENCH = os.path.join(ROOT, "scripts", "scan_shift_sim.sv")
 WRITE_NETLIST = os.path.join(ROOT, "scripts", "scan_shift_sim.tcl")
 
@@ -337,12 +340,50 @@ class Design:
 
 
 # -----------------------------------------------------------------------------
+# Spares
+# -----------------------------------------------------------------------------
+
+# Level of a net driven by a tie cell, or None
+def tie_level(design, net):
+    source = design.driver.get(net) if net is not None else None
+    if source is None or source[0] in ("port", "assign"):
+        return None
+    tie = spare_list.TIE_CELLS.get(design.instances[source[0]][0])
+    return tie[1] if tie is not None and tie[0] == source[1] else None
+
+
+# Listed spares are in the netlist as listed, and every listed flop sits on
+# its tie nets with its output unread. Returns the listed flops.
+def check_spares(design, spares):
+    problems = []
+    flops = set()
+    for name, entry in sorted(spares.items()):
+        if name not in design.instances:
+            problems.append(f"listed spare {name} is not in the netlist")
+            continue
+        master = design.instances[name][0]
+        if master != entry["master"]:
+            problems.append(f"spare {name} is a {master}, listed as {entry['master']}")
+        if design.kind(name)[0] != "scan":
+            continue
+        flops.add(name)
+        for pin, level in spare_list.FLOP_TIES.items():
+            net = design.net(name, pin)
+            if tie_level(design, net) != level:
+                problems.append(f"spare flop {name} has {pin} on {net or 'no net'}, not on a tie-{level} net")
+        net = design.net(name, "Q")
+        if net is not None and design.sinks.get(net):
+            problems.append(f"spare flop {name} drives {net}")
+    return flops, problems
+
+
+# -----------------------------------------------------------------------------
 # Chain trace
 # -----------------------------------------------------------------------------
 
-def trace(design):
+def trace(design, spare_flops):
     problems = []
-    scan_flops = [n for n in design.instances if design.kind(n)[0] == "scan"]
+    scan_flops = [n for n in design.instances if design.kind(n)[0] == "scan" and n not in spare_flops]
     plain_flops = [n for n in design.instances if design.kind(n)[0] == "flop"]
     if plain_flops:
         problems.append(f"{len(plain_flops)} flops have no scan input, e.g. {plain_flops[0]}")
@@ -453,6 +494,7 @@ def main():
     source.add_argument("--odb", help="database whose netlist is simulated")
     source.add_argument("--netlist", help="netlist written from a database")
     parser.add_argument("--out", required=True, help="work folder, emptied first")
+    parser.add_argument("--spares", help="spare list (default with --odb: spares.txt beside it)")
     parser.add_argument("--margin", type=int, default=128, help="bits shifted beyond twice the longest chain")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"),
                         "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
@@ -506,8 +548,21 @@ def main():
         directions.update(read_stub_ports(BENCH))
         port_bits, instances, assigns = read_netlist(netlist)
         design = Design(port_bits, instances, assigns, kinds, directions)
-        chains, problems, scan_count, gate_count = trace(design)
+        spares_path = args.spares or (os.path.join(os.path.dirname(os.path.abspath(args.odb)), "spares.txt")
+                                      if args.odb else None)
+        try:
+            spares = spare_list.load(spares_path, instances)
+        except (spare_list.SpareError, OSError) as error:
+            raise CheckError(str(error))
+        spare_flops, spare_problems = check_spares(design, spares)
+        chains, problems, scan_count, gate_count = trace(design, spare_flops)
+        problems = spare_problems + problems
 
+        if spares:
+            say(f"Spare list {os.path.abspath(spares_path)}")
+            say(f"Spares {len(spares)}, spare flops {len(spare_flops)} left out of the chains")
+        else:
+            say(f"Spare list none, no cell named spare_* ({spares_path or 'no path given'})")
         say(f"Scan flops {scan_count}, clock gates {gate_count}")
         say()
         say("Chain  Clock     Length  Inverted  Last flop")
@@ -522,7 +577,7 @@ def main():
             say()
             for problem in problems:
                 say(f"TRACE FAIL {problem}")
-            raise CheckError(f"{len(problems)} chain problems")
+            raise CheckError(f"{len(problems)} chain or spare problems")
 
         # Shift simulation
         plan = os.path.join(out, "plan.hex")
