@@ -78,7 +78,9 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 
 # The base database is copied into the variant, the changed registers and
 # their cones are found on the netlists, and eco_apply.tcl edits, places and
-# routes the copy into 6_1_fill.odb. The chain list gains the new flops.
+# routes the copy into 6_1_fill.odb. The chain list gains the new flops. The
+# spare cells must come through with master, place and nets unchanged, and
+# the base's spare list is copied for the later checks.
 eco-patch:
 	test -f $(ECO_RESULTS)/1_synth.v
 	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -96,6 +98,8 @@ eco-patch:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(PYTHON) eco/scan_chains.py --base $(ECO_BASE_RESULTS)/scan_chains.txt --report $(ECO_REPORTS)/eco.rpt \
 	    --out $(ECO_RESULTS)/scan_chains.txt
+	$(PYTHON) eco/eco_spares.py --base $(ECO_RESULTS)/5_eco_base.odb --eco $(ECO_RESULTS)/6_1_fill.odb \
+	    --spares $(ECO_BASE_RESULTS)/spares.txt --copy-to $(ECO_RESULTS)/spares.txt --report $(ECO_REPORTS)/eco_spares.rpt
 
 # -----------------------------------------------------------------------------
 # Report and GDS through the stock targets

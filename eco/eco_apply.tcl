@@ -838,6 +838,10 @@ while {[llength $queue]} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     if {[$master findMTerm CLK] ne "NULL" || [$master getType] ne "CORE"} continue
+
+    # Spares read only tie nets and drive nothing, and they stay for the
+    # metal-only revision
+    if {[string match spare_* [$inst getName]]} continue
     set inputs {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

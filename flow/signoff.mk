@@ -178,12 +178,13 @@ eco-density:
 	$(PYTHON) scripts/eco_density.py --odb $(ECO_DENSITY_ODB)
 
 # Spare list of the base flow. A database with cells named spare_* needs it,
-# and one without needs none.
+# and one without needs none. The final database is judged, so that the
+# spares are seen to come through the clock tree, routing and fill.
 SIGNOFF_SPARES ?= $(SIGNOFF_RESULTS)/spares.txt
 
 signoff-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/3_4_place_resized.odb --config flow/config.mk \
-	    --spares $(SIGNOFF_SPARES)
+	$(PYTHON) scripts/check_floorplan.py --odb $(SIGNOFF_RESULTS)/6_final.odb \
+	    --floorplan $(SIGNOFF_RESULTS)/2_floorplan.odb --config flow/config.mk --spares $(SIGNOFF_SPARES)
 
 # SRAM capture and launch flops within 100 um of their pins
 SRAM_FLOPS_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
