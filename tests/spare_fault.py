@@ -19,12 +19,14 @@ def main():
                                                  "as a bad input for the spare checks.")
     parser.add_argument("--odb", required=True, help="database with spare cells")
     parser.add_argument("--out", required=True, help="faulty copy")
-    parser.add_argument("--fault", required=True, choices=("pin", "move", "remove"),
+    parser.add_argument("--fault", required=True, choices=("pin", "move", "remove", "load"),
                         help="pin: a spare flop pin onto another net; move: a spare one site east; "
-                             "remove: a spare deleted")
+                             "remove: a spare deleted; load: the input of a cell outside the islands "
+                             "onto the spare's first tie net")
     parser.add_argument("--instance", help="spare to spoil (default: the first spare flop)")
     parser.add_argument("--pin", default="SCE", help="flop pin for --fault pin")
     parser.add_argument("--port", default="scan_en", help="the pin joins this port's net for --fault pin")
+    parser.add_argument("--load", help="cell/pin for --fault load")
     args = parser.parse_args()
 
     if odb is None:
@@ -62,9 +64,21 @@ def main():
         site = block.getRows()[0].getSite().getWidth()
         inst.setLocation(x + site, y)
         print(f"spare_fault: {name} moved from ({x}, {y}) to ({x + site}, {y}) in database units")
-    else:
+    elif args.fault == "remove":
         odb.dbInst_destroy(inst)
         print(f"spare_fault: {name} removed")
+    else:
+        ties = [iterm.getNet() for iterm in inst.getITerms()
+                if iterm.isInputSignal() and iterm.getNet() is not None]
+        cell, _, pin = (args.load or "").rpartition("/")
+        load = block.findInst(cell)
+        iterm = load.findITerm(pin) if load is not None else None
+        if not ties or iterm is None:
+            sys.exit(f"spare_fault: no tie net on {name} or no pin {args.load}")
+        old = iterm.getNet()
+        iterm.disconnect()
+        iterm.connect(ties[0])
+        print(f"spare_fault: {args.load} moved from {old.getName() if old else 'no net'} to {ties[0].getName()}")
 
     odb.write_db(database, args.out)
 
