@@ -137,6 +137,10 @@ rtl-0051                   1592cf0+   5_1 global      +0.020     n/a       +0.04
 signoff-0135               1592cf0+   5_1 global      n/a        n/a       n/a     121       n/a    n/a         signoff-0021 (step 2 with a centre limit, stopped)
 rtl-0148                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 4 threads)
 grt-0227                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 8 threads)
+islands-1237               1592cf0    6_final copy    n/a        n/a       n/a     n/a       0      76,803      signoff-1312 (3 spare islands on signoff-2325's base)
+signoff-1312               1b26c59+   signoff, part   n/a        n/a       n/a     n/a       n/a    76,803      signoff-1312 (logic checks with spares, 5 passed)
+signoff-1401               1b26c59+   signoff, part   +0.302     0.000     +0.050  n/a       0      76,803      signoff-1312 (layout and timing with spares, 10 passed)
+eco-1326                   4da72ef+   ECO patch       n/a        n/a       n/a     n/a       n/a    n/a         signoff-1312 section 4 (338 added, 0 moved, spares kept)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
