@@ -1683,6 +1683,17 @@ removed 140, against the 400 allowed, and every new flop joined an existing
 leaf of its clock and an existing chain. The sign-off's equivalence and RTL
 checks pass on that layout (run record eco-0843).
 
+The ECO leaves the spare cells of the base for the metal-only revision. The
+change search offers no spare output and no spare tie net to the new logic,
+and the sweep of unread gates passes over spares. After the patch,
+``eco/eco_spares.py`` compares every listed spare of the base and the ECO
+database (master, place, orientation and the net of every pin) and every pin
+of the nets that the spares read, and ``make eco`` fails on any difference.
+The ECO copies the base's spare list into its own results folder for the
+scan shift simulation. On a copy of the base of run signoff-2325 with three
+islands the ECO added 338 cells and left all 81 spares unchanged (run record
+signoff-1312).
+
 The base bench, unchanged, was run on the patched tree by the sign-off's
 bench check (run bench-0045). Each of its twelve runs fails at its first CTRL
 read-back, because the bench writes bits 16 to 18 at random and expects them
