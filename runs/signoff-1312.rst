@@ -27,7 +27,9 @@ The fillers inside 160 by 80 um around each centre were removed, the spares
 were legalized with every other cell locked (largest displacement 38.0 um),
 the gaps were filled again (5,902 fillers), and the tie nets were routed by
 incremental global route and detailed route (132 violations in the first
-iteration, 0 in the fourth, 0 antenna nets). No GDS was written.
+iteration, 0 in the fourth, 0 antenna nets). The flow's own finish
+(``do-6_report`` and ``do-gds``) then wrote the GDS from that database,
+which it left unchanged.
 
 Note that ``global_connect`` skips dont_touch cells (ODB-0383). The
 supplies of the spares must be connected before dont_touch is set, or the
@@ -40,8 +42,9 @@ The sign-off ran from the checkout with ``-D flow`` on the copy, in two
 parts at one job each: signoff-1312 (structure, equivalence, RTL comparison,
 gate simulation and crossings, 35 minutes) and signoff-1401 (placement, grid,
 routing, antennas, corners, parasitics, slack, clocks, electrical and
-constrained, 33 minutes). The configuration has no entry for the spares.
-Every check passed, as given in the next table.
+constrained, 33 minutes), and signoff-1524 ran DRC and LVS on the GDS at two
+jobs (30 minutes). The configuration has no entry for the spares. Every
+check passed, as given in the next table.
 
 ===========  ========  ==================================================
 Check        Items     Figures
@@ -61,13 +64,15 @@ slack        42 of 42  setup +0.302 ns, hold +0.050 ns
 clocks       16 of 16  latency 2.245 ns, skew 0.643 ns
 electrical   19 of 19
 constrained  19 of 19  58,005 timed endpoints, as in signoff-2325
+drc          3 of 3    main deck, no marker (extra rules not run)
+lvs          13 of 13
 ===========  ========  ==================================================
 
-Both verdicts read ``SIGNOFF PARTIAL``, since ``--only`` left the other
+The three verdicts read ``SIGNOFF PARTIAL``, since ``--only`` left the other
 checks out. The spare gates with open outputs, the tie nets and the flops
 with tied clocks raised no item and no note. The spare flops are not timed
-endpoints, so the endpoint count is unchanged. Power, IR drop, DRC and LVS
-were not run.
+endpoints, so the endpoint count is unchanged. Power, IR drop and the
+kit's extra DRC rules were not run.
 
 3 Project checks
 ================
