@@ -141,6 +141,7 @@ islands-1237               1592cf0    6_final copy    n/a        n/a       n/a  
 signoff-1312               1b26c59+   signoff, part   n/a        n/a       n/a     n/a       n/a    76,803      signoff-1312 (logic checks with spares, 5 passed)
 signoff-1401               1b26c59+   signoff, part   +0.302     0.000     +0.050  n/a       0      76,803      signoff-1312 (layout and timing with spares, 10 passed)
 signoff-1524               1b26c59+   signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1312 (DRC and LVS with spares pass)
+signoff-1555               1b26c59+   signoff, part   n/a        n/a       n/a     n/a       n/a    n/a         signoff-1312 (power, IR drop, SDC with spares pass)
 eco-1326                   4da72ef+   ECO patch       n/a        n/a       n/a     n/a       n/a    n/a         signoff-1312 section 4 (338 added, 0 moved, spares kept)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 

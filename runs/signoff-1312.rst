@@ -43,8 +43,9 @@ parts at one job each: signoff-1312 (structure, equivalence, RTL comparison,
 gate simulation and crossings, 35 minutes) and signoff-1401 (placement, grid,
 routing, antennas, corners, parasitics, slack, clocks, electrical and
 constrained, 33 minutes), and signoff-1524 ran DRC and LVS on the GDS at two
-jobs (30 minutes). The configuration has no entry for the spares. Every
-check passed, as given in the next table.
+jobs (30 minutes). Run signoff-1555 added macros, power, IR drop, SDC and
+exceptions at two jobs (20 minutes). The configuration has no entry for the
+spares. Every check passed, as given in the next table.
 
 ===========  ========  ==================================================
 Check        Items     Figures
@@ -66,13 +67,20 @@ electrical   19 of 19
 constrained  19 of 19  58,005 timed endpoints, as in signoff-2325
 drc          3 of 3    main deck, no marker (extra rules not run)
 lvs          13 of 13
+macros       19 of 19
+power        4 of 4    99.39 mW at typical, as in signoff-2325
+ir           2 of 2    0.153% drop
+sdc          21 of 21
+exceptions   3 of 3    13 exceptions, 20,638 excepted endpoints
 ===========  ========  ==================================================
 
-The three verdicts read ``SIGNOFF PARTIAL``, since ``--only`` left the other
-checks out. The spare gates with open outputs, the tie nets and the flops
+The four verdicts read ``SIGNOFF PARTIAL``, since ``--only`` left the other
+checks out. The checks not run (lock, design, bench, coverage, mutants and
+size) read the RTL, the bench or the synthesized netlist, which the spares
+do not change. The spare gates with open outputs, the tie nets and the flops
 with tied clocks raised no item and no note. The spare flops are not timed
-endpoints, so the endpoint count is unchanged. Power, IR drop and the
-kit's extra DRC rules were not run.
+endpoints, so the endpoint count is unchanged. The kit's extra DRC rules
+were not run.
 
 3 Project checks
 ================
