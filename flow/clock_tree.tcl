@@ -628,5 +628,5 @@ puts [format "Tap %-32s %5d sinks" clk_fab_tap_registers [llength $iterms]]
 set tap_list [lsort -unique [concat clk_fab_tap_registers $fabric_gates]]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -buf_list $::env(CTS_BUF_LIST) -root_buf sg13g2_buf_16 -tree_buf $::env(CTS_TREE_BUF) \
+    -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -tree_buf $::env(CTS_TREE_BUF) \
     -clk_nets [join $tap_list " "]]

@@ -20,10 +20,12 @@ export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8
 
 # The tree builder took sg13g2_buf_16 for all 95 buffers of the fabric tree,
 # 4,293 um2 in the register block, where they made up 24 to 29% of the
-# densest windows after the tree (run grt-1304). With CTS_TREE_BUF it still
-# drove every leaf with the largest cell of its list (48 sg13g2_buf_16 on 3
-# to 7 loads, run grt-1345), so sg13g2_buf_16 is left to the root alone. A
-# leaf drives at most 8 flops and a tree buffer two branches of the block.
+# densest windows after the tree (run grt-1304). It drives the inner levels
+# with CTS_TREE_BUF and every leaf, besides the root, with the root buffer,
+# so both are sg13g2_buf_8 (run grt-1426 still had 48 sg13g2_buf_16 leaves
+# on 3 to 7 loads). A leaf drives at most 8 flops and a tree buffer two
+# branches of the block.
+export CTS_ROOT_BUF = sg13g2_buf_8
 export CTS_TREE_BUF = sg13g2_buf_8
 
 # Trunk buffers stand at most 1.2 times CLOCK_TRUNK_SPACING apart, H-tree

@@ -34,7 +34,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set halo        [expr {20 * $dbu}]
-set region_fill 0.32
+set region_fill 0.28
 
 # -----------------------------------------------------------------------------
 # Registers by clock
