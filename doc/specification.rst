@@ -545,7 +545,8 @@ Registers      north edge               AHB block, fabric clock tree and crossin
 =============  =======================  ==================================================================
 
 The flow places the block at a target density of 0.60, so that the ECO finds
-room (section 14).
+room (section 14). The register block is held at its pins during global
+placement (section 10.8).
 
 10.3 Macro placement
 --------------------
@@ -777,7 +778,10 @@ egress branches and brought the port skew at global route from 0.968 ns to
 ``clk_fab`` runs from the north pin to the
 register block's tap, and the tree builder grows the leaves below that tap
 and below the crossing's two gates, with a buffer every 60 um so that its
-roots stay within the fanout limit.
+roots stay within the fanout limit. The tree builder drives the inner levels
+with ``CTS_TREE_BUF`` and the root and every leaf with ``CTS_ROOT_BUF``, both
+``sg13g2_buf_8``. Left to its own choice it used ``sg13g2_buf_16`` for all 95
+buffers, which filled a quarter of the register block's densest windows.
 
 Insertion delay must be at most 3.0 ns and skew at most 0.7 ns at every
 corner and mode, as ``scripts/clock_tree_report.py`` measures from the
@@ -947,6 +951,133 @@ Routing check                   pass                  pass
 
 The ``buf_8`` was placed 17 um from the flop, and the long net now runs on
 Metal5. The SRAM pins over their slew and capacitance limits are unchanged.
+
+10.8 Register block
+-------------------
+
+The register block (``u_reg_ahb``) and the fabric side of the crossing are
+held at the north edge, in the gap between the halos of the north adjacency
+store and the bank block, where the fabric pins are
+(``flow/register_region.tcl``). Synthesis is flat, so only registers keep
+their RTL names, and the members are found by connection as the next table
+gives.
+
+================  ==========================================================================
+Member            Rule
+================  ==========================================================================
+Registers         Every flop and clock gate whose clock traces back to ``clk_fab`` through
+                  buffers, inverters and clock gates
+Gates             Every other cell whose whole fan-in comes from fabric registers, fabric
+                  ports (``ahb_*``, ``irq``, ``rst_fab_n``, ``clk_fab``), the ``clk_core``
+                  flops of ``u_cdc``, tie cells or the scan controls, whose whole fan-out
+                  ends at fabric registers, fabric ports or the ``clk_core`` flops of
+                  ``u_cdc``, and which reaches at least one fabric register or port
+================  ==========================================================================
+
+The core side of the crossing touches no fabric register or port of its own,
+so it stays with the core logic. The ports are buffered before the members
+are found (``DONT_BUFFER_PORTS``, with ``buffer_ports`` in the placement
+setup), so that the buffers of the fabric ports are members too.
+
+The box spans the gap (852.5 to 1,405.0 um) and reaches down from the core's
+top edge until the members fill it to 0.28. The fill leaves room for repair
+and clock buffers and the spare islands within the local density of 0.60
+(section 14.7). Before each global placement the members are pulled toward
+their connections, spread evenly over the box by recursive bisection in that
+order and fixed. A partial blockage at 1% keeps other cells out of the box
+and out of the 50 um below it, the reach of the density measure. After the
+second placement ``flow/density_release.tcl`` frees the members and the
+blockage, so that repair, legalization and the clock tree treat them as any
+other cell. A fence region was tried first, but the global placer counted the
+fixed area of the whole die against the region's 50,136 um2 and stopped
+(GPL-0302, then GPL-0304).
+
+The effect is given in the next table. Run signoff-2325 is the whole build
+without the hold, and run grt-1502 is the flow with it, both through global
+route. Timing is at the slow corner in the ``func`` mode on placement
+estimates of the global-routed database, and the local density is that of
+section 14.7. The hold at the AHB inputs falls because the fabric clock
+arrives earlier, and it stays met. The setup figure of the whole block is that of
+scheduler paths, as the run record grt-1502 gives.
+
+=========================================  ============================  ================================
+Item                                       signoff-2325                  grt-1502
+=========================================  ============================  ================================
+Registers of ``u_reg_ahb``, box            (1,442, 574) to (1,888, 749)  (931, 1,817) to (1,425, 1,973)
+Local density, detailed placement          0.759                         0.478
+Local density, global route                0.893                         0.522
+AHB inputs, setup slack                    +3.47 ns                      +3.46 ns
+AHB outputs, setup slack                   +2.59 ns                      +3.24 ns
+AHB inputs, hold slack at fast             +0.37 ns                      +0.08 ns
+``clk_fab`` latest register                1.888 ns                      1.344 ns
+Setup at global route, whole block         -0.06 ns                      -0.27 ns
+=========================================  ============================  ================================
+
+10.9 Spare cells
+----------------
+
+The base revision carries spare cells for a metal-only change
+(``flow/spare_islands.tcl``). They are inserted after the second global
+placement and legalized with the rest. Every island holds the cells in the
+next table, named ``spare_<island>_<kind>_<k>`` with islands numbered from
+``i00``.
+
+=========  ====================  =====  ================================================
+Kind       Cell                  Count  Pins
+=========  ====================  =====  ================================================
+``dff``    ``sg13g2_sdfrbpq_1``  2      CLK, D, SCD and SCE tied low, RESET_B tied high
+``nand2``  ``sg13g2_nand2_1``    4      Inputs tied low
+``nor2``   ``sg13g2_nor2_1``     4      Inputs tied low
+``aoi21``  ``sg13g2_a21oi_1``    2      Inputs tied low
+``oai21``  ``sg13g2_o21ai_1``    2      Inputs tied low
+``mux2``   ``sg13g2_mux2_1``     2      Inputs tied low
+``xor2``   ``sg13g2_xor2_1``     2      Inputs tied low
+``inv``    ``sg13g2_inv_1``      2      Input tied low
+``tielo``  ``sg13g2_tielo``      6      Eight loads each, nets ``spare_<island>_lo_<k>``
+``tiehi``  ``sg13g2_tiehi``      1      Nets ``spare_<island>_hi_<k>``
+=========  ====================  =====  ================================================
+
+The flop is the register block's own scan flop. Its tied pins keep it off
+every clock, scan chain and reset, and the scan checks leave exactly the
+listed flops out. Outputs are unconnected. The gates are dont_touch, and the
+flops are not, because a dont_touch flop stops the tree builder (ODB-0370).
+
+Islands stand on a 250 um grid over the core. Each grid point moves by up to
+50 um, in steps of 25 um, to the least dense 50 um window whose rows are
+free, and points whose window lies in a macro halo, a hard blockage or a bank
+channel are dropped. The register block gets four islands of its own, evenly
+along its box and each beside a register, and the scheduler region gets
+extra islands until it holds three. In these two regions an island is spread
+over six rows four apart and 70 um, so that no 50 um window takes more than
+about half of its 348 um2, and elsewhere over five rows two apart and 60 um.
+The regions are the boxes of section 14.7.
+
+The flow writes the list ``spares.txt`` beside ``scan_chains.txt`` in the
+results folder, one line for each cell: instance, master, island, region
+(``registers``, ``scheduler`` or ``other``) and the origin in um after global
+placement. ``make spares`` (``scripts/spares.py``) maps the islands of a
+database (``SPARES_ODB``, by default the routed base) against the list beside
+it (``SPARES_LIST``), counts free and used spares by region and gives each
+register block island's distance to the nearest ``u_reg_ahb`` register and to
+the nearest ungated ``clk_fab`` leaf buffer with a free slot. It fails on a
+missing island or listed cell, a pin of a listed spare off its tie net, a tie
+net over eight loads, fewer islands than four and three in the two regions,
+and a distance over 150 um. A database without a clock tree fails, since the
+leaf distances cannot be judged there. ``make spares-eco`` judges the ECO
+revision against the list that its stage copies.
+
+The islands of run grt-1502 are counted in the next table. The 1,060
+spares are 1.37% of the 77,573 cells placed at global route, and the ties
+add 371.
+
+==========  =======  ======  ====  =======================================================
+Region      Islands  Spares  Ties  Reach of the islands (register block)
+==========  =======  ======  ====  =======================================================
+Registers   4        80      28    2.5 to 17.8 um to a register, 11.0 to 36.0 um to a free
+                                   ``clk_fab`` leaf, 7 to 12 free slots within 150 um
+Scheduler   3        60      21
+Other       46       920     322
+==========  =======  ======  ====  =======================================================
 
 11 Timing budget
 ================
@@ -1690,8 +1821,8 @@ register of the selector (``u_peel_sched.u_select``), and the register block
 the box that holds every register of ``u_reg_ahb``. Each box is widened by
 50 um on every side, the reach of the leaf slots, and clipped to the core.
 The units are found by their register names, which synthesis keeps, and not
-by the places of section 10.2, because the placer puts the register block in
-the engine band and the selector around the row-degree store. The measure is
+by the places of section 10.2, because the placer decides where the selector
+lies. The measure is
 defined in the next table.
 
 ==================  ==========================================================================

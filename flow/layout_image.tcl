@@ -26,4 +26,6 @@ if {[info exists ::env(IMAGE_CONGESTION)]} {
 }
 gui::fit
 
-save_image -area $area -width 1800 $::env(IMAGE_PNG)
+# IMAGE_WIDTH sets the picture's width in pixels
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1800}]
+save_image -area $area -width $width $::env(IMAGE_PNG)

@@ -137,6 +137,10 @@ rtl-0051                   1592cf0+   5_1 global      +0.020     n/a       +0.04
 signoff-0135               1592cf0+   5_1 global      n/a        n/a       n/a     121       n/a    n/a         signoff-0021 (step 2 with a centre limit, stopped)
 rtl-0148                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 4 threads)
 grt-0227                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 8 threads)
+grt-1304                   4c83b54-   5_1 global      -0.450     -0.640    met     0         n/a    77,556      grt-1502 (register box at fill 0.40; rebuffer chain)
+grt-1345                   656051f    5_1 global      -0.090     -1.550    met     0         n/a    77,571      grt-1502 (fill 0.32; register block 0.620)
+grt-1426                   ebd9f93    5_1 global      -0.170     -0.890    met     0         n/a    77,669      grt-1502 (keep-out; register block 0.638)
+grt-1502                   7ac321e    5_1 global      -0.270     -2.150    met     0         n/a    77,573      grt-1502 (buf_8 fabric leaves; register block 0.522)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
