@@ -283,10 +283,6 @@ set bottom [lindex $::region_rows 0 0]
 # -----------------------------------------------------------------------------
 
 # Positions are cell centres in database units, kept per member
-set ::region_member [dict create]
-foreach inst $members {
-    dict set ::region_member $inst 1
-}
 set ::region_box [list $left $bottom $right $top]
 
 proc centre_of {inst} {
@@ -355,8 +351,9 @@ proc pull {movers rounds} {
 
 # Recursive bisection: the cells are split in their current order at the
 # share of area that each part of the box holds, until a part is one row
-# tall and short. There they stand side by side with the free space shared between
-# them, on the site grid, so the result is close to legal.
+# tall and at most 20 rows wide. There they stand side by side on the site
+# grid with the free space shared between them, so the result is close to
+# legal.
 proc cell_width {inst} {
     return [[$inst getMaster] getWidth]
 }

@@ -14,20 +14,26 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set pitch           [expr {250 * $dbu}]
-set halo            [expr {20 * $dbu}]
-set search          [expr {50 * $dbu}]
-set search_step     [expr {25 * $dbu}]
-set window          [expr {50 * $dbu}]
-set bin             [expr {10 * $dbu}]
-set site_reach      [expr {50 * $dbu}]
+set pitch             [expr {250 * $dbu}]
+set halo              [expr {20 * $dbu}]
+set search            [expr {50 * $dbu}]
+set search_step       [expr {25 * $dbu}]
+set window            [expr {50 * $dbu}]
+set bin               [expr {10 * $dbu}]
+set site_reach        [expr {50 * $dbu}]
 set register_islands  4
 set scheduler_islands 3
-set tie_fanout      8
+set tie_fanout        8
 
 # -----------------------------------------------------------------------------
 # Island contents
 # -----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        utl::error FLW 984 "The database already holds spare cells ([$inst getName])"
+    }
+}
 
 # The flop master is the one most used by the register block's registers
 set counts [dict create]
