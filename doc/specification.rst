@@ -1013,6 +1013,9 @@ AHB inputs, hold slack at fast             +0.37 ns                      +0.08 n
 Setup at global route, whole block         -0.06 ns                      -0.27 ns
 =========================================  ============================  ================================
 
+After routing (run route-1536, the same flow) the register block stays at
+0.522, and every spare is in place on its tie nets.
+
 10.9 Spare cells
 ----------------
 

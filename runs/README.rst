@@ -141,6 +141,7 @@ grt-1304                   4c83b54-   5_1 global      -0.450     -0.640    met  
 grt-1345                   656051f    5_1 global      -0.090     -1.550    met     0         n/a    77,571      grt-1502 (fill 0.32; register block 0.620)
 grt-1426                   ebd9f93    5_1 global      -0.170     -0.890    met     0         n/a    77,669      grt-1502 (keep-out; register block 0.638)
 grt-1502                   7ac321e    5_1 global      -0.270     -2.150    met     0         n/a    77,573      grt-1502 (buf_8 fabric leaves; register block 0.522)
+route-1536                 7ac321e    6_report        +0.209     0.000     +0.050  0         0      77,827      grt-1502 section 4 (flow extraction; spares in place)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

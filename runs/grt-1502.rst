@@ -126,7 +126,34 @@ below it and the islands in the open areas (``flow/layout_image.tcl`` at
 
 .. image:: img/grt-1502.png
 
-4 Open and unchecked
+4 Routed database
+=================
+
+The global-routed database of run grt-1502 was taken on through detailed
+routing, the routing hook's rounds, fill and the final report at 8 threads
+(run route-1536, 1 hour 21 minutes). Its figures are compared with run
+signoff-2325 in the next table. Timing is the routing hook's last round on
+the flow's own extraction, which the sign-off did not check here.
+
+====================================  ============  ===========
+Item                                  signoff-2325  route-1536
+====================================  ============  ===========
+Router violations                     0             0
+Setup after the hook, slow (ns)       +0.302        +0.209
+Hold after the hook, fast (ns)        +0.050        +0.050
+Register block, final                 0.893         0.522
+Scheduler region, final               0.734         0.739
+Cells without fillers                 76,722        77,827
+====================================  ============  ===========
+
+``make spares`` passes on its ``6_final.odb`` with the same 53 islands, all
+1,431 cells in place on their tie nets and the same distances as at global
+route, so the spares survive repair, the clock tree, antenna repair, the
+routing hook and fill. ``make eco-density`` passes for the register block
+(0.522) and fails for the scheduler region, and ``scripts/leaf_slots.tcl``
+passes (4 ungated ``clk_fab`` slots, 21 on ``clk_core``).
+
+5 Open and unchecked
 ====================
 
 Hold at the AHB inputs falls from +0.37 ns to about +0.09 ns, because the
@@ -136,10 +163,11 @@ Setup at global route is 0.03 to 0.21 ns worse than in run signoff-2325 in
 the three runs without the chain, on scheduler paths (grt-1502:
 ``u_peel_sched.u_select.state[2]`` to ``list_addr[1]``). The selector's
 registers spread over (18, 192) to (756, 545) um against (18, 290) to (339,
-719) um in run signoff-2325. Whether routing's repair closes it is judged on
-the routed database only. The scheduler region stays over 0.60, as it was.
+719) um in run signoff-2325. The routing hook closed it on the flow's own
+extraction (section 4). The scheduler region stays over 0.60, as it was.
 The scan checks of the checkout take the spare flops for scan flops off
 every chain (``check_floorplan.py`` fails ``scan enable`` and ``scan chains``
-with 106 flops on run grt-1304's placed database), until they read the
-spare list. ``signoff run --early`` on that database passes (3 of 3). The
-sign-off and the ECO stage were not run on these databases.
+with 106 flops on the placed databases of runs grt-1304 and grt-1502), until
+they read the spare list. ``signoff run --early`` on both passes (3 of 3).
+The sign-off, the scan shift simulation and the ECO stage were not run on
+these databases.
