@@ -143,6 +143,11 @@ signoff-1401               1b26c59+   signoff, part   +0.302     0.000     +0.05
 signoff-1524               1b26c59+   signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-1312 (DRC and LVS with spares pass)
 signoff-1555               1b26c59+   signoff, part   n/a        n/a       n/a     n/a       n/a    n/a         signoff-1312 (power, IR drop, SDC with spares pass)
 eco-1326                   4da72ef+   ECO patch       n/a        n/a       n/a     n/a       n/a    n/a         signoff-1312 section 4 (338 added, 0 moved, spares kept)
+grt-1304                   4c83b54-   5_1 global      -0.450     -0.640    met     0         n/a    77,556      grt-1502 (register box at fill 0.40; rebuffer chain)
+grt-1345                   656051f    5_1 global      -0.090     -1.550    met     0         n/a    77,571      grt-1502 (fill 0.32; register block 0.620)
+grt-1426                   ebd9f93    5_1 global      -0.170     -0.890    met     0         n/a    77,669      grt-1502 (keep-out; register block 0.638)
+grt-1502                   7ac321e    5_1 global      -0.270     -2.150    met     0         n/a    77,573      grt-1502 (buf_8 fabric leaves; register block 0.522)
+route-1536                 7ac321e    6_report        +0.209     0.000     +0.050  0         0      77,827      grt-1502 section 4 (flow extraction; spares in place)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
