@@ -148,6 +148,7 @@ grt-1345                   656051f    5_1 global      -0.090     -1.550    met  
 grt-1426                   ebd9f93    5_1 global      -0.170     -0.890    met     0         n/a    77,669      grt-1502 (keep-out; register block 0.638)
 grt-1502                   7ac321e    5_1 global      -0.270     -2.150    met     0         n/a    77,573      grt-1502 (buf_8 fabric leaves; register block 0.522)
 route-1536                 7ac321e    6_report        +0.209     0.000     +0.050  0         0      77,827      grt-1502 section 4 (flow extraction; spares in place)
+signoff-1443               8a73c69    signoff         +0.121     0.000     +0.050  0         0      77,931      signoff-1443 (base with spares, PASS, clock tree passes)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
