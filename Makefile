@@ -75,10 +75,12 @@ include flow/signoff.mk
 include eco/eco.mk
 
 # ------------------------------------------------------------------------------
-# Metal-only revision: ECO tree with its own patches
+# Metal-only revision: ECO tree with its own patches, and its layout on the
+# spare cells of the routed ECO database
 # ------------------------------------------------------------------------------
 
 include meco/meco.mk
+include meco/layout.mk
 
 place: flow-place
 

@@ -1,0 +1,630 @@
+# =============================================================================
+# meco_apply.tcl    Spare cells wired into the ECO database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_meco_base.odb 5_meco_base.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] meco_procs.tcl]
+
+set fanout_limit 8
+set report [open $::env(REPORTS_DIR)/meco.rpt w]
+
+proc say {text} {
+    puts $text
+    puts $::report $text
+}
+
+# -----------------------------------------------------------------------------
+# Plan
+# -----------------------------------------------------------------------------
+
+set flops        {}
+set gates        {}
+set rewires      {}
+set replacements {}
+set equal        [dict create]
+
+proc meco_equal {index names} {
+    dict set ::equal $index $names
+}
+
+proc meco_flop {name clock pins outputs} {
+    lappend ::flops [dict create name $name clock $clock pins $pins outputs $outputs kind dff]
+}
+
+proc meco_gate {name kind pins output net} {
+    lappend ::gates [dict create name $name kind $kind pins $pins outputs [list $output $net]]
+}
+
+proc meco_replace {net reference} {
+    lappend ::replacements [dict create net $net reference $reference]
+}
+
+proc meco_rewire {register pin reference} {
+    lappend ::rewires [dict create kind pin register $register pin $pin reference $reference]
+}
+
+proc meco_rewire_port {port reference} {
+    lappend ::rewires [dict create kind port port $port reference $reference]
+}
+
+source $::env(MECO_MAP)
+say "Metal-only plan: [llength $flops] registers, [llength $gates] gates, [llength $replacements] replaced nets,\
+ [llength $rewires] changed endpoints"
+
+# -----------------------------------------------------------------------------
+# Spares of the start database
+# -----------------------------------------------------------------------------
+
+# Every listed spare must be free: inputs on tie nets, outputs open. A list
+# that does not describe the database stops the stage.
+set spares [dict create]
+set spare_lines {}
+set handle [open $::env(MECO_SPARES)]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        lappend spare_lines $line
+        continue
+    }
+    lassign $line name master island region
+    lappend spare_lines $line
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        utl::error FLW 960 "Spare $name ($master) is not in the database as listed"
+    }
+    if {![regexp {^spare_[^_]+_([a-z0-9]+)_\d+$} $name -> kind] || $kind in {tielo tiehi}} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [load_count $net] > 0} {
+                utl::error FLW 961 "Spare $name drives [$net getName]"
+            }
+        } elseif {$net eq "NULL" || ![is_tie_net $net]} {
+            utl::error FLW 962 "Spare $name pin [[$iterm getMTerm] getName] is not on a tie net"
+        }
+    }
+    dict set spares $name [dict create inst $inst kind $kind island $island region $region point [centre $inst]]
+}
+close $handle
+say "Spares free: [dict size $spares]"
+
+# -----------------------------------------------------------------------------
+# Places of the new logic
+# -----------------------------------------------------------------------------
+
+# Each new register or gate is first given the mean of what it connects,
+# then bound to the nearest free spare of its kind, registers first.
+set items [dict create]
+foreach item [concat $flops $gates] {
+    dict set items [dict get $item name] $item
+}
+set driver_of [dict create]
+dict for {name item} $items {
+    foreach {pin net} [dict get $item outputs] {
+        dict set driver_of $net $name
+    }
+}
+
+proc equal_points {index} {
+    set points {}
+    foreach name [dict get $::equal $index] {
+        set net [find_net $name]
+        if {$net eq "NULL"} continue
+        set point [net_point $net]
+        if {$point ne ""} {
+            lappend points $point
+        }
+    }
+    return $points
+}
+
+set anchors   [dict create]
+set neighbors [dict create]
+dict for {name item} $items {
+    dict set anchors $name {}
+    dict set neighbors $name {}
+}
+
+proc link {name reference} {
+    lassign $reference kind value
+    if {$kind eq "new" && [dict exists $::driver_of $value]} {
+        set other [dict get $::driver_of $value]
+        dict lappend ::neighbors $name $other
+        dict lappend ::neighbors $other $name
+    } elseif {$kind eq "equal"} {
+        set points [equal_points $value]
+        if {[llength $points] && [llength $points] <= 4} {
+            dict lappend ::anchors $name [lindex $points 0]
+        }
+    }
+}
+
+dict for {name item} $items {
+    foreach {pin reference} [dict get $item pins] {
+        link $name $reference
+    }
+}
+
+set endpoints {}
+foreach rewire $rewires {
+    if {[dict get $rewire kind] eq "pin"} {
+        set inst [$block findInst [dict get $rewire register]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 963 "Register [dict get $rewire register] is not in the database"
+        }
+        set iterm [endpoint_iterm [$inst findITerm [dict get $rewire pin]]]
+        set label "[dict get $rewire register]/[dict get $rewire pin]"
+    } else {
+        set bterm [$block findBTerm [string map {\\[ [ \\] ]} [dict get $rewire port]]]
+        set driver [net_driver [$bterm getNet]]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            utl::error FLW 964 "Port [dict get $rewire port] has no output buffer"
+        }
+        set iterm [endpoint_iterm [[$driver getInst] findITerm A]]
+        set label [dict get $rewire port]
+    }
+    set reference [dict get $rewire reference]
+    lappend endpoints [list $iterm $reference $label]
+    if {[lindex $reference 0] eq "new" && [dict exists $driver_of [lindex $reference 1]]} {
+        dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+    }
+}
+
+foreach replacement $replacements {
+    set old [find_net [dict get $replacement net]]
+    if {$old eq "NULL"} {
+        utl::error FLW 965 "Net [dict get $replacement net] is not in the database"
+    }
+    set reference [dict get $replacement reference]
+    if {[lindex $reference 0] eq "new" && [dict exists $driver_of [lindex $reference 1]]} {
+        foreach iterm [$old getITerms] {
+            if {![$iterm isOutputSignal]} {
+                dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+            }
+        }
+    }
+}
+
+proc settle {rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set moved [dict create]
+        dict for {name item} $::items {
+            if {[dict exists $::bound $name]} {
+                dict set moved $name [dict get $::places $name]
+                continue
+            }
+            set points [dict get $::anchors $name]
+            foreach other [dict get $::neighbors $name] {
+                if {[dict exists $::places $other]} {
+                    lappend points [dict get $::places $other]
+                }
+            }
+            if {[llength $points]} {
+                dict set moved $name [mean $points]
+            }
+        }
+        set ::places $moved
+    }
+    set points [dict values $::places]
+    dict for {name item} $::items {
+        if {![dict exists $::places $name]} {
+            dict set ::places $name [mean $points]
+        }
+    }
+}
+
+# Nearest free spare of a kind, in the register block's islands while any
+# of that kind is left there
+proc nearest_spare {kind point} {
+    foreach regions {registers {}} {
+        set best ""
+        set best_distance 1e18
+        dict for {name spare} $::spares {
+            if {[dict get $spare kind] ne $kind || [dict exists $::used $name]} continue
+            if {$regions ne "" && [dict get $spare region] ni $regions} continue
+            set gap [distance $point [dict get $spare point]]
+            if {$gap < $best_distance} {
+                set best $name
+                set best_distance $gap
+            }
+        }
+        if {$best ne ""} {
+            return $best
+        }
+    }
+    utl::error FLW 966 "No free spare $kind left"
+}
+
+set bound  [dict create]
+set used   [dict create]
+set places [dict create]
+settle 40
+
+# Registers first, then the gates, each round the item nearest to a spare
+foreach group [list $flops $gates] {
+    set names [lmap item $group {dict get $item name}]
+    while {[llength $names]} {
+        set best ""
+        set best_distance 1e18
+        foreach name $names {
+            set kind [dict get [dict get $items $name] kind]
+            set spare [nearest_spare $kind [dict get $places $name]]
+            set gap [distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
+            if {$gap < $best_distance} {
+                set best_distance $gap
+                set best [list $name $spare]
+            }
+        }
+        lassign $best name spare
+        dict set bound $name $spare
+        dict set used $spare $name
+        dict set places $name [dict get [dict get $spares $spare] point]
+        set names [lsearch -all -inline -exact -not $names $name]
+        settle 20
+    }
+}
+
+dict for {name spare} $bound {
+    say [format "Spare  %-44s %-22s at %s" $name $spare [microns [dict get [dict get $spares $spare] point]]]
+}
+
+# -----------------------------------------------------------------------------
+# Connections
+# -----------------------------------------------------------------------------
+
+set touched   [dict create]
+set new_nets  [dict create]
+set old_layers [dict create]
+
+proc touch {net} {
+    if {![dict exists $::touched [$net getName]]} {
+        dict set ::touched [$net getName] $net
+        dict set ::old_layers [$net getName] [net_layers $net]
+    }
+}
+
+# A net that only gains pins keeps its wire and gets a branch to the new
+# pins. A net that loses a pin, or is new, is routed again as a whole.
+set lost   [dict create]
+set gained [dict create]
+
+# Spares leave their tie nets and lose dont_touch
+dict for {name spare} $bound {
+    set inst [dict get [dict get $spares $spare] inst]
+    $inst setDoNotTouch 0
+}
+
+# Output nets of the bound spares
+dict for {name item} $items {
+    set inst [dict get [dict get $spares [dict get $bound $name]] inst]
+    foreach {pin net_name} [dict get $item outputs] {
+        set net [find_net $net_name]
+        if {$net ne "NULL" && ([net_driver $net] ne "NULL" || [llength [$net getBTerms]])} {
+            set net_name "${net_name}_meco"
+        }
+        if {$net eq "NULL" || $net_name ne [$net getName]} {
+            set net [odb::dbNet_create $block $net_name]
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            touch [$iterm getNet]
+            dict set lost [[$iterm getNet] getName] 1
+            $iterm disconnect
+        }
+        $iterm connect $net
+        dict set lost $net_name 1
+        dict set new_nets $net_name $net
+        dict set new_nets [lindex [dict get $item outputs] 1] $net
+        touch $net
+    }
+}
+
+proc new_net {name} {
+    if {![dict exists $::new_nets $name]} {
+        utl::error FLW 967 "Plan names net $name, which no spare drives"
+    }
+    return [dict get $::new_nets $name]
+}
+
+# A weak gate that already drives four loads is left alone where the signal
+# has other nets, such as a buffered reset's root
+proc weak_driver {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
+        return 0
+    }
+    return [regexp {_1$} [$master getName]]
+}
+
+proc pin_gap {net point} {
+    set gap 1e18
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_diode $inst]} continue
+        set gap [expr {min($gap, [distance $point [centre $inst]])}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set gap [expr {min($gap, [distance $point [list [$box xMin] [$box yMin]]])}]
+    }
+    return $gap
+}
+
+# A net above Metal3 would be rerouted on the held layers, so a net on
+# Metal1 to Metal3 is taken where the signal has one within 100 um more
+proc upper {net} {
+    foreach layer [net_layers $net] {
+        if {$layer in {Metal4 Metal5 Via3 Via4}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc pick_net {reference point label {own_tie ""}} {
+    lassign $reference kind value
+    if {$kind eq "new"} {
+        return [new_net $value]
+    }
+    if {$kind eq "const"} {
+        if {$own_tie ne "" && [tie_level $own_tie] == $value} {
+            return $own_tie
+        }
+        set found {}
+        foreach net [$::block getNets] {
+            if {[is_tie_net $net] && [tie_level $net] == $value} {
+                lappend found $net
+            }
+        }
+    } else {
+        set found {}
+        foreach name [dict get $::equal $value] {
+            set net [find_net $name]
+            if {$net ne "NULL"} {
+                lappend found $net
+            }
+        }
+    }
+    set best ""
+    set best_cost 1e18
+    foreach net $found {
+        set loads [load_count $net]
+        if {$loads >= $::fanout_limit} continue
+        if {[llength $found] > 1 && $loads >= 4 && [weak_driver $net]} continue
+        if {[llength [$net getITerms]] == 0} continue
+        set cost [pin_gap $net $point]
+        if {$cost > 400000} continue
+        if {[upper $net]} {
+            set cost [expr {$cost + 100000}]
+        }
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 968 "No net with a free load within 400 um for $label: $reference"
+    }
+    return $best
+}
+
+proc connect {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        if {$old eq $net} {
+            return
+        }
+        touch $old
+        dict set ::lost [$old getName] 1
+        $iterm disconnect
+    }
+    touch $net
+    dict lappend ::gained [$net getName] $iterm
+    $iterm connect $net
+}
+
+dict for {name item} $items {
+    set inst [dict get [dict get $spares [dict get $bound $name]] inst]
+    set point [dict get $places $name]
+    foreach {pin reference} [dict get $item pins] {
+        set iterm [$inst findITerm $pin]
+        set own [$iterm getNet]
+        connect $iterm [pick_net $reference $point "$name/$pin" $own]
+    }
+}
+
+# Changed endpoints move to the new logic; the nets they leave keep their
+# drivers, which stay in place with fewer or no loads
+foreach endpoint $endpoints {
+    lassign $endpoint iterm reference label
+    set net [pick_net $reference [centre [$iterm getInst]] $label]
+    say [format "Endpoint %-42s from %s to %s" $label [[$iterm getNet] getName] [$net getName]]
+    connect $iterm $net
+}
+
+foreach replacement $replacements {
+    set old [find_net [dict get $replacement net]]
+    set net [pick_net [dict get $replacement reference] [net_point $old] [dict get $replacement net]]
+    set moved 0
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        connect $iterm $net
+        incr moved
+    }
+    foreach bterm [$old getBTerms] {
+        touch $old
+        touch $net
+        dict set lost [$old getName] 1
+        dict set lost [$net getName] 1
+        $bterm disconnect
+        $bterm connect $net
+        incr moved
+    }
+    say [format "Net    %-44s replaced by %s, %d loads" [$old getName] [$net getName] $moved]
+}
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+
+set flop_insts {}
+foreach flop $flops {
+    set name  [dict get $flop name]
+    set inst  [dict get [dict get $spares [dict get $bound $name]] inst]
+    set clock [dict get $flop clock]
+    if {[lindex $clock 0] eq "port"} {
+        set root [[$block findBTerm [lindex $clock 1]] getNet]
+    } else {
+        set gate [$block findInst [lindex $clock 1]]
+        if {$gate eq "NULL"} {
+            utl::error FLW 969 "Clock gate [lindex $clock 1] is not in the database"
+        }
+        set root [[$gate findITerm GCLK] getNet]
+    }
+    set best ""
+    set best_distance 1e18
+    foreach leaf [clock_leaves $root] {
+        if {[load_count $leaf] + 1 > $fanout_limit} continue
+        set gap [pin_gap $leaf [centre $inst]]
+        if {$gap < $best_distance} {
+            set best $leaf
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 970 "No leaf of $clock has a free slot for $name"
+    }
+    connect [$inst findITerm CLK] $best
+    say [format "Clock  %-44s leaf %-40s %d loads, %.1f um" $name [$best getName] [load_count $best] \
+        [expr {$best_distance / double($dbu)}]]
+    lappend flop_insts [list $flop $inst $best]
+}
+
+# -----------------------------------------------------------------------------
+# Scan chain
+# -----------------------------------------------------------------------------
+
+# A used flop goes into the fabric chain ahead of a chain flop on its leaf,
+# or else the nearest one. Its scan data is what reached that flop.
+set chains [dict create]
+set handle [open $::env(MECO_CHAINS)]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+(\S+)} $line -> index flop_name]} {
+        dict set chains $flop_name $index
+    }
+}
+close $handle
+set fabric_chain 8
+
+foreach entry $flop_insts {
+    lassign $entry flop inst leaf
+    set name [dict get $flop name]
+    set target ""
+    set best_distance 1e18
+    foreach candidate [$block getInsts] {
+        if {$candidate eq $inst || [$candidate findITerm SCD] eq "NULL"} continue
+        if {![dict exists $chains [$candidate getName]] || [dict get $chains [$candidate getName]] != $fabric_chain} continue
+        set source [scan_source [$candidate findITerm SCD]]
+        if {$source ne "" && [regexp {\.stage1\$} [$source getName]]} continue
+        set gap [distance [centre $inst] [centre $candidate]]
+        if {[[$candidate findITerm CLK] getNet] ne $leaf} {
+            set gap [expr {$gap + 1000000}]
+        }
+        if {$gap < $best_distance} {
+            set best_distance $gap
+            set target $candidate
+        }
+    }
+    if {$target eq ""} {
+        utl::error FLW 971 "No flop of chain $fabric_chain for $name"
+    }
+    set scan_in [[$target findITerm SCD] getNet]
+    connect [$inst findITerm SCD] $scan_in
+    connect [$target findITerm SCD] [[$inst findITerm Q] getNet]
+    say [format "Scan   %-44s ahead of %s" $name [$target getName]]
+}
+
+# Spare names give way to the register names of the RTL
+foreach entry $flop_insts {
+    lassign $entry flop inst leaf
+    set spare [$inst getName]
+    if {![$inst rename [dict get $flop name]]} {
+        utl::error FLW 972 "Spare $spare cannot take the name [dict get $flop name]"
+    }
+    say [format "Rename %-44s from %s" [dict get $flop name] $spare]
+}
+
+# -----------------------------------------------------------------------------
+# Reports and results
+# -----------------------------------------------------------------------------
+
+# Nets with a pin added or taken away, with their layers before the change.
+# A branch starts at the net's pin nearest to its new pins.
+set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt w]
+set modes  [open $::env(OBJECTS_DIR)/meco_route_modes.txt w]
+say ""
+say "Nets routed (layers on the start database):"
+set branches 0
+dict for {name net} $touched {
+    set layers [dict get $old_layers $name]
+    set mode whole
+    if {![dict exists $lost $name] && [llength $layers] && [llength [$net getBTerms]] == 0} {
+        set mode branch
+    }
+    if {$mode eq "branch"} {
+        set new_pins [dict get $gained $name]
+        set point [mean [lmap iterm $new_pins {centre [$iterm getInst]}]]
+        set anchor ""
+        set best 1e18
+        foreach iterm [$net getITerms] {
+            if {$iterm in $new_pins || [is_diode [$iterm getInst]]} continue
+            set gap [distance $point [centre [$iterm getInst]]]
+            if {$gap < $best} {
+                set best $gap
+                set anchor $iterm
+            }
+        }
+        puts $handle [list $name branch [lmap iterm [linsert $new_pins 0 $anchor] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+        incr branches
+    } else {
+        puts $handle [list $name whole {}]
+    }
+    puts $modes "$mode $name"
+    say [format "  %-50s %-6s %3d pins  %s" $name $mode [llength [$net getITerms]] \
+        [expr {[llength $layers] ? [join $layers { }] : "(new)"}]]
+}
+close $handle
+close $modes
+say "Nets routed: [dict size $touched], $branches of them as branches"
+
+# The spare list loses the used spares
+set handle [open $::env(RESULTS_DIR)/spares.txt w]
+puts $handle "# Generated by meco/meco_apply.tcl from [file tail $::env(MECO_SPARES)] of the start database, used spares removed"
+foreach line $spare_lines {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        if {![string match "# Generated*" $line]} {
+            puts $handle $line
+        }
+        continue
+    }
+    if {[dict exists $used [lindex $line 0]]} continue
+    puts $handle $line
+}
+close $handle
+say "Spares used: [dict size $used], left: [expr {[dict size $spares] - [dict size $used]}]"
+
+write_db $::env(RESULTS_DIR)/5_meco_patched.odb
+write_def $::env(RESULTS_DIR)/5_meco_patched.def
+close $report

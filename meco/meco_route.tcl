@@ -1,0 +1,152 @@
+# =============================================================================
+# meco_route.tcl    Changed nets routed with every other net held
+# =============================================================================
+
+# A scratch session from the patched DEF. Every net outside the change is
+# made special, with its wires as special wires, so that the router keeps
+# them and routes only the changed nets. Reading the database instead of
+# the DEF crashes here.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/5_meco_patched.def
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    return $net
+}
+
+# -----------------------------------------------------------------------------
+# Wires as special wires
+# -----------------------------------------------------------------------------
+
+set patches [dict create]
+proc meco_patch {name layer x1 y1 x2 y2} {
+    dict lappend ::patches $name [list $layer $x1 $y1 $x2 $y2]
+}
+source $::env(OBJECTS_DIR)/meco_patches.tcl
+
+set boxes 0
+proc hold_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points 0
+    set point {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+            || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set points 0
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            incr points
+            if {$points >= 2} {
+                set shape [$wire getShape [$decoder getJunctionId]]
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                incr ::boxes
+            }
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            odb::dbSBox_create $swire [$decoder getTechVia] {*}$point NONE
+            incr ::boxes
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            odb::dbSBox_create $swire [$decoder getVia] {*}$point NONE
+            incr ::boxes
+        }
+    }
+    if {[dict exists $::patches [$net getName]]} {
+        foreach patch [dict get $::patches [$net getName]] {
+            lassign $patch layer_name x1 y1 x2 y2
+            odb::dbSBox_create $swire [$::tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+            incr ::boxes
+        }
+    }
+    odb::dbWire_destroy $wire
+}
+
+# -----------------------------------------------------------------------------
+# Nets of the change
+# -----------------------------------------------------------------------------
+
+# A whole net loses its wire and is routed again. A branch net keeps its
+# wire as special wires of its own, and only the pin nearest to its new pins
+# stays on it beside them, so the router draws just the branch.
+set changed [dict create]
+set branch_count 0
+set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt]
+while {[gets $handle line] >= 0} {
+    lassign $line name mode pins
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 980 "Changed net $name is not in the DEF"
+    }
+    dict set changed [$net getName] $net
+    if {$mode eq "whole"} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        continue
+    }
+    hold_wire $net
+    set keep [dict create]
+    foreach pin $pins {
+        dict set keep [lindex $pin 0]/[lindex $pin 1] 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![dict exists $keep [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+            $iterm disconnect
+        }
+    }
+    incr branch_count
+}
+close $handle
+
+set top_layer $::env(MECO_TOP_LAYER)
+puts "Changed nets: [dict size $changed], $branch_count of them as branches, routed on Metal1 to $top_layer"
+
+# -----------------------------------------------------------------------------
+# Held nets
+# -----------------------------------------------------------------------------
+
+set held 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $changed [$net getName]]} continue
+    hold_wire $net
+    $net setSpecial
+    incr held
+}
+puts "Held nets: $held, special boxes: $boxes"
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal Metal2-$top_layer
+global_route -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_meco_route_drc.rpt -or_seed $::env(OR_SEED) \
+    -bottom_routing_layer Metal1 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+
+set unrouted {}
+dict for {name net} $changed {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted]} {
+    utl::error FLW 981 "Changed nets left without a wire: $unrouted"
+}
+write_db $::env(RESULTS_DIR)/5_meco_routed.odb
