@@ -36,7 +36,8 @@ def main():
                 continue
             if "RECT" not in stripped:
                 continue
-            found = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+"
+            found = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+)?"
+                              r"\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+"
                               r"(-?\d+)\s+(-?\d+)\s*\)", stripped)
             if not found:
                 raise SystemExit(f"def_patches: unread patch of {net}: {stripped[:100]}")

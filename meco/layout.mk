@@ -76,7 +76,7 @@ meco-search:
 meco-nets:
 	test -f $(MECO_OBJECTS)/meco_plan.tcl
 	MECO_START=$(MECO_RESULTS)/5_meco_base.odb MECO_PLAN=$(MECO_OBJECTS)/meco_plan.tcl MECO_CHAINS=$(MECO_CHAINS) \
-	    MECO_NETS_REPORT=$(MECO_REPORTS)/meco_nets.rpt \
+	    MECO_NETS_REPORT=$(MECO_REPORTS)/meco_nets.rpt MECO_FAR_SETS=$(MECO_OBJECTS)/meco_far_sets.txt \
 	    openroad -exit -no_init -no_splash -threads 1 meco/meco_nets.tcl > $(MECO_LOGS)/5_meco_nets.log 2>&1; \
 	    status=$$?; tail -1 $(MECO_LOGS)/5_meco_nets.log; exit $$status
 
@@ -87,7 +87,9 @@ meco-nets:
 meco-map:
 	test -f $(MECO_SPARES)
 	$(PYTHON) meco/spare_map.py --plan $(MECO_OBJECTS)/meco_plan.tcl --spares $(MECO_SPARES) \
-	    --liberty $(MECO_LIBERTY) --work $(MECO_OBJECTS)/map --out $(MECO_OBJECTS)/meco_map.tcl \
+	    --liberty $(MECO_LIBERTY) --routed $(MECO_OBJECTS)/eco_routed.v --far $(MECO_OBJECTS)/meco_far_sets.txt \
+	    --work $(MECO_OBJECTS)/map \
+	    --out $(MECO_OBJECTS)/meco_map.tcl \
 	    > $(MECO_LOGS)/5_meco_map.log 2>&1; status=$$?; cat $(MECO_LOGS)/5_meco_map.log; exit $$status
 
 # -----------------------------------------------------------------------------
@@ -99,12 +101,17 @@ meco-map:
 # already runs there.
 MECO_TOP_LAYER ?= Metal3
 
+# A new load takes no net farther away than this (um). The register block
+# and its islands lie beside the AHB pins, so 400 um covers every signal of
+# the block.
+MECO_REACH_UM ?= 400
+
 meco-patch:
 	test -f $(MECO_OBJECTS)/meco_map.tcl
 	rm -f $(MECO_RESULTS)/5_meco_patched.* $(MECO_RESULTS)/5_meco_routed.odb $(MECO_RESULTS)/6_*
 	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_apply.tcl RUN_LOG_NAME_STEM=5_meco_apply \
 	    MECO_MAP=$(abspath $(MECO_OBJECTS))/meco_map.tcl MECO_SPARES=$(abspath $(MECO_SPARES)) \
-	    MECO_CHAINS=$(abspath $(MECO_CHAINS))
+	    MECO_CHAINS=$(abspath $(MECO_CHAINS)) MECO_REACH_UM=$(MECO_REACH_UM)
 	$(PYTHON) meco/def_patches.py --def $(MECO_RESULTS)/5_meco_patched.def --out $(MECO_OBJECTS)/meco_patches.tcl
 	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route \
 	    MECO_TOP_LAYER=$(MECO_TOP_LAYER)

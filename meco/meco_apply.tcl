@@ -9,9 +9,13 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-source [file join [file dirname [info script]] meco_procs.tcl]
+set meco_dir [file dirname [file normalize [info script]]]
+source $meco_dir/meco_procs.tcl
 
 set fanout_limit 8
+
+# A new load joins no net whose pins all lie farther than this from it
+set reach [expr {$::env(MECO_REACH_UM) * $dbu}]
 set report [open $::env(REPORTS_DIR)/meco.rpt w]
 
 proc say {text} {
@@ -142,6 +146,15 @@ proc link {name reference} {
         if {[llength $points] && [llength $points] <= 4} {
             dict lappend ::anchors $name [lindex $points 0]
         }
+    } elseif {$kind eq "net" || ($kind eq "nets" && [llength $value] == 1)} {
+        set net [find_net [lindex $value 0]]
+        if {$net eq "NULL"} {
+            utl::error FLW 973 "Plan reads net $value, which is not in the database"
+        }
+        set point [net_point $net]
+        if {$point ne ""} {
+            dict lappend ::anchors $name $point
+        }
     }
 }
 
@@ -238,7 +251,7 @@ proc nearest_spare {kind point} {
             return $best
         }
     }
-    utl::error FLW 966 "No free spare $kind left"
+    return ""
 }
 
 set bound  [dict create]
@@ -255,6 +268,9 @@ foreach group [list $flops $gates] {
         foreach name $names {
             set kind [dict get [dict get $items $name] kind]
             set spare [nearest_spare $kind [dict get $places $name]]
+            if {$spare eq ""} {
+                utl::error FLW 966 "No free spare $kind left for $name"
+            }
             set gap [distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
             if {$gap < $best_distance} {
                 set best_distance $gap
@@ -291,8 +307,9 @@ proc touch {net} {
 
 # A net that only gains pins keeps its wire and gets a branch to the new
 # pins. A net that loses a pin, or is new, is routed again as a whole.
-set lost   [dict create]
-set gained [dict create]
+set lost    [dict create]
+set gained  [dict create]
+set created [dict create]
 
 # Spares leave their tie nets and lose dont_touch
 dict for {name spare} $bound {
@@ -313,12 +330,10 @@ dict for {name item} $items {
         }
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] ne "NULL"} {
-            touch [$iterm getNet]
-            dict set lost [[$iterm getNet] getName] 1
-            $iterm disconnect
+            release $iterm
         }
         $iterm connect $net
-        dict set lost $net_name 1
+        dict set created $net_name 1
         dict set new_nets $net_name $net
         dict set new_nets [lindex [dict get $item outputs] 1] $net
         touch $net
@@ -386,6 +401,16 @@ proc pick_net {reference point label {own_tie ""}} {
                 lappend found $net
             }
         }
+    } elseif {$kind eq "net"} {
+        set found [list [find_net $value]]
+    } elseif {$kind eq "nets"} {
+        set found {}
+        foreach name $value {
+            set net [find_net $name]
+            if {$net ne "NULL"} {
+                lappend found $net
+            }
+        }
     } else {
         set found {}
         foreach name [dict get $::equal $value] {
@@ -403,7 +428,7 @@ proc pick_net {reference point label {own_tie ""}} {
         if {[llength $found] > 1 && $loads >= 4 && [weak_driver $net]} continue
         if {[llength [$net getITerms]] == 0} continue
         set cost [pin_gap $net $point]
-        if {$cost > 400000} continue
+        if {$cost > $::reach} continue
         if {[upper $net]} {
             set cost [expr {$cost + 100000}]
         }
@@ -413,9 +438,73 @@ proc pick_net {reference point label {own_tie ""}} {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 968 "No net with a free load within 400 um for $label: $reference"
+        set full ""
+        set full_cost 1e18
+        foreach net $found {
+            if {[llength [$net getITerms]] == 0 || [weak_driver $net]} continue
+            set cost [pin_gap $net $point]
+            if {$cost <= $::reach && $cost < $full_cost} {
+                set full $net
+                set full_cost $cost
+            }
+        }
+        if {$full eq ""} {
+            utl::error FLW 968 "No net within $::env(MECO_REACH_UM) um for $label: $reference"
+        }
+        set best [split_net $full $point $label]
     }
     return $best
+}
+
+# Where every net of a signal is at the fanout limit, a spare buffer, or a
+# spare multiplexer that selects one input, takes over the two loads of the
+# nearest net that lie closest to the new load, and the new load joins it
+set split_count 0
+proc split_net {net point label} {
+    set spare ""
+    foreach kind {buf mux2} {
+        set spare [nearest_spare $kind $point]
+        if {$spare ne ""} {
+            break
+        }
+    }
+    if {$spare eq ""} {
+        utl::error FLW 974 "No spare buffer or multiplexer for $label, whose nets are all at the fanout limit"
+    }
+    set inst [dict get [dict get $::spares $spare] inst]
+    $inst setDoNotTouch 0
+    dict set ::used $spare "split [$net getName]"
+    set input A
+    if {[dict get [dict get $::spares $spare] kind] eq "mux2"} {
+        set input [expr {[tie_level [[$inst findITerm S] getNet]] ? "A1" : "A0"}]
+    }
+    set output_pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+    set name "meco_split_[incr ::split_count]_net"
+    set output [odb::dbNet_create $::block $name]
+    [$inst findITerm $output_pin] connect $output
+    touch $output
+    dict set ::created $name 1
+    dict set ::new_nets $name $output
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        if {[dict exists $::used [[$iterm getInst] getName]]} continue
+        lappend loads [list $iterm [distance $point [centre [$iterm getInst]]]]
+    }
+    foreach entry [lrange [lsort -integer -index 1 $loads] 0 1] {
+        connect [lindex $entry 0] $output
+    }
+    connect [$inst findITerm $input] $net
+    say [format "Split  %-44s by %s (%s), 2 loads moved" [$net getName] $spare $input]
+    return $output
+}
+
+proc release {iterm} {
+    set old [$iterm getNet]
+    touch $old
+    dict lappend ::lost [$old getName] [$iterm getBBox]
+    $iterm disconnect
 }
 
 proc connect {iterm net} {
@@ -424,9 +513,7 @@ proc connect {iterm net} {
         if {$old eq $net} {
             return
         }
-        touch $old
-        dict set ::lost [$old getName] 1
-        $iterm disconnect
+        release $iterm
     }
     touch $net
     dict lappend ::gained [$net getName] $iterm
@@ -458,14 +545,15 @@ foreach replacement $replacements {
     set moved 0
     foreach iterm [$old getITerms] {
         if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        if {[dict exists $used [[$iterm getInst] getName]]} continue
         connect $iterm $net
         incr moved
     }
     foreach bterm [$old getBTerms] {
         touch $old
         touch $net
-        dict set lost [$old getName] 1
-        dict set lost [$net getName] 1
+        dict set created [$old getName] 1
+        dict set created [$net getName] 1
         $bterm disconnect
         $bterm connect $net
         incr moved
@@ -565,6 +653,287 @@ foreach entry $flop_insts {
 }
 
 # -----------------------------------------------------------------------------
+# Wires of the nets that lose pins
+# -----------------------------------------------------------------------------
+
+# A net that loses a pin keeps its wire but for the pieces that touched that
+# pin and the branches left dangling on Metal1 to Metal3. Pieces on Via3 and
+# above are never taken away, so the upper layers stay as they were. Patch
+# rectangles are read from the start database's DEF, because the wire
+# decoder gives Tcl no patch offsets.
+set start_patches [dict create]
+proc meco_patch {name layer x1 y1 x2 y2} {
+    dict lappend ::start_patches $name [list $layer $x1 $y1 $x2 $y2]
+}
+write_def $::env(RESULTS_DIR)/5_meco_base.def
+exec python3 $meco_dir/def_patches.py --def $::env(RESULTS_DIR)/5_meco_base.def \
+    --out $::env(OBJECTS_DIR)/meco_start_patches.tcl
+source $::env(OBJECTS_DIR)/meco_start_patches.tcl
+
+set frozen_layers {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+
+proc overlap {a b} {
+    lassign $a x1 y1 x2 y2
+    lassign $b u1 v1 u2 v2
+    return [expr {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2}]
+}
+
+proc box_list {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Pieces of a wire: segments, vias and patches, each with its shapes
+proc wire_pieces {net} {
+    set wire [$net getWire]
+    set pieces {}
+    set patches [expr {[dict exists $::start_patches [$net getName]] ? [dict get $::start_patches [$net getName]] : {}}]
+    set patch_index 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set type ROUTED
+    set rule ""
+    set point {}
+    set points 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set layer [$decoder getLayer]
+            set type [$decoder getWireType]
+            set rule ""
+            set points 0
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            set rule [$decoder getRule]
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set previous $point
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+            } else {
+                set point [$decoder getPoint_ext]
+            }
+            incr points
+            if {$points >= 2} {
+                set shape [$wire getShape [$decoder getJunctionId]]
+                lappend pieces [dict create kind segment layer $layer type $type rule $rule \
+                    from $previous to $point shapes [list [list [$layer getName] [box_list $shape]]]]
+            }
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set via [$decoder getTechVia]
+            lassign $point x y
+            set shapes {}
+            foreach box [$via getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] \
+                    [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]]
+            }
+            lappend pieces [dict create kind via layer $layer type $type rule $rule at [lrange $point 0 1] via $via shapes $shapes]
+            set layer [$via getTopLayer]
+            set points 1
+            set point [lrange $point 0 1]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lassign [lindex $patches $patch_index] patch_layer x1 y1 x2 y2
+            incr patch_index
+            if {$patch_layer ne [$layer getName]} {
+                utl::error FLW 976 "Patch $patch_index of [$net getName] is not on [$layer getName] in the DEF"
+            }
+            lappend pieces [dict create kind patch layer $layer type $type rule "" at [lrange $point 0 1] \
+                box [list $x1 $y1 $x2 $y2] shapes [list [list [$layer getName] [list $x1 $y1 $x2 $y2]]]]
+        } else {
+            return ""
+        }
+    }
+    if {$patch_index != [llength $patches]} {
+        utl::error FLW 977 "[$net getName] has [llength $patches] patches in the DEF and $patch_index in its wire"
+    }
+    return $pieces
+}
+
+proc touches {piece box layers} {
+    foreach shape [dict get $piece shapes] {
+        lassign $shape layer shape_box
+        if {($layers eq "" || $layer in $layers) && [overlap $shape_box $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc frozen_piece {piece} {
+    foreach shape [dict get $piece shapes] {
+        if {[lindex $shape 0] in $::frozen_layers} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc connected {a b} {
+    foreach shape_a [dict get $a shapes] {
+        foreach shape_b [dict get $b shapes] {
+            if {[lindex $shape_a 0] eq [lindex $shape_b 0] && [overlap [lindex $shape_a 1] [lindex $shape_b 1]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set layers [expr {[[[$iterm getInst] getMaster] getType] eq "CORE" ? "Metal1" : ""}]
+        lappend boxes [list [box_list [$iterm getBBox]] $layers]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [list [box_list [$bterm getBBox]] ""]
+    }
+    return $boxes
+}
+
+# Returns the number of pieces taken away, or -1 where the remaining pins
+# would no longer be joined
+proc trim_wire {net removed} {
+    if {[$net getWire] eq "NULL"} {
+        return 0
+    }
+    set pieces [wire_pieces $net]
+    if {$pieces eq ""} {
+        return -1
+    }
+    set count [llength $pieces]
+    set keep {}
+    for {set i 0} {$i < $count} {incr i} {
+        set piece [lindex $pieces $i]
+        set gone 0
+        foreach box $removed {
+            if {![frozen_piece $piece] && [touches $piece [box_list $box] {Metal1}]} {
+                set gone 1
+            }
+        }
+        lappend keep [expr {!$gone}]
+    }
+    set pins [pin_boxes $net]
+    set on_pin {}
+    set links [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        set piece [lindex $pieces $i]
+        set hits {}
+        for {set p 0} {$p < [llength $pins]} {incr p} {
+            lassign [lindex $pins $p] box layers
+            if {[touches $piece $box $layers]} {
+                lappend hits $p
+            }
+        }
+        lappend on_pin $hits
+        dict set links $i {}
+        for {set j 0} {$j < $i} {incr j} {
+            if {[connected $piece [lindex $pieces $j]]} {
+                dict lappend links $i $j
+                dict lappend links $j $i
+            }
+        }
+    }
+
+    # Dangling pieces go, leaf by leaf
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $keep $i] || [llength [lindex $on_pin $i]] || [frozen_piece [lindex $pieces $i]]} continue
+            set degree 0
+            foreach j [dict get $links $i] {
+                incr degree [lindex $keep $j]
+            }
+            if {$degree <= 1} {
+                lset keep $i 0
+                set changed 1
+            }
+        }
+    }
+
+    # Every remaining pin must still reach the others
+    set component [dict create]
+    set label 0
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $keep $i] || [dict exists $component $i]} continue
+        incr label
+        set queue [list $i]
+        while {[llength $queue]} {
+            set queue [lassign $queue k]
+            if {[dict exists $component $k]} continue
+            dict set component $k $label
+            foreach j [dict get $links $k] {
+                if {[lindex $keep $j] && ![dict exists $component $j]} {
+                    lappend queue $j
+                }
+            }
+        }
+    }
+    set pin_labels [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $keep $i]} continue
+        foreach p [lindex $on_pin $i] {
+            dict set pin_labels [dict get $component $i] 1
+        }
+    }
+    if {[dict size $pin_labels] > 1} {
+        return -1
+    }
+
+    set encoder [odb::dbWireEncoder]
+    odb::dbWire_destroy [$net getWire]
+    set taken [expr {$count - [tcl::mathop::+ {*}$keep]}]
+    if {$taken == $count} {
+        return $taken
+    }
+    $encoder begin [odb::dbWire_create $net]
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $keep $i]} continue
+        set piece [lindex $pieces $i]
+        set rule [dict get $piece rule]
+        if {$rule ne ""} {
+            $encoder newPath [dict get $piece layer] [dict get $piece type] $rule
+        } else {
+            $encoder newPath [dict get $piece layer] [dict get $piece type]
+        }
+        switch [dict get $piece kind] {
+            segment {
+                $encoder addPoint {*}[dict get $piece from]
+                $encoder addPoint {*}[dict get $piece to]
+            }
+            via {
+                $encoder addPoint {*}[dict get $piece at]
+                $encoder addTechVia [dict get $piece via]
+            }
+            patch {
+                lassign [dict get $piece at] x y
+                lassign [dict get $piece box] x1 y1 x2 y2
+                $encoder addPoint $x $y
+                $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+            }
+        }
+    }
+    $encoder end
+    return $taken
+}
+
+set trimmed [dict create]
+dict for {name boxes} $lost {
+    if {[dict exists $created $name]} continue
+    set net [dict get $touched $name]
+    set taken [trim_wire $net [lmap box $boxes {set box}]]
+    if {$taken < 0} {
+        say [format "Trim   %-44s not possible, routed again as a whole" $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set created $name 1
+        continue
+    }
+    dict set trimmed $name $taken
+}
+
+# -----------------------------------------------------------------------------
 # Reports and results
 # -----------------------------------------------------------------------------
 
@@ -573,13 +942,18 @@ foreach entry $flop_insts {
 set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt w]
 set modes  [open $::env(OBJECTS_DIR)/meco_route_modes.txt w]
 say ""
-say "Nets routed (layers on the start database):"
+say "Nets touched (layers on the start database):"
 set branches 0
 dict for {name net} $touched {
     set layers [dict get $old_layers $name]
-    set mode whole
-    if {![dict exists $lost $name] && [llength $layers] && [llength [$net getBTerms]] == 0} {
+    if {[dict exists $created $name]} {
+        set mode whole
+    } elseif {[dict exists $gained $name] && [$net getWire] ne "NULL"} {
         set mode branch
+    } elseif {[dict exists $gained $name]} {
+        set mode whole
+    } else {
+        set mode trim
     }
     if {$mode eq "branch"} {
         set new_pins [dict get $gained $name]
@@ -598,7 +972,7 @@ dict for {name net} $touched {
             list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
         }]]
         incr branches
-    } else {
+    } elseif {$mode eq "whole"} {
         puts $handle [list $name whole {}]
     }
     puts $modes "$mode $name"
@@ -607,7 +981,7 @@ dict for {name net} $touched {
 }
 close $handle
 close $modes
-say "Nets routed: [dict size $touched], $branches of them as branches"
+say "Nets touched: [dict size $touched], [dict size $trimmed] trimmed, $branches of them with a branch"
 
 # The spare list loses the used spares
 set handle [open $::env(RESULTS_DIR)/spares.txt w]

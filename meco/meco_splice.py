@@ -60,6 +60,8 @@ for line in open(os.path.join(objects, "meco_route_modes.txt")):
 layers = {}
 spliced = 0
 for name, mode in modes.items():
+    if mode == "trim":
+        continue
     target = patched_block.findNet(name)
     source = routed_block.findNet(name)
     if target is None or source is None:
@@ -86,5 +88,6 @@ odb.write_db(patched, os.path.join(results, "6_1_fill.odb"))
 with open(os.path.join(reports, "meco_routed_layers.rpt"), "w") as handle:
     handle.write("# Layers of the new wires and branches in the metal-only database\n")
     for name, mode in modes.items():
-        handle.write(f"{name:50s} {mode:6s} {' '.join(layers.get(name, (mode, ['(no wire)']))[1])}\n")
-print(f"meco_splice: {spliced} wires spliced of {len(modes)} changed nets")
+        handle.write(f"{name:50s} {mode:6s} {' '.join(layers.get(name, (mode, ['(trimmed)' if mode == 'trim' else '(no wire)']))[1])}\n")
+print(f"meco_splice: {spliced} wires spliced, {sum(1 for mode in modes.values() if mode != 'trim')} nets routed, "
+      f"{len(modes)} touched")

@@ -12,6 +12,7 @@ from collections import Counter
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 import eco_cones  # noqa: E402
+import eco_proof  # noqa: E402
 
 KINDS = {
     "nand2": "sg13g2_nand2_1",
@@ -110,59 +111,444 @@ def tcl_quote(text):
 
 
 # -----------------------------------------------------------------------------
-# Cone as a Verilog module
+# Cones as Verilog modules
 # -----------------------------------------------------------------------------
 
 def identifier(text):
     return "\\" + text + " "
 
 
-def cone_verilog(plan, path):
-    inputs = {}
-    outputs = []
-    cell_nets = {cell["net"] for cell in plan["cells"]}
+def unescaped(name):
+    return name.replace("\\", "")
 
-    def signal(reference):
-        kind, value = reference
-        if kind == "equal":
-            name = f"equal_{value}"
-        elif value in cell_nets:
-            return identifier(value)
+
+# Logic of routed nets, copied from the ECO database's netlist down to
+# register, macro and port outputs, and to the buffers of input ports
+class Routed:
+    def __init__(self, path, library):
+        self.netlist = eco_cones.Netlist(path, library)
+        self.library = library
+        self.leaves = {}
+        self.lines = []
+        self.done = set()
+        self.nodes = {}
+        self.trees = eco_proof.function_trees(library)
+
+    def resolve(self, net):
+        while net in self.netlist.alias:
+            net = self.netlist.alias[net]
+        return net
+
+    def load_count(self, net):
+        loads = self.netlist.loads.get(self.resolve(net), [])
+        return sum(1 for name, _ in loads if name == "port" or self.netlist.kind(name) != "diode")
+
+    # The net that feeds an endpoint, past the buffers that serve it alone,
+    # as meco_apply.tcl finds it in the database
+    def feeding(self, name, pin):
+        while True:
+            net = self.resolve(self.netlist.instances[name][1][pin])
+            if self.load_count(net) != 1:
+                return net
+            driver = self.netlist.driver.get(net)
+            if driver is None or driver[0] == "port" or self.netlist.kind(driver[0]) != "buffer":
+                return net
+            name, pin = driver[0], "A"
+
+    def port_feeding(self, port):
+        driver = self.netlist.driver.get(self.resolve(port))
+        if driver is None or driver[0] == "port" or self.netlist.kind(driver[0]) != "buffer":
+            sys.exit(f"spare_map: port {port} has no output buffer")
+        return self.feeding(driver[0], "A")
+
+    # Every net of one signal's buffer tree, below its port or register, so
+    # that the stage can take the one nearest to a spare
+    def signal_nets(self, net):
+        def plain_buffer(name):
+            return name != "port" and self.netlist.kind(name) == "buffer" and \
+                not self.netlist.instances[name][0].startswith("sg13g2_dlygate")
+
+        root = self.resolve(net)
+        while True:
+            driver = self.netlist.driver.get(root)
+            if driver is None or not plain_buffer(driver[0]):
+                break
+            root = self.resolve(self.netlist.instances[driver[0]][1]["A"])
+        nets = []
+        queue = [root]
+        while queue:
+            current = queue.pop()
+            driver = self.netlist.driver.get(current)
+            if driver is not None and driver[0] != "port":
+                nets.append(current)
+            for name, pin in self.netlist.loads.get(current, []):
+                if plain_buffer(name):
+                    queue.append(self.resolve(self.netlist.instances[name][1]["X"]))
+        return nets
+
+    def leaf(self, net):
+        if net not in self.leaves:
+            self.leaves[net] = f"leaf_{len(self.leaves)}"
+        return self.leaves[net]
+
+    # Leaves are register, macro and port outputs and the buffers of input
+    # ports; a tie is a constant
+    def classify(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            sys.exit(f"spare_map: routed net {net} has no driver")
+        name = driver[0]
+        kind = "port" if name == "port" else self.netlist.kind(name)
+        if kind == "buffer":
+            source = self.netlist.driver.get(self.netlist.source(net))
+            if source is None or source[0] == "port":
+                kind = "port"
+        if kind in ("port", "flop", "gate", "macro"):
+            return "leaf", driver
+        return kind, driver
+
+    def diagram(self, net, diagrams):
+        net = self.resolve(net)
+        if net.startswith("1'b"):
+            return int(net[-1])
+        if net in self.nodes:
+            return self.nodes[net]
+        kind, (name, pin) = self.classify(net)
+        if kind == "leaf":
+            node = diagrams.variable(("net", net))
+        elif kind == "tie":
+            node = 1 if "tiehi" in self.netlist.instances[name][0] else 0
         else:
-            name = "flop_" + re.sub(r"\W", "_", value)
-        inputs[name] = reference
-        return name
+            master, pins = self.netlist.instances[name]
+            inputs = {eco_cones.base_pin(p): self.diagram(value, diagrams) for p, value in pins.items()
+                      if self.library[master]["pins"].get(eco_cones.base_pin(p)) == "input"}
+            node = diagrams.apply_tree(self.trees[(master, pin)], inputs)
+        self.nodes[net] = node
+        return node
 
-    lines = []
-    for cell in plan["cells"]:
-        connections = [f".{pin}({signal(reference)})" for pin, reference in sorted(cell["pins"].items())]
-        connections.append(f".{cell['output']}({identifier(cell['net'])})")
-        lines.append(f"  {cell['master']} {identifier(cell['name'])}({', '.join(connections)});")
+    def wire(self, net):
+        net = self.resolve(net)
+        if net.startswith("1'b"):
+            return net
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.done:
+                stack.pop()
+                continue
+            kind, driver = self.classify(current)
+            name = driver[0]
+            if kind == "leaf":
+                self.lines.append(f"  assign {identifier('rw.' + current)} = {self.leaf(current)};")
+            elif kind == "tie":
+                level = "1" if "tiehi" in self.netlist.instances[name][0] else "0"
+                self.lines.append(f"  assign {identifier('rw.' + current)} = 1'b{level};")
+            else:
+                master, pins = self.netlist.instances[name]
+                inputs = {pin: self.resolve(value) for pin, value in pins.items()
+                          if self.library[master]["pins"].get(eco_cones.base_pin(pin)) == "input"}
+                pending = [value for value in inputs.values() if not value.startswith("1'b") and value not in self.done]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                connections = [f".{pin}({value if value.startswith(chr(49) + chr(39)) else identifier('rw.' + value)})"
+                               for pin, value in sorted(inputs.items())]
+                connections.append(f".{driver[1]}({identifier('rw.' + current)})")
+                self.lines.append(f"  {master} {identifier('r.' + name)}({', '.join(connections)});")
+            self.lines.append(f"  wire {identifier('rw.' + current)};")
+            self.done.add(current)
+            stack.pop()
+        return identifier("rw." + net)
 
-    # Outputs: every new net that a register, port or replaced net reads
-    read = []
-    for flop in plan["flops"]:
-        read.extend(reference for reference in flop["pins"].values())
-    read.extend(reference for _, reference in plan["replace"])
-    read.extend(reference for _, _, reference in plan["rewire"])
-    read.extend(reference for _, reference in plan["rewire_port"])
-    for reference in read:
-        if reference[0] == "new" and reference[1] in cell_nets and reference[1] not in outputs:
-            outputs.append(reference[1])
-    output_names = {}
-    for number, net in enumerate(outputs):
-        output_names[net] = f"out_{number}"
-        lines.append(f"  assign out_{number} = {identifier(net)};")
 
-    declarations = [f"  wire {identifier(cell['net'])};" for cell in plan["cells"]]
-    ports = sorted(inputs) + [output_names[net] for net in outputs]
-    text = [f"module cone({', '.join(ports)});"]
-    text += [f"  input {name};" for name in sorted(inputs)]
-    text += [f"  output {output_names[net]};" for net in outputs]
-    text += declarations + lines + ["endmodule", ""]
-    with open(path, "w") as handle:
-        handle.write("\n".join(text))
-    return inputs, output_names
+class Cone:
+    def __init__(self, plan, routed, far):
+        self.far = far
+        self.plan = plan
+        self.routed = routed
+        self.cell_nets = {cell["net"] for cell in plan["cells"]}
+        self.flops = {}
+        self.outputs = []
+        self.old = {}
+        for flop in plan["flops"]:
+            for reference in flop["pins"].values():
+                self.output(reference)
+        for net, reference in plan["replace"]:
+            self.output(reference, ("net", net))
+        for register, pin, reference in plan["rewire"]:
+            self.output(reference, ("pin", register, pin))
+        for port, reference in plan["rewire_port"]:
+            self.output(reference, ("port", port))
+
+    def output(self, reference, old=None):
+        if reference[0] != "new" or reference[1] not in self.cell_nets:
+            return
+        if reference[1] not in self.outputs:
+            self.outputs.append(reference[1])
+        if old is not None and self.routed is not None:
+            if old[0] == "net":
+                net = self.routed.resolve(unescaped(old[1]))
+            elif old[0] == "pin":
+                net = self.routed.feeding(unescaped(old[1]), old[2])
+            else:
+                net = self.routed.port_feeding(unescaped(old[1]))
+            self.old[reference[1]] = net
+
+    # Join of an output with its old net, as (join, diagram of the term), or
+    # None where neither O | T nor O & T can give the new function
+    def join_term(self, net, diagrams):
+        trees = self.routed.trees
+        cells = {cell["net"]: cell for cell in self.plan["cells"]}
+        memo = {}
+
+        def node(reference):
+            kind, value = reference
+            if kind == "equal":
+                return self.routed.diagram(unescaped(self.plan["equal"][value][0]), diagrams)
+            if value not in cells:
+                return diagrams.variable(("flop", value))
+            if value in memo:
+                return memo[value]
+            cell = cells[value]
+            inputs = {pin: node(ref) for pin, ref in cell["pins"].items()}
+            memo[value] = diagrams.apply_tree(trees[(cell["master"], cell["output"])], inputs)
+            return memo[value]
+
+        old = self.routed.diagram(self.old[net], diagrams)
+        new = node(("new", net))
+        if diagrams.conj(old, diagrams.negate(new)) == 0:
+            return "or", diagrams.restrict(new, diagrams.negate(old))
+        if diagrams.conj(new, diagrams.negate(old)) == 0:
+            return "and", diagrams.restrict(new, old)
+        return None
+
+    def flop(self, value):
+        if value not in self.flops:
+            self.flops[value] = f"flop_{len(self.flops)}"
+        return self.flops[value]
+
+    # The plan's cells under a prefix, with the existing nets of the plan
+    # read from ports or from the copied routed logic
+    def gold(self, prefix, routed_equal, inputs):
+        lines = []
+
+        def signal(reference):
+            kind, value = reference
+            if kind == "equal":
+                if routed_equal or value in self.far:
+                    return self.routed.wire(unescaped(self.plan["equal"][value][0]))
+                inputs[f"equal_{value}"] = reference
+                return f"equal_{value}"
+            if value in self.cell_nets:
+                return identifier(prefix + value)
+            name = self.flop(value)
+            inputs[name] = reference
+            return name
+
+        for cell in self.plan["cells"]:
+            connections = [f".{pin}({signal(reference)})" for pin, reference in sorted(cell["pins"].items())]
+            connections.append(f".{cell['output']}({identifier(prefix + cell['net'])})")
+            lines.append(f"  wire {identifier(prefix + cell['net'])};")
+            lines.append(f"  {cell['master']} {identifier(prefix + cell['name'])}({', '.join(connections)});")
+        return lines
+
+    # The module that ABC maps. A direct output is the plan's cone; a patched
+    # output combines the existing net of the old function with a term.
+    def mapped(self, choices, path):
+        inputs = {}
+        self.routed_used = False
+        lines = self.gold("a.", False, inputs)
+        if any(choice in ("or", "and", "xor") for choice in choices.values()):
+            lines += self.gold("b.", True, inputs)
+        for number, net in enumerate(self.outputs):
+            choice = choices.get(net, "direct")
+            if choice == "direct":
+                lines.append(f"  assign out_{number} = {identifier('a.' + net)};")
+                continue
+            old = f"old_{number}"
+            if isinstance(choice, tuple):
+                join, root, diagrams = choice
+                inputs[old] = ("net", eco_cones.escaped(self.old[net]))
+                names = {}
+                for key in diagrams.levels:
+                    names[key] = self.routed.leaf(key[1]) if key[0] == "net" else self.flop(key[1])
+                    if key[0] == "flop":
+                        inputs[names[key]] = ("new", key[1])
+                term_lines, term = diagrams.verilog(root, f"t{number}.", names)
+                lines += term_lines
+                lines.append(f"  assign out_{number} = {old} {'|' if join == 'or' else '&'} {term};")
+                continue
+            inputs[old] = ("net", eco_cones.escaped(self.old[net]))
+            new = identifier("b." + net)
+            before = self.routed.wire(self.old[net])
+            term = {"or": f"{old} | ({new} & ~{before})", "and": f"{old} & ({new} | ~{before})",
+                    "xor": f"{old} ^ ({new} ^ {before})"}[choice]
+            lines.append(f"  assign out_{number} = {term};")
+        for net, name in self.routed.leaves.items():
+            inputs[name] = ("nets", " ".join("{" + eco_cones.escaped(other) + "}"
+                                             for other in self.routed.signal_nets(net)))
+        body = self.routed.lines
+        ports = sorted(inputs) + [f"out_{number}" for number in range(len(self.outputs))]
+        text = [f"module cone({', '.join(ports)});"]
+        text += [f"  input {name};" for name in sorted(inputs)]
+        text += [f"  output out_{number};" for number in range(len(self.outputs))]
+        text += body + lines + ["endmodule", ""]
+        with open(path, "w") as handle:
+            handle.write("\n".join(text))
+        return inputs
+
+    # Reference and implementation over the same routed logic for the proof
+    def check(self, inputs, path):
+        ports = sorted(name for name in inputs if name.startswith(("flop_", "leaf_")))
+        ports += sorted(set(self.flops.values()) - set(ports))
+        gold = self.gold("g.", True, {})
+        outputs = [f"out_{number}" for number in range(len(self.outputs))]
+        connections = []
+        for name, reference in sorted(inputs.items()):
+            if name.startswith("equal_"):
+                connections.append(f".{name}({self.routed.wire(unescaped(self.plan['equal'][reference[1]][0]))})")
+            elif name.startswith("old_"):
+                number = int(name.split("_")[1])
+                connections.append(f".{name}({self.routed.wire(self.old[self.outputs[number]])})")
+            else:
+                connections.append(f".{name}({name})")
+        connections += [f".{name}({name})" for name in outputs]
+        ports = sorted(set(ports) | set(self.routed.leaves.values()))
+        header = [f"  input {name};" for name in ports] + [f"  output {name};" for name in outputs]
+        text = [f"module reference({', '.join(ports + outputs)});"] + header + self.routed.lines + gold
+        text += [f"  assign out_{number} = {identifier('g.' + net)};" for number, net in enumerate(self.outputs)]
+        text += ["endmodule", ""]
+        text += [f"module implementation({', '.join(ports + outputs)});"] + header + self.routed.lines
+        text += [f"  cone mapped({', '.join(connections)});", "endmodule", ""]
+        with open(path, "w") as handle:
+            handle.write("\n".join(text))
+
+
+# -----------------------------------------------------------------------------
+# Binary decision diagrams for the join terms
+# -----------------------------------------------------------------------------
+
+# A changed output N whose old function O is still on a net can be made as
+# O | T (where O implies N) or O & T (where N implies O), and T is then free
+# wherever O alone decides. T is N restricted to the cases where it matters
+# (Coudert and Madre's restrict), which keeps only the new condition.
+class Diagrams:
+    def __init__(self, limit=400000):
+        self.nodes = [(None, 0, 0), (None, 1, 1)]
+        self.unique = {}
+        self.cache = {}
+        self.limit = limit
+        self.levels = {}
+
+    def variable(self, key):
+        if key not in self.levels:
+            self.levels[key] = len(self.levels)
+        return self.make(self.levels[key], 0, 1)
+
+    def level(self, node):
+        return self.nodes[node][0] if node > 1 else 1 << 30
+
+    def make(self, level, low, high):
+        if low == high:
+            return low
+        key = (level, low, high)
+        if key not in self.unique:
+            if len(self.nodes) > self.limit:
+                raise OverflowError("diagram too large")
+            self.unique[key] = len(self.nodes)
+            self.nodes.append(key)
+        return self.unique[key]
+
+    def cofactors(self, node, level):
+        if self.level(node) != level:
+            return node, node
+        return self.nodes[node][1], self.nodes[node][2]
+
+    def ite(self, f, g, h):
+        if f == 1:
+            return g
+        if f == 0:
+            return h
+        if g == h:
+            return g
+        if g == 1 and h == 0:
+            return f
+        key = ("ite", f, g, h)
+        if key in self.cache:
+            return self.cache[key]
+        level = min(self.level(f), self.level(g), self.level(h))
+        f0, f1 = self.cofactors(f, level)
+        g0, g1 = self.cofactors(g, level)
+        h0, h1 = self.cofactors(h, level)
+        result = self.make(level, self.ite(f0, g0, h0), self.ite(f1, g1, h1))
+        self.cache[key] = result
+        return result
+
+    def negate(self, f):
+        return self.ite(f, 0, 1)
+
+    def conj(self, f, g):
+        return self.ite(f, g, 0)
+
+    def disj(self, f, g):
+        return self.ite(f, 1, g)
+
+    def xor(self, f, g):
+        return self.ite(f, self.negate(g), g)
+
+    def restrict(self, f, care):
+        if care == 0:
+            return 0
+        if care == 1 or f <= 1:
+            return f
+        key = ("restrict", f, care)
+        if key in self.cache:
+            return self.cache[key]
+        level = min(self.level(f), self.level(care))
+        f0, f1 = self.cofactors(f, level)
+        c0, c1 = self.cofactors(care, level)
+        if c0 == 0:
+            result = self.restrict(f1, c1)
+        elif c1 == 0:
+            result = self.restrict(f0, c0)
+        else:
+            result = self.make(level, self.restrict(f0, c0), self.restrict(f1, c1))
+        self.cache[key] = result
+        return result
+
+    def apply_tree(self, tree, pins):
+        kind = tree[0]
+        if kind == "pin":
+            return pins[tree[1]]
+        if kind == "const":
+            return tree[1]
+        if kind == "not":
+            return self.negate(self.apply_tree(tree[1], pins))
+        left = self.apply_tree(tree[1], pins)
+        right = self.apply_tree(tree[2], pins)
+        return {"and": self.conj, "or": self.disj, "xor": self.xor}[kind](left, right)
+
+    # Verilog of a diagram: one multiplexer a node, over named variables
+    def verilog(self, root, prefix, names):
+        lines = []
+        seen = {}
+        stack = [root]
+        while stack:
+            node = stack.pop()
+            if node <= 1 or node in seen:
+                continue
+            seen[node] = identifier(f"{prefix}{node}")
+            stack.extend(self.nodes[node][1:])
+
+        def signal(node):
+            return f"1'b{node}" if node <= 1 else seen[node]
+
+        keys = {level: key for key, level in self.levels.items()}
+        for node, name in seen.items():
+            level, low, high = self.nodes[node]
+            lines.append(f"  wire {name};")
+            lines.append(f"  assign {name} = {names[keys[level]]} ? {signal(high)} : {signal(low)};")
+        return lines, signal(root)
 
 
 # -----------------------------------------------------------------------------
@@ -212,6 +598,8 @@ def main():
     parser.add_argument("--plan", required=True, help="plan of eco/eco_cones.py")
     parser.add_argument("--spares", required=True, help="spare list of the start database")
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--routed", required=True, help="netlist of the start database")
+    parser.add_argument("--far", help="plan signals with no net near a spare, from meco/meco_nets.tcl")
     parser.add_argument("--work", required=True, help="folder for the cone netlists and logs")
     parser.add_argument("--out", required=True, help="Tcl plan for meco_apply.tcl")
     args = parser.parse_args()
@@ -234,53 +622,110 @@ def main():
     if len(plan["flops"]) > available["dff"]:
         sys.exit(f"spare_map: {len(plan['flops'])} new flops, {available['dff']} spare flops")
 
-    cone = os.path.join(args.work, "cone.v")
-    inputs, output_names = cone_verilog(plan, cone)
+    sys.setrecursionlimit(100000)
+    library_cells = eco_cones.read_liberty([args.liberty])
+    for cell in library_cells.values():
+        cell["texts"] = dict(cell["functions"])
+    routed = Routed(args.routed, library_cells)
+    far = set()
+    if args.far:
+        far = {line.strip() for line in open(args.far) if line.strip() and not line.startswith("#")}
+    cone = Cone(plan, routed, far)
+    if far:
+        print(f"spare_map: signals made again from the nets that feed them, none of their nets lying near a spare: "
+              f"{', '.join(sorted(far, key=int))}")
+    print(f"spare_map: {len(cone.outputs)} cone outputs, {len(cone.old)} of them with an existing net of the old "
+          f"function")
 
-    # ABC maps onto the spare kinds only. A kind that ABC uses beyond its
-    # spares is made dearer and the cone mapped again.
-    weights = {}
-    mapped_path = os.path.join(args.work, "cone_mapped.v")
-    for attempt in range(1, 9):
-        library = os.path.join(args.work, "spare_kinds.lib")
+    def mapping(choices, weights, tag):
+        source = os.path.join(args.work, f"cone_{tag}.v")
+        target = os.path.join(args.work, f"cone_{tag}_mapped.v")
+        library = os.path.join(args.work, f"spare_kinds_{tag}.lib")
+        inputs = cone.mapped(choices, source)
         spare_liberty(args.liberty, library, weights)
-        yosys(f"read_liberty -ignore_miss_func {args.liberty}; read_verilog {cone}; hierarchy -top cone; "
-              f"flatten; opt -purge; abc -liberty {library}; opt_clean -purge; "
-              f"write_verilog -noattr {mapped_path}", os.path.join(args.work, f"map_{attempt}.log"))
-        text = open(mapped_path).read()
-        with open(mapped_path, "w") as handle:
+        yosys(f"read_liberty -ignore_miss_func {args.liberty}; read_verilog {source}; hierarchy -top cone; "
+              f"flatten; techmap; opt -purge; abc -liberty {library}; opt_clean -purge; "
+              f"write_verilog -noattr {target}", os.path.join(args.work, f"map_{tag}.log"))
+        text = open(target).read()
+        for statement in re.findall(r"assign\s+([^;]*);", text):
+            if re.search(r"[|&^~?]", statement):
+                sys.exit(f"spare_map: unmapped logic left in {target}: {statement[:80]}")
+        with open(target, "w") as handle:
             handle.write(re.sub(r"1'h([01])", r"1'b\1", text))
-        _, instances, assigns = eco_cones.read_netlist(mapped_path)
-        buffers = {name for name, (master, _) in instances.items() if master == "sg13g2_buf_1"}
-        for name in buffers:
+        _, instances, assigns = eco_cones.read_netlist(target)
+        for name in [name for name, (master, _) in instances.items() if master == "sg13g2_buf_1"]:
             assigns.append(([instances[name][1]["X"]], [instances[name][1]["A"]]))
             del instances[name]
         used = Counter(KIND_OF.get(master, master) for master, _ in instances.values())
-        print(f"spare_map: mapping {attempt}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(used.items())))
         unknown = [kind for kind in used if kind not in KINDS]
         if unknown:
             sys.exit(f"spare_map: mapped cells outside the spare kinds: {unknown}")
+        return {"inputs": inputs, "instances": instances, "assigns": assigns, "used": used, "path": target}
+
+    # The mapped cone must equal the plan's cone, with every existing net
+    # read as the routed logic that drives it
+    def proved(result, tag):
+        check = os.path.join(args.work, f"check_{tag}.v")
+        cone.check(result["inputs"], check)
+        command = ["yosys", "-q", "-l", os.path.join(args.work, f"proof_{tag}.log"), "-p",
+                   f"read_liberty -ignore_miss_func {args.liberty}; read_verilog {result['path']}; "
+                   f"read_verilog {check}; flatten; "
+                   f"miter -equiv -flatten -make_assert reference implementation miter; hierarchy -top miter; "
+                   f"sat -verify -prove-asserts miter"]
+        return subprocess.run(command, capture_output=True, text=True).returncode == 0
+
+    # A changed output whose old function is still on a net may be made as
+    # that net joined with a small term, instead of as its whole cone. Each
+    # join is kept where it saves gates and the proof holds.
+    choices = {net: "direct" for net in cone.outputs}
+    best = mapping(choices, {}, "direct")
+    print(f"spare_map: whole cones: {sum(best['used'].values())} gates")
+    if not proved(best, "direct"):
+        sys.exit("spare_map: the mapped whole cones differ from the plan")
+    for net in cone.outputs:
+        if net not in cone.old:
+            continue
+        diagrams = Diagrams()
+        routed.nodes = {}
+        try:
+            found = cone.join_term(net, diagrams)
+        except OverflowError:
+            print(f"spare_map: output {net}: diagrams over their limit, no join tried")
+            found = None
+        joins = [(found[0], found[1], diagrams)] if found else []
+        for join in joins:
+            trial = dict(choices, **{net: join})
+            tag = f"{cone.outputs.index(net)}_{join[0] + '_term' if isinstance(join, tuple) else join}"
+            result = mapping(trial, {}, tag)
+            if sum(result["used"].values()) >= sum(best["used"].values()) or not proved(result, tag):
+                continue
+            print(f"spare_map: output {net} as its old net with an {join[0] if isinstance(join, tuple) else join} term: "
+                  f"{sum(result['used'].values())} gates")
+            choices, best = trial, result
+
+    # A kind that ABC uses beyond its spares is made dearer and the cone
+    # mapped again
+    weights = {}
+    for attempt in range(1, 9):
+        used = best["used"]
+        print(f"spare_map: mapping {attempt}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(used.items())))
         short = {kind: used[kind] - available[kind] for kind in used if used[kind] > available[kind]}
         if not short:
             break
-        if all(kind in SUBSTITUTES for kind in short):
-            spare = dict(available)
-            for kind, count in used.items():
-                spare[kind] = spare.get(kind, 0) - count
-            if all(sum(max(spare.get(other, 0), 0) for other, _ in SUBSTITUTES[kind]) >= count
-                   for kind, count in short.items()):
-                break
+        spare = {kind: available[kind] - used.get(kind, 0) for kind in available}
+        if all(kind in SUBSTITUTES for kind in short) and \
+                sum(max(count, 0) for count in spare.values()) >= sum(short.values()) and \
+                all(sum(max(spare.get(other, 0), 0) for other, _ in SUBSTITUTES[kind]) >= count
+                    for kind, count in short.items()):
+            break
         for kind in short:
             weights[kind] = weights.get(kind, 1.0) * 2.0
-    else:
-        sys.exit(f"spare_map: no mapping fits the spares: {dict(short)}")
-
-    # The mapped cone must equal the cone of the search
-    yosys(f"read_liberty -ignore_miss_func {args.liberty}; read_verilog {cone}; rename cone gold; "
-          f"read_verilog {mapped_path}; rename cone gate; flatten; "
-          f"miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; "
-          f"sat -verify -prove-asserts -show-ports miter", os.path.join(args.work, "equal.log"))
-    print("spare_map: mapped cone proved equal to the searched cone")
+        best = mapping(choices, weights, f"weighted_{attempt}")
+    if not proved(best, "final"):
+        sys.exit("spare_map: the final mapping differs from the plan")
+    print("spare_map: mapped cone proved equal to the plan's cone")
+    inputs, instances, assigns = best["inputs"], best["instances"], best["assigns"]
+    output_names = {net: f"out_{number}" for number, net in enumerate(cone.outputs)}
 
     # Gates and their references
     port_inputs = {name: reference for name, reference in inputs.items()}
