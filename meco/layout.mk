@@ -29,7 +29,7 @@ MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 MECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: meco meco-synth meco-search meco-nets meco-map meco-patch meco-finish
+.PHONY: meco meco-synth meco-search meco-nets meco-map meco-patch meco-apply meco-route meco-splice meco-finish
 
 meco:
 	$(MAKE) --no-print-directory meco-tree
@@ -106,15 +106,29 @@ MECO_TOP_LAYER ?= Metal3
 # the block.
 MECO_REACH_UM ?= 400
 
+MECO_ROUTE_ITERATIONS ?= 64
+
 meco-patch:
+	$(MAKE) --no-print-directory meco-apply
+	$(MAKE) --no-print-directory meco-route
+	$(MAKE) --no-print-directory meco-splice
+
+meco-apply:
 	test -f $(MECO_OBJECTS)/meco_map.tcl
 	rm -f $(MECO_RESULTS)/5_meco_patched.* $(MECO_RESULTS)/5_meco_routed.odb $(MECO_RESULTS)/6_*
 	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_apply.tcl RUN_LOG_NAME_STEM=5_meco_apply \
 	    MECO_MAP=$(abspath $(MECO_OBJECTS))/meco_map.tcl MECO_SPARES=$(abspath $(MECO_SPARES)) \
 	    MECO_CHAINS=$(abspath $(MECO_CHAINS)) MECO_REACH_UM=$(MECO_REACH_UM)
 	$(PYTHON) meco/def_patches.py --def $(MECO_RESULTS)/5_meco_patched.def --out $(MECO_OBJECTS)/meco_patches.tcl
+
+meco-route:
+	test -f $(MECO_RESULTS)/5_meco_patched.def
+	rm -f $(MECO_RESULTS)/5_meco_routed.odb
 	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route \
-	    MECO_TOP_LAYER=$(MECO_TOP_LAYER)
+	    MECO_TOP_LAYER=$(MECO_TOP_LAYER) MECO_ROUTE_ITERATIONS=$(MECO_ROUTE_ITERATIONS)
+
+meco-splice:
+	test -f $(MECO_RESULTS)/5_meco_routed.odb
 	RESULTS_DIR=$(MECO_RESULTS) OBJECTS_DIR=$(MECO_OBJECTS) REPORTS_DIR=$(MECO_REPORTS) \
 	    openroad -python -no_splash -exit meco/meco_splice.py > $(MECO_LOGS)/5_meco_splice.log 2>&1; \
 	    status=$$?; cat $(MECO_LOGS)/5_meco_splice.log; exit $$status

@@ -233,7 +233,19 @@ proc settle {rounds} {
 }
 
 # Nearest free spare of a kind, in the register block's islands while any
-# of that kind is left there
+# of that kind is left there. Every spare already used in an island counts
+# as 15 um more, so that the new wires spread over the islands instead of
+# crowding the one nearest to the block's registers.
+proc island_load {island} {
+    set count 0
+    dict for {name owner} $::used {
+        if {[dict get [dict get $::spares $name] island] eq $island} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc nearest_spare {kind point} {
     foreach regions {registers {}} {
         set best ""
@@ -241,7 +253,7 @@ proc nearest_spare {kind point} {
         dict for {name spare} $::spares {
             if {[dict get $spare kind] ne $kind || [dict exists $::used $name]} continue
             if {$regions ne "" && [dict get $spare region] ni $regions} continue
-            set gap [distance $point [dict get $spare point]]
+            set gap [expr {[distance $point [dict get $spare point]] + 15000 * [island_load [dict get $spare island]]}]
             if {$gap < $best_distance} {
                 set best $name
                 set best_distance $gap
@@ -271,7 +283,8 @@ foreach group [list $flops $gates] {
             if {$spare eq ""} {
                 utl::error FLW 966 "No free spare $kind left for $name"
             }
-            set gap [distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
+            set gap [expr {[distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
+                           + 15000 * [island_load [dict get [dict get $spares $spare] island]]}]
             if {$gap < $best_distance} {
                 set best_distance $gap
                 set best [list $name $spare]
@@ -503,7 +516,8 @@ proc split_net {net point label} {
 proc release {iterm} {
     set old [$iterm getNet]
     touch $old
-    dict lappend ::lost [$old getName] [$iterm getBBox]
+    set box [$iterm getBBox]
+    dict lappend ::lost [$old getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     $iterm disconnect
 }
 
@@ -665,10 +679,6 @@ set start_patches [dict create]
 proc meco_patch {name layer x1 y1 x2 y2} {
     dict lappend ::start_patches $name [list $layer $x1 $y1 $x2 $y2]
 }
-write_def $::env(RESULTS_DIR)/5_meco_base.def
-exec python3 $meco_dir/def_patches.py --def $::env(RESULTS_DIR)/5_meco_base.def \
-    --out $::env(OBJECTS_DIR)/meco_start_patches.tcl
-source $::env(OBJECTS_DIR)/meco_start_patches.tcl
 
 set frozen_layers {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 
@@ -782,32 +792,34 @@ proc pin_boxes {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
         set layers [expr {[[[$iterm getInst] getMaster] getType] eq "CORE" ? "Metal1" : ""}]
-        lappend boxes [list [box_list [$iterm getBBox]] $layers]
+        lappend boxes [list [box_list [$iterm getBBox]] $layers $iterm]
     }
     foreach bterm [$net getBTerms] {
-        lappend boxes [list [box_list [$bterm getBBox]] ""]
+        lappend boxes [list [box_list [$bterm getBBox]] "" ""]
     }
     return $boxes
 }
 
-# Returns the number of pieces taken away, or -1 where the remaining pins
-# would no longer be joined
-proc trim_wire {net removed} {
-    if {[$net getWire] eq "NULL"} {
-        return 0
-    }
+proc grow {box margin} {
+    lassign $box x1 y1 x2 y2
+    return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+# Pieces on Metal1, Via1 and Metal2 over the given pin boxes go, and so do
+# the branches left dangling below Via3. Returns the pieces, which of them
+# stay, and the pins of each group of pieces that still hang together.
+proc trim_wire {net boxes {prune 1}} {
     set pieces [wire_pieces $net]
-    if {$pieces eq ""} {
-        return -1
-    }
     set count [llength $pieces]
     set keep {}
-    for {set i 0} {$i < $count} {incr i} {
-        set piece [lindex $pieces $i]
+    foreach piece $pieces {
         set gone 0
-        foreach box $removed {
-            if {![frozen_piece $piece] && [touches $piece [box_list $box] {Metal1}]} {
-                set gone 1
+        if {![frozen_piece $piece]} {
+            foreach box $boxes {
+                if {[touches $piece [grow $box 300] {Metal1 Via1 Metal2}]} {
+                    set gone 1
+                    break
+                }
             }
         }
         lappend keep [expr {!$gone}]
@@ -834,8 +846,7 @@ proc trim_wire {net removed} {
         }
     }
 
-    # Dangling pieces go, leaf by leaf
-    set changed 1
+    set changed $prune
     while {$changed} {
         set changed 0
         for {set i 0} {$i < $count} {incr i} {
@@ -851,86 +862,204 @@ proc trim_wire {net removed} {
         }
     }
 
-    # Every remaining pin must still reach the others
-    set component [dict create]
-    set label 0
+    # Groups of the remaining pieces, with the pins that each one reaches
+    set group_of [dict create]
+    set groups {}
     for {set i 0} {$i < $count} {incr i} {
-        if {![lindex $keep $i] || [dict exists $component $i]} continue
-        incr label
+        if {![lindex $keep $i] || [dict exists $group_of $i]} continue
+        set members {}
         set queue [list $i]
         while {[llength $queue]} {
             set queue [lassign $queue k]
-            if {[dict exists $component $k]} continue
-            dict set component $k $label
+            if {[dict exists $group_of $k]} continue
+            dict set group_of $k [llength $groups]
+            lappend members $k
             foreach j [dict get $links $k] {
-                if {[lindex $keep $j] && ![dict exists $component $j]} {
+                if {[lindex $keep $j] && ![dict exists $group_of $j]} {
                     lappend queue $j
                 }
             }
         }
-    }
-    set pin_labels [dict create]
-    for {set i 0} {$i < $count} {incr i} {
-        if {![lindex $keep $i]} continue
-        foreach p [lindex $on_pin $i] {
-            dict set pin_labels [dict get $component $i] 1
+        set reached {}
+        foreach k $members {
+            foreach p [lindex $on_pin $k] {
+                if {$p ni $reached} {
+                    lappend reached $p
+                }
+            }
         }
-    }
-    if {[dict size $pin_labels] > 1} {
-        return -1
+        lappend groups [list $members $reached]
     }
 
-    set encoder [odb::dbWireEncoder]
-    odb::dbWire_destroy [$net getWire]
-    set taken [expr {$count - [tcl::mathop::+ {*}$keep]}]
-    if {$taken == $count} {
-        return $taken
-    }
-    $encoder begin [odb::dbWire_create $net]
-    for {set i 0} {$i < $count} {incr i} {
-        if {![lindex $keep $i]} continue
-        set piece [lindex $pieces $i]
-        set rule [dict get $piece rule]
-        if {$rule ne ""} {
-            $encoder newPath [dict get $piece layer] [dict get $piece type] $rule
-        } else {
-            $encoder newPath [dict get $piece layer] [dict get $piece type]
+    # A group with no segment for an anchor and nothing frozen is only a
+    # via stack on its pins, so it goes too, and the router reaches those
+    # pins afresh
+    if {$prune} {
+        set kept_groups {}
+        foreach group $groups {
+            set useful 0
+            foreach k [lindex $group 0] {
+                set piece [lindex $pieces $k]
+                if {[frozen_piece $piece]} {
+                    set useful 1
+                }
+                if {[dict get $piece kind] eq "segment"} {
+                    lassign [lindex [dict get $piece shapes] 0] layer box
+                    lassign $box x1 y1 x2 y2
+                    if {$layer in {Metal2 Metal3} && max($x2 - $x1, $y2 - $y1) >= 2000} {
+                        set useful 1
+                    }
+                }
+            }
+            if {$useful || [llength $groups] == 1} {
+                lappend kept_groups $group
+                continue
+            }
+            foreach k [lindex $group 0] {
+                lset keep $k 0
+            }
+            lappend kept_groups [list {} [lindex $group 1]]
         }
-        switch [dict get $piece kind] {
-            segment {
-                $encoder addPoint {*}[dict get $piece from]
-                $encoder addPoint {*}[dict get $piece to]
-            }
-            via {
-                $encoder addPoint {*}[dict get $piece at]
-                $encoder addTechVia [dict get $piece via]
-            }
-            patch {
-                lassign [dict get $piece at] x y
-                lassign [dict get $piece box] x1 y1 x2 y2
-                $encoder addPoint $x $y
-                $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
-            }
+        set groups $kept_groups
+    }
+
+    # Pins that no remaining piece reaches form groups of their own
+    set reached_all {}
+    foreach group $groups {
+        lappend reached_all {*}[lindex $group 1]
+    }
+    for {set p 0} {$p < [llength $pins]} {incr p} {
+        if {$p ni $reached_all && [lindex $pins $p 2] ne ""} {
+            lappend groups [list {} [list $p]]
         }
     }
-    $encoder end
-    return $taken
+
+    set taken [expr {$count - ($count ? [tcl::mathop::+ {*}$keep] : 0)}]
+    if {$taken} {
+        odb::dbWire_destroy [$net getWire]
+        if {$taken < $count} {
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create $net]
+            for {set i 0} {$i < $count} {incr i} {
+                if {![lindex $keep $i]} continue
+                set piece [lindex $pieces $i]
+                set rule [dict get $piece rule]
+                if {$rule ne ""} {
+                    $encoder newPath [dict get $piece layer] [dict get $piece type] $rule
+                } else {
+                    $encoder newPath [dict get $piece layer] [dict get $piece type]
+                }
+                switch [dict get $piece kind] {
+                    segment {
+                        $encoder addPoint {*}[dict get $piece from]
+                        $encoder addPoint {*}[dict get $piece to]
+                    }
+                    via {
+                        $encoder addPoint {*}[dict get $piece at]
+                        $encoder addTechVia [dict get $piece via]
+                    }
+                    patch {
+                        lassign [dict get $piece at] x y
+                        lassign [dict get $piece box] x1 y1 x2 y2
+                        $encoder addPoint $x $y
+                        $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+                    }
+                }
+            }
+            $encoder end
+        }
+    }
+    return [dict create taken $taken pieces $pieces keep $keep groups $groups pins $pins]
 }
 
-set trimmed [dict create]
-dict for {name boxes} $lost {
-    if {[dict exists $created $name]} continue
-    set net [dict get $touched $name]
-    set taken [trim_wire $net [lmap box $boxes {set box}]]
-    if {$taken < 0} {
-        say [format "Trim   %-44s not possible, routed again as a whole" $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Anchor of a group of pieces for a branch: the middle of a Metal2 or Metal3
+# segment, which the scratch session offers the router as a pin; or a pin of
+# the group where it has no such segment
+proc group_anchor {trim group point} {
+    set best ""
+    set best_gap 1e18
+    foreach k [lindex $group 0] {
+        set piece [lindex [dict get $trim pieces] $k]
+        if {[dict get $piece kind] ne "segment" || [frozen_piece $piece]} continue
+        lassign [lindex [dict get $piece shapes] 0] layer box
+        if {$layer ni {Metal2 Metal3}} continue
+        lassign $box x1 y1 x2 y2
+        set length [expr {max($x2 - $x1, $y2 - $y1)}]
+        if {$length < 2000} continue
+        set gap [distance $point [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]
+        if {$gap < $best_gap} {
+            set best_gap $gap
+            if {$x2 - $x1 > $y2 - $y1} {
+                set inner [list [expr {$x1 + 700}] $y1 [expr {$x2 - 700}] $y2]
+            } else {
+                set inner [list $x1 [expr {$y1 + 700}] $x2 [expr {$y2 - 700}]]
+            }
+            set best [list segment $layer $inner $box]
         }
-        dict set created $name 1
-        continue
     }
-    dict set trimmed $name $taken
+    if {$best ne ""} {
+        return $best
+    }
+    foreach p [lindex $group 1] {
+        set iterm [lindex [dict get $trim pins] $p 2]
+        if {$iterm ne ""} {
+            return [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    return ""
+}
+
+# Pins of the used spares, which other nets' low wires may cover
+set spare_pins {}
+dict for {spare owner} $used {
+    foreach iterm [[dict get [dict get $spares $spare] inst] getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        lappend spare_pins [list [box_list [$iterm getBBox]] $iterm]
+    }
+}
+set handle [open $::env(OBJECTS_DIR)/meco_spare_pins.txt w]
+foreach entry $spare_pins {
+    puts $handle [lindex $entry 0]
+}
+close $handle
+
+write_def $::env(RESULTS_DIR)/5_meco_start.def
+exec python3 $meco_dir/def_patches.py --def $::env(RESULTS_DIR)/5_meco_start.def \
+    --out $::env(OBJECTS_DIR)/meco_start_patches.tcl --pins $::env(OBJECTS_DIR)/meco_spare_pins.txt \
+    --blockers $::env(OBJECTS_DIR)/meco_blockers.txt
+source $::env(OBJECTS_DIR)/meco_start_patches.tcl
+set handle [open $::env(OBJECTS_DIR)/meco_blockers.txt]
+set blockers [string trim [read $handle]]
+close $handle
+
+set trims [dict create]
+set candidates [dict keys $lost]
+foreach name $blockers {
+    set net [find_net $name]
+    if {$net ne "NULL" && [lsearch -exact $candidates [$net getName]] < 0 && [$net getSigType] ni {POWER GROUND}} {
+        lappend candidates [$net getName]
+    }
+}
+foreach name $candidates {
+    if {[dict exists $created $name]} continue
+    set net [expr {[dict exists $touched $name] ? [dict get $touched $name] : [find_net $name]}]
+    if {[$net getWire] eq "NULL"} continue
+    set boxes [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}]
+    foreach entry $spare_pins {
+        lassign $entry box iterm
+        if {[$iterm getNet] ne $net} {
+            lappend boxes $box
+        }
+    }
+    set layers_before [net_layers $net]
+    set trim [trim_wire $net $boxes]
+    if {[dict get $trim taken] == 0} continue
+    if {![dict exists $touched $name]} {
+        dict set touched $name $net
+        dict set old_layers $name $layers_before
+        say [format "Blocker %-43s over a used spare's pin" $name]
+    }
+    dict set trims $name $trim
 }
 
 # -----------------------------------------------------------------------------
@@ -938,50 +1067,64 @@ dict for {name boxes} $lost {
 # -----------------------------------------------------------------------------
 
 # Nets with a pin added or taken away, with their layers before the change.
-# A branch starts at the net's pin nearest to its new pins.
+# A new net is routed whole. An existing net that gained pins, or whose
+# trimmed wire fell apart, gets branches between its new pins and anchors
+# on each remaining group of its wire.
 set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt w]
 set modes  [open $::env(OBJECTS_DIR)/meco_route_modes.txt w]
 say ""
 say "Nets touched (layers on the start database):"
-set branches 0
+set counts [dict create whole 0 branch 0 trim 0]
 dict for {name net} $touched {
     set layers [dict get $old_layers $name]
-    if {[dict exists $created $name]} {
+    set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    set trim [expr {[dict exists $trims $name] ? [dict get $trims $name] : ""}]
+    set low [expr {![regexp {Via3|Metal4|Via4|Metal5|TopVia|TopMetal} $layers] && [$net getSigType] ne "CLOCK"
+                   && ![string match clknet* $name]}]
+    if {[dict exists $created $name] || [$net getWire] eq "NULL"} {
         set mode whole
-    } elseif {[dict exists $gained $name] && [$net getWire] ne "NULL"} {
+    } elseif {$trim ne "" && $low} {
+        set mode whole
+        odb::dbWire_destroy [$net getWire]
+    } elseif {[llength $new_pins] || ($trim ne "" && [llength [dict get $trim groups]] > 1)} {
         set mode branch
-    } elseif {[dict exists $gained $name]} {
-        set mode whole
     } else {
         set mode trim
     }
+    if {$mode eq "branch" && $trim eq ""} {
+        set trim [trim_wire $net {} 0]
+    }
     if {$mode eq "branch"} {
-        set new_pins [dict get $gained $name]
-        set point [mean [lmap iterm $new_pins {centre [$iterm getInst]}]]
-        set anchor ""
-        set best 1e18
-        foreach iterm [$net getITerms] {
-            if {$iterm in $new_pins || [is_diode [$iterm getInst]]} continue
-            set gap [distance $point [centre [$iterm getInst]]]
-            if {$gap < $best} {
-                set best $gap
-                set anchor $iterm
+        set points [lmap iterm $new_pins {centre [$iterm getInst]}]
+        if {![llength $points]} {
+            set points [lmap pin [dict get $trim pins] {lrange [lindex $pin 0] 0 1}]
+        }
+        set point [mean $points]
+        set keep_pins [lmap iterm $new_pins {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        set anchors {}
+        foreach group [dict get $trim groups] {
+            set anchor [group_anchor $trim $group $point]
+            if {$anchor eq ""} continue
+            if {[lindex $anchor 0] eq "pin"} {
+                lappend keep_pins [lrange $anchor 1 2]
+            } else {
+                lappend anchors [lrange $anchor 1 3]
             }
         }
-        puts $handle [list $name branch [lmap iterm [linsert $new_pins 0 $anchor] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-        incr branches
+        puts $handle [list $name branch $keep_pins $anchors]
     } elseif {$mode eq "whole"} {
-        puts $handle [list $name whole {}]
+        puts $handle [list $name whole {} {}]
     }
+    dict incr counts $mode
     puts $modes "$mode $name"
-    say [format "  %-50s %-6s %3d pins  %s" $name $mode [llength [$net getITerms]] \
-        [expr {[llength $layers] ? [join $layers { }] : "(new)"}]]
+    set note [expr {$trim ne "" ? "[dict get $trim taken] pieces off" : ""}]
+    say [format "  %-50s %-6s %3d pins  %-40s %s" $name $mode [llength [$net getITerms]] \
+        [expr {[llength $layers] ? [join $layers { }] : "(new)"}] $note]
 }
 close $handle
 close $modes
-say "Nets touched: [dict size $touched], [dict size $trimmed] trimmed, $branches of them with a branch"
+say "Nets touched: [dict size $touched]; [dict get $counts whole] routed whole, [dict get $counts branch] with\
+ branches, [dict get $counts trim] trimmed only"
 
 # The spare list loses the used spares
 set handle [open $::env(RESULTS_DIR)/spares.txt w]

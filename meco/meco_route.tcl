@@ -35,12 +35,12 @@ proc meco_patch {name layer x1 y1 x2 y2} {
 source $::env(OBJECTS_DIR)/meco_patches.tcl
 
 set boxes 0
-proc hold_wire {net} {
+proc hold_wire {net {owner ""} {skip {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set swire [odb::dbSWire_create [expr {$owner eq "" ? $net : $owner}] ROUTED]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set points 0
@@ -56,8 +56,10 @@ proc hold_wire {net} {
             incr points
             if {$points >= 2} {
                 set shape [$wire getShape [$decoder getJunctionId]]
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                incr ::boxes
+                if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ni $skip} {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    incr ::boxes
+                }
             }
         } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
             odb::dbSBox_create $swire [$decoder getTechVia] {*}$point NONE
@@ -81,14 +83,15 @@ proc hold_wire {net} {
 # Nets of the change
 # -----------------------------------------------------------------------------
 
-# A whole net loses its wire and is routed again. A branch net keeps its
-# wire as special wires of its own, and only the pin nearest to its new pins
-# stays on it beside them, so the router draws just the branch.
+# A whole net loses its wire and is routed again. A branch net's wire is
+# held on a special net of its own, but for the middle of one segment in
+# each group, which becomes a pin of the net; the router then draws only the
+# branches between those pins and the net's new pins.
 set changed [dict create]
 set branch_count 0
 set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt]
 while {[gets $handle line] >= 0} {
-    lassign $line name mode pins
+    lassign $line name mode pins anchors
     set net [find_net $name]
     if {$net eq "NULL"} {
         utl::error FLW 980 "Changed net $name is not in the DEF"
@@ -100,7 +103,9 @@ while {[gets $handle line] >= 0} {
         }
         continue
     }
-    hold_wire $net
+    set shadow [odb::dbNet_create $block "[$net getName]_meco_held"]
+    $shadow setSpecial
+    hold_wire $net $shadow [lmap anchor $anchors {lindex $anchor 2}]
     set keep [dict create]
     foreach pin $pins {
         dict set keep [lindex $pin 0]/[lindex $pin 1] 1
@@ -109,6 +114,18 @@ while {[gets $handle line] >= 0} {
         if {![dict exists $keep [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
             $iterm disconnect
         }
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+    }
+    set number 0
+    foreach anchor $anchors {
+        lassign $anchor layer_name box
+        set bterm [odb::dbBTerm_create $net "[$net getName]_meco_anchor_[incr number]"]
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
+        $bpin setPlacementStatus FIRM
     }
     incr branch_count
 }
@@ -135,10 +152,10 @@ puts "Held nets: $held, special boxes: $boxes"
 # Routing
 # -----------------------------------------------------------------------------
 
-set_routing_layers -signal Metal2-$top_layer
+set_routing_layers -signal Metal1-$top_layer
 global_route -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_meco_route_drc.rpt -or_seed $::env(OR_SEED) \
-    -bottom_routing_layer Metal1 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+    -droute_end_iter $::env(MECO_ROUTE_ITERATIONS) -verbose 1
 
 set unrouted {}
 dict for {name net} $changed {
@@ -149,4 +166,24 @@ dict for {name net} $changed {
 if {[llength $unrouted]} {
     utl::error FLW 981 "Changed nets left without a wire: $unrouted"
 }
+# Markers between a branch net and its own held wire are no fault, since
+# both are one net once spliced. Every other marker stops the stage.
+set faults 0
+set own 0
+set handle [open $::env(REPORTS_DIR)/5_meco_route_drc.rpt]
+set text [read $handle]
+close $handle
+foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+    set names [regexp -all -inline {net:(\S+)} $sources]
+    set nets [lmap {all name} $names {set name}]
+    if {[llength $nets] == 2 && ([lindex $nets 0] eq "[lindex $nets 1]_meco_held" || [lindex $nets 1] eq "[lindex $nets 0]_meco_held")} {
+        incr own
+    } else {
+        incr faults
+    }
+}
+puts "Router markers: $faults, and $own between branch nets and their own held wires"
 write_db $::env(RESULTS_DIR)/5_meco_routed.odb
+if {$faults} {
+    utl::error FLW 982 "The router left $faults markers, listed in 5_meco_route_drc.rpt"
+}

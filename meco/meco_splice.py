@@ -76,9 +76,11 @@ for name, mode in modes.items():
         if mode == "branch":
             sys.exit(f"meco_splice: branch of {name} has no wire")
         continue
+    added = decoded(source.getWire())
+    if any(op[0] == "op" and op[1] in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM) for op in added):
+        sys.exit(f"meco_splice: wire of {name} names pins of the scratch database")
     wire = target.getWire() if target.getWire() is not None else odb.dbWire.create(target)
     wire.append(source.getWire())
-    added = decoded(source.getWire())
     if decoded(wire) != before + added:
         sys.exit(f"meco_splice: wire of {name} differs after the splice")
     layers[name] = (mode, sorted({op[1] for op in added if op[0] in ("path", "via")}))

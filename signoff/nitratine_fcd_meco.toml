@@ -142,3 +142,33 @@ reason = "results and the command verdict are held in the core while the acknowl
 # other two revisions, and run on their own.
 [decks]
 extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Layout frozen since the ECO revision
+# ------------------------------------------------------------------------------
+
+# The change is made in metal on the ECO revision's routed database: spare
+# cells are wired in, no cell is added, moved or removed, fill stays, and the
+# change is routed on Metal1 to Metal3 with every other net held.
+[frozen]
+start  = "$base/results/ihp-sg13g2/nitratine_fcd/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["u_reg_ahb.irq_bus_error$_DFF_PN0_", "u_reg_ahb.ctrl_bus_error_ie$_DFF_PN0_"]
+reason = "the two spare flops that the change uses take the names of the RTL's new registers and join clk_fab leaves, so they are new sinks of the clock tree"
+
+# ------------------------------------------------------------------------------
+# Budget of the metal-only change
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
