@@ -29,7 +29,7 @@ MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 MECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: meco meco-synth meco-search meco-nets meco-map meco-patch meco-apply meco-route meco-splice meco-finish
+.PHONY: meco meco-synth meco-search meco-nets meco-map meco-patch meco-apply meco-route meco-splice meco-finish meco-frozen
 
 meco:
 	$(MAKE) --no-print-directory meco-tree
@@ -39,6 +39,7 @@ meco:
 	$(MAKE) --no-print-directory meco-map
 	$(MAKE) --no-print-directory meco-patch
 	$(MAKE) --no-print-directory meco-finish
+	$(MAKE) --no-print-directory meco-frozen
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched tree
@@ -106,7 +107,7 @@ MECO_TOP_LAYER ?= Metal3
 # the block.
 MECO_REACH_UM ?= 400
 
-MECO_ROUTE_ITERATIONS ?= 64
+MECO_ROUTE_ITERATIONS ?= 40
 
 meco-patch:
 	$(MAKE) --no-print-directory meco-apply
@@ -143,3 +144,8 @@ meco-splice:
 meco-finish:
 	$(MECO_ORFS) do-6_report
 	$(MECO_ORFS) do-gds
+
+# The frozen table of the sign-off configuration excepts the spare flops
+# that this change used, so it is written again after each run.
+meco-frozen:
+	$(PYTHON) meco/frozen_except.py --report $(MECO_REPORTS)/meco.rpt --config signoff/nitratine_fcd_meco.toml
