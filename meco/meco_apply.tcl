@@ -233,17 +233,18 @@ proc settle {rounds} {
 }
 
 # Nearest free spare of a kind, in the register block's islands while any
-# of that kind is left there. Every spare already used in an island counts
-# as 15 um more, so that the new wires spread over the islands instead of
-# crowding the one nearest to the block's registers.
-proc island_load {island} {
+# of that kind is left there. Past ten used spares in an island, each more
+# counts as 20 um, so that the new wires spread over the islands instead of
+# crowding the one nearest to the block's registers, while a short chain of
+# gates still stays in one island.
+proc island_cost {island} {
     set count 0
     dict for {name owner} $::used {
         if {[dict get [dict get $::spares $name] island] eq $island} {
             incr count
         }
     }
-    return $count
+    return [expr {20000 * max(0, $count - 10)}]
 }
 
 proc nearest_spare {kind point} {
@@ -253,7 +254,7 @@ proc nearest_spare {kind point} {
         dict for {name spare} $::spares {
             if {[dict get $spare kind] ne $kind || [dict exists $::used $name]} continue
             if {$regions ne "" && [dict get $spare region] ni $regions} continue
-            set gap [expr {[distance $point [dict get $spare point]] + 15000 * [island_load [dict get $spare island]]}]
+            set gap [expr {[distance $point [dict get $spare point]] + [island_cost [dict get $spare island]]}]
             if {$gap < $best_distance} {
                 set best $name
                 set best_distance $gap
@@ -284,7 +285,7 @@ foreach group [list $flops $gates] {
                 utl::error FLW 966 "No free spare $kind left for $name"
             }
             set gap [expr {[distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
-                           + 15000 * [island_load [dict get [dict get $spares $spare] island]]}]
+                           + [island_cost [dict get [dict get $spares $spare] island]]}]
             if {$gap < $best_distance} {
                 set best_distance $gap
                 set best [list $name $spare]
