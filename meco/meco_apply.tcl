@@ -1,0 +1,1148 @@
+# =============================================================================
+# meco_apply.tcl    Spare cells wired into the ECO database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_meco_base.odb 5_meco_base.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set meco_dir [file dirname [file normalize [info script]]]
+source $meco_dir/meco_procs.tcl
+
+set fanout_limit 8
+
+# A new load joins no net whose pins all lie farther than this from it
+set reach [expr {$::env(MECO_REACH_UM) * $dbu}]
+set report [open $::env(REPORTS_DIR)/meco.rpt w]
+
+proc say {text} {
+    puts $text
+    puts $::report $text
+}
+
+# -----------------------------------------------------------------------------
+# Plan
+# -----------------------------------------------------------------------------
+
+set flops        {}
+set gates        {}
+set rewires      {}
+set replacements {}
+set equal        [dict create]
+
+proc meco_equal {index names} {
+    dict set ::equal $index $names
+}
+
+proc meco_flop {name clock pins outputs} {
+    lappend ::flops [dict create name $name clock $clock pins $pins outputs $outputs kind dff]
+}
+
+proc meco_gate {name kind pins output net} {
+    lappend ::gates [dict create name $name kind $kind pins $pins outputs [list $output $net]]
+}
+
+proc meco_replace {net reference} {
+    lappend ::replacements [dict create net $net reference $reference]
+}
+
+proc meco_rewire {register pin reference} {
+    lappend ::rewires [dict create kind pin register $register pin $pin reference $reference]
+}
+
+proc meco_rewire_port {port reference} {
+    lappend ::rewires [dict create kind port port $port reference $reference]
+}
+
+source $::env(MECO_MAP)
+say "Metal-only plan: [llength $flops] registers, [llength $gates] gates, [llength $replacements] replaced nets,\
+ [llength $rewires] changed endpoints"
+
+# -----------------------------------------------------------------------------
+# Spares of the start database
+# -----------------------------------------------------------------------------
+
+# Every listed spare must be free: inputs on tie nets, outputs open. A list
+# that does not describe the database stops the stage.
+set spares [dict create]
+set spare_lines {}
+set handle [open $::env(MECO_SPARES)]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        lappend spare_lines $line
+        continue
+    }
+    lassign $line name master island region
+    lappend spare_lines $line
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        utl::error FLW 960 "Spare $name ($master) is not in the database as listed"
+    }
+    if {![regexp {^spare_[^_]+_([a-z0-9]+)_\d+$} $name -> kind] || $kind in {tielo tiehi}} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [load_count $net] > 0} {
+                utl::error FLW 961 "Spare $name drives [$net getName]"
+            }
+        } elseif {$net eq "NULL" || ![is_tie_net $net]} {
+            utl::error FLW 962 "Spare $name pin [[$iterm getMTerm] getName] is not on a tie net"
+        }
+    }
+    dict set spares $name [dict create inst $inst kind $kind island $island region $region point [centre $inst]]
+}
+close $handle
+say "Spares free: [dict size $spares]"
+
+# -----------------------------------------------------------------------------
+# Places of the new logic
+# -----------------------------------------------------------------------------
+
+# Each new register or gate is first given the mean of what it connects,
+# then bound to the nearest free spare of its kind, registers first.
+set items [dict create]
+foreach item [concat $flops $gates] {
+    dict set items [dict get $item name] $item
+}
+set driver_of [dict create]
+dict for {name item} $items {
+    foreach {pin net} [dict get $item outputs] {
+        dict set driver_of $net $name
+    }
+}
+
+proc equal_points {index} {
+    set points {}
+    foreach name [dict get $::equal $index] {
+        set net [find_net $name]
+        if {$net eq "NULL"} continue
+        set point [net_point $net]
+        if {$point ne ""} {
+            lappend points $point
+        }
+    }
+    return $points
+}
+
+set anchors   [dict create]
+set neighbors [dict create]
+dict for {name item} $items {
+    dict set anchors $name {}
+    dict set neighbors $name {}
+}
+
+proc link {name reference} {
+    lassign $reference kind value
+    if {$kind eq "new" && [dict exists $::driver_of $value]} {
+        set other [dict get $::driver_of $value]
+        dict lappend ::neighbors $name $other
+        dict lappend ::neighbors $other $name
+    } elseif {$kind eq "equal"} {
+        set points [equal_points $value]
+        if {[llength $points] && [llength $points] <= 4} {
+            dict lappend ::anchors $name [lindex $points 0]
+        }
+    } elseif {$kind eq "net" || ($kind eq "nets" && [llength $value] == 1)} {
+        set net [find_net [lindex $value 0]]
+        if {$net eq "NULL"} {
+            utl::error FLW 973 "Plan reads net $value, which is not in the database"
+        }
+        set point [net_point $net]
+        if {$point ne ""} {
+            dict lappend ::anchors $name $point
+        }
+    }
+}
+
+dict for {name item} $items {
+    foreach {pin reference} [dict get $item pins] {
+        link $name $reference
+    }
+}
+
+set endpoints {}
+foreach rewire $rewires {
+    if {[dict get $rewire kind] eq "pin"} {
+        set inst [$block findInst [dict get $rewire register]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 963 "Register [dict get $rewire register] is not in the database"
+        }
+        set iterm [endpoint_iterm [$inst findITerm [dict get $rewire pin]]]
+        set label "[dict get $rewire register]/[dict get $rewire pin]"
+    } else {
+        set bterm [$block findBTerm [string map {\\[ [ \\] ]} [dict get $rewire port]]]
+        set driver [net_driver [$bterm getNet]]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            utl::error FLW 964 "Port [dict get $rewire port] has no output buffer"
+        }
+        set iterm [endpoint_iterm [[$driver getInst] findITerm A]]
+        set label [dict get $rewire port]
+    }
+    set reference [dict get $rewire reference]
+    lappend endpoints [list $iterm $reference $label]
+    if {[lindex $reference 0] eq "new" && [dict exists $driver_of [lindex $reference 1]]} {
+        dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+    }
+}
+
+foreach replacement $replacements {
+    set old [find_net [dict get $replacement net]]
+    if {$old eq "NULL"} {
+        utl::error FLW 965 "Net [dict get $replacement net] is not in the database"
+    }
+    set reference [dict get $replacement reference]
+    if {[lindex $reference 0] eq "new" && [dict exists $driver_of [lindex $reference 1]]} {
+        foreach iterm [$old getITerms] {
+            if {![$iterm isOutputSignal]} {
+                dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+            }
+        }
+    }
+}
+
+proc settle {rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set moved [dict create]
+        dict for {name item} $::items {
+            if {[dict exists $::bound $name]} {
+                dict set moved $name [dict get $::places $name]
+                continue
+            }
+            set points [dict get $::anchors $name]
+            foreach other [dict get $::neighbors $name] {
+                if {[dict exists $::places $other]} {
+                    lappend points [dict get $::places $other]
+                }
+            }
+            if {[llength $points]} {
+                dict set moved $name [mean $points]
+            }
+        }
+        set ::places $moved
+    }
+    set points [dict values $::places]
+    dict for {name item} $::items {
+        if {![dict exists $::places $name]} {
+            dict set ::places $name [mean $points]
+        }
+    }
+}
+
+# Nearest free spare of a kind, in the register block's islands while any
+# of that kind is left there. Past ten used spares in an island, each more
+# counts as 20 um, so that the new wires spread over the islands instead of
+# crowding the one nearest to the block's registers, while a short chain of
+# gates still stays in one island.
+proc island_cost {island} {
+    set count 0
+    dict for {name owner} $::used {
+        if {[dict get [dict get $::spares $name] island] eq $island} {
+            incr count
+        }
+    }
+    return [expr {20000 * max(0, $count - 10)}]
+}
+
+proc nearest_spare {kind point} {
+    foreach regions {registers {}} {
+        set best ""
+        set best_distance 1e18
+        dict for {name spare} $::spares {
+            if {[dict get $spare kind] ne $kind || [dict exists $::used $name]} continue
+            if {$regions ne "" && [dict get $spare region] ni $regions} continue
+            set gap [expr {[distance $point [dict get $spare point]] + [island_cost [dict get $spare island]]}]
+            if {$gap < $best_distance} {
+                set best $name
+                set best_distance $gap
+            }
+        }
+        if {$best ne ""} {
+            return $best
+        }
+    }
+    return ""
+}
+
+set bound  [dict create]
+set used   [dict create]
+set places [dict create]
+settle 40
+
+# Registers first, then the gates, each round the item nearest to a spare
+foreach group [list $flops $gates] {
+    set names [lmap item $group {dict get $item name}]
+    while {[llength $names]} {
+        set best ""
+        set best_distance 1e18
+        foreach name $names {
+            set kind [dict get [dict get $items $name] kind]
+            set spare [nearest_spare $kind [dict get $places $name]]
+            if {$spare eq ""} {
+                utl::error FLW 966 "No free spare $kind left for $name"
+            }
+            set gap [expr {[distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
+                           + [island_cost [dict get [dict get $spares $spare] island]]}]
+            if {$gap < $best_distance} {
+                set best_distance $gap
+                set best [list $name $spare]
+            }
+        }
+        lassign $best name spare
+        dict set bound $name $spare
+        dict set used $spare $name
+        dict set places $name [dict get [dict get $spares $spare] point]
+        set names [lsearch -all -inline -exact -not $names $name]
+        settle 20
+    }
+}
+
+dict for {name spare} $bound {
+    say [format "Spare  %-44s %-22s at %s" $name $spare [microns [dict get [dict get $spares $spare] point]]]
+}
+
+# -----------------------------------------------------------------------------
+# Connections
+# -----------------------------------------------------------------------------
+
+set touched   [dict create]
+set new_nets  [dict create]
+set old_layers [dict create]
+
+proc touch {net} {
+    if {![dict exists $::touched [$net getName]]} {
+        dict set ::touched [$net getName] $net
+        dict set ::old_layers [$net getName] [net_layers $net]
+    }
+}
+
+# A net that only gains pins keeps its wire and gets a branch to the new
+# pins. A net that loses a pin, or is new, is routed again as a whole.
+set lost    [dict create]
+set gained  [dict create]
+set created [dict create]
+
+# Spares leave their tie nets and lose dont_touch
+dict for {name spare} $bound {
+    set inst [dict get [dict get $spares $spare] inst]
+    $inst setDoNotTouch 0
+}
+
+# Output nets of the bound spares
+dict for {name item} $items {
+    set inst [dict get [dict get $spares [dict get $bound $name]] inst]
+    foreach {pin net_name} [dict get $item outputs] {
+        set net [find_net $net_name]
+        if {$net ne "NULL" && ([net_driver $net] ne "NULL" || [llength [$net getBTerms]])} {
+            set net_name "${net_name}_meco"
+        }
+        if {$net eq "NULL" || $net_name ne [$net getName]} {
+            set net [odb::dbNet_create $block $net_name]
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            release $iterm
+        }
+        $iterm connect $net
+        dict set created $net_name 1
+        dict set new_nets $net_name $net
+        dict set new_nets [lindex [dict get $item outputs] 1] $net
+        touch $net
+    }
+}
+
+proc new_net {name} {
+    if {![dict exists $::new_nets $name]} {
+        utl::error FLW 967 "Plan names net $name, which no spare drives"
+    }
+    return [dict get $::new_nets $name]
+}
+
+# A weak gate that already drives four loads is left alone where the signal
+# has other nets, such as a buffered reset's root
+proc weak_driver {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
+        return 0
+    }
+    return [regexp {_1$} [$master getName]]
+}
+
+proc pin_gap {net point} {
+    set gap 1e18
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_diode $inst]} continue
+        set gap [expr {min($gap, [distance $point [centre $inst]])}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set gap [expr {min($gap, [distance $point [list [$box xMin] [$box yMin]]])}]
+    }
+    return $gap
+}
+
+# A net above Metal3 would be rerouted on the held layers, so a net on
+# Metal1 to Metal3 is taken where the signal has one within 100 um more
+proc upper {net} {
+    foreach layer [net_layers $net] {
+        if {$layer in {Metal4 Metal5 Via3 Via4}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc pick_net {reference point label {own_tie ""}} {
+    lassign $reference kind value
+    if {$kind eq "new"} {
+        return [new_net $value]
+    }
+    if {$kind eq "const"} {
+        if {$own_tie ne "" && [tie_level $own_tie] == $value} {
+            return $own_tie
+        }
+        set found {}
+        foreach net [$::block getNets] {
+            if {[is_tie_net $net] && [tie_level $net] == $value} {
+                lappend found $net
+            }
+        }
+    } elseif {$kind eq "net"} {
+        set found [list [find_net $value]]
+    } elseif {$kind eq "nets"} {
+        set found {}
+        foreach name $value {
+            set net [find_net $name]
+            if {$net ne "NULL"} {
+                lappend found $net
+            }
+        }
+    } else {
+        set found {}
+        foreach name [dict get $::equal $value] {
+            set net [find_net $name]
+            if {$net ne "NULL"} {
+                lappend found $net
+            }
+        }
+    }
+    set best ""
+    set best_cost 1e18
+    foreach net $found {
+        set loads [load_count $net]
+        if {$loads >= $::fanout_limit} continue
+        if {[llength $found] > 1 && $loads >= 4 && [weak_driver $net]} continue
+        if {[llength [$net getITerms]] == 0} continue
+        set cost [pin_gap $net $point]
+        if {$cost > $::reach} continue
+        if {[upper $net]} {
+            set cost [expr {$cost + 100000}]
+        }
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        set full ""
+        set full_cost 1e18
+        foreach net $found {
+            if {[llength [$net getITerms]] == 0 || [weak_driver $net]} continue
+            set cost [pin_gap $net $point]
+            if {$cost <= $::reach && $cost < $full_cost} {
+                set full $net
+                set full_cost $cost
+            }
+        }
+        if {$full eq ""} {
+            utl::error FLW 968 "No net within $::env(MECO_REACH_UM) um for $label: $reference"
+        }
+        set best [split_net $full $point $label]
+    }
+    return $best
+}
+
+# Where every net of a signal is at the fanout limit, a spare buffer, or a
+# spare multiplexer that selects one input, takes over the two loads of the
+# nearest net that lie closest to the new load, and the new load joins it
+set split_count 0
+proc split_net {net point label} {
+    set spare ""
+    foreach kind {buf mux2} {
+        set spare [nearest_spare $kind $point]
+        if {$spare ne ""} {
+            break
+        }
+    }
+    if {$spare eq ""} {
+        utl::error FLW 974 "No spare buffer or multiplexer for $label, whose nets are all at the fanout limit"
+    }
+    set inst [dict get [dict get $::spares $spare] inst]
+    $inst setDoNotTouch 0
+    dict set ::used $spare "split [$net getName]"
+    set input A
+    if {[dict get [dict get $::spares $spare] kind] eq "mux2"} {
+        set input [expr {[tie_level [[$inst findITerm S] getNet]] ? "A1" : "A0"}]
+    }
+    set output_pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+    set name "meco_split_[incr ::split_count]_net"
+    set output [odb::dbNet_create $::block $name]
+    [$inst findITerm $output_pin] connect $output
+    touch $output
+    dict set ::created $name 1
+    dict set ::new_nets $name $output
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        if {[dict exists $::used [[$iterm getInst] getName]]} continue
+        lappend loads [list $iterm [distance $point [centre [$iterm getInst]]]]
+    }
+    foreach entry [lrange [lsort -integer -index 1 $loads] 0 1] {
+        connect [lindex $entry 0] $output
+    }
+    connect [$inst findITerm $input] $net
+    say [format "Split  %-44s by %s (%s), 2 loads moved" [$net getName] $spare $input]
+    return $output
+}
+
+proc release {iterm} {
+    set old [$iterm getNet]
+    touch $old
+    set box [$iterm getBBox]
+    dict lappend ::lost [$old getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $iterm disconnect
+}
+
+proc connect {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        if {$old eq $net} {
+            return
+        }
+        release $iterm
+    }
+    touch $net
+    dict lappend ::gained [$net getName] $iterm
+    $iterm connect $net
+}
+
+dict for {name item} $items {
+    set inst [dict get [dict get $spares [dict get $bound $name]] inst]
+    set point [dict get $places $name]
+    foreach {pin reference} [dict get $item pins] {
+        set iterm [$inst findITerm $pin]
+        set own [$iterm getNet]
+        connect $iterm [pick_net $reference $point "$name/$pin" $own]
+    }
+}
+
+# Changed endpoints move to the new logic; the nets they leave keep their
+# drivers, which stay in place with fewer or no loads
+foreach endpoint $endpoints {
+    lassign $endpoint iterm reference label
+    set net [pick_net $reference [centre [$iterm getInst]] $label]
+    say [format "Endpoint %-42s from %s to %s" $label [[$iterm getNet] getName] [$net getName]]
+    connect $iterm $net
+}
+
+foreach replacement $replacements {
+    set old [find_net [dict get $replacement net]]
+    set net [pick_net [dict get $replacement reference] [net_point $old] [dict get $replacement net]]
+    set moved 0
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} continue
+        if {[dict exists $used [[$iterm getInst] getName]]} continue
+        connect $iterm $net
+        incr moved
+    }
+    foreach bterm [$old getBTerms] {
+        touch $old
+        touch $net
+        dict set created [$old getName] 1
+        dict set created [$net getName] 1
+        $bterm disconnect
+        $bterm connect $net
+        incr moved
+    }
+    say [format "Net    %-44s replaced by %s, %d loads" [$old getName] [$net getName] $moved]
+}
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+
+set flop_insts {}
+foreach flop $flops {
+    set name  [dict get $flop name]
+    set inst  [dict get [dict get $spares [dict get $bound $name]] inst]
+    set clock [dict get $flop clock]
+    if {[lindex $clock 0] eq "port"} {
+        set root [[$block findBTerm [lindex $clock 1]] getNet]
+    } else {
+        set gate [$block findInst [lindex $clock 1]]
+        if {$gate eq "NULL"} {
+            utl::error FLW 969 "Clock gate [lindex $clock 1] is not in the database"
+        }
+        set root [[$gate findITerm GCLK] getNet]
+    }
+    set best ""
+    set best_distance 1e18
+    foreach leaf [clock_leaves $root] {
+        if {[load_count $leaf] + 1 > $fanout_limit} continue
+        set gap [pin_gap $leaf [centre $inst]]
+        if {$gap < $best_distance} {
+            set best $leaf
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 970 "No leaf of $clock has a free slot for $name"
+    }
+    connect [$inst findITerm CLK] $best
+    say [format "Clock  %-44s leaf %-40s %d loads, %.1f um" $name [$best getName] [load_count $best] \
+        [expr {$best_distance / double($dbu)}]]
+    lappend flop_insts [list $flop $inst $best]
+}
+
+# -----------------------------------------------------------------------------
+# Scan chain
+# -----------------------------------------------------------------------------
+
+# A used flop goes into the fabric chain ahead of a chain flop on its leaf,
+# or else the nearest one. Its scan data is what reached that flop.
+set chains [dict create]
+set handle [open $::env(MECO_CHAINS)]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+(\S+)} $line -> index flop_name]} {
+        dict set chains $flop_name $index
+    }
+}
+close $handle
+set fabric_chain 8
+
+foreach entry $flop_insts {
+    lassign $entry flop inst leaf
+    set name [dict get $flop name]
+    set target ""
+    set best_distance 1e18
+    foreach candidate [$block getInsts] {
+        if {$candidate eq $inst || [$candidate findITerm SCD] eq "NULL"} continue
+        if {![dict exists $chains [$candidate getName]] || [dict get $chains [$candidate getName]] != $fabric_chain} continue
+        set source [scan_source [$candidate findITerm SCD]]
+        if {$source ne "" && [regexp {\.stage1\$} [$source getName]]} continue
+        set gap [distance [centre $inst] [centre $candidate]]
+        if {[[$candidate findITerm CLK] getNet] ne $leaf} {
+            set gap [expr {$gap + 1000000}]
+        }
+        if {$gap < $best_distance} {
+            set best_distance $gap
+            set target $candidate
+        }
+    }
+    if {$target eq ""} {
+        utl::error FLW 971 "No flop of chain $fabric_chain for $name"
+    }
+    set scan_in [[$target findITerm SCD] getNet]
+    connect [$inst findITerm SCD] $scan_in
+    connect [$target findITerm SCD] [[$inst findITerm Q] getNet]
+    say [format "Scan   %-44s ahead of %s" $name [$target getName]]
+}
+
+# Spare names give way to the register names of the RTL
+foreach entry $flop_insts {
+    lassign $entry flop inst leaf
+    set spare [$inst getName]
+    if {![$inst rename [dict get $flop name]]} {
+        utl::error FLW 972 "Spare $spare cannot take the name [dict get $flop name]"
+    }
+    say [format "Rename %-44s from %s" [dict get $flop name] $spare]
+}
+
+# -----------------------------------------------------------------------------
+# Wires of the nets that lose pins
+# -----------------------------------------------------------------------------
+
+# A net that loses a pin keeps its wire but for the pieces that touched that
+# pin and the branches left dangling on Metal1 to Metal3. Pieces on Via3 and
+# above are never taken away, so the upper layers stay as they were. Patch
+# rectangles are read from the start database's DEF, because the wire
+# decoder gives Tcl no patch offsets.
+set start_patches [dict create]
+proc meco_patch {name layer x1 y1 x2 y2} {
+    dict lappend ::start_patches $name [list $layer $x1 $y1 $x2 $y2]
+}
+
+set frozen_layers {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+
+proc overlap {a b} {
+    lassign $a x1 y1 x2 y2
+    lassign $b u1 v1 u2 v2
+    return [expr {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2}]
+}
+
+proc box_list {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Pieces of a wire: segments, vias and patches, each with its shapes
+proc wire_pieces {net} {
+    set wire [$net getWire]
+    set pieces {}
+    set patches [expr {[dict exists $::start_patches [$net getName]] ? [dict get $::start_patches [$net getName]] : {}}]
+    set patch_index 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set type ROUTED
+    set rule ""
+    set point {}
+    set points 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set layer [$decoder getLayer]
+            set type [$decoder getWireType]
+            set rule ""
+            set points 0
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            set rule [$decoder getRule]
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set previous $point
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+            } else {
+                set point [$decoder getPoint_ext]
+            }
+            incr points
+            if {$points >= 2} {
+                set shape [$wire getShape [$decoder getJunctionId]]
+                lappend pieces [dict create kind segment layer $layer type $type rule $rule \
+                    from $previous to $point shapes [list [list [$layer getName] [box_list $shape]]]]
+            }
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set via [$decoder getTechVia]
+            lassign $point x y
+            set shapes {}
+            foreach box [$via getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] \
+                    [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]]
+            }
+            lappend pieces [dict create kind via layer $layer type $type rule $rule at [lrange $point 0 1] via $via shapes $shapes]
+            set layer [$via getTopLayer]
+            set points 1
+            set point [lrange $point 0 1]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lassign [lindex $patches $patch_index] patch_layer x1 y1 x2 y2
+            incr patch_index
+            if {$patch_layer ne [$layer getName]} {
+                utl::error FLW 976 "Patch $patch_index of [$net getName] is not on [$layer getName] in the DEF"
+            }
+            lappend pieces [dict create kind patch layer $layer type $type rule "" at [lrange $point 0 1] \
+                box [list $x1 $y1 $x2 $y2] shapes [list [list [$layer getName] [list $x1 $y1 $x2 $y2]]]]
+        } else {
+            return ""
+        }
+    }
+    if {$patch_index != [llength $patches]} {
+        utl::error FLW 977 "[$net getName] has [llength $patches] patches in the DEF and $patch_index in its wire"
+    }
+    return $pieces
+}
+
+proc touches {piece box layers} {
+    foreach shape [dict get $piece shapes] {
+        lassign $shape layer shape_box
+        if {($layers eq "" || $layer in $layers) && [overlap $shape_box $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc frozen_piece {piece} {
+    foreach shape [dict get $piece shapes] {
+        if {[lindex $shape 0] in $::frozen_layers} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc connected {a b} {
+    foreach shape_a [dict get $a shapes] {
+        foreach shape_b [dict get $b shapes] {
+            if {[lindex $shape_a 0] eq [lindex $shape_b 0] && [overlap [lindex $shape_a 1] [lindex $shape_b 1]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set layers [expr {[[[$iterm getInst] getMaster] getType] eq "CORE" ? "Metal1" : ""}]
+        lappend boxes [list [box_list [$iterm getBBox]] $layers $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [list [box_list [$bterm getBBox]] "" ""]
+    }
+    return $boxes
+}
+
+proc grow {box margin} {
+    lassign $box x1 y1 x2 y2
+    return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+# Pieces on Metal1, Via1 and Metal2 over the given pin boxes go, and so do
+# the branches left dangling below Via3. Returns the pieces, which of them
+# stay, and the pins of each group of pieces that still hang together.
+proc trim_wire {net boxes {prune 1}} {
+    set pieces [wire_pieces $net]
+    set count [llength $pieces]
+    set keep {}
+    foreach piece $pieces {
+        set gone 0
+        if {![frozen_piece $piece]} {
+            foreach box $boxes {
+                if {[touches $piece [grow $box 300] {Metal1 Via1 Metal2}]} {
+                    set gone 1
+                    break
+                }
+            }
+        }
+        lappend keep [expr {!$gone}]
+    }
+    set pins [pin_boxes $net]
+    set on_pin {}
+    set links [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        set piece [lindex $pieces $i]
+        set hits {}
+        for {set p 0} {$p < [llength $pins]} {incr p} {
+            lassign [lindex $pins $p] box layers
+            if {[touches $piece $box $layers]} {
+                lappend hits $p
+            }
+        }
+        lappend on_pin $hits
+        dict set links $i {}
+        for {set j 0} {$j < $i} {incr j} {
+            if {[connected $piece [lindex $pieces $j]]} {
+                dict lappend links $i $j
+                dict lappend links $j $i
+            }
+        }
+    }
+
+    set changed $prune
+    while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $keep $i] || [llength [lindex $on_pin $i]] || [frozen_piece [lindex $pieces $i]]} continue
+            set degree 0
+            foreach j [dict get $links $i] {
+                incr degree [lindex $keep $j]
+            }
+            if {$degree <= 1} {
+                lset keep $i 0
+                set changed 1
+            }
+        }
+    }
+
+    # Groups of the remaining pieces, with the pins that each one reaches
+    set group_of [dict create]
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $keep $i] || [dict exists $group_of $i]} continue
+        set members {}
+        set queue [list $i]
+        while {[llength $queue]} {
+            set queue [lassign $queue k]
+            if {[dict exists $group_of $k]} continue
+            dict set group_of $k [llength $groups]
+            lappend members $k
+            foreach j [dict get $links $k] {
+                if {[lindex $keep $j] && ![dict exists $group_of $j]} {
+                    lappend queue $j
+                }
+            }
+        }
+        set reached {}
+        foreach k $members {
+            foreach p [lindex $on_pin $k] {
+                if {$p ni $reached} {
+                    lappend reached $p
+                }
+            }
+        }
+        lappend groups [list $members $reached]
+    }
+
+    # A group with no segment for an anchor and nothing frozen is only a
+    # via stack on its pins, so it goes too, and the router reaches those
+    # pins afresh
+    if {$prune} {
+        set kept_groups {}
+        foreach group $groups {
+            set useful 0
+            foreach k [lindex $group 0] {
+                set piece [lindex $pieces $k]
+                if {[frozen_piece $piece]} {
+                    set useful 1
+                }
+                if {[dict get $piece kind] eq "segment"} {
+                    lassign [lindex [dict get $piece shapes] 0] layer box
+                    lassign $box x1 y1 x2 y2
+                    if {$layer in {Metal2 Metal3} && max($x2 - $x1, $y2 - $y1) >= 2000} {
+                        set useful 1
+                    }
+                }
+            }
+            if {$useful || [llength $groups] == 1} {
+                lappend kept_groups $group
+                continue
+            }
+            foreach k [lindex $group 0] {
+                lset keep $k 0
+            }
+            lappend kept_groups [list {} [lindex $group 1]]
+        }
+        set groups $kept_groups
+    }
+
+    # Pins that no remaining piece reaches form groups of their own
+    set reached_all {}
+    foreach group $groups {
+        lappend reached_all {*}[lindex $group 1]
+    }
+    for {set p 0} {$p < [llength $pins]} {incr p} {
+        if {$p ni $reached_all && [lindex $pins $p 2] ne ""} {
+            lappend groups [list {} [list $p]]
+        }
+    }
+
+    set taken [expr {$count - ($count ? [tcl::mathop::+ {*}$keep] : 0)}]
+    if {$taken} {
+        odb::dbWire_destroy [$net getWire]
+        if {$taken < $count} {
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create $net]
+            for {set i 0} {$i < $count} {incr i} {
+                if {![lindex $keep $i]} continue
+                set piece [lindex $pieces $i]
+                set rule [dict get $piece rule]
+                if {$rule ne ""} {
+                    $encoder newPath [dict get $piece layer] [dict get $piece type] $rule
+                } else {
+                    $encoder newPath [dict get $piece layer] [dict get $piece type]
+                }
+                switch [dict get $piece kind] {
+                    segment {
+                        $encoder addPoint {*}[dict get $piece from]
+                        $encoder addPoint {*}[dict get $piece to]
+                    }
+                    via {
+                        $encoder addPoint {*}[dict get $piece at]
+                        $encoder addTechVia [dict get $piece via]
+                    }
+                    patch {
+                        lassign [dict get $piece at] x y
+                        lassign [dict get $piece box] x1 y1 x2 y2
+                        $encoder addPoint $x $y
+                        $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+                    }
+                }
+            }
+            $encoder end
+        }
+    }
+    return [dict create taken $taken pieces $pieces keep $keep groups $groups pins $pins]
+}
+
+# Anchor of a group of pieces for a branch: the middle of a Metal2 or Metal3
+# segment, which the scratch session offers the router as a pin; or a pin of
+# the group where it has no such segment
+proc group_anchor {trim group point} {
+    set best ""
+    set best_gap 1e18
+    foreach k [lindex $group 0] {
+        set piece [lindex [dict get $trim pieces] $k]
+        if {[dict get $piece kind] ne "segment" || [frozen_piece $piece]} continue
+        lassign [lindex [dict get $piece shapes] 0] layer box
+        if {$layer ni {Metal2 Metal3}} continue
+        lassign $box x1 y1 x2 y2
+        set length [expr {max($x2 - $x1, $y2 - $y1)}]
+        if {$length < 2000} continue
+        set gap [distance $point [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]
+        if {$gap < $best_gap} {
+            set best_gap $gap
+            if {$x2 - $x1 > $y2 - $y1} {
+                set inner [list [expr {$x1 + 700}] $y1 [expr {$x2 - 700}] $y2]
+            } else {
+                set inner [list $x1 [expr {$y1 + 700}] $x2 [expr {$y2 - 700}]]
+            }
+            set best [list segment $layer $inner $box]
+        }
+    }
+    if {$best ne ""} {
+        return $best
+    }
+    foreach p [lindex $group 1] {
+        set iterm [lindex [dict get $trim pins] $p 2]
+        if {$iterm ne ""} {
+            return [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    return ""
+}
+
+# Pins of the used spares, which other nets' low wires may cover
+set spare_pins {}
+dict for {spare owner} $used {
+    foreach iterm [[dict get [dict get $spares $spare] inst] getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        lappend spare_pins [list [box_list [$iterm getBBox]] $iterm]
+    }
+}
+set handle [open $::env(OBJECTS_DIR)/meco_spare_pins.txt w]
+foreach entry $spare_pins {
+    puts $handle [lindex $entry 0]
+}
+close $handle
+
+write_def $::env(RESULTS_DIR)/5_meco_start.def
+exec python3 $meco_dir/def_patches.py --def $::env(RESULTS_DIR)/5_meco_start.def \
+    --out $::env(OBJECTS_DIR)/meco_start_patches.tcl --pins $::env(OBJECTS_DIR)/meco_spare_pins.txt \
+    --blockers $::env(OBJECTS_DIR)/meco_blockers.txt
+source $::env(OBJECTS_DIR)/meco_start_patches.tcl
+set handle [open $::env(OBJECTS_DIR)/meco_blockers.txt]
+set blockers [string trim [read $handle]]
+close $handle
+
+set trims [dict create]
+set candidates [dict keys $lost]
+foreach name $blockers {
+    set net [find_net $name]
+    if {$net ne "NULL" && [lsearch -exact $candidates [$net getName]] < 0 && [$net getSigType] ni {POWER GROUND}} {
+        lappend candidates [$net getName]
+    }
+}
+foreach name $candidates {
+    if {[dict exists $created $name]} continue
+    set net [expr {[dict exists $touched $name] ? [dict get $touched $name] : [find_net $name]}]
+    if {[$net getWire] eq "NULL"} continue
+    set boxes [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}]
+    foreach entry $spare_pins {
+        lassign $entry box iterm
+        if {[$iterm getNet] ne $net} {
+            lappend boxes $box
+        }
+    }
+    set layers_before [net_layers $net]
+    set trim [trim_wire $net $boxes]
+    if {[dict get $trim taken] == 0} continue
+    if {![dict exists $touched $name]} {
+        dict set touched $name $net
+        dict set old_layers $name $layers_before
+        say [format "Blocker %-43s over a used spare's pin" $name]
+    }
+    dict set trims $name $trim
+}
+
+# -----------------------------------------------------------------------------
+# Reports and results
+# -----------------------------------------------------------------------------
+
+# Nets with a pin added or taken away, with their layers before the change.
+# A new net is routed whole. An existing net that gained pins, or whose
+# trimmed wire fell apart, gets branches between its new pins and anchors
+# on each remaining group of its wire.
+set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt w]
+set modes  [open $::env(OBJECTS_DIR)/meco_route_modes.txt w]
+say ""
+say "Nets touched (layers on the start database):"
+set counts [dict create whole 0 branch 0 trim 0]
+dict for {name net} $touched {
+    set layers [dict get $old_layers $name]
+    set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    set trim [expr {[dict exists $trims $name] ? [dict get $trims $name] : ""}]
+    set low [expr {![regexp {Via3|Metal4|Via4|Metal5|TopVia|TopMetal} $layers] && [$net getSigType] ne "CLOCK"
+                   && ![string match clknet* $name]}]
+    if {[dict exists $created $name] || [$net getWire] eq "NULL"} {
+        set mode whole
+    } elseif {$trim ne "" && $low} {
+        set mode whole
+        odb::dbWire_destroy [$net getWire]
+    } elseif {[llength $new_pins] || ($trim ne "" && [llength [dict get $trim groups]] > 1)} {
+        set mode branch
+    } else {
+        set mode trim
+    }
+    if {$mode eq "branch" && $trim eq ""} {
+        set trim [trim_wire $net {} 0]
+    }
+    if {$mode eq "branch"} {
+        set points [lmap iterm $new_pins {centre [$iterm getInst]}]
+        if {![llength $points]} {
+            set points [lmap pin [dict get $trim pins] {lrange [lindex $pin 0] 0 1}]
+        }
+        set point [mean $points]
+        set keep_pins [lmap iterm $new_pins {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        set anchors {}
+        foreach group [dict get $trim groups] {
+            set anchor [group_anchor $trim $group $point]
+            if {$anchor eq ""} continue
+            if {[lindex $anchor 0] eq "pin"} {
+                lappend keep_pins [lrange $anchor 1 2]
+            } else {
+                lappend anchors [lrange $anchor 1 3]
+            }
+        }
+        puts $handle [list $name branch $keep_pins $anchors]
+    } elseif {$mode eq "whole"} {
+        puts $handle [list $name whole {} {}]
+    }
+    dict incr counts $mode
+    puts $modes "$mode $name"
+    set note [expr {$trim ne "" ? "[dict get $trim taken] pieces off" : ""}]
+    say [format "  %-50s %-6s %3d pins  %-40s %s" $name $mode [llength [$net getITerms]] \
+        [expr {[llength $layers] ? [join $layers { }] : "(new)"}] $note]
+}
+close $handle
+close $modes
+say "Nets touched: [dict size $touched]; [dict get $counts whole] routed whole, [dict get $counts branch] with\
+ branches, [dict get $counts trim] trimmed only"
+
+# The spare list loses the used spares
+set handle [open $::env(RESULTS_DIR)/spares.txt w]
+puts $handle "# Generated by meco/meco_apply.tcl from [file tail $::env(MECO_SPARES)] of the start database, used spares removed"
+foreach line $spare_lines {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        if {![string match "# Generated*" $line]} {
+            puts $handle $line
+        }
+        continue
+    }
+    if {[dict exists $used [lindex $line 0]]} continue
+    puts $handle $line
+}
+close $handle
+say "Spares used: [dict size $used], left: [expr {[dict size $spares] - [dict size $used]}]"
+
+write_db $::env(RESULTS_DIR)/5_meco_patched.odb
+write_def $::env(RESULTS_DIR)/5_meco_patched.def
+close $report
