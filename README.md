@@ -1,6 +1,6 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Both revisions are signed off by the project's sign-off command. Release 1.1 is the build of commit 1592cf0 by run signoff-2325, which gives SIGNOFF PASS for both revisions, passes the release bars and the kit's extra DRC rules on both GDS files, and meets the clock tree's limits. It supersedes release 1.0, which missed the requirements' skew limit. Two project targets stay missed (see "Releases").
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros. It ships in two revisions: the base revision `nitratine_fcd`, and the ECO revision `nitratine_fcd_eco`, which adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. Both revisions are signed off by the project's sign-off command. Release 1.1 is the build of commit 1592cf0 by run signoff-2325, which gives SIGNOFF PASS for both revisions, passes the release bars and the kit's extra DRC rules on both GDS files, and meets the clock tree's limits. It supersedes release 1.0, which missed the requirements' skew limit. Two project targets stay missed (see "Releases"). A third revision, the metal-only `nitratine_fcd_meco`, is being built on spare cells that the base flow now places; it is not yet signed off (see "Spare cells and the metal-only revision").
 
 ![Routed layout, run signoff-2325](runs/img/signoff-2325.png)
 
@@ -68,6 +68,23 @@ Closed: the specification and interface (doc/), the reference model and its vect
 
 Open (each with its figure in signoff/pending): the local density at the ECO sites after three attempts, and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO draw), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). The bench takes more than its 40 s when the machine is loaded by other runs.
 
+## Spare cells and the metal-only revision
+
+Main now carries work toward a third revision that release 1.1 does not hold. The base flow holds the register block and the fabric side of the crossings in a box at the north edge beside the AHB pins and places 54 spare islands (two scan flops with asynchronous reset, four NAND2, four NOR2, two AOI21, two OAI21, two MUX2, two XOR2 and two inverters each, with their tie cells) on a grid of at most 250 um, four of them in the register block's box (specification sections 10.8 and 10.9). `make spares` maps the islands on a database and counts used and free spares by region. The floorplan and scan check and the scan shift simulation leave the listed spare flops out and check their tie nets, and the ECO stage keeps every spare in place. The metal-only revision answers offsets 0x38 to 0xFC and writes to read-only registers with ERROR and flags them in IRQ_STATUS.BUS_ERROR (interface, metal-only section). Its RTL and bench are patches on the ECO tree (meco/, `make meco-tree`, `make function-meco`), and `make meco` makes it in metal from spare cells on the ECO revision's routed database.
+
+The state is given in the next table.
+
+| Item | Figure | Run | Commit | State |
+|---|---|---|---|---|
+| Base with spares, whole sign-off of the base | SIGNOFF PASS, 28 checks; setup +0.121 ns, hold +0.050 ns, port skew 0.363 ns; clock tree 2.818 / 0.691 ns at slow, `clk_fab` 1.392 ns | signoff-1443 (`make signoff-base`) | 8a73c69 | met; skew margin 9 ps |
+| Spare cells | 1,080 spares and 378 ties in 54 islands, 1.39% of 77,931 placed cells (1.87% with ties); register block islands within 50.8 um of a block register and 38.2 um of a free `clk_fab` leaf | signoff-1443 (`make spares`) | 8a73c69 | met |
+| Register block local density | 0.638 (signoff-1443); 0.522 with the fabric tree on sg13g2_buf_8 and box fill 0.28 | signoff-1443, route-1536 | 8a73c69, 7ac321e | met at route-1536; not yet in a whole sign-off |
+| Scheduler region local density | 0.744 | signoff-1443 | 8a73c69 | open, in signoff/pending |
+| Sign-off checks with spare cells | every check passes with no configuration entry for the spares | signoff-1312 (three islands added to signoff-2325's base) | 1b26c59+ | met |
+| Metal-only function | bench 16 of 16 items; lines 96.22%, branches 91.19%, mutants 27 of 30 and 18 of 20 | fn-1317, fn-1320 | a1ffb70 | met in RTL simulation |
+| Metal-only layout stage | `make meco` written: list of touched nets with their layers, mapping onto the spare kinds proved by SAT, binding to the nearest free spares, routing on Metal1 to Metal3 with every other net held, frozen table and goals of no cell added, moved or removed | none recorded | a1ffb70 | in work: run only on a development database (islands added to the routed ECO revision of signoff-2325), not on a base with the flow's islands |
+| Whole `make signoff` of all three revisions, release 1.2 | | | | not run |
+
 ## Releases
 
 Release 1.1 is the build of commit 1592cf0 by run signoff-2325, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd` and `nitratine_fcd_eco` and wrote the views of both revisions (runs/signoff-2325.rst). Its figures are those of the tables above, and the integration notes (doc/integration.rst) take theirs from it. It misses two project targets, the local density at the ECO sites and the SRAM launch flops, which stay in signoff/pending.
@@ -122,6 +139,7 @@ The locked limits give a planned size of 53,000 logic cells, the synthesized siz
 | scripts/ | Floorplan and scan check, scan shift simulation, four-state check, clock tree and leaf-slot reports |
 | formal/ | Selector comparison and mutant proofs (SBY) |
 | eco/ | ECO revision: RTL and testbench patches, the patched tree and the ECO stage on the routed base database |
+| meco/ | Metal-only revision: RTL and testbench patches on the ECO tree, and the metal-only stage on the ECO revision's routed database |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, code, integration notes, design review |
 | runs/ | Table of runs and their records |
