@@ -81,7 +81,7 @@ The state is given in the next table.
 | Register block local density | 0.638 (signoff-1443); 0.522 with the fabric tree on sg13g2_buf_8 and box fill 0.28 | signoff-1443, route-1536 | 8a73c69, 7ac321e | met at route-1536; not yet in a whole sign-off |
 | Scheduler region local density | 0.744 | signoff-1443 | 8a73c69 | open, in signoff/pending |
 | Sign-off checks with spare cells | every check passes with no configuration entry for the spares | signoff-1312 (three islands added to signoff-2325's base) | 1b26c59+ | met |
-| ECO revision on the base with spares | `make signoff-eco` on the base of signoff-1443: the change search gives 307 changed endpoints, none undecided, 19 clock-gate copies taken as their originals; then OpenROAD stopped with signal 11 in the ECO stage's antenna repair (grt::RepairAntennas::setDiodeLoc, dbInst::getBBox) with 5 antenna nets after its detailed route, so the ECO revision was not made; cause not yet found | eco-1731 | 67ab706 | open |
+| ECO revision on the base with spares | `make signoff-eco` on the base of signoff-1443: the change search gives 307 changed endpoints, none undecided, 19 clock-gate copies taken as their originals; then OpenROAD stopped with signal 11 in the ECO stage's antenna repair (grt::RepairAntennas::setDiodeLoc, dbInst::getBBox) with 5 antenna nets after its detailed route, so the ECO revision was not made; the same stage without its early antenna count stopped at the same point (run eco-1754, a trial edit not committed), so the cause is not yet found | eco-1731, eco-1754 | 67ab706 | open |
 | Metal-only function | bench 16 of 16 items; lines 96.22%, branches 91.19%, mutants 27 of 30 and 18 of 20 | fn-1317, fn-1320 | a1ffb70 | met in RTL simulation |
 | Metal-only layout stage | `make meco` written: list of touched nets with their layers, mapping onto the spare kinds proved by SAT, binding to the nearest free spares, routing on Metal1 to Metal3 with every other net held, frozen table and goals of no cell added, moved or removed | none recorded | a1ffb70 | in work: run only on a development database (islands added to the routed ECO revision of signoff-2325), not on a base with the flow's islands |
 | Whole `make signoff` of all three revisions, release 1.2 | | | | not run |
