@@ -137,6 +137,10 @@ rtl-0051                   1592cf0+   5_1 global      +0.020     n/a       +0.04
 signoff-0135               1592cf0+   5_1 global      n/a        n/a       n/a     121       n/a    n/a         signoff-0021 (step 2 with a centre limit, stopped)
 rtl-0148                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 4 threads)
 grt-0227                   1592cf0+   5_1 global      n/a        n/a       n/a     34        n/a    n/a         signoff-0021 (step 3, 8 threads)
+meco-1501                  5d8743b    meco routed     -1.380     -3.080    n/a     n/a       42     58 spares   meco-1501 (development ECO database, router markers)
+signoff-1615               5d8743b    signoff (meco)  -2.221     n/a       +0.050  n/a       8      58 spares   meco-1501 section 4 (FAIL, frozen layers held)
+meco-1652                  f93e60c    meco routed     -0.290     -0.570    n/a     n/a       37     58 spares   meco-1501 section 5 (binding kept in islands)
+signoff-1727               f93e60c    signoff (meco)  -0.944     n/a       +0.050  n/a       12     58 spares   meco-1501 section 5 (FAIL, 22 passed, frozen 15 of 15)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
