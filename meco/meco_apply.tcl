@@ -847,19 +847,35 @@ proc trim_wire {net boxes {prune 1}} {
         }
     }
 
+    # A patch belongs to the piece under it, so it goes only with that piece
     set changed $prune
     while {$changed} {
         set changed 0
         for {set i 0} {$i < $count} {incr i} {
             if {![lindex $keep $i] || [llength [lindex $on_pin $i]] || [frozen_piece [lindex $pieces $i]]} continue
+            if {[dict get [lindex $pieces $i] kind] eq "patch"} continue
             set degree 0
             foreach j [dict get $links $i] {
-                incr degree [lindex $keep $j]
+                if {[dict get [lindex $pieces $j] kind] ne "patch"} {
+                    incr degree [lindex $keep $j]
+                }
             }
             if {$degree <= 1} {
                 lset keep $i 0
                 set changed 1
             }
+        }
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $keep $i] || [dict get [lindex $pieces $i] kind] ne "patch"} continue
+        set held 0
+        foreach j [dict get $links $i] {
+            if {[dict get [lindex $pieces $j] kind] ne "patch" && [lindex $keep $j]} {
+                set held 1
+            }
+        }
+        if {!$held} {
+            lset keep $i 0
         }
     }
 
