@@ -149,6 +149,10 @@ grt-1426                   ebd9f93    5_1 global      -0.170     -0.890    met  
 grt-1502                   7ac321e    5_1 global      -0.270     -2.150    met     0         n/a    77,573      grt-1502 (buf_8 fabric leaves; register block 0.522)
 route-1536                 7ac321e    6_report        +0.209     0.000     +0.050  0         0      77,827      grt-1502 section 4 (flow extraction; spares in place)
 signoff-1443               8a73c69    signoff         +0.121     0.000     +0.050  0         0      77,931      signoff-1443 (base with spares, PASS, clock tree passes)
+meco-1501                  5d8743b    meco routed     -1.380     -3.080    n/a     n/a       42     58 spares   meco-1501 (development ECO database, router markers)
+signoff-1615               5d8743b    signoff (meco)  -2.221     n/a       +0.050  n/a       8      58 spares   meco-1501 section 4 (FAIL, frozen layers held)
+meco-1652                  f93e60c    meco routed     -0.290     -0.570    n/a     n/a       37     58 spares   meco-1501 section 5 (binding kept in islands)
+signoff-1727               f93e60c    signoff (meco)  -0.944     n/a       +0.050  n/a       12     58 spares   meco-1501 section 5 (FAIL, 22 passed, frozen 15 of 15)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
