@@ -83,7 +83,7 @@ The state is given in the next table.
 | Sign-off checks with spare cells | every check passes with no configuration entry for the spares | signoff-1312 (three islands added to signoff-2325's base) | 1b26c59+ | met |
 | ECO revision on the base with spares | `make signoff-eco` on the base of signoff-1443: the change search gives 307 changed endpoints, none undecided, 19 clock-gate copies taken as their originals; then OpenROAD stopped with signal 11 in the ECO stage's antenna repair (grt::RepairAntennas::setDiodeLoc, dbInst::getBBox) with 5 antenna nets after its detailed route, so the ECO revision was not made; the same stage without its early antenna count stopped at the same point (run eco-1754, a trial edit not committed), so the cause is not yet found | eco-1731, eco-1754 | 67ab706 | open |
 | Metal-only function | bench 16 of 16 items; lines 96.22%, branches 91.19%, mutants 27 of 30 and 18 of 20 | fn-1317, fn-1320 | a1ffb70 | met in RTL simulation |
-| Metal-only layout stage | `make meco` written: list of touched nets with their layers, mapping onto the spare kinds proved by SAT, binding to the nearest free spares, routing on Metal1 to Metal3 with every other net held, frozen table and goals of no cell added, moved or removed | none recorded | a1ffb70 | in work: run only on a development database (islands added to the routed ECO revision of signoff-2325), not on a base with the flow's islands |
+| Metal-only layout stage | `make meco` written: list of touched nets with their layers, mapping onto the spare kinds proved by SAT, binding to the nearest free spares, routing on Metal1 to Metal3 with every other net held, frozen table and goals of no cell added, moved or removed. On a stand-in database (four islands added to the routed ECO revision of signoff-2325) it used 58 spares and rerouted 187 nets with no new wire above Metal3; its sign-off fails (22 passed, 8 failed: 37 router markers near the islands, setup -0.944 ns because the stand-in's register block lies 1.3 mm from its pins, and the goals, which count each renamed spare flop as a cell removed and a cell added); frozen 15 of 15 and equivalence pass | meco-1501, meco-1652, signoff-1727 | f93e60c | in work, not run on a base with the flow's islands |
 | Whole `make signoff` of all three revisions, release 1.2 | | | | not run |
 
 ## Releases
