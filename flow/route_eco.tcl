@@ -87,6 +87,16 @@ for {set round 1} {1} {incr round} {
     }
 }
 
+# repair_antennas numbers its diodes ANTENNA_1, ANTENNA_2 and so on afresh in
+# every session and crashes on a name that exists (signal 11 in setDiodeLoc),
+# so the ECO stage could not repair antennas on this database. The diodes of
+# these rounds take names of their own.
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {
+        $inst rename "route_antenna_$index"
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
