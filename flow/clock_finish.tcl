@@ -584,6 +584,85 @@ source [file join [file dirname [info script]] rebuffer_chains.tcl]
 if {[remove_rebuffer_chains] > 0} {
     repair_timing_helper -setup -max_iterations 2000
 }
+
+# -----------------------------------------------------------------------------
+# Useful skew at the SRAM inputs
+# -----------------------------------------------------------------------------
+
+# The flops that launch SRAM inputs stand at the macro pins, so their data
+# comes from logic up to 1 mm away while their outputs have several ns to
+# spare (run signoff-1443: list_addr D +0.12 ns, Q to A_ADDR +6.6 ns). Where
+# such a flop's data is late, pads on its own clock pins delay it by up to
+# skew_gain. Placement estimates read these flops about 0.3 ns closer to the
+# clock's latest register than the sign-off extraction does (signoff-1443:
+# list_addr 0.20 ns below it on estimates, 0.57 ns at sign-off), so a flop
+# may pass the latest estimate by skew_over and still stay inside the
+# insertion and skew of the tree. Hold repair follows.
+set ::skew_gain    0.30
+set ::skew_over    0.15
+set ::skew_d_limit 0.60
+set ::skew_q_room  2.00
+
+proc pin_slack {inst pin} {
+    set found [get_pins -quiet "[$inst getName]/$pin"]
+    if {![llength $found]} {
+        return 1e9
+    }
+    set slack [get_property $found slack_max]
+    return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+set skew_groups [dict create]
+set names [open $::env(RESULTS_DIR)/sram_flops.txt]
+foreach name [split [string trim [read $names]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} continue
+    set d [pin_slack $inst D]
+    set q [pin_slack $inst Q]
+    if {$d >= $::skew_d_limit || $q - $::skew_q_room <= $d} continue
+    dict lappend skew_groups [$clock getName] [list $inst [expr {$q - $::skew_q_room}]]
+}
+close $names
+
+array unset ::latest
+set skew_latest [latest_below [$block findNet clk_core]]
+set skew_flops 0
+set skew_pads 0
+dict for {net members} $skew_groups {
+    set insts [lmap member $members {lindex $member 0}]
+    set pins [lmap inst $insts {$inst findITerm CLK}]
+    set arrival [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+    set target [tcl::mathfunc::min $::skew_gain {*}[lmap member $members {lindex $member 1}] \
+        [expr {$skew_latest + $::skew_over - $arrival}]]
+    if {$arrival < 0 || $target < 0.75 * $::pad_step} continue
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] left bottom
+        incr x $left
+        incr y $bottom
+    }
+    set location [list [expr {$x / [llength $insts] / double($dbu)}] [expr {$y / [llength $insts] / double($dbu)}]]
+    set loads [lmap pin $pins {get_pins [$pin getName]}]
+    set added 0.0
+    set step $::pad_step
+    while {$target - $added > 0.75 * $step} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location $location \
+            -buffer_name clock_pad_skew_$skew_pads -net_name clock_pad_skew_net_$skew_pads
+        incr skew_pads
+        set after [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+        if {$after <= $arrival + $added} break
+        set step [expr {$after - $arrival - $added}]
+        set added [expr {$after - $arrival}]
+    }
+    incr skew_flops [llength $insts]
+    puts [format "Useful skew %-44s %2d flops from %.3f ns, %+.3f ns of %+.3f" $net [llength $insts] $arrival \
+        $added $target]
+}
+puts "Useful skew: $skew_flops flops, $skew_pads pads, clk_core latest [format %.3f $skew_latest] ns"
+
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
