@@ -694,6 +694,7 @@ proc pick_net {reference point label} {
     return $best
 }
 
+set tapped [dict create]
 dict for {name item} $new_insts {
     set inst [dict get $item inst]
     set point [dict get $places $name]
@@ -701,6 +702,9 @@ dict for {name item} $new_insts {
         set net [pick_net $reference $point "$name/$pin"]
         [$inst findITerm $pin] connect $net
         dict set touched [$net getName] $net
+        if {[lindex $reference 0] ne "new"} {
+            dict lappend tapped [$net getName] [$inst findITerm $pin]
+        }
     }
 }
 
@@ -919,6 +923,49 @@ foreach {corner scale} $capacitance_scale {
         -resistance [per_micron resistance [est::wire_signal_resistance $scene]] \
         -capacitance [per_micron capacitance [expr {[est::wire_signal_capacitance $scene] * $scale}]]
 }
+
+# -----------------------------------------------------------------------------
+# New loads on critical base nets
+# -----------------------------------------------------------------------------
+
+# A new cell that reads a base net adds its pin and its wire to the base's
+# own paths. On the selector's state decode that cost 0.62 ns at sign-off
+# (run signoff-1443's base: _099888_ drove 8 fF there, 53 fF after the ECO),
+# which repair could not take back, since it keeps the base cells' sizes.
+# Where the base loads of such a net have little slack, the new loads get a
+# buffer of their own beside the driver.
+set isolate_margin 0.3
+set isolated 0
+estimate_parasitics -placement
+dict for {name pins} $tapped {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set worst 1e9
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [is_diode $inst] || [dict exists $new_insts [$inst getName]]} continue
+        set slack [get_property [get_pins [$iterm getName]] slack_max]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    if {$worst >= $isolate_margin} continue
+    lassign [centre [$driver getInst]] x y
+    set buffer_name "eco_isolate_$isolated"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap iterm $pins {get_pins [$iterm getName]}] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [$block findInst $buffer_name]
+    dict set new_insts $buffer_name [dict create inst $buffer pins {} outputs {}]
+    dict set places $buffer_name [list $x $y]
+    dict set touched ${buffer_name}_net [$block findNet ${buffer_name}_net]
+    say [format "Isolate %-43s %d new loads behind %s, base loads at %+.3f ns" $name [llength $pins] \
+        $buffer_name $worst]
+    incr isolated
+}
+say "New loads isolated on $isolated base nets"
 
 # Only the new cells and the nets whose pins changed may be repaired. Every
 # other net is dont_touch, and so is every base cell without a pin on a
