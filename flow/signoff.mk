@@ -14,6 +14,8 @@ SIGNOFF_VIEWS    = $(SIGNOFF_WORK)/views
 ECO_BASE_FLOW     ?= $(SIGNOFF_WORK)
 SIGNOFF_ECO_OUT   ?= build/signoff/nitratine_fcd_eco
 SIGNOFF_ECO_VIEWS  = $(ECO_FLOW)/views
+SIGNOFF_MECO_OUT  ?= build/signoff/nitratine_fcd_meco
+SIGNOFF_MECO_VIEWS = $(MECO_FLOW)/views
 
 # The thread count is fixed, since results repeat only at one count
 SIGNOFF_THREADS  = 8
@@ -30,10 +32,17 @@ SIGNOFF_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    FLOW_VARIANT=eco \
                    NUM_CORES=$(SIGNOFF_THREADS)
 
-.PHONY: signoff signoff-base signoff-eco signoff-release
+SIGNOFF_MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                    WORK_HOME=$(abspath $(MECO_FLOW)) \
+                    FLOW_VARIANT=meco \
+                    NUM_CORES=$(SIGNOFF_THREADS)
+
+.PHONY: signoff signoff-base signoff-eco signoff-meco signoff-release
 .PHONY: signoff-flow power-sources signoff-run signoff-views clock-tree-report leaf-slots eco-density signoff-floorplan
 .PHONY: signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco sram-flops-eco scan-shift-eco xcheck-eco
-.PHONY: spares spares-eco
+.PHONY: spares spares-eco eco-stage meco-stage signoff-flow-build
+.PHONY: signoff-run-meco signoff-views-meco clock-tree-report-meco spares-meco scan-shift-meco xcheck-meco
 
 # -----------------------------------------------------------------------------
 # Sign-off of both revisions
@@ -44,8 +53,12 @@ SIGNOFF_BASE_STEPS = signoff-flow power-sources signoff-run signoff-views clock-
 
 # The local density at the ECO sites and the floorplan check judge the base
 # database that the ECO starts from, so the ECO revision has neither.
-SIGNOFF_ECO_STEPS  = eco signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco \
+SIGNOFF_ECO_STEPS  = eco-stage signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco \
                      spares-eco sram-flops-eco scan-shift-eco xcheck-eco
+
+# The metal-only revision is made on the ECO revision's final database
+SIGNOFF_MECO_STEPS = meco-stage signoff-run-meco signoff-views-meco clock-tree-report-meco spares-meco \
+                     scan-shift-meco xcheck-meco
 
 # Every step runs even when an earlier one fails, so that one pass gives all
 # the misses. The target fails if any step failed, and names those steps.
@@ -62,6 +75,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco  || status=1; \
+	$(MAKE) --no-print-directory signoff-meco || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -70,6 +84,9 @@ signoff-base:
 
 signoff-eco:
 	$(call run-steps,signoff-eco,$(SIGNOFF_ECO_STEPS))
+
+signoff-meco:
+	$(call run-steps,signoff-meco,$(SIGNOFF_MECO_STEPS))
 
 # SIGNOFF_RECORD=--record writes runs/signoff.csv from this run
 SIGNOFF_RECORD ?=
@@ -81,6 +98,10 @@ signoff-run-eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(ECO_FLOW) -D base=$(ECO_BASE_FLOW) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	    --out $(SIGNOFF_ECO_OUT)
 
+signoff-run-meco:
+	signoff run $(MECO_SIGNOFF_CONFIG) -D flow=$(MECO_FLOW) -D base=$(MECO_BASE_FLOW) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    --out $(SIGNOFF_MECO_OUT)
+
 # The committed feed points must match the grid of the rebuilt floorplan
 power-sources:
 	POWER_ODB=$(SIGNOFF_RESULTS)/2_floorplan.odb POWER_TOML=$(SIGNOFF_WORK)/power_sources.toml \
@@ -91,8 +112,8 @@ power-sources:
 # Release bars
 # -----------------------------------------------------------------------------
 
-# Both revisions after make signoff, each into a folder of its own. Both run
-# even when the first fails.
+# Every revision after make signoff, each into a folder of its own. All run
+# even when one fails.
 SIGNOFF_RELEASE_OUT ?= build/signoff/release
 
 signoff-release:
@@ -101,6 +122,8 @@ signoff-release:
 	    --out $(SIGNOFF_RELEASE_OUT)/nitratine_fcd || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -D flow=$(ECO_FLOW) -D base=$(ECO_BASE_FLOW) -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_RELEASE_OUT)/nitratine_fcd_eco || status=1; \
+	signoff run $(MECO_SIGNOFF_CONFIG) --release -D flow=$(MECO_FLOW) -D base=$(MECO_BASE_FLOW) -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_RELEASE_OUT)/nitratine_fcd_meco || status=1; \
 	echo "make signoff-release: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -108,7 +131,26 @@ signoff-release:
 # Flow from a clean checkout to GDS
 # -----------------------------------------------------------------------------
 
+# A layout stage is kept from an earlier build in the same folder only while
+# the content of everything it reads is the same. The stamp is written when
+# the stage ends.
+STAGE_INPUTS = $(PYTHON) scripts/stage_inputs.py
+BASE_INPUTS  = design.json rtl constraints flow/config.mk flow/cts.mk flow/route.mk $(wildcard flow/*.tcl)
+BASE_STAMP   = $(SIGNOFF_WORK)/inputs.sha
+ECO_INPUTS   = $(BASE_STAMP) $(BASE_INPUTS) eco scripts/scan_shift_sim.tcl
+ECO_STAMP    = $(ECO_FLOW)/inputs.sha
+MECO_INPUTS  = $(ECO_STAMP) $(ECO_INPUTS) meco
+MECO_STAMP   = $(MECO_FLOW)/inputs.sha
+
 signoff-flow:
+	if [ -f $(SIGNOFF_RESULTS)/6_final.odb ] && \
+	    $(STAGE_INPUTS) --check --stamp $(BASE_STAMP) --word threads=$(SIGNOFF_THREADS) $(BASE_INPUTS); then \
+	    echo "signoff-flow: inputs unchanged, $(SIGNOFF_WORK) kept"; \
+	else \
+	    $(MAKE) --no-print-directory signoff-flow-build; \
+	fi
+
+signoff-flow-build:
 	rm -rf $(SIGNOFF_WORK)
 	$(SIGNOFF_ORFS) synth
 	cp -p $(SIGNOFF_RESULTS)/1_2_yosys.v $(SIGNOFF_RESULTS)/1_synth.v
@@ -116,6 +158,31 @@ signoff-flow:
 	$(SIGNOFF_ORFS) cts
 	$(SIGNOFF_ORFS) route
 	$(SIGNOFF_ORFS) finish
+	$(STAGE_INPUTS) --write --stamp $(BASE_STAMP) --word threads=$(SIGNOFF_THREADS) $(BASE_INPUTS)
+
+# The patched trees and the frozen tables are written on every build, since
+# the sign-off reads them from the checkout
+eco-stage:
+	test -f $(BASE_STAMP)
+	if [ -f $(ECO_RESULTS)/6_final.odb ] && \
+	    $(STAGE_INPUTS) --check --stamp $(ECO_STAMP) --word threads=$(ECO_THREADS) $(ECO_INPUTS); then \
+	    $(MAKE) --no-print-directory eco-tree && $(MAKE) --no-print-directory eco-frozen; \
+	else \
+	    rm -f $(ECO_STAMP); \
+	    $(MAKE) --no-print-directory eco && \
+	    $(STAGE_INPUTS) --write --stamp $(ECO_STAMP) --word threads=$(ECO_THREADS) $(ECO_INPUTS); \
+	fi
+
+meco-stage:
+	test -f $(ECO_STAMP)
+	if [ -f $(MECO_RESULTS)/6_final.odb ] && \
+	    $(STAGE_INPUTS) --check --stamp $(MECO_STAMP) --word threads=$(MECO_THREADS) $(MECO_INPUTS); then \
+	    $(MAKE) --no-print-directory meco-tree && $(MAKE) --no-print-directory meco-frozen; \
+	else \
+	    rm -f $(MECO_STAMP); \
+	    $(MAKE) --no-print-directory meco && \
+	    $(STAGE_INPUTS) --write --stamp $(MECO_STAMP) --word threads=$(MECO_THREADS) $(MECO_INPUTS); \
+	fi
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -160,6 +227,10 @@ signoff-views:
 signoff-views-eco:
 	cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call write-views,$(SIGNOFF_ECO_ORFS),$(ECO_RESULTS),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_VIEWS),nitratine_fcd_eco)
+
+signoff-views-meco:
+	cp -p $(MECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_final.sdc
+	$(call write-views,$(SIGNOFF_MECO_ORFS),$(MECO_RESULTS),$(SIGNOFF_MECO_OUT),$(SIGNOFF_MECO_VIEWS),nitratine_fcd_meco)
 
 # -----------------------------------------------------------------------------
 # Project checks on the routed database
@@ -255,6 +326,30 @@ xcheck-eco:
 	    $(foreach file,$(ECO_RTL_CHANGED),--replace $(file)=$(ECO_TREE)/$(file))
 
 # =============================================================================
+# Project checks on the metal-only database
+# =============================================================================
+
+clock-tree-report-meco:
+	$(PYTHON) scripts/clock_tree_report.py --odb $(MECO_RESULTS)/6_final.odb \
+	    --spef-dir $(SIGNOFF_MECO_OUT)/parasitics --out $(MECO_FLOW)/clock_tree_report
+
+# The used spares have left the list that the stage writes
+spares-meco:
+	$(PYTHON) scripts/spares.py --odb $(MECO_RESULTS)/6_final.odb --list $(MECO_RESULTS)/spares.txt
+
+scan-shift-meco:
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(MECO_RESULTS)/6_final.odb --spares $(MECO_RESULTS)/spares.txt \
+	    --out $(MECO_FLOW)/scan_shift
+
+MECO_RTL_CHANGED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/rtl.patch meco/rtl.patch 2>/dev/null | sort -u)
+
+xcheck-meco:
+	test -f $(MECO_TREE)/design.json
+	test -n "$(MECO_RTL_CHANGED)"
+	$(PYTHON) scripts/xcheck.py --out $(MECO_FLOW)/xcheck \
+	    $(foreach file,$(MECO_RTL_CHANGED),--replace $(file)=$(MECO_TREE)/$(file))
+
+# =============================================================================
 # The kit's extra DRC rules
 # =============================================================================
 
@@ -272,9 +367,12 @@ DRC_EXTRA_VARS  = -D flow=$(DRC_EXTRA_FLOW)
 else ifeq ($(DRC_EXTRA_REVISION),nitratine_fcd_eco)
 DRC_EXTRA_FLOW ?= $(ECO_FLOW)
 DRC_EXTRA_VARS  = -D flow=$(DRC_EXTRA_FLOW) -D base=$(ECO_BASE_FLOW)
+else ifeq ($(DRC_EXTRA_REVISION),nitratine_fcd_meco)
+DRC_EXTRA_FLOW ?= $(MECO_FLOW)
+DRC_EXTRA_VARS  = -D flow=$(DRC_EXTRA_FLOW) -D base=$(MECO_BASE_FLOW)
 endif
 
-.PHONY: signoff-drc-extra signoff-drc-extra-eco
+.PHONY: signoff-drc-extra signoff-drc-extra-eco signoff-drc-extra-meco
 signoff-drc-extra:
 	test -n "$(DRC_EXTRA_VARS)" || { echo "$@: no revision $(DRC_EXTRA_REVISION)"; exit 1; }
 	mkdir -p $(DRC_EXTRA_WORK)
@@ -284,3 +382,6 @@ signoff-drc-extra:
 
 signoff-drc-extra-eco:
 	$(MAKE) --no-print-directory signoff-drc-extra DRC_EXTRA_REVISION=nitratine_fcd_eco
+
+signoff-drc-extra-meco:
+	$(MAKE) --no-print-directory signoff-drc-extra DRC_EXTRA_REVISION=nitratine_fcd_meco
