@@ -132,14 +132,18 @@ signoff-release:
 # -----------------------------------------------------------------------------
 
 # A layout stage is kept from an earlier build in the same folder only while
-# the content of everything it reads is the same. The stamp is written when
-# the stage ends.
+# the content of everything it reads is the same: the project's files, the
+# flow's scripts and platform, the SRAM views and the tools' versions. The
+# stamp is written when the stage ends.
 STAGE_INPUTS = $(PYTHON) scripts/stage_inputs.py
-BASE_INPUTS  = design.json rtl constraints flow/config.mk flow/cts.mk flow/route.mk $(wildcard flow/*.tcl)
+BASE_INPUTS  = design.json rtl constraints flow/config.mk flow/cts.mk flow/route.mk \
+               $(filter-out flow/layout_image.tcl flow/views.tcl,$(wildcard flow/*.tcl)) \
+               $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BASE_STAMP   = $(SIGNOFF_WORK)/inputs.sha
-ECO_INPUTS   = $(BASE_STAMP) $(BASE_INPUTS) eco scripts/scan_shift_sim.tcl
+ECO_INPUTS   = $(BASE_STAMP) $(BASE_INPUTS) eco/eco.mk $(filter-out eco/tb.patch,$(wildcard eco/*.patch)) \
+               $(wildcard eco/*.tcl eco/*.py) scripts/scan_shift_sim.tcl
 ECO_STAMP    = $(ECO_FLOW)/inputs.sha
-MECO_INPUTS  = $(ECO_STAMP) $(ECO_INPUTS) meco
+MECO_INPUTS  = $(ECO_STAMP) $(ECO_INPUTS) meco/meco.mk meco/layout.mk meco/rtl.patch $(wildcard meco/*.tcl meco/*.py)
 MECO_STAMP   = $(MECO_FLOW)/inputs.sha
 
 signoff-flow:
