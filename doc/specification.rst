@@ -775,6 +775,23 @@ input. On the placement of run signoff-1044 this took three pads off the
 egress branches and brought the port skew at global route from 0.968 ns to
 0.394 ns at slow (run cts-1427).
 
+The flops that launch SRAM inputs stand at the macro pins (section 10.3), so
+their data comes from logic up to 1 mm away, while their outputs reach the
+pins with several ns to spare. In run signoff-1443 the column list's
+``list_addr`` flops had +0.121 ns of setup at their inputs and +6.6 ns from
+their outputs to ``A_ADDR``. After the setup repair the stage therefore
+delays the clock of each such flop whose input has less than 0.6 ns of setup
+on placement estimates and whose output has at least 2 ns more. The pads go
+on the flops' own clock pins, one chain for the flops of a leaf, and add at
+most 0.30 ns. On placement estimates these flops lie about 0.3 ns closer to
+the clock's latest register than on the sign-off's extraction (signoff-1443:
+``list_addr`` 0.20 ns below it on estimates, 0.57 ns at sign-off), so the
+chain may take a flop up to 0.15 ns past the latest estimate, which keeps it
+inside the extracted spread. Hold repair follows. On the clock stage's
+database of signoff-1443 this delayed 16 flops by 0.22 to 0.32 ns and took
+``list_addr[8]`` from +0.101 ns to +0.392 ns on placement estimates (run
+skew-2016).
+
 ``clk_fab`` runs from the north pin to the
 register block's tap, and the tree builder grows the leaves below that tap
 and below the crossing's two gates, with a buffer every 60 um so that its
@@ -1816,6 +1833,18 @@ applied. On the database of run route-0350, which already holds the
 removed 140, against the 400 allowed, and every new flop joined an existing
 leaf of its clock and an existing chain. The sign-off's equivalence and RTL
 checks pass on that layout (run record eco-0843).
+
+A new cell that reads a base net adds its pin and its wire to the base's own
+paths, and the repair after the patch keeps the base cells' sizes. On the
+base of run signoff-1443 the ECO's loads on the selector's state decode took
+``u_peel_sched.u_select.state[2]`` to ``list_addr[8]`` from +0.208 ns to
+-0.411 ns at sign-off, where ``_099888_`` (``sg13g2_inv_1``) drove 53 fF in
+place of 8 fF (run pathcmp-2017). The stage now puts the new loads of a base
+net behind a buffer of their own beside its driver wherever the net's base
+loads have less than 0.3 ns of setup on placement estimates. On the same
+base this isolated 22 nets and left the path at -0.044 ns, the only miss of
+the ECO's timing check (run eco-2019). The rest of the loss came from the
+rerouted wires of the path's last three nets.
 
 The ECO leaves the spare cells of the base for the metal-only revision. The
 change search offers no spare output and no spare tie net to the new logic,

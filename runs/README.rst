@@ -153,6 +153,10 @@ meco-1501                  5d8743b    meco routed     -1.380     -3.080    n/a  
 signoff-1615               5d8743b    signoff (meco)  -2.221     n/a       +0.050  n/a       8      58 spares   meco-1501 section 4 (FAIL, frozen layers held)
 meco-1652                  f93e60c    meco routed     -0.290     -0.570    n/a     n/a       37     58 spares   meco-1501 section 5 (binding kept in islands)
 signoff-1727               f93e60c    signoff (meco)  -0.944     n/a       +0.050  n/a       12     58 spares   meco-1501 section 5 (FAIL, 22 passed, frozen 15 of 15)
+eco-1731                   67ab706    ECO stage       n/a        n/a       n/a     n/a       n/a    n/a         eco-2019 section 1 (signal 11 in repair_antennas)
+skew-2016                  818849d    4_1 cts         +0.392     n/a       +0.025  n/a       n/a    16 flops    eco-2019 section 3 (useful skew on signoff-1443)
+pathcmp-2017               n/a        signoff STA     -0.411     n/a       n/a     n/a       n/a    n/a         eco-2019 section 2 (base +0.208 on the same path)
+eco-2019                   962cc0e    ECO timing      -0.044     n/a       +0.050  n/a       n/a    333 added   eco-2019 section 3 (22 nets isolated)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -188,5 +192,9 @@ gives the slack of the placement stage's setup repair when it was stopped.
 Run grt-0133 also sourced flow/eco_room.tcl after detailed placement, which
 was not committed.
 Run formal-0126 read the proof files that the commit after 47addf2 adds,
-with the RTL of 47addf2. The records are in this folder under the name given
+with the RTL of 47addf2. Run skew-2016 ran the useful-skew step of
+flow/clock_finish.tcl, as committed in 818849d, alone on the clock stage's
+database of run signoff-1443. Run eco-2019 ran the ECO stage of 962cc0e with
+the base's numbered diodes renamed at its start, an edit not committed, on
+the base of run signoff-1443. The records are in this folder under the name given
 in the last column.
