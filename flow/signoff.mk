@@ -156,6 +156,7 @@ signoff-flow:
 
 signoff-flow-build:
 	rm -rf $(SIGNOFF_WORK)
+	rm -f $(ECO_STAMP) $(MECO_STAMP)
 	$(SIGNOFF_ORFS) synth
 	cp -p $(SIGNOFF_RESULTS)/1_2_yosys.v $(SIGNOFF_RESULTS)/1_synth.v
 	$(SIGNOFF_ORFS) place
@@ -172,7 +173,7 @@ eco-stage:
 	    $(STAGE_INPUTS) --check --stamp $(ECO_STAMP) --word threads=$(ECO_THREADS) $(ECO_INPUTS); then \
 	    $(MAKE) --no-print-directory eco-tree && $(MAKE) --no-print-directory eco-frozen; \
 	else \
-	    rm -f $(ECO_STAMP); \
+	    rm -f $(ECO_STAMP) $(MECO_STAMP); \
 	    $(MAKE) --no-print-directory eco && \
 	    $(STAGE_INPUTS) --write --stamp $(ECO_STAMP) --word threads=$(ECO_THREADS) $(ECO_INPUTS); \
 	fi
