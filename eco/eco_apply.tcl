@@ -1004,6 +1004,29 @@ set hold_margin  0.05
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_passes 50 -skip_buffer_removal -skip_pin_swap
+
+# The repair strings buffers one behind another here as in the base flow:
+# 20 sg13g2_buf_1 (2.2 ns) ahead of a base gate on the selector's path in run
+# signoff-2021. The chains it added are taken out and the repair runs again.
+source [file join [file dirname $eco_script] .. flow rebuffer_chains.tcl]
+proc eco_chains {} {
+    set found {}
+    foreach name [chained_rebuffers] {
+        if {![dict exists $::before $name]} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+foreach pass {1 2} {
+    set chains [eco_chains]
+    say "Rebuffer chains, pass $pass: [llength $chains] new buffers driven by another"
+    if {![llength $chains]} break
+    remove_buffers {*}$chains
+    if {$pass == 1} {
+        repair_timing -setup -setup_margin $setup_margin -max_passes 50 -skip_buffer_removal -skip_pin_swap
+    }
+}
 repair_timing -hold -hold_margin $hold_margin -max_passes 50 -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
