@@ -157,6 +157,8 @@ eco-1731                   67ab706    ECO stage       n/a        n/a       n/a  
 skew-2016                  818849d    4_1 cts         +0.392     n/a       +0.025  n/a       n/a    16 flops    eco-2019 section 3 (useful skew on signoff-1443)
 pathcmp-2017               n/a        signoff STA     -0.411     n/a       n/a     n/a       n/a    n/a         eco-2019 section 2 (base +0.208 on the same path)
 eco-2019                   962cc0e    ECO timing      -0.044     n/a       +0.050  n/a       n/a    333 added   eco-2019 section 3 (22 nets isolated)
+signoff-2021               6775be5    signoff         +0.212     0.000     +0.052  0         0      77,829      signoff-2021 (base PASS; ECO -0.643, rebuffer chain)
+signoff-2313               07c9b88    signoff (ECO)   +0.232     0.000     +0.053  0         0      78,026      signoff-2021 section 3 (ECO PASS on signoff-2021's base)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
