@@ -70,20 +70,20 @@ Open (each with its figure in signoff/pending): the local density at the ECO sit
 
 ## Spare cells and the metal-only revision
 
-Main now carries work toward a third revision that release 1.1 does not hold. The base flow holds the register block and the fabric side of the crossings in a box at the north edge beside the AHB pins and places 54 spare islands (two scan flops with asynchronous reset, four NAND2, four NOR2, two AOI21, two OAI21, two MUX2, two XOR2 and two inverters each, with their tie cells) on a grid of at most 250 um, four of them in the register block's box (specification sections 10.8 and 10.9). `make spares` maps the islands on a database and counts used and free spares by region. The floorplan and scan check and the scan shift simulation leave the listed spare flops out and check their tie nets, and the ECO stage keeps every spare in place. The metal-only revision answers offsets 0x38 to 0xFC and writes to read-only registers with ERROR and flags them in IRQ_STATUS.BUS_ERROR (interface, metal-only section). Its RTL and bench are patches on the ECO tree (meco/, `make meco-tree`, `make function-meco`), and `make meco` makes it in metal from spare cells on the ECO revision's routed database.
+Main now carries work toward a third revision that release 1.1 does not hold. The base flow holds the register block and the fabric side of the crossings in a box at the north edge beside the AHB pins and places spare islands (53 in run signoff-2021; two scan flops with asynchronous reset, four NAND2, four NOR2, two AOI21, two OAI21, two MUX2, two XOR2 and two inverters each, with their tie cells) on a grid of at most 250 um, four of them in the register block's box (specification sections 10.8 and 10.9). `make spares` maps the islands on a database and counts used and free spares by region. The floorplan and scan check and the scan shift simulation leave the listed spare flops out and check their tie nets, and the ECO stage keeps every spare in place. The metal-only revision answers offsets 0x38 to 0xFC and writes to read-only registers with ERROR and flags them in IRQ_STATUS.BUS_ERROR (interface, metal-only section). Its RTL and bench are patches on the ECO tree (meco/, `make meco-tree`, `make function-meco`), and `make meco` makes it in metal from spare cells on the ECO revision's routed database.
 
 The state is given in the next table.
 
 | Item | Figure | Run | Commit | State |
 |---|---|---|---|---|
-| Base with spares, whole sign-off of the base | SIGNOFF PASS, 28 checks; setup +0.121 ns, hold +0.050 ns, port skew 0.363 ns; clock tree 2.818 / 0.691 ns at slow, `clk_fab` 1.392 ns | signoff-1443 (`make signoff-base`) | 8a73c69 | met; skew margin 9 ps |
-| Spare cells | 1,080 spares and 378 ties in 54 islands, 1.39% of 77,931 placed cells (1.87% with ties); register block islands within 50.8 um of a block register and 38.2 um of a free `clk_fab` leaf | signoff-1443 (`make spares`) | 8a73c69 | met |
-| Register block local density | 0.638 (signoff-1443); 0.522 with the fabric tree on sg13g2_buf_8 and box fill 0.28 | signoff-1443, route-1536 | 8a73c69, 7ac321e | met at route-1536; not yet in a whole sign-off |
-| Scheduler region local density | 0.744 | signoff-1443 | 8a73c69 | open, in signoff/pending |
-| Sign-off checks with spare cells | every check passes with no configuration entry for the spares | signoff-1312 (three islands added to signoff-2325's base) | 1b26c59+ | met |
-| ECO revision on the base with spares | `make signoff-eco` on the base of signoff-1443: the change search gives 307 changed endpoints, none undecided, 19 clock-gate copies taken as their originals; then OpenROAD stopped with signal 11 in the ECO stage's antenna repair (grt::RepairAntennas::setDiodeLoc, dbInst::getBBox) with 5 antenna nets after its detailed route, so the ECO revision was not made; the same stage without its early antenna count stopped at the same point (run eco-1754, a trial edit not committed), so the cause is not yet found | eco-1731, eco-1754 | 67ab706 | open |
+| Base with spares, sign-off | SIGNOFF PASS, 28 checks; setup +0.212 ns, hold +0.052 ns, port skew 0.324 ns, IR 0.123%, power 99.29 mW; clock tree 2.708 / 0.584 ns at slow, `clk_fab` 1.334 ns | signoff-2021 (`make signoff`, base part) | 6775be5 | met |
+| Spare cells | 1,060 spares and 371 ties in 53 islands, 1.36% of 77,829 placed cells (1.84% with ties); register block islands within 17.8 um of a block register and 36.0 um of a free `clk_fab` leaf | signoff-2021 (`make spares`) | 6775be5 | met |
+| Register block local density | 0.522 | signoff-2021 | 6775be5 | met |
+| Scheduler region local density | 0.736 | signoff-2021 | 6775be5 | open, in signoff/pending |
+| Sign-off checks with spare cells | every check passes with no configuration entry for the spares | signoff-2021, signoff-1312 | 6775be5 | met |
+| ECO revision on the base with spares | SIGNOFF PASS, 29 checks; setup +0.232 ns, hold +0.053 ns; 327 cells added, none moved, 139 removed; 24 base nets with their new loads isolated; every spare kept; clock tree 2.711 / 0.584 ns at slow | signoff-2313 (`make signoff-eco` on signoff-2021's base) | 07c9b88 | met |
 | Metal-only function | bench 16 of 16 items; lines 96.22%, branches 91.19%, mutants 27 of 30 and 18 of 20 | fn-1317, fn-1320 | a1ffb70 | met in RTL simulation |
-| Metal-only layout stage | `make meco` written: list of touched nets with their layers, mapping onto the spare kinds proved by SAT, binding to the nearest free spares, routing on Metal1 to Metal3 with every other net held, frozen table and goals of no cell added, moved or removed. On a stand-in database (four islands added to the routed ECO revision of signoff-2325) it used 58 spares and rerouted 187 nets with no new wire above Metal3; its sign-off fails (22 passed, 8 failed: 37 router markers near the islands, setup -0.944 ns because the stand-in's register block lies 1.3 mm from its pins, and the goals, which count each renamed spare flop as a cell removed and a cell added); frozen 15 of 15 and equivalence pass | meco-1501, meco-1652, signoff-1727 | f93e60c | in work, not run on a base with the flow's islands |
+| Metal-only layout stage | see the metal-only rows below once run on the ECO database of signoff-2313 | | | in work |
 | Whole `make signoff` of all three revisions, release 1.2 | | | | not run |
 
 ## Releases
