@@ -56,13 +56,15 @@ meco-synth:
 # Change search against the routed ECO database
 # -----------------------------------------------------------------------------
 
-# The ECO stage's search and proof, on the ECO database's netlist
+# The ECO stage's search and proof, on the ECO database's netlist. The
+# constraints are the ECO stage's own 6_1_fill.sdc, since 6_final.sdc is
+# written only by the ECO views step.
 meco-search:
 	test -f $(MECO_RESULTS)/1_synth.v
 	mkdir -p $(MECO_OBJECTS) $(MECO_REPORTS) $(MECO_LOGS)
 	rm -f $(MECO_RESULTS)/5_* $(MECO_RESULTS)/6_*
 	cp $(MECO_BASE_RESULTS)/6_final.odb $(MECO_RESULTS)/5_meco_base.odb
-	cp $(MECO_BASE_RESULTS)/6_final.sdc $(MECO_RESULTS)/5_meco_base.sdc
+	cp $(MECO_BASE_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/5_meco_base.sdc
 	SCAN_ODB=$(MECO_RESULTS)/5_meco_base.odb SCAN_NETLIST=$(MECO_OBJECTS)/eco_routed.v \
 	    openroad -exit -no_init -no_splash -threads 1 scripts/scan_shift_sim.tcl > $(MECO_LOGS)/5_meco_netlist.log 2>&1
 	$(PYTHON) eco/eco_cones.py --eco-synth $(MECO_RESULTS)/1_synth.v --routed $(MECO_OBJECTS)/eco_routed.v \
