@@ -29,8 +29,13 @@ KIND_OF = {master: kind for kind, master in KINDS.items()}
 SUBSTITUTES = {
     "nand2": [("aoi21", {"A1": "A", "A2": "B", "B1": "0"}), ("oai21", {"A1": "A", "A2": "0", "B1": "B"})],
     "nor2":  [("oai21", {"A1": "A", "A2": "B", "B1": "1"}), ("aoi21", {"A1": "A", "A2": "1", "B1": "B"})],
-    "inv":   [("nand2", {"A": "A", "B": "A"}), ("nor2", {"A": "A", "B": "A"}), ("xor2", {"A": "A", "B": "1"})],
+    "inv":   [("nand2", {"A": "A", "B": "A"}), ("nor2", {"A": "A", "B": "A"}),
+              ("aoi21", {"A1": "A", "A2": "1", "B1": "0"}), ("oai21", {"A1": "A", "A2": "0", "B1": "1"}),
+              ("xor2", {"A": "A", "B": "1"})],
 }
+
+# The change is fitted into the register block's islands first
+REGION = "registers"
 
 
 # -----------------------------------------------------------------------------
@@ -590,6 +595,51 @@ def yosys(script, log):
 
 
 # -----------------------------------------------------------------------------
+# Substitutes
+# -----------------------------------------------------------------------------
+
+def output_pin(kind):
+    return "X" if kind in ("mux2", "xor2") else "Y"
+
+
+# Each substitute must give its kind's function, from the Liberty of both
+def check_substitutes(trees):
+    for kind, options in SUBSTITUTES.items():
+        for other, pin_map in options:
+            diagrams = Diagrams()
+            pins = sorted(set(pin for pin in pin_map.values() if pin not in "01"))
+            variables = {pin: diagrams.variable(("pin", pin)) for pin in pins}
+            wanted = diagrams.apply_tree(trees[(KINDS[kind], output_pin(kind))], variables)
+            inputs = {new_pin: int(old_pin) if old_pin in "01" else variables[old_pin]
+                      for new_pin, old_pin in pin_map.items()}
+            built = diagrams.apply_tree(trees[(KINDS[other], output_pin(other))], inputs)
+            if built != wanted:
+                sys.exit(f"spare_map: substitute {other} {pin_map} does not give a {kind}")
+
+
+# Moves of gates from a kind to one of its substitutes that bring the
+# counts within a budget. Kinds with the fewest substitutes go first, so
+# that an inverter does not take the last gate that a NAND2 could use.
+def substitution(count, budget):
+    count = Counter(count)
+    moves = []
+    for kind in sorted(SUBSTITUTES, key=lambda name: len(SUBSTITUTES[name])):
+        while count[kind] > budget[kind]:
+            others = [other for other, _ in SUBSTITUTES[kind] if count[other] < budget[other]]
+            if not others:
+                break
+            count[kind] -= 1
+            count[others[0]] += 1
+            moves.append((kind, others[0]))
+    over = {kind: number - budget[kind] for kind, number in count.items() if number > budget[kind]}
+    return moves, count, over
+
+
+def counts_text(count, budget):
+    return ", ".join(f"{kind} {count[kind]} of {budget[kind]}" for kind in sorted(count) if count[kind])
+
+
+# -----------------------------------------------------------------------------
 # Mapping
 # -----------------------------------------------------------------------------
 
@@ -609,16 +659,21 @@ def main():
     print(f"spare_map: plan with {len(plan['flops'])} new flops, {len(plan['cells'])} cone cells, "
           f"{len(plan['replace'])} replaced nets, {len(plan['rewire']) + len(plan['rewire_port'])} changed endpoints")
 
-    # Spares by kind
+    # Spares by kind, in all and in the register block's islands
     available = Counter()
+    region = Counter()
     for line in open(args.spares):
         if line.startswith("#") or not line.strip():
             continue
-        name = line.split()[0]
-        found = re.match(r"spare_[^_]+_([a-z0-9]+)_\d+$", name)
+        columns = line.split()
+        found = re.match(r"spare_[^_]+_([a-z0-9]+)_\d+$", columns[0])
         if found:
             available[found.group(1)] += 1
+            if len(columns) > 3 and columns[3] == REGION:
+                region[found.group(1)] += 1
     print("spare_map: spares listed " + ", ".join(f"{kind} {count}" for kind, count in sorted(available.items())))
+    print(f"spare_map: spares in the {REGION} region " +
+          ", ".join(f"{kind} {count}" for kind, count in sorted(region.items())))
     if len(plan["flops"]) > available["dff"]:
         sys.exit(f"spare_map: {len(plan['flops'])} new flops, {available['dff']} spare flops")
 
@@ -627,6 +682,7 @@ def main():
     for cell in library_cells.values():
         cell["texts"] = dict(cell["functions"])
     routed = Routed(args.routed, library_cells)
+    check_substitutes(routed.trees)
     far = set()
     if args.far:
         far = {line.strip() for line in open(args.far) if line.strip() and not line.startswith("#")}
@@ -703,24 +759,26 @@ def main():
                   f"{sum(result['used'].values())} gates")
             choices, best = trial, result
 
-    # A kind that ABC uses beyond its spares is made dearer and the cone
-    # mapped again
+    # A kind that the register region cannot hold, even with substitutes,
+    # is made dearer and the cone mapped again. Where no mapping fits, the
+    # one with the fewest gates over the region is kept, and the binding
+    # takes those gates from islands outside it.
     weights = {}
+    fitted = None
     for attempt in range(1, 9):
         used = best["used"]
-        print(f"spare_map: mapping {attempt}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(used.items())))
-        short = {kind: used[kind] - available[kind] for kind in used if used[kind] > available[kind]}
-        if not short:
+        _, _, over = substitution(used, region)
+        print(f"spare_map: mapping {attempt}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(used.items())) +
+              (f"; over the {REGION} region with substitutes: " +
+               ", ".join(f"{kind} {number}" for kind, number in sorted(over.items())) if over else ""))
+        if fitted is None or (sum(over.values()), sum(used.values())) < fitted[0]:
+            fitted = ((sum(over.values()), sum(used.values())), best)
+        if not over:
             break
-        spare = {kind: available[kind] - used.get(kind, 0) for kind in available}
-        if all(kind in SUBSTITUTES for kind in short) and \
-                sum(max(count, 0) for count in spare.values()) >= sum(short.values()) and \
-                all(sum(max(spare.get(other, 0), 0) for other, _ in SUBSTITUTES[kind]) >= count
-                    for kind, count in short.items()):
-            break
-        for kind in short:
+        for kind in over:
             weights[kind] = weights.get(kind, 1.0) * 2.0
         best = mapping(choices, weights, f"weighted_{attempt}")
+    best = fitted[1]
     if not proved(best, "final"):
         sys.exit("spare_map: the final mapping differs from the plan")
     print("spare_map: mapped cone proved equal to the plan's cone")
@@ -760,25 +818,36 @@ def main():
                       "pins": {pin: reference(value) for pin, value in pins.items() if pin != output},
                       "net": gate_name[name] + "_net"})
 
-    # Kinds beyond their spares take a substitute with a tied or doubled input
-    count = Counter(gate["kind"] for gate in gates)
-    for gate in gates:
-        kind = gate["kind"]
-        if count[kind] <= available[kind]:
-            continue
-        for other, pin_map in SUBSTITUTES.get(kind, []):
-            if count[other] < available[other]:
-                gate["pins"] = {new_pin: (("const", old_pin) if old_pin in "01" else gate["pins"][old_pin])
-                                for new_pin, old_pin in pin_map.items()}
-                gate["kind"] = other
-                gate["output"] = "X" if other in ("mux2", "xor2") else "Y"
-                count[kind] -= 1
-                count[other] += 1
-                print(f"spare_map: {kind} {gate['name']} built from a spare {other}")
-                break
-    over = {kind: number for kind, number in count.items() if number > available[kind]}
+    # Kinds beyond the register region's spares take a substitute with a
+    # tied or doubled input there, and only then spares outside it
+    mapped_count = Counter(gate["kind"] for gate in gates)
+    moves, _, over = substitution(mapped_count, region)
     if over:
-        sys.exit(f"spare_map: kinds beyond their spares: {over}")
+        outer = Counter({kind: available[kind] - region[kind] for kind in available})
+        spill = Counter({kind: mapped_count[kind] for kind in mapped_count})
+        for kind, other in moves:
+            spill[kind] -= 1
+            spill[other] += 1
+        spill = Counter({kind: spill[kind] - region[kind] for kind in spill if spill[kind] > region[kind]})
+        spill_moves, _, beyond = substitution(spill, outer)
+        if beyond:
+            sys.exit(f"spare_map: kinds beyond their spares: {beyond}")
+        moves += spill_moves
+    for kind, other in moves:
+        gate = next(gate for gate in gates if gate["kind"] == kind and not gate.get("substitute"))
+        pin_map = dict(SUBSTITUTES[kind])[other]
+        gate["pins"] = {new_pin: (("const", old_pin) if old_pin in "01" else gate["pins"][old_pin])
+                        for new_pin, old_pin in pin_map.items()}
+        gate["kind"] = other
+        gate["output"] = output_pin(other)
+        gate["substitute"] = kind
+        print(f"spare_map: {kind} {gate['name']} built from a spare {other}")
+    count = Counter(gate["kind"] for gate in gates)
+    print(f"spare_map: {REGION} region: {counts_text(count, region)}")
+    if over:
+        print(f"spare_map: {sum(over.values())} gates over the {REGION} region ("
+              + ", ".join(f"{kind} {number}" for kind, number in sorted(over.items()))
+              + "), to be taken from islands outside it")
 
     def outside(reference):
         if reference[0] == "new" and reference[1] in output_names:
