@@ -103,7 +103,8 @@ say "Spares free: [dict size $spares]"
 # -----------------------------------------------------------------------------
 
 # Each new register or gate is first given the mean of what it connects,
-# then bound to the nearest free spare of its kind, registers first.
+# then bound to a free spare of its kind, registers first, in the register
+# block's islands while that kind lasts there.
 set items [dict create]
 foreach item [concat $flops $gates] {
     dict set items [dict get $item name] $item
@@ -267,28 +268,251 @@ proc nearest_spare {kind point} {
     return ""
 }
 
+# A weak gate that already drives four loads is left alone where the signal
+# has other nets, such as a buffered reset's root
+proc weak_driver {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
+        return 0
+    }
+    return [regexp {_1$} [$master getName]]
+}
+
+# Existing nets that a reference may take, and whether the connection step
+# would take a given one of them
+proc signal_nets {reference} {
+    lassign $reference kind value
+    set names [switch $kind {
+        net     {list $value}
+        nets    {set value}
+        equal   {dict get $::equal $value}
+        default {list}
+    }]
+    set found {}
+    foreach name $names {
+        set net [find_net $name]
+        if {$net ne "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc usable_net {net count} {
+    if {[llength [$net getITerms]] == 0} {
+        return 0
+    }
+    if {![weak_driver $net]} {
+        return 1
+    }
+    set loads [load_count $net]
+    return [expr {$loads < $::fanout_limit && !($count > 1 && $loads >= 4)}]
+}
+
+# A spare is only bound where every existing signal that its item reads has
+# a usable net within reach. Pins have not moved yet, so their places are
+# kept.
+set pin_cache   [dict create]
+set reach_cache [dict create]
+
+proc pin_points {net} {
+    set name [$net getName]
+    if {![dict exists $::pin_cache $name]} {
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {![is_diode [$iterm getInst]]} {
+                lappend points [centre [$iterm getInst]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
+        dict set ::pin_cache $name $points
+    }
+    return [dict get $::pin_cache $name]
+}
+
+proc reaches {name spare} {
+    set key $name/$spare
+    if {[dict exists $::reach_cache $key]} {
+        return [dict get $::reach_cache $key]
+    }
+    set point [dict get [dict get $::spares $spare] point]
+    set result 1
+    foreach {pin reference} [dict get [dict get $::items $name] pins] {
+        if {[lindex $reference 0] ni {net nets equal}} continue
+        set found [signal_nets $reference]
+        set near 0
+        foreach net $found {
+            if {![usable_net $net [llength $found]]} continue
+            foreach pin_point [pin_points $net] {
+                if {[distance $point $pin_point] <= $::reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} break
+        }
+        if {!$near} {
+            set result 0
+            break
+        }
+    }
+    dict set ::reach_cache $key $result
+    return $result
+}
+
+# Cones: every gate belongs to the cones of the endpoints, replaced nets and
+# new registers that it feeds, up to the new registers
+set cones_of [dict create]
+dict for {name item} $items {
+    dict set cones_of $name {}
+}
+set cone_roots {}
+foreach endpoint $endpoints {
+    lappend cone_roots [list [lindex $endpoint 2] [lindex $endpoint 1]]
+}
+foreach replacement $replacements {
+    lappend cone_roots [list [dict get $replacement net] [dict get $replacement reference]]
+}
+foreach flop $flops {
+    dict set cones_of [dict get $flop name] [list [dict get $flop name]]
+    foreach {pin reference} [dict get $flop pins] {
+        lappend cone_roots [list [dict get $flop name] $reference]
+    }
+}
+foreach root $cone_roots {
+    lassign $root label reference
+    set queue [list $reference]
+    while {[llength $queue]} {
+        set queue [lassign $queue reference]
+        lassign $reference kind value
+        if {$kind ne "new" || ![dict exists $driver_of $value]} continue
+        set name [dict get $driver_of $value]
+        if {[dict get [dict get $items $name] kind] eq "dff" || $label in [dict get $cones_of $name]} continue
+        dict lappend cones_of $name $label
+        foreach {pin input} [dict get [dict get $items $name] pins] {
+            lappend queue $input
+        }
+    }
+}
+
+# Mean place of the bound items that share a cone with an item
+proc cone_point {name} {
+    set points {}
+    set labels [dict get $::cones_of $name]
+    dict for {other spare} $::bound {
+        foreach label [dict get $::cones_of $other] {
+            if {$label in $labels} {
+                lappend points [dict get $::places $other]
+                break
+            }
+        }
+    }
+    return [expr {[llength $points] ? [mean $points] : ""}]
+}
+
+# Largest number of the unbound items of a kind that can each take a free
+# spare of the given regions within reach, leaving out one item and one spare
+proc matching {kind regions skip_item skip_spare} {
+    set free {}
+    dict for {spare info} $::spares {
+        if {[dict get $info kind] ne $kind || [dict exists $::used $spare] || $spare eq $skip_spare} continue
+        if {$regions ne "" && [dict get $info region] ni $regions} continue
+        lappend free $spare
+    }
+    set ::match_owner [dict create]
+    set count 0
+    foreach name $::unbound {
+        if {$name eq $skip_item || [dict get [dict get $::items $name] kind] ne $kind} continue
+        set ::match_seen [dict create]
+        incr count [augment $name $free]
+    }
+    return $count
+}
+
+proc augment {name free} {
+    foreach spare $free {
+        if {[dict exists $::match_seen $spare] || ![reaches $name $spare]} continue
+        dict set ::match_seen $spare 1
+        if {![dict exists $::match_owner $spare] || [augment [dict get $::match_owner $spare] $free]} {
+            dict set ::match_owner $spare $name
+            return 1
+        }
+    }
+    return 0
+}
+
+# The cost of a spare for an item is its mean distance to what the item
+# connects, and to the bound part of the item's cones, so that one cone
+# stays in one island or its neighbours. A spare is taken only where the
+# other items of its kind can still all be bound within reach, so far as
+# they could before.
+proc best_spare {name} {
+    set kind [dict get [dict get $::items $name] kind]
+    set points [dict get $::anchors $name]
+    foreach other [dict get $::neighbors $name] {
+        if {[dict exists $::places $other]} {
+            lappend points [dict get $::places $other]
+        }
+    }
+    set cone [cone_point $name]
+    if {$cone ne ""} {
+        lappend points $cone
+    }
+    if {![llength $points]} {
+        set points [list [dict get $::places $name]]
+    }
+    foreach regions {registers {}} {
+        set candidates {}
+        dict for {spare info} $::spares {
+            if {[dict get $info kind] ne $kind || [dict exists $::used $spare]} continue
+            if {$regions ne "" && [dict get $info region] ni $regions} continue
+            if {![reaches $name $spare]} continue
+            set cost 0
+            foreach point $points {
+                incr cost [distance $point [dict get $info point]]
+            }
+            lappend candidates [list $spare [expr {$cost / [llength $points] + [island_cost [dict get $info island]]}]]
+        }
+        if {![llength $candidates]} continue
+        set most [matching $kind $regions "" ""]
+        foreach candidate [lsort -integer -index 1 $candidates] {
+            if {1 + [matching $kind $regions $name [lindex $candidate 0]] >= $most} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
 set bound  [dict create]
 set used   [dict create]
 set places [dict create]
+set unbound [dict keys $items]
 settle 40
 
-# Registers first, then the gates, each round the item nearest to a spare
+# Registers first, then the gates, each round the item with the cheapest
+# spare
 foreach group [list $flops $gates] {
     set names [lmap item $group {dict get $item name}]
     while {[llength $names]} {
         set best ""
-        set best_distance 1e18
+        set best_cost 1e18
         foreach name $names {
-            set kind [dict get [dict get $items $name] kind]
-            set spare [nearest_spare $kind [dict get $places $name]]
-            if {$spare eq ""} {
-                utl::error FLW 966 "No free spare $kind left for $name"
+            set choice [best_spare $name]
+            if {$choice eq ""} {
+                utl::error FLW 966 "No free spare [dict get [dict get $items $name] kind] within\
+ $::env(MECO_REACH_UM) um of every signal that $name reads"
             }
-            set gap [expr {[distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
-                           + [island_cost [dict get [dict get $spares $spare] island]]}]
-            if {$gap < $best_distance} {
-                set best_distance $gap
-                set best [list $name $spare]
+            if {[lindex $choice 1] < $best_cost} {
+                set best_cost [lindex $choice 1]
+                set best [list $name [lindex $choice 0]]
             }
         }
         lassign $best name spare
@@ -296,12 +520,36 @@ foreach group [list $flops $gates] {
         dict set used $spare $name
         dict set places $name [dict get [dict get $spares $spare] point]
         set names [lsearch -all -inline -exact -not $names $name]
+        set unbound [lsearch -all -inline -exact -not $unbound $name]
         settle 20
     }
 }
 
 dict for {name spare} $bound {
     say [format "Spare  %-44s %-22s at %s" $name $spare [microns [dict get [dict get $spares $spare] point]]]
+}
+
+# Islands and spread of each cone
+say ""
+say [format "%-44s %5s  %-24s %s" "Cone" gates islands "span (um)"]
+set labels [lsort -unique [concat {*}[dict values $cones_of]]]
+foreach label $labels {
+    set members {}
+    set islands {}
+    dict for {name spare} $bound {
+        if {$label in [dict get $cones_of $name]} {
+            lappend members [dict get [dict get $spares $spare] point]
+            lappend islands [dict get [dict get $spares $spare] island]
+        }
+    }
+    set span 0
+    foreach a $members {
+        foreach b $members {
+            set span [expr {max($span, [distance $a $b])}]
+        }
+    }
+    say [format "%-44s %5d  %-24s %.1f" $label [llength $members] [join [lsort -unique $islands] " "] \
+        [expr {$span / double($dbu)}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -361,20 +609,6 @@ proc new_net {name} {
     return [dict get $::new_nets $name]
 }
 
-# A weak gate that already drives four loads is left alone where the signal
-# has other nets, such as a buffered reset's root
-proc weak_driver {net} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
-        return 0
-    }
-    return [regexp {_1$} [$master getName]]
-}
-
 proc pin_gap {net point} {
     set gap 1e18
     foreach iterm [$net getITerms] {
@@ -415,24 +649,8 @@ proc pick_net {reference point label {own_tie ""}} {
                 lappend found $net
             }
         }
-    } elseif {$kind eq "net"} {
-        set found [list [find_net $value]]
-    } elseif {$kind eq "nets"} {
-        set found {}
-        foreach name $value {
-            set net [find_net $name]
-            if {$net ne "NULL"} {
-                lappend found $net
-            }
-        }
     } else {
-        set found {}
-        foreach name [dict get $::equal $value] {
-            set net [find_net $name]
-            if {$net ne "NULL"} {
-                lappend found $net
-            }
-        }
+        set found [signal_nets $reference]
     }
     set best ""
     set best_cost 1e18
@@ -654,18 +872,22 @@ foreach entry $flop_insts {
     set scan_in [[$target findITerm SCD] getNet]
     connect [$inst findITerm SCD] $scan_in
     connect [$target findITerm SCD] [[$inst findITerm Q] getNet]
-    say [format "Scan   %-44s ahead of %s" $name [$target getName]]
+    say [format "Scan   %-44s ahead of %s" [$inst getName] [$target getName]]
 }
 
-# Spare names give way to the register names of the RTL
+# The used spare flops keep their instance names, since a renamed instance
+# counts as a cell removed and a cell added. The register that each one
+# holds is listed beside the results, and its Q net has the register's name.
+set handle [open $::env(RESULTS_DIR)/register_map.txt w]
+puts $handle "# Generated by meco/meco_apply.tcl: used spare flop and the register of the RTL that it holds"
+puts $handle "# instance register q_net"
 foreach entry $flop_insts {
     lassign $entry flop inst leaf
-    set spare [$inst getName]
-    if {![$inst rename [dict get $flop name]]} {
-        utl::error FLW 972 "Spare $spare cannot take the name [dict get $flop name]"
-    }
-    say [format "Rename %-44s from %s" [dict get $flop name] $spare]
+    set q_net [[$inst findITerm Q] getNet]
+    puts $handle "[$inst getName] [dict get $flop name] [$q_net getName]"
+    say [format "Register %-42s holds %s (Q net %s)" [$inst getName] [dict get $flop name] [$q_net getName]]
 }
+close $handle
 
 # -----------------------------------------------------------------------------
 # Wires of the nets that lose pins
@@ -1158,6 +1380,26 @@ foreach line $spare_lines {
 }
 close $handle
 say "Spares used: [dict size $used], left: [expr {[dict size $spares] - [dict size $used]}]"
+
+# Spares used by island and kind
+set kinds {dff nand2 nor2 aoi21 oai21 mux2 xor2 inv buf}
+set table [dict create]
+dict for {spare owner} $used {
+    set info [dict get $spares $spare]
+    dict incr table "[dict get $info island] [dict get $info region] [dict get $info kind]"
+}
+say ""
+say [format "%-8s %-10s %s %5s" island region [join [lmap kind $kinds {format %5s $kind}] " "] all]
+foreach key [lsort -unique [lmap key [dict keys $table] {lrange $key 0 1}]] {
+    set row {}
+    set all 0
+    foreach kind $kinds {
+        set count [expr {[dict exists $table "$key $kind"] ? [dict get $table "$key $kind"] : 0}]
+        lappend row [format %5d $count]
+        incr all $count
+    }
+    say [format "%-8s %-10s %s %5d" {*}$key [join $row " "] $all]
+}
 
 write_db $::env(RESULTS_DIR)/5_meco_patched.odb
 write_def $::env(RESULTS_DIR)/5_meco_patched.def
