@@ -124,11 +124,20 @@ meco-apply:
 	    MECO_CHAINS=$(abspath $(MECO_CHAINS)) MECO_REACH_UM=$(MECO_REACH_UM)
 	$(PYTHON) meco/def_patches.py --def $(MECO_RESULTS)/5_meco_patched.def --out $(MECO_OBJECTS)/meco_patches.tcl
 
+# A pass that leaves markers beside held nets on Metal1 to Metal3 releases
+# those nets (meco_released.rpt), and the next pass routes them whole
+MECO_ROUTE_PASSES ?= 3
+
 meco-route:
 	test -f $(MECO_RESULTS)/5_meco_patched.def
-	rm -f $(MECO_RESULTS)/5_meco_routed.odb
-	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route \
-	    MECO_TOP_LAYER=$(MECO_TOP_LAYER) MECO_ROUTE_ITERATIONS=$(MECO_ROUTE_ITERATIONS)
+	rm -f $(MECO_RESULTS)/5_meco_routed.odb $(MECO_REPORTS)/meco_released.rpt
+	for pass in $$(seq 1 $(MECO_ROUTE_PASSES)); do \
+	    rm -f $(MECO_OBJECTS)/meco_route_again; \
+	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route_$$pass \
+	        MECO_TOP_LAYER=$(MECO_TOP_LAYER) MECO_ROUTE_ITERATIONS=$(MECO_ROUTE_ITERATIONS) \
+	        MECO_ROUTE_PASS=$$pass MECO_ROUTE_PASSES=$(MECO_ROUTE_PASSES) && exit 0; \
+	    test -f $(MECO_OBJECTS)/meco_route_again || exit 1; \
+	done; exit 1
 
 meco-splice:
 	test -f $(MECO_RESULTS)/5_meco_routed.odb

@@ -35,11 +35,13 @@ proc meco_patch {name layer x1 y1 x2 y2} {
 source $::env(OBJECTS_DIR)/meco_patches.tcl
 
 set boxes 0
+set held_layers [dict create]
 proc hold_wire {net {owner ""} {skip {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return
     }
+    set layers [dict create]
     set swire [odb::dbSWire_create [expr {$owner eq "" ? $net : $owner}] ROUTED]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -58,17 +60,21 @@ proc hold_wire {net {owner ""} {skip {}}} {
                 set shape [$wire getShape [$decoder getJunctionId]]
                 if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ni $skip} {
                     odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    dict set layers [[$shape getTechLayer] getName] 1
                     incr ::boxes
                 }
             }
         } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
             odb::dbSBox_create $swire [$decoder getTechVia] {*}$point NONE
+            dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
             incr ::boxes
         } elseif {$op == $odb::dbWireDecoder_VIA} {
             odb::dbSBox_create $swire [$decoder getVia] {*}$point NONE
+            dict set layers [[[$decoder getVia] getTopLayer] getName] 1
             incr ::boxes
         }
     }
+    dict set ::held_layers [$net getName] [lsort [dict keys $layers]]
     if {[dict exists $::patches [$net getName]]} {
         foreach patch [dict get $::patches [$net getName]] {
             lassign $patch layer_name x1 y1 x2 y2
@@ -167,9 +173,12 @@ if {[llength $unrouted]} {
     utl::error FLW 981 "Changed nets left without a wire: $unrouted"
 }
 # Markers between a branch net and its own held wire are no fault, since
-# both are one net once spliced. Every other marker stops the stage.
+# both are one net once spliced. A marker between a changed net and a held
+# net whose wire lies on Metal1 to Metal3 only releases the held net, which
+# the next pass routes whole; every other marker stops the stage.
 set faults 0
 set own 0
+set release [dict create]
 set handle [open $::env(REPORTS_DIR)/5_meco_route_drc.rpt]
 set text [read $handle]
 close $handle
@@ -178,12 +187,37 @@ foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*sr
     set nets [lmap {all name} $names {set name}]
     if {[llength $nets] == 2 && ([lindex $nets 0] eq "[lindex $nets 1]_meco_held" || [lindex $nets 1] eq "[lindex $nets 0]_meco_held")} {
         incr own
-    } else {
-        incr faults
+        continue
+    }
+    incr faults
+    foreach name $nets {
+        set net [find_net $name]
+        if {$net eq "NULL" || [dict exists $changed [$net getName]] || [string match *_meco_held $name]} continue
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [string match clknet* [$net getName]]} continue
+        set layers [expr {[dict exists $held_layers [$net getName]] ? [dict get $held_layers [$net getName]] : {}}]
+        if {![llength $layers] || [llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]} continue
+        dict set release [$net getName] [list $type $layers]
     }
 }
 puts "Router markers: $faults, and $own between branch nets and their own held wires"
 write_db $::env(RESULTS_DIR)/5_meco_routed.odb
+if {$faults && [dict size $release] && $::env(MECO_ROUTE_PASS) < $::env(MECO_ROUTE_PASSES)} {
+    set nets_file  [open $::env(OBJECTS_DIR)/meco_route_nets.txt a]
+    set modes_file [open $::env(OBJECTS_DIR)/meco_route_modes.txt a]
+    set report     [open $::env(REPORTS_DIR)/meco_released.rpt a]
+    dict for {name entry} $release {
+        puts $nets_file [list $name whole {} {}]
+        puts $modes_file "whole $name"
+        puts $report [format "pass %d  %-50s %-16s %s" $::env(MECO_ROUTE_PASS) $name [lindex $entry 0] [lindex $entry 1]]
+    }
+    close $nets_file
+    close $modes_file
+    close $report
+    set again [open $::env(OBJECTS_DIR)/meco_route_again w]
+    close $again
+    utl::error FLW 983 "The router left $faults markers; [dict size $release] held nets beside them are released\
+ for the next pass"
+}
 if {$faults} {
     utl::error FLW 982 "The router left $faults markers, listed in 5_meco_route_drc.rpt"
 }
