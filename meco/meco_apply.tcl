@@ -131,9 +131,13 @@ proc equal_points {index} {
 
 set anchors   [dict create]
 set neighbors [dict create]
+set sources   [dict create]
+set sinks     [dict create]
 dict for {name item} $items {
     dict set anchors $name {}
     dict set neighbors $name {}
+    dict set sources $name {}
+    dict set sinks $name {}
 }
 
 proc link {name reference} {
@@ -146,6 +150,7 @@ proc link {name reference} {
         set points [equal_points $value]
         if {[llength $points] && [llength $points] <= 4} {
             dict lappend ::anchors $name [lindex $points 0]
+            dict lappend ::sources $name [lindex $points 0]
         }
     } elseif {$kind eq "net" || ($kind eq "nets" && [llength $value] == 1)} {
         set net [find_net [lindex $value 0]]
@@ -155,6 +160,7 @@ proc link {name reference} {
         set point [net_point $net]
         if {$point ne ""} {
             dict lappend ::anchors $name $point
+            dict lappend ::sources $name $point
         }
     }
 }
@@ -187,6 +193,7 @@ foreach rewire $rewires {
     lappend endpoints [list $iterm $reference $label]
     if {[lindex $reference 0] eq "new" && [dict exists $driver_of [lindex $reference 1]]} {
         dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+        dict lappend sinks [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
     }
 }
 
@@ -200,6 +207,7 @@ foreach replacement $replacements {
         foreach iterm [$old getITerms] {
             if {![$iterm isOutputSignal]} {
                 dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+                dict lappend sinks [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
             }
         }
     }
@@ -524,6 +532,153 @@ foreach group [list $flops $gates] {
         settle 20
     }
 }
+
+# -----------------------------------------------------------------------------
+# Binding improved for path length
+# -----------------------------------------------------------------------------
+
+# Every spare is a size-1 gate, so a long wire costs a stage about as much
+# as the gate itself. Each stage is taken as 0.25 ns and 2.8 ps an um of
+# distance, with arrivals at 0 on the existing nets and at the new
+# registers. The binding is then improved by swapping gates of one kind and
+# by moving gates to free spares, while the estimate of the worst path (ten
+# times), the sum over all endpoints and the wire length fall.
+set fanins [dict create]
+dict for {name item} $items {
+    set drivers {}
+    foreach {pin reference} [dict get $item pins] {
+        lassign $reference kind value
+        if {$kind eq "new" && [dict exists $driver_of $value] && [dict get $driver_of $value] ni $drivers} {
+            lappend drivers [dict get $driver_of $value]
+        }
+    }
+    dict set fanins $name $drivers
+}
+
+# Gates in the order of their inputs; a new register starts its paths anew
+set order {}
+set placed [dict create]
+while {[llength $order] < [llength $gates]} {
+    set before [llength $order]
+    foreach item $gates {
+        set name [dict get $item name]
+        if {[dict exists $placed $name]} continue
+        set ready 1
+        foreach driver [dict get $fanins $name] {
+            if {[dict get [dict get $items $driver] kind] ne "dff" && ![dict exists $placed $driver]} {
+                set ready 0
+            }
+        }
+        if {$ready} {
+            lappend order $name
+            dict set placed $name 1
+        }
+    }
+    if {[llength $order] == $before} {
+        utl::error FLW 978 "The new gates form a loop"
+    }
+}
+
+proc stage {a b} {
+    return [expr {0.25 + 0.0028 * [distance $a $b] / double($::dbu)}]
+}
+
+proc layout_cost {} {
+    set arrival [dict create]
+    set worst 0.0
+    set total 0.0
+    set length 0
+    foreach name $::order {
+        set point [dict get $::places $name]
+        set time 0.25
+        foreach source [dict get $::sources $name] {
+            set time [expr {max($time, [stage $source $point])}]
+            incr length [distance $source $point]
+        }
+        foreach driver [dict get $::fanins $name] {
+            set from [dict get $::places $driver]
+            set start [expr {[dict exists $arrival $driver] ? [dict get $arrival $driver] : 0.0}]
+            set time [expr {max($time, $start + [stage $from $point])}]
+            incr length [distance $from $point]
+        }
+        dict set arrival $name $time
+        foreach sink [dict get $::sinks $name] {
+            set end [expr {$time + [stage $point $sink]}]
+            set worst [expr {max($worst, $end)}]
+            set total [expr {$total + $end}]
+            incr length [distance $point $sink]
+        }
+    }
+    foreach flop $::flops {
+        set name [dict get $flop name]
+        foreach driver [dict get $::fanins $name] {
+            set end [expr {[dict get $arrival $driver] + [stage [dict get $::places $driver] [dict get $::places $name]]}]
+            set worst [expr {max($worst, $end)}]
+            set total [expr {$total + $end}]
+        }
+    }
+    return [list [expr {10.0 * $worst + $total + 0.0005 * $length / double($::dbu)}] $worst]
+}
+
+proc rebind {name spare} {
+    dict set ::bound $name $spare
+    dict set ::used $spare $name
+    dict set ::places $name [dict get [dict get $::spares $spare] point]
+}
+
+lassign [layout_cost] cost worst_greedy
+set swaps 0
+set moves 0
+for {set pass 0} {$pass < 20} {incr pass} {
+    set better 0
+    set names [dict keys $bound]
+    foreach a $names {
+        foreach b $names {
+            if {$a >= $b} continue
+            set kind [dict get [dict get $items $a] kind]
+            if {[dict get [dict get $items $b] kind] ne $kind} continue
+            set spare_a [dict get $bound $a]
+            set spare_b [dict get $bound $b]
+            if {![reaches $a $spare_b] || ![reaches $b $spare_a]} continue
+            rebind $a $spare_b
+            rebind $b $spare_a
+            set trial [lindex [layout_cost] 0]
+            if {$trial < $cost - 1e-6} {
+                set cost $trial
+                incr swaps
+                set better 1
+            } else {
+                rebind $a $spare_a
+                rebind $b $spare_b
+            }
+        }
+    }
+    foreach a $names {
+        set kind [dict get [dict get $items $a] kind]
+        set spare_a [dict get $bound $a]
+        set region [dict get [dict get $spares $spare_a] region]
+        dict for {spare info} $spares {
+            if {[dict get $info kind] ne $kind || [dict exists $used $spare]} continue
+            if {[dict get $info region] ne $region || ![reaches $a $spare]} continue
+            dict unset used $spare_a
+            rebind $a $spare
+            set trial [lindex [layout_cost] 0]
+            if {$trial < $cost - 1e-6} {
+                set cost $trial
+                set spare_a $spare
+                incr moves
+                set better 1
+            } else {
+                dict unset used $spare
+                rebind $a $spare_a
+            }
+        }
+    }
+    if {!$better} break
+}
+lassign [layout_cost] cost worst_final
+say [format "Binding: estimated worst path %.2f ns after the nearest-spare pass, %.2f ns after %d swaps and %d moves" \
+    $worst_greedy $worst_final $swaps $moves]
 
 dict for {name spare} $bound {
     say [format "Spare  %-44s %-22s at %s" $name $spare [microns [dict get [dict get $spares $spare] point]]]
@@ -1306,9 +1461,12 @@ foreach name $candidates {
 # -----------------------------------------------------------------------------
 
 # Nets with a pin added or taken away, with their layers before the change.
-# A new net is routed whole. An existing net that gained pins, or whose
-# trimmed wire fell apart, gets branches between its new pins and anchors
-# on each remaining group of its wire.
+# A new net is routed whole, and so is a net on Metal1 to Metal3 that lost
+# a pin. An existing net that gained pins, or whose trimmed wire fell apart,
+# gets branches between its new pins and anchors on each remaining group of
+# its wire. A net that only ran over a used spare's pin keeps the rest of its
+# wire too, since rerouting it whole moved its other pin accesses into held
+# neighbours (run meco-2041).
 set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt w]
 set modes  [open $::env(OBJECTS_DIR)/meco_route_modes.txt w]
 say ""
@@ -1322,7 +1480,7 @@ dict for {name net} $touched {
                    && ![string match clknet* $name]}]
     if {[dict exists $created $name] || [$net getWire] eq "NULL"} {
         set mode whole
-    } elseif {$trim ne "" && $low} {
+    } elseif {$trim ne "" && $low && [dict exists $lost $name]} {
         set mode whole
         odb::dbWire_destroy [$net getWire]
     } elseif {[llength $new_pins] || ($trim ne "" && [llength [dict get $trim groups]] > 1)} {
