@@ -1520,8 +1520,14 @@ dict for {name net} $touched {
 }
 close $handle
 close $modes
+set upper_count 0
+dict for {name layers} $old_layers {
+    if {[regexp {Via3|Metal4|Via4|Metal5|TopVia|TopMetal} $layers]} {
+        incr upper_count
+    }
+}
 say "Nets touched: [dict size $touched]; [dict get $counts whole] routed whole, [dict get $counts branch] with\
- branches, [dict get $counts trim] trimmed only"
+ branches, [dict get $counts trim] trimmed only; $upper_count of them on Via3 or above, where their wires stay"
 
 # The spare list loses the used spares
 set handle [open $::env(RESULTS_DIR)/spares.txt w]

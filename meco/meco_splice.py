@@ -89,7 +89,9 @@ for name, mode in modes.items():
 odb.write_db(patched, os.path.join(results, "6_1_fill.odb"))
 with open(os.path.join(reports, "meco_routed_layers.rpt"), "w") as handle:
     handle.write("# Layers of the new wires and branches in the metal-only database\n")
+    handle.write(f"# all new wires: {' '.join(sorted({layer for _, names in layers.values() for layer in names}))}\n")
     for name, mode in modes.items():
         handle.write(f"{name:50s} {mode:6s} {' '.join(layers.get(name, (mode, ['(trimmed)' if mode == 'trim' else '(no wire)']))[1])}\n")
+used_layers = sorted({layer for _, names in layers.values() for layer in names})
 print(f"meco_splice: {spliced} wires spliced, {sum(1 for mode in modes.values() if mode != 'trim')} nets routed, "
-      f"{len(modes)} touched")
+      f"{len(modes)} touched; new wires on {' '.join(used_layers) if used_layers else 'no layer'}")
