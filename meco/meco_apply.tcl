@@ -140,6 +140,20 @@ dict for {name item} $items {
     dict set sinks $name {}
 }
 
+# A weak gate that already drives four loads is left alone where the signal
+# has other nets, such as a buffered reset's root
+proc weak_driver {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
+        return 0
+    }
+    return [regexp {_1$} [$master getName]]
+}
+
 proc link {name reference} {
     lassign $reference kind value
     if {$kind eq "new" && [dict exists $::driver_of $value]} {
@@ -151,6 +165,7 @@ proc link {name reference} {
         if {[llength $points] && [llength $points] <= 4} {
             dict lappend ::anchors $name [lindex $points 0]
             dict lappend ::sources $name [lindex $points 0]
+            weak_source $name [find_net [lindex [dict get $::equal $value] 0]]
         }
     } elseif {$kind eq "net" || ($kind eq "nets" && [llength $value] == 1)} {
         set net [find_net [lindex $value 0]]
@@ -161,7 +176,19 @@ proc link {name reference} {
         if {$point ne ""} {
             dict lappend ::anchors $name $point
             dict lappend ::sources $name $point
+            weak_source $name $net
         }
+    }
+}
+
+# Existing nets with a size-1 driver, and the items that read them
+set weak_nets [dict create]
+proc weak_source {name net} {
+    if {$net eq "NULL" || ![weak_driver $net]} {
+        return
+    }
+    if {![dict exists $::weak_nets [$net getName]] || $name ni [dict get $::weak_nets [$net getName]]} {
+        dict lappend ::weak_nets [$net getName] $name
     }
 }
 
@@ -274,20 +301,6 @@ proc nearest_spare {kind point} {
         }
     }
     return ""
-}
-
-# A weak gate that already drives four loads is left alone where the signal
-# has other nets, such as a buffered reset's root
-proc weak_driver {net} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
-        return 0
-    }
-    return [regexp {_1$} [$master getName]]
 }
 
 # Existing nets that a reference may take, and whether the connection step
@@ -617,7 +630,20 @@ proc layout_cost {} {
             set total [expr {$total + $end}]
         }
     }
-    return [list [expr {10.0 * $worst + $total + 0.0005 * $length / double($::dbu)}] $worst]
+
+    # A size-1 driver of an existing net breaks the slew limit past about
+    # 500 um of added wire (run meco-2136: a nor3_1 with 520 um, 2.76 ns), so
+    # the wire that new loads add to such a net is held to 250 um
+    set excess 0.0
+    dict for {net_name readers} $::weak_nets {
+        set point [dict get $::net_points $net_name]
+        set added 0
+        foreach name $readers {
+            incr added [distance $point [dict get $::places $name]]
+        }
+        set excess [expr {$excess + max(0.0, $added / double($::dbu) - 250.0)}]
+    }
+    return [list [expr {10.0 * $worst + $total + 0.0005 * $length / double($::dbu) + 0.05 * $excess}] $worst $excess]
 }
 
 proc rebind {name spare} {
@@ -626,7 +652,12 @@ proc rebind {name spare} {
     dict set ::places $name [dict get [dict get $::spares $spare] point]
 }
 
-lassign [layout_cost] cost worst_greedy
+set net_points [dict create]
+dict for {net_name readers} $weak_nets {
+    dict set net_points $net_name [net_point [find_net $net_name]]
+}
+
+lassign [layout_cost] cost worst_greedy excess_greedy
 set swaps 0
 set moves 0
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -676,9 +707,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
     if {!$better} break
 }
-lassign [layout_cost] cost worst_final
+lassign [layout_cost] cost worst_final excess_final
 say [format "Binding: estimated worst path %.2f ns after the nearest-spare pass, %.2f ns after %d swaps and %d moves" \
     $worst_greedy $worst_final $swaps $moves]
+say [format "Binding: wire added to nets with size-1 drivers beyond 250 um each: %.0f um, then %.0f um" \
+    $excess_greedy $excess_final]
 
 dict for {name spare} $bound {
     say [format "Spare  %-44s %-22s at %s" $name $spare [microns [dict get [dict get $spares $spare] point]]]
@@ -1166,6 +1199,34 @@ proc connected {a b} {
     return 0
 }
 
+# A via with one of its metals touching no other kept piece and no pin
+proc open_via {i pieces keep links on_pin pins} {
+    set piece [lindex $pieces $i]
+    foreach shape [dict get $piece shapes] {
+        lassign $shape layer box
+        if {![string match Metal* $layer] && ![string match TopMetal* $layer]} continue
+        set held 0
+        foreach p [lindex $on_pin $i] {
+            set pin_layers [lindex $pins $p 1]
+            if {$pin_layers eq "" || $layer in $pin_layers} {
+                set held 1
+            }
+        }
+        foreach j [dict get $links $i] {
+            if {$held} break
+            set other [lindex $pieces $j]
+            if {![lindex $keep $j] || [dict get $other kind] eq "patch"} continue
+            if {[touches $other $box $layer]} {
+                set held 1
+            }
+        }
+        if {!$held} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc pin_boxes {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -1224,12 +1285,20 @@ proc trim_wire {net boxes {prune 1}} {
         }
     }
 
-    # A patch belongs to the piece under it, so it goes only with that piece
+    # A patch belongs to the piece under it, so it goes only with that piece.
+    # A via that is left with nothing on one of its metals goes too, since
+    # its pad there alone is under the minimum area (run msign-2207).
     set changed $prune
     while {$changed} {
         set changed 0
         for {set i 0} {$i < $count} {incr i} {
-            if {![lindex $keep $i] || [llength [lindex $on_pin $i]] || [frozen_piece [lindex $pieces $i]]} continue
+            if {![lindex $keep $i] || [frozen_piece [lindex $pieces $i]]} continue
+            if {[dict get [lindex $pieces $i] kind] eq "via" && [open_via $i $pieces $keep $links $on_pin $pins]} {
+                lset keep $i 0
+                set changed 1
+                continue
+            }
+            if {[llength [lindex $on_pin $i]]} continue
             if {[dict get [lindex $pieces $i] kind] eq "patch"} continue
             set degree 0
             foreach j [dict get $links $i] {

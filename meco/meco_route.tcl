@@ -58,10 +58,25 @@ proc hold_wire {net {owner ""} {skip {}}} {
             incr points
             if {$points >= 2} {
                 set shape [$wire getShape [$decoder getJunctionId]]
-                if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ni $skip} {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {![dict exists $skip $box]} {
+                    odb::dbSBox_create $swire [$shape getTechLayer] {*}$box NONE
                     dict set layers [[$shape getTechLayer] getName] 1
                     incr ::boxes
+                } else {
+                    # The ends of an anchor segment stay held, or the router
+                    # would see only the pin in its middle and could run
+                    # another net over them
+                    lassign $box x1 y1 x2 y2
+                    lassign [dict get $skip $box] u1 v1 u2 v2
+                    foreach end [list [list $x1 $y1 $u1 $y2] [list $u2 $y1 $x2 $y2] \
+                                     [list $x1 $y1 $x2 $v1] [list $x1 $v2 $x2 $y2]] {
+                        lassign $end a1 b1 a2 b2
+                        if {$a2 > $a1 && $b2 > $b1} {
+                            odb::dbSBox_create $swire [$shape getTechLayer] $a1 $b1 $a2 $b2 NONE
+                            incr ::boxes
+                        }
+                    }
                 }
             }
         } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
@@ -95,13 +110,22 @@ proc hold_wire {net {owner ""} {skip {}}} {
 # branches between those pins and the net's new pins.
 set changed [dict create]
 set branch_count 0
+set route_lines [dict create]
 set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt]
 while {[gets $handle line] >= 0} {
+    dict set route_lines [lindex $line 0] $line
+}
+close $handle
+
+# A net listed again by an earlier pass is routed whole
+set modes [dict create]
+foreach line [dict values $route_lines] {
     lassign $line name mode pins anchors
     set net [find_net $name]
     if {$net eq "NULL"} {
         utl::error FLW 980 "Changed net $name is not in the DEF"
     }
+    dict set modes [$net getName] $mode
     dict set changed [$net getName] $net
     if {$mode eq "whole"} {
         if {[$net getWire] ne "NULL"} {
@@ -111,7 +135,11 @@ while {[gets $handle line] >= 0} {
     }
     set shadow [odb::dbNet_create $block "[$net getName]_meco_held"]
     $shadow setSpecial
-    hold_wire $net $shadow [lmap anchor $anchors {lindex $anchor 2}]
+    set skip [dict create]
+    foreach anchor $anchors {
+        dict set skip [lindex $anchor 2] [lindex $anchor 1]
+    }
+    hold_wire $net $shadow $skip
     set keep [dict create]
     foreach pin $pins {
         dict set keep [lindex $pin 0]/[lindex $pin 1] 1
@@ -135,7 +163,6 @@ while {[gets $handle line] >= 0} {
     }
     incr branch_count
 }
-close $handle
 
 set top_layer $::env(MECO_TOP_LAYER)
 puts "Changed nets: [dict size $changed], $branch_count of them as branches, routed on Metal1 to $top_layer"
@@ -191,8 +218,16 @@ foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*sr
     }
     incr faults
     foreach name $nets {
-        set net [find_net $name]
-        if {$net eq "NULL" || [dict exists $changed [$net getName]] || [string match *_meco_held $name]} continue
+        # A branch net whose held wire is in the way is routed whole next,
+        # where that wire lies on Metal1 to Metal3
+        if {[string match *_meco_held $name]} {
+            set name [string range $name 0 end-10]
+            set net [find_net $name]
+            if {$net eq "NULL" || ![dict exists $modes [$net getName]] || [dict get $modes [$net getName]] ne "branch"} continue
+        } else {
+            set net [find_net $name]
+            if {$net eq "NULL" || [dict exists $changed [$net getName]]} continue
+        }
         if {[$net getSigType] in {CLOCK POWER GROUND} || [string match clknet* [$net getName]]} continue
         set layers [expr {[dict exists $held_layers [$net getName]] ? [dict get $held_layers [$net getName]] : {}}]
         if {![llength $layers] || [llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]} continue
