@@ -153,6 +153,11 @@ meco-1501                  5d8743b    meco routed     -1.380     -3.080    n/a  
 signoff-1615               5d8743b    signoff (meco)  -2.221     n/a       +0.050  n/a       8      58 spares   meco-1501 section 4 (FAIL, frozen layers held)
 meco-1652                  f93e60c    meco routed     -0.290     -0.570    n/a     n/a       37     58 spares   meco-1501 section 5 (binding kept in islands)
 signoff-1727               f93e60c    signoff (meco)  -0.944     n/a       +0.050  n/a       12     58 spares   meco-1501 section 5 (FAIL, 22 passed, frozen 15 of 15)
+meco-2136                  c039cd9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 4 (flow's islands, region budget)
+msign-2207                 fdb3a86    signoff (meco)  -0.413     n/a       +0.050  n/a       0      57 spares   meco-2232 section 5 (FAIL, 24 passed, fabric +0.684)
+meco-2232                  57fe3ca-   meco routed     n/a        n/a       n/a     n/a       1      57 spares   meco-2232 section 6 (weak-net bound, trim fixes)
+route-2301                 57fe3ca    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 6 (held wire of a branch released)
+msign-2325                 57fe3ca    signoff (meco)  -0.413     n/a       +0.050  n/a       3      57 spares   meco-2232 section 6 (FAIL, 26 passed, fabric +0.945)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
