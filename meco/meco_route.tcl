@@ -213,7 +213,18 @@ foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*sr
     set names [regexp -all -inline {net:(\S+)} $sources]
     set nets [lmap {all name} $names {set name}]
     if {[llength $nets] == 2 && ([lindex $nets 0] eq "[lindex $nets 1]_meco_held" || [lindex $nets 1] eq "[lindex $nets 0]_meco_held")} {
-        incr own
+        # Such a marker can still leave two overlapping cuts or a notch in the
+        # one net (run msign-2325: a Via1 cut short and V1.a), so a branch
+        # net on Metal1 to Metal3 is routed whole in the next pass
+        set net [find_net [lindex [lsort $nets] 0]]
+        set layers [expr {$net ne "NULL" && [dict exists $held_layers [$net getName]] ?
+                          [dict get $held_layers [$net getName]] : {Metal4}}]
+        if {[llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]} {
+            incr own
+            continue
+        }
+        incr faults
+        dict set release [$net getName] [list "$type on own held wire" $layers]
         continue
     }
     incr faults
