@@ -92,6 +92,8 @@ meco-2232     57fe3ca- whole stage with the weak-net bound and the trim fixes:
 route-2301    57fe3ca  routing, splice and finish continued on meco-2232:
                        ``read_index[1]`` released, 0 markers
 msign-2325  57fe3ca  FAIL on meco-2232, 26 passed (section 6)
+route-2353    b03f895  own-wire markers released on a copy of meco-2232: 0 markers
+msign-0021  b03f895  routing, drc, lvs and frozen only (section 7)
 ============  =======  ==============================================================
 
 The mapping of runs meco-2136 and meco-2232 gave::
@@ -237,23 +239,38 @@ one net. The two Metal3 minimum-area markers (``_086717_`` and
 Metal3 segment the trim took away as dangling, so the pad stays alone under
 a Metal4 wire that may not change.
 
-7 Open items
+7 Own-wire markers
+==================
+
+The stage was then changed to release a branch net on Metal1 to Metal3 for
+a whole route when the router leaves a marker against its own held wire.
+Run route-2353 ran ``meco-route``, ``meco-splice`` and ``meco-finish`` on a
+copy of the meco-2232 folder (``build/meco_flow_c``, three threads). The
+first pass released ``eco_input_ahb_hwdata_16__net`` and
+``u_cdc.u_error_sync.stage1``, and the second pass left no marker of either
+kind. Run msign-0021 judged only routing, drc, lvs and frozen on it. The
+DRC markers M2.b and V1.a are gone, LVS passes 13 of 13 and frozen passes
+15 of 15. Routing still fails on the two Metal3 minimum-area pads of
+section 6.
+
+8 Open items
 ============
 
 The following items are open after these runs.
 
-- Markers between a branch net and its own held wire on Metal1 to Metal3 are
-  now released for a whole route in the next pass (committed after run
-  msign-2325). This was started on a copy of the meco-2232 folder and is
-  not judged in this record.
-- The trim must keep a Metal3 segment that a frozen Via3 stands on. Not yet
-  changed.
+- The trim must keep a Metal3 segment that a frozen Via3 stands on
+  (``_086717_``, ``reg_repair_count[7]``). Not yet changed.
+- No whole sign-off has been run on the database of route-2353, and
+  ``make meco`` was not run in one piece on the final commit. In one piece,
+  the route takes the releases of meco-2232, route-2301 and route-2353 in
+  turn, which may need more than the three passes that ``MECO_ROUTE_PASSES``
+  allows by default.
 - ``runs/signoff.csv`` has no row for ``nitratine_fcd_meco``, since no
   database has passed.
 - The five scheduler endpoints (-0.413 ns) fail in the ECO database itself
   and are left to the base flow.
-- ``make meco`` was not run in one piece on the final commit, and the route
-  passes differ from one piece only in how the releases were split between
-  runs meco-2232 and route-2301.
 - The binding's delay model (0.25 ns a stage and 2.8 ps/um) was taken from
-  the paths of msign-2207's first database and was not fitted further.
+  the paths of the database of run meco-2041 and was not fitted further.
+- The register block's four islands hold 72 gates, and the change uses 54 of
+  them with every NAND2, NOR2 and inverter taken, so a larger change would
+  spill to islands 150 um or more to the south.
