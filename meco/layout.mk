@@ -126,7 +126,7 @@ meco-apply:
 
 # A pass that leaves markers beside held nets on Metal1 to Metal3 releases
 # those nets (meco_released.rpt), and the next pass routes them whole
-MECO_ROUTE_PASSES ?= 3
+MECO_ROUTE_PASSES ?= 4
 
 meco-route:
 	test -f $(MECO_RESULTS)/5_meco_patched.def
