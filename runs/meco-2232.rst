@@ -64,7 +64,7 @@ The stage was changed as follows.
   sinks.
 - A net that only ran over a used spare's pin keeps the rest of its wire and
   gets branches, instead of being routed whole.
-- The routing runs in up to three passes. A marker between a changed net and
+- The routing runs in up to four passes. A marker between a changed net and
   a held net on Metal1 to Metal3, or a branch net's held wire there, releases
   that net for a whole route in the next pass (``meco_released.rpt``).
 - The ends of a branch net's anchor segment stay held in the routing session,
@@ -263,8 +263,8 @@ The following items are open after these runs.
 - No whole sign-off has been run on the database of route-2353, and
   ``make meco`` was not run in one piece on the final commit. In one piece,
   the route takes the releases of meco-2232, route-2301 and route-2353 in
-  turn, which may need more than the three passes that ``MECO_ROUTE_PASSES``
-  allows by default.
+  turn, in up to four passes (``MECO_ROUTE_PASSES``), which has not been
+  tried.
 - ``runs/signoff.csv`` has no row for ``nitratine_fcd_meco``, since no
   database has passed.
 - The five scheduler endpoints (-0.413 ns) fail in the ECO database itself
