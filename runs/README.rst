@@ -155,11 +155,11 @@ meco-1652                  f93e60c    meco routed     -0.290     -0.570    n/a  
 signoff-1727               f93e60c    signoff (meco)  -0.944     n/a       +0.050  n/a       12     58 spares   meco-1501 section 5 (FAIL, 22 passed, frozen 15 of 15)
 meco-2136                  c039cd9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 4 (flow's islands, region budget)
 msign-2207                 fdb3a86    signoff (meco)  -0.413     n/a       +0.050  n/a       0      57 spares   meco-2232 section 5 (FAIL, 24 passed, fabric +0.684)
-meco-2232                  57fe3ca-   meco routed     n/a        n/a       n/a     n/a       1      57 spares   meco-2232 section 6 (weak-net bound, trim fixes)
-route-2301                 57fe3ca    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 6 (held wire of a branch released)
-msign-2325                 57fe3ca    signoff (meco)  -0.413     n/a       +0.050  n/a       3      57 spares   meco-2232 section 6 (FAIL, 26 passed, fabric +0.945)
-route-2353                 b03f895    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (own-wire markers released)
-msign-0021                 b03f895    signoff (meco)  n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (routing, drc, lvs, frozen only)
+meco-2232                  58403f4-   meco routed     n/a        n/a       n/a     n/a       1      57 spares   meco-2232 section 6 (weak-net bound, trim fixes)
+route-2301                 58403f4    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 6 (held wire of a branch released)
+msign-2325                 58403f4    signoff (meco)  -0.413     n/a       +0.050  n/a       3      57 spares   meco-2232 section 6 (FAIL, 26 passed, fabric +0.945)
+route-2353                 20968f9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (own-wire markers released)
+msign-0021                 20968f9    signoff (meco)  n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (routing, drc, lvs, frozen only)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

@@ -86,14 +86,14 @@ meco-2041     39be0d8  whole stage: 7 markers after pass 1, 1 after pass 2
                        (``reg_k[4]`` at ``u_cdc.cmd_k[4]/D``, rerouted whole)
 meco-2114     c039cd9  blockers keep their wires: 2 markers after pass 1 (stopped)
 meco-2136     c039cd9  whole stage with path-delay swaps: 0 markers after pass 2
-msign-2207  fdb3a86  FAIL on meco-2136, 24 passed (section 5)
-meco-2232     57fe3ca- whole stage with the weak-net bound and the trim fixes:
+msign-2207    fdb3a86  FAIL on meco-2136, 24 passed (section 5)
+meco-2232     58403f4- whole stage with the weak-net bound and the trim fixes:
                        1 marker after pass 2, against a branch net's held wire
-route-2301    57fe3ca  routing, splice and finish continued on meco-2232:
+route-2301    58403f4  routing, splice and finish continued on meco-2232:
                        ``read_index[1]`` released, 0 markers
-msign-2325  57fe3ca  FAIL on meco-2232, 26 passed (section 6)
-route-2353    b03f895  own-wire markers released on a copy of meco-2232: 0 markers
-msign-0021  b03f895  routing, drc, lvs and frozen only (section 7)
+msign-2325    58403f4  FAIL on meco-2232, 26 passed (section 6)
+route-2353    20968f9  own-wire markers released on a copy of meco-2232: 0 markers
+msign-0021    20968f9  routing, drc, lvs and frozen only (section 7)
 ============  =======  ==============================================================
 
 The mapping of runs meco-2136 and meco-2232 gave::
@@ -186,7 +186,7 @@ held wire of the branch net ``u_reg_ahb.read_index[1]``. Run route-2301 ran
 ``meco-route``, ``meco-splice``, ``meco-finish`` and ``meco-frozen`` again on
 the same apply, with the new release: ``read_index[1]`` was released and the
 second pass left no marker (and four between branch nets and their own held
-wires). A whole ``make meco`` on commit 57fe3ca would take three passes for
+wires). A whole ``make meco`` on commit 58403f4 would take three passes for
 the same result. The stage gave::
 
     Binding: estimated worst path 6.97 ns after the nearest-spare pass, 4.24 ns after 108 swaps and 6 moves
@@ -206,7 +206,7 @@ passed, and routing, drc, slack and record failed. The two sign-off runs are
 compared in the next table.
 
 ======================  ==============================  ==============================
-Check or figure         msign-2207 (meco-2136)        msign-2325 (meco-2232)
+Check or figure         msign-2207 (meco-2136)          msign-2325 (meco-2232)
 ======================  ==============================  ==============================
 Verdict                 FAIL, 24 passed                 FAIL, 26 passed
 cells added, removed    0, 0                            0, 0
