@@ -56,13 +56,15 @@ meco-synth:
 # Change search against the routed ECO database
 # -----------------------------------------------------------------------------
 
-# The ECO stage's search and proof, on the ECO database's netlist
+# The ECO stage's search and proof, on the ECO database's netlist. The
+# constraints are the ECO stage's own 6_1_fill.sdc, since 6_final.sdc is
+# written only by the ECO views step.
 meco-search:
 	test -f $(MECO_RESULTS)/1_synth.v
 	mkdir -p $(MECO_OBJECTS) $(MECO_REPORTS) $(MECO_LOGS)
 	rm -f $(MECO_RESULTS)/5_* $(MECO_RESULTS)/6_*
 	cp $(MECO_BASE_RESULTS)/6_final.odb $(MECO_RESULTS)/5_meco_base.odb
-	cp $(MECO_BASE_RESULTS)/6_final.sdc $(MECO_RESULTS)/5_meco_base.sdc
+	cp $(MECO_BASE_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/5_meco_base.sdc
 	SCAN_ODB=$(MECO_RESULTS)/5_meco_base.odb SCAN_NETLIST=$(MECO_OBJECTS)/eco_routed.v \
 	    openroad -exit -no_init -no_splash -threads 1 scripts/scan_shift_sim.tcl > $(MECO_LOGS)/5_meco_netlist.log 2>&1
 	$(PYTHON) eco/eco_cones.py --eco-synth $(MECO_RESULTS)/1_synth.v --routed $(MECO_OBJECTS)/eco_routed.v \
@@ -122,11 +124,20 @@ meco-apply:
 	    MECO_CHAINS=$(abspath $(MECO_CHAINS)) MECO_REACH_UM=$(MECO_REACH_UM)
 	$(PYTHON) meco/def_patches.py --def $(MECO_RESULTS)/5_meco_patched.def --out $(MECO_OBJECTS)/meco_patches.tcl
 
+# A pass that leaves markers beside held nets on Metal1 to Metal3 releases
+# those nets (meco_released.rpt), and the next pass routes them whole
+MECO_ROUTE_PASSES ?= 4
+
 meco-route:
 	test -f $(MECO_RESULTS)/5_meco_patched.def
-	rm -f $(MECO_RESULTS)/5_meco_routed.odb
-	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route \
-	    MECO_TOP_LAYER=$(MECO_TOP_LAYER) MECO_ROUTE_ITERATIONS=$(MECO_ROUTE_ITERATIONS)
+	rm -f $(MECO_RESULTS)/5_meco_routed.odb $(MECO_REPORTS)/meco_released.rpt
+	for pass in $$(seq 1 $(MECO_ROUTE_PASSES)); do \
+	    rm -f $(MECO_OBJECTS)/meco_route_again; \
+	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route_$$pass \
+	        MECO_TOP_LAYER=$(MECO_TOP_LAYER) MECO_ROUTE_ITERATIONS=$(MECO_ROUTE_ITERATIONS) \
+	        MECO_ROUTE_PASS=$$pass MECO_ROUTE_PASSES=$(MECO_ROUTE_PASSES) && exit 0; \
+	    test -f $(MECO_OBJECTS)/meco_route_again || exit 1; \
+	done; exit 1
 
 meco-splice:
 	test -f $(MECO_RESULTS)/5_meco_routed.odb

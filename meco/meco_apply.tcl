@@ -103,7 +103,8 @@ say "Spares free: [dict size $spares]"
 # -----------------------------------------------------------------------------
 
 # Each new register or gate is first given the mean of what it connects,
-# then bound to the nearest free spare of its kind, registers first.
+# then bound to a free spare of its kind, registers first, in the register
+# block's islands while that kind lasts there.
 set items [dict create]
 foreach item [concat $flops $gates] {
     dict set items [dict get $item name] $item
@@ -130,9 +131,27 @@ proc equal_points {index} {
 
 set anchors   [dict create]
 set neighbors [dict create]
+set sources   [dict create]
+set sinks     [dict create]
 dict for {name item} $items {
     dict set anchors $name {}
     dict set neighbors $name {}
+    dict set sources $name {}
+    dict set sinks $name {}
+}
+
+# A weak gate that already drives four loads is left alone where the signal
+# has other nets, such as a buffered reset's root
+proc weak_driver {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
+        return 0
+    }
+    return [regexp {_1$} [$master getName]]
 }
 
 proc link {name reference} {
@@ -145,6 +164,8 @@ proc link {name reference} {
         set points [equal_points $value]
         if {[llength $points] && [llength $points] <= 4} {
             dict lappend ::anchors $name [lindex $points 0]
+            dict lappend ::sources $name [lindex $points 0]
+            weak_source $name [find_net [lindex [dict get $::equal $value] 0]]
         }
     } elseif {$kind eq "net" || ($kind eq "nets" && [llength $value] == 1)} {
         set net [find_net [lindex $value 0]]
@@ -154,7 +175,20 @@ proc link {name reference} {
         set point [net_point $net]
         if {$point ne ""} {
             dict lappend ::anchors $name $point
+            dict lappend ::sources $name $point
+            weak_source $name $net
         }
+    }
+}
+
+# Existing nets with a size-1 driver, and the items that read them
+set weak_nets [dict create]
+proc weak_source {name net} {
+    if {$net eq "NULL" || ![weak_driver $net]} {
+        return
+    }
+    if {![dict exists $::weak_nets [$net getName]] || $name ni [dict get $::weak_nets [$net getName]]} {
+        dict lappend ::weak_nets [$net getName] $name
     }
 }
 
@@ -186,6 +220,7 @@ foreach rewire $rewires {
     lappend endpoints [list $iterm $reference $label]
     if {[lindex $reference 0] eq "new" && [dict exists $driver_of [lindex $reference 1]]} {
         dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+        dict lappend sinks [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
     }
 }
 
@@ -199,6 +234,7 @@ foreach replacement $replacements {
         foreach iterm [$old getITerms] {
             if {![$iterm isOutputSignal]} {
                 dict lappend anchors [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
+                dict lappend sinks [dict get $driver_of [lindex $reference 1]] [centre [$iterm getInst]]
             }
         }
     }
@@ -267,28 +303,237 @@ proc nearest_spare {kind point} {
     return ""
 }
 
+# Existing nets that a reference may take, and whether the connection step
+# would take a given one of them
+proc signal_nets {reference} {
+    lassign $reference kind value
+    set names [switch $kind {
+        net     {list $value}
+        nets    {set value}
+        equal   {dict get $::equal $value}
+        default {list}
+    }]
+    set found {}
+    foreach name $names {
+        set net [find_net $name]
+        if {$net ne "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc usable_net {net count} {
+    if {[llength [$net getITerms]] == 0} {
+        return 0
+    }
+    if {![weak_driver $net]} {
+        return 1
+    }
+    set loads [load_count $net]
+    return [expr {$loads < $::fanout_limit && !($count > 1 && $loads >= 4)}]
+}
+
+# A spare is only bound where every existing signal that its item reads has
+# a usable net within reach. Pins have not moved yet, so their places are
+# kept.
+set pin_cache   [dict create]
+set reach_cache [dict create]
+
+proc pin_points {net} {
+    set name [$net getName]
+    if {![dict exists $::pin_cache $name]} {
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {![is_diode [$iterm getInst]]} {
+                lappend points [centre [$iterm getInst]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
+        dict set ::pin_cache $name $points
+    }
+    return [dict get $::pin_cache $name]
+}
+
+proc reaches {name spare} {
+    set key $name/$spare
+    if {[dict exists $::reach_cache $key]} {
+        return [dict get $::reach_cache $key]
+    }
+    set point [dict get [dict get $::spares $spare] point]
+    set result 1
+    foreach {pin reference} [dict get [dict get $::items $name] pins] {
+        if {[lindex $reference 0] ni {net nets equal}} continue
+        set found [signal_nets $reference]
+        set near 0
+        foreach net $found {
+            if {![usable_net $net [llength $found]]} continue
+            foreach pin_point [pin_points $net] {
+                if {[distance $point $pin_point] <= $::reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} break
+        }
+        if {!$near} {
+            set result 0
+            break
+        }
+    }
+    dict set ::reach_cache $key $result
+    return $result
+}
+
+# Cones: every gate belongs to the cones of the endpoints, replaced nets and
+# new registers that it feeds, up to the new registers
+set cones_of [dict create]
+dict for {name item} $items {
+    dict set cones_of $name {}
+}
+set cone_roots {}
+foreach endpoint $endpoints {
+    lappend cone_roots [list [lindex $endpoint 2] [lindex $endpoint 1]]
+}
+foreach replacement $replacements {
+    lappend cone_roots [list [dict get $replacement net] [dict get $replacement reference]]
+}
+foreach flop $flops {
+    dict set cones_of [dict get $flop name] [list [dict get $flop name]]
+    foreach {pin reference} [dict get $flop pins] {
+        lappend cone_roots [list [dict get $flop name] $reference]
+    }
+}
+foreach root $cone_roots {
+    lassign $root label reference
+    set queue [list $reference]
+    while {[llength $queue]} {
+        set queue [lassign $queue reference]
+        lassign $reference kind value
+        if {$kind ne "new" || ![dict exists $driver_of $value]} continue
+        set name [dict get $driver_of $value]
+        if {[dict get [dict get $items $name] kind] eq "dff" || $label in [dict get $cones_of $name]} continue
+        dict lappend cones_of $name $label
+        foreach {pin input} [dict get [dict get $items $name] pins] {
+            lappend queue $input
+        }
+    }
+}
+
+# Mean place of the bound items that share a cone with an item
+proc cone_point {name} {
+    set points {}
+    set labels [dict get $::cones_of $name]
+    dict for {other spare} $::bound {
+        foreach label [dict get $::cones_of $other] {
+            if {$label in $labels} {
+                lappend points [dict get $::places $other]
+                break
+            }
+        }
+    }
+    return [expr {[llength $points] ? [mean $points] : ""}]
+}
+
+# Largest number of the unbound items of a kind that can each take a free
+# spare of the given regions within reach, leaving out one item and one spare
+proc matching {kind regions skip_item skip_spare} {
+    set free {}
+    dict for {spare info} $::spares {
+        if {[dict get $info kind] ne $kind || [dict exists $::used $spare] || $spare eq $skip_spare} continue
+        if {$regions ne "" && [dict get $info region] ni $regions} continue
+        lappend free $spare
+    }
+    set ::match_owner [dict create]
+    set count 0
+    foreach name $::unbound {
+        if {$name eq $skip_item || [dict get [dict get $::items $name] kind] ne $kind} continue
+        set ::match_seen [dict create]
+        incr count [augment $name $free]
+    }
+    return $count
+}
+
+proc augment {name free} {
+    foreach spare $free {
+        if {[dict exists $::match_seen $spare] || ![reaches $name $spare]} continue
+        dict set ::match_seen $spare 1
+        if {![dict exists $::match_owner $spare] || [augment [dict get $::match_owner $spare] $free]} {
+            dict set ::match_owner $spare $name
+            return 1
+        }
+    }
+    return 0
+}
+
+# The cost of a spare for an item is its mean distance to what the item
+# connects, and to the bound part of the item's cones, so that one cone
+# stays in one island or its neighbours. A spare is taken only where the
+# other items of its kind can still all be bound within reach, so far as
+# they could before.
+proc best_spare {name} {
+    set kind [dict get [dict get $::items $name] kind]
+    set points [dict get $::anchors $name]
+    foreach other [dict get $::neighbors $name] {
+        if {[dict exists $::places $other]} {
+            lappend points [dict get $::places $other]
+        }
+    }
+    set cone [cone_point $name]
+    if {$cone ne ""} {
+        lappend points $cone
+    }
+    if {![llength $points]} {
+        set points [list [dict get $::places $name]]
+    }
+    foreach regions {registers {}} {
+        set candidates {}
+        dict for {spare info} $::spares {
+            if {[dict get $info kind] ne $kind || [dict exists $::used $spare]} continue
+            if {$regions ne "" && [dict get $info region] ni $regions} continue
+            if {![reaches $name $spare]} continue
+            set cost 0
+            foreach point $points {
+                incr cost [distance $point [dict get $info point]]
+            }
+            lappend candidates [list $spare [expr {$cost / [llength $points] + [island_cost [dict get $info island]]}]]
+        }
+        if {![llength $candidates]} continue
+        set most [matching $kind $regions "" ""]
+        foreach candidate [lsort -integer -index 1 $candidates] {
+            if {1 + [matching $kind $regions $name [lindex $candidate 0]] >= $most} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
 set bound  [dict create]
 set used   [dict create]
 set places [dict create]
+set unbound [dict keys $items]
 settle 40
 
-# Registers first, then the gates, each round the item nearest to a spare
+# Registers first, then the gates, each round the item with the cheapest
+# spare
 foreach group [list $flops $gates] {
     set names [lmap item $group {dict get $item name}]
     while {[llength $names]} {
         set best ""
-        set best_distance 1e18
+        set best_cost 1e18
         foreach name $names {
-            set kind [dict get [dict get $items $name] kind]
-            set spare [nearest_spare $kind [dict get $places $name]]
-            if {$spare eq ""} {
-                utl::error FLW 966 "No free spare $kind left for $name"
+            set choice [best_spare $name]
+            if {$choice eq ""} {
+                utl::error FLW 966 "No free spare [dict get [dict get $items $name] kind] within\
+ $::env(MECO_REACH_UM) um of every signal that $name reads"
             }
-            set gap [expr {[distance [dict get $places $name] [dict get [dict get $spares $spare] point]]
-                           + [island_cost [dict get [dict get $spares $spare] island]]}]
-            if {$gap < $best_distance} {
-                set best_distance $gap
-                set best [list $name $spare]
+            if {[lindex $choice 1] < $best_cost} {
+                set best_cost [lindex $choice 1]
+                set best [list $name [lindex $choice 0]]
             }
         }
         lassign $best name spare
@@ -296,12 +541,203 @@ foreach group [list $flops $gates] {
         dict set used $spare $name
         dict set places $name [dict get [dict get $spares $spare] point]
         set names [lsearch -all -inline -exact -not $names $name]
+        set unbound [lsearch -all -inline -exact -not $unbound $name]
         settle 20
     }
 }
 
+# -----------------------------------------------------------------------------
+# Binding improved for path length
+# -----------------------------------------------------------------------------
+
+# Every spare is a size-1 gate, so a long wire costs a stage about as much
+# as the gate itself. Each stage is taken as 0.25 ns and 2.8 ps an um of
+# distance, with arrivals at 0 on the existing nets and at the new
+# registers. The binding is then improved by swapping gates of one kind and
+# by moving gates to free spares, while the estimate of the worst path (ten
+# times), the sum over all endpoints and the wire length fall.
+set fanins [dict create]
+dict for {name item} $items {
+    set drivers {}
+    foreach {pin reference} [dict get $item pins] {
+        lassign $reference kind value
+        if {$kind eq "new" && [dict exists $driver_of $value] && [dict get $driver_of $value] ni $drivers} {
+            lappend drivers [dict get $driver_of $value]
+        }
+    }
+    dict set fanins $name $drivers
+}
+
+# Gates in the order of their inputs; a new register starts its paths anew
+set order {}
+set placed [dict create]
+while {[llength $order] < [llength $gates]} {
+    set before [llength $order]
+    foreach item $gates {
+        set name [dict get $item name]
+        if {[dict exists $placed $name]} continue
+        set ready 1
+        foreach driver [dict get $fanins $name] {
+            if {[dict get [dict get $items $driver] kind] ne "dff" && ![dict exists $placed $driver]} {
+                set ready 0
+            }
+        }
+        if {$ready} {
+            lappend order $name
+            dict set placed $name 1
+        }
+    }
+    if {[llength $order] == $before} {
+        utl::error FLW 978 "The new gates form a loop"
+    }
+}
+
+proc stage {a b} {
+    return [expr {0.25 + 0.0028 * [distance $a $b] / double($::dbu)}]
+}
+
+proc layout_cost {} {
+    set arrival [dict create]
+    set worst 0.0
+    set total 0.0
+    set length 0
+    foreach name $::order {
+        set point [dict get $::places $name]
+        set time 0.25
+        foreach source [dict get $::sources $name] {
+            set time [expr {max($time, [stage $source $point])}]
+            incr length [distance $source $point]
+        }
+        foreach driver [dict get $::fanins $name] {
+            set from [dict get $::places $driver]
+            set start [expr {[dict exists $arrival $driver] ? [dict get $arrival $driver] : 0.0}]
+            set time [expr {max($time, $start + [stage $from $point])}]
+            incr length [distance $from $point]
+        }
+        dict set arrival $name $time
+        foreach sink [dict get $::sinks $name] {
+            set end [expr {$time + [stage $point $sink]}]
+            set worst [expr {max($worst, $end)}]
+            set total [expr {$total + $end}]
+            incr length [distance $point $sink]
+        }
+    }
+    foreach flop $::flops {
+        set name [dict get $flop name]
+        foreach driver [dict get $::fanins $name] {
+            set end [expr {[dict get $arrival $driver] + [stage [dict get $::places $driver] [dict get $::places $name]]}]
+            set worst [expr {max($worst, $end)}]
+            set total [expr {$total + $end}]
+        }
+    }
+
+    # A size-1 driver of an existing net breaks the slew limit past about
+    # 500 um of added wire (run meco-2136: a nor3_1 with 520 um, 2.76 ns), so
+    # the wire that new loads add to such a net is held to 250 um
+    set excess 0.0
+    dict for {net_name readers} $::weak_nets {
+        set point [dict get $::net_points $net_name]
+        set added 0
+        foreach name $readers {
+            incr added [distance $point [dict get $::places $name]]
+        }
+        set excess [expr {$excess + max(0.0, $added / double($::dbu) - 250.0)}]
+    }
+    return [list [expr {10.0 * $worst + $total + 0.0005 * $length / double($::dbu) + 0.05 * $excess}] $worst $excess]
+}
+
+proc rebind {name spare} {
+    dict set ::bound $name $spare
+    dict set ::used $spare $name
+    dict set ::places $name [dict get [dict get $::spares $spare] point]
+}
+
+set net_points [dict create]
+dict for {net_name readers} $weak_nets {
+    dict set net_points $net_name [net_point [find_net $net_name]]
+}
+
+lassign [layout_cost] cost worst_greedy excess_greedy
+set swaps 0
+set moves 0
+for {set pass 0} {$pass < 20} {incr pass} {
+    set better 0
+    set names [dict keys $bound]
+    foreach a $names {
+        foreach b $names {
+            if {$a >= $b} continue
+            set kind [dict get [dict get $items $a] kind]
+            if {[dict get [dict get $items $b] kind] ne $kind} continue
+            set spare_a [dict get $bound $a]
+            set spare_b [dict get $bound $b]
+            if {![reaches $a $spare_b] || ![reaches $b $spare_a]} continue
+            rebind $a $spare_b
+            rebind $b $spare_a
+            set trial [lindex [layout_cost] 0]
+            if {$trial < $cost - 1e-6} {
+                set cost $trial
+                incr swaps
+                set better 1
+            } else {
+                rebind $a $spare_a
+                rebind $b $spare_b
+            }
+        }
+    }
+    foreach a $names {
+        set kind [dict get [dict get $items $a] kind]
+        set spare_a [dict get $bound $a]
+        set region [dict get [dict get $spares $spare_a] region]
+        dict for {spare info} $spares {
+            if {[dict get $info kind] ne $kind || [dict exists $used $spare]} continue
+            if {[dict get $info region] ne $region || ![reaches $a $spare]} continue
+            dict unset used $spare_a
+            rebind $a $spare
+            set trial [lindex [layout_cost] 0]
+            if {$trial < $cost - 1e-6} {
+                set cost $trial
+                set spare_a $spare
+                incr moves
+                set better 1
+            } else {
+                dict unset used $spare
+                rebind $a $spare_a
+            }
+        }
+    }
+    if {!$better} break
+}
+lassign [layout_cost] cost worst_final excess_final
+say [format "Binding: estimated worst path %.2f ns after the nearest-spare pass, %.2f ns after %d swaps and %d moves" \
+    $worst_greedy $worst_final $swaps $moves]
+say [format "Binding: wire added to nets with size-1 drivers beyond 250 um each: %.0f um, then %.0f um" \
+    $excess_greedy $excess_final]
+
 dict for {name spare} $bound {
     say [format "Spare  %-44s %-22s at %s" $name $spare [microns [dict get [dict get $spares $spare] point]]]
+}
+
+# Islands and spread of each cone
+say ""
+say [format "%-44s %5s  %-24s %s" "Cone" gates islands "span (um)"]
+set labels [lsort -unique [concat {*}[dict values $cones_of]]]
+foreach label $labels {
+    set members {}
+    set islands {}
+    dict for {name spare} $bound {
+        if {$label in [dict get $cones_of $name]} {
+            lappend members [dict get [dict get $spares $spare] point]
+            lappend islands [dict get [dict get $spares $spare] island]
+        }
+    }
+    set span 0
+    foreach a $members {
+        foreach b $members {
+            set span [expr {max($span, [distance $a $b])}]
+        }
+    }
+    say [format "%-44s %5d  %-24s %.1f" $label [llength $members] [join [lsort -unique $islands] " "] \
+        [expr {$span / double($dbu)}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -361,20 +797,6 @@ proc new_net {name} {
     return [dict get $::new_nets $name]
 }
 
-# A weak gate that already drives four loads is left alone where the signal
-# has other nets, such as a buffered reset's root
-proc weak_driver {net} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {[$master findMTerm CLK] ne "NULL" || [regexp {^sg13g2_(dlygate|tie)} [$master getName]]} {
-        return 0
-    }
-    return [regexp {_1$} [$master getName]]
-}
-
 proc pin_gap {net point} {
     set gap 1e18
     foreach iterm [$net getITerms] {
@@ -415,24 +837,8 @@ proc pick_net {reference point label {own_tie ""}} {
                 lappend found $net
             }
         }
-    } elseif {$kind eq "net"} {
-        set found [list [find_net $value]]
-    } elseif {$kind eq "nets"} {
-        set found {}
-        foreach name $value {
-            set net [find_net $name]
-            if {$net ne "NULL"} {
-                lappend found $net
-            }
-        }
     } else {
-        set found {}
-        foreach name [dict get $::equal $value] {
-            set net [find_net $name]
-            if {$net ne "NULL"} {
-                lappend found $net
-            }
-        }
+        set found [signal_nets $reference]
     }
     set best ""
     set best_cost 1e18
@@ -654,18 +1060,22 @@ foreach entry $flop_insts {
     set scan_in [[$target findITerm SCD] getNet]
     connect [$inst findITerm SCD] $scan_in
     connect [$target findITerm SCD] [[$inst findITerm Q] getNet]
-    say [format "Scan   %-44s ahead of %s" $name [$target getName]]
+    say [format "Scan   %-44s ahead of %s" [$inst getName] [$target getName]]
 }
 
-# Spare names give way to the register names of the RTL
+# The used spare flops keep their instance names, since a renamed instance
+# counts as a cell removed and a cell added. The register that each one
+# holds is listed beside the results, and its Q net has the register's name.
+set handle [open $::env(RESULTS_DIR)/register_map.txt w]
+puts $handle "# Generated by meco/meco_apply.tcl: used spare flop and the register of the RTL that it holds"
+puts $handle "# instance register q_net"
 foreach entry $flop_insts {
     lassign $entry flop inst leaf
-    set spare [$inst getName]
-    if {![$inst rename [dict get $flop name]]} {
-        utl::error FLW 972 "Spare $spare cannot take the name [dict get $flop name]"
-    }
-    say [format "Rename %-44s from %s" [dict get $flop name] $spare]
+    set q_net [[$inst findITerm Q] getNet]
+    puts $handle "[$inst getName] [dict get $flop name] [$q_net getName]"
+    say [format "Register %-42s holds %s (Q net %s)" [$inst getName] [dict get $flop name] [$q_net getName]]
 }
+close $handle
 
 # -----------------------------------------------------------------------------
 # Wires of the nets that lose pins
@@ -789,6 +1199,34 @@ proc connected {a b} {
     return 0
 }
 
+# A via with one of its metals touching no other kept piece and no pin
+proc open_via {i pieces keep links on_pin pins} {
+    set piece [lindex $pieces $i]
+    foreach shape [dict get $piece shapes] {
+        lassign $shape layer box
+        if {![string match Metal* $layer] && ![string match TopMetal* $layer]} continue
+        set held 0
+        foreach p [lindex $on_pin $i] {
+            set pin_layers [lindex $pins $p 1]
+            if {$pin_layers eq "" || $layer in $pin_layers} {
+                set held 1
+            }
+        }
+        foreach j [dict get $links $i] {
+            if {$held} break
+            set other [lindex $pieces $j]
+            if {![lindex $keep $j] || [dict get $other kind] eq "patch"} continue
+            if {[touches $other $box $layer]} {
+                set held 1
+            }
+        }
+        if {!$held} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc pin_boxes {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -847,12 +1285,20 @@ proc trim_wire {net boxes {prune 1}} {
         }
     }
 
-    # A patch belongs to the piece under it, so it goes only with that piece
+    # A patch belongs to the piece under it, so it goes only with that piece.
+    # A via that is left with nothing on one of its metals goes too, since
+    # its pad there alone is under the minimum area (run msign-2207).
     set changed $prune
     while {$changed} {
         set changed 0
         for {set i 0} {$i < $count} {incr i} {
-            if {![lindex $keep $i] || [llength [lindex $on_pin $i]] || [frozen_piece [lindex $pieces $i]]} continue
+            if {![lindex $keep $i] || [frozen_piece [lindex $pieces $i]]} continue
+            if {[dict get [lindex $pieces $i] kind] eq "via" && [open_via $i $pieces $keep $links $on_pin $pins]} {
+                lset keep $i 0
+                set changed 1
+                continue
+            }
+            if {[llength [lindex $on_pin $i]]} continue
             if {[dict get [lindex $pieces $i] kind] eq "patch"} continue
             set degree 0
             foreach j [dict get $links $i] {
@@ -1084,9 +1530,12 @@ foreach name $candidates {
 # -----------------------------------------------------------------------------
 
 # Nets with a pin added or taken away, with their layers before the change.
-# A new net is routed whole. An existing net that gained pins, or whose
-# trimmed wire fell apart, gets branches between its new pins and anchors
-# on each remaining group of its wire.
+# A new net is routed whole, and so is a net on Metal1 to Metal3 that lost
+# a pin. An existing net that gained pins, or whose trimmed wire fell apart,
+# gets branches between its new pins and anchors on each remaining group of
+# its wire. A net that only ran over a used spare's pin keeps the rest of its
+# wire too, since rerouting it whole moved its other pin accesses into held
+# neighbours (run meco-2041).
 set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt w]
 set modes  [open $::env(OBJECTS_DIR)/meco_route_modes.txt w]
 say ""
@@ -1100,7 +1549,7 @@ dict for {name net} $touched {
                    && ![string match clknet* $name]}]
     if {[dict exists $created $name] || [$net getWire] eq "NULL"} {
         set mode whole
-    } elseif {$trim ne "" && $low} {
+    } elseif {$trim ne "" && $low && [dict exists $lost $name]} {
         set mode whole
         odb::dbWire_destroy [$net getWire]
     } elseif {[llength $new_pins] || ($trim ne "" && [llength [dict get $trim groups]] > 1)} {
@@ -1140,8 +1589,14 @@ dict for {name net} $touched {
 }
 close $handle
 close $modes
+set upper_count 0
+dict for {name layers} $old_layers {
+    if {[regexp {Via3|Metal4|Via4|Metal5|TopVia|TopMetal} $layers]} {
+        incr upper_count
+    }
+}
 say "Nets touched: [dict size $touched]; [dict get $counts whole] routed whole, [dict get $counts branch] with\
- branches, [dict get $counts trim] trimmed only"
+ branches, [dict get $counts trim] trimmed only; $upper_count of them on Via3 or above, where their wires stay"
 
 # The spare list loses the used spares
 set handle [open $::env(RESULTS_DIR)/spares.txt w]
@@ -1158,6 +1613,26 @@ foreach line $spare_lines {
 }
 close $handle
 say "Spares used: [dict size $used], left: [expr {[dict size $spares] - [dict size $used]}]"
+
+# Spares used by island and kind
+set kinds {dff nand2 nor2 aoi21 oai21 mux2 xor2 inv buf}
+set table [dict create]
+dict for {spare owner} $used {
+    set info [dict get $spares $spare]
+    dict incr table "[dict get $info island] [dict get $info region] [dict get $info kind]"
+}
+say ""
+say [format "%-8s %-10s %s %5s" island region [join [lmap kind $kinds {format %5s $kind}] " "] all]
+foreach key [lsort -unique [lmap key [dict keys $table] {lrange $key 0 1}]] {
+    set row {}
+    set all 0
+    foreach kind $kinds {
+        set count [expr {[dict exists $table "$key $kind"] ? [dict get $table "$key $kind"] : 0}]
+        lappend row [format %5d $count]
+        incr all $count
+    }
+    say [format "%-8s %-10s %s %5d" {*}$key [join $row " "] $all]
+}
 
 write_db $::env(RESULTS_DIR)/5_meco_patched.odb
 write_def $::env(RESULTS_DIR)/5_meco_patched.def

@@ -35,11 +35,13 @@ proc meco_patch {name layer x1 y1 x2 y2} {
 source $::env(OBJECTS_DIR)/meco_patches.tcl
 
 set boxes 0
+set held_layers [dict create]
 proc hold_wire {net {owner ""} {skip {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return
     }
+    set layers [dict create]
     set swire [odb::dbSWire_create [expr {$owner eq "" ? $net : $owner}] ROUTED]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -56,19 +58,38 @@ proc hold_wire {net {owner ""} {skip {}}} {
             incr points
             if {$points >= 2} {
                 set shape [$wire getShape [$decoder getJunctionId]]
-                if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ni $skip} {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {![dict exists $skip $box]} {
+                    odb::dbSBox_create $swire [$shape getTechLayer] {*}$box NONE
+                    dict set layers [[$shape getTechLayer] getName] 1
                     incr ::boxes
+                } else {
+                    # The ends of an anchor segment stay held, or the router
+                    # would see only the pin in its middle and could run
+                    # another net over them
+                    lassign $box x1 y1 x2 y2
+                    lassign [dict get $skip $box] u1 v1 u2 v2
+                    foreach end [list [list $x1 $y1 $u1 $y2] [list $u2 $y1 $x2 $y2] \
+                                     [list $x1 $y1 $x2 $v1] [list $x1 $v2 $x2 $y2]] {
+                        lassign $end a1 b1 a2 b2
+                        if {$a2 > $a1 && $b2 > $b1} {
+                            odb::dbSBox_create $swire [$shape getTechLayer] $a1 $b1 $a2 $b2 NONE
+                            incr ::boxes
+                        }
+                    }
                 }
             }
         } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
             odb::dbSBox_create $swire [$decoder getTechVia] {*}$point NONE
+            dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
             incr ::boxes
         } elseif {$op == $odb::dbWireDecoder_VIA} {
             odb::dbSBox_create $swire [$decoder getVia] {*}$point NONE
+            dict set layers [[[$decoder getVia] getTopLayer] getName] 1
             incr ::boxes
         }
     }
+    dict set ::held_layers [$net getName] [lsort [dict keys $layers]]
     if {[dict exists $::patches [$net getName]]} {
         foreach patch [dict get $::patches [$net getName]] {
             lassign $patch layer_name x1 y1 x2 y2
@@ -89,13 +110,22 @@ proc hold_wire {net {owner ""} {skip {}}} {
 # branches between those pins and the net's new pins.
 set changed [dict create]
 set branch_count 0
+set route_lines [dict create]
 set handle [open $::env(OBJECTS_DIR)/meco_route_nets.txt]
 while {[gets $handle line] >= 0} {
+    dict set route_lines [lindex $line 0] $line
+}
+close $handle
+
+# A net listed again by an earlier pass is routed whole
+set modes [dict create]
+foreach line [dict values $route_lines] {
     lassign $line name mode pins anchors
     set net [find_net $name]
     if {$net eq "NULL"} {
         utl::error FLW 980 "Changed net $name is not in the DEF"
     }
+    dict set modes [$net getName] $mode
     dict set changed [$net getName] $net
     if {$mode eq "whole"} {
         if {[$net getWire] ne "NULL"} {
@@ -105,7 +135,11 @@ while {[gets $handle line] >= 0} {
     }
     set shadow [odb::dbNet_create $block "[$net getName]_meco_held"]
     $shadow setSpecial
-    hold_wire $net $shadow [lmap anchor $anchors {lindex $anchor 2}]
+    set skip [dict create]
+    foreach anchor $anchors {
+        dict set skip [lindex $anchor 2] [lindex $anchor 1]
+    }
+    hold_wire $net $shadow $skip
     set keep [dict create]
     foreach pin $pins {
         dict set keep [lindex $pin 0]/[lindex $pin 1] 1
@@ -129,7 +163,6 @@ while {[gets $handle line] >= 0} {
     }
     incr branch_count
 }
-close $handle
 
 set top_layer $::env(MECO_TOP_LAYER)
 puts "Changed nets: [dict size $changed], $branch_count of them as branches, routed on Metal1 to $top_layer"
@@ -167,9 +200,12 @@ if {[llength $unrouted]} {
     utl::error FLW 981 "Changed nets left without a wire: $unrouted"
 }
 # Markers between a branch net and its own held wire are no fault, since
-# both are one net once spliced. Every other marker stops the stage.
+# both are one net once spliced. A marker between a changed net and a held
+# net whose wire lies on Metal1 to Metal3 only releases the held net, which
+# the next pass routes whole; every other marker stops the stage.
 set faults 0
 set own 0
+set release [dict create]
 set handle [open $::env(REPORTS_DIR)/5_meco_route_drc.rpt]
 set text [read $handle]
 close $handle
@@ -177,13 +213,57 @@ foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*sr
     set names [regexp -all -inline {net:(\S+)} $sources]
     set nets [lmap {all name} $names {set name}]
     if {[llength $nets] == 2 && ([lindex $nets 0] eq "[lindex $nets 1]_meco_held" || [lindex $nets 1] eq "[lindex $nets 0]_meco_held")} {
-        incr own
-    } else {
+        # Such a marker can still leave two overlapping cuts or a notch in the
+        # one net (run msign-2325: a Via1 cut short and V1.a), so a branch
+        # net on Metal1 to Metal3 is routed whole in the next pass
+        set net [find_net [lindex [lsort $nets] 0]]
+        set layers [expr {$net ne "NULL" && [dict exists $held_layers [$net getName]] ?
+                          [dict get $held_layers [$net getName]] : {Metal4}}]
+        if {[llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]} {
+            incr own
+            continue
+        }
         incr faults
+        dict set release [$net getName] [list "$type on own held wire" $layers]
+        continue
+    }
+    incr faults
+    foreach name $nets {
+        # A branch net whose held wire is in the way is routed whole next,
+        # where that wire lies on Metal1 to Metal3
+        if {[string match *_meco_held $name]} {
+            set name [string range $name 0 end-10]
+            set net [find_net $name]
+            if {$net eq "NULL" || ![dict exists $modes [$net getName]] || [dict get $modes [$net getName]] ne "branch"} continue
+        } else {
+            set net [find_net $name]
+            if {$net eq "NULL" || [dict exists $changed [$net getName]]} continue
+        }
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [string match clknet* [$net getName]]} continue
+        set layers [expr {[dict exists $held_layers [$net getName]] ? [dict get $held_layers [$net getName]] : {}}]
+        if {![llength $layers] || [llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]} continue
+        dict set release [$net getName] [list $type $layers]
     }
 }
 puts "Router markers: $faults, and $own between branch nets and their own held wires"
 write_db $::env(RESULTS_DIR)/5_meco_routed.odb
+if {$faults && [dict size $release] && $::env(MECO_ROUTE_PASS) < $::env(MECO_ROUTE_PASSES)} {
+    set nets_file  [open $::env(OBJECTS_DIR)/meco_route_nets.txt a]
+    set modes_file [open $::env(OBJECTS_DIR)/meco_route_modes.txt a]
+    set report     [open $::env(REPORTS_DIR)/meco_released.rpt a]
+    dict for {name entry} $release {
+        puts $nets_file [list $name whole {} {}]
+        puts $modes_file "whole $name"
+        puts $report [format "pass %d  %-50s %-16s %s" $::env(MECO_ROUTE_PASS) $name [lindex $entry 0] [lindex $entry 1]]
+    }
+    close $nets_file
+    close $modes_file
+    close $report
+    set again [open $::env(OBJECTS_DIR)/meco_route_again w]
+    close $again
+    utl::error FLW 983 "The router left $faults markers; [dict size $release] held nets beside them are released\
+ for the next pass"
+}
 if {$faults} {
     utl::error FLW 982 "The router left $faults markers, listed in 5_meco_route_drc.rpt"
 }

@@ -159,6 +159,13 @@ pathcmp-2017               n/a        signoff STA     -0.411     n/a       n/a  
 eco-2019                   962cc0e    ECO timing      -0.044     n/a       +0.050  n/a       n/a    333 added   eco-2019 section 3 (22 nets isolated)
 signoff-2021               6775be5    signoff         +0.212     0.000     +0.052  0         0      77,829      signoff-2021 (base PASS; ECO -0.643, rebuffer chain)
 signoff-2313               07c9b88    signoff (ECO)   +0.232     0.000     +0.053  0         0      78,026      signoff-2021 section 3 (ECO PASS on signoff-2021's base)
+meco-2136                  c039cd9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 4 (flow's islands, region budget)
+msign-2207                 fdb3a86    signoff (meco)  -0.413     n/a       +0.050  n/a       0      57 spares   meco-2232 section 5 (FAIL, 24 passed, fabric +0.684)
+meco-2232                  58403f4-   meco routed     n/a        n/a       n/a     n/a       1      57 spares   meco-2232 section 6 (weak-net bound, trim fixes)
+route-2301                 58403f4    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 6 (held wire of a branch released)
+msign-2325                 58403f4    signoff (meco)  -0.413     n/a       +0.050  n/a       3      57 spares   meco-2232 section 6 (FAIL, 26 passed, fabric +0.945)
+route-2353                 20968f9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (own-wire markers released)
+msign-0021                 20968f9    signoff (meco)  n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (routing, drc, lvs, frozen only)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
