@@ -2155,3 +2155,46 @@ be told from one a cycle apart, so the tests show only that both flags are
 set after refused transfers in every other cycle around the other event. A
 refused write whose index selects no writable register cannot show that it
 reached the data phase.
+
+15.6 Layout stage
+-----------------
+
+``make meco`` makes the revision on the ECO revision's final database of the
+same build. It synthesizes the tree with the base's settings and finds the
+changed endpoints with the ECO stage's change search. Before the change is
+designed it lists every existing net that the change may touch, with that
+net's layers (``meco_nets.rpt``). The changed cones are mapped onto the spare
+kinds within the free spares of the register block's four islands first. A
+kind that runs short there is built from another with a tied or doubled
+input (an inverter from a NAND2, NOR2, XOR2, AOI21 or OAI21), and each such
+substitute is proved from the Liberty functions. The mapping is proved equal
+to the plan by SAT. Each gate is bound to a free spare within 400 um of every
+signal that it reads, and like gates are then swapped on an estimate of path
+delay. The wire that new loads add to a net whose driver is of size 1 is held
+to 250 um.
+
+The used spare flops join a ``clk_fab`` leaf with a free slot, the fabric
+reset and the fabric scan chain (chain 8), and leave the spare list that the
+stage writes. They keep their instance names, because the sign-off counts an
+instance that changes its name as one cell removed and one cell added,
+against goals of no cell added or removed. ``register_map.txt`` beside the
+results lists the register of the RTL that each one holds, and its Q net
+takes the register's name. The sign-off's equivalence check matches the
+registers without the names.
+
+Every net whose wire may stay keeps it. A net that only loses a pin is
+trimmed, a net that gains pins gets branches from an anchor on its wire, and
+new nets are routed whole. The change is routed on Metal1 to Metal3 in a
+scratch session from the DEF, with every other net held as special wiring,
+and the new wires are spliced into the database. Where the router leaves a
+marker against a held net on Metal1 to Metal3, that net is released and
+routed whole in the next pass, up to four passes, and the released nets are
+listed (``meco_released.rpt``). Fill stays in place. Via3 and the layers above
+stay as they are, and a touched net already on them keeps its wire there.
+
+On a development ECO database with the flow's islands (record meco-2232) the
+change took 57 spares in the register block's islands, touched 187 nets (11
+of them on Via3 or above, kept) and added wires on Metal1 to Metal3 only. The
+sign-off passed the goals (no cell added, moved or removed), frozen 15 of 15,
+equivalence, LVS and gate simulation, and failed on two Metal3 pads under
+frozen Via3 cuts that the trim had left alone.
