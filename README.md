@@ -83,7 +83,7 @@ The state is given in the next table.
 | Sign-off checks with spare cells | every check passes with no configuration entry for the spares | signoff-2021, signoff-1312 | 6775be5 | met |
 | ECO revision on the base with spares | SIGNOFF PASS, 29 checks; setup +0.232 ns, hold +0.053 ns; 327 cells added, none moved, 139 removed; 24 base nets with their new loads isolated; every spare kept; clock tree 2.711 / 0.584 ns at slow | signoff-2313 (`make signoff-eco` on signoff-2021's base) | 07c9b88 | met |
 | Metal-only function | bench 16 of 16 items; lines 96.22%, branches 91.19%, mutants 27 of 30 and 18 of 20 | fn-1317, fn-1320 | a1ffb70 | met in RTL simulation |
-| Metal-only layout stage | On a development ECO database with the flow's islands (the trial ECO on signoff-1443's base): 54 gates fit the register block's four islands with substitutes, 57 spares used, the used flops keep their instance names (register map in the results), 187 nets touched (11 on Via3 or above, kept), new wires on Metal1 to Metal3 only; sign-off 26 passed (cells added, moved and removed 0; frozen 15 of 15; equivalence, LVS, electrical and gate simulation pass; fabric setup +0.945 ns); it failed on 2 Metal3 minimum-area pads under frozen Via3 cuts and on that ECO database's own -0.413 ns scheduler paths | meco-2232, route-2301, msign-2325, route-2353, msign-0021 | 58403f4, 20968f9 | in work; not yet run in one piece on the ECO database of signoff-2313 |
+| Metal-only layout stage | On a development ECO database with the flow's islands (the trial ECO on signoff-1443's base): 54 gates fit the register block's four islands with substitutes, 57 spares used, the used flops keep their instance names (register map in the results), 187 nets touched (11 on Via3 or above, kept), new wires on Metal1 to Metal3 only; sign-off 26 passed (cells added, moved and removed 0; frozen 15 of 15; equivalence, LVS, electrical and gate simulation pass; fabric setup +0.945 ns); it failed on 2 Metal3 minimum-area pads under frozen Via3 cuts and on that ECO database's own -0.413 ns scheduler paths. On the ECO database of signoff-2313 (`make signoff-meco`, run signoff-0043): 55 gates and 2 flops on 58 spares in the register block's islands, 180 nets touched (24 on Via3 or above, kept); the routing stopped after its second pass with 3 router markers (two Metal1 shorts of `_056915_` beside a rail and a neighbour, a Metal2 spacing to a held net), so no metal-only database was made | meco-2232, msign-2325, signoff-0043 | 58403f4, 4e47581 | open |
 | Whole `make signoff` of all three revisions, release 1.2 | | | | not run |
 
 ## Releases
