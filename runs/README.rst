@@ -160,6 +160,7 @@ eco-2019                   962cc0e    ECO timing      -0.044     n/a       +0.05
 signoff-2021               6775be5    signoff         +0.212     0.000     +0.052  0         0      77,829      signoff-2021 (base PASS; ECO -0.643, rebuffer chain)
 signoff-2313               07c9b88    signoff (ECO)   +0.232     0.000     +0.053  0         0      78,026      signoff-2021 section 3 (ECO PASS on signoff-2021's base)
 drc-2209                   6775be5    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-2021 section 1 (862 rules, 7,700 s)
+drc-0026                   07c9b88    extra DRC (ECO) n/a        n/a       n/a     n/a       0      n/a         signoff-2021 section 1 (862 rules, 7,438 s)
 signoff-0043               4e47581    meco routed     n/a        n/a       n/a     n/a       3      58 spares   README (route stopped after pass 2, no meco database)
 meco-2136                  c039cd9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 4 (flow's islands, region budget)
 msign-2207                 fdb3a86    signoff (meco)  -0.413     n/a       +0.050  n/a       0      57 spares   meco-2232 section 5 (FAIL, 24 passed, fabric +0.684)

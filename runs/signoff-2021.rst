@@ -24,7 +24,7 @@ signoff-2021   6775be5   ``make signoff SIGNOFF_RECORD=--record``         base S
                                                                           -0.643 ns; stopped before signoff-meco
 signoff-2313   07c9b88   ``make signoff-eco`` on the same build           ECO SIGNOFF PASS, 29 checks
 drc-2209       6775be5   ``make signoff-drc-extra`` on the base GDS       PASS, 862 rules, no marker, 7,700 s
-drc-0026       07c9b88   ``make signoff-drc-extra-eco`` on the ECO GDS    running at the time of writing
+drc-0026       07c9b88   ``make signoff-drc-extra-eco`` on the ECO GDS    PASS, 862 rules, no marker, 7,438 s
 =============  ========  ===============================================  ==========================================
 
 The base flow took 1 hour 44 minutes at eight threads (placement 9 minutes,
@@ -209,6 +209,7 @@ box at the north edge with its four spare islands marked, are shown below
 ====================
 
 The metal-only revision was not built in these runs. The release bars were
-not run. The extra DRC rules passed on the base GDS (drc-2209) and were
-still running on the ECO GDS when this record was written. The scheduler half of the local density target and the
+not run. The extra DRC rules passed on the base GDS (drc-2209) and on the
+ECO GDS of signoff-2313 (drc-0026, 862 rules, no marker, 7,438 s; it ended
+after the first version of this record was written). The scheduler half of the local density target and the
 SRAM launch flops stay open, as listed.
