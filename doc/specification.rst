@@ -2183,14 +2183,36 @@ takes the register's name. The sign-off's equivalence check matches the
 registers without the names.
 
 Every net whose wire may stay keeps it. A net that only loses a pin is
-trimmed, a net that gains pins gets branches from an anchor on its wire, and
-new nets are routed whole. The change is routed on Metal1 to Metal3 in a
-scratch session from the DEF, with every other net held as special wiring,
-and the new wires are spliced into the database. Where the router leaves a
-marker against a held net on Metal1 to Metal3, that net is released and
-routed whole in the next pass, up to four passes, and the released nets are
-listed (``meco_released.rpt``). Fill stays in place. Via3 and the layers above
-stay as they are, and a touched net already on them keeps its wire there.
+trimmed, a net that gains pins gets branches to its wire, and new nets are
+routed whole. The change is routed on Metal1 to Metal3 in a scratch session
+from the DEF, with every other net held as special wiring, and the new wires
+are spliced into the database. A branch joins each group of a kept wire at
+anchors: for each pin that the branch must reach, the Metal2 or Metal3
+segment of the group nearest to it (the middle of a segment of 2 um or more,
+or a shorter segment whole where it is 5 um nearer). The anchors of a group
+are the shapes of one pin of the scratch session, so the router joins the
+group where it is nearest to each pin and never joins the anchors to each
+other. A group with no such segment is joined at one of its pins. A pin
+that the group already reaches is left alone: joining a group at such a pin
+made the router reach it through the group's own held wire (run route-0109,
+a Metal1 short with VSS).
+
+Where the router leaves a marker, the held nets beside it are released for
+the next pass, up to six passes, and listed (``meco_released.rpt``). A net
+on Metal1 to Metal3 only is routed whole. A net that also runs on Via3 or
+above keeps those layers: its pieces on Metal1, Via1 and Metal2 within
+1.5 um of the marker go, a Metal2 segment through that box is cut short
+where 2.5 um or more of it is left, the branches left dangling below Via3
+go, and the net gets branches between what remains and the pins that it no
+longer reaches (``meco/meco_release.tcl``). Such a net is left as it is
+where a group would have no segment to join within 60 um of the marker. A
+marker between a branch net and its own held wire on a metal layer is a
+join of one net; any other such marker, on a cut layer or a spacing, is
+released as above, since it can leave two overlapping cuts in the one net
+(run msign-2325). Fill stays in place. Via3 and the layers above stay as
+they are, and a touched net already on them keeps its wire there; a piece of
+a trimmed wire that lies under a frozen Via3 stays too, since the via's pad
+alone is under the minimum area (run msign-2325).
 
 On a development ECO database with the flow's islands (record meco-2232) the
 change took 57 spares in the register block's islands, touched 187 nets (11

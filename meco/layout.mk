@@ -29,7 +29,7 @@ MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 MECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: meco meco-synth meco-search meco-nets meco-map meco-patch meco-apply meco-route meco-splice meco-finish meco-frozen
+.PHONY: meco meco-synth meco-search meco-nets meco-map meco-patch meco-apply meco-route meco-splice meco-finish meco-frozen meco-image
 
 meco:
 	$(MAKE) --no-print-directory meco-tree
@@ -124,19 +124,29 @@ meco-apply:
 	    MECO_CHAINS=$(abspath $(MECO_CHAINS)) MECO_REACH_UM=$(MECO_REACH_UM)
 	$(PYTHON) meco/def_patches.py --def $(MECO_RESULTS)/5_meco_patched.def --out $(MECO_OBJECTS)/meco_patches.tcl
 
-# A pass that leaves markers beside held nets on Metal1 to Metal3 releases
-# those nets (meco_released.rpt), and the next pass routes them whole
-MECO_ROUTE_PASSES ?= 4
+# A pass that leaves markers beside held nets releases them for the next
+# pass (meco_released.rpt): a net on Metal1 to Metal3 only is routed whole,
+# and a net that also runs on Via3 or above loses its low pieces within
+# MECO_RELEASE_UM of the marker and gets branches (meco_release.tcl), where
+# no anchor of what remains lies farther than MECO_RELEASE_REACH_UM.
+MECO_ROUTE_PASSES    ?= 6
+MECO_RELEASE_UM      ?= 1.5
+MECO_RELEASE_REACH_UM ?= 60
 
 meco-route:
 	test -f $(MECO_RESULTS)/5_meco_patched.def
 	rm -f $(MECO_RESULTS)/5_meco_routed.odb $(MECO_REPORTS)/meco_released.rpt
 	for pass in $$(seq 1 $(MECO_ROUTE_PASSES)); do \
-	    rm -f $(MECO_OBJECTS)/meco_route_again; \
+	    rm -f $(MECO_OBJECTS)/meco_route_again $(MECO_OBJECTS)/meco_release.txt; \
 	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route_$$pass \
 	        MECO_TOP_LAYER=$(MECO_TOP_LAYER) MECO_ROUTE_ITERATIONS=$(MECO_ROUTE_ITERATIONS) \
+	        MECO_RELEASE_UM=$(MECO_RELEASE_UM) \
 	        MECO_ROUTE_PASS=$$pass MECO_ROUTE_PASSES=$(MECO_ROUTE_PASSES) && exit 0; \
 	    test -f $(MECO_OBJECTS)/meco_route_again || exit 1; \
+	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_release.tcl RUN_LOG_NAME_STEM=5_meco_release_$$pass \
+	        MECO_ROUTE_PASS=$$pass MECO_RELEASE_REACH_UM=$(MECO_RELEASE_REACH_UM) || exit 1; \
+	    $(PYTHON) meco/def_patches.py --def $(MECO_RESULTS)/5_meco_patched.def \
+	        --out $(MECO_OBJECTS)/meco_patches.tcl || exit 1; \
 	done; exit 1
 
 meco-splice:
@@ -160,3 +170,17 @@ meco-finish:
 # that this change used, so it is written again after each run.
 meco-frozen:
 	$(PYTHON) meco/frozen_except.py --report $(MECO_REPORTS)/meco.rpt --config signoff/nitratine_fcd_meco.toml
+
+# -----------------------------------------------------------------------------
+# Close view of the register block's box with the used spares marked
+# -----------------------------------------------------------------------------
+
+MECO_IMAGE_AREA ?= 960 1830 1420 1992
+
+meco-image:
+	test -f $(MECO_RESULTS)/6_final.odb
+	awk '$$1 == "Spare" && $$4 == "at" {print $$3}' $(MECO_REPORTS)/meco.rpt > $(MECO_OBJECTS)/meco_used_spares.txt
+	test -s $(MECO_OBJECTS)/meco_used_spares.txt
+	IMAGE_PNG=$(MECO_FLOW)/meco_registers.png IMAGE_AREA="$(MECO_IMAGE_AREA)" \
+	    IMAGE_HIGHLIGHT=$(MECO_OBJECTS)/meco_used_spares.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -db $(MECO_RESULTS)/6_final.odb -exit flow/layout_image.tcl

@@ -105,9 +105,9 @@ proc hold_wire {net {owner ""} {skip {}}} {
 # -----------------------------------------------------------------------------
 
 # A whole net loses its wire and is routed again. A branch net's wire is
-# held on a special net of its own, but for the middle of one segment in
-# each group, which becomes a pin of the net; the router then draws only the
-# branches between those pins and the net's new pins.
+# held on a special net of its own, but for segments of each group that
+# become the pins of one terminal of the net; the router then draws only the
+# branches between those terminals and the net's new pins.
 set changed [dict create]
 set branch_count 0
 set route_lines [dict create]
@@ -136,8 +136,10 @@ foreach line [dict values $route_lines] {
     set shadow [odb::dbNet_create $block "[$net getName]_meco_held"]
     $shadow setSpecial
     set skip [dict create]
-    foreach anchor $anchors {
-        dict set skip [lindex $anchor 2] [lindex $anchor 1]
+    foreach terminal $anchors {
+        foreach anchor $terminal {
+            dict set skip [lindex $anchor 2] [lindex $anchor 1]
+        }
     }
     hold_wire $net $shadow $skip
     set keep [dict create]
@@ -152,13 +154,17 @@ foreach line [dict values $route_lines] {
     foreach bterm [$net getBTerms] {
         $bterm disconnect
     }
+    # The anchors of one group of the held wire are the shapes of one pin
+    # (the router takes a single pin on a terminal)
     set number 0
-    foreach anchor $anchors {
-        lassign $anchor layer_name box
+    foreach terminal $anchors {
         set bterm [odb::dbBTerm_create $net "[$net getName]_meco_anchor_[incr number]"]
         $bterm setIoType INOUT
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
+        foreach anchor $terminal {
+            lassign $anchor layer_name box
+            odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
+        }
         $bpin setPlacementStatus FIRM
     }
     incr branch_count
@@ -199,70 +205,112 @@ dict for {name net} $changed {
 if {[llength $unrouted]} {
     utl::error FLW 981 "Changed nets left without a wire: $unrouted"
 }
-# Markers between a branch net and its own held wire are no fault, since
-# both are one net once spliced. A marker between a changed net and a held
-# net whose wire lies on Metal1 to Metal3 only releases the held net, which
-# the next pass routes whole; every other marker stops the stage.
+# Markers between a branch net and its own held wire on a metal layer are no
+# fault, since both are one net once spliced. Beside any other marker, a
+# held net whose wire lies on Metal1 to Metal3 only is released whole, and
+# the next pass routes it again. A held wire that also runs on Via3 or above
+# is released only around the marker: meco_release.tcl cuts its pieces on
+# Metal1 to Metal2 there, with the branches left dangling below Via3, and the
+# next pass routes the net's branches between what remains and its pins. A
+# marker with nothing to release stops the stage.
+set release_margin [expr {int($::env(MECO_RELEASE_UM) * [$block getDbUnitsPerMicron])}]
 set faults 0
 set own 0
 set release [dict create]
+set local [dict create]
+proc upper_layers {layers} {
+    return [llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]
+}
+proc release_local {net type box} {
+    lassign $box x1 y1 x2 y2
+    set m $::release_margin
+    dict lappend ::local [$net getName] [list $type [expr {$x1 - $m}] [expr {$y1 - $m}] [expr {$x2 + $m}] [expr {$y2 + $m}]]
+}
 set handle [open $::env(REPORTS_DIR)/5_meco_route_drc.rpt]
 set text [read $handle]
 close $handle
-foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+set dbu [$block getDbUnitsPerMicron]
+set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)}
+set markers [regexp -all -inline $pattern $text]
+if {[llength $markers] / 8 != [regexp -all {violation type:} $text]} {
+    utl::error FLW 984 "Not every marker of 5_meco_route_drc.rpt could be read"
+}
+foreach {all type sources bx1 by1 bx2 by2 marker_layer} $markers {
+    set box [lmap value [list $bx1 $by1 $bx2 $by2] {expr {round($value * $dbu)}}]
     set names [regexp -all -inline {net:(\S+)} $sources]
     set nets [lmap {all name} $names {set name}]
     if {[llength $nets] == 2 && ([lindex $nets 0] eq "[lindex $nets 1]_meco_held" || [lindex $nets 1] eq "[lindex $nets 0]_meco_held")} {
-        # Such a marker can still leave two overlapping cuts or a notch in the
-        # one net (run msign-2325: a Via1 cut short and V1.a), so a branch
-        # net on Metal1 to Metal3 is routed whole in the next pass
         set net [find_net [lindex [lsort $nets] 0]]
         set layers [expr {$net ne "NULL" && [dict exists $held_layers [$net getName]] ?
                           [dict get $held_layers [$net getName]] : {Metal4}}]
-        if {[llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]} {
-            incr own
+        if {[upper_layers $layers]} {
+            # A short on a metal layer joins the branch to its own wire. Any
+            # other such marker can still leave two overlapping cuts or a
+            # notch in the one net (run msign-2325: a Via1 cut short and
+            # V1.a), so the held wire is released around it.
+            if {($type eq "Short" && [string match Metal* $marker_layer]) || $net eq "NULL"} {
+                incr own
+                continue
+            }
+            incr faults
+            release_local $net "$type on own held wire" $box
             continue
         }
+        # A branch net on Metal1 to Metal3 is routed whole in the next pass
         incr faults
         dict set release [$net getName] [list "$type on own held wire" $layers]
         continue
     }
     incr faults
     foreach name $nets {
-        # A branch net whose held wire is in the way is routed whole next,
-        # where that wire lies on Metal1 to Metal3
         if {[string match *_meco_held $name]} {
             set name [string range $name 0 end-10]
-            set net [find_net $name]
-            if {$net eq "NULL" || ![dict exists $modes [$net getName]] || [dict get $modes [$net getName]] ne "branch"} continue
-        } else {
-            set net [find_net $name]
-            if {$net eq "NULL" || [dict exists $changed [$net getName]]} continue
         }
+        set net [find_net $name]
+        if {$net eq "NULL"} continue
         if {[$net getSigType] in {CLOCK POWER GROUND} || [string match clknet* [$net getName]]} continue
         set layers [expr {[dict exists $held_layers [$net getName]] ? [dict get $held_layers [$net getName]] : {}}]
-        if {![llength $layers] || [llength [lsearch -all -inline -not -regexp $layers {^(Metal[123]|Via[12])$}]]} continue
-        dict set release [$net getName] [list $type $layers]
+        if {![llength $layers]} continue
+        if {[dict exists $changed [$net getName]]} {
+            # A changed net has a held wire only as a branch net
+            if {[dict get $modes [$net getName]] ne "branch"} continue
+        }
+        if {[upper_layers $layers]} {
+            release_local $net $type $box
+        } else {
+            dict set release [$net getName] [list $type $layers]
+        }
     }
 }
-puts "Router markers: $faults, and $own between branch nets and their own held wires"
+puts "Router markers: $faults, and $own shorts between branch nets and their own held wires"
 write_db $::env(RESULTS_DIR)/5_meco_routed.odb
-if {$faults && [dict size $release] && $::env(MECO_ROUTE_PASS) < $::env(MECO_ROUTE_PASSES)} {
+if {$faults && [dict size $release] + [dict size $local] && $::env(MECO_ROUTE_PASS) < $::env(MECO_ROUTE_PASSES)} {
     set nets_file  [open $::env(OBJECTS_DIR)/meco_route_nets.txt a]
     set modes_file [open $::env(OBJECTS_DIR)/meco_route_modes.txt a]
     set report     [open $::env(REPORTS_DIR)/meco_released.rpt a]
     dict for {name entry} $release {
         puts $nets_file [list $name whole {} {}]
         puts $modes_file "whole $name"
-        puts $report [format "pass %d  %-50s %-16s %s" $::env(MECO_ROUTE_PASS) $name [lindex $entry 0] [lindex $entry 1]]
+        puts $report [format "pass %d  %-50s %-6s %-30s %s" $::env(MECO_ROUTE_PASS) $name whole [lindex $entry 0] [lindex $entry 1]]
     }
     close $nets_file
     close $modes_file
     close $report
+    # Requests for meco_release.tcl: net, reason and box (database units)
+    set requests [open $::env(OBJECTS_DIR)/meco_release.txt w]
+    puts $requests "# Written by meco/meco_route.tcl, pass $::env(MECO_ROUTE_PASS): held wires to release around markers"
+    puts $requests "# whole [dict size $release]"
+    dict for {name entries} $local {
+        if {[dict exists $release $name]} continue
+        foreach entry $entries {
+            puts $requests [list $name {*}$entry]
+        }
+    }
+    close $requests
     set again [open $::env(OBJECTS_DIR)/meco_route_again w]
     close $again
     utl::error FLW 983 "The router left $faults markers; [dict size $release] held nets beside them are released\
- for the next pass"
+ whole and [dict size $local] around the markers for the next pass"
 }
 if {$faults} {
     utl::error FLW 982 "The router left $faults markers, listed in 5_meco_route_drc.rpt"
