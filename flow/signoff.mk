@@ -71,11 +71,28 @@ define run-steps
 	echo "make $(1): PASS"
 endef
 
+# The base layout comes first, and then the ECO stage on it. The base's
+# sign-off and the ECO revision's then run side by side as two plain
+# sub-makes, each with its log in the build folder (printed when it ends),
+# while the metal-only revision is made and signed off on the ECO database.
+# Plain sub-makes rather than make -j, since the ORFS makefiles must run one
+# target at a time. Each sign-off run then takes SIGNOFF_SIDE_JOBS jobs.
+SIGNOFF_SIDE_JOBS ?= 4
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco  || status=1; \
-	$(MAKE) --no-print-directory signoff-meco || status=1; \
+	@mkdir -p build
+	@$(MAKE) --no-print-directory signoff-flow || { echo "make signoff: FAIL, signoff-flow"; exit 1; }
+	@status=0; echo "make signoff-eco: not run" > build/signoff_eco.log; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-base > build/signoff_base.log 2>&1 & base_pid=$$!; \
+	if $(MAKE) --no-print-directory eco-stage; then \
+	    $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-eco > build/signoff_eco.log 2>&1 & eco_pid=$$!; \
+	    $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-meco || status=1; \
+	    wait $$eco_pid || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	wait $$base_pid || status=1; \
+	cat build/signoff_base.log build/signoff_eco.log; \
 	echo "make signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
