@@ -175,11 +175,12 @@ meco-frozen:
 # Close view of the register block's box with the used spares marked
 # -----------------------------------------------------------------------------
 
-MECO_IMAGE_AREA ?= 960 1830 1420 1992
+MECO_IMAGE_AREA ?= 940 1820 1440 1992
 
 meco-image:
 	test -f $(MECO_RESULTS)/6_final.odb
-	awk '$$1 == "Spare" && $$4 == "at" {print $$3}' $(MECO_REPORTS)/meco.rpt > $(MECO_OBJECTS)/meco_used_spares.txt
+	awk '$$1 == "Spare" && $$4 == "at" {print $$3} $$1 == "Split" && $$3 == "by" {print $$4}' $(MECO_REPORTS)/meco.rpt \
+	    > $(MECO_OBJECTS)/meco_used_spares.txt
 	test -s $(MECO_OBJECTS)/meco_used_spares.txt
 	IMAGE_PNG=$(MECO_FLOW)/meco_registers.png IMAGE_AREA="$(MECO_IMAGE_AREA)" \
 	    IMAGE_HIGHLIGHT=$(MECO_OBJECTS)/meco_used_spares.txt QT_QPA_PLATFORM=offscreen \
