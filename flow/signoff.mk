@@ -365,10 +365,13 @@ scan-shift-meco:
 
 MECO_RTL_CHANGED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/rtl.patch meco/rtl.patch 2>/dev/null | sort -u)
 
+# The metal-only revision reads its own ID
+MECO_ID ?= 4E460101
+
 xcheck-meco:
 	test -f $(MECO_TREE)/design.json
 	test -n "$(MECO_RTL_CHANGED)"
-	$(PYTHON) scripts/xcheck.py --out $(MECO_FLOW)/xcheck \
+	$(PYTHON) scripts/xcheck.py --out $(MECO_FLOW)/xcheck --id $(MECO_ID) \
 	    $(foreach file,$(MECO_RTL_CHANGED),--replace $(file)=$(MECO_TREE)/$(file))
 
 # =============================================================================

@@ -38,7 +38,10 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds allowed for each tool")
+    parser.add_argument("--id", help="ID register value that the revision reads, in hex (default the bench's)")
     args = parser.parse_args()
+    if args.id is not None and not re.fullmatch(r"[0-9A-Fa-f]{8}", args.id):
+        parser.error(f"--id {args.id} is not eight hex digits")
 
     started = time.time()
     out = os.path.abspath(args.out)
@@ -85,7 +88,10 @@ def main():
             os.path.join(out, "elaborate.log"), args.timeout, dict(os.environ, TMPDIR="/tmp"))
 
         image = os.path.join(out, "xcheck.vvp")
-        run(["iverilog", "-g2012", "-o", image, "-s", BENCH_TOP, bench] + models + [elaborated],
+        overrides = [f"-P{BENCH_TOP}.ID_VALUE=32'h{args.id}"] if args.id else []
+        if args.id:
+            say(f"ID        expected {args.id.lower()}")
+        run(["iverilog", "-g2012", "-o", image, "-s", BENCH_TOP] + overrides + [bench] + models + [elaborated],
             os.path.join(out, "compile.log"), args.timeout)
         simulate_started = time.time()
         simulation_log = os.path.join(out, "simulate.log")

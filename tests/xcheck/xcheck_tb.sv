@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module xcheck_tb;
+module xcheck_tb #(
+    parameter logic [31:0] ID_VALUE = 32'h4E46_0100
+);
 
     localparam real CORE_HALF    = 4.237;
     localparam real FAB_HALF     = 6.6665;
@@ -18,7 +20,6 @@ module xcheck_tb;
     localparam logic [7:0]  ADDRESS_CMD        = 8'h08;
     localparam logic [7:0]  ADDRESS_STATUS     = 8'h0C;
     localparam logic [7:0]  ADDRESS_IRQ_STATUS = 8'h10;
-    localparam logic [31:0] ID_VALUE           = 32'h4E46_0100;
     localparam logic [31:0] CTRL_VALUE         = 32'h0000_0506;
 
     // -------------------------------------------------------------------------
