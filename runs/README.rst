@@ -160,7 +160,7 @@ eco-2019                   962cc0e    ECO timing      -0.044     n/a       +0.05
 signoff-2021               6775be5    signoff         +0.212     0.000     +0.052  0         0      77,829      signoff-2021 (base PASS; ECO -0.643, rebuffer chain)
 signoff-2313               07c9b88    signoff (ECO)   +0.232     0.000     +0.053  0         0      78,026      signoff-2021 section 3 (ECO PASS on signoff-2021's base)
 drc-2209                   6775be5    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-2021 section 1 (862 rules, 7,700 s)
-drc-0026                   07c9b88    extra DRC (ECO) n/a        n/a       n/a     n/a       0      n/a         signoff-2021 section 1 (862 rules, 7,438 s)
+drc-0026                   07c9b88    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-2021 section 1 (862 rules, 7,438 s)
 signoff-0043               4e47581    meco routed     n/a        n/a       n/a     n/a       3      58 spares   README (route stopped after pass 2, no meco database)
 meco-2136                  c039cd9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 4 (flow's islands, region budget)
 msign-2207                 fdb3a86    signoff (meco)  -0.413     n/a       +0.050  n/a       0      57 spares   meco-2232 section 5 (FAIL, 24 passed, fabric +0.684)
@@ -169,6 +169,14 @@ route-2301                 58403f4    meco routed     n/a        n/a       n/a  
 msign-2325                 58403f4    signoff (meco)  -0.413     n/a       +0.050  n/a       3      57 spares   meco-2232 section 6 (FAIL, 26 passed, fabric +0.945)
 route-2353                 20968f9    meco routed     n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (own-wire markers released)
 msign-0021                 20968f9    signoff (meco)  n/a        n/a       n/a     n/a       0      57 spares   meco-2232 section 7 (routing, drc, lvs, frozen only)
+route-0252                 0fe3c43+   meco routed     n/a        n/a       n/a     n/a       9      58 spares   signoff-0343 section 2 (old anchors, stopped after pass 1)
+route-0311                 0fe3c43+   meco routed     n/a        n/a       n/a     n/a       0      58 spares   signoff-0343 section 2 (new anchors, 3 passes)
+mecoq-0355                 0fe3c43+   signoff (meco)  n/a        n/a       n/a     n/a       0      58 spares   signoff-0343 section 1 (drc, frozen, routing, lvs only)
+signoff-0343               0200136    signoff         +0.212     0.000     +0.052  0         0      77,829      signoff-0343 (base PASS, 29 checks)
+signoff-0343               0200136    signoff (ECO)   +0.232     0.000     +0.053  0         0      78,026      signoff-0343 (ECO PASS, 30 checks)
+signoff-0343               0200136    signoff (meco)  +0.232     0.000     +0.053  0         0      78,026      signoff-0343 (metal-only PASS, 30 checks, 58 spares)
+xcheck-0504                7efb248    four-state      n/a        n/a       n/a     n/a       n/a    n/a         signoff-0343 section 3 (metal-only ID 0x4E46_0101)
+ci-0427                    7e19943    CI              n/a        n/a       n/a     n/a       n/a    n/a         signoff-0343 section 1 (571 s)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

@@ -49,7 +49,7 @@ Port skew (ns)                      0.256         0.363         0.324
 IR drop (%)                         0.112         0.123         0.123
 Power (mW)                          99.39         99.77         99.29
 Placed cells                        76,722        77,931        77,829
-clk_core insertion / skew, slow     2.699 / 0.675 2.818 / 0.691 2.708 / 0.584
+clk_core insertion / skew, slow     2.699/0.675   2.818/0.691   2.708/0.584
 clk_fab insertion, slow (ns)        1.844         1.392         1.334
 Register block local density        0.893         0.638         0.522
 Scheduler region local density      0.734         0.744         0.736
