@@ -2214,9 +2214,10 @@ they are, and a touched net already on them keeps its wire there; a piece of
 a trimmed wire that lies under a frozen Via3 stays too, since the via's pad
 alone is under the minimum area (run msign-2325).
 
-On a development ECO database with the flow's islands (record meco-2232) the
-change took 57 spares in the register block's islands, touched 187 nets (11
-of them on Via3 or above, kept) and added wires on Metal1 to Metal3 only. The
-sign-off passed the goals (no cell added, moved or removed), frozen 15 of 15,
-equivalence, LVS and gate simulation, and failed on two Metal3 pads under
-frozen Via3 cuts that the trim had left alone.
+In run signoff-0343, on the ECO revision's final database of the same
+build, the change took 58 spares in the register block's four islands and
+touched 180 nets (24 of them on Via3 or above, kept). The router left 2 and
+then 3 markers, and the third pass none, after four held nets were released
+whole and two around their markers. No wire was added above Metal3, and
+Via3 and Metal4 were not opened. The revision gave SIGNOFF PASS with no cell
+added, moved or removed, the frozen check 15 of 15 and 183 nets rerouted.
