@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run eco-0346: ECO revision on the routed base database
-=====================================================
+======================================================
 
 1 Run
 =====

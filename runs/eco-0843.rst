@@ -1,6 +1,6 @@
-===================================================================
+====================================================================
 Run eco-0843: ECO revision on route-0350, changed registers by proof
-===================================================================
+====================================================================
 
 1 Run
 =====

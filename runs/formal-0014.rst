@@ -95,14 +95,14 @@ record. Each proof closed by k-induction at depth 4.
 
 The figures before and after are given in the next table.
 
-=============================================  ==============================  ==============================
-Figure                                         Before                          After
-=============================================  ==============================  ==============================
-ECO survivors proved equivalent by the project none                            13
-ECO survivors without a test or a proof        13, 14, 29, 92, 109             14, 29, 92, 109
-Mutants caught by the sign-off (ECO)           27 of 30, 18 of 20              not run again, unchanged
-Bench                                          not changed                     not changed
-=============================================  ==============================  ==============================
+==============================================  ==============================  ==============================
+Figure                                          Before                          After
+==============================================  ==============================  ==============================
+ECO survivors proved equivalent by the project  none                            13
+ECO survivors without a test or a proof         13, 14, 29, 92, 109             14, 29, 92, 109
+Mutants caught by the sign-off (ECO)            27 of 30, 18 of 20              not run again, unchanged
+Bench                                           not changed                     not changed
+==============================================  ==============================  ==============================
 
 The proofs of survivors 92 and 109 on the patched tree are in run record
 formal-2335.

@@ -164,14 +164,14 @@ the registers compared under their valids free at the start.
 
 The figures before and after are given in the next table.
 
-=============================================  ==============================  ==============================
-Figure                                         Before                          After
-=============================================  ==============================  ==============================
-Survivors proved equivalent by the project     92                              92, 108
-Survivors without a test or a proof            14, 28, 108                     14, 28
-Mutants caught by the sign-off                 28 of 30, 18 of 20 (bench-0853) 28 of 30, 18 of 20 (bench-1832)
-Bench                                          not changed                     not changed
-=============================================  ==============================  ==============================
+=============================================  ===============================  ===============================
+Figure                                         Before                           After
+=============================================  ===============================  ===============================
+Survivors proved equivalent by the project     92                               92, 108
+Survivors without a test or a proof            14, 28, 108                      14, 28
+Mutants caught by the sign-off                 28 of 30, 18 of 20 (bench-0853)  28 of 30, 18 of 20 (bench-1832)
+Bench                                          not changed                      not changed
+=============================================  ===============================  ===============================
 
 4 Not run
 =========

@@ -76,25 +76,25 @@ The stage was changed as follows.
 
 The runs of this work are listed in the next table.
 
-============  =======  ==============================================================
-Run           Commit   Result
-============  =======  ==============================================================
-meco-2014     519150b  search and mapping with 6_1_fill.sdc: 49 gates, 17 inverters
-meco-2020     b4497e8  region budget: 54 gates fit the four islands
-meco-2021     e8fcb3e  binding with reach and matching: 56 cells bound in the box
-meco-2041     39be0d8  whole stage: 7 markers after pass 1, 1 after pass 2
-                       (``reg_k[4]`` at ``u_cdc.cmd_k[4]/D``, rerouted whole)
-meco-2114     c039cd9  blockers keep their wires: 2 markers after pass 1 (stopped)
-meco-2136     c039cd9  whole stage with path-delay swaps: 0 markers after pass 2
-msign-2207    fdb3a86  FAIL on meco-2136, 24 passed (section 5)
-meco-2232     58403f4- whole stage with the weak-net bound and the trim fixes:
-                       1 marker after pass 2, against a branch net's held wire
-route-2301    58403f4  routing, splice and finish continued on meco-2232:
-                       ``read_index[1]`` released, 0 markers
-msign-2325    58403f4  FAIL on meco-2232, 26 passed (section 6)
-route-2353    20968f9  own-wire markers released on a copy of meco-2232: 0 markers
-msign-0021    20968f9  routing, drc, lvs and frozen only (section 7)
-============  =======  ==============================================================
+============  ========  ==============================================================
+Run           Commit    Result
+============  ========  ==============================================================
+meco-2014     519150b   search and mapping with 6_1_fill.sdc: 49 gates, 17 inverters
+meco-2020     b4497e8   region budget: 54 gates fit the four islands
+meco-2021     e8fcb3e   binding with reach and matching: 56 cells bound in the box
+meco-2041     39be0d8   whole stage: 7 markers after pass 1, 1 after pass 2
+                        (``reg_k[4]`` at ``u_cdc.cmd_k[4]/D``, rerouted whole)
+meco-2114     c039cd9   blockers keep their wires: 2 markers after pass 1 (stopped)
+meco-2136     c039cd9   whole stage with path-delay swaps: 0 markers after pass 2
+msign-2207    fdb3a86   FAIL on meco-2136, 24 passed (section 5)
+meco-2232     58403f4-  whole stage with the weak-net bound and the trim fixes:
+                        1 marker after pass 2, against a branch net's held wire
+route-2301    58403f4   routing, splice and finish continued on meco-2232:
+                        ``read_index[1]`` released, 0 markers
+msign-2325    58403f4   FAIL on meco-2232, 26 passed (section 6)
+route-2353    20968f9   own-wire markers released on a copy of meco-2232: 0 markers
+msign-0021    20968f9   routing, drc, lvs and frozen only (section 7)
+============  ========  ==============================================================
 
 The mapping of runs meco-2136 and meco-2232 gave::
 

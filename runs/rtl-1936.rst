@@ -30,19 +30,19 @@ of that run. The causes lie in synthesis, which the check could not follow.
 The following table lists the classes of the 686 RTL registers without a
 partner.
 
-======  ===============================================================  ==========================================================
-Count   Synthesis step                                                   Largest groups
-======  ===============================================================  ==========================================================
+======  ================================================================  ==========================================================
+Count   Synthesis step                                                    Largest groups
+======  ================================================================  ==========================================================
 311     Register arrays folded into one wide word (opt_mem_widen), whose  u_front.ctx_mask, u_service.slot_rest, path_first,
         bits carry flat indices (``path_first[0][10..49]``)               path_second, u_tuple_gen.p_candidate, append_row
-287     Identical flops merged after the names were set, so that an      ingress_data and ingress_row of slices 1 to 3 (merged into
-        instance and its output net name different RTL registers         slice 0), u_ingress.beat_last[2] and [3], ldpc_mask[4] and
-                                                                         s_rows[5]
+287     Identical flops merged after the names were set, so that an       ingress_data and ingress_row of slices 1 to 3 (merged into
+        instance and its output net name different RTL registers          slice 0), u_ingress.beat_last[2] and [3], ldpc_mask[4] and
+                                                                          s_rows[5]
 79      Name present, but the bits belong to another register             u_dense_solver.state, u_peel_sched.phase, port_phase
-8       Flop without reset that only loads one constant, replaced by     u_peel_sched.h[1], h[3], first_received[1], [3]
+8       Flop without reset that only loads one constant, replaced by      u_peel_sched.h[1], h[3], first_received[1], [3]
         that constant from its undefined start
 1       State machine recoded                                             u_walk.last_step
-======  ===============================================================  ==========================================================
+======  ================================================================  ==========================================================
 
 The state register ``u_dense_solver.state`` (four bits, binary) became a
 ten-bit one-hot register that kept the name ``state[0..9]``, and four flops

@@ -21,16 +21,16 @@ has one copy per group of pins, and each read enable is a flop loaded from
 ``en & ~write`` of the next state. The copies carry ``(* keep *)``, since
 plain synthesis merges them. It was built in three steps:
 
-===========  =============================================================  ======
-Step         Change                                                         Flops
-===========  =============================================================  ======
+===========  ==============================================================  ======
+Step         Change                                                          Flops
+===========  ==============================================================  ======
 1            Read enables from flops, schedule store registers once per      10,094
              store, mask copies per byte and per pin group, ``c_read`` per
              bank
 2            Dense lane 3 split at the control pins, row list mask per four  10,102
              pins
 3            Read address and port B controls once per bank of a pair        10,178
-===========  =============================================================  ======
+===========  ==============================================================  ======
 
 The release build has 9,988 flops.
 

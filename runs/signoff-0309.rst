@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 Run signoff-0309: whole run stopped at a bank-channel mouth
-=========================================================
+===========================================================
 
 1 Run
 =====

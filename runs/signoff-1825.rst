@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Run signoff-1825: whole make signoff with the hold-only hook
-==========================================================
+============================================================
 
 1 Run
 =====
