@@ -6,43 +6,54 @@ Nitratine-FCD Chip Integration Notes
 =======
 
 Nitratine-FCD is the fountain codec of the terminal. It is delivered as one
-hard block with 14 SRAM macros inside, in two revisions that share their
+hard block with 14 SRAM macros inside, in three revisions that share their
 ports, pins, outline, power grid and clock tree. The base revision,
-``nitratine_fcd``, is built from the frozen RTL. The ECO revision,
-``nitratine_fcd_eco``, adds the limit stop of the interface chapter's
-section "ECO revision" as a change of the base's routed database that adds or
-moves at most 400 cells. The cell is named ``nitratine_fcd`` in both, and a
-chip instantiates exactly one of them.
+``nitratine_fcd``, is built from the frozen RTL and carries spare-cell
+islands. The ECO revision, ``nitratine_fcd_eco``, adds the limit stop of the
+interface chapter's section "ECO revision" as a change of the base's routed
+database that adds or moves at most 400 cells. The metal-only revision,
+``nitratine_fcd_meco``, adds the bus-error response of the interface
+chapter's section "Metal-only revision" to the ECO revision. It is made on
+the ECO revision's routed database from spare cells, with new wires on
+Metal1 to Metal3 only. The cell is named ``nitratine_fcd`` in all three, and
+a chip instantiates exactly one of them.
 
-Release 1.1 is the build of commit 1592cf0 by run signoff-2325, and both
-revisions in it are signed off. Every figure in these notes comes from that
-run, its views and the runs that judged its databases, and names them. In
-run signoff-2325 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and the
-core 2,928.96 by 1,954.26 um, the same in both revisions. Section 12 gives
-the state of each revision. The ports, registers and stream formats are
-specified in the interface chapter, and the derivations of the figures in
-the specification.
+Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole
+``make signoff SIGNOFF_RECORD=--record`` of a clean clone. Every measured
+figure in these notes comes from that run and its views and names it. The layout
+stages of the base and ECO revisions were kept by their input digests, so
+their databases are the ones that runs signoff-2021 and signoff-2313 made.
+Run signoff-0343 made the metal-only database and ran the sign-off, the
+views and the project's checks of all three revisions again. The figures
+were read from that build by ``scripts/integration_figures.py`` in run
+figures-0506, which also made the OpenSTA readings of section 11.
+
+In run signoff-0343 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
+the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
+gives the state of each revision. The ports, registers and stream formats
+are specified in the interface chapter, and the derivations of the figures
+in the specification.
 
 2 Pin map and edges
 ===================
 
 Each interface sits on its own edge, so the block is placed with its west
 edge toward the block-buffer DMA and its north edge toward the fabric. The
-pins are given in the next table, as read from the abstract of run
-signoff-2325 (``nitratine_fcd.lef``), with the position of each pin's centre
-along its edge measured from the die's lower left corner. Pins on the west
-and east edges are on Metal3, and pins on the north and south edges on
-Metal2.
+register block is placed at the north edge beside the AHB pins. The pins are
+given in the next table, as read from the abstract of run signoff-0343
+(``nitratine_fcd.lef``), with the position of each pin's centre along its
+edge measured from the die's lower left corner. Pins on the west and east
+edges are on Metal3, and pins on the north and south edges on Metal2.
 
 ==============  =====  =====  ========================  ==========  ==============
 Ports           Edge   Pins   Position (um)             Clock       External delay
 ==============  =====  =====  ========================  ==========  ==============
-``s_axis_*``    west   91     y 1,028.6 to 1,110.1      clk_core    3.4 ns
-``m_axis_*``    east   91     y 313.7 to 702.7          clk_core    4.2 ns
-``ahb_*``       north  82     x 1,324.3 to 1,405.0      clk_fab     6.0 ns
-``irq``         north  1      x 1,397.3                 clk_fab     6.0 ns
-``rst_fab_n``   north  1      x 1,374.2                 clk_fab     6.0 ns
-``clk_fab``     north  1      x 1,375.2
+``s_axis_*``    west   91     y 1,028.6 to 1,251.2      clk_core    3.4 ns
+``m_axis_*``    east   91     y 510.3 to 702.7          clk_core    4.2 ns
+``ahb_*``       north  82     x 1,069.0 to 1,405.0      clk_fab     6.0 ns
+``irq``         north  1      x 1,254.2                 clk_fab     6.0 ns
+``rst_fab_n``   north  1      x 1,381.9                 clk_fab     6.0 ns
+``clk_fab``     north  1      x 1,385.8
 ``clk_core``    south  1      x 30.2
 ``rst_core_n``  south  1      x 59.0                    async
 ``scan_*``      south  20     x 80.2 to 1,286.9         both        25% of 40 ns
@@ -53,10 +64,13 @@ port registers. The chip must deliver its stream and AHB signals within them,
 driven by cells no weaker than ``sg13g2_buf_4`` (clocks ``sg13g2_buf_8``),
 and must load the outputs with no more than 10 fF, or 20 fF on the egress
 stream. The egress stream runs across the die to its DMA, so it is allowed
-the larger external delay and load. The ECO revision has the same pins at
-the same places. Its abstract of run signoff-2325 is identical to the
-base's, byte for byte, and the ECO sign-off's frozen check of that run found
-no change of ports, pins, pin order or outline.
+the larger external delay and load.
+
+The three revisions have the same pins at the same places. The abstracts of
+the ECO and metal-only revisions of run signoff-0343
+(``nitratine_fcd_eco.lef`` and ``nitratine_fcd_meco.lef``) are identical to
+the base's, byte for byte. The frozen checks of the ECO and metal-only
+sign-offs of that run found no change of ports, pins, pin order or outline.
 
 3 Clocks
 ========
@@ -69,56 +83,69 @@ delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
 north edge beside the AHB pins. All crossings between the two are inside the
 block. In shift mode both clocks run at 25 MHz from the tester.
 
-The insertion delay and skew of run signoff-2325, read by the project's clock
+The insertion delay and skew of run signoff-0343, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
-next table for both revisions. Both modes give the same figures.
+next table for the three revisions. Both modes give the same figures.
 
-=============================  ============  ============  ============  =========
-Figure                         Slow (ns)     Typical (ns)  Fast (ns)     Limit
-=============================  ============  ============  ============  =========
-``clk_core`` insertion, base   2.699         1.732         1.211         3.0 ns
-``clk_core`` skew, base        0.675         0.387         0.266         0.7 ns
-``clk_fab`` insertion, base    1.844         1.212         0.851         3.0 ns
-``clk_fab`` skew, base         0.049         0.034         0.029         0.7 ns
-``clk_core`` insertion, ECO    2.710         1.740         1.217         3.0 ns
-``clk_core`` skew, ECO         0.671         0.384         0.268         0.7 ns
-``clk_fab`` insertion, ECO     1.852         1.218         0.856         3.0 ns
-``clk_fab`` skew, ECO          0.050         0.034         0.030         0.7 ns
-=============================  ============  ============  ============  =========
+==================================  ============  ============  ============  =========
+Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Limit
+==================================  ============  ============  ============  =========
+``clk_core`` insertion, base        2.708         1.742         1.233         3.0 ns
+``clk_core`` skew, base             0.584         0.366         0.277         0.7 ns
+``clk_fab`` insertion, base         1.334         0.838         0.573         3.0 ns
+``clk_fab`` skew, base              0.038         0.023         0.016         0.7 ns
+``clk_core`` insertion, ECO         2.711         1.744         1.234         3.0 ns
+``clk_core`` skew, ECO              0.584         0.366         0.277         0.7 ns
+``clk_fab`` insertion, ECO          1.337         0.840         0.574         3.0 ns
+``clk_fab`` skew, ECO               0.037         0.024         0.016         0.7 ns
+``clk_core`` insertion, metal-only  2.711         1.744         1.234         3.0 ns
+``clk_core`` skew, metal-only       0.584         0.366         0.277         0.7 ns
+``clk_fab`` insertion, metal-only   1.363         0.855         0.582         3.0 ns
+``clk_fab`` skew, metal-only        0.039         0.025         0.016         0.7 ns
+==================================  ============  ============  ============  =========
 
 Every figure is within its limit. The ``clk_core`` skew lies inside the
-block. At slow and typical the latest register is a symbol engine
-accumulator (``u_sym_engine.g_slice[0].u_slice.acc[0]``) and the earliest
-the ripple queue's valid flag (``u_peel_sched.u_ripple.queue_valid[1]``),
-and the sign-off's setup and hold checks include it. The ECO revision keeps
-the base's clock buffers in place and hangs its new flops on existing leaves
-(ECO stage and frozen check of run signoff-2325), and its figures differ
-from the base's by 0.011 ns at most.
+block, and the sign-off's setup and hold checks include it. At slow the
+latest register is a bank read-data flop
+(``u_sym_engine.g_slice[1].u_slice.u_bank_low.read_data[5]``) in all three
+revisions. The ECO revision keeps the base's clock buffers in place and
+hangs its new flops on existing leaves, and its figures differ from the
+base's by 0.003 ns at most. The metal-only revision hangs its two used spare
+flops on existing ``clk_fab`` leaves. Its ``clk_core`` figures are the ECO
+revision's, and its ``clk_fab`` insertion at slow is 0.026 ns later than the
+ECO revision's. The frozen checks of run signoff-0343 found no change of the
+clock tree in either revision.
 
 The port budgets count from the mean arrival of all of a clock's registers.
 The mean arrival and the spread of the port registers about it, read by the
-sign-off of run signoff-2325 on the base revision, are given in the next
+sign-offs of run signoff-0343 in functional mode, are given in the next
 table. The port skew limit is 0.5 ns in functional mode.
 
-==========================  ============  ============  ============
-Figure                      Slow (ns)     Typical (ns)  Fast (ns)
-==========================  ============  ============  ============
-``clk_core`` mean arrival   2.245         1.466         1.021
-``clk_core`` port skew      0.256         0.154         0.103
-``clk_fab`` mean arrival    1.739         1.140         0.799
-``clk_fab`` port skew       0.017         0.014         0.011
-==========================  ============  ============  ============
+=======================================  ============  ============  ============
+Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
+=======================================  ============  ============  ============
+``clk_core`` mean arrival, base          2.255         1.465         1.018
+``clk_core`` port skew, base             0.218         0.123         0.077
+``clk_fab`` mean arrival, base           1.249         0.786         0.535
+``clk_fab`` port skew, base              0.022         0.013         0.010
+``clk_core`` mean arrival, ECO           2.258         1.467         1.019
+``clk_core`` port skew, ECO              0.218         0.123         0.077
+``clk_fab`` mean arrival, ECO            1.251         0.787         0.536
+``clk_fab`` port skew, ECO               0.023         0.013         0.010
+``clk_core`` mean arrival, metal-only    2.258         1.467         1.019
+``clk_core`` port skew, metal-only       0.218         0.123         0.077
+``clk_fab`` mean arrival, metal-only     1.278         0.803         0.545
+``clk_fab`` port skew, metal-only        0.020         0.012         0.009
+=======================================  ============  ============  ============
 
-The ``clk_core`` port register farthest from the mean at slow is the symbol
-engine's store write flag (``u_sym_engine.store_write``, 1.988 ns, early),
-and none of the 184 ``clk_core`` or 195 ``clk_fab`` port registers is over
-the limit. The ECO sign-off of the same run gives a ``clk_core`` port skew
-of 0.256 ns at slow, 0.155 ns at typical and 0.103 ns at fast, and 0.018 ns
-on ``clk_fab`` at slow, with mean arrivals at most 0.011 ns later than the
-base's.
+The ``clk_core`` port register farthest from the mean at slow is a read-data
+flop of a schedule store (``u_sym_engine.u_store_low.rdata[59]``, 2.037 ns in
+the base, early). None of the 184 ``clk_core`` port registers and none of the
+``clk_fab`` port registers (195 in the base, 202 in the ECO revision and 204
+in the metal-only revision) is over the limit.
 
-The Liberty models carry these latencies inside their arcs, and their clock
-source latency is zero, so the chip adds only its own.
+The Liberty models carry these latencies inside their arcs and hold no clock
+latency of their own, so the chip adds only its own.
 
 4 Resets
 ========
@@ -126,7 +153,7 @@ source latency is zero, so the chip adds only its own.
 ``rst_core_n`` is asynchronous and passes its own synchronizer.
 ``rst_fab_n`` is the AHB bus reset, asserted asynchronously and released
 synchronously to ``clk_fab``. The minimum lengths are given in the next
-table. They are the same in both revisions.
+table. They are the same in the three revisions.
 
 ==============  ==========  ============================================================
 Reset           Minimum     Condition
@@ -151,19 +178,21 @@ flushing.
 5 Power
 =======
 
-The supply pins are 41 VDD and 41 VSS shapes on TopMetal1, running the full
-height of the block (abstract of run signoff-2325). Of each supply, 39 are
-straps 2.2 um wide at a pitch of 75.6 um and two are the ring's west and east
-sides, 5.0 um wide. The block's straps and ring end there, and the block
-draws nothing on TopMetal2, which is left to the chip.
+The supply pins are 41 VDD and 41 VSS shapes on TopMetal1 (abstract of run
+signoff-0343, the same in the three revisions). Of each supply, 39 are
+straps 2.2 um wide at a pitch of 75.6 um and two are the ring's west and
+east sides, 5.0 um wide. The straps and the VDD ring sides are 1,987.26 um
+long, and the VSS ring sides, which lie inside the VDD ring, 1,973.26 um.
+The block's straps and ring end there, and the block draws nothing on
+TopMetal2, which is left to the chip.
 
 The chip's TopMetal2 supply straps are expected to cross the block east to
 west, one of each supply every 100 um, and to connect to every block
 TopMetal1 strap of their own supply that they cross. VDD straps lie 25 um
 above the block's lower edge plus multiples of 100 um, and VSS straps 50 um
 above each VDD strap. The block's static IR drop is judged with the supply
-fed at these crossings, 820 points on each rail in run signoff-2325. The
-points are generated from the floorplan's grid by
+fed at these crossings, 820 points on each rail in every sign-off of run
+signoff-0343. The points are generated from the floorplan's grid by
 ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``, and
 ``make signoff`` fails if the committed points no longer match the rebuilt
 grid.
@@ -172,36 +201,47 @@ The drops of the two levels add, so the rail's budget is shared between
 them. The block's share is 3% of each rail, counted from the crossings down
 to its cells, and the chip must hold its own drop from the supply pads to the
 crossings within the rest of the chip's budget. The block's measured use of
-its share is given in the next table.
+its share in run signoff-0343, with the workload at typical, is given in the
+next table.
 
-=====  ===========  ==================  =================================
-Rail   Block share  Measured drop       Run
-=====  ===========  ==================  =================================
-VDD    3%           0.112% (1.34 mV)    signoff-2325, workload at typical
-VSS    3%           0.153% (1.83 mV)    signoff-2325, workload at typical
-=====  ===========  ==================  =================================
+=====  ===========  ==================  ==================  ==================
+Rail   Block share  Base                ECO                 Metal-only
+=====  ===========  ==================  ==================  ==================
+VDD    3%           0.112% (1.35 mV)    0.112% (1.35 mV)    0.112% (1.35 mV)
+VSS    3%           0.123% (1.47 mV)    0.123% (1.47 mV)    0.123% (1.47 mV)
+=====  ===========  ==================  ==================  ==================
 
-The workload draws 99.39 mW at the typical corner in run signoff-2325.
-Because the block has no TopMetal2, the kit's spacing rule for wide
-TopMetal2 lines (TM2.bR) over the block is the chip's to keep. The ECO
-revision keeps the base's grid unchanged, and in run signoff-2325 it draws
-99.48 mW with drops of 0.112% on VDD and 0.153% on VSS.
+The workload draws 99.29 mW at the typical corner in the base revision,
+99.36 mW in the ECO revision and 99.38 mW in the metal-only revision (run
+signoff-0343). Because the block has no TopMetal2, the kit's spacing rule for
+wide TopMetal2 lines (TM2.bR) over the block is the chip's to keep. The ECO
+and metal-only revisions keep the base's grid unchanged.
 
 6 Test
 ======
 
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
-``scan_in[8:0]`` and ``scan_out[8:0]``. In run signoff-2325 all nine shift
-through on the routed netlist without a mismatch (chains of 1,216 to 1,218
-flops on ``clk_core`` and 256 on ``clk_fab``, 9,988 flops in all).
-``scan_mode`` forces every clock gate on and bypasses the core reset
-synchronizer. The ECO revision's 14 new flops join the existing chains, so
-the chains, their ports and the test mode are those of the base, and only
-the chain lengths grow. In run signoff-2325 its nine chains also shift
-through without a mismatch (1,216 to 1,221 flops on ``clk_core`` and 263 on
-``clk_fab``, 10,002 flops in all). Memory BIST is outside the scope of this
-block. The BIST ports of all 14 macros are tied inactive inside the block,
-so the memories have no test access at the block's ports.
+``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
+on and bypasses the core reset synchronizer. In run signoff-0343 all nine
+chains of each revision shift through on its routed netlist without a
+mismatch. The chain lengths are given in the next table.
+
+===========  =====================  ==================  ==============
+Revision     ``clk_core`` chains    ``clk_fab`` chain   Flops in all
+===========  =====================  ==================  ==============
+Base         1,216 to 1,219 flops   256 flops           9,988
+ECO          1,216 to 1,224 flops   263 flops           10,002
+Metal-only   1,216 to 1,224 flops   265 flops           10,004
+===========  =====================  ==================  ==============
+
+The ECO revision's 14 new flops join the existing chains, and the
+metal-only revision's two used spare flops join the ``clk_fab`` chain, so
+the chains, their ports and the test mode are those of the base and only the
+chain lengths grow. The unused spare flops (106 in the base and ECO
+revisions, 104 in the metal-only revision) are on no chain, and their pins
+sit on tie nets. Memory BIST is outside the scope of this block. The BIST
+ports of all 14 macros are tied inactive inside the block, so the memories
+have no test access at the block's ports.
 
 7 DMA requirements
 ==================
@@ -222,19 +262,22 @@ power-up, after a core reset and after a block that ends with an error, the
 core is FLUSHING and accepts and discards every ingress beat until firmware
 writes FLUSH_DONE. The ingress DMA must be stopped before that write, so
 that no beat of the failed block is left to enter the next one. START is
-refused while the core is FLUSHING. The rule is the same in both revisions,
-and FLUSH_DONE while the ECO revision is paused gets ERROR.
+refused while the core is FLUSHING. The rule is the same in every revision,
+and FLUSH_DONE while the ECO or metal-only revision is paused gets ERROR.
 
 8 Bus address window
 ====================
 
 The block decodes its registers on the eight address bits
 ``ahb_haddr[7:0]`` alone, so it occupies a window of 256 bytes. The chip's
-decoder must assert ``ahb_hsel`` for exactly that window, and the window's
-base address must be aligned to 256 bytes, so that ``ahb_haddr[7:0]`` is
-the offset from the base. A wider window would alias the register map into
-every further 256 bytes. A stray write at base + 0x108, for example, would
-reach CMD at offset 0x08.
+decoder must assert ``ahb_hsel`` for exactly that window in every revision,
+and the window's base address must be aligned to 256 bytes, so that
+``ahb_haddr[7:0]`` is the offset from the base. A wider window would alias
+the register map into every further 256 bytes. A stray write at
+base + 0x108, for example, would reach CMD at offset 0x08. The metal-only
+revision answers offsets 0x38 to 0xFC of the window with ERROR (section 10),
+but it cannot tell an alias from its own window, so the requirement holds
+for it as well.
 
 9 Firmware sequence
 ===================
@@ -255,13 +298,14 @@ Firmware runs a block in the steps below:
    STATUS.ERROR_CODE, stop the ingress DMA and write FLUSH_DONE before the
    next START.
 
-10 Firmware difference between the revisions
-============================================
+10 Firmware differences between the revisions
+==============================================
 
 The ECO revision stops the selection when a block's inactivated-column count
 reaches CTRL.LIMIT, and resumes it on a CONTINUE write. The differences that
-firmware sees are given in the next table. The interface chapter gives the
-full function in its section "ECO revision".
+firmware sees between the base and ECO revisions are given in the next
+table. The interface chapter gives the full function in its section "ECO
+revision".
 
 ==============================  ==================================  ===============================================
 Item                            ``nitratine_fcd``                   ``nitratine_fcd_eco``
@@ -279,41 +323,69 @@ reads STATUS.PAUSED, clears the flag by writing 1 to bit 17 and resumes by
 writing 1 to CONTINUE (bit 16). Firmware that rewrites CTRL writes 0 to bits
 16 and 17, so that it neither clears the flag nor resumes by accident.
 Firmware written for the base revision runs unchanged on the ECO revision if
-it keeps LIMIT and bits 16 to 18 at 0. ID reads the same in both revisions,
-so firmware tells them apart by writing LIMIT_IE and reading it back, which
+it keeps LIMIT and bits 16 to 18 at 0. ID reads 0x4E46_0100 in both, so
+firmware tells them apart by writing LIMIT_IE and reading it back, which
 gives 1 only in the ECO revision.
+
+The metal-only revision has the ECO revision's function and answers a
+transfer that no register can serve with ERROR. Its differences from the ECO
+revision that matter to the chip are given in the next table. The interface
+chapter gives the full function in its section "Metal-only revision".
+
+==========================================  ==============================  ==============================================
+Item                                        ``nitratine_fcd_eco``           ``nitratine_fcd_meco``
+==========================================  ==============================  ==============================================
+ID                                          0x4E46_0100                     0x4E46_0101
+Offsets 0x38 to 0xFC                        Read 0, writes ignored, OKAY    ERROR, no register changes
+Writes to ID, STATUS, INACT_COUNT,          Ignored, OKAY                   ERROR, no register changes
+SCHED_WORDS, OP_TRACE and BLOCK_CYCLES
+``irq``                                     DONE, ERROR and LIMIT_FLAG      Also IRQ_STATUS.BUS_ERROR (bit 2), enabled by
+                                                                            CTRL.BUS_ERROR_IE (bit 3)
+==========================================  ==============================  ==============================================
+
+ERROR is the two-cycle response of AHB-Lite, and the chip's bus master may
+raise it as a fault. Firmware written for the ECO revision runs unchanged on
+the metal-only revision if it writes CTRL bit 3 as 0 and never writes a
+read-only register or an offset from 0x38 to 0xFC. BUS_ERROR is cleared by
+writing 1 to IRQ_STATUS bit 2, and a fabric reset clears BUS_ERROR and
+BUS_ERROR_IE. Firmware tells the metal-only revision from the other two by
+the low byte of ID.
 
 11 Hand-off views
 =================
 
 ``make signoff`` writes the views of each revision from its own final
 database into a folder of its own, ``build/signoff_flow/views`` for the base
-revision and ``build/eco_flow/views`` for the ECO revision. The files are
-named after the revision, and the cell in every one of them is
-``nitratine_fcd``, so the views of one revision must never be mixed with
-those of the other. They are listed in the next table.
+revision, ``build/eco_flow/views`` for the ECO revision and
+``build/meco_flow/views`` for the metal-only revision. The files are named
+after the revision, and the cell in every one of them is ``nitratine_fcd``,
+so the views of one revision must never be mixed with those of another. They
+are listed in the next table.
 
-=================================  =====================================  ==========================================================
-Base revision                      ECO revision                           Content
-=================================  =====================================  ==========================================================
-``nitratine_fcd.gds``              ``nitratine_fcd_eco.gds``              Layout with the SRAM macros merged
-``nitratine_fcd.lef``              ``nitratine_fcd_eco.lef``              Abstract with the occupied layers bloated as obstructions
-``nitratine_fcd.v``                ``nitratine_fcd_eco.v``                Netlist of the routed block
-``nitratine_fcd_slow.lib``         ``nitratine_fcd_eco_slow.lib``         Timing model at 1.08 V and 125 C
-``nitratine_fcd_typ.lib``          ``nitratine_fcd_eco_typ.lib``          Timing model at 1.20 V and 25 C
-``nitratine_fcd_fast.lib``         ``nitratine_fcd_eco_fast.lib``         Timing model at 1.32 V and -40 C (SRAMs at -55 C)
-``nitratine_fcd_<corner>.spef``    ``nitratine_fcd_eco_<corner>.spef``    The sign-off's extraction at each of the three corners
-``nitratine_fcd.func.sdc``         ``nitratine_fcd_eco.func.sdc``         Functional mode
-``nitratine_fcd.shift.sdc``        ``nitratine_fcd_eco.shift.sdc``        Scan shift mode
-``nitratine_fcd.sdc``              ``nitratine_fcd_eco.sdc``              The flow's constraints as written with the routed block
-=================================  =====================================  ==========================================================
+===============================  ===================================  ====================================  =========================================================
+Base revision                    ECO revision                         Metal-only revision                   Content
+===============================  ===================================  ====================================  =========================================================
+``nitratine_fcd.gds``            ``nitratine_fcd_eco.gds``            ``nitratine_fcd_meco.gds``            Layout with the SRAM macros merged
+``nitratine_fcd.lef``            ``nitratine_fcd_eco.lef``            ``nitratine_fcd_meco.lef``            Abstract with the occupied layers bloated as obstructions
+``nitratine_fcd.v``              ``nitratine_fcd_eco.v``              ``nitratine_fcd_meco.v``              Netlist of the routed block
+``nitratine_fcd_slow.lib``       ``nitratine_fcd_eco_slow.lib``       ``nitratine_fcd_meco_slow.lib``       Timing model at 1.08 V and 125 C
+``nitratine_fcd_typ.lib``        ``nitratine_fcd_eco_typ.lib``        ``nitratine_fcd_meco_typ.lib``        Timing model at 1.20 V and 25 C
+``nitratine_fcd_fast.lib``       ``nitratine_fcd_eco_fast.lib``       ``nitratine_fcd_meco_fast.lib``       Timing model at 1.32 V and -40 C (SRAMs at -55 C)
+``nitratine_fcd_<corner>.spef``  ``nitratine_fcd_eco_<corner>.spef``  ``nitratine_fcd_meco_<corner>.spef``  The sign-off's extraction at each of the three corners
+``nitratine_fcd.func.sdc``       ``nitratine_fcd_eco.func.sdc``       ``nitratine_fcd_meco.func.sdc``       Functional mode
+``nitratine_fcd.shift.sdc``      ``nitratine_fcd_eco.shift.sdc``      ``nitratine_fcd_meco.shift.sdc``      Scan shift mode
+``nitratine_fcd.sdc``            ``nitratine_fcd_eco.sdc``            ``nitratine_fcd_meco.sdc``            The flow's constraints as written with the routed block
+===============================  ===================================  ====================================  =========================================================
 
 The base revision's views come from ``build/signoff_flow`` and the sign-off
 output ``build/signoff/nitratine_fcd``. The ECO revision's views come from
 ``build/eco_flow``, which ``make eco`` writes from the base's final database
 of the same build, and from the ECO sign-off's output
-``build/signoff/nitratine_fcd_eco``. The two revisions' modes have the same
-constraints.
+``build/signoff/nitratine_fcd_eco``. The metal-only revision's views come
+from ``build/meco_flow``, which ``make meco`` writes from the ECO revision's
+final database of the same build, and from the output
+``build/signoff/nitratine_fcd_meco``. The three revisions' modes have the
+same constraints.
 
 Each Liberty model is written in an OpenROAD session that loads its corner
 alone, because with several corners loaded the fast model took the slow
@@ -328,120 +400,165 @@ SDC's driving cells are left out, because the model writer would count the
 clock port's driving cell into every arc and make hold at the chip look
 better than the block's own.
 
-The base revision's views of run signoff-2325 give the port arcs in the next
-table. Clock-to-output is given for a rising and a falling output into the
-specified load alone (20 fF on the egress stream, 10 fF elsewhere),
-interpolated linearly in the model's load table, and setup and hold for a
-rising and a falling input.
+The port arcs are given for each revision in the tables below, as read from
+the views of run signoff-0343. Clock-to-output is given for a rising and a
+falling output into the specified load alone (20 fF on the egress stream,
+10 fF elsewhere), interpolated linearly in the model's load table, and setup
+and hold for a rising and a falling input. The base revision's arcs are
+given in the next table.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.986 / 2.992    1.952 / 1.962    1.363 / 1.366
-``clk_core`` to ``m_axis_tvalid``      3.190 / 3.142    2.055 / 2.026    1.414 / 1.397
-``clk_core`` to ``s_axis_tready``      3.581 / 3.538    2.301 / 2.280    1.572 / 1.562
-``clk_fab`` to ``ahb_hrdata[0]``       5.768 / 5.312    3.590 / 3.325    2.351 / 2.213
-``clk_fab`` to ``ahb_hreadyout``       2.755 / 2.795    1.735 / 1.761    1.173 / 1.186
-``clk_fab`` to ``irq``                 2.296 / 2.293    1.501 / 1.502    1.055 / 1.055
-``s_axis_tvalid`` setup                0.274 / 0.298    0.077 / 0.087    -0.031 / -0.017
-``s_axis_tvalid`` hold                 0.539 / 0.637    0.419 / 0.477    0.337 / 0.383
-``m_axis_tready`` setup                0.838 / 0.902    0.468 / 0.493    0.247 / 0.268
-``m_axis_tready`` hold                 1.205 / 1.141    0.846 / 0.817    0.647 / 0.619
-``ahb_hsel`` setup                     1.442 / 0.657    0.768 / 0.302    0.399 / 0.115
-``ahb_hsel`` hold                      -0.731 / 0.007   -0.334 / 0.091   -0.130 / 0.142
-``ahb_hwdata[0]`` setup                0.478 / 0.397    0.215 / 0.164    0.056 / 0.046
-``ahb_hwdata[0]`` hold                 0.555 / 0.656    0.404 / 0.463    0.324 / 0.362
+``clk_core`` to ``m_axis_tdata[0]``    2.994 / 2.997    1.975 / 1.985    1.393 / 1.394
+``clk_core`` to ``m_axis_tvalid``      3.160 / 3.161    2.057 / 2.063    1.441 / 1.441
+``clk_core`` to ``s_axis_tready``      3.423 / 3.374    2.173 / 2.141    1.475 / 1.458
+``clk_fab`` to ``ahb_hrdata[0]``       4.451 / 4.005    2.675 / 2.419    1.698 / 1.543
+``clk_fab`` to ``ahb_hreadyout``       1.946 / 1.964    1.204 / 1.216    0.805 / 0.812
+``clk_fab`` to ``irq``                 1.817 / 1.801    1.131 / 1.122    0.759 / 0.754
+``s_axis_tvalid`` setup                -0.497 / -0.487  -0.391 / -0.391  -0.338 / -0.325
+``s_axis_tvalid`` hold                 1.116 / 1.227    0.776 / 0.841    0.579 / 0.622
+``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.596    0.364 / 0.358
+``m_axis_tready`` hold                 0.904 / 0.888    0.593 / 0.591    0.430 / 0.424
+``ahb_hsel`` setup                     0.544 / 0.191    0.294 / 0.073    0.155 / 0.004
+``ahb_hsel`` hold                      0.139 / 0.613    0.129 / 0.390    0.119 / 0.286
+``ahb_hwdata[0]`` setup                1.788 / 1.791    0.964 / 0.994    0.531 / 0.562
+``ahb_hwdata[0]`` hold                 0.337 / 0.414    0.228 / 0.274    0.181 / 0.213
+=====================================  ===============  ===============  ===============
+
+The ECO revision's models were timed on the ECO sign-off's extraction of
+each corner. Its port arcs differ from the base's by at most 0.237 ns, on
+the rising ``ahb_hrdata[0]`` at slow, and are given in the next table.
+
+=====================================  ===============  ===============  ===============
+Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
+=====================================  ===============  ===============  ===============
+``clk_core`` to ``m_axis_tdata[0]``    2.996 / 3.000    1.977 / 1.987    1.394 / 1.396
+``clk_core`` to ``m_axis_tvalid``      3.163 / 3.163    2.059 / 2.066    1.442 / 1.442
+``clk_core`` to ``s_axis_tready``      3.431 / 3.381    2.178 / 2.146    1.478 / 1.461
+``clk_fab`` to ``ahb_hrdata[0]``       4.687 / 4.145    2.810 / 2.493    1.773 / 1.585
+``clk_fab`` to ``ahb_hreadyout``       1.958 / 1.978    1.211 / 1.224    0.810 / 0.817
+``clk_fab`` to ``irq``                 1.845 / 1.828    1.148 / 1.137    0.769 / 0.762
+``s_axis_tvalid`` setup                -0.496 / -0.486  -0.392 / -0.391  -0.338 / -0.325
+``s_axis_tvalid`` hold                 1.117 / 1.228    0.777 / 0.841    0.580 / 0.623
+``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.595    0.363 / 0.357
+``m_axis_tready`` hold                 0.906 / 0.891    0.595 / 0.593    0.432 / 0.425
+``ahb_hsel`` setup                     0.560 / 0.122    0.302 / 0.035    0.158 / -0.015
+``ahb_hsel`` hold                      0.142 / 0.617    0.132 / 0.393    0.121 / 0.288
+``ahb_hwdata[0]`` setup                1.843 / 1.881    0.994 / 1.041    0.557 / 0.588
+``ahb_hwdata[0]`` hold                 0.346 / 0.419    0.231 / 0.278    0.184 / 0.216
+=====================================  ===============  ===============  ===============
+
+The metal-only revision's models were timed on its own sign-off's extraction
+of each corner. Its stream arcs are the ECO revision's, and its AHB arcs are
+later. The largest difference from the ECO revision is 1.990 ns, on the
+falling ``ahb_hrdata[0]`` at slow, so the chip's AHB timing must be checked
+with the views of the revision that it instantiates. Its arcs are given in
+the next table.
+
+=====================================  ===============  ===============  ===============
+Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
+=====================================  ===============  ===============  ===============
+``clk_core`` to ``m_axis_tdata[0]``    2.996 / 3.000    1.977 / 1.987    1.394 / 1.396
+``clk_core`` to ``m_axis_tvalid``      3.163 / 3.163    2.059 / 2.066    1.442 / 1.442
+``clk_core`` to ``s_axis_tready``      3.431 / 3.381    2.178 / 2.146    1.478 / 1.461
+``clk_fab`` to ``ahb_hrdata[0]``       6.415 / 6.134    3.763 / 3.590    2.318 / 2.225
+``clk_fab`` to ``ahb_hreadyout``       2.198 / 2.220    1.348 / 1.362    0.886 / 0.891
+``clk_fab`` to ``irq``                 1.881 / 1.863    1.168 / 1.158    0.780 / 0.774
+``s_axis_tvalid`` setup                -0.496 / -0.486  -0.392 / -0.391  -0.338 / -0.325
+``s_axis_tvalid`` hold                 1.117 / 1.228    0.777 / 0.841    0.580 / 0.623
+``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.595    0.363 / 0.357
+``m_axis_tready`` hold                 0.906 / 0.891    0.595 / 0.593    0.432 / 0.425
+``ahb_hsel`` setup                     2.024 / 0.949    1.100 / 0.504    0.629 / 0.243
+``ahb_hsel`` hold                      -0.429 / 0.352   -0.173 / 0.244   -0.062 / 0.203
+``ahb_hwdata[0]`` setup                1.843 / 2.221    0.993 / 1.236    0.555 / 0.670
+``ahb_hwdata[0]`` hold                 0.369 / 0.443    0.245 / 0.293    0.191 / 0.223
 =====================================  ===============  ===============  ===============
 
 The models also give several outputs a pin capacitance, which grows with the
-corner as the extraction does (0.344 pF on ``m_axis_tdata[0]``, 0.187 pF on
-``ahb_hreadyout`` and 0.269 pF on ``irq`` at slow in the base views of run
-signoff-2325). It stands for the block's own wire to the pin. The tables are
-indexed by the total load on the block's driver, because at their lightest
-load of 1 fF they give a rising transition of 26 to 32 ps on these three
-outputs, which no driver gives into 0.19 to 0.34 pF of wire. A timing tool
-adds the pin capacitance to the external load and so reads later
-clock-to-output figures than the table above, and counts the wire once. On
-the base's slow model of run signoff-2325, OpenSTA (``report_dcalc`` with
-the specified loads) reads ``m_axis_tdata[0]`` at 3.184 / 3.170 ns,
-``ahb_hreadyout`` at 3.173 / 3.157 ns and ``irq`` at 2.455 / 2.437 ns.
+corner as the extraction does. It stands for the block's own wire to the
+pin. At slow it is 0.465 pF on ``m_axis_tdata[0]`` in all three revisions,
+0.034 pF on ``ahb_hreadyout`` in the base and 0.032 pF in the later two, and
+0.017 pF on ``irq`` in all three. The tables are indexed by the total load on
+the block's driver, because at their lightest load of 1 fF they give a
+rising transition of 25 to 31 ps on these three outputs in every revision,
+which no driver gives into the 0.47 pF of wire on ``m_axis_tdata[0]``. A
+timing tool adds the pin capacitance to the external load and so reads later
+clock-to-output figures than the tables above, and counts the wire once.
+OpenSTA (``report_dcalc`` with the specified loads) reads the slow models of
+run signoff-0343 as given in the next table (run figures-0506).
+
+=====================  ===============  ===============  ===============
+Output, rise / fall    Base (ns)        ECO (ns)         Metal-only (ns)
+=====================  ===============  ===============  ===============
+``m_axis_tdata[0]``    3.260 / 3.234    3.262 / 3.236    3.262 / 3.236
+``ahb_hreadyout``      2.095 / 2.094    2.102 / 2.103    2.343 / 2.346
+``irq``                1.895 / 1.871    1.924 / 1.897    1.960 / 1.933
+=====================  ===============  ===============  ===============
 
 The models carry neither the SDC's 5% derate nor the clock ports' driving
 cells, so the chip's timing must apply its own derate and clock source to
 the models' arcs. On eight outputs of the base revision at slow, the
 model's later arc at its OpenSTA load, taken times 1.05, was compared with
 the arrival that the block's own timing gives with the functional SDC on
-the sign-off's slow extraction of run signoff-2325. The block's arrival is
-later by 33 to 48 ps on each of them (``s_axis_tready`` 33 ps,
-``m_axis_tdata[0]`` 48 ps). The block's timing includes the clock port's
+the base sign-off's slow extraction of run signoff-0343 (run figures-0506).
+The block's arrival is later by 32 to 49 ps on each of them (``ahb_hresp``
+32 ps, ``s_axis_tready`` 33 ps, ``m_axis_tdata[0]`` 45 ps,
+``m_axis_tdata[35]`` 49 ps). The block's timing includes the clock port's
 driving cell, which the models leave out, and the share of that cell in the
-difference was not measured. The ECO revision's models and the typical and
-fast models were not compared in this way.
-
-The ECO revision's views were written by run signoff-2325 from its ECO
-database, each Liberty model timed on the ECO sign-off's extraction of its
-corner. Its port arcs differ from the base's by at most 0.135 ns, on the
-rising ``ahb_hrdata[0]`` at slow, and are given in the next table.
-
-=====================================  ===============  ===============  ===============
-Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
-=====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.995 / 3.001    1.958 / 1.969    1.368 / 1.371
-``clk_core`` to ``m_axis_tvalid``      3.200 / 3.153    2.063 / 2.034    1.420 / 1.403
-``clk_core`` to ``s_axis_tready``      3.593 / 3.549    2.310 / 2.289    1.579 / 1.568
-``clk_fab`` to ``ahb_hrdata[0]``       5.904 / 5.346    3.666 / 3.345    2.398 / 2.231
-``clk_fab`` to ``ahb_hreadyout``       2.768 / 2.808    1.744 / 1.770    1.180 / 1.193
-``clk_fab`` to ``irq``                 2.307 / 2.304    1.510 / 1.510    1.062 / 1.062
-``s_axis_tvalid`` setup                0.280 / 0.306    0.080 / 0.091    -0.030 / -0.016
-``s_axis_tvalid`` hold                 0.532 / 0.629    0.417 / 0.474    0.336 / 0.382
-``m_axis_tready`` setup                0.829 / 0.893    0.461 / 0.486    0.242 / 0.263
-``m_axis_tready`` hold                 1.215 / 1.151    0.853 / 0.825    0.652 / 0.625
-``ahb_hsel`` setup                     1.439 / 0.650    0.765 / 0.298    0.395 / 0.111
-``ahb_hsel`` hold                      -0.762 / -0.017  -0.351 / 0.077   -0.138 / 0.136
-``ahb_hwdata[0]`` setup                0.574 / 0.484    0.272 / 0.213    0.089 / 0.071
-``ahb_hwdata[0]`` hold                 0.483 / 0.581    0.356 / 0.423    0.296 / 0.338
-=====================================  ===============  ===============  ===============
-
-The ECO models' pin capacitances at slow are within 0.005 pF of the base's
-(0.273 pF on ``irq`` against 0.269 pF), and OpenSTA reads ``m_axis_tdata[0]`` at
-3.193 / 3.179 ns, ``ahb_hreadyout`` at 3.187 / 3.171 ns and ``irq`` at
-2.468 / 2.450 ns on the ECO slow model of run signoff-2325.
+difference was not measured. The models of the ECO and metal-only revisions
+and the typical and fast models were not compared in this way.
 
 12 State of the revisions
 =========================
 
-Release 1.1 is the build of commit 1592cf0 by run signoff-2325, a whole
-``make signoff SIGNOFF_RECORD=--record`` of a clean clone. Both revisions are
-signed off in it, and their state is given in the next table.
+Release 1.2 is the build of commit 0200136 by run signoff-0343. Each of its
+three revisions gives SIGNOFF PASS in that run, and their state is given in
+the next table.
 
-======================  ===============================================  ===============================================
-Item                    ``nitratine_fcd``                                ``nitratine_fcd_eco``
-======================  ===============================================  ===============================================
-Database                Run signoff-2325                                 Run signoff-2325, ECO on that run's base
-Sign-off                SIGNOFF PASS, 28 checks                          SIGNOFF PASS, 29 checks
-Release bars            SIGNOFF PASS, 29 checks (run release-0205)       SIGNOFF PASS, 30 checks (run release-0352)
-Setup, hold             +0.302 ns at slow, +0.050 ns at fast             +0.265 ns at slow, +0.050 ns at fast
-Port skew, clk_core     0.256 ns at slow                                 0.256 ns at slow
-Clock tree              2.699 ns insertion, 0.675 ns skew at slow        2.710 ns insertion, 0.671 ns skew at slow
-DRC, LVS                Pass, main deck without marker                   Pass, main deck without marker
-Extra DRC rules         PASS, no marker, 11,502 s (run drc-0129)         PASS, no marker, 12,335 s (run drc-0302)
-IR drop                 0.112% VDD, 0.153% VSS                           0.112% VDD, 0.153% VSS
-Power, workload         99.39 mW at typical                              99.48 mW at typical
-Scan shift              9 chains, no mismatch                            9 chains, no mismatch
-Views                   Written                                          Written
-======================  ===============================================  ===============================================
+======================  ========================================  ========================================  ==========================================
+Item                    ``nitratine_fcd``                         ``nitratine_fcd_eco``                     ``nitratine_fcd_meco``
+======================  ========================================  ========================================  ==========================================
+Database                Made by run signoff-2021, kept by its     Made by run signoff-2313 on that base,    Made by run signoff-0343 on that ECO
+                        input digest                              kept by its input digest                  database
+Sign-off                SIGNOFF PASS, 29 checks                   SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 30 checks
+Setup, hold             +0.212 ns at slow, +0.052 ns at fast      +0.232 ns at slow, +0.053 ns at fast      +0.232 ns at slow, +0.053 ns at fast
+Port skew, clk_core     0.218 ns at slow                          0.218 ns at slow                          0.218 ns at slow
+Clock tree              2.708 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew
+                        at slow                                   at slow                                   at slow
+Change of the layout    Not applicable                            327 cells added, 139 removed, none        No cell added, moved or removed, 183
+                                                                  moved, frozen check 7 of 7                nets rerouted, frozen check 15 of 15
+DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
+IR drop                 0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS
+Power, workload         99.29 mW at typical                       99.36 mW at typical                       99.38 mW at typical
+Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
+Four-state check        Pass                                      Pass                                      Fails on the expected ID value
+Views                   Written                                   Written                                   Written
+======================  ========================================  ========================================  ==========================================
 
-The extra DRC rules are the kit's 862 rules with the main deck, run on each
-revision's GDS of run signoff-2325. Both runs note that the SRAM macros are
-black boxes and that density was not checked.
+The metal-only revision's frozen check holds ports, pins, pin order,
+outline, the base layers and the clock tree, and every layer from Via3 up
+to TopMetal2, and found no change in any of them. Its change uses 58 spare
+cells in the register block's four islands (``make spares-meco``).
 
-Two project targets stay missed, so ``make signoff`` of run signoff-2325
-fails on their checks although the sign-off passes. The local density at
-the ECO sites is over its limit on the base database (0.734 in the
-scheduler region and 0.893 in the register block against 0.60), and 203
-SRAM launch-flop pairs lie over 100 um from their pins in both revisions.
-Both are listed with their figures in ``signoff/pending``.
+The release bars and the kit's extra DRC rules of release 1.2 are run apart
+from ``make signoff`` and are listed with their runs in the README's release
+table.
 
-Release 1.0, the build of commit 998b3c1 by run signoff-1551, is superseded
-by release 1.1. It missed the ``clk_core`` skew limit at slow (0.833 ns
-against 0.7 ns).
+``make signoff`` of run signoff-0343 fails on four project checks although
+the three sign-offs pass. Two project targets stay missed and are listed with
+their figures in ``signoff/pending``. The local density at the ECO sites is
+over its limit of 0.60 on the base database in the scheduler region (0.736),
+while the register block meets it (0.522). In the base and ECO revisions 206
+SRAM launch-flop pairs lie over 100 um from their pins, and 7 read enables
+are driven from logic. These SRAM distances are not checked on the
+metal-only database, which adds and moves no cell. The metal-only
+revision's four-state check fails because the check expects the ID of the
+base and ECO revisions (0x4E46_0100) and reads 0x4E46_0101, which is the
+metal-only revision's specified value. It found no unknown control output,
+and its other accesses gave the expected data.
+
+Release 1.1, the build of commit 1592cf0 by run signoff-2325, is the
+previous release and holds the base and ECO revisions only. Release 1.0, the
+build of commit 998b3c1 by run signoff-1551, is superseded by release 1.1. It
+missed the ``clk_core`` skew limit at slow (0.833 ns against 0.7 ns).

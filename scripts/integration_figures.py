@@ -18,8 +18,9 @@ CORNERS = {
 }
 
 REVISIONS = {
-    "nitratine_fcd":     ("signoff_flow", "nitratine_fcd"),
-    "nitratine_fcd_eco": ("eco_flow",     "nitratine_fcd_eco"),
+    "nitratine_fcd":      ("signoff_flow", "nitratine_fcd"),
+    "nitratine_fcd_eco":  ("eco_flow",     "nitratine_fcd_eco"),
+    "nitratine_fcd_meco": ("meco_flow",    "nitratine_fcd_meco"),
 }
 
 # Clock, pin, arc kind, external load in pF (None for a constraint)
@@ -154,13 +155,13 @@ def clock_tree(folder):
             for line in read_text(path).splitlines():
                 if line.startswith("ARRIVAL "):
                     fields = line.split()
-                    arrivals.setdefault(fields[1], []).append((float(fields[2]), fields[4]))
+                    arrivals.setdefault(fields[1], []).append((float(fields[2]), float(fields[3]), fields[4]))
             if set(arrivals) != {"clk_core", "clk_fab"}:
                 fail(f"clocks {sorted(arrivals)} in {path}")
             for clock, pairs in arrivals.items():
                 latest, earliest = max(pairs), min(pairs)
                 result[(mode, short, clock)] = (latest[0], latest[0] - earliest[0], len(pairs),
-                                                latest[1], earliest[1])
+                                                latest[2], earliest[2])
     return result
 
 
@@ -184,14 +185,25 @@ def report_signoff(path):
     report = json.loads(read_text(path))
     checks = report["checks"]
     figures = report["figures"]
-    print(f"Sign-off report {path}: verdict {report['verdict']}")
+    passed = [name for name, check in checks.items() if check["status"] == "pass"]
+    absent = [name for name, check in checks.items() if check["status"] == "n/a"]
+    others = [f"{name} {check['status']}" for name, check in checks.items()
+              if check["status"] not in ("pass", "n/a")]
+    print(f"Sign-off report {path}: verdict {report['verdict']}, release bars {report['release']}")
+    print(f"  {len(passed)} checks passed, not applicable: {', '.join(absent) or 'none'}, "
+          f"other: {', '.join(others) or 'none'}, not run: {report['not_run'] or 'none'}")
     for name in ("design", "slack", "clocks", "ir", "power", "drc", "lvs", "frozen", "goals"):
         if name in checks:
-            print(f"  {name:8} {checks[name]['status']}")
+            items = checks[name]["items"]
+            good = sum(1 for item in items if item["status"] == "pass")
+            print(f"  {name:8} {checks[name]['status']}, {good} of {len(items)} items passed")
 
-    for corner, full in CORNERS.items():
-        print(f"  setup {figures[f'setup_slack_func_{full}_ns']:+.3f} ns, "
-              f"hold {figures[f'hold_slack_func_{full}_ns']:+.3f} ns at {corner} in func")
+    print(f"  worst setup {figures['setup_slack_ns']:+.3f} ns, worst hold {figures['hold_slack_ns']:+.3f} ns "
+          f"over every mode and corner")
+    for mode in ("func", "shift"):
+        for corner, full in CORNERS.items():
+            print(f"  setup {figures[f'setup_slack_{mode}_{full}_ns']:+.3f} ns, "
+                  f"hold {figures[f'hold_slack_{mode}_{full}_ns']:+.3f} ns at {corner} in {mode}")
 
     pattern = re.compile(r"([\d.]+) ns \(at most ([\d.]+)\), (\S+) at ([\d.]+), mean ([\d.]+); "
                          r"(\d+) of (\d+) port registers over")
@@ -211,9 +223,20 @@ def report_signoff(path):
             fail(f"unparsed IR line: {item['text']}")
         print(f"  {item['name']:10} {float(match.group(1)):.3f}% ({match.group(3)} mV) of {match.group(2)}% "
               f"at {match.group(4)}")
+    for note in checks["ir"]["notes"]:
+        print(f"  ir note  {note}")
     for item in checks["power"]["items"]:
         if item["name"] == "total":
             print(f"  power    {item['text']}")
+    for item in checks["drc"]["items"] + checks["lvs"]["items"]:
+        if item["name"] in ("deck", "top/nitratine_fcd"):
+            print(f"  {item['name']:8} {item['text']}")
+    if checks["frozen"]["status"] != "n/a":
+        print("  frozen   " + ", ".join(f"{item['name']} {item['text']}" for item in checks["frozen"]["items"]))
+        print("  frozen   " + ", ".join(f"{name} {entry['value']}"
+                                      for name, entry in checks["frozen"]["figures"].items()))
+    for item in checks["goals"]["items"]:
+        print(f"  goal     {item['name']} {item['text']}")
     print(f"  die {figures['die_width_um']} x {figures['die_height_um']} um, core {figures['core_width_um']} x "
           f"{figures['core_height_um']} um, registers {figures['registers']:.0f}")
 
@@ -451,16 +474,23 @@ def main():
         print()
 
     print("=== Between the revisions")
-    same = abstracts["nitratine_fcd"] == abstracts["nitratine_fcd_eco"].replace(b"nitratine_fcd_eco", b"nitratine_fcd")
-    print(f"Abstracts {'identical' if same else 'DIFFER'}")
-    largest = max(((abs(eco - base), key, which)
-                   for key in tables["nitratine_fcd"]
-                   for which, (base, eco) in enumerate(zip(tables["nitratine_fcd"][key],
-                                                            tables["nitratine_fcd_eco"][key]))),
-                  key=lambda entry: entry[0])
-    difference, (clock, pin, kind, short), which = largest
-    print(f"Largest port arc difference {difference:.3f} ns: {arc_label(clock, pin, kind)} "
-          f"{('rise', 'fall')[which]} at {short}")
+    base = abstracts["nitratine_fcd"]
+    for revision, abstract in abstracts.items():
+        if revision == "nitratine_fcd":
+            continue
+        same = abstract.replace(revision.encode(), b"nitratine_fcd") == base
+        print(f"Abstract of {revision} {'identical to' if same else 'DIFFERS from'} the base's"
+              f"{', byte for byte' if abstract == base else ''}")
+
+    names = list(tables)
+    for earlier, later in [(names[0], name) for name in names[1:]] + list(zip(names[1:], names[2:])):
+        largest = max(((abs(second - first), key, which)
+                       for key in tables[earlier]
+                       for which, (first, second) in enumerate(zip(tables[earlier][key], tables[later][key]))),
+                      key=lambda entry: entry[0])
+        difference, (clock, pin, kind, short), which = largest
+        print(f"Largest port arc difference of {later} from {earlier} {difference:.3f} ns: "
+              f"{arc_label(clock, pin, kind)} {('rise', 'fall')[which]} at {short}")
 
     if not args.no_sta:
         print()
