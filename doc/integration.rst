@@ -532,7 +532,7 @@ DRC, LVS                Pass, main deck without marker            Pass, main dec
 IR drop                 0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS
 Power, workload         99.29 mW at typical                       99.36 mW at typical                       99.38 mW at typical
 Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
-Four-state check        Pass                                      Pass                                      Fails on the expected ID value
+Four-state check        Pass                                      Pass                                      Pass in xcheck-0504 (7efb248)
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
 
@@ -553,12 +553,14 @@ while the register block meets it (0.522). In the base and ECO revisions 206
 SRAM launch-flop pairs lie over 100 um from their pins, and 7 read enables
 are driven from logic. These SRAM distances are not checked on the
 metal-only database, which adds and moves no cell. The metal-only
-revision's four-state check fails because the check expects the ID of the
-base and ECO revisions (0x4E46_0100) and reads 0x4E46_0101, which is the
-metal-only revision's specified value. It found no unknown control output,
-and its other accesses gave the expected data.
+revision's four-state check failed in that run because the check expected
+the ID of the base and ECO revisions (0x4E46_0100) and read 0x4E46_0101,
+which is the metal-only revision's specified value. It found no unknown
+control output, and its other accesses gave the expected data. With the
+revision's own ID given to the check (commit 7efb248) it passed on the same
+build in run xcheck-0504.
 
-Release 1.1, the build of commit 1592cf0 by run signoff-2325, is the
-previous release and holds the base and ECO revisions only. Release 1.0, the
-build of commit 998b3c1 by run signoff-1551, is superseded by release 1.1. It
+Release 1.1, the build of commit 1592cf0 by run signoff-2325, holds the
+base and ECO revisions only and is superseded by release 1.2. Release 1.0,
+the build of commit 998b3c1 by run signoff-1551, is superseded as well. It
 missed the ``clk_core`` skew limit at slow (0.833 ns against 0.7 ns).
