@@ -87,7 +87,7 @@ The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in t
 
 Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0343 all three revisions give SIGNOFF PASS: setup and hold are met in both modes at every corner, the port skew and the clock tree's insertion and skew are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO is applied to the routed base with a change search that is proved, 327 cells added and none moved. The metal-only change is wired from 58 spare cells with no cell added, moved or removed and no layer above Metal3 changed.
 
-Open (each with its figure in signoff/pending): the local density of the scheduler region at the ECO sites after three attempts, and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section).
+Open (each with its figure in signoff/pending): the local density of the scheduler region at the ECO sites after three attempts, and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section). The metal-only revision's AHB outputs are up to 1.99 ns later than the ECO revision's (`clk_fab` to `ahb_hrdata[0]` 6.415 ns at slow in its Liberty view), because the changed cones are built from size-1 spares spread over up to 372 um. They meet the constraints' 6.0 ns port budgets with +1.357 ns at slow (+2.688 ns in the ECO revision, run signoff-0343), and the chip must time AHB with the views of the revision that it instantiates (Chip Integration Notes, section 11, Hand-off views).
 
 ## Spare cells and the metal-only revision
 
