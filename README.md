@@ -97,6 +97,15 @@ The metal-only revision answers offsets 0x38 to 0xFC and writes to read-only reg
 
 The used spare flops keep their instance names (`spare_i03_dff_0` and `spare_i03_dff_1`), and `register_map.txt` beside the results lists the RTL register that each one holds (`u_reg_ahb.irq_bus_error` and `u_reg_ahb.ctrl_bus_error_ie`), whose names their Q nets take. Renaming them, as the plan asks, would make the sign-off count each one as a cell removed and a cell added against the goals of none (run signoff-1727), so the names stay and the frozen table excepts those two flops from the clock tree.
 
+The design review's faults on this work (design review, section 3) are closed as the next table gives.
+
+| Fault | Disposition | Test or run |
+|---|---|---|
+| R22, register block far from the AHB pins | the block held in a box at the north edge with four islands in it | grt-1502, route-1536; signoff-0343: register block local density 0.522, islands 2.5 to 17.8 um from a block register |
+| R23, spare flops taken as scan flops | the scan checks leave exactly the listed spare flops out and check their tie nets | signoff-1312 section 3 (each check seen failing on a bad spare flop); signoff-0343: the floorplan and scan check passes on the base and the scan shift in every revision |
+| R24, the ECO stage rewires frozen layers | the metal-only stage routes on Metal1 to Metal3 with every other net held and the fillers kept | signoff-0343: frozen check 15 of 15, no cell added, moved or removed |
+| R25, stray writes through a wider select window | the integration notes require a 256-byte `ahb_hsel` window, and the metal-only revision answers unmapped offsets with ERROR | make function-meco (runs fn-1317, fn-1320); signoff-0343 bench of the metal-only revision |
+
 `make meco-image` draws the register block's box with the used spares marked, shown below for run signoff-0343.
 
 ![Register block of the metal-only revision, used spares in green, run signoff-0343](runs/img/signoff-0343-meco-registers.png)
