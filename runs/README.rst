@@ -177,6 +177,9 @@ signoff-0343               0200136    signoff (ECO)   +0.232     0.000     +0.05
 signoff-0343               0200136    signoff (meco)  +0.232     0.000     +0.053  0         0      78,026      signoff-0343 (metal-only PASS, 30 checks, 58 spares)
 xcheck-0504                7efb248    four-state      n/a        n/a       n/a     n/a       n/a    n/a         signoff-0343 section 3 (metal-only ID 0x4E46_0101)
 ci-0427                    7e19943    CI              n/a        n/a       n/a     n/a       n/a    n/a         signoff-0343 section 1 (571 s)
+release-0504               0200136    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0343 section 1 (base PASS, 30; ECO PASS, 31)
+release-0533               0200136    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0343 section 1 (metal-only PASS, 31)
+ci-0536                    0397e05    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (558 s)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

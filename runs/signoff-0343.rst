@@ -29,8 +29,13 @@ ci-0427       7e19943   ``.ci/run`` on a clean clone, empty HOME                
 
 Route-0311 ran the routing step of commit b9d6c39, before it was
 committed, on the spare binding of run meco-0043 over the same ECO
-database. The release bars and the kit's extra DRC rules on the metal-only GDS
-are recorded in the README's release table.
+database.
+
+The release bars ran in the clone of signoff-0343 on its build, as the
+command lines of ``make signoff-release``. Release-0504 ran the base line
+and then, as release-0533, the metal-only line, beside the ECO line. Each
+gave SIGNOFF PASS, with 30, 31 and 31 checks. The kit's extra DRC rules on
+the metal-only GDS are recorded in the README's release table.
 
 2 Metal-only layout stage
 =========================

@@ -120,9 +120,9 @@ Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-232
 |---|---|---|---|---|
 | Sign-off of every revision | `make signoff SIGNOFF_RECORD=--record` | signoff-0343: SIGNOFF PASS for all three; make fails on eco-density, sram-flops and the metal-only four-state check | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops | signoff-1551: SIGNOFF PASS for both; make fails on the clock tree report, eco-density and sram-flops |
 | Four-state check, metal-only revision | `make xcheck-meco` | xcheck-0504 (commit 7efb248, same build): XCHECK PASS | none | none |
-| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | running at the time of writing | release-0205: SIGNOFF PASS, 29 checks | release-2053: SIGNOFF PASS, 29 checks |
-| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | running at the time of writing | release-0352: SIGNOFF PASS, 30 checks | release-2013: SIGNOFF PASS, 30 checks |
-| Release bars, metal-only revision | `signoff run signoff/nitratine_fcd_meco.toml --release` | running at the time of writing | none | none |
+| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-0504: SIGNOFF PASS, 30 checks | release-0205: SIGNOFF PASS, 29 checks | release-2053: SIGNOFF PASS, 29 checks |
+| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-0504: SIGNOFF PASS, 31 checks | release-0352: SIGNOFF PASS, 30 checks | release-2013: SIGNOFF PASS, 30 checks |
+| Release bars, metal-only revision | `signoff run signoff/nitratine_fcd_meco.toml --release` | release-0533: SIGNOFF PASS, 31 checks | none | none |
 | Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-2209 on the same GDS: PASS, 862 rules, no marker, 7,700 s | drc-0129: PASS, 862 rules, no marker, 11,502 s | drc-1805: PASS, no marker, 9,689 s |
 | Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-0026 on the same GDS: PASS, 862 rules, no marker, 7,438 s | drc-0302: PASS, 862 rules, no marker, 12,335 s | drc-1931: PASS, no marker, 9,622 s |
 | Extra DRC rules, metal-only GDS | `make signoff-drc-extra-meco` | running at the time of writing | none | none |
@@ -130,7 +130,7 @@ Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-232
 
 The base and ECO GDS files of release 1.2 are the files of runs signoff-2021 and signoff-2313, kept by their stages' digests, on which drc-2209 and drc-0026 ran. In signoff-0343 the four-state check of the metal-only revision failed on its ID read alone, because the check's bench expected the base's ID 0x4E46_0100. Commit 7efb248 lets `make xcheck-meco` give the bench the revision's ID, and xcheck-0504 passed on the same build.
 
-`make signoff-release` runs the three release lines one after the other. For release 1.2 they ran as the same command lines in the clone of run signoff-0343, the base and metal-only lines one after the other beside the ECO line. For release 1.0 the base line was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone. A release is rebuilt from committed files by checking out its commit in a clean clone and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release` and the extra DRC targets; for release 1.2 also `make xcheck-meco` at commit 7efb248 or later.
+`make signoff-release` runs the three release lines one after the other. For release 1.2 they ran as the same command lines in the clone of run signoff-0343, the base line (release-0504) and then the metal-only line (release-0533) beside the ECO line (release-0504), each at four jobs. For release 1.0 the base line was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone. A release is rebuilt from committed files by checking out its commit in a clean clone and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release` and the extra DRC targets; for release 1.2 also `make xcheck-meco` at commit 7efb248 or later.
 
 ### What the sign-off leaves out
 
@@ -184,7 +184,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs two sequences side by side. The first is `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants` and then the lock, design and bench checks of the ECO revision and of the metal-only revision on their patched copies (`make function-eco` and `make function-meco`; `make function-eco-full` and `make function-meco-full` add their coverage and mutants outside CI). The second is the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check. The first sequence's output is printed after the second's. Dry runs on clean clones with an empty HOME took 1,150 s on a machine loaded by other runs (run ci-1246), 604 s with the metal-only bench and the spare islands (run ci-1730), 619 s with the metal-only stage's scripts (run ci-0110) and 571 s at commit 7e19943 (run ci-0427).
+It runs two sequences side by side. The first is `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants` and then the lock, design and bench checks of the ECO revision and of the metal-only revision on their patched copies (`make function-eco` and `make function-meco`; `make function-eco-full` and `make function-meco-full` add their coverage and mutants outside CI). The second is the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check. The first sequence's output is printed after the second's. Dry runs on clean clones with an empty HOME took 1,150 s on a machine loaded by other runs (run ci-1246), 604 s with the metal-only bench and the spare islands (run ci-1730), 619 s with the metal-only stage's scripts (run ci-0110) 571 s at commit 7e19943 (run ci-0427) and 558 s at commit 0397e05 (run ci-0536).
 
 `make signoff` rebuilds the three revisions from the checkout and runs every step even when an earlier one failed. It fails if any step failed and names those steps. It builds the base layout first and then the ECO stage on it. The rest of the base's steps then run beside the ECO revision's, as two plain sub-makes whose logs go to build/signoff_base.log and build/signoff_eco.log and are printed at the end, while the metal-only revision is made and signed off on the ECO database. Each sign-off then runs at `SIGNOFF_SIDE_JOBS` jobs (4). Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the spare islands (`make spares`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs the flow at eight threads. The base flow took 1 hour 44 minutes in run signoff-2021 (placement 9 minutes, clock stage 6, global route 6, the routing stage with its hook 61), and the base sign-off 29 minutes.
 
