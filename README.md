@@ -128,7 +128,7 @@ Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-232
 | Extra DRC rules, metal-only GDS | `make signoff-drc-extra-meco` | running at the time of writing | none | none |
 | Clock tree report, every revision | part of `make signoff` | pass at every corner: 2.708 / 0.584, 2.711 / 0.584 and 2.711 / 0.584 ns at slow | pass at every corner: 2.699 / 0.675 ns and 2.710 / 0.671 ns at slow | fails at slow: skew 0.833 ns |
 
-The base and ECO GDS files of release 1.2 are the files of runs signoff-2021 and signoff-2313, kept by their stages' digests, on which drc-2209 and drc-0026 ran. In signoff-0343 the four-state check of the metal-only revision failed on its ID read alone, because the check's bench expected the base's ID 0x4E46_0100. Commit 7efb248 lets `make xcheck-meco` give the bench the revision's ID, and xcheck-0504 passed on the same build.
+The base and ECO GDS files of release 1.2 are the files of runs signoff-2021 and signoff-2313, kept by their stages' digests, on which drc-2209 and drc-0026 ran; the SHA-256 of each GDS in the inputs of those reports equals the one in signoff-0343's reports. In signoff-0343 the four-state check of the metal-only revision failed on its ID read alone, because the check's bench expected the base's ID 0x4E46_0100. Commit 7efb248 lets `make xcheck-meco` give the bench the revision's ID, and xcheck-0504 passed on the same build.
 
 `make signoff-release` runs the three release lines one after the other. For release 1.2 they ran as the same command lines in the clone of run signoff-0343, the base line (release-0504) and then the metal-only line (release-0533) beside the ECO line (release-0504), each at four jobs. For release 1.0 the base line was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone. A release is rebuilt from committed files by checking out its commit in a clean clone and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release` and the extra DRC targets; for release 1.2 also `make xcheck-meco` at commit 7efb248 or later.
 
