@@ -34,8 +34,11 @@ database.
 The release bars ran in the clone of signoff-0343 on its build, as the
 command lines of ``make signoff-release``. Release-0504 ran the base line
 and then, as release-0533, the metal-only line, beside the ECO line. Each
-gave SIGNOFF PASS, with 30, 31 and 31 checks. The kit's extra DRC rules on
-the metal-only GDS are recorded in the README's release table.
+gave SIGNOFF PASS, with 30, 31 and 31 checks. Run drc-0426
+(``make signoff-drc-extra-meco`` of 0200136 on the same build) ran the
+kit's extra DRC rules with the main deck on the metal-only GDS: PASS, 862
+rules, no marker, 7,405 s. The base and ECO GDS files are those on which
+drc-2209 and drc-0026 passed, with the same SHA-256 in the reports' inputs.
 
 2 Metal-only layout stage
 =========================

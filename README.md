@@ -76,7 +76,7 @@ The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in t
 | Nets rerouted | reported | 183 by the sign-off's count; the stage touched 184 nets, 180 of the change (24 of them on Via3 or above, kept there) and 4 held nets released around router markers | signoff-0343 | 0200136 | reported |
 | Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0343 | 0200136 | met |
 | Setup and hold | as the base | +0.232 ns at slow, +0.053 ns at fast; the changed clk_fab endpoints +1.634 ns at slow | signoff-0343 | 0200136 | met |
-| DRC, LVS, antennas, IR drop | as the base | main deck 0 markers, LVS passes, 0 antenna nets, 0.112% VDD and 0.123% VSS; extra rules, see "Releases" | signoff-0343 | 0200136 | met |
+| DRC, LVS, antennas, IR drop | as the base | main deck 0 markers, LVS passes, 0 antenna nets, 0.112% VDD and 0.123% VSS; main and extra rules 0 markers (make signoff-drc-extra-meco, run drc-0426, 7,405 s) | signoff-0343, drc-0426 | 0200136 | met |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 2.711 ns and 0.584 ns clk_core at slow; clk_fab 1.363 ns and 0.039 ns with the two used flops | signoff-0343 (clock tree report) | 0200136 | met |
 | Spare cells | used spares off the list, the rest in place | 1,002 spares left; spare map passes | signoff-0343 (make spares-meco) | 0200136 | met |
 | Scan chains, four-state check | as the base | 9 chains shift through with the used flops in chain 8; no unknown control output, ID 0x4E46_0101 read | signoff-0343, xcheck-0504 | 0200136, 7efb248 | met (see "Releases") |
@@ -125,7 +125,7 @@ Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-232
 | Release bars, metal-only revision | `signoff run signoff/nitratine_fcd_meco.toml --release` | release-0533: SIGNOFF PASS, 31 checks | none | none |
 | Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-2209 on the same GDS: PASS, 862 rules, no marker, 7,700 s | drc-0129: PASS, 862 rules, no marker, 11,502 s | drc-1805: PASS, no marker, 9,689 s |
 | Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-0026 on the same GDS: PASS, 862 rules, no marker, 7,438 s | drc-0302: PASS, 862 rules, no marker, 12,335 s | drc-1931: PASS, no marker, 9,622 s |
-| Extra DRC rules, metal-only GDS | `make signoff-drc-extra-meco` | running at the time of writing | none | none |
+| Extra DRC rules, metal-only GDS | `make signoff-drc-extra-meco` | drc-0426: PASS, 862 rules, no marker, 7,405 s | none | none |
 | Clock tree report, every revision | part of `make signoff` | pass at every corner: 2.708 / 0.584, 2.711 / 0.584 and 2.711 / 0.584 ns at slow | pass at every corner: 2.699 / 0.675 ns and 2.710 / 0.671 ns at slow | fails at slow: skew 0.833 ns |
 
 The base and ECO GDS files of release 1.2 are the files of runs signoff-2021 and signoff-2313, kept by their stages' digests, on which drc-2209 and drc-0026 ran; the SHA-256 of each GDS in the inputs of those reports equals the one in signoff-0343's reports. In signoff-0343 the four-state check of the metal-only revision failed on its ID read alone, because the check's bench expected the base's ID 0x4E46_0100. Commit 7efb248 lets `make xcheck-meco` give the bench the revision's ID, and xcheck-0504 passed on the same build.
@@ -145,7 +145,7 @@ The releases pass with notes that bound what the sign-off proved. Each is given 
 | ir | static, with ideal supplies at the 820 feed points of each rail | nothing; the integration notes state the feed pitch that the chip must give, and dynamic drop is not analysed |
 | power | activity from a run without cell delays, so glitch power is left out | nothing |
 | parasitics | the kit's extraction rules are nominal only; maximum and minimum RC are their capacitance times 1.12 and 0.88 | nothing |
-| drc | metal density is not checked (the chip fills) | nothing in the block; the kit's extra rules run by `make signoff-drc-extra`, `make signoff-drc-extra-eco` and `make signoff-drc-extra-meco` (drc-2209, drc-0026, running at the time of writing) |
+| drc | metal density is not checked (the chip fills) | nothing in the block; the kit's extra rules run by `make signoff-drc-extra`, `make signoff-drc-extra-eco` and `make signoff-drc-extra-meco` (drc-2209, drc-0026, drc-0426) |
 | drc, lvs | the SRAM macros are black boxes, not checked inside | the kit's own views of the macros, used as they are |
 | routing | nets with a non-default rule are held to the LEF's spacing, not to that rule's, and the router's checker skips some LEF58_ENCLOSURE rules of the LEF | the DRC deck on the GDS, which passes |
 | slack | `scan_en` and `scan_in` are taken as 0 in the functional mode, so paths along the scan chains are not searched there | the shift mode, in which the chains are timed |
