@@ -138,7 +138,7 @@ CI run in run record bench-1254 took 933 s.
 =========
 
 Gate-level simulation, and every layout check of the ECO revision, were not
-run, since no ECO database exists. The lock check reads ../shared/lock
-beside the checkout, which this clone does not have, so it gave N/A. The CI
+run, since no ECO database exists. The lock check found no lock folder
+beside this clone's checkout, so it gave N/A. The CI
 part was measured at two jobs only, where CI runs eight. ``make test`` as a
 whole, with the base part and the flow through placement, was not run.
