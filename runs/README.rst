@@ -181,7 +181,7 @@ release-0504               0200136    release         n/a        n/a       n/a  
 release-0533               0200136    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0343 section 1 (metal-only PASS, 31)
 drc-0426                   0200136    signoff drc     n/a        n/a       n/a     n/a       0      n/a         signoff-0343 section 1 (extra rules on the metal-only GDS, 7,405 s)
 ci-0636                    79d65b2    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (533 s)
-figures-0506               2c02dff+   views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (figures of signoff-0343 and its views)
+figures-0506               7e19943+   views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (figures of signoff-0343 and its views)
 ci-0536                    0397e05    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (558 s)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
