@@ -139,6 +139,7 @@ module fcd_ctrl #(
     logic [3:0]  failure_code;
     logic [1:0]  end_count;
 
+    logic        results_cleared;
     logic        results_clear;
     logic        results_enable;
     logic        results_clk;
@@ -403,14 +404,19 @@ module fcd_ctrl #(
     // Results
     // -------------------------------------------------------------------------
 
+    // The results keep their values while the reset is asserted, since the
+    // fabric can still be taking them. The clear uses the released reset as
+    // data so that it falls in the first cycle after the release, while the
+    // fabric still sees the reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            results_clear <= 1'b1;
+            results_cleared <= 1'b0;
         end else begin
-            results_clear <= 1'b0;
+            results_cleared <= 1'b1;
         end
     end
 
+    assign results_clear  = rst_n & ~results_cleared;
     assign results_enable = results_clear | accept | busy;
 
     fcd_clock_gate u_results_gate (
@@ -421,10 +427,8 @@ module fcd_ctrl #(
     );
 
     // The results cross to the fabric without reset, so that a core reset
-    // cannot change them under a capture. They are cleared in the first
-    // cycle after the reset instead, while the fabric still sees the reset.
-    // The cycle count carries between two 16-bit halves to keep its adder
-    // within the cycle.
+    // cannot change them under a capture. The cycle count carries between
+    // two 16-bit halves to keep its adder within the cycle.
     always_ff @(posedge results_clk) begin
         if (results_clear) begin
             error_code         <= 4'd0;
