@@ -258,7 +258,7 @@ ACTIVE.
    inactive index. Row r becomes a pivot and joins the pivot order.
 4. Forward substitution: for every column of r in list order that is PIVOT(q)
    with q not r, an XOR q is emitted and mask[r] ^= mask[q]. Every INACTIVE(u)
-   column sets bit u of mask[r]. The run START r, XOR q and so on is emitted
+   column flips bit u of mask[r]. The run START r, XOR q and so on is emitted
    only if it holds an XOR.
 5. Walk: for each column a1 to am and each ACTIVE row t other than r that holds
    it, deg[t] falls by 1, and t is pushed at the ripple tail when it reaches 1.
@@ -320,9 +320,10 @@ first, with tuser = x. In an encode the output IDs are REPAIR_FIRST + i modulo
 65,536 for i = 0 to REPAIR_COUNT-1, generated the same way. An output ID below
 K gives back its source symbol. tlast is set on the last beat of each pass.
 
-ID_MISMATCH is found at the end of the ingress of the first pass whose ID
-sequence differs from pass 0. The egress of the earlier passes is then
-complete and nothing of that pass is sent.
+A later pass whose ID CRC differs from pass 0's ends the block with
+ID_MISMATCH at the end of its ingress. The egress of the earlier passes is
+then complete and nothing of that pass is sent. A different sequence with the
+same CRC is not found. The CRC is given in the specification, section 5.
 
 5 Cycle estimate
 ================
@@ -407,8 +408,8 @@ At the highest overhead (K = 320, N = 469, 1,000 blocks) the row lists hold at
 most 2,546 edges of 3,584, and one column lies in at most 17 rows. A column
 list that starts every column on a new 7-entry word needs up to 512 words. In
 the RTL each column starts its own word of six rows and a link, and further
-words come from words L to 459. ID sets biased to high degrees can therefore
-overflow the column lists at this N, as the specification gives for
+words come from words L to 459. ID sets biased to high degrees can overflow
+the column lists from about N = 370, as the specification gives for
 ADJ_OVERFLOW in its Error statuses section.
 
 Blocks that peel to exactly 64 inactivated columns were made from repair IDs
@@ -417,8 +418,8 @@ incremental dense solve of section 3.2 was rank-deficient in none of them,
 while filling the 64-entry dense store with the first 64 REMAINING rows and
 then eliminating would have failed in 111. Their schedules hold at most 5,087
 operations (848 words of 1,024), and a pass replays up to 11,008
-micro-operations, so such a block decodes correctly but takes about 110,000
-cycles.
+micro-operations, so such a block, whose column lists fit, decodes correctly
+but takes about 110,000 cycles.
 
 7 Test vectors
 ==============

@@ -87,13 +87,19 @@ of a symbol in pass p carries bytes 8(p x NUM_SLICES + j) to
   FRAMING.
 * Bytes whose ``s_axis_tkeep`` bit is 0 are stored as zero.
 * Every pass carries the same IDs in the same order. An ID may take any 16-bit
-  value. A different sequence in a later pass is found at the end of that
-  pass's ingress and ends the block with ID_MISMATCH. The egress of the
-  earlier passes is then complete, and nothing of the failing pass is sent.
+  value. A later pass whose ID CRC (specification, section 5) differs from
+  pass 0's is found at the end of that pass's ingress and ends the block with
+  ID_MISMATCH. The egress of the earlier passes is then complete, and nothing
+  of the failing pass is sent. A different sequence with the same CRC is not
+  found.
+* A pass with a framing error and a different ID sequence ends the block with
+  FRAMING.
 
 ``s_axis_tready`` is high only while the core receives a pass or is
 FLUSHING. Between passes, and while the block is scheduled, replayed or
-regenerated, the DMA must hold its next beat until it is accepted.
+regenerated, the DMA must hold its next beat until it is accepted. The next
+pass's ingress can start while up to two egress beats of the previous pass
+still wait for ``m_axis_tready``.
 
 3.2 Egress
 ----------
@@ -156,10 +162,11 @@ Offset  Name          Access  Reset         Function
 
 A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are high and
 ``ahb_htrans`` is NONSEQ or SEQ. Every transfer must be word-sized and
-word-aligned, and one of another size gets ERROR. ERROR uses the two-cycle
-response of AHB-Lite. A CMD write that issues a command has wait states until
-the core answers, as section 5 gives. Every other transfer completes without
-wait states. IDLE and BUSY transfers get a zero-wait OKAY.
+word-aligned, and one of another size gets ERROR and changes no register.
+ERROR uses the two-cycle response of AHB-Lite. A CMD write has one wait state,
+in which its command bits are read, and one that issues a command then waits
+until the core answers, as section 5 gives. Every other transfer completes
+without wait states. IDLE and BUSY transfers get a zero-wait OKAY.
 
 4.3 Control and commands
 ------------------------
@@ -256,8 +263,8 @@ BLOCK_CYCLES  31:0   ``clk_core`` cycles from the core's accept cycle until BUSY
 
 A command is a write of 1 to CMD.START or CMD.FLUSH_DONE. It passes to the
 core through a handshake, and the write completes when the core answers, with
-wait states meanwhile. A write of 0 completes at once with OKAY and has no
-effect. The outcome depends on the core's state when the command arrives, as
+wait states meanwhile. A write of 0 completes after one wait state with OKAY
+and has no effect. The outcome depends on the core's state when the command arrives, as
 the next table shows.
 
 =======================  ==============================  ========  ===================================================
@@ -275,8 +282,8 @@ START or FLUSH_DONE      in reset, or refilling          ERROR     None
 =======================  ==============================  ========  ===================================================
 
 A configuration is refused when a field is outside the range of section 4.5
-for the mode in CTRL.MODE. Every accepted START is seen as BUSY in STATUS,
-however short the block, and ends with exactly one of the flags DONE and
+for the mode in CTRL.MODE. Every accepted START is seen as BUSY by a STATUS
+read in the transfer after the write, however short the block, and ends with exactly one of the flags DONE and
 ERROR, unless a core reset ends it first or a fabric reset meets its end
 (section 6).
 
@@ -303,9 +310,9 @@ sets its flag again. The first AHB transfer after the release of
 ``rst_fab_n`` is taken.
 
 After the release of ``rst_fab_n`` the crossing treats the core as in reset
-for three ``clk_fab`` cycles, while its synchronizers refill. STATUS shows this
-one cycle later, so CORE_IN_RESET reads 1 in transfers whose address phase
-falls on the first four ``clk_fab`` edges after the release. A CMD write whose
+for three ``clk_fab`` cycles, while its synchronizers refill, so CORE_IN_RESET
+reads 1 in transfers whose address phase falls on the first three ``clk_fab``
+edges after the release. A CMD write whose
 address phase falls on the first two edges gets ERROR and does not reach the
 core. Firmware must read CORE_IN_RESET at 0 before it writes a command after a
 fabric reset.

@@ -210,9 +210,10 @@ pass is written to slice j, entry S+H+n.
 Every pass zeroes the constraint rows while it receives its beats, then
 replays the schedule and regenerates the output. The ingress is held off
 (s_axis_tready low) outside the receiving step, except while the core is
-flushing. In pass 0 the IDs are tapped and a CRC-32 of the ID sequence is
-kept. At the end of every later pass the CRC must match pass 0's, or the block
-ends with ID_MISMATCH.
+flushing. In pass 0 the IDs are tapped and their CRC is kept, the CRC-32 of
+zlib over the IDs, each taken as two bytes with the low byte first. At the end
+of every later pass the CRC must match pass 0's, or the block ends with
+ID_MISMATCH. A different sequence with the same CRC is not found.
 
 6 Error statuses
 ================
@@ -238,12 +239,11 @@ any error the core is FLUSHING. It accepts and discards ingress beats until
 firmware writes FLUSH_DONE, so that beats left over from the failed block
 never enter the next one.
 
-ADJ_OVERFLOW can occur for adversarial ID sets near S + H + N = 511. Each
-column starts its own list word of six rows and a link, and the further words
-come from the 460 - L words above the column heads, which is 98 words at
-K = 320. The random ID sets of the model survey at N = 469 fit, but ID sets
-biased to high degrees overflow the lists at the highest N. The block then
-ends with ADJ_OVERFLOW, although the reference model completes it.
+The column lists hold the received rows. Column c takes ceil(r/6) words for
+its r received rows, the first at its head, and the block ends with
+ADJ_OVERFLOW when the words beyond the heads would exceed 460 - L (98 at
+K = 320). Random ID sets fit up to N = 469. Sets biased to high degrees can
+overflow from about N = 370. The reference model completes such a block.
 
 7 Clocks, resets and modes
 ==========================
@@ -392,7 +392,8 @@ inactivated columns. Over 1,000 throughput blocks of the model survey
 (``python3 model/survey.py all --seeds 1000``) every block with up to 17
 inactivated columns met 60,000 cycles, and the only block above it had 18,
 so the target is stated for at most 17 inactivated columns. A block near 64
-columns must decode correctly but need not meet 60,000 cycles.
+columns whose column lists fit must decode correctly but need not meet 60,000
+cycles.
 
 The bench run ``+test=workload +seed=1`` measured 54,825 cycles (``FIGURE
 decode_cycles``) on commit b916728, against the model's estimate of 54,514
