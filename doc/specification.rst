@@ -283,8 +283,11 @@ payload is held stable in flops that have no reset. The configuration is
 captured in the core under the START handshake. STATUS.BUSY, ERROR, PAUSED,
 FLUSHING and CORE_IN_RESET cross as synchronized levels, and the interrupt
 flags are set in the fabric domain from edges of these levels. The result
-values change only while the core is busy and are read through a qualified
-crossing, so they are valid whenever BUSY and CORE_IN_RESET both read 0.
+values change only while a command or block is in progress and in the first
+cycle after a core reset, and they hold their values while the core reset is
+asserted. The fabric takes them through a qualified crossing once the
+synchronized BUSY, core reset and command handshake have cleared, so they are
+valid whenever BUSY and CORE_IN_RESET both read 0.
 
 7.4 Resets
 ----------

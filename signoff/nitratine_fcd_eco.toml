@@ -129,7 +129,7 @@ reason = "the command payload, LIMIT included, is held in the fabric while the r
 scheme = "qualified"
 from   = ["u_ctrl.result_sched_words", "u_ctrl.result_op_trace", "u_ctrl.result_inact_count", "u_ctrl.error_code",
           "u_ctrl.block_cycles", "u_cdc.verdict"]
-reason = "results and the command verdict are held in the core while the acknowledge toggle crosses, and the fabric takes them on the synchronized acknowledge"
+reason = "the results are held in the core while it is idle and through a core reset, and the fabric takes them once the synchronized busy level, core reset and command handshake have cleared; the verdict is held while the acknowledge toggle crosses and taken on the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
 # Decks
