@@ -182,6 +182,15 @@ def build_cases():
     cases.append(decode_case("workload", "Throughput run: K=320, N=336, 32 beats, source IDs with 5%% loss then "
                              "repair IDs (seed %d)" % seed, 320, survey.throughput_ids(seed), 32, seed))
 
+    # Slowest block of the survey's throughput workload
+    seed = 499
+    ids = survey.throughput_ids(seed)
+    if schedule_model.build(320, ids).inactive != 18:
+        raise RuntimeError("workload_slowest: seed %d gives another inactivation count" % seed)
+    cases.append(decode_case("workload_slowest", "Throughput run as workload, the block with the most model "
+                             "cycles of seeds 0 to 999 and 18 inactivated columns (seed %d)" % seed,
+                             320, ids, 32, seed))
+
     # Small decode with inactivations and back substitution
     def small(seed):
         ids = block.received_ids(40, 44, 0.1, random.Random(seed))
