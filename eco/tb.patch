@@ -69,13 +69,13 @@
      for (int p = 0; p < MAX_PASSES; p++) begin
        pass_in_end[p]    = 0;
        pass_out_start[p] = 0;
-@@ -299,8 +310,11 @@
+@@ -310,8 +321,11 @@
  
    task automatic load_case(input string name);
      int nb;
 -    for (int i = 0; i < 16; i++) case_cfg[i] = '0;
 +    for (int i = 0; i < CFG_WORDS; i++) case_cfg[i] = (i < 16) ? '0 : '1;
-     $readmemh({"tests/cases/", name, ".cfg.hex"}, case_cfg);
+     $readmemh({case_folder, name, ".cfg.hex"}, case_cfg);
 +    eco_case   = case_cfg[16] != '1;
 +    case_limit = eco_case ? int'(case_cfg[16]) : 0;
 +    exp_stop   = eco_case && case_cfg[17] != 0;
@@ -214,8 +214,8 @@
  
      read_status(status);
      if (status[ST_BUSY] || status[ST_CORE_IN_RESET])
-@@ -2474,6 +2527,818 @@
-                    exp_inact, exp_sched_words, estimate));
+@@ -2550,6 +2603,818 @@
+     $display("THROUGHPUT case %s cycles %0d inactive %0d estimate %0d", single_case, span, exp_inact, estimate);
    endtask
  
 +  // ===========================================================================

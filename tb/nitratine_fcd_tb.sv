@@ -64,6 +64,15 @@ module nitratine_fcd_tb;
   localparam longint FROZEN_PASS_SOLVE    = 3323;
   localparam longint FROZEN_PASS_EGRESS   = 1442;
 
+  // The same for workload_slowest, the slowest block of the model survey,
+  // as run bench-2114 measured it
+  localparam longint FROZEN_SLOWEST_CYCLES        = 61875;
+  localparam longint FROZEN_SLOWEST_PASS0_INGRESS = 1669;
+  localparam longint FROZEN_SLOWEST_PASS0_SOLVE   = 10821;
+  localparam longint FROZEN_SLOWEST_PASS_INGRESS  = 1343;
+  localparam longint FROZEN_SLOWEST_PASS_SOLVE    = 4061;
+  localparam longint FROZEN_SLOWEST_PASS_EGRESS   = 1442;
+
   // First ten ingress beats of decode_flag_link at the full rate after the
   // tuple generator drains an adjacency overflow, in cycles from the first
   // beat, on the frozen RTL (run bench-0853)
@@ -86,6 +95,8 @@ module nitratine_fcd_tb;
   real    reset_min_ns   = 55.0;
   real    watchdog_ns    = 5_000_000.0;
   bit     checks_on      = 1'b0;
+  string  case_folder    = "tests/cases/";
+  string  single_case    = "";
 
   // ===========================================================================
   // Clocks, resets and DUT
@@ -300,7 +311,7 @@ module nitratine_fcd_tb;
   task automatic load_case(input string name);
     int nb;
     for (int i = 0; i < 16; i++) case_cfg[i] = '0;
-    $readmemh({"tests/cases/", name, ".cfg.hex"}, case_cfg);
+    $readmemh({case_folder, name, ".cfg.hex"}, case_cfg);
     case_name        = name;
     cfg_mode         = int'(case_cfg[0]);
     cfg_k            = int'(case_cfg[1]);
@@ -322,9 +333,9 @@ module nitratine_fcd_tb;
       fail($sformatf("case %s: configuration file missing or empty", name));
     if (in_beats > MAX_BEATS || out_beats > MAX_BEATS || passes > MAX_PASSES)
       fail($sformatf("case %s: %0d ingress or %0d egress beats exceed the bench arrays", name, in_beats, out_beats));
-    $readmemh({"tests/cases/", name, ".in.hex"}, case_in, 0, in_beats - 1);
+    $readmemh({case_folder, name, ".in.hex"}, case_in, 0, in_beats - 1);
     if (out_beats > 0)
-      $readmemh({"tests/cases/", name, ".out.hex"}, case_out, 0, out_beats - 1);
+      $readmemh({case_folder, name, ".out.hex"}, case_out, 0, out_beats - 1);
 
     rx_symbols = (cfg_mode == 1) ? cfg_k : cfg_num_rx;
     tx_symbols = (cfg_mode == 1) ? cfg_repair_count : cfg_k;
@@ -2477,31 +2488,66 @@ module nitratine_fcd_tb;
   // Throughput
   // ===========================================================================
 
-  task automatic test_workload();
-    longint ingress_cycles;
-    longint solve_cycles;
-    longint egress_cycles;
+  // Ingress, solve and egress of each pass of the last block
+  longint pass_ingress_cycles [0:MAX_PASSES-1];
+  longint pass_solve_cycles   [0:MAX_PASSES-1];
+  longint pass_egress_cycles  [0:MAX_PASSES-1];
 
+  // Ingress offered in every cycle and the egress never held off
+  task automatic run_throughput_block(input string name, output longint span);
     block_gap_pct = 0;
     block_bp_pct  = 0;
-    run_block("workload");
-    $display("FIGURE decode_cycles %0d", egress_last_cycle - ingress_first_cycle);
-    if (egress_last_cycle - ingress_first_cycle != FROZEN_DECODE_CYCLES)
-      fail($sformatf("workload took %0d cycles, the frozen RTL %0d", egress_last_cycle - ingress_first_cycle,
-                     FROZEN_DECODE_CYCLES));
+    run_block(name);
+    span = egress_last_cycle - ingress_first_cycle;
     for (int p = 0; p < passes; p++) begin
-      ingress_cycles = pass_in_done_cycle[p] - pass_in_first_cycle[p];
-      solve_cycles   = pass_out_valid_cycle[p] - pass_in_done_cycle[p];
-      egress_cycles  = pass_out_last_cycle[p] - pass_out_valid_cycle[p];
+      pass_ingress_cycles[p] = pass_in_done_cycle[p] - pass_in_first_cycle[p];
+      pass_solve_cycles[p]   = pass_out_valid_cycle[p] - pass_in_done_cycle[p];
+      pass_egress_cycles[p]  = pass_out_last_cycle[p] - pass_out_valid_cycle[p];
       note($sformatf("pass %0d: ingress %5d cycles, solve %5d cycles, egress %5d cycles", p,
-                     ingress_cycles, solve_cycles, egress_cycles));
-      if (ingress_cycles != (p == 0 ? FROZEN_PASS0_INGRESS : FROZEN_PASS_INGRESS) ||
-          solve_cycles != (p == 0 ? FROZEN_PASS0_SOLVE : FROZEN_PASS_SOLVE) || egress_cycles != FROZEN_PASS_EGRESS)
-        fail($sformatf("workload pass %0d: ingress %0d, solve %0d, egress %0d cycles differ from the frozen RTL", p,
-                       ingress_cycles, solve_cycles, egress_cycles));
+                     pass_ingress_cycles[p], pass_solve_cycles[p], pass_egress_cycles[p]));
     end
-    note($sformatf("workload: %0d inactivated columns, %0d schedule words, model estimate %0d cycles",
-                   exp_inact, exp_sched_words, estimate));
+    note($sformatf("%s: %0d inactivated columns, %0d schedule words, model estimate %0d cycles",
+                   name, exp_inact, exp_sched_words, estimate));
+  endtask
+
+  task automatic check_frozen(input string name, input longint span, input longint frozen_span,
+                              input longint pass0_ingress, input longint pass0_solve,
+                              input longint pass_ingress, input longint pass_solve, input longint pass_egress);
+    if (span != frozen_span)
+      fail($sformatf("%s took %0d cycles, the frozen RTL %0d", name, span, frozen_span));
+    for (int p = 0; p < passes; p++)
+      if (pass_ingress_cycles[p] != (p == 0 ? pass0_ingress : pass_ingress) ||
+          pass_solve_cycles[p] != (p == 0 ? pass0_solve : pass_solve) || pass_egress_cycles[p] != pass_egress)
+        fail($sformatf("%s pass %0d: ingress %0d, solve %0d, egress %0d cycles differ from the frozen RTL", name, p,
+                       pass_ingress_cycles[p], pass_solve_cycles[p], pass_egress_cycles[p]));
+  endtask
+
+  // The typical block and the slowest of the survey. Only the slower one
+  // is the figure, so that the goal judges the target on it.
+  task automatic test_workload();
+    longint typical;
+    longint slowest;
+
+    run_throughput_block("workload", typical);
+    $display("FIGURE decode_cycles_typical %0d", typical);
+    check_frozen("workload", typical, FROZEN_DECODE_CYCLES, FROZEN_PASS0_INGRESS, FROZEN_PASS0_SOLVE,
+                 FROZEN_PASS_INGRESS, FROZEN_PASS_SOLVE, FROZEN_PASS_EGRESS);
+
+    run_throughput_block("workload_slowest", slowest);
+    check_frozen("workload_slowest", slowest, FROZEN_SLOWEST_CYCLES, FROZEN_SLOWEST_PASS0_INGRESS,
+                 FROZEN_SLOWEST_PASS0_SOLVE, FROZEN_SLOWEST_PASS_INGRESS, FROZEN_SLOWEST_PASS_SOLVE,
+                 FROZEN_SLOWEST_PASS_EGRESS);
+    $display("FIGURE decode_cycles %0d", typical > slowest ? typical : slowest);
+  endtask
+
+  // One block from +case_dir and +case, for the RTL throughput survey
+  task automatic test_throughput();
+    longint span;
+
+    if (single_case == "")
+      fail("+test=throughput needs +case");
+    run_throughput_block(single_case, span);
+    $display("THROUGHPUT case %s cycles %0d inactive %0d estimate %0d", single_case, span, exp_inact, estimate);
   endtask
 
   // Each test is its own process, so that no single coroutine holds the
@@ -2563,6 +2609,12 @@ module nitratine_fcd_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_index == 10);
+    test_throughput();
+    test_done = 1'b1;
+  end
+
   task automatic main();
     case (test_name)
       "workload":    test_index = 1;
@@ -2574,6 +2626,7 @@ module nitratine_fcd_tb;
       "core_reset":  test_index = 7;
       "reset_sweep": test_index = 8;
       "reset_min":   test_index = 9;
+      "throughput":  test_index = 10;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);
@@ -2590,6 +2643,9 @@ module nitratine_fcd_tb;
     void'($value$plusargs("sweep=%d", sweep_first));
     void'($value$plusargs("sweep_last=%d", sweep_last));
     void'($value$plusargs("sweep_fab_ns=%f", sweep_fab));
+    void'($value$plusargs("case=%s", single_case));
+    if ($value$plusargs("case_dir=%s", case_folder) && case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/")
+      case_folder = {case_folder, "/"};
     if (sweep_last > K_MAX) sweep_last = K_MAX;
     void'($value$plusargs("period_ns=%f", core_period));
     if (core_period < 1.0 || core_period > 100.0) core_period = 8.474;
