@@ -10,7 +10,7 @@ PYTHON              ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: test ci function function-eco function-eco-full function-meco function-meco-full cases survey place early check-floorplan
+.PHONY: test ci function function-eco function-eco-full function-meco function-meco-full cases survey throughput-survey place early check-floorplan
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -72,6 +72,11 @@ cases:
 
 survey:
 	$(PYTHON) model/survey.py
+
+# Every block of the survey's throughput workload on the RTL bench, four
+# simulations at a time, outside CI (about 7 minutes)
+throughput-survey:
+	$(PYTHON) scripts/throughput_survey.py --seeds 1000 --jobs 4 --output model/throughput_rtl.txt
 
 # ------------------------------------------------------------------------------
 # Flow through global placement
