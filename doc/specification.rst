@@ -1232,8 +1232,9 @@ blocks, so the bench has no idle cycles left to trim.
 ==================================  =================================================================
 Bench run                           Content
 ==================================  =================================================================
-``+test=workload +seed=1``          Throughput block, eight passes, with the per-pass cycle lines and
-                                    the frozen timing check
+``+test=workload +seed=1``          Typical throughput block, then the survey's slowest (seed 499),
+                                    each with the per-pass cycle lines and the frozen timing check.
+                                    The slower block gives ``FIGURE decode_cycles``
 ``+test=decode`` (seeds 2, 3)       Inactivated columns, repair IDs only, short last passes, 46 and
                                     64 inactivated columns, IDs sent twice, up to 32 passes, stale
                                     bank data, and last a ripple link write that meets the pending
