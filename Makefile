@@ -71,7 +71,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 survey:
-	$(PYTHON) model/survey.py
+	$(PYTHON) model/survey.py all --seeds 1000 --output model/survey_results.txt
 
 # Every block of the survey's throughput workload on the RTL bench, four
 # simulations at a time, outside CI (about 7 minutes)
