@@ -358,11 +358,11 @@ Banks  Passes  Pass 0 schedule  Replay/pass  Regen/pass  Later ingress  Total
 At 8 banks the pass 0 schedule takes 7,234 of its 8,000 cycles (build 2,516,
 peeling 3,640, dense solve 1,078), and replay with regeneration takes 4,734
 cycles a pass, within the share that the specification derives in its cycle
-budget. The bench measured 54,825 cycles for this block, which the
-specification gives in the same section. Over 1,000 throughput blocks every
-block with up to 17 inactivated columns met 60,000 cycles, and the only block
-over it had 18. The target is therefore stated for at most 17 inactivated
-columns.
+budget. The bench measures 55,006 cycles for this block. The survey's
+slowest block (seed 499, 18 inactivated columns) is estimated at 60,739
+cycles and takes 61,875 on the RTL, and 5 of the 1,000 throughput blocks take
+more than 60,000 cycles on the RTL, as the specification gives in its cycle
+budget.
 
 6 Survey
 ========

@@ -391,31 +391,41 @@ table of the code its mean is 4.53 cycles at nb_p = 4, and each pass adds 8
 cycles of latency. The replay takes one cycle per executed micro-operation
 (MASK expanded) and 6 cycles of pipeline, so the target holds while a pass
 executes at most about 3,860 micro-operations. The replay grows with the
-inactivated columns. Over 1,000 throughput blocks of the model survey
-(``python3 model/survey.py all --seeds 1000``) every block with up to 17
-inactivated columns met 60,000 cycles, and the only block above it had 18,
-so the target is stated for at most 17 inactivated columns. A block near 64
-columns whose column lists fit must decode correctly but need not meet 60,000
-cycles.
+inactivated columns, and the slowest blocks of the workload miss the target.
+The 1,000 throughput blocks of the model survey (``python3 model/survey.py
+all --seeds 1000``) were each decoded on the RTL by ``make throughput-survey``
+(run survey-2123), and 5 of them (0.5%) took more than 60,000 cycles. The
+slowest took 61,875 cycles (seed 499, 18 inactivated columns, 4,015
+micro-operations a pass), and four blocks with 16 inactivated columns took
+60,143 to 60,691 cycles. Every other block met the target, the mean was 55,355
+cycles, and the RTL ran 591 cycles above the model's estimate on average. A
+block near 64 columns whose column lists fit must decode correctly and takes
+about 110,000 cycles.
 
-The bench run ``+test=workload +seed=1`` measured 54,825 cycles (``FIGURE
-decode_cycles``) on commit b916728, against the model's estimate of 54,514
-cycles for the same block with 11 inactivated columns (``python3
-model/survey.py budget``). The bench's per-pass lines are given in the next
-table. Ingress counts from the first to the last beat of a pass, solve from
-the last ingress beat to the first egress beat, and egress from the first to
-the last egress beat.
+The bench run ``+test=workload +seed=1`` decodes the typical block of seed 1
+(11 inactivated columns) and then the block of seed 499. It prints the slower
+as ``FIGURE decode_cycles`` and the typical one as ``FIGURE
+decode_cycles_typical``. Each count runs from the cycle of the first ingress
+beat to the cycle of the last egress beat. Run bench-2132 measured 55,006 and
+61,875 cycles, against the model's estimates of 54,514 and 60,739 cycles, with
+the per-pass lines of the next table. Ingress counts from the first to the
+last beat of a pass, solve from the last ingress beat to the first egress
+beat, and egress from the first to the last egress beat.
 
-===========  ================  ================  ================
-Pass         Ingress (cycles)  Solve (cycles)    Egress (cycles)
-===========  ================  ================  ================
-0            1,675             8,945             1,442
-1 to 7       1,343             3,322             1,442
-===========  ================  ================  ================
+=========  ======  ================  ================  ================
+Block      Pass    Ingress (cycles)  Solve (cycles)    Egress (cycles)
+=========  ======  ================  ================  ================
+Seed 1     0       1,669             9,118             1,442
+Seed 1     1 to 7  1,343             3,323             1,442
+Seed 499   0       1,669             10,821            1,442
+Seed 499   1 to 7  1,343             4,061             1,442
+=========  ======  ================  ================  ================
 
-The ingress of pass 0 takes 1,675 cycles for its 1,344 beats, because the
-adjacency build holds it back. The run record "Throughput of the decoder"
-(section 4) compares the runs before and after the pipelined address service.
+The ingress of pass 0 takes 1,669 cycles for its 1,344 beats, because the
+adjacency build holds it back. Ingress, build, peeling and dense solve of
+pass 0 take about 7,460 cycles for seed 1 and 8,430 for seed 499, against the
+bound of 8,000. The run record "Throughput of the decoder" (section 4)
+compares the runs before and after the pipelined address service.
 
 8.3 Bank count
 --------------
@@ -1275,9 +1285,8 @@ its start value (section 13.2). The egress checks start with the assertion
 of ``rst_core_n``, since the block runs from its start values before it.
 
 The RTL is frozen, so the workload run also holds the core's timing to the
-frozen RTL: the span of 55,006 cycles and every pass's ingress, solve and
-egress lines (1,669, 9,118 and 1,442 cycles in pass 0, then 1,343, 3,323 and
-1,442) must come out exactly. A change that leaves every beat right but moves
+frozen RTL: the spans of 55,006 and 61,875 cycles and every pass's ingress,
+solve and egress lines of both blocks (section 8.2) must come out exactly. A change that leaves every beat right but moves
 a stall fails there. A deliberate change of timing records the new figures
 with the run that measured them.
 
