@@ -1252,8 +1252,10 @@ Bench run                           Content
                                     while busy or flushing
 ``+test=fab_reset +seed=7``         AHB access at the first three edges after a fabric reset, and a
                                     fabric reset in each phase of a block
-``+test=core_reset +seed=8``        A core reset in each phase of a block, beats and commands across
-                                    a core reset, and the reset bypass of scan mode
+``+test=core_reset +seed=8``        A core reset in each phase of a block and in every ``clk_core``
+                                    cycle of a block's end, with STATUS and the results read back to
+                                    back across it, beats and commands across a core reset, and the
+                                    reset bypass of scan mode
 ``+test=reset_sweep``               Each reset in every cycle of a START write and of the end of a
 (seeds 9, 10)                       block or of an error
 ``+test=reset_min +seed=11``        Minimum-length resets from a random state, alone and together

@@ -52,7 +52,7 @@ module nitratine_fcd_tb;
   localparam int RESP_NONE  = 3;
 
   localparam int AHB_WAIT_LIMIT = 2000;
-  localparam int MAX_XFERS      = 16;
+  localparam int MAX_XFERS      = 40;
 
   // Timing of the throughput block on the frozen RTL, as run bench-0927
   // measured it. The workload run fails on any change of the core's timing,
@@ -2007,6 +2007,9 @@ module nitratine_fcd_tb;
   // Core reset during a block phase: no interrupt, the core flushes, the
   // results read 0, and the same block then decodes from the start.
   task automatic core_reset_in_phase(input int phase, input bit drain);
+    real   delay;
+    real   length;
+    int    valid;
     string what;
 
     what = $sformatf("core reset in %s", phase_text(phase));
@@ -2017,8 +2020,17 @@ module nitratine_fcd_tb;
     block_step(STEP_CONFIGURE, "");
     block_step(STEP_START, "");
     wait_phase(phase);
-    #(random_fraction() * core_period);
-    core_reset(reset_min_ns + random_fraction() * 6.0 * core_period);
+    delay  = random_fraction() * core_period;
+    length = reset_min_ns + random_fraction() * 6.0 * core_period;
+    fork
+      result_reads();
+      begin
+        wait_fab(2);
+        #(delay);
+        core_reset(length);
+      end
+    join
+    check_result_reads(1'b1, 1'b1, 0, 0, 0, what, valid);
     settle();
     read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
     if (irq !== 1'b0) fail({what, ": irq high"});
@@ -2106,6 +2118,171 @@ module nitratine_fcd_tb;
     run_block(small_case);
   endtask
 
+  // Reads STATUS in every other transfer and the four result registers in
+  // turn between, all back to back.
+  task automatic result_reads();
+    for (int i = 0; i < MAX_XFERS; i++) begin
+      case (i % 8)
+        1:       xfer_addr[i] = REG_INACT_COUNT;
+        3:       xfer_addr[i] = REG_SCHED_WORDS;
+        5:       xfer_addr[i] = REG_OP_TRACE;
+        7:       xfer_addr[i] = REG_BLOCK_CYCLES;
+        default: xfer_addr[i] = REG_STATUS;
+      endcase
+      xfer_write[i] = 1'b0;
+      xfer_size[i]  = 3'b010;
+    end
+    ahb_run(MAX_XFERS);
+  endtask
+
+  function automatic string result_name(input int index);
+    case (index)
+      0:       return "INACT_COUNT";
+      1:       return "SCHED_WORDS";
+      2:       return "OP_TRACE";
+      default: return "BLOCK_CYCLES";
+    endcase
+  endfunction
+
+  // Judges result_reads() across a core reset. STATUS passes from before
+  // the reset (stage 0) through CORE_IN_RESET (1) to after the release (2).
+  // A STATUS with BUSY and CORE_IN_RESET at 0 holds the finished block's
+  // ERROR_CODE in stage 0 (none may show in mid-block) and 0 in stage 2.
+  // No transfer reads STATUS and a result together, so a result read is
+  // judged only between two such STATUS reads of one stage.
+  task automatic check_result_reads(input bit in_block, input bit reset_done, input int error_code,
+                                    input longint cycles_low, input longint cycles_high,
+                                    input string what, output int valid_reads);
+    int          stage_of [0:MAX_XFERS-1];
+    bit          valid    [0:MAX_XFERS-1];
+    int          current   = 0;
+    int          index;
+    logic [3:0]  zero_seen = '0;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] expected;
+
+    valid_reads = 0;
+    for (int i = 0; i < MAX_XFERS; i++)
+      if (xfer_resp[i] != RESP_OKAY)
+        fail($sformatf("%s: read of 0x%02h got %s", what, xfer_addr[i], resp_text(xfer_resp[i])));
+
+    // STATUS reads
+    for (int i = 0; i < MAX_XFERS; i += 2) begin
+      status = xfer_rdata[i];
+      if (current == 0 && status[ST_CORE_IN_RESET])
+        current = 1;
+      else if (current == 1 && !status[ST_CORE_IN_RESET])
+        current = 2;
+      else if (current == 2 && status[ST_CORE_IN_RESET])
+        fail($sformatf("%s: STATUS 0x%08h in read %0d shows CORE_IN_RESET again", what, status, i));
+      stage_of[i] = current;
+      valid[i]    = !status[ST_BUSY] && !status[ST_CORE_IN_RESET];
+      if (current == 0 && valid[i]) begin
+        if (in_block)
+          fail($sformatf("%s: STATUS 0x%08h in read %0d shows BUSY 0 before the reset", what, status, i));
+        if (int'(status[11:8]) != error_code)
+          fail($sformatf("%s: STATUS 0x%08h in read %0d, expected ERROR_CODE %0d", what, status, i, error_code));
+        valid_reads++;
+      end
+      if (current == 2 && (status[ST_BUSY] || status[11:8] != 4'd0))
+        fail($sformatf("%s: STATUS 0x%08h in read %0d after the release, expected BUSY 0 and ERROR_CODE 0", what, status, i));
+    end
+
+    // Result reads
+    for (int i = 1; i + 1 < MAX_XFERS; i += 2) begin
+      if (!valid[i-1] || !valid[i+1] || stage_of[i-1] != stage_of[i+1]) continue;
+      index = (i % 8) / 2;
+      value = xfer_rdata[i];
+      if (stage_of[i-1] == 2) begin
+        zero_seen[index] = 1'b1;
+        if (value != 32'd0)
+          fail($sformatf("%s: %s read 0x%08h in read %0d after the release, expected 0", what, result_name(index), value, i));
+      end else if (index == 3) begin
+        if (longint'(value) < cycles_low || longint'(value) > cycles_high)
+          fail($sformatf("%s: BLOCK_CYCLES read %0d in read %0d, expected %0d..%0d", what, value, i, cycles_low, cycles_high));
+      end else begin
+        expected = index == 0 ? exp_inact : index == 1 ? exp_sched_words : exp_op_trace;
+        if (value != expected)
+          fail($sformatf("%s: %s read 0x%08h in read %0d, expected 0x%08h", what, result_name(index), value, i, expected));
+      end
+    end
+    if (reset_done && zero_seen != 4'hF)
+      fail($sformatf("%s: reads ended before every result register was read after the release", what));
+  endtask
+
+  // Results across a core reset at the end of a block. An error block sets
+  // ERROR_CODE, which the good block after it keeps. The core reset falls
+  // offset clk_core cycles after the last egress beat is taken, from before
+  // BUSY falls until a few clk_fab cycles after the fabric takes the results
+  // (the reference block without a reset gives that time by its DONE).
+  // The test's random state is put back at the end, so that the steps that
+  // follow draw as they would without the sweep.
+  task automatic sweep_results_at_end();
+    logic [63:0] saved_random;
+    longint      cycles_low;
+    int          window = 0;
+    int          waited;
+    int          valid;
+    logic [31:0] flags;
+    string       outcome = "";
+    string       what;
+
+    saved_random  = test_random;
+    block_gap_pct = 0;
+    block_bp_pct  = 0;
+    for (int offset = -1; offset <= window; offset++) begin
+      what  = offset < 0 ? "results at the end of a block"
+                         : $sformatf("core reset %0d cycles after the last egress beat", offset);
+      stage = what;
+      run_block("error_framing_early");
+      block_step(STEP_LOAD, sweep_case);
+      block_step(STEP_CONFIGURE, "");
+      block_step(STEP_START, "");
+      egress_hold = out_beats - 1;
+      wait (m_axis_tvalid && egress_next == out_beats - 1);
+      @(negedge clk_core);
+      egress_hold = -1;
+      wait (egress_next == out_beats);
+      cycles_low = egress_last_cycle - ingress_first_cycle - 8;
+
+      fork
+        result_reads();
+        if (offset < 0) begin
+          waited = 0;
+          while (irq !== 1'b1 && waited < 200) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          window = waited + int'(3.0 * fab_period / core_period) + 1;
+        end else begin
+          wait_core(offset);
+          #(0.1 + random_fraction() * (core_period - 0.2));
+          core_reset(reset_min_ns);
+        end
+      join
+      check_result_reads(1'b0, offset >= 0, ERR_FRAMING, cycles_low, core_cycle - start_cycle, what, valid);
+
+      if (offset < 0) begin
+        if (irq !== 1'b1) fail($sformatf("%s: no interrupt", what));
+        read_expect(REG_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+        clear_irq_status();
+        if (valid == 0) fail($sformatf("%s: no STATUS read without BUSY", what));
+      end else begin
+        settle();
+        read_ok(REG_IRQ_STATUS, flags);
+        if (flags[1]) fail($sformatf("%s: IRQ_STATUS 0x%08h shows ERROR", what, flags));
+        clear_irq_status();
+        end_flush(what);
+        outcome = {outcome, valid > 0 ? "V" : "-"};
+      end
+      ingress_allowed = 1'b0;
+      egress_run      = 1'b0;
+    end
+    note($sformatf("results read back to back, core reset 0..%0d cycles after the last egress beat: %s", window, outcome));
+    test_random = saved_random;
+  endtask
+
   task automatic test_core_reset();
     measure_solve();
     for (int phase = 0; phase < 7; phase++)
@@ -2113,6 +2290,7 @@ module nitratine_fcd_tb;
     check_beat_at_release();
     check_commands_in_core_reset();
     check_scan_reset_bypass();
+    sweep_results_at_end();
   endtask
 
   // ===========================================================================
