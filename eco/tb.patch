@@ -36,7 +36,7 @@
    localparam logic [31:0] CMD_START      = 32'h1;
    localparam logic [31:0] CMD_FLUSH_DONE = 32'h2;
  
-@@ -239,7 +242,12 @@
+@@ -250,7 +253,12 @@
    // ===========================================================================
  
    string       case_name = "";
@@ -50,7 +50,7 @@
    logic [83:0] case_in  [0:MAX_BEATS-1];
    logic [83:0] case_out [0:MAX_BEATS-1];
    logic [83:0] base_in  [0:MAX_BEATS-1];
-@@ -255,6 +263,9 @@
+@@ -266,6 +274,9 @@
    int          exp_inact;
    int          exp_sched_words;
    logic [31:0] exp_op_trace;
@@ -60,7 +60,7 @@
    int          in_beats;
    int          out_beats;
    int          s_rows;
-@@ -274,7 +285,7 @@
+@@ -285,7 +296,7 @@
    logic [7:0]  data_keep   = 8'hFF;
  
    initial begin
@@ -82,7 +82,7 @@
      case_name        = name;
      cfg_mode         = int'(case_cfg[0]);
      cfg_k            = int'(case_cfg[1]);
-@@ -439,6 +453,9 @@
+@@ -450,6 +464,9 @@
        sweep_loaded = 1'b1;
      end
      for (int i = 0; i < 16; i++) case_cfg[i] = sweep_cfg[16 * (k - 1) + i];
@@ -92,7 +92,7 @@
      if (int'(case_cfg[1]) != k || case_cfg[0] != 32'd1 || int'(case_cfg[11]) != 2 || int'(case_cfg[15]) != 1)
        fail($sformatf("encode_sweep: configuration of K = %0d reads K %0d mode %0d", k, case_cfg[1], case_cfg[0]));
      case_name        = $sformatf("encode_sweep K %0d", k);
-@@ -736,6 +753,7 @@
+@@ -751,6 +768,7 @@
    logic [31:0] xfer_wdata [0:MAX_XFERS-1];
    int          xfer_resp  [0:MAX_XFERS-1];
    logic [31:0] xfer_rdata [0:MAX_XFERS-1];
@@ -100,7 +100,7 @@
    logic [63:0] ahb_random = 64'h5851_F42D_4C95_7F2D;
  
    initial begin
-@@ -746,6 +764,7 @@
+@@ -761,6 +779,7 @@
        xfer_wdata[i] = '0;
        xfer_resp[i]  = RESP_NONE;
        xfer_rdata[i] = '0;
@@ -108,7 +108,7 @@
      end
    end
  
-@@ -824,6 +843,7 @@
+@@ -839,6 +858,7 @@
              fail($sformatf("ERROR response to 0x%02h ended with OKAY", xfer_addr[active]));
            xfer_resp[active]  = response ? RESP_ERROR : RESP_OKAY;
            xfer_rdata[active] = rdata;
@@ -116,7 +116,7 @@
            completed++;
            active    = -1;
            waits     = 0;
-@@ -968,10 +988,16 @@
+@@ -983,10 +1003,16 @@
  
    logic [31:0] ctrl_shadow = '0;
  
@@ -135,7 +135,7 @@
    endtask
  
    task automatic expect_status(input bit busy, input bit flushing, input string what);
-@@ -995,6 +1021,21 @@
+@@ -1010,6 +1036,21 @@
      end
    endtask
  
@@ -157,7 +157,7 @@
    task automatic wait_not_busy(input int limit, input string what);
      logic [31:0] status;
      int          cycles = 0;
-@@ -1037,12 +1078,13 @@
+@@ -1052,12 +1093,13 @@
    int     block_bp_pct  = 0;
    longint start_cycle   = 0;
    longint end_cycle     = 0;
@@ -172,7 +172,7 @@
      ctrl_shadow = ctrl & CTRL_WRITABLE;
      write_ok(REG_CTRL, ctrl);
      write_ok(REG_K, cfg_k);
-@@ -1074,18 +1116,21 @@
+@@ -1089,18 +1131,21 @@
      ingress_allowed = 1'b1;
      start_cycle = core_cycle;
      write_expect(REG_CMD, CMD_START, RESP_OKAY, $sformatf("START of case %s", case_name));
@@ -195,7 +195,7 @@
      end_cycle = core_cycle;
      if (exp_error != 0) wait_ingress_done(block_limit() * 2, what);
      if (egress_next != out_beats)
-@@ -1096,8 +1141,16 @@
+@@ -1111,8 +1156,16 @@
      read_expect(REG_IRQ_STATUS, exp_error == 0 ? 32'h1 : 32'h2, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
      write_ok(REG_IRQ_STATUS, 32'h3);
      read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_STATUS after clear"});
@@ -214,7 +214,7 @@
  
      read_status(status);
      if (status[ST_BUSY] || status[ST_CORE_IN_RESET])
-@@ -2550,6 +2603,818 @@
+@@ -2728,6 +2781,819 @@
      $display("THROUGHPUT case %s cycles %0d inactive %0d estimate %0d", single_case, span, exp_inact, estimate);
    endtask
  
@@ -843,6 +843,7 @@
 +      if (irq !== ctrl_shadow[18]) fail($sformatf("%s: irq %b with LIMIT_FLAG set", what, irq));
 +      expect_results_zero(what);
 +      write_ok(REG_CTRL, ctrl_shadow | CTRL_FLAG);
++      wait_fab(1);
 +    end
 +    exp_flag = 1'b0;
 +    if (irq !== 1'b0) fail({what, ": irq high"});
@@ -1033,7 +1034,7 @@
    // Each test is its own process, so that no single coroutine holds the
    // whole test program.
    int test_index = 0;
-@@ -2488,48 +3353,56 @@
+@@ -2742,48 +3608,56 @@
    initial begin
      wait (test_index == 2);
      test_decode();
