@@ -402,8 +402,8 @@ cycles, and the RTL ran 591 cycles above the model's estimate on average. A
 block near 64 columns whose column lists fit must decode correctly and takes
 about 110,000 cycles.
 
-The bench run ``+test=workload +seed=1`` decodes the typical block of seed 1
-(11 inactivated columns) and then the block of seed 499. It prints the slower
+The bench run ``+test=workload +seed=1`` decodes the typical block of survey seed
+0 (11 inactivated columns) and then the block of seed 499. It prints the slower
 as ``FIGURE decode_cycles`` and the typical one as ``FIGURE
 decode_cycles_typical``. Each count runs from the cycle of the first ingress
 beat to the cycle of the last egress beat. Run bench-2132 measured 55,006 and
@@ -415,15 +415,15 @@ beat, and egress from the first to the last egress beat.
 =========  ======  ================  ================  ================
 Block      Pass    Ingress (cycles)  Solve (cycles)    Egress (cycles)
 =========  ======  ================  ================  ================
-Seed 1     0       1,669             9,118             1,442
-Seed 1     1 to 7  1,343             3,323             1,442
+Seed 0     0       1,669             9,118             1,442
+Seed 0     1 to 7  1,343             3,323             1,442
 Seed 499   0       1,669             10,821            1,442
 Seed 499   1 to 7  1,343             4,061             1,442
 =========  ======  ================  ================  ================
 
 The ingress of pass 0 takes 1,669 cycles for its 1,344 beats, because the
 adjacency build holds it back. Ingress, build, peeling and dense solve of
-pass 0 take about 7,460 cycles for seed 1 and 8,430 for seed 499, against the
+pass 0 take about 7,460 cycles for seed 0 and 8,430 for seed 499, against the
 bound of 8,000. The run record "Throughput of the decoder" (section 4)
 compares the runs before and after the pipelined address service.
 

@@ -183,6 +183,13 @@ drc-0426                   0200136    signoff drc     n/a        n/a       n/a  
 ci-0636                    79d65b2    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (533 s)
 figures-0506               7e19943+   views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (figures of signoff-0343 and its views)
 ci-0536                    0397e05    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (558 s)
+bench-2119                 c6307c5    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         survey-2123 (decode_cycles 61,875, typical 55,006)
+survey-2123                1d514a8    RTL survey      n/a        n/a       n/a     n/a       n/a    n/a         survey-2123 (5 of 1,000 blocks over 60,000)
+bench-2130                 c6307c5    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         survey-2123 (new checks fail on bad copies)
+bench-2132                 edafaf5    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         survey-2123 (16 of 16)
+reset-2132                 752cc8c    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         fault-2134 (16 of 16)
+fault-2134                 752cc8c    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         fault-2134 (old results clear: core_reset fails)
+mut-2147                   752cc8c    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         fault-2134 (28 of 30, 18 of 20; 97.98/95.50%)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -222,5 +229,7 @@ with the RTL of 47addf2. Run skew-2016 ran the useful-skew step of
 flow/clock_finish.tcl, as committed in 818849d, alone on the clock stage's
 database of run signoff-1443. Run eco-2019 ran the ECO stage of 962cc0e with
 the base's numbered diodes renamed at its start, an edit not committed, on
-the base of run signoff-1443. The records are in this folder under the name given
+the base of run signoff-1443. Runs bench-2130 and fault-2134 ran scratch
+copies of their commits with a changed bench or the RTL of an earlier commit,
+as their records give. The records are in this folder under the name given
 in the last column.
