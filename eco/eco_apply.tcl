@@ -1112,6 +1112,48 @@ while {[check_antennas] > $base_antenna_nets && $antenna_round < 3} {
     incr antenna_round
 }
 
+# Nets left without wire
+# A net that repair made and a later edit of the same session changed again
+# can reach incremental global route without guides, and the router then
+# leaves it unrouted without a marker (net22370, from rebuffer22371 to two new
+# gates, in the ECO of run signoff-2324). One pin of each such net is
+# connected again inside an incremental round, so that the net is routed, and
+# the stage stops if any net is still without wire.
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getSWires]]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc route_unrouted {route_args} {
+    set missing [unrouted_nets]
+    say "Nets without wire after routing: [llength $missing]"
+    if {![llength $missing]} return
+    global_route -start_incremental
+    foreach net $missing {
+        say "Route again [$net getName]"
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    set missing [unrouted_nets]
+    if {[llength $missing]} {
+        utl::error FLW 954 "[llength $missing] nets without wire after routing: [lmap net $missing {$net getName}]"
+    }
+}
+
+route_unrouted $route_args
+
 # -----------------------------------------------------------------------------
 # Slew at the SRAM inputs
 # -----------------------------------------------------------------------------
@@ -1191,6 +1233,7 @@ while {[llength $slew_nets] && $slew_round < 2} {
     set slew_nets [slew_check $slew_round]
 }
 say "SRAM nets over the slew limit: [llength $slew_nets] after $slew_round rounds of buffering"
+route_unrouted $route_args
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 
