@@ -1116,9 +1116,10 @@ while {[check_antennas] > $base_antenna_nets && $antenna_round < 3} {
 # A net that repair made and a later edit of the same session changed again
 # can reach incremental global route without guides, and the router then
 # leaves it unrouted without a marker (net22370, from rebuffer22371 to two new
-# gates, in the ECO of run signoff-2324). One pin of each such net is
-# connected again inside an incremental round, so that the net is routed, and
-# the stage stops if any net is still without wire.
+# gates, in the ECO of run signoff-2324), and connecting one of its pins again
+# did not bring it back. Each such net is made anew under its own name with
+# the same pins inside an incremental round, which routes it, and the stage
+# stops if any net is still without wire.
 proc unrouted_nets {} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
@@ -1135,13 +1136,20 @@ proc route_unrouted {route_args} {
     set missing [unrouted_nets]
     say "Nets without wire after routing: [llength $missing]"
     if {![llength $missing]} return
+    set block [ord::get_db_block]
     global_route -start_incremental
     foreach net $missing {
-        say "Route again [$net getName]"
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
+        set name   [$net getName]
+        set iterms [$net getITerms]
+        set bterms [$net getBTerms]
+        say "Route again $name"
+        foreach term [concat $iterms $bterms] {
+            $term disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        foreach term [concat $iterms $bterms] {
+            $term connect $net
         }
     }
     global_route -end_incremental
