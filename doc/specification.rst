@@ -1230,7 +1230,7 @@ chapter "Code and schedule" (section 7). The self-checking testbench reads
 them, compares every egress beat, the result registers and the operation
 trace with the model, and prints ``FIGURE decode_cycles`` from its throughput
 run. Its twelve runs are given in the next table. All of them pass on the RTL
-of commit c8a1247 (unchanged since 3a37ee7), most recently in run bench-1121.
+of commit af0454d, in the sign-off of run signoff-0036.
 The encode runs take their sweep of K with ``clk_fab`` at 50 ns, a second
 clock ratio, while every other run and the fixed encode cases keep 13.333 ns.
 The sweeps hold about three fifths of the bench's simulated cycles, and the

@@ -152,7 +152,7 @@ The releases pass with notes that bound what the sign-off proved. Each is given 
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a37ee7, the last commit that changed rtl/ or the file list in design.json; commit 494e90c and later only add tests. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and CI runs the coverage check with the bench and the mutants. The sign-off reports of runs signoff-1428 to route-2128 called for no RTL change: their misses lie in synthesis, the flow and routing, and the size miss stands against a locked figure that misstates the requirements. The SRAM flop check of runs signoff-1551 and signoff-2325 does call for one (launch flops per macro and read enables from flops); it was made and proved, but did not route, and is not merged (runs/signoff-0021.rst).
+The RTL was frozen at commit 3a37ee7. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and CI runs the coverage check with the bench and the mutants. It has changed once since, in commit af0454d: the core's result registers were cleared at the first edge after the core reset's assertion while the fabric could still take them, which a core reset test shows (runs/fault-2134.rst). They now hold through the reset and are cleared in the first cycle after its release. The three revisions were laid out again from that RTL. The sign-off reports of runs signoff-1428 to route-2128 called for no RTL change: their misses lie in synthesis, the flow and routing, and the size miss stands against a locked figure that misstates the requirements. The SRAM flop check of runs signoff-1551 and signoff-2325 does call for one (launch flops per macro and read enables from flops); it was made and proved, but did not route, and is not merged (runs/signoff-0021.rst).
 
 The locked limits give a planned size of 53,000 logic cells, the synthesized size at eight banks at RTL freeze, because the requirements' estimate of about 31,000 held at no even bank count (specification sections 8.3 and 8.4). The outline was fixed at RTL freeze as well (specification section 10.1).
 
@@ -184,9 +184,9 @@ The test command, which CI runs, is
 
     make test
 
-It runs two sequences side by side. The first is `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants` and then the lock, design and bench checks of the ECO revision and of the metal-only revision on their patched copies (`make function-eco` and `make function-meco`; `make function-eco-full` and `make function-meco-full` add their coverage and mutants outside CI). The second is the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check. The first sequence's output is printed after the second's. Dry runs on clean clones with an empty HOME took 1,150 s on a machine loaded by other runs (run ci-1246), 604 s with the metal-only bench and the spare islands (run ci-1730), 619 s with the metal-only stage's scripts (run ci-0110) 571 s at commit 7e19943 (run ci-0427), 558 s at commit 0397e05 (run ci-0536) and 533 s at commit 79d65b2 (run ci-0636).
+It runs two sequences side by side. The first is `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants` and then the lock, design and bench checks of the ECO revision and of the metal-only revision on their patched copies (`make function-eco` and `make function-meco`; `make function-eco-full` and `make function-meco-full` add their coverage and mutants outside CI). The second is the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check. The first sequence's output is printed after the second's. Dry runs on clean clones with an empty HOME took 1,150 s on a machine loaded by other runs (run ci-1246), 604 s with the metal-only bench and the spare islands (run ci-1730), 619 s with the metal-only stage's scripts (run ci-0110) 571 s at commit 7e19943 (run ci-0427), 558 s at commit 0397e05 (run ci-0536), 533 s at commit 79d65b2 (run ci-0636) and 769 s at commit 4c10075 beside a layout run at eight threads (run ci-2202).
 
-`make signoff` rebuilds the three revisions from the checkout and runs every step even when an earlier one failed. It fails if any step failed and names those steps. It builds the base layout first and then the ECO stage on it. The rest of the base's steps then run beside the ECO revision's, as two plain sub-makes whose logs go to build/signoff_base.log and build/signoff_eco.log and are printed at the end, while the metal-only revision is made and signed off on the ECO database. Each sign-off then runs at `SIGNOFF_SIDE_JOBS` jobs (4). Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the spare islands (`make spares`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs the flow at eight threads. The base flow took 1 hour 44 minutes in run signoff-2021 (placement 9 minutes, clock stage 6, global route 6, the routing stage with its hook 61), and the base sign-off 29 minutes.
+`make signoff` rebuilds the three revisions from the checkout and runs every step even when an earlier one failed. It fails if any step failed and names those steps. It builds the base layout first and then the ECO stage on it. The rest of the base's steps then run beside the ECO revision's, as two plain sub-makes whose logs go to build/signoff_base.log and build/signoff_eco.log and are printed at the end, while the metal-only revision is made and signed off on the ECO database. Each sign-off then runs at `SIGNOFF_SIDE_JOBS` jobs (4). Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the spare islands (`make spares`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs the flow at eight threads. The base flow took 2 hours 14 minutes in run layout-2118 (synthesis 3 minutes, placement 12, clock stage 7, global route 10, the routing stage with its hook 95), and the base sign-off about 30 minutes.
 
 Its second part, `make signoff-eco`, runs `make eco` on the base's final database of the same build, the ECO sign-off into build/signoff/nitratine_fcd_eco, the ECO revision's views into build/eco_flow/views (one corner a session, on the ECO sign-off's extraction), and on the ECO database the clock tree report, the leaf-slot count (reported without a minimum, since the ECO takes those slots), the SRAM flop distances, the scan shift simulation and the four-state check on the patched RTL. The local density and the floorplan check judge the base database only. The ECO stage took 46 minutes in run signoff-2325.
 
@@ -195,5 +195,7 @@ Its third part, `make signoff-meco`, runs `make meco` on the ECO revision's fina
 The three layout stages (the base flow, `make eco` and `make meco`) write a digest of their inputs beside their results when they end (scripts/stage_inputs.py): the project's files that the stage reads, the flow's scripts and platform, the SRAM views, the versions of OpenROAD and Yosys and the thread count. A later `make signoff` in a checkout whose build/ holds those results keeps a stage whose digest is unchanged and runs it again otherwise, together with every stage after it. File dates do not count. The sign-off runs, views and checks always run again. CI starts with an empty build/, so it rebuilds everything. Run signoff-0343 of release 1.2 kept the base and ECO layouts of runs signoff-2021 and signoff-2313 in the same build folder by their digests.
 
 `make signoff` runs outside CI. `make signoff SIGNOFF_RECORD=--record` also passes `--record` to the three sign-offs, so that runs/signoff.csv, against which the record check compares later runs, is written from this run. The kit's extra DRC rules are not part of it: `make signoff-drc-extra` runs the drc check with them on the base revision's GDS and `make signoff-drc-extra-eco` on the ECO revision's, which takes hours each. `make signoff-release` runs `signoff run --release` on the three configurations, each into its own folder under build/signoff/release, and `make signoff-drc-extra-meco` runs the extra DRC rules on the metal-only GDS.
+
+`make throughput-survey` decodes every block of the model survey's throughput workload (1,000 seeds) on the bench, four simulations at a time, and writes model/throughput_rtl.txt (about 7 minutes, outside CI). `make survey` writes the model's own survey into model/survey_results.txt.
 
 `make eco-tree` copies the frozen tree to build/eco/tree and applies the patches in eco/, and `signoff run signoff/nitratine_fcd_eco.toml` judges that copy as the ECO revision. `make eco` then synthesizes the patched tree with the base's settings and applies the changed registers' logic to a copy of the base's routed database (`ECO_BASE_FLOW`, by default the base's flow folder build/signoff_flow), with incremental routing, fill and GDS.
