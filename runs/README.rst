@@ -190,6 +190,12 @@ bench-2132                 edafaf5    RTL bench       n/a        n/a       n/a  
 reset-2132                 752cc8c    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         fault-2134 (16 of 16)
 fault-2134                 752cc8c    RTL bench       n/a        n/a       n/a     n/a       n/a    n/a         fault-2134 (old results clear: core_reset fails)
 mut-2147                   752cc8c    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         fault-2134 (28 of 30, 18 of 20; 97.98/95.50%)
+layout-2118                af0454d    6 final         n/a        n/a       n/a     0         n/a    77,915      signoff-0036 (base layout, make signoff stopped after the base flow)
+signoff-2324               8dccd2a    signoff         +0.355     0.000     +0.050  0         0      77,915      signoff-0036 (base OPEN; ECO net22370 unrouted, stopped)
+skew-0012                  8dccd2a    clock ECO probe  +0.355     0.000     +0.050  n/a       n/a    n/a         skew-0012 (skew 0.732 -> 0.687 ns at slow)
+ci-2202                    4c10075    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (769 s)
+eco-0025                   6ca167c    ECO route test  n/a        n/a       n/a     n/a       n/a    n/a         signoff-0036 (reconnect: FLW 954)
+eco-0039                   7c2c97c    ECO route test  n/a        n/a       n/a     n/a       n/a    n/a         signoff-0036 (net made anew: routed, 0 violations)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
