@@ -1,47 +1,47 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are signed off by the project's sign-off command. Release 1.2 is the build of commit 0200136 by run signoff-0343, which gives SIGNOFF PASS for all three revisions from one clean checkout (see "Releases"). Two project targets stay missed.
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is commit 7c2c97c by run signoff-0036, laid out from the RTL of commit af0454d, which holds the result registers through a core reset. In it every check of the sign-off passes in all three revisions except the throughput goal, which the slowest blocks of the workload miss, so each verdict is SIGNOFF OPEN and no release is made from it. The base's clock skew also misses its limit at the slow corner by 32 ps. Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated either (see "Releases").
 
-![Routed base layout, the database of runs signoff-2021 and signoff-0343](runs/img/signoff-2021.png)
+![Routed base layout, the database of runs layout-2118 and signoff-0036](runs/img/signoff-0036.png)
 
 ## Targets and measured figures
 
-Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-0343 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 0200136 with an empty HOME, through the sign-off, views and project checks of the three revisions (runs/signoff-0343.rst). Its base and ECO layouts were kept from runs signoff-2021 and signoff-2313 of the same build folder, because their input digests matched, so the layout figures of those stages are theirs. Routed figures are on the sign-off's extracted parasitics.
+Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-0036 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 7c2c97c with an empty HOME, through the layouts, sign-off, views and project checks of the three revisions (runs/signoff-0036.rst). Its base layout was kept from run layout-2118 (a `make signoff` of commit af0454d in the same build folder, stopped once the base flow had ended), because the input digest matched, so the base's layout figures are that run's. Later commits change documents, run records and the project's own rows of signoff/pending only. Routed figures are on the sign-off's extracted parasitics.
 
 The base revision, `nitratine_fcd`, is compared with its targets in the next table.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 55,006 cycles | signoff-0343 (bench) | 0200136 | met in RTL simulation |
-| Setup after routing, every corner and mode | 0 ns | +0.212 ns at slow in func | signoff-0343 | 0200136 | met |
-| Hold after routing, every corner and mode | 0 ns | +0.052 ns (fast) | signoff-0343 | 0200136 | met |
-| Fabric clock | 13.333 ns | met in every corner and mode | signoff-0343 | 0200136 | met |
-| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-0343 (floorplan check) | 0200136 | met |
-| Starting utilization | 53% | 52.81% | signoff-0343 (floorplan check) | 0200136 | met |
-| Size | 1.5 times the planned 53,000 logic cells | 51,972 logic cells, 9,988 flops | signoff-0343 | 0200136 | met |
-| Global route | no overflow | 0 | signoff-2021 (kept in signoff-0343) | 6775be5 | met |
-| Detailed routing | no violation | router 0 violations, LVS passes | signoff-0343 | 0200136 | met |
-| Antennas | no violation | 0 nets | signoff-0343 | 0200136 | met |
-| DRC | no marker | main deck 0 markers; main and extra rules 0 markers on the same GDS (make signoff-drc-extra, run drc-2209, 7,700 s) | signoff-0343, drc-2209 | 0200136, 6775be5 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-0343 | 0200136 | met |
-| Port skew | 0.5 ns | 0.218 ns clk_core at slow, 0.123 ns at typical, 0.022 ns clk_fab (0.324 ns in the shift mode, limit 1.2 ns) | signoff-0343 | 0200136 | met |
-| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-0343 (floorplan check, grid) | 0200136 | met |
-| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.708 ns slow | signoff-0343 (clock tree report) | 0200136 | met |
-| Clock skew | 0.7 ns | 0.584 ns clk_core at slow (0.366 ns typical, 0.277 ns fast), 0.038 ns clk_fab | signoff-0343 (clock tree report) | 0200136 | met |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 21 clk_core, 7 clk_fab (4 of them ungated) | signoff-0343 (leaf-slot count) | 0200136 | met |
-| Spare cells | about 1 to 1.5% of placed cells, islands of the plan | 1,060 spares and 371 ties in 53 islands, 1.36% (1.84% with ties); four islands in the register block within 17.8 um of a block register and 36.0 um of a free clk_fab leaf | signoff-0343 (make spares) | 0200136 | met |
-| Room for the ECO | local density 0.60 | 0.736 scheduler region, 0.522 register block | signoff-0343 (make eco-density) | 0200136 | register block met; scheduler open after three attempts, in signoff/pending |
-| SRAM flops at their pins | 100 um | capture flops 58.3 um worst; 206 launch pairs over, 7 read enables from gates | signoff-0343 (make sram-flops) | 0200136 | open after three attempts, in signoff/pending |
-| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.112% VDD, 0.123% VSS; workload power 99.29 mW at typical | signoff-0343 | 0200136 | met |
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 61,875 cycles on the survey's slowest block (seed 499, 18 inactivated columns); 5 of the survey's 1,000 blocks (0.5%) over 60,000; 55,006 cycles on the typical block | signoff-0036 (bench), survey-2123 | 7c2c97c, 1d514a8 | missed, in signoff/pending |
+| Setup after routing, every corner and mode | 0 ns | +0.355 ns at slow in func | signoff-0036 | 7c2c97c | met |
+| Hold after routing, every corner and mode | 0 ns | +0.050 ns (fast) | signoff-0036 | 7c2c97c | met |
+| Fabric clock | 13.333 ns | met in every corner and mode | signoff-0036 | 7c2c97c | met |
+| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-0036 (floorplan check) | 7c2c97c | met |
+| Starting utilization | 53% | 52.86% | signoff-0036 (floorplan check) | 7c2c97c | met |
+| Size | 1.5 times the planned 53,000 logic cells | 52,263 logic cells, 9,988 flops | signoff-0036 | 7c2c97c | met |
+| Global route | no overflow | 0 | layout-2118 (kept in signoff-0036) | af0454d | met |
+| Detailed routing | no violation | router 0 violations, LVS passes | signoff-0036 | 7c2c97c | met |
+| Antennas | no violation | 0 nets | signoff-0036 | 7c2c97c | met |
+| DRC | no marker | main deck 0 markers; DRCX_BASE | signoff-0036, drc-2356 | 7c2c97c, 8dccd2a | DRCX_BASE_STATE |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-0036 | 7c2c97c | met |
+| Port skew | 0.5 ns | 0.329 ns clk_core at slow, 0.220 ns at typical, 0.021 ns clk_fab (0.380 ns in the shift mode, limit 1.2 ns) | signoff-0036 | 7c2c97c | met |
+| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-0036 (floorplan check, grid) | 7c2c97c | met |
+| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.692 ns slow | signoff-0036 (clock tree report) | 7c2c97c | met |
+| Clock skew | 0.7 ns | 0.732 ns clk_core at slow (0.443 ns typical, 0.290 ns fast), 0.043 ns clk_fab; the sign-off's own clock figure reads 0.697 ns | signoff-0036 (clock tree report) | 7c2c97c | missed at slow by 32 ps, in signoff/pending |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 20 clk_core, 13 clk_fab (8 of them ungated) | signoff-0036 (leaf-slot count) | 7c2c97c | met |
+| Spare cells | about 1 to 1.5% of placed cells, islands of the plan | 1,060 spares and 371 ties in 53 islands, 1.36% (1.84% with ties); four islands in the register block within 29.3 um of a block register and 37.6 um of a free clk_fab leaf | signoff-0036 (make spares) | 7c2c97c | met |
+| Room for the ECO | local density 0.60 | 0.743 scheduler region, 0.541 register block | signoff-0036 (make eco-density) | 7c2c97c | register block met; scheduler open after three attempts, in signoff/pending |
+| SRAM flops at their pins | 100 um | capture flops 50.1 um worst; 203 launch pairs over, 7 read enables from gates | signoff-0036 (make sram-flops) | 7c2c97c | open after three attempts, in signoff/pending |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.157% VDD, 0.115% VSS; workload power 98.78 mW at typical | signoff-0036 | 7c2c97c | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
-| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800, formal-0108), 14 and 28 open (formal-0058 undecided) | signoff-0343, formal-0108, formal-0058 | 0200136 | met |
-| Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-0343 | 0200136 | met, in CI |
-| Bench time | 40 s for all runs together | 30.3 s | signoff-0343 | 0200136 | met; over 40 s in earlier runs on a loaded machine |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist, the spare flops left out | signoff-0343 (scan shift) | 0200136 | met |
-| Four-state reset check | no unknown control output | passes | signoff-0343 (xcheck) | 0200136 | met |
-| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-0343 | 0200136 | met |
-| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-0343 | 0200136 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed (the lock check included) | signoff-0343 | 0200136 | met |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800, formal-0108), 14 and 28 open (formal-0058 undecided) | signoff-0036, formal-0108, formal-0058 | 7c2c97c | met |
+| Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-0036 | 7c2c97c | met, in CI |
+| Bench time | 40 s for all runs together | 39.3 s (the sign-off's figure); the runs' CPU time was 53 s in all in run ci-2202 | signoff-0036, ci-2202 | 7c2c97c, 4c10075 | met by the sign-off's figure |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist, the spare flops left out | signoff-0036 (scan shift) | 7c2c97c | met |
+| Four-state reset check | no unknown control output | passes | signoff-0036 (xcheck) | 7c2c97c | met |
+| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-0036 | 7c2c97c | met |
+| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-0036 | 7c2c97c | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the goal bench_decode_cycles open (in signoff/pending) | signoff-0036 | 7c2c97c | open |
 
 The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its layout was made by run signoff-2313 of commit 07c9b88 on the same base database and kept by signoff-0343, whose ECO stage inputs were unchanged. Its function is judged on the patched tree.
 
@@ -85,9 +85,9 @@ The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in t
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, the throughput target in RTL simulation, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0343 all three revisions give SIGNOFF PASS: setup and hold are met in both modes at every corner, the port skew and the clock tree's insertion and skew are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The ECO is applied to the routed base with a change search that is proved, 327 cells added and none moved. The metal-only change is wired from 58 spare cells with no cell added, moved or removed and no layer above Metal3 changed.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0036 every check of the sign-off but the throughput goal passes in all three revisions: setup and hold are met in both modes at every corner, the port skew and the clock insertion are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The result registers hold their values through a core reset, which the core reset run of the bench checks (runs/fault-2134.rst). The ECO is applied to the routed base with a change search that is proved, ECO_ADDED cells added and none moved. The metal-only change is wired from MECO_SPARES spare cells with no cell added, moved or removed and no layer above Metal3 changed.
 
-Open (each with its figure in signoff/pending): the local density of the scheduler region at the ECO sites after three attempts, and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section). The metal-only revision's AHB outputs are up to 1.99 ns later than the ECO revision's (`clk_fab` to `ahb_hrdata[0]` 6.415 ns at slow in its Liberty view), because the changed cones are built from size-1 spares spread over up to 372 um. They meet the constraints' 6.0 ns port budgets with +1.357 ns at slow (+2.688 ns in the ECO revision, run signoff-0343), and the chip must time AHB with the views of the revision that it instantiates (Chip Integration Notes, section 11, Hand-off views).
+Open (each with its figure in signoff/pending): the throughput target, which 5 of the survey's 1,000 throughput blocks miss on the RTL, the slowest by 1,875 cycles (runs/survey-2123.rst); the skew of `clk_core` at the slow corner, 0.732 ns against 0.7 ns in the project's clock tree report, for which resizing two balance pads gave 0.687 ns on a copy of the base (runs/skew-0012.rst) but is not in the flow; the local density of the scheduler region at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). Of the five result registers only ERROR_CODE catches the old results fault in the bench, because the failing window is one or two `clk_fab` cycles long (runs/fault-2134.rst). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section). MECO_AHB_SENTENCE
 
 ## Spare cells and the metal-only revision
 
@@ -112,9 +112,11 @@ The design review's faults on this work (design review, section 3) are closed as
 
 ## Releases
 
-Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are those of the tables above, and the integration notes (doc/integration.rst) take theirs from it. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
+No release is made from the current build. Run signoff-0036 gives SIGNOFF OPEN for all three revisions with the throughput goal open, and the release bars (`make signoff-release`) refuse any open item, so they were not run on it. The kit's extra DRC rules ran on its base GDS (DRCX_RUN_SENTENCE).
 
-Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-2325.rst), with the base and ECO revisions and no spare cells. Release 1.0 is the build of commit 998b3c1 by run signoff-1551. Its `clk_core` skew at the slow corner is 0.833 ns, which misses the requirements' limit of 0.7 ns, so it must not be integrated. Release 1.2 supersedes both. The steps of the three releases are given in the next table.
+Release 1.2 has the results fault that commit af0454d mends: a core reset clears its result registers at its assertion, while the fabric can still take them (runs/fault-2134.rst), in all three revisions. It must not be integrated. Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are those of the tables above, and the integration notes (doc/integration.rst) take theirs from it. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
+
+Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-2325.rst), with the base and ECO revisions and no spare cells. Release 1.0 is the build of commit 998b3c1 by run signoff-1551. Its `clk_core` skew at the slow corner is 0.833 ns, which misses the requirements' limit of 0.7 ns, so it must not be integrated. Release 1.2 supersedes both, and both have the same results fault. The steps of the three releases are given in the next table.
 
 | Step | Command | Release 1.2 (0200136) | Release 1.1 (1592cf0) | Release 1.0 (998b3c1) |
 |---|---|---|---|---|
