@@ -18,17 +18,17 @@ the ECO revision's routed database from spare cells, with new wires on
 Metal1 to Metal3 only. The cell is named ``nitratine_fcd`` in all three, and
 a chip instantiates exactly one of them.
 
-Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole
-``make signoff SIGNOFF_RECORD=--record`` of a clean clone. Every measured
-figure in these notes comes from that run and its views and names it. The layout
-stages of the base and ECO revisions were kept by their input digests, so
-their databases are the ones that runs signoff-2021 and signoff-2313 made.
-Run signoff-0343 made the metal-only database and ran the sign-off, the
-views and the project's checks of all three revisions again. The figures
-were read from that build by ``scripts/integration_figures.py`` in run
-figures-0506, which also made the OpenSTA readings of section 11.
+The measured figures in these notes come from run signoff-0036, a whole
+``make signoff SIGNOFF_RECORD=--record`` of commit 7c2c97c, and its views,
+and name it. The base layout stage was kept by its input digest, so the base
+database is the one that run layout-2118 made from commit af0454d. Run
+signoff-0036 made the ECO and metal-only databases and ran the sign-off, the
+views and the project's checks of all three revisions. The build is not a
+release (section 12). The base revision's figures were read from that build
+by ``scripts/integration_figures.py`` in run figures-0121, which also made
+the base revision's OpenSTA readings of section 11.
 
-In run signoff-0343 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
+In run signoff-0036 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
 the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
 gives the state of each revision. The ports, registers and stream formats
 are specified in the interface chapter, and the derivations of the figures
@@ -40,7 +40,7 @@ in the specification.
 Each interface sits on its own edge, so the block is placed with its west
 edge toward the block-buffer DMA and its north edge toward the fabric. The
 register block is placed at the north edge beside the AHB pins. The pins are
-given in the next table, as read from the abstract of run signoff-0343
+given in the next table, as read from the abstract of run signoff-0036
 (``nitratine_fcd.lef``), with the position of each pin's centre along its
 edge measured from the die's lower left corner. Pins on the west and east
 edges are on Metal3, and pins on the north and south edges on Metal2.
@@ -48,9 +48,9 @@ edges are on Metal3, and pins on the north and south edges on Metal2.
 ==============  =====  =====  ========================  ==========  ==============
 Ports           Edge   Pins   Position (um)             Clock       External delay
 ==============  =====  =====  ========================  ==========  ==============
-``s_axis_*``    west   91     y 1,028.6 to 1,251.2      clk_core    3.4 ns
-``m_axis_*``    east   91     y 510.3 to 702.7          clk_core    4.2 ns
-``ahb_*``       north  82     x 1,069.0 to 1,405.0      clk_fab     6.0 ns
+``s_axis_*``    west   91     y 1,028.6 to 1,197.4      clk_core    3.4 ns
+``m_axis_*``    east   91     y 403.6 to 702.7          clk_core    4.2 ns
+``ahb_*``       north  82     x 1,069.9 to 1,405.0      clk_fab     6.0 ns
 ``irq``         north  1      x 1,254.2                 clk_fab     6.0 ns
 ``rst_fab_n``   north  1      x 1,381.9                 clk_fab     6.0 ns
 ``clk_fab``     north  1      x 1,385.8
@@ -66,11 +66,11 @@ and must load the outputs with no more than 10 fF, or 20 fF on the egress
 stream. The egress stream runs across the die to its DMA, so it is allowed
 the larger external delay and load.
 
-The three revisions have the same pins at the same places. The abstracts of
-the ECO and metal-only revisions of run signoff-0343
-(``nitratine_fcd_eco.lef`` and ``nitratine_fcd_meco.lef``) are identical to
-the base's, byte for byte. The frozen checks of the ECO and metal-only
-sign-offs of that run found no change of ports, pins, pin order or outline.
+The three revisions must have the same pins at the same places. The
+comparison of the ECO and metal-only abstracts with the base's has not been
+re-derived for run signoff-0036. In release 1.2 (run signoff-0343) they were
+identical to the base's, byte for byte, and the frozen checks of the ECO and
+metal-only sign-offs found no change of ports, pins, pin order or outline.
 
 3 Clocks
 ========
@@ -83,17 +83,19 @@ delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
 north edge beside the AHB pins. All crossings between the two are inside the
 block. In shift mode both clocks run at 25 MHz from the tester.
 
-The insertion delay and skew of run signoff-0343, read by the project's clock
+The insertion delay and skew of run signoff-0036, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
-next table for the three revisions. Both modes give the same figures.
+next table for the three revisions. Both modes give the same figures. The
+rows of the ECO and metal-only revisions are release 1.2's figures from run
+signoff-0343 and have not been re-derived.
 
 ==================================  ============  ============  ============  =========
 Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Limit
 ==================================  ============  ============  ============  =========
-``clk_core`` insertion, base        2.708         1.742         1.233         3.0 ns
-``clk_core`` skew, base             0.584         0.366         0.277         0.7 ns
-``clk_fab`` insertion, base         1.334         0.838         0.573         3.0 ns
-``clk_fab`` skew, base              0.038         0.023         0.016         0.7 ns
+``clk_core`` insertion, base        2.692         1.725         1.185         3.0 ns
+``clk_core`` skew, base             0.732         0.443         0.290         0.7 ns
+``clk_fab`` insertion, base         1.301         0.821         0.559         3.0 ns
+``clk_fab`` skew, base              0.043         0.029         0.016         0.7 ns
 ``clk_core`` insertion, ECO         2.711         1.744         1.234         3.0 ns
 ``clk_core`` skew, ECO              0.584         0.366         0.277         0.7 ns
 ``clk_fab`` insertion, ECO          1.337         0.840         0.574         3.0 ns
@@ -104,30 +106,31 @@ Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Li
 ``clk_fab`` skew, metal-only        0.039         0.025         0.016         0.7 ns
 ==================================  ============  ============  ============  =========
 
-Every figure is within its limit. The ``clk_core`` skew lies inside the
-block, and the sign-off's setup and hold checks include it. At slow the
-latest register is a bank read-data flop
-(``u_sym_engine.g_slice[1].u_slice.u_bank_low.read_data[5]``) in all three
-revisions. The ECO revision keeps the base's clock buffers in place and
-hangs its new flops on existing leaves, and its figures differ from the
-base's by 0.003 ns at most. The metal-only revision hangs its two used spare
-flops on existing ``clk_fab`` leaves. Its ``clk_core`` figures are the ECO
-revision's, and its ``clk_fab`` insertion at slow is 0.026 ns later than the
-ECO revision's. The frozen checks of run signoff-0343 found no change of the
-clock tree in either revision.
+The base revision's ``clk_core`` skew at slow is 0.732 ns and misses the
+0.7 ns limit. Every other base figure is within its limit. At slow the
+latest register is ``u_sym_engine.send_lane[29]`` and the earliest
+``u_peel_sched.order_slot[2][8]``, on a scheduler branch of the tree. The
+sign-off's clocks check judges the port skew and the clock slew, not the
+skew of the whole tree, and passes with a clock skew figure of 0.697 ns. The
+``clk_core`` skew lies inside the block, and the sign-off's setup and hold
+checks include it. The ECO revision keeps the base's clock buffers in place
+and hangs its new flops on existing leaves. The metal-only revision hangs
+its two used spare flops on existing ``clk_fab`` leaves.
 
 The port budgets count from the mean arrival of all of a clock's registers.
 The mean arrival and the spread of the port registers about it, read by the
-sign-offs of run signoff-0343 in functional mode, are given in the next
-table. The port skew limit is 0.5 ns in functional mode.
+sign-offs of run signoff-0036 in functional mode, are given in the next
+table. The port skew limit is 0.5 ns in functional mode. The rows of the ECO
+and metal-only revisions are release 1.2's figures from run signoff-0343 and
+have not been re-derived.
 
 =======================================  ============  ============  ============
 Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
 =======================================  ============  ============  ============
-``clk_core`` mean arrival, base          2.255         1.465         1.018
-``clk_core`` port skew, base             0.218         0.123         0.077
-``clk_fab`` mean arrival, base           1.249         0.786         0.535
-``clk_fab`` port skew, base              0.022         0.013         0.010
+``clk_core`` mean arrival, base          2.185         1.414         0.979
+``clk_core`` port skew, base             0.329         0.220         0.150
+``clk_fab`` mean arrival, base           1.218         0.767         0.524
+``clk_fab`` port skew, base              0.021         0.014         0.008
 ``clk_core`` mean arrival, ECO           2.258         1.467         1.019
 ``clk_core`` port skew, ECO              0.218         0.123         0.077
 ``clk_fab`` mean arrival, ECO            1.251         0.787         0.536
@@ -138,11 +141,10 @@ Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
 ``clk_fab`` port skew, metal-only        0.020         0.012         0.009
 =======================================  ============  ============  ============
 
-The ``clk_core`` port register farthest from the mean at slow is a read-data
-flop of a schedule store (``u_sym_engine.u_store_low.rdata[59]``, 2.037 ns in
-the base, early). None of the 184 ``clk_core`` port registers and none of the
-``clk_fab`` port registers (195 in the base, 202 in the ECO revision and 204
-in the metal-only revision) is over the limit.
+The ``clk_core`` port register farthest from the mean at slow is an egress
+data flop (``u_egress.m_axis_tdata[51]``, 2.514 ns in the base, late). None
+of the base revision's 184 ``clk_core`` and 195 ``clk_fab`` port registers
+is over the limit.
 
 The Liberty models carry these latencies inside their arcs and hold no clock
 latency of their own, so the chip adds only its own.
@@ -178,8 +180,8 @@ flushing.
 5 Power
 =======
 
-The supply pins are 41 VDD and 41 VSS shapes on TopMetal1 (abstract of run
-signoff-0343, the same in the three revisions). Of each supply, 39 are
+The supply pins are 41 VDD and 41 VSS shapes on TopMetal1 (base abstract of
+run signoff-0036). Of each supply, 39 are
 straps 2.2 um wide at a pitch of 75.6 um and two are the ring's west and
 east sides, 5.0 um wide. The straps and the VDD ring sides are 1,987.26 um
 long, and the VSS ring sides, which lie inside the VDD ring, 1,973.26 um.
@@ -192,7 +194,7 @@ TopMetal1 strap of their own supply that they cross. VDD straps lie 25 um
 above the block's lower edge plus multiples of 100 um, and VSS straps 50 um
 above each VDD strap. The block's static IR drop is judged with the supply
 fed at these crossings, 820 points on each rail in every sign-off of run
-signoff-0343. The points are generated from the floorplan's grid by
+signoff-0036. The points are generated from the floorplan's grid by
 ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``, and
 ``make signoff`` fails if the committed points no longer match the rebuilt
 grid.
@@ -201,19 +203,21 @@ The drops of the two levels add, so the rail's budget is shared between
 them. The block's share is 3% of each rail, counted from the crossings down
 to its cells, and the chip must hold its own drop from the supply pads to the
 crossings within the rest of the chip's budget. The block's measured use of
-its share in run signoff-0343, with the workload at typical, is given in the
-next table.
+its share in run signoff-0036, with the workload at typical, is given in the
+next table. The ECO and metal-only columns are release 1.2's figures from
+run signoff-0343 and have not been re-derived.
 
 =====  ===========  ==================  ==================  ==================
 Rail   Block share  Base                ECO                 Metal-only
 =====  ===========  ==================  ==================  ==================
-VDD    3%           0.112% (1.35 mV)    0.112% (1.35 mV)    0.112% (1.35 mV)
-VSS    3%           0.123% (1.47 mV)    0.123% (1.47 mV)    0.123% (1.47 mV)
+VDD    3%           0.157% (1.88 mV)    0.112% (1.35 mV)    0.112% (1.35 mV)
+VSS    3%           0.115% (1.39 mV)    0.123% (1.47 mV)    0.123% (1.47 mV)
 =====  ===========  ==================  ==================  ==================
 
-The workload draws 99.29 mW at the typical corner in the base revision,
-99.36 mW in the ECO revision and 99.38 mW in the metal-only revision (run
-signoff-0343). Because the block has no TopMetal2, the kit's spacing rule for
+The workload draws 98.78 mW at the typical corner in the base revision (run
+signoff-0036). Release 1.2 gave 99.36 mW in the ECO revision and 99.38 mW in
+the metal-only revision (run signoff-0343), and these have not been
+re-derived. Because the block has no TopMetal2, the kit's spacing rule for
 wide TopMetal2 lines (TM2.bR) over the block is the chip's to keep. The ECO
 and metal-only revisions keep the base's grid unchanged.
 
@@ -222,14 +226,16 @@ and metal-only revisions keep the base's grid unchanged.
 
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
 ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
-on and bypasses the core reset synchronizer. In run signoff-0343 all nine
-chains of each revision shift through on its routed netlist without a
-mismatch. The chain lengths are given in the next table.
+on and bypasses the core reset synchronizer. In run signoff-0036 all nine
+chains of the base revision shift through on its routed netlist without a
+mismatch. The chain lengths are given in the next table. The rows of the ECO
+and metal-only revisions are release 1.2's figures from run signoff-0343 and
+have not been re-derived.
 
 ===========  =====================  ==================  ==============
 Revision     ``clk_core`` chains    ``clk_fab`` chain   Flops in all
 ===========  =====================  ==================  ==============
-Base         1,216 to 1,219 flops   256 flops           9,988
+Base         1,216 to 1,220 flops   256 flops           9,988
 ECO          1,216 to 1,224 flops   263 flops           10,002
 Metal-only   1,216 to 1,224 flops   265 flops           10,004
 ===========  =====================  ==================  ==============
@@ -401,7 +407,7 @@ clock port's driving cell into every arc and make hold at the chip look
 better than the block's own.
 
 The port arcs are given for each revision in the tables below, as read from
-the views of run signoff-0343. Clock-to-output is given for a rising and a
+the views of run signoff-0036. Clock-to-output is given for a rising and a
 falling output into the specified load alone (20 fF on the egress stream,
 10 fF elsewhere), interpolated linearly in the model's load table, and setup
 and hold for a rising and a falling input. The base revision's arcs are
@@ -410,25 +416,25 @@ given in the next table.
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.994 / 2.997    1.975 / 1.985    1.393 / 1.394
-``clk_core`` to ``m_axis_tvalid``      3.160 / 3.161    2.057 / 2.063    1.441 / 1.441
-``clk_core`` to ``s_axis_tready``      3.423 / 3.374    2.173 / 2.141    1.475 / 1.458
-``clk_fab`` to ``ahb_hrdata[0]``       4.451 / 4.005    2.675 / 2.419    1.698 / 1.543
-``clk_fab`` to ``ahb_hreadyout``       1.946 / 1.964    1.204 / 1.216    0.805 / 0.812
-``clk_fab`` to ``irq``                 1.817 / 1.801    1.131 / 1.122    0.759 / 0.754
-``s_axis_tvalid`` setup                -0.497 / -0.487  -0.391 / -0.391  -0.338 / -0.325
-``s_axis_tvalid`` hold                 1.116 / 1.227    0.776 / 0.841    0.579 / 0.622
-``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.596    0.364 / 0.358
-``m_axis_tready`` hold                 0.904 / 0.888    0.593 / 0.591    0.430 / 0.424
-``ahb_hsel`` setup                     0.544 / 0.191    0.294 / 0.073    0.155 / 0.004
-``ahb_hsel`` hold                      0.139 / 0.613    0.129 / 0.390    0.119 / 0.286
-``ahb_hwdata[0]`` setup                1.788 / 1.791    0.964 / 0.994    0.531 / 0.562
-``ahb_hwdata[0]`` hold                 0.337 / 0.414    0.228 / 0.274    0.181 / 0.213
+``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
+``clk_core`` to ``m_axis_tvalid``      2.919 / 2.915    1.893 / 1.897    1.321 / 1.320
+``clk_core`` to ``s_axis_tready``      3.339 / 3.283    2.107 / 2.071    1.423 / 1.403
+``clk_fab`` to ``ahb_hrdata[0]``       4.510 / 3.753    2.722 / 2.273    1.721 / 1.465
+``clk_fab`` to ``ahb_hreadyout``       1.776 / 1.772    1.110 / 1.106    0.749 / 0.748
+``clk_fab`` to ``irq``                 1.728 / 1.719    1.079 / 1.073    0.728 / 0.725
+``s_axis_tvalid`` setup                -0.340 / -0.447  -0.299 / -0.345  -0.265 / -0.288
+``s_axis_tvalid`` hold                 0.949 / 1.168    0.674 / 0.782    0.498 / 0.578
+``m_axis_tready`` setup                0.506 / 0.584    0.227 / 0.271    0.072 / 0.107
+``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
+``ahb_hsel`` setup                     0.680 / 0.315    0.367 / 0.150    0.201 / 0.060
+``ahb_hsel`` hold                      0.172 / 0.588    0.146 / 0.377    0.131 / 0.277
+``ahb_hwdata[0]`` setup                1.583 / 1.631    0.854 / 0.887    0.471 / 0.495
+``ahb_hwdata[0]`` hold                 0.275 / 0.353    0.191 / 0.245    0.161 / 0.196
 =====================================  ===============  ===============  ===============
 
 The ECO revision's models were timed on the ECO sign-off's extraction of
-each corner. Its port arcs differ from the base's by at most 0.237 ns, on
-the rising ``ahb_hrdata[0]`` at slow, and are given in the next table.
+each corner. Its port arcs in the next table are release 1.2's figures from
+run signoff-0343 and have not been re-derived.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
@@ -450,11 +456,9 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 =====================================  ===============  ===============  ===============
 
 The metal-only revision's models were timed on its own sign-off's extraction
-of each corner. Its stream arcs are the ECO revision's, and its AHB arcs are
-later. The largest difference from the ECO revision is 1.990 ns, on the
-falling ``ahb_hrdata[0]`` at slow, so the chip's AHB timing must be checked
-with the views of the revision that it instantiates. Its arcs are given in
-the next table.
+of each corner. The chip's AHB timing must be checked with the views of the
+revision that it instantiates. The arcs in the next table are release 1.2's
+figures from run signoff-0343 and have not been re-derived.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
@@ -477,23 +481,25 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 
 The models also give several outputs a pin capacitance, which grows with the
 corner as the extraction does. It stands for the block's own wire to the
-pin. At slow it is 0.465 pF on ``m_axis_tdata[0]`` in all three revisions,
-0.034 pF on ``ahb_hreadyout`` in the base and 0.032 pF in the later two, and
-0.017 pF on ``irq`` in all three. The tables are indexed by the total load on
-the block's driver, because at their lightest load of 1 fF they give a
-rising transition of 25 to 31 ps on these three outputs in every revision,
-which no driver gives into the 0.47 pF of wire on ``m_axis_tdata[0]``. A
+pin. In the base revision at slow it is 0.366 pF on ``m_axis_tdata[0]``,
+0.025 pF on ``ahb_hreadyout`` and 0.037 pF on ``irq``. The tables are
+indexed by the total load on the block's driver, because at their lightest
+load of 1 fF they give a rising transition of 25 to 30 ps on these three
+outputs, which no driver gives into the 0.37 pF of wire on
+``m_axis_tdata[0]``. A
 timing tool adds the pin capacitance to the external load and so reads later
 clock-to-output figures than the tables above, and counts the wire once.
-OpenSTA (``report_dcalc`` with the specified loads) reads the slow models of
-run signoff-0343 as given in the next table (run figures-0506).
+OpenSTA (``report_dcalc`` with the specified loads) reads the slow models as
+given in the next table. The base column is read from run signoff-0036 (run
+figures-0121), and the ECO and metal-only columns are release 1.2's figures
+from run signoff-0343 (run figures-0506) and have not been re-derived.
 
 =====================  ===============  ===============  ===============
 Output, rise / fall    Base (ns)        ECO (ns)         Metal-only (ns)
 =====================  ===============  ===============  ===============
-``m_axis_tdata[0]``    3.260 / 3.234    3.262 / 3.236    3.262 / 3.236
-``ahb_hreadyout``      2.095 / 2.094    2.102 / 2.103    2.343 / 2.346
-``irq``                1.895 / 1.871    1.924 / 1.897    1.960 / 1.933
+``m_axis_tdata[0]``    3.170 / 3.149    3.262 / 3.236    3.262 / 3.236
+``ahb_hreadyout``      1.889 / 1.871    2.102 / 2.103    2.343 / 2.346
+``irq``                1.894 / 1.862    1.924 / 1.897    1.960 / 1.933
 =====================  ===============  ===============  ===============
 
 The models carry neither the SDC's 5% derate nor the clock ports' driving
@@ -501,8 +507,9 @@ cells, so the chip's timing must apply its own derate and clock source to
 the models' arcs. On eight outputs of the base revision at slow, the
 model's later arc at its OpenSTA load, taken times 1.05, was compared with
 the arrival that the block's own timing gives with the functional SDC on
-the base sign-off's slow extraction of run signoff-0343 (run figures-0506).
-The block's arrival is later by 32 to 49 ps on each of them (``ahb_hresp``
+the base sign-off's slow extraction of release 1.2 (run signoff-0343, run
+figures-0506). This comparison has not been re-derived for run
+signoff-0036. The block's arrival is later by 32 to 49 ps on each of them (``ahb_hresp``
 32 ps, ``s_axis_tready`` 33 ps, ``m_axis_tdata[0]`` 45 ps,
 ``m_axis_tdata[35]`` 49 ps). The block's timing includes the clock port's
 driving cell, which the models leave out, and the share of that cell in the
