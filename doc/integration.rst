@@ -519,55 +519,51 @@ and the typical and fast models were not compared in this way.
 12 State of the revisions
 =========================
 
-Release 1.2 is the build of commit 0200136 by run signoff-0343. Each of its
-three revisions gives SIGNOFF PASS in that run, and their state is given in
-the next table.
+Run signoff-0036 is the build of commit 7c2c97c. No release is made from it,
+because its base sign-off gives SIGNOFF OPEN on the throughput goal (61,875
+cycles on the slowest survey block against 60,000) and the base misses the
+0.7 ns clock skew limit at slow (0.732 ns). Release 1.2 (commit 0200136, run
+signoff-0343) must not be integrated, because a core reset cleared the
+result registers while the fabric could still take them, which commit
+af0454d mends.
+
+The state of the three revisions is given in the next table. The ECO and
+metal-only columns are release 1.2's figures from run signoff-0343 and have
+not been re-derived.
 
 ======================  ========================================  ========================================  ==========================================
 Item                    ``nitratine_fcd``                         ``nitratine_fcd_eco``                     ``nitratine_fcd_meco``
 ======================  ========================================  ========================================  ==========================================
-Database                Made by run signoff-2021, kept by its     Made by run signoff-2313 on that base,    Made by run signoff-0343 on that ECO
-                        input digest                              kept by its input digest                  database
-Sign-off                SIGNOFF PASS, 29 checks                   SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 30 checks
-Setup, hold             +0.212 ns at slow, +0.052 ns at fast      +0.232 ns at slow, +0.053 ns at fast      +0.232 ns at slow, +0.053 ns at fast
-Port skew, clk_core     0.218 ns at slow                          0.218 ns at slow                          0.218 ns at slow
-Clock tree              2.708 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew
+Database                Made by run layout-2118 (commit           Made by run signoff-2313 on that base,    Made by run signoff-0343 on that ECO
+                        af0454d), kept by its input digest        kept by its input digest                  database
+Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 30 checks
+                        open
+Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.232 ns at slow, +0.053 ns at fast      +0.232 ns at slow, +0.053 ns at fast
+Port skew, clk_core     0.329 ns at slow                          0.218 ns at slow                          0.218 ns at slow
+Clock tree              2.692 ns insertion, 0.732 ns skew         2.711 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew
                         at slow                                   at slow                                   at slow
 Change of the layout    Not applicable                            327 cells added, 139 removed, none        No cell added, moved or removed, 183
                                                                   moved, frozen check 7 of 7                nets rerouted, frozen check 15 of 15
 DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
-IR drop                 0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS
-Power, workload         99.29 mW at typical                       99.36 mW at typical                       99.38 mW at typical
+IR drop                 0.157% VDD, 0.115% VSS                    0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS
+Power, workload         98.78 mW at typical                       99.36 mW at typical                       99.38 mW at typical
 Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
 Four-state check        Pass                                      Pass                                      Pass in xcheck-0504 (7efb248)
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
 
-The metal-only revision's frozen check holds ports, pins, pin order,
-outline, the base layers and the clock tree, and every layer from Via3 up
-to TopMetal2, and found no change in any of them. Its change uses 58 spare
-cells in the register block's four islands (``make spares-meco``).
+``make signoff`` of run signoff-0036 fails on three project checks of the
+base revision, and these and the throughput goal are listed with their
+figures in ``signoff/pending``. The clock tree report gives the ``clk_core``
+skew of section 3. The local density at the ECO sites is over its limit of
+0.60 on the base database in the scheduler region (0.743), while the
+register block meets it (0.541). In the base revision 203 SRAM launch-flop
+pairs lie over 100 um from their pins (worst 984.3 um), and 7 read enables
+are driven from logic. Every capture flop is within 100 um of its pin
+(worst 50.1 um). The release bars and the kit's extra DRC rules are not part
+of ``make signoff`` and have no result on this build.
 
-The release bars and the kit's extra DRC rules of release 1.2 are run apart
-from ``make signoff`` and are listed with their runs in the README's release
-table.
-
-``make signoff`` of run signoff-0343 fails on four project checks although
-the three sign-offs pass. Two project targets stay missed and are listed with
-their figures in ``signoff/pending``. The local density at the ECO sites is
-over its limit of 0.60 on the base database in the scheduler region (0.736),
-while the register block meets it (0.522). In the base and ECO revisions 206
-SRAM launch-flop pairs lie over 100 um from their pins, and 7 read enables
-are driven from logic. These SRAM distances are not checked on the
-metal-only database, which adds and moves no cell. The metal-only
-revision's four-state check failed in that run because the check expected
-the ID of the base and ECO revisions (0x4E46_0100) and read 0x4E46_0101,
-which is the metal-only revision's specified value. It found no unknown
-control output, and its other accesses gave the expected data. With the
-revision's own ID given to the check (commit 7efb248) it passed on the same
-build in run xcheck-0504.
-
-Release 1.1, the build of commit 1592cf0 by run signoff-2325, holds the
-base and ECO revisions only and is superseded by release 1.2. Release 1.0,
-the build of commit 998b3c1 by run signoff-1551, is superseded as well. It
-missed the ``clk_core`` skew limit at slow (0.833 ns against 0.7 ns).
+Releases 1.1 (commit 1592cf0, run signoff-2325) and 1.0 (commit 998b3c1,
+run signoff-1551) have the RTL of release 1.2 and must not be integrated
+either. Release 1.0 also missed the ``clk_core`` skew limit at slow
+(0.833 ns against 0.7 ns).
