@@ -24,9 +24,9 @@ and name it. The base layout stage was kept by its input digest, so the base
 database is the one that run layout-2118 made from commit af0454d. Run
 signoff-0036 made the ECO and metal-only databases and ran the sign-off, the
 views and the project's checks of all three revisions. The build is not a
-release (section 12). The base revision's figures were read from that build
-by ``scripts/integration_figures.py`` in run figures-0121, which also made
-the base revision's OpenSTA readings of section 11.
+release (section 12). The figures of the base and ECO revisions were read
+from that build by ``scripts/integration_figures.py`` in run figures-0215,
+which also made their OpenSTA readings of section 11.
 
 In run signoff-0036 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
 the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
@@ -66,11 +66,13 @@ and must load the outputs with no more than 10 fF, or 20 fF on the egress
 stream. The egress stream runs across the die to its DMA, so it is allowed
 the larger external delay and load.
 
-The three revisions must have the same pins at the same places. The
-comparison of the ECO and metal-only abstracts with the base's has not been
-re-derived for run signoff-0036. In release 1.2 (run signoff-0343) they were
-identical to the base's, byte for byte, and the frozen checks of the ECO and
-metal-only sign-offs found no change of ports, pins, pin order or outline.
+The three revisions must have the same pins at the same places. The ECO
+revision's abstract of run signoff-0036 (``nitratine_fcd_eco.lef``) is
+identical to the base's, byte for byte, and the frozen check of its sign-off
+found no change of ports, pins, pin order or outline. The metal-only
+revision's abstract has not been compared for run signoff-0036. In release
+1.2 (run signoff-0343) it was identical to the base's, and its frozen check
+found no change.
 
 3 Clocks
 ========
@@ -86,7 +88,7 @@ block. In shift mode both clocks run at 25 MHz from the tester.
 The insertion delay and skew of run signoff-0036, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
 next table for the three revisions. Both modes give the same figures. The
-rows of the ECO and metal-only revisions are release 1.2's figures from run
+rows of the metal-only revision are release 1.2's figures from run
 signoff-0343 and have not been re-derived.
 
 ==================================  ============  ============  ============  =========
@@ -96,33 +98,37 @@ Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Li
 ``clk_core`` skew, base             0.732         0.443         0.290         0.7 ns
 ``clk_fab`` insertion, base         1.301         0.821         0.559         3.0 ns
 ``clk_fab`` skew, base              0.043         0.029         0.016         0.7 ns
-``clk_core`` insertion, ECO         2.711         1.744         1.234         3.0 ns
-``clk_core`` skew, ECO              0.584         0.366         0.277         0.7 ns
-``clk_fab`` insertion, ECO          1.337         0.840         0.574         3.0 ns
-``clk_fab`` skew, ECO               0.037         0.024         0.016         0.7 ns
+``clk_core`` insertion, ECO         2.693         1.725         1.185         3.0 ns
+``clk_core`` skew, ECO              0.734         0.444         0.290         0.7 ns
+``clk_fab`` insertion, ECO          1.306         0.823         0.560         3.0 ns
+``clk_fab`` skew, ECO               0.043         0.029         0.016         0.7 ns
 ``clk_core`` insertion, metal-only  2.711         1.744         1.234         3.0 ns
 ``clk_core`` skew, metal-only       0.584         0.366         0.277         0.7 ns
 ``clk_fab`` insertion, metal-only   1.363         0.855         0.582         3.0 ns
 ``clk_fab`` skew, metal-only        0.039         0.025         0.016         0.7 ns
 ==================================  ============  ============  ============  =========
 
-The base revision's ``clk_core`` skew at slow is 0.732 ns and misses the
-0.7 ns limit. Every other base figure is within its limit. At slow the
-latest register is ``u_sym_engine.send_lane[29]`` and the earliest
-``u_peel_sched.order_slot[2][8]``, on a scheduler branch of the tree. The
+The ``clk_core`` skew at slow misses the 0.7 ns limit in the base revision
+(0.732 ns) and in the ECO revision (0.734 ns). Every other figure of the two
+is within its limit. At slow the latest register is
+``u_sym_engine.send_lane[29]`` and the earliest
+``u_peel_sched.order_slot[2][8]``, on a scheduler branch of the tree, in
+both. The
 sign-off's clocks check judges the port skew and the clock slew, not the
 skew of the whole tree, and passes with a clock skew figure of 0.697 ns. The
 ``clk_core`` skew lies inside the block, and the sign-off's setup and hold
 checks include it. The ECO revision keeps the base's clock buffers in place
-and hangs its new flops on existing leaves. The metal-only revision hangs
-its two used spare flops on existing ``clk_fab`` leaves.
+and hangs its new flops on existing leaves, and its figures differ from the
+base's by 0.005 ns at most. The frozen check of its sign-off found no change
+of the clock tree. The metal-only revision hangs its two used spare flops on
+existing ``clk_fab`` leaves.
 
 The port budgets count from the mean arrival of all of a clock's registers.
 The mean arrival and the spread of the port registers about it, read by the
 sign-offs of run signoff-0036 in functional mode, are given in the next
-table. The port skew limit is 0.5 ns in functional mode. The rows of the ECO
-and metal-only revisions are release 1.2's figures from run signoff-0343 and
-have not been re-derived.
+table. The port skew limit is 0.5 ns in functional mode. The rows of the
+metal-only revision are release 1.2's figures from run signoff-0343 and have
+not been re-derived.
 
 =======================================  ============  ============  ============
 Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
@@ -131,10 +137,10 @@ Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
 ``clk_core`` port skew, base             0.329         0.220         0.150
 ``clk_fab`` mean arrival, base           1.218         0.767         0.524
 ``clk_fab`` port skew, base              0.021         0.014         0.008
-``clk_core`` mean arrival, ECO           2.258         1.467         1.019
-``clk_core`` port skew, ECO              0.218         0.123         0.077
-``clk_fab`` mean arrival, ECO            1.251         0.787         0.536
-``clk_fab`` port skew, ECO               0.023         0.013         0.010
+``clk_core`` mean arrival, ECO           2.185         1.414         0.979
+``clk_core`` port skew, ECO              0.329         0.220         0.150
+``clk_fab`` mean arrival, ECO            1.223         0.770         0.526
+``clk_fab`` port skew, ECO               0.021         0.014         0.008
 ``clk_core`` mean arrival, metal-only    2.258         1.467         1.019
 ``clk_core`` port skew, metal-only       0.218         0.123         0.077
 ``clk_fab`` mean arrival, metal-only     1.278         0.803         0.545
@@ -142,8 +148,9 @@ Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
 =======================================  ============  ============  ============
 
 The ``clk_core`` port register farthest from the mean at slow is an egress
-data flop (``u_egress.m_axis_tdata[51]``, 2.514 ns in the base, late). None
-of the base revision's 184 ``clk_core`` and 195 ``clk_fab`` port registers
+data flop (``u_egress.m_axis_tdata[51]``, 2.514 ns in the base and ECO
+revisions, late). None of the 184 ``clk_core`` port registers and none of
+the ``clk_fab`` port registers (195 in the base and 202 in the ECO revision)
 is over the limit.
 
 The Liberty models carry these latencies inside their arcs and hold no clock
@@ -204,19 +211,19 @@ them. The block's share is 3% of each rail, counted from the crossings down
 to its cells, and the chip must hold its own drop from the supply pads to the
 crossings within the rest of the chip's budget. The block's measured use of
 its share in run signoff-0036, with the workload at typical, is given in the
-next table. The ECO and metal-only columns are release 1.2's figures from
-run signoff-0343 and have not been re-derived.
+next table. The metal-only column gives release 1.2's figures from run
+signoff-0343, which have not been re-derived.
 
 =====  ===========  ==================  ==================  ==================
 Rail   Block share  Base                ECO                 Metal-only
 =====  ===========  ==================  ==================  ==================
-VDD    3%           0.157% (1.88 mV)    0.112% (1.35 mV)    0.112% (1.35 mV)
-VSS    3%           0.115% (1.39 mV)    0.123% (1.47 mV)    0.123% (1.47 mV)
+VDD    3%           0.157% (1.88 mV)    0.157% (1.88 mV)    0.112% (1.35 mV)
+VSS    3%           0.115% (1.39 mV)    0.115% (1.39 mV)    0.123% (1.47 mV)
 =====  ===========  ==================  ==================  ==================
 
-The workload draws 98.78 mW at the typical corner in the base revision (run
-signoff-0036). Release 1.2 gave 99.36 mW in the ECO revision and 99.38 mW in
-the metal-only revision (run signoff-0343), and these have not been
+The workload draws 98.78 mW at the typical corner in the base revision and
+98.87 mW in the ECO revision (run signoff-0036). The metal-only revision's
+99.38 mW is release 1.2's figure from run signoff-0343 and has not been
 re-derived. Because the block has no TopMetal2, the kit's spacing rule for
 wide TopMetal2 lines (TM2.bR) over the block is the chip's to keep. The ECO
 and metal-only revisions keep the base's grid unchanged.
@@ -227,10 +234,10 @@ and metal-only revisions keep the base's grid unchanged.
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
 ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
 on and bypasses the core reset synchronizer. In run signoff-0036 all nine
-chains of the base revision shift through on its routed netlist without a
-mismatch. The chain lengths are given in the next table. The rows of the ECO
-and metal-only revisions are release 1.2's figures from run signoff-0343 and
-have not been re-derived.
+chains of the base and ECO revisions shift through on their routed
+netlists without a mismatch. The chain lengths are given in the next table.
+The metal-only row is release 1.2's from run signoff-0343 and has not been
+re-derived.
 
 ===========  =====================  ==================  ==============
 Revision     ``clk_core`` chains    ``clk_fab`` chain   Flops in all
@@ -433,26 +440,26 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 =====================================  ===============  ===============  ===============
 
 The ECO revision's models were timed on the ECO sign-off's extraction of
-each corner. Its port arcs in the next table are release 1.2's figures from
-run signoff-0343 and have not been re-derived.
+each corner. Its port arcs differ from the base's by at most 0.045 ns, on
+the rising ``ahb_hrdata[0]`` at slow, and are given in the next table.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.996 / 3.000    1.977 / 1.987    1.394 / 1.396
-``clk_core`` to ``m_axis_tvalid``      3.163 / 3.163    2.059 / 2.066    1.442 / 1.442
-``clk_core`` to ``s_axis_tready``      3.431 / 3.381    2.178 / 2.146    1.478 / 1.461
-``clk_fab`` to ``ahb_hrdata[0]``       4.687 / 4.145    2.810 / 2.493    1.773 / 1.585
-``clk_fab`` to ``ahb_hreadyout``       1.958 / 1.978    1.211 / 1.224    0.810 / 0.817
-``clk_fab`` to ``irq``                 1.845 / 1.828    1.148 / 1.137    0.769 / 0.762
-``s_axis_tvalid`` setup                -0.496 / -0.486  -0.392 / -0.391  -0.338 / -0.325
-``s_axis_tvalid`` hold                 1.117 / 1.228    0.777 / 0.841    0.580 / 0.623
-``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.595    0.363 / 0.357
-``m_axis_tready`` hold                 0.906 / 0.891    0.595 / 0.593    0.432 / 0.425
-``ahb_hsel`` setup                     0.560 / 0.122    0.302 / 0.035    0.158 / -0.015
-``ahb_hsel`` hold                      0.142 / 0.617    0.132 / 0.393    0.121 / 0.288
-``ahb_hwdata[0]`` setup                1.843 / 1.881    0.994 / 1.041    0.557 / 0.588
-``ahb_hwdata[0]`` hold                 0.346 / 0.419    0.231 / 0.278    0.184 / 0.216
+``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
+``clk_core`` to ``m_axis_tvalid``      2.921 / 2.917    1.894 / 1.898    1.322 / 1.321
+``clk_core`` to ``s_axis_tready``      3.341 / 3.286    2.108 / 2.073    1.424 / 1.404
+``clk_fab`` to ``ahb_hrdata[0]``       4.555 / 3.771    2.748 / 2.282    1.738 / 1.470
+``clk_fab`` to ``ahb_hreadyout``       1.772 / 1.768    1.108 / 1.104    0.748 / 0.747
+``clk_fab`` to ``irq``                 1.771 / 1.757    1.105 / 1.097    0.742 / 0.737
+``s_axis_tvalid`` setup                -0.342 / -0.449  -0.300 / -0.346  -0.266 / -0.289
+``s_axis_tvalid`` hold                 0.950 / 1.170    0.675 / 0.783    0.499 / 0.579
+``m_axis_tready`` setup                0.505 / 0.583    0.227 / 0.271    0.071 / 0.107
+``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
+``ahb_hsel`` setup                     0.703 / 0.349    0.379 / 0.165    0.208 / 0.064
+``ahb_hsel`` hold                      0.176 / 0.593    0.148 / 0.380    0.132 / 0.279
+``ahb_hwdata[0]`` setup                1.599 / 1.630    0.868 / 0.897    0.478 / 0.499
+``ahb_hwdata[0]`` hold                 0.288 / 0.364    0.196 / 0.253    0.164 / 0.198
 =====================================  ===============  ===============  ===============
 
 The metal-only revision's models were timed on its own sign-off's extraction
@@ -481,8 +488,9 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 
 The models also give several outputs a pin capacitance, which grows with the
 corner as the extraction does. It stands for the block's own wire to the
-pin. In the base revision at slow it is 0.366 pF on ``m_axis_tdata[0]``,
-0.025 pF on ``ahb_hreadyout`` and 0.037 pF on ``irq``. The tables are
+pin. At slow it is 0.366 pF on ``m_axis_tdata[0]`` and 0.025 pF on
+``ahb_hreadyout`` in the base and ECO revisions, and 0.037 pF on ``irq`` in
+the base and 0.038 pF in the ECO revision. The tables are
 indexed by the total load on the block's driver, because at their lightest
 load of 1 fF they give a rising transition of 25 to 30 ps on these three
 outputs, which no driver gives into the 0.37 pF of wire on
@@ -490,16 +498,17 @@ outputs, which no driver gives into the 0.37 pF of wire on
 timing tool adds the pin capacitance to the external load and so reads later
 clock-to-output figures than the tables above, and counts the wire once.
 OpenSTA (``report_dcalc`` with the specified loads) reads the slow models as
-given in the next table. The base column is read from run signoff-0036 (run
-figures-0121), and the ECO and metal-only columns are release 1.2's figures
-from run signoff-0343 (run figures-0506) and have not been re-derived.
+given in the next table. The base and ECO columns are read from run
+signoff-0036 (run figures-0215). The metal-only column is release 1.2's
+figures from run signoff-0343 (run figures-0506) and has not been
+re-derived.
 
 =====================  ===============  ===============  ===============
 Output, rise / fall    Base (ns)        ECO (ns)         Metal-only (ns)
 =====================  ===============  ===============  ===============
-``m_axis_tdata[0]``    3.170 / 3.149    3.262 / 3.236    3.262 / 3.236
-``ahb_hreadyout``      1.889 / 1.871    2.102 / 2.103    2.343 / 2.346
-``irq``                1.894 / 1.862    1.924 / 1.897    1.960 / 1.933
+``m_axis_tdata[0]``    3.170 / 3.149    3.171 / 3.149    3.262 / 3.236
+``ahb_hreadyout``      1.889 / 1.871    1.886 / 1.867    2.343 / 2.346
+``irq``                1.894 / 1.862    1.939 / 1.903    1.960 / 1.933
 =====================  ===============  ===============  ===============
 
 The models carry neither the SDC's 5% derate nor the clock ports' driving
@@ -527,41 +536,41 @@ signoff-0343) must not be integrated, because a core reset cleared the
 result registers while the fabric could still take them, which commit
 af0454d mends.
 
-The state of the three revisions is given in the next table. The ECO and
-metal-only columns are release 1.2's figures from run signoff-0343 and have
-not been re-derived.
+The state of the three revisions is given in the next table. The metal-only
+column gives release 1.2's figures from run signoff-0343, which have not
+been re-derived.
 
 ======================  ========================================  ========================================  ==========================================
 Item                    ``nitratine_fcd``                         ``nitratine_fcd_eco``                     ``nitratine_fcd_meco``
 ======================  ========================================  ========================================  ==========================================
-Database                Made by run layout-2118 (commit           Made by run signoff-2313 on that base,    Made by run signoff-0343 on that ECO
-                        af0454d), kept by its input digest        kept by its input digest                  database
-Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 30 checks
-                        open
-Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.232 ns at slow, +0.053 ns at fast      +0.232 ns at slow, +0.053 ns at fast
-Port skew, clk_core     0.329 ns at slow                          0.218 ns at slow                          0.218 ns at slow
-Clock tree              2.692 ns insertion, 0.732 ns skew         2.711 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew
+Database                Made by run layout-2118 (commit           Made by run signoff-0036 on that base     Made by run signoff-0343 on that ECO
+                        af0454d), kept by its input digest                                                  database
+Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals     SIGNOFF PASS, 30 checks
+                        open                                      open
+Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast      +0.232 ns at slow, +0.053 ns at fast
+Port skew, clk_core     0.329 ns at slow                          0.329 ns at slow                          0.218 ns at slow
+Clock tree              2.692 ns insertion, 0.732 ns skew         2.693 ns insertion, 0.734 ns skew         2.711 ns insertion, 0.584 ns skew
                         at slow                                   at slow                                   at slow
-Change of the layout    Not applicable                            327 cells added, 139 removed, none        No cell added, moved or removed, 183
+Change of the layout    Not applicable                            375 cells added, 165 removed, none        No cell added, moved or removed, 183
                                                                   moved, frozen check 7 of 7                nets rerouted, frozen check 15 of 15
 DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
-IR drop                 0.157% VDD, 0.115% VSS                    0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS
-Power, workload         98.78 mW at typical                       99.36 mW at typical                       99.38 mW at typical
+IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.112% VDD, 0.123% VSS
+Power, workload         98.78 mW at typical                       98.87 mW at typical                       99.38 mW at typical
 Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
 Four-state check        Pass                                      Pass                                      Pass in xcheck-0504 (7efb248)
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
 
-``make signoff`` of run signoff-0036 fails on three project checks of the
-base revision, and these and the throughput goal are listed with their
-figures in ``signoff/pending``. The clock tree report gives the ``clk_core``
-skew of section 3. The local density at the ECO sites is over its limit of
-0.60 on the base database in the scheduler region (0.743), while the
-register block meets it (0.541). In the base revision 203 SRAM launch-flop
-pairs lie over 100 um from their pins (worst 984.3 um), and 7 read enables
-are driven from logic. Every capture flop is within 100 um of its pin
-(worst 50.1 um). The release bars and the kit's extra DRC rules are not part
-of ``make signoff`` and have no result on this build.
+``make signoff`` of run signoff-0036 fails on project checks of the base and
+ECO revisions, and these and the throughput goal are listed with their
+figures in ``signoff/pending``. The clock tree report of both gives the
+``clk_core`` skew of section 3. The local density at the ECO sites is over
+its limit of 0.60 on the base database in the scheduler region (0.743),
+while the register block meets it (0.541). In the base and ECO revisions
+203 SRAM launch-flop pairs lie over 100 um from their pins (worst 984.3 um),
+and 7 read enables are driven from logic. Every capture flop is within
+100 um of its pin (worst 50.1 um). The release bars and the kit's extra DRC
+rules are not part of ``make signoff`` and have no result on this build.
 
 Releases 1.1 (commit 1592cf0, run signoff-2325) and 1.0 (commit 998b3c1,
 run signoff-1551) have the RTL of release 1.2 and must not be integrated
