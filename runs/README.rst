@@ -196,6 +196,8 @@ skew-0012                  8dccd2a    clock ECO probe  +0.355     0.000     +0.0
 ci-2202                    4c10075    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (769 s)
 eco-0025                   6ca167c    ECO route test  n/a        n/a       n/a     n/a       n/a    n/a         signoff-0036 (reconnect: FLW 954)
 eco-0039                   7c2c97c    ECO route test  n/a        n/a       n/a     n/a       n/a    n/a         signoff-0036 (net made anew: routed, 0 violations)
+figures-0121               6d4768a    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (base figures of signoff-0036; stopped at the missing ECO views)
+figures-0215               228b214    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (base and ECO figures of signoff-0036; stopped at the missing metal-only views)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
