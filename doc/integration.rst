@@ -126,9 +126,7 @@ existing ``clk_fab`` leaves.
 The port budgets count from the mean arrival of all of a clock's registers.
 The mean arrival and the spread of the port registers about it, read by the
 sign-offs of run signoff-0036 in functional mode, are given in the next
-table. The port skew limit is 0.5 ns in functional mode. The rows of the
-metal-only revision are release 1.2's figures from run signoff-0343 and have
-not been re-derived.
+table. The port skew limit is 0.5 ns in functional mode.
 
 =======================================  ============  ============  ============
 Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
@@ -141,17 +139,17 @@ Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
 ``clk_core`` port skew, ECO              0.329         0.220         0.150
 ``clk_fab`` mean arrival, ECO            1.223         0.770         0.526
 ``clk_fab`` port skew, ECO               0.021         0.014         0.008
-``clk_core`` mean arrival, metal-only    2.258         1.467         1.019
-``clk_core`` port skew, metal-only       0.218         0.123         0.077
-``clk_fab`` mean arrival, metal-only     1.278         0.803         0.545
-``clk_fab`` port skew, metal-only        0.020         0.012         0.009
+``clk_core`` mean arrival, metal-only    2.185         1.414         0.979
+``clk_core`` port skew, metal-only       0.329         0.220         0.150
+``clk_fab`` mean arrival, metal-only     1.256         0.789         0.537
+``clk_fab`` port skew, metal-only        0.019         0.013         0.008
 =======================================  ============  ============  ============
 
 The ``clk_core`` port register farthest from the mean at slow is an egress
-data flop (``u_egress.m_axis_tdata[51]``, 2.514 ns in the base and ECO
-revisions, late). None of the 184 ``clk_core`` port registers and none of
-the ``clk_fab`` port registers (195 in the base and 202 in the ECO revision)
-is over the limit.
+data flop (``u_egress.m_axis_tdata[51]``, 2.514 ns in all three revisions,
+late). None of the 184 ``clk_core`` port registers and none of the
+``clk_fab`` port registers (195 in the base, 202 in the ECO revision and 204
+in the metal-only revision) is over the limit.
 
 The Liberty models carry these latencies inside their arcs and hold no clock
 latency of their own, so the chip adds only its own.
@@ -211,20 +209,18 @@ them. The block's share is 3% of each rail, counted from the crossings down
 to its cells, and the chip must hold its own drop from the supply pads to the
 crossings within the rest of the chip's budget. The block's measured use of
 its share in run signoff-0036, with the workload at typical, is given in the
-next table. The metal-only column gives release 1.2's figures from run
-signoff-0343, which have not been re-derived.
+next table.
 
 =====  ===========  ==================  ==================  ==================
 Rail   Block share  Base                ECO                 Metal-only
 =====  ===========  ==================  ==================  ==================
-VDD    3%           0.157% (1.88 mV)    0.157% (1.88 mV)    0.112% (1.35 mV)
-VSS    3%           0.115% (1.39 mV)    0.115% (1.39 mV)    0.123% (1.47 mV)
+VDD    3%           0.157% (1.88 mV)    0.157% (1.88 mV)    0.157% (1.88 mV)
+VSS    3%           0.115% (1.39 mV)    0.115% (1.39 mV)    0.115% (1.39 mV)
 =====  ===========  ==================  ==================  ==================
 
-The workload draws 98.78 mW at the typical corner in the base revision and
-98.87 mW in the ECO revision (run signoff-0036). The metal-only revision's
-99.38 mW is release 1.2's figure from run signoff-0343 and has not been
-re-derived. Because the block has no TopMetal2, the kit's spacing rule for
+The workload draws 98.78 mW at the typical corner in the base revision,
+98.87 mW in the ECO revision and 98.89 mW in the metal-only revision (run
+signoff-0036). Because the block has no TopMetal2, the kit's spacing rule for
 wide TopMetal2 lines (TM2.bR) over the block is the chip's to keep. The ECO
 and metal-only revisions keep the base's grid unchanged.
 
@@ -529,37 +525,45 @@ and the typical and fast models were not compared in this way.
 =========================
 
 Run signoff-0036 is the build of commit 7c2c97c. No release is made from it,
-because its base sign-off gives SIGNOFF OPEN on the throughput goal (61,875
-cycles on the slowest survey block against 60,000) and the base misses the
-0.7 ns clock skew limit at slow (0.732 ns). Release 1.2 (commit 0200136, run
+because its sign-offs give SIGNOFF OPEN on the throughput goal (61,875
+cycles on the slowest survey block against 60,000), the base misses the
+0.7 ns clock skew limit at slow (0.732 ns) and the metal-only revision's
+sign-off fails on an antenna rule. Release 1.2 (commit 0200136, run
 signoff-0343) must not be integrated, because a core reset cleared the
 result registers while the fabric could still take them, which commit
 af0454d mends.
 
-The state of the three revisions is given in the next table. The metal-only
-column gives release 1.2's figures from run signoff-0343, which have not
-been re-derived.
+The state of the three revisions is given in the next table.
 
 ======================  ========================================  ========================================  ==========================================
 Item                    ``nitratine_fcd``                         ``nitratine_fcd_eco``                     ``nitratine_fcd_meco``
 ======================  ========================================  ========================================  ==========================================
-Database                Made by run layout-2118 (commit           Made by run signoff-0036 on that base     Made by run signoff-0343 on that ECO
+Database                Made by run layout-2118 (commit           Made by run signoff-0036 on that base     Made by run signoff-0036 on that ECO
                         af0454d), kept by its input digest                                                  database
-Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals     SIGNOFF PASS, 30 checks
-                        open                                      open
-Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast      +0.232 ns at slow, +0.053 ns at fast
-Port skew, clk_core     0.329 ns at slow                          0.329 ns at slow                          0.218 ns at slow
-Clock tree              2.692 ns insertion, 0.732 ns skew         2.693 ns insertion, 0.734 ns skew         2.711 ns insertion, 0.584 ns skew
-                        at slow                                   at slow                                   at slow
-Change of the layout    Not applicable                            375 cells added, 165 removed, none        No cell added, moved or removed, 183
+Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals     SIGNOFF FAIL, 28 checks passed,
+                        open                                      open                                      antenna failed, goals open
+Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast
+Port skew, clk_core     0.329 ns at slow                          0.329 ns at slow                          0.329 ns at slow
+Clock tree              2.692 ns insertion, 0.732 ns skew         2.693 ns insertion, 0.734 ns skew         Not read for run signoff-0036 (section 3)
+                        at slow                                   at slow
+Change of the layout    Not applicable                            375 cells added, 165 removed, none        No cell added, moved or removed, 197
                                                                   moved, frozen check 7 of 7                nets rerouted, frozen check 15 of 15
 DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
-IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.112% VDD, 0.123% VSS
-Power, workload         98.78 mW at typical                       98.87 mW at typical                       99.38 mW at typical
-Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
-Four-state check        Pass                                      Pass                                      Pass in xcheck-0504 (7efb248)
+Antennas                No violation                              No violation                              One net over its ratio
+IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS
+Power, workload         98.78 mW at typical                       98.87 mW at typical                       98.89 mW at typical
+Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     Not read for run signoff-0036
+Four-state check        Pass                                      Pass                                      Not read for run signoff-0036
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
+
+The metal-only revision's antenna check finds one net over its limit: the
+Metal2 wire of ``net12224`` at the reset pin of
+``u_cdc.request_delay`` (ratio 227.37 against 200). Its frozen check holds
+ports, pins, pin order, outline, the base layers and the clock tree, and
+every layer from Via3 up to TopMetal2, and found no change in any of them.
+Its change uses 59 spare cells (2 flops and 57 gates) in the register
+block's four islands.
 
 ``make signoff`` of run signoff-0036 fails on project checks of the base and
 ECO revisions, and these and the throughput goal are listed with their
