@@ -26,7 +26,9 @@ signoff-0036 made the ECO and metal-only databases and ran the sign-off, the
 views and the project's checks of all three revisions. The build is not a
 release (section 12). The figures of the base and ECO revisions were read
 from that build by ``scripts/integration_figures.py`` in run figures-0215,
-which also made their OpenSTA readings of section 11.
+which also made their OpenSTA readings of section 11. The metal-only
+revision's views were read with the functions of that script in run
+figures-0239, and its sign-off figures from its sign-off report.
 
 In run signoff-0036 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
 the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
@@ -66,13 +68,11 @@ and must load the outputs with no more than 10 fF, or 20 fF on the egress
 stream. The egress stream runs across the die to its DMA, so it is allowed
 the larger external delay and load.
 
-The three revisions must have the same pins at the same places. The ECO
-revision's abstract of run signoff-0036 (``nitratine_fcd_eco.lef``) is
-identical to the base's, byte for byte, and the frozen check of its sign-off
-found no change of ports, pins, pin order or outline. The metal-only
-revision's abstract has not been compared for run signoff-0036. In release
-1.2 (run signoff-0343) it was identical to the base's, and its frozen check
-found no change.
+The three revisions have the same pins at the same places. The abstracts of
+the ECO and metal-only revisions of run signoff-0036
+(``nitratine_fcd_eco.lef`` and ``nitratine_fcd_meco.lef``) are identical to
+the base's, byte for byte. The frozen checks of the ECO and metal-only
+sign-offs of that run found no change of ports, pins, pin order or outline.
 
 3 Clocks
 ========
@@ -459,52 +459,52 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 =====================================  ===============  ===============  ===============
 
 The metal-only revision's models were timed on its own sign-off's extraction
-of each corner. The chip's AHB timing must be checked with the views of the
-revision that it instantiates. The arcs in the next table are release 1.2's
-figures from run signoff-0343 and have not been re-derived.
+of each corner. Its stream arcs are the ECO revision's, and its AHB arcs are
+later. The largest difference from the ECO revision is 2.324 ns, on the
+rising ``ahb_hsel`` setup at slow, so the chip's AHB timing must be checked
+with the views of the revision that it instantiates. Its arcs are given in
+the next table.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.996 / 3.000    1.977 / 1.987    1.394 / 1.396
-``clk_core`` to ``m_axis_tvalid``      3.163 / 3.163    2.059 / 2.066    1.442 / 1.442
-``clk_core`` to ``s_axis_tready``      3.431 / 3.381    2.178 / 2.146    1.478 / 1.461
-``clk_fab`` to ``ahb_hrdata[0]``       6.415 / 6.134    3.763 / 3.590    2.318 / 2.225
-``clk_fab`` to ``ahb_hreadyout``       2.198 / 2.220    1.348 / 1.362    0.886 / 0.891
-``clk_fab`` to ``irq``                 1.881 / 1.863    1.168 / 1.158    0.780 / 0.774
-``s_axis_tvalid`` setup                -0.496 / -0.486  -0.392 / -0.391  -0.338 / -0.325
-``s_axis_tvalid`` hold                 1.117 / 1.228    0.777 / 0.841    0.580 / 0.623
-``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.595    0.363 / 0.357
-``m_axis_tready`` hold                 0.906 / 0.891    0.595 / 0.593    0.432 / 0.425
-``ahb_hsel`` setup                     2.024 / 0.949    1.100 / 0.504    0.629 / 0.243
-``ahb_hsel`` hold                      -0.429 / 0.352   -0.173 / 0.244   -0.062 / 0.203
-``ahb_hwdata[0]`` setup                1.843 / 2.221    0.993 / 1.236    0.555 / 0.670
-``ahb_hwdata[0]`` hold                 0.369 / 0.443    0.245 / 0.293    0.191 / 0.223
+``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
+``clk_core`` to ``m_axis_tvalid``      2.921 / 2.917    1.894 / 1.898    1.322 / 1.321
+``clk_core`` to ``s_axis_tready``      3.341 / 3.286    2.108 / 2.073    1.424 / 1.404
+``clk_fab`` to ``ahb_hrdata[0]``       5.742 / 5.142    3.411 / 3.050    2.115 / 1.907
+``clk_fab`` to ``ahb_hreadyout``       2.076 / 2.051    1.283 / 1.262    0.847 / 0.837
+``clk_fab`` to ``irq``                 1.835 / 1.820    1.142 / 1.133    0.765 / 0.760
+``s_axis_tvalid`` setup                -0.342 / -0.449  -0.300 / -0.346  -0.266 / -0.289
+``s_axis_tvalid`` hold                 0.950 / 1.170    0.675 / 0.783    0.499 / 0.579
+``m_axis_tready`` setup                0.505 / 0.583    0.227 / 0.271    0.071 / 0.107
+``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
+``ahb_hsel`` setup                     3.027 / 2.237    1.665 / 1.222    0.934 / 0.656
+``ahb_hsel`` hold                      0.209 / 0.625    0.166 / 0.397    0.141 / 0.288
+``ahb_hwdata[0]`` setup                2.379 / 2.220    1.305 / 1.213    0.721 / 0.687
+``ahb_hwdata[0]`` hold                 0.323 / 0.399    0.214 / 0.267    0.174 / 0.208
 =====================================  ===============  ===============  ===============
 
 The models also give several outputs a pin capacitance, which grows with the
 corner as the extraction does. It stands for the block's own wire to the
 pin. At slow it is 0.366 pF on ``m_axis_tdata[0]`` and 0.025 pF on
-``ahb_hreadyout`` in the base and ECO revisions, and 0.037 pF on ``irq`` in
-the base and 0.038 pF in the ECO revision. The tables are
-indexed by the total load on the block's driver, because at their lightest
-load of 1 fF they give a rising transition of 25 to 30 ps on these three
-outputs, which no driver gives into the 0.37 pF of wire on
-``m_axis_tdata[0]``. A
+``ahb_hreadyout`` in all three revisions, and 0.037 pF on ``irq`` in the
+base and 0.038 pF in the later two. The tables are indexed by the total load
+on the block's driver, because at their lightest load of 1 fF they give a
+rising transition of 25 to 34 ps on these three outputs in every revision,
+which no driver gives into the 0.37 pF of wire on ``m_axis_tdata[0]``. A
 timing tool adds the pin capacitance to the external load and so reads later
 clock-to-output figures than the tables above, and counts the wire once.
 OpenSTA (``report_dcalc`` with the specified loads) reads the slow models as
 given in the next table. The base and ECO columns are read from run
-signoff-0036 (run figures-0215). The metal-only column is release 1.2's
-figures from run signoff-0343 (run figures-0506) and has not been
-re-derived.
+signoff-0036 in run figures-0215, and the metal-only column in run
+figures-0239.
 
 =====================  ===============  ===============  ===============
 Output, rise / fall    Base (ns)        ECO (ns)         Metal-only (ns)
 =====================  ===============  ===============  ===============
-``m_axis_tdata[0]``    3.170 / 3.149    3.171 / 3.149    3.262 / 3.236
-``ahb_hreadyout``      1.889 / 1.871    1.886 / 1.867    2.343 / 2.346
-``irq``                1.894 / 1.862    1.939 / 1.903    1.960 / 1.933
+``m_axis_tdata[0]``    3.170 / 3.149    3.171 / 3.149    3.171 / 3.149
+``ahb_hreadyout``      1.889 / 1.871    1.886 / 1.867    2.191 / 2.152
+``irq``                1.894 / 1.862    1.939 / 1.903    2.004 / 1.966
 =====================  ===============  ===============  ===============
 
 The models carry neither the SDC's 5% derate nor the clock ports' driving
