@@ -28,7 +28,8 @@ release (section 12). The figures of the base and ECO revisions were read
 from that build by ``scripts/integration_figures.py`` in run figures-0215,
 which also made their OpenSTA readings of section 11. The metal-only
 revision's views were read with the functions of that script in run
-figures-0239, and its sign-off figures from its sign-off report.
+figures-0239, with its clock tree report, and its sign-off figures from its
+sign-off report.
 
 In run signoff-0036 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
 the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
@@ -87,9 +88,7 @@ block. In shift mode both clocks run at 25 MHz from the tester.
 
 The insertion delay and skew of run signoff-0036, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
-next table for the three revisions. Both modes give the same figures. The
-rows of the metal-only revision are release 1.2's figures from run
-signoff-0343 and have not been re-derived.
+next table for the three revisions. Both modes give the same figures.
 
 ==================================  ============  ============  ============  =========
 Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Limit
@@ -102,18 +101,18 @@ Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Li
 ``clk_core`` skew, ECO              0.734         0.444         0.290         0.7 ns
 ``clk_fab`` insertion, ECO          1.306         0.823         0.560         3.0 ns
 ``clk_fab`` skew, ECO               0.043         0.029         0.016         0.7 ns
-``clk_core`` insertion, metal-only  2.711         1.744         1.234         3.0 ns
-``clk_core`` skew, metal-only       0.584         0.366         0.277         0.7 ns
-``clk_fab`` insertion, metal-only   1.363         0.855         0.582         3.0 ns
-``clk_fab`` skew, metal-only        0.039         0.025         0.016         0.7 ns
+``clk_core`` insertion, metal-only  2.693         1.725         1.185         3.0 ns
+``clk_core`` skew, metal-only       0.734         0.444         0.290         0.7 ns
+``clk_fab`` insertion, metal-only   1.339         0.842         0.572         3.0 ns
+``clk_fab`` skew, metal-only        0.044         0.027         0.016         0.7 ns
 ==================================  ============  ============  ============  =========
 
 The ``clk_core`` skew at slow misses the 0.7 ns limit in the base revision
-(0.732 ns) and in the ECO revision (0.734 ns). Every other figure of the two
-is within its limit. At slow the latest register is
+(0.732 ns) and in the ECO and metal-only revisions (0.734 ns). Every other
+figure is within its limit. At slow the latest register is
 ``u_sym_engine.send_lane[29]`` and the earliest
 ``u_peel_sched.order_slot[2][8]``, on a scheduler branch of the tree, in
-both. The
+all three. The
 sign-off's clocks check judges the port skew and the clock slew, not the
 skew of the whole tree, and passes with a clock skew figure of 0.697 ns. The
 ``clk_core`` skew lies inside the block, and the sign-off's setup and hold
@@ -121,7 +120,10 @@ checks include it. The ECO revision keeps the base's clock buffers in place
 and hangs its new flops on existing leaves, and its figures differ from the
 base's by 0.005 ns at most. The frozen check of its sign-off found no change
 of the clock tree. The metal-only revision hangs its two used spare flops on
-existing ``clk_fab`` leaves.
+existing ``clk_fab`` leaves. Its ``clk_core`` figures are the ECO revision's,
+and its ``clk_fab`` insertion at slow is 0.033 ns later than the ECO
+revision's. The frozen check of its sign-off found no change of the clock
+tree.
 
 The port budgets count from the mean arrival of all of a clock's registers.
 The mean arrival and the spread of the port registers about it, read by the
@@ -544,8 +546,8 @@ Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 
                         open                                      open                                      antenna failed, goals open
 Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast
 Port skew, clk_core     0.329 ns at slow                          0.329 ns at slow                          0.329 ns at slow
-Clock tree              2.692 ns insertion, 0.732 ns skew         2.693 ns insertion, 0.734 ns skew         Not read for run signoff-0036 (section 3)
-                        at slow                                   at slow
+Clock tree              2.692 ns insertion, 0.732 ns skew         2.693 ns insertion, 0.734 ns skew         2.693 ns insertion, 0.734 ns skew
+                        at slow                                   at slow                                   at slow
 Change of the layout    Not applicable                            375 cells added, 165 removed, none        No cell added, moved or removed, 197
                                                                   moved, frozen check 7 of 7                nets rerouted, frozen check 15 of 15
 DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
