@@ -232,10 +232,8 @@ and metal-only revisions keep the base's grid unchanged.
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
 ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
 on and bypasses the core reset synchronizer. In run signoff-0036 all nine
-chains of the base and ECO revisions shift through on their routed
-netlists without a mismatch. The chain lengths are given in the next table.
-The metal-only row is release 1.2's from run signoff-0343 and has not been
-re-derived.
+chains of each revision shift through on its routed netlist without a
+mismatch. The chain lengths are given in the next table.
 
 ===========  =====================  ==================  ==============
 Revision     ``clk_core`` chains    ``clk_fab`` chain   Flops in all
@@ -514,11 +512,11 @@ cells, so the chip's timing must apply its own derate and clock source to
 the models' arcs. On eight outputs of the base revision at slow, the
 model's later arc at its OpenSTA load, taken times 1.05, was compared with
 the arrival that the block's own timing gives with the functional SDC on
-the base sign-off's slow extraction of release 1.2 (run signoff-0343, run
-figures-0506). This comparison has not been re-derived for run
-signoff-0036. The block's arrival is later by 32 to 49 ps on each of them (``ahb_hresp``
-32 ps, ``s_axis_tready`` 33 ps, ``m_axis_tdata[0]`` 45 ps,
-``m_axis_tdata[35]`` 49 ps). The block's timing includes the clock port's
+the base sign-off's slow extraction of run signoff-0036 (run figures-0240,
+with the functions of ``scripts/integration_figures.py``). The block's
+arrival is later by 33 to 47 ps on each of them (``ahb_hresp`` 33 ps,
+``s_axis_tready`` 33 ps, ``m_axis_tdata[35]`` 46 ps, ``m_axis_tdata[0]``
+47 ps). The block's timing includes the clock port's
 driving cell, which the models leave out, and the share of that cell in the
 difference was not measured. The models of the ECO and metal-only revisions
 and the typical and fast models were not compared in this way.
@@ -554,8 +552,8 @@ DRC, LVS                Pass, main deck without marker            Pass, main dec
 Antennas                No violation                              No violation                              One net over its ratio
 IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS
 Power, workload         98.78 mW at typical                       98.87 mW at typical                       98.89 mW at typical
-Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     Not read for run signoff-0036
-Four-state check        Pass                                      Pass                                      Not read for run signoff-0036
+Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
+Four-state check        Pass                                      Pass                                      No result by the time of these notes
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
 
