@@ -553,7 +553,7 @@ Antennas                No violation                              No violation  
 IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS
 Power, workload         98.78 mW at typical                       98.87 mW at typical                       98.89 mW at typical
 Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
-Four-state check        Pass                                      Pass                                      No result by the time of these notes
+Four-state check        Pass                                      Pass                                      Pass
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
 
