@@ -24,12 +24,9 @@ and name it. The base layout stage was kept by its input digest, so the base
 database is the one that run layout-2118 made from commit af0454d. Run
 signoff-0036 made the ECO and metal-only databases and ran the sign-off, the
 views and the project's checks of all three revisions. The build is not a
-release (section 12). The figures of the base and ECO revisions were read
-from that build by ``scripts/integration_figures.py`` in run figures-0215,
-which also made their OpenSTA readings of section 11. The metal-only
-revision's views were read with the functions of that script in run
-figures-0239, with its clock tree report, and its sign-off figures from its
-sign-off report.
+release (section 12). The figures were read from that build by
+``scripts/integration_figures.py`` in run figures-0243, which also made the
+OpenSTA readings of section 11.
 
 In run signoff-0036 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
 the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
@@ -436,7 +433,7 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 =====================================  ===============  ===============  ===============
 
 The ECO revision's models were timed on the ECO sign-off's extraction of
-each corner. Its port arcs differ from the base's by at most 0.045 ns, on
+each corner. Its port arcs differ from the base's by at most 0.046 ns, on
 the rising ``ahb_hrdata[0]`` at slow, and are given in the next table.
 
 =====================================  ===============  ===============  ===============
@@ -495,9 +492,7 @@ which no driver gives into the 0.37 pF of wire on ``m_axis_tdata[0]``. A
 timing tool adds the pin capacitance to the external load and so reads later
 clock-to-output figures than the tables above, and counts the wire once.
 OpenSTA (``report_dcalc`` with the specified loads) reads the slow models as
-given in the next table. The base and ECO columns are read from run
-signoff-0036 in run figures-0215, and the metal-only column in run
-figures-0239.
+given in the next table (run figures-0243).
 
 =====================  ===============  ===============  ===============
 Output, rise / fall    Base (ns)        ECO (ns)         Metal-only (ns)
@@ -512,8 +507,8 @@ cells, so the chip's timing must apply its own derate and clock source to
 the models' arcs. On eight outputs of the base revision at slow, the
 model's later arc at its OpenSTA load, taken times 1.05, was compared with
 the arrival that the block's own timing gives with the functional SDC on
-the base sign-off's slow extraction of run signoff-0036 (run figures-0240,
-with the functions of ``scripts/integration_figures.py``). The block's
+the base sign-off's slow extraction of run signoff-0036 (run
+figures-0243). The block's
 arrival is later by 33 to 47 ps on each of them (``ahb_hresp`` 33 ps,
 ``s_axis_tready`` 33 ps, ``m_axis_tdata[35]`` 46 ps, ``m_axis_tdata[0]``
 47 ps). The block's timing includes the clock port's

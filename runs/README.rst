@@ -200,6 +200,7 @@ figures-0121               6d4768a    views           n/a        n/a       n/a  
 figures-0215               228b214    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (base and ECO figures of signoff-0036; stopped at the missing metal-only views)
 figures-0239               85434e5    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (metal-only views and clock tree of signoff-0036, the script's functions)
 figures-0240               85434e5    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (slow base model against the block's own timing, 33 to 47 ps)
+figures-0243               75229e6    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (figures of signoff-0036 and its views, all three revisions)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
