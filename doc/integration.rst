@@ -18,17 +18,17 @@ the ECO revision's routed database from spare cells, with new wires on
 Metal1 to Metal3 only. The cell is named ``nitratine_fcd`` in all three, and
 a chip instantiates exactly one of them.
 
-Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole
-``make signoff SIGNOFF_RECORD=--record`` of a clean clone. Every measured
-figure in these notes comes from that run and its views and names it. The layout
-stages of the base and ECO revisions were kept by their input digests, so
-their databases are the ones that runs signoff-2021 and signoff-2313 made.
-Run signoff-0343 made the metal-only database and ran the sign-off, the
-views and the project's checks of all three revisions again. The figures
-were read from that build by ``scripts/integration_figures.py`` in run
-figures-0506, which also made the OpenSTA readings of section 11.
+The measured figures in these notes come from run signoff-0036, a whole
+``make signoff SIGNOFF_RECORD=--record`` of commit 7c2c97c, and its views,
+and name it. The base layout stage was kept by its input digest, so the base
+database is the one that run layout-2118 made from commit af0454d. Run
+signoff-0036 made the ECO and metal-only databases and ran the sign-off, the
+views and the project's checks of all three revisions. The build is not a
+release (section 12). The figures were read from that build by
+``scripts/integration_figures.py`` in run figures-0243, which also made the
+OpenSTA readings of section 11.
 
-In run signoff-0343 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
+In run signoff-0036 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
 the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
 gives the state of each revision. The ports, registers and stream formats
 are specified in the interface chapter, and the derivations of the figures
@@ -40,7 +40,7 @@ in the specification.
 Each interface sits on its own edge, so the block is placed with its west
 edge toward the block-buffer DMA and its north edge toward the fabric. The
 register block is placed at the north edge beside the AHB pins. The pins are
-given in the next table, as read from the abstract of run signoff-0343
+given in the next table, as read from the abstract of run signoff-0036
 (``nitratine_fcd.lef``), with the position of each pin's centre along its
 edge measured from the die's lower left corner. Pins on the west and east
 edges are on Metal3, and pins on the north and south edges on Metal2.
@@ -48,9 +48,9 @@ edges are on Metal3, and pins on the north and south edges on Metal2.
 ==============  =====  =====  ========================  ==========  ==============
 Ports           Edge   Pins   Position (um)             Clock       External delay
 ==============  =====  =====  ========================  ==========  ==============
-``s_axis_*``    west   91     y 1,028.6 to 1,251.2      clk_core    3.4 ns
-``m_axis_*``    east   91     y 510.3 to 702.7          clk_core    4.2 ns
-``ahb_*``       north  82     x 1,069.0 to 1,405.0      clk_fab     6.0 ns
+``s_axis_*``    west   91     y 1,028.6 to 1,197.4      clk_core    3.4 ns
+``m_axis_*``    east   91     y 403.6 to 702.7          clk_core    4.2 ns
+``ahb_*``       north  82     x 1,069.9 to 1,405.0      clk_fab     6.0 ns
 ``irq``         north  1      x 1,254.2                 clk_fab     6.0 ns
 ``rst_fab_n``   north  1      x 1,381.9                 clk_fab     6.0 ns
 ``clk_fab``     north  1      x 1,385.8
@@ -67,7 +67,7 @@ stream. The egress stream runs across the die to its DMA, so it is allowed
 the larger external delay and load.
 
 The three revisions have the same pins at the same places. The abstracts of
-the ECO and metal-only revisions of run signoff-0343
+the ECO and metal-only revisions of run signoff-0036
 (``nitratine_fcd_eco.lef`` and ``nitratine_fcd_meco.lef``) are identical to
 the base's, byte for byte. The frozen checks of the ECO and metal-only
 sign-offs of that run found no change of ports, pins, pin order or outline.
@@ -83,64 +83,70 @@ delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
 north edge beside the AHB pins. All crossings between the two are inside the
 block. In shift mode both clocks run at 25 MHz from the tester.
 
-The insertion delay and skew of run signoff-0343, read by the project's clock
+The insertion delay and skew of run signoff-0036, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
 next table for the three revisions. Both modes give the same figures.
 
 ==================================  ============  ============  ============  =========
 Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Limit
 ==================================  ============  ============  ============  =========
-``clk_core`` insertion, base        2.708         1.742         1.233         3.0 ns
-``clk_core`` skew, base             0.584         0.366         0.277         0.7 ns
-``clk_fab`` insertion, base         1.334         0.838         0.573         3.0 ns
-``clk_fab`` skew, base              0.038         0.023         0.016         0.7 ns
-``clk_core`` insertion, ECO         2.711         1.744         1.234         3.0 ns
-``clk_core`` skew, ECO              0.584         0.366         0.277         0.7 ns
-``clk_fab`` insertion, ECO          1.337         0.840         0.574         3.0 ns
-``clk_fab`` skew, ECO               0.037         0.024         0.016         0.7 ns
-``clk_core`` insertion, metal-only  2.711         1.744         1.234         3.0 ns
-``clk_core`` skew, metal-only       0.584         0.366         0.277         0.7 ns
-``clk_fab`` insertion, metal-only   1.363         0.855         0.582         3.0 ns
-``clk_fab`` skew, metal-only        0.039         0.025         0.016         0.7 ns
+``clk_core`` insertion, base        2.692         1.725         1.185         3.0 ns
+``clk_core`` skew, base             0.732         0.443         0.290         0.7 ns
+``clk_fab`` insertion, base         1.301         0.821         0.559         3.0 ns
+``clk_fab`` skew, base              0.043         0.029         0.016         0.7 ns
+``clk_core`` insertion, ECO         2.693         1.725         1.185         3.0 ns
+``clk_core`` skew, ECO              0.734         0.444         0.290         0.7 ns
+``clk_fab`` insertion, ECO          1.306         0.823         0.560         3.0 ns
+``clk_fab`` skew, ECO               0.043         0.029         0.016         0.7 ns
+``clk_core`` insertion, metal-only  2.693         1.725         1.185         3.0 ns
+``clk_core`` skew, metal-only       0.734         0.444         0.290         0.7 ns
+``clk_fab`` insertion, metal-only   1.339         0.842         0.572         3.0 ns
+``clk_fab`` skew, metal-only        0.044         0.027         0.016         0.7 ns
 ==================================  ============  ============  ============  =========
 
-Every figure is within its limit. The ``clk_core`` skew lies inside the
-block, and the sign-off's setup and hold checks include it. At slow the
-latest register is a bank read-data flop
-(``u_sym_engine.g_slice[1].u_slice.u_bank_low.read_data[5]``) in all three
-revisions. The ECO revision keeps the base's clock buffers in place and
-hangs its new flops on existing leaves, and its figures differ from the
-base's by 0.003 ns at most. The metal-only revision hangs its two used spare
-flops on existing ``clk_fab`` leaves. Its ``clk_core`` figures are the ECO
-revision's, and its ``clk_fab`` insertion at slow is 0.026 ns later than the
-ECO revision's. The frozen checks of run signoff-0343 found no change of the
-clock tree in either revision.
+The ``clk_core`` skew at slow misses the 0.7 ns limit in the base revision
+(0.732 ns) and in the ECO and metal-only revisions (0.734 ns). Every other
+figure is within its limit. At slow the latest register is
+``u_sym_engine.send_lane[29]`` and the earliest
+``u_peel_sched.order_slot[2][8]``, on a scheduler branch of the tree, in
+all three. The
+sign-off's clocks check judges the port skew and the clock slew, not the
+skew of the whole tree, and passes with a clock skew figure of 0.697 ns. The
+``clk_core`` skew lies inside the block, and the sign-off's setup and hold
+checks include it. The ECO revision keeps the base's clock buffers in place
+and hangs its new flops on existing leaves, and its figures differ from the
+base's by 0.005 ns at most. The frozen check of its sign-off found no change
+of the clock tree. The metal-only revision hangs its two used spare flops on
+existing ``clk_fab`` leaves. Its ``clk_core`` figures are the ECO revision's,
+and its ``clk_fab`` insertion at slow is 0.033 ns later than the ECO
+revision's. The frozen check of its sign-off found no change of the clock
+tree.
 
 The port budgets count from the mean arrival of all of a clock's registers.
 The mean arrival and the spread of the port registers about it, read by the
-sign-offs of run signoff-0343 in functional mode, are given in the next
+sign-offs of run signoff-0036 in functional mode, are given in the next
 table. The port skew limit is 0.5 ns in functional mode.
 
 =======================================  ============  ============  ============
 Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
 =======================================  ============  ============  ============
-``clk_core`` mean arrival, base          2.255         1.465         1.018
-``clk_core`` port skew, base             0.218         0.123         0.077
-``clk_fab`` mean arrival, base           1.249         0.786         0.535
-``clk_fab`` port skew, base              0.022         0.013         0.010
-``clk_core`` mean arrival, ECO           2.258         1.467         1.019
-``clk_core`` port skew, ECO              0.218         0.123         0.077
-``clk_fab`` mean arrival, ECO            1.251         0.787         0.536
-``clk_fab`` port skew, ECO               0.023         0.013         0.010
-``clk_core`` mean arrival, metal-only    2.258         1.467         1.019
-``clk_core`` port skew, metal-only       0.218         0.123         0.077
-``clk_fab`` mean arrival, metal-only     1.278         0.803         0.545
-``clk_fab`` port skew, metal-only        0.020         0.012         0.009
+``clk_core`` mean arrival, base          2.185         1.414         0.979
+``clk_core`` port skew, base             0.329         0.220         0.150
+``clk_fab`` mean arrival, base           1.218         0.767         0.524
+``clk_fab`` port skew, base              0.021         0.014         0.008
+``clk_core`` mean arrival, ECO           2.185         1.414         0.979
+``clk_core`` port skew, ECO              0.329         0.220         0.150
+``clk_fab`` mean arrival, ECO            1.223         0.770         0.526
+``clk_fab`` port skew, ECO               0.021         0.014         0.008
+``clk_core`` mean arrival, metal-only    2.185         1.414         0.979
+``clk_core`` port skew, metal-only       0.329         0.220         0.150
+``clk_fab`` mean arrival, metal-only     1.256         0.789         0.537
+``clk_fab`` port skew, metal-only        0.019         0.013         0.008
 =======================================  ============  ============  ============
 
-The ``clk_core`` port register farthest from the mean at slow is a read-data
-flop of a schedule store (``u_sym_engine.u_store_low.rdata[59]``, 2.037 ns in
-the base, early). None of the 184 ``clk_core`` port registers and none of the
+The ``clk_core`` port register farthest from the mean at slow is an egress
+data flop (``u_egress.m_axis_tdata[51]``, 2.514 ns in all three revisions,
+late). None of the 184 ``clk_core`` port registers and none of the
 ``clk_fab`` port registers (195 in the base, 202 in the ECO revision and 204
 in the metal-only revision) is over the limit.
 
@@ -178,8 +184,8 @@ flushing.
 5 Power
 =======
 
-The supply pins are 41 VDD and 41 VSS shapes on TopMetal1 (abstract of run
-signoff-0343, the same in the three revisions). Of each supply, 39 are
+The supply pins are 41 VDD and 41 VSS shapes on TopMetal1 (base abstract of
+run signoff-0036). Of each supply, 39 are
 straps 2.2 um wide at a pitch of 75.6 um and two are the ring's west and
 east sides, 5.0 um wide. The straps and the VDD ring sides are 1,987.26 um
 long, and the VSS ring sides, which lie inside the VDD ring, 1,973.26 um.
@@ -192,7 +198,7 @@ TopMetal1 strap of their own supply that they cross. VDD straps lie 25 um
 above the block's lower edge plus multiples of 100 um, and VSS straps 50 um
 above each VDD strap. The block's static IR drop is judged with the supply
 fed at these crossings, 820 points on each rail in every sign-off of run
-signoff-0343. The points are generated from the floorplan's grid by
+signoff-0036. The points are generated from the floorplan's grid by
 ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``, and
 ``make signoff`` fails if the committed points no longer match the rebuilt
 grid.
@@ -201,19 +207,19 @@ The drops of the two levels add, so the rail's budget is shared between
 them. The block's share is 3% of each rail, counted from the crossings down
 to its cells, and the chip must hold its own drop from the supply pads to the
 crossings within the rest of the chip's budget. The block's measured use of
-its share in run signoff-0343, with the workload at typical, is given in the
+its share in run signoff-0036, with the workload at typical, is given in the
 next table.
 
 =====  ===========  ==================  ==================  ==================
 Rail   Block share  Base                ECO                 Metal-only
 =====  ===========  ==================  ==================  ==================
-VDD    3%           0.112% (1.35 mV)    0.112% (1.35 mV)    0.112% (1.35 mV)
-VSS    3%           0.123% (1.47 mV)    0.123% (1.47 mV)    0.123% (1.47 mV)
+VDD    3%           0.157% (1.88 mV)    0.157% (1.88 mV)    0.157% (1.88 mV)
+VSS    3%           0.115% (1.39 mV)    0.115% (1.39 mV)    0.115% (1.39 mV)
 =====  ===========  ==================  ==================  ==================
 
-The workload draws 99.29 mW at the typical corner in the base revision,
-99.36 mW in the ECO revision and 99.38 mW in the metal-only revision (run
-signoff-0343). Because the block has no TopMetal2, the kit's spacing rule for
+The workload draws 98.78 mW at the typical corner in the base revision,
+98.87 mW in the ECO revision and 98.89 mW in the metal-only revision (run
+signoff-0036). Because the block has no TopMetal2, the kit's spacing rule for
 wide TopMetal2 lines (TM2.bR) over the block is the chip's to keep. The ECO
 and metal-only revisions keep the base's grid unchanged.
 
@@ -222,14 +228,14 @@ and metal-only revisions keep the base's grid unchanged.
 
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
 ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
-on and bypasses the core reset synchronizer. In run signoff-0343 all nine
+on and bypasses the core reset synchronizer. In run signoff-0036 all nine
 chains of each revision shift through on its routed netlist without a
 mismatch. The chain lengths are given in the next table.
 
 ===========  =====================  ==================  ==============
 Revision     ``clk_core`` chains    ``clk_fab`` chain   Flops in all
 ===========  =====================  ==================  ==============
-Base         1,216 to 1,219 flops   256 flops           9,988
+Base         1,216 to 1,220 flops   256 flops           9,988
 ECO          1,216 to 1,224 flops   263 flops           10,002
 Metal-only   1,216 to 1,224 flops   265 flops           10,004
 ===========  =====================  ==================  ==============
@@ -401,7 +407,7 @@ clock port's driving cell into every arc and make hold at the chip look
 better than the block's own.
 
 The port arcs are given for each revision in the tables below, as read from
-the views of run signoff-0343. Clock-to-output is given for a rising and a
+the views of run signoff-0036. Clock-to-output is given for a rising and a
 falling output into the specified load alone (20 fF on the egress stream,
 10 fF elsewhere), interpolated linearly in the model's load table, and setup
 and hold for a rising and a falling input. The base revision's arcs are
@@ -410,90 +416,90 @@ given in the next table.
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.994 / 2.997    1.975 / 1.985    1.393 / 1.394
-``clk_core`` to ``m_axis_tvalid``      3.160 / 3.161    2.057 / 2.063    1.441 / 1.441
-``clk_core`` to ``s_axis_tready``      3.423 / 3.374    2.173 / 2.141    1.475 / 1.458
-``clk_fab`` to ``ahb_hrdata[0]``       4.451 / 4.005    2.675 / 2.419    1.698 / 1.543
-``clk_fab`` to ``ahb_hreadyout``       1.946 / 1.964    1.204 / 1.216    0.805 / 0.812
-``clk_fab`` to ``irq``                 1.817 / 1.801    1.131 / 1.122    0.759 / 0.754
-``s_axis_tvalid`` setup                -0.497 / -0.487  -0.391 / -0.391  -0.338 / -0.325
-``s_axis_tvalid`` hold                 1.116 / 1.227    0.776 / 0.841    0.579 / 0.622
-``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.596    0.364 / 0.358
-``m_axis_tready`` hold                 0.904 / 0.888    0.593 / 0.591    0.430 / 0.424
-``ahb_hsel`` setup                     0.544 / 0.191    0.294 / 0.073    0.155 / 0.004
-``ahb_hsel`` hold                      0.139 / 0.613    0.129 / 0.390    0.119 / 0.286
-``ahb_hwdata[0]`` setup                1.788 / 1.791    0.964 / 0.994    0.531 / 0.562
-``ahb_hwdata[0]`` hold                 0.337 / 0.414    0.228 / 0.274    0.181 / 0.213
+``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
+``clk_core`` to ``m_axis_tvalid``      2.919 / 2.915    1.893 / 1.897    1.321 / 1.320
+``clk_core`` to ``s_axis_tready``      3.339 / 3.283    2.107 / 2.071    1.423 / 1.403
+``clk_fab`` to ``ahb_hrdata[0]``       4.510 / 3.753    2.722 / 2.273    1.721 / 1.465
+``clk_fab`` to ``ahb_hreadyout``       1.776 / 1.772    1.110 / 1.106    0.749 / 0.748
+``clk_fab`` to ``irq``                 1.728 / 1.719    1.079 / 1.073    0.728 / 0.725
+``s_axis_tvalid`` setup                -0.340 / -0.447  -0.299 / -0.345  -0.265 / -0.288
+``s_axis_tvalid`` hold                 0.949 / 1.168    0.674 / 0.782    0.498 / 0.578
+``m_axis_tready`` setup                0.506 / 0.584    0.227 / 0.271    0.072 / 0.107
+``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
+``ahb_hsel`` setup                     0.680 / 0.315    0.367 / 0.150    0.201 / 0.060
+``ahb_hsel`` hold                      0.172 / 0.588    0.146 / 0.377    0.131 / 0.277
+``ahb_hwdata[0]`` setup                1.583 / 1.631    0.854 / 0.887    0.471 / 0.495
+``ahb_hwdata[0]`` hold                 0.275 / 0.353    0.191 / 0.245    0.161 / 0.196
 =====================================  ===============  ===============  ===============
 
 The ECO revision's models were timed on the ECO sign-off's extraction of
-each corner. Its port arcs differ from the base's by at most 0.237 ns, on
+each corner. Its port arcs differ from the base's by at most 0.046 ns, on
 the rising ``ahb_hrdata[0]`` at slow, and are given in the next table.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.996 / 3.000    1.977 / 1.987    1.394 / 1.396
-``clk_core`` to ``m_axis_tvalid``      3.163 / 3.163    2.059 / 2.066    1.442 / 1.442
-``clk_core`` to ``s_axis_tready``      3.431 / 3.381    2.178 / 2.146    1.478 / 1.461
-``clk_fab`` to ``ahb_hrdata[0]``       4.687 / 4.145    2.810 / 2.493    1.773 / 1.585
-``clk_fab`` to ``ahb_hreadyout``       1.958 / 1.978    1.211 / 1.224    0.810 / 0.817
-``clk_fab`` to ``irq``                 1.845 / 1.828    1.148 / 1.137    0.769 / 0.762
-``s_axis_tvalid`` setup                -0.496 / -0.486  -0.392 / -0.391  -0.338 / -0.325
-``s_axis_tvalid`` hold                 1.117 / 1.228    0.777 / 0.841    0.580 / 0.623
-``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.595    0.363 / 0.357
-``m_axis_tready`` hold                 0.906 / 0.891    0.595 / 0.593    0.432 / 0.425
-``ahb_hsel`` setup                     0.560 / 0.122    0.302 / 0.035    0.158 / -0.015
-``ahb_hsel`` hold                      0.142 / 0.617    0.132 / 0.393    0.121 / 0.288
-``ahb_hwdata[0]`` setup                1.843 / 1.881    0.994 / 1.041    0.557 / 0.588
-``ahb_hwdata[0]`` hold                 0.346 / 0.419    0.231 / 0.278    0.184 / 0.216
+``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
+``clk_core`` to ``m_axis_tvalid``      2.921 / 2.917    1.894 / 1.898    1.322 / 1.321
+``clk_core`` to ``s_axis_tready``      3.341 / 3.286    2.108 / 2.073    1.424 / 1.404
+``clk_fab`` to ``ahb_hrdata[0]``       4.555 / 3.771    2.748 / 2.282    1.738 / 1.470
+``clk_fab`` to ``ahb_hreadyout``       1.772 / 1.768    1.108 / 1.104    0.748 / 0.747
+``clk_fab`` to ``irq``                 1.771 / 1.757    1.105 / 1.097    0.742 / 0.737
+``s_axis_tvalid`` setup                -0.342 / -0.449  -0.300 / -0.346  -0.266 / -0.289
+``s_axis_tvalid`` hold                 0.950 / 1.170    0.675 / 0.783    0.499 / 0.579
+``m_axis_tready`` setup                0.505 / 0.583    0.227 / 0.271    0.071 / 0.107
+``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
+``ahb_hsel`` setup                     0.703 / 0.349    0.379 / 0.165    0.208 / 0.064
+``ahb_hsel`` hold                      0.176 / 0.593    0.148 / 0.380    0.132 / 0.279
+``ahb_hwdata[0]`` setup                1.599 / 1.630    0.868 / 0.897    0.478 / 0.499
+``ahb_hwdata[0]`` hold                 0.288 / 0.364    0.196 / 0.253    0.164 / 0.198
 =====================================  ===============  ===============  ===============
 
 The metal-only revision's models were timed on its own sign-off's extraction
 of each corner. Its stream arcs are the ECO revision's, and its AHB arcs are
-later. The largest difference from the ECO revision is 1.990 ns, on the
-falling ``ahb_hrdata[0]`` at slow, so the chip's AHB timing must be checked
+later. The largest difference from the ECO revision is 2.324 ns, on the
+rising ``ahb_hsel`` setup at slow, so the chip's AHB timing must be checked
 with the views of the revision that it instantiates. Its arcs are given in
 the next table.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
-``clk_core`` to ``m_axis_tdata[0]``    2.996 / 3.000    1.977 / 1.987    1.394 / 1.396
-``clk_core`` to ``m_axis_tvalid``      3.163 / 3.163    2.059 / 2.066    1.442 / 1.442
-``clk_core`` to ``s_axis_tready``      3.431 / 3.381    2.178 / 2.146    1.478 / 1.461
-``clk_fab`` to ``ahb_hrdata[0]``       6.415 / 6.134    3.763 / 3.590    2.318 / 2.225
-``clk_fab`` to ``ahb_hreadyout``       2.198 / 2.220    1.348 / 1.362    0.886 / 0.891
-``clk_fab`` to ``irq``                 1.881 / 1.863    1.168 / 1.158    0.780 / 0.774
-``s_axis_tvalid`` setup                -0.496 / -0.486  -0.392 / -0.391  -0.338 / -0.325
-``s_axis_tvalid`` hold                 1.117 / 1.228    0.777 / 0.841    0.580 / 0.623
-``m_axis_tready`` setup                1.054 / 1.041    0.614 / 0.595    0.363 / 0.357
-``m_axis_tready`` hold                 0.906 / 0.891    0.595 / 0.593    0.432 / 0.425
-``ahb_hsel`` setup                     2.024 / 0.949    1.100 / 0.504    0.629 / 0.243
-``ahb_hsel`` hold                      -0.429 / 0.352   -0.173 / 0.244   -0.062 / 0.203
-``ahb_hwdata[0]`` setup                1.843 / 2.221    0.993 / 1.236    0.555 / 0.670
-``ahb_hwdata[0]`` hold                 0.369 / 0.443    0.245 / 0.293    0.191 / 0.223
+``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
+``clk_core`` to ``m_axis_tvalid``      2.921 / 2.917    1.894 / 1.898    1.322 / 1.321
+``clk_core`` to ``s_axis_tready``      3.341 / 3.286    2.108 / 2.073    1.424 / 1.404
+``clk_fab`` to ``ahb_hrdata[0]``       5.742 / 5.142    3.411 / 3.050    2.115 / 1.907
+``clk_fab`` to ``ahb_hreadyout``       2.076 / 2.051    1.283 / 1.262    0.847 / 0.837
+``clk_fab`` to ``irq``                 1.835 / 1.820    1.142 / 1.133    0.765 / 0.760
+``s_axis_tvalid`` setup                -0.342 / -0.449  -0.300 / -0.346  -0.266 / -0.289
+``s_axis_tvalid`` hold                 0.950 / 1.170    0.675 / 0.783    0.499 / 0.579
+``m_axis_tready`` setup                0.505 / 0.583    0.227 / 0.271    0.071 / 0.107
+``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
+``ahb_hsel`` setup                     3.027 / 2.237    1.665 / 1.222    0.934 / 0.656
+``ahb_hsel`` hold                      0.209 / 0.625    0.166 / 0.397    0.141 / 0.288
+``ahb_hwdata[0]`` setup                2.379 / 2.220    1.305 / 1.213    0.721 / 0.687
+``ahb_hwdata[0]`` hold                 0.323 / 0.399    0.214 / 0.267    0.174 / 0.208
 =====================================  ===============  ===============  ===============
 
 The models also give several outputs a pin capacitance, which grows with the
 corner as the extraction does. It stands for the block's own wire to the
-pin. At slow it is 0.465 pF on ``m_axis_tdata[0]`` in all three revisions,
-0.034 pF on ``ahb_hreadyout`` in the base and 0.032 pF in the later two, and
-0.017 pF on ``irq`` in all three. The tables are indexed by the total load on
-the block's driver, because at their lightest load of 1 fF they give a
-rising transition of 25 to 31 ps on these three outputs in every revision,
-which no driver gives into the 0.47 pF of wire on ``m_axis_tdata[0]``. A
+pin. At slow it is 0.366 pF on ``m_axis_tdata[0]`` and 0.025 pF on
+``ahb_hreadyout`` in all three revisions, and 0.037 pF on ``irq`` in the
+base and 0.038 pF in the later two. The tables are indexed by the total load
+on the block's driver, because at their lightest load of 1 fF they give a
+rising transition of 25 to 34 ps on these three outputs in every revision,
+which no driver gives into the 0.37 pF of wire on ``m_axis_tdata[0]``. A
 timing tool adds the pin capacitance to the external load and so reads later
 clock-to-output figures than the tables above, and counts the wire once.
-OpenSTA (``report_dcalc`` with the specified loads) reads the slow models of
-run signoff-0343 as given in the next table (run figures-0506).
+OpenSTA (``report_dcalc`` with the specified loads) reads the slow models as
+given in the next table (run figures-0243).
 
 =====================  ===============  ===============  ===============
 Output, rise / fall    Base (ns)        ECO (ns)         Metal-only (ns)
 =====================  ===============  ===============  ===============
-``m_axis_tdata[0]``    3.260 / 3.234    3.262 / 3.236    3.262 / 3.236
-``ahb_hreadyout``      2.095 / 2.094    2.102 / 2.103    2.343 / 2.346
-``irq``                1.895 / 1.871    1.924 / 1.897    1.960 / 1.933
+``m_axis_tdata[0]``    3.170 / 3.149    3.171 / 3.149    3.171 / 3.149
+``ahb_hreadyout``      1.889 / 1.871    1.886 / 1.867    2.191 / 2.152
+``irq``                1.894 / 1.862    1.939 / 1.903    2.004 / 1.966
 =====================  ===============  ===============  ===============
 
 The models carry neither the SDC's 5% derate nor the clock ports' driving
@@ -501,10 +507,11 @@ cells, so the chip's timing must apply its own derate and clock source to
 the models' arcs. On eight outputs of the base revision at slow, the
 model's later arc at its OpenSTA load, taken times 1.05, was compared with
 the arrival that the block's own timing gives with the functional SDC on
-the base sign-off's slow extraction of run signoff-0343 (run figures-0506).
-The block's arrival is later by 32 to 49 ps on each of them (``ahb_hresp``
-32 ps, ``s_axis_tready`` 33 ps, ``m_axis_tdata[0]`` 45 ps,
-``m_axis_tdata[35]`` 49 ps). The block's timing includes the clock port's
+the base sign-off's slow extraction of run signoff-0036 (run
+figures-0243). The block's
+arrival is later by 33 to 47 ps on each of them (``ahb_hresp`` 33 ps,
+``s_axis_tready`` 33 ps, ``m_axis_tdata[35]`` 46 ps, ``m_axis_tdata[0]``
+47 ps). The block's timing includes the clock port's
 driving cell, which the models leave out, and the share of that cell in the
 difference was not measured. The models of the ECO and metal-only revisions
 and the typical and fast models were not compared in this way.
@@ -512,55 +519,59 @@ and the typical and fast models were not compared in this way.
 12 State of the revisions
 =========================
 
-Release 1.2 is the build of commit 0200136 by run signoff-0343. Each of its
-three revisions gives SIGNOFF PASS in that run, and their state is given in
-the next table.
+Run signoff-0036 is the build of commit 7c2c97c. No release is made from it,
+because its sign-offs give SIGNOFF OPEN on the throughput goal (61,875
+cycles on the slowest survey block against 60,000), the base misses the
+0.7 ns clock skew limit at slow (0.732 ns) and the metal-only revision's
+sign-off fails on an antenna rule. Release 1.2 (commit 0200136, run
+signoff-0343) must not be integrated, because a core reset cleared the
+result registers while the fabric could still take them, which commit
+af0454d mends.
+
+The state of the three revisions is given in the next table.
 
 ======================  ========================================  ========================================  ==========================================
 Item                    ``nitratine_fcd``                         ``nitratine_fcd_eco``                     ``nitratine_fcd_meco``
 ======================  ========================================  ========================================  ==========================================
-Database                Made by run signoff-2021, kept by its     Made by run signoff-2313 on that base,    Made by run signoff-0343 on that ECO
-                        input digest                              kept by its input digest                  database
-Sign-off                SIGNOFF PASS, 29 checks                   SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 30 checks
-Setup, hold             +0.212 ns at slow, +0.052 ns at fast      +0.232 ns at slow, +0.053 ns at fast      +0.232 ns at slow, +0.053 ns at fast
-Port skew, clk_core     0.218 ns at slow                          0.218 ns at slow                          0.218 ns at slow
-Clock tree              2.708 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew         2.711 ns insertion, 0.584 ns skew
+Database                Made by run layout-2118 (commit           Made by run signoff-0036 on that base     Made by run signoff-0036 on that ECO
+                        af0454d), kept by its input digest                                                  database
+Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals     SIGNOFF FAIL, 28 checks passed,
+                        open                                      open                                      antenna failed, goals open
+Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast
+Port skew, clk_core     0.329 ns at slow                          0.329 ns at slow                          0.329 ns at slow
+Clock tree              2.692 ns insertion, 0.732 ns skew         2.693 ns insertion, 0.734 ns skew         2.693 ns insertion, 0.734 ns skew
                         at slow                                   at slow                                   at slow
-Change of the layout    Not applicable                            327 cells added, 139 removed, none        No cell added, moved or removed, 183
+Change of the layout    Not applicable                            375 cells added, 165 removed, none        No cell added, moved or removed, 197
                                                                   moved, frozen check 7 of 7                nets rerouted, frozen check 15 of 15
 DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
-IR drop                 0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS                    0.112% VDD, 0.123% VSS
-Power, workload         99.29 mW at typical                       99.36 mW at typical                       99.38 mW at typical
+Antennas                No violation                              No violation                              One net over its ratio
+IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS
+Power, workload         98.78 mW at typical                       98.87 mW at typical                       98.89 mW at typical
 Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
-Four-state check        Pass                                      Pass                                      Pass in xcheck-0504 (7efb248)
+Four-state check        Pass                                      Pass                                      Pass
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
 
-The metal-only revision's frozen check holds ports, pins, pin order,
-outline, the base layers and the clock tree, and every layer from Via3 up
-to TopMetal2, and found no change in any of them. Its change uses 58 spare
-cells in the register block's four islands (``make spares-meco``).
+The metal-only revision's antenna check finds one net over its limit: the
+Metal2 wire of ``net12224`` at the reset pin of
+``u_cdc.request_delay`` (ratio 227.37 against 200). Its frozen check holds
+ports, pins, pin order, outline, the base layers and the clock tree, and
+every layer from Via3 up to TopMetal2, and found no change in any of them.
+Its change uses 59 spare cells (2 flops and 57 gates) in the register
+block's four islands.
 
-The release bars and the kit's extra DRC rules of release 1.2 are run apart
-from ``make signoff`` and are listed with their runs in the README's release
-table.
+``make signoff`` of run signoff-0036 fails on project checks of the base and
+ECO revisions, and these and the throughput goal are listed with their
+figures in ``signoff/pending``. The clock tree report of both gives the
+``clk_core`` skew of section 3. The local density at the ECO sites is over
+its limit of 0.60 on the base database in the scheduler region (0.743),
+while the register block meets it (0.541). In the base and ECO revisions
+203 SRAM launch-flop pairs lie over 100 um from their pins (worst 984.3 um),
+and 7 read enables are driven from logic. Every capture flop is within
+100 um of its pin (worst 50.1 um). The release bars and the kit's extra DRC
+rules are not part of ``make signoff`` and have no result on this build.
 
-``make signoff`` of run signoff-0343 fails on four project checks although
-the three sign-offs pass. Two project targets stay missed and are listed with
-their figures in ``signoff/pending``. The local density at the ECO sites is
-over its limit of 0.60 on the base database in the scheduler region (0.736),
-while the register block meets it (0.522). In the base and ECO revisions 206
-SRAM launch-flop pairs lie over 100 um from their pins, and 7 read enables
-are driven from logic. These SRAM distances are not checked on the
-metal-only database, which adds and moves no cell. The metal-only
-revision's four-state check failed in that run because the check expected
-the ID of the base and ECO revisions (0x4E46_0100) and read 0x4E46_0101,
-which is the metal-only revision's specified value. It found no unknown
-control output, and its other accesses gave the expected data. With the
-revision's own ID given to the check (commit 7efb248) it passed on the same
-build in run xcheck-0504.
-
-Release 1.1, the build of commit 1592cf0 by run signoff-2325, holds the
-base and ECO revisions only and is superseded by release 1.2. Release 1.0,
-the build of commit 998b3c1 by run signoff-1551, is superseded as well. It
-missed the ``clk_core`` skew limit at slow (0.833 ns against 0.7 ns).
+Releases 1.1 (commit 1592cf0, run signoff-2325) and 1.0 (commit 998b3c1,
+run signoff-1551) have the RTL of release 1.2 and must not be integrated
+either. Release 1.0 also missed the ``clk_core`` skew limit at slow
+(0.833 ns against 0.7 ns).
