@@ -192,7 +192,7 @@ fault-2134                 752cc8c    RTL bench       n/a        n/a       n/a  
 mut-2147                   752cc8c    RTL mutants     n/a        n/a       n/a     n/a       n/a    n/a         fault-2134 (28 of 30, 18 of 20; 97.98/95.50%)
 layout-2118                af0454d    6 final         n/a        n/a       n/a     0         n/a    77,915      signoff-0036 (base layout, make signoff stopped after the base flow)
 signoff-2324               8dccd2a    signoff         +0.355     0.000     +0.050  0         0      77,915      signoff-0036 (base OPEN; ECO net22370 unrouted, stopped)
-skew-0012                  8dccd2a    clock ECO probe  +0.355     0.000     +0.050  n/a       n/a    n/a         skew-0012 (skew 0.732 -> 0.687 ns at slow)
+skew-0012                  8dccd2a    clock probe     +0.355     0.000     +0.050  n/a       n/a    n/a         skew-0012 (skew 0.732 -> 0.687 ns at slow)
 ci-2202                    4c10075    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (769 s)
 eco-0025                   6ca167c    ECO route test  n/a        n/a       n/a     n/a       n/a    n/a         signoff-0036 (reconnect: FLW 954)
 eco-0039                   7c2c97c    ECO route test  n/a        n/a       n/a     n/a       n/a    n/a         signoff-0036 (net made anew: routed, 0 violations)
@@ -201,6 +201,7 @@ figures-0215               228b214    views           n/a        n/a       n/a  
 figures-0239               85434e5    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (metal-only views and clock tree of signoff-0036, the script's functions)
 figures-0240               85434e5    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (slow base model against the block's own timing, 33 to 47 ps)
 figures-0243               75229e6    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (figures of signoff-0036 and its views, all three revisions)
+signoff-0036               7c2c97c    signoff         +0.252     0.000     +0.050  0         0      78,132      signoff-0036 (base and ECO OPEN on the throughput goal, metal-only FAIL on one antenna net)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

@@ -1,6 +1,6 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is commit 7c2c97c by run signoff-0036, laid out from the RTL of commit af0454d, which holds the result registers through a core reset. In it every check of the sign-off passes in all three revisions except the throughput goal, which the slowest blocks of the workload miss, so each verdict is SIGNOFF OPEN and no release is made from it. The base's clock skew also misses its limit at the slow corner by 32 ps. Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated either (see "Releases").
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is commit 7c2c97c by run signoff-0036, laid out from the RTL of commit af0454d, which holds the result registers through a core reset. In it every check of the sign-off passes in the base and ECO revisions except the throughput goal, which the slowest blocks of the workload miss, so their verdict is SIGNOFF OPEN. The metal-only revision also fails the antenna check on one net, so its verdict is SIGNOFF FAIL. No release is made from it. The clock skew of all three also misses its limit at the slow corner by 32 to 34 ps. Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated either (see "Releases").
 
 ![Routed base layout, the database of runs layout-2118 and signoff-0036](runs/img/signoff-0036.png)
 
@@ -22,7 +22,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Global route | no overflow | 0 | layout-2118 (kept in signoff-0036) | af0454d | met |
 | Detailed routing | no violation | router 0 violations, LVS passes | signoff-0036 | 7c2c97c | met |
 | Antennas | no violation | 0 nets | signoff-0036 | 7c2c97c | met |
-| DRC | no marker | main deck 0 markers; DRCX_BASE | signoff-0036, drc-2356 | 7c2c97c, 8dccd2a | DRCX_BASE_STATE |
+| DRC | no marker | main deck 0 markers; the extra rules (make signoff-drc-extra, run drc-2356) had not ended when this build was recorded | signoff-0036, drc-2356 | 7c2c97c, 8dccd2a | met by the main deck; extra rules not yet judged |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-0036 | 7c2c97c | met |
 | Port skew | 0.5 ns | 0.329 ns clk_core at slow, 0.220 ns at typical, 0.021 ns clk_fab (0.380 ns in the shift mode, limit 1.2 ns) | signoff-0036 | 7c2c97c | met |
 | Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-0036 (floorplan check, grid) | 7c2c97c | met |
@@ -43,51 +43,47 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-0036 | 7c2c97c | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the goal bench_decode_cycles open (in signoff/pending) | signoff-0036 | 7c2c97c | open |
 
-The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its layout was made by run signoff-2313 of commit 07c9b88 on the same base database and kept by signoff-0343, whose ECO stage inputs were unchanged. Its function is judged on the patched tree.
+The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its layout was made by run signoff-0036 on the base database of layout-2118 in the same build. Its function is judged on the patched tree.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree and on the ECO sign-off | signoff-0343 | 0200136 | met in RTL simulation |
-| Throughput | 60,000 cycles | 55,006 cycles | signoff-0343 (bench) | 0200136 | met in RTL simulation |
-| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught; survivors 13, 92 and 109 proved equivalent by the project's proofs (formal-0014, formal-2335), 14 and 29 open | signoff-0343 | 0200136 | met |
-| Cells added and moved | 400 | 327 added, 0 moved, 139 base cells removed; 24 base nets with their new loads isolated | signoff-0343 | 0200136 | met |
-| Spare cells | every spare kept | 1,431 of 1,431 in place and on their tie nets | signoff-2313, signoff-0343 (make spares-eco) | 07c9b88, 0200136 | met |
-| Frozen layout | ports, pins, outline, placement and clock tree of the base | unchanged but for the excepted cells (frozen check 7 of 7) | signoff-0343 | 0200136 | met |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6; change search by proof, 307 changed endpoints, none undecided, 21 clock-gate copies taken as their originals | signoff-0343, signoff-2313 | 0200136, 07c9b88 | met |
-| Setup and hold | as the base | +0.232 ns at slow, +0.053 ns at fast, both modes at every corner | signoff-0343 | 0200136 | met |
-| Slew, capacitance, fanout | as the base | met, SRAM pins included | signoff-0343 | 0200136 | met |
-| Port skew | 0.5 ns | 0.218 ns clk_core at slow | signoff-0343 | 0200136 | met |
-| Antennas | no violation | 0 nets | signoff-0343 | 0200136 | met |
-| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.112% VDD and 0.123% VSS; main and extra rules 0 markers on the same GDS (make signoff-drc-extra-eco, run drc-0026, 7,438 s) | signoff-0343, drc-0026 | 0200136, 07c9b88 | met |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.711 ns and 0.584 ns clk_core at slow, the base's tree with the new flops | signoff-0343 (clock tree report) | 0200136 | met |
-| Scan chains, four-state check | as the base | 9 chains shift through with the new flops; no unknown control output | signoff-0343 | 0200136 | met |
-| Hand-off views | as the base | written from the ECO database, one corner a session on its own sign-off SPEF | signoff-0343 | 0200136 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed | signoff-0343 | 0200136 | met |
+| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree in the ECO sign-off | signoff-0036 | 7c2c97c | met in RTL simulation |
+| Throughput | 60,000 cycles | 61,875 cycles on the survey's slowest block, 55,006 on the typical one | signoff-0036 (bench) | 7c2c97c | missed, in signoff/pending |
+| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught | signoff-0036 | 7c2c97c | met |
+| Cells added and moved | 400 | 375 added, 0 moved, 165 base cells removed (sign-off's count); 21 base nets with their new loads isolated | signoff-0036 | 7c2c97c | met |
+| Spare cells | every spare kept | 1,431 of 1,431 in place and on their tie nets | signoff-0036 (ECO stage, make spares-eco) | 7c2c97c | met |
+| Frozen layout | ports, pins, outline, placement and clock tree of the base | frozen check 7 of 7 | signoff-0036 | 7c2c97c | met |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7; change search by proof, 307 changed endpoints, none undecided | signoff-0036 | 7c2c97c | met |
+| Setup and hold | as the base | +0.252 ns at slow, +0.050 ns at fast, both modes at every corner | signoff-0036 | 7c2c97c | met |
+| Port skew | 0.5 ns | 0.380 ns (shift mode, limit 1.2 ns), met in func | signoff-0036 | 7c2c97c | met |
+| Routing, antennas, DRC, LVS, IR drop | as the base | router 0 violations, every loaded net extracted, 0 antenna nets, main deck 0 markers, LVS passes, 0.157% VDD and 0.115% VSS; extra rules not run on this GDS | signoff-0036 | 7c2c97c | met but the extra rules |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.693 ns and 0.734 ns clk_core at slow; clk_fab 1.306 ns and 0.043 ns | signoff-0036 (clock tree report) | 7c2c97c | skew missed at slow, in signoff/pending |
+| Scan chains, four-state check | as the base | 9 chains shift through; no unknown control output | signoff-0036 | 7c2c97c | met |
+| Hand-off views | as the base | written from the ECO database, one corner a session | signoff-0036 | 7c2c97c | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0036 | 7c2c97c | open |
 
-The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in the next table. Its layout was made by run signoff-0343 on the ECO revision's database of the same build. Its function is judged on the tree with the ECO and the metal-only patches.
+The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in the next table. Its layout was made by run signoff-0036 on the ECO revision's database of the same build. Its function is judged on the tree with the ECO and the metal-only patches.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | ID 0x4E46_0101, ERROR for offsets 0x38 to 0xFC and writes to read-only registers, IRQ_STATUS.BUS_ERROR and CTRL.BUS_ERROR_IE | the bench's 16 runs pass on the patched tree in the sign-off (specification section 15.5) | signoff-0343 | 0200136 | met in RTL simulation |
-| Coverage and mutants | as the ECO revision | 96.22% and 91.19%; 90% of all and 90% of control; survivors as in the ECO revision | signoff-0343 | 0200136 | met |
-| Cells added, moved and removed | 0 each | 0, 0 and 0; 58 spares used (2 flops, 56 gates), all in the register block's four islands | signoff-0343 | 0200136 | met |
-| Frozen layout | ports, pins, pin order, outline, base layers, clock tree but for the used flops, Via3 and every layer above | frozen check 15 of 15 | signoff-0343 | 0200136 | met |
-| New wires | Metal1 to Metal3, Via3 and Metal4 opened only for a touched net already there | Metal1 to Metal3 with Via1 and Via2; Via3 and Metal4 not opened | signoff-0343 (meco_routed_layers.rpt) | 0200136 | met |
-| Nets rerouted | reported | 183 by the sign-off's count; the stage touched 184 nets, 180 of the change (24 of them on Via3 or above, kept there) and 4 held nets released around router markers | signoff-0343 | 0200136 | reported |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0343 | 0200136 | met |
-| Setup and hold | as the base | +0.232 ns at slow, +0.053 ns at fast; the changed clk_fab endpoints +1.634 ns at slow | signoff-0343 | 0200136 | met |
-| DRC, LVS, antennas, IR drop | as the base | main deck 0 markers, LVS passes, 0 antenna nets, 0.112% VDD and 0.123% VSS; main and extra rules 0 markers (make signoff-drc-extra-meco, run drc-0426, 7,405 s) | signoff-0343, drc-0426 | 0200136 | met |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.711 ns and 0.584 ns clk_core at slow; clk_fab 1.363 ns and 0.039 ns with the two used flops | signoff-0343 (clock tree report) | 0200136 | met |
-| Spare cells | used spares off the list, the rest in place | 1,002 spares left; spare map passes | signoff-0343 (make spares-meco) | 0200136 | met |
-| Scan chains, four-state check | as the base | 9 chains shift through with the used flops in chain 8; no unknown control output, ID 0x4E46_0101 read | signoff-0343, xcheck-0504 | 0200136, 7efb248 | met (see "Releases") |
-| Hand-off views | as the base | written from the metal-only database, one corner a session on its own sign-off SPEF | signoff-0343 | 0200136 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed | signoff-0343 | 0200136 | met |
+| Function | ID 0x4E46_0101, ERROR for offsets 0x38 to 0xFC and writes to read-only registers, IRQ_STATUS.BUS_ERROR and CTRL.BUS_ERROR_IE | the bench's 16 runs pass on the patched tree in the sign-off (specification section 15.5) | signoff-0036 | 7c2c97c | met in RTL simulation |
+| Coverage and mutants | as the ECO revision | 96.22% and 91.19%; 90% of all and 90% of control | signoff-0036 | 7c2c97c | met |
+| Cells added, moved and removed | 0 each | 0, 0 and 0; 59 spares used (2 flops, 57 gates), all in the register block's four islands | signoff-0036 (meco.rpt) | 7c2c97c | met |
+| Frozen layout | ports, pins, pin order, outline, base layers, clock tree but for the used flops, Via3 and every layer above | frozen check 15 of 15 | signoff-0036 | 7c2c97c | met |
+| Nets rerouted | reported | 197 by the sign-off's count | signoff-0036 | 7c2c97c | reported |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0036 | 7c2c97c | met |
+| Setup and hold | as the base | +0.252 ns at slow, +0.050 ns at fast | signoff-0036 | 7c2c97c | met |
+| Antennas | no violation | 1 net: `net12224` on Metal2 at `u_cdc.request_delay` RESET_B, ratio 227.37 against 200 | signoff-0036 | 7c2c97c | missed, in signoff/pending |
+| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.157% VDD and 0.115% VSS; extra rules not run on this GDS | signoff-0036 | 7c2c97c | met but the extra rules |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 0.734 ns clk_core skew at slow, as the ECO revision | signoff-0036 (clock tree report) | 7c2c97c | skew missed at slow, in signoff/pending |
+| Hand-off views | as the base | written from the metal-only database | signoff-0036 | 7c2c97c | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, antenna failed, the goal bench_decode_cycles open | signoff-0036 | 7c2c97c | missed |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0036 every check of the sign-off but the throughput goal passes in all three revisions: setup and hold are met in both modes at every corner, the port skew and the clock insertion are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The result registers hold their values through a core reset, which the core reset run of the bench checks (runs/fault-2134.rst). The ECO is applied to the routed base with a change search that is proved, ECO_ADDED cells added and none moved. The metal-only change is wired from MECO_SPARES spare cells with no cell added, moved or removed and no layer above Metal3 changed.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0036 every check of the sign-off but the throughput goal passes in the base and ECO revisions, and in the metal-only revision all but that goal and the antenna check, which one net of the metal-only routing breaks (`net12224`, ratio 227 against 200): setup and hold are met in both modes at every corner, the port skew and the clock insertion are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The result registers hold their values through a core reset, which the core reset run of the bench checks (runs/fault-2134.rst). The ECO is applied to the routed base with a change search that is proved, 375 cells added and none moved. The metal-only change is wired from 59 spare cells with no cell added, moved or removed and no layer above Metal3 changed.
 
-Open (each with its figure in signoff/pending): the throughput target, which 5 of the survey's 1,000 throughput blocks miss on the RTL, the slowest by 1,875 cycles (runs/survey-2123.rst); the skew of `clk_core` at the slow corner, 0.732 ns against 0.7 ns in the project's clock tree report, for which resizing two balance pads gave 0.687 ns on a copy of the base (runs/skew-0012.rst) but is not in the flow; the local density of the scheduler region at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). Of the five result registers only ERROR_CODE catches the old results fault in the bench, because the failing window is one or two `clk_fab` cycles long (runs/fault-2134.rst). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section). MECO_AHB_SENTENCE
+Open (each with its figure in signoff/pending): the throughput target, which 5 of the survey's 1,000 throughput blocks miss on the RTL, the slowest by 1,875 cycles (runs/survey-2123.rst); the skew of `clk_core` at the slow corner, 0.732 ns against 0.7 ns in the project's clock tree report, for which resizing two balance pads gave 0.687 ns on a copy of the base (runs/skew-0012.rst) but is not in the flow; the local density of the scheduler region at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). Of the five result registers only ERROR_CODE catches the old results fault in the bench, because the failing window is one or two `clk_fab` cycles long (runs/fault-2134.rst). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section).
 
 ## Spare cells and the metal-only revision
 
@@ -112,7 +108,7 @@ The design review's faults on this work (design review, section 3) are closed as
 
 ## Releases
 
-No release is made from the current build. Run signoff-0036 gives SIGNOFF OPEN for all three revisions with the throughput goal open, and the release bars (`make signoff-release`) refuse any open item, so they were not run on it. The kit's extra DRC rules ran on its base GDS (DRCX_RUN_SENTENCE).
+No release is made from the current build. Run signoff-0036 gives SIGNOFF OPEN for the base and ECO revisions with the throughput goal open and SIGNOFF FAIL for the metal-only revision, and the release bars (`make signoff-release`) refuse any open item, so they were not run on it. The kit's extra DRC rules were started on its base GDS (run drc-2356) and had not ended when this build was recorded. They were not run on the ECO and metal-only GDS.
 
 Release 1.2 has the results fault that commit af0454d mends: a core reset clears its result registers at its assertion, while the fabric can still take them (runs/fault-2134.rst), in all three revisions. It must not be integrated. Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are those of the tables above, and the integration notes (doc/integration.rst) take theirs from it. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
 
