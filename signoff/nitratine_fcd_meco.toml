@@ -162,7 +162,7 @@ reason = "the two spare flops that the change uses keep their spare names and jo
 # (2 spare flops that hold new registers)
 except = [
     "spare_i03_dff_0",
-    "spare_i03_dff_1",
+    "spare_i00_dff_1",
 ]
 # frozen-except end
 
