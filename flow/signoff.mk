@@ -41,14 +41,14 @@ SIGNOFF_MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: signoff signoff-base signoff-eco signoff-meco signoff-release
 .PHONY: signoff-flow power-sources signoff-run signoff-views clock-tree-report leaf-slots eco-density signoff-floorplan
 .PHONY: signoff-run-eco signoff-views-eco clock-tree-report-eco leaf-slots-eco sram-flops-eco scan-shift-eco xcheck-eco
-.PHONY: spares spares-eco eco-stage meco-stage signoff-flow-build
+.PHONY: spares spares-eco skew-stage eco-stage meco-stage signoff-flow-build
 .PHONY: signoff-run-meco signoff-views-meco clock-tree-report-meco spares-meco scan-shift-meco xcheck-meco
 
 # -----------------------------------------------------------------------------
 # Sign-off of both revisions
 # -----------------------------------------------------------------------------
 
-SIGNOFF_BASE_STEPS = signoff-flow power-sources signoff-run signoff-views clock-tree-report leaf-slots \
+SIGNOFF_BASE_STEPS = signoff-flow skew-stage power-sources signoff-run signoff-views clock-tree-report leaf-slots \
                      eco-density spares sram-flops signoff-floorplan scan-shift xcheck
 
 # The local density at the ECO sites and the floorplan check judge the base
@@ -71,10 +71,11 @@ define run-steps
 	echo "make $(1): PASS"
 endef
 
-# The base layout comes first, and then the ECO stage on it. The base's
-# sign-off and the ECO revision's then run side by side as two plain
-# sub-makes, each with its log in the build folder (printed when it ends),
-# while the metal-only revision is made and signed off on the ECO database.
+# The base layout comes first, then its clock skew stage, and then the ECO
+# stage on it. The base's sign-off and the ECO revision's then run side by
+# side as two plain sub-makes, each with its log in the build folder
+# (printed when it ends), while the metal-only revision is made and signed
+# off on the ECO database.
 # Plain sub-makes rather than make -j, since the ORFS makefiles must run one
 # target at a time. Each sign-off run then takes SIGNOFF_SIDE_JOBS jobs.
 SIGNOFF_SIDE_JOBS ?= 4
@@ -82,6 +83,7 @@ SIGNOFF_SIDE_JOBS ?= 4
 signoff:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory signoff-flow || { echo "make signoff: FAIL, signoff-flow"; exit 1; }
+	@$(MAKE) --no-print-directory skew-stage || { echo "make signoff: FAIL, skew-stage"; exit 1; }
 	@status=0; echo "make signoff-eco: not run" > build/signoff_eco.log; \
 	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-base > build/signoff_base.log 2>&1 & base_pid=$$!; \
 	if $(MAKE) --no-print-directory eco-stage; then \
@@ -154,10 +156,12 @@ signoff-release:
 # stamp is written when the stage ends.
 STAGE_INPUTS = $(PYTHON) scripts/stage_inputs.py
 BASE_INPUTS  = design.json rtl constraints flow/config.mk flow/cts.mk flow/route.mk \
-               $(filter-out flow/layout_image.tcl flow/views.tcl,$(wildcard flow/*.tcl)) \
+               $(filter-out flow/layout_image.tcl flow/views.tcl flow/clock_skew.tcl,$(wildcard flow/*.tcl)) \
                $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BASE_STAMP   = $(SIGNOFF_WORK)/inputs.sha
-ECO_INPUTS   = $(BASE_STAMP) $(BASE_INPUTS) eco/eco.mk $(filter-out eco/tb.patch,$(wildcard eco/*.patch)) \
+SKEW_INPUTS  = $(BASE_STAMP) $(BASE_INPUTS) flow/clock_skew.tcl
+SKEW_STAMP   = $(SIGNOFF_WORK)/skew_inputs.sha
+ECO_INPUTS   = $(SKEW_STAMP) $(SKEW_INPUTS) eco/eco.mk $(filter-out eco/tb.patch,$(wildcard eco/*.patch)) \
                $(wildcard eco/*.tcl eco/*.py) scripts/scan_shift_sim.tcl
 ECO_STAMP    = $(ECO_FLOW)/inputs.sha
 MECO_INPUTS  = $(ECO_STAMP) $(ECO_INPUTS) meco/meco.mk meco/layout.mk meco/rtl.patch $(wildcard meco/*.tcl meco/*.py)
@@ -182,10 +186,32 @@ signoff-flow-build:
 	$(SIGNOFF_ORFS) finish
 	$(STAGE_INPUTS) --write --stamp $(BASE_STAMP) --word threads=$(SIGNOFF_THREADS) $(BASE_INPUTS)
 
+# Clock skew stage on the routed base (flow/clock_skew.tcl): it reads
+# 5_route.odb, writes 6_1_fill.odb, and the stock report and GDS targets
+# write the base's 6_final files from it again. SKEW_TARGET_NS is the skew
+# that it aims at, below the specification's 0.7 ns limit.
+SKEW_TARGET_NS ?= 0.64
+SKEW_ROUNDS    ?= 2
+SKEW_WORDS      = threads=$(SIGNOFF_THREADS) target=$(SKEW_TARGET_NS) rounds=$(SKEW_ROUNDS)
+
+skew-stage:
+	test -f $(BASE_STAMP)
+	if [ -f $(SIGNOFF_RESULTS)/6_final.odb ] && \
+	    $(STAGE_INPUTS) --check --stamp $(SKEW_STAMP) $(addprefix --word ,$(SKEW_WORDS)) $(SKEW_INPUTS); then \
+	    echo "skew-stage: inputs unchanged, $(SIGNOFF_RESULTS)/6_final.odb kept"; \
+	else \
+	    rm -f $(SKEW_STAMP) $(ECO_STAMP) $(MECO_STAMP) && \
+	    $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_skew.tcl RUN_LOG_NAME_STEM=5_4_clock_skew \
+	        SKEW_TARGET_NS=$(SKEW_TARGET_NS) SKEW_ROUNDS=$(SKEW_ROUNDS) && \
+	    $(SIGNOFF_ORFS) do-6_report && \
+	    $(SIGNOFF_ORFS) do-gds && \
+	    $(STAGE_INPUTS) --write --stamp $(SKEW_STAMP) $(addprefix --word ,$(SKEW_WORDS)) $(SKEW_INPUTS); \
+	fi
+
 # The patched trees and the frozen tables are written on every build, since
 # the sign-off reads them from the checkout
 eco-stage:
-	test -f $(BASE_STAMP)
+	test -f $(SKEW_STAMP)
 	if [ -f $(ECO_RESULTS)/6_final.odb ] && \
 	    $(STAGE_INPUTS) --check --stamp $(ECO_STAMP) --word threads=$(ECO_THREADS) $(ECO_INPUTS); then \
 	    $(MAKE) --no-print-directory eco-tree && $(MAKE) --no-print-directory eco-frozen; \
