@@ -181,6 +181,10 @@ Either reset can be applied alone. A fabric reset leaves a running block
 alone, and a core reset ends it without an interrupt and leaves the core
 flushing.
 
+Either clock can be stopped without glitches and restarted at any time, and
+the block goes on where it stopped. A command write has wait states while
+``clk_core`` is stopped.
+
 5 Power
 =======
 

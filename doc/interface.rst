@@ -200,18 +200,18 @@ limit stop of the ECO revision.
 The fields of STATUS and IRQ_STATUS are given in the next table. STATUS shows
 the core's state through synchronizers, a few ``clk_fab`` cycles late.
 
-==========  =====  =============  =============================================================
+==========  =====  =============  =============================================================================================================================================================================================================================
 Register    Bits   Field          Function
-==========  =====  =============  =============================================================
+==========  =====  =============  =============================================================================================================================================================================================================================
 STATUS      0      BUSY           A block is in progress, from the START acknowledge to its end
 STATUS      1      ERROR          The last block ended with an error, until FLUSH_DONE or a core reset
 STATUS      2      PAUSED         Selection stopped at the limit (ECO revision), 0 in the base revision
 STATUS      3      FLUSHING       Ingress beats are accepted and discarded
 STATUS      4      CORE_IN_RESET  The core logic is in reset, or the crossing refills after a fabric reset (section 6)
-STATUS      11:8   ERROR_CODE     Code of the last block that ended with an error, kept through later good blocks, 0 after a core reset
+STATUS      11:8   ERROR_CODE     Code of the last block that ended with an error, kept through later good blocks, 0 after a core reset, and valid, like the result registers of section 4.6, whenever BUSY and CORE_IN_RESET read 0, also after a fabric reset
 IRQ_STATUS  0      DONE           Set when a block ends without an error, cleared by writing 1
 IRQ_STATUS  1      ERROR          Set when a block ends with an error, cleared by writing 1
-==========  =====  =============  =============================================================
+==========  =====  =============  =============================================================================================================================================================================================================================
 
 After both resets STATUS reads CORE_IN_RESET until the core has left reset,
 and then FLUSHING. The error codes are defined in the specification.
@@ -267,19 +267,19 @@ wait states meanwhile. A write of 0 completes after one wait state with OKAY
 and has no effect. The outcome depends on the core's state when the command arrives, as
 the next table shows.
 
-=======================  ==============================  ========  ===================================================
+=======================  ==============================  ========  ===============================================================================================
 Command                  Core state                      Response  Effect
-=======================  ==============================  ========  ===================================================
+=======================  ==============================  ========  ===============================================================================================
 START                    idle, configuration accepted    OKAY      Configuration captured, BUSY set before the write completes
 START                    idle, configuration refused     ERROR     None
 START                    busy or paused                  ERROR     None
 START                    flushing                        ERROR     None
-FLUSH_DONE               flushing                        OKAY      Completes after the core has left FLUSHING
+FLUSH_DONE               flushing                        OKAY      Completes after the core has left FLUSHING, and STATUS.FLUSHING reads 0 from the next transfer
 FLUSH_DONE               idle, not flushing              OKAY      None
 FLUSH_DONE               busy or paused                  ERROR     None
 START and FLUSH_DONE     any                             ERROR     None
 START or FLUSH_DONE      in reset, or refilling          ERROR     None
-=======================  ==============================  ========  ===================================================
+=======================  ==============================  ========  ===============================================================================================
 
 A configuration is refused when a field is outside the range of section 4.5
 for the mode in CTRL.MODE. Every accepted START is seen as BUSY by a STATUS
@@ -302,8 +302,9 @@ must discard a partial pass after a core reset. The registers in the fabric
 domain keep their values, the result registers read 0, and the core is
 FLUSHING once it has left reset.
 
-A fabric reset alone returns every register to its reset value, clears the
-interrupt flags and drops ``irq``. A block in progress goes on with the
+A fabric reset alone returns every register to its reset value, except
+STATUS.ERROR_CODE and the result registers, which the core holds (sections
+4.4 and 4.6), clears the interrupt flags and drops ``irq``. A block in progress goes on with the
 configuration it captured, and STATUS still shows it as BUSY. A STATUS level
 that is still high after the reset (ERROR, or PAUSED in the ECO revision)
 sets its flag again. The first AHB transfer after the release of
@@ -419,8 +420,8 @@ STATUS    2      PAUSED        RO      0      The selection is stopped at LIMIT 
 LIMIT_FLAG and LIMIT_IE are both set. LIMIT_FLAG and STATUS.PAUSED rise at the
 same ``clk_fab`` edge, so a STATUS read that shows PAUSED finds LIMIT_FLAG set
 unless firmware has cleared it since. After a CONTINUE write, STATUS.PAUSED
-reads 0 from the eighth ``clk_fab`` edge after the write's data phase at the
-latest. LIMIT_FLAG stays set until it is cleared, and clearing it while the
+reads 0 in transfers whose address phase falls on the eighth ``clk_fab`` edge
+after the edge that ends the write's data phase, or later. LIMIT_FLAG stays set until it is cleared, and clearing it while the
 block is still paused leaves it clear.
 
 8.3 Requests that meet

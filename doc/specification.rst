@@ -1630,8 +1630,9 @@ arrives in two stages, one ahead of the toggle that it clears. While the
 fabric reset is seen, the core's last-seen level is cleared. The path has the
 depth of the command request, so the reset lengths of section 7.4 hold
 unchanged. The stop register clears at the fourth or fifth ``clk_core`` edge
-after the end of the CONTINUE write, and STATUS.PAUSED reads 0 from the eighth
-``clk_fab`` edge at the latest.
+after the end of the CONTINUE write, and STATUS.PAUSED reads 0 in transfers
+whose address phase falls on the eighth ``clk_fab`` edge after the edge that
+ends the write's data phase, or later.
 
 14.4 Reference model
 --------------------
