@@ -286,13 +286,6 @@ if {[info exists ::env(SKEW_PLAN_ODB)]} {
 # Edits
 # -----------------------------------------------------------------------------
 
-set ::skew_index 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clock_pad_route_([0-9]+)$} [$inst getName] -> index]} {
-        set ::skew_index [expr {max($::skew_index, $index)}]
-    }
-}
-
 # Buffers ahead of a pin, each at the pin
 proc skew_insert {pin count} {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
@@ -344,6 +337,13 @@ load_design 5_route.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 source $flow_dir/route_edits.tcl
 set block [ord::get_db_block]
+
+set ::skew_index 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_pad_route_([0-9]+)$} [$inst getName] -> index]} {
+        set ::skew_index [expr {max($::skew_index, $index)}]
+    }
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_skew_drc.rpt -or_seed $::env(OR_SEED) \
     -droute_end_iter 64 -verbose 1]
