@@ -111,14 +111,34 @@ MECO_REACH_UM ?= 400
 
 MECO_ROUTE_ITERATIONS ?= 40
 
+# After each splice the revision's antennas are checked as the sign-off
+# checks them (meco_antenna.tcl). A gate over the rule sends its net, drawn
+# anew, through the routing passes and the splice again, with a Metal2 ring
+# of MECO_ANTENNA_RING_UM around a window of MECO_ANTENNA_WINDOW_UM about its
+# pin; a gate still over the rule after MECO_ANTENNA_ATTEMPTS stops the stage.
+MECO_ANTENNA_ATTEMPTS  ?= 2
+MECO_ANTENNA_WINDOW_UM ?= 0.8
+MECO_ANTENNA_RING_UM   ?= 3.0
+
 meco-patch:
 	$(MAKE) --no-print-directory meco-apply
-	$(MAKE) --no-print-directory meco-route
-	$(MAKE) --no-print-directory meco-splice
+	for attempt in $$(seq 0 $(MECO_ANTENNA_ATTEMPTS)); do \
+	    $(MAKE) --no-print-directory meco-route MECO_ROUTE_TAG=$$([ $$attempt = 0 ] || echo _antenna$$attempt) && \
+	    $(MAKE) --no-print-directory meco-splice || exit 1; \
+	    rm -f $(MECO_OBJECTS)/meco_antenna_again; \
+	    RESULTS_DIR=$(MECO_RESULTS) OBJECTS_DIR=$(MECO_OBJECTS) REPORTS_DIR=$(MECO_REPORTS) \
+	        MECO_ANTENNA_ATTEMPT=$$attempt MECO_ANTENNA_ATTEMPTS=$(MECO_ANTENNA_ATTEMPTS) \
+	        openroad -exit -no_init -no_splash -threads 1 meco/meco_antenna.tcl \
+	        > $(MECO_LOGS)/5_meco_antenna_$$attempt.log 2>&1; \
+	        status=$$?; grep -E '^(Metal-only antenna|Antenna gate)|ERROR' $(MECO_LOGS)/5_meco_antenna_$$attempt.log; \
+	        [ $$status = 0 ] || exit 1; \
+	    test -f $(MECO_OBJECTS)/meco_antenna_again || exit 0; \
+	done; exit 1
 
 meco-apply:
 	test -f $(MECO_OBJECTS)/meco_map.tcl
-	rm -f $(MECO_RESULTS)/5_meco_patched.* $(MECO_RESULTS)/5_meco_routed.odb $(MECO_RESULTS)/6_*
+	rm -f $(MECO_RESULTS)/5_meco_patched.* $(MECO_RESULTS)/5_meco_routed.odb $(MECO_RESULTS)/6_* \
+	    $(MECO_REPORTS)/meco_released.rpt $(MECO_REPORTS)/meco_antenna_*.rpt $(MECO_OBJECTS)/meco_antenna_pins.txt
 	$(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_apply.tcl RUN_LOG_NAME_STEM=5_meco_apply \
 	    MECO_MAP=$(abspath $(MECO_OBJECTS))/meco_map.tcl MECO_SPARES=$(abspath $(MECO_SPARES)) \
 	    MECO_CHAINS=$(abspath $(MECO_CHAINS)) MECO_REACH_UM=$(MECO_REACH_UM)
@@ -133,17 +153,20 @@ MECO_ROUTE_PASSES    ?= 6
 MECO_RELEASE_UM      ?= 1.5
 MECO_RELEASE_REACH_UM ?= 60
 
+MECO_ROUTE_TAG ?=
+
 meco-route:
 	test -f $(MECO_RESULTS)/5_meco_patched.def
-	rm -f $(MECO_RESULTS)/5_meco_routed.odb $(MECO_REPORTS)/meco_released.rpt
+	rm -f $(MECO_RESULTS)/5_meco_routed.odb
 	for pass in $$(seq 1 $(MECO_ROUTE_PASSES)); do \
 	    rm -f $(MECO_OBJECTS)/meco_route_again $(MECO_OBJECTS)/meco_release.txt; \
-	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route_$$pass \
+	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_route.tcl RUN_LOG_NAME_STEM=5_meco_route$(MECO_ROUTE_TAG)_$$pass \
 	        MECO_TOP_LAYER=$(MECO_TOP_LAYER) MECO_ROUTE_ITERATIONS=$(MECO_ROUTE_ITERATIONS) \
-	        MECO_RELEASE_UM=$(MECO_RELEASE_UM) \
+	        MECO_RELEASE_UM=$(MECO_RELEASE_UM) MECO_ANTENNA_WINDOW_UM=$(MECO_ANTENNA_WINDOW_UM) \
+	        MECO_ANTENNA_RING_UM=$(MECO_ANTENNA_RING_UM) \
 	        MECO_ROUTE_PASS=$$pass MECO_ROUTE_PASSES=$(MECO_ROUTE_PASSES) && exit 0; \
 	    test -f $(MECO_OBJECTS)/meco_route_again || exit 1; \
-	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_release.tcl RUN_LOG_NAME_STEM=5_meco_release_$$pass \
+	    $(MECO_ORFS) run RUN_SCRIPT=$(CURDIR)/meco/meco_release.tcl RUN_LOG_NAME_STEM=5_meco_release$(MECO_ROUTE_TAG)_$$pass \
 	        MECO_ROUTE_PASS=$$pass MECO_RELEASE_REACH_UM=$(MECO_RELEASE_REACH_UM) || exit 1; \
 	    $(PYTHON) meco/def_patches.py --def $(MECO_RESULTS)/5_meco_patched.def \
 	        --out $(MECO_OBJECTS)/meco_patches.tcl || exit 1; \

@@ -191,6 +191,41 @@ puts "Held nets: $held, special boxes: $boxes"
 # Routing
 # -----------------------------------------------------------------------------
 
+# -----------------------------------------------------------------------------
+# Antenna guards
+# -----------------------------------------------------------------------------
+
+# A gate that broke the antenna rule in an earlier attempt (meco_antenna.tcl)
+# gets a ring of Metal2 blockage around a window over its pin. Its net is
+# routed whole, so the router reaches the pin through the window and must
+# leave it on Metal3; the gate's own Metal2 is then a few square microns.
+set guards 0
+if {[file exists $::env(OBJECTS_DIR)/meco_antenna_pins.txt]} {
+    set window [expr {int($::env(MECO_ANTENNA_WINDOW_UM) * [$block getDbUnitsPerMicron])}]
+    set ring   [expr {int($::env(MECO_ANTENNA_RING_UM) * [$block getDbUnitsPerMicron])}]
+    set metal2 [$tech findLayer Metal2]
+    set handle [open $::env(OBJECTS_DIR)/meco_antenna_pins.txt]
+    while {[gets $handle line] >= 0} {
+        lassign $line name pin x1 y1 x2 y2
+        set u1 [expr {$x1 - $window}]
+        set v1 [expr {$y1 - $window}]
+        set u2 [expr {$x2 + $window}]
+        set v2 [expr {$y2 + $window}]
+        foreach box [list [list [expr {$u1 - $ring}] [expr {$v1 - $ring}] $u1 [expr {$v2 + $ring}]] \
+                          [list $u2 [expr {$v1 - $ring}] [expr {$u2 + $ring}] [expr {$v2 + $ring}]] \
+                          [list $u1 [expr {$v1 - $ring}] $u2 $v1] \
+                          [list $u1 $v2 $u2 [expr {$v2 + $ring}]]] {
+            odb::dbObstruction_create $block $metal2 {*}$box
+        }
+        if {![dict exists $changed [[find_net $name] getName]] || [dict get $modes [[find_net $name] getName]] ne "whole"} {
+            utl::error FLW 989 "Antenna gate $pin: its net $name is not routed whole"
+        }
+        puts "Antenna guard: Metal2 ring around $pin on $name"
+        incr guards
+    }
+    close $handle
+}
+
 set_routing_layers -signal Metal1-$top_layer
 global_route -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_meco_route_drc.rpt -or_seed $::env(OR_SEED) \
