@@ -821,6 +821,27 @@ that the ECO revision's flops on the same leaves stay within the limit. The
 report gives the margin to that target as a figure and fails only on the
 limits.
 
+The balance reads placement estimates, and on the extracted routing single
+branches come out up to 0.15 ns earlier or later than it read them. A clock
+skew stage after routing (``flow/clock_skew.tcl``, ``make skew-stage``)
+therefore reads each clock's register arrivals at the slow corner on the
+extraction of the routed database, with the sign-off's capacitance scale.
+Where a clock's skew exceeds 0.64 ns, it takes one balance pad out of the
+chain above the latest registers, where that lowers the latest arrival and
+keeps the branch above the latest less 0.64 ns, and it puts
+``sg13g2_buf_1`` buffers ahead of the highest branches of at most 400
+registers that arrive before that bound and can take the buffers without
+passing the latest. A buffer adds 0.105 to 0.113 ns at slow (run
+skew-0012). The changed nets are routed again and antennas repaired as
+after the routing stage, in up to two rounds, and a last extraction reports.
+The stage writes the base's final database anew, and the ECO stage starts
+from it. On the base layout of run layout-2118 it took out the pad above
+``u_sym_engine.send_lane[29]`` and ``[30]`` and put one buffer ahead of each
+of the two scheduler branches of 227 and 76 registers. On its extraction the
+slow skew of ``clk_core`` fell from 0.732 ns to 0.634 ns (latest 2.692 to
+2.639 ns, earliest 1.960 to 2.006 ns), with setup and hold unchanged at
++0.355 ns and +0.050 ns (run skew-0408).
+
 The report also splits each arrival by part. Each part is a cell together
 with the wire it drives. The trunk includes the entry buffer and the port's
 wire, the gates include their ``sg13g2_buf_16`` drivers, the leaves include
@@ -2230,6 +2251,25 @@ released as above, since it can leave two overlapping cuts in the one net
 they are, and a touched net already on them keeps its wire there; a piece of
 a trimmed wire that lies under a frozen Via3 stays too, since the via's pad
 alone is under the minimum area (run msign-2325).
+
+After each splice the stage checks the revision's antennas with the
+sign-off's command (``meco/meco_antenna.tcl``). No diode can be added in a
+metal-only change, so a gate over the rule is mended by a change of layer.
+Its net, which must lie on Metal1 to Metal3 only, is drawn anew through the
+routing passes and the splice, and the router sees a ring of Metal2
+blockage 3.0 um wide around a window of 0.8 um about the gate's pin. The
+gate's own Metal2 then stays inside the window, and the net reaches it on
+Metal3, which joins the driver. A gate still over the rule after two such
+attempts stops the stage, as does such a net on Via3 or above. In run
+signoff-0036 the router had drawn about 200 um of Metal2 between the reset
+pin of ``u_cdc.request_delay`` and the D pin of
+``u_cdc.u_core_reset_sync.stage1``, which met the driver ``gain12225`` only
+on Metal3, and the sign-off read a Metal2 ratio of 227.37 against 200 at
+``u_cdc.request_delay`` RESET_B. The check finds the same gate on that
+database, and one attempt with the ring on a copy of its routing gave no net
+over the rule (run antenna-0417). Jumpers of the global router do not serve
+here: on the same routing it read no antenna fault on that net's global
+route and put in none (runs antenna-0414 and antenna-0415).
 
 In run signoff-0343, on the ECO revision's final database of the same
 build, the change took 58 spares in the register block's four islands and
