@@ -63,9 +63,9 @@ and the check at attempt 1::
     Metal-only antenna check, attempt 1: 0 nets over the rule
     Metal-only antenna check: pass
 
-The longest Metal2 segment of the new ``net12224`` is 152.7 um, near the
-driver (x = 1,232.5 um, y = 1,510.6 um), and the gate's own Metal2 lies in
-its window.
+The longest Metal2 segment of the new ``net12224`` is 152.7 um long and
+starts at x = 1,232.5 um, y = 1,510.6 um, on the driver's side. The shape of
+the wire at the gate was not drawn or measured; the check reads it.
 
 4 Not checked
 =============
