@@ -309,8 +309,9 @@ affects the two domains as follows:
   command write that the core has not answered when the fabric domain sees
   the reset gets ERROR. After release the core is idle and FLUSHING, and its
   result values read 0.
-* A fabric reset alone returns every register to its reset value and clears the
-  interrupt flags and their edge detectors. A block in progress goes on with
+* A fabric reset alone returns every register to its reset value, except
+  STATUS.ERROR_CODE and the result registers, which the core holds, and clears
+  the interrupt flags and their edge detectors. A block in progress goes on with
   the configuration it captured, and STATUS still shows it as busy. A level
   that is still high after the reset raises its flag again. For a few
   ``clk_fab`` cycles after the release the synchronizers refill and the core
