@@ -841,7 +841,10 @@ from it. On the base layout of run layout-2118 it took out the pad above
 of the two scheduler branches of 227 and 76 registers. On its extraction the
 slow skew of ``clk_core`` fell from 0.732 ns to 0.634 ns (latest 2.692 to
 2.639 ns, earliest 1.960 to 2.006 ns), with setup and hold unchanged at
-+0.355 ns and +0.050 ns (run skew-0408).
++0.355 ns and +0.050 ns (run skew-0408). On the sign-off's extraction the
+clock tree report read 0.634 ns at slow, 0.395 ns at typical and 0.254 ns
+at fast for ``clk_core`` in the base revision, and 0.632 ns at slow in the
+ECO and metal-only revisions made from it (run signoff-0436).
 
 The report also splits each arrival by part. Each part is a cell together
 with the wire it drives. The trunk includes the entry buffer and the port's
@@ -2270,7 +2273,11 @@ on Metal3, and the sign-off read a Metal2 ratio of 227.37 against 200 at
 database, and one attempt with the ring on a copy of its routing gave no net
 over the rule (run antenna-0417). Jumpers of the global router do not serve
 here: on the same routing it read no antenna fault on that net's global
-route and put in none (runs antenna-0414 and antenna-0415).
+route and put in none (runs antenna-0414 and antenna-0415). In run
+signoff-0436, on the ECO revision's database after the clock skew stage, the
+check found that gate over the rule after the first splice, and the net
+drawn anew with the ring cleared it at the first attempt; the sign-off's
+antenna check then passed.
 
 In run signoff-0343, on the ECO revision's final database of the same
 build, the change took 58 spares in the register block's four islands and

@@ -202,6 +202,18 @@ figures-0239               85434e5    views           n/a        n/a       n/a  
 figures-0240               85434e5    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (slow base model against the block's own timing, 33 to 47 ps)
 figures-0243               75229e6    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (figures of signoff-0036 and its views, all three revisions)
 signoff-0036               7c2c97c    signoff         +0.252     0.000     +0.050  0         0      78,132      signoff-0036 (base and ECO OPEN on the throughput goal, metal-only FAIL on one antenna net)
+drc-2356                   8dccd2a    extra DRC       n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (base GDS of signoff-0036; ended with the session, no verdict)
+skew-0405                  e29f5e7    skew stage      n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (stopped at once: index read before the database)
+skew-0408                  3561fc5    skew stage      +0.355     0.000     +0.050  n/a       n/a    77,919      signoff-0436 section 2 (clk_core skew 0.732 -> 0.634 ns on its extraction)
+antenna-0414               3561fc5    meco route      n/a        n/a       n/a     n/a       n/a    n/a         antenna-0417 (global-route jumpers, margin 50%: 0 inserted)
+antenna-0415               3561fc5    meco route      n/a        n/a       n/a     n/a       n/a    n/a         antenna-0417 (global-route jumpers, margin 80%: 0 inserted)
+antenna-0417               f11aff0    meco antenna    n/a        n/a       n/a     n/a       n/a    n/a         antenna-0417 (check fails at attempt 0, ring clears net12224)
+signoff-0436               2ab1681    signoff         +0.196     0.000     +0.050  0         0      78,136      signoff-0436 (all three OPEN on the throughput goal; clock tree report and antennas pass)
+drc-0436                   2ab1681    extra DRC       n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (base GDS; ended with the session, no verdict)
+drc-0549                   2ab1681    extra DRC       n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (ECO GDS; ended with the session, no verdict)
+ci-0453                    87848a9    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (PASS, 1,113 s beside a layout run)
+signoff-1511               0652d7f    signoff         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (all three sign-offs ended by out of memory)
+signoff-1740               0652d7f    signoff         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (base part ended by the memory guard)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global
@@ -243,5 +255,7 @@ database of run signoff-1443. Run eco-2019 ran the ECO stage of 962cc0e with
 the base's numbered diodes renamed at its start, an edit not committed, on
 the base of run signoff-1443. Runs bench-2130 and fault-2134 ran scratch
 copies of their commits with a changed bench or the RTL of an earlier commit,
-as their records give. The records are in this folder under the name given
+as their records give. Runs antenna-0414 and antenna-0415 ran the metal-only
+routing pass of 3561fc5 with a jumper step added by hand, not committed, on a
+copy of the metal-only flow folder of run signoff-0036. The records are in this folder under the name given
 in the last column.

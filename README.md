@@ -1,95 +1,95 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is commit 7c2c97c by run signoff-0036, laid out from the RTL of commit af0454d, which holds the result registers through a core reset. In it every check of the sign-off passes in the base and ECO revisions except the throughput goal, which the slowest blocks of the workload miss, so their verdict is SIGNOFF OPEN. The metal-only revision also fails the antenna check on one net, so its verdict is SIGNOFF FAIL. No release is made from it. The clock skew of all three also misses its limit at the slow corner by 32 to 34 ps. Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated either (see "Releases").
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is that of run signoff-0436 (commit 2ab1681), laid out from the RTL of commit af0454d, which holds the result registers through a core reset, with the clock skew stage of run skew-0408 on its base. In it every check of the sign-off passes in all three revisions except the throughput goal, which the slowest blocks of the workload miss, so each verdict is SIGNOFF OPEN and the build is not signed off. The project's clock tree report passes at every corner and mode (`clk_core` skew 0.634 ns at slow in the base revision, 0.632 ns in the ECO and metal-only revisions), and the metal-only revision passes the antenna check. The kit's extra DRC rules were started on its three GDS files (runs drc-1509, drc-1509e and drc-1509m) and had not ended when this was written, and the release bars have not been run on it, so no release is made from it yet. Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated (see "Releases").
 
-![Routed base layout, the database of runs layout-2118 and signoff-0036](runs/img/signoff-0036.png)
+![Routed base layout after the clock skew stage, the database of runs layout-2118, skew-0408 and signoff-0436](runs/img/signoff-0436.png)
 
 ## Targets and measured figures
 
-Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-0036 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 7c2c97c with an empty HOME, through the layouts, sign-off, views and project checks of the three revisions (runs/signoff-0036.rst). Its base layout was kept from run layout-2118 (a `make signoff` of commit af0454d in the same build folder, stopped once the base flow had ended), because the input digest matched, so the base's layout figures are that run's. Later commits change documents, run records and the project's own rows of signoff/pending only. Routed figures are on the sign-off's extracted parasitics.
+Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-0436 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 2ab1681 with an empty HOME, through the layouts, sign-off, views and project checks of the three revisions (runs/signoff-0436.rst). Its base layout was kept by its input digest from run layout-2118 (commit af0454d) and its clock skew stage from run skew-0408 (commit 3561fc5), in the same build folder, and it made the ECO and metal-only revisions anew on that base. Its clone was lost before the runs/signoff.csv that it wrote was committed, so runs/signoff.csv is still that of run signoff-0036, whose figures lie within the record check's 2% of signoff-0436's. Rows that name signoff-0036 give that run's figures, on the base layout before the clock skew stage; the log of signoff-0436 that was read does not give them. Later commits change documents, run records and the project's own rows of signoff/pending only. Routed figures are on the sign-off's extracted parasitics.
 
 The base revision, `nitratine_fcd`, is compared with its targets in the next table.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
 | Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 61,875 cycles on the survey's slowest block (seed 499, 18 inactivated columns); 5 of the survey's 1,000 blocks (0.5%) over 60,000; 55,006 cycles on the typical block | signoff-0036 (bench), survey-2123 | 7c2c97c, 1d514a8 | missed, in signoff/pending |
-| Setup after routing, every corner and mode | 0 ns | +0.355 ns at slow in func | signoff-0036 | 7c2c97c | met |
-| Hold after routing, every corner and mode | 0 ns | +0.050 ns (fast) | signoff-0036 | 7c2c97c | met |
+| Setup after routing, every corner and mode | 0 ns | +0.355 ns at slow in func | signoff-0436 | 2ab1681 | met |
+| Hold after routing, every corner and mode | 0 ns | +0.050 ns (fast) | signoff-0436 | 2ab1681 | met |
 | Fabric clock | 13.333 ns | met in every corner and mode | signoff-0036 | 7c2c97c | met |
 | Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-0036 (floorplan check) | 7c2c97c | met |
 | Starting utilization | 53% | 52.86% | signoff-0036 (floorplan check) | 7c2c97c | met |
 | Size | 1.5 times the planned 53,000 logic cells | 52,263 logic cells, 9,988 flops | signoff-0036 | 7c2c97c | met |
-| Global route | no overflow | 0 | layout-2118 (kept in signoff-0036) | af0454d | met |
-| Detailed routing | no violation | router 0 violations, LVS passes | signoff-0036 | 7c2c97c | met |
-| Antennas | no violation | 0 nets | signoff-0036 | 7c2c97c | met |
-| DRC | no marker | main deck 0 markers; the extra rules (make signoff-drc-extra, run drc-2356) had not ended when this build was recorded | signoff-0036, drc-2356 | 7c2c97c, 8dccd2a | met by the main deck; extra rules not yet judged |
+| Global route | no overflow | 0 | layout-2118 (kept in signoff-0436) | af0454d | met |
+| Detailed routing | no violation | router 0 violations, LVS passes | signoff-0436 | 2ab1681 | met |
+| Antennas | no violation | 0 nets | signoff-0436 | 2ab1681 | met |
+| DRC | no marker | main deck 0 markers; the extra rules (make signoff-drc-extra, run drc-1509) had not ended when this was written | signoff-0436, drc-1509 | 2ab1681, 0652d7f | met by the main deck; extra rules not yet judged |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-0036 | 7c2c97c | met |
 | Port skew | 0.5 ns | 0.329 ns clk_core at slow, 0.220 ns at typical, 0.021 ns clk_fab (0.380 ns in the shift mode, limit 1.2 ns) | signoff-0036 | 7c2c97c | met |
 | Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-0036 (floorplan check, grid) | 7c2c97c | met |
-| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.692 ns slow | signoff-0036 (clock tree report) | 7c2c97c | met |
-| Clock skew | 0.7 ns | 0.732 ns clk_core at slow (0.443 ns typical, 0.290 ns fast), 0.043 ns clk_fab; the sign-off's own clock figure reads 0.697 ns | signoff-0036 (clock tree report) | 7c2c97c | missed at slow by 32 ps, in signoff/pending |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 20 clk_core, 13 clk_fab (8 of them ungated) | signoff-0036 (leaf-slot count) | 7c2c97c | met |
-| Spare cells | about 1 to 1.5% of placed cells, islands of the plan | 1,060 spares and 371 ties in 53 islands, 1.36% (1.84% with ties); four islands in the register block within 29.3 um of a block register and 37.6 um of a free clk_fab leaf | signoff-0036 (make spares) | 7c2c97c | met |
-| Room for the ECO | local density 0.60 | 0.743 scheduler region, 0.541 register block | signoff-0036 (make eco-density) | 7c2c97c | register block met; scheduler open after three attempts, in signoff/pending |
-| SRAM flops at their pins | 100 um | capture flops 50.1 um worst; 203 launch pairs over, 7 read enables from gates | signoff-0036 (make sram-flops) | 7c2c97c | open after three attempts, in signoff/pending |
+| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.639 ns slow | signoff-0436 (clock tree report) | 2ab1681 | met |
+| Clock skew | 0.7 ns | 0.634 ns clk_core at slow (0.395 ns typical, 0.254 ns fast), 0.043 ns clk_fab, after the clock skew stage of run skew-0408, which took it from 0.732 ns | signoff-0436 (clock tree report), skew-0408 | 2ab1681, 3561fc5 | met |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 20 clk_core, 13 clk_fab (8 of them ungated) | signoff-0436 (leaf-slot count) | 2ab1681 | met |
+| Spare cells | about 1 to 1.5% of placed cells, islands of the plan | 1,060 spares and 371 ties in 53 islands, 1.36% (1.84% with ties) of 77,919 placed cells; four islands in the register block within 29.3 um of a block register and 37.6 um of a free clk_fab leaf | signoff-0436 (make spares) | 2ab1681 | met |
+| Room for the ECO | local density 0.60 | 0.743 scheduler region, 0.541 register block | signoff-0436 (make eco-density) | 2ab1681 | register block met; scheduler open after three attempts, in signoff/pending |
+| SRAM flops at their pins | 100 um | capture flops 50.1 um worst; 203 launch pairs over (worst 984.3 um), 7 read enables from gates | signoff-0436 (make sram-flops) | 2ab1681 | open after three attempts, in signoff/pending |
 | Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.157% VDD, 0.115% VSS; workload power 98.78 mW at typical | signoff-0036 | 7c2c97c | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
 | Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800, formal-0108), 14 and 28 open (formal-0058 undecided) | signoff-0036, formal-0108, formal-0058 | 7c2c97c | met |
 | Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-0036 | 7c2c97c | met, in CI |
 | Bench time | 40 s for all runs together | 39.3 s (the sign-off's figure); the runs' CPU time was 53 s in all in run ci-2202 | signoff-0036, ci-2202 | 7c2c97c, 4c10075 | met by the sign-off's figure |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist, the spare flops left out | signoff-0036 (scan shift) | 7c2c97c | met |
-| Four-state reset check | no unknown control output | passes | signoff-0036 (xcheck) | 7c2c97c | met |
-| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-0036 | 7c2c97c | met |
-| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-0036 | 7c2c97c | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the goal bench_decode_cycles open (in signoff/pending) | signoff-0036 | 7c2c97c | open |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist, the spare flops left out | signoff-0436 (scan shift) | 2ab1681 | met |
+| Four-state reset check | no unknown control output | passes | signoff-0436 (xcheck) | 2ab1681 | met |
+| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-0436 | 2ab1681 | met |
+| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-0436 | 2ab1681 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the goal bench_decode_cycles open (in signoff/pending) | signoff-0436 | 2ab1681 | open |
 
-The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its layout was made by run signoff-0036 on the base database of layout-2118 in the same build. Its function is judged on the patched tree.
+The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its layout was made by run signoff-0436 on the base database of layout-2118 after the clock skew stage of skew-0408, in the same build. Its function is judged on the patched tree.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree in the ECO sign-off | signoff-0036 | 7c2c97c | met in RTL simulation |
+| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree in the ECO sign-off | signoff-0436 | 2ab1681 | met in RTL simulation |
 | Throughput | 60,000 cycles | 61,875 cycles on the survey's slowest block, 55,006 on the typical one | signoff-0036 (bench) | 7c2c97c | missed, in signoff/pending |
 | Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught | signoff-0036 | 7c2c97c | met |
-| Cells added and moved | 400 | 375 added, 0 moved, 165 base cells removed (sign-off's count); 21 base nets with their new loads isolated | signoff-0036 | 7c2c97c | met |
-| Spare cells | every spare kept | 1,431 of 1,431 in place and on their tie nets | signoff-0036 (ECO stage, make spares-eco) | 7c2c97c | met |
-| Frozen layout | ports, pins, outline, placement and clock tree of the base | frozen check 7 of 7 | signoff-0036 | 7c2c97c | met |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7; change search by proof, 307 changed endpoints, none undecided | signoff-0036 | 7c2c97c | met |
-| Setup and hold | as the base | +0.252 ns at slow, +0.050 ns at fast, both modes at every corner | signoff-0036 | 7c2c97c | met |
+| Cells added and moved | 400 | 375 added, 0 moved (sign-off's figure eco_cells_added_moved); 21 base nets with their new loads isolated | signoff-0436 | 2ab1681 | met |
+| Spare cells | every spare kept | 1,431 of 1,431 in place and on their tie nets | signoff-0436 (ECO stage, make spares-eco) | 2ab1681 | met |
+| Frozen layout | ports, pins, outline, placement and clock tree of the base | frozen check 7 of 7 | signoff-0436 | 2ab1681 | met |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7; change search by proof, 307 changed endpoints, none undecided | signoff-0436 | 2ab1681 | met |
+| Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast, both modes at every corner | signoff-0436 | 2ab1681 | met |
 | Port skew | 0.5 ns | 0.380 ns (shift mode, limit 1.2 ns), met in func | signoff-0036 | 7c2c97c | met |
-| Routing, antennas, DRC, LVS, IR drop | as the base | router 0 violations, every loaded net extracted, 0 antenna nets, main deck 0 markers, LVS passes, 0.157% VDD and 0.115% VSS; extra rules not run on this GDS | signoff-0036 | 7c2c97c | met but the extra rules |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.693 ns and 0.734 ns clk_core at slow; clk_fab 1.306 ns and 0.043 ns | signoff-0036 (clock tree report) | 7c2c97c | skew missed at slow, in signoff/pending |
-| Scan chains, four-state check | as the base | 9 chains shift through; no unknown control output | signoff-0036 | 7c2c97c | met |
-| Hand-off views | as the base | written from the ECO database, one corner a session | signoff-0036 | 7c2c97c | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0036 | 7c2c97c | open |
+| Routing, antennas, DRC, LVS, IR drop | as the base | routing, antenna, DRC (main deck), LVS and IR drop checks pass; the extra rules (run drc-1509e) had not ended when this was written | signoff-0436, drc-1509e | 2ab1681, 0652d7f | met but the extra rules, not yet judged |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.305 ns and 0.042 ns | signoff-0436 (clock tree report) | 2ab1681 | met |
+| Scan chains, four-state check | as the base | 9 chains shift through; no unknown control output | signoff-0436 | 2ab1681 | met |
+| Hand-off views | as the base | written from the ECO database, one corner a session | signoff-0436 | 2ab1681 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0436 | 2ab1681 | open |
 
-The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in the next table. Its layout was made by run signoff-0036 on the ECO revision's database of the same build. Its function is judged on the tree with the ECO and the metal-only patches.
+The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in the next table. Its layout was made by run signoff-0436 on the ECO revision's database of the same build. Its function is judged on the tree with the ECO and the metal-only patches.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | ID 0x4E46_0101, ERROR for offsets 0x38 to 0xFC and writes to read-only registers, IRQ_STATUS.BUS_ERROR and CTRL.BUS_ERROR_IE | the bench's 16 runs pass on the patched tree in the sign-off (specification section 15.5) | signoff-0036 | 7c2c97c | met in RTL simulation |
+| Function | ID 0x4E46_0101, ERROR for offsets 0x38 to 0xFC and writes to read-only registers, IRQ_STATUS.BUS_ERROR and CTRL.BUS_ERROR_IE | the bench's 16 runs pass on the patched tree in the sign-off (specification section 15.5) | signoff-0436 | 2ab1681 | met in RTL simulation |
 | Coverage and mutants | as the ECO revision | 96.22% and 91.19%; 90% of all and 90% of control | signoff-0036 | 7c2c97c | met |
-| Cells added, moved and removed | 0 each | 0, 0 and 0; 59 spares used (2 flops, 57 gates), all in the register block's four islands | signoff-0036 (meco.rpt) | 7c2c97c | met |
-| Frozen layout | ports, pins, pin order, outline, base layers, clock tree but for the used flops, Via3 and every layer above | frozen check 15 of 15 | signoff-0036 | 7c2c97c | met |
+| Cells added, moved and removed | 0 each | 0, 0 and 0 (the sign-off's goals on them pass, only the throughput goal is open); 60 spares used (2 flops and 58 gates: 59 bound to the change's cones and one mux that splits a net), all in the register block's four islands | signoff-0436 (meco.rpt, make spares-meco) | 2ab1681 | met |
+| Frozen layout | ports, pins, pin order, outline, base layers, clock tree but for the used flops, Via3 and every layer above | frozen check 15 of 15 | signoff-0436 | 2ab1681 | met |
 | Nets rerouted | reported | 197 by the sign-off's count | signoff-0036 | 7c2c97c | reported |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0036 | 7c2c97c | met |
-| Setup and hold | as the base | +0.252 ns at slow, +0.050 ns at fast | signoff-0036 | 7c2c97c | met |
-| Antennas | no violation | 1 net: `net12224` on Metal2 at `u_cdc.request_delay` RESET_B, ratio 227.37 against 200 | signoff-0036 | 7c2c97c | missed, in signoff/pending |
-| DRC, LVS, IR drop | as the base | main deck 0 markers, LVS passes, 0.157% VDD and 0.115% VSS; extra rules not run on this GDS | signoff-0036 | 7c2c97c | met but the extra rules |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 0.734 ns clk_core skew at slow, as the ECO revision | signoff-0036 (clock tree report) | 7c2c97c | skew missed at slow, in signoff/pending |
-| Hand-off views | as the base | written from the metal-only database | signoff-0036 | 7c2c97c | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, antenna failed, the goal bench_decode_cycles open | signoff-0036 | 7c2c97c | missed |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0436 | 2ab1681 | met |
+| Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast | signoff-0436 | 2ab1681 | met |
+| Antennas | no violation | 0 nets; the metal-only stage's own check found `net12224` over the rule at `u_cdc.request_delay` RESET_B after the first splice and cleared it at its first attempt, with a Metal2 ring at the gate | signoff-0436 | 2ab1681 | met |
+| DRC, LVS, IR drop | as the base | DRC (main deck), LVS and IR drop checks pass; the extra rules (run drc-1509m) had not ended when this was written | signoff-0436, drc-1509m | 2ab1681, 0652d7f | met but the extra rules, not yet judged |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.344 ns and 0.047 ns | signoff-0436 (clock tree report) | 2ab1681 | met |
+| Hand-off views | as the base | written from the metal-only database | signoff-0436 | 2ab1681 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0436 | 2ab1681 | open |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0036 every check of the sign-off but the throughput goal passes in the base and ECO revisions, and in the metal-only revision all but that goal and the antenna check, which one net of the metal-only routing breaks (`net12224`, ratio 227 against 200): setup and hold are met in both modes at every corner, the port skew and the clock insertion are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. The result registers hold their values through a core reset, which the core reset run of the bench checks (runs/fault-2134.rst). The ECO is applied to the routed base with a change search that is proved, 375 cells added and none moved. The metal-only change is wired from 59 spare cells with no cell added, moved or removed and no layer above Metal3 changed.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0436 every check of the sign-off but the throughput goal passes in all three revisions: setup and hold are met in both modes at every corner, the port skew, the clock insertion and the clock skew are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. A clock skew stage after routing reads the register arrivals on the extracted base and rebalances the branches that the placement estimates misjudged (specification section 10.6), and the metal-only stage checks antennas after each splice and draws a net over the rule anew with a Metal2 ring at its gate (specification section 15.6). The result registers hold their values through a core reset, which the core reset run of the bench checks (runs/fault-2134.rst). The ECO is applied to the routed base with a change search that is proved, 375 cells added and none moved. The metal-only change is wired from 60 spare cells with no cell added, moved or removed and no layer above Metal3 changed.
 
-Open (each with its figure in signoff/pending): the throughput target, which 5 of the survey's 1,000 throughput blocks miss on the RTL, the slowest by 1,875 cycles (runs/survey-2123.rst); the skew of `clk_core` at the slow corner, 0.732 ns against 0.7 ns in the project's clock tree report, for which resizing two balance pads gave 0.687 ns on a copy of the base (runs/skew-0012.rst) but is not in the flow; the local density of the scheduler region at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). Of the five result registers only ERROR_CODE catches the old results fault in the bench, because the failing window is one or two `clk_fab` cycles long (runs/fault-2134.rst). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section).
+Open (each with its figure in signoff/pending): the throughput target, which 5 of the survey's 1,000 throughput blocks miss on the RTL, the slowest by 1,875 cycles (runs/survey-2123.rst); the local density of the scheduler region at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). Of the five result registers only ERROR_CODE catches the old results fault in the bench, because the failing window is one or two `clk_fab` cycles long (runs/fault-2134.rst). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section).
 
 ## Spare cells and the metal-only revision
 
 The base flow holds the register block and the fabric side of the crossings in a box at the north edge beside the AHB pins and places 53 spare islands (two scan flops with asynchronous reset, four NAND2, four NOR2, two AOI21, two OAI21, two MUX2, two XOR2 and two inverters each, with their tie cells) on a grid of at most 250 um, four of them in the register block's box and three in the scheduler region (specification sections 10.8 and 10.9). `make spares` maps the islands on a database and counts used and free spares by region. The floorplan and scan check and the scan shift simulation leave the listed spare flops out and check their tie nets, and the ECO stage keeps every spare in place.
 
-The metal-only revision answers offsets 0x38 to 0xFC and writes to read-only registers with ERROR and flags them in IRQ_STATUS.BUS_ERROR (interface, metal-only section). Its RTL and bench are patches on the ECO tree (meco/, `make meco-tree`, `make function-meco`). `make meco` makes it from spare cells on the ECO revision's routed database (specification section 15.6). It lists every existing net that the change may touch with its layers, maps the changed cones onto the spare kinds, binds them to the free spares nearest the register block, puts the used flops on a `clk_fab` leaf, the fabric reset and scan chain 8, and routes the change on Metal1 to Metal3 with every other net held. Where the router leaves a marker, the held nets beside it are released for the next pass, a net that also runs above Metal3 only around the marker.
+The metal-only revision answers offsets 0x38 to 0xFC and writes to read-only registers with ERROR and flags them in IRQ_STATUS.BUS_ERROR (interface, metal-only section). Its RTL and bench are patches on the ECO tree (meco/, `make meco-tree`, `make function-meco`). `make meco` makes it from spare cells on the ECO revision's routed database (specification section 15.6). It lists every existing net that the change may touch with its layers, maps the changed cones onto the spare kinds, binds them to the free spares nearest the register block, puts the used flops on a `clk_fab` leaf, the fabric reset and scan chain 8, and routes the change on Metal1 to Metal3 with every other net held. Where the router leaves a marker, the held nets beside it are released for the next pass, a net that also runs above Metal3 only around the marker. After each splice the stage checks antennas as the sign-off does (meco/meco_antenna.tcl); a gate over the rule sends its net, drawn anew, through routing and splice again with a Metal2 ring around its pin, at most twice (`MECO_ANTENNA_ATTEMPTS`), and the stage stops if a gate is still over the rule.
 
 The used spare flops keep their instance names (`spare_i03_dff_0` and `spare_i03_dff_1`), and `register_map.txt` beside the results lists the RTL register that each one holds (`u_reg_ahb.irq_bus_error` and `u_reg_ahb.ctrl_bus_error_ie`), whose names their Q nets take. Renaming them, as the plan asks, would make the sign-off count each one as a cell removed and a cell added against the goals of none (run signoff-1727), so the names stay and the frozen table excepts those two flops from the clock tree.
 
@@ -108,7 +108,7 @@ The design review's faults on this work (design review, section 3) are closed as
 
 ## Releases
 
-No release is made from the current build. Run signoff-0036 gives SIGNOFF OPEN for the base and ECO revisions with the throughput goal open and SIGNOFF FAIL for the metal-only revision, and the release bars (`make signoff-release`) refuse any open item, so they were not run on it. The kit's extra DRC rules were started on its base GDS (run drc-2356) and had not ended when this build was recorded. They were not run on the ECO and metal-only GDS.
+No release is made from the current build yet. Run signoff-0436 gives SIGNOFF OPEN for all three revisions with only the throughput goal open, which stays listed as a miss (signoff/pending), so the build is not signed off; `make signoff` itself fails on the project's local density and SRAM flop checks, which stand in signoff/pending after three attempts each. The release goes on from this build: its steps are the release bars (`make signoff-release`), which refuse any open item, and the kit's extra DRC rules on the three GDS files. The extra rules were started on the three GDS files (runs drc-1509, drc-1509e and drc-1509m) and had not ended when this was written, and the release bars had not yet been run.
 
 Release 1.2 has the results fault that commit af0454d mends: a core reset clears its result registers at its assertion, while the fabric can still take them (runs/fault-2134.rst), in all three revisions. It must not be integrated. Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are those of the tables above, and the integration notes (doc/integration.rst) take theirs from it. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
 
@@ -184,13 +184,13 @@ The test command, which CI runs, is
 
 It runs two sequences side by side. The first is `signoff run signoff/nitratine_fcd.toml --only lock,design,bench,coverage,mutants` and then the lock, design and bench checks of the ECO revision and of the metal-only revision on their patched copies (`make function-eco` and `make function-meco`; `make function-eco-full` and `make function-meco-full` add their coverage and mutants outside CI). The second is the flow through global placement (without the setup-repair pass), `signoff run --early` on the placed database, and the floorplan and scan check. The first sequence's output is printed after the second's. Dry runs on clean clones with an empty HOME took 1,150 s on a machine loaded by other runs (run ci-1246), 604 s with the metal-only bench and the spare islands (run ci-1730), 619 s with the metal-only stage's scripts (run ci-0110) 571 s at commit 7e19943 (run ci-0427), 558 s at commit 0397e05 (run ci-0536), 533 s at commit 79d65b2 (run ci-0636) and 769 s at commit 4c10075 beside a layout run at eight threads (run ci-2202).
 
-`make signoff` rebuilds the three revisions from the checkout and runs every step even when an earlier one failed. It fails if any step failed and names those steps. It builds the base layout first and then the ECO stage on it. The rest of the base's steps then run beside the ECO revision's, as two plain sub-makes whose logs go to build/signoff_base.log and build/signoff_eco.log and are printed at the end, while the metal-only revision is made and signed off on the ECO database. Each sign-off then runs at `SIGNOFF_SIDE_JOBS` jobs (4). Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the spare islands (`make spares`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs the flow at eight threads. The base flow took 2 hours 14 minutes in run layout-2118 (synthesis 3 minutes, placement 12, clock stage 7, global route 10, the routing stage with its hook 95), and the base sign-off about 30 minutes.
+`make signoff` rebuilds the three revisions from the checkout and runs every step even when an earlier one failed. It fails if any step failed and names those steps. It builds the base layout first, then the clock skew stage on the routed base (`make skew-stage`, flow/clock_skew.tcl, specification section 10.6), which rebalances `clk_core` on the extracted routing and writes the base's final files anew, and then the ECO stage on that base. The rest of the base's steps then run beside the ECO revision's, as two plain sub-makes whose logs go to build/signoff_base.log and build/signoff_eco.log and are printed at the end, while the metal-only revision is made and signed off on the ECO database. Each sign-off then runs at `SIGNOFF_SIDE_JOBS` jobs (4). Its first part, `make signoff-base`, builds the base revision to GDS in build/signoff_flow, runs the whole sign-off into build/signoff/nitratine_fcd, writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into build/signoff_flow/views and runs the project's own checks: the clock tree report (insertion, split by part, and skew at every corner and mode, with the margin to the 2.85 ns design target), the leaf-slot count near the ECO sites, the local density at the ECO sites (`make eco-density`), the spare islands (`make spares`), the distances of the SRAM flops from their pins (`make sram-flops`), the floorplan check, the scan shift simulation (`make scan-shift`) and the four-state check (`make xcheck`). It first checks that the IR feed points in signoff/power_sources.toml (generated by scripts/power_sources.tcl) match the rebuilt grid. It runs the flow at eight threads. The base flow took 2 hours 14 minutes in run layout-2118 (synthesis 3 minutes, placement 12, clock stage 7, global route 10, the routing stage with its hook 95), and the base sign-off about 30 minutes.
 
 Its second part, `make signoff-eco`, runs `make eco` on the base's final database of the same build, the ECO sign-off into build/signoff/nitratine_fcd_eco, the ECO revision's views into build/eco_flow/views (one corner a session, on the ECO sign-off's extraction), and on the ECO database the clock tree report, the leaf-slot count (reported without a minimum, since the ECO takes those slots), the SRAM flop distances, the scan shift simulation and the four-state check on the patched RTL. The local density and the floorplan check judge the base database only. The ECO stage took 46 minutes in run signoff-2325.
 
 Its third part, `make signoff-meco`, runs `make meco` on the ECO revision's final database of the same build, the metal-only sign-off into build/signoff/nitratine_fcd_meco, its views into build/meco_flow/views, and on the metal-only database the clock tree report, the spare map (`make spares-meco`, against the list that the stage writes without the used spares), the scan shift simulation and the four-state check on the patched RTL, which expects the revision's ID (`MECO_ID`). In run signoff-0343, with the base and ECO layouts kept, the metal-only stage took about 40 minutes and the whole `make signoff` 1 hour 18 minutes. A `make signoff` from an empty build/ has not been timed since the sign-offs run side by side.
 
-The three layout stages (the base flow, `make eco` and `make meco`) write a digest of their inputs beside their results when they end (scripts/stage_inputs.py): the project's files that the stage reads, the flow's scripts and platform, the SRAM views, the versions of OpenROAD and Yosys and the thread count. A later `make signoff` in a checkout whose build/ holds those results keeps a stage whose digest is unchanged and runs it again otherwise, together with every stage after it. File dates do not count. The sign-off runs, views and checks always run again. CI starts with an empty build/, so it rebuilds everything. Run signoff-0343 of release 1.2 kept the base and ECO layouts of runs signoff-2021 and signoff-2313 in the same build folder by their digests.
+The four layout stages (the base flow, the clock skew stage, `make eco` and `make meco`) write a digest of their inputs beside their results when they end (scripts/stage_inputs.py): the project's files that the stage reads, the flow's scripts and platform, the SRAM views, the versions of OpenROAD and Yosys and the thread count. A later `make signoff` in a checkout whose build/ holds those results keeps a stage whose digest is unchanged and runs it again otherwise, together with every stage after it. File dates do not count. The sign-off runs, views and checks always run again. CI starts with an empty build/, so it rebuilds everything. Run signoff-0343 of release 1.2 kept the base and ECO layouts of runs signoff-2021 and signoff-2313 in the same build folder by their digests.
 
 `make signoff` runs outside CI. `make signoff SIGNOFF_RECORD=--record` also passes `--record` to the three sign-offs, so that runs/signoff.csv, against which the record check compares later runs, is written from this run. The kit's extra DRC rules are not part of it: `make signoff-drc-extra` runs the drc check with them on the base revision's GDS and `make signoff-drc-extra-eco` on the ECO revision's, which takes hours each. `make signoff-release` runs `signoff run --release` on the three configurations, each into its own folder under build/signoff/release, and `make signoff-drc-extra-meco` runs the extra DRC rules on the metal-only GDS.
 
