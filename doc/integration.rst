@@ -18,13 +18,18 @@ the ECO revision's routed database from spare cells, with new wires on
 Metal1 to Metal3 only. The cell is named ``nitratine_fcd`` in all three, and
 a chip instantiates exactly one of them.
 
-The measured figures in these notes come from run signoff-0036, a whole
-``make signoff SIGNOFF_RECORD=--record`` of commit 7c2c97c, and its views,
-and name it. The base layout stage was kept by its input digest, so the base
-database is the one that run layout-2118 made from commit af0454d. Run
-signoff-0036 made the ECO and metal-only databases and ran the sign-off, the
-views and the project's checks of all three revisions. The build is not a
-release (section 12). The figures were read from that build by
+The current build is that of run signoff-0436, a whole ``make signoff
+SIGNOFF_RECORD=--record`` of commit 2ab1681, on the base layout of run
+layout-2118 after the clock skew stage of run skew-0408. Sections 3 and 12
+give its figures as its log reads them. The other measured figures in these
+notes come from run signoff-0036, a whole ``make signoff
+SIGNOFF_RECORD=--record`` of commit 7c2c97c on the same base layout before
+the clock skew stage, and its views, and name it; the views of signoff-0436
+have not yet been read for these notes. In signoff-0036 the base layout
+stage was kept by its input digest, so its base database is the one that run
+layout-2118 made from commit af0454d, and the run made the ECO and
+metal-only databases and ran the sign-off, the views and the project's
+checks of all three revisions. Its figures were read from that build by
 ``scripts/integration_figures.py`` in run figures-0243, which also made the
 OpenSTA readings of section 11.
 
@@ -83,42 +88,39 @@ delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
 north edge beside the AHB pins. All crossings between the two are inside the
 block. In shift mode both clocks run at 25 MHz from the tester.
 
-The insertion delay and skew of run signoff-0036, read by the project's clock
+The insertion delay and skew of run signoff-0436, read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
 next table for the three revisions. Both modes give the same figures.
 
 ==================================  ============  ============  ============  =========
 Figure                              Slow (ns)     Typical (ns)  Fast (ns)     Limit
 ==================================  ============  ============  ============  =========
-``clk_core`` insertion, base        2.692         1.725         1.185         3.0 ns
-``clk_core`` skew, base             0.732         0.443         0.290         0.7 ns
-``clk_fab`` insertion, base         1.301         0.821         0.559         3.0 ns
-``clk_fab`` skew, base              0.043         0.029         0.016         0.7 ns
-``clk_core`` insertion, ECO         2.693         1.725         1.185         3.0 ns
-``clk_core`` skew, ECO              0.734         0.444         0.290         0.7 ns
-``clk_fab`` insertion, ECO          1.306         0.823         0.560         3.0 ns
-``clk_fab`` skew, ECO               0.043         0.029         0.016         0.7 ns
-``clk_core`` insertion, metal-only  2.693         1.725         1.185         3.0 ns
-``clk_core`` skew, metal-only       0.734         0.444         0.290         0.7 ns
-``clk_fab`` insertion, metal-only   1.339         0.842         0.572         3.0 ns
-``clk_fab`` skew, metal-only        0.044         0.027         0.016         0.7 ns
+``clk_core`` insertion, base        2.639         1.716         1.185         3.0 ns
+``clk_core`` skew, base             0.634         0.395         0.254         0.7 ns
+``clk_fab`` insertion, base         1.302         0.821         0.559         3.0 ns
+``clk_fab`` skew, base              0.043         0.029         0.015         0.7 ns
+``clk_core`` insertion, ECO         2.640         1.716         1.185         3.0 ns
+``clk_core`` skew, ECO              0.632         0.394         0.253         0.7 ns
+``clk_fab`` insertion, ECO          1.305         0.822         0.560         3.0 ns
+``clk_fab`` skew, ECO               0.042         0.028         0.015         0.7 ns
+``clk_core`` insertion, metal-only  2.640         1.716         1.185         3.0 ns
+``clk_core`` skew, metal-only       0.632         0.394         0.253         0.7 ns
+``clk_fab`` insertion, metal-only   1.344         0.845         0.572         3.0 ns
+``clk_fab`` skew, metal-only        0.047         0.032         0.018         0.7 ns
 ==================================  ============  ============  ============  =========
 
-The ``clk_core`` skew at slow misses the 0.7 ns limit in the base revision
-(0.732 ns) and in the ECO and metal-only revisions (0.734 ns). Every other
-figure is within its limit. At slow the latest register is
-``u_sym_engine.send_lane[29]`` and the earliest
-``u_peel_sched.order_slot[2][8]``, on a scheduler branch of the tree, in
-all three. The
+Every figure is within its limit. At slow the latest ``clk_core`` register
+is ``u_egress.m_axis_tdata[51]`` and the earliest
+``u_peel_sched.flag_queue[3][2]``, in all three. The
 sign-off's clocks check judges the port skew and the clock slew, not the
-skew of the whole tree, and passes with a clock skew figure of 0.697 ns. The
+skew of the whole tree, and passes. The
 ``clk_core`` skew lies inside the block, and the sign-off's setup and hold
 checks include it. The ECO revision keeps the base's clock buffers in place
 and hangs its new flops on existing leaves, and its figures differ from the
 base's by 0.005 ns at most. The frozen check of its sign-off found no change
 of the clock tree. The metal-only revision hangs its two used spare flops on
 existing ``clk_fab`` leaves. Its ``clk_core`` figures are the ECO revision's,
-and its ``clk_fab`` insertion at slow is 0.033 ns later than the ECO
+and its ``clk_fab`` insertion at slow is 0.039 ns later than the ECO
 revision's. The frozen check of its sign-off found no change of the clock
 tree.
 
@@ -523,57 +525,56 @@ and the typical and fast models were not compared in this way.
 12 State of the revisions
 =========================
 
-Run signoff-0036 is the build of commit 7c2c97c. No release is made from it,
-because its sign-offs give SIGNOFF OPEN on the throughput goal (61,875
-cycles on the slowest survey block against 60,000), the base misses the
-0.7 ns clock skew limit at slow (0.732 ns) and the metal-only revision's
-sign-off fails on an antenna rule. Release 1.2 (commit 0200136, run
-signoff-0343) must not be integrated, because a core reset cleared the
-result registers while the fabric could still take them, which commit
-af0454d mends.
+Run signoff-0436 is the build of commit 2ab1681. Its sign-offs give SIGNOFF
+OPEN in all three revisions on the throughput goal alone (61,875 cycles on
+the slowest survey block against 60,000), so it is not signed off. The
+clock tree report and the antenna checks pass in all three. The kit's extra
+DRC rules on its three GDS files had not ended and its release bars had not
+been run when these notes were written, so no release is made from it yet.
+Release 1.2 (commit 0200136, run signoff-0343) must not be integrated,
+because a core reset cleared the result registers while the fabric could
+still take them, which commit af0454d mends.
 
 The state of the three revisions is given in the next table.
 
 ======================  ========================================  ========================================  ==========================================
 Item                    ``nitratine_fcd``                         ``nitratine_fcd_eco``                     ``nitratine_fcd_meco``
 ======================  ========================================  ========================================  ==========================================
-Database                Made by run layout-2118 (commit           Made by run signoff-0036 on that base     Made by run signoff-0036 on that ECO
-                        af0454d), kept by its input digest                                                  database
-Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals     SIGNOFF FAIL, 28 checks passed,
-                        open                                      open                                      antenna failed, goals open
-Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast      +0.252 ns at slow, +0.050 ns at fast
-Port skew, clk_core     0.329 ns at slow                          0.329 ns at slow                          0.329 ns at slow
-Clock tree              2.692 ns insertion, 0.732 ns skew         2.693 ns insertion, 0.734 ns skew         2.693 ns insertion, 0.734 ns skew
+Database                Made by run layout-2118 (commit           Made by run signoff-0436 on that base     Made by run signoff-0436 on that ECO
+                        af0454d) and the clock skew stage of                                                database
+                        run skew-0408, kept by their digests
+Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals
+                        open                                      open                                      open
+Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.196 ns at slow, +0.050 ns at fast      +0.196 ns at slow, +0.050 ns at fast
+Clock tree              2.639 ns insertion, 0.634 ns skew         2.640 ns insertion, 0.632 ns skew         2.640 ns insertion, 0.632 ns skew
                         at slow                                   at slow                                   at slow
-Change of the layout    Not applicable                            375 cells added, 165 removed, none        No cell added, moved or removed, 197
-                                                                  moved, frozen check 7 of 7                nets rerouted, frozen check 15 of 15
+Change of the layout    Not applicable                            375 cells added, none moved, frozen       No cell added, moved or removed, frozen
+                                                                  check 7 of 7                              check 15 of 15
 DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
-Antennas                No violation                              No violation                              One net over its ratio
-IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS
-Power, workload         98.78 mW at typical                       98.87 mW at typical                       98.89 mW at typical
+Antennas                No violation                              No violation                              No violation
+Power, workload         98.79 mW at typical                       98.87 mW at typical                       98.89 mW at typical
 Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
 Four-state check        Pass                                      Pass                                      Pass
 Views                   Written                                   Written                                   Written
 ======================  ========================================  ========================================  ==========================================
 
-The metal-only revision's antenna check finds one net over its limit: the
-Metal2 wire of ``net12224`` at the reset pin of
-``u_cdc.request_delay`` (ratio 227.37 against 200). Its frozen check holds
-ports, pins, pin order, outline, the base layers and the clock tree, and
-every layer from Via3 up to TopMetal2, and found no change in any of them.
-Its change uses 59 spare cells (2 flops and 57 gates) in the register
-block's four islands.
+The metal-only stage's own antenna check found ``net12224`` over the rule at
+the reset pin of ``u_cdc.request_delay`` after its first splice and drew it
+anew with a Metal2 ring at that pin, after which no net was over the rule.
+Its frozen check holds ports, pins, pin order, outline, the base layers and
+the clock tree, and every layer from Via3 up to TopMetal2, and found no
+change in any of them. Its change uses 60 spare cells (2 flops and 58 gates)
+in the register block's four islands.
 
-``make signoff`` of run signoff-0036 fails on project checks of the base and
+``make signoff`` of run signoff-0436 fails on project checks of the base and
 ECO revisions, and these and the throughput goal are listed with their
-figures in ``signoff/pending``. The clock tree report of both gives the
-``clk_core`` skew of section 3. The local density at the ECO sites is over
+figures in ``signoff/pending``. The local density at the ECO sites is over
 its limit of 0.60 on the base database in the scheduler region (0.743),
 while the register block meets it (0.541). In the base and ECO revisions
 203 SRAM launch-flop pairs lie over 100 um from their pins (worst 984.3 um),
 and 7 read enables are driven from logic. Every capture flop is within
 100 um of its pin (worst 50.1 um). The release bars and the kit's extra DRC
-rules are not part of ``make signoff`` and have no result on this build.
+rules are not part of ``make signoff``.
 
 Releases 1.1 (commit 1592cf0, run signoff-2325) and 1.0 (commit 998b3c1,
 run signoff-1551) have the RTL of release 1.2 and must not be integrated
