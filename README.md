@@ -110,7 +110,7 @@ The design review's faults on this work (design review, section 3) are closed as
 
 No release is made from the current build yet. Run signoff-0436 gives SIGNOFF OPEN for all three revisions with only the throughput goal open, which stays listed as a miss (signoff/pending), so the build is not signed off; `make signoff` itself fails on the project's local density and SRAM flop checks, which stand in signoff/pending after three attempts each. The release goes on from this build: its steps are the release bars (`make signoff-release`), which refuse any open item, and the kit's extra DRC rules on the three GDS files. The extra rules were started on the three GDS files (runs drc-1509, drc-1509e and drc-1509m) and had not ended when this was written, and the release bars had not yet been run.
 
-Release 1.2 has the results fault that commit af0454d mends: a core reset clears its result registers at its assertion, while the fabric can still take them (runs/fault-2134.rst), in all three revisions. It must not be integrated. Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are those of the tables above, and the integration notes (doc/integration.rst) take theirs from it. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
+Release 1.2 has the results fault that commit af0454d mends: a core reset clears its result registers at its assertion, while the fabric can still take them (runs/fault-2134.rst), in all three revisions. It must not be integrated. Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are given in runs/signoff-0343.rst. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
 
 Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-2325.rst), with the base and ECO revisions and no spare cells. Release 1.0 is the build of commit 998b3c1 by run signoff-1551. Its `clk_core` skew at the slow corner is 0.833 ns, which misses the requirements' limit of 0.7 ns, so it must not be integrated. Release 1.2 supersedes both, and both have the same results fault. The steps of the three releases are given in the next table.
 
