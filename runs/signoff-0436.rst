@@ -145,9 +145,15 @@ The sign-off's antenna check passes on the result (section 3).
 6 Extra DRC rules and release bars
 ==================================
 
-The three extra DRC runs had not ended when this record was written
-(18:50 UTC, 3 hours 40 minutes in, each on one thread). The release bars
-had not been run.
+The three extra DRC runs had not ended when this record was last written
+(21:20 UTC, 6 hours 10 minutes in). With ``SIGNOFF_JOBS=2`` the sign-off
+runs the extra deck in one KLayout process with ``threads=1`` beside the
+main deck, and each of the three held one core at 100% and about 7.4 GB
+from 15:20 UTC on. The earlier extra DRC runs (drc-2209, drc-0026 and
+drc-0426, 7,405 to 7,700 s) ran at the make target's default of eight jobs,
+so the thread count, not the layout, is the likely cause of the longer run;
+this was not measured. The release bars had not been run, since the record
+run that precedes them waits for the memory that the DRC runs hold.
 
 
 7 Not checked
