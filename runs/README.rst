@@ -214,6 +214,9 @@ drc-0549                   2ab1681    extra DRC       n/a        n/a       n/a  
 ci-0453                    87848a9    CI              n/a        n/a       n/a     n/a       n/a    n/a         README (PASS, 1,113 s beside a layout run)
 signoff-1511               0652d7f    signoff         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (all three sign-offs ended by out of memory)
 signoff-1740               0652d7f    signoff         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 1 (base part ended by the memory guard)
+drc-1509                   0652d7f    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-0436 section 6 (base GDS: PASS, 862 rules, 27,291 s)
+drc-1509e                  0652d7f    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-0436 section 6 (ECO GDS: PASS, 862 rules, 26,500 s)
+drc-1509m                  0652d7f    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-0436 section 6 (metal-only GDS: PASS, 862 rules, 28,801 s)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

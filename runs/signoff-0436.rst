@@ -39,6 +39,15 @@ section 15.6).
   side, in a clean clone of 0652d7f on the same build beside the DRC runs,
   with a guard that ends it when the machine's free memory falls below
   1.5 GB. The guard ended it at 17:53 UTC, 16 minutes in.
+* signoff-2310: ``make signoff SIGNOFF_RECORD=--record`` of a clean clone of
+  commit dcc9658 on the same build, started once the DRC runs had ended,
+  every layout stage kept by its digest. The base and ECO sign-offs ran to
+  SIGNOFF OPEN on the throughput goal alone and wrote their rows of
+  runs/signoff.csv; the out-of-memory handler ended the metal-only sign-off,
+  since the three sign-offs, started together, each reach about 15 GB.
+* signoff-0108: ``make signoff-meco SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record``
+  in the same clone, the metal-only part of signoff-2310 again, beside
+  release-0108 alone.
 * drc-1509, drc-1509e and drc-1509m: ``make signoff-drc-extra``,
   ``make signoff-drc-extra-eco`` and ``make signoff-drc-extra-meco`` at two
   jobs each, in clean clones of 0652d7f on the same build, on the GDS files
@@ -145,16 +154,23 @@ The sign-off's antenna check passes on the result (section 3).
 6 Extra DRC rules and release bars
 ==================================
 
-The three extra DRC runs had not ended when this record was last written
-(21:20 UTC, 6 hours 10 minutes in). With ``SIGNOFF_JOBS=2`` the sign-off
-runs the extra deck in one KLayout process with ``threads=1`` beside the
-main deck, and each of the three held one core at 100% and about 7.4 GB
-from 15:20 UTC on. The earlier extra DRC runs (drc-2209, drc-0026 and
-drc-0426, 7,405 to 7,700 s) ran at the make target's default of eight jobs,
-so the thread count, not the layout, is the likely cause of the longer run;
-this was not measured. The release bars had not been run, since the record
-run that precedes them waits for the memory that the DRC runs hold.
+The three extra DRC runs ended with PASS, 862 rules and no marker on each
+GDS: drc-1509 on the base (27,291 s), drc-1509e on the ECO revision
+(26,500 s) and drc-1509m on the metal-only revision (28,801 s). Each also
+found no database shape missing from its GDS and no cell differing. With
+``SIGNOFF_JOBS=2`` the sign-off runs the extra deck in one KLayout process
+with ``threads=1``, and each held one core and about 7.4 GB; the earlier
+extra DRC runs (drc-2209, drc-0026 and drc-0426, 7,405 to 7,700 s) ran at
+the make target's default of eight jobs, so the thread count is the likely
+cause of the longer runs; this was not measured.
 
+The release bars ran as the three command lines of ``make signoff-release``
+side by side at four jobs each in the clone of signoff-2310 (release-0012).
+The base and metal-only lines give SIGNOFF FAIL on the throughput goal
+alone, with 29 and 30 checks passed; their record checks pass against
+runs/signoff.csv (17 of 17 items). The machine's out-of-memory handler ended
+the ECO line, which was run again beside the metal-only part of the record
+(release-0108); it had not ended when this record was written.
 
 7 Not checked
 =============

@@ -1,6 +1,6 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is that of run signoff-0436 (commit 2ab1681), laid out from the RTL of commit af0454d, which holds the result registers through a core reset, with the clock skew stage of run skew-0408 on its base. In it every check of the sign-off passes in all three revisions except the throughput goal, which the slowest blocks of the workload miss, so each verdict is SIGNOFF OPEN and the build is not signed off. The project's clock tree report passes at every corner and mode (`clk_core` skew 0.634 ns at slow in the base revision, 0.632 ns in the ECO and metal-only revisions), and the metal-only revision passes the antenna check. The kit's extra DRC rules were started on its three GDS files (runs drc-1509, drc-1509e and drc-1509m) and had not ended when this was written, and the release bars have not been run on it, so no release is made from it yet. Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated (see "Releases").
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is that of run signoff-0436 (commit 2ab1681), laid out from the RTL of commit af0454d, which holds the result registers through a core reset, with the clock skew stage of run skew-0408 on its base. In it every check of the sign-off passes in all three revisions except the throughput goal, which the slowest blocks of the workload miss, so each verdict is SIGNOFF OPEN and the build is not signed off. The project's clock tree report passes at every corner and mode (`clk_core` skew 0.634 ns at slow in the base revision, 0.632 ns in the ECO and metal-only revisions), and the metal-only revision passes the antenna check. The kit's extra DRC rules pass on its three GDS files with no marker (runs drc-1509, drc-1509e and drc-1509m, 862 rules each). The release bars had not ended on all three revisions when this was written (see "Releases"). Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated (see "Releases").
 
 ![Routed base layout after the clock skew stage, the database of runs layout-2118, skew-0408 and signoff-0436](runs/img/signoff-0436.png)
 
@@ -22,7 +22,7 @@ The base revision, `nitratine_fcd`, is compared with its targets in the next tab
 | Global route | no overflow | 0 | layout-2118 (kept in signoff-0436) | af0454d | met |
 | Detailed routing | no violation | router 0 violations, LVS passes | signoff-0436 | 2ab1681 | met |
 | Antennas | no violation | 0 nets | signoff-0436 | 2ab1681 | met |
-| DRC | no marker | main deck 0 markers; the extra rules (make signoff-drc-extra, run drc-1509) had not ended when this was written | signoff-0436, drc-1509 | 2ab1681, 0652d7f | met by the main deck; extra rules not yet judged |
+| DRC | no marker | main deck 0 markers; extra rules (make signoff-drc-extra) PASS, 862 rules, no marker, 27,291 s at two jobs | signoff-0436, drc-1509 | 2ab1681, 0652d7f | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-0036 | 7c2c97c | met |
 | Port skew | 0.5 ns | 0.329 ns clk_core at slow, 0.220 ns at typical, 0.021 ns clk_fab (0.380 ns in the shift mode, limit 1.2 ns) | signoff-0036 | 7c2c97c | met |
 | Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-0036 (floorplan check, grid) | 7c2c97c | met |
@@ -56,7 +56,7 @@ The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next 
 | Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7; change search by proof, 307 changed endpoints, none undecided | signoff-0436 | 2ab1681 | met |
 | Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast, both modes at every corner | signoff-0436 | 2ab1681 | met |
 | Port skew | 0.5 ns | 0.380 ns (shift mode, limit 1.2 ns), met in func | signoff-0036 | 7c2c97c | met |
-| Routing, antennas, DRC, LVS, IR drop | as the base | routing, antenna, DRC (main deck), LVS and IR drop checks pass; the extra rules (run drc-1509e) had not ended when this was written | signoff-0436, drc-1509e | 2ab1681, 0652d7f | met but the extra rules, not yet judged |
+| Routing, antennas, DRC, LVS, IR drop | as the base | routing, antenna, DRC (main deck), LVS and IR drop checks pass; extra rules PASS, 862 rules, no marker | signoff-0436, drc-1509e | 2ab1681, 0652d7f | met |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.305 ns and 0.042 ns | signoff-0436 (clock tree report) | 2ab1681 | met |
 | Scan chains, four-state check | as the base | 9 chains shift through; no unknown control output | signoff-0436 | 2ab1681 | met |
 | Hand-off views | as the base | written from the ECO database, one corner a session | signoff-0436 | 2ab1681 | met |
@@ -74,7 +74,7 @@ The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in t
 | Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0436 | 2ab1681 | met |
 | Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast | signoff-0436 | 2ab1681 | met |
 | Antennas | no violation | 0 nets; the metal-only stage's own check found `net12224` over the rule at `u_cdc.request_delay` RESET_B after the first splice and cleared it at its first attempt, with a Metal2 ring at the gate | signoff-0436 | 2ab1681 | met |
-| DRC, LVS, IR drop | as the base | DRC (main deck), LVS and IR drop checks pass; the extra rules (run drc-1509m) had not ended when this was written | signoff-0436, drc-1509m | 2ab1681, 0652d7f | met but the extra rules, not yet judged |
+| DRC, LVS, IR drop | as the base | DRC (main deck), LVS and IR drop checks pass; extra rules PASS, 862 rules, no marker | signoff-0436, drc-1509m | 2ab1681, 0652d7f | met |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.344 ns and 0.047 ns | signoff-0436 (clock tree report) | 2ab1681 | met |
 | Hand-off views | as the base | written from the metal-only database | signoff-0436 | 2ab1681 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0436 | 2ab1681 | open |
@@ -108,7 +108,7 @@ The design review's faults on this work (design review, section 3) are closed as
 
 ## Releases
 
-No release is made from the current build yet. Run signoff-0436 gives SIGNOFF OPEN for all three revisions with only the throughput goal open, which stays listed as a miss (signoff/pending), so the build is not signed off; `make signoff` itself fails on the project's local density and SRAM flop checks, which stand in signoff/pending after three attempts each. The release goes on from this build: its steps are the release bars (`make signoff-release`), which refuse any open item, and the kit's extra DRC rules on the three GDS files. The extra rules were started on the three GDS files (runs drc-1509, drc-1509e and drc-1509m) and had not ended when this was written, and the release bars had not yet been run.
+No release is made from the current build yet. Run signoff-0436 gives SIGNOFF OPEN for all three revisions with only the throughput goal open, which stays listed as a miss (signoff/pending), so the build is not signed off; `make signoff` itself fails on the project's local density and SRAM flop checks, which stand in signoff/pending after three attempts each. The release goes on from this build: its steps are the release bars (`make signoff-release`), which refuse any open item, and the kit's extra DRC rules on the three GDS files. The extra rules pass on the three GDS files with no marker (runs drc-1509, drc-1509e and drc-1509m: 862 rules, 27,291 s, 26,500 s and 28,801 s at two jobs, which runs the extra deck on one thread). The release bars had not ended on all three revisions when this was written.
 
 Release 1.2 has the results fault that commit af0454d mends: a core reset clears its result registers at its assertion, while the fabric can still take them (runs/fault-2134.rst), in all three revisions. It must not be integrated. Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are given in runs/signoff-0343.rst. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
 
