@@ -6,61 +6,61 @@ Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain c
 
 ## Targets and measured figures
 
-Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-0436 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 2ab1681 with an empty HOME, through the layouts, sign-off, views and project checks of the three revisions (runs/signoff-0436.rst). Its base layout was kept by its input digest from run layout-2118 (commit af0454d) and its clock skew stage from run skew-0408 (commit 3561fc5), in the same build folder, and it made the ECO and metal-only revisions anew on that base. Its clone was lost before the runs/signoff.csv that it wrote was committed, so runs/signoff.csv is still that of run signoff-0036, whose figures lie within the record check's 2% of signoff-0436's. Rows that name signoff-0036 give that run's figures, on the base layout before the clock skew stage; the log of signoff-0436 that was read does not give them. Later commits change documents, run records and the project's own rows of signoff/pending only. Routed figures are on the sign-off's extracted parasitics.
+Each figure names the run that gave it and the commit that the run built, as runs/README.rst lists them. A plus sign after a commit means that the run read edits that were committed next. Run signoff-0436 is a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone of commit 2ab1681 with an empty HOME, through the layouts, sign-off, views and project checks of the three revisions (runs/signoff-0436.rst). Its base layout was kept by its input digest from run layout-2118 (commit af0454d) and its clock skew stage from run skew-0408 (commit 3561fc5), in the same build folder, and it made the ECO and metal-only revisions anew on that base. Its clone was lost before the runs/signoff.csv that it wrote was committed. Run signoff-2310, a whole `make signoff SIGNOFF_RECORD=--record` of commit dcc9658 in the same build folder with every layout stage kept, ran the sign-offs, views and project checks again and wrote the file; its metal-only sign-off was ended by the machine's out-of-memory handler and ran again as `make signoff-meco` in run signoff-0108. The base and ECO figures below are those of signoff-2310 and the metal-only ones those of signoff-0108, where a row names them; they equal signoff-0436's where both were read. Later commits change documents, run records and the project's own rows of signoff/pending only. Routed figures are on the sign-off's extracted parasitics.
 
 The base revision, `nitratine_fcd`, is compared with its targets in the next table.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 61,875 cycles on the survey's slowest block (seed 499, 18 inactivated columns); 5 of the survey's 1,000 blocks (0.5%) over 60,000; 55,006 cycles on the typical block | signoff-0036 (bench), survey-2123 | 7c2c97c, 1d514a8 | missed, in signoff/pending |
-| Setup after routing, every corner and mode | 0 ns | +0.355 ns at slow in func | signoff-0436 | 2ab1681 | met |
-| Hold after routing, every corner and mode | 0 ns | +0.050 ns (fast) | signoff-0436 | 2ab1681 | met |
-| Fabric clock | 13.333 ns | met in every corner and mode | signoff-0036 | 7c2c97c | met |
-| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-0036 (floorplan check) | 7c2c97c | met |
-| Starting utilization | 53% | 52.86% | signoff-0036 (floorplan check) | 7c2c97c | met |
-| Size | 1.5 times the planned 53,000 logic cells | 52,263 logic cells, 9,988 flops | signoff-0036 | 7c2c97c | met |
+| Throughput, 320 symbols of 256 bytes, 336 received | 60,000 cycles | 61,875 cycles on the survey's slowest block (seed 499, 18 inactivated columns); 5 of the survey's 1,000 blocks (0.5%) over 60,000; 55,006 cycles on the typical block | signoff-2310 (bench), survey-2123 | dcc9658, 1d514a8 | missed, in signoff/pending |
+| Setup after routing, every corner and mode | 0 ns | +0.355 ns at slow in func | signoff-2310 | dcc9658 | met |
+| Hold after routing, every corner and mode | 0 ns | +0.050 ns (fast) | signoff-2310 | dcc9658 | met |
+| Fabric clock | 13.333 ns | met in every corner and mode | signoff-2310 | dcc9658 | met |
+| Outline and die | 3:2, die at most 5,906,000 um2 | core 2,928.96 x 1,954.26 um, die 5,905,422 um2, fixed at RTL freeze | signoff-2310 (floorplan check) | dcc9658 | met |
+| Starting utilization | 53% | 52.86% | signoff-2310 (floorplan check) | dcc9658 | met |
+| Size | 1.5 times the planned 53,000 logic cells | 52,263 logic cells, 9,988 flops | signoff-2310 | dcc9658 | met |
 | Global route | no overflow | 0 | layout-2118 (kept in signoff-0436) | af0454d | met |
-| Detailed routing | no violation | router 0 violations, LVS passes | signoff-0436 | 2ab1681 | met |
-| Antennas | no violation | 0 nets | signoff-0436 | 2ab1681 | met |
-| DRC | no marker | main deck 0 markers; extra rules (make signoff-drc-extra) PASS, 862 rules, no marker, 27,291 s at two jobs | signoff-0436, drc-1509 | 2ab1681, 0652d7f | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-0036 | 7c2c97c | met |
-| Port skew | 0.5 ns | 0.329 ns clk_core at slow, 0.220 ns at typical, 0.021 ns clk_fab (0.380 ns in the shift mode, limit 1.2 ns) | signoff-0036 | 7c2c97c | met |
-| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-0036 (floorplan check, grid) | 7c2c97c | met |
-| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.639 ns slow | signoff-0436 (clock tree report) | 2ab1681 | met |
-| Clock skew | 0.7 ns | 0.634 ns clk_core at slow (0.395 ns typical, 0.254 ns fast), 0.043 ns clk_fab, after the clock skew stage of run skew-0408, which took it from 0.732 ns | signoff-0436 (clock tree report), skew-0408 | 2ab1681, 3561fc5 | met |
-| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 20 clk_core, 13 clk_fab (8 of them ungated) | signoff-0436 (leaf-slot count) | 2ab1681 | met |
-| Spare cells | about 1 to 1.5% of placed cells, islands of the plan | 1,060 spares and 371 ties in 53 islands, 1.36% (1.84% with ties) of 77,919 placed cells; four islands in the register block within 29.3 um of a block register and 37.6 um of a free clk_fab leaf | signoff-0436 (make spares) | 2ab1681 | met |
-| Room for the ECO | local density 0.60 | 0.743 scheduler region, 0.541 register block | signoff-0436 (make eco-density) | 2ab1681 | register block met; scheduler open after three attempts, in signoff/pending |
-| SRAM flops at their pins | 100 um | capture flops 50.1 um worst; 203 launch pairs over (worst 984.3 um), 7 read enables from gates | signoff-0436 (make sram-flops) | 2ab1681 | open after three attempts, in signoff/pending |
-| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.157% VDD, 0.115% VSS; workload power 98.78 mW at typical | signoff-0036 | 7c2c97c | met |
+| Detailed routing | no violation | router 0 violations, LVS passes | signoff-2310 | dcc9658 | met |
+| Antennas | no violation | 0 nets | signoff-2310 | dcc9658 | met |
+| DRC | no marker | main deck 0 markers; extra rules (make signoff-drc-extra) PASS, 862 rules, no marker, 27,291 s at two jobs | signoff-2310, drc-1509 | dcc9658, 0652d7f | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, SRAM pins included | signoff-2310 | dcc9658 | met |
+| Port skew | 0.5 ns | 0.325 ns clk_core at slow, 0.218 ns at typical, 0.021 ns clk_fab (0.325 ns in the shift mode, limit 1.2 ns) | signoff-2310 | dcc9658 | met |
+| Signal layers and grid | Metal2 to Metal5; grid on Metal5 and TopMetal1, nothing on TopMetal2 | as planned | signoff-2310 (floorplan check, grid) | dcc9658 | met |
+| Clock insertion, clk_core | 3.0 ns (design target 2.85 ns) | 2.639 ns slow | signoff-2310 (clock tree report) | dcc9658 | met |
+| Clock skew | 0.7 ns | 0.634 ns clk_core at slow (0.395 ns typical, 0.254 ns fast), 0.043 ns clk_fab, after the clock skew stage of run skew-0408, which took it from 0.732 ns; the sign-off's own clock figure reads 0.604 ns | signoff-2310 (clock tree report), skew-0408 | dcc9658, 3561fc5 | met |
+| Free leaf slots near the ECO sites | 12 clk_core, 4 clk_fab | 20 clk_core, 13 clk_fab (8 of them ungated) | signoff-2310 (leaf-slot count) | dcc9658 | met |
+| Spare cells | about 1 to 1.5% of placed cells, islands of the plan | 1,060 spares and 371 ties in 53 islands, 1.36% (1.84% with ties) of 77,919 placed cells; four islands in the register block within 29.3 um of a block register and 37.6 um of a free clk_fab leaf | signoff-2310 (make spares) | dcc9658 | met |
+| Room for the ECO | local density 0.60 | 0.743 scheduler region, 0.541 register block | signoff-2310 (make eco-density) | dcc9658 | register block met; scheduler open after three attempts, in signoff/pending |
+| SRAM flops at their pins | 100 um | capture flops 50.1 um worst; 203 launch pairs over (worst 984.3 um), 7 read enables from gates | signoff-2310 (make sram-flops) | dcc9658 | open after three attempts, in signoff/pending |
+| Static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.157% VDD, 0.115% VSS; workload power 98.79 mW at typical | signoff-2310 | dcc9658 | met |
 | Selector loop, requirement 1 | bounded comparison at 24 cycles, identical bench traces | PASS bounded at 24 (yices and z3), proved at every depth; traces identical in 12 of 12 runs | formal-1051 | 71d704e | met |
-| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800, formal-0108), 14 and 28 open (formal-0058 undecided) | signoff-0036, formal-0108, formal-0058 | 7c2c97c | met |
-| Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-0036 | 7c2c97c | met, in CI |
-| Bench time | 40 s for all runs together | 39.3 s (the sign-off's figure); the runs' CPU time was 53 s in all in run ci-2202 | signoff-0036, ci-2202 | 7c2c97c, 4c10075 | met by the sign-off's figure |
-| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist, the spare flops left out | signoff-0436 (scan shift) | 2ab1681 | met |
-| Four-state reset check | no unknown control output | passes | signoff-0436 (xcheck) | 2ab1681 | met |
-| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-0436 | 2ab1681 | met |
-| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-0436 | 2ab1681 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the goal bench_decode_cycles open (in signoff/pending) | signoff-0436 | 2ab1681 | open |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 92 and 108 proved equivalent by the project's proofs (formal-1800, formal-0108), 14 and 28 open (formal-0058 undecided) | signoff-2310, formal-0108, formal-0058 | dcc9658 | met |
+| Coverage | 90% of lines and branches | 97.98% and 95.50% | signoff-2310 | dcc9658 | met, in CI |
+| Bench time | 40 s for all runs together | 55.4 s in signoff-2310 and 45.7 s in release-0012, each beside other sign-offs (the sign-off's figure); 39.3 s in signoff-0036 | signoff-2310, release-0012, signoff-0036 | dcc9658, dcc9658, 7c2c97c | over 40 s in these loaded runs; the sign-off notes it and its bench check passes |
+| Scan chains | 8 on clk_core, 1 on clk_fab, shift through each | 9 chains pass the shift simulation on the routed netlist, the spare flops left out | signoff-2310 (scan shift) | dcc9658 | met |
+| Four-state reset check | no unknown control output | passes | signoff-2310 (xcheck) | dcc9658 | met |
+| RTL comparison, equivalence, gate simulation, crossings | every register as in the RTL, no difference, every bench run, every crossing listed | 7 of 7, 6 of 6, 24 of 24, 11 of 11 | signoff-2310 | dcc9658 | met |
+| Hand-off views | Liberty per corner on the sign-off's extraction, LEF, GDS, netlist, SDC, SPEF | written, one corner a session | signoff-2310 | dcc9658 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the goal bench_decode_cycles open (in signoff/pending) | signoff-2310 | dcc9658 | open |
 
 The ECO revision, `nitratine_fcd_eco`, is compared with its targets in the next table. Its layout was made by run signoff-0436 on the base database of layout-2118 after the clock skew stage of skew-0408, in the same build. Its function is judged on the patched tree.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree in the ECO sign-off | signoff-0436 | 2ab1681 | met in RTL simulation |
-| Throughput | 60,000 cycles | 61,875 cycles on the survey's slowest block, 55,006 on the typical one | signoff-0036 (bench) | 7c2c97c | missed, in signoff/pending |
-| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught | signoff-0036 | 7c2c97c | met |
-| Cells added and moved | 400 | 375 added, 0 moved (sign-off's figure eco_cells_added_moved); 21 base nets with their new loads isolated | signoff-0436 | 2ab1681 | met |
-| Spare cells | every spare kept | 1,431 of 1,431 in place and on their tie nets | signoff-0436 (ECO stage, make spares-eco) | 2ab1681 | met |
-| Frozen layout | ports, pins, outline, placement and clock tree of the base | frozen check 7 of 7 | signoff-0436 | 2ab1681 | met |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7; change search by proof, 307 changed endpoints, none undecided | signoff-0436 | 2ab1681 | met |
-| Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast, both modes at every corner | signoff-0436 | 2ab1681 | met |
-| Port skew | 0.5 ns | 0.380 ns (shift mode, limit 1.2 ns), met in func | signoff-0036 | 7c2c97c | met |
-| Routing, antennas, DRC, LVS, IR drop | as the base | routing, antenna, DRC (main deck), LVS and IR drop checks pass; extra rules PASS, 862 rules, no marker | signoff-0436, drc-1509e | 2ab1681, 0652d7f | met |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.305 ns and 0.042 ns | signoff-0436 (clock tree report) | 2ab1681 | met |
-| Scan chains, four-state check | as the base | 9 chains shift through; no unknown control output | signoff-0436 | 2ab1681 | met |
-| Hand-off views | as the base | written from the ECO database, one corner a session | signoff-0436 | 2ab1681 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0436 | 2ab1681 | open |
+| Function | limit stop, flag, continue | ECO bench 16 of 16 items on the patched tree in the ECO sign-off | signoff-2310 | dcc9658 | met in RTL simulation |
+| Throughput | 60,000 cycles | 61,875 cycles on the survey's slowest block, 55,006 on the typical one | signoff-2310 (bench) | dcc9658 | missed, in signoff/pending |
+| Coverage and mutants | as the base | 96.22% and 91.18%; 90% of all and 90% of control mutants caught | signoff-2310 | dcc9658 | met |
+| Cells added and moved | 400 | 375 added, 0 moved, 165 base cells removed (sign-off's count); 21 base nets with their new loads isolated; 1,279 nets rerouted | signoff-2310, signoff-0436 (ECO stage) | dcc9658, 2ab1681 | met |
+| Spare cells | every spare kept | 1,431 of 1,431 in place and on their tie nets | signoff-0436 (ECO stage), signoff-2310 (make spares-eco) | 2ab1681, dcc9658 | met |
+| Frozen layout | ports, pins, outline, placement and clock tree of the base | frozen check 7 of 7 | signoff-2310 | dcc9658 | met |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7; change search by proof, 307 changed endpoints, none undecided | signoff-2310, signoff-0436 | dcc9658, 2ab1681 | met |
+| Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast, both modes at every corner | signoff-2310 | dcc9658 | met |
+| Port skew | 0.5 ns | 0.326 ns clk_core at slow, 0.022 ns clk_fab (0.326 ns in the shift mode, limit 1.2 ns) | signoff-2310 | dcc9658 | met |
+| Routing, antennas, DRC, LVS, IR drop | as the base | router 0 violations, every loaded net extracted, 0 antenna nets, main deck 0 markers, extra rules PASS (862 rules, no marker), LVS passes, 0.157% VDD and 0.115% VSS | signoff-2310, drc-1509e | dcc9658, 0652d7f | met |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.305 ns and 0.042 ns | signoff-2310 (clock tree report) | dcc9658 | met |
+| Scan chains, four-state check | as the base | 9 chains shift through; no unknown control output | signoff-2310 | dcc9658 | met |
+| Hand-off views | as the base | written from the ECO database, one corner a session | signoff-2310 | dcc9658 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-2310 | dcc9658 | open |
 
 The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in the next table. Its layout was made by run signoff-0436 on the ECO revision's database of the same build. Its function is judged on the tree with the ECO and the metal-only patches.
 
