@@ -18,22 +18,22 @@ the ECO revision's routed database from spare cells, with new wires on
 Metal1 to Metal3 only. The cell is named ``nitratine_fcd`` in all three, and
 a chip instantiates exactly one of them.
 
-The current build is that of run signoff-0436, a whole ``make signoff
-SIGNOFF_RECORD=--record`` of commit 2ab1681, on the base layout of run
-layout-2118 after the clock skew stage of run skew-0408. Sections 3 and 12
-give its figures as its log reads them. The other measured figures in these
-notes come from run signoff-0036, a whole ``make signoff
-SIGNOFF_RECORD=--record`` of commit 7c2c97c on the same base layout before
-the clock skew stage, and its views, and name it; the views of signoff-0436
-have not yet been read for these notes. In signoff-0036 the base layout
-stage was kept by its input digest, so its base database is the one that run
-layout-2118 made from commit af0454d, and the run made the ECO and
-metal-only databases and ran the sign-off, the views and the project's
-checks of all three revisions. Its figures were read from that build by
-``scripts/integration_figures.py`` in run figures-0243, which also made the
-OpenSTA readings of section 11.
+These notes describe release 1.3. Its layouts were made by run
+signoff-0436, a whole ``make signoff SIGNOFF_RECORD=--record`` of commit
+2ab1681: the base layout of run layout-2118 (commit af0454d) after the clock
+skew stage of run skew-0408, both kept by their input digests, and the ECO
+and metal-only databases made on it. Run signoff-2310, a whole ``make
+signoff SIGNOFF_RECORD=--record`` of commit dcc9658 on the same databases,
+ran the sign-offs, views and project checks again; its metal-only sign-off
+was ended by the machine's memory and ran again with the metal-only views
+and checks in run signoff-0108 (``make signoff-meco``). The measured
+figures in these notes are those of signoff-2310 for the base and ECO
+revisions and of signoff-0108 for the metal-only revision, read from that
+build by ``scripts/integration_figures.py`` in run figures-0204, which also
+made the OpenSTA readings of section 11, and sections 3 and 12 agree with the
+log of signoff-0436 where both were read.
 
-In run signoff-0036 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
+In release 1.3 the die is 2,964.48 by 1,992.06 um (5,905,422 um2) and
 the core 2,928.96 by 1,954.26 um, the same in the three revisions. Section 12
 gives the state of each revision. The ports, registers and stream formats
 are specified in the interface chapter, and the derivations of the figures
@@ -45,7 +45,7 @@ in the specification.
 Each interface sits on its own edge, so the block is placed with its west
 edge toward the block-buffer DMA and its north edge toward the fabric. The
 register block is placed at the north edge beside the AHB pins. The pins are
-given in the next table, as read from the abstract of run signoff-0036
+given in the next table, as read from the abstract of run signoff-2310
 (``nitratine_fcd.lef``), with the position of each pin's centre along its
 edge measured from the die's lower left corner. Pins on the west and east
 edges are on Metal3, and pins on the north and south edges on Metal2.
@@ -72,10 +72,10 @@ stream. The egress stream runs across the die to its DMA, so it is allowed
 the larger external delay and load.
 
 The three revisions have the same pins at the same places. The abstracts of
-the ECO and metal-only revisions of run signoff-0036
+the ECO and metal-only revisions of runs signoff-2310 and signoff-0108
 (``nitratine_fcd_eco.lef`` and ``nitratine_fcd_meco.lef``) are identical to
 the base's, byte for byte. The frozen checks of the ECO and metal-only
-sign-offs of that run found no change of ports, pins, pin order or outline.
+sign-offs of those runs found no change of ports, pins, pin order or outline.
 
 3 Clocks
 ========
@@ -88,7 +88,8 @@ delay and 0.7 ns of skew at every corner. ``clk_fab`` is the 75 MHz
 north edge beside the AHB pins. All crossings between the two are inside the
 block. In shift mode both clocks run at 25 MHz from the tester.
 
-The insertion delay and skew of run signoff-0436, read by the project's clock
+The insertion delay and skew of release 1.3 (runs signoff-0436, signoff-2310
+and signoff-0108 read the same), read by the project's clock
 tree report on the sign-off's extraction of each corner, are given in the
 next table for the three revisions. Both modes give the same figures.
 
@@ -126,24 +127,24 @@ tree.
 
 The port budgets count from the mean arrival of all of a clock's registers.
 The mean arrival and the spread of the port registers about it, read by the
-sign-offs of run signoff-0036 in functional mode, are given in the next
+sign-offs of runs signoff-2310 and signoff-0108 in functional mode, are given in the next
 table. The port skew limit is 0.5 ns in functional mode.
 
 =======================================  ============  ============  ============
 Figure                                   Slow (ns)     Typical (ns)  Fast (ns)
 =======================================  ============  ============  ============
-``clk_core`` mean arrival, base          2.185         1.414         0.979
-``clk_core`` port skew, base             0.329         0.220         0.150
-``clk_fab`` mean arrival, base           1.218         0.767         0.524
-``clk_fab`` port skew, base              0.021         0.014         0.008
-``clk_core`` mean arrival, ECO           2.185         1.414         0.979
-``clk_core`` port skew, ECO              0.329         0.220         0.150
-``clk_fab`` mean arrival, ECO            1.223         0.770         0.526
-``clk_fab`` port skew, ECO               0.021         0.014         0.008
-``clk_core`` mean arrival, metal-only    2.185         1.414         0.979
-``clk_core`` port skew, metal-only       0.329         0.220         0.150
-``clk_fab`` mean arrival, metal-only     1.256         0.789         0.537
-``clk_fab`` port skew, metal-only        0.019         0.013         0.008
+``clk_core`` mean arrival, base          2.189         1.416         0.980
+``clk_core`` port skew, base             0.325         0.218         0.148
+``clk_fab`` mean arrival, base           1.219         0.768         0.525
+``clk_fab`` port skew, base              0.021         0.014         0.007
+``clk_core`` mean arrival, ECO           2.189         1.416         0.980
+``clk_core`` port skew, ECO              0.326         0.218         0.148
+``clk_fab`` mean arrival, ECO            1.220         0.769         0.525
+``clk_fab`` port skew, ECO               0.022         0.014         0.008
+``clk_core`` mean arrival, metal-only    2.189         1.416         0.980
+``clk_core`` port skew, metal-only       0.326         0.218         0.148
+``clk_fab`` mean arrival, metal-only     1.257         0.789         0.537
+``clk_fab`` port skew, metal-only        0.024         0.015         0.009
 =======================================  ============  ============  ============
 
 The ``clk_core`` port register farthest from the mean at slow is an egress
@@ -191,7 +192,7 @@ the block goes on where it stopped. A command write has wait states while
 =======
 
 The supply pins are 41 VDD and 41 VSS shapes on TopMetal1 (base abstract of
-run signoff-0036). Of each supply, 39 are
+run signoff-2310). Of each supply, 39 are
 straps 2.2 um wide at a pitch of 75.6 um and two are the ring's west and
 east sides, 5.0 um wide. The straps and the VDD ring sides are 1,987.26 um
 long, and the VSS ring sides, which lie inside the VDD ring, 1,973.26 um.
@@ -203,8 +204,8 @@ west, one of each supply every 100 um, and to connect to every block
 TopMetal1 strap of their own supply that they cross. VDD straps lie 25 um
 above the block's lower edge plus multiples of 100 um, and VSS straps 50 um
 above each VDD strap. The block's static IR drop is judged with the supply
-fed at these crossings, 820 points on each rail in every sign-off of run
-signoff-0036. The points are generated from the floorplan's grid by
+fed at these crossings, 820 points on each rail in every sign-off of runs
+signoff-2310 and signoff-0108. The points are generated from the floorplan's grid by
 ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``, and
 ``make signoff`` fails if the committed points no longer match the rebuilt
 grid.
@@ -213,7 +214,7 @@ The drops of the two levels add, so the rail's budget is shared between
 them. The block's share is 3% of each rail, counted from the crossings down
 to its cells, and the chip must hold its own drop from the supply pads to the
 crossings within the rest of the chip's budget. The block's measured use of
-its share in run signoff-0036, with the workload at typical, is given in the
+its share in runs signoff-2310 and signoff-0108, with the workload at typical, is given in the
 next table.
 
 =====  ===========  ==================  ==================  ==================
@@ -223,9 +224,9 @@ VDD    3%           0.157% (1.88 mV)    0.157% (1.88 mV)    0.157% (1.88 mV)
 VSS    3%           0.115% (1.39 mV)    0.115% (1.39 mV)    0.115% (1.39 mV)
 =====  ===========  ==================  ==================  ==================
 
-The workload draws 98.78 mW at the typical corner in the base revision,
-98.87 mW in the ECO revision and 98.89 mW in the metal-only revision (run
-signoff-0036). Because the block has no TopMetal2, the kit's spacing rule for
+The workload draws 98.79 mW at the typical corner in the base revision,
+98.87 mW in the ECO revision and 98.89 mW in the metal-only revision (runs
+signoff-2310 and signoff-0108). Because the block has no TopMetal2, the kit's spacing rule for
 wide TopMetal2 lines (TM2.bR) over the block is the chip's to keep. The ECO
 and metal-only revisions keep the base's grid unchanged.
 
@@ -234,7 +235,7 @@ and metal-only revisions keep the base's grid unchanged.
 
 The block has eight scan chains on ``clk_core`` and one on ``clk_fab``, on
 ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_mode`` forces every clock gate
-on and bypasses the core reset synchronizer. In run signoff-0036 all nine
+on and bypasses the core reset synchronizer. In runs signoff-2310 and signoff-0108 all nine
 chains of each revision shift through on its routed netlist without a
 mismatch. The chain lengths are given in the next table.
 
@@ -413,7 +414,7 @@ clock port's driving cell into every arc and make hold at the chip look
 better than the block's own.
 
 The port arcs are given for each revision in the tables below, as read from
-the views of run signoff-0036. Clock-to-output is given for a rising and a
+the views of runs signoff-2310 and signoff-0108 (run figures-0204). Clock-to-output is given for a rising and a
 falling output into the specified load alone (20 fF on the egress stream,
 10 fF elsewhere), interpolated linearly in the model's load table, and setup
 and hold for a rising and a falling input. The base revision's arcs are
@@ -425,45 +426,45 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 ``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
 ``clk_core`` to ``m_axis_tvalid``      2.919 / 2.915    1.893 / 1.897    1.321 / 1.320
 ``clk_core`` to ``s_axis_tready``      3.339 / 3.283    2.107 / 2.071    1.423 / 1.403
-``clk_fab`` to ``ahb_hrdata[0]``       4.510 / 3.753    2.722 / 2.273    1.721 / 1.465
-``clk_fab`` to ``ahb_hreadyout``       1.776 / 1.772    1.110 / 1.106    0.749 / 0.748
-``clk_fab`` to ``irq``                 1.728 / 1.719    1.079 / 1.073    0.728 / 0.725
+``clk_fab`` to ``ahb_hrdata[0]``       4.510 / 3.754    2.722 / 2.274    1.722 / 1.466
+``clk_fab`` to ``ahb_hreadyout``       1.777 / 1.773    1.110 / 1.106    0.750 / 0.748
+``clk_fab`` to ``irq``                 1.729 / 1.719    1.080 / 1.074    0.728 / 0.725
 ``s_axis_tvalid`` setup                -0.340 / -0.447  -0.299 / -0.345  -0.265 / -0.288
 ``s_axis_tvalid`` hold                 0.949 / 1.168    0.674 / 0.782    0.498 / 0.578
 ``m_axis_tready`` setup                0.506 / 0.584    0.227 / 0.271    0.072 / 0.107
 ``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
-``ahb_hsel`` setup                     0.680 / 0.315    0.367 / 0.150    0.201 / 0.060
-``ahb_hsel`` hold                      0.172 / 0.588    0.146 / 0.377    0.131 / 0.277
-``ahb_hwdata[0]`` setup                1.583 / 1.631    0.854 / 0.887    0.471 / 0.495
-``ahb_hwdata[0]`` hold                 0.275 / 0.353    0.191 / 0.245    0.161 / 0.196
+``ahb_hsel`` setup                     0.680 / 0.315    0.366 / 0.150    0.201 / 0.059
+``ahb_hsel`` hold                      0.172 / 0.589    0.146 / 0.378    0.131 / 0.278
+``ahb_hwdata[0]`` setup                1.583 / 1.630    0.854 / 0.886    0.471 / 0.494
+``ahb_hwdata[0]`` hold                 0.276 / 0.353    0.192 / 0.246    0.162 / 0.197
 =====================================  ===============  ===============  ===============
 
 The ECO revision's models were timed on the ECO sign-off's extraction of
-each corner. Its port arcs differ from the base's by at most 0.046 ns, on
-the rising ``ahb_hrdata[0]`` at slow, and are given in the next table.
+each corner. Its port arcs differ from the base's by at most 0.037 ns, on
+the falling ``ahb_hsel`` setup at slow, and are given in the next table.
 
 =====================================  ===============  ===============  ===============
 Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (ns)
 =====================================  ===============  ===============  ===============
 ``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
 ``clk_core`` to ``m_axis_tvalid``      2.921 / 2.917    1.894 / 1.898    1.322 / 1.321
-``clk_core`` to ``s_axis_tready``      3.341 / 3.286    2.108 / 2.073    1.424 / 1.404
-``clk_fab`` to ``ahb_hrdata[0]``       4.555 / 3.771    2.748 / 2.282    1.738 / 1.470
-``clk_fab`` to ``ahb_hreadyout``       1.772 / 1.768    1.108 / 1.104    0.748 / 0.747
-``clk_fab`` to ``irq``                 1.771 / 1.757    1.105 / 1.097    0.742 / 0.737
-``s_axis_tvalid`` setup                -0.342 / -0.449  -0.300 / -0.346  -0.266 / -0.289
-``s_axis_tvalid`` hold                 0.950 / 1.170    0.675 / 0.783    0.499 / 0.579
+``clk_core`` to ``s_axis_tready``      3.341 / 3.285    2.108 / 2.072    1.423 / 1.403
+``clk_fab`` to ``ahb_hrdata[0]``       4.546 / 3.786    2.741 / 2.290    1.737 / 1.476
+``clk_fab`` to ``ahb_hreadyout``       1.772 / 1.767    1.108 / 1.103    0.748 / 0.747
+``clk_fab`` to ``irq``                 1.737 / 1.727    1.085 / 1.078    0.731 / 0.727
+``s_axis_tvalid`` setup                -0.341 / -0.448  -0.300 / -0.346  -0.266 / -0.289
+``s_axis_tvalid`` hold                 0.950 / 1.169    0.675 / 0.782    0.499 / 0.578
 ``m_axis_tready`` setup                0.505 / 0.583    0.227 / 0.271    0.071 / 0.107
 ``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
-``ahb_hsel`` setup                     0.703 / 0.349    0.379 / 0.165    0.208 / 0.064
-``ahb_hsel`` hold                      0.176 / 0.593    0.148 / 0.380    0.132 / 0.279
-``ahb_hwdata[0]`` setup                1.599 / 1.630    0.868 / 0.897    0.478 / 0.499
-``ahb_hwdata[0]`` hold                 0.288 / 0.364    0.196 / 0.253    0.164 / 0.198
+``ahb_hsel`` setup                     0.690 / 0.352    0.372 / 0.167    0.204 / 0.065
+``ahb_hsel`` hold                      0.175 / 0.592    0.148 / 0.380    0.132 / 0.279
+``ahb_hwdata[0]`` setup                1.606 / 1.633    0.871 / 0.898    0.479 / 0.502
+``ahb_hwdata[0]`` hold                 0.281 / 0.355    0.188 / 0.246    0.160 / 0.195
 =====================================  ===============  ===============  ===============
 
 The metal-only revision's models were timed on its own sign-off's extraction
 of each corner. Its stream arcs are the ECO revision's, and its AHB arcs are
-later. The largest difference from the ECO revision is 2.324 ns, on the
+later. The largest difference from the ECO revision is 2.194 ns, on the
 rising ``ahb_hsel`` setup at slow, so the chip's AHB timing must be checked
 with the views of the revision that it instantiates. Its arcs are given in
 the next table.
@@ -473,18 +474,18 @@ Arc, rise / fall                       Slow (ns)        Typical (ns)     Fast (n
 =====================================  ===============  ===============  ===============
 ``clk_core`` to ``m_axis_tdata[0]``    2.958 / 2.958    1.954 / 1.959    1.371 / 1.370
 ``clk_core`` to ``m_axis_tvalid``      2.921 / 2.917    1.894 / 1.898    1.322 / 1.321
-``clk_core`` to ``s_axis_tready``      3.341 / 3.286    2.108 / 2.073    1.424 / 1.404
-``clk_fab`` to ``ahb_hrdata[0]``       5.742 / 5.142    3.411 / 3.050    2.115 / 1.907
-``clk_fab`` to ``ahb_hreadyout``       2.076 / 2.051    1.283 / 1.262    0.847 / 0.837
-``clk_fab`` to ``irq``                 1.835 / 1.820    1.142 / 1.133    0.765 / 0.760
-``s_axis_tvalid`` setup                -0.342 / -0.449  -0.300 / -0.346  -0.266 / -0.289
-``s_axis_tvalid`` hold                 0.950 / 1.170    0.675 / 0.783    0.499 / 0.579
+``clk_core`` to ``s_axis_tready``      3.341 / 3.285    2.108 / 2.072    1.423 / 1.403
+``clk_fab`` to ``ahb_hrdata[0]``       5.724 / 5.079    3.398 / 3.014    2.110 / 1.888
+``clk_fab`` to ``ahb_hreadyout``       2.067 / 2.044    1.279 / 1.259    0.846 / 0.836
+``clk_fab`` to ``irq``                 1.840 / 1.825    1.146 / 1.136    0.768 / 0.763
+``s_axis_tvalid`` setup                -0.341 / -0.448  -0.300 / -0.346  -0.266 / -0.289
+``s_axis_tvalid`` hold                 0.950 / 1.169    0.675 / 0.782    0.499 / 0.578
 ``m_axis_tready`` setup                0.505 / 0.583    0.227 / 0.271    0.071 / 0.107
 ``m_axis_tready`` hold                 0.996 / 0.920    0.645 / 0.605    0.453 / 0.425
-``ahb_hsel`` setup                     3.027 / 2.237    1.665 / 1.222    0.934 / 0.656
-``ahb_hsel`` hold                      0.209 / 0.625    0.166 / 0.397    0.141 / 0.288
-``ahb_hwdata[0]`` setup                2.379 / 2.220    1.305 / 1.213    0.721 / 0.687
-``ahb_hwdata[0]`` hold                 0.323 / 0.399    0.214 / 0.267    0.174 / 0.208
+``ahb_hsel`` setup                     2.884 / 2.154    1.586 / 1.176    0.892 / 0.632
+``ahb_hsel`` hold                      0.204 / 0.620    0.164 / 0.394    0.140 / 0.286
+``ahb_hwdata[0]`` setup                2.347 / 2.201    1.287 / 1.201    0.712 / 0.681
+``ahb_hwdata[0]`` hold                 0.319 / 0.388    0.207 / 0.262    0.171 / 0.205
 =====================================  ===============  ===============  ===============
 
 The models also give several outputs a pin capacitance, which grows with the
@@ -493,19 +494,19 @@ pin. At slow it is 0.366 pF on ``m_axis_tdata[0]`` and 0.025 pF on
 ``ahb_hreadyout`` in all three revisions, and 0.037 pF on ``irq`` in the
 base and 0.038 pF in the later two. The tables are indexed by the total load
 on the block's driver, because at their lightest load of 1 fF they give a
-rising transition of 25 to 34 ps on these three outputs in every revision,
+rising transition of 25 to 33 ps on these three outputs in every revision,
 which no driver gives into the 0.37 pF of wire on ``m_axis_tdata[0]``. A
 timing tool adds the pin capacitance to the external load and so reads later
 clock-to-output figures than the tables above, and counts the wire once.
 OpenSTA (``report_dcalc`` with the specified loads) reads the slow models as
-given in the next table (run figures-0243).
+given in the next table (run figures-0204).
 
 =====================  ===============  ===============  ===============
 Output, rise / fall    Base (ns)        ECO (ns)         Metal-only (ns)
 =====================  ===============  ===============  ===============
 ``m_axis_tdata[0]``    3.170 / 3.149    3.171 / 3.149    3.171 / 3.149
-``ahb_hreadyout``      1.889 / 1.871    1.886 / 1.867    2.191 / 2.152
-``irq``                1.894 / 1.862    1.939 / 1.903    2.004 / 1.966
+``ahb_hreadyout``      1.890 / 1.871    1.885 / 1.866    2.182 / 2.144
+``irq``                1.894 / 1.863    1.905 / 1.873    2.009 / 1.971
 =====================  ===============  ===============  ===============
 
 The models carry neither the SDC's 5% derate nor the clock ports' driving
@@ -513,8 +514,8 @@ cells, so the chip's timing must apply its own derate and clock source to
 the models' arcs. On eight outputs of the base revision at slow, the
 model's later arc at its OpenSTA load, taken times 1.05, was compared with
 the arrival that the block's own timing gives with the functional SDC on
-the base sign-off's slow extraction of run signoff-0036 (run
-figures-0243). The block's
+the base sign-off's slow extraction of run signoff-2310 (run
+figures-0204). The block's
 arrival is later by 33 to 47 ps on each of them (``ahb_hresp`` 33 ps,
 ``s_axis_tready`` 33 ps, ``m_axis_tdata[35]`` 46 ps, ``m_axis_tdata[0]``
 47 ps). The block's timing includes the clock port's
@@ -525,12 +526,16 @@ and the typical and fast models were not compared in this way.
 12 State of the revisions
 =========================
 
-Run signoff-0436 is the build of commit 2ab1681. Its sign-offs give SIGNOFF
-OPEN in all three revisions on the throughput goal alone (61,875 cycles on
-the slowest survey block against 60,000), so it is not signed off. The
-clock tree report and the antenna checks pass in all three. The kit's extra
-DRC rules on its three GDS files had not ended and its release bars had not
-been run when these notes were written, so no release is made from it yet.
+Release 1.3 is the build of commit dcc9658 by runs signoff-2310 and
+signoff-0108 on the databases of run signoff-0436 (commit 2ab1681). It is
+not signed off: its sign-offs give SIGNOFF OPEN in all three revisions on
+the throughput goal alone (61,875 cycles on the slowest survey block against
+60,000), and its release bars give SIGNOFF FAIL on that goal alone (runs
+release-0012 and release-0108). The clock tree report and the antenna
+checks pass in all three, and the kit's extra DRC rules pass on the three
+GDS files with no marker (runs drc-1509, drc-1509e and drc-1509m). The
+throughput miss stands as a listed miss: the typical block takes 55,006
+cycles and 5 of the survey's 1,000 blocks take more than 60,000.
 Release 1.2 (commit 0200136, run signoff-0343) must not be integrated,
 because a core reset cleared the result registers while the fabric could
 still take them, which commit af0454d mends.
@@ -546,12 +551,15 @@ Database                Made by run layout-2118 (commit           Made by run si
 Sign-off                SIGNOFF OPEN, 28 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals     SIGNOFF OPEN, 29 checks passed, goals
                         open                                      open                                      open
 Setup, hold             +0.355 ns at slow, +0.050 ns at fast      +0.196 ns at slow, +0.050 ns at fast      +0.196 ns at slow, +0.050 ns at fast
+Port skew, clk_core     0.325 ns at slow                          0.326 ns at slow                          0.326 ns at slow
 Clock tree              2.639 ns insertion, 0.634 ns skew         2.640 ns insertion, 0.632 ns skew         2.640 ns insertion, 0.632 ns skew
                         at slow                                   at slow                                   at slow
 Change of the layout    Not applicable                            375 cells added, none moved, frozen       No cell added, moved or removed, frozen
                                                                   check 7 of 7                              check 15 of 15
-DRC, LVS                Pass, main deck without marker            Pass, main deck without marker            Pass, main deck without marker
+DRC, LVS                Pass, main deck and extra rules           Pass, main deck and extra rules           Pass, main deck and extra rules
+                        without marker                            without marker                            without marker
 Antennas                No violation                              No violation                              No violation
+IR drop                 0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS                    0.157% VDD, 0.115% VSS
 Power, workload         98.79 mW at typical                       98.87 mW at typical                       98.89 mW at typical
 Scan shift              9 chains, no mismatch                     9 chains, no mismatch                     9 chains, no mismatch
 Four-state check        Pass                                      Pass                                      Pass
@@ -566,15 +574,14 @@ the clock tree, and every layer from Via3 up to TopMetal2, and found no
 change in any of them. Its change uses 60 spare cells (2 flops and 58 gates)
 in the register block's four islands.
 
-``make signoff`` of run signoff-0436 fails on project checks of the base and
+``make signoff`` of runs signoff-0436 and signoff-2310 fails on project checks of the base and
 ECO revisions, and these and the throughput goal are listed with their
 figures in ``signoff/pending``. The local density at the ECO sites is over
 its limit of 0.60 on the base database in the scheduler region (0.743),
 while the register block meets it (0.541). In the base and ECO revisions
 203 SRAM launch-flop pairs lie over 100 um from their pins (worst 984.3 um),
 and 7 read enables are driven from logic. Every capture flop is within
-100 um of its pin (worst 50.1 um). The release bars and the kit's extra DRC
-rules are not part of ``make signoff``.
+100 um of its pin (worst 50.1 um).
 
 Releases 1.1 (commit 1592cf0, run signoff-2325) and 1.0 (commit 998b3c1,
 run signoff-1551) have the RTL of release 1.2 and must not be integrated

@@ -217,6 +217,12 @@ signoff-1740               0652d7f    signoff         n/a        n/a       n/a  
 drc-1509                   0652d7f    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-0436 section 6 (base GDS: PASS, 862 rules, 27,291 s)
 drc-1509e                  0652d7f    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-0436 section 6 (ECO GDS: PASS, 862 rules, 26,500 s)
 drc-1509m                  0652d7f    extra DRC       n/a        n/a       n/a     n/a       0      n/a         signoff-0436 section 6 (metal-only GDS: PASS, 862 rules, 28,801 s)
+signoff-2310               dcc9658    signoff         +0.196     0.000     +0.050  0         0      78,136      signoff-0436 section 1 (base and ECO OPEN on the throughput goal, record written; metal-only ended by out of memory)
+release-0012               dcc9658    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 6 (base FAIL, 29; metal-only FAIL, 30; goals alone; ECO ended by out of memory)
+signoff-0108               dcc9658    signoff (meco)  +0.196     0.000     +0.050  0         0      78,136      signoff-0436 section 1 (metal-only OPEN on the throughput goal, record written)
+release-0108               dcc9658    release         n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 6 (ECO FAIL on the goal alone, 30)
+figures-0200               dcc9658    views           n/a        n/a       n/a     n/a       n/a    n/a         signoff-0436 section 7 (stopped: relative build path at OpenSTA)
+figures-0204               dcc9658    views           n/a        n/a       n/a     n/a       n/a    n/a         integration notes (figures of signoff-2310 and signoff-0108 and their views)
 =========================  =========  ==============  =========  ========  ======  ========  =====  ==========  =========================================
 
 Rows from grt-1228 on give slack on global-route parasitics at the global

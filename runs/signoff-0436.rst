@@ -82,9 +82,11 @@ holds 77,919 placed cells, four more than layout-2118.
 3 Sign-off
 ==========
 
-The verdicts and figures below are read from the log of signoff-0436
-(``make`` output, the sign-offs without ``-v``); its reports were emptied by
-the later runs in the same folder.
+The verdicts of signoff-0436 were read from its log (``make`` output, the
+sign-offs without ``-v``), since its reports were emptied by the later runs
+in the same folder. Runs signoff-2310 (base and ECO) and signoff-0108
+(metal-only) gave the same verdicts, setup, hold and power, and their
+reports give the rest of the next table.
 
 ==================================  ==============  ==============  ==============
 Item                                nitratine_fcd   ECO             metal-only
@@ -92,19 +94,26 @@ Item                                nitratine_fcd   ECO             metal-only
 Verdict                             OPEN, 28        OPEN, 29        OPEN, 29
 Setup, slow (ns)                    +0.355          +0.196          +0.196
 Hold, fast (ns)                     +0.050          +0.050          +0.050
+Port skew, clk_core slow (ns)       0.325           0.326           0.326
+Clock figure of the sign-off (ns)   0.604           0.602           0.602
+IR drop, VDD / VSS (%)              0.157 / 0.115   0.157 / 0.115   0.157 / 0.115
 Power (mW)                          98.79           98.87           98.89
-Synthesized cells                   1.1064e5        1.1049e5        1.1094e5
+Placed cells                        77,919          78,136          78,136
+Cells added / moved / removed       n/a             375 / 0 / 165   0 / 0 / 0
+Nets rerouted                       n/a             1,279           196
 Frozen check                        n/a             7 of 7          15 of 15
 Antenna, DRC, LVS, routing, IR      pass            pass            pass
-Coverage, mutants                   pass            pass            pass
+Lines / branches covered (%)        97.98 / 95.50   96.22 / 91.18   96.22 / 91.19
+Mutants, all / control (%)          93.3 / 90.0     90.0 / 90.0     90.0 / 90.0
+Bench runs' time (s)                55.4            50.1            52.4
 Goals                               1 of 2          2 of 3          4 of 5
 bench_decode_cycles                 61,875 (open)   61,875 (open)   61,875 (open)
 ==================================  ==============  ==============  ==============
 
-The ECO's figure eco_cells_added_moved is 375. The mutant survivors are 14,
-28, 92 and 108 in the base draw and 13, 14, 29, 92 and 109 in the ECO and
-metal-only draws, as in signoff-0036.
-
+The mutant survivors are 14, 28, 92 and 108 in the base draw and 13, 14,
+29, 92 and 109 in the ECO and metal-only draws, as in signoff-0036. The
+bench's time was read with other sign-offs running beside it; it was
+39.3 s in signoff-0036.
 
 4 Project checks
 ================
@@ -169,15 +178,21 @@ side by side at four jobs each in the clone of signoff-2310 (release-0012).
 The base and metal-only lines give SIGNOFF FAIL on the throughput goal
 alone, with 29 and 30 checks passed; their record checks pass against
 runs/signoff.csv (17 of 17 items). The machine's out-of-memory handler ended
-the ECO line, which was run again beside the metal-only part of the record
-(release-0108); it had not ended when this record was written.
+the ECO line, which was run again beside signoff-0108 (release-0108): SIGNOFF
+FAIL on the throughput goal alone, 30 checks passed. Three sign-offs started
+together with their layouts kept each reach about 15 GB, more than the
+48 GB machine holds, which ended sign-offs in signoff-1511, signoff-2310 and
+release-0012.
 
 7 Not checked
 =============
 
-The sign-off figures that the log does not print (port skew, IR drop,
-coverage and mutant shares, logic cells, the bench's time) were not read for
-this build. No layout picture of the metal-only register block was made.
-The picture runs/img/signoff-0436.png shows the base's final database after
-the skew stage, drawn with ``flow/layout_image.tcl``.
-
+No layout picture of the metal-only register block was made. The picture
+runs/img/signoff-0436.png shows the base's final database after the skew
+stage, drawn with ``flow/layout_image.tcl``. The integration figures were
+read by ``scripts/integration_figures.py`` in run figures-0204; its first
+run, figures-0200, stopped at the OpenSTA step because the script passed a
+relative build path to OpenSTA, which runs in a folder of its own, and the
+script now makes the path absolute. No CI dry run was made of the commits
+after ci-0453, which change documents, run records, signoff/pending,
+runs/signoff.csv and that script only.

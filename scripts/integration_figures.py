@@ -449,6 +449,8 @@ def main():
     parser.add_argument("--source", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent.parent)
     parser.add_argument("--no-sta", action="store_true")
     args = parser.parse_args()
+    # OpenSTA runs in a folder of its own, so every path it is given must be absolute
+    args.build = args.build.resolve()
 
     abstracts = {}
     tables = {}

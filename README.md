@@ -1,6 +1,6 @@
 # Nitratine-FCD
 
-Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is that of run signoff-0436 (commit 2ab1681), laid out from the RTL of commit af0454d, which holds the result registers through a core reset, with the clock skew stage of run skew-0408 on its base. In it every check of the sign-off passes in all three revisions except the throughput goal, which the slowest blocks of the workload miss, so each verdict is SIGNOFF OPEN and the build is not signed off. The project's clock tree report passes at every corner and mode (`clk_core` skew 0.634 ns at slow in the base revision, 0.632 ns in the ECO and metal-only revisions), and the metal-only revision passes the antenna check. The kit's extra DRC rules pass on its three GDS files with no marker (runs drc-1509, drc-1509e and drc-1509m, 862 rules each). The release bars had not ended on all three revisions when this was written (see "Releases"). Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated (see "Releases").
+Nitratine-FCD is a decoder and repair encoder for a systematic binary fountain code of the raptor kind, with an LDPC and a dense precode, on IHP SG13G2 at 118 MHz. A source block holds up to 320 symbols of up to 1,024 bytes. Symbols enter and leave on 64-bit AXI4-Stream ports, and firmware controls the block through AHB-Lite registers. The block is one flat level with 14 SRAM macros and carries spare-cell islands for fixes in metal. It ships in three revisions. The base revision `nitratine_fcd` is the design as frozen. The ECO revision `nitratine_fcd_eco` adds a stop of the peeling at an inactivation count that firmware chooses and is made as a change of the base's routed database. The metal-only revision `nitratine_fcd_meco` answers bus errors on the AHB port and is made from spare cells on the ECO revision's routed database, in Metal1 to Metal3 only. All three are judged by the project's sign-off command. The current build is release 1.3: the layouts of run signoff-0436 (commit 2ab1681), laid out from the RTL of commit af0454d, which holds the result registers through a core reset, with the clock skew stage of run skew-0408 on its base, signed off again by runs signoff-2310 and signoff-0108 (commit dcc9658). In it every check of the sign-off passes in all three revisions except the throughput goal, which the slowest blocks of the workload miss, so each verdict is SIGNOFF OPEN and the build is not signed off. The project's clock tree report passes at every corner and mode (`clk_core` skew 0.634 ns at slow in the base revision, 0.632 ns in the ECO and metal-only revisions), and the metal-only revision passes the antenna check. The kit's extra DRC rules pass on its three GDS files with no marker (runs drc-1509, drc-1509e and drc-1509m, 862 rules each), and the release bars fail in each revision on the throughput goal alone. Release 1.3 is made from it although it is not signed off (see "Releases"). Release 1.2 (commit 0200136) signed off with SIGNOFF PASS, but it has the results fault that commit af0454d mends, so it must not be integrated (see "Releases").
 
 ![Routed base layout after the clock skew stage, the database of runs layout-2118, skew-0408 and signoff-0436](runs/img/signoff-0436.png)
 
@@ -66,22 +66,22 @@ The metal-only revision, `nitratine_fcd_meco`, is compared with its targets in t
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Function | ID 0x4E46_0101, ERROR for offsets 0x38 to 0xFC and writes to read-only registers, IRQ_STATUS.BUS_ERROR and CTRL.BUS_ERROR_IE | the bench's 16 runs pass on the patched tree in the sign-off (specification section 15.5) | signoff-0436 | 2ab1681 | met in RTL simulation |
-| Coverage and mutants | as the ECO revision | 96.22% and 91.19%; 90% of all and 90% of control | signoff-0036 | 7c2c97c | met |
-| Cells added, moved and removed | 0 each | 0, 0 and 0 (the sign-off's goals on them pass, only the throughput goal is open); 60 spares used (2 flops and 58 gates: 59 bound to the change's cones and one mux that splits a net), all in the register block's four islands | signoff-0436 (meco.rpt, make spares-meco) | 2ab1681 | met |
-| Frozen layout | ports, pins, pin order, outline, base layers, clock tree but for the used flops, Via3 and every layer above | frozen check 15 of 15 | signoff-0436 | 2ab1681 | met |
-| Nets rerouted | reported | 197 by the sign-off's count | signoff-0036 | 7c2c97c | reported |
-| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0436 | 2ab1681 | met |
-| Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast | signoff-0436 | 2ab1681 | met |
-| Antennas | no violation | 0 nets; the metal-only stage's own check found `net12224` over the rule at `u_cdc.request_delay` RESET_B after the first splice and cleared it at its first attempt, with a Metal2 ring at the gate | signoff-0436 | 2ab1681 | met |
-| DRC, LVS, IR drop | as the base | DRC (main deck), LVS and IR drop checks pass; extra rules PASS, 862 rules, no marker | signoff-0436, drc-1509m | 2ab1681, 0652d7f | met |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.344 ns and 0.047 ns | signoff-0436 (clock tree report) | 2ab1681 | met |
-| Hand-off views | as the base | written from the metal-only database | signoff-0436 | 2ab1681 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0436 | 2ab1681 | open |
+| Function | ID 0x4E46_0101, ERROR for offsets 0x38 to 0xFC and writes to read-only registers, IRQ_STATUS.BUS_ERROR and CTRL.BUS_ERROR_IE | the bench's 16 runs pass on the patched tree in the sign-off (specification section 15.5) | signoff-0108 | dcc9658 | met in RTL simulation |
+| Coverage and mutants | as the ECO revision | 96.22% and 91.19%; 90% of all and 90% of control | signoff-0108 | dcc9658 | met |
+| Cells added, moved and removed | 0 each | 0, 0 and 0; 60 spares used (2 flops and 58 gates: 59 bound to the change's cones and one mux that splits a net), all in the register block's four islands | signoff-0108, signoff-0436 (meco.rpt), signoff-2310 (make spares-meco) | dcc9658, 2ab1681, dcc9658 | met |
+| Frozen layout | ports, pins, pin order, outline, base layers, clock tree but for the used flops, Via3 and every layer above | frozen check 15 of 15 | signoff-0108 | dcc9658 | met |
+| Nets rerouted | reported | 196 by the sign-off's count | signoff-0108 | dcc9658 | reported |
+| Equivalence with the patched RTL | no difference | equiv 6 of 6, rtl 7 of 7 | signoff-0108 | dcc9658 | met |
+| Setup and hold | as the base | +0.196 ns at slow, +0.050 ns at fast | signoff-0108 | dcc9658 | met |
+| Antennas | no violation | 0 nets; the metal-only stage's own check found `net12224` over the rule at `u_cdc.request_delay` RESET_B after the first splice and cleared it at its first attempt, with a Metal2 ring at the gate | signoff-0108, signoff-0436 | dcc9658, 2ab1681 | met |
+| DRC, LVS, IR drop | as the base | main deck 0 markers, extra rules PASS (862 rules, no marker), LVS passes, 0.157% VDD and 0.115% VSS | signoff-0108, drc-1509m | dcc9658, 0652d7f | met |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | 2.640 ns and 0.632 ns clk_core at slow; clk_fab 1.344 ns and 0.047 ns | signoff-0108 (clock tree report) | dcc9658 | met |
+| Hand-off views | as the base | written from the metal-only database | signoff-0108 | dcc9658 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, the goal bench_decode_cycles open | signoff-0108 | dcc9658 | open |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0436 every check of the sign-off but the throughput goal passes in all three revisions: setup and hold are met in both modes at every corner, the port skew, the clock insertion and the clock skew are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. A clock skew stage after routing reads the register arrivals on the extracted base and rebalances the branches that the placement estimates misjudged (specification section 10.6), and the metal-only stage checks antennas after each splice and draws a net over the rule anew with a Metal2 ring at its gate (specification section 15.6). The result registers hold their values through a core reset, which the core reset run of the bench checks (runs/fault-2134.rst). The ECO is applied to the routed base with a change search that is proved, 375 cells added and none moved. The metal-only change is wired from 60 spare cells with no cell added, moved or removed and no layer above Metal3 changed.
+Closed: the specification and interface (doc/), the reference model and its vectors (model/, tests/cases/), the full RTL at eight banks, a self-checking testbench whose runs pass, the selector comparison against the frozen reference (runs/formal-1051.rst), the mutant and coverage checks in CI, and `make signoff` from a clean clone through the three revisions' GDS, sign-off, hand-off views and the project's checks. In run signoff-0436, and again in runs signoff-2310 and signoff-0108, every check of the sign-off but the throughput goal passes in all three revisions, and the kit's extra DRC rules pass on the three GDS files: setup and hold are met in both modes at every corner, the port skew, the clock insertion and the clock skew are met, and the electrical, antenna, DRC, LVS, IR drop, RTL comparison, equivalence, gate simulation and crossing checks pass. A clock skew stage after routing reads the register arrivals on the extracted base and rebalances the branches that the placement estimates misjudged (specification section 10.6), and the metal-only stage checks antennas after each splice and draws a net over the rule anew with a Metal2 ring at its gate (specification section 15.6). The result registers hold their values through a core reset, which the core reset run of the bench checks (runs/fault-2134.rst). The ECO is applied to the routed base with a change search that is proved, 375 cells added and none moved. The metal-only change is wired from 60 spare cells with no cell added, moved or removed and no layer above Metal3 changed.
 
 Open (each with its figure in signoff/pending): the throughput target, which 5 of the survey's 1,000 throughput blocks miss on the RTL, the slowest by 1,875 cycles (runs/survey-2123.rst); the local density of the scheduler region at the ECO sites after three attempts; and the SRAM launch flops that two macros or a whole mask bus share and the read enables from gates. An RTL change that gives every macro its own launch flops was proved equal to the frozen RTL at every macro pin and passed the bench, but its copies overflowed global route in the bank channels, so it is not merged (runs/signoff-0021.rst). Two mutants survive without a test or a proof (14 and 28, 14 and 29 in the ECO and metal-only draws), and no case reaches SCHED_OVERFLOW (specification section 13.2). The proof of 28 was attempted and is undecided (formal-0058), and the longest schedule found is 5,326 operations of the 6,144 that overflow needs (survey-0117). Of the five result registers only ERROR_CODE catches the old results fault in the bench, because the failing window is one or two `clk_fab` cycles long (runs/fault-2134.rst). The used spare flops of the metal-only revision keep their spare instance names, not the RTL's register names (next section).
 
@@ -108,27 +108,27 @@ The design review's faults on this work (design review, section 3) are closed as
 
 ## Releases
 
-No release is made from the current build yet. Run signoff-0436 gives SIGNOFF OPEN for all three revisions with only the throughput goal open, which stays listed as a miss (signoff/pending), so the build is not signed off; `make signoff` itself fails on the project's local density and SRAM flop checks, which stand in signoff/pending after three attempts each. The release goes on from this build: its steps are the release bars (`make signoff-release`), which refuse any open item, and the kit's extra DRC rules on the three GDS files. The extra rules pass on the three GDS files with no marker (runs drc-1509, drc-1509e and drc-1509m: 862 rules, 27,291 s, 26,500 s and 28,801 s at two jobs, which runs the extra deck on one thread). The release bars had not ended on all three revisions when this was written.
+Release 1.3 is the current build, and it is not signed off. It is the build of commit dcc9658 by runs signoff-2310 and signoff-0108 on the layouts of run signoff-0436 (runs/signoff-0436.rst), and carries the RTL of commit af0454d, which holds the result registers through a core reset. Its sign-off gives SIGNOFF OPEN for all three revisions with only the throughput goal open, which stays listed as a miss in signoff/pending; `make signoff` itself fails on the project's local density and SRAM flop checks, which stand in signoff/pending after three attempts each. As the requirements provide for such a miss, the hand-off and the release go on from this build: its release bars, which refuse any open item, give SIGNOFF FAIL on that goal alone in each revision, and the kit's extra DRC rules pass on its three GDS files. Chip integration takes release 1.3 with the throughput miss stated in the integration notes (doc/integration.rst, section 12).
 
 Release 1.2 has the results fault that commit af0454d mends: a core reset clears its result registers at its assertion, while the fabric can still take them (runs/fault-2134.rst), in all three revisions. It must not be integrated. Release 1.2 is the build of commit 0200136 by run signoff-0343, a whole `make signoff SIGNOFF_RECORD=--record` of a clean clone with an empty HOME that gave SIGNOFF PASS for `nitratine_fcd`, `nitratine_fcd_eco` and `nitratine_fcd_meco` and wrote the views of all three (runs/signoff-0343.rst). Its figures are given in runs/signoff-0343.rst. It misses two project targets, the local density at the scheduler's ECO sites and the SRAM launch flops, which stay in signoff/pending. Later commits add the frozen tables and runs/signoff.csv that the run wrote, and change the records, the documents, the image target and the four-state check of the metal-only revision (commit 7efb248, which gives that check the revision's own ID); none of them changes what the sign-off judges or what the layout stages build. Commit 7e19943 changes the image target in meco/layout.mk, which the metal-only stage's digest reads, so a build at that commit or later makes the metal-only stage again.
 
-Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-2325.rst), with the base and ECO revisions and no spare cells. Release 1.0 is the build of commit 998b3c1 by run signoff-1551. Its `clk_core` skew at the slow corner is 0.833 ns, which misses the requirements' limit of 0.7 ns, so it must not be integrated. Release 1.2 supersedes both, and both have the same results fault. The steps of the three releases are given in the next table.
+Release 1.1 is the build of commit 1592cf0 by run signoff-2325 (runs/signoff-2325.rst), with the base and ECO revisions and no spare cells. Release 1.0 is the build of commit 998b3c1 by run signoff-1551. Its `clk_core` skew at the slow corner is 0.833 ns, which misses the requirements' limit of 0.7 ns, so it must not be integrated. Release 1.2 supersedes both, and both have the same results fault. Release 1.3 supersedes all three. The steps of the four releases are given in the next table.
 
-| Step | Command | Release 1.2 (0200136) | Release 1.1 (1592cf0) | Release 1.0 (998b3c1) |
-|---|---|---|---|---|
-| Sign-off of every revision | `make signoff SIGNOFF_RECORD=--record` | signoff-0343: SIGNOFF PASS for all three; make fails on eco-density, sram-flops and the metal-only four-state check | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops | signoff-1551: SIGNOFF PASS for both; make fails on the clock tree report, eco-density and sram-flops |
-| Four-state check, metal-only revision | `make xcheck-meco` | xcheck-0504 (commit 7efb248, same build): XCHECK PASS | none | none |
-| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-0504: SIGNOFF PASS, 30 checks | release-0205: SIGNOFF PASS, 29 checks | release-2053: SIGNOFF PASS, 29 checks |
-| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-0504: SIGNOFF PASS, 31 checks | release-0352: SIGNOFF PASS, 30 checks | release-2013: SIGNOFF PASS, 30 checks |
-| Release bars, metal-only revision | `signoff run signoff/nitratine_fcd_meco.toml --release` | release-0533: SIGNOFF PASS, 31 checks | none | none |
-| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-2209 on the same GDS: PASS, 862 rules, no marker, 7,700 s | drc-0129: PASS, 862 rules, no marker, 11,502 s | drc-1805: PASS, no marker, 9,689 s |
-| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-0026 on the same GDS: PASS, 862 rules, no marker, 7,438 s | drc-0302: PASS, 862 rules, no marker, 12,335 s | drc-1931: PASS, no marker, 9,622 s |
-| Extra DRC rules, metal-only GDS | `make signoff-drc-extra-meco` | drc-0426: PASS, 862 rules, no marker, 7,405 s | none | none |
-| Clock tree report, every revision | part of `make signoff` | pass at every corner: 2.708 / 0.584, 2.711 / 0.584 and 2.711 / 0.584 ns at slow | pass at every corner: 2.699 / 0.675 ns and 2.710 / 0.671 ns at slow | fails at slow: skew 0.833 ns |
+| Step | Command | Release 1.3 (dcc9658) | Release 1.2 (0200136) | Release 1.1 (1592cf0) | Release 1.0 (998b3c1) |
+|---|---|---|---|---|---|
+| Sign-off of every revision | `make signoff SIGNOFF_RECORD=--record` | signoff-2310: SIGNOFF OPEN for the base and ECO revisions on the throughput goal; its metal-only sign-off was ended by out of memory and ran again in signoff-0108 (`make signoff-meco`): SIGNOFF OPEN on the same goal; make fails on eco-density and sram-flops | signoff-0343: SIGNOFF PASS for all three; make fails on eco-density, sram-flops and the metal-only four-state check | signoff-2325: SIGNOFF PASS for both; make fails on eco-density and sram-flops | signoff-1551: SIGNOFF PASS for both; make fails on the clock tree report, eco-density and sram-flops |
+| Four-state check, metal-only revision | `make xcheck-meco` | part of `make signoff`: XCHECK PASS in signoff-2310 and signoff-0108 | xcheck-0504 (commit 7efb248, same build): XCHECK PASS | none | none |
+| Release bars, base revision | `signoff run signoff/nitratine_fcd.toml --release` | release-0012: SIGNOFF FAIL on the throughput goal alone, 29 checks passed | release-0504: SIGNOFF PASS, 30 checks | release-0205: SIGNOFF PASS, 29 checks | release-2053: SIGNOFF PASS, 29 checks |
+| Release bars, ECO revision | `signoff run signoff/nitratine_fcd_eco.toml --release` | release-0108: SIGNOFF FAIL on the throughput goal alone, 30 checks passed (its line in release-0012 was ended by out of memory) | release-0504: SIGNOFF PASS, 31 checks | release-0352: SIGNOFF PASS, 30 checks | release-2013: SIGNOFF PASS, 30 checks |
+| Release bars, metal-only revision | `signoff run signoff/nitratine_fcd_meco.toml --release` | release-0012: SIGNOFF FAIL on the throughput goal alone, 30 checks passed | release-0533: SIGNOFF PASS, 31 checks | none | none |
+| Extra DRC rules, base GDS | `make signoff-drc-extra` | drc-1509: PASS, 862 rules, no marker, 27,291 s at two jobs | drc-2209 on the same GDS: PASS, 862 rules, no marker, 7,700 s | drc-0129: PASS, 862 rules, no marker, 11,502 s | drc-1805: PASS, no marker, 9,689 s |
+| Extra DRC rules, ECO GDS | `make signoff-drc-extra-eco` | drc-1509e: PASS, 862 rules, no marker, 26,500 s at two jobs | drc-0026 on the same GDS: PASS, 862 rules, no marker, 7,438 s | drc-0302: PASS, 862 rules, no marker, 12,335 s | drc-1931: PASS, no marker, 9,622 s |
+| Extra DRC rules, metal-only GDS | `make signoff-drc-extra-meco` | drc-1509m: PASS, 862 rules, no marker, 28,801 s at two jobs | drc-0426: PASS, 862 rules, no marker, 7,405 s | none | none |
+| Clock tree report, every revision | part of `make signoff` | pass at every corner: 2.639 / 0.634, 2.640 / 0.632 and 2.640 / 0.632 ns at slow | pass at every corner: 2.708 / 0.584, 2.711 / 0.584 and 2.711 / 0.584 ns at slow | pass at every corner: 2.699 / 0.675 ns and 2.710 / 0.671 ns at slow | fails at slow: skew 0.833 ns |
 
 The base and ECO GDS files of release 1.2 are the files of runs signoff-2021 and signoff-2313, kept by their stages' digests, on which drc-2209 and drc-0026 ran; the SHA-256 of each GDS in the inputs of those reports equals the one in signoff-0343's reports. In signoff-0343 the four-state check of the metal-only revision failed on its ID read alone, because the check's bench expected the base's ID 0x4E46_0100. Commit 7efb248 lets `make xcheck-meco` give the bench the revision's ID, and xcheck-0504 passed on the same build.
 
-`make signoff-release` runs the three release lines one after the other. For release 1.2 they ran as the same command lines in the clone of run signoff-0343, the base line (release-0504) and then the metal-only line (release-0533) beside the ECO line (release-0504), each at four jobs. For release 1.0 the base line was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone. A release is rebuilt from committed files by checking out its commit in a clean clone and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release` and the extra DRC targets; for release 1.2 also `make xcheck-meco` at commit 7efb248 or later.
+`make signoff-release` runs the three release lines one after the other. For release 1.2 they ran as the same command lines in the clone of run signoff-0343, the base line (release-0504) and then the metal-only line (release-0533) beside the ECO line (release-0504), each at four jobs. For release 1.0 the base line was ended by the machine's out-of-memory handler while other runs shared the memory and was run again alone. For release 1.3 they ran as the same command lines side by side at four jobs each in the clone of run signoff-2310 (release-0012), and the ECO line, which the machine's out-of-memory handler ended there, ran again beside the metal-only part of the sign-off (release-0108). With every layout stage kept, three sign-offs started together each reach about 15 GB, which is more than a 48 GB machine holds; runs signoff-1511 and signoff-2310 lost sign-offs to it. A release is rebuilt from committed files by checking out its commit in a clean clone and running `make signoff SIGNOFF_RECORD=--record`, `make signoff-release` and the extra DRC targets; for release 1.2 also `make xcheck-meco` at commit 7efb248 or later.
 
 ### What the sign-off leaves out
 
